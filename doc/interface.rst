@@ -1,0 +1,450 @@
+=========
+Interface
+=========
+
+pewaukee-rtwt is seen by the SoC through five groups of ports: the host descriptor
+and retry streams on the north edge, the AXI4-Lite register file and the three quiet
+element streams on the west edge, one group of MPDU event, cut command and BlockAck
+ports for each link on the east edge, and clock, reset and scan on the south edge.
+This document gives every port, format, register and ordering rule that is visible
+at those ports. It is complete enough to build a testbench from.
+
+Every stream uses valid/ready. A transfer completes on a rising edge of the port's
+clock at which valid and ready are both high. A source keeps valid and its data
+stable until the transfer completes.
+
+1 Ports
+=======
+
+1.1 Clocks, resets and scan
+---------------------------
+
+The clock and reset ports are listed below. Every reset is active low and
+asynchronous at the port. Inside the block each one is synchronized to its own
+clock (asynchronous assertion, release after two edges).
+
+=============== ===== ====== ===================================================
+Port            Dir   Width  Function
+=============== ===== ====== ===================================================
+core_clk        in    1      core clock, 800 MHz
+core_rst_n      in    1      reset of every core_clk register
+ctl_clk_out     out   1      ctl_clk, core_clk divided by 2 (400 MHz), forwarded
+ctl_rst_n       in    1      AXI4-Lite ARESETn, resets the register file
+lnk6_clk        in    1      6 GHz link clock, 640 MHz, asynchronous
+lnk5_clk        in    1      5 GHz link clock, 320 MHz, asynchronous
+lnk2_clk        in    1      2.4 GHz link clock, 160 MHz, asynchronous
+lnk6_rst_n      in    1      reset of the lnk6_clk side of the lnk6 crossing
+lnk5_rst_n      in    1      reset of the lnk5_clk side of the lnk5 crossing
+lnk2_rst_n      in    1      reset of the lnk2_clk side of the lnk2 crossing
+test_mode       in    1      0 in function, 1 in scan
+scan_en         in    1      scan shift enable
+scan_in         in    20     scan chain inputs
+scan_out        out   20     scan chain outputs (0 in function)
+=============== ===== ====== ===================================================
+
+The AXI4-Lite master is clocked by ctl_clk_out. Its phase relative to core_clk is
+arbitrary after power-up, because the divider has no reset.
+
+1.2 Stream ports
+----------------
+
+The stream ports are listed below. N stands for 6, 5 and 2.
+
+================== ===== ====== ========== =====================================
+Port               Dir   Width  Clock      Content
+================== ===== ====== ========== =====================================
+desc_tdata         in    128    core_clk   host descriptor (section 3)
+desc_tvalid        in    1      core_clk
+desc_tready        out   1      core_clk
+retry_data         out   64     core_clk   retry descriptor (section 6)
+retry_valid        out   1      core_clk
+retry_ready        in    1      core_clk
+quietN_data        out   64     core_clk   quiet element (section 7)
+quietN_valid       out   1      core_clk
+quietN_ready       in    1      core_clk
+lnkN_mpdu_data     in    48     lnkN_clk   MPDU event (section 4)
+lnkN_mpdu_valid    in    1      lnkN_clk
+lnkN_mpdu_ready    out   1      lnkN_clk
+lnkN_cut_data      out   16     lnkN_clk   cut command (section 4)
+lnkN_cut_valid     out   1      lnkN_clk
+lnkN_cut_ready     in    1      lnkN_clk
+lnkN_ba_data       in    64     lnkN_clk   BlockAck beat (section 5)
+lnkN_ba_last       in    1      lnkN_clk   last beat of a record
+lnkN_ba_valid      in    1      lnkN_clk
+lnkN_ba_ready      out   1      lnkN_clk
+================== ===== ====== ========== =====================================
+
+1.3 AXI4-Lite
+-------------
+
+The register file is an AXI4-Lite slave with a 12-bit byte address and 32-bit data,
+clocked by ctl_clk_out. It has no PROT signals. The ports are axil_awaddr[11:0],
+axil_awvalid, axil_awready, axil_wdata[31:0], axil_wstrb[3:0], axil_wvalid,
+axil_wready, axil_bresp[1:0], axil_bvalid, axil_bready, axil_araddr[11:0],
+axil_arvalid, axil_arready, axil_rdata[31:0], axil_rresp[1:0], axil_rvalid and
+axil_rready. Write strobes are honoured per byte. The address and data of a write
+can arrive in either order. At most one write and one read are outstanding.
+
+2 Links, times and flows
+========================
+
+Records name a link by a 2-bit index: lnk6 is 0, lnk5 is 1 and lnk2 is 2. Each link
+has 64 flows, numbered 0 to 63, and 12-bit sequence numbers (SN), which wrap at 4096.
+
+Each link has its own 64-bit TSF counter in microseconds, kept on core_clk. It
+advances by one every TSF_PRESCALE core cycles (section 8) and is loaded through
+the TSF_LO and TSF_HI registers. Every time at the ports (wake time, SP start, PPDU
+start, TBTT) is a value of that link's TSF, and comparisons use modulo arithmetic
+on the bits given.
+
+3 Host descriptors
+==================
+
+A host descriptor is one 128-bit transfer on desc_tdata. The operation code is in
+bits [127:124] and the link in bits [123:122]. The operations are listed below.
+
+================ ==== ===========================================================
+Operation        Code Fields
+================ ==== ===========================================================
+SCHED_WRITE      0x1  [121:115] row, [63:0] data
+SCHED_ENABLE     0x2  [113:108] entry, [107] enable
+FLOW_SETUP       0x3  [113:108] flow, [107:96] first SN of the new flow
+FLOW_TEARDOWN    0x4  [113:108] flow
+================ ==== ===========================================================
+
+Bits not listed are ignored. A descriptor with another code, or with link 3, is
+accepted, has no effect, and counts in DESC_ERRORS.
+
+3.1 Schedule table
+------------------
+
+Each link has a table of 64 schedule entries. Entry e occupies rows 2e and 2e+1.
+SCHED_WRITE writes one row. The fields of an entry are given below. All times are
+in microseconds.
+
+======= ======= ================================================================
+Row     Bits    Field
+======= ======= ================================================================
+2e      [31:0]  wake time, TSF[31:0] of the next service period (SP) start
+2e      [47:32] interval between SPs (0: one SP only)
+2e      [63:48] SP duration
+2e+1    [63:0]  member flows, one bit per flow
+======= ======= ================================================================
+
+An entry takes part in the schedule only while its valid bit is set. SCHED_ENABLE
+sets or clears it. Core reset clears every valid bit, and the table content is
+undefined after power-up, so an entry must be written before it is enabled.
+
+The engine of each link walks its valid entries and holds the next SP: the entry
+with the smallest wake time whose SP has not yet ended. An SP has ended when
+TSF[31:0] has reached wake time plus SP duration. When an SP of an entry with a
+non-zero interval ends, the engine adds the interval to the entry's wake time in
+the table. The new next SP is visible in SP_START within 300 core cycles of the TSF
+value, table write or valid-bit change that moves it. SP_STATUS[0] is 0 while no
+valid entry has an SP to come.
+
+3.2 Flow set-up and tear-down
+-----------------------------
+
+FLOW_SETUP clears the flow's scoreboard row, sets its window start to the given SN,
+and returns every descriptor still queued for retry on that flow to the free list.
+FLOW_TEARDOWN does the same with window start 0. Every retry descriptor of the flow
+that was released before the set-up or tear-down reached the reconciliation
+pipeline leaves the retry port or is discarded with the list. None is delivered
+after a descriptor released for the new flow.
+
+3.3 Acceptance
+--------------
+
+desc_tready is low while core_rst_n is asserted, for about 300 core cycles after it
+is released while the scoreboards and retry queue state are cleared (STATUS[0]),
+and while the block's internal queues are full. A descriptor is never lost once
+accepted.
+
+4 MPDU events and cut commands
+==============================
+
+4.1 MPDU events
+---------------
+
+The link's TX controller reports each A-MPDU on lnkN_mpdu_data. The event kind is
+in bits [47:46]. The kinds are listed below.
+
+====== ==== ====================================================================
+Kind   Code Fields
+====== ==== ====================================================================
+START  01   [45:42] tag, [41:36] flow, [35:24] SN of the first MPDU,
+            [23:0] PPDU start time, TSF[23:0]
+MPDU   00   [15:0] end offset of this MPDU in us from the PPDU start
+END    10   [8:0] number of MPDUs transmitted (n_sent)
+(none) 11   reserved: ignored and counted in EVENT_ERRORS
+====== ==== ====================================================================
+
+START opens a new A-MPDU and discards the previous one, whose cut is then no longer
+sent. The i-th MPDU event after START (counting from 0) describes MPDU i. End offsets
+must not decrease within an A-MPDU. An A-MPDU has at most 256 MPDUs. END makes the
+A-MPDU final: n_sent is the number of leading MPDUs that the TX controller actually
+transmitted (0 to the number of MPDU events). MPDU and END events that arrive
+before any START after a reset of either side, or after an END, are dropped and
+counted in EVENT_ERRORS.
+
+The link must accept the END event of an A-MPDU at lnkN_mpdu before it sends the
+first beat of that A-MPDU's BlockAck.
+
+4.2 Cut index
+-------------
+
+W is the MPDU window, the parameter MPDU_WINDOW, 48 in this block. The truncation
+unit holds the end offsets of MPDUs 0 to W-1 of the open A-MPDU and the end offset
+of its latest MPDU, whatever its index. In every core cycle it computes
+
+    limit = SP start - PPDU start - BA_RESPONSE
+
+in 24-bit modulo arithmetic, read as a signed 25-bit value, from the link's next SP
+and its BA_RESPONSE register. MPDU i fits when its end offset is at most limit.
+With no SP scheduled (SP_STATUS[0] = 0) every MPDU fits.
+
+The cut value has a count k and a no-cut flag:
+
+- no-cut is 1 when the latest MPDU of the A-MPDU fits. k is then the number of
+  MPDUs received, at most W.
+- Otherwise k is one more than the highest index i < W whose MPDU fits, or 0 when
+  none of MPDUs 0 to W-1 fits.
+
+A new MPDU event, or a change of the SP start, changes the cut register in the
+next core cycle after the event leaves the crossing or the SP start register
+changes.
+
+4.3 Cut commands
+----------------
+
+lnkN_cut_data carries the cut value. Its fields are listed below.
+
+======= =========================================================================
+Bits    Field
+======= =========================================================================
+[6:0]   k, the number of leading MPDUs that may be sent
+[7]     no-cut, the whole A-MPDU fits
+[11:8]  tag of the A-MPDU, from its START event
+[15:12] zero
+======= =========================================================================
+
+A command is written toward the link after the first MPDU event of every A-MPDU,
+and after every later change of the cut value while the A-MPDU is open (up to its
+END). When the link has not yet accepted a command and a newer one is written, the
+newer one replaces it, so intermediate values can be lost, but the last value of
+every A-MPDU is always delivered. Commands are delivered in the order written and
+CUT_COUNT counts the commands written.
+
+5 BlockAck records and reconciliation
+=====================================
+
+5.1 Beats
+---------
+
+A BlockAck record is five 64-bit beats on lnkN_ba_data, with lnkN_ba_last high on
+the fifth. Beat 0 carries the flow in [5:0] and the starting sequence number SSN in
+[27:16]. Beats 1 to 4 carry the bitmap, beat k holding bitmap bits 64(k-1) to
+64k-1. Bitmap bit j acknowledges SN (SSN + j) mod 4096. A record whose last beat is
+not its fifth, or whose fifth beat does not have lnkN_ba_last, is dropped up to and
+including the next beat with lnkN_ba_last, and counted in BA_DROPS.
+
+5.2 Scoreboard
+--------------
+
+The block keeps, for each link and flow, a window start SN and a 256-bit
+scoreboard row. Bit (SN mod 256) of the row is set while MPDU SN has been sent and
+is waiting for its BlockAck. Three operations change a row.
+
+- MARK is made from the END event. It sets the bits of the sent MPDUs, SN to
+  SN + n_sent - 1, and releases the MPDUs that were cut, SN + n_sent to
+  SN + total - 1 (total being the number of MPDU events), to retry at once. An
+  A-MPDU that was cut completely is therefore released whole.
+- BA is made from a BlockAck record. Every set bit for an SN from the window start
+  up to SSN - 1 is released as unacknowledged. Every set bit for an SN from SSN to
+  SSN + 255 whose bitmap bit is 0 is released. Every set bit whose bitmap bit is 1
+  is cleared. The window start becomes SSN. A BlockAck for a flow with nothing
+  outstanding releases nothing.
+- SETUP is made from FLOW_SETUP or FLOW_TEARDOWN (section 3.2).
+
+A released MPDU's bit is cleared in the same operation, so an MPDU is released at
+most once for each time it is marked.
+
+5.3 Order and latency
+---------------------
+
+Operations on one link take effect in this order:
+
+- MARK of an A-MPDU before any BlockAck of that link whose first beat was sent
+  after that A-MPDU's END was accepted.
+- BlockAcks of one link in arrival order, and MARKs of one link in END order.
+- SETUP operations in descriptor order. A SETUP and a BA or MARK of the same flow
+  that are waiting together may be taken in either order. The host must not set
+  up a flow while its traffic is in flight if it needs a defined result.
+
+Operations on one flow are never merged or lost, however close together they
+arrive. A BA record is written to its scoreboard at most 7 core cycles after its
+last beat leaves the crossing, and the reconciliation pipeline sustains one
+BlockAck every 4 core cycles over all links.
+
+6 Retry descriptors
+===================
+
+Every released MPDU becomes one retry descriptor on retry_data. Its fields are
+listed below.
+
+======== ========================================================================
+Bits     Field
+======== ========================================================================
+[11:0]   SN
+[17:12]  flow
+[19:18]  link
+[31:20]  zero
+[63:32]  TSF[31:0] of the link when the MPDU was released
+======== ========================================================================
+
+Descriptors of one link and flow leave in release order, and within one operation
+in increasing SN order from the window start (BA) or the first cut SN (MARK).
+Non-empty flows are served round-robin. The retry queue manager holds 256
+descriptors. While it is full, releases wait and the reconciliation pipeline stops
+taking operations, so no descriptor is lost. The port sustains one descriptor every
+4 core cycles while retry_ready is high.
+
+7 Quiet elements
+================
+
+For each link the block offers a quiet element for that link's next beacon on
+quietN_data. Its fields are listed below.
+
+======== ========================================================================
+Bits     Field
+======== ========================================================================
+[7:0]    quiet count
+[15:8]   quiet period
+[31:16]  quiet duration, TU
+[47:32]  quiet offset, TU
+[63:48]  TBTT[25:10] of the next beacon
+======== ========================================================================
+
+A TU is 1024 us. Let T_b be the next TBTT, S the next SP start, D its duration and
+B the beacon interval in us (BEACON_INT x 1024). With k = floor((S - T_b) / B) the
+fields are
+
+- count = k + 1,
+- offset = floor((S - T_b - k B) / 1024),
+- duration = ceil((S + D - T_b - k B - 1024 offset) / 1024),
+- period = interval / B when the SP's interval is a non-zero multiple of B and the
+  quotient is at most 255, else 0.
+
+No element is offered when QUIET_CTRL[0] is 0, when no SP is scheduled, when S is
+before T_b, or when k + 1 exceeds 255. The next TBTT is loaded by NEXT_TBTT and
+advances by B each time TSF[31:0] reaches it. An element is offered whenever its
+value changes. It is held until accepted, and a newer value replaces one that has
+not been accepted.
+
+8 Registers
+===========
+
+Addresses are byte offsets. A mapped address answers OKAY, and an unmapped one
+answers SLVERR with read data 0. Writes to read-only registers are ignored with
+OKAY. The global registers are listed below.
+
+====== ============== ==== =========== ==============================================
+Offset Name           Type Reset       Content
+====== ============== ==== =========== ==============================================
+0x000  ID             RO   0x52545701  block identifier
+0x004  TSF_PRESCALE   RW   800         [15:0] core cycles per TSF us (0 acts as 1)
+0x008  GATE_HOLD      RW   16          [7:0] idle core cycles before a gate closes
+0x00C  STATUS         RO               [0] clearing done, [3:1] reset handshake
+                                       busy on lnk6, lnk5, lnk2
+0x010  DESC_ERRORS    RO   0           descriptors with an unknown code or link 3
+0x014  SETUP_COUNT    RO   0           SETUP operations done
+0x018  RELEASE_COUNT  RO   0           descriptors released to retry lists
+0x01C  RETRY_COUNT    RO   0           descriptors sent on the retry port
+====== ============== ==== =========== ==============================================
+
+Each link has the registers below at base 0x100 (lnk6), 0x200 (lnk5) and 0x300
+(lnk2).
+
+====== ============== ==== ======= ==================================================
+Offset Name           Type Reset   Content
+====== ============== ==== ======= ==================================================
+0x00   BA_RESPONSE    RW   48      [15:0] BlockAck response time, us
+0x04   BEACON_INT     RW   100     [15:0] beacon interval, TU
+0x08   NEXT_TBTT      RW   0       write loads the next TBTT, read returns it
+0x0C   TSF_LO         RW   0       write stages TSF[31:0], read returns TSF[31:0]
+                                   and takes a snapshot of TSF[63:32]
+0x10   TSF_HI         RW   0       write loads the TSF with the staged low word,
+                                   read returns the snapshot
+0x14   QUIET_CTRL     RW   1       [0] quiet element output enable
+0x18   SP_START       RO   0       TSF[31:0] of the next SP start
+0x1C   SP_STATUS      RO   0       [0] an SP is scheduled
+0x20   BA_COUNT       RO   0       BA operations done
+0x24   MARK_COUNT     RO   0       MARK operations done
+0x28   CUT_COUNT      RO   0       cut commands written
+0x2C   BA_DROPS       RO   0       BlockAck records dropped
+0x30   EVENT_ERRORS   RO   0       MPDU events dropped or reserved
+====== ============== ==== ======= ==================================================
+
+Counters are 32 bits wide and wrap. They count on core_clk next to their events, so
+an event of one core cycle is never missed. ctl_rst_n returns every RW register to
+its reset value and does not clear the counters or the TSF. core_rst_n clears the
+counters and the TSF and leaves the RW registers as they are.
+
+9 Where requests meet
+=====================
+
+The table below gives the outcome wherever two requests can meet on one address or
+resource.
+
+================================== ==============================================
+Requests                           Outcome
+================================== ==============================================
+BA, MARK and SETUP on one flow     Taken one at a time in the order of section
+                                   5.3. Each sees the row left by the one before,
+                                   however close together they arrive.
+Enqueue and dequeue on one retry   The dequeue returns the oldest descriptor. An
+list in one slot                   empty list that receives one returns it on the
+                                   next dequeue. Nothing is lost or repeated.
+Host SCHED_WRITE and the engine's  The host write wins. The engine's update of
+update of one row                  that entry is cancelled and the walk restarts,
+                                   so the entry keeps the host's value.
+AXI4-Lite write and read of one    When both are accepted in the same ctl_clk
+register                           cycle the read returns the value before the
+                                   write.
+Counter read while its event fires The read returns the count before or after the
+                                   event, never a mixture.
+TSF_LO read while TSF carries      TSF_LO and TSF_HI together give one TSF value.
+Descriptor, BlockAck or MPDU event The region wakes and the transfer completes
+arriving while its region's clock  exactly once. desc_tready is low until the
+gate is closed                     region is clocked again.
+Two links' BlockAcks completing in All are reconciled, each within 7 core cycles
+the same cycle                     of leaving its crossing.
+================================== ==============================================
+
+10 Resets of one domain
+=======================
+
+Each domain can be reset alone. The table below gives what each reset does.
+
+============ ===================================================================
+Reset        Effect
+============ ===================================================================
+core_rst_n   Clears every core_clk register, the TSFs, counters, schedule valid
+             bits, window starts and the retry lists. After release every
+             scoreboard row and queue-state word is cleared before desc_tready
+             rises (STATUS[0]). Each link crossing is emptied through its reset
+             handshake. The link side then drops a cut command not yet accepted.
+ctl_rst_n    Returns the RW registers to their reset values. Core traffic goes on.
+lnkN_rst_n   Clears the lnkN_clk side of that link's crossing. The core side
+             drops that link's partial BlockAck beats, the open A-MPDU and its
+             queued MARK, and empties the crossing. Other links go on.
+============ ===================================================================
+
+While a reset is asserted, no port behind it completes a transfer: ready and valid
+outputs are low from the first edge. While a link crossing's reset handshake runs
+(STATUS[3:1]), lnkN_mpdu_ready, lnkN_ba_ready and lnkN_cut_valid are low. The first
+transfer after a reset can complete on the first edge at which the outputs are high
+again. After a reset of either side, MPDU events are dropped until the next START,
+and a BlockAck record that was cut short is dropped by the five-beat rule of
+section 5.1. A complete record that starts after the reset is reconciled.
