@@ -133,15 +133,25 @@ Row     Bits    Field
 
 An entry takes part in the schedule only while its valid bit is set. SCHED_ENABLE
 sets or clears it. Core reset clears every valid bit, and the table content is
-undefined after power-up, so an entry must be written before it is enabled.
+undefined after power-up, so both rows of an entry must be written before it is
+enabled.
 
-The engine of each link walks its valid entries and holds the next SP: the entry
-with the smallest wake time whose SP has not yet ended. An SP has ended when
-TSF[31:0] has reached wake time plus SP duration. When an SP of an entry with a
-non-zero interval ends, the engine adds the interval to the entry's wake time in
-the table. The new next SP is visible in SP_START within 300 core cycles of the TSF
-value, table write or valid-bit change that moves it. SP_STATUS[0] is 0 while no
-valid entry has an SP to come.
+An SP of an entry has ended when TSF[31:0] - (wake time + SP duration), read as a
+signed 32-bit value, is 0 or more. The engine of each link walks its valid entries
+and holds the next SP: among the valid entries whose SP has not ended, the one with
+the smallest wake time - TSF[31:0], read as a signed 32-bit value, and the lowest
+entry number on a tie. An SP in progress therefore stays the next SP until it ends.
+When the SP of an entry with a non-zero interval has ended, the engine adds the
+interval to the entry's wake time in the table, once per walk, until the SP has not
+ended. An entry with interval 0 whose SP has ended is ignored until it is written
+again. The new next SP is visible in SP_START within 300 core cycles of the TSF
+value, table write or valid-bit change that moves it. SP_STATUS[0] is 1 while some
+valid entry has an SP that has not ended. SP_START keeps its last value while
+SP_STATUS[0] is 0.
+
+The member flows of the next SP are exempt from truncation (section 4.2). Intervals
+are in microseconds, so they suit the short service periods of latency-sensitive
+traffic, up to 65.5 ms.
 
 3.2 Flow set-up and tear-down
 -----------------------------
@@ -186,7 +196,9 @@ must not decrease within an A-MPDU. An A-MPDU has at most 256 MPDUs. END makes t
 A-MPDU final: n_sent is the number of leading MPDUs that the TX controller actually
 transmitted (0 to the number of MPDU events). MPDU and END events that arrive
 before any START after a reset of either side, or after an END, are dropped and
-counted in EVENT_ERRORS.
+counted in EVENT_ERRORS, and so is an MPDU event beyond the 256th. An n_sent larger
+than the number of MPDU events is taken as that number. With decreasing end offsets
+the cut still follows the rule of section 4.2.
 
 The link must accept the END event of an A-MPDU at lnkN_mpdu before it sends the
 first beat of that A-MPDU's BlockAck.
@@ -198,11 +210,12 @@ W is the MPDU window, the parameter MPDU_WINDOW, 48 in this block. The truncatio
 unit holds the end offsets of MPDUs 0 to W-1 of the open A-MPDU and the end offset
 of its latest MPDU, whatever its index. In every core cycle it computes
 
-    limit = SP start - PPDU start - BA_RESPONSE
+    limit = (SP start - PPDU start - BA_RESPONSE) mod 2^24
 
-in 24-bit modulo arithmetic, read as a signed 25-bit value, from the link's next SP
-and its BA_RESPONSE register. MPDU i fits when its end offset is at most limit.
-With no SP scheduled (SP_STATUS[0] = 0) every MPDU fits.
+read as a signed 24-bit value, from the link's next SP and its BA_RESPONSE
+register. MPDU i fits when limit is not negative and its end offset is at most
+limit. Every MPDU fits when no SP is scheduled (SP_STATUS[0] = 0), or when the
+A-MPDU's flow is a member flow of the next SP.
 
 The cut value has a count k and a no-cut flag:
 
@@ -229,12 +242,14 @@ Bits    Field
 [15:12] zero
 ======= =========================================================================
 
-A command is written toward the link after the first MPDU event of every A-MPDU,
-and after every later change of the cut value while the A-MPDU is open (up to its
-END). When the link has not yet accepted a command and a newer one is written, the
-newer one replaces it, so intermediate values can be lost, but the last value of
-every A-MPDU is always delivered. Commands are delivered in the order written and
-CUT_COUNT counts the commands written.
+A command is made after the first MPDU event of every A-MPDU, and after every
+later change of the cut value while the A-MPDU is open (up to its END). CUT_COUNT
+counts the commands made. Commands enter a crossing queue of four entries and every
+command in the queue is delivered, in order, with valid and data held until the
+link accepts it. While the queue is full, the newest command waits in the
+truncation unit and replaces an older waiting command of the same A-MPDU, so
+intermediate values can be lost but the last value of every A-MPDU is delivered.
+A START drops a waiting command of the previous A-MPDU.
 
 5 BlockAck records and reconciliation
 =====================================
@@ -260,10 +275,13 @@ is waiting for its BlockAck. Three operations change a row.
   SN + n_sent - 1, and releases the MPDUs that were cut, SN + n_sent to
   SN + total - 1 (total being the number of MPDU events), to retry at once. An
   A-MPDU that was cut completely is therefore released whole.
-- BA is made from a BlockAck record. Every set bit for an SN from the window start
-  up to SSN - 1 is released as unacknowledged. Every set bit for an SN from SSN to
-  SSN + 255 whose bitmap bit is 0 is released. Every set bit whose bitmap bit is 1
-  is cleared. The window start becomes SSN. A BlockAck for a flow with nothing
+- BA is made from a BlockAck record. A set bit at position p stands for the SN s
+  from the window start ws to ws + 255 with s mod 256 = p. With
+  d = (SSN - ws) mod 4096, a BlockAck with d of 2048 or more is older than the
+  window and changes nothing. Otherwise each set bit is released as
+  unacknowledged when (s - ws) mod 4096 is less than d, is cleared when bitmap
+  bit (s - SSN) mod 4096 is 1, and is released when that bit is 0. The window
+  start becomes SSN, and the row is left empty. A BlockAck for a flow with nothing
   outstanding releases nothing.
 - SETUP is made from FLOW_SETUP or FLOW_TEARDOWN (section 3.2).
 
@@ -304,11 +322,13 @@ Bits     Field
 ======== ========================================================================
 
 Descriptors of one link and flow leave in release order, and within one operation
-in increasing SN order from the window start (BA) or the first cut SN (MARK).
-Non-empty flows are served round-robin. The retry queue manager holds 256
-descriptors. While it is full, releases wait and the reconciliation pipeline stops
-taking operations, so no descriptor is lost. The port sustains one descriptor every
-4 core cycles while retry_ready is high.
+in increasing SN order from the window start (BA) or the first cut SN (MARK). The
+list of a link and flow has index 64 x link + flow. Non-empty lists are served
+round-robin in increasing index, starting after the list served last. The retry
+queue manager holds 256 descriptors. While it is full, releases wait and the
+reconciliation pipeline stops taking operations, even those that release nothing,
+so no descriptor is lost. The TSF in a descriptor is taken when it enters its list.
+The port sustains one descriptor every 4 core cycles while retry_ready is high.
 
 7 Quiet elements
 ================
@@ -336,18 +356,23 @@ fields are
 - period = interval / B when the SP's interval is a non-zero multiple of B and the
   quotient is at most 255, else 0.
 
-No element is offered when QUIET_CTRL[0] is 0, when no SP is scheduled, when S is
-before T_b, or when k + 1 exceeds 255. The next TBTT is loaded by NEXT_TBTT and
-advances by B each time TSF[31:0] reaches it. An element is offered whenever its
-value changes. It is held until accepted, and a newer value replaces one that has
-not been accepted.
+No element is offered when QUIET_CTRL[0] is 0, when BEACON_INT is 0, when no SP
+is scheduled, when S is before T_b, or when k + 1 exceeds 255. The next TBTT is
+loaded by NEXT_TBTT. While TSF[31:0] - T_b, read as a signed 32-bit value, is 0 or
+more, T_b advances by B, so after core reset (TSF and T_b both 0) it reads B. An
+element is offered whenever its value changes. Unlike the other output streams,
+quietN_data can change while quietN_valid is high, because a newer element
+replaces one that has not been accepted, and quietN_valid falls when no element is
+due.
 
 8 Registers
 ===========
 
-Addresses are byte offsets. A mapped address answers OKAY, and an unmapped one
-answers SLVERR with read data 0. Writes to read-only registers are ignored with
-OKAY. The global registers are listed below.
+Addresses are byte offsets, and address bits [1:0] are ignored. A mapped address
+answers OKAY, and an unmapped one answers SLVERR with read data 0. Writes to
+read-only registers are ignored with OKAY. Bits not listed read 0. A byte without
+its write strobe keeps its previous value (for TSF_LO and TSF_HI, the value last
+written). The global registers are listed below.
 
 ====== ============== ==== =========== ==============================================
 Offset Name           Type Reset       Content
@@ -388,8 +413,10 @@ Offset Name           Type Reset   Content
 
 Counters are 32 bits wide and wrap. They count on core_clk next to their events, so
 an event of one core cycle is never missed. ctl_rst_n returns every RW register to
-its reset value and does not clear the counters or the TSF. core_rst_n clears the
-counters and the TSF and leaves the RW registers as they are.
+its reset value and changes neither the counters, the TSF nor the next TBTT.
+core_rst_n clears the counters, the TSF and the next TBTT and leaves the RW
+registers as they are. A TSF load restarts the prescaler. STATUS[0] is 0 from core
+reset until the clearing is done.
 
 9 Where requests meet
 =====================

@@ -1,0 +1,301 @@
+=============
+Design Review
+=============
+
+The plan of pewaukee-rtwt was reviewed before any design work by reviewers who had
+no part in it and who were given only the requirements and the plan. They worked
+concrete cases through it, recomputed its budgets, and reported only faults that
+they could show with a failing case. Findings D1 to D12 come from that review. The
+plan was then fixed, and the fixed plan was reviewed again in the same way. The
+second review gave cases S1 to S5, which were fixed in turn. The pewaukee-rtwt
+Specification describes the design with every fix in place.
+
+1 Findings
+==========
+
+Each finding is listed below with its failing case, severity, fix and the test or
+run that covers it. Test names are runs of the testbench (``+test=NAME``) and cases
+within them (``run/case``). The Murphi models are described in Models.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 8 30 25
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - D1
+     - W = 48 and a 64-MPDU A-MPDU. With the SP far away, and with the SP start
+       just after MPDU 47 (the 48th), the unit registers 48 both times, so the TX
+       controller cannot tell no cut from a cut after the 48th MPDU.
+     - high
+     - trunc_unit also keeps the end offset of the latest MPDU, beyond W too, and
+       sets a separate no-cut bit when it fits.
+     - ``trunc/beyond_window``, ``trunc/cut_at_window``, ``trunc/arriving``
+   * - D2
+     - The shared gate is closed with desc_tready registered high. A descriptor
+       completes at the port on an edge that never reaches the register, so it is
+       lost, and a held output valid repeats on every edge.
+     - high
+     - Ready and valid at a gated region's ports are ANDed with its registered
+       enable. An arriving valid wakes the region and a pending output valid keeps
+       it awake.
+     - ``gating/desc_wake``, ``gating/ba_wake``, ``gating/quiet_stall``
+   * - D3
+     - lnk5 flow 9 leaves with SN 1,000 to 1,047 outstanding and is set up again at
+       SN 0. Its first BlockAck releases SN 232 to 255, which the new flow never
+       sent. After a core reset the rows keep old or unknown contents.
+     - high
+     - SETUP writes a zero row and the new window start through the same pipeline,
+       and frees the flow's retry list in order. After a core reset every row and
+       queue-state word is cleared before the feeding ports raise ready. Schedule
+       entries count only through a valid map in flops.
+     - message model, ``recon/flow_reuse``, ``recon/ba_nothing_outstanding``,
+       ``retry/teardown_flush``, ``reset_core/after_clear``, four-state reset
+       simulation, netlist runs with SRAM models started from random contents
+   * - D4
+     - With seven fixed stages and reads on one parity per scoreboard, a lone
+       BlockAck on the wrong parity writes in cycle 8, and back-to-back records on
+       one flow or two links on one parity take 9 or 10.
+     - high
+     - Four stages with the read requested in the cycle of the last beat. A record
+       leaves its crossing only when granted, no issue goes to a scoreboard three
+       cycles after the previous one, and the bypass covers issues one and two
+       cycles apart.
+     - pipeline model, RTL assertion that every BA writes within 7 cycles of
+       leaving the crossing, ``recon/back_to_back_flow``,
+       ``recon/ba_against_mark``, ``recon/three_links``
+   * - D5
+     - A one-cycle core strobe launched on a ctl_clk edge is gone by the next
+       ctl_clk edge, so a ctl_clk retry counter counts all or none of the
+       descriptors, depending on the divider phase.
+     - medium
+     - Counters and sticky bits are kept on core_clk beside their sources and read
+       over the synchronous path.
+     - ``+test=workload``, ``axil/counters_both_phases``
+   * - D6
+     - The lnk2 cut crossing is empty at pointer 5. core_rst_n alone clears the
+       write pointer to 0, and lnk2 sees the change before any request, finds the
+       FIFO not empty and sends a stale cut.
+     - high
+     - The side in reset freezes its pointer and requests. The other side drops its
+       state, clears its pointer and acknowledges, and the side in reset clears its
+       pointer on the acknowledge.
+     - message model, ``reset_links/full_crossings``,
+       ``reset_core/full_crossings``
+   * - D7
+     - lnk5 has delivered beats 1 to 3 of a BlockAck when lnk5_rst_n is asserted.
+       ba_assembler then builds a record from old and new beats, and trunc_unit
+       keeps the offsets of an A-MPDU that was cut short.
+     - high
+     - The handshake clears the link's ba_assembler, trunc_unit window and queued
+       MARK. MPDU events are dropped up to the next START, and a record whose last
+       beat is not its fifth is dropped.
+     - message model, ``reset_links/mid_blockack``, ``reset_links/mid_ampdu``,
+       ``reset_core/mid_blockack``, ``reset_core/mid_ampdu``
+   * - D8
+     - core_rst_n falls with desc_tvalid high, and desc_tready, a register with
+       synchronous reset, is still high on the next edge, so the host retires a
+       descriptor that is discarded.
+     - medium
+     - Every ready and valid output is the AND of its register and the
+       synchronized reset, which asserts at once.
+     - ``reset_core/valid_held``, ``reset_ctl/valid_held``,
+       ``reset_links/valid_held``, ``reset_core/first_cycle``,
+       ``reset_ctl/first_cycle``, ``reset_links/first_cycle``
+   * - D9
+     - The east column, 22 x 151 um, would be 81% full with link_cdc and
+       trunc_unit before buffers and trees, and the north-centre zone leaves about
+       1,150 um2 for a retry_mgr of 1,574 um2.
+     - high
+     - Zones are sized from the estimate at no more than 60% local use, with a
+       34 um east column and a full-height retry and ingress zone.
+     - first placement, with utilization per zone and the layout picture
+   * - D10
+     - Enable registers on the ungated spine see the clock at about 135 ps and the
+       leaves at 325 ps, a skew of about 190 ps against 80 ps, and the TSF
+       counters and synchronizers show the same spread.
+     - high
+     - Ungated registers hang on ungated branches balanced to the leaf latency.
+       The enable path then keeps about 824 ps of slack at SS with no exception.
+     - first clock tree run, skew over every core_clk sink including ungated ones,
+       and the enable paths in its slack report
+   * - D11
+     - The link gates cannot sit west of the scoreboards, so the trunk is 250 to
+       300 um. That gives 353 to 381 ps of insertion delay, and 371 to 400 ps with
+       the 5% late derate, against 350 ps.
+     - high
+     - The three link gates sit together at the east end of the spine, the trunk
+       rate is taken from the library, and the budget carries the derate (320 of
+       350 ps).
+     - first clock tree run, insertion delay per region at SS with derates
+   * - D12
+     - 1,127 SRAM inputs at five hold buffers each and about 4,900 buffers on shift
+       paths add about 26% to 45,100 cells, so the block lands near 57,000
+       instances.
+     - medium
+     - The HB delay cells are freed for hold repair, the estimate carries hold
+       buffers on their own line, and W is set from the measured growth.
+     - first placement and first clock tree run, placed instances and hold
+       buffers by kind
+   * - S1
+     - Every MPDU of an A-MPDU is cut (n_sent = 0). MARK set the bits of sent and
+       cut MPDUs alike and left their release to the BlockAck. No BlockAck comes
+       for an A-MPDU that was not sent, so its MPDUs are never released.
+     - high
+     - MARK sets only the sent MPDUs' bits and releases the cut ones at once
+       through its reserved release record.
+     - message model, ``recon/full_cut``
+   * - S2
+     - The retry port stalls and the pipeline stops issuing. When it resumes, the
+       BA has priority over the waiting MARK of its own A-MPDU and finds the bits
+       not yet set. An unacknowledged MPDU is then not released with its
+       BlockAck, and is lost when the flow sends no further BlockAck.
+     - high
+     - A link's waiting MARK is issued before that link's BA, with the BA's
+       priority, and a BA waits while its link has a MARK queued.
+     - message model, pipeline model, ``retry/stall_mark_order``
+   * - S3
+     - Two successive A-MPDUs have the same cut value. No command is sent for the
+       second one, so the TX controller has no cut for it.
+     - high
+     - A command is sent after the first MPDU event of every A-MPDU, whatever the
+       previous value, and carries the A-MPDU's 4-bit tag.
+     - ``trunc/same_index``
+   * - S4
+     - lnk6_rst_n is asserted while the link and shared regions are gated off. The
+       core side never sees a clock edge to drop its state and acknowledge, so the
+       link hangs.
+     - high
+     - A synchronized reset request wakes the link region and the shared region
+       and keeps both clocked until request and acknowledge have fallen.
+     - ``reset_links/gated_region``
+   * - S5
+     - After a reset handshake the core side dropped beats up to the next
+       lnkN_ba_last. When the link side was reset between records, that drop took
+       the first complete BlockAck after the reset.
+     - medium
+     - Only a partial record (fewer than five beats) is dropped, by the five-beat
+       rule. The unconditional drop up to the next lnkN_ba_last is removed.
+     - message model, ``reset_links/first_blockack``,
+       ``reset_core/first_blockack``
+
+2 Model coverage
+================
+
+The two Murphi models cover the findings below. Each counterexample that they find
+also becomes a testbench case, listed in Models.
+
+=============== ==========================================================
+Model           Findings covered
+=============== ==========================================================
+message model   D3, D6, D7, S1, S2, S5
+pipeline model  D4, S2
+=============== ==========================================================
+
+3 Testbench cases
+=================
+
+The cases named above are listed below with what each one drives and checks.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Case
+     - Stimulus and check
+   * - ``trunc/beyond_window``
+     - A-MPDU of 64 MPDUs with the SP far away. The cut shows no-cut with count W.
+   * - ``trunc/cut_at_window``
+     - A-MPDU of 64 MPDUs with the SP start such that MPDU W-1 fits and MPDU W
+       does not. The cut shows count W with no-cut clear.
+   * - ``trunc/arriving``
+     - Cut values checked after every MPDU event while an A-MPDU longer than W is
+       still arriving, with the SP start moved in between.
+   * - ``trunc/same_index``
+     - Two successive A-MPDUs with equal cut values and different tags. One
+       command arrives for each, with its own tag.
+   * - ``gating/desc_wake``
+     - Idle until every gate has closed, then a descriptor in the first cycle.
+       It is taken exactly once.
+   * - ``gating/ba_wake``
+     - Idle until every gate has closed, then a BlockAck in the first cycle. It
+       is reconciled exactly once.
+   * - ``gating/quiet_stall``
+     - quietN_ready held low across the idle time after an element is offered.
+       The element is delivered exactly once when ready rises.
+   * - ``recon/flow_reuse``
+     - A flow torn down with MPDUs outstanding and set up again at SN 0. Its first
+       BlockAck releases nothing of the old flow.
+   * - ``recon/ba_nothing_outstanding``
+     - A BlockAck for a flow with nothing outstanding releases nothing.
+   * - ``recon/back_to_back_flow``
+     - BlockAcks back to back on one flow. Each is written within 7 cycles of
+       leaving its crossing and sees the row left by the one before.
+   * - ``recon/ba_against_mark``
+     - A BlockAck and a MARK of one link ready in the same cycle.
+   * - ``recon/three_links``
+     - BlockAcks of all three links complete in the same cycle.
+   * - ``recon/full_cut``
+     - An A-MPDU with n_sent = 0. Every MPDU is released at once, and none is
+       released again by a later BlockAck.
+   * - ``retry/stall_mark_order``
+     - retry_ready held low until the pipeline stops, then the END and BlockAck
+       of one A-MPDU, then retry_ready raised. Every unacknowledged MPDU leaves
+       exactly once.
+   * - ``retry/teardown_flush``
+     - Tear-down of a flow with descriptors queued. No descriptor of the old flow
+       leaves after one of the new flow.
+   * - ``reset_core/after_clear``
+     - Descriptors and BlockAcks from the first cycle in which desc_tready rises
+       after a core reset.
+   * - ``reset_core/full_crossings``
+     - core_rst_n alone with every crossing of every link non-empty. No stale
+       event, beat or cut appears.
+   * - ``reset_core/mid_blockack``
+     - core_rst_n alone in the middle of a BlockAck. The partial record is
+       dropped.
+   * - ``reset_core/mid_ampdu``
+     - core_rst_n alone in the middle of an A-MPDU. Events are dropped up to the
+       next START, and the next A-MPDU is cut correctly.
+   * - ``reset_core/valid_held``
+     - core_rst_n asserted with every core_clk input valid held high. Nothing is
+       accepted from that edge on.
+   * - ``reset_core/first_cycle``
+     - An access at every core_clk port in the first cycle after the reset and the
+       clearing end.
+   * - ``reset_core/first_blockack``
+     - A complete BlockAck sent right after the handshake of a core reset is
+       reconciled.
+   * - ``reset_ctl/valid_held``
+     - ctl_rst_n asserted with axil_awvalid, axil_wvalid and axil_arvalid held
+       high. Nothing is accepted from that edge on.
+   * - ``reset_ctl/first_cycle``
+     - An AXI4-Lite access in the first cycle after ctl_rst_n ends. RW registers
+       read their reset values, and the TSF keeps counting without a load.
+   * - ``reset_links/full_crossings``
+     - Each lnkN_rst_n alone with every crossing of that link non-empty. No stale
+       event, beat or cut appears, and the other links go on.
+   * - ``reset_links/mid_blockack``
+     - Each lnkN_rst_n alone in the middle of a BlockAck. The partial record is
+       dropped and the next one is reconciled.
+   * - ``reset_links/mid_ampdu``
+     - Each lnkN_rst_n alone in the middle of an A-MPDU. Its window and queued
+       MARK are dropped, and no cut is sent until the next A-MPDU.
+   * - ``reset_links/valid_held``
+     - Each lnkN_rst_n asserted with lnkN_mpdu_valid and lnkN_ba_valid held high.
+       Nothing is accepted from that edge on.
+   * - ``reset_links/first_cycle``
+     - An access at every port of the link in the first cycle after the reset and
+       its handshake end.
+   * - ``reset_links/gated_region``
+     - Each lnkN_rst_n asserted after every gate has closed. The handshake ends
+       and the link carries traffic again.
+   * - ``reset_links/first_blockack``
+     - A complete BlockAck sent right after the handshake of a link reset is
+       reconciled.
+   * - ``axil/counters_both_phases``
+     - Every counter compared with the bench's own count, with the divider
+       started in each of its two phases.

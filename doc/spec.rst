@@ -1,0 +1,589 @@
+===========================
+pewaukee-rtwt Specification
+===========================
+
+pewaukee-rtwt is the restricted-TWT and quieting controller of a tri-band Wi-Fi 7
+access point. It serves the 6, 5 and 2.4 GHz links in multi-link operation from one
+800 MHz core clock. For each link it walks the R-TWT schedule against the link's
+TSF, cuts the A-MPDU in flight so that it ends with its BlockAck before the next
+service period (SP) starts, and offers a quiet element for the next beacon. For all
+links together it reconciles every BlockAck with the MPDUs that were sent and cut,
+and returns unacknowledged and unsent MPDUs to the host as retry descriptors.
+
+The block is one flat level, ``pewaukee_rtwt``, in ASAP7 with about 50,000 placed
+instances and eight SRAMs. Ports, formats, registers and ordering rules at the ports
+are given in Interface, and the floorplan and the sizes measured from layout in
+Physical Design.
+
+1 Design
+========
+
+1.1 Units
+---------
+
+The block is built from the units below. Each is one module file. The three copies
+of a per-link unit are instances of one module, named ``u_<unit>_lnk6``,
+``u_<unit>_lnk5`` and ``u_<unit>_lnk2``. W is the parameter ``MPDU_WINDOW``, 48 in
+this block and accepted from 32 to 64.
+
+============= ====== ================ ========= ==========================================
+Unit          Copies Clock            Region    Function
+============= ====== ================ ========= ==========================================
+link_cdc      3      lnkN_clk,        link N    MPDU event, BlockAck and cut crossings,
+                     core_clk                   reset handshake
+ba_assembler  3      core_clk         link N    five beats into one BlockAck record
+trunc_unit    3      core_clk         link N    window of end offsets, cut index every
+                                                cycle, MARK at the end of an A-MPDU
+sched_engine  3      core_clk         shared    schedule walk, next SP, TSF counter
+                                                (TSF ungated)
+quiet_arm     3      core_clk         shared    quiet element for the next beacon
+ba_recon      1      core_clk         shared    scoreboard pipeline, release queue
+retry_mgr     1      core_clk         shared    release serializer, retry lists, retry
+                                                port
+desc_ingress  1      core_clk         shared    host descriptors
+axil_regs     1      ctl_clk          none      AXI4-Lite register file
+clk_rst       1      all              ungated   divider, test clock muxes, regional
+                                                gates and enables, reset synchronizers
+============= ====== ================ ========= ==========================================
+
+SRAMs, clock gates, clock muxes, the divider and synchronizers are used only through
+the wrappers ``sram_*``, ``clk_gate``, ``clk_mux``, ``clk_div2``, ``sync_2ff`` and
+``rst_sync``.
+
+1.2 Data flow
+-------------
+
+MPDU events enter on the east edge at each link's clock and cross to core_clk in
+link_cdc. The link's trunc_unit keeps the end offsets of the open A-MPDU and compares
+them in every cycle with the next SP start from the link's sched_engine. The
+resulting cut command crosses back to the link clock. At the END event trunc_unit
+queues a MARK for the A-MPDU.
+
+BlockAck beats enter on the east edge, cross in link_cdc and are assembled by
+ba_assembler into records of flow, SSN and a 256-bit bitmap. ba_recon takes BA and
+MARK operations from the three links and SETUP operations from desc_ingress through
+one arbiter into a four-stage read-modify-write of the link's scoreboard. Each
+operation leaves a release record, which retry_mgr turns into one retry descriptor
+per released MPDU. The descriptors leave on the north edge.
+
+Host descriptors enter on the north edge. desc_ingress writes schedule rows and
+valid bits to the sched_engines and sends SETUP operations to ba_recon. The
+sched_engines feed the next SP to trunc_unit and quiet_arm, and quiet_arm offers
+the quiet elements on the west edge. axil_regs on ctl_clk holds the configuration
+and reads the counters and status that are kept on core_clk.
+
+2 Units
+=======
+
+2.1 link_cdc and ba_assembler
+-----------------------------
+
+Each link_cdc contains three asynchronous FIFOs with Gray-coded pointers and
+two-flop synchronizers, and the reset handshake of section 4.4. The MPDU event and
+BlockAck FIFOs are eight entries deep and are written on the link clock. The cut
+FIFO is four entries deep and is written on core_clk. Schemes, depths and
+constraints of every crossing are in Clock-Domain Crossings.
+
+ba_assembler takes beats 0 to 3 of a record into registers as they arrive. When
+beats 0 to 3 are held and the fifth beat is at the crossing output, it presents the
+record to ba_recon with the fifth beat still in the FIFO. The beat is popped only in
+the cycle in which ba_recon grants the record. A record whose lnkN_ba_last does not
+come exactly on its fifth beat is dropped as described in Interface, section 5.1,
+and counted in BA_DROPS.
+
+2.2 trunc_unit
+--------------
+
+For the open A-MPDU of its link, trunc_unit holds the registers below.
+
+=================== ======== ====================================================
+Register            Bits     Content
+=================== ======== ====================================================
+offset[0..W-1]      16 each  end offset of MPDU i, with a valid bit
+latest_end          16       end offset of the latest MPDU, whatever its index
+total               9        number of MPDU events since START
+ppdu_start          24       PPDU start time from START
+tag, flow, ssn      4, 6, 12 from START
+open                1        START seen and END not yet taken
+=================== ======== ====================================================
+
+An event is decoded at the crossing output and written into these registers on the
+edge that pops it. START clears the valid bits and loads the other fields. An MPDU
+event with index below W writes its slot, and every MPDU event writes latest_end
+and increments total. END clears ``open`` and queues the MARK (flow, SSN, n_sent,
+total). An n_sent above total is taken as total. The MARK queue holds two MARKs,
+and an END is left in the crossing while the queue is full. Events that arrive
+while ``open`` is clear, other than START, are dropped and counted in EVENT_ERRORS.
+
+The cut register is computed in one cycle. The limit is formed from the SP start
+register of sched_engine, ppdu_start and the BA_RESPONSE register as given in
+Interface, section 4.2. All W slots and latest_end are compared with it in
+parallel, a priority encoder picks the highest fitting slot, and the cut register
+takes the result on the next edge. The path runs from the slots, the SP start
+register and the BA_RESPONSE register to the cut register with no exception, so a
+new offset or SP start is in the cut register one cycle after it is registered. The
+SP start register sits in the schedule zone in the west centre, so this path also
+crosses the block from west to east.
+
+Bit 7 of the cut value is the no-cut code. It is set when latest_end fits, and the
+count then holds the number of MPDUs received, at most W. When latest_end does not
+fit, bit 7 is clear and the count is one more than the highest fitting slot, or 0.
+A cut after MPDU W-1 (count W, bit 7 clear) is therefore never confused with an
+A-MPDU that needs no cut (count W, bit 7 set), also while the A-MPDU is still
+arriving or is longer than W.
+
+A command (cut value and tag) is placed in a pending register after the first MPDU
+event of every A-MPDU, even when the cut value equals the last command of the
+previous A-MPDU, and after every later change of the cut value until END. A newer
+command overwrites the pending register until the cut crossing takes it, so the
+link always receives the latest command. CUT_COUNT counts the commands placed,
+which depend only on the events and the SP start, not on when the link accepts
+them.
+
+2.3 ba_recon
+------------
+
+ba_recon keeps three scoreboards (one 64 x 256 SRAM per link) and a 12-bit window
+start for each of the 192 link and flow pairs in flops. A row is circular and is
+indexed by SN modulo 256. Three operations use the pipeline:
+
+- BA merges a BlockAck record. Each outstanding SN within [SSN, SSN+255] follows its
+  bitmap bit (1 clears it, 0 releases it), every other outstanding SN is released,
+  and the window start becomes SSN. This is the rule of Interface, section 5.2, and
+  it also gives a defined result for a record whose SSN is behind the window start.
+- MARK sets the bits of the sent MPDUs [SSN, SSN+n_sent) and releases the cut MPDUs
+  [SSN+n_sent, SSN+total) at once through its own release record. An A-MPDU that
+  was cut completely is therefore released whole, and nothing is left without a
+  BlockAck to release it.
+- SETUP writes a zero row and the new window start, and sends a flush record.
+
+The pipeline stages are counted from the cycle in which the record's last beat
+leaves the crossing. The header beat carries flow and SSN, so the read is requested
+in the cycle of the last beat.
+
+===== ==========================================================================
+Cycle Work
+===== ==========================================================================
+C1    grant, last beat popped, window start lookup, hazard compare, read request
+C2    read data registered beside the macro, bitmap rotated by SSN[7:0]
+C3    bypass select, range mask from the window start, merge, release vector and
+      new window start, merged row registered beside the macro
+C4    scoreboard write, release record into the release queue
+===== ==========================================================================
+
+A BA is written in C4, the fourth cycle counted from the one in which its last
+beat leaves the crossing. No cycle is spent waiting between crossing output and
+write, because the beat is popped only on its grant.
+
+Each scoreboard is single-ported. The read of an operation and its write are three
+cycles apart, so an operation is never issued to a scoreboard three cycles after the
+previous issue to that scoreboard. An operation in C3 takes its row and window start
+from the bypass when an operation on the same scoreboard and flow was issued one or
+two cycles earlier. The bypass has two sources: the row in C4 (issued one cycle
+earlier) and a register that holds the row written in the previous cycle (issued
+two cycles earlier). The younger source wins when both match.
+
+The arbiter serves the three links round-robin and SETUP only in a cycle in which no
+link operation can be issued. Within a link a waiting MARK is issued before the
+link's BA, with the BA's priority. A BA is held back while its link has a MARK
+queued or trunc_unit is holding an END that it cannot queue. The last beat of a
+BlockAck enters its crossing at least five link cycles after the END of the A-MPDU
+that it answers, so that END has been taken and its MARK queued before the record
+is complete. A MARK is therefore never overtaken by the BlockAck of its own A-MPDU,
+also while the retry port stalls the pipeline.
+
+The release queue at the output of ba_recon holds four records. An operation is
+issued only when a place in the queue is reserved for its record, so nothing stalls
+after C1. A record with an empty mask, other than a flush, frees its place at C4
+and is not queued. The pipeline Murphi model (Models) checks the issue rule, the
+bypass and the order of MARK and BA.
+
+After a core reset ba_recon writes a zero row to every scoreboard row, 64 cycles
+with the three scoreboards in parallel, before it grants any operation.
+
+2.4 retry_mgr
+-------------
+
+retry_mgr keeps one list per link and flow, index ``{link, flow}``, 192 of 256 used.
+The descriptor pool (256 x 64 SRAM) holds the descriptors and the queue-state SRAM
+(256 x 32) holds head, tail and count of each list. The next pointers (256 x 8) and
+the free list are flops. The free list is linked through the next pointers, and
+reset loads it with every pool entry.
+
+The serializer takes the record at the head of the release queue and turns its
+lowest set mask bit into one descriptor per frame. The SN is the base SN plus the
+bit index modulo 4096, and the link's TSF[31:0] is stamped when the descriptor is
+entered into its list. A flush record splices the whole list ``{link, flow}`` onto
+the free list in one frame and clears its queue-state word. Because records are
+serialized in order, every release of the old flow that was ahead of the SETUP has
+been entered before the flush frees the list.
+
+A fixed frame of four cycles serves one enqueue and one dequeue. The slots are
+given below.
+
+===== ===================== ==============================
+Cycle Queue-state SRAM      Descriptor pool
+===== ===================== ==============================
+0     enqueue read          enqueue write (free entry)
+1     dequeue read
+2     enqueue write
+3     dequeue write         dequeue read (head)
+===== ===================== ==============================
+
+The dequeue picks the next list round-robin from a 256-bit non-empty map in flops,
+among lists that were non-empty when the frame began. When the enqueue and the
+dequeue of one frame use the same list, the dequeue read sees the word before the
+enqueue write, so the dequeue write takes tail and count from the enqueue's new
+word. A flush takes the enqueue slots of its frame, and the dequeue of that frame
+skips the flushed list. A dequeue starts only when the two-entry output buffer has
+room for its descriptor. When the free list is empty the serializer waits, the
+release queue fills, and ba_recon stops issuing.
+
+After a core reset retry_mgr clears every queue-state word, one per cycle, 256
+cycles in all. desc_tready stays low, and ba_recon grants nothing, until both
+clearings are done (STATUS[0]).
+
+2.5 sched_engine
+----------------
+
+Each sched_engine keeps its link's 64-bit TSF on the ungated clock. A prescaler
+advances it once every TSF_PRESCALE core cycles. A write of TSF_HI loads it with
+the written word and the staged TSF_LO.
+
+The schedule table (128 x 64 SRAM) holds 64 entries of two words, and a 64-bit valid
+map in flops marks the entries in use. Core reset clears the map, so stale or
+unknown table contents are never used. A walk visits the valid entries in index
+order, at most two cycles each, and reads word 0. An entry whose SP has ended
+(TSF[31:0] at or past wake time plus duration, compared modulo 2^32 as a signed
+difference) is written back with the interval added to its wake time. An entry with
+interval 0 is left as it is and ignored once its SP has ended. Among the valid
+entries whose SP has not ended, the one with the smallest wake time, taken relative
+to TSF[31:0], becomes the next SP: start, duration, interval and a valid flag. These
+registers feed trunc_unit, quiet_arm and the SP_START and SP_STATUS registers.
+
+A walk starts after reset, after a table write or valid-map change on the link, and
+when the TSF reaches the end of the current SP. The last condition is compared on
+the ungated clock and wakes the shared region. An entry whose SP has still ended
+after one write-back is left out of the choice and advanced again on the next walk,
+so an entry must be written with a wake time that is not in the past.
+
+A host write has priority on the table port. When it hits the row whose word 0 the
+walk holds for write-back, the write-back is cancelled and the walk restarts, so
+the host's value is kept. A walk takes at most 132 cycles, and a restart at most
+doubles that, which keeps the next SP within the 300 cycles given in Interface.
+
+2.6 quiet_arm
+-------------
+
+quiet_arm keeps the link's next TBTT. NEXT_TBTT loads it, and it advances by the
+beacon interval each time TSF[31:0] reaches it. The fields of the element follow
+Interface, section 7. With x = S - T_b in microseconds, the fields come from two
+divisions by BEACON_INT and one shift:
+
+- x shifted right by 10 bits, divided by BEACON_INT, gives k as the quotient and
+  the offset as the remainder,
+- the low 10 bits of x plus D, divided by 1024 and rounded up, give the duration,
+- the interval shifted right by 10 bits, divided by BEACON_INT, gives the period
+  when the low 10 bits of the interval and the remainder are both zero, and the
+  period is 0 otherwise.
+
+A restoring divider produces one quotient bit per cycle. It needs only nine bits
+of k, because a count above 255 gives no element, and it forms the period quotient
+in the same steps. An element is therefore ready within 16 cycles of a change of
+S, D, the interval, T_b, BEACON_INT or QUIET_CTRL. The new element is offered when
+it differs from the last one offered. An element still pending at the port keeps
+the shared region clocked.
+
+2.7 desc_ingress
+----------------
+
+desc_ingress takes one host descriptor into a one-entry register and dispatches it
+in arrival order. SCHED_WRITE is written into the table of its link in the next
+cycle, because a host write has priority over the walk. SCHED_ENABLE sets or
+clears a valid bit in one cycle. FLOW_SETUP and FLOW_TEARDOWN wait for ba_recon to
+grant the SETUP. Descriptors with an unknown code or link 3 are counted in
+DESC_ERRORS and dropped. desc_tready is high when the register is free or is being
+emptied in the same cycle.
+
+2.8 axil_regs
+-------------
+
+axil_regs is the AXI4-Lite slave on ctl_clk. It holds the RW registers of Interface,
+section 8, and one outstanding write and one outstanding read. Counters and status
+are kept on core_clk beside their sources and are read over the synchronous
+core-to-ctl path. A ctl_clk counter would miss events of one core cycle.
+
+The RW registers reach core_clk logic over the synchronous ctl-to-core path as
+static values. TSF and NEXT_TBTT loads are toggles on ctl_clk that the core side
+detects as a change of its own copy. A reset of either domain alone must never load
+the TSF or the TBTT. The core side therefore ignores a toggle change in the first
+cycle after its own reset, while its copy catches up, and ignores every change
+while the synchronized ctl_rst_n is asserted, because that reset clears the
+toggles.
+
+3 Memories
+==========
+
+The eight SRAMs are the platform's single-port fakeram macros. They have typical
+views only, so every figure that rests on them is an estimate, and they are timed
+with a 10% derate. The project writes their behavioural models. The four kinds are
+listed below.
+
+=========================== ====== ================= ======== ============= =======
+Role                        Copies Macro             Words x  Size (um)     Region
+                                                     bits
+=========================== ====== ================= ======== ============= =======
+R-TWT schedule table        3      fakeram7_128x64   128 x 64 16.72 x 21.60 shared
+BlockAck scoreboard         3      fakeram7_64x256   64 x 256 33.25 x 46.80 shared
+retry descriptor pool       1      fakeram_256x64    256 x 64 16.72 x 42.00 shared
+retry queue state           1      fakeram7_256x32   256 x 32 8.36 x 42.00  shared
+=========================== ====== ================= ======== ============= =======
+
+Macro area is 6,805 um2. Read data arrives 218 ps after the clock, 240 ps with the
+derate, and is registered beside the macro before any wide logic. Pins are on M4
+along one vertical edge, so only R0 and MY are used.
+
+4 Clocks, resets and modes
+==========================
+
+4.1 Clocks
+----------
+
+The clocks are listed below. Setup uncertainty is 3% of each period, rounded up to
+the picosecond, and hold uncertainty is 8 ps. The SDC uses these names in every mode.
+
+=========== ================================= =========== =========== =============
+Clock       Source                            Period (ns) Setup unc.  Relation
+                                                          (ps)
+=========== ================================= =========== =========== =============
+core_clk    port core_clk, southwest corner   1.25        38          main
+ctl_clk     divide-by-2 of core_clk, on the   2.5         75          synchronous
+            divider's output cell
+ctl_clk_out ctl_clk on port ctl_clk_out       2.5         75          synchronous
+lnk6_clk    port lnk6_clk                     1.5625      47          asynchronous
+lnk5_clk    port lnk5_clk                     3.125       94          asynchronous
+lnk2_clk    port lnk2_clk                     6.25        188         asynchronous
+=========== ================================= =========== =========== =============
+
+The divider has no reset, so the phase of ctl_clk relative to core_clk is arbitrary
+after power-up, and a reset of any domain leaves it running.
+
+4.2 Modes
+---------
+
+Two modes are signed off. In ``func``, test_mode and scan_en are 0. In ``shift``,
+both are 1 and core_clk runs at 5.0 ns (setup uncertainty 150 ps). Test clock muxes
+bypass the divider and the three link clocks, so that every register runs from the
+core_clk pin, and the four regional gates are held open through their test enable.
+
+4.3 Resets
+----------
+
+Each domain has its own active-low reset input (core_rst_n, ctl_rst_n, lnk6_rst_n,
+lnk5_rst_n, lnk2_rst_n) and a reset synchronizer that asserts at once and releases
+after two edges of the domain's clock. Every other register takes a synchronous reset
+from its domain's synchronizer, because ASAP7 has no scan flop with an asynchronous
+reset. Every ready and valid output is the AND of its register and the synchronized
+reset, so no transfer completes on the first edge of a reset.
+
+The effect of a reset of one domain alone is given below.
+
+=========== ======================================================================
+Reset       Effect inside the block
+=========== ======================================================================
+core_rst_n  Clears every core_clk register, including the TSFs, counters, valid
+            maps, window starts, MARK queues and retry lists, and forces every
+            gate enable on. Each link_cdc raises its request toward the link side.
+            After release, ba_recon zeroes the scoreboards (64 cycles) and
+            retry_mgr clears the queue state (256 cycles) before desc_tready rises
+            or ba_recon grants an operation. The RW registers are kept.
+ctl_rst_n   Returns the RW registers to their reset values and ends any AXI4-Lite
+            access in progress. Core and link traffic goes on with the new values.
+            No TSF or TBTT load takes place.
+lnkN_rst_n  Clears the link side of that link_cdc and raises its request toward
+            core_clk. The core side drops the link's partial beats in
+            ba_assembler, the open A-MPDU in trunc_unit and its queued MARK, and
+            empties the crossing. The other links, the scoreboards and the retry
+            lists are not touched.
+=========== ======================================================================
+
+4.4 Crossing reset handshake
+----------------------------
+
+A reset of one side never clears a crossing pointer directly, because the other
+side would see the pointer move and read stale entries. The handshake runs as
+follows:
+
+1. The side in reset freezes its pointers and raises its request.
+2. The other side, on the synchronized request, drops its partial state for that
+   link (beats held in ba_assembler, the trunc_unit window and queued MARK on the
+   core side, a cut command not yet accepted on the link side), clears its own
+   pointers and raises its acknowledge.
+3. The side that was reset clears its pointers on the synchronized acknowledge,
+   once its own reset has been released, and drops its request.
+4. The other side drops its acknowledge when it sees the request fall.
+
+Both sides hold their valid and ready outputs low from the request until request
+and acknowledge have both fallen. A synchronized link request wakes the link region
+and the shared region and keeps both clocked until request and acknowledge have
+fallen. The core side can then drop state and acknowledge even when both regions
+were gated off.
+
+After the handshake the core side drops MPDU events until the next START. A
+BlockAck record that was cut short by the reset has fewer than five beats and is
+dropped by the five-beat rule of ba_assembler. A complete record that starts after
+the handshake is reconciled. No beats are discarded up to the next lnkN_ba_last.
+
+5 Regional clock gating
+=======================
+
+core_clk is gated in four regions: shared, link6, link5 and link2. At least 85% of
+core_clk flops are behind a gate. The ungated registers are the TSF counters and
+their prescalers, the core-side synchronizers, the gate enable registers and the
+wake comparators, about 3% of core_clk registers. The wake sources of each region
+are listed below.
+
+========== ======================================================================
+Region     Wake and keep-awake sources
+========== ======================================================================
+link N     crossing not empty (synchronized pointers), link request, beats held
+           in ba_assembler, open A-MPDU or pending cut command in trunc_unit
+shared     desc_tvalid, a complete record or a queued MARK, a link request, the
+           TSF reaching the end of an SP or a TBTT, a walk in progress, a pending
+           quiet element, any operation in ba_recon, any record or descriptor in
+           retry_mgr, a descriptor in desc_ingress
+========== ======================================================================
+
+An enable register falls after GATE_HOLD consecutive idle cycles (16 after reset)
+and rises on the edge after any wake source is seen. Core reset forces every enable
+on, and test_mode holds every gate open.
+
+A port register of a gated region completes a handshake only on an edge that clocks
+it. desc_tready, retry_valid and quietN_valid at the port are therefore ANDed with
+the shared region's registered enable and with the synchronized core reset. An
+arriving desc_tvalid wakes the region, and a pending retry_valid or quietN_valid
+keeps it awake. The link ports are on the link clocks, which are not gated.
+
+6 Scan
+======
+
+The block has 20 scan chains of at most 1,000 flops, each within one clock domain,
+so no lockup latch is needed. Chains are given to domains in proportion to their
+scan flops, one at least to each. With the size estimate of about 15,000 scan
+flops on core_clk, about 900 on each link clock and about 600 on ctl_clk, that is
+16 chains on core_clk and one on each other domain. The final split follows the
+synthesized counts.
+
+Flops are swapped to SDFHx1 by the project's own odb script after floorplan,
+because scan_replace crashes on ASAP7, and are stitched by location after global
+placement. Reset and crossing synchronizers are not scan flops. A chain passes
+through each SDFHx1 on its QN output, so it inverts once per flop, and the shift
+test expects that. The RTL declares test_mode, scan_en, scan_in[19:0] and
+scan_out[19:0] and ties scan_out low. Stitching connects the chains.
+
+7 Power grid and threshold voltages
+===================================
+
+M1 and M2 carry the rails, M5 and M6 the lower straps, M7 sparse straps, and M8
+and M9 the upper mesh. The supply pins are on M9, and signals use M1 to M7. Each
+SRAM gets M5 straps over its M4 supply stripes. Static IR drop is held to 2% of
+0.7 V per rail with each SRAM taken at 2 mW.
+
+LVT is the base threshold for flops and leaf clock buffers. SLVT is used on the
+clock trunk and on critical paths, at most 35% of cells.
+
+8 Derived sizes and margins
+===========================
+
+The figures in this section are computed here from the budgets and library figures
+named with them. They depend on no layout. Figures measured on layout are in
+Physical Design.
+
+8.1 Enable register slack
+-------------------------
+
+Each gate enable register is placed beside its gate and clocked from an ungated
+branch that is balanced to the leaf latency (about 325 ps). The gate's clock pin
+sits at about 135 ps. At SS with 5% OCV the enable path has the period less the
+difference, less clock-to-output (80 ps), gate setup (95 ps) and uncertainty
+(38 ps):
+
+    1250 + 0.95 x 135 - 1.05 x 325 - 80 - 95 - 38 = 824 ps
+
+The path closes with no exception.
+
+8.2 Insertion delay
+-------------------
+
+The core_clk insertion delay budget at SS is given below. Buffered trunk wire costs
+about 0.43 ps/um (SLVT BUFx12 stages of about 100 um on M6), so 240 um of trunk to
+the link gates costs 103 ps, budgeted at 105 ps.
+
+================================== =========== ===========
+Segment                            Length (um) Budget (ps)
+================================== =========== ===========
+pin and root buffer                            25
+trunk and spine to the link gates  240         105
+regional gate                                  45
+subtree to the farthest leaf       115         130
+total                                          305
+with the 5% late derate                        320
+================================== =========== ===========
+
+The margin to the specification's 350 ps is 30 ps. ctl_clk is divided beside the
+root and must reach axil_regs within 420 ps. Skew over every core_clk sink, across
+the four gates and the ungated branches, is held to 80 ps.
+
+8.3 Reconciliation latency and issue rate
+-----------------------------------------
+
+A BA is written in C4, the fourth cycle counted from the pop of its last beat,
+against the specification's limit of seven cycles. Back-to-back operations on one
+flow take the same four cycles through the bypass.
+
+The issue rule allows at most three issues in any six cycles to one scoreboard, a
+rate of 0.5 per cycle. The highest load on one scoreboard is lnk6 with a BlockAck
+every 6.25 core cycles and a MARK at most every three link events (START, one MPDU
+and END), every 3.75 core cycles, which is 0.43 operations per cycle. Over all links
+the BA load is at most 0.28 and the MARK load at most 0.47 per cycle, which leaves
+0.25 of the issue slots for SETUP. A stream of empty A-MPDUs (START and END only)
+on lnk6 would offer 0.4 MARKs per cycle. The MARK queue then holds back that link's
+MPDU events, and nothing is lost.
+
+8.4 Throughput
+--------------
+
+A BlockAck is five beats at one beat per link cycle. The highest BlockAck rate of
+each link, in core cycles per BlockAck, is given below.
+
+====== =========== ================ ================
+Link   Clock (MHz) BlockAcks (M/s)  Core cycles each
+====== =========== ================ ================
+lnk6   640         128              6.25
+lnk5   320         64               12.5
+lnk2   160         32               25.0
+all                224              3.57
+====== =========== ================ ================
+
+With every link at its full beat rate the block receives one BlockAck per 3.57
+core cycles. The specification's one per 4 core cycles therefore needs the links
+together to run at 89% or more of their full beat rate (3.57 / 4), and the
+workload run must drive them that hard. The pipeline issues one operation per cycle
+and is not the limit. The BlockAck interval is measured with bitmaps that release
+nothing, and the retry interval separately.
+
+The retry port sustains one descriptor per four-cycle frame, which meets the
+specification's figure with no margin.
+
+A crossing FIFO passes one item per link cycle when its depth covers the pointer
+round trip: one link cycle to write, up to three core cycles to synchronize and pop,
+and up to three link cycles to return the read pointer. For lnk6 that is
+1 + (3 x 1.25 + 3 x 1.5625) / 1.5625 = 6.4 link cycles, so eight entries suffice
+for every link.
+
+8.5 SRAM read path
+------------------
+
+Read data arrives 240 ps after the clock with the derate. The register beside the
+macro leaves 1250 - 240 - 38 = 972 ps less its setup, so the wide logic is placed
+after that register.

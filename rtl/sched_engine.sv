@@ -1,0 +1,379 @@
+// ----------------------------------------------------------------------------
+// sched_engine.sv
+// Link TSF and R-TWT schedule table walk
+// ----------------------------------------------------------------------------
+
+module sched_engine
+  import rtwt_pkg::*;
+(
+  input  logic          clk_free,
+  input  logic          clk,
+  input  logic          rst_n,
+  input  logic [15:0]   tsf_prescale,
+  input  logic [63:0]   tsf_value,
+  input  logic          tsf_toggle,
+  input  logic          config_valid,
+  input  sched_write_t  write,
+  input  logic          write_valid,
+  output logic          write_ready,
+  input  sched_enable_t enable,
+  input  logic          enable_valid,
+  output logic [63:0]   tsf,
+  output logic          sp_valid,
+  output logic [31:0]   sp_start,
+  output logic [15:0]   sp_duration,
+  output logic [15:0]   sp_interval,
+  output logic          wake,
+  output logic          busy
+);
+
+  // --------------------------------------------------------------------------
+  // TSF counter on the ungated clock
+  // --------------------------------------------------------------------------
+
+  logic [15:0] prescale_count;
+  logic        tsf_tick;
+  logic        tsf_toggle_seen;
+  logic        tsf_armed;
+  logic        tsf_load;
+  logic        tsf_load_parity;
+
+  // A prescale of 0 ticks every cycle, like 1
+  assign tsf_tick = ({1'b0, prescale_count} + 17'd1) >= {1'b0, tsf_prescale};
+
+  // Edges are ignored in the first cycle after reset, so a core reset alone
+  // does not replay the last TSF load from the ctl_clk register file. They are
+  // also ignored while the register file is in reset, because its toggle
+  // returns to 0 there and must not reload the TSF.
+  assign tsf_load = tsf_armed & config_valid & (tsf_toggle != tsf_toggle_seen);
+
+  always_ff @(posedge clk_free) begin
+    if (!rst_n) begin
+      prescale_count  <= '0;
+      tsf             <= '0;
+      tsf_toggle_seen <= 1'b0;
+      tsf_armed       <= 1'b0;
+      tsf_load_parity <= 1'b0;
+    end else begin
+      tsf_toggle_seen <= tsf_toggle;
+      tsf_armed       <= 1'b1;
+      if (tsf_load) begin
+        prescale_count  <= '0;
+        tsf             <= tsf_value;
+        tsf_load_parity <= ~tsf_load_parity;
+      end else if (tsf_tick) begin
+        prescale_count <= '0;
+        tsf            <= tsf + 64'd1;
+      end else begin
+        prescale_count <= prescale_count + 16'd1;
+      end
+    end
+  end
+
+  // SP end reached
+  logic [31:0] sp_elapsed;
+  logic        sp_due;
+
+  assign sp_elapsed = tsf[31:0] - sp_start - {16'd0, sp_duration};
+
+  always_ff @(posedge clk_free) begin
+    if (!rst_n) begin
+      sp_due <= 1'b0;
+    end else begin
+      sp_due <= sp_valid & ($signed(sp_elapsed) >= 0);
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Valid map
+  // --------------------------------------------------------------------------
+
+  logic [63:0] valid_map;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      valid_map <= '0;
+    end else if (enable_valid) begin
+      valid_map[enable.entry] <= enable.enable;
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Walk control
+  // --------------------------------------------------------------------------
+
+  logic        walk_active;
+  logic        walk_request;
+  logic        walk_again;
+  logic        walk_settle;
+  logic        walk_parity;
+  logic [31:0] walk_time;
+  logic        walk_restart;
+  logic        walk_start;
+  logic        walk_done;
+  logic        load_pending;
+
+  logic [6:0]  next_entry;
+  logic [5:0]  issue_entry;
+  logic        scan_now;
+  logic        issue_now;
+
+  logic        read_valid;
+  logic [5:0]  read_entry;
+  logic        word_valid;
+  logic [5:0]  word_entry;
+  logic [63:0] word;
+
+  logic        eval_valid;
+  logic [5:0]  eval_entry;
+  logic        eval_candidate;
+  logic        eval_writeback;
+  logic        eval_again;
+  logic        eval_use_next;
+  logic [31:0] eval_start_key;
+  logic [31:0] eval_next_key;
+  logic [31:0] eval_key;
+  logic [31:0] eval_next_wake;
+  logic [15:0] eval_duration;
+  logic [15:0] eval_interval;
+  logic        writeback_now;
+
+  logic        best_found;
+  logic [31:0] best_key;
+  logic [15:0] best_duration;
+  logic [15:0] best_interval;
+  logic        best_update;
+
+  // Every table write and valid-map update restarts the walk from entry 0 and
+  // discards the reads and the write-back still in flight, so the engine never
+  // writes back a word read before the host's write.
+  assign walk_restart = write_valid | enable_valid;
+  assign load_pending = tsf_load_parity != walk_parity;
+
+  // The settle cycle masks sp_due, which still reflects the old SP
+  assign walk_start = walk_restart
+                    | (~walk_active & (walk_request | load_pending | (sp_due & ~walk_settle)));
+
+  // One entry per cycle, reading only the valid ones. The write-back takes
+  // the port ahead of the scan, which then holds for a cycle.
+  assign issue_entry   = next_entry[5:0];
+  assign writeback_now = eval_valid & eval_writeback & ~walk_restart;
+  assign scan_now      = walk_active & ~next_entry[6] & ~walk_restart & ~writeback_now;
+  assign issue_now     = scan_now & valid_map[issue_entry];
+
+  assign walk_done = walk_active & next_entry[6] & ~read_valid & ~word_valid & ~eval_valid & ~walk_restart;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      walk_active  <= 1'b0;
+      walk_request <= 1'b1;
+      walk_again   <= 1'b0;
+      walk_settle  <= 1'b0;
+      walk_parity  <= 1'b0;
+      walk_time    <= '0;
+      next_entry   <= '0;
+    end else begin
+      walk_settle <= walk_done;
+      if (walk_start) begin
+        walk_active  <= 1'b1;
+        walk_request <= 1'b0;
+        walk_again   <= 1'b0;
+        walk_parity  <= tsf_load_parity;
+        walk_time    <= tsf[31:0];
+        next_entry   <= '0;
+      end else begin
+        if (walk_done) begin
+          walk_active  <= 1'b0;
+          walk_request <= walk_again;
+        end
+        if (eval_valid && eval_again) begin
+          walk_again <= 1'b1;
+        end
+        if (scan_now) begin
+          next_entry <= next_entry + 7'd1;
+        end
+      end
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Schedule table
+  // --------------------------------------------------------------------------
+
+  logic        table_ce;
+  logic        table_we;
+  logic [6:0]  table_addr;
+  logic [63:0] table_wdata;
+  logic [63:0] table_rdata;
+
+  // Host writes always win the port
+  assign write_ready = 1'b1;
+
+  assign table_ce = write_valid | writeback_now | issue_now;
+  assign table_we = write_valid | writeback_now;
+
+  always_comb begin
+    if (write_valid) begin
+      table_addr  = write.row;
+      table_wdata = write.data;
+    end else if (writeback_now) begin
+      table_addr  = {eval_entry, 1'b0};
+      table_wdata = {eval_duration, eval_interval, eval_next_wake};
+    end else begin
+      table_addr  = {issue_entry, 1'b0};
+      table_wdata = {eval_duration, eval_interval, eval_next_wake};
+    end
+  end
+
+  sram_128x64 u_table (
+    .clk   (clk),
+    .ce    (table_ce),
+    .we    (table_we),
+    .addr  (table_addr),
+    .wdata (table_wdata),
+    .rdata (table_rdata)
+  );
+
+  // --------------------------------------------------------------------------
+  // Walk pipeline
+  // --------------------------------------------------------------------------
+
+  logic [31:0] word_wake;
+  logic [15:0] word_interval;
+  logic [15:0] word_duration;
+  logic [31:0] word_elapsed;
+  logic [31:0] word_next_elapsed;
+  logic [31:0] word_start_key;
+  logic [31:0] word_next_key;
+  logic        word_ended;
+  logic        word_next_ended;
+  logic        word_repeats;
+
+  assign word_wake     = word[31:0];
+  assign word_interval = word[47:32];
+  assign word_duration = word[63:48];
+
+  // Keys are wake times relative to walk_time, compared as signed values
+  assign word_elapsed      = walk_time - word_wake - {16'd0, word_duration};
+  assign word_next_elapsed = walk_time - word_wake - {16'd0, word_interval} - {16'd0, word_duration};
+  assign word_start_key    = word_wake - walk_time;
+  assign word_next_key     = word_wake + {16'd0, word_interval} - walk_time;
+  assign word_ended        = $signed(word_elapsed) >= 0;
+  assign word_next_ended   = $signed(word_next_elapsed) >= 0;
+  assign word_repeats      = word_interval != 16'd0;
+
+  // Read issue and SRAM data register
+  always_ff @(posedge clk) begin
+    if (!rst_n || walk_restart) begin
+      read_valid <= 1'b0;
+      word_valid <= 1'b0;
+    end else begin
+      read_valid <= issue_now;
+      word_valid <= read_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      read_entry <= '0;
+      word_entry <= '0;
+      word       <= '0;
+    end else begin
+      if (issue_now) begin
+        read_entry <= issue_entry;
+      end
+      if (read_valid) begin
+        word_entry <= read_entry;
+        word       <= table_rdata;
+      end
+    end
+  end
+
+  // Ended flags and keys
+  // An entry still ended after its write-back is left out of this walk and
+  // asks for another, which advances it by one more interval.
+  always_ff @(posedge clk) begin
+    if (!rst_n || walk_restart) begin
+      eval_valid <= 1'b0;
+    end else begin
+      eval_valid <= word_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      eval_entry     <= '0;
+      eval_candidate <= 1'b0;
+      eval_writeback <= 1'b0;
+      eval_again     <= 1'b0;
+      eval_use_next  <= 1'b0;
+      eval_start_key <= '0;
+      eval_next_key  <= '0;
+      eval_duration  <= '0;
+      eval_interval  <= '0;
+    end else if (word_valid) begin
+      eval_entry     <= word_entry;
+      eval_candidate <= ~word_ended | (word_repeats & ~word_next_ended);
+      eval_writeback <= word_ended & word_repeats;
+      eval_again     <= word_ended & word_repeats & word_next_ended;
+      eval_use_next  <= word_ended;
+      eval_start_key <= word_start_key;
+      eval_next_key  <= word_next_key;
+      eval_duration  <= word_duration;
+      eval_interval  <= word_interval;
+    end
+  end
+
+  // The key is selected one stage after the adders that decide it, which keeps
+  // the word stage within one cycle.
+  assign eval_key       = eval_use_next ? eval_next_key : eval_start_key;
+  assign eval_next_wake = eval_next_key + walk_time;
+
+  // Earliest wake, ties to the lower entry
+  assign best_update = eval_valid
+                     & eval_candidate
+                     & (~best_found | ($signed(eval_key) < $signed(best_key)));
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || walk_start) begin
+      best_found    <= 1'b0;
+      best_key      <= '0;
+      best_duration <= '0;
+      best_interval <= '0;
+    end else if (best_update) begin
+      best_found    <= 1'b1;
+      best_key      <= eval_key;
+      best_duration <= eval_duration;
+      best_interval <= eval_interval;
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Next SP
+  // --------------------------------------------------------------------------
+
+  // Start, duration and interval keep their last values while no SP is found
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      sp_valid    <= 1'b0;
+      sp_start    <= '0;
+      sp_duration <= '0;
+      sp_interval <= '0;
+    end else if (walk_done) begin
+      sp_valid <= best_found;
+      if (best_found) begin
+        sp_start    <= best_key + walk_time;
+        sp_duration <= best_duration;
+        sp_interval <= best_interval;
+      end
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Region wake-up
+  // --------------------------------------------------------------------------
+
+  assign wake = sp_due | load_pending;
+  assign busy = walk_active | walk_request | walk_settle;
+
+endmodule
