@@ -42,8 +42,11 @@ scan_in         in    20     scan chain inputs
 scan_out        out   20     scan chain outputs (0 in function)
 =============== ===== ====== ===================================================
 
-The AXI4-Lite master is clocked by ctl_clk_out. Its phase relative to core_clk is
-arbitrary after power-up, because the divider has no reset.
+The AXI4-Lite master is clocked by ctl_clk_out. The divider is reset with the core,
+so ctl_clk_out is held low while core_rst_n is asserted and its rising edges then
+fall on every second core_clk rising edge, starting with the second edge after the
+core reset synchronizer releases. No AXI4-Lite transfer can complete during a core
+reset.
 
 1.2 Stream ports
 ----------------

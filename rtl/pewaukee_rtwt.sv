@@ -453,6 +453,7 @@ module pewaukee_rtwt
   logic [31:0] sp_start_lnk6;
   logic [15:0] sp_duration_lnk6;
   logic [15:0] sp_interval_lnk6;
+  logic [63:0] sp_members_lnk6;
   logic        sched_wake_lnk6;
   logic        sched_busy_lnk6;
 
@@ -474,6 +475,7 @@ module pewaukee_rtwt
     .sp_start      (sp_start_lnk6),
     .sp_duration   (sp_duration_lnk6),
     .sp_interval   (sp_interval_lnk6),
+    .sp_members    (sp_members_lnk6),
     .wake          (sched_wake_lnk6),
     .busy          (sched_busy_lnk6)
   );
@@ -483,6 +485,7 @@ module pewaukee_rtwt
   logic [31:0] sp_start_lnk5;
   logic [15:0] sp_duration_lnk5;
   logic [15:0] sp_interval_lnk5;
+  logic [63:0] sp_members_lnk5;
   logic        sched_wake_lnk5;
   logic        sched_busy_lnk5;
 
@@ -504,6 +507,7 @@ module pewaukee_rtwt
     .sp_start      (sp_start_lnk5),
     .sp_duration   (sp_duration_lnk5),
     .sp_interval   (sp_interval_lnk5),
+    .sp_members    (sp_members_lnk5),
     .wake          (sched_wake_lnk5),
     .busy          (sched_busy_lnk5)
   );
@@ -513,6 +517,7 @@ module pewaukee_rtwt
   logic [31:0] sp_start_lnk2;
   logic [15:0] sp_duration_lnk2;
   logic [15:0] sp_interval_lnk2;
+  logic [63:0] sp_members_lnk2;
   logic        sched_wake_lnk2;
   logic        sched_busy_lnk2;
 
@@ -534,6 +539,7 @@ module pewaukee_rtwt
     .sp_start      (sp_start_lnk2),
     .sp_duration   (sp_duration_lnk2),
     .sp_interval   (sp_interval_lnk2),
+    .sp_members    (sp_members_lnk2),
     .wake          (sched_wake_lnk2),
     .busy          (sched_busy_lnk2)
   );
@@ -569,6 +575,7 @@ module pewaukee_rtwt
     .event_ready      (event_ready_lnk6),
     .sp_valid         (sp_valid_lnk6),
     .sp_start         (sp_start_lnk6),
+    .sp_members       (sp_members_lnk6),
     .ba_response_time (config_lnk6.ba_response_time),
     .cut_data         (cut_data_lnk6),
     .cut_valid        (cut_valid_lnk6),
@@ -599,6 +606,7 @@ module pewaukee_rtwt
     .event_ready      (event_ready_lnk5),
     .sp_valid         (sp_valid_lnk5),
     .sp_start         (sp_start_lnk5),
+    .sp_members       (sp_members_lnk5),
     .ba_response_time (config_lnk5.ba_response_time),
     .cut_data         (cut_data_lnk5),
     .cut_valid        (cut_valid_lnk5),
@@ -629,6 +637,7 @@ module pewaukee_rtwt
     .event_ready      (event_ready_lnk2),
     .sp_valid         (sp_valid_lnk2),
     .sp_start         (sp_start_lnk2),
+    .sp_members       (sp_members_lnk2),
     .ba_response_time (config_lnk2.ba_response_time),
     .cut_data         (cut_data_lnk2),
     .cut_valid        (cut_valid_lnk2),

@@ -23,6 +23,7 @@ module sched_engine
   output logic [31:0]   sp_start,
   output logic [15:0]   sp_duration,
   output logic [15:0]   sp_interval,
+  output logic [63:0]   sp_members,
   output logic          wake,
   output logic          busy
 );
@@ -142,7 +143,12 @@ module sched_engine
   logic [31:0] best_key;
   logic [15:0] best_duration;
   logic [15:0] best_interval;
+  logic [5:0]  best_entry;
   logic        best_update;
+
+  logic        member_issue;
+  logic        member_read;
+  logic        publish;
 
   // Every table write and valid-map update restarts the walk from entry 0 and
   // discards the reads and the write-back still in flight, so the engine never
@@ -173,7 +179,7 @@ module sched_engine
       walk_time    <= '0;
       next_entry   <= '0;
     end else begin
-      walk_settle <= walk_done;
+      walk_settle <= walk_done | publish;
       if (walk_start) begin
         walk_active  <= 1'b1;
         walk_request <= 1'b0;
@@ -209,7 +215,7 @@ module sched_engine
   // Host writes always win the port
   assign write_ready = 1'b1;
 
-  assign table_ce = write_valid | writeback_now | issue_now;
+  assign table_ce = write_valid | writeback_now | issue_now | member_issue;
   assign table_we = write_valid | writeback_now;
 
   always_comb begin
@@ -218,6 +224,9 @@ module sched_engine
       table_wdata = write.data;
     end else if (writeback_now) begin
       table_addr  = {eval_entry, 1'b0};
+      table_wdata = {eval_duration, eval_interval, eval_next_wake};
+    end else if (member_issue) begin
+      table_addr  = {best_entry, 1'b1};
       table_wdata = {eval_duration, eval_interval, eval_next_wake};
     end else begin
       table_addr  = {issue_entry, 1'b0};
@@ -340,11 +349,26 @@ module sched_engine
       best_key      <= '0;
       best_duration <= '0;
       best_interval <= '0;
+      best_entry    <= '0;
     end else if (best_update) begin
       best_found    <= 1'b1;
       best_key      <= eval_key;
       best_duration <= eval_duration;
       best_interval <= eval_interval;
+      best_entry    <= eval_entry;
+    end
+  end
+
+  // Member flows of the winner, read from its second row once the walk ends.
+  // The port is free in that cycle because the walk has drained.
+  assign member_issue = walk_done & best_found;
+  assign publish      = (walk_done & ~best_found) | (member_read & ~walk_restart);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || walk_restart) begin
+      member_read <= 1'b0;
+    end else begin
+      member_read <= member_issue;
     end
   end
 
@@ -359,12 +383,14 @@ module sched_engine
       sp_start    <= '0;
       sp_duration <= '0;
       sp_interval <= '0;
-    end else if (walk_done) begin
-      sp_valid <= best_found;
-      if (best_found) begin
+      sp_members  <= '0;
+    end else if (publish) begin
+      sp_valid <= member_read;
+      if (member_read) begin
         sp_start    <= best_key + walk_time;
         sp_duration <= best_duration;
         sp_interval <= best_interval;
+        sp_members  <= table_rdata;
       end
     end
   end
@@ -374,6 +400,6 @@ module sched_engine
   // --------------------------------------------------------------------------
 
   assign wake = sp_due | load_pending;
-  assign busy = walk_active | walk_request | walk_settle;
+  assign busy = walk_active | walk_request | walk_settle | member_read;
 
 endmodule

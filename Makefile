@@ -1,0 +1,49 @@
+# ----------------------------------------------------------------------------
+# Makefile
+# Tests, models, flow stages, views and sign-off
+# ----------------------------------------------------------------------------
+
+SHELL   := /bin/bash
+PYTHON  ?= python3
+CONFIG   = signoff/pewaukee_rtwt.toml
+
+.PHONY: all test bench model check signoff views clean
+
+all: place
+
+# ----------------------------------------------------------------------------
+# Tests
+# ----------------------------------------------------------------------------
+
+test:
+	$(PYTHON) -m pytest -q tests
+
+bench:
+	tb/run.sh
+
+-include model/murphi/model.mk
+
+# ----------------------------------------------------------------------------
+# Flow stages
+# ----------------------------------------------------------------------------
+
+include flow/flow.mk
+
+# ----------------------------------------------------------------------------
+# Continuous integration
+# ----------------------------------------------------------------------------
+
+# Every landing: model tests, lock, design rules, bench and mutants, then the
+# flow through global placement with early sign-off and the floorplan check
+check:
+	scripts/check.sh
+
+# ----------------------------------------------------------------------------
+# Sign-off
+# ----------------------------------------------------------------------------
+
+signoff: final
+	signoff run $(CONFIG) --out build/signoff/full
+
+clean:
+	rm -rf build/flow build/bench build/signoff

@@ -1,0 +1,343 @@
+// ----------------------------------------------------------------------------
+// trunc_unit.sv
+// A-MPDU end offsets and cut index per link
+// ----------------------------------------------------------------------------
+
+module trunc_unit
+  import rtwt_pkg::*;
+#(
+  parameter int MPDU_WINDOW = 48
+) (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        flush,
+  input  logic [47:0] event_data,
+  input  logic        event_valid,
+  output logic        event_ready,
+  input  logic        sp_valid,
+  input  logic [31:0] sp_start,
+  input  logic [63:0] sp_members,
+  input  logic [15:0] ba_response_time,
+  output logic [15:0] cut_data,
+  output logic        cut_valid,
+  input  logic        cut_ready,
+  output mark_t       mark,
+  output logic        mark_valid,
+  input  logic        mark_ready,
+  output logic        mark_pending,
+  output logic        busy,
+  output logic [31:0] cut_count,
+  output logic [31:0] event_errors
+);
+
+  localparam int          W         = MPDU_WINDOW;
+  localparam logic [8:0]  COUNT_MAX = 9'd256;
+  localparam logic [6:0]  WINDOW    = 7'(MPDU_WINDOW);
+  localparam int          GROUP     = 8;
+  localparam int          GROUPS    = (W + GROUP - 1) / GROUP;
+
+  // --------------------------------------------------------------------------
+  // Event decode
+  // --------------------------------------------------------------------------
+
+  logic [1:0] kind;
+  logic       open;
+  logic       take;
+  logic       start_take;
+  logic       mpdu_take;
+  logic       end_take;
+  logic       error_take;
+  logic       mark_full;
+  logic [8:0] count;
+
+  assign kind = event_data[47:46];
+
+  // An END waits in the crossing while the MARK queue is full
+  assign event_ready = !(kind == EVENT_END && open && mark_full);
+  assign take        = event_valid && event_ready;
+  assign start_take  = take && kind == EVENT_START;
+  assign mpdu_take   = take && kind == EVENT_MPDU && open && count != COUNT_MAX;
+  assign end_take    = take && kind == EVENT_END && open;
+  assign error_take  = take && !start_take && !mpdu_take && !end_take;
+
+  // --------------------------------------------------------------------------
+  // Aggregate state
+  // --------------------------------------------------------------------------
+
+  logic [3:0]  tag;
+  logic [5:0]  flow;
+  logic [11:0] ssn;
+  logic [23:0] ppdu_start;
+  logic [23:0] fit_base;
+  logic [15:0] latest_end;
+  logic [15:0] end_offset [W];
+  logic        announce;
+  logic        cut_send;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || flush) begin
+      open  <= 1'b0;
+      count <= '0;
+    end else if (start_take) begin
+      open  <= 1'b1;
+      count <= '0;
+    end else if (end_take) begin
+      open <= 1'b0;
+    end else if (mpdu_take) begin
+      count <= count + 9'd1;
+    end
+  end
+
+  // The first MPDU of an aggregate announces it with a command of its own
+  always_ff @(posedge clk) begin
+    if (!rst_n || flush || start_take) begin
+      announce <= 1'b0;
+    end else if (mpdu_take && count == '0) begin
+      announce <= 1'b1;
+    end else if (cut_send) begin
+      announce <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      tag        <= '0;
+      flow       <= '0;
+      ssn        <= '0;
+      ppdu_start <= '0;
+    end else if (start_take) begin
+      tag        <= event_data[45:42];
+      flow       <= event_data[41:36];
+      ssn        <= event_data[35:24];
+      ppdu_start <= event_data[23:0];
+    end
+  end
+
+  // The BlockAck response time is added to the PPDU start a cycle ahead, so
+  // the fit test needs a single subtraction. A change of BA_RESPONSE reaches
+  // the cut register one cycle later than a change of the SP start.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      fit_base <= '0;
+    end else if (start_take) begin
+      fit_base <= event_data[23:0] + {8'd0, ba_response_time};
+    end else begin
+      fit_base <= ppdu_start + {8'd0, ba_response_time};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      latest_end <= '0;
+    end else if (mpdu_take) begin
+      latest_end <= event_data[15:0];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < W; i++) begin
+      if (!rst_n) begin
+        end_offset[i] <= '0;
+      end else if (mpdu_take && count == 9'(i)) begin
+        end_offset[i] <= event_data[15:0];
+      end
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Fit test and cut register
+  // --------------------------------------------------------------------------
+
+  // This is the one-cycle cut path: one subtraction, W compares and a
+  // priority encoder, from registers and the SP start to the cut register.
+  logic [23:0]             limit;
+  logic [15:0]             limit_low;
+  logic                    limit_negative;
+  logic                    limit_beyond;
+  logic [W-1:0]            fit;
+  logic [GROUPS*GROUP-1:0] fit_padded;
+  logic [GROUPS*GROUP-1:0] fit_above;
+  logic [GROUPS-1:0]       group_fit;
+  logic [6:0]              fit_count;
+  logic                    member;
+  logic                    latest_fits;
+  logic                    no_cut;
+  logic [6:0]              window_count;
+  logic [7:0]              cut_next;
+  logic [7:0]              cut_value;
+  logic                    cut_live;
+
+  // Modulo-2^24 distance from the PPDU start plus BlockAck time to the SP start
+  assign limit          = sp_start[23:0] - fit_base;
+  assign limit_negative = limit[23];
+  assign limit_beyond   = |limit[22:16];
+  assign limit_low      = limit[15:0];
+
+  always_comb begin
+    for (int i = 0; i < W; i++) begin
+      fit[i] = count > 9'(i)
+            && !limit_negative
+            && (limit_beyond || limit_low >= end_offset[i]);
+    end
+  end
+
+  // Member flows of the next SP are never cut
+  assign member      = sp_members[flow];
+  assign latest_fits = !limit_negative && (limit_beyond || limit_low >= latest_end);
+  assign no_cut      = !sp_valid || member || latest_fits;
+
+  // Highest fitting entry, as a two-level OR over groups of eight so that
+  // synthesis does not build a W-long chain
+  always_comb begin
+    fit_padded = '0;
+    fit_padded[W-1:0] = fit;
+    for (int g = 0; g < GROUPS; g++) begin
+      group_fit[g] = |fit_padded[g * GROUP +: GROUP];
+    end
+  end
+
+  always_comb begin
+    for (int i = 0; i < GROUPS * GROUP; i++) begin
+      fit_above[i] = |(group_fit >> (i / GROUP + 1))
+                  || |(fit_padded[(i / GROUP) * GROUP +: GROUP] >> (i % GROUP + 1));
+    end
+  end
+
+  always_comb begin
+    fit_count = '0;
+    for (int i = 0; i < W; i++) begin
+      fit_count = fit_count | ({7{fit[i] && !fit_above[i]}} & 7'(i + 1));
+    end
+  end
+
+  assign window_count = count >= 9'(W) ? WINDOW : count[6:0];
+  assign cut_next     = no_cut ? {1'b1, window_count} : {1'b0, fit_count};
+
+  // cut_live marks a value computed from an open aggregate with an MPDU in it
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      cut_value <= '0;
+      cut_live  <= 1'b0;
+    end else begin
+      cut_value <= cut_next;
+      cut_live  <= open && count != '0 && !start_take && !flush;
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Cut commands
+  // --------------------------------------------------------------------------
+
+  logic [7:0]  cut_sent;
+  logic        cut_pending;
+  logic [11:0] cut_command;
+
+  // Made on every change and once for each new aggregate. A newer command
+  // replaces one that the crossing has not taken, and a START drops it.
+  assign cut_send = cut_live && (announce || cut_value != cut_sent);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      cut_sent <= '0;
+    end else if (cut_send) begin
+      cut_sent <= cut_value;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || flush || start_take) begin
+      cut_pending <= 1'b0;
+      cut_command <= '0;
+    end else if (cut_send) begin
+      cut_pending <= 1'b1;
+      cut_command <= {tag, cut_value};
+    end else if (cut_ready) begin
+      cut_pending <= 1'b0;
+    end
+  end
+
+  assign cut_valid = cut_pending;
+  assign cut_data  = {4'd0, cut_command};
+
+  // --------------------------------------------------------------------------
+  // MARK queue
+  // --------------------------------------------------------------------------
+
+  mark_t      mark_queue [2];
+  mark_t      mark_new;
+  logic [1:0] mark_fill;
+  logic       mark_push;
+  logic       mark_pop;
+
+  assign mark_new.flow  = flow;
+  assign mark_new.ssn   = ssn;
+  assign mark_new.sent  = event_data[8:0] > count ? count : event_data[8:0];
+  assign mark_new.total = count;
+
+  assign mark_push  = end_take;
+  assign mark_pop   = mark_valid && mark_ready;
+  assign mark_valid = mark_fill != 2'd0;
+  assign mark_full  = mark_fill == 2'd2;
+  assign mark       = mark_queue[0];
+
+  // A link reset drops MARKs that ba_recon has not taken
+  always_ff @(posedge clk) begin
+    if (!rst_n || flush) begin
+      mark_fill     <= '0;
+      mark_queue[0] <= '0;
+      mark_queue[1] <= '0;
+    end else begin
+      if (mark_push && !mark_pop) begin
+        mark_fill <= mark_fill + 2'd1;
+      end else if (mark_pop && !mark_push) begin
+        mark_fill <= mark_fill - 2'd1;
+      end
+      if (mark_pop) begin
+        mark_queue[0] <= mark_queue[1];
+      end
+      if (mark_push && mark_pop) begin
+        mark_queue[mark_fill[1]] <= mark_new;
+      end else if (mark_push) begin
+        mark_queue[mark_fill[0]] <= mark_new;
+      end
+    end
+  end
+
+  // An event still in the crossing may be an END, so its BlockAck must wait
+  assign mark_pending = mark_valid || event_valid;
+  assign busy         = open || cut_live || cut_pending || mark_valid;
+
+  // --------------------------------------------------------------------------
+  // Counters
+  // --------------------------------------------------------------------------
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      cut_count <= '0;
+    end else if (cut_send) begin
+      cut_count <= cut_count + 32'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      event_errors <= '0;
+    end else if (error_take) begin
+      event_errors <= event_errors + 32'd1;
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Assertions
+  // --------------------------------------------------------------------------
+
+  // The encoder names the highest fitting entry
+  always @(posedge clk) begin
+    if (rst_n) begin
+      assert ((fit >> fit_count) == '0);
+      assert (fit_count == '0 || ((fit >> (fit_count - 7'd1)) & W'(1)) != '0);
+      assert (!(end_take && mark_full));
+    end
+  end
+
+endmodule
