@@ -21,7 +21,11 @@ test:
 bench:
 	tb/run.sh
 
--include model/murphi/model.mk
+include model/murphi/model.mk
+include model/murphi/recon_pipe.mk
+
+# Both pipeline models run under one target
+model: model-recon
 
 # ----------------------------------------------------------------------------
 # Flow stages

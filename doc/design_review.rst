@@ -182,7 +182,64 @@ within them (``run/case``). The Murphi models are described in Models.
      - message model, ``reset_links/first_blockack``,
        ``reset_core/first_blockack``
 
-2 Model coverage
+2 Findings after the review
+===========================
+
+The rows below were found after the plan was fixed, by the Murphi models, by
+reading the RTL and by the first placement. They are listed with their state.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 8 30 25
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - L1
+     - The retry port stalls for longer than SIFS and one PPDU. The MARK of the
+       next A-MPDU is issued before the BlockAck of the previous one, whose zero
+       bits then release the new SNs.
+     - high
+     - Open. The fix is to stamp each END with the count of BlockAck headers
+       before it and each record with the count of ENDs before it at the link
+       port, and to issue each only in that order.
+     - pipeline model counterexample 1. No testbench case yet.
+   * - L2
+     - The shared gate is closed while a link region is clocked. ba_recon grants
+       a record combinationally, the crossing pops it, and ba_recon does not
+       capture it.
+     - high
+     - Fixed. Record and MARK requests reach ba_recon only while the shared
+       region's registered enable is set.
+     - ``gating/ba_wake``
+   * - L3
+     - A SETUP of link N is taken while link N's crossing handshake is still
+       open after a reset, and a BlockAck of the old flow is lost.
+     - medium
+     - Open. The host must set up a link's flows again after a reset of that
+       link or of the core, once STATUS shows the handshake done.
+     - message model counterexample 4
+   * - L4
+     - Counted from the cycle in which a record is complete, rather than from
+       its grant, round-robin arbitration lets one BA wait so that it is written
+       in its eighth cycle.
+     - medium
+     - Open. The specification counts from the grant, where the bound is four
+       cycles. Oldest-first arbitration would meet the stricter reading.
+     - pipeline model counterexample 5
+   * - L5
+     - The first synthesis gives about 122,000 cells at W = 32 against the
+       planned 50,000 placed instances. ASAP7 has no enable flop, so each of
+       the 17,500 flops carries its own load multiplexer, and synthesis adds
+       about 14,000 buffers.
+     - medium
+     - Open. W is set to 32, the value nearest the plan. Clock gating of wide
+       storage at synthesis is the next step.
+     - first placement (runs/)
+
+3 Model coverage
 ================
 
 The two Murphi models cover the findings below. Each counterexample that they find
@@ -195,7 +252,7 @@ message model   D3, D6, D7, S1, S2, S5
 pipeline model  D4, S2
 =============== ==========================================================
 
-3 Testbench cases
+4 Testbench cases
 =================
 
 The cases named above are listed below with what each one drives and checks.

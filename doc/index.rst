@@ -14,4 +14,5 @@ access-point SoC, built as one flat ASAP7 block, ``pewaukee_rtwt``, at 800 MHz.
    physical
    crossings
    models
+   models_pipeline
    design_review

@@ -209,7 +209,7 @@ first beat of that A-MPDU's BlockAck.
 4.2 Cut index
 -------------
 
-W is the MPDU window, the parameter MPDU_WINDOW, 48 in this block. The truncation
+W is the MPDU window, the parameter MPDU_WINDOW, 32 in this block. The truncation
 unit holds the end offsets of MPDUs 0 to W-1 of the open A-MPDU and the end offset
 of its latest MPDU, whatever its index. In every core cycle it computes
 

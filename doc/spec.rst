@@ -23,8 +23,9 @@ Physical Design.
 
 The block is built from the units below. Each is one module file. The three copies
 of a per-link unit are instances of one module, named ``u_<unit>_lnk6``,
-``u_<unit>_lnk5`` and ``u_<unit>_lnk2``. W is the parameter ``MPDU_WINDOW``, 48 in
-this block and accepted from 32 to 64.
+``u_<unit>_lnk5`` and ``u_<unit>_lnk2``. W is the parameter ``MPDU_WINDOW``, accepted
+from 32 to 64. It is 32 in this block, because the first synthesis came out well
+above the planned size at every W (runs/ records the count).
 
 ============= ====== ================ ========= ==========================================
 Unit          Copies Clock            Region    Function

@@ -188,14 +188,22 @@ module desc_ingress
   // Error count
   // --------------------------------------------------------------------------
 
+  logic error_seen;
+
+  // The decode of a port descriptor leaves no time for a 32-bit increment in
+  // the same cycle, so the count follows one cycle later
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      error_seen  <= 1'b0;
       desc_errors <= '0;
-    end else if (in_fire && in_error) begin
-      desc_errors <= desc_errors + 32'd1;
+    end else begin
+      error_seen <= in_fire & in_error;
+      if (error_seen) begin
+        desc_errors <= desc_errors + 32'd1;
+      end
     end
   end
 
-  assign busy = skid_full | (|sched_write_valid) | (|sched_enable_valid) | setup_valid;
+  assign busy = skid_full | error_seen | (|sched_write_valid) | (|sched_enable_valid) | setup_valid;
 
 endmodule

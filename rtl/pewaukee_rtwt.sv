@@ -6,7 +6,7 @@
 module pewaukee_rtwt
   import rtwt_pkg::*;
 #(
-  parameter int MPDU_WINDOW = 48
+  parameter int MPDU_WINDOW = 32
 ) (
   // South: clock, reset and scan
   input  logic         core_clk,
@@ -779,28 +779,31 @@ module pewaukee_rtwt
   logic     release_pop;
   logic     recon_busy;
 
+  // A grant pops a record or MARK in its link region, so it may be given only
+  // on an edge that also clocks ba_recon
+
   ba_recon u_ba_recon (
     .clk                (clk_core_shared),
     .rst_n              (rst_core_n),
     .record_lnk6        (record_lnk6),
-    .record_valid_lnk6  (record_valid_lnk6),
+    .record_valid_lnk6  (record_valid_lnk6 & enable_shared),
     .record_ready_lnk6  (record_ready_lnk6),
     .record_lnk5        (record_lnk5),
-    .record_valid_lnk5  (record_valid_lnk5),
+    .record_valid_lnk5  (record_valid_lnk5 & enable_shared),
     .record_ready_lnk5  (record_ready_lnk5),
     .record_lnk2        (record_lnk2),
-    .record_valid_lnk2  (record_valid_lnk2),
+    .record_valid_lnk2  (record_valid_lnk2 & enable_shared),
     .record_ready_lnk2  (record_ready_lnk2),
     .mark_lnk6          (mark_lnk6),
-    .mark_valid_lnk6    (mark_valid_lnk6),
+    .mark_valid_lnk6    (mark_valid_lnk6 & enable_shared),
     .mark_ready_lnk6    (mark_ready_lnk6),
     .mark_pending_lnk6  (mark_pending_lnk6),
     .mark_lnk5          (mark_lnk5),
-    .mark_valid_lnk5    (mark_valid_lnk5),
+    .mark_valid_lnk5    (mark_valid_lnk5 & enable_shared),
     .mark_ready_lnk5    (mark_ready_lnk5),
     .mark_pending_lnk5  (mark_pending_lnk5),
     .mark_lnk2          (mark_lnk2),
-    .mark_valid_lnk2    (mark_valid_lnk2),
+    .mark_valid_lnk2    (mark_valid_lnk2 & enable_shared),
     .mark_ready_lnk2    (mark_ready_lnk2),
     .mark_pending_lnk2  (mark_pending_lnk2),
     .setup              (setup),
