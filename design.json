@@ -11,6 +11,7 @@
     "rtl/sram_64x256.sv",
     "rtl/sram_256x64.sv",
     "rtl/sram_256x32.sv",
+    "rtl/event_counter.sv",
     "rtl/clk_rst.sv",
     "rtl/link_cdc.sv",
     "rtl/ba_assembler.sv",
@@ -100,7 +101,8 @@
       "+test=recon",
       "+test=retry",
       "+test=sched_quiet",
-      "+test=axil"
+      "+test=axil",
+      "+test=models"
     ]
   },
   "spec": "doc/spec.rst",

@@ -366,8 +366,9 @@ lnk5_clk    port lnk5_clk                     3.125       94          asynchrono
 lnk2_clk    port lnk2_clk                     6.25        188         asynchronous
 =========== ================================= =========== =========== =============
 
-The divider has no reset, so the phase of ctl_clk relative to core_clk is arbitrary
-after power-up, and a reset of any domain leaves it running.
+The divider is reset with the core. ctl_clk is held low while core_rst_n is
+asserted and restarts in a known phase, so a four-state simulation sees no
+unknown clock. A reset of ctl, lnk6, lnk5 or lnk2 leaves it running.
 
 4.2 Modes
 ---------

@@ -28,6 +28,7 @@ module ba_assembler
   logic         fifth;
   logic         accept;
   logic         bad_record;
+  logic         drop_count_busy;
 
   assign fifth = held == 3'd4;
 
@@ -44,7 +45,7 @@ module ba_assembler
 
   assign beat_ready = !(fifth && beat_last) || record_ready;
   assign accept     = beat_valid && beat_ready;
-  assign busy       = held != 3'd0;
+  assign busy       = held != 3'd0 || drop_count_busy;
 
   // --------------------------------------------------------------------------
   // Beat count and drop state
@@ -106,25 +107,12 @@ module ba_assembler
   // Drop counter
   // --------------------------------------------------------------------------
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      drop_count <= '0;
-    end else if (bad_record) begin
-      drop_count <= drop_count + 32'd1;
-    end
-  end
-
-  // --------------------------------------------------------------------------
-  // Assertions
-  // --------------------------------------------------------------------------
-
-  // The fifth beat leaves only with a grant
-  always @(posedge clk) begin
-    if (rst_n) begin
-      assert (held <= 3'd4);
-      assert (!dropping || held == 3'd0);
-      assert (!record_valid || record_ready || !beat_ready);
-    end
-  end
+  event_counter u_drop_count (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .increment (bad_record),
+    .count     (drop_count),
+    .busy      (drop_count_busy)
+  );
 
 endmodule

@@ -1,0 +1,3695 @@
+// ----------------------------------------------------------------------------
+// pewaukee_rtwt_tb.sv
+// Self-checking top-level testbench of pewaukee_rtwt
+// ----------------------------------------------------------------------------
+
+`timescale 1ns/1ps
+
+module pewaukee_rtwt_tb;
+
+  import rtwt_tb_pkg::*;
+  import rtwt_scoreboard_pkg::*;
+
+  typedef int int_queue_t[$];
+
+  // ==========================================================================
+  // Clocks and resets
+  // ==========================================================================
+
+  realtime core_period = 1.25;
+  realtime link_period[LINKS];
+  realtime core_phase;
+  realtime link_phase[LINKS];
+  string   test_name = "workload";
+  realtime watchdog_ns = 300000.0;
+  bit      checking = 0;
+  longint  core_cycles = 0;
+
+  logic core_clk   = 1'b0;
+  logic lnk6_clk   = 1'b0;
+  logic lnk5_clk   = 1'b0;
+  logic lnk2_clk   = 1'b0;
+  logic core_rst_n = 1'b1;
+  logic ctl_rst_n  = 1'b1;
+  logic lnk6_rst_n = 1'b1;
+  logic lnk5_rst_n = 1'b1;
+  logic lnk2_rst_n = 1'b1;
+
+  // ==========================================================================
+  // Ports
+  // ==========================================================================
+
+  logic [19:0]  scan_out;
+  logic [127:0] desc_tdata = '0;
+  logic         desc_tvalid = 1'b0;
+  logic         desc_tready;
+  logic [63:0]  retry_data;
+  logic         retry_valid;
+  logic         retry_ready = 1'b0;
+  logic         ctl_clk_out;
+
+  logic [11:0]  axil_awaddr  = '0;
+  logic         axil_awvalid = 1'b0;
+  logic         axil_awready;
+  logic [31:0]  axil_wdata   = '0;
+  logic [3:0]   axil_wstrb   = '0;
+  logic         axil_wvalid  = 1'b0;
+  logic         axil_wready;
+  logic [1:0]   axil_bresp;
+  logic         axil_bvalid;
+  logic         axil_bready  = 1'b1;
+  logic [11:0]  axil_araddr  = '0;
+  logic         axil_arvalid = 1'b0;
+  logic         axil_arready;
+  logic [31:0]  axil_rdata;
+  logic [1:0]   axil_rresp;
+  logic         axil_rvalid;
+  logic         axil_rready  = 1'b1;
+
+  logic [63:0]  quiet6_data;
+  logic         quiet6_valid;
+  logic         quiet6_ready = 1'b0;
+  logic [63:0]  quiet5_data;
+  logic         quiet5_valid;
+  logic         quiet5_ready = 1'b0;
+  logic [63:0]  quiet2_data;
+  logic         quiet2_valid;
+  logic         quiet2_ready = 1'b0;
+
+  logic [47:0]  lnk6_mpdu_data;
+  logic         lnk6_mpdu_valid;
+  logic         lnk6_mpdu_ready;
+  logic [15:0]  lnk6_cut_data;
+  logic         lnk6_cut_valid;
+  logic         lnk6_cut_ready;
+  logic [63:0]  lnk6_ba_data;
+  logic         lnk6_ba_last;
+  logic         lnk6_ba_valid;
+  logic         lnk6_ba_ready;
+
+  logic [47:0]  lnk5_mpdu_data;
+  logic         lnk5_mpdu_valid;
+  logic         lnk5_mpdu_ready;
+  logic [15:0]  lnk5_cut_data;
+  logic         lnk5_cut_valid;
+  logic         lnk5_cut_ready;
+  logic [63:0]  lnk5_ba_data;
+  logic         lnk5_ba_last;
+  logic         lnk5_ba_valid;
+  logic         lnk5_ba_ready;
+
+  logic [47:0]  lnk2_mpdu_data;
+  logic         lnk2_mpdu_valid;
+  logic         lnk2_mpdu_ready;
+  logic [15:0]  lnk2_cut_data;
+  logic         lnk2_cut_valid;
+  logic         lnk2_cut_ready;
+  logic [63:0]  lnk2_ba_data;
+  logic         lnk2_ba_last;
+  logic         lnk2_ba_valid;
+  logic         lnk2_ba_ready;
+
+  // ==========================================================================
+  // Design under test
+  // ==========================================================================
+
+  pewaukee_rtwt dut (
+    .core_clk        (core_clk),
+    .core_rst_n      (core_rst_n),
+    .test_mode       (1'b0),
+    .scan_en         (1'b0),
+    .scan_in         (20'd0),
+    .scan_out        (scan_out),
+    .desc_tdata      (desc_tdata),
+    .desc_tvalid     (desc_tvalid),
+    .desc_tready     (desc_tready),
+    .retry_data      (retry_data),
+    .retry_valid     (retry_valid),
+    .retry_ready     (retry_ready),
+    .ctl_clk_out     (ctl_clk_out),
+    .ctl_rst_n       (ctl_rst_n),
+    .axil_awaddr     (axil_awaddr),
+    .axil_awvalid    (axil_awvalid),
+    .axil_awready    (axil_awready),
+    .axil_wdata      (axil_wdata),
+    .axil_wstrb      (axil_wstrb),
+    .axil_wvalid     (axil_wvalid),
+    .axil_wready     (axil_wready),
+    .axil_bresp      (axil_bresp),
+    .axil_bvalid     (axil_bvalid),
+    .axil_bready     (axil_bready),
+    .axil_araddr     (axil_araddr),
+    .axil_arvalid    (axil_arvalid),
+    .axil_arready    (axil_arready),
+    .axil_rdata      (axil_rdata),
+    .axil_rresp      (axil_rresp),
+    .axil_rvalid     (axil_rvalid),
+    .axil_rready     (axil_rready),
+    .quiet6_data     (quiet6_data),
+    .quiet6_valid    (quiet6_valid),
+    .quiet6_ready    (quiet6_ready),
+    .quiet5_data     (quiet5_data),
+    .quiet5_valid    (quiet5_valid),
+    .quiet5_ready    (quiet5_ready),
+    .quiet2_data     (quiet2_data),
+    .quiet2_valid    (quiet2_valid),
+    .quiet2_ready    (quiet2_ready),
+    .lnk6_clk        (lnk6_clk),
+    .lnk6_rst_n      (lnk6_rst_n),
+    .lnk6_mpdu_data  (lnk6_mpdu_data),
+    .lnk6_mpdu_valid (lnk6_mpdu_valid),
+    .lnk6_mpdu_ready (lnk6_mpdu_ready),
+    .lnk6_cut_data   (lnk6_cut_data),
+    .lnk6_cut_valid  (lnk6_cut_valid),
+    .lnk6_cut_ready  (lnk6_cut_ready),
+    .lnk6_ba_data    (lnk6_ba_data),
+    .lnk6_ba_last    (lnk6_ba_last),
+    .lnk6_ba_valid   (lnk6_ba_valid),
+    .lnk6_ba_ready   (lnk6_ba_ready),
+    .lnk5_clk        (lnk5_clk),
+    .lnk5_rst_n      (lnk5_rst_n),
+    .lnk5_mpdu_data  (lnk5_mpdu_data),
+    .lnk5_mpdu_valid (lnk5_mpdu_valid),
+    .lnk5_mpdu_ready (lnk5_mpdu_ready),
+    .lnk5_cut_data   (lnk5_cut_data),
+    .lnk5_cut_valid  (lnk5_cut_valid),
+    .lnk5_cut_ready  (lnk5_cut_ready),
+    .lnk5_ba_data    (lnk5_ba_data),
+    .lnk5_ba_last    (lnk5_ba_last),
+    .lnk5_ba_valid   (lnk5_ba_valid),
+    .lnk5_ba_ready   (lnk5_ba_ready),
+    .lnk2_clk        (lnk2_clk),
+    .lnk2_rst_n      (lnk2_rst_n),
+    .lnk2_mpdu_data  (lnk2_mpdu_data),
+    .lnk2_mpdu_valid (lnk2_mpdu_valid),
+    .lnk2_mpdu_ready (lnk2_mpdu_ready),
+    .lnk2_cut_data   (lnk2_cut_data),
+    .lnk2_cut_valid  (lnk2_cut_valid),
+    .lnk2_cut_ready  (lnk2_cut_ready),
+    .lnk2_ba_data    (lnk2_ba_data),
+    .lnk2_ba_last    (lnk2_ba_last),
+    .lnk2_ba_valid   (lnk2_ba_valid),
+    .lnk2_ba_ready   (lnk2_ba_ready)
+  );
+
+  // ==========================================================================
+  // Link agents
+  // ==========================================================================
+
+  rtwt_link_agent #(.LINK(0)) u_lnk6 (
+    .clk        (lnk6_clk),
+    .rst_n      (lnk6_rst_n),
+    .checking   (checking),
+    .mpdu_data  (lnk6_mpdu_data),
+    .mpdu_valid (lnk6_mpdu_valid),
+    .mpdu_ready (lnk6_mpdu_ready),
+    .cut_data   (lnk6_cut_data),
+    .cut_valid  (lnk6_cut_valid),
+    .cut_ready  (lnk6_cut_ready),
+    .ba_data    (lnk6_ba_data),
+    .ba_last    (lnk6_ba_last),
+    .ba_valid   (lnk6_ba_valid),
+    .ba_ready   (lnk6_ba_ready)
+  );
+
+  rtwt_link_agent #(.LINK(1)) u_lnk5 (
+    .clk        (lnk5_clk),
+    .rst_n      (lnk5_rst_n),
+    .checking   (checking),
+    .mpdu_data  (lnk5_mpdu_data),
+    .mpdu_valid (lnk5_mpdu_valid),
+    .mpdu_ready (lnk5_mpdu_ready),
+    .cut_data   (lnk5_cut_data),
+    .cut_valid  (lnk5_cut_valid),
+    .cut_ready  (lnk5_cut_ready),
+    .ba_data    (lnk5_ba_data),
+    .ba_last    (lnk5_ba_last),
+    .ba_valid   (lnk5_ba_valid),
+    .ba_ready   (lnk5_ba_ready)
+  );
+
+  rtwt_link_agent #(.LINK(2)) u_lnk2 (
+    .clk        (lnk2_clk),
+    .rst_n      (lnk2_rst_n),
+    .checking   (checking),
+    .mpdu_data  (lnk2_mpdu_data),
+    .mpdu_valid (lnk2_mpdu_valid),
+    .mpdu_ready (lnk2_mpdu_ready),
+    .cut_data   (lnk2_cut_data),
+    .cut_valid  (lnk2_cut_valid),
+    .cut_ready  (lnk2_cut_ready),
+    .ba_data    (lnk2_ba_data),
+    .ba_last    (lnk2_ba_last),
+    .ba_valid   (lnk2_ba_valid),
+    .ba_ready   (lnk2_ba_ready)
+  );
+
+  // ==========================================================================
+  // Pin access by link index
+  // ==========================================================================
+
+  task automatic link_negedge(int link);
+    case (link)
+      0:       @(negedge lnk6_clk);
+      1:       @(negedge lnk5_clk);
+      default: @(negedge lnk2_clk);
+    endcase
+  endtask
+
+  task automatic wait_link(int link, int cycles);
+    repeat (cycles) link_negedge(link);
+  endtask
+
+  task automatic wait_core(int cycles);
+    repeat (cycles) @(negedge core_clk);
+  endtask
+
+  function automatic bit link_mpdu_valid(int link);
+    case (link)
+      0:       return lnk6_mpdu_valid;
+      1:       return lnk5_mpdu_valid;
+      default: return lnk2_mpdu_valid;
+    endcase
+  endfunction
+
+  function automatic bit link_ba_valid(int link);
+    case (link)
+      0:       return lnk6_ba_valid;
+      1:       return lnk5_ba_valid;
+      default: return lnk2_ba_valid;
+    endcase
+  endfunction
+
+  function automatic bit link_ports_ready(int link);
+    case (link)
+      0:       return lnk6_mpdu_ready && lnk6_ba_ready;
+      1:       return lnk5_mpdu_ready && lnk5_ba_ready;
+      default: return lnk2_mpdu_ready && lnk2_ba_ready;
+    endcase
+  endfunction
+
+  function automatic void set_link_reset(int link, logic value);
+    case (link)
+      0:       lnk6_rst_n = value;
+      1:       lnk5_rst_n = value;
+      default: lnk2_rst_n = value;
+    endcase
+  endfunction
+
+  function automatic bit quiet_valid_of(int link);
+    case (link)
+      0:       return quiet6_valid;
+      1:       return quiet5_valid;
+      default: return quiet2_valid;
+    endcase
+  endfunction
+
+  function automatic logic [63:0] quiet_data_of(int link);
+    case (link)
+      0:       return quiet6_data;
+      1:       return quiet5_data;
+      default: return quiet2_data;
+    endcase
+  endfunction
+
+  // ==========================================================================
+  // Clock generation
+  // ==========================================================================
+
+  // Edges are placed at absolute times so that rounding to the picosecond
+  // never accumulates over a run.
+  task automatic core_clock_loop();
+    realtime start;
+    longint  edge_index;
+    start      = core_phase;
+    edge_index = 0;
+    #(start);
+    forever begin
+      core_clk = ~core_clk;
+      edge_index++;
+      #(start + edge_index * core_period / 2 - $realtime);
+    end
+  endtask
+
+  // A stopped link clock stays low, and its edges are skipped, not delayed
+  bit link_clock_stopped[LINKS];
+
+  task automatic link_clock_loop(int link);
+    realtime start;
+    longint  edge_index;
+    start      = link_phase[link];
+    edge_index = 0;
+    #(start);
+    forever begin
+      case (link)
+        0:       lnk6_clk = link_clock_stopped[0] ? 1'b0 : ~lnk6_clk;
+        1:       lnk5_clk = link_clock_stopped[1] ? 1'b0 : ~lnk5_clk;
+        default: lnk2_clk = link_clock_stopped[2] ? 1'b0 : ~lnk2_clk;
+      endcase
+      edge_index++;
+      #(start + edge_index * link_period[link] / 2 - $realtime);
+    end
+  endtask
+
+  // ==========================================================================
+  // Host descriptor, retry and quiet ports
+  // ==========================================================================
+
+  logic [127:0] desc_queue[$];
+  bit           desc_hold = 0;
+  bit           desc_fire = 0;
+  longint       desc_accepted = 0;
+
+  int           retry_ready_mode = 1;
+  bit           retry_fire = 0;
+  bit           retry_waiting = 0;
+  logic [63:0]  retry_seen = '0;
+  longint       retry_delivered = 0;
+  bit           retry_measuring = 0;
+  longint       retry_cycles[$];
+
+  int           quiet_ready_mode[LINKS] = '{1, 1, 1};
+  bit           quiet_waiting[LINKS];
+
+  // Core reset bookkeeping for the desc_tready rule
+  bit           desc_ready_risen = 0;
+  realtime      desc_ready_rise_time = 0.0;
+  longint       desc_ready_low_cycles = 0;
+
+  always @(posedge core_clk) begin
+    logic [63:0] data;
+    bit          valid;
+
+    core_cycles++;
+    desc_fire  = desc_tvalid && desc_tready;
+    retry_fire = retry_valid && retry_ready;
+
+    if (checking) begin
+      if (!core_rst_n && (desc_tready || retry_valid || quiet6_valid || quiet5_valid ||
+                          quiet2_valid))
+        sb.error($sformatf("core port active while core_rst_n is asserted (desc_tready %0d retry_valid %0d quiet valid %0d%0d%0d)",
+                           desc_tready, retry_valid, quiet6_valid, quiet5_valid, quiet2_valid));
+
+      if (core_rst_n && !desc_ready_risen) begin
+        if (desc_tready) begin
+          desc_ready_risen     = 1;
+          desc_ready_rise_time = $realtime;
+        end else begin
+          desc_ready_low_cycles++;
+        end
+      end
+
+      if (desc_fire) begin
+        desc_accepted++;
+        sb.descriptor(desc_tdata, $realtime);
+      end
+
+      if (retry_waiting && core_rst_n && (!retry_valid || retry_data != retry_seen))
+        sb.error($sformatf("retry descriptor %h changed or withdrawn before it was taken",
+                           retry_seen));
+
+      if (retry_fire) begin
+        retry_delivered++;
+        if (retry_measuring)
+          retry_cycles.push_back(core_cycles);
+        sb.retry_out(retry_data, $realtime);
+      end
+
+      for (int link = 0; link < LINKS; link++) begin
+        valid = quiet_valid_of(link);
+        data  = quiet_data_of(link);
+        if (quiet_waiting[link] && core_rst_n && !valid)
+          sb.quiet_withdrawn(link, $realtime);
+        if (valid && (link == 0 ? quiet6_ready : link == 1 ? quiet5_ready : quiet2_ready))
+          sb.quiet_accepted(link, data, $realtime);
+      end
+    end
+
+    retry_waiting    = retry_valid && !retry_ready && core_rst_n;
+    retry_seen       = retry_data;
+    quiet_waiting[0] = quiet6_valid && !quiet6_ready && core_rst_n;
+    quiet_waiting[1] = quiet5_valid && !quiet5_ready && core_rst_n;
+    quiet_waiting[2] = quiet2_valid && !quiet2_ready && core_rst_n;
+  end
+
+  always @(negedge core_clk) begin
+    if (desc_fire || !desc_tvalid) begin
+      if (!desc_hold && desc_queue.size() > 0) begin
+        desc_tdata  = desc_queue.pop_front();
+        desc_tvalid = 1'b1;
+      end else begin
+        desc_tvalid = 1'b0;
+      end
+    end
+    desc_fire = 0;
+
+    case (retry_ready_mode)
+      0:       retry_ready = 1'b0;
+      1:       retry_ready = 1'b1;
+      default: retry_ready = 1'($urandom_range(0, 1));
+    endcase
+
+    quiet6_ready = quiet_ready_mode[0] == 2 ? 1'($urandom_range(0, 1)) : 1'(quiet_ready_mode[0]);
+    quiet5_ready = quiet_ready_mode[1] == 2 ? 1'($urandom_range(0, 1)) : 1'(quiet_ready_mode[1]);
+    quiet2_ready = quiet_ready_mode[2] == 2 ? 1'($urandom_range(0, 1)) : 1'(quiet_ready_mode[2]);
+  end
+
+  // ==========================================================================
+  // AXI4-Lite master
+  // ==========================================================================
+
+  bit          aw_fire = 0;
+  bit          w_fire = 0;
+  bit          ar_fire = 0;
+  realtime     aw_time = 0.0;
+  realtime     w_time = 0.0;
+  realtime     ar_time = 0.0;
+  logic [1:0]  write_responses[$];
+  logic [33:0] read_responses[$];
+  realtime     read_times[$];
+  bit          write_busy = 0;
+  bit          read_busy = 0;
+  bit          rvalid_waiting = 0;
+  logic [33:0] rvalid_seen = '0;
+
+  always @(posedge ctl_clk_out) begin
+    aw_fire = axil_awvalid && axil_awready;
+    w_fire  = axil_wvalid && axil_wready;
+    ar_fire = axil_arvalid && axil_arready;
+    if (aw_fire)
+      aw_time = $realtime;
+    if (w_fire)
+      w_time = $realtime;
+    if (ar_fire)
+      ar_time = $realtime;
+
+    if (checking) begin
+      if (!ctl_rst_n && (axil_awready || axil_wready || axil_arready || axil_bvalid ||
+                         axil_rvalid))
+        sb.error($sformatf("AXI4-Lite port active while ctl_rst_n is asserted (awready %0d wready %0d arready %0d bvalid %0d rvalid %0d)",
+                           axil_awready, axil_wready, axil_arready, axil_bvalid, axil_rvalid));
+      if (rvalid_waiting && ctl_rst_n && (!axil_rvalid || {axil_rresp, axil_rdata} != rvalid_seen))
+        sb.error("AXI4-Lite read response changed before it was taken");
+    end
+
+    if (ctl_rst_n) begin
+      if (axil_bvalid && axil_bready)
+        write_responses.push_back(axil_bresp);
+      if (axil_rvalid && axil_rready) begin
+        read_responses.push_back({axil_rresp, axil_rdata});
+        read_times.push_back($realtime);
+      end
+    end
+
+    rvalid_waiting = axil_rvalid && !axil_rready && ctl_rst_n;
+    rvalid_seen    = {axil_rresp, axil_rdata};
+  end
+
+  // Raw pin access for the cases that place AXI4-Lite handshakes themselves
+  task automatic take_axil();
+    while (write_busy || read_busy)
+      @(negedge core_clk);
+    write_busy = 1;
+    read_busy  = 1;
+  endtask
+
+  task automatic axil_write(input logic [11:0] address, input logic [31:0] data,
+                            input logic [3:0] strobe, output logic [1:0] response,
+                            input int aw_delay = 0, input int w_delay = 0);
+    while (write_busy)
+      @(negedge core_clk);
+    write_busy = 1;
+    @(negedge ctl_clk_out);
+    fork
+      begin
+        repeat (aw_delay) @(negedge ctl_clk_out);
+        axil_awaddr  = address;
+        axil_awvalid = 1'b1;
+        do @(negedge ctl_clk_out); while (!aw_fire);
+        axil_awvalid = 1'b0;
+      end
+      begin
+        repeat (w_delay) @(negedge ctl_clk_out);
+        axil_wdata  = data;
+        axil_wstrb  = strobe;
+        axil_wvalid = 1'b1;
+        do @(negedge ctl_clk_out); while (!w_fire);
+        axil_wvalid = 1'b0;
+      end
+    join
+    while (write_responses.size() == 0)
+      @(negedge ctl_clk_out);
+    response   = write_responses.pop_front();
+    write_busy = 0;
+  endtask
+
+  task automatic axil_read(input logic [11:0] address, output logic [31:0] data,
+                           output logic [1:0] response, output realtime issued,
+                           output realtime answered);
+    logic [33:0] word;
+    while (read_busy)
+      @(negedge core_clk);
+    read_busy = 1;
+    @(negedge ctl_clk_out);
+    axil_araddr  = address;
+    axil_arvalid = 1'b1;
+    do @(negedge ctl_clk_out); while (!ar_fire);
+    axil_arvalid = 1'b0;
+    issued = ar_time;
+    while (read_responses.size() == 0)
+      @(negedge ctl_clk_out);
+    word      = read_responses.pop_front();
+    answered  = read_times.pop_front();
+    response  = word[33:32];
+    data      = word[31:0];
+    read_busy = 0;
+  endtask
+
+  // ==========================================================================
+  // Register access and mirror
+  // ==========================================================================
+
+  logic [31:0] rw_shadow[logic [11:0]];
+
+  function automatic logic [31:0] rw_mask(logic [11:0] address);
+    address[1:0] = 2'b00;
+    if (address == REG_TSF_PRESCALE)
+      return 32'h0000_FFFF;
+    if (address == REG_GATE_HOLD)
+      return 32'h0000_00FF;
+    if (address >= 12'h100 && address < 12'h400) begin
+      case (address[7:0])
+        REG_BA_RESPONSE[7:0]: return 32'h0000_FFFF;
+        REG_BEACON_INT[7:0]:  return 32'h0000_FFFF;
+        REG_QUIET_CTRL[7:0]:  return 32'h0000_0001;
+        default:              return 32'h0;
+      endcase
+    end
+    return 32'h0;
+  endfunction
+
+  function automatic void rw_reset_values();
+    rw_shadow[REG_TSF_PRESCALE] = 800;
+    rw_shadow[REG_GATE_HOLD]    = 16;
+    for (int link = 0; link < LINKS; link++) begin
+      rw_shadow[link_reg(link, REG_BA_RESPONSE)] = 48;
+      rw_shadow[link_reg(link, REG_BEACON_INT)]  = 100;
+      rw_shadow[link_reg(link, REG_QUIET_CTRL)]  = 1;
+    end
+  endfunction
+
+  function automatic logic [31:0] strobe_merge(logic [31:0] old_value, logic [31:0] data,
+                                               logic [3:0] strobe);
+    logic [31:0] merged;
+    for (int lane = 0; lane < 4; lane++)
+      merged[8*lane +: 8] = strobe[lane] ? data[8*lane +: 8] : old_value[8*lane +: 8];
+    return merged;
+  endfunction
+
+  // The mirror is updated before the write so that a cut command caused by
+  // the new value is already expected when it arrives.
+  function automatic void register_model_write(logic [11:0] address, logic [31:0] data,
+                                               logic [3:0] strobe);
+    int          link;
+    logic [31:0] merged;
+    address[1:0] = 2'b00;
+    if (rw_mask(address) != 0) begin
+      merged             = strobe_merge(rw_shadow[address], data, strobe) & rw_mask(address);
+      rw_shadow[address] = merged;
+    end
+    if (address == REG_TSF_PRESCALE) begin
+      sb.prescale = int'(merged[15:0]);
+      sb.tsf_forget();
+    end
+    if (address >= 12'h100 && address < 12'h400) begin
+      link = int'(address[11:8]) - 1;
+      sb.quiet_change(link, $realtime);
+      case (address[7:0])
+        REG_BA_RESPONSE[7:0]: sb.set_ba_response(link, int'(merged[15:0]));
+        REG_BEACON_INT[7:0]:  sb.beacon_int[link] = int'(merged[15:0]);
+        REG_QUIET_CTRL[7:0]:  sb.quiet_enable[link] = merged[0];
+        REG_NEXT_TBTT[7:0]: begin
+          sb.tbtt_base[link]  = data;
+          sb.tbtt_known[link] = 1;
+        end
+        REG_TSF_HI[7:0]:      sb.tsf_lose(link);
+        default: ;
+      endcase
+    end
+  endfunction
+
+  task automatic reg_write(input logic [11:0] address, input logic [31:0] data,
+                           input logic [3:0] strobe = 4'hF);
+    logic [1:0] response;
+    register_model_write(address, data, strobe);
+    axil_write(address, data, strobe, response);
+    if (response != RESP_OKAY)
+      sb.error($sformatf("write of %h at %h answered %0d", data, address, response));
+  endtask
+
+  task automatic reg_read_timed(input logic [11:0] address, output logic [31:0] data,
+                                output realtime issued, output realtime answered);
+    logic [1:0] response;
+    axil_read(address, data, response, issued, answered);
+    if (response != RESP_OKAY)
+      sb.error($sformatf("read of %h answered %0d", address, response));
+  endtask
+
+  task automatic reg_read(input logic [11:0] address, output logic [31:0] data);
+    realtime issued;
+    realtime answered;
+    reg_read_timed(address, data, issued, answered);
+  endtask
+
+  task automatic reg_expect(input logic [11:0] address, input logic [31:0] expected,
+                            input string what);
+    logic [31:0] data;
+    reg_read(address, data);
+    if (data != expected)
+      sb.error($sformatf("%s: register %h reads %h, expected %h", what, address, data, expected));
+  endtask
+
+  // ==========================================================================
+  // TSF, status and counters
+  // ==========================================================================
+
+  task automatic tsf_calibrate(int link);
+    logic [31:0] value;
+    realtime     issued;
+    realtime     answered;
+    reg_read_timed(link_reg(link, REG_TSF_LO), value, issued, answered);
+    sb.tsf_reference(link, longint'(value), issued - 2 * core_period, answered);
+  endtask
+
+  task automatic tsf_load(int link, longint value);
+    reg_write(link_reg(link, REG_TSF_LO), value[31:0]);
+    reg_write(link_reg(link, REG_TSF_HI), value[63:32]);
+    wait_core(8);
+    tsf_calibrate(link);
+  endtask
+
+  task automatic set_prescale(int value);
+    reg_write(REG_TSF_PRESCALE, value);
+    wait_core(8);
+    for (int link = 0; link < LINKS; link++)
+      tsf_calibrate(link);
+  endtask
+
+  task automatic wait_status_clear(int limit_cycles = 3000);
+    logic [31:0] status;
+    realtime     issued;
+    realtime     answered;
+    longint      start;
+    start = core_cycles;
+    forever begin
+      reg_read_timed(REG_STATUS, status, issued, answered);
+      if (!status[0] && desc_ready_risen && desc_ready_rise_time < issued - 2 * core_period)
+        sb.error($sformatf("desc_tready rose at %0.3f ns, before STATUS[0] (read 0 at %0.3f ns)",
+                           desc_ready_rise_time, issued));
+      if (status[0] && status[3:1] == 0)
+        break;
+      if (core_cycles - start > limit_cycles) begin
+        sb.error($sformatf("STATUS reads %h after %0d cycles", status, limit_cycles));
+        break;
+      end
+      wait_core(6);
+    end
+  endtask
+
+  task automatic check_counters();
+    logic [31:0] value;
+    for (int link = 0; link < LINKS; link++)
+      sb.note($sformatf("%s: %0d MPDU events, %0d beats, %0d records, %0d cuts; %0d descriptors, %0d retries",
+                        link_name(link), channel[link].mpdu_accepted,
+                        channel[link].ba_beats_accepted, channel[link].ba_records_sent,
+                        channel[link].cut_accepted, desc_accepted, retry_delivered));
+    for (int which = 0; which < 4; which++) begin
+      reg_read(global_counter_reg(which), value);
+      sb.check_global_counter(which, value);
+      sb.settle_counters_global(which, value);
+    end
+    for (int link = 0; link < LINKS; link++)
+      for (int which = 0; which < 5; which++) begin
+        reg_read(link_counter_reg(link, which), value);
+        sb.check_link_counter(link, which, value);
+        sb.settle_counters_link(link, which, value);
+      end
+  endtask
+
+  // ==========================================================================
+  // Stimulus helpers
+  // ==========================================================================
+
+  int next_sn[LINKS][FLOWS];
+  int next_tag[LINKS];
+  bit generator_run[LINKS];
+  bit filler_run[LINKS];
+
+  // BlockAck records queued per link, the record that answers each flow's
+  // latest A-MPDU, and BA_COUNT as last read
+  longint records_queued[LINKS];
+  longint ba_target[LINKS][FLOWS];
+  longint ba_count_seen[LINKS];
+  bit     poller_run = 0;
+  int filler_flow_base = 48;
+
+  function automatic int_queue_t make_offsets(int total, int first, int step_min, int step_max);
+    int_queue_t offsets;
+    int         offset;
+    offset = first;
+    for (int index = 0; index < total; index++) begin
+      offsets.push_back(offset);
+      offset += $urandom_range(step_min, step_max);
+      if (offset > 65535)
+        offset = 65535;
+    end
+    return offsets;
+  endfunction
+
+  function automatic int_queue_t even_offsets(int total, int first, int step);
+    int_queue_t offsets;
+    for (int index = 0; index < total; index++)
+      offsets.push_back(first + step * index);
+    return offsets;
+  endfunction
+
+  function automatic int take_tag(int link);
+    int tag;
+    tag            = next_tag[link];
+    next_tag[link] = (tag + 1) % 16;
+    return tag;
+  endfunction
+
+  // PPDU start that places the cut limit at the given distance from it
+  function automatic logic [23:0] ppdu_for_limit(int link, longint limit);
+    return 24'(sb.cut_sp_start[link][23:0] - 24'(sb.ba_response[link]) - 24'(limit));
+  endfunction
+
+  function automatic void queue_ampdu(int link, int flow, int sn, int tag, logic [23:0] ppdu,
+                                      int_queue_t offsets, int sent, bit with_end);
+    link_channel target;
+    target = channel[link];
+    target.mpdu_queue.push_back(event_start(tag, flow, sn, ppdu));
+    foreach (offsets[index])
+      target.mpdu_queue.push_back(event_mpdu(16'(offsets[index])));
+    if (with_end)
+      target.mpdu_queue.push_back(event_end(sent));
+  endfunction
+
+  function automatic void queue_blockack(int link, int flow, int ssn, logic [255:0] bitmap);
+    link_channel target;
+    target = channel[link];
+    target.ba_queue.push_back({1'b0, ba_header(flow, ssn)});
+    for (int beat = 1; beat <= 4; beat++)
+      target.ba_queue.push_back({beat == 4, bitmap[64 * (beat - 1) +: 64]});
+    records_queued[link]++;
+    ba_target[link][flow] = records_queued[link];
+  endfunction
+
+  // After a record was cut short the bench takes BA_COUNT as its new count
+  task automatic resync_records(int link);
+    logic [31:0] value;
+    reg_read(link_counter_reg(link, BA_COUNT), value);
+    records_queued[link] = value;
+    ba_count_seen[link]  = value;
+    for (int flow = 0; flow < FLOWS; flow++)
+      ba_target[link][flow] = 0;
+  endtask
+
+  task automatic ba_count_poller();
+    logic [31:0] value;
+    // The pause between reads lets other users of the read channel in
+    while (poller_run)
+      for (int link = 0; link < LINKS && poller_run; link++) begin
+        reg_read(link_counter_reg(link, BA_COUNT), value);
+        ba_count_seen[link] = value;
+        wait_core(4);
+      end
+  endtask
+
+  // A MARK may overtake an earlier BlockAck of its link, so the END of a
+  // flow's next A-MPDU waits until BA_COUNT shows that flow's last BlockAck
+  task automatic wait_blockack_done(int link, int flow, int limit_cycles = 20000);
+    longint start;
+    start = core_cycles;
+    while (ba_count_seen[link] < ba_target[link][flow]) begin
+      @(negedge core_clk);
+      if (core_cycles - start > limit_cycles) begin
+        sb.error($sformatf("%s BA_COUNT %0d, record %0d never done", link_name(link),
+                           ba_count_seen[link], ba_target[link][flow]));
+        return;
+      end
+    end
+  endtask
+
+  function automatic logic [255:0] random_bitmap(int percent_acked);
+    logic [255:0] bitmap;
+    for (int index = 0; index < 256; index++)
+      bitmap[index] = $urandom_range(0, 99) < percent_acked;
+    return bitmap;
+  endfunction
+
+  task automatic wait_mpdu_done(int link, int limit_cycles = 20000);
+    longint start;
+    start = core_cycles;
+    while (channel[link].mpdu_queue.size() > 0 || link_mpdu_valid(link)) begin
+      link_negedge(link);
+      if (core_cycles - start > limit_cycles) begin
+        sb.error($sformatf("%s MPDU events not taken after %0d cycles", link_name(link),
+                           limit_cycles));
+        return;
+      end
+    end
+  endtask
+
+  task automatic wait_ba_done(int link, int limit_cycles = 20000);
+    longint start;
+    start = core_cycles;
+    while (channel[link].ba_queue.size() > 0 || link_ba_valid(link)) begin
+      link_negedge(link);
+      if (core_cycles - start > limit_cycles) begin
+        sb.error($sformatf("%s BlockAck beats not taken after %0d cycles", link_name(link),
+                           limit_cycles));
+        return;
+      end
+    end
+  endtask
+
+  task automatic wait_desc_done(int limit_cycles = 20000);
+    longint start;
+    start = core_cycles;
+    while (desc_queue.size() > 0 || desc_tvalid) begin
+      @(negedge core_clk);
+      if (core_cycles - start > limit_cycles) begin
+        sb.error($sformatf("descriptors not taken after %0d cycles", limit_cycles));
+        return;
+      end
+    end
+  endtask
+
+  task automatic send_desc(logic [127:0] word);
+    desc_queue.push_back(word);
+    wait_desc_done();
+  endtask
+
+  task automatic wait_retry_empty(int limit_cycles = 20000);
+    longint start;
+    start = core_cycles;
+    while (sb.pending_total() > 0) begin
+      @(negedge core_clk);
+      if (core_cycles - start > limit_cycles) begin
+        sb.error($sformatf("%0d retry descriptor(s) still expected after %0d cycles",
+                           sb.pending_total(), limit_cycles));
+        return;
+      end
+    end
+  endtask
+
+  // Every stimulus queue empty, the pipeline given time, every release out
+  task automatic drain(int settle_cycles = 300);
+    sb.note("drain");
+    for (int link = 0; link < LINKS; link++) begin
+      wait_mpdu_done(link);
+      wait_ba_done(link);
+    end
+    wait_desc_done();
+    wait_core(settle_cycles);
+    if (retry_ready_mode != 0)
+      wait_retry_empty();
+    wait_core(40);
+  endtask
+
+  task automatic check_drained();
+    sb.retry_check_drained();
+    for (int link = 0; link < LINKS; link++)
+      sb.cut_check_drained(link);
+  endtask
+
+  // Schedule entry written and enabled
+  task automatic schedule_entry(int link, int entry, logic [31:0] wake, int interval, int length,
+                                bit enable = 1, logic [63:0] flows = '0);
+    desc_queue.push_back(desc_sched_write(link, 2 * entry,
+                                          sched_word0(wake, 16'(interval), 16'(length))));
+    desc_queue.push_back(desc_sched_write(link, 2 * entry + 1, flows));
+    if (enable)
+      desc_queue.push_back(desc_sched_enable(link, entry, 1));
+    wait_desc_done();
+  endtask
+
+  task automatic setup_flow(int link, int flow, int sn);
+    next_sn[link][flow] = sn;
+    send_desc(desc_flow_setup(link, flow, sn));
+  endtask
+
+  // ==========================================================================
+  // Traffic generators
+  // ==========================================================================
+
+  // A-MPDUs on a rotation of flows, each answered by a BlockAck once its END
+  // has been taken. One BlockAck in five is left out, and the next one then
+  // releases the MPDUs before its SSN.
+  task automatic traffic_link(int link, int ampdus, int flow_base, int flow_count, int max_total,
+                              bit blockacks);
+    bit skipped;
+    skipped = 0;
+    for (int index = 0; index < ampdus && generator_run[link]; index++) begin
+      int          flow;
+      int          total;
+      int          sent;
+      int          sn;
+      int_queue_t  offsets;
+      logic [23:0] ppdu;
+      longint      limit;
+
+      flow    = flow_base + index % flow_count;
+      total   = $urandom_range(1, max_total);
+      sn      = next_sn[link][flow];
+      offsets = make_offsets(total, $urandom_range(20, 60), 8, 40);
+      limit   = $urandom_range(0, 1) ? 64'd500000 : longint'($urandom_range(0, offsets[total - 1] + 60));
+      ppdu    = ppdu_for_limit(link, limit);
+      sent    = $urandom_range(0, 2) != 0 ? total : $urandom_range(0, total);
+      queue_ampdu(link, flow, sn, take_tag(link), ppdu, offsets, sent, 0);
+      next_sn[link][flow] = (sn + total) % 4096;
+      wait_blockack_done(link, flow);
+      channel[link].mpdu_queue.push_back(event_end(sent));
+      wait_mpdu_done(link);
+
+      if (blockacks) begin
+        if (skipped || $urandom_range(0, 4) != 0) begin
+          queue_blockack(link, flow, sn, random_bitmap(70));
+          skipped = 0;
+        end else begin
+          skipped = 1;
+        end
+      end
+    end
+  endtask
+
+  // BlockAcks on flows that have nothing outstanding, kept queued so that
+  // the link sends beats back to back
+  task automatic blockack_filler(int link);
+    while (filler_run[link]) begin
+      if (channel[link].ba_queue.size() < 10)
+        queue_blockack(link, filler_flow_base + $urandom_range(0, 15), $urandom_range(0, 4095),
+                       random_bitmap(50));
+      link_negedge(link);
+    end
+  endtask
+
+  task automatic descriptor_traffic(int count);
+    for (int index = 0; index < count; index++) begin
+      case ($urandom_range(0, 3))
+        0:       desc_queue.push_back(desc_flow_setup($urandom_range(0, 2), 40 + $urandom_range(0, 7),
+                                                      $urandom_range(0, 4095)));
+        1:       desc_queue.push_back(desc_flow_teardown($urandom_range(0, 2), 40 + $urandom_range(0, 7)));
+        2:       desc_queue.push_back({4'h7, 2'd0, 122'd0});
+        default: desc_queue.push_back(desc_flow_setup(3, 1, 1));
+      endcase
+      wait_core($urandom_range(50, 200));
+    end
+  endtask
+
+  task automatic run_traffic(int ampdus, int max_total, bit with_filler, int descriptors);
+    sb.note("traffic");
+    for (int link = 0; link < LINKS; link++) begin
+      generator_run[link] = 1;
+      filler_run[link]    = with_filler;
+    end
+    poller_run = 1;
+    fork
+      begin
+        fork
+          traffic_link(0, ampdus, 0, 12, max_total, 1);
+          traffic_link(1, ampdus / 2, 0, 12, max_total, 1);
+          traffic_link(2, ampdus / 4, 0, 12, max_total, 1);
+          descriptor_traffic(descriptors);
+        join
+        for (int link = 0; link < LINKS; link++)
+          filler_run[link] = 0;
+        poller_run = 0;
+      end
+      ba_count_poller();
+      if (with_filler) blockack_filler(0);
+      if (with_filler) blockack_filler(1);
+      if (with_filler) blockack_filler(2);
+    join
+  endtask
+
+  // ==========================================================================
+  // Bring-up
+  // ==========================================================================
+
+  // The divider is held low through core reset and restarts with the core,
+  // so the release is moved by one core cycle of the bench's own schedule to
+  // put the traffic that follows on both phases of ctl_clk.
+  task automatic release_core_reset(int parity);
+    @(negedge core_clk);
+    if (ctl_clk_out !== 1'b0)
+      sb.error($sformatf("ctl_clk_out stands at %b during core reset", ctl_clk_out));
+    if (parity)
+      @(negedge core_clk);
+    core_rst_n            = 1'b1;
+    desc_ready_risen      = 0;
+    desc_ready_low_cycles = 0;
+  endtask
+
+  // Asserted on a falling edge of core_clk, and the bench forgets what the
+  // block forgets
+  task automatic assert_core_reset();
+    @(negedge core_clk);
+    core_rst_n = 1'b0;
+    sb.core_reset();
+    for (int link = 0; link < LINKS; link++) begin
+      records_queued[link] = 0;
+      ba_count_seen[link]  = 0;
+      for (int flow = 0; flow < FLOWS; flow++)
+        ba_target[link][flow] = 0;
+    end
+  endtask
+
+  task automatic core_reset_pulse(int parity, int cycles = 20);
+    sb.note($sformatf("core reset, release at ctl_clk_out %0d", parity));
+    assert_core_reset();
+    for (int link = 0; link < LINKS; link++)
+      next_tag[link] = 0;
+    wait_core(cycles);
+    release_core_reset(parity);
+    after_core_release();
+  endtask
+
+  task automatic after_core_release();
+    wait_status_clear();
+    if (desc_ready_low_cycles < 256)
+      sb.error($sformatf("desc_tready rose %0d cycles after core reset, before the 256-cycle clearing",
+                         desc_ready_low_cycles));
+    for (int link = 0; link < LINKS; link++)
+      for (int flow = 0; flow < FLOWS; flow++)
+        next_sn[link][flow] = 0;
+  endtask
+
+  task automatic bring_up(int parity = 0);
+    rw_reset_values();
+    #0.05;
+    core_rst_n = 1'b0;
+    ctl_rst_n  = 1'b0;
+    lnk6_rst_n = 1'b0;
+    lnk5_rst_n = 1'b0;
+    lnk2_rst_n = 1'b0;
+    repeat (8) @(negedge lnk2_clk);
+    checking = 1;
+    @(negedge lnk2_clk);
+    ctl_rst_n = 1'b1;
+    @(negedge lnk6_clk);
+    lnk6_rst_n = 1'b1;
+    @(negedge lnk5_clk);
+    lnk5_rst_n = 1'b1;
+    @(negedge lnk2_clk);
+    lnk2_rst_n = 1'b1;
+    release_core_reset(parity);
+    after_core_release();
+  endtask
+
+  // Fast TSF, a known TSF on every link and an SP far away on every link
+  task automatic common_setup(int prescale = 2, bit far_sp = 1);
+    sb.note("common setup");
+    set_prescale(prescale);
+    for (int link = 0; link < LINKS; link++) begin
+      tsf_load(link, 64'd1000 + 64'd5000 * link);
+      if (far_sp) begin
+        schedule_entry(link, 0, 32'd4_000_000 + 32'd100_000 * link, 0, 2000);
+        sb.refresh_cut(link, $realtime);
+      end
+    end
+
+    // The engine takes up to 300 cycles to show a new SP
+    wait_core(400);
+  endtask
+
+  // ==========================================================================
+  // Workload
+  // ==========================================================================
+
+  task automatic test_workload();
+    for (int phase = 0; phase < 2; phase++) begin
+      sb.begin_case($sformatf("workload/counters_phase%0d", phase));
+      if (phase == 1)
+        core_reset_pulse(1);
+      common_setup();
+      retry_ready_mode = 1;
+      run_traffic(phase == 0 ? 80 : 40, 64, 1, phase == 0 ? 12 : 6);
+      drain();
+      check_drained();
+      check_counters();
+      sb.end_case();
+    end
+
+    measure_ba_interval();
+    measure_retry_interval();
+
+    sb.begin_case("workload/final_counters");
+    drain();
+    check_drained();
+    check_counters();
+    sb.end_case();
+  endtask
+
+  task automatic measure_ba_interval();
+    int         sn_of[LINKS];
+    int         gap_of[LINKS] = '{8, 4, 2};
+    longint     start_cycle;
+    longint     end_cycle;
+    longint     records;
+    real        interval;
+    logic [31:0] ba_before[LINKS];
+    logic [31:0] ba_after[LINKS];
+    realtime    read_start;
+    realtime    read_end;
+    longint     total_before;
+    longint     total_after;
+
+    sb.begin_case("workload/ba_interval");
+
+    // MPDU events keep flowing without an END, so no MARK competes with the
+    // BlockAcks in the measured window.
+    for (int link = 0; link < LINKS; link++) begin
+      sn_of[link]             = next_sn[link][20];
+      channel[link].mpdu_gap  = gap_of[link];
+      queue_ampdu(link, 20, sn_of[link], take_tag(link), ppdu_for_limit(link, 2000),
+                  make_offsets(250, 10, 4, 12), 0, 0);
+      filler_run[link] = 1;
+    end
+    fork
+      blockack_filler(0);
+      blockack_filler(1);
+      blockack_filler(2);
+      begin
+        wait_core(300);
+        read_start = $realtime;
+        for (int link = 0; link < LINKS; link++)
+          reg_read(link_counter_reg(link, BA_COUNT), ba_before[link]);
+        for (int link = 0; link < LINKS; link++)
+          channel[link].clear_measure();
+        @(negedge core_clk);
+        start_cycle = core_cycles;
+        for (int link = 0; link < LINKS; link++)
+          channel[link].measuring = 1;
+        wait_core(2400);
+        for (int link = 0; link < LINKS; link++)
+          channel[link].measuring = 0;
+        end_cycle = core_cycles;
+        for (int link = 0; link < LINKS; link++)
+          reg_read(link_counter_reg(link, BA_COUNT), ba_after[link]);
+        read_end = $realtime;
+        for (int link = 0; link < LINKS; link++)
+          filler_run[link] = 0;
+      end
+    join
+
+    records      = 0;
+    total_before = 0;
+    total_after  = 0;
+    for (int link = 0; link < LINKS; link++) begin
+      records += channel[link].measure_count;
+      total_before += ba_before[link];
+      total_after  += ba_after[link];
+      $display("INFO %s BlockAcks in window %0d", link_name(link), channel[link].measure_count);
+    end
+    interval = real'(end_cycle - start_cycle) / real'(records > 0 ? records : 1);
+    $display("INFO BA_COUNT advanced by %0d over %0.1f ns of register reads",
+             total_after - total_before, read_end - read_start);
+    $display("FIGURE ba_interval_cycles %0.3f", interval);
+    if (interval > 4.0)
+      sb.error($sformatf("BlockAck interval %0.3f core cycles, above 4.0", interval));
+
+    for (int link = 0; link < LINKS; link++) begin
+      channel[link].mpdu_gap = 0;
+      wait_mpdu_done(link);
+      channel[link].mpdu_queue.push_back(event_end(250));
+      next_sn[link][20] = (sn_of[link] + 250) % 4096;
+    end
+    drain();
+    check_drained();
+    check_counters();
+    sb.end_case();
+  endtask
+
+  task automatic measure_retry_interval();
+    longint released_before;
+    logic [31:0] value;
+    longint count;
+    real    interval;
+    int     first;
+    int     last;
+
+    sb.begin_case("workload/retry_interval");
+    reg_read(REG_RELEASE_COUNT, value);
+    released_before  = value;
+    retry_ready_mode = 0;
+
+    // Completely cut A-MPDUs release every MPDU at their MARK
+    for (int link = 0; link < LINKS; link++)
+      for (int index = 0; index < 4; index++) begin
+        int flow;
+        flow = 24 + index;
+        queue_ampdu(link, flow, next_sn[link][flow], take_tag(link), ppdu_for_limit(link, 0),
+                    even_offsets(40, 10, 10), 0, 1);
+        next_sn[link][flow] = (next_sn[link][flow] + 40) % 4096;
+      end
+
+    // Wait for a full pool, then open the port
+    for (int attempt = 0; attempt < 200; attempt++) begin
+      reg_read(REG_RELEASE_COUNT, value);
+      if (longint'(value) - released_before >= POOL)
+        break;
+      wait_core(20);
+    end
+    if (longint'(value) - released_before < POOL)
+      sb.error($sformatf("only %0d descriptors released with the retry port stalled",
+                         longint'(value) - released_before));
+    wait_core(100);
+
+    retry_cycles.delete();
+    retry_measuring  = 1;
+    retry_ready_mode = 1;
+    for (int link = 0; link < LINKS; link++)
+      wait_mpdu_done(link);
+    wait_core(200);
+    wait_retry_empty();
+    retry_measuring = 0;
+
+    count = retry_cycles.size();
+    first = 8;
+    last  = int'(count) - 9;
+    if (count < 300) begin
+      sb.error($sformatf("only %0d retry descriptors in the measured burst", count));
+    end else begin
+      interval = real'(retry_cycles[last] - retry_cycles[first]) / real'(last - first);
+      $display("INFO retry burst of %0d descriptors", count);
+      $display("FIGURE retry_interval_cycles %0.3f", interval);
+      if (interval > 4.0)
+        sb.error($sformatf("retry interval %0.3f core cycles, above 4.0", interval));
+    end
+    sb.end_case();
+  endtask
+
+  // ==========================================================================
+  // AXI4-Lite registers
+  // ==========================================================================
+
+  task automatic test_axil();
+    logic [31:0] data;
+    logic [1:0]  response;
+
+    // Reset values
+    sb.begin_case("axil/reset_values");
+    reg_expect(REG_ID, ID_VALUE, "ID");
+    reg_expect(REG_TSF_PRESCALE, 800, "TSF_PRESCALE");
+    reg_expect(REG_GATE_HOLD, 16, "GATE_HOLD");
+    reg_expect(REG_STATUS, 32'h1, "STATUS");
+    for (int which = 0; which < 4; which++)
+      reg_expect(global_counter_reg(which), 0, global_counter_name(which));
+    for (int link = 0; link < LINKS; link++) begin
+      reg_expect(link_reg(link, REG_BA_RESPONSE), 48, "BA_RESPONSE");
+      reg_expect(link_reg(link, REG_BEACON_INT), 100, "BEACON_INT");
+      reg_expect(link_reg(link, REG_QUIET_CTRL), 1, "QUIET_CTRL");
+      reg_expect(link_reg(link, REG_SP_START), 0, "SP_START");
+      reg_expect(link_reg(link, REG_SP_STATUS), 0, "SP_STATUS");
+      for (int which = 0; which < 5; which++)
+        reg_expect(link_counter_reg(link, which), 0, link_counter_name(which));
+
+      // TSF counts from zero at prescale 800, and the TBTT has moved on by
+      // one beacon interval from zero
+      reg_read(link_reg(link, REG_TSF_LO), data);
+      if (data > 64)
+        sb.error($sformatf("%s TSF_LO reads %0d soon after reset", link_name(link), data));
+      reg_expect(link_reg(link, REG_TSF_HI), 0, "TSF_HI");
+      reg_expect(link_reg(link, REG_NEXT_TBTT), 100 * 1024, "NEXT_TBTT");
+    end
+    sb.end_case();
+
+    // Access types
+    sb.begin_case("axil/access_types");
+    axil_access_types();
+    sb.end_case();
+
+    sb.begin_case("axil/unmapped");
+    axil_unmapped();
+    sb.end_case();
+
+    // Address bits [1:0] are ignored
+    sb.begin_case("axil/unaligned");
+    reg_expect(REG_ID + 12'h3, ID_VALUE, "ID at offset 3");
+    reg_write(link_reg(2, REG_BEACON_INT) + 12'h2, 32'h0000_0033);
+    reg_expect(link_reg(2, REG_BEACON_INT), 32'h0000_0033, "BEACON_INT written at offset 2");
+    reg_expect(link_reg(2, REG_BEACON_INT) + 12'h1, 32'h0000_0033, "BEACON_INT read at offset 1");
+    reg_write(link_reg(2, REG_BEACON_INT), 100);
+    sb.end_case();
+
+    sb.begin_case("axil/strobes");
+    axil_strobes();
+    sb.end_case();
+
+    sb.begin_case("axil/aw_before_w");
+    for (int delay = 1; delay <= 4; delay += 3) begin
+      register_model_write(link_reg(1, REG_BEACON_INT), 16'h0100 + delay, 4'hF);
+      axil_write(link_reg(1, REG_BEACON_INT), 16'h0100 + delay, 4'hF, response, 0, delay);
+      if (response != RESP_OKAY)
+        sb.error("write with AW first not OKAY");
+      reg_expect(link_reg(1, REG_BEACON_INT), 16'h0100 + delay, "AW before W");
+    end
+    sb.end_case();
+
+    sb.begin_case("axil/w_before_aw");
+    for (int delay = 1; delay <= 4; delay += 3) begin
+      register_model_write(link_reg(2, REG_BEACON_INT), 16'h0200 + delay, 4'hF);
+      axil_write(link_reg(2, REG_BEACON_INT), 16'h0200 + delay, 4'hF, response, delay, 0);
+      if (response != RESP_OKAY)
+        sb.error("write with W first not OKAY");
+      reg_expect(link_reg(2, REG_BEACON_INT), 16'h0200 + delay, "W before AW");
+    end
+    sb.end_case();
+
+    sb.begin_case("axil/same_cycle");
+    axil_same_cycle();
+    sb.end_case();
+
+    sb.begin_case("axil/prescale_zero");
+    axil_prescale_zero();
+    sb.end_case();
+
+    sb.begin_case("axil/tsf_snapshot");
+    axil_tsf_snapshot();
+    sb.end_case();
+
+    sb.begin_case("axil/desc_errors");
+    send_desc({4'h0, 2'd0, 122'd0});
+    send_desc({4'hF, 2'd1, 122'd0});
+    send_desc(desc_flow_setup(3, 5, 7));
+    send_desc(desc_sched_enable(3, 5, 1));
+    send_desc(desc_flow_setup(1, 5, 7));
+    drain(100);
+    reg_expect(REG_DESC_ERRORS, 4, "DESC_ERRORS");
+    reg_expect(REG_SETUP_COUNT, 1, "SETUP_COUNT");
+    sb.end_case();
+
+    sb.begin_case("axil/counter_read");
+    axil_counter_read();
+    sb.end_case();
+
+    sb.begin_case("axil/counters_both_phases");
+    for (int parity = 0; parity < 2; parity++) begin
+      core_reset_pulse(parity);
+      common_setup();
+      retry_ready_mode = 2;
+      run_traffic(24, 48, 1, 4);
+      retry_ready_mode = 1;
+      drain();
+      check_drained();
+      check_counters();
+    end
+    sb.end_case();
+  endtask
+
+  task automatic axil_access_types();
+    logic [11:0] rw_addresses[$];
+    logic [11:0] ro_addresses[$];
+    logic [31:0] value_before;
+    logic [31:0] value_after;
+
+    rw_addresses.push_back(REG_TSF_PRESCALE);
+    rw_addresses.push_back(REG_GATE_HOLD);
+    for (int link = 0; link < LINKS; link++) begin
+      rw_addresses.push_back(link_reg(link, REG_BA_RESPONSE));
+      rw_addresses.push_back(link_reg(link, REG_BEACON_INT));
+      rw_addresses.push_back(link_reg(link, REG_QUIET_CTRL));
+    end
+
+    // RW bits written both ways, unimplemented bits read 0
+    foreach (rw_addresses[index]) begin
+      logic [11:0] address;
+      address = rw_addresses[index];
+      reg_write(address, 32'hFFFF_FFFF);
+      reg_expect(address, rw_mask(address), "RW all ones");
+      reg_write(address, 32'h5A5A_A5A5);
+      reg_expect(address, 32'h5A5A_A5A5 & rw_mask(address), "RW pattern");
+    end
+
+    // Writes to one register leave every other RW register alone
+    foreach (rw_addresses[index])
+      reg_expect(rw_addresses[index], rw_shadow[rw_addresses[index]], "RW isolation");
+
+    // Back to working values
+    reg_write(REG_TSF_PRESCALE, 800);
+    reg_write(REG_GATE_HOLD, 16);
+    for (int link = 0; link < LINKS; link++) begin
+      reg_write(link_reg(link, REG_BA_RESPONSE), 48);
+      reg_write(link_reg(link, REG_BEACON_INT), 100);
+      reg_write(link_reg(link, REG_QUIET_CTRL), 1);
+    end
+
+    // RO registers answer OKAY and ignore writes
+    ro_addresses.push_back(REG_ID);
+    ro_addresses.push_back(REG_STATUS);
+    for (int which = 0; which < 4; which++)
+      ro_addresses.push_back(global_counter_reg(which));
+    for (int link = 0; link < LINKS; link++) begin
+      ro_addresses.push_back(link_reg(link, REG_SP_START));
+      ro_addresses.push_back(link_reg(link, REG_SP_STATUS));
+      for (int which = 0; which < 5; which++)
+        ro_addresses.push_back(link_counter_reg(link, which));
+    end
+    foreach (ro_addresses[index]) begin
+      reg_read(ro_addresses[index], value_before);
+      reg_write(ro_addresses[index], ~value_before);
+      reg_read(ro_addresses[index], value_after);
+      if (value_after != value_before)
+        sb.error($sformatf("RO register %h changed from %h to %h by a write",
+                           ro_addresses[index], value_before, value_after));
+    end
+
+    // NEXT_TBTT and TSF load and read back
+    for (int link = 0; link < LINKS; link++) begin
+      reg_write(link_reg(link, REG_NEXT_TBTT), 32'h4000_0000 + link);
+      reg_expect(link_reg(link, REG_NEXT_TBTT), 32'h4000_0000 + link, "NEXT_TBTT");
+    end
+  endtask
+
+  task automatic axil_unmapped();
+    logic [11:0] addresses[$];
+    logic [31:0] data;
+    logic [1:0]  response;
+    realtime     issued;
+    realtime     answered;
+
+    addresses = '{12'h020, 12'h024, 12'h0FC, 12'h134, 12'h1FC, 12'h234, 12'h334,
+                  12'h400, 12'h404, 12'h500, 12'hFFC, 12'h800};
+    foreach (addresses[index]) begin
+      axil_read(addresses[index], data, response, issued, answered);
+      if (response != RESP_SLVERR || data != 0)
+        sb.error($sformatf("read of unmapped %h answered %0d with %h", addresses[index],
+                           response, data));
+      axil_write(addresses[index], 32'h0000_0003, 4'hF, response);
+      if (response != RESP_SLVERR)
+        sb.error($sformatf("write to unmapped %h answered %0d", addresses[index], response));
+    end
+
+    // An unmapped write must not land on a mapped register
+    reg_expect(REG_TSF_PRESCALE, rw_shadow[REG_TSF_PRESCALE], "TSF_PRESCALE after unmapped writes");
+    reg_expect(REG_GATE_HOLD, rw_shadow[REG_GATE_HOLD], "GATE_HOLD after unmapped writes");
+    for (int link = 0; link < LINKS; link++)
+      reg_expect(link_reg(link, REG_BA_RESPONSE), rw_shadow[link_reg(link, REG_BA_RESPONSE)],
+                 "BA_RESPONSE after unmapped writes");
+  endtask
+
+  task automatic axil_strobes();
+    logic [11:0] address;
+    address = link_reg(0, REG_BA_RESPONSE);
+    reg_write(address, 32'h0000_FFFF, 4'b0011);
+    reg_expect(address, 32'h0000_FFFF, "strobe 0011");
+    reg_write(address, 32'h1234_AB00, 4'b0010);
+    reg_expect(address, 32'h0000_ABFF, "strobe 0010");
+    reg_write(address, 32'h1234_5612, 4'b0001);
+    reg_expect(address, 32'h0000_AB12, "strobe 0001");
+    reg_write(address, 32'h7777_0000, 4'b1100);
+    reg_expect(address, 32'h0000_AB12, "strobe 1100");
+    reg_write(address, 32'h0000_0000, 4'b0000);
+    reg_expect(address, 32'h0000_AB12, "strobe 0000");
+    reg_write(REG_GATE_HOLD, 32'h0000_2200, 4'b0010);
+    reg_expect(REG_GATE_HOLD, rw_shadow[REG_GATE_HOLD], "GATE_HOLD strobe 0010");
+    reg_write(REG_TSF_PRESCALE, 32'h0000_0500, 4'b0010);
+    reg_expect(REG_TSF_PRESCALE, 32'h0000_0520, "TSF_PRESCALE strobe 0010");
+    reg_write(REG_TSF_PRESCALE, 800);
+    reg_write(address, 48);
+  endtask
+
+  // A write and a read of one register accepted on one edge return the old
+  // value, and a read accepted later returns the new one.
+  task automatic axil_same_cycle();
+    logic [11:0] address;
+    logic [33:0] word;
+    int          hits;
+    hits    = 0;
+    address = link_reg(2, REG_BA_RESPONSE);
+    for (int trial = 0; trial < 6; trial++) begin
+      logic [31:0] old_value;
+      logic [31:0] new_value;
+      realtime     write_time;
+      old_value = rw_shadow[address];
+      new_value = 32'h0000_1000 + trial;
+      register_model_write(address, new_value, 4'hF);
+      take_axil();
+      @(negedge ctl_clk_out);
+      axil_awaddr  = address;
+      axil_awvalid = 1'b1;
+      axil_wdata   = new_value;
+      axil_wstrb   = 4'hF;
+      axil_wvalid  = 1'b1;
+      if (trial % 3 != 2) begin
+        axil_araddr  = address;
+        axil_arvalid = 1'b1;
+      end
+      fork
+        begin
+          do @(negedge ctl_clk_out); while (!aw_fire);
+          axil_awvalid = 1'b0;
+        end
+        begin
+          do @(negedge ctl_clk_out); while (!w_fire);
+          axil_wvalid = 1'b0;
+        end
+        begin
+          if (trial % 3 == 2) begin
+            @(negedge ctl_clk_out);
+            axil_araddr  = address;
+            axil_arvalid = 1'b1;
+          end
+          do @(negedge ctl_clk_out); while (!ar_fire);
+          axil_arvalid = 1'b0;
+        end
+      join
+      write_time = aw_time > w_time ? aw_time : w_time;
+      while (write_responses.size() == 0 || read_responses.size() == 0)
+        @(negedge ctl_clk_out);
+      void'(write_responses.pop_front());
+      word = read_responses.pop_front();
+      void'(read_times.pop_front());
+      write_busy = 0;
+      read_busy  = 0;
+      if (ar_time == write_time)
+        hits++;
+      if (ar_time <= write_time && word[31:0] != old_value)
+        sb.error($sformatf("read accepted with or before the write returned %h, expected old %h",
+                           word[31:0], old_value));
+      if (ar_time > write_time && word[31:0] != new_value)
+        sb.error($sformatf("read accepted after the write returned %h, expected new %h",
+                           word[31:0], new_value));
+    end
+    if (hits == 0)
+      sb.error("no write and read of one register were accepted on the same edge");
+    reg_write(address, 48);
+  endtask
+
+  task automatic axil_prescale_zero();
+    logic [31:0] first;
+    logic [31:0] second;
+    realtime     first_time;
+    realtime     second_time;
+    realtime     unused;
+    real         rate;
+    reg_write(REG_TSF_PRESCALE, 0);
+    reg_expect(REG_TSF_PRESCALE, 0, "TSF_PRESCALE zero");
+    wait_core(10);
+    reg_read_timed(link_reg(1, REG_TSF_LO), first, first_time, unused);
+    wait_core(400);
+    reg_read_timed(link_reg(1, REG_TSF_LO), second, second_time, unused);
+    rate = real'(second - first) / ((second_time - first_time) / core_period);
+    if (rate < 0.97 || rate > 1.03)
+      sb.error($sformatf("TSF advances %0.3f us per core cycle with TSF_PRESCALE 0", rate));
+    reg_write(REG_TSF_PRESCALE, 3);
+    wait_core(10);
+    reg_read_timed(link_reg(1, REG_TSF_LO), first, first_time, unused);
+    wait_core(600);
+    reg_read_timed(link_reg(1, REG_TSF_LO), second, second_time, unused);
+    rate = real'(second - first) / ((second_time - first_time) / core_period);
+    if (rate < 0.32 || rate > 0.35)
+      sb.error($sformatf("TSF advances %0.3f us per core cycle with TSF_PRESCALE 3", rate));
+  endtask
+
+  task automatic axil_tsf_snapshot();
+    logic [31:0] low;
+    logic [31:0] high;
+    logic [31:0] other;
+    int          wrapped;
+    set_prescale(1);
+
+    // The TSF is loaded just below a carry into TSF[32]
+    for (int link = 0; link < LINKS; link++) begin
+      reg_write(link_reg(link, REG_TSF_LO), 32'hFFFF_FE00 + 32'(link));
+      reg_write(link_reg(link, REG_TSF_HI), 32'h0000_0001 + 32'(link));
+    end
+    wait_core(20);
+
+    // Pairs read across the carry give one TSF value
+    wrapped = 0;
+    for (int pair = 0; pair < 40; pair++) begin
+      reg_read(link_reg(0, REG_TSF_LO), low);
+      reg_read(link_reg(0, REG_TSF_HI), high);
+      if (low >= 32'hFFFF_FE00 && high != 1)
+        sb.error($sformatf("TSF pair %h_%h before the carry", high, low));
+      if (low < 32'h0001_0000) begin
+        wrapped++;
+        if (high != 2)
+          sb.error($sformatf("TSF pair %h_%h after the carry", high, low));
+      end
+      if (low < 32'hFFFF_FE00 && low >= 32'h0001_0000)
+        sb.error($sformatf("TSF_LO reads %h after a load of FFFFFE00", low));
+    end
+    if (wrapped == 0)
+      sb.error("TSF pairs never crossed the carry");
+
+    // TSF_HI returns the snapshot taken by TSF_LO, not the running value
+    reg_write(link_reg(1, REG_TSF_LO), 32'hFFFF_FF00);
+    reg_write(link_reg(1, REG_TSF_HI), 32'h0000_0005);
+    reg_read(link_reg(1, REG_TSF_LO), low);
+    wait_core(400);
+    reg_read(link_reg(1, REG_TSF_HI), high);
+    if (high != 5)
+      sb.error($sformatf("TSF_HI reads %h after the carry, snapshot was taken at TSF_LO %h", high,
+                         low));
+    reg_read(link_reg(1, REG_TSF_LO), low);
+    reg_read(link_reg(1, REG_TSF_HI), high);
+    if (high != 6 || low > 32'h0000_1000)
+      sb.error($sformatf("TSF reads %h_%h after the carry", high, low));
+
+    // Each link keeps its own TSF
+    reg_read(link_reg(2, REG_TSF_LO), low);
+    reg_read(link_reg(2, REG_TSF_HI), other);
+    if (other != 3 && other != 4)
+      sb.error($sformatf("lnk2 TSF_HI reads %h", other));
+    set_prescale(2);
+  endtask
+
+  // Counter reads while BlockAcks complete never go backwards and never
+  // exceed the records sent
+  task automatic axil_counter_read();
+    logic [31:0] value;
+    logic [31:0] previous;
+    realtime     issued;
+    realtime     answered;
+    longint      sent_after;
+    previous = 0;
+    common_setup();
+    filler_run[0] = 1;
+    fork
+      blockack_filler(0);
+      begin
+        for (int read_index = 0; read_index < 60; read_index++) begin
+          reg_read_timed(link_counter_reg(0, BA_COUNT), value, issued, answered);
+          sent_after = channel[0].ba_records_sent;
+          if (value < previous || longint'(value) > sent_after)
+            sb.error($sformatf("BA_COUNT reads %0d after %0d, with %0d records sent", value,
+                               previous, sent_after));
+          previous = value;
+        end
+        filler_run[0] = 0;
+      end
+    join
+    drain();
+    check_counters();
+  endtask
+
+  // ==========================================================================
+  // Truncation
+  // ==========================================================================
+
+  // One A-MPDU sent slowly so that every cut command is seen
+  task automatic slow_ampdu(int link, int flow, int tag, logic [23:0] ppdu, int_queue_t offsets,
+                            int sent, bit with_end = 1, int gap = 3);
+    channel[link].mpdu_gap = gap;
+    queue_ampdu(link, flow, next_sn[link][flow], tag, ppdu, offsets, sent, with_end);
+    next_sn[link][flow] = (next_sn[link][flow] + offsets.size()) % 4096;
+    wait_mpdu_done(link);
+    wait_core(60);
+    channel[link].mpdu_gap = 0;
+  endtask
+
+  task automatic expect_last_cut(int link, logic [15:0] word, string what);
+    if (channel[link].last_cut != word)
+      sb.error($sformatf("%s: last cut on %s is %s, expected %s", what, link_name(link),
+                         cut_text(channel[link].last_cut), cut_text(word)));
+  endtask
+
+
+  task automatic test_trunc();
+    int          tag;
+    int_queue_t  offsets;
+
+    common_setup();
+    for (int link = 0; link < LINKS; link++)
+      sb.cut_strict[link] = 1;
+
+    // Far SP, so every MPDU fits and the count stops at W
+    sb.begin_case("trunc/beyond_window");
+    for (int link = 0; link < LINKS; link++) begin
+      tag     = take_tag(link);
+      offsets = even_offsets(64, 100, 20);
+      slow_ampdu(link, 1, tag, ppdu_for_limit(link, 500000), offsets, 64);
+      expect_last_cut(link, cut_word(tag, 1, WINDOW), "beyond window");
+    end
+    drain();
+    check_counters();
+    sb.end_case();
+
+    // MPDU W-1 fits and MPDU W does not
+    sb.begin_case("trunc/cut_at_window");
+    for (int link = 0; link < LINKS; link++) begin
+      tag     = take_tag(link);
+      offsets = even_offsets(64, 100, 20);
+      slow_ampdu(link, 2, tag, ppdu_for_limit(link, offsets[WINDOW - 1] + 5), offsets, WINDOW);
+      expect_last_cut(link, cut_word(tag, 0, WINDOW), "cut at window");
+    end
+    drain();
+    sb.end_case();
+
+    // No MPDU fits
+    sb.begin_case("trunc/zero_count");
+    for (int link = 0; link < LINKS; link++) begin
+      tag     = take_tag(link);
+      offsets = even_offsets(10, 100, 20);
+      slow_ampdu(link, 3, tag, ppdu_for_limit(link, 50), offsets, 0);
+      expect_last_cut(link, cut_word(tag, 0, 0), "zero count");
+    end
+    drain();
+    sb.end_case();
+
+    // Two A-MPDUs with equal cut values each get their own command
+    sb.begin_case("trunc/same_index");
+    for (int link = 0; link < LINKS; link++) begin
+      for (int repeat_index = 0; repeat_index < 2; repeat_index++) begin
+        tag     = take_tag(link);
+        offsets = even_offsets(6, 100, 20);
+        slow_ampdu(link, 4, tag, ppdu_for_limit(link, 50), offsets, 0);
+        expect_last_cut(link, cut_word(tag, 0, 0), "same index, no fit");
+      end
+      for (int repeat_index = 0; repeat_index < 2; repeat_index++) begin
+        tag     = take_tag(link);
+        offsets = even_offsets(1, 100, 20);
+        slow_ampdu(link, 4, tag, ppdu_for_limit(link, 500000), offsets, 1);
+        expect_last_cut(link, cut_word(tag, 1, 1), "same index, one MPDU");
+      end
+    end
+    drain();
+    sb.end_case();
+
+    // Cut values while a long A-MPDU arrives, with the SP moved in between
+    sb.begin_case("trunc/arriving");
+    trunc_arriving();
+    sb.end_case();
+
+    // BA_RESPONSE moves the limit of an open A-MPDU
+    sb.begin_case("trunc/ba_response");
+    for (int link = 0; link < LINKS; link++) begin
+      tag     = take_tag(link);
+      offsets = even_offsets(20, 100, 20);
+      slow_ampdu(link, 6, tag, ppdu_for_limit(link, 300), offsets, 0, 0);
+      reg_write(link_reg(link, REG_BA_RESPONSE), 148);
+      wait_core(80);
+      reg_write(link_reg(link, REG_BA_RESPONSE), 48);
+      wait_core(80);
+      channel[link].mpdu_queue.push_back(event_end(20));
+      wait_mpdu_done(link);
+    end
+    drain();
+    sb.end_case();
+
+    // With no SP the count follows the MPDUs received
+    sb.begin_case("trunc/no_sp");
+    send_desc(desc_sched_enable(1, 0, 0));
+    wait_core(400);
+    tag     = take_tag(1);
+    offsets = even_offsets(12, 65000, 10);
+    slow_ampdu(1, 7, tag, 24'd0, offsets, 12);
+    expect_last_cut(1, cut_word(tag, 1, 12), "no SP");
+    send_desc(desc_sched_enable(1, 0, 1));
+    wait_core(400);
+    drain();
+    sb.end_case();
+
+    // Back-to-back events at the full link rate
+    sb.begin_case("trunc/full_rate");
+    for (int link = 0; link < LINKS; link++) begin
+      sb.cut_strict[link] = 0;
+      for (int repeat_index = 0; repeat_index < 3; repeat_index++) begin
+        tag     = take_tag(link);
+        offsets = make_offsets($urandom_range(20, 80), 30, 5, 30);
+        queue_ampdu(link, 8, next_sn[link][8], tag,
+                    ppdu_for_limit(link, $urandom_range(0, 1500)), offsets, offsets.size(), 1);
+        next_sn[link][8] = (next_sn[link][8] + offsets.size()) % 4096;
+      end
+    end
+    drain();
+    check_drained();
+    sb.end_case();
+
+    // START without END drops the open A-MPDU, and stray events are counted
+    sb.begin_case("trunc/event_errors");
+    for (int link = 0; link < LINKS; link++) begin
+      tag = take_tag(link);
+      queue_ampdu(link, 9, next_sn[link][9], tag, ppdu_for_limit(link, 500000),
+                  even_offsets(5, 100, 10), 0, 0);
+      tag = take_tag(link);
+      queue_ampdu(link, 10, next_sn[link][10], tag, ppdu_for_limit(link, 500000),
+                  even_offsets(3, 100, 10), 3, 1);
+      next_sn[link][10] = (next_sn[link][10] + 3) % 4096;
+      channel[link].mpdu_queue.push_back(event_mpdu(16'd500));
+      channel[link].mpdu_queue.push_back(event_end(1));
+      channel[link].mpdu_queue.push_back({2'b11, 46'd0});
+
+      // Events beyond the 256th are dropped and counted
+      tag = take_tag(link);
+      queue_ampdu(link, 10, next_sn[link][10], tag, ppdu_for_limit(link, 500000),
+                  even_offsets(259, 10, 1), 256, 1);
+      next_sn[link][10] = (next_sn[link][10] + 256) % 4096;
+    end
+    drain();
+    check_counters();
+    sb.end_case();
+
+    // A member flow of the next SP is never cut
+    sb.begin_case("trunc/member_flow");
+    for (int link = 0; link < LINKS; link++) begin
+      schedule_entry(link, 0, sb.cut_sp_start[link], 0, 2000, 1, 64'h1 << 15);
+      wait_core(400);
+      tag     = take_tag(link);
+      offsets = even_offsets(12, 100, 20);
+      slow_ampdu(link, 15, tag, ppdu_for_limit(link, 150), offsets, 12);
+      expect_last_cut(link, cut_word(tag, 1, 12), "member flow");
+      tag = take_tag(link);
+      slow_ampdu(link, 14, tag, ppdu_for_limit(link, 150), offsets, 3);
+      expect_last_cut(link, cut_word(tag, 0, 3), "other flow");
+      schedule_entry(link, 0, sb.cut_sp_start[link], 0, 2000, 1, 64'h0);
+      wait_core(400);
+    end
+    drain();
+    sb.end_case();
+
+    // A negative limit lets nothing fit, not even an MPDU ending at 0
+    sb.begin_case("trunc/negative_limit");
+    for (int link = 0; link < LINKS; link++) begin
+      tag     = take_tag(link);
+      offsets = even_offsets(4, 0, 0);
+      slow_ampdu(link, 3, tag, ppdu_for_limit(link, -1), offsets, 0);
+      expect_last_cut(link, cut_word(tag, 0, 0), "limit -1");
+      tag = take_tag(link);
+      slow_ampdu(link, 3, tag, ppdu_for_limit(link, 0), offsets, 4);
+      expect_last_cut(link, cut_word(tag, 1, 4), "limit 0");
+    end
+    drain();
+    sb.end_case();
+
+    // Decreasing end offsets: the highest fitting index still sets the count
+    sb.begin_case("trunc/decreasing");
+    for (int link = 0; link < LINKS; link++) begin
+      tag     = take_tag(link);
+      offsets = '{300, 100, 400, 120, 500, 90, 600};
+      slow_ampdu(link, 3, tag, ppdu_for_limit(link, 200), offsets, 6);
+      expect_last_cut(link, cut_word(tag, 0, 6), "decreasing offsets");
+    end
+    drain();
+    check_counters();
+    sb.end_case();
+
+    // A link that holds cut_ready low across two A-MPDUs receives the queued
+    // commands in order and the last command of the second A-MPDU
+    sb.begin_case("trunc/stalled_link");
+    for (int link = 0; link < LINKS; link++) begin
+      channel[link].cut_ready_mode = 0;
+      for (int repeat_index = 0; repeat_index < 2; repeat_index++) begin
+        tag     = take_tag(link);
+        offsets = even_offsets(10, 100, 20);
+        queue_ampdu(link, 11, next_sn[link][11], tag, ppdu_for_limit(link, 500000), offsets, 10, 1);
+        next_sn[link][11] = (next_sn[link][11] + 10) % 4096;
+        wait_mpdu_done(link);
+      end
+      wait_core(100);
+      channel[link].cut_ready_mode = 1;
+    end
+    drain();
+    check_drained();
+    sb.end_case();
+
+    // Events far apart, so that each command answers the event before it
+    sb.begin_case("trunc/latency");
+    for (int link = 0; link < LINKS; link++) begin
+      sb.cut_strict[link]         = 1;
+      channel[link].latency_watch = 1;
+      channel[link].latency_min   = 1.0e9;
+      channel[link].latency_max   = 0.0;
+      tag     = take_tag(link);
+      offsets = even_offsets(8, 100, 20);
+      slow_ampdu(link, 13, tag, ppdu_for_limit(link, 210), offsets, 8, 1, 40);
+      channel[link].latency_watch = 0;
+    end
+    drain();
+    check_drained();
+    for (int link = 0; link < LINKS; link++)
+      $display("INFO %s cut command %0.2f to %0.2f ns after its MPDU event at the ports",
+               link_name(link), channel[link].latency_min, channel[link].latency_max);
+    check_counters();
+    sb.end_case();
+  endtask
+
+  task automatic trunc_arriving();
+    int          tag;
+    int_queue_t  offsets;
+    logic [31:0] far_start;
+    logic [31:0] near_start;
+    logic [23:0] ppdu;
+    for (int link = 0; link < LINKS; link++) begin
+      far_start = sb.cut_sp_start[link];
+      tag       = take_tag(link);
+      offsets   = even_offsets(70, 100, 20);
+
+      // Limit between MPDU 9 and 10 while the far SP holds
+      ppdu = ppdu_for_limit(link, 290);
+      channel[link].mpdu_gap = 24;
+      queue_ampdu(link, 12, next_sn[link][12], tag, ppdu, offsets[0:29], 0, 0);
+      wait_mpdu_done(link);
+      wait_core(60);
+
+      // An before SP moves the limit to between MPDU 4 and 5
+      near_start = far_start - 32'd200;
+      schedule_entry(link, 1, near_start, 0, 100);
+      wait_core(400);
+
+      // Further events beyond W, then the before SP is withdrawn
+      for (int index = 30; index < 70; index++)
+        channel[link].mpdu_queue.push_back(event_mpdu(16'(offsets[index])));
+      wait_mpdu_done(link);
+      wait_core(60);
+      send_desc(desc_sched_enable(link, 1, 0));
+      wait_core(400);
+      channel[link].mpdu_queue.push_back(event_end(5));
+      next_sn[link][12] = (next_sn[link][12] + 70) % 4096;
+      wait_mpdu_done(link);
+      channel[link].mpdu_gap = 0;
+    end
+    drain();
+    check_drained();
+  endtask
+
+  // ==========================================================================
+  // Reconciliation
+  // ==========================================================================
+
+  // A-MPDU with every MPDU sent, waited on until its END is taken
+  task automatic mark_ampdu(int link, int flow, int total, int sent);
+    queue_ampdu(link, flow, next_sn[link][flow], take_tag(link),
+                ppdu_for_limit(link, 500000), even_offsets(total, 100, 10), sent, 1);
+    next_sn[link][flow] = (next_sn[link][flow] + total) % 4096;
+    wait_mpdu_done(link);
+  endtask
+
+  function automatic logic [255:0] first_ones(int count);
+    logic [255:0] bitmap;
+    bitmap = '0;
+    for (int index = 0; index < count; index++)
+      bitmap[index] = 1'b1;
+    return bitmap;
+  endfunction
+
+  task automatic test_recon();
+    int           sn;
+
+    common_setup();
+
+    sb.begin_case("recon/ba_nothing_outstanding");
+    for (int link = 0; link < LINKS; link++) begin
+      queue_blockack(link, 30, 100, '0);
+      queue_blockack(link, 31, 4000, random_bitmap(50));
+    end
+    sn = next_sn[0][32];
+    mark_ampdu(0, 32, 16, 16);
+    queue_blockack(0, 32, sn, first_ones(16));
+    queue_blockack(0, 32, sn + 16, '0);
+    drain();
+    check_drained();
+    check_counters();
+    sb.end_case();
+
+    sb.begin_case("recon/back_to_back_flow");
+    for (int link = 0; link < LINKS; link++) begin
+      int first;
+      int second;
+      first = next_sn[link][33];
+      mark_ampdu(link, 33, 40, 40);
+      second = next_sn[link][34];
+      mark_ampdu(link, 34, 30, 30);
+      channel[link].ba_hold = 1;
+      queue_blockack(link, 33, first, first_ones(20));
+      queue_blockack(link, 33, first, '0);
+      queue_blockack(link, 34, second, random_bitmap(50));
+      queue_blockack(link, 33, first + 40, '0);
+      queue_blockack(link, 34, second, '0);
+      queue_blockack(link, 34, second + 30, '0);
+      channel[link].ba_hold = 0;
+    end
+    drain();
+    check_drained();
+    sb.end_case();
+
+    sb.begin_case("recon/ba_against_mark");
+    recon_ba_against_mark();
+    sb.end_case();
+
+    sb.begin_case("recon/three_links");
+    recon_three_links();
+    sb.end_case();
+
+    sb.begin_case("recon/full_cut");
+    for (int link = 0; link < LINKS; link++) begin
+      sn = next_sn[link][36];
+      queue_ampdu(link, 36, sn, take_tag(link), ppdu_for_limit(link, 50),
+                  even_offsets(12, 100, 10), 0, 1);
+      next_sn[link][36] = (sn + 12) % 4096;
+      wait_mpdu_done(link);
+      wait_core(100);
+      queue_blockack(link, 36, sn, '0);
+      queue_blockack(link, 36, sn + 12, '0);
+    end
+    drain();
+    check_drained();
+    sb.end_case();
+
+    sb.begin_case("recon/flow_reuse");
+    setup_flow(1, 9, 1000);
+    mark_ampdu(1, 9, 48, 48);
+    wait_core(100);
+    send_desc(desc_flow_teardown(1, 9));
+    wait_core(50);
+    setup_flow(1, 9, 0);
+    wait_core(50);
+    mark_ampdu(1, 9, 16, 12);
+    queue_blockack(1, 9, 0, first_ones(6) | (256'b1 << 9));
+    drain();
+    check_drained();
+    check_counters();
+    sb.end_case();
+
+    sb.begin_case("recon/ssn_behind_window");
+    setup_flow(2, 37, 500);
+    mark_ampdu(2, 37, 10, 10);
+    queue_blockack(2, 37, 500, first_ones(2));
+    drain(100);
+    mark_ampdu(2, 37, 10, 10);
+    queue_blockack(2, 37, 495, '0);
+    queue_blockack(2, 37, 500 - 2048, '0);
+    drain(100);
+    queue_blockack(2, 37, 512, first_ones(4));
+    drain();
+    check_drained();
+    check_counters();
+    sb.end_case();
+
+    // Records cut short or running long are dropped up to their last beat
+    sb.begin_case("recon/malformed_records");
+    for (int link = 0; link < LINKS; link++) begin
+      sn = next_sn[link][39];
+      mark_ampdu(link, 39, 12, 12);
+      channel[link].ba_queue.push_back({1'b1, ba_header(39, sn)});
+      channel[link].ba_queue.push_back({1'b0, ba_header(39, sn)});
+      channel[link].ba_queue.push_back({1'b0, 64'h0});
+      channel[link].ba_queue.push_back({1'b1, 64'h0});
+      for (int beat = 0; beat < 5; beat++)
+        channel[link].ba_queue.push_back({1'b0, beat == 0 ? ba_header(39, sn) : 64'h0});
+      channel[link].ba_queue.push_back({1'b0, 64'h0});
+      channel[link].ba_queue.push_back({1'b1, 64'h0});
+      queue_blockack(link, 39, sn, first_ones(6));
+    end
+    drain();
+    check_drained();
+    check_counters();
+    for (int link = 0; link < LINKS; link++)
+      resync_records(link);
+    sb.end_case();
+
+    // A MARK over a whole row, answered by one BlockAck
+    sb.begin_case("recon/full_row");
+    for (int link = 0; link < LINKS; link++) begin
+      setup_flow(link, 45, 100 * (link + 1));
+      wait_core(40);
+      sn = next_sn[link][45];
+      queue_ampdu(link, 45, sn, take_tag(link), ppdu_for_limit(link, 500000),
+                  even_offsets(256, 10, 1), 256, 1);
+      next_sn[link][45] = (sn + 256) % 4096;
+      wait_mpdu_done(link);
+      queue_blockack(link, 45, sn, random_bitmap(90));
+    end
+    drain();
+    check_drained();
+    check_counters();
+    sb.end_case();
+
+    sb.begin_case("recon/sent_above_total");
+    mark_ampdu(0, 38, 6, 200);
+    queue_blockack(0, 38, next_sn[0][38] - 6, '0);
+    drain();
+    check_drained();
+    check_counters();
+    sb.end_case();
+
+    sb.begin_case("recon/mixed_flows");
+    retry_ready_mode = 2;
+    run_traffic(40, 64, 0, 4);
+    retry_ready_mode = 1;
+    drain();
+    check_drained();
+    check_counters();
+    sb.end_case();
+
+    sb.begin_case("recon/after_core_reset");
+    core_reset_pulse(0);
+    common_setup();
+    for (int link = 0; link < LINKS; link++) begin
+      sn = next_sn[link][3];
+      mark_ampdu(link, 3, 20, 15);
+      queue_blockack(link, 3, sn, random_bitmap(60));
+    end
+    drain();
+    check_drained();
+    check_counters();
+    sb.end_case();
+  endtask
+
+  // The BlockAck of an A-MPDU starts in the link cycle after its END is taken
+  task automatic recon_ba_against_mark();
+    for (int link = 0; link < LINKS; link++)
+      for (int delay = 0; delay < 4; delay++) begin
+        int sn;
+        int flow;
+        flow = 40 + delay;
+        setup_flow(link, flow, 0);
+        wait_core(30);
+        sn = next_sn[link][flow];
+        channel[link].ba_hold = 1;
+        queue_blockack(link, flow, sn, random_bitmap(50));
+        queue_ampdu(link, flow, sn, take_tag(link), ppdu_for_limit(link, 500000),
+                    even_offsets(24, 100, 10), 20, 1);
+        next_sn[link][flow] = (sn + 24) % 4096;
+        wait_mpdu_done(link);
+        wait_link(link, delay);
+        channel[link].ba_hold = 0;
+        wait_ba_done(link);
+      end
+    drain();
+    check_drained();
+  endtask
+
+  // Last beats of the three links placed on nearly the same core cycle,
+  // swept over a few cycles so that some coincide at the crossing outputs
+  task automatic recon_three_links();
+    int sn[LINKS];
+    for (int shift = -4; shift <= 4; shift++) begin
+      for (int link = 0; link < LINKS; link++) begin
+        sn[link] = next_sn[link][35];
+        mark_ampdu(link, 35, 16, 16);
+      end
+      wait_core(60);
+      for (int link = 0; link < LINKS; link++) begin
+        channel[link].ba_hold = 1;
+        queue_blockack(link, 35, sn[link], random_bitmap(50));
+      end
+      link_negedge(2);
+      fork
+        channel[2].ba_hold = 0;
+        begin
+          #(5 * link_period[2] - 5 * link_period[1] + shift * core_period / 2);
+          channel[1].ba_hold = 0;
+        end
+        begin
+          #(5 * link_period[2] - 5 * link_period[0] - shift * core_period / 2);
+          channel[0].ba_hold = 0;
+        end
+      join
+      for (int link = 0; link < LINKS; link++)
+        wait_ba_done(link);
+      wait_core(40);
+    end
+    drain();
+    check_drained();
+    check_counters();
+  endtask
+
+  // ==========================================================================
+  // Retry queue
+  // ==========================================================================
+
+  task automatic wait_released(longint target, int limit_cycles = 20000);
+    logic [31:0] value;
+    longint      start;
+    start = core_cycles;
+    forever begin
+      reg_read(REG_RELEASE_COUNT, value);
+      if (longint'(value) >= target)
+        return;
+      if (core_cycles - start > limit_cycles) begin
+        sb.error($sformatf("RELEASE_COUNT %0d, waiting for %0d", value, target));
+        return;
+      end
+      wait_core(20);
+    end
+  endtask
+
+  task automatic test_retry();
+    logic [31:0] value;
+    logic [31:0] sent;
+    int          lists[$];
+    int          sizes[$];
+
+    common_setup();
+
+    sb.begin_case("retry/list_order");
+    retry_ready_mode = 2;
+    for (int link = 0; link < LINKS; link++)
+      for (int flow = 1; flow <= 3; flow++)
+        mark_ampdu(link, flow, 20 + flow, 3);
+    drain();
+    check_drained();
+    sb.end_case();
+
+    sb.begin_case("retry/same_slot");
+    retry_ready_mode = 1;
+    mark_ampdu(0, 5, 48, 0);
+    drain();
+    mark_ampdu(1, 5, 30, 0);
+    mark_ampdu(1, 5, 30, 0);
+    drain();
+    check_drained();
+    check_counters();
+    sb.end_case();
+
+    sb.begin_case("retry/round_robin");
+    retry_ready_mode = 0;
+    lists = '{0 * FLOWS + 10, 0 * FLOWS + 11, 1 * FLOWS + 10, 1 * FLOWS + 12,
+              2 * FLOWS + 10, 2 * FLOWS + 13};
+    sizes = '{20, 25, 30, 22, 21, 27};
+    foreach (lists[index])
+      mark_ampdu(lists[index] / FLOWS, lists[index] % FLOWS, sizes[index], 0);
+    reg_read(REG_RETRY_COUNT, sent);
+    wait_released(sb.global_low[RELEASE_COUNT]);
+    wait_core(100);
+    sb.retry_log.delete();
+    sb.retry_logging = 1;
+    retry_ready_mode = 1;
+    wait_retry_empty();
+    sb.retry_logging = 0;
+    retry_check_rotation(lists, 17);
+    drain();
+    check_drained();
+    sb.end_case();
+
+    sb.begin_case("retry/pool_full");
+    retry_ready_mode = 0;
+    for (int index = 0; index < 8; index++) begin
+      int link;
+      int flow;
+      link = index % LINKS;
+      flow = 14 + index;
+      queue_ampdu(link, flow, next_sn[link][flow], take_tag(link), ppdu_for_limit(link, 500000),
+                  even_offsets(48, 100, 10), 0, 1);
+      next_sn[link][flow] = (next_sn[link][flow] + 48) % 4096;
+    end
+    wait_core(1400);
+    reg_read(REG_RELEASE_COUNT, value);
+    reg_read(REG_RETRY_COUNT, sent);
+    if (longint'(value) - longint'(sent) < POOL || longint'(value) - longint'(sent) > POOL + 2)
+      sb.error($sformatf("%0d descriptors held with the retry port stalled, expected %0d to %0d",
+                         longint'(value) - longint'(sent), POOL, POOL + 2));
+    retry_ready_mode = 2;
+    drain();
+    retry_ready_mode = 1;
+    drain();
+    check_drained();
+    check_counters();
+    sb.end_case();
+
+    sb.begin_case("retry/teardown_flush");
+    retry_teardown_flush();
+    sb.end_case();
+
+    sb.begin_case("retry/stall_mark_order");
+    retry_stall_mark_order();
+    sb.end_case();
+  endtask
+
+  // While every list is non-empty the port serves them in increasing index,
+  // wrapping around. The first two descriptors of the burst sat in the
+  // port's output buffer, taken while only the first lists were loaded.
+  task automatic retry_check_rotation(int lists[$], int rounds);
+    int order[$];
+    int position;
+    int skip;
+    skip  = 2;
+    order = lists;
+    order.sort();
+    if (sb.retry_log.size() < order.size() * rounds + skip) begin
+      sb.error($sformatf("only %0d descriptors logged", sb.retry_log.size()));
+      return;
+    end
+    position = -1;
+    foreach (order[index])
+      if (order[index] == sb.retry_log[skip])
+        position = index;
+    if (position < 0) begin
+      sb.error($sformatf("descriptor from list %0d, not a loaded list", sb.retry_log[skip]));
+      return;
+    end
+    for (int index = skip + 1; index < order.size() * rounds + skip; index++) begin
+      position = (position + 1) % order.size();
+      if (sb.retry_log[index] != order[position]) begin
+        sb.error($sformatf("descriptor %0d of the burst from list %0d, round-robin expects list %0d",
+                           index, sb.retry_log[index], order[position]));
+        return;
+      end
+    end
+  endtask
+
+  task automatic retry_teardown_flush();
+    logic [31:0] value;
+    retry_ready_mode = 0;
+    setup_flow(0, 20, 100);
+    setup_flow(2, 21, 200);
+    wait_core(40);
+    mark_ampdu(0, 20, 40, 0);
+    mark_ampdu(2, 21, 40, 0);
+    mark_ampdu(0, 20, 20, 0);
+    wait_released(sb.global_low[RELEASE_COUNT]);
+
+    // The tear-down reaches the pipeline with the whole list still queued,
+    // so only what already sat in the port's two-entry buffer may leave
+    reg_read(REG_SETUP_COUNT, value);
+    send_desc(desc_flow_teardown(0, 20));
+    for (int attempt = 0; attempt < 50; attempt++) begin
+      logic [31:0] count;
+      reg_read(REG_SETUP_COUNT, count);
+      if (count == value + 1)
+        break;
+      wait_core(10);
+    end
+    sb.limit_stale(0, 20, 2);
+    retry_ready_mode = 2;
+    wait_core(60);
+    setup_flow(0, 20, 3000);
+    wait_core(40);
+    mark_ampdu(0, 20, 10, 2);
+    retry_ready_mode = 1;
+    drain();
+    check_drained();
+    check_counters();
+  endtask
+
+  // The pool and the release queue fill from lnk5 and lnk2 until the pipeline
+  // stops. An A-MPDU of lnk6 then ends and its BlockAck follows while the
+  // pipeline stands still.
+  task automatic retry_stall_mark_order();
+    int sn;
+    retry_ready_mode = 0;
+    for (int index = 0; index < 10; index++)
+      mark_ampdu(1 + index % 2, 24 + index, 48, 0);
+    wait_core(300);
+    for (int round = 0; round < 2; round++) begin
+      sn = next_sn[0][44 + round];
+      mark_ampdu(0, 44 + round, 24, 20);
+      queue_blockack(0, 44 + round, sn, random_bitmap(50));
+      wait_ba_done(0);
+    end
+    wait_core(200);
+    retry_ready_mode = 1;
+    drain();
+    check_drained();
+    check_counters();
+  endtask
+
+  // ==========================================================================
+  // Schedules and quiet elements
+  // ==========================================================================
+
+  task automatic read_sp(int link);
+    logic [31:0] status;
+    logic [31:0] start;
+    realtime     issued;
+    realtime     answered;
+    realtime     unused;
+    reg_read_timed(link_reg(link, REG_SP_STATUS), status, issued, unused);
+    reg_read_timed(link_reg(link, REG_SP_START), start, unused, answered);
+    sb.check_sp_read(link, status[0], start, issued, answered);
+  endtask
+
+  // The check waits until the expected element has stood still for the lag
+  task automatic quiet_check_now(int link);
+    for (int attempt = 0; attempt < 40; attempt++) begin
+      if (sb.quiet_constant(link, sb.tsf_low(link, $realtime - sb.quiet_lag_cycles * core_period),
+                            sb.tsf_high(link, $realtime)))
+        break;
+      wait_core(50);
+    end
+    sb.quiet_settled(link, quiet_valid_of(link), quiet_data_of(link), $realtime);
+  endtask
+
+  // TSF of a link as the bench knows it now
+  function automatic logic [31:0] tsf_now(int link);
+    return sb.tsf_mid(link, $realtime);
+  endfunction
+
+  task automatic wait_tsf(int link, logic [31:0] target);
+    while ($signed(sb.tsf_mid(link, $realtime) - target) < 0)
+      @(negedge core_clk);
+  endtask
+
+  task automatic test_sched_quiet();
+    logic [31:0] base;
+    logic [31:0] wake;
+    longint      delivered;
+
+    set_prescale(1);
+    for (int link = 0; link < LINKS; link++) begin
+      tsf_load(link, 64'd100000 * (link + 1));
+      reg_write(link_reg(link, REG_BEACON_INT), 2);
+      reg_write(link_reg(link, REG_NEXT_TBTT), tsf_now(link) + 3000);
+      sb.quiet_check[link] = 1;
+    end
+
+    sb.begin_case("sched_quiet/no_sp");
+    wait_core(500);
+    for (int link = 0; link < LINKS; link++) begin
+      read_sp(link);
+      quiet_check_now(link);
+    end
+    sb.end_case();
+
+    // A written entry counts only once enabled
+    sb.begin_case("sched_quiet/table_write");
+    base = tsf_now(0);
+    wake = base + 8000;
+    schedule_entry(0, 3, wake, 4096, 1500, 0);
+    wait_core(400);
+    read_sp(0);
+    send_desc(desc_sched_enable(0, 3, 1));
+    wait_core(400);
+    read_sp(0);
+    quiet_check_now(0);
+    sb.end_case();
+
+    // Beacons pass, the SP ends and its entry rolls over by the interval
+    sb.begin_case("sched_quiet/beacons");
+    wait_tsf(0, base + 5300);
+    quiet_check_now(0);
+    read_sp(0);
+    wait_tsf(0, base + 7400);
+    quiet_check_now(0);
+    sb.end_case();
+
+    sb.begin_case("sched_quiet/roll_over");
+    wait_tsf(0, wake + 1500 + 400);
+    read_sp(0);
+    quiet_check_now(0);
+    sb.end_case();
+
+    // An before entry takes over, and gives way when disabled
+    sb.begin_case("sched_quiet/enable_disable");
+    schedule_entry(0, 5, tsf_now(0) + 1500, 3000, 300);
+    wait_core(400);
+    read_sp(0);
+    quiet_check_now(0);
+    send_desc(desc_sched_enable(0, 5, 0));
+    wait_core(400);
+    read_sp(0);
+    quiet_check_now(0);
+    sb.end_case();
+
+    // An SP with interval 0 ends for good
+    sb.begin_case("sched_quiet/one_sp");
+    base = tsf_now(1);
+    schedule_entry(1, 7, base + 1200, 0, 300);
+    wait_core(400);
+    read_sp(1);
+    quiet_check_now(1);
+    wait_tsf(1, base + 1500 + 400);
+    read_sp(1);
+    quiet_check_now(1);
+    sb.end_case();
+
+    // Elements that must not be offered
+    sb.begin_case("sched_quiet/no_element");
+    sched_quiet_no_element();
+    sb.end_case();
+
+    // Values replaced while quiet_ready is low, then taken once
+    sb.begin_case("sched_quiet/pending_replaced");
+    send_desc(desc_sched_enable(0, 3, 0));
+    base = tsf_now(0);
+    schedule_entry(0, 6, base + 20000, 0, 500);
+    wait_core(400);
+    quiet_check_now(0);
+    quiet_ready_mode[0] = 0;
+    base = tsf_now(0);
+    for (int step = 0; step < 3; step++) begin
+      reg_write(link_reg(0, REG_NEXT_TBTT), base + 3000 + 2500 * step);
+      wait_core(100);
+    end
+    delivered = sb.quiet_delivered[0];
+    quiet_ready_mode[0] = 1;
+    wait_core(60);
+    if (sb.quiet_delivered[0] != delivered + 1)
+      sb.error($sformatf("%0d quiet elements delivered after the stall, expected 1",
+                         sb.quiet_delivered[0] - delivered));
+    quiet_check_now(0);
+    sb.end_case();
+
+    sb.begin_case("sched_quiet/host_vs_engine");
+    sched_quiet_host_vs_engine();
+    sb.end_case();
+
+    // A TSF jump past several SPs: the entry is advanced once per walk until
+    // its SP lies ahead
+    sb.begin_case("sched_quiet/catch_up");
+    sb.quiet_check[1] = 0;
+    base = tsf_now(1);
+    schedule_entry(1, 10, base + 2000, 300, 50);
+    wait_core(400);
+    read_sp(1);
+    tsf_load(1, 64'(base) + 64'd5000);
+    wait_core(2000);
+    read_sp(1);
+    send_desc(desc_sched_enable(1, 10, 0));
+    wait_core(400);
+    read_sp(1);
+    sb.end_case();
+
+    sb.begin_case("sched_quiet/period");
+    base = tsf_now(2);
+    reg_write(link_reg(2, REG_BEACON_INT), 1);
+    reg_write(link_reg(2, REG_NEXT_TBTT), base + 1000);
+    schedule_entry(2, 9, base + 6000, 3072, 500);
+    wait_core(400);
+    quiet_check_now(2);
+    schedule_entry(2, 9, base + 6000, 3000, 500);
+    wait_core(400);
+    quiet_check_now(2);
+    schedule_entry(2, 9, base + 6000, 0, 2500);
+    wait_core(400);
+    quiet_check_now(2);
+    sb.end_case();
+  endtask
+
+  task automatic sched_quiet_no_element();
+    logic [31:0] base;
+
+    // QUIET_CTRL[0] clear
+    base = tsf_now(1);
+    reg_write(link_reg(1, REG_NEXT_TBTT), base + 2000);
+    schedule_entry(1, 8, base + 4000, 0, 400);
+    wait_core(400);
+    quiet_check_now(1);
+    reg_write(link_reg(1, REG_QUIET_CTRL), 0);
+    wait_core(400);
+    quiet_check_now(1);
+
+    // SP before the next TBTT
+    reg_write(link_reg(1, REG_NEXT_TBTT), base + 6000);
+    reg_write(link_reg(1, REG_QUIET_CTRL), 1);
+    wait_core(400);
+    quiet_check_now(1);
+
+    // More than 255 beacons ahead, then exactly 255
+    base = tsf_now(1);
+    reg_write(link_reg(1, REG_BEACON_INT), 1);
+    reg_write(link_reg(1, REG_NEXT_TBTT), base + 5000);
+    schedule_entry(1, 8, base + 5000 + 255 * 1024 + 100, 0, 400);
+    wait_core(400);
+    quiet_check_now(1);
+    schedule_entry(1, 8, base + 5000 + 254 * 1024 + 100, 0, 400);
+    wait_core(400);
+    quiet_check_now(1);
+    send_desc(desc_sched_enable(1, 8, 0));
+    wait_core(400);
+    quiet_check_now(1);
+    reg_write(link_reg(1, REG_BEACON_INT), 2);
+  endtask
+
+  // A host write of word 0 lands around the cycle in which the engine writes
+  // the same row back at the end of its SP. The host value must stay.
+  task automatic sched_quiet_host_vs_engine();
+    logic [31:0] base;
+    logic [31:0] host_wake;
+    for (int delta = -3; delta <= 10; delta++) begin
+      base = tsf_now(2);
+      schedule_entry(2, 0, base + 200, 1000, 100);
+      host_wake = base + 5000 + delta;
+      desc_hold = 1;
+      desc_queue.push_back(desc_sched_write(2, 0, sched_word0(host_wake, 16'd1000, 16'd100)));
+      wait_tsf(2, base + 300 + delta);
+      desc_hold = 0;
+      wait_desc_done();
+      wait_core(400);
+      read_sp(2);
+      send_desc(desc_sched_enable(2, 0, 0));
+      wait_core(400);
+    end
+  endtask
+
+  // ==========================================================================
+  // Regional clock gates
+  // ==========================================================================
+
+  task automatic test_gating();
+    longint      accepted;
+    longint      delivered;
+    int          sn;
+
+    common_setup();
+    reg_write(REG_GATE_HOLD, 4);
+
+    sb.begin_case("gating/desc_wake");
+    for (int idle = 2; idle <= 12; idle++) begin
+      wait_core(idle == 2 ? 100 : idle);
+      if (idle == 2 && desc_tready)
+        sb.error("desc_tready high after 100 idle cycles with GATE_HOLD 4");
+      accepted = desc_accepted;
+      desc_queue.push_back(desc_flow_setup(idle % LINKS, 50 + idle, idle));
+      wait_desc_done();
+      wait_core(4);
+      if (desc_accepted != accepted + 1)
+        sb.error($sformatf("descriptor taken %0d times", desc_accepted - accepted));
+    end
+    wait_core(100);
+    check_counters();
+    sb.end_case();
+
+    sb.begin_case("gating/ba_wake");
+    for (int idle = 2; idle <= 10; idle++) begin
+      int link;
+      link = idle % LINKS;
+      sn   = next_sn[link][2];
+      mark_ampdu(link, 2, 10, 10);
+      wait_core(idle == 2 ? 100 : 20 + idle);
+      queue_blockack(link, 2, sn, first_ones(5));
+      wait_ba_done(link);
+    end
+    drain();
+    check_drained();
+    check_counters();
+    sb.end_case();
+
+    sb.begin_case("gating/mpdu_wake");
+    for (int link = 0; link < LINKS; link++) begin
+      wait_core(100);
+      sn = next_sn[link][3];
+      queue_ampdu(link, 3, sn, take_tag(link), ppdu_for_limit(link, 300),
+                  even_offsets(12, 100, 20), 12, 1);
+      next_sn[link][3] = (sn + 12) % 4096;
+      wait_mpdu_done(link);
+    end
+    drain();
+    check_drained();
+    check_counters();
+    sb.end_case();
+
+    sb.begin_case("gating/retry_stall");
+    retry_ready_mode = 0;
+    mark_ampdu(0, 4, 6, 0);
+    wait_core(200);
+    delivered = retry_delivered;
+    retry_ready_mode = 1;
+    wait_core(60);
+    if (retry_delivered != delivered + 6)
+      sb.error($sformatf("%0d retry descriptors after the stall, expected 6",
+                         retry_delivered - delivered));
+    drain();
+    check_drained();
+    sb.end_case();
+
+    sb.begin_case("gating/quiet_stall");
+    gating_quiet_stall();
+    sb.end_case();
+
+    sb.begin_case("gating/link_reset");
+    for (int link = 0; link < LINKS; link++) begin
+      wait_core(100);
+      link_negedge(link);
+      set_link_reset(link, 1'b0);
+      sb.link_reset(link);
+      wait_link(link, 3);
+      set_link_reset(link, 1'b1);
+      wait_core(100);
+      sn = next_sn[link][5];
+      mark_ampdu(link, 5, 8, 8);
+      queue_blockack(link, 5, sn, first_ones(4));
+    end
+    drain();
+    check_drained();
+    check_counters();
+    sb.end_case();
+  endtask
+
+  task automatic gating_quiet_stall();
+    logic [31:0] base;
+    logic [63:0] held;
+    longint      delivered;
+    set_prescale(1);
+    for (int link = 0; link < LINKS; link++) begin
+      reg_write(link_reg(link, REG_BEACON_INT), 1);
+      reg_write(link_reg(link, REG_NEXT_TBTT), tsf_now(link) + 50000);
+      sb.quiet_check[link] = 1;
+    end
+
+    // Element offered and held across the idle time
+    base = tsf_now(1);
+    quiet_ready_mode[1] = 0;
+    schedule_entry(1, 4, base + 60000, 0, 700);
+    wait_core(400);
+    if (!quiet5_valid)
+      sb.error("quiet5_valid low with an element to offer");
+    held = quiet5_data;
+    wait_core(200);
+    if (!quiet5_valid || quiet5_data != held)
+      sb.error("held quiet element lost while the block was idle");
+    delivered = sb.quiet_delivered[1];
+    quiet_ready_mode[1] = 1;
+    wait_core(20);
+    if (sb.quiet_delivered[1] != delivered + 1)
+      sb.error($sformatf("held quiet element delivered %0d times", sb.quiet_delivered[1] - delivered));
+    quiet_check_now(1);
+
+    // A new element in the first cycles after an idle time, stalled briefly
+    wait_core(200);
+    quiet_ready_mode[2] = 0;
+    delivered = sb.quiet_delivered[2];
+    schedule_entry(2, 4, tsf_now(2) + 61000, 0, 900);
+    wait_core(350);
+    quiet_ready_mode[2] = 2;
+    wait_core(100);
+    quiet_ready_mode[2] = 1;
+    wait_core(20);
+    if (sb.quiet_delivered[2] != delivered + 1)
+      sb.error($sformatf("new quiet element delivered %0d times", sb.quiet_delivered[2] - delivered));
+    quiet_check_now(2);
+  endtask
+
+  // ==========================================================================
+  // Core reset
+  // ==========================================================================
+
+  // Every crossing of every link holds MPDU events and beats just taken and
+  // cut commands waiting behind cut_ready. lnk2 is left between BlockAck
+  // records.
+  task automatic fill_crossings(int flow, int ba_flow, bit lnk2_between_records);
+    for (int link = 0; link < LINKS; link++) begin
+      channel[link].cut_ready_mode = 0;
+      queue_ampdu(link, flow, next_sn[link][flow], take_tag(link), ppdu_for_limit(link, 500000),
+                  even_offsets(30, 100, 10), 30, 1);
+      next_sn[link][flow] = (next_sn[link][flow] + 30) % 4096;
+      if (link != 2 || !lnk2_between_records)
+        queue_blockack(link, ba_flow, next_sn[link][ba_flow], '1);
+    end
+    fork
+      wait_beats(0, 3);
+      wait_beats(1, 3);
+      wait_events(0, 16);
+      wait_events(1, 12);
+      wait_events(2, 8);
+    join
+  endtask
+
+  task automatic wait_beats(int link, int beats);
+    longint target;
+    target = channel[link].ba_beats_accepted + beats;
+    while (channel[link].ba_beats_accepted < target)
+      link_negedge(link);
+  endtask
+
+  task automatic wait_events(int link, int events);
+    longint target;
+    target = channel[link].mpdu_accepted + events;
+    while (channel[link].mpdu_accepted < target)
+      link_negedge(link);
+  endtask
+
+  task automatic test_reset_core();
+    int          sn[LINKS];
+    longint      accepted;
+
+    common_setup();
+
+    // Releases waiting at a stalled retry port, to be lost with the reset
+    retry_ready_mode = 0;
+    for (int link = 0; link < LINKS; link++)
+      mark_ampdu(link, 6, 20, 10);
+    wait_core(200);
+    fill_crossings(7, 8, 1);
+    for (int link = 0; link < LINKS; link++)
+      channel[link].cut_withdraw_allowed = 1;
+
+    // Asserted on a falling edge with desc_tvalid high and every ready high
+    sb.begin_case("reset_core/valid_held");
+    assert_core_reset();
+    desc_queue.push_back(desc_flow_setup(1, 12, 700));
+    accepted         = desc_accepted;
+    retry_ready_mode = 1;
+    for (int link = 0; link < LINKS; link++)
+      next_tag[link] = 8;
+    wait_core(24);
+    if (desc_accepted != accepted)
+      sb.error("descriptor taken while core_rst_n was asserted");
+    release_core_reset(0);
+    sb.end_case();
+
+    // The held descriptor goes in on the first cycle desc_tready is high
+    sb.begin_case("reset_core/first_cycle");
+    wait_status_clear();
+    if (desc_ready_low_cycles < 256)
+      sb.error($sformatf("desc_tready rose %0d cycles after core reset", desc_ready_low_cycles));
+    wait_core(4);
+    if (desc_accepted != accepted + 1)
+      sb.error($sformatf("held descriptor taken %0d times after the clearing",
+                         desc_accepted - accepted));
+    sb.end_case();
+
+    // The cut crossings held commands at the reset, and none may arrive now
+    sb.begin_case("reset_core/full_crossings");
+    for (int link = 0; link < LINKS; link++) begin
+      channel[link].cut_ready_mode       = 1;
+      channel[link].cut_withdraw_allowed = 0;
+    end
+    for (int link = 0; link < LINKS; link++) begin
+      wait_mpdu_done(link);
+      wait_ba_done(link);
+    end
+    wait_core(200);
+    sb.end_case();
+
+    // Remainders of the old A-MPDUs dropped, the next one cut
+    sb.begin_case("reset_core/mid_ampdu");
+    set_prescale(2);
+    for (int link = 0; link < LINKS; link++) begin
+      schedule_entry(link, 0, tsf_now(link) + 2_000_000, 0, 1000);
+      sb.refresh_cut(link, $realtime);
+    end
+    wait_core(400);
+    for (int link = 0; link < LINKS; link++) begin
+      sn[link] = next_sn[link][9];
+      queue_ampdu(link, 9, sn[link], take_tag(link), ppdu_for_limit(link, 330),
+                  even_offsets(20, 100, 20), 12, 1);
+      next_sn[link][9] = (sn[link] + 20) % 4096;
+    end
+    drain();
+    check_drained();
+    sb.end_case();
+
+    // Partial records dropped, the next record reconciled
+    sb.begin_case("reset_core/mid_blockack");
+    for (int link = 0; link < LINKS; link++)
+      queue_blockack(link, 9, sn[link], random_bitmap(50));
+    drain();
+    check_drained();
+    check_counters();
+    sb.end_case();
+
+    sb.begin_case("reset_core/first_blockack");
+    reset_core_first_blockack();
+    sb.end_case();
+  endtask
+
+  // MARK and BlockAck sent as soon as the link ports come back after a core
+  // reset, long before the clearing ends, and a descriptor held at the port
+  task automatic reset_core_first_blockack();
+    longint accepted;
+    assert_core_reset();
+    desc_queue.push_back(desc_flow_setup(2, 13, 900));
+    accepted = desc_accepted;
+
+    // Items are queued only once every link port shows the handshake
+    wait_core(8);
+    for (int link = 0; link < LINKS; link++) begin
+      longint start;
+      start = core_cycles;
+      while (link_ports_ready(link) && core_cycles - start < 200)
+        link_negedge(link);
+      if (link_ports_ready(link))
+        sb.error($sformatf("%s ports ready throughout the core reset", link_name(link)));
+    end
+    for (int link = 0; link < LINKS; link++) begin
+      queue_ampdu(link, 14, 0, take_tag(link), 24'd0, even_offsets(16, 100, 10), 10, 1);
+      next_sn[link][14]     = 16;
+      channel[link].ba_hold = 1;
+      queue_blockack(link, 14, 0, random_bitmap(50));
+    end
+    wait_core(20);
+    release_core_reset(1);
+
+    // Each BlockAck follows as soon as its END has been taken
+    fork
+      begin
+        wait_mpdu_done(0);
+        channel[0].ba_hold = 0;
+      end
+      begin
+        wait_mpdu_done(1);
+        channel[1].ba_hold = 0;
+      end
+      begin
+        wait_mpdu_done(2);
+        channel[2].ba_hold = 0;
+      end
+    join_none
+    wait_status_clear();
+    wait_core(4);
+    if (desc_accepted != accepted + 1)
+      sb.error($sformatf("held descriptor taken %0d times after the clearing",
+                         desc_accepted - accepted));
+    sb.end_case();
+
+    sb.begin_case("reset_core/after_clear");
+    set_prescale(2);
+    drain();
+    check_drained();
+    check_counters();
+  endtask
+
+  // ==========================================================================
+  // Link resets
+  // ==========================================================================
+
+  task automatic link_reset_scenario(int link, bit gated);
+    int          sn;
+    int          fresh_sn;
+    int          outstanding_sn;
+    logic [31:0] status;
+    longint      start;
+
+    // Bits outstanding on flow 16 for the first BlockAck after the reset
+    sb.note($sformatf("%s reset scenario%s", link_name(link), gated ? " while gated" : ""));
+    outstanding_sn = next_sn[link][16];
+    mark_ampdu(link, 16, 20, 20);
+    wait_core(200);
+
+    if (gated) begin
+      wait_core(100);
+    end else begin
+      // A-MPDU half sent and a record half sent, with commands waiting
+      channel[link].cut_ready_mode = 0;
+      sn = next_sn[link][17];
+      queue_ampdu(link, 17, sn, take_tag(link), ppdu_for_limit(link, 500000),
+                  even_offsets(30, 100, 10), 30, 1);
+      next_sn[link][17] = (sn + 30) % 4096;
+      channel[link].ba_hold = 1;
+      queue_blockack(link, 18, next_sn[link][18], '1);
+      wait_events(link, 10);
+      channel[link].ba_hold = 0;
+      wait_beats(link, 3);
+    end
+
+    // Reset on the link clock's falling edge, valids held high. Without the
+    // gate wait the bench already stands on that edge, with beat 3 and an
+    // MPDU event on the pins.
+    sb.note("reset asserted");
+    if (gated)
+      link_negedge(link);
+    set_link_reset(link, 1'b0);
+    sb.link_reset(link);
+    channel[link].mpdu_queue.delete();
+    channel[link].ba_queue.delete();
+    fresh_sn = next_sn[link][19];
+    queue_ampdu(link, 19, fresh_sn, take_tag(link), ppdu_for_limit(link, 250),
+                even_offsets(16, 100, 20), 9, 1);
+    next_sn[link][19] = (fresh_sn + 16) % 4096;
+    queue_blockack(link, 16, outstanding_sn, random_bitmap(50));
+    channel[link].mpdu_restart   = 1;
+    channel[link].ba_restart     = 1;
+    channel[link].cut_ready_mode = 1;
+    wait_link(link, 2);
+
+    reg_read(REG_STATUS, status);
+    if (!status[1 + link])
+      sb.error($sformatf("STATUS reads %h while %s reset is held", status, link_name(link)));
+    wait_link(link, 10);
+    set_link_reset(link, 1'b1);
+
+    // Handshake ends and the held items go in
+    sb.note("reset released");
+    start = core_cycles;
+    forever begin
+      reg_read(REG_STATUS, status);
+      if (status[3:1] == 0)
+        break;
+      if (core_cycles - start > 2000) begin
+        sb.error($sformatf("STATUS reads %h long after %s reset", status, link_name(link)));
+        break;
+      end
+    end
+    wait_mpdu_done(link);
+    wait_ba_done(link);
+  endtask
+
+  task automatic test_reset_links();
+    common_setup();
+    sb.begin_cases('{"reset_links/full_crossings", "reset_links/mid_blockack",
+                     "reset_links/mid_ampdu", "reset_links/valid_held",
+                     "reset_links/first_cycle", "reset_links/first_blockack"});
+    for (int link = 0; link < LINKS; link++) begin
+      for (int other = 0; other < LINKS; other++)
+        generator_run[other] = other != link;
+      poller_run = 1;
+      fork
+        begin
+          link_reset_scenario(link, 0);
+          for (int other = 0; other < LINKS; other++)
+            generator_run[other] = 0;
+          poller_run = 0;
+        end
+        ba_count_poller();
+        if (link != 0) traffic_link(0, 200, 0, 8, 40, 1);
+        if (link != 1) traffic_link(1, 100, 0, 8, 40, 1);
+        if (link != 2) traffic_link(2, 50, 0, 8, 40, 1);
+      join
+      drain();
+      check_drained();
+      check_counters();
+      resync_records(link);
+    end
+    sb.end_cases();
+
+    sb.begin_case("reset_links/gated_region");
+    reg_write(REG_GATE_HOLD, 4);
+    for (int link = 0; link < LINKS; link++) begin
+      link_reset_scenario(link, 1);
+      drain();
+      check_drained();
+      check_counters();
+    end
+    sb.end_case();
+  endtask
+
+  // ==========================================================================
+  // Register file reset
+  // ==========================================================================
+
+  task automatic test_reset_ctl();
+    logic [31:0] value_before;
+    logic [31:0] value_after;
+    logic [31:0] value;
+    realtime     before_time;
+    realtime     after_time;
+    realtime     unused;
+    logic [1:0]  response;
+    logic [33:0] word;
+
+    common_setup(2, 0);
+    for (int link = 0; link < LINKS; link++)
+      tsf_load(link, 64'h4000_0000 + 64'h10_0000 * link);
+
+    sb.begin_case("reset_ctl/valid_held");
+    reg_write(REG_GATE_HOLD, 9);
+    reg_write(link_reg(0, REG_BA_RESPONSE), 77);
+    reg_write(link_reg(1, REG_BEACON_INT), 5);
+    reg_write(link_reg(2, REG_QUIET_CTRL), 0);
+    reg_write(link_reg(0, REG_TSF_LO), 32'h0000_0123);
+    reg_read_timed(link_reg(0, REG_TSF_LO), value_before, before_time, unused);
+
+    retry_ready_mode = 2;
+    fork
+      run_traffic(60, 48, 1, 6);
+      begin
+        wait_core(600);
+
+        // A read response left waiting, and a write address taken alone
+        take_axil();
+        axil_rready = 1'b0;
+        @(negedge ctl_clk_out);
+        axil_araddr  = REG_ID;
+        axil_arvalid = 1'b1;
+        do @(negedge ctl_clk_out); while (!ar_fire);
+        axil_arvalid = 1'b0;
+        axil_awaddr  = link_reg(1, REG_BA_RESPONSE);
+        axil_awvalid = 1'b1;
+        do @(negedge ctl_clk_out); while (!aw_fire);
+        axil_awvalid = 1'b0;
+        wait_core(6);
+
+        // Reset with every valid held high
+        @(negedge ctl_clk_out);
+        axil_awaddr  = REG_GATE_HOLD;
+        axil_awvalid = 1'b1;
+        axil_wdata   = 32'd21;
+        axil_wstrb   = 4'hF;
+        axil_wvalid  = 1'b1;
+        axil_araddr  = REG_ID;
+        axil_arvalid = 1'b1;
+        ctl_rst_n    = 1'b0;
+        axil_rready  = 1'b1;
+        sb.ctl_reset();
+        rw_reset_values();
+        rw_shadow[REG_GATE_HOLD] = 21;
+        repeat (10) @(negedge ctl_clk_out);
+        read_responses.delete();
+        read_times.delete();
+        write_responses.delete();
+        ctl_rst_n = 1'b1;
+        sb.end_case();
+
+        // The held accesses complete on the first ready edges
+        sb.begin_case("reset_ctl/first_cycle");
+        fork
+          begin
+            do @(negedge ctl_clk_out); while (!aw_fire);
+            axil_awvalid = 1'b0;
+          end
+          begin
+            do @(negedge ctl_clk_out); while (!w_fire);
+            axil_wvalid = 1'b0;
+          end
+          begin
+            do @(negedge ctl_clk_out); while (!ar_fire);
+            axil_arvalid = 1'b0;
+          end
+        join
+        while (write_responses.size() == 0 || read_responses.size() == 0)
+          @(negedge ctl_clk_out);
+        response = write_responses.pop_front();
+        if (response != RESP_OKAY)
+          sb.error("first write after ctl reset not OKAY");
+        word  = read_responses.pop_front();
+        value = word[31:0];
+        if (word[33:32] != RESP_OKAY)
+          sb.error("first read after ctl reset not OKAY");
+        void'(read_times.pop_front());
+        if (value != ID_VALUE)
+          sb.error($sformatf("first read after ctl reset returns %h", value));
+        write_busy = 0;
+        read_busy  = 0;
+
+        reg_expect(REG_TSF_PRESCALE, 800, "TSF_PRESCALE after ctl reset");
+        reg_expect(REG_GATE_HOLD, 21, "GATE_HOLD written after ctl reset");
+        for (int link = 0; link < LINKS; link++) begin
+          reg_expect(link_reg(link, REG_BA_RESPONSE), 48, "BA_RESPONSE after ctl reset");
+          reg_expect(link_reg(link, REG_BEACON_INT), 100, "BEACON_INT after ctl reset");
+          reg_expect(link_reg(link, REG_QUIET_CTRL), 1, "QUIET_CTRL after ctl reset");
+        end
+
+        // The TSF counts on from its value before, with no load
+        reg_read_timed(link_reg(0, REG_TSF_LO), value_after, after_time, unused);
+        if (value_after < value_before ||
+            real'(value_after - value_before) > (after_time - before_time) / (2 * core_period) + 4)
+          sb.error($sformatf("TSF_LO %h before and %h after ctl reset", value_before, value_after));
+        set_prescale(2);
+      end
+    join
+    retry_ready_mode = 1;
+    drain();
+    check_drained();
+    check_counters();
+    sb.end_case();
+  endtask
+
+  // ==========================================================================
+  // Model counterexamples
+  // ==========================================================================
+
+  task automatic test_models();
+    common_setup();
+
+    sb.begin_case("models/counterexample_1");
+    models_stalled_order();
+    sb.end_case();
+
+    sb.begin_case("models/counterexample_2");
+    models_start_then_reset();
+    sb.end_case();
+
+    sb.begin_case("models/counterexample_3");
+    models_double_reset();
+    sb.end_case();
+
+    sb.begin_case("models/counterexample_5");
+    models_long_run(10000);
+    sb.end_case();
+
+    sb.begin_case("models/counterexample_6");
+    models_three_links_with_mark();
+    sb.end_case();
+
+    sb.begin_case("models/counterexample_4");
+    models_setup_during_handshake();
+    sb.end_case();
+  endtask
+
+  // The pipeline stalls on release space while lnk5's BlockAck for SN 100
+  // waits and the END of the next A-MPDU of that flow arrives behind it
+  task automatic models_stalled_order();
+    for (int flow = 1; flow <= 6; flow++)
+      setup_flow(0, flow, 0);
+    setup_flow(1, 9, 100);
+    wait_core(40);
+    retry_ready_mode = 0;
+
+    queue_ampdu(0, 1, 0, take_tag(0), ppdu_for_limit(0, 500000), even_offsets(256, 10, 1), 0, 1);
+    next_sn[0][1] = 256;
+    for (int flow = 2; flow <= 6; flow++) begin
+      queue_ampdu(0, flow, 0, take_tag(0), ppdu_for_limit(0, 500000), even_offsets(1, 10, 1), 0, 1);
+      next_sn[0][flow] = 1;
+    end
+
+    queue_ampdu(1, 9, 100, take_tag(1), ppdu_for_limit(1, 500000), even_offsets(4, 10, 10), 4, 1);
+    wait_mpdu_done(1);
+    queue_blockack(1, 9, 100, first_ones(4));
+    wait_ba_done(1);
+    wait_core(1600);
+    queue_ampdu(1, 9, 104, take_tag(1), ppdu_for_limit(1, 500000), even_offsets(4, 10, 10), 4, 1);
+    next_sn[1][9] = 108;
+    wait_mpdu_done(1);
+
+    retry_ready_mode = 1;
+    drain();
+    queue_blockack(1, 9, 104, first_ones(4));
+    drain();
+    check_drained();
+    check_counters();
+  endtask
+
+  // A START taken in the lnk2 cycle in which lnk2_rst_n falls, over 50 phases
+  // of the reset against core_clk. Synchronizer cycles are left as the RTL
+  // makes them.
+  task automatic models_start_then_reset();
+    logic [31:0] status;
+    int          sn;
+    setup_flow(2, 3, 10);
+    sn = 10;
+    wait_core(40);
+    for (int phase = 0; phase < 50; phase++) begin
+      longint taken;
+      taken = channel[2].mpdu_accepted;
+      channel[2].mpdu_queue.push_back(event_start(take_tag(2), 3, sn, ppdu_for_limit(2, 500000)));
+      do begin
+        @(posedge lnk2_clk);
+        #0.001;
+      end while (channel[2].mpdu_accepted == taken);
+      #(phase * (link_period[2] - 0.05) / 50);
+      set_link_reset(2, 1'b0);
+      sb.link_reset(2);
+      wait_link(2, 2);
+      set_link_reset(2, 1'b1);
+      do reg_read(REG_STATUS, status); while (status[3:1] != 0);
+
+      queue_ampdu(2, 3, sn, take_tag(2), ppdu_for_limit(2, 500000), even_offsets(2, 10, 10), 2, 1);
+      sn = sn + 2;
+      wait_mpdu_done(2);
+    end
+    next_sn[2][3] = sn;
+    drain();
+    check_drained();
+    check_counters();
+  endtask
+
+  // A second lnk6 reset while the first handshake ends, swept over the gap
+  task automatic models_double_reset();
+    logic [31:0] status;
+    int          sn;
+    int          gaps[$];
+    gaps = '{2, 4, 6, 8, 10, 12, 16, 20, 24, 32};
+    setup_flow(0, 5, 20);
+    sn = 20;
+    wait_core(40);
+    foreach (gaps[index]) begin
+      link_negedge(0);
+      set_link_reset(0, 1'b0);
+      sb.link_reset(0);
+      wait_link(0, 2);
+      set_link_reset(0, 1'b1);
+      wait_core(gaps[index]);
+      link_negedge(0);
+      set_link_reset(0, 1'b0);
+      sb.link_reset(0);
+      wait_link(0, 2);
+      set_link_reset(0, 1'b1);
+      do reg_read(REG_STATUS, status); while (status[3:1] != 0);
+
+      queue_ampdu(0, 5, sn, take_tag(0), ppdu_for_limit(0, 500000), even_offsets(4, 10, 10), 4, 1);
+      wait_mpdu_done(0);
+      queue_blockack(0, 5, sn + 4, '0);
+      sn = sn + 4;
+      drain(100);
+    end
+    next_sn[0][5] = sn;
+    check_drained();
+    check_counters();
+    resync_records(0);
+  endtask
+
+  // A link clock stopped through a core reset. The flow is set up as soon as
+  // desc_tready rises, and the link's first BlockAck goes in on its first
+  // ready edge once the clock runs again.
+  task automatic models_setup_during_handshake();
+    logic [31:0] count;
+    longint      accepted;
+    longint      start;
+
+    link_clock_stopped[1] = 1;
+    wait_core(10);
+    assert_core_reset();
+    accepted = desc_accepted;
+    desc_queue.push_back(desc_flow_setup(1, 2, 6));
+    queue_blockack(1, 2, 206, '0);
+    wait_core(20);
+    release_core_reset(0);
+    start = core_cycles;
+    while (desc_accepted == accepted && core_cycles - start < 2000)
+      @(negedge core_clk);
+    if (desc_accepted == accepted)
+      sb.error("FLOW_SETUP not taken with lnk5_clk stopped");
+    wait_core(100);
+    link_clock_stopped[1] = 0;
+    wait_ba_done(1);
+
+    // The MAC waits for the set-up to take effect
+    start = core_cycles;
+    do begin
+      reg_read(REG_SETUP_COUNT, count);
+      if (core_cycles - start > 4000) begin
+        sb.error("SETUP_COUNT stays 0");
+        break;
+      end
+    end while (count == 0);
+    wait_status_clear();
+    set_prescale(2);
+
+    queue_ampdu(1, 2, 300, take_tag(1), 24'd0, even_offsets(4, 10, 10), 4, 1);
+    wait_mpdu_done(1);
+    queue_blockack(1, 2, 300, '0);
+    drain();
+    check_drained();
+    check_counters();
+  endtask
+
+  // Back-to-back BlockAcks on every link, each answering an A-MPDU whose END
+  // was taken about 1 us before, with SETUPs of idle lnk6 flows in between.
+  // Every 50th BlockAck leaves its MPDU unacknowledged.
+  bit long_run_active = 0;
+  int long_run_records;
+
+  task automatic models_long_run(int records);
+    long_run_records = 0;
+    long_run_active  = 1;
+    for (int link = 0; link < LINKS; link++)
+      for (int flow = 0; flow < 60; flow++)
+        long_run_base[link][flow] = next_sn[link][flow];
+    fork
+      long_run_ampdus(0);
+      long_run_ampdus(1);
+      long_run_ampdus(2);
+      long_run_blockacks(0, records);
+      long_run_blockacks(1, records);
+      long_run_blockacks(2, records);
+      while (long_run_active) begin
+        wait_core($urandom_range(100, 400));
+        desc_queue.push_back(desc_flow_setup(0, 60 + $urandom_range(0, 3), $urandom_range(0, 4095)));
+      end
+    join
+    drain();
+    check_drained();
+    check_counters();
+  endtask
+
+  task automatic long_run_ampdus(int link);
+    int index;
+    index = 0;
+    while (long_run_active) begin
+      if (channel[link].mpdu_queue.size() < 30) begin
+        int flow;
+        flow = index % 60;
+        queue_ampdu(link, flow, next_sn[link][flow], take_tag(link), ppdu_for_limit(link, 500000),
+                    even_offsets(1, 10, 1), 1, 1);
+        next_sn[link][flow] = (next_sn[link][flow] + 1) % 4096;
+        index++;
+      end else begin
+        link_negedge(link);
+      end
+    end
+  endtask
+
+  task automatic long_run_blockacks(int link, int records);
+    int           lead;
+    int           index;
+    logic [255:0] bitmap;
+    longint       base;
+    lead  = int'(1000.0 / (5 * link_period[link]));
+    index = 0;
+    base  = channel[link].mpdu_accepted;
+    while (long_run_active) begin
+      // BlockAck k goes out once A-MPDU k + lead has ended
+      if (channel[link].mpdu_accepted - base >= 3 * (index + lead + 1) &&
+          channel[link].ba_queue.size() < 10) begin
+        int flow;
+        int answered;
+        flow     = index % 60;
+        answered = (next_sn_at(link, index));
+        bitmap   = '1;
+        if (long_run_records % 50 == 49)
+          bitmap[0] = 1'b0;
+        queue_blockack(link, flow, answered, bitmap);
+        long_run_records++;
+        index++;
+        if (long_run_records >= records)
+          long_run_active = 0;
+      end else begin
+        link_negedge(link);
+      end
+    end
+  endtask
+
+  // SN of A-MPDU k on a link in the long run: flows rotate over 60, one MPDU each
+  function automatic int next_sn_at(int link, int index);
+    return (long_run_base[link][index % 60] + index / 60) % 4096;
+  endfunction
+
+  int long_run_base[LINKS][60];
+
+  // Last beats of the three links on nearly one core cycle, with a MARK of
+  // lnk2 queued behind its BlockAck and lnk5's record slightly ahead
+  task automatic models_three_links_with_mark();
+    int sn[LINKS];
+    for (int link = 0; link < LINKS; link++) begin
+      setup_flow(link, 61, 0);
+      setup_flow(link, 62, 0);
+    end
+    for (int shift = -4; shift <= 4; shift++) begin
+      for (int link = 0; link < LINKS; link++) begin
+        sn[link] = next_sn[link][62];
+        mark_ampdu(link, 62, 16, 16);
+      end
+      wait_core(60);
+      channel[2].mpdu_hold = 1;
+      queue_ampdu(2, 61, next_sn[2][61], take_tag(2), ppdu_for_limit(2, 500000),
+                  even_offsets(2, 10, 10), 2, 1);
+      next_sn[2][61] = (next_sn[2][61] + 2) % 4096;
+      for (int link = 0; link < LINKS; link++) begin
+        channel[link].ba_hold = 1;
+        queue_blockack(link, 62, sn[link], random_bitmap(50));
+      end
+      link_negedge(2);
+      fork
+        begin
+          channel[2].mpdu_hold = 0;
+          wait_link(2, 3);
+          channel[2].ba_hold = 0;
+        end
+        begin
+          #(8 * link_period[2] - 5 * link_period[1] + (shift - 3) * core_period / 2);
+          channel[1].ba_hold = 0;
+        end
+        begin
+          #(8 * link_period[2] - 5 * link_period[0] - shift * core_period / 2);
+          channel[0].ba_hold = 0;
+        end
+      join
+      for (int link = 0; link < LINKS; link++) begin
+        wait_mpdu_done(link);
+        wait_ba_done(link);
+      end
+      wait_core(40);
+    end
+    drain();
+    check_drained();
+    check_counters();
+  endtask
+
+  // ==========================================================================
+  // Run control
+  // ==========================================================================
+
+  function automatic int name_hash(string text);
+    int hash;
+    hash = 7;
+    for (int index = 0; index < text.len(); index++)
+      hash = (hash * 31 + text[index]) % 100003;
+    return hash;
+  endfunction
+
+  initial begin
+    real period_ns;
+    int  hash;
+    int  errors_allowed;
+
+    if ($value$plusargs("test=%s", test_name))
+      ;
+    if ($value$plusargs("period_ns=%f", period_ns))
+      core_period = period_ns;
+    if ($value$plusargs("max_errors=%d", errors_allowed))
+      sb.max_errors = errors_allowed;
+    sb.verbose = $test$plusargs("verbose");
+    sb.trace   = $test$plusargs("trace");
+    link_period[0] = 1.5625 * core_period / 1.25;
+    link_period[1] = 3.125 * core_period / 1.25;
+    link_period[2] = 6.25 * core_period / 1.25;
+
+    // Phases differ from run to run
+    hash          = name_hash(test_name);
+    core_phase    = 0.1 + 0.05 * (hash % 11);
+    link_phase[0] = 0.13 + 0.07 * ((hash / 11) % 13);
+    link_phase[1] = 0.41 + 0.11 * ((hash / 143) % 17);
+    link_phase[2] = 0.77 + 0.19 * ((hash / 2431) % 19);
+
+    // Bench state starts cleared, whatever the simulator put into it
+    for (int link = 0; link < LINKS; link++) begin
+      link_clock_stopped[link] = 0;
+      quiet_waiting[link]      = 0;
+      next_tag[link]           = 0;
+      generator_run[link]      = 0;
+      filler_run[link]         = 0;
+      records_queued[link]     = 0;
+      ba_count_seen[link]      = 0;
+      for (int flow = 0; flow < FLOWS; flow++) begin
+        next_sn[link][flow]   = 0;
+        ba_target[link][flow] = 0;
+      end
+    end
+
+    sb.core_period = core_period;
+    for (int link = 0; link < LINKS; link++)
+      sb.link_period[link] = link_period[link];
+    for (int link = 0; link < LINKS; link++)
+      channel[link] = new();
+
+    fork
+      core_clock_loop();
+      link_clock_loop(0);
+      link_clock_loop(1);
+      link_clock_loop(2);
+    join_none
+
+    bring_up();
+    -> brought_up;
+  end
+
+  // Each test runs from its own process, which keeps the generated code of
+  // one test apart from the others and lets it compile in parallel.
+  event brought_up;
+
+  task automatic finish_run();
+    if (sb.errors > 0) begin
+      $display("BENCH FAIL %0d error(s)", sb.errors);
+      $fatal(1, "testbench mismatch");
+    end
+    $display("INFO %0d core cycles, %0.1f ns simulated", core_cycles, $realtime);
+    $display("BENCH PASS");
+    $finish;
+  endtask
+
+  initial begin
+    @(brought_up);
+    if (test_name == "workload") begin
+      test_workload();
+      finish_run();
+    end
+  end
+
+  initial begin
+    @(brought_up);
+    if (test_name == "axil") begin
+      test_axil();
+      finish_run();
+    end
+  end
+
+  initial begin
+    @(brought_up);
+    if (test_name == "trunc") begin
+      test_trunc();
+      finish_run();
+    end
+  end
+
+  initial begin
+    @(brought_up);
+    if (test_name == "recon") begin
+      test_recon();
+      finish_run();
+    end
+  end
+
+  initial begin
+    @(brought_up);
+    if (test_name == "retry") begin
+      test_retry();
+      finish_run();
+    end
+  end
+
+  initial begin
+    @(brought_up);
+    if (test_name == "sched_quiet") begin
+      test_sched_quiet();
+      finish_run();
+    end
+  end
+
+  initial begin
+    @(brought_up);
+    if (test_name == "gating") begin
+      test_gating();
+      finish_run();
+    end
+  end
+
+  initial begin
+    @(brought_up);
+    if (test_name == "reset_core") begin
+      test_reset_core();
+      finish_run();
+    end
+  end
+
+  initial begin
+    @(brought_up);
+    if (test_name == "reset_ctl") begin
+      test_reset_ctl();
+      finish_run();
+    end
+  end
+
+  initial begin
+    @(brought_up);
+    if (test_name == "models") begin
+      test_models();
+      finish_run();
+    end
+  end
+
+  initial begin
+    @(brought_up);
+    if (test_name == "reset_links") begin
+      test_reset_links();
+      finish_run();
+    end
+  end
+
+  initial begin
+    @(brought_up);
+    case (test_name)
+      "workload", "axil", "trunc", "recon", "retry", "sched_quiet", "gating", "reset_core",
+      "reset_ctl", "reset_links", "models": ;
+      default: sb.error($sformatf("unknown test %s", test_name));
+    endcase
+  end
+
+  // Watchdog
+  initial begin
+    realtime limit;
+    limit = watchdog_ns;
+    if ($value$plusargs("watchdog_ns=%f", limit))
+      ;
+    #(limit);
+    $display("BENCH FAIL watchdog at %0.1f ns in %s", $realtime, sb.case_name);
+    $fatal(1, "watchdog");
+  end
+
+endmodule

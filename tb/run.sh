@@ -1,0 +1,44 @@
+#!/usr/bin/env bash
+# ----------------------------------------------------------------------------
+# run.sh
+# Build the testbench once and run every test
+# ----------------------------------------------------------------------------
+
+set -u
+
+root=$(cd "$(dirname "$0")/.." && pwd)
+build=$root/build/bench
+tests="workload reset_core reset_ctl reset_links gating trunc recon retry sched_quiet axil models"
+
+mkdir -p "$build"
+cd "$root"
+
+# Build
+rm -f "$build/obj/bench"
+if ! verilator --binary --timing --assert -Wno-fatal -Wno-lint -Wno-style \
+    --top-module pewaukee_rtwt_tb -Irtl \
+    -f rtl/files.f -f sim/files.f -f tb/files.f \
+    -Mdir "$build/obj" -o bench -j "$(nproc)" > "$build/build.log" 2>&1; then
+  tail -20 "$build/build.log"
+  echo "build failed, see $build/build.log"
+  exit 1
+fi
+
+# Runs
+status=0
+total_start=$(date +%s.%N)
+for test in ${1:-$tests}; do
+  start=$(date +%s.%N)
+  "$build/obj/bench" "+test=$test" "+period_ns=1.25" > "$build/$test.log" 2>&1
+  code=$?
+  seconds=$(echo "$(date +%s.%N) - $start" | bc)
+  # Verilator adds its own report after the bench's last line
+  last=$(grep -E '^BENCH (PASS|FAIL)' "$build/$test.log" | tail -1)
+  printf '%-12s %6.2f s  exit %d  %s\n' "$test" "$seconds" "$code" "${last:-no verdict}"
+  grep '^FIGURE' "$build/$test.log"
+  if [ "$code" -ne 0 ] || [ "$last" != "BENCH PASS" ]; then
+    status=1
+  fi
+done
+printf 'total        %6.2f s\n' "$(echo "$(date +%s.%N) - $total_start" | bc)"
+exit $status
