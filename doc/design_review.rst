@@ -239,6 +239,31 @@ reading the RTL and by the first placement. They are listed with their state.
        storage at synthesis is the next step.
      - first placement (runs/)
 
+   * - L6
+     - Simulator seeds 5 to 9 of ``+test=reset_links`` stop with the lnk6
+       BlockAck that follows the reset never reconciled (record 22 of seed 7).
+       The default seed passes.
+     - high
+     - Open. The cause is not found yet. It depends on the bench's traffic,
+       not on the power-up state.
+     - ``+test=reset_links +verilator+seed+7`` (not among the signed-off runs)
+   * - L7
+     - From an all-ones start both sides of a link crossing wait for each
+       other's pointers to read zero, so the reset handshake never ends and
+       STATUS[3:1] stays set.
+     - high
+     - Fixed. Each side clears its pointers whenever it sees the far
+       acknowledge or is answering a request.
+     - reset runs from zero, random and all-ones starts
+   * - L8
+     - A cut command made on the edge that takes the next START is dropped, and
+       the command of the last MPDU before that START is never made, so
+       CUT_COUNT is one short.
+     - medium
+     - Fixed. The cut value and its tag are registered together, and a START
+       drops only a command that is waiting.
+     - ``trunc/event_errors``
+
 3 Model coverage
 ================
 

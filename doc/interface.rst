@@ -252,7 +252,10 @@ command in the queue is delivered, in order, with valid and data held until the
 link accepts it. While the queue is full, the newest command waits in the
 truncation unit and replaces an older waiting command of the same A-MPDU, so
 intermediate values can be lost but the last value of every A-MPDU is delivered.
-A START drops a waiting command of the previous A-MPDU.
+A START drops a waiting command of the previous A-MPDU. Commands caused by MPDU
+events taken before a START are still made, counted and tagged with the previous
+A-MPDU. If one of them waits because the queue is full, the first command of the
+new A-MPDU can replace it.
 
 5 BlockAck records and reconciliation
 =====================================

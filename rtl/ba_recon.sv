@@ -601,30 +601,35 @@ module ba_recon
 
   logic [31:0] ba_count   [3];
   logic [31:0] mark_count [3];
+  logic [2:0]  ba_count_busy;
+  logic [2:0]  mark_count_busy;
+  logic        setup_count_busy;
 
   for (genvar link = 0; link < 3; link++) begin : g_count
-    always_ff @(posedge clk) begin
-      if (!rst_n) begin
-        ba_count[link]   <= '0;
-        mark_count[link] <= '0;
-      end else if (c4_valid && c4_hot[link]) begin
-        if (c4_kind == KIND_BA) begin
-          ba_count[link] <= ba_count[link] + 32'd1;
-        end
-        if (c4_kind == KIND_MARK) begin
-          mark_count[link] <= mark_count[link] + 32'd1;
-        end
-      end
-    end
+    event_counter u_ba_count (
+      .clk       (clk),
+      .rst_n     (rst_n),
+      .increment (c4_valid && c4_hot[link] && c4_kind == KIND_BA),
+      .count     (ba_count[link]),
+      .busy      (ba_count_busy[link])
+    );
+
+    event_counter u_mark_count (
+      .clk       (clk),
+      .rst_n     (rst_n),
+      .increment (c4_valid && c4_hot[link] && c4_kind == KIND_MARK),
+      .count     (mark_count[link]),
+      .busy      (mark_count_busy[link])
+    );
   end
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      setup_count <= '0;
-    end else if (c4_valid && c4_kind == KIND_SETUP) begin
-      setup_count <= setup_count + 32'd1;
-    end
-  end
+  event_counter u_setup_count (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .increment (c4_valid && c4_kind == KIND_SETUP),
+    .count     (setup_count),
+    .busy      (setup_count_busy)
+  );
 
   assign ba_count_lnk6   = ba_count[0];
   assign ba_count_lnk5   = ba_count[1];
@@ -633,7 +638,8 @@ module ba_recon
   assign mark_count_lnk5 = mark_count[1];
   assign mark_count_lnk2 = mark_count[2];
 
-  assign busy = !cleared || c2_valid || c3_valid || c4_valid || credits != 3'(CREDITS);
+  assign busy = !cleared || c2_valid || c3_valid || c4_valid || credits != 3'(CREDITS)
+              || ba_count_busy != '0 || mark_count_busy != '0 || setup_count_busy;
 
   // --------------------------------------------------------------------------
   // Assertions

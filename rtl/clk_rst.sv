@@ -130,23 +130,40 @@ module clk_rst (
   localparam int REGIONS = 4;
 
   logic [REGIONS-1:0] wake;
+  logic [REGIONS-1:0] wake_seen;
   logic [REGIONS-1:0] enable;
   logic [7:0]         idle_cycles [REGIONS];
+  logic [7:0]         idle_next   [REGIONS];
 
   assign wake = {wake_lnk2, wake_lnk5, wake_lnk6, wake_shared};
+
+  // The wake requests include port valids, so they reach only the final OR of
+  // each enable. The idle counters run one cycle behind on the registered
+  // requests, and comparing their next value keeps the enables unchanged.
+  always_comb begin
+    for (int region = 0; region < REGIONS; region++) begin
+      if (wake_seen[region]) begin
+        idle_next[region] = '0;
+      end else if (idle_cycles[region] != 8'hFF) begin
+        idle_next[region] = idle_cycles[region] + 8'd1;
+      end else begin
+        idle_next[region] = idle_cycles[region];
+      end
+    end
+  end
 
   // A region stays clocked through reset and while it asks for clocks, then
   // for gate_hold idle cycles more
   always_ff @(posedge core_clk) begin
     for (int region = 0; region < REGIONS; region++) begin
-      if (!rst_core_n || wake[region]) begin
+      if (!rst_core_n) begin
+        wake_seen[region]   <= 1'b1;
         enable[region]      <= 1'b1;
         idle_cycles[region] <= '0;
       end else begin
-        enable[region] <= idle_cycles[region] < gate_hold;
-        if (idle_cycles[region] != 8'hFF) begin
-          idle_cycles[region] <= idle_cycles[region] + 8'd1;
-        end
+        wake_seen[region]   <= wake[region];
+        enable[region]      <= wake[region] || idle_next[region] < gate_hold;
+        idle_cycles[region] <= idle_next[region];
       end
     end
   end

@@ -141,17 +141,25 @@ module desc_ingress
 
   assign source_link = 3'b001 << source.link;
 
+  // The fields of a free output follow the source, so the decode of a port
+  // descriptor reaches only the valid flags. Nothing reads them while the
+  // valid flags are clear.
+
   // Schedule table writes
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       sched_write       <= '0;
       sched_write_valid <= '0;
-    end else if (source_taken && (source.kind == KIND_WRITE)) begin
-      sched_write.row   <= source.row;
-      sched_write.data  <= source.data;
-      sched_write_valid <= source_link;
-    end else if (write_fire) begin
-      sched_write_valid <= '0;
+    end else begin
+      if (write_free) begin
+        sched_write.row  <= source.row;
+        sched_write.data <= source.data;
+      end
+      if (source_taken && (source.kind == KIND_WRITE)) begin
+        sched_write_valid <= source_link;
+      end else if (write_fire) begin
+        sched_write_valid <= '0;
+      end
     end
   end
 
@@ -174,13 +182,17 @@ module desc_ingress
     if (!rst_n) begin
       setup       <= '0;
       setup_valid <= 1'b0;
-    end else if (source_taken && (source.kind == KIND_SETUP)) begin
-      setup.link  <= source.link;
-      setup.flow  <= source.index;
-      setup.ssn   <= source.value;
-      setup_valid <= 1'b1;
-    end else if (setup_ready) begin
-      setup_valid <= 1'b0;
+    end else begin
+      if (setup_free) begin
+        setup.link <= source.link;
+        setup.flow <= source.index;
+        setup.ssn  <= source.value;
+      end
+      if (source_taken && (source.kind == KIND_SETUP)) begin
+        setup_valid <= 1'b1;
+      end else if (setup_ready) begin
+        setup_valid <= 1'b0;
+      end
     end
   end
 
@@ -188,22 +200,16 @@ module desc_ingress
   // Error count
   // --------------------------------------------------------------------------
 
-  logic error_seen;
+  logic desc_errors_busy;
 
-  // The decode of a port descriptor leaves no time for a 32-bit increment in
-  // the same cycle, so the count follows one cycle later
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      error_seen  <= 1'b0;
-      desc_errors <= '0;
-    end else begin
-      error_seen <= in_fire & in_error;
-      if (error_seen) begin
-        desc_errors <= desc_errors + 32'd1;
-      end
-    end
-  end
+  event_counter u_desc_errors (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .increment (in_fire & in_error),
+    .count     (desc_errors),
+    .busy      (desc_errors_busy)
+  );
 
-  assign busy = skid_full | error_seen | (|sched_write_valid) | (|sched_enable_valid) | setup_valid;
+  assign busy = skid_full | desc_errors_busy | (|sched_write_valid) | (|sched_enable_valid) | setup_valid;
 
 endmodule

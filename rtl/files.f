@@ -18,6 +18,7 @@ rtl/sram_256x64.sv
 rtl/sram_256x32.sv
 
 // Units
+rtl/event_counter.sv
 rtl/clk_rst.sv
 rtl/link_cdc.sv
 rtl/ba_assembler.sv

@@ -154,8 +154,13 @@ module link_cdc (
     endcase
   end
 
-  assign link_clear = (link_request_state == REQUEST && core_acknowledge_at_link)
-                    || link_answer_state == DROP;
+  // The pointers are cleared on every edge that sees the core acknowledge or
+  // answers a core request, not only on the first. In a handshake they are
+  // already zero and held then, but from an arbitrary power-up state these
+  // repeats are what brings both sides to zero and lets the handshake end.
+  assign link_clear = core_acknowledge_at_link
+                    || link_answer_state == DROP
+                    || link_answer_state == ACKNOWLEDGE;
 
   assign link_hold = !rst_link_n
                    || link_request_state != RUN
@@ -235,8 +240,10 @@ module link_cdc (
     endcase
   end
 
-  assign core_clear = (core_request_state == REQUEST && link_acknowledge_at_core)
-                    || core_answer_state == DROP;
+  // Cleared as on the link side
+  assign core_clear = link_acknowledge_at_core
+                    || core_answer_state == DROP
+                    || core_answer_state == ACKNOWLEDGE;
 
   assign reset_busy = link_request_at_core
                    || core_request_state != RUN

@@ -174,6 +174,74 @@ module pewaukee_rtwt
   assign scan_out = '0;
 
   // --------------------------------------------------------------------------
+  // Unit resets
+  // --------------------------------------------------------------------------
+
+  // Each unit takes the core reset from a flop of its own in its clock domain,
+  // so reset enters logic from a local register and no reset net spans the
+  // block. keep stops synthesis from merging the copies of one clock into a
+  // single flop. Port handshakes still use rst_core_n, which asserts at once.
+  logic rst_cdc_lnk6_n;
+  logic rst_cdc_lnk5_n;
+  logic rst_cdc_lnk2_n;
+  logic rst_assembler_lnk6_n;
+  logic rst_assembler_lnk5_n;
+  logic rst_assembler_lnk2_n;
+  logic rst_trunc_lnk6_n;
+  logic rst_trunc_lnk5_n;
+  logic rst_trunc_lnk2_n;
+  logic rst_sched_lnk6_n;
+  logic rst_sched_lnk5_n;
+  logic rst_sched_lnk2_n;
+  logic rst_quiet_lnk6_n;
+  logic rst_quiet_lnk5_n;
+  logic rst_quiet_lnk2_n;
+  logic rst_ingress_n;
+  logic rst_recon_n;
+  logic rst_retry_n;
+
+  // Link regions
+  (* keep *)
+  always_ff @(posedge clk_core_lnk6) begin
+    rst_cdc_lnk6_n       <= rst_core_n;
+    rst_assembler_lnk6_n <= rst_core_n;
+    rst_trunc_lnk6_n     <= rst_core_n;
+  end
+
+  (* keep *)
+  always_ff @(posedge clk_core_lnk5) begin
+    rst_cdc_lnk5_n       <= rst_core_n;
+    rst_assembler_lnk5_n <= rst_core_n;
+    rst_trunc_lnk5_n     <= rst_core_n;
+  end
+
+  (* keep *)
+  always_ff @(posedge clk_core_lnk2) begin
+    rst_cdc_lnk2_n       <= rst_core_n;
+    rst_assembler_lnk2_n <= rst_core_n;
+    rst_trunc_lnk2_n     <= rst_core_n;
+  end
+
+  // TSF counters on the free clock
+  (* keep *)
+  always_ff @(posedge clk_core_free) begin
+    rst_sched_lnk6_n <= rst_core_n;
+    rst_sched_lnk5_n <= rst_core_n;
+    rst_sched_lnk2_n <= rst_core_n;
+  end
+
+  // Shared region
+  (* keep *)
+  always_ff @(posedge clk_core_shared) begin
+    rst_quiet_lnk6_n <= rst_core_n;
+    rst_quiet_lnk5_n <= rst_core_n;
+    rst_quiet_lnk2_n <= rst_core_n;
+    rst_ingress_n    <= rst_core_n;
+    rst_recon_n      <= rst_core_n;
+    rst_retry_n      <= rst_core_n;
+  end
+
+  // --------------------------------------------------------------------------
   // Register file on ctl_clk
   // --------------------------------------------------------------------------
 
@@ -265,7 +333,7 @@ module pewaukee_rtwt
     .cut_ready      (lnk6_cut_ready),
     .clk_core       (clk_core_lnk6),
     .clk_free       (clk_core_free),
-    .rst_core_n     (rst_core_n),
+    .rst_core_n     (rst_cdc_lnk6_n),
     .event_data     (event_data_lnk6),
     .event_valid    (event_valid_lnk6),
     .event_ready    (event_ready_lnk6),
@@ -311,7 +379,7 @@ module pewaukee_rtwt
     .cut_ready      (lnk5_cut_ready),
     .clk_core       (clk_core_lnk5),
     .clk_free       (clk_core_free),
-    .rst_core_n     (rst_core_n),
+    .rst_core_n     (rst_cdc_lnk5_n),
     .event_data     (event_data_lnk5),
     .event_valid    (event_valid_lnk5),
     .event_ready    (event_ready_lnk5),
@@ -357,7 +425,7 @@ module pewaukee_rtwt
     .cut_ready      (lnk2_cut_ready),
     .clk_core       (clk_core_lnk2),
     .clk_free       (clk_core_free),
-    .rst_core_n     (rst_core_n),
+    .rst_core_n     (rst_cdc_lnk2_n),
     .event_data     (event_data_lnk2),
     .event_valid    (event_valid_lnk2),
     .event_ready    (event_ready_lnk2),
@@ -385,7 +453,7 @@ module pewaukee_rtwt
 
   ba_assembler u_ba_assembler_lnk6 (
     .clk          (clk_core_lnk6),
-    .rst_n        (rst_core_n),
+    .rst_n        (rst_assembler_lnk6_n),
     .flush        (flush_lnk6),
     .beat_data    (beat_data_lnk6),
     .beat_last    (beat_last_lnk6),
@@ -405,7 +473,7 @@ module pewaukee_rtwt
 
   ba_assembler u_ba_assembler_lnk5 (
     .clk          (clk_core_lnk5),
-    .rst_n        (rst_core_n),
+    .rst_n        (rst_assembler_lnk5_n),
     .flush        (flush_lnk5),
     .beat_data    (beat_data_lnk5),
     .beat_last    (beat_last_lnk5),
@@ -425,7 +493,7 @@ module pewaukee_rtwt
 
   ba_assembler u_ba_assembler_lnk2 (
     .clk          (clk_core_lnk2),
-    .rst_n        (rst_core_n),
+    .rst_n        (rst_assembler_lnk2_n),
     .flush        (flush_lnk2),
     .beat_data    (beat_data_lnk2),
     .beat_last    (beat_last_lnk2),
@@ -451,6 +519,7 @@ module pewaukee_rtwt
   logic [63:0] tsf_lnk6;
   logic        sp_valid_lnk6;
   logic [31:0] sp_start_lnk6;
+  logic [31:0] sp_start_next_lnk6;
   logic [15:0] sp_duration_lnk6;
   logic [15:0] sp_interval_lnk6;
   logic [63:0] sp_members_lnk6;
@@ -460,7 +529,7 @@ module pewaukee_rtwt
   sched_engine u_sched_engine_lnk6 (
     .clk_free      (clk_core_free),
     .clk           (clk_core_shared),
-    .rst_n         (rst_core_n),
+    .rst_n         (rst_sched_lnk6_n),
     .tsf_prescale  (tsf_prescale),
     .tsf_value     (config_lnk6.tsf_value),
     .tsf_toggle    (config_lnk6.tsf_toggle),
@@ -473,6 +542,7 @@ module pewaukee_rtwt
     .tsf           (tsf_lnk6),
     .sp_valid      (sp_valid_lnk6),
     .sp_start      (sp_start_lnk6),
+    .sp_start_next (sp_start_next_lnk6),
     .sp_duration   (sp_duration_lnk6),
     .sp_interval   (sp_interval_lnk6),
     .sp_members    (sp_members_lnk6),
@@ -483,6 +553,7 @@ module pewaukee_rtwt
   logic [63:0] tsf_lnk5;
   logic        sp_valid_lnk5;
   logic [31:0] sp_start_lnk5;
+  logic [31:0] sp_start_next_lnk5;
   logic [15:0] sp_duration_lnk5;
   logic [15:0] sp_interval_lnk5;
   logic [63:0] sp_members_lnk5;
@@ -492,7 +563,7 @@ module pewaukee_rtwt
   sched_engine u_sched_engine_lnk5 (
     .clk_free      (clk_core_free),
     .clk           (clk_core_shared),
-    .rst_n         (rst_core_n),
+    .rst_n         (rst_sched_lnk5_n),
     .tsf_prescale  (tsf_prescale),
     .tsf_value     (config_lnk5.tsf_value),
     .tsf_toggle    (config_lnk5.tsf_toggle),
@@ -505,6 +576,7 @@ module pewaukee_rtwt
     .tsf           (tsf_lnk5),
     .sp_valid      (sp_valid_lnk5),
     .sp_start      (sp_start_lnk5),
+    .sp_start_next (sp_start_next_lnk5),
     .sp_duration   (sp_duration_lnk5),
     .sp_interval   (sp_interval_lnk5),
     .sp_members    (sp_members_lnk5),
@@ -515,6 +587,7 @@ module pewaukee_rtwt
   logic [63:0] tsf_lnk2;
   logic        sp_valid_lnk2;
   logic [31:0] sp_start_lnk2;
+  logic [31:0] sp_start_next_lnk2;
   logic [15:0] sp_duration_lnk2;
   logic [15:0] sp_interval_lnk2;
   logic [63:0] sp_members_lnk2;
@@ -524,7 +597,7 @@ module pewaukee_rtwt
   sched_engine u_sched_engine_lnk2 (
     .clk_free      (clk_core_free),
     .clk           (clk_core_shared),
-    .rst_n         (rst_core_n),
+    .rst_n         (rst_sched_lnk2_n),
     .tsf_prescale  (tsf_prescale),
     .tsf_value     (config_lnk2.tsf_value),
     .tsf_toggle    (config_lnk2.tsf_toggle),
@@ -537,6 +610,7 @@ module pewaukee_rtwt
     .tsf           (tsf_lnk2),
     .sp_valid      (sp_valid_lnk2),
     .sp_start      (sp_start_lnk2),
+    .sp_start_next (sp_start_next_lnk2),
     .sp_duration   (sp_duration_lnk2),
     .sp_interval   (sp_interval_lnk2),
     .sp_members    (sp_members_lnk2),
@@ -568,13 +642,13 @@ module pewaukee_rtwt
     .MPDU_WINDOW (MPDU_WINDOW)
   ) u_trunc_unit_lnk6 (
     .clk              (clk_core_lnk6),
-    .rst_n            (rst_core_n),
+    .rst_n            (rst_trunc_lnk6_n),
     .flush            (flush_lnk6),
     .event_data       (event_data_lnk6),
     .event_valid      (event_valid_lnk6),
     .event_ready      (event_ready_lnk6),
     .sp_valid         (sp_valid_lnk6),
-    .sp_start         (sp_start_lnk6),
+    .sp_start_next    (sp_start_next_lnk6),
     .sp_members       (sp_members_lnk6),
     .ba_response_time (config_lnk6.ba_response_time),
     .cut_data         (cut_data_lnk6),
@@ -599,13 +673,13 @@ module pewaukee_rtwt
     .MPDU_WINDOW (MPDU_WINDOW)
   ) u_trunc_unit_lnk5 (
     .clk              (clk_core_lnk5),
-    .rst_n            (rst_core_n),
+    .rst_n            (rst_trunc_lnk5_n),
     .flush            (flush_lnk5),
     .event_data       (event_data_lnk5),
     .event_valid      (event_valid_lnk5),
     .event_ready      (event_ready_lnk5),
     .sp_valid         (sp_valid_lnk5),
-    .sp_start         (sp_start_lnk5),
+    .sp_start_next    (sp_start_next_lnk5),
     .sp_members       (sp_members_lnk5),
     .ba_response_time (config_lnk5.ba_response_time),
     .cut_data         (cut_data_lnk5),
@@ -630,13 +704,13 @@ module pewaukee_rtwt
     .MPDU_WINDOW (MPDU_WINDOW)
   ) u_trunc_unit_lnk2 (
     .clk              (clk_core_lnk2),
-    .rst_n            (rst_core_n),
+    .rst_n            (rst_trunc_lnk2_n),
     .flush            (flush_lnk2),
     .event_data       (event_data_lnk2),
     .event_valid      (event_valid_lnk2),
     .event_ready      (event_ready_lnk2),
     .sp_valid         (sp_valid_lnk2),
-    .sp_start         (sp_start_lnk2),
+    .sp_start_next    (sp_start_next_lnk2),
     .sp_members       (sp_members_lnk2),
     .ba_response_time (config_lnk2.ba_response_time),
     .cut_data         (cut_data_lnk2),
@@ -661,7 +735,7 @@ module pewaukee_rtwt
 
   quiet_arm u_quiet_arm_lnk6 (
     .clk             (clk_core_shared),
-    .rst_n           (rst_core_n),
+    .rst_n           (rst_quiet_lnk6_n),
     .tsf             (tsf_lnk6),
     .sp_valid        (sp_valid_lnk6),
     .sp_start        (sp_start_lnk6),
@@ -685,7 +759,7 @@ module pewaukee_rtwt
 
   quiet_arm u_quiet_arm_lnk5 (
     .clk             (clk_core_shared),
-    .rst_n           (rst_core_n),
+    .rst_n           (rst_quiet_lnk5_n),
     .tsf             (tsf_lnk5),
     .sp_valid        (sp_valid_lnk5),
     .sp_start        (sp_start_lnk5),
@@ -709,7 +783,7 @@ module pewaukee_rtwt
 
   quiet_arm u_quiet_arm_lnk2 (
     .clk             (clk_core_shared),
-    .rst_n           (rst_core_n),
+    .rst_n           (rst_quiet_lnk2_n),
     .tsf             (tsf_lnk2),
     .sp_valid        (sp_valid_lnk2),
     .sp_start        (sp_start_lnk2),
@@ -752,7 +826,7 @@ module pewaukee_rtwt
 
   desc_ingress u_desc_ingress (
     .clk                (clk_core_shared),
-    .rst_n              (rst_core_n),
+    .rst_n              (rst_ingress_n),
     .tdata              (desc_tdata),
     .tvalid             (desc_tvalid & ingress_open),
     .tready             (ingress_ready),
@@ -784,7 +858,7 @@ module pewaukee_rtwt
 
   ba_recon u_ba_recon (
     .clk                (clk_core_shared),
-    .rst_n              (rst_core_n),
+    .rst_n              (rst_recon_n),
     .record_lnk6        (record_lnk6),
     .record_valid_lnk6  (record_valid_lnk6 & enable_shared),
     .record_ready_lnk6  (record_ready_lnk6),
@@ -833,7 +907,7 @@ module pewaukee_rtwt
 
   retry_mgr u_retry_mgr (
     .clk            (clk_core_shared),
-    .rst_n          (rst_core_n),
+    .rst_n          (rst_retry_n),
     .release_record (release_record),
     .release_valid  (release_valid),
     .release_pop    (release_pop),

@@ -84,6 +84,7 @@ module retry_mgr
 
   // Frame
   logic [1:0]   phase;
+  logic         phase_three;
   logic         enqueue_valid;
   logic         enqueue_flush;
   logic [7:0]   enqueue_list;
@@ -145,7 +146,9 @@ module retry_mgr
   logic         out_push;
   logic         out_pop;
 
-  // Clearing after reset
+  // Counters and clearing after reset
+  logic         release_count_busy;
+  logic         retry_count_busy;
   logic [7:0]   init_count;
 
   // --------------------------------------------------------------------------
@@ -279,11 +282,15 @@ module retry_mgr
   //   2    enqueue write
   //   3    dequeue write    dequeue read
 
+  // Phase 3 has a flop of its own, because it selects the next-pointer read
+  // address, which fans out to all 256 entries
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      phase <= '0;
+      phase       <= '0;
+      phase_three <= 1'b0;
     end else begin
-      phase <= phase + 2'd1;
+      phase       <= phase + 2'd1;
+      phase_three <= phase == 2'd2;
     end
   end
 
@@ -430,7 +437,7 @@ module retry_mgr
   // --------------------------------------------------------------------------
 
   // One read port: free head in phase 0, dequeued head in phase 3
-  assign link_address = phase == 2'd3 ? state_word[HEAD +: 8] : free_head;
+  assign link_address = phase_three ? state_word[HEAD +: 8] : free_head;
   assign link_read    = next_entry[link_address];
 
   // One write port: enqueue link or flush splice in phase 2, freed entry in phase 3
@@ -585,19 +592,21 @@ module retry_mgr
   // Counters and clearing
   // --------------------------------------------------------------------------
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      release_count <= '0;
-      retry_count   <= '0;
-    end else begin
-      if (pending_take && !pending_flush) begin
-        release_count <= release_count + 32'd1;
-      end
-      if (out_pop) begin
-        retry_count <= retry_count + 32'd1;
-      end
-    end
-  end
+  event_counter u_release_count (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .increment (pending_take && !pending_flush),
+    .count     (release_count),
+    .busy      (release_count_busy)
+  );
+
+  event_counter u_retry_count (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .increment (out_pop),
+    .count     (retry_count),
+    .busy      (retry_count_busy)
+  );
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -611,7 +620,8 @@ module retry_mgr
 
   assign busy = !init_done || head_valid || release_pop || pending_valid
               || enqueue_valid || dequeue_valid || pool_read_valid
-              || out_valid[0] || any_list;
+              || out_valid[0] || any_list
+              || release_count_busy || retry_count_busy;
 
   // --------------------------------------------------------------------------
   // Assertions
@@ -622,6 +632,7 @@ module retry_mgr
       assert (!release_valid || record_count < 3'(RECORDS));
       assert (!out_push || !out_valid[1] || out_pop);
       assert (!(phase[1] && dequeue_valid && enqueue_valid && enqueue_flush));
+      assert (phase_three == (phase == 2'd3));
     end
   end
 

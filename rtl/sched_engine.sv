@@ -21,6 +21,7 @@ module sched_engine
   output logic [63:0]   tsf,
   output logic          sp_valid,
   output logic [31:0]   sp_start,
+  output logic [31:0]   sp_start_next,
   output logic [15:0]   sp_duration,
   output logic [15:0]   sp_interval,
   output logic [63:0]   sp_members,
@@ -48,6 +49,20 @@ module sched_engine
   // returns to 0 there and must not reload the TSF.
   assign tsf_load = tsf_armed & config_valid & (tsf_toggle != tsf_toggle_seen);
 
+  // The count advances in 16-bit pieces. A piece steps when every piece
+  // below it is all ones, so the whole TSF still moves on one edge.
+  logic [2:0] piece_full;
+  logic [3:0] piece_step;
+
+  for (genvar piece = 0; piece < 3; piece++) begin : g_piece
+    assign piece_full[piece] = &tsf[16*piece +: 16];
+  end
+
+  assign piece_step[0] = tsf_tick;
+  assign piece_step[1] = tsf_tick & piece_full[0];
+  assign piece_step[2] = tsf_tick & piece_full[0] & piece_full[1];
+  assign piece_step[3] = tsf_tick & piece_full[0] & piece_full[1] & piece_full[2];
+
   always_ff @(posedge clk_free) begin
     if (!rst_n) begin
       prescale_count  <= '0;
@@ -64,7 +79,11 @@ module sched_engine
         tsf_load_parity <= ~tsf_load_parity;
       end else if (tsf_tick) begin
         prescale_count <= '0;
-        tsf            <= tsf + 64'd1;
+        for (int piece = 0; piece < 4; piece++) begin
+          if (piece_step[piece]) begin
+            tsf[16*piece +: 16] <= tsf[16*piece +: 16] + 16'd1;
+          end
+        end
       end else begin
         prescale_count <= prescale_count + 16'd1;
       end
@@ -376,6 +395,18 @@ module sched_engine
   // Next SP
   // --------------------------------------------------------------------------
 
+  logic [31:0] best_start;
+
+  // The winner's start is added up while its member row is read, so the
+  // start offered to the truncation units comes from a register
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      best_start <= '0;
+    end else if (member_issue) begin
+      best_start <= best_key + walk_time;
+    end
+  end
+
   // Start, duration and interval keep their last values while no SP is found
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -387,13 +418,16 @@ module sched_engine
     end else if (publish) begin
       sp_valid <= member_read;
       if (member_read) begin
-        sp_start    <= best_key + walk_time;
+        sp_start    <= best_start;
         sp_duration <= best_duration;
         sp_interval <= best_interval;
         sp_members  <= table_rdata;
       end
     end
   end
+
+  // Value of sp_start after the next edge
+  assign sp_start_next = (publish && member_read) ? best_start : sp_start;
 
   // --------------------------------------------------------------------------
   // Region wake-up

@@ -15,7 +15,7 @@ module trunc_unit
   input  logic        event_valid,
   output logic        event_ready,
   input  logic        sp_valid,
-  input  logic [31:0] sp_start,
+  input  logic [31:0] sp_start_next,
   input  logic [63:0] sp_members,
   input  logic [15:0] ba_response_time,
   output logic [15:0] cut_data,
@@ -48,12 +48,14 @@ module trunc_unit
   logic       end_take;
   logic       error_take;
   logic       mark_full;
+  logic       after_start;
   logic [8:0] count;
 
   assign kind = event_data[47:46];
 
-  // An END waits in the crossing while the MARK queue is full
-  assign event_ready = !(kind == EVENT_END && open && mark_full);
+  // An END waits in the crossing while the MARK queue is full. Every event
+  // waits one cycle after a START, while fit_base takes up the new PPDU start.
+  assign event_ready = !after_start && !(kind == EVENT_END && open && mark_full);
   assign take        = event_valid && event_ready;
   assign start_take  = take && kind == EVENT_START;
   assign mpdu_take   = take && kind == EVENT_MPDU && open && count != COUNT_MAX;
@@ -88,9 +90,11 @@ module trunc_unit
     end
   end
 
-  // The first MPDU of an aggregate announces it with a command of its own
+  // The first MPDU of an aggregate announces it with a command of its own.
+  // A START leaves the flag alone, because the command of a first MPDU taken
+  // just before it is still on its way to the cut register.
   always_ff @(posedge clk) begin
-    if (!rst_n || flush || start_take) begin
+    if (!rst_n || flush) begin
       announce <= 1'b0;
     end else if (mpdu_take && count == '0) begin
       announce <= 1'b1;
@@ -114,15 +118,14 @@ module trunc_unit
   end
 
   // The BlockAck response time is added to the PPDU start a cycle ahead, so
-  // the fit test needs a single subtraction. A change of BA_RESPONSE reaches
-  // the cut register one cycle later than a change of the SP start.
+  // the limit needs a single subtraction
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      fit_base <= '0;
-    end else if (start_take) begin
-      fit_base <= event_data[23:0] + {8'd0, ba_response_time};
+      after_start <= 1'b0;
+      fit_base    <= '0;
     end else begin
-      fit_base <= ppdu_start + {8'd0, ba_response_time};
+      after_start <= start_take;
+      fit_base    <= ppdu_start + {8'd0, ba_response_time};
     end
   end
 
@@ -134,11 +137,14 @@ module trunc_unit
     end
   end
 
+  // Entry count is outside the window until its MPDU is taken, so it follows
+  // the crossing head on every edge and stops there when count moves on. This
+  // keeps the event handshake off the enables of the whole window.
   always_ff @(posedge clk) begin
     for (int i = 0; i < W; i++) begin
       if (!rst_n) begin
         end_offset[i] <= '0;
-      end else if (mpdu_take && count == 9'(i)) begin
+      end else if (count == 9'(i)) begin
         end_offset[i] <= event_data[15:0];
       end
     end
@@ -148,8 +154,8 @@ module trunc_unit
   // Fit test and cut register
   // --------------------------------------------------------------------------
 
-  // This is the one-cycle cut path: one subtraction, W compares and a
-  // priority encoder, from registers and the SP start to the cut register.
+  // The one-cycle cut path runs from the limit register through W compares
+  // and a priority encoder to the cut register.
   logic [23:0]             limit;
   logic [15:0]             limit_low;
   logic                    limit_negative;
@@ -165,10 +171,26 @@ module trunc_unit
   logic [6:0]              window_count;
   logic [7:0]              cut_next;
   logic [7:0]              cut_value;
+  logic [3:0]              cut_tag;
   logic                    cut_live;
 
-  // Modulo-2^24 distance from the PPDU start plus BlockAck time to the SP start
-  assign limit          = sp_start[23:0] - fit_base;
+  // Modulo-2^24 distance from the PPDU start plus BlockAck time to the SP
+  // start, loaded on the edge that loads the SP start in the engine. fit_base
+  // moves in the cycle after a START, when no MPDU can be taken, or in the
+  // cycle after a BA_RESPONSE write, which the limit then follows a cycle late.
+  //
+  // The limit is loaded only on edges that clock this region, so it can be
+  // stale on the first edge after a closed gate. No cut made on that edge is
+  // live, because busy keeps the region clocked on every edge from the START
+  // of an aggregate to its END.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      limit <= '0;
+    end else begin
+      limit <= sp_start_next[23:0] - fit_base;
+    end
+  end
+
   assign limit_negative = limit[23];
   assign limit_beyond   = |limit[22:16];
   assign limit_low      = limit[15:0];
@@ -213,14 +235,18 @@ module trunc_unit
   assign window_count = count >= 9'(W) ? WINDOW : count[6:0];
   assign cut_next     = no_cut ? {1'b1, window_count} : {1'b0, fit_count};
 
-  // cut_live marks a value computed from an open aggregate with an MPDU in it
+  // cut_live marks a value computed from an open aggregate with an MPDU in it.
+  // The value computed on a START edge still belongs to the aggregate that the
+  // START closes, so it stays live and keeps that aggregate's tag.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       cut_value <= '0;
+      cut_tag   <= '0;
       cut_live  <= 1'b0;
     end else begin
       cut_value <= cut_next;
-      cut_live  <= open && count != '0 && !start_take && !flush;
+      cut_tag   <= tag;
+      cut_live  <= open && count != '0 && !flush;
     end
   end
 
@@ -233,7 +259,8 @@ module trunc_unit
   logic [11:0] cut_command;
 
   // Made on every change and once for each new aggregate. A newer command
-  // replaces one that the crossing has not taken, and a START drops it.
+  // replaces one that the crossing has not taken, and a START drops one that
+  // is still waiting for room.
   assign cut_send = cut_live && (announce || cut_value != cut_sent);
 
   always_ff @(posedge clk) begin
@@ -245,14 +272,21 @@ module trunc_unit
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n || flush || start_take) begin
+    if (!rst_n || flush) begin
       cut_pending <= 1'b0;
-      cut_command <= '0;
     end else if (cut_send) begin
       cut_pending <= 1'b1;
-      cut_command <= {tag, cut_value};
-    end else if (cut_ready) begin
+    end else if (cut_ready || start_take) begin
       cut_pending <= 1'b0;
+    end
+  end
+
+  // The command is read only while cut_pending is set
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      cut_command <= '0;
+    end else if (cut_send) begin
+      cut_command <= {cut_tag, cut_value};
     end
   end
 
@@ -303,29 +337,33 @@ module trunc_unit
     end
   end
 
+  logic cut_count_busy;
+  logic event_errors_busy;
+
   // An event still in the crossing may be an END, so its BlockAck must wait
   assign mark_pending = mark_valid || event_valid;
-  assign busy         = open || cut_live || cut_pending || mark_valid;
+  assign busy         = open || cut_live || cut_pending || mark_valid
+                      || cut_count_busy || event_errors_busy;
 
   // --------------------------------------------------------------------------
   // Counters
   // --------------------------------------------------------------------------
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      cut_count <= '0;
-    end else if (cut_send) begin
-      cut_count <= cut_count + 32'd1;
-    end
-  end
+  event_counter u_cut_count (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .increment (cut_send),
+    .count     (cut_count),
+    .busy      (cut_count_busy)
+  );
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      event_errors <= '0;
-    end else if (error_take) begin
-      event_errors <= event_errors + 32'd1;
-    end
-  end
+  event_counter u_event_errors (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .increment (error_take),
+    .count     (event_errors),
+    .busy      (event_errors_busy)
+  );
 
   // --------------------------------------------------------------------------
   // Assertions
