@@ -12,7 +12,6 @@ read_constraints
 
 set db    [ord::get_db]
 set block [ord::get_db_block]
-set dbu   [$block getDbUnitsPerMicron]
 
 # ----------------------------------------------------------------------------
 # Chains

@@ -147,7 +147,10 @@ foreach {chains clock} {
 
 # Every domain runs from core_clk in shift, so the crossings are bounded by
 # one shift period. Their hold checks are left out because the receiving
-# flops either take SI or are synchronizer stages outside every chain.
+# flops either take SI or are synchronizer stages outside every chain. This is
+# the proof for these false paths inside one clock: shift holds scan_en at 1,
+# so a scan flop stores SI and its D pin has no effect on its state, and a
+# synchronizer flop is in no chain, so its state reaches no scan_out.
 foreach link {lnk6 lnk5 lnk2} {
     set cdc u_link_cdc_$link
     set first_stages [get_cells $cdc.u_sync_*.stage1*]
