@@ -7,13 +7,18 @@ with a short record of its own. Slack is func mode at the SS corner in ps, with
 5% derates and the specification's uncertainty. Before the clock tree the clocks
 are ideal and the parasitics are estimated from placement.
 
-===== =============== ========== ========= ============ ====== ======== ===== ============ ===============================
-Run   Stage reached   WNS (ps)   TNS (ns)  Hold (ps)    Over-  DRC      Cells Area (um2)   Source
-                                                        flow
-===== =============== ========== ========= ============ ====== ======== ===== ============ ===============================
-run1  placement       -334.8     -307.1    -6.7         n/a    n/a      124.9k 23,448      working tree after 3568583
-===== =============== ========== ========= ============ ====== ======== ===== ============ ===============================
+==== ============= ======== ======== ========= ======== === ======= ========== ==========================
+Run  Stage reached WNS (ps) TNS (ns) Hold (ps) Overflow DRC Cells   Area (um2) Source
+==== ============= ======== ======== ========= ======== === ======= ========== ==========================
+run1 placement     -334.8   -307.1   -6.7      n/a      n/a 124,903 23,448     working tree after 3568583
+run2 placement     -17.4    -0.017   -0.3      n/a      n/a 126,805 23,540     working tree after 716b5d2
+run3 placement     +1.5     0        -1.0      0        n/a 126,807 23,538     working tree after 716b5d2
+run4 placement     +1.35    0        -3.85     n/a      n/a 125,273 23,405     7f89221 and b5d7d88
+==== ============= ======== ======== ========= ======== === ======= ========== ==========================
 
 Records:
 
 - ``run1.rst``: first synthesis and placement of the full design
+- ``run2.rst``: counters, reset copies and the cut limit
+- ``run3.rst``: placement with global-route estimate and early sign-off
+- ``run4.rst``: committed RTL through detailed placement

@@ -9,10 +9,11 @@ MPDUs sent and cut, and hands unacknowledged and unsent MPDUs back to the host a
 retry descriptors. It is one flat block, `pewaukee_rtwt`, in ASAP7 at 800 MHz,
 with eight SRAMs and four regional clock gates.
 
-![Placement of run1, flops coloured by unit](runs/run1_place.png)
+![Placement of run4, flops coloured by unit](runs/run4_place.png)
 
 The block is **not signed off**. The RTL is not frozen, and the design has been
-taken to detailed placement only.
+taken to detailed placement only. The open items are listed in
+`signoff/pending` and in the review table of `doc/design_review.rst`.
 
 ## Targets and results
 
@@ -20,21 +21,26 @@ Each figure names the run that made it. Runs are described in `runs/`.
 
 | Target | Specification | Measured | Run, commit | State |
 |---|---|---|---|---|
-| Core clock | 800 MHz, setup at SS with 5% OCV | WNS -334.8 ps after placement, ideal clock | run1, after 3568583 | open |
-| Hold | SS and FF | -6.7 ps after placement, ideal clock | run1 | open |
-| Placed instances | about 50,000 | 124,903 cells, 5,277 taps | run1 | open |
-| SRAMs | 8 | 8 | run1 | met |
-| Outline | 1.3:1, long side east-west | 230.1 x 177.1 um die, 1.299:1 | run1 | met |
-| Utilization | 54% | 59% | run1 | open |
+| Core clock | 800 MHz, setup at SS with 5% OCV | WNS +1.35 ps, TNS 0 after placement, ideal clock | run4, 7f89221 | met at placement, open at sign-off |
+| Hold | SS and FF | -3.85 ps at FF after placement, before hold repair | run4, 7f89221 | open |
+| Placed instances | about 50,000 | 125,273 cells and 5,997 taps | run4, 7f89221 | open |
+| SRAMs | 8 | 8 | run4 | met |
+| Outline | 1.3:1, long side east-west | die 240.30 x 184.95 um, 1.299:1 | run4 | met |
+| Utilization | 54% | 54% | run4 | met |
 | core_clk insertion delay | 350 ps | no clock tree yet | | open |
 | ctl_clk insertion delay | 420 ps | no clock tree yet | | open |
 | Skew within core_clk | 80 ps | no clock tree yet | | open |
 | Flops behind regional gates | 85% | no clock report yet | | open |
-| Static IR drop | 2% per rail | not run | | open |
-| SLVT share | at most 35% | 9.8% after placement | run1 | met so far |
-| Routing layers | M1 to M7 signals, M8 and M9 supplies | set in the flow | | set |
-| BlockAck interval | at most 4.0 core cycles | see the bench record | | open |
-| Retry interval | at most 4.0 core cycles | see the bench record | | open |
+| Static IR drop | 2% per rail | hand estimate 0.93% in doc/physical.rst; sign-off check not run | run3 | open |
+| SLVT share | at most 35% | 8.6% after placement | run4 | met so far |
+| Routing layers | M1 to M7 signals, M8 and M9 supplies | checked on the placed database by scripts/check_floorplan.py | run4 | met so far |
+| BlockAck interval | at most 4.0 core cycles | 3.571 | `+test=workload`, 7f89221 | met |
+| Retry interval | at most 4.0 core cycles | 4.000 | `+test=workload`, 7f89221 | met |
+| Testbench | every run passes | 10 of 11 runs pass; `+test=models` fails on review items L1 and L3 | `signoff --only bench`, 7f89221 | open |
+
+The cell count is about 2.5 times the plan's estimate because every held register
+bit carries its own load multiplexer on ASAP7 (see runs/run1.rst). MPDU_WINDOW is
+32, the value nearest the planned size.
 
 ## Tools
 
