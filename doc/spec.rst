@@ -38,7 +38,7 @@ trunc_unit    3      core_clk         link N    window of end offsets, cut index
 sched_engine  3      core_clk         shared    schedule walk, next SP, TSF counter
                                                 (TSF ungated)
 quiet_arm     3      core_clk         shared    quiet element for the next beacon
-ba_recon      1      core_clk         shared    scoreboard pipeline, release queue
+ba_recon      1      core_clk         shared    scoreboard pipeline, release credits
 retry_mgr     1      core_clk         shared    release serializer, retry lists, retry
                                                 port
 desc_ingress  1      core_clk         shared    host descriptors
@@ -116,15 +116,19 @@ total). An n_sent above total is taken as total. The MARK queue holds two MARKs,
 and an END is left in the crossing while the queue is full. Events that arrive
 while ``open`` is clear, other than START, are dropped and counted in EVENT_ERRORS.
 
-The cut register is computed in one cycle. The limit is formed from the SP start
-register of sched_engine, ppdu_start and the BA_RESPONSE register as given in
-Interface, section 4.2. All W slots and latest_end are compared with it in
-parallel, a priority encoder picks the highest fitting slot, and the cut register
-takes the result on the next edge. The path runs from the slots, the SP start
-register and the BA_RESPONSE register to the cut register with no exception, so a
-new offset or SP start is in the cut register one cycle after it is registered. The
-SP start register sits in the schedule zone in the west centre, so this path also
-crosses the block from west to east.
+The cut register is computed in one cycle. The limit of Interface, section 4.2,
+is kept in a register of its own, loaded on the same edge as sched_engine's SP
+start register from the value that register takes (sched_engine's sp_start_next)
+less ppdu_start and BA_RESPONSE. All W slots and latest_end are compared with the
+limit in parallel, a priority encoder picks the highest fitting slot, and the cut
+register takes the result on the next edge. The path runs from the slots and the
+limit register to the cut register with no exception, so a new offset or SP start
+is in the cut register one cycle after it is registered. A change of BA_RESPONSE
+takes one cycle more. While a link region is gated no A-MPDU is open, so a limit
+that is stale during gating is reloaded on the first clocked edge before any cut
+is made from it. An MPDU event that follows a START waits one cycle, so that the
+PPDU start of the new A-MPDU is in a register before its first offset is
+compared.
 
 Bit 7 of the cut value is the no-cut code. It is set when latest_end fits, and the
 count then holds the number of MPDUs received, at most W. When latest_end does not
@@ -193,7 +197,8 @@ that it answers, so that END has been taken and its MARK queued before the recor
 is complete. A MARK is therefore never overtaken by the BlockAck of its own A-MPDU,
 also while the retry port stalls the pipeline.
 
-The release queue at the output of ba_recon holds four records. An operation is
+The release queue holds four records. It is built in retry_mgr, at the input of
+the serializer, and ba_recon keeps one credit for each place. An operation is
 issued only when a place in the queue is reserved for its record, so nothing stalls
 after C1. A record with an empty mask, other than a flush, frees its place at C4
 and is not queued. The pipeline Murphi model (Models) checks the issue rule, the
@@ -312,7 +317,10 @@ emptied in the same cycle.
 axil_regs is the AXI4-Lite slave on ctl_clk. It holds the RW registers of Interface,
 section 8, and one outstanding write and one outstanding read. Counters and status
 are kept on core_clk beside their sources and are read over the synchronous
-core-to-ctl path. A ctl_clk counter would miss events of one core cycle.
+core-to-ctl path. A ctl_clk counter would miss events of one core cycle. Each
+counter is an event_counter: it registers its event and then counts in two 16-bit
+halves that change on the same edge, so it lags its event by one core cycle and a
+read never sees a torn value.
 
 The RW registers reach core_clk logic over the synchronous ctl-to-core path as
 static values. TSF and NEXT_TBTT loads are toggles on ctl_clk that the core side
@@ -385,7 +393,10 @@ Each domain has its own active-low reset input (core_rst_n, ctl_rst_n, lnk6_rst_
 lnk5_rst_n, lnk2_rst_n) and a reset synchronizer that asserts at once and releases
 after two edges of the domain's clock. Every other register takes a synchronous reset
 from its domain's synchronizer, because ASAP7 has no scan flop with an asynchronous
-reset. Every ready and valid output is the AND of its register and the synchronized
+reset. Inside the core, each unit takes the synchronized core reset through a
+register of its own, so no reset net reaches more than a few thousand flops; the
+units therefore leave and enter reset one cycle after the synchronizer, while the
+port gating uses the synchronizer's output directly. Every ready and valid output is the AND of its register and the synchronized
 reset, so no transfer completes on the first edge of a reset.
 
 The effect of a reset of one domain alone is given below.
