@@ -394,7 +394,7 @@ lnk5_rst_n, lnk2_rst_n) and a reset synchronizer that asserts at once and releas
 after two edges of the domain's clock. Every other register takes a synchronous reset
 from its domain's synchronizer, because ASAP7 has no scan flop with an asynchronous
 reset. Inside the core, each unit takes the synchronized core reset through a
-register of its own, so no reset net reaches more than a few thousand flops; the
+register of its own, so no reset net reaches more than a few thousand flops. The
 units therefore leave and enter reset one cycle after the synchronizer, while the
 port gating uses the synchronizer's output directly. Every ready and valid output is the AND of its register and the synchronized
 reset, so no transfer completes on the first edge of a reset.
