@@ -396,7 +396,8 @@ from its domain's synchronizer, because ASAP7 has no scan flop with an asynchron
 reset. Inside the core, each unit takes the synchronized core reset through a
 register of its own, so no reset net reaches more than a few thousand flops. The
 units therefore leave and enter reset one cycle after the synchronizer, while the
-port gating uses the synchronizer's output directly. Every ready and valid output is the AND of its register and the synchronized
+port gating uses the synchronizer's output directly. Every ready and valid output is
+the AND of its register and the synchronized
 reset, so no transfer completes on the first edge of a reset.
 
 The effect of a reset of one domain alone is given below.
