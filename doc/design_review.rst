@@ -264,6 +264,19 @@ reading the RTL and by the first placement. They are listed with their state.
        drops only a command that is waiting.
      - ``trunc/event_errors``
 
+   * - L9
+     - In a four-state simulation of the synthesized netlist, started with
+       every register unknown and every reset asserted for 40 core cycles, the
+       link crossings' handshake states and pointers stay unknown, because they
+       carry no reset. desc_tready, retry_valid and every link port's ready and
+       valid then stay unknown too. Two-state starts from random values and from
+       all ones recover.
+     - high
+     - Open. The handshake states need a reset value that keeps the rule that
+       a reset of one side never clears a pointer directly, for example a clear
+       of both sides' pointers while both are in reset.
+     - ``scripts/xcheck.sh``
+
 3 Model coverage
 ================
 

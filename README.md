@@ -36,6 +36,7 @@ Each figure names the run that made it. Runs are described in `runs/`.
 | Routing layers | M1 to M7 signals, M8 and M9 supplies | checked on the placed database by scripts/check_floorplan.py | run4 | met so far |
 | BlockAck interval | at most 4.0 core cycles | 3.571 | `+test=workload`, 7f89221 | met |
 | Retry interval | at most 4.0 core cycles | 4.000 | `+test=workload`, 7f89221 | met |
+| Four-state reset simulation | no control output unknown after reset | fails: link crossing handshakes stay unknown (review L9) | `scripts/xcheck.sh` on run4's netlist | open |
 | Testbench | every run passes | 10 of 11 runs pass; `+test=models` fails on review items L1 and L3 | `signoff --only bench`, 7f89221 | open |
 
 The cell count is about 2.5 times the plan's estimate because every held register
