@@ -46,8 +46,11 @@ check:
 # Sign-off
 # ----------------------------------------------------------------------------
 
-signoff: final
+# The flow ends at detailed placement for now, so the layout, timing and deck
+# checks fail until the clock tree, routing and GDS stages exist
+signoff: place
 	signoff run $(CONFIG) --out build/signoff/full
+	scripts/xcheck.sh build/flow/1_synth.v
 
 clean:
 	rm -rf build/flow build/bench build/signoff

@@ -26,9 +26,10 @@ lnk2_clk    in        2.4 GHz baseband               160 MHz     asynchronous
 =========== ========= ============================== =========== ====================
 
 The AXI4-Lite master must be clocked by ctl_clk_out, because the AXI4-Lite ports are
-timed against that clock at the block boundary. The divider has no reset, so
-ctl_clk_out runs whenever core_clk runs, and its phase against core_clk is
-arbitrary after power-up.
+timed against that clock at the block boundary. The divider is reset with the
+core, so ctl_clk_out is held low while core_rst_n is asserted and restarts in a
+known phase after it is released. No AXI4-Lite transfer completes during a core
+reset.
 
 In scan shift (test_mode and scan_en high) every register runs from the core_clk
 pin at 200 MHz, and the link clock inputs are not used.
