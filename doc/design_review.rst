@@ -219,7 +219,10 @@ reading the RTL and by the first placement. They are listed with their state.
        open after a reset, and a BlockAck of the old flow is lost.
      - medium
      - Open. The host must set up a link's flows again after a reset of that
-       link or of the core, once STATUS shows the handshake done.
+       link or of the core, once STATUS shows the handshake done. Holding a
+       SETUP in ba_recon while its link's handshake is busy was tried in
+       simulation and did not cure the case (SN 44 to 47 were still released
+       in place of 300 to 303), so the cause lies further back.
      - message model counterexample 4
    * - L4
      - Counted from the cycle in which a record is complete, rather than from
