@@ -29,8 +29,8 @@ step() {
 # Reference model
 step model python3 -m pytest -q tests
 
-# Lock, design rules, bench and mutants
-step signoff signoff run signoff/pewaukee_rtwt.toml --only lock,design,bench,mutants --out build/signoff/ci
+# Lock, design rules, bench, mutants and coverage
+step signoff signoff run signoff/pewaukee_rtwt.toml --only lock,design,bench,mutants,coverage --out build/signoff/ci
 
 # Flow through global placement, early sign-off, floorplan and scan targets
 step place flow/ci_place.sh
