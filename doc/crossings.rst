@@ -26,8 +26,9 @@ lnkN BlockAck beats   lnkN to core asynchronous FIFO, memory      8 x 65   4-bit
 lnkN cut commands     core to lnkN asynchronous FIFO, memory      4 x 16   3-bit Gray
                                    written on core_clk                     pointer each
                                                                            way
-lnkN reset handshake  both         four-phase request and         1 bit    four 1-bit
-                                   acknowledge, levels            each     levels
+lnkN reset handshake  both         four-phase request and         1 bit    six 1-bit
+                                   acknowledge, levels, and       each     levels
+                                   each side's reset level
 core and ctl          both         synchronous, timed by STA,     none     none
                                    no synchronizer
 reset inputs          port to      reset synchronizer,            2 flops  release only
@@ -60,7 +61,9 @@ reset of the link side and one for a reset of the core side. The sequence, and w
 each side drops, is given in the pewaukee-rtwt Specification, section 4.4. The
 request and acknowledge are levels and are synchronized by two flops. A request
 stays high through its side's reset, so the handshake ends after the release
-whatever the length of the reset.
+whatever the length of the reset. Each side also receives the other side's reset
+as a level through two flops. It is used only to place both sides in a known
+handshake state while both resets are asserted.
 
 1.3 core_clk and ctl_clk
 ------------------------
@@ -132,7 +135,10 @@ cycle on average, because a link side writes or reads at most one item per cycle
 and the core side can take no more items than were written. Every pointer crossing
 is therefore taken at lambda equal to the link clock frequency, in both directions.
 The reset handshake is taken at 1,000 resets per second, two edges per direction
-each, far above any real reset rate.
+each, far above any real reset rate. The reset level is a third level in each
+direction that changes at the same rate. It can raise the handshake's failure rate
+by half at most, which leaves that crossing above 1.5e+15 years and does not change
+the block figure.
 
 2.4 Results
 -----------

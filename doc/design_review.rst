@@ -202,10 +202,17 @@ reading the RTL and by the first placement. They are listed with their state.
        next A-MPDU is issued before the BlockAck of the previous one, whose zero
        bits then release the new SNs.
      - high
-     - Open. The fix is to stamp each END with the count of BlockAck headers
-       before it and each record with the count of ENDs before it at the link
-       port, and to issue each only in that order.
-     - pipeline model counterexample 1. No testbench case yet.
+     - Fixed. link_cdc stamps each END with the count of BlockAck headers
+       before it and each header with the count of ENDs before it, in
+       reserved bits. A MARK or BA is offered to the arbiter only once the
+       link's finished records or ENDs have reached its stamp, and the
+       ``mark_pending`` hold is removed. The MARK queue grows from two to four,
+       because with two a stalled retry port held the next A-MPDU's END in
+       the crossing and ``+test=workload`` lost a cut command (lnk2 tag 9).
+     - ``+test=models`` counterexample 5 now passes. Before the fix it
+       released lnk6 flow 1 SN 3 onward against an empty list. The run still
+       fails, in counterexample 4 (L3). The pipeline model still describes the
+       earlier rule.
    * - L2
      - The shared gate is closed while a link region is clocked. ba_recon grants
        a record combinationally, the crossing pops it, and ba_recon does not
@@ -247,9 +254,19 @@ reading the RTL and by the first placement. They are listed with their state.
        BlockAck that follows the reset never reconciled (record 22 of seed 7).
        The default seed passes.
      - high
-     - Open. The cause is not found yet. It depends on the bench's traffic,
-       not on the power-up state.
-     - ``+test=reset_links +verilator+seed+7`` (not among the signed-off runs)
+     - Open, in the testbench. The RTL reconciles the record. With seed 7 the
+       lnk6 BA_COUNT reaches 22 at 4,625 ns, but the last register read of
+       the run is at 4,251 ns. The BA_COUNT poller stops when the scenario of
+       the reset link (lnk2) ends, while the lnk6 traffic still waits in
+       ``wait_blockack_done`` for a count that only the poller updates. Seeds
+       5, 6, 8 and 9 show the same, with the awaited count reached 40 to
+       370 ns after the last read. The lnk6 record is late because its MARKs
+       go first and the retry port drains one release every four cycles. The
+       poller must run until every traffic task has returned. With the L1
+       order the record no longer waits behind MARKs, and seeds 1 to 12 pass,
+       but the race in the testbench remains.
+     - ``+test=reset_links +verilator+seed+1`` to ``+12`` (not among the
+       signed-off runs)
    * - L7
      - From an all-ones start both sides of a link crossing wait for each
        other's pointers to read zero, so the reset handshake never ends and
@@ -275,10 +292,17 @@ reading the RTL and by the first placement. They are listed with their state.
        valid then stay unknown too. Two-state starts from random values and from
        all ones recover.
      - high
-     - Open. The handshake states need a reset value that keeps the rule that
-       a reset of one side never clears a pointer directly, for example a clear
-       of both sides' pointers while both are in reset.
-     - ``scripts/xcheck.sh``
+     - Fixed. Each side samples the other side's reset through two flops.
+       While both resets are seen asserted, it holds its request raised, its
+       answer in the drop step and its pointers at zero, which is where the
+       handshake would stand anyway. A reset of one side alone clears no
+       pointer, and the L7 clears are kept.
+     - ``scripts/xcheck.sh`` on a netlist of the fixed RTL: XCHECK PASS (a
+       netlist of the previous RTL gave XCHECK FAIL, 400 cycles with an
+       unknown control output). ``reset_core``, ``reset_links``, ``gating``
+       and ``workload`` pass from zero, random and all-ones starts, run with
+       assertions off because a ba_recon assertion fires before the first
+       reset in the last two, as it did before the fix.
 
 3 Model coverage
 ================

@@ -266,7 +266,9 @@ new A-MPDU can replace it.
 A BlockAck record is five 64-bit beats on lnkN_ba_data, with lnkN_ba_last high on
 the fifth. Beat 0 carries the flow in [5:0] and the starting sequence number SSN in
 [27:16]. Beats 1 to 4 carry the bitmap, beat k holding bitmap bits 64(k-1) to
-64k-1. Bitmap bit j acknowledges SN (SSN + j) mod 4096. A record whose last beat is
+64k-1. Bitmap bit j acknowledges SN (SSN + j) mod 4096. Bits [63:59] of beat 0
+and bits [45:41] of an END event are ignored, because the block writes its own
+order stamps there. A record whose last beat is
 not its fifth, or whose fifth beat does not have lnkN_ba_last, is dropped up to and
 including the next beat with lnkN_ba_last, and counted in BA_DROPS.
 
@@ -481,3 +483,7 @@ transfer after a reset can complete on the first edge at which the outputs are h
 again. After a reset of either side, MPDU events are dropped until the next START,
 and a BlockAck record that was cut short is dropped by the five-beat rule of
 section 5.1. A complete record that starts after the reset is reconciled.
+
+At power-up, core_rst_n and every lnkN_rst_n are held asserted together for at
+least four cycles of the slowest link clock. Every crossing then starts from its
+reset state, as described in the pewaukee-rtwt Specification, section 4.4.

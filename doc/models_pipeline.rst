@@ -128,9 +128,11 @@ The model leaves out the items below.
 - The clearing of the scoreboards after reset, ``ready``, ``busy`` and the
   counters.
 - The third link. The round-robin of two links is checked, not of three.
-- The MARK queue of two in trunc_unit, which is one entry here.
-- The message model's order by stamps. The model uses the specification's rule,
-  a waiting MARK first and a BA held while ``mark_pending`` is high.
+- The MARK queue of four in trunc_unit, which is one entry here.
+- The order by stamps, which the RTL takes from the message model. This model
+  keeps the earlier rule, a waiting MARK first and a BA held while an END of its
+  link may still be in the crossing, so its order and progress results describe
+  that rule and not the RTL.
 - retry_mgr beyond its record count and its registered ``release_pop``.
 - A SETUP for link 3, and a MARK with more sent than total.
 - Gate enables. The model assumes that ba_recon and the link regions are clocked

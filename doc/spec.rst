@@ -112,7 +112,7 @@ An event is decoded at the crossing output and written into these registers on t
 edge that pops it. START clears the valid bits and loads the other fields. An MPDU
 event with index below W writes its slot, and every MPDU event writes latest_end
 and increments total. END clears ``open`` and queues the MARK (flow, SSN, n_sent,
-total). An n_sent above total is taken as total. The MARK queue holds two MARKs,
+total). An n_sent above total is taken as total. The MARK queue holds four MARKs,
 and an END is left in the crossing while the queue is full. Events that arrive
 while ``open`` is clear, other than START, are dropped and counted in EVENT_ERRORS.
 
@@ -189,13 +189,28 @@ earlier) and a register that holds the row written in the previous cycle (issued
 two cycles earlier). The younger source wins when both match.
 
 The arbiter serves the three links round-robin and SETUP only in a cycle in which no
-link operation can be issued. Within a link a waiting MARK is issued before the
-link's BA, with the BA's priority. A BA is held back while its link has a MARK
-queued or trunc_unit is holding an END that it cannot queue. The last beat of a
-BlockAck enters its crossing at least five link cycles after the END of the A-MPDU
-that it answers, so that END has been taken and its MARK queued before the record
-is complete. A MARK is therefore never overtaken by the BlockAck of its own A-MPDU,
-also while the retry port stalls the pipeline.
+link operation can be issued. Within a link, MARKs and BAs are issued in the order
+in which their END and BlockAck header were accepted at the link port. link_cdc
+counts ENDs and headers on the link clock and writes a 5-bit stamp into reserved
+bits of each: an END carries the count of headers accepted before it (bits [45:41])
+and a header the count of ENDs (bits [63:59]). A header accepted in the same cycle
+as an END counts as the earlier one, because the END of an A-MPDU precedes its
+BlockAck. Both counts are cleared by the reset handshake. On core_clk, trunc_unit
+counts finished ENDs (MARKs taken and ENDs dropped) and ba_assembler finished
+records (records taken and records dropped). A MARK is offered to the arbiter once
+the finished records have reached its stamp, and a BA once the finished ENDs have
+reached its stamp, both compared modulo 32. A dropped END or record is finished
+without waiting for its turn, so a count may run ahead of a waiting stamp, and the
+compare therefore takes a count at or past the stamp as in order. At most one of a
+link's MARK and BA is in order at a time, and neither waits for the other out of
+turn, also while the retry port stalls the pipeline.
+
+The counts cover at most 12 ENDs or 9 headers between the link port and the
+arbiter (eight crossing entries and four queued MARKs, or eight beats and one
+record in assembly), below the 16 that the modulo-32 compare can tell apart
+in either direction. A dropped item running 16 or more ahead of a waiting stamp
+would stop that link's reconciliation. This needs 16 malformed ENDs or records
+while one operation waits for a credit.
 
 The release queue holds four records. It is built in retry_mgr, at the input of
 the serializer, and ba_recon keeps one credit for each place. An operation is
@@ -443,6 +458,16 @@ and the shared region and keeps both clocked until request and acknowledge have
 fallen. The core side can then drop state and acknowledge even when both regions
 were gated off.
 
+The handshake states and the crossing pointers have no reset of their own. Each
+side also samples the other side's reset through two flops. While a side sees both
+resets asserted, it holds its request raised, holds its answer in the drop step and
+clears its pointers. This is the state that the handshake itself reaches with both
+sides in reset, so a reset of one side alone still clears no pointer. When the
+resets overlap by at least four cycles of the slower clock, every handshake and
+pointer flop leaves that overlap with a known value, and the handshake then ends as
+described above. A start without such an overlap still ends, because each side
+clears its pointers whenever it sees the far acknowledge or answers a request.
+
 After the handshake the core side drops MPDU events until the next START. A
 BlockAck record that was cut short by the reset has fewer than five beats and is
 dropped by the five-beat rule of ba_assembler. A complete record that starts after
@@ -562,7 +587,9 @@ and END), every 3.75 core cycles, which is 0.43 operations per cycle. Over all l
 the BA load is at most 0.28 and the MARK load at most 0.47 per cycle, which leaves
 0.25 of the issue slots for SETUP. A stream of empty A-MPDUs (START and END only)
 on lnk6 would offer 0.4 MARKs per cycle. The MARK queue then holds back that link's
-MPDU events, and nothing is lost.
+MPDU events, and nothing is lost. The queue is four deep because a MARK also waits
+for the link's earlier BlockAcks. With two places, a retry port stall held the END
+of the next A-MPDU in the crossing long enough for a cut command to be lost.
 
 8.4 Throughput
 --------------

@@ -16,6 +16,7 @@ module ba_assembler
   output ba_record_t  record,
   output logic        record_valid,
   input  logic        record_ready,
+  output logic [STAMP_BITS-1:0] records_done,
   output logic        busy,
   output logic [31:0] drop_count
 );
@@ -24,6 +25,7 @@ module ba_assembler
   logic         dropping;
   logic [5:0]   flow;
   logic [11:0]  ssn;
+  logic [STAMP_BITS-1:0] stamp;
   logic [191:0] bitmap_low;
   logic         fifth;
   logic         accept;
@@ -42,6 +44,7 @@ module ba_assembler
   assign record.flow   = flow;
   assign record.ssn    = ssn;
   assign record.bitmap = {beat_data, bitmap_low};
+  assign record.stamp  = stamp;
 
   assign beat_ready = !(fifth && beat_last) || record_ready;
   assign accept     = beat_valid && beat_ready;
@@ -81,12 +84,14 @@ module ba_assembler
     if (!rst_n) begin
       flow       <= '0;
       ssn        <= '0;
+      stamp      <= '0;
       bitmap_low <= '0;
     end else if (accept && !dropping && !beat_last) begin
       case (held)
         3'd0: begin
-          flow <= beat_data[5:0];
-          ssn  <= beat_data[27:16];
+          flow  <= beat_data[5:0];
+          ssn   <= beat_data[27:16];
+          stamp <= beat_data[HEADER_STAMP_LSB +: STAMP_BITS];
         end
         3'd1: begin
           bitmap_low[63:0] <= beat_data;
@@ -100,6 +105,20 @@ module ba_assembler
         default: begin
         end
       endcase
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Finished records
+  // --------------------------------------------------------------------------
+
+  // A dropped record is finished too, because its header was counted at the
+  // link port
+  always_ff @(posedge clk) begin
+    if (!rst_n || flush) begin
+      records_done <= '0;
+    end else if ((record_valid && record_ready) || bad_record) begin
+      records_done <= records_done + STAMP_BITS'(1);
     end
   end
 

@@ -22,15 +22,12 @@ module ba_recon
   input  mark_t       mark_lnk6,
   input  logic        mark_valid_lnk6,
   output logic        mark_ready_lnk6,
-  input  logic        mark_pending_lnk6,
   input  mark_t       mark_lnk5,
   input  logic        mark_valid_lnk5,
   output logic        mark_ready_lnk5,
-  input  logic        mark_pending_lnk5,
   input  mark_t       mark_lnk2,
   input  logic        mark_valid_lnk2,
   output logic        mark_ready_lnk2,
-  input  logic        mark_pending_lnk2,
 
   input  setup_t      setup,
   input  logic        setup_valid,
@@ -95,7 +92,6 @@ module ba_recon
   mark_t        mark         [3];
   logic [2:0]   record_valid;
   logic [2:0]   mark_valid;
-  logic [2:0]   mark_pending;
 
   // Clearing after reset
   logic [5:0]   clear_row;
@@ -209,7 +205,6 @@ module ba_recon
   assign mark[2]      = mark_lnk2;
   assign record_valid = {record_valid_lnk2, record_valid_lnk5, record_valid_lnk6};
   assign mark_valid   = {mark_valid_lnk2, mark_valid_lnk5, mark_valid_lnk6};
-  assign mark_pending = {mark_pending_lnk2, mark_pending_lnk5, mark_pending_lnk6};
 
   // --------------------------------------------------------------------------
   // Clearing after reset
@@ -235,9 +230,9 @@ module ba_recon
   // three cycles after the one now in C4
   assign port_busy = {3{c4_valid}} & c4_hot;
 
-  // A waiting MARK goes first, and a BA waits while its link may still hold an
-  // END in the crossing
-  assign link_wants = mark_valid | (record_valid & ~mark_pending);
+  // MARK and BA of a link arrive here only in their order at the link port, so
+  // at most one of them is valid
+  assign link_wants = mark_valid | record_valid;
   assign link_can   = link_wants & ~port_busy & {3{cleared && credits != 3'd0}};
 
   // Round-robin, starting after the link served last

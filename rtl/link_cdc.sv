@@ -3,7 +3,9 @@
 // Link clock crossings and reset handshake
 // ----------------------------------------------------------------------------
 
-module link_cdc (
+module link_cdc
+  import rtwt_pkg::*;
+(
   // Link side
   input  logic        clk_link,
   input  logic        rst_link_n,
@@ -62,6 +64,8 @@ module link_cdc (
   logic [1:0]     core_handshake_at_link;
   logic           core_request_at_link;
   logic           core_acknowledge_at_link;
+  logic           core_reset_at_link;
+  logic           link_both_reset;
   logic           link_clear;
   logic           link_hold;
   logic           core_pointers_clear;
@@ -72,9 +76,20 @@ module link_cdc (
   logic [1:0]     link_handshake_at_core;
   logic           link_request_at_core;
   logic           link_acknowledge_at_core;
+  logic           link_reset_at_core;
+  logic           core_both_reset;
   logic           core_clear;
   logic           core_hold;
   logic           link_pointers_clear;
+
+  logic [STAMP_BITS-1:0] end_count;
+  logic [STAMP_BITS-1:0] header_count;
+  logic [STAMP_BITS-1:0] header_count_next;
+  logic                  header_expected;
+  logic                  end_push;
+  logic                  header_push;
+  logic [47:0]           event_stamped;
+  logic [63:0]           beat_stamped;
 
   // --------------------------------------------------------------------------
   // Reset handshake, link side
@@ -90,6 +105,20 @@ module link_cdc (
 
   assign core_request_at_link     = core_handshake_at_link[1];
   assign core_acknowledge_at_link = core_handshake_at_link[0];
+
+  sync_2ff #(
+    .WIDTH (1)
+  ) u_sync_core_reset (
+    .clk (clk_link),
+    .d   (!rst_core_n),
+    .q   (core_reset_at_link)
+  );
+
+  // The handshake flops and pointers have no reset of their own. While both
+  // sides are in reset, each side forces the state a handshake would reach
+  // there (requesting, dropping, pointers zero), because a reset of one side
+  // alone must never clear a pointer.
+  assign link_both_reset = !rst_link_n && core_reset_at_link;
 
   // Both handshake machines take the reset as an input instead of being
   // forced by it. A new request waits until the acknowledge of the last one
@@ -129,36 +158,45 @@ module link_cdc (
   end
 
   always_ff @(posedge clk_link) begin
-    link_request_state <= link_request_next;
+    if (link_both_reset) begin
+      link_request_state <= REQUEST;
+    end else begin
+      link_request_state <= link_request_next;
+    end
   end
 
   // Answer to a core request, also given while the link is in reset
   always_ff @(posedge clk_link) begin
-    case (link_answer_state)
-      IDLE: begin
-        if (core_request_at_link) begin
-          link_answer_state <= DROP;
+    if (link_both_reset) begin
+      link_answer_state <= DROP;
+    end else begin
+      case (link_answer_state)
+        IDLE: begin
+          if (core_request_at_link) begin
+            link_answer_state <= DROP;
+          end
         end
-      end
-      DROP: begin
-        link_answer_state <= ACKNOWLEDGE;
-      end
-      ACKNOWLEDGE: begin
-        if (!core_request_at_link && core_pointers_clear) begin
+        DROP: begin
+          link_answer_state <= ACKNOWLEDGE;
+        end
+        ACKNOWLEDGE: begin
+          if (!core_request_at_link && core_pointers_clear) begin
+            link_answer_state <= IDLE;
+          end
+        end
+        default: begin
           link_answer_state <= IDLE;
         end
-      end
-      default: begin
-        link_answer_state <= IDLE;
-      end
-    endcase
+      endcase
+    end
   end
 
   // The pointers are cleared on every edge that sees the core acknowledge or
   // answers a core request, not only on the first. In a handshake they are
   // already zero and held then, but from an arbitrary power-up state these
   // repeats are what brings both sides to zero and lets the handshake end.
-  assign link_clear = core_acknowledge_at_link
+  assign link_clear = link_both_reset
+                    || core_acknowledge_at_link
                     || link_answer_state == DROP
                     || link_answer_state == ACKNOWLEDGE;
 
@@ -181,6 +219,16 @@ module link_cdc (
 
   assign link_request_at_core     = link_handshake_at_core[1];
   assign link_acknowledge_at_core = link_handshake_at_core[0];
+
+  sync_2ff #(
+    .WIDTH (1)
+  ) u_sync_link_reset (
+    .clk (clk_free),
+    .d   (!rst_link_n),
+    .q   (link_reset_at_core)
+  );
+
+  assign core_both_reset = !rst_core_n && link_reset_at_core;
 
   // Same request machine as the link side
   always_comb begin
@@ -215,33 +263,42 @@ module link_cdc (
   end
 
   always_ff @(posedge clk_core) begin
-    core_request_state <= core_request_next;
+    if (core_both_reset) begin
+      core_request_state <= REQUEST;
+    end else begin
+      core_request_state <= core_request_next;
+    end
   end
 
   // Answer to a link request, also given while the core is in reset
   always_ff @(posedge clk_core) begin
-    case (core_answer_state)
-      IDLE: begin
-        if (link_request_at_core) begin
-          core_answer_state <= DROP;
+    if (core_both_reset) begin
+      core_answer_state <= DROP;
+    end else begin
+      case (core_answer_state)
+        IDLE: begin
+          if (link_request_at_core) begin
+            core_answer_state <= DROP;
+          end
         end
-      end
-      DROP: begin
-        core_answer_state <= ACKNOWLEDGE;
-      end
-      ACKNOWLEDGE: begin
-        if (!link_request_at_core && link_pointers_clear) begin
+        DROP: begin
+          core_answer_state <= ACKNOWLEDGE;
+        end
+        ACKNOWLEDGE: begin
+          if (!link_request_at_core && link_pointers_clear) begin
+            core_answer_state <= IDLE;
+          end
+        end
+        default: begin
           core_answer_state <= IDLE;
         end
-      end
-      default: begin
-        core_answer_state <= IDLE;
-      end
-    endcase
+      endcase
+    end
   end
 
   // Cleared as on the link side
-  assign core_clear = link_acknowledge_at_core
+  assign core_clear = core_both_reset
+                    || link_acknowledge_at_core
                     || core_answer_state == DROP
                     || core_answer_state == ACKNOWLEDGE;
 
@@ -301,7 +358,7 @@ module link_cdc (
       if (link_clear) begin
         event_store[i] <= '0;
       end else if (event_push && event_write_bin[2:0] == 3'(i)) begin
-        event_store[i] <= mpdu_data;
+        event_store[i] <= event_stamped;
       end
     end
   end
@@ -377,7 +434,7 @@ module link_cdc (
       if (link_clear) begin
         beat_store[i] <= '0;
       end else if (beat_push && beat_write_bin[2:0] == 3'(i)) begin
-        beat_store[i] <= {ba_last, ba_data};
+        beat_store[i] <= {ba_last, beat_stamped};
       end
     end
   end
@@ -404,6 +461,49 @@ module link_cdc (
     end else if (beat_pop) begin
       beat_read_bin  <= beat_read_next;
       beat_read_gray <= beat_read_next ^ (beat_read_next >> 1);
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Order stamps
+  // --------------------------------------------------------------------------
+
+  // Reserved bits of each END carry the count of BlockAck headers taken before
+  // it, and those of each header the count of ENDs. A header taken in the same
+  // cycle as an END answers an earlier A-MPDU, so it counts as the earlier one.
+  assign end_push          = event_push && mpdu_data[47:46] == EVENT_END;
+  assign header_push       = beat_push && header_expected;
+  assign header_count_next = header_count + STAMP_BITS'(1);
+
+  always_ff @(posedge clk_link) begin
+    if (link_clear) begin
+      end_count       <= '0;
+      header_count    <= '0;
+      header_expected <= 1'b1;
+    end else begin
+      if (end_push) begin
+        end_count <= end_count + STAMP_BITS'(1);
+      end
+      if (header_push) begin
+        header_count <= header_count_next;
+      end
+      if (beat_push) begin
+        header_expected <= ba_last;
+      end
+    end
+  end
+
+  always_comb begin
+    event_stamped = mpdu_data;
+    if (mpdu_data[47:46] == EVENT_END) begin
+      event_stamped[END_STAMP_LSB +: STAMP_BITS] = header_push ? header_count_next : header_count;
+    end
+  end
+
+  always_comb begin
+    beat_stamped = ba_data;
+    if (header_expected) begin
+      beat_stamped[HEADER_STAMP_LSB +: STAMP_BITS] = end_count;
     end
   end
 

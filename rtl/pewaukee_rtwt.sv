@@ -450,6 +450,7 @@ module pewaukee_rtwt
   logic       record_valid_lnk6;
   logic       record_ready_lnk6;
   logic       assembler_busy_lnk6;
+  logic [STAMP_BITS-1:0] records_done_lnk6;
 
   ba_assembler u_ba_assembler_lnk6 (
     .clk          (clk_core_lnk6),
@@ -462,6 +463,7 @@ module pewaukee_rtwt
     .record       (record_lnk6),
     .record_valid (record_valid_lnk6),
     .record_ready (record_ready_lnk6),
+    .records_done (records_done_lnk6),
     .busy         (assembler_busy_lnk6),
     .drop_count   (counters_lnk6.ba_drops)
   );
@@ -470,6 +472,7 @@ module pewaukee_rtwt
   logic       record_valid_lnk5;
   logic       record_ready_lnk5;
   logic       assembler_busy_lnk5;
+  logic [STAMP_BITS-1:0] records_done_lnk5;
 
   ba_assembler u_ba_assembler_lnk5 (
     .clk          (clk_core_lnk5),
@@ -482,6 +485,7 @@ module pewaukee_rtwt
     .record       (record_lnk5),
     .record_valid (record_valid_lnk5),
     .record_ready (record_ready_lnk5),
+    .records_done (records_done_lnk5),
     .busy         (assembler_busy_lnk5),
     .drop_count   (counters_lnk5.ba_drops)
   );
@@ -490,6 +494,7 @@ module pewaukee_rtwt
   logic       record_valid_lnk2;
   logic       record_ready_lnk2;
   logic       assembler_busy_lnk2;
+  logic [STAMP_BITS-1:0] records_done_lnk2;
 
   ba_assembler u_ba_assembler_lnk2 (
     .clk          (clk_core_lnk2),
@@ -502,6 +507,7 @@ module pewaukee_rtwt
     .record       (record_lnk2),
     .record_valid (record_valid_lnk2),
     .record_ready (record_ready_lnk2),
+    .records_done (records_done_lnk2),
     .busy         (assembler_busy_lnk2),
     .drop_count   (counters_lnk2.ba_drops)
   );
@@ -635,7 +641,7 @@ module pewaukee_rtwt
   mark_t mark_lnk6;
   logic  mark_valid_lnk6;
   logic  mark_ready_lnk6;
-  logic  mark_pending_lnk6;
+  logic [STAMP_BITS-1:0] ends_done_lnk6;
   logic  trunc_busy_lnk6;
 
   trunc_unit #(
@@ -657,7 +663,7 @@ module pewaukee_rtwt
     .mark             (mark_lnk6),
     .mark_valid       (mark_valid_lnk6),
     .mark_ready       (mark_ready_lnk6),
-    .mark_pending     (mark_pending_lnk6),
+    .ends_done        (ends_done_lnk6),
     .busy             (trunc_busy_lnk6),
     .cut_count        (counters_lnk6.cut_count),
     .event_errors     (counters_lnk6.event_errors)
@@ -666,7 +672,7 @@ module pewaukee_rtwt
   mark_t mark_lnk5;
   logic  mark_valid_lnk5;
   logic  mark_ready_lnk5;
-  logic  mark_pending_lnk5;
+  logic [STAMP_BITS-1:0] ends_done_lnk5;
   logic  trunc_busy_lnk5;
 
   trunc_unit #(
@@ -688,7 +694,7 @@ module pewaukee_rtwt
     .mark             (mark_lnk5),
     .mark_valid       (mark_valid_lnk5),
     .mark_ready       (mark_ready_lnk5),
-    .mark_pending     (mark_pending_lnk5),
+    .ends_done        (ends_done_lnk5),
     .busy             (trunc_busy_lnk5),
     .cut_count        (counters_lnk5.cut_count),
     .event_errors     (counters_lnk5.event_errors)
@@ -697,7 +703,7 @@ module pewaukee_rtwt
   mark_t mark_lnk2;
   logic  mark_valid_lnk2;
   logic  mark_ready_lnk2;
-  logic  mark_pending_lnk2;
+  logic [STAMP_BITS-1:0] ends_done_lnk2;
   logic  trunc_busy_lnk2;
 
   trunc_unit #(
@@ -719,7 +725,7 @@ module pewaukee_rtwt
     .mark             (mark_lnk2),
     .mark_valid       (mark_valid_lnk2),
     .mark_ready       (mark_ready_lnk2),
-    .mark_pending     (mark_pending_lnk2),
+    .ends_done        (ends_done_lnk2),
     .busy             (trunc_busy_lnk2),
     .cut_count        (counters_lnk2.cut_count),
     .event_errors     (counters_lnk2.event_errors)
@@ -853,6 +859,36 @@ module pewaukee_rtwt
   logic     release_pop;
   logic     recon_busy;
 
+  // Link order
+  // A dropped record or END is finished without waiting for its turn, so the
+  // finished count may run ahead of a waiting stamp. An operation is in order
+  // once the count has reached its stamp, taken modulo 32.
+  logic [STAMP_BITS-1:0] record_lead_lnk6;
+  logic [STAMP_BITS-1:0] record_lead_lnk5;
+  logic [STAMP_BITS-1:0] record_lead_lnk2;
+  logic [STAMP_BITS-1:0] mark_lead_lnk6;
+  logic [STAMP_BITS-1:0] mark_lead_lnk5;
+  logic [STAMP_BITS-1:0] mark_lead_lnk2;
+  logic                  record_in_order_lnk6;
+  logic                  record_in_order_lnk5;
+  logic                  record_in_order_lnk2;
+  logic                  mark_in_order_lnk6;
+  logic                  mark_in_order_lnk5;
+  logic                  mark_in_order_lnk2;
+
+  assign record_lead_lnk6     = ends_done_lnk6 - record_lnk6.stamp;
+  assign record_lead_lnk5     = ends_done_lnk5 - record_lnk5.stamp;
+  assign record_lead_lnk2     = ends_done_lnk2 - record_lnk2.stamp;
+  assign mark_lead_lnk6       = records_done_lnk6 - mark_lnk6.stamp;
+  assign mark_lead_lnk5       = records_done_lnk5 - mark_lnk5.stamp;
+  assign mark_lead_lnk2       = records_done_lnk2 - mark_lnk2.stamp;
+  assign record_in_order_lnk6 = !record_lead_lnk6[STAMP_BITS-1];
+  assign record_in_order_lnk5 = !record_lead_lnk5[STAMP_BITS-1];
+  assign record_in_order_lnk2 = !record_lead_lnk2[STAMP_BITS-1];
+  assign mark_in_order_lnk6   = !mark_lead_lnk6[STAMP_BITS-1];
+  assign mark_in_order_lnk5   = !mark_lead_lnk5[STAMP_BITS-1];
+  assign mark_in_order_lnk2   = !mark_lead_lnk2[STAMP_BITS-1];
+
   // A grant pops a record or MARK in its link region, so it may be given only
   // on an edge that also clocks ba_recon
 
@@ -860,26 +896,23 @@ module pewaukee_rtwt
     .clk                (clk_core_shared),
     .rst_n              (rst_recon_n),
     .record_lnk6        (record_lnk6),
-    .record_valid_lnk6  (record_valid_lnk6 & enable_shared),
+    .record_valid_lnk6  (record_valid_lnk6 & record_in_order_lnk6 & enable_shared),
     .record_ready_lnk6  (record_ready_lnk6),
     .record_lnk5        (record_lnk5),
-    .record_valid_lnk5  (record_valid_lnk5 & enable_shared),
+    .record_valid_lnk5  (record_valid_lnk5 & record_in_order_lnk5 & enable_shared),
     .record_ready_lnk5  (record_ready_lnk5),
     .record_lnk2        (record_lnk2),
-    .record_valid_lnk2  (record_valid_lnk2 & enable_shared),
+    .record_valid_lnk2  (record_valid_lnk2 & record_in_order_lnk2 & enable_shared),
     .record_ready_lnk2  (record_ready_lnk2),
     .mark_lnk6          (mark_lnk6),
-    .mark_valid_lnk6    (mark_valid_lnk6 & enable_shared),
+    .mark_valid_lnk6    (mark_valid_lnk6 & mark_in_order_lnk6 & enable_shared),
     .mark_ready_lnk6    (mark_ready_lnk6),
-    .mark_pending_lnk6  (mark_pending_lnk6),
     .mark_lnk5          (mark_lnk5),
-    .mark_valid_lnk5    (mark_valid_lnk5 & enable_shared),
+    .mark_valid_lnk5    (mark_valid_lnk5 & mark_in_order_lnk5 & enable_shared),
     .mark_ready_lnk5    (mark_ready_lnk5),
-    .mark_pending_lnk5  (mark_pending_lnk5),
     .mark_lnk2          (mark_lnk2),
-    .mark_valid_lnk2    (mark_valid_lnk2 & enable_shared),
+    .mark_valid_lnk2    (mark_valid_lnk2 & mark_in_order_lnk2 & enable_shared),
     .mark_ready_lnk2    (mark_ready_lnk2),
-    .mark_pending_lnk2  (mark_pending_lnk2),
     .setup              (setup),
     .setup_valid        (setup_valid),
     .setup_ready        (setup_ready),

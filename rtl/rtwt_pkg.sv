@@ -13,6 +13,7 @@ package rtwt_pkg;
   localparam int LISTS       = 256;
   localparam int POOL_WORDS  = 256;
   localparam int TAG_BITS    = 4;
+  localparam int STAMP_BITS  = 5;
 
   // Link indices in records
   localparam logic [1:0] LINK6 = 2'd0;
@@ -30,19 +31,25 @@ package rtwt_pkg;
   localparam logic [3:0] OP_FLOW_SETUP    = 4'h3;
   localparam logic [3:0] OP_FLOW_TEARDOWN = 4'h4;
 
-  // BlockAck record from ba_assembler
+  // Order stamps that link_cdc writes into reserved bits at the link port
+  localparam int END_STAMP_LSB    = 41;
+  localparam int HEADER_STAMP_LSB = 59;
+
+  // BlockAck record from ba_assembler, stamped with the ENDs before its header
   typedef struct packed {
-    logic [5:0]   flow;
-    logic [11:0]  ssn;
-    logic [255:0] bitmap;
+    logic [5:0]            flow;
+    logic [11:0]           ssn;
+    logic [255:0]          bitmap;
+    logic [STAMP_BITS-1:0] stamp;
   } ba_record_t;
 
-  // MARK request from trunc_unit at the END of an A-MPDU
+  // MARK request from trunc_unit, stamped with the headers before its END
   typedef struct packed {
-    logic [5:0]  flow;
-    logic [11:0] ssn;
-    logic [8:0]  sent;
-    logic [8:0]  total;
+    logic [5:0]            flow;
+    logic [11:0]           ssn;
+    logic [8:0]            sent;
+    logic [8:0]            total;
+    logic [STAMP_BITS-1:0] stamp;
   } mark_t;
 
   // SETUP request from desc_ingress

@@ -24,7 +24,7 @@ module trunc_unit
   output mark_t       mark,
   output logic        mark_valid,
   input  logic        mark_ready,
-  output logic        mark_pending,
+  output logic [STAMP_BITS-1:0] ends_done,
   output logic        busy,
   output logic [31:0] cut_count,
   output logic [31:0] event_errors
@@ -297,9 +297,12 @@ module trunc_unit
   // MARK queue
   // --------------------------------------------------------------------------
 
-  mark_t      mark_queue [2];
+  localparam int MARK_DEPTH = 4;
+
+  mark_t      mark_queue [MARK_DEPTH];
   mark_t      mark_new;
-  logic [1:0] mark_fill;
+  logic [2:0] mark_fill;
+  logic [2:0] mark_slot;
   logic       mark_push;
   logic       mark_pop;
 
@@ -307,32 +310,32 @@ module trunc_unit
   assign mark_new.ssn   = ssn;
   assign mark_new.sent  = event_data[8:0] > count ? count : event_data[8:0];
   assign mark_new.total = count;
+  assign mark_new.stamp = event_data[END_STAMP_LSB +: STAMP_BITS];
 
   assign mark_push  = end_take;
   assign mark_pop   = mark_valid && mark_ready;
-  assign mark_valid = mark_fill != 2'd0;
-  assign mark_full  = mark_fill == 2'd2;
+  assign mark_valid = mark_fill != 3'd0;
+  assign mark_full  = mark_fill == 3'(MARK_DEPTH);
   assign mark       = mark_queue[0];
+  assign mark_slot  = mark_fill - {2'd0, mark_pop};
 
-  // A link reset drops MARKs that ba_recon has not taken
+  // MARKs now wait for the link's earlier BlockAcks, so the queue is four deep
+  // to keep an END from holding back the next A-MPDU's events while the retry
+  // port stalls. A link reset drops MARKs that ba_recon has not taken.
   always_ff @(posedge clk) begin
     if (!rst_n || flush) begin
-      mark_fill     <= '0;
-      mark_queue[0] <= '0;
-      mark_queue[1] <= '0;
+      mark_fill <= '0;
+      for (int i = 0; i < MARK_DEPTH; i++) begin
+        mark_queue[i] <= '0;
+      end
     end else begin
-      if (mark_push && !mark_pop) begin
-        mark_fill <= mark_fill + 2'd1;
-      end else if (mark_pop && !mark_push) begin
-        mark_fill <= mark_fill - 2'd1;
-      end
-      if (mark_pop) begin
-        mark_queue[0] <= mark_queue[1];
-      end
-      if (mark_push && mark_pop) begin
-        mark_queue[mark_fill[1]] <= mark_new;
-      end else if (mark_push) begin
-        mark_queue[mark_fill[0]] <= mark_new;
+      mark_fill <= mark_fill + {2'd0, mark_push} - {2'd0, mark_pop};
+      for (int i = 0; i < MARK_DEPTH; i++) begin
+        if (mark_push && mark_slot == 3'(i)) begin
+          mark_queue[i] <= mark_new;
+        end else if (mark_pop && i < MARK_DEPTH - 1) begin
+          mark_queue[i] <= mark_queue[i + 1];
+        end
       end
     end
   end
@@ -340,10 +343,22 @@ module trunc_unit
   logic cut_count_busy;
   logic event_errors_busy;
 
-  // An event still in the crossing may be an END, so its BlockAck must wait
-  assign mark_pending = mark_valid || event_valid;
-  assign busy         = open || cut_live || cut_pending || mark_valid
-                      || cut_count_busy || event_errors_busy;
+  assign busy = open || cut_live || cut_pending || mark_valid
+              || cut_count_busy || event_errors_busy;
+
+  // --------------------------------------------------------------------------
+  // Finished ENDs
+  // --------------------------------------------------------------------------
+
+  // An END is finished when its MARK is taken or when it is dropped, so a
+  // BlockAck stamped behind a dropped END is not held forever
+  always_ff @(posedge clk) begin
+    if (!rst_n || flush) begin
+      ends_done <= '0;
+    end else if (mark_pop || (error_take && kind == EVENT_END)) begin
+      ends_done <= ends_done + STAMP_BITS'(1);
+    end
+  end
 
   // --------------------------------------------------------------------------
   // Counters
