@@ -7,7 +7,7 @@ SHELL   := /bin/bash
 PYTHON  ?= python3
 CONFIG   = signoff/pewaukee_rtwt.toml
 
-.PHONY: all test bench model check signoff views clean
+.PHONY: all test bench model check signoff clean
 
 all: place
 
@@ -46,11 +46,17 @@ check:
 # Sign-off
 # ----------------------------------------------------------------------------
 
-# The flow ends at detailed placement for now, so the layout, timing and deck
-# checks fail until the clock tree, routing and GDS stages exist
-signoff: place
-	signoff run $(CONFIG) --out build/signoff/full
-	scripts/xcheck.sh build/flow/1_synth.v
+# The whole flow to GDS and the views, then the command and the project's own
+# scripts. Every step runs even when an earlier check fails, and the target
+# fails if any of them did.
+signoff: gds views
+	status=0; \
+	signoff run $(CONFIG) --out build/signoff/full || status=1; \
+	scripts/clock_report.sh build/flow/final.odb || status=1; \
+	openroad -python -exit scripts/check_floorplan.py build/flow/final.odb || status=1; \
+	scripts/scan_shift.sh build/flow/final.odb || status=1; \
+	scripts/xcheck.sh build/flow/1_synth.v || status=1; \
+	exit $$status
 
 clean:
 	rm -rf build/flow build/bench build/signoff

@@ -40,6 +40,11 @@ $(eval $(call content_stamp,scan,$(FLOW_BUILD)/2_floorplan.odb flow/scripts/scan
 $(eval $(call content_stamp,global,$(FLOW_BUILD)/2_scan.odb flow/scripts/place_global.tcl $(FLOW_SCRIPTS) $(SDC_FILES)))
 $(eval $(call content_stamp,stitch,$(FLOW_BUILD)/3_global.odb flow/scripts/scan_stitch.tcl $(FLOW_SCRIPTS) $(SDC_FILES)))
 $(eval $(call content_stamp,place,$(FLOW_BUILD)/3_stitch.odb flow/scripts/place_detail.tcl $(FLOW_SCRIPTS) $(SDC_FILES)))
+$(eval $(call content_stamp,tree,$(FLOW_BUILD)/3_place.odb flow/scripts/cts.tcl $(FLOW_SCRIPTS) $(SDC_FILES)))
+$(eval $(call content_stamp,cts,$(FLOW_BUILD)/4_tree.odb flow/scripts/cts_repair.tcl $(FLOW_SCRIPTS) $(SDC_FILES)))
+$(eval $(call content_stamp,groute,$(FLOW_BUILD)/4_cts.odb flow/scripts/route_global.tcl $(FLOW_SCRIPTS) $(SDC_FILES)))
+$(eval $(call content_stamp,route,$(FLOW_BUILD)/5_global.odb flow/scripts/route_detail.tcl $(FLOW_SCRIPTS)))
+$(eval $(call content_stamp,gds,$(FLOW_BUILD)/final.def))
 
 .PHONY: FORCE
 FORCE:
@@ -117,3 +122,85 @@ $(FLOW_BUILD)/3_place.odb: $(STAMPS)/place.sha256
 place-report: $(FLOW_BUILD)/3_place.odb
 	@mkdir -p $(LOGS)
 	QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -no_settings -gui -exit -log $(LOGS)/3_place_report.log flow/scripts/place_report.tcl
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+
+.PHONY: cts
+cts: $(FLOW_BUILD)/4_cts.odb
+
+$(FLOW_BUILD)/4_tree.odb: $(STAMPS)/tree.sha256
+	@mkdir -p $(LOGS)
+	$(OPENROAD) -no_init -exit -log $(LOGS)/4_tree.log flow/scripts/cts.tcl
+
+$(FLOW_BUILD)/4_cts.odb: $(STAMPS)/cts.sha256
+	@mkdir -p $(LOGS)
+	$(OPENROAD) -no_init -exit -log $(LOGS)/4_cts.log flow/scripts/cts_repair.tcl
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+
+.PHONY: groute route
+groute: $(FLOW_BUILD)/5_global.odb
+route: $(FLOW_BUILD)/final.odb
+
+$(FLOW_BUILD)/5_global.odb: $(STAMPS)/groute.sha256
+	@mkdir -p $(LOGS)
+	$(OPENROAD) -no_init -exit -log $(LOGS)/5_global.log flow/scripts/route_global.tcl
+
+# The DEF and the netlist are written with the database
+$(FLOW_BUILD)/final.odb: $(STAMPS)/route.sha256
+	@mkdir -p $(LOGS)
+	$(OPENROAD) -no_init -exit -log $(LOGS)/5_route.log flow/scripts/route_detail.tcl
+
+$(FLOW_BUILD)/final.def $(FLOW_BUILD)/final.v: $(FLOW_BUILD)/final.odb
+
+# ----------------------------------------------------------------------------
+# GDS
+# ----------------------------------------------------------------------------
+
+PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
+CELL_LEFS    = $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+SRAM_LEFS    = $(foreach m,fakeram7_128x64 fakeram7_64x256 fakeram_256x64 fakeram7_256x32,$(PLATFORM_DIR)/lef/$(m).lef)
+CELL_GDS     = $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+PYTHON_EXE  ?= python3
+
+.PHONY: gds
+gds: $(FLOW_BUILD)/final.gds
+
+# The layer file names its LEFs relative to the DEF's folder. The fakeram
+# macros have no layout, so they stay empty in the GDS.
+$(FLOW_BUILD)/final.gds: $(STAMPS)/gds.sha256
+	@mkdir -p $(LOGS)
+	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py \
+	    --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	    --output $(FLOW_BUILD)/klayout.lyt \
+	    --lef-files $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(CELL_LEFS) $(SRAM_LEFS) \
+	    --reference-dir $(FLOW_BUILD)
+	GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=pewaukee_rtwt \
+	    -rd in_def=$(FLOW_BUILD)/final.def \
+	    -rd in_files="$(CELL_GDS)" \
+	    -rd seal_file="" \
+	    -rd out_file=$@ \
+	    -rd tech_file=$(FLOW_BUILD)/klayout.lyt \
+	    -rd layer_map="" \
+	    -r $(FLOW_HOME)/util/def2stream.py > $(LOGS)/6_gds.log 2>&1 || { tail -20 $(LOGS)/6_gds.log; exit 1; }
+
+# ----------------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------------
+
+# Each corner's timing view is written in a session of its own. The SDCs are
+# the committed ones.
+.PHONY: views
+views: $(FLOW_BUILD)/views/pewaukee_rtwt_fast.lib
+
+$(FLOW_BUILD)/views/pewaukee_rtwt_slow.lib: $(FLOW_BUILD)/final.odb flow/scripts/views.tcl
+	@mkdir -p $(LOGS) $(FLOW_BUILD)/views
+	VIEW_CORNER=slow $(OPENROAD) -no_init -exit -log $(LOGS)/6_views_slow.log flow/scripts/views.tcl
+	cp flow/sdc/func.sdc flow/sdc/shift.sdc $(FLOW_BUILD)/views/
+
+$(FLOW_BUILD)/views/pewaukee_rtwt_fast.lib: $(FLOW_BUILD)/views/pewaukee_rtwt_slow.lib
+	VIEW_CORNER=fast $(OPENROAD) -no_init -exit -log $(LOGS)/6_views_fast.log flow/scripts/views.tcl

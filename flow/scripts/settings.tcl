@@ -11,6 +11,10 @@ set_dont_use $dont_use_cells
 
 source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
 
+# Clocks are routed on M4 to M7, whose resistance is well below the
+# platform's clock estimate of 51 ohm/um, so M5 stands for all of them
+set_wire_rc -clock -layer M5
+
 # Signals stay on M1 to M7, and M8 and M9 carry only the supplies
 set_routing_layers -signal M2-M7 -clock M4-M7
 

@@ -1,0 +1,40 @@
+# ----------------------------------------------------------------------------
+# route_detail.tcl
+# Detailed routing, fill and the final database
+# ----------------------------------------------------------------------------
+
+set build_dir  $::env(FLOW_BUILD)
+set report_dir $build_dir/reports
+file mkdir $report_dir
+
+source flow/scripts/libraries.tcl
+read_db $build_dir/5_global.odb
+source flow/scripts/settings.tcl
+read_guides $build_dir/5_route.guide
+
+# ----------------------------------------------------------------------------
+# Detailed route
+# ----------------------------------------------------------------------------
+
+# The layers are those of set_routing_layers in the settings
+detailed_route \
+    -output_drc $report_dir/5_route_drc.rpt \
+    -droute_end_iter 64 \
+    -verbose 1
+
+# ----------------------------------------------------------------------------
+# Fill
+# ----------------------------------------------------------------------------
+
+# Filler cells carry only the rails, so they go in after routing
+filler_placement {FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R DECAPx1_ASAP7_75t_R DECAPx2_ASAP7_75t_R DECAPx4_ASAP7_75t_R DECAPx6_ASAP7_75t_R DECAPx10_ASAP7_75t_R}
+global_connect
+check_placement -verbose
+
+# ----------------------------------------------------------------------------
+# Save
+# ----------------------------------------------------------------------------
+
+write_db $build_dir/final.odb
+write_def $build_dir/final.def
+write_verilog $build_dir/final.v

@@ -1,0 +1,65 @@
+# ----------------------------------------------------------------------------
+# route_global.tcl
+# Global routing and repair on routed estimates
+# ----------------------------------------------------------------------------
+
+set build_dir  $::env(FLOW_BUILD)
+set report_dir $build_dir/reports
+file mkdir $report_dir
+
+source flow/scripts/libraries.tcl
+read_db $build_dir/4_cts.odb
+source flow/scripts/settings.tcl
+set ::clock_tree_built 1
+read_constraints
+set_propagated_clock [all_clocks]
+
+# ----------------------------------------------------------------------------
+# Global route
+# ----------------------------------------------------------------------------
+
+# The platform's adjustment of 0.25 on every layer held no overflow at the
+# placement estimate (run3)
+set_global_routing_layer_adjustment M2-M7 0.25
+global_route -guide_file $build_dir/5_route.guide \
+    -congestion_iterations 50 \
+    -congestion_report_file $report_dir/5_congestion.rpt \
+    -verbose
+
+# ----------------------------------------------------------------------------
+# Repair
+# ----------------------------------------------------------------------------
+
+estimate_parasitics -global_routing
+repair_design
+repair_timing -setup -repair_tns 100 -max_passes 5
+unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_* */HB3xp67_ASAP7_75t_* */HB4xp67_ASAP7_75t_*}]
+repair_timing -hold -hold_margin 5 -max_buffer_percent 20
+
+# Repair moved and added cells, so they are legalized and their nets routed again
+detailed_placement
+check_placement -verbose
+global_route -guide_file $build_dir/5_route.guide \
+    -congestion_iterations 50 \
+    -congestion_report_file $report_dir/5_congestion.rpt
+global_connect
+
+# ----------------------------------------------------------------------------
+# Reports
+# ----------------------------------------------------------------------------
+
+estimate_parasitics -global_routing
+report_checks -path_delay max -scenes slow -group_path_count 20 -endpoint_path_count 1 -sort_by_slack \
+    -fields {slew cap fanout} -digits 1 > $report_dir/5_global_setup_worst20.rpt
+report_checks -path_delay min -scenes fast -group_path_count 10 -endpoint_path_count 1 \
+    -digits 1 > $report_dir/5_global_hold_worst10.rpt
+
+sta::redirect_file_begin $report_dir/5_global_summary.rpt
+report_worst_slack -max
+report_tns -max
+report_worst_slack -min
+report_tns -min
+report_design_area
+sta::redirect_file_end
+
+write_db $build_dir/5_global.odb
