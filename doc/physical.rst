@@ -249,6 +249,54 @@ subtree and totals 337 ps with the derate. ctl_clk is divided beside the root
 and reaches axil_regs in the northwest within its 420 ps limit by the same
 rates (about 245 ps with the derate).
 
+5.1 Tree as built
+-----------------
+
+The tree is built by the project's own stage after placement, in three steps.
+Each regional gate is moved to the mean position of the registers and SRAMs
+that it clocks, is sized to ICGx4, and has its enable register and the
+buffers between them placed beside it. A BUFx16f root buffer is placed 2 um
+from the core_clk pin. The divider, its output inverter and the ctl_clk mux
+are placed beside the root and sized up. OpenROAD's tree builder then builds
+every tree below these cells, with clusters of at most 12 sinks and 20 um,
+BUFx4, BUFx8 and BUFx12 buffers in SLVT, and clock wires estimated on M5.
+
+Two nets are changed after the builder. The divider's clock pin is taken off
+the built tree and driven by its own BUFx6f from the pin, because the builder
+treats it as a leaf and delays it to the leaf latency. The ctl_clk_out port
+buffer is moved from the mux output to the ctl_clk leaf net nearest the pin,
+so that the forwarded clock leaves the block with the AXI registers' clock. At
+the mux it left about 200 ps early, and every AXI input then missed hold by
+about that much.
+
+The shared region holds 11,053 sinks spread over the whole core, so its
+subtree is eight buffer levels deep below the gate, against the three or four
+that the budget of section 5 allows. This, and the 90 ps of the builder's
+first stage from the pin to the core's centre, is why the insertion delay is
+over its limit (section 5.2).
+
+5.2 Clock report
+----------------
+
+``scripts/clock_report.sh`` reads a database after the tree, one OpenROAD
+session a corner, and reports every core_clk sink by region, the ctl_clk sinks
+through the divider and the link clocks from their own ports. Arrivals are
+rise arrivals at the sink's clock pin with the 5% late and early derates. The
+report uses the placement estimate unless a SPEF is given for the corner. The
+limits below are checked at both corners, and the report fails on any clock
+net whose driver has no parasitics.
+
+============================== ====================================================== ==========
+Target                         Measure                                                Limit
+============================== ====================================================== ==========
+core_clk insertion delay       latest late arrival at a flop or SRAM                  350 ps
+core_clk skew                  latest minus earliest late arrival over all sinks      80 ps
+ctl_clk insertion delay        latest late arrival at a ctl_clk flop                  420 ps
+Gated core_clk flops           share of core_clk flops behind the four regional gates 85% min
+============================== ====================================================== ==========
+
+The measured figures of each run are given in its record in Runs.
+
 6 Scan
 ======
 
@@ -274,3 +322,28 @@ Chains        Clock      Flops per chain
 Every chain is within the limit of 1,000 flops. The link chains are the
 fullest, so a link side that grows by more than about 60 flops needs a second
 chain, taken from core_clk, whose chains then grow to about 980.
+
+6.1 Shift simulation
+--------------------
+
+``scripts/scan_shift.sh`` writes the netlist of a placed or routed database and
+traces each chain from its scan_in port to its scan_out port. It then
+simulates the netlist in Icarus with the kit's cell models, in shift mode
+(test_mode and scan_en set, link clock inputs low so that the test muxes pass
+core_clk), and drives a distinct pseudo-random stream into every chain. The
+checks are listed below.
+
+===================== ===================================================================
+Check                 Rule
+===================== ===================================================================
+Shifted data          every bit out of each chain equals the bit shifted in one chain length earlier, inverted once per inverting scan flop
+Length                each chain's length, from the marker's exit, is at most 1,000 flops and equals the traced length
+Database              all 20 chains trace to their ports, with no inversion outside the flops
+Coverage              the flops in the chains equal the scan flops in the database
+===================== ===================================================================
+
+The simulation covers shift only, without timing. Each flop output in the
+cell models is given 10 ps of delay, so that a flop on a later clock branch
+cannot take its neighbour's new value on the same edge, and the specify
+blocks are removed. The script fails on a missing tool, database or model,
+on a compile or run error and on a time-out.
