@@ -96,6 +96,7 @@
       "+test=reset_core",
       "+test=reset_ctl",
       "+test=reset_links",
+      "+test=reset_start +verilator+rand+reset+1",
       "+test=gating",
       "+test=trunc",
       "+test=recon",

@@ -209,10 +209,12 @@ reading the RTL and by the first placement. They are listed with their state.
        ``mark_pending`` hold is removed. The MARK queue grows from two to four,
        because with two a stalled retry port held the next A-MPDU's END in
        the crossing and ``+test=workload`` lost a cut command (lnk2 tag 9).
-     - ``+test=models`` counterexample 5 now passes. Before the fix it
-       released lnk6 flow 1 SN 3 onward against an empty list. The run still
-       fails, in counterexample 4 (L3). The pipeline model still describes the
-       earlier rule.
+     - ``retry/stall_next_ampdu``. With the order stamps bypassed in the RTL
+       it fails, because the first BlockAck releases SN 12 to 20 of the
+       second A-MPDU. ``+test=models`` counterexample 5 now passes. Before
+       the fix it released lnk6 flow 1 SN 3 onward against an empty list.
+       The run still fails, in counterexample 4 (L3). The pipeline model
+       still describes the earlier rule.
    * - L2
      - The shared gate is closed while a link region is clocked. ba_recon grants
        a record combinationally, the crossing pops it, and ba_recon does not
@@ -254,7 +256,7 @@ reading the RTL and by the first placement. They are listed with their state.
        BlockAck that follows the reset never reconciled (record 22 of seed 7).
        The default seed passes.
      - high
-     - Open, in the testbench. The RTL reconciles the record. With seed 7 the
+     - Fixed, in the testbench. The RTL reconciles the record. With seed 7 the
        lnk6 BA_COUNT reaches 22 at 4,625 ns, but the last register read of
        the run is at 4,251 ns. The BA_COUNT poller stops when the scenario of
        the reset link (lnk2) ends, while the lnk6 traffic still waits in
@@ -262,11 +264,11 @@ reading the RTL and by the first placement. They are listed with their state.
        5, 6, 8 and 9 show the same, with the awaited count reached 40 to
        370 ns after the last read. The lnk6 record is late because its MARKs
        go first and the retry port drains one release every four cycles. The
-       poller must run until every traffic task has returned. With the L1
-       order the record no longer waits behind MARKs, and seeds 1 to 12 pass,
-       but the race in the testbench remains.
-     - ``+test=reset_links +verilator+seed+1`` to ``+12`` (not among the
-       signed-off runs)
+       poller now runs until every traffic task has returned.
+     - ``+test=reset_links +verilator+seed+1`` to ``+12``, all passing (not
+       among the signed-off runs). With the order stamps bypassed in the RTL,
+       so that the record waits behind MARKs again, the earlier testbench
+       times out with 9 of these seeds and the fixed one passes all 12.
    * - L7
      - From an all-ones start both sides of a link crossing wait for each
        other's pointers to read zero, so the reset handshake never ends and
@@ -274,7 +276,11 @@ reading the RTL and by the first placement. They are listed with their state.
      - high
      - Fixed. Each side clears its pointers whenever it sees the far
        acknowledge or is answering a request.
-     - reset runs from zero, random and all-ones starts
+     - reset runs from zero, random and all-ones starts, and
+       ``reset_start/link_before_core`` from all ones. With the clears
+       limited to the handshake steps in the RTL, that case fails with
+       STATUS at 0x5 after 3,000 cycles, while ``reset_links`` and
+       ``reset_core`` from all ones still pass.
    * - L8
      - A cut command made on the edge that takes the next START is dropped, and
        the command of the last MPDU before that START is never made, so
@@ -367,6 +373,12 @@ The cases named above are listed below with what each one drives and checks.
      - retry_ready held low until the pipeline stops, then the END and BlockAck
        of one A-MPDU, then retry_ready raised. Every unacknowledged MPDU leaves
        exactly once.
+   * - ``retry/stall_next_ampdu``
+     - retry_ready held low until the pipeline stops. On each link an A-MPDU
+       ends, its BlockAck follows with zero bits over the next SNs, and the
+       next A-MPDU of the flow ends behind it while BA_COUNT shows the
+       BlockAck still waiting. No SN of the second A-MPDU leaves before its
+       own BlockAck.
    * - ``retry/teardown_flush``
      - Tear-down of a flow with descriptors queued. No descriptor of the old flow
        leaves after one of the new flow.
@@ -418,6 +430,12 @@ The cases named above are listed below with what each one drives and checks.
    * - ``reset_links/first_blockack``
      - A complete BlockAck sent right after the handshake of a link reset is
        reconciled.
+   * - ``reset_start/link_before_core``
+     - Power-up with every register at one. lnk5_rst_n is released before
+       core_rst_n is asserted, and the other resets overlap the core reset.
+       STATUS[3:1] clears within 3,000 cycles, and an A-MPDU and its
+       BlockAck on every link are reconciled. RTL assertions are off until
+       the core reset has been asserted for eight lnk2 cycles.
    * - ``axil/counters_both_phases``
      - Every counter compared with the bench's own count, with the divider
        started in each of its two phases.

@@ -1109,6 +1109,37 @@ module pewaukee_rtwt_tb;
     after_core_release();
   endtask
 
+  // lnk5 is reset and released before core_rst_n falls, so its crossing
+  // starts without the overlap that the power-up rule asks for. The other
+  // resets are asserted from the start as in bring_up. The RTL assertions
+  // are held off until the core reset has reached every unit, because the
+  // core runs from its power-up state until then.
+  task automatic bring_up_staggered();
+    rw_reset_values();
+    #0.05;
+    ctl_rst_n  = 1'b0;
+    lnk6_rst_n = 1'b0;
+    lnk5_rst_n = 1'b0;
+    lnk2_rst_n = 1'b0;
+    repeat (4) @(negedge lnk5_clk);
+    lnk5_rst_n = 1'b1;
+    repeat (2) @(negedge lnk5_clk);
+
+    core_rst_n = 1'b0;
+    repeat (8) @(negedge lnk2_clk);
+    $asserton;
+    checking = 1;
+
+    @(negedge lnk2_clk);
+    ctl_rst_n = 1'b1;
+    @(negedge lnk6_clk);
+    lnk6_rst_n = 1'b1;
+    @(negedge lnk2_clk);
+    lnk2_rst_n = 1'b1;
+    release_core_reset(0);
+    after_core_release();
+  endtask
+
   // Fast TSF, a known TSF on every link and an SP far away on every link
   task automatic common_setup(int prescale = 2, bit far_sp = 1);
     sb.note("common setup");
@@ -2320,6 +2351,10 @@ module pewaukee_rtwt_tb;
     sb.begin_case("retry/stall_mark_order");
     retry_stall_mark_order();
     sb.end_case();
+
+    sb.begin_case("retry/stall_next_ampdu");
+    retry_stall_next_ampdu();
+    sb.end_case();
   endtask
 
   // While every list is non-empty the port serves them in increasing index,
@@ -2405,6 +2440,56 @@ module pewaukee_rtwt_tb;
     end
     wait_core(200);
     retry_ready_mode = 1;
+    drain();
+    check_drained();
+    check_counters();
+  endtask
+
+  // The pipeline is stopped as in stall_mark_order. On every link one A-MPDU
+  // of flow 46 ends, its BlockAck follows, and the next A-MPDU of the flow
+  // ends behind that BlockAck, all while the pipeline stands still. The first
+  // BlockAck has zero bits over the SNs of the second A-MPDU, which must stay
+  // outstanding until their own BlockAck.
+  task automatic retry_stall_next_ampdu();
+    int           first[LINKS];
+    int           second[LINKS];
+    logic [31:0]  count_before[LINKS];
+    logic [31:0]  value;
+    logic [255:0] bitmap;
+
+    retry_ready_mode = 0;
+    for (int index = 0; index < 10; index++)
+      mark_ampdu(1 + index % 2, 50 + index, 48, 0);
+    wait_core(300);
+
+    for (int link = 0; link < LINKS; link++) begin
+      reg_read(link_counter_reg(link, BA_COUNT), count_before[link]);
+      first[link] = next_sn[link][46];
+      mark_ampdu(link, 46, 12, 12);
+      bitmap = random_bitmap(60) & first_ones(12);
+      bitmap[0] = 1'b0;
+      queue_blockack(link, 46, first[link], bitmap);
+      wait_ba_done(link);
+      second[link] = next_sn[link][46];
+      mark_ampdu(link, 46, 12, 9);
+    end
+    wait_core(300);
+
+    // The first BlockAck must still be waiting, or the case shows nothing
+    for (int link = 0; link < LINKS; link++) begin
+      reg_read(link_counter_reg(link, BA_COUNT), value);
+      if (value != count_before[link])
+        sb.error($sformatf("%s BlockAck of SN %0d taken before the next END, BA_COUNT %0d to %0d",
+                           link_name(link), first[link], count_before[link], value));
+    end
+
+    retry_ready_mode = 1;
+    drain();
+    check_drained();
+    check_counters();
+
+    for (int link = 0; link < LINKS; link++)
+      queue_blockack(link, 46, second[link], random_bitmap(60) & first_ones(12));
     drain();
     check_drained();
     check_counters();
@@ -3040,17 +3125,24 @@ module pewaukee_rtwt_tb;
       for (int other = 0; other < LINKS; other++)
         generator_run[other] = other != link;
       poller_run = 1;
+
+      // A traffic task may still wait for BA_COUNT when the scenario ends,
+      // so the poller is stopped only once every traffic task has returned
       fork
         begin
-          link_reset_scenario(link, 0);
-          for (int other = 0; other < LINKS; other++)
-            generator_run[other] = 0;
+          fork
+            begin
+              link_reset_scenario(link, 0);
+              for (int other = 0; other < LINKS; other++)
+                generator_run[other] = 0;
+            end
+            if (link != 0) traffic_link(0, 200, 0, 8, 40, 1);
+            if (link != 1) traffic_link(1, 100, 0, 8, 40, 1);
+            if (link != 2) traffic_link(2, 50, 0, 8, 40, 1);
+          join
           poller_run = 0;
         end
         ba_count_poller();
-        if (link != 0) traffic_link(0, 200, 0, 8, 40, 1);
-        if (link != 1) traffic_link(1, 100, 0, 8, 40, 1);
-        if (link != 2) traffic_link(2, 50, 0, 8, 40, 1);
       join
       drain();
       check_drained();
@@ -3185,6 +3277,26 @@ module pewaukee_rtwt_tb;
       end
     join
     retry_ready_mode = 1;
+    drain();
+    check_drained();
+    check_counters();
+    sb.end_case();
+  endtask
+
+  // ==========================================================================
+  // Power-up without reset overlap
+  // ==========================================================================
+
+  // The bring-up of this run is bring_up_staggered, and its handshakes and
+  // the clearing are checked there by after_core_release
+  task automatic test_reset_start();
+    int sn[LINKS];
+    common_setup();
+    for (int link = 0; link < LINKS; link++) begin
+      sn[link] = next_sn[link][4];
+      mark_ampdu(link, 4, 20, 16);
+      queue_blockack(link, 4, sn[link], random_bitmap(60));
+    end
     drain();
     check_drained();
     check_counters();
@@ -3559,6 +3671,9 @@ module pewaukee_rtwt_tb;
     for (int link = 0; link < LINKS; link++)
       channel[link] = new();
 
+    if (test_name == "reset_start")
+      $assertoff;
+
     fork
       core_clock_loop();
       link_clock_loop(0);
@@ -3566,7 +3681,12 @@ module pewaukee_rtwt_tb;
       link_clock_loop(2);
     join_none
 
-    bring_up();
+    if (test_name == "reset_start") begin
+      sb.begin_case("reset_start/link_before_core");
+      bring_up_staggered();
+    end else begin
+      bring_up();
+    end
     -> brought_up;
   end
 
@@ -3674,9 +3794,17 @@ module pewaukee_rtwt_tb;
 
   initial begin
     @(brought_up);
+    if (test_name == "reset_start") begin
+      test_reset_start();
+      finish_run();
+    end
+  end
+
+  initial begin
+    @(brought_up);
     case (test_name)
       "workload", "axil", "trunc", "recon", "retry", "sched_quiet", "gating", "reset_core",
-      "reset_ctl", "reset_links", "models": ;
+      "reset_ctl", "reset_links", "models", "reset_start": ;
       default: sb.error($sformatf("unknown test %s", test_name));
     endcase
   end

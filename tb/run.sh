@@ -8,7 +8,7 @@ set -u
 
 root=$(cd "$(dirname "$0")/.." && pwd)
 build=$root/build/bench
-tests="workload reset_core reset_ctl reset_links gating trunc recon retry sched_quiet axil models"
+tests="workload reset_core reset_ctl reset_links reset_start gating trunc recon retry sched_quiet axil models"
 
 mkdir -p "$build"
 cd "$root"
@@ -18,7 +18,7 @@ rm -f "$build/obj/bench"
 if ! verilator --binary --timing --assert -Wno-fatal -Wno-lint -Wno-style \
     --top-module pewaukee_rtwt_tb -Irtl \
     -f rtl/files.f -f sim/files.f -f tb/files.f \
-    -Mdir "$build/obj" -o bench -j "$(nproc)" > "$build/build.log" 2>&1; then
+    -Mdir "$build/obj" -o bench -j 4 > "$build/build.log" 2>&1; then
   tail -20 "$build/build.log"
   echo "build failed, see $build/build.log"
   exit 1
@@ -28,8 +28,13 @@ fi
 status=0
 total_start=$(date +%s.%N)
 for test in ${1:-$tests}; do
+  # reset_start powers up with every register at one
+  start_state=
+  if [ "$test" = reset_start ]; then
+    start_state=+verilator+rand+reset+1
+  fi
   start=$(date +%s.%N)
-  "$build/obj/bench" "+test=$test" "+period_ns=1.25" > "$build/$test.log" 2>&1
+  "$build/obj/bench" "+test=$test" "+period_ns=1.25" $start_state > "$build/$test.log" 2>&1
   code=$?
   seconds=$(echo "$(date +%s.%N) - $start" | bc)
   # Verilator adds its own report after the bench's last line
