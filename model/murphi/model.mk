@@ -9,8 +9,9 @@ MODEL_CC     ?= cc
 MODEL_CFLAGS := -O2 -mcx16
 MODEL_LIMIT  ?= 300
 
-# Both models keep every path finite, so a state with no move is a deadlock
-RUMUR_FLAGS  := --value-type int16_t --deadlock-detection stuck
+# Both models keep every path finite, so a state with no move is a deadlock.
+# The verifier threads are pinned, so that runs repeat their counts.
+RUMUR_FLAGS  := --value-type int16_t --deadlock-detection stuck --threads 4
 
 MODELS       := messages recon_pipeline
 
