@@ -36,33 +36,45 @@ timing is the subject of the pipeline model.
 ---------
 
 The sizes below scale the design down so that an SN and one four positions away
-share a scoreboard position, and two A-MPDUs fill the window.
+share a scoreboard position, and two A-MPDUs fill the window. Each is set by the
+constant named in the table.
 
-==================== ============ ===================================================
-Quantity             Model        Design
-==================== ============ ===================================================
-SN space             8            4096
-Row and bitmap       4            256
-MPDUs per A-MPDU     1 or 2       up to 256
-Crossing depth       2 entries    set in link_cdc
-BlockAck beats       2            5
-Retry list           3 entries    256 descriptors
-Release records      2            4
-Order stamps         modulo 4     modulo 4
-==================== ============ ===================================================
+==================== ================ ============ ===============================
+Quantity             Constant         Model        Design
+==================== ================ ============ ===============================
+SN space             SN_SPACE         8            4096
+Row and bitmap       ROW              4            256
+MPDUs per A-MPDU     AMPDU_MAX        1 or 2       up to 256
+Crossing depth       FIFO_DEPTH       2 entries    set in link_cdc
+BlockAck beats                        2            5
+Retry list           POOL             3 entries    256 descriptors
+Release records      RECORDS          2            4
+Order stamps         STAMP_SPACE      modulo 4     modulo 4
+First set-up SSN     SETUP_SSN_WRAP   6            any
+Later set-up SSN     SETUP_SSN_ALIAS  2            any
+==================== ================ ============ ===============================
+
+ORDER_BY_STAMP and POINTER_CHECK are true. Section 3 gives the counterexample
+that each of them removes.
 
 Four start states give the environment one budget each, so that every path ends.
 Once a budget is spent the peer may still send BlockAcks and the host may still
-set the flow up again, as long as an SN is waiting for them.
+set the flow up again, as long as an SN is waiting for them. The budgets are
+bounded by AMPDUS (2), BLOCKACKS (1), SETUPS (2), LINK_RESETS (2) and CORE_RESETS
+(1).
 
 ==================== ======== ========== ======== =========== ===========
 Start state          A-MPDUs  BlockAcks  Set-ups  Link resets Core resets
 ==================== ======== ========== ======== =========== ===========
-two A-MPDUs          2        1          1        0           0
+two A-MPDUs          2        0          1        0           0
 flow set up again    1        1          2        0           0
 link and core reset  1        1          1        1           1
 link reset twice     1        0          1        2           0
 ==================== ======== ========== ======== =========== ===========
+
+The two-A-MPDU run has no BlockAck of its own, so the peer answers only after both
+A-MPDUs are sent. With one BlockAck the run did not finish within five minutes on
+four threads. Section 1.5 gives what this leaves out.
 
 1.2 Properties
 --------------
@@ -95,13 +107,32 @@ Progress        Every path ends with every SN back with the MAC, the release
 1.3 Results
 -----------
 
-The run below was measured on 15 threads, with the machine shared with other jobs.
+The verifier runs on four threads. The runs below were measured with the constants
+of section 1.1 on a machine shared with other jobs, so the times can vary by some
+tens of percent. The last two runs set one constant each to false.
 
-============================== ============ =============== ========
-Model                          States       Rules fired     Time (s)
-============================== ============ =============== ========
-messages.m                     13,214,756   52,300,803      77
-============================== ============ =============== ========
+==================== ============ ============ ======== ============================
+Run                  States       Rules fired  Time (s) Result
+==================== ============ ============ ======== ============================
+messages.m           6,066,862    26,600,580   131      no error
+ORDER_BY_STAMP false 20,393       42,306       0        MARK outside the scoreboard
+                                                        window (counterexample 1)
+POINTER_CHECK false  71,969       179,835      2        stale MPDU event read
+                                                        (counterexample 2)
+==================== ============ ============ ======== ============================
+
+The earlier budget, with one BlockAck in the two-A-MPDU run, is compared below.
+On four threads its full run was stopped at the five-minute limit with 11.9
+million states explored and about 350,000 still queued. The single-start runs
+were made with the other three start states removed.
+
+========================== ============ ============ ======== ========
+Run                        States       Rules fired  Time (s) Threads
+========================== ============ ============ ======== ========
+earlier budget, full       13,214,756   52,300,803   77       15
+two A-MPDUs alone, earlier 8,255,065    29,589,992   199      4
+two A-MPDUs alone, now     1,107,171    3,889,769    26       4
+========================== ============ ============ ======== ========
 
 Every cover is hit, among them a BA releasing SNs before its SSN and inside its
 window, a flush dropping listed SNs, a SETUP dropping outstanding SNs, a MARK
@@ -148,6 +179,12 @@ flows, Gray-code values seen during a pointer jump (a copy is always an old or t
 current value), and BlockAck SSNs more than one row ahead of the window or behind
 it. At SN space 8 with a row of 4 there is no room between "ahead of the window"
 and "behind it", so the rule for d of 256 or more is not exercised.
+
+Compared with the earlier budget, no run has two A-MPDUs with a BlockAck before
+or between them. The second A-MPDU is therefore never sent into a window that the
+peer moved while SNs of the first were still outstanding, marked or queued, and the
+stamp order of END, BlockAck and a second END on one link is not checked. A
+BlockAck ahead of a single A-MPDU is still checked in the other start states.
 
 2 Pipeline model
 ================
@@ -362,3 +399,5 @@ No  Stimulus at the ports                            Expected at the ports
 ``MODEL_BUILD`` to move them) and stops at the first model that fails. A
 counterexample is printed as the sequence of rules with the state changes of each
 step. Setting one of the constants in section 3 reproduces its counterexample.
+One model is run alone with its log target, for example ``make
+build/model/messages.log``.

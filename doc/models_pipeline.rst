@@ -115,6 +115,11 @@ CREDIT_RULE false      6,064,347    6,796,561    32 s    issue without a credit
 STALL_LIMIT 4          38,702,403   46,402,644   139 s   stall limit reached
 ====================== ============ ============ ======= ===========================
 
+With the verifier pinned to four threads, the full run takes 474 s (485 s
+with build), over the five-minute limit of the models, and is not cut down
+yet. ``make model-recon`` stops it at 300 s, so that target fails until the
+model is cut down.
+
 The stall run shows that 5 cycles is the tight bound. In the longest wait found,
 a BA waits two cycles for a credit, one for its scoreboard port and two more while
 an END that arrived on its link reaches the MARK queue, whose MARK then goes

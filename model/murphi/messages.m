@@ -446,9 +446,11 @@ begin
   core_resets := c;
 end;
 
+-- The peer answers only once both A-MPDUs are sent. A BlockAck between them
+-- takes the run past five minutes at four threads.
 startstate "two A-MPDUs"
 begin
-  power_up(2, 1, 1, 0, 0);
+  power_up(2, 0, 1, 0, 0);
 end;
 
 startstate "flow set up again"
