@@ -44,6 +44,7 @@ $(eval $(call content_stamp,tree,$(FLOW_BUILD)/3_place.odb flow/scripts/cts.tcl 
 $(eval $(call content_stamp,cts,$(FLOW_BUILD)/4_tree.odb flow/scripts/cts_repair.tcl $(FLOW_SCRIPTS) $(SDC_FILES)))
 $(eval $(call content_stamp,groute,$(FLOW_BUILD)/4_cts.odb flow/scripts/route_global.tcl $(FLOW_SCRIPTS) $(SDC_FILES)))
 $(eval $(call content_stamp,route,$(FLOW_BUILD)/5_global.odb flow/scripts/route_detail.tcl $(FLOW_SCRIPTS)))
+$(eval $(call content_stamp,eco,$(FLOW_BUILD)/5_route.odb flow/scripts/eco.tcl $(FLOW_SCRIPTS) $(SDC_FILES)))
 $(eval $(call content_stamp,gds,$(FLOW_BUILD)/final.def))
 
 .PHONY: FORCE
@@ -142,20 +143,39 @@ $(FLOW_BUILD)/4_cts.odb: $(STAMPS)/cts.sha256
 # Routing
 # ----------------------------------------------------------------------------
 
-.PHONY: groute route
+.PHONY: groute route eco
 groute: $(FLOW_BUILD)/5_global.odb
-route: $(FLOW_BUILD)/final.odb
+route: $(FLOW_BUILD)/5_route.odb
+eco: $(FLOW_BUILD)/final.odb
 
 $(FLOW_BUILD)/5_global.odb: $(STAMPS)/groute.sha256
 	@mkdir -p $(LOGS)
 	$(OPENROAD) -no_init -exit -log $(LOGS)/5_global.log flow/scripts/route_global.tcl
 
-# The DEF and the netlist are written with the database
-$(FLOW_BUILD)/final.odb: $(STAMPS)/route.sha256
+$(FLOW_BUILD)/5_route.odb: $(STAMPS)/route.sha256
 	@mkdir -p $(LOGS)
 	$(OPENROAD) -no_init -exit -log $(LOGS)/5_route.log flow/scripts/route_detail.tcl
 
+# The last timing misses are repaired on the routed database. The DEF and the
+# netlist are written with the final database. ECO=0 takes the routed
+# database as it is.
+ECO ?= 1
+ifeq ($(ECO),1)
+$(FLOW_BUILD)/final.odb: $(STAMPS)/eco.sha256
+	@mkdir -p $(LOGS)
+	$(OPENROAD) -no_init -exit -log $(LOGS)/6_eco.log flow/scripts/eco.tcl
+else
+$(FLOW_BUILD)/final.odb: $(FLOW_BUILD)/5_route.odb flow/scripts/final.tcl
+	@mkdir -p $(LOGS)
+	$(OPENROAD) -no_init -exit -log $(LOGS)/6_final.log flow/scripts/final.tcl
+endif
+
 $(FLOW_BUILD)/final.def $(FLOW_BUILD)/final.v: $(FLOW_BUILD)/final.odb
+
+.PHONY: route-report
+route-report: $(FLOW_BUILD)/final.odb
+	@mkdir -p $(LOGS)
+	QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -no_settings -gui -exit -log $(LOGS)/6_route_report.log flow/scripts/route_report.tcl
 
 # ----------------------------------------------------------------------------
 # GDS

@@ -99,7 +99,10 @@ def box_um(box):
 
 die = box_um(block.getDieArea())
 core = box_um(block.getCoreArea())
-instances = list(block.getInsts())
+# Filler and decap cells, placed after routing, take no part in the targets
+fill_prefixes = ("FILLER", "DECAP")
+instances = [inst for inst in block.getInsts()
+             if not inst.getMaster().getName().startswith(fill_prefixes)]
 macros = [inst for inst in instances if inst.getMaster().isBlock()]
 cells = [inst for inst in instances if not inst.getMaster().isBlock()]
 

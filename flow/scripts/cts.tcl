@@ -202,6 +202,21 @@ $forward_input connect $best_net
 puts [format "CTS ctl_clk_out moved from %s to %s, %.1f um from its pin" \
     [$old_net getName] [$best_net getName] [expr {$best_distance / $dbu}]]
 
+# The builder's branch to the port buffer is left with no load
+set net $old_net
+while {[llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+        break
+    }
+    set inst [$driver getInst]
+    set upstream [[$inst findITerm A] getNet]
+    puts "CTS removed [$inst getName], which drove only [$net getName]"
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+    set net $upstream
+}
+
 detailed_placement
 estimate_parasitics -placement
 

@@ -12,6 +12,10 @@ read_db $build_dir/5_global.odb
 source flow/scripts/settings.tcl
 read_guides $build_dir/5_route.guide
 
+# Routing runs alone on the machine. Its memory grows by about 1.6 GB a
+# thread, and at 14 threads it passed the 47 GB of the machine, so it takes 10.
+set_thread_count 10
+
 # ----------------------------------------------------------------------------
 # Detailed route
 # ----------------------------------------------------------------------------
@@ -35,6 +39,4 @@ check_placement -verbose
 # Save
 # ----------------------------------------------------------------------------
 
-write_db $build_dir/final.odb
-write_def $build_dir/final.def
-write_verilog $build_dir/final.v
+write_db $build_dir/5_route.odb
