@@ -247,8 +247,13 @@ reading the RTL and by the first placement. They are listed with their state.
        the 17,500 flops carries its own load multiplexer, and synthesis adds
        about 14,000 buffers.
      - medium
-     - Open. W is set to 32, the value nearest the plan. Clock gating of wide
-       storage at synthesis is the next step.
+     - Open. W is set to 32, the value nearest the plan. Clock gating at
+       synthesis was tried (Yosys clockgate after the enable flops are made
+       explicit): with at least 8 flops a gate it gave 617 ICGx1 and 106,217
+       cells, with at least 32 it gave 60 gates and 116,363 cells, against
+       122,328 without. It was not taken, because several hundred fine gates
+       below the four regional ones add a level to the tree, whose insertion
+       delay and skew are already over their limits (run6).
      - first placement (runs/)
 
    * - L6

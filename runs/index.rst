@@ -5,7 +5,9 @@ Runs
 Every run of the flow that decided something is listed below, failed ones too,
 with a short record of its own. Slack is func mode at the SS corner in ps, with
 5% derates and the specification's uncertainty. Before the clock tree the clocks
-are ideal and the parasitics are estimated from placement.
+are ideal and the parasitics are estimated from placement. From the tree on the
+clocks are propagated, and after global route the parasitics are estimated from
+the global routes.
 
 ==== ============= ======== ======== ========= ======== === ======= ========== ==========================
 Run  Stage reached WNS (ps) TNS (ns) Hold (ps) Overflow DRC Cells   Area (um2) Source
@@ -14,6 +16,8 @@ run1 placement     -334.8   -307.1   -6.7      n/a      n/a 124,903 23,448     w
 run2 placement     -17.4    -0.017   -0.3      n/a      n/a 126,805 23,540     working tree after 716b5d2
 run3 placement     +1.5     0        -1.0      0        n/a 126,807 23,538     working tree after 716b5d2
 run4 placement     +1.35    0        -3.85     n/a      n/a 125,273 23,405     7f89221 and b5d7d88
+run5 global route  -38.81   -0.321   -33.98    0        n/a 125,273 24,132     f4c5ee5 RTL, 3abf851 flow
+run6 global route  -33.76   -0.114   -28.61    0        n/a 125,938 24,562     e984084 RTL, 693ba96 flow
 ==== ============= ======== ======== ========= ======== === ======= ========== ==========================
 
 Records:
@@ -22,3 +26,5 @@ Records:
 - ``run2.rst``: counters, reset copies and the cut limit
 - ``run3.rst``: placement with global-route estimate and early sign-off
 - ``run4.rst``: committed RTL through detailed placement
+- ``run5.rst``: clock tree and global route of run4
+- ``run6.rst``: frozen RTL through routing and sign-off

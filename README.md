@@ -11,9 +11,22 @@ with eight SRAMs and four regional clock gates.
 
 ![Placement of run4, flops coloured by unit](runs/run4_place.png)
 
-The block is **not signed off**. The RTL is not frozen, and the design has been
-taken to detailed placement only. The open items are listed in
+The block is **not signed off**. The RTL is frozen (section below). run6 takes
+the frozen RTL through scan, the clock tree, routing, fill and GDS, and the
+whole sign-off has run once on it. The open items are listed in
 `signoff/pending` and in the review table of `doc/design_review.rst`.
+
+## RTL freeze
+
+The RTL is frozen as of commit e984084. After freeze an RTL change needs a reason
+from a report, a review finding or a failing test. At freeze the synthesized
+netlist has 125,938 cells with 15,190 um2 of standard-cell area, and the eight
+SRAMs take 6,805 um2. At 54% utilization and 1.3:1 this gives a core of
+240.678 x 184.410 um and a die of 242.838 x 186.570 um (run6). Two review
+findings stay open in the frozen RTL: L3 (a SETUP taken during a link's reset
+handshake loses a BlockAck of the old flow; the host must set up the link's
+flows again after a reset) and L4 (the 7-cycle bound counted from a record's
+completion rather than its grant).
 
 ## Targets and results
 
@@ -21,23 +34,27 @@ Each figure names the run that made it. Runs are described in `runs/`.
 
 | Target | Specification | Measured | Run, commit | State |
 |---|---|---|---|---|
-| Core clock | 800 MHz, setup at SS with 5% OCV | WNS +1.35 ps, TNS 0 after placement, ideal clock | run4, 7f89221 | met at placement, open at sign-off |
-| Hold | SS and FF | -3.85 ps at FF after placement, before hold repair | run4, 7f89221 | open |
-| Placed instances | about 50,000 | 125,273 cells and 5,997 taps | run4, 7f89221 | open |
-| SRAMs | 8 | 8 | run4 | met |
-| Outline | 1.3:1, long side east-west | die 240.30 x 184.95 um, 1.299:1 | run4 | met |
-| Utilization | 54% | 54% | run4 | met |
-| core_clk insertion delay | 350 ps | no clock tree yet | | open |
-| ctl_clk insertion delay | 420 ps | no clock tree yet | | open |
-| Skew within core_clk | 80 ps | no clock tree yet | | open |
-| Flops behind regional gates | 85% | no clock report yet | | open |
-| Static IR drop | 2% per rail | hand estimate 0.93% in doc/physical.rst; sign-off check not run | run3 | open |
+| Core clock | 800 MHz, setup at SS with 5% OCV | WNS -33.76 ps, TNS -113.8 ps after global route and repair | run6, 693ba96 | open |
+| Hold | SS and FF | WNS -28.61 ps at FF after global route and repair | run6, 693ba96 | open |
+| Placed instances | about 50,000 | 125,938 synthesized cells; 23,839 um2 placed | run6, e984084 | open (review L5) |
+| SRAMs | 8 | 8 | run6 | met |
+| Outline | 1.3:1, long side east-west | die 242.838 x 186.570 um, 1.302:1 | run6, e984084 | met |
+| Utilization | 54% | 54% after placement | run6 | met |
+| Global route overflow | none | 0 (M2 50%, M3 42%, M4 31%) | run6 | met |
+| core_clk insertion delay | 350 ps | 494.9 ps at SS, 353.4 ps at FF, after the tree | run6 | open |
+| ctl_clk insertion delay | 420 ps | 384.9 ps at SS, 228.8 ps at FF | run6 | met after the tree |
+| Skew within core_clk | 80 ps | 97.5 ps at SS, 78.4 ps at FF | run6 | open |
+| Flops behind regional gates | 85% | 97.5% (14,732 of 15,113) | run6 | met |
+| Scan chains | 20, at most 1,000 flops, one clock each | 20 chains, 611 to 940 flops; shift simulation passes on run5's placement | run5 | met at placement |
+| Static IR drop | 2% per rail | hand estimate 0.93% in doc/physical.rst; sign-off check not run yet | run3 | open |
 | SLVT share | at most 35% | 8.6% after placement | run4 | met so far |
-| Routing layers | M1 to M7 signals, M8 and M9 supplies | checked on the placed database by scripts/check_floorplan.py | run4 | met so far |
-| BlockAck interval | at most 4.0 core cycles | 3.571 | `+test=workload`, 7f89221 | met |
-| Retry interval | at most 4.0 core cycles | 4.000 | `+test=workload`, 7f89221 | met |
-| Four-state reset simulation | no control output unknown after reset | fails: link crossing handshakes stay unknown (review L9) | `scripts/xcheck.sh` on run4's netlist | open |
-| Testbench | every run passes | 10 of 11 runs pass; `+test=models` fails on review items L1 and L3 | `signoff --only bench`, 7f89221 | open |
+| Routing layers | M1 to M7 signals, M8 and M9 supplies | set in the flow settings; checked on the placed database | run4 | met so far |
+| BlockAck interval | at most 4.0 core cycles | 3.571 | `+test=workload`, c32e4c0 | met |
+| Retry interval | at most 4.0 core cycles | 4.000 | `+test=workload`, c32e4c0 | met |
+| Four-state reset simulation | no control output unknown after reset | passes: none unknown in 400 cycles | `scripts/xcheck.sh` on run6's netlist, e984084 | met |
+| Testbench | every run passes | 11 of 12 runs pass; `+test=models` fails on review L3 | `signoff --only bench`, c32e4c0 | open |
+| Models | each under five minutes | message model 131 s at four threads; pipeline model 474 s | 96be014 | open (pipeline model) |
+| Full sign-off | SIGNOFF PASS | not run yet on a routed database | | open |
 
 The cell count is about 2.5 times the plan's estimate because every held register
 bit carries its own load multiplexer on ASAP7 (see runs/run1.rst). MPDU_WINDOW is
@@ -47,18 +64,24 @@ bit carries its own load multiplexer on ASAP7 (see runs/run1.rst). MPDU_WINDOW i
 
 The project needs the installed `signoff` command, which is its sign-off; only
 SIGNOFF PASS is signed off. It also needs OpenROAD-flow-scripts with its ASAP7
-platform, OpenROAD, Yosys with read_slang, Verilator, Icarus Verilog, Python 3
+platform, OpenROAD, Yosys with read_slang, KLayout, Verilator, Icarus Verilog, Python 3
 with pytest, and rumur for the Murphi models.
 
 ## Use
 
 | Command | What it does |
 |---|---|
-| `make check` | the test command: reference-model tests, `signoff run --only lock,design,bench,mutants`, the flow through global placement with early sign-off, and the floorplan and scan check |
+| `make check` | the test command: reference-model tests, `signoff run --only lock,design,bench,mutants,coverage`, the flow through global placement with early sign-off, and the floorplan and scan check |
 | `make bench` | builds the testbench with Verilator and runs every test |
 | `make model` | runs the Murphi models (outside CI) |
-| `make synth`, `make floorplan`, `make global`, `make place` | flow stages, each saving its database under `build/flow` |
-| `make signoff` | the whole flow and every sign-off check |
+| `make synth`, `make floorplan`, `make global`, `make place` | synthesis, floorplan with scan swap, global placement with scan stitch, detailed placement |
+| `make cts`, `make groute`, `make route`, `make eco` | clock tree and its repair, global route and repair, detailed route and fill, timing repair on the routed database |
+| `make gds`, `make views` | the GDS by KLayout, and the timing views and abstract, one corner a session |
+| `make place-report`, `make route-report` | pictures of the placement and of the routed block |
+| `make signoff` | the whole flow to GDS, then `signoff run`, the clock report, the floorplan check, the scan shift simulation and the four-state reset simulation |
+
+Each stage saves its database under `build/flow` and runs again only when the
+content of its inputs changes.
 
 `build/` is best made a link to a folder outside the checkout.
 
