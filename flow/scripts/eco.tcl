@@ -103,7 +103,15 @@ detailed_route -output_drc $report_dir/6_eco_drc.rpt -droute_end_iter 64 -verbos
 # Fill and reports
 # ----------------------------------------------------------------------------
 
-filler_placement {FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R DECAPx1_ASAP7_75t_R DECAPx2_ASAP7_75t_R DECAPx4_ASAP7_75t_R DECAPx6_ASAP7_75t_R DECAPx10_ASAP7_75t_R}
+# A gap is filled with cells of the threshold voltage beside it, so every
+# voltage's fillers are listed.
+set fillers {}
+foreach vt {R L SL} {
+    foreach cell {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
+        lappend fillers ${cell}_ASAP7_75t_$vt
+    }
+}
+filler_placement $fillers
 global_connect
 check_placement -verbose
 

@@ -26,12 +26,23 @@ detailed_route \
     -droute_end_iter 64 \
     -verbose 1
 
+# The routed database is saved before fill, so a failed fill loses no route
+write_db $build_dir/5_route_unfilled.odb
+
 # ----------------------------------------------------------------------------
 # Fill
 # ----------------------------------------------------------------------------
 
-# Filler cells carry only the rails, so they go in after routing
-filler_placement {FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R DECAPx1_ASAP7_75t_R DECAPx2_ASAP7_75t_R DECAPx4_ASAP7_75t_R DECAPx6_ASAP7_75t_R DECAPx10_ASAP7_75t_R}
+# Filler cells carry only the rails, so they go in after routing. A gap is
+# filled with cells of the threshold voltage beside it, so every voltage's
+# fillers are listed.
+set fillers {}
+foreach vt {R L SL} {
+    foreach cell {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
+        lappend fillers ${cell}_ASAP7_75t_$vt
+    }
+}
+filler_placement $fillers
 global_connect
 check_placement -verbose
 
