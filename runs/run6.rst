@@ -51,7 +51,25 @@ Gated core_clk flops           85%      97.5%    97.5%
 3 Sign-off
 ==========
 
-Detailed routing of this database is in progress at the time of this record.
-Its first try, on 14 threads, was killed by the machine's memory limit after
-48,779 violations in the first iteration, and the route was started again on
-10 threads. No sign-off has run on this run yet.
+Detailed routing was run three times on the same global-route database. The
+first try, on 14 threads, was killed by the machine's memory limit in its
+second iteration, at 45 GB. The second, on 10 threads and with a 24 GB swap
+file added to the machine, converged in four iterations, as below. Its fill
+then stopped on DPL-0050, because only RVT fillers were listed, and the
+routed database was lost, since it was written only after fill. The third run
+has every threshold voltage's fillers and writes the database before fill.
+
+========== ==========================
+Iteration  Violations at its end
+========== ==========================
+0          48,779
+1          about 15,700
+2          3,927
+3          1
+4          0
+========== ==========================
+
+The converged route has 969,619 um of wire and 1,536,000 vias. Its memory
+peaked at about 43 GB on 10 threads, and each of the first two iterations took
+about 30 to 40 minutes. No sign-off, GDS or ECO has run on this run at the
+time of this record.
