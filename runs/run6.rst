@@ -54,7 +54,7 @@ Gated core_clk flops           85%      97.5%    97.5%
 Detailed routing was run three times on the same global-route database. The
 first try, on 14 threads, was killed by the machine's memory limit in its
 second iteration, at 45 GB. The second, on 10 threads and with a 24 GB swap
-file added to the machine, converged in four iterations, as below. Its fill
+file added to the machine, converged in eight iterations, as below. Its fill
 then stopped on DPL-0050, because only RVT fillers were listed, and the
 routed database was lost, since it was written only after fill. The third run
 has every threshold voltage's fillers and writes the database before fill.
@@ -63,10 +63,13 @@ has every threshold voltage's fillers and writes the database before fill.
 Iteration  Violations at its end
 ========== ==========================
 0          48,779
-1          about 15,700
-2          3,927
-3          1
-4          0
+1          7,154
+2          5,284
+3          130
+4          13
+5          1
+6          1
+7          0
 ========== ==========================
 
 The converged route has 969,619 um of wire and 1,536,000 vias. Its memory
