@@ -54,6 +54,7 @@ Each figure names the run that made it. Runs are described in `runs/`.
 | Four-state reset simulation | no control output unknown after reset | passes: none unknown in 400 cycles | `scripts/xcheck.sh` on run6's netlist, e984084 | met |
 | Testbench | every run passes | 11 of 12 runs pass; `+test=models` fails on review L3 | `signoff --only bench`, c32e4c0 | open |
 | Models | each under five minutes | message model 131 s at four threads; pipeline model 474 s | 96be014 | open (pipeline model) |
+| Detailed route | no violations | 0 after eight iterations, 969,619 um of wire; the database was lost in fill and is being routed again | run6, 693ba96 | open |
 | Full sign-off | SIGNOFF PASS | not run yet on a routed database | | open |
 
 The cell count is about 2.5 times the plan's estimate because every held register
@@ -66,6 +67,9 @@ The project needs the installed `signoff` command, which is its sign-off; only
 SIGNOFF PASS is signed off. It also needs OpenROAD-flow-scripts with its ASAP7
 platform, OpenROAD, Yosys with read_slang, KLayout, Verilator, Icarus Verilog, Python 3
 with pytest, and rumur for the Murphi models.
+
+Detailed routing peaks at about 43 GB of memory on its 10 threads, so a machine
+with 48 GB needs some swap space for it.
 
 ## Use
 
