@@ -71,9 +71,9 @@ rule is always enabled. Rumur's liveness check was tried and did not finish with
 
 The sizes of the model and of the block are compared below.
 
-========================= ============ =========
+========================= ============ ==========
 Quantity                  Model        Block
-========================= ============ =========
+========================= ============ ==========
 Links                     2            3
 Flows per link            2            64
 SN space                  16           4096
@@ -82,8 +82,10 @@ Stale BA from distance    8            2048
 Whole row released from   4            256
 Release queue records     3            4
 Operations per run        3            no limit
-MARK total                1 or 2       0 to 256
-========================= ============ =========
+BA bitmap                 alternate    any
+MARK total                2            0 to 256
+MARK MPDUs sent           1 or 2       0 to total
+========================= ============ ==========
 
 The row and SN space keep the block's ratios, so all four BA cases (equal, inside
 the row, past the row, stale) are reached. Two flows on two links give both a
@@ -91,39 +93,55 @@ same-scoreboard collision with another flow and one across scoreboards. Three
 records are the fewest that let the near and far bypass act together. The run
 starts with 0, 1 or 2 records already queued in retry_mgr, so three operations
 also exhaust the credits. BA SSNs are drawn at distance 0, 1, 5 or 9 from the
-reference window start with nothing or alternate positions acknowledged. MARKs
-start at the window start or at its last row position, so they wrap the row.
-SETUP moves the window start by 6. The datapath sweep covers the values that the
-run does not draw.
+reference window start with alternate positions acknowledged (bitmap 0101). A
+MARK covers two MPDUs, one or both of them sent, and starts at the window start
+or at its last row position, so it wraps the row. SETUP moves the window start
+by 6. The datapath sweep covers the values that the run does not draw, among
+them the empty bitmap and MARKs with nothing sent or a total of one.
 
 3 Results
 =========
 
-Rumur 2025.02.02 was run on 15 threads. The state of the model is 477 bits. The
-full run and one run with each rule removed are listed below.
+Rumur 2025.02.02 was run on four threads of the 15-core build machine while
+other jobs shared it, so the times can vary by some tens of percent. The state of
+the model is 477 bits. The full run and one run with each rule removed are listed
+below. Every removed rule still gives its error.
 
 ====================== ============ ============ ======= ===========================
 Run                    States       Rules fired  Time    Result
 ====================== ============ ============ ======= ===========================
-recon_pipe.m           68,136,021   85,347,878   213 s   no error (218 s with build)
-PORT_RULE false        8,535        8,561        4 s     read meets write
-PORT_ANY_WRITE false   137,243      145,950      8 s     read meets write
-BYPASS_NEAR false      2,266,857    2,425,157    19 s    window start differs
-BYPASS_FAR false       15,220       15,440       1 s     window start differs
-MARK_FIRST false       1,485        1,485        2 s     BA overtakes a MARK
-CREDIT_RULE false      6,064,347    6,796,561    32 s    issue without a credit
-STALL_LIMIT 4          38,702,403   46,402,644   139 s   stall limit reached
+recon_pipe.m           15,661,555   19,317,218   49 s    no error (56 s with build)
+PORT_RULE false        133,443      138,034      1 s     read meets write
+PORT_ANY_WRITE false   111,656      114,694      1 s     read meets write
+BYPASS_NEAR false      530,420      582,803      2 s     window start differs
+BYPASS_FAR false       599,692      665,420      2 s     window start differs
+MARK_FIRST false       13,889       14,219       1 s     BA overtakes a MARK
+CREDIT_RULE false      455,032      494,531      1 s     issue without a credit
+STALL_LIMIT 4          5,824,779    6,818,056    17 s    stall limit reached
 ====================== ============ ============ ======= ===========================
 
-With the verifier pinned to four threads, the full run takes 474 s (485 s
-with build), over the five-minute limit of the models, and is not cut down
-yet. ``make model-recon`` stops it at 300 s, so that target fails until the
-model is cut down.
+A run with a rule removed stops at the first error that any thread finds, so its
+counts change from run to run, by up to 30% in a repeat of the runs above.
 
 The stall run shows that 5 cycles is the tight bound. In the longest wait found,
 a BA waits two cycles for a credit, one for its scoreboard port and two more while
 an END that arrived on its link reaches the MARK queue, whose MARK then goes
 first.
+
+Before the cut, the run also drew BAs with an empty bitmap and MARKs of one MPDU
+or with nothing sent. That run is compared with the cut one below, both on four
+threads. It took 474 s, over the five-minute limit of the models, at which
+``make model-recon`` stops the verifier. On 15 threads it had taken 213 s.
+
+=============== ============ ============ ======= ==========
+Run             States       Rules fired  Time    With build
+=============== ============ ============ ======= ==========
+before the cut  68,136,021   85,347,878   474 s   485 s
+after the cut   15,661,555   19,317,218   49 s    56 s
+=============== ============ ============ ======= ==========
+
+At the rate of the earlier run, 7 s for every million states, the cut run would
+take about 110 s.
 
 4 Not Modelled
 ==============
@@ -133,6 +151,10 @@ The model leaves out the items below.
 - The clearing of the scoreboards after reset, ``ready``, ``busy`` and the
   counters.
 - The third link. The round-robin of two links is checked, not of three.
+- BAs with an empty bitmap, and MARKs with nothing sent or with a total of one,
+  in the run. The sweep takes them through C2 to C4 with the row and window start
+  read from the scoreboard, but not from the bypass or behind a port or credit
+  wait. They were left out to bring the run under five minutes.
 - The MARK queue of four in trunc_unit, which is one entry here.
 - The order by stamps, which the RTL takes from the message model. This model
   keeps the earlier rule, a waiting MARK first and a BA held while an END of its

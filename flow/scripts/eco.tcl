@@ -66,6 +66,10 @@ proc net_signatures {} {
 
 remove_fillers
 set before [net_signatures]
+set masters [dict create]
+foreach inst [$block getInsts] {
+    dict set masters [$inst getName] [[$inst getMaster] getName]
+}
 global_route -start_incremental
 
 repair_design
@@ -73,7 +77,23 @@ repair_timing -setup -repair_tns 100 -max_passes 10
 unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_* */HB3xp67_ASAP7_75t_* */HB4xp67_ASAP7_75t_*}]
 repair_timing -hold -hold_margin 2 -max_buffer_percent 5
 repair_timing -setup -repair_tns 100 -max_passes 5
+
+# Cells that the repair left alone are locked while the new and resized
+# ones are legalised, so that only their nets lose wires
+set locked {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $masters $name]
+        && [dict get $masters $name] eq [[$inst getMaster] getName]} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
 detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+puts "ECO cells locked during legalisation: [llength $locked]"
 
 # A net whose pins changed or moved loses its wires, and is routed again
 set touched 0

@@ -19,8 +19,8 @@ const
   BOUND          : 7;
   HOLD           : 2;
   STALL_LIMIT    : 5;
-  BA_CHOICES     : FLOWS * 4 * 2;
-  END_CHOICES    : FLOWS * 2 * 4;
+  BA_CHOICES     : FLOWS * 4;
+  END_CHOICES    : FLOWS * 2 * 2;
 
   -- Each switch set false removes one rule, to reproduce its counterexample.
   -- PORT_ANY_WRITE false blocks a scoreboard only three cycles after its
@@ -566,9 +566,11 @@ end;
 -- ----------------------------------------------------------------------------
 
 -- BA SSNs are drawn relative to the reference window start (equal, inside the
--- row, past the row, stale), with nothing or alternate positions acknowledged.
--- MARKs start at the window start or at the last row position, so that they
--- wrap the row.
+-- row, past the row, stale), with alternate positions acknowledged. MARKs
+-- cover two MPDUs, one or both sent, and start at the window start or at the
+-- last row position, so that they wrap the row. The empty bitmap and MARKs
+-- with nothing sent or a total of one are left to the sweep, to keep the run
+-- under five minutes.
 function ba_offset(k: 0..3): sn_t;
 begin
   switch k
@@ -576,26 +578,6 @@ begin
     case 1: return 1;
     case 2: return ROW + 1;
     else    return STALE + 1;
-  end;
-end;
-
-function ba_bitmap(k: 0..1): bits_t;
-begin
-  return k = 0 ? none() : bits_of(5);
-end;
-
-function mark_total(k: 0..3): count_t;
-begin
-  return k < 2 ? 1 : 2;
-end;
-
-function mark_sent(k: 0..3): count_t;
-begin
-  switch k
-    case 0: return 0;
-    case 1: return 1;
-    case 2: return 1;
-    else    return 2;
   end;
 end;
 
@@ -622,8 +604,8 @@ begin
     f := k % FLOWS;
     record_in[l].valid := true;
     record_in[l].flow := f;
-    record_in[l].ssn := (ref_ws[l][f] + ba_offset((k / FLOWS) % 4)) % SN_SPACE;
-    record_in[l].bitmap := ba_bitmap(k / (FLOWS * 4));
+    record_in[l].ssn := (ref_ws[l][f] + ba_offset(k / FLOWS)) % SN_SPACE;
+    record_in[l].bitmap := bits_of(5);
     record_in[l].owed := owed;
   elsif is_end(c) then
     k := c - BA_CHOICES - 1;
@@ -631,8 +613,8 @@ begin
     event_in[l].valid := true;
     event_in[l].flow := f;
     event_in[l].ssn := (ref_ws[l][f] + ((k / FLOWS) % 2 = 0 ? 0 : ROW - 1)) % SN_SPACE;
-    event_in[l].total := mark_total(k / (FLOWS * 2));
-    event_in[l].sent := mark_sent(k / (FLOWS * 2));
+    event_in[l].total := MARK_MAX;
+    event_in[l].sent := 1 + k / (FLOWS * 2);
     fresh[l] := true;
   end;
 end;
