@@ -53,7 +53,7 @@ Each figure names the run that made it. Runs are described in `runs/`.
 | Retry interval | at most 4.0 core cycles | 4.000 | `+test=workload`, c32e4c0 | met |
 | Four-state reset simulation | no control output unknown after reset | passes: none unknown in 400 cycles | `scripts/xcheck.sh` on run6's netlist, e984084 | met |
 | Testbench | every run passes | 11 of 12 runs pass; `+test=models` fails on review L3 | `signoff --only bench`, c32e4c0 | open |
-| Models | each under five minutes | message model 131 s at four threads; pipeline model 474 s | 96be014 | open (pipeline model) |
+| Models | each under five minutes | message model 131 s, pipeline model 49 s (56 s with build), both at four threads | 96be014, f90e0ab | met |
 | Detailed route | no violations | 0 after eight iterations, 969,619 um of wire; the database was lost in fill and is being routed again | run6, 693ba96 | open |
 | Full sign-off | SIGNOFF PASS | not run yet on a routed database | | open |
 
