@@ -26,9 +26,12 @@ lnkN BlockAck beats   lnkN to core asynchronous FIFO, memory      8 x 65   4-bit
 lnkN cut commands     core to lnkN asynchronous FIFO, memory      4 x 16   3-bit Gray
                                    written on core_clk                     pointer each
                                                                            way
-lnkN reset handshake  both         four-phase request and         1 bit    six 1-bit
-                                   acknowledge, levels, and       each     levels
-                                   each side's reset level
+lnkN reset handshake  both         four-phase request and         1 bit    five 1-bit
+                                   acknowledge, levels, and the   each     levels
+                                   link reset level
+core reset at lnkN    core to lnkN reset synchronizer,            1 bit    release only
+                                   asynchronous assertion,
+                                   release after two edges
 core and ctl          both         synchronous, timed by STA,     none     none
                                    no synchronizer
 reset inputs          port to      reset synchronizer,            2 flops  release only
@@ -61,9 +64,13 @@ reset of the link side and one for a reset of the core side. The sequence, and w
 each side drops, is given in the pewaukee-rtwt Specification, section 4.4. The
 request and acknowledge are levels and are synchronized by two flops. A request
 stays high through its side's reset, so the handshake ends after the release
-whatever the length of the reset. Each side also receives the other side's reset
-as a level through two flops. It is used only to place both sides in a known
-handshake state while both resets are asserted.
+whatever the length of the reset. The core side receives the link reset as a level
+through two flops, and uses it only to place both sides in a known handshake state
+while both resets are asserted. The link side receives the core reset through a
+reset synchronizer, which asserts without a link clock edge and releases after two.
+It serves the same purpose, and the link side also holds its ports while it sees
+the core reset. A link clock that was stopped through a core reset therefore takes
+nothing on its first edges back, before the core request has passed its two flops.
 
 1.3 core_clk and ctl_clk
 ------------------------
@@ -84,7 +91,10 @@ clock, which is core_clk (1.25 ns) for every link, and ``set_false_path -hold``.
 The maximum delay covers the Gray pointer bits and the FIFO entry read, so pointer
 bits arrive within one core_clk period of each other and an entry is settled before
 its pointer is seen. The reset inputs drive only the asynchronous pins of their
-synchronizers, and the release is timed from the synchronizer onward.
+synchronizers, and the release is timed from the synchronizer onward. The core
+reset of each link_cdc comes from a core_clk register and clears both stages of the
+link side's reset synchronizer. Those clear pins get the same maximum delay of one
+core_clk period and no removal check.
 
 2 Synchronizer failure rate
 ===========================

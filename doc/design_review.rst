@@ -213,8 +213,7 @@ reading the RTL and by the first placement. They are listed with their state.
        it fails, because the first BlockAck releases SN 12 to 20 of the
        second A-MPDU. ``+test=models`` counterexample 5 now passes. Before
        the fix it released lnk6 flow 1 SN 3 onward against an empty list.
-       The run still fails, in counterexample 4 (L3). The pipeline model
-       still describes the earlier rule.
+       The pipeline model still describes the earlier rule.
    * - L2
      - The shared gate is closed while a link region is clocked. ba_recon grants
        a record combinationally, the crossing pops it, and ba_recon does not
@@ -224,15 +223,20 @@ reading the RTL and by the first placement. They are listed with their state.
        region's registered enable is set.
      - ``gating/ba_wake``
    * - L3
-     - A SETUP of link N is taken while link N's crossing handshake is still
-       open after a reset, and a BlockAck of the old flow is lost.
+     - lnk5_clk is stopped through a core reset, and a SETUP of lnk5 is taken
+       while the crossing handshake is still open. The first BlockAck after
+       the clock starts is lost, so SN 300 to 303 are later released as 44
+       to 47.
      - medium
-     - Open. The host must set up a link's flows again after a reset of that
-       link or of the core, once STATUS shows the handshake done. Holding a
-       SETUP in ba_recon while its link's handshake is busy was tried in
-       simulation and did not cure the case (SN 44 to 47 were still released
-       in place of 300 to 303), so the cause lies further back.
-     - message model counterexample 4
+     - Fixed. The link side saw the core reset and request only through
+       two-flop synchronizers, which kept their old values while the clock
+       was stopped, so lnk5_ba_ready was high on the first edges back and
+       took the BlockAck header that the handshake then dropped. The core
+       reset now reaches the link side through a reset synchronizer, which
+       asserts without a clock edge, and the link ports are held while it is
+       seen.
+     - ``models/counterexample_4``. With the two-flop synchronizer it fails,
+       releasing lnk5 flow 2 SN 44 in place of 300.
    * - L4
      - Counted from the cycle in which a record is complete, rather than from
        its grant, round-robin arbitration lets one BA wait so that it is written

@@ -458,8 +458,21 @@ and the shared region and keeps both clocked until request and acknowledge have
 fallen. The core side can then drop state and acknowledge even when both regions
 were gated off.
 
-The handshake states and the crossing pointers have no reset of their own. Each
-side also samples the other side's reset through two flops. While a side sees both
+The link side also holds its ports low while it sees the core reset. The core reset
+reaches it through a reset synchronizer, which asserts without a link clock edge and
+releases after two, so the link ports are low from the core reset on, also while the
+link clock is stopped. The core raises its request one core cycle after the reset
+reaches link_cdc, and the reset lasts at least two, so the request passes its two
+flops no later than the release and the ports stay low until the handshake ends.
+Only a request that the acknowledge of an earlier handshake held back until the last
+cycle of the reset can arrive one link edge after the release. With a two-flop
+synchronizer in its place, a link clock that was stopped through a core reset took
+an item on its first edges back, before the request arrived, and the handshake then
+dropped it.
+
+The handshake states and the crossing pointers have no reset of their own. The core
+side samples the link reset through two flops, and the link side takes the core
+reset from the synchronizer above. While a side sees both
 resets asserted, it holds its request raised, holds its answer in the drop step and
 clears its pointers. This is the state that the handshake itself reaches with both
 sides in reset, so a reset of one side alone still clears no pointer. When the

@@ -64,6 +64,7 @@ module link_cdc
   logic [1:0]     core_handshake_at_link;
   logic           core_request_at_link;
   logic           core_acknowledge_at_link;
+  logic           core_running_at_link;
   logic           core_reset_at_link;
   logic           link_both_reset;
   logic           link_clear;
@@ -106,13 +107,19 @@ module link_cdc
   assign core_request_at_link     = core_handshake_at_link[1];
   assign core_acknowledge_at_link = core_handshake_at_link[0];
 
-  sync_2ff #(
-    .WIDTH (1)
-  ) u_sync_core_reset (
-    .clk (clk_link),
-    .d   (!rst_core_n),
-    .q   (core_reset_at_link)
+  // A reset synchronizer, so that the core reset is seen without a link clock
+  // edge and the ports are held from then on. When clk_link was stopped
+  // through a core reset, the request shows here only on the second edge back,
+  // and an item taken before it would be dropped by the answer. The scan
+  // bypass is tied off, because test_mode does not reach this unit.
+  rst_sync u_sync_core_reset (
+    .clk         (clk_link),
+    .async_rst_n (rst_core_n),
+    .test_mode   (1'b0),
+    .rst_n       (core_running_at_link)
   );
+
+  assign core_reset_at_link = !core_running_at_link;
 
   // The handshake flops and pointers have no reset of their own. While both
   // sides are in reset, each side forces the state a handshake would reach
@@ -201,6 +208,7 @@ module link_cdc
                     || link_answer_state == ACKNOWLEDGE;
 
   assign link_hold = !rst_link_n
+                   || core_reset_at_link
                    || link_request_state != RUN
                    || link_answer_state != IDLE
                    || core_request_at_link;

@@ -190,6 +190,7 @@ foreach link {lnk6 lnk5 lnk2} {
     set first_stages [get_cells $cdc.u_sync_*.stage1*]
     set link_store [get_cells "$cdc.event_store* $cdc.beat_store*"]
     set core_store [get_cells $cdc.cut_store*]
+    set core_reset_stages [get_cells $cdc.u_sync_core_reset.stage*]
 
     # Gray pointers and handshake levels into the first synchronizer stages,
     # so a pointer arrives at most one code late. Every path into a first
@@ -197,6 +198,12 @@ foreach link {lnk6 lnk5 lnk2} {
     set_max_delay -ignore_clock_latency 1250 -to $first_stages
     # Same crossing: hold between unrelated clocks has no meaning
     set_false_path -hold -to $first_stages
+
+    # Core reset into the clear pins of both stages of the link side's reset
+    # synchronizer
+    set_max_delay -ignore_clock_latency 1250 -from [get_clocks core_clk] -to $core_reset_stages
+    # Same crossing: removal between unrelated clocks has no meaning
+    set_false_path -hold -from [get_clocks core_clk] -to $core_reset_stages
 
     # FIFO words read on the other side, written at least one pointer update
     # before the pointer that announces them arrives

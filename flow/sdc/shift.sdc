@@ -156,11 +156,17 @@ foreach link {lnk6 lnk5 lnk2} {
     set first_stages [get_cells $cdc.u_sync_*.stage1*]
     set link_store [get_cells "$cdc.event_store* $cdc.beat_store*"]
     set core_store [get_cells $cdc.cut_store*]
+    set core_reset_stages [get_cells $cdc.u_sync_core_reset.stage*]
 
     # Gray pointers and handshake levels into the first synchronizer stages
     set_max_delay -ignore_clock_latency 5000 -to $first_stages
     # Same crossing: its capture is not observed in shift
     set_false_path -hold -to $first_stages
+
+    # Core reset into the clear pins of the link side's reset synchronizer
+    set_max_delay -ignore_clock_latency 5000 -from [get_clocks core_clk] -to $core_reset_stages
+    # Same crossing: its clear is not observed in shift
+    set_false_path -hold -from [get_clocks core_clk] -to $core_reset_stages
 
     # FIFO words read on the other side
     set_max_delay -ignore_clock_latency 5000 -from $link_store -to [all_registers -clock core_clk]
