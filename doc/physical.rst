@@ -28,19 +28,19 @@ it is high, with a margin of 1.08 um (four rows) around the core. The core
 height is rounded to the row height (0.27 um) and the width to the site width
 (0.054 um).
 
-The figures of the outline of the frozen RTL are listed below.
+The figures of the outline of the frozen RTL (commit c1368b3) are listed below.
 
 ================================= ============== ==========================
 Figure                            Value          Source
 ================================= ============== ==========================
-Synthesized cells                 125,938        run6, synthesis statistics
-Synthesized cell area             15,190 um2     run6, floorplan log
+Synthesized cells                 125,445        run7, synthesis statistics
+Synthesized cell area             15,134 um2     run7, floorplan log
 Macro area (eight SRAMs)          6,805 um2      LEF sizes
 Growth to placement, g            1.13           run1
-Core area                         44,383 um2     240.678 x 184.410 um
-Die                               242.838 x      aspect 1.302
+Core area                         44,274 um2     240.084 x 184.410 um
+Die                               242.244 x      aspect 1.298
                                   186.570 um
-Placed utilization                54%            run6, placement summary
+Placed utilization                54%            run7, placement summary
 ================================= ============== ==========================
 
 1.2 Measured size

@@ -11,22 +11,22 @@ with eight SRAMs and four regional clock gates.
 
 ![Placement of run4, flops coloured by unit](runs/run4_place.png)
 
-The block is **not signed off**. The RTL is frozen (section below). run6 takes
-the frozen RTL through scan, the clock tree, routing, fill and GDS, and the
-whole sign-off has run once on it. The open items are listed in
+The block is **not signed off**. The RTL is frozen (section below). run7 takes
+the RTL of commit c1368b3 through scan, the clock tree, routing, fill and GDS,
+and the whole sign-off runs on its routed database. The open items are listed in
 `signoff/pending` and in the review table of `doc/design_review.rst`.
 
 ## RTL freeze
 
-The RTL is frozen as of commit e984084. After freeze an RTL change needs a reason
-from a report, a review finding or a failing test. At freeze the synthesized
-netlist has 125,938 cells with 15,190 um2 of standard-cell area, and the eight
-SRAMs take 6,805 um2. At 54% utilization and 1.3:1 this gives a core of
-240.678 x 184.410 um and a die of 242.838 x 186.570 um (run6). Two review
-findings stay open in the frozen RTL: L3 (a SETUP taken during a link's reset
-handshake loses a BlockAck of the old flow; the host must set up the link's
-flows again after a reset) and L4 (the 7-cycle bound counted from a record's
-completion rather than its grant).
+The RTL was frozen at commit e984084. After freeze an RTL change needs a reason
+from a report, a review finding or a failing test. One change has been made
+since, in commit c1368b3: the bench case `models/counterexample_4` failed on
+review finding L3, and link_cdc now holds the link ports from the first edge of
+a core reset. The synthesized netlist of that RTL has 125,445 cells with
+15,134 um2 of standard-cell area, and the eight SRAMs take 6,805 um2. At 54%
+utilization and 1.3:1 this gives a core of 240.084 x 184.410 um and a die of
+242.244 x 186.570 um (run7). Review finding L4 stays open in the frozen RTL
+(the 7-cycle bound counted from a record's completion rather than its grant).
 
 ## Targets and results
 
@@ -36,9 +36,9 @@ Each figure names the run that made it. Runs are described in `runs/`.
 |---|---|---|---|---|
 | Core clock | 800 MHz, setup at SS with 5% OCV | WNS -33.76 ps, TNS -113.8 ps after global route and repair | run6, 693ba96 | open |
 | Hold | SS and FF | WNS -28.61 ps at FF after global route and repair | run6, 693ba96 | open |
-| Placed instances | about 50,000 | 125,938 synthesized cells; 23,839 um2 placed | run6, e984084 | open (review L5) |
+| Placed instances | about 50,000 | 125,445 synthesized cells; 23,784 um2 placed | run7, c1368b3 | open (review L5) |
 | SRAMs | 8 | 8 | run6 | met |
-| Outline | 1.3:1, long side east-west | die 242.838 x 186.570 um, 1.302:1 | run6, e984084 | met |
+| Outline | 1.3:1, long side east-west | die 242.244 x 186.570 um, 1.298:1 | run7, c1368b3 | met |
 | Utilization | 54% | 54% after placement | run6 | met |
 | Global route overflow | none | 0 (M2 50%, M3 42%, M4 31%) | run6 | met |
 | core_clk insertion delay | 350 ps | 494.9 ps at SS, 353.4 ps at FF, after the tree | run6 | open |
@@ -52,7 +52,7 @@ Each figure names the run that made it. Runs are described in `runs/`.
 | BlockAck interval | at most 4.0 core cycles | 3.571 | `+test=workload`, c32e4c0 | met |
 | Retry interval | at most 4.0 core cycles | 4.000 | `+test=workload`, c32e4c0 | met |
 | Four-state reset simulation | no control output unknown after reset | passes: none unknown in 400 cycles | `scripts/xcheck.sh` on run6's netlist, e984084 | met |
-| Testbench | every run passes | 11 of 12 runs pass; `+test=models` fails on review L3 | `signoff --only bench`, c32e4c0 | open |
+| Testbench | every run passes | 12 of 12 runs pass in 3.56 s | `tb/run.sh`, c1368b3 | met |
 | Models | each under five minutes | message model 131 s, pipeline model 49 s (56 s with build), both at four threads | 96be014, f90e0ab | met |
 | Detailed route | no violations | 0 after eight iterations, 969,619 um of wire; the database was lost in fill and is being routed again | run6, 693ba96 | open |
 | Full sign-off | SIGNOFF PASS | not run yet on a routed database | | open |
