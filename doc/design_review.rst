@@ -448,3 +448,42 @@ The cases named above are listed below with what each one drives and checks.
    * - ``axil/counters_both_phases``
      - Every counter compared with the bench's own count, with the divider
        started in each of its two phases.
+
+5 Mutants
+=========
+
+The sign-off's mutant check draws 30 mutants over every module and 20 more in
+control logic. Nine cases were added for the eleven survivors of its first run,
+as listed below.
+
+================================== =================================================
+Case                               Survivor it answers
+================================== =================================================
+``retry/tsf_stamp``                pool word bit 33 stuck at 1
+``retry/mark_backpressure``        event store clear value stuck at 1 (lnk2)
+``recon/window_every_flow``        window start reset inverted
+``recon/link_rotation``            round-robin pointer update inverted
+``sched_quiet/duration_only``      stale test on the SP duration stuck at 0 (lnk2)
+``sched_quiet/same_element``       remembered element stuck at 0 (lnk2)
+``sched_quiet/tbtt_twice``         TBTT start condition inverted (lnk6)
+``sched_quiet/beacon_during_tbtt`` beacon interval start condition stuck at 1 (lnk2)
+``gating/long_idle``               none, the same fault on the shared region
+================================== =================================================
+
+With these cases the check catches 29 of 30 over all modules and 18 of 20 in
+control logic. Three mutants survive, as below.
+
+- The idle counter saturation of the lnk2 region stuck at 0 (clk_rst). The
+  lnk2 region's gate then reopens for GATE_HOLD cycles every 256 idle cycles.
+  No port handshake depends on that region's enable, so only power differs.
+  ``gating/long_idle`` catches the same fault on the shared region.
+- The event read pointer term of the lnk5 core_pointers_clear stuck at 1
+  (link_cdc). The three pointers are cleared by one signal and cross through
+  synchronizers of equal depth on one clock, so the term is redundant after
+  any reset.
+- The low half of the lnk5 MARK counter stuck below full (event_counter). A
+  case needs 65,536 MARKs on lnk5, about 410 us of simulated time, which was
+  written and caught the mutant but took 5.1 s on the RTL, more than the
+  other eleven runs together. Because the gate-level check repeats every run
+  from four starts on two netlists of 125,000 cells, the case is not in the
+  bench, and the counter's carry is not tested.

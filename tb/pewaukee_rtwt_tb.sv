@@ -2190,6 +2190,136 @@ module pewaukee_rtwt_tb;
     check_drained();
     check_counters();
     sb.end_case();
+
+    sb.begin_case("recon/window_every_flow");
+    recon_window_every_flow();
+    sb.end_case();
+
+    sb.begin_case("recon/link_rotation");
+    recon_link_rotation();
+    sb.end_case();
+  endtask
+
+  task automatic wait_setups(longint target, int limit_cycles = 20000);
+    logic [31:0] value;
+    longint      start;
+    start = core_cycles;
+    forever begin
+      reg_read(REG_SETUP_COUNT, value);
+      if (longint'(value) >= target)
+        return;
+      if (core_cycles - start > limit_cycles) begin
+        sb.error($sformatf("SETUP_COUNT %0d, waiting for %0d", value, target));
+        return;
+      end
+      wait_core(20);
+    end
+  endtask
+
+  // Every flow of every link is set up far from SN 0, and its first A-MPDU
+  // is answered with its second MPDU unacknowledged
+  task automatic recon_window_every_flow();
+    int sn[LINKS][FLOWS];
+    for (int link = 0; link < LINKS; link++)
+      for (int flow = 0; flow < FLOWS; flow++) begin
+        sn[link][flow]      = 1024 + 16 * flow + 5 * link;
+        next_sn[link][flow] = sn[link][flow];
+        desc_queue.push_back(desc_flow_setup(link, flow, sn[link][flow]));
+      end
+    wait_desc_done();
+    wait_setups(sb.global_low[SETUP_COUNT]);
+
+    for (int link = 0; link < LINKS; link++)
+      for (int flow = 0; flow < FLOWS; flow++) begin
+        queue_ampdu(link, flow, sn[link][flow], take_tag(link), ppdu_for_limit(link, 500000),
+                    even_offsets(3, 100, 10), 3, 1);
+        next_sn[link][flow] = (sn[link][flow] + 3) % 4096;
+      end
+    for (int link = 0; link < LINKS; link++) begin
+      wait_mpdu_done(link);
+      for (int flow = 0; flow < FLOWS; flow++)
+        queue_blockack(link, flow, sn[link][flow], 256'b101);
+    end
+    drain();
+    check_drained();
+    check_counters();
+  endtask
+
+  // The pipeline stops on a full retry pool with only lnk2 issuing. A
+  // BlockAck then waits on lnk6 and on lnk5, and lnk2 still has MARKs queued.
+  // As the credits come back one at a time, the arbiter must go on after lnk2
+  // with lnk6, then lnk5, then lnk2.
+  task automatic recon_link_rotation();
+    int          sn[LINKS];
+    logic [31:0] before_lnk6;
+    logic [31:0] before_lnk5;
+    logic [31:0] base_lnk6;
+    logic [31:0] base_lnk5;
+    logic [31:0] base_lnk2;
+    logic [31:0] done_lnk6;
+    logic [31:0] done_lnk5;
+    logic [31:0] done_lnk2;
+    longint      start;
+
+    // lnk6 is set up last, so that the link held at the idle SETUP port
+    // differs from the link that the arbiter serves last
+    for (int link = LINKS - 1; link >= 0; link--)
+      setup_flow(link, 56, 200 + link);
+    wait_core(40);
+    for (int link = 0; link < LINKS; link++) begin
+      sn[link] = next_sn[link][56];
+      mark_ampdu(link, 56, 8, 8);
+    end
+    drain(100);
+
+    // Pipeline stopped by lnk2 alone
+    retry_ready_mode = 0;
+    for (int index = 0; index < 11; index++)
+      mark_ampdu(2, 57 + index % 6, 48, 0);
+    wait_core(300);
+    reg_read(link_counter_reg(0, BA_COUNT), before_lnk6);
+    reg_read(link_counter_reg(1, BA_COUNT), before_lnk5);
+
+    for (int link = 0; link < LINKS; link++)
+      queue_blockack(link, 56, sn[link], '0);
+    for (int link = 0; link < LINKS; link++)
+      wait_ba_done(link);
+    wait_core(200);
+    reg_read(link_counter_reg(0, BA_COUNT), base_lnk6);
+    reg_read(link_counter_reg(1, BA_COUNT), base_lnk5);
+    reg_read(link_counter_reg(2, MARK_COUNT), base_lnk2);
+    if (base_lnk6 != before_lnk6 || base_lnk5 != before_lnk5)
+      sb.error("BlockAck taken while the pipeline stood still, so the order shows nothing");
+    if (longint'(base_lnk2) >= sb.link_low[2][MARK_COUNT])
+      sb.error("no lnk2 MARK waiting at the stall, so the order shows nothing");
+
+    // Counters are read in the reverse of the expected order. A later read
+    // that shows no progress then proves that the earlier one was served first.
+    retry_ready_mode = 1;
+    start = core_cycles;
+    forever begin
+      reg_read(link_counter_reg(2, MARK_COUNT), done_lnk2);
+      reg_read(link_counter_reg(1, BA_COUNT), done_lnk5);
+      reg_read(link_counter_reg(0, BA_COUNT), done_lnk6);
+      if (done_lnk2 != base_lnk2 && (done_lnk5 == base_lnk5 || done_lnk6 == base_lnk6)) begin
+        sb.error("lnk2 served before lnk6 and lnk5 after it was served last");
+        break;
+      end
+      if (done_lnk5 != base_lnk5 && done_lnk6 == base_lnk6) begin
+        sb.error("lnk5 served before lnk6 after lnk2 was served last");
+        break;
+      end
+      if (done_lnk2 != base_lnk2)
+        break;
+      if (core_cycles - start > 5000) begin
+        sb.error($sformatf("BA_COUNT lnk6 %0d lnk5 %0d and lnk2 MARK_COUNT %0d unchanged after the stall",
+                           done_lnk6, done_lnk5, done_lnk2));
+        break;
+      end
+    end
+    drain();
+    check_drained();
+    check_counters();
   endtask
 
   // The BlockAck of an A-MPDU starts in the link cycle after its END is taken
@@ -2355,6 +2485,73 @@ module pewaukee_rtwt_tb;
     sb.begin_case("retry/stall_next_ampdu");
     retry_stall_next_ampdu();
     sb.end_case();
+
+    sb.begin_case("retry/mark_backpressure");
+    retry_mark_backpressure();
+    sb.end_case();
+
+    sb.begin_case("retry/tsf_stamp");
+    retry_tsf_stamp();
+    sb.end_case();
+  endtask
+
+  // The pipeline is stopped as in stall_mark_order, and every link then sends
+  // short A-MPDUs back to back. The MARK queue fills, the next END waits in
+  // the crossing, and the events behind it wait in the crossing and at the
+  // port until the retry port opens.
+  task automatic retry_mark_backpressure();
+    int_queue_t offsets;
+    retry_ready_mode = 0;
+    for (int index = 0; index < 10; index++)
+      mark_ampdu(1 + index % 2, 50 + index, 48, 0);
+    wait_core(300);
+
+    for (int link = 0; link < LINKS; link++)
+      for (int index = 0; index < 8; index++) begin
+        int flow;
+        flow    = 36 + index;
+        offsets = '{100 + 4 * index, 200 + 4 * index};
+        queue_ampdu(link, flow, next_sn[link][flow], take_tag(link), ppdu_for_limit(link, 150),
+                    offsets, 1, 1);
+        next_sn[link][flow] = (next_sn[link][flow] + 2) % 4096;
+      end
+    wait_core(600);
+    for (int link = 0; link < LINKS; link++)
+      if (channel[link].mpdu_queue.size() == 0 && !link_mpdu_valid(link))
+        sb.error($sformatf("%s took every event with the pipeline stopped", link_name(link)));
+
+    retry_ready_mode = 1;
+    drain();
+    check_drained();
+    check_counters();
+  endtask
+
+  // A TSF that stands still gives every descriptor the same stamp, exactly
+  task automatic retry_tsf_stamp();
+    logic [31:0] stamp[LINKS];
+    logic [31:0] value;
+    set_prescale(65535);
+    for (int link = 0; link < LINKS; link++) begin
+      stamp[link] = 32'hA5C3_0F00 + 32'h0111_0010 * link;
+      tsf_load(link, {32'h0000_0007, stamp[link]});
+      reg_expect(link_reg(link, REG_TSF_LO), stamp[link], "TSF_LO after load");
+      sb.stamp_exact[link] = 1;
+      sb.stamp_value[link] = stamp[link];
+    end
+    for (int link = 0; link < LINKS; link++)
+      mark_ampdu(link, 47, 12, 4);
+    drain();
+    check_drained();
+
+    for (int link = 0; link < LINKS; link++) begin
+      sb.stamp_exact[link] = 0;
+      reg_read(link_reg(link, REG_TSF_LO), value);
+      if (value != stamp[link])
+        sb.error($sformatf("%s TSF moved from %h to %h, so the stamps show nothing",
+                           link_name(link), stamp[link], value));
+    end
+    set_prescale(2);
+    check_counters();
   endtask
 
   // While every list is non-empty the port serves them in increasing index,
@@ -2665,6 +2862,95 @@ module pewaukee_rtwt_tb;
     wait_core(400);
     quiet_check_now(2);
     sb.end_case();
+
+    sched_quiet_updates();
+  endtask
+
+  // Two writes back to back, the second delayed by a number of ctl_clk cycles
+  task automatic reg_write_pair(logic [11:0] first_address, logic [31:0] first_data,
+                                logic [11:0] second_address, logic [31:0] second_data, int gap);
+    logic [1:0] response;
+    reg_write(first_address, first_data);
+    register_model_write(second_address, second_data, 4'hF);
+    axil_write(second_address, second_data, 4'hF, response, gap, gap);
+    if (response != RESP_OKAY)
+      sb.error($sformatf("write of %h at %h answered %0d", second_data, second_address, response));
+  endtask
+
+  // One SP about 210 beacons of 1 TU ahead on every link. Each step moves the
+  // next TBTT about 5,000 us ahead first, so that no TBTT passes while its
+  // element is checked.
+  task automatic sched_quiet_updates();
+    logic [31:0] start[LINKS];
+    longint      delivered;
+    int          beacon;
+
+    send_desc(desc_sched_enable(0, 6, 0));
+    send_desc(desc_sched_enable(2, 9, 0));
+    sb.quiet_check[1] = 1;
+    for (int link = 0; link < LINKS; link++) begin
+      start[link] = tsf_now(link) + 215000;
+      reg_write(link_reg(link, REG_BEACON_INT), 1);
+      reg_write(link_reg(link, REG_NEXT_TBTT), tsf_now(link) + 5000);
+      schedule_entry(link, 12, start[link], 0, 500);
+    end
+    wait_core(400);
+
+    // SP duration alone
+    sb.begin_case("sched_quiet/duration_only");
+    for (int link = 0; link < LINKS; link++) begin
+      reg_write(link_reg(link, REG_NEXT_TBTT), tsf_now(link) + 5000);
+      wait_core(100);
+      quiet_check_now(link);
+      schedule_entry(link, 12, start[link], 0, 2500);
+      wait_core(400);
+      quiet_check_now(link);
+    end
+    sb.end_case();
+
+    // An SP interval that is no multiple of the beacon interval leaves the
+    // element as it was
+    sb.begin_case("sched_quiet/same_element");
+    for (int link = 0; link < LINKS; link++) begin
+      reg_write(link_reg(link, REG_NEXT_TBTT), tsf_now(link) + 5000);
+      wait_core(400);
+      quiet_check_now(link);
+      delivered = sb.quiet_delivered[link];
+      schedule_entry(link, 12, start[link], 3000, 2500);
+      wait_core(400);
+      if (sb.quiet_delivered[link] != delivered)
+        sb.error($sformatf("%s quiet element offered %0d more time(s) with its value unchanged",
+                           link_name(link), sb.quiet_delivered[link] - delivered));
+      quiet_check_now(link);
+    end
+    sb.end_case();
+
+    // A second NEXT_TBTT while the element of the first is being computed
+    sb.begin_case("sched_quiet/tbtt_twice");
+    for (int link = 0; link < LINKS; link++)
+      for (int gap = 0; gap < 6; gap++) begin
+        logic [31:0] first;
+        first = tsf_now(link) + 5000;
+        reg_write_pair(link_reg(link, REG_NEXT_TBTT), first,
+                       link_reg(link, REG_NEXT_TBTT), first + 2500, gap);
+        wait_core(400);
+        quiet_check_now(link);
+      end
+    sb.end_case();
+
+    // BEACON_INT changed while the element of a new TBTT is being computed
+    sb.begin_case("sched_quiet/beacon_during_tbtt");
+    for (int link = 0; link < LINKS; link++) begin
+      beacon = 1;
+      for (int gap = 0; gap < 6; gap++) begin
+        beacon = 3 - beacon;
+        reg_write_pair(link_reg(link, REG_NEXT_TBTT), tsf_now(link) + 5000,
+                       link_reg(link, REG_BEACON_INT), beacon, gap);
+        wait_core(400);
+        quiet_check_now(link);
+      end
+    end
+    sb.end_case();
   endtask
 
   task automatic sched_quiet_no_element();
@@ -2794,6 +3080,10 @@ module pewaukee_rtwt_tb;
     check_drained();
     sb.end_case();
 
+    sb.begin_case("gating/long_idle");
+    gating_long_idle();
+    sb.end_case();
+
     sb.begin_case("gating/quiet_stall");
     gating_quiet_stall();
     sb.end_case();
@@ -2815,6 +3105,28 @@ module pewaukee_rtwt_tb;
     check_drained();
     check_counters();
     sb.end_case();
+  endtask
+
+  // With no wake source the shared gate stays closed, also after more idle
+  // cycles than an 8-bit count holds, and a descriptor still wakes it
+  task automatic gating_long_idle();
+    int     opened;
+    longint accepted;
+    wait_core(100);
+    opened = 0;
+    repeat (700) begin
+      @(negedge core_clk);
+      if (desc_tready)
+        opened++;
+    end
+    if (opened != 0)
+      sb.error($sformatf("desc_tready high in %0d of 700 idle cycles after the gates closed", opened));
+    accepted = desc_accepted;
+    desc_queue.push_back(desc_flow_setup(1, 60, 77));
+    wait_desc_done();
+    wait_core(4);
+    if (desc_accepted != accepted + 1)
+      sb.error($sformatf("descriptor after the long idle taken %0d times", desc_accepted - accepted));
   endtask
 
   task automatic gating_quiet_stall();

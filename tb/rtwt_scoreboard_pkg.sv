@@ -138,6 +138,10 @@ package rtwt_scoreboard_pkg;
     bit           retry_logging = 0;
     int           retry_log[$];
 
+    // A TSF known to stand still gives the exact stamp of every descriptor
+    bit           stamp_exact[LINK_SLOTS];
+    logic [31:0]  stamp_value[LINK_SLOTS];
+
     // Open A-MPDU and cut commands
     bit          ampdu_open[LINK_SLOTS];
     int          ampdu_id[LINK_SLOTS];
@@ -204,6 +208,8 @@ package rtwt_scoreboard_pkg;
         tsf_time_lo[link]    = 0.0;
         tsf_time_hi[link]    = 0.0;
         quiet_check[link]    = 0;
+        stamp_exact[link]    = 0;
+        stamp_value[link]    = '0;
         for (int entry = 0; entry < FLOWS; entry++) begin
           wake[link][entry]     = '0;
           interval[link][entry] = '0;
@@ -740,6 +746,9 @@ package rtwt_scoreboard_pkg;
           error($sformatf("retry descriptor %s flow %0d SN %0d stamped TSF %0d, expected %0d to %0d",
                           link_name(link), flow, sn, data[63:32], low, high));
       end
+      if (stamp_exact[link] && data[63:32] != stamp_value[link])
+        error($sformatf("retry descriptor %s flow %0d SN %0d stamped TSF %h, the TSF stood at %h",
+                        link_name(link), flow, sn, data[63:32], stamp_value[link]));
       if (retry_logging)
         retry_log.push_back(link * FLOWS + flow);
     endfunction
