@@ -52,7 +52,9 @@ Each figure names the run that made it. Runs are described in `runs/`.
 | BlockAck interval | at most 4.0 core cycles | 3.571 | `+test=workload`, c32e4c0 | met |
 | Retry interval | at most 4.0 core cycles | 4.000 | `+test=workload`, c32e4c0 | met |
 | Four-state reset simulation | no control output unknown after reset | passes: none unknown in 400 cycles | `scripts/xcheck.sh` on run6's netlist, e984084 | met |
-| Testbench | every run passes | 12 of 12 runs pass in 3.56 s | `tb/run.sh`, c1368b3 | met |
+| Testbench | every run passes | 12 of 12 runs pass | `signoff --only lock,design,bench,mutants,coverage`, d49e202 | met |
+| Mutants | 26 of 30 over all modules, 14 of 20 in control logic | 29 of 30 and 18 of 20; three survivors listed in the review table | same run, d49e202 | met |
+| Coverage | 90% of lines and branches | passes | same run, d49e202 | met |
 | Models | each under five minutes | message model 131 s, pipeline model 49 s (56 s with build), both at four threads | 96be014, f90e0ab | met |
 | Detailed route | no violations | 0 after eight iterations, 969,619 um of wire; the database was lost in fill and is being routed again | run6, 693ba96 | open |
 | Full sign-off | SIGNOFF PASS | not run yet on a routed database | | open |
