@@ -219,8 +219,8 @@ views: $(FLOW_BUILD)/views/pewaukee_rtwt_fast.lib
 
 $(FLOW_BUILD)/views/pewaukee_rtwt_slow.lib: $(FLOW_BUILD)/final.odb flow/scripts/views.tcl
 	@mkdir -p $(LOGS) $(FLOW_BUILD)/views
-	VIEW_CORNER=slow $(OPENROAD) -no_init -exit -log $(LOGS)/6_views_slow.log flow/scripts/views.tcl
+	FLOW_CORNER=slow VIEW_CORNER=slow $(OPENROAD) -no_init -exit -log $(LOGS)/6_views_slow.log flow/scripts/views.tcl
 	cp flow/sdc/func.sdc flow/sdc/shift.sdc $(FLOW_BUILD)/views/
 
 $(FLOW_BUILD)/views/pewaukee_rtwt_fast.lib: $(FLOW_BUILD)/views/pewaukee_rtwt_slow.lib
-	VIEW_CORNER=fast $(OPENROAD) -no_init -exit -log $(LOGS)/6_views_fast.log flow/scripts/views.tcl
+	FLOW_CORNER=fast VIEW_CORNER=fast $(OPENROAD) -no_init -exit -log $(LOGS)/6_views_fast.log flow/scripts/views.tcl

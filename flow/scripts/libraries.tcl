@@ -20,9 +20,14 @@ suppress_message STA 1212
 suppress_message STA 1140
 
 # The slow corner reads first, so it sets the session's units (ps, fF).
-define_corners slow fast
+# FLOW_CORNER loads one corner alone, for the timing views.
+set corner_tags {slow SS fast FF}
+if {[info exists ::env(FLOW_CORNER)]} {
+    set corner_tags [list $::env(FLOW_CORNER) [dict get $corner_tags $::env(FLOW_CORNER)]]
+}
+define_corners {*}[dict keys $corner_tags]
 
-foreach {corner tag} {slow SS fast FF} {
+foreach {corner tag} $corner_tags {
     foreach vt {LVT RVT SLVT} {
         read_liberty -corner $corner $lib_dir/asap7sc7p5t_AO_${vt}_${tag}_nldm_211120.lib.gz
         read_liberty -corner $corner $lib_dir/asap7sc7p5t_INVBUF_${vt}_${tag}_nldm_220122.lib.gz

@@ -34,12 +34,21 @@ insert_buffer -net [$test_mode_net getName] -buffer_cell BUFx2_ASAP7_75t_L \
 # Repair
 # ----------------------------------------------------------------------------
 
+# Synthesis leaves one tie cell for each constant, and run7's TIELO drove 78
+# pins across the die with a slew of 2.7 ns. Each load gets its own.
+repair_tie_fanout [lindex [get_lib_pins */TIELOx1_ASAP7_75t_L/L] 0]
+repair_tie_fanout [lindex [get_lib_pins */TIEHIx1_ASAP7_75t_L/H] 0]
+
 # Both corners are loaded. Setup is repaired at the slow corner here, and
 # hold waits for the clock tree.
 # A fanout limit makes repair build trees for scan_en and the resets. With
 # slew alone it chained about 30 buffers through scan_en's 18,000 loads.
+# Repair skips a net under case analysis, so test_mode is released for it.
+# In run7 the test_mode net and the ctl_clk mux select reached 1.3 ns.
 set_max_fanout 24 [current_design]
+unset_case_analysis [get_ports test_mode]
 repair_design
+set_case_analysis 0 [get_ports test_mode]
 repair_timing -setup -repair_tns 100 -max_passes 10
 
 # ----------------------------------------------------------------------------

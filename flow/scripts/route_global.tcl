@@ -30,11 +30,14 @@ global_route -guide_file $build_dir/5_route.guide \
 # Repair
 # ----------------------------------------------------------------------------
 
+# Extracted after detailed routing, run7 was 23 ps worse in setup than this
+# estimate, 4 ps worse in hold, and 150 logic pins were over the 320 ps slew
+# limit, so repair here keeps margins of that size.
 estimate_parasitics -global_routing
-repair_design
-repair_timing -setup -repair_tns 100 -max_passes 5
+repair_design -slew_margin 20 -cap_margin 20
+repair_timing -setup -setup_margin 25 -repair_tns 100 -max_passes 5
 unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_* */HB3xp67_ASAP7_75t_* */HB4xp67_ASAP7_75t_*}]
-repair_timing -hold -hold_margin 5 -max_buffer_percent 20
+repair_timing -hold -hold_margin 10 -max_buffer_percent 20
 
 # Repair moved and added cells, so they are legalized and their nets routed again
 detailed_placement

@@ -13,8 +13,12 @@ read_db $build_dir/final.odb
 set die  [[ord::get_db_block] getDieArea]
 set area [list 0 0 [ord::dbu_to_microns [$die xMax]] [ord::dbu_to_microns [$die yMax]]]
 
-# Whole block, every layer
+# Whole block with its signal wires. The M8 and M9 straps would cover the
+# rest, so the supply nets are left out.
 gui::set_display_controls "*" visible true
+gui::set_display_controls "Nets/Power" visible false
+gui::set_display_controls "Nets/Ground" visible false
+gui::set_display_controls "Instances/Physical/*" visible false
 save_image -area $area -width 1400 $report_dir/6_final.png
 
 # Clock nets alone over the cells, to show the trees by region

@@ -22,9 +22,9 @@ write_spef $view_dir/pewaukee_rtwt_$corner.spef
 read_spef -corner $corner $view_dir/pewaukee_rtwt_$corner.spef
 
 # A timing view written with both corners loaded takes the slow corner's
-# clock-to-output at the fast one, which would hide hold at the top. The
-# session loads both, so the view is written for its own corner only.
-write_timing_model -corner $corner -library_name pewaukee_rtwt_$corner $view_dir/pewaukee_rtwt_$corner.lib
+# clock-to-output at the fast one, which would hide hold at the top, so the
+# session loads its own corner alone (FLOW_CORNER).
+write_timing_model -scene $corner -library_name pewaukee_rtwt_$corner $view_dir/pewaukee_rtwt_$corner.lib
 
 if {$corner eq "slow"} {
     write_abstract_lef -bloat_occupied_layers $view_dir/pewaukee_rtwt.lef
