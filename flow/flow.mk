@@ -44,7 +44,7 @@ $(eval $(call content_stamp,tree,$(FLOW_BUILD)/3_place.odb flow/scripts/cts.tcl 
 $(eval $(call content_stamp,cts,$(FLOW_BUILD)/4_tree.odb flow/scripts/cts_repair.tcl $(FLOW_SCRIPTS) $(SDC_FILES)))
 $(eval $(call content_stamp,groute,$(FLOW_BUILD)/4_cts.odb flow/scripts/route_global.tcl $(FLOW_SCRIPTS) $(SDC_FILES)))
 $(eval $(call content_stamp,route,$(FLOW_BUILD)/5_global.odb flow/scripts/route_detail.tcl $(FLOW_SCRIPTS)))
-$(eval $(call content_stamp,eco,$(FLOW_BUILD)/5_route.odb flow/scripts/eco.tcl $(FLOW_SCRIPTS) $(SDC_FILES)))
+$(eval $(call content_stamp,eco,$(FLOW_BUILD)/5_route.odb flow/scripts/eco.tcl flow/scripts/eco_apply.tcl $(FLOW_SCRIPTS) $(SDC_FILES)))
 $(eval $(call content_stamp,gds,$(FLOW_BUILD)/final.def))
 
 .PHONY: FORCE
@@ -156,14 +156,16 @@ $(FLOW_BUILD)/5_route.odb: $(STAMPS)/route.sha256
 	@mkdir -p $(LOGS)
 	$(OPENROAD) -no_init -exit -log $(LOGS)/5_route.log flow/scripts/route_detail.tcl
 
-# The last timing misses are repaired on the routed database. The DEF and the
-# netlist are written with the final database. ECO=0 takes the routed
-# database as it is.
+# The last timing misses are repaired on the routed database by threshold
+# voltage swaps, which need no new wires. eco.tcl finds them and eco_apply.tcl
+# writes the final database, DEF and netlist from the routed one. ECO=0 takes
+# the routed database as it is.
 ECO ?= 1
 ifeq ($(ECO),1)
 $(FLOW_BUILD)/final.odb: $(STAMPS)/eco.sha256
 	@mkdir -p $(LOGS)
 	$(OPENROAD) -no_init -exit -log $(LOGS)/6_eco.log flow/scripts/eco.tcl
+	$(OPENROAD) -no_init -exit -log $(LOGS)/6_eco_apply.log flow/scripts/eco_apply.tcl
 else
 $(FLOW_BUILD)/final.odb: $(FLOW_BUILD)/5_route.odb flow/scripts/final.tcl
 	@mkdir -p $(LOGS)

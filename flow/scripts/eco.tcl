@@ -1,6 +1,6 @@
 # ----------------------------------------------------------------------------
 # eco.tcl
-# Timing repair on the routed database
+# Threshold-voltage ECO on the routed database
 # ----------------------------------------------------------------------------
 
 set build_dir  $::env(FLOW_BUILD)
@@ -15,10 +15,7 @@ read_constraints
 set_propagated_clock [all_clocks]
 
 set block [ord::get_db_block]
-
-# Routing runs alone on the machine. At 14 threads the full route peaked
-# at 42 GB of the 47, so the ECO route takes 10.
-set_thread_count 10
+set_thread_count 8
 
 # ----------------------------------------------------------------------------
 # Parasitics
@@ -33,126 +30,198 @@ proc extract_both {name} {
     read_spef -corner fast $spef
 }
 
+proc report_slack {name} {
+    sta::redirect_file_begin $::report_dir/$name.rpt
+    report_worst_slack -max
+    report_tns -max
+    report_worst_slack -min
+    report_tns -min
+    report_design_area
+    sta::redirect_file_end
+}
+
+set route_masters [dict create]
+foreach inst [$block getInsts] {
+    dict set route_masters [$inst getName] [[$inst getMaster] getName]
+}
+
 define_process_corner -ext_model_index 0 X
 extract_both 6_eco_before
-
-sta::redirect_file_begin $report_dir/6_eco_before.rpt
-report_worst_slack -max
-report_tns -max
-report_worst_slack -min
-report_tns -min
-sta::redirect_file_end
+report_slack 6_eco_before
 
 # ----------------------------------------------------------------------------
-# Repair
+# Threshold-voltage swaps
 # ----------------------------------------------------------------------------
 
-# The pins and positions of every signal net, to find the nets that the
-# repair touches
-proc net_signatures {} {
-    set signatures [dict create]
-    foreach net [[ord::get_db_block] getNets] {
-        if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
-            continue
+# The cells of every threshold voltage share one layout of pins and outline,
+# so a swap leaves every wire valid and the database needs no new routing.
+# An ECO that buffered the hold paths and routed again made the router start
+# over on every net (2,050,272 markers at 30% of its first pass), so repair
+# here changes masters only.
+proc slower_master {name} {
+    if {[regsub {_ASAP7_75t_SL$} $name {_ASAP7_75t_L} slower]} {
+        return $slower
+    }
+    if {[regsub {_ASAP7_75t_L$} $name {_ASAP7_75t_R} slower]} {
+        return $slower
+    }
+    return ""
+}
+
+proc faster_master {name} {
+    if {[regsub {_ASAP7_75t_R$} $name {_ASAP7_75t_L} faster]} {
+        return $faster
+    }
+    if {[regsub {_ASAP7_75t_L$} $name {_ASAP7_75t_SL} faster]} {
+        return $faster
+    }
+    return ""
+}
+
+# On each failing setup path, every cell of the data path, the launching
+# register too, is made one threshold voltage faster
+proc setup_swap_pass {} {
+    set paths {}
+    foreach path_end [find_timing_paths -path_delay max -corner slow -group_path_count 1000 \
+                          -endpoint_path_count 1 -slack_max 0] {
+        set drivers {}
+        foreach pin [[$path_end path] pins] {
+            if {![$pin is_top_level_port] && [$pin is_driver]} {
+                lappend drivers $pin
+            }
         }
-        set pins {}
-        foreach iterm [$net getITerms] {
-            lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]@[[$iterm getInst] getLocation]"
+        lappend paths $drivers
+    }
+
+    set swaps [dict create]
+    foreach drivers $paths {
+        foreach pin $drivers {
+            set inst [$pin instance]
+            set master [[[sta::sta_to_db_inst $inst] getMaster] getName]
+            set faster [faster_master $master]
+            if {$faster ne "" && ![dict exists $swaps [get_full_name $inst]]} {
+                dict set swaps [get_full_name $inst] [list $inst $faster]
+            }
+            if {[regexp {^(SDF|DFF|ASYNC_DFF|DHL|DLL|ICG)} $master]} {
+                break
+            }
         }
-        dict set signatures [$net getName] [lsort $pins]
     }
-    return $signatures
+
+    dict for {name swap} $swaps {
+        replace_cell [lindex $swap 0] [lindex [get_lib_cells */[lindex $swap 1]] 0]
+    }
+    return [dict size $swaps]
 }
 
-remove_fillers
-set before [net_signatures]
-set masters [dict create]
-foreach inst [$block getInsts] {
-    dict set masters [$inst getName] [[$inst getMaster] getName]
-}
-global_route -start_incremental
-
-repair_design
-repair_timing -setup -repair_tns 100 -max_passes 10
-unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_* */HB3xp67_ASAP7_75t_* */HB4xp67_ASAP7_75t_*}]
-repair_timing -hold -hold_margin 2 -max_buffer_percent 5
-repair_timing -setup -repair_tns 100 -max_passes 5
-
-# Cells that the repair left alone are locked while the new and resized
-# ones are legalised, so that only their nets lose wires
-set locked {}
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $masters $name]
-        && [dict get $masters $name] eq [[$inst getMaster] getName]} {
-        $inst setPlacementStatus LOCKED
-        lappend locked $inst
-    }
-}
-detailed_placement
-foreach inst $locked {
-    $inst setPlacementStatus PLACED
-}
-puts "ECO cells locked during legalisation: [llength $locked]"
-
-# A net whose pins changed or moved loses its wires, and is routed again
-set touched 0
-foreach net [$block getNets] {
-    set name [$net getName]
-    if {![dict exists $before $name]} {
-        continue
-    }
-    set pins {}
-    foreach iterm [$net getITerms] {
-        lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]@[[$iterm getInst] getLocation]"
-    }
-    if {[lsort $pins] ne [dict get $before $name]} {
-        set wire [$net getWire]
-        if {$wire ne "NULL"} {
-            odb::dbWire_destroy $wire
+# On each hold path, the cell nearest the endpoint whose output keeps the
+# margin of setup slack is made slower
+proc hold_swap_pass {setup_margin} {
+    # The paths found belong to the search, which a slack query can rebuild,
+    # so each path's driver pins are taken before anything else is asked
+    set paths {}
+    foreach path_end [find_timing_paths -path_delay min -corner fast -group_path_count 1000 \
+                          -endpoint_path_count 1 -slack_max 0] {
+        set drivers {}
+        foreach pin [[$path_end path] pins] {
+            if {![$pin is_top_level_port] && [$pin is_driver]} {
+                lappend drivers $pin
+            }
         }
-        incr touched
+        lappend paths $drivers
     }
-}
-puts "ECO nets routed again: $touched"
 
-global_route -end_incremental -guide_file $build_dir/6_eco.guide
-detailed_route -output_drc $report_dir/6_eco_drc.rpt -droute_end_iter 64 -verbose 1
+    set swaps {}
+    set done [dict create]
+    foreach drivers $paths {
+        foreach pin $drivers {
+            set inst [$pin instance]
+            set inst_name [get_full_name $inst]
+            if {[dict exists $done $inst_name]} {
+                break
+            }
+            set master [[[sta::sta_to_db_inst $inst] getMaster] getName]
+            set slower [slower_master $master]
+            set setup_slack [get_property $pin slack_max]
+
+            # The walk stops at the launching register, short of its clock
+            set launch [regexp {^(SDF|DFF|ASYNC_DFF|DHL|DLL|ICG)} $master]
+            if {$slower eq "" || $setup_slack eq "" || $setup_slack < $setup_margin} {
+                if {$launch} {
+                    break
+                }
+                continue
+            }
+            lappend swaps $inst $slower
+            dict set done $inst_name 1
+            break
+        }
+    }
+
+    foreach {inst slower} $swaps {
+        replace_cell $inst [lindex [get_lib_cells */$slower] 0]
+    }
+    return [expr {[llength $swaps] / 2}]
+}
 
 # ----------------------------------------------------------------------------
-# Fill and reports
+# Setup by faster threshold voltage
 # ----------------------------------------------------------------------------
 
-# A gap is filled with cells of the threshold voltage beside it, so every
-# voltage's fillers are listed.
-set fillers {}
-foreach vt {R L SL} {
-    foreach cell {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
-        lappend fillers ${cell}_ASAP7_75t_$vt
+# The resizer's own threshold-voltage move (repair_timing -sequence vt_swap)
+# stopped on signal 11 here, so the swaps are made by the script
+set setup_swaps 0
+for {set pass 0} {$pass < 4} {incr pass} {
+    set count [setup_swap_pass]
+    puts "ECO setup pass $pass: $count cells made faster"
+    incr setup_swaps $count
+    if {$count == 0} {
+        break
     }
 }
-filler_placement $fillers
-global_connect
+puts "ECO cells made faster for setup: $setup_swaps"
+
+# ----------------------------------------------------------------------------
+# Hold by slower threshold voltage
+# ----------------------------------------------------------------------------
+
+set hold_swaps 0
+for {set pass 0} {$pass < 4} {incr pass} {
+    set count [hold_swap_pass 40]
+    puts "ECO hold pass $pass: $count cells made slower"
+    incr hold_swaps $count
+    if {$count == 0} {
+        break
+    }
+}
+puts "ECO cells made slower for hold: $hold_swaps"
+
+# ----------------------------------------------------------------------------
+# Reports
+# ----------------------------------------------------------------------------
+
+# A replaced cell drops the parasitics of its nets, so the block is
+# extracted again
+extract_both 6_eco_after
+report_slack 6_eco_after
+report_checks -path_delay max -corner slow -group_path_count 20 -endpoint_path_count 1 -sort_by_slack \
+    -fields {slew cap fanout} -digits 1 > $report_dir/6_eco_setup_worst20.rpt
+report_checks -path_delay min -corner fast -group_path_count 10 -endpoint_path_count 1 \
+    -digits 1 > $report_dir/6_eco_hold_worst10.rpt
 check_placement -verbose
 
-extract_both 6_eco_after
-report_checks -path_delay max -scenes slow -group_path_count 20 -endpoint_path_count 1 -sort_by_slack \
-    -fields {slew cap fanout} -digits 1 > $report_dir/6_eco_setup_worst20.rpt
-report_checks -path_delay min -scenes fast -group_path_count 10 -endpoint_path_count 1 \
-    -digits 1 > $report_dir/6_eco_hold_worst10.rpt
-
-sta::redirect_file_begin $report_dir/6_eco_after.rpt
-report_worst_slack -max
-report_tns -max
-report_worst_slack -min
-report_tns -min
-report_design_area
-sta::redirect_file_end
-
 # ----------------------------------------------------------------------------
-# Save
+# Swap list
 # ----------------------------------------------------------------------------
 
-write_db $build_dir/final.odb
-write_def $build_dir/final.def
-write_verilog $build_dir/final.v
+# Extraction rewrites the order of every net's wires in this session, so the
+# final database is written by eco_apply.tcl from the routed one and this list
+set swap_file [open $build_dir/6_eco_swaps.txt w]
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set master [[$inst getMaster] getName]
+    if {[dict exists $route_masters $name] && [dict get $route_masters $name] ne $master} {
+        puts $swap_file "$name $master"
+    }
+}
+close $swap_file
