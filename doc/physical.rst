@@ -347,3 +347,22 @@ cell models is given 10 ps of delay, so that a flop on a later clock branch
 cannot take its neighbour's new value on the same edge, and the specify
 blocks are removed. The script fails on a missing tool, database or model,
 on a compile or run error and on a time-out.
+
+6.2 Shift-mode exceptions
+-------------------------
+
+Every domain runs from core_clk in shift, so the hold false paths of the shift
+constraints lie inside one clock. Each rests on the shift simulation above,
+which passes on run7's final database with all 18,491 scan flops shifting.
+
+=============================================== ===========================================================
+Exception                                       Reason
+=============================================== ===========================================================
+hold to the first synchronizer stages           their capture is not observed in shift, and no chain ends on a first stage
+hold to the link side's core reset synchronizer its clear is not observed in shift, and its flops are in no chain
+hold from the crossing FIFO words and cut store they reach only D inputs and synchronizers, neither observed in shift
+hold from registers to scan flops' D inputs     scan_en at 1 selects SI, so D is never captured in shift
+=============================================== ===========================================================
+
+The resets are held deasserted by the tester while the chains shift, so
+paths from the five reset ports are not timed in shift.

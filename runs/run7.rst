@@ -96,3 +96,92 @@ session's database with the routed one, because the swap list writer was
 added to eco.tcl after that session. A second run of the committed eco.tcl on
 the same routed database wrote a list equal to it, line for line once sorted,
 with the same slack.
+
+4 Clock report
+==============
+
+``scripts/clock_report.sh`` on the final database, with the parasitics that
+the ECO extracted, gave the figures below (ps).
+
+============================== ======== ======== ========
+Target                         Limit    SS       FF
+============================== ======== ======== ========
+core_clk insertion delay       350      491.1    370.8
+core_clk skew                  80       140.7    124.4
+ctl_clk insertion delay        420      375.7    228.6
+Gated core_clk flops           85%      97.5%    97.5%
+============================== ======== ======== ========
+
+The latest sinks at SS are in the lnk6 region (491.1 ps) and the shared
+region (461.1 ps), and the earliest shared-region sinks arrive at 365.2 ps.
+For comparison, run6's tree read 494.9 ps and 97.5 ps at SS with the placement
+estimate. Insertion delay and skew stay open.
+
+5 Own scripts on the final database
+===================================
+
+The project's scripts gave the results below on run7's final database.
+
+========================== =============================================== ========
+Script                     Result                                          State
+========================== =============================================== ========
+check_floorplan.py         utilization 55.4%, SLVT 10.3% of 133,910 cells  pass
+scan_shift.sh              20 chains, 18,491 flops loaded and unloaded     pass
+clock_report.sh            insertion delay and skew over their limits      fail
+========================== =============================================== ========
+
+The four-state reset simulation (``scripts/xcheck.sh``) passes on the
+synthesized netlist, with no control output unknown in 400 cycles after reset.
+On the final netlist it stops at compile, because the fill, decap and tap cells
+have no simulation model, so it is run on the synthesized netlist only.
+
+6 Sign-off
+==========
+
+``signoff run`` ran twice on run7, each time every check in both modes at
+every corner. The first run took the routed database without the ECO. It
+failed slack (setup -55.8 ps at SS in func, hold -8.4 ps at FF, and in shift
+hold to the scan flops' D inputs, reset removal and one reset-to-output path),
+electrical (289 pins over the slew limit at SS), clocks, structure (47
+constant outputs and 37 unread inputs with no entry) and crossings (67,577
+crossings with no entry). The configuration then listed the ports and the
+crossings with their reasons, the shift constraints took off the D inputs and
+the resets, and the ECO was applied.
+
+The second run, on the final database after the ECO, ended as below.
+
+.. code-block:: text
+
+   FAIL  electrical   7 of 13 items passed, 645 s
+           fail slew/func/SS: 271 pins over; worst _230941_/A 2.71 ns (at most 0.32)
+   PASS  slack        42 of 42 items passed, 651 s
+   FAIL  clocks       32 of 34 items passed, 1885 s
+           fail slew/func/TT: 245.03 ps (at most 60), u_ba_assembler_lnk6.bitmap_low[136]$_SDFFE_PN0P_/CLK; 4 of 18670 pins over
+   FAIL  constrained  18 of 19 items passed, 1885 s
+           fail port_hold: 509 ports are timed against a clock for setup, with hold cut
+   SIGNOFF FAIL pewaukee_rtwt (not signed off): 25 passed; failed: clocks, electrical, constrained
+
+Lock, placement, size, structure, grid, design, coverage, bench, equiv,
+crossings, LVS, gatesim, parasitics, slack, corners, DRC, power, macros,
+mutants, rtl, IR, exceptions, sdc, routing and goals passed. Antenna has no
+rules in the kit. The DRC deck ran on 95 of the die's 475 windows, as the
+tool draws them, and 57,252 markers in 16 rules that stock blocks also break
+are not judged. ASAP7 has no LVS deck, so LVS traced the GDS's metal and vias
+to the cells' pins without extracting devices, and the four SRAM kinds, which
+have no layout, were taken as their LEF pins in LVS and DRC. The IR check is
+static, with the supplies ideal at the 11 M9 pin shapes of each rail, and the
+SRAMs' power is only what their Liberty gives. The sign-off figures are setup slack +7.5 ps, hold slack
++0.3 ps, 954,680 um of wire and 62.7 mW, recorded in runs/signoff.csv.
+
+The three failures and their causes are listed below.
+
+- Slew. One TIELO cell drives 78 pins across the die, at 2.7 ns. The
+  test_mode net and the ctl_clk mux select reach 1.3 ns, because repair skips
+  a net under case analysis. About 150 logic pins are just over 320 ps once
+  extracted. The flow now gives each load its own tie cell, releases test_mode
+  for repair and keeps a 20% slew margin at global route (commit a581a2e),
+  which run8 takes through global route.
+- Clock slew. Four flops of one lnk6-region leaf see 245 ps at TT. The leaf
+  buffer drives a long net. This is open.
+- Port hold. The shift-mode hold cut on the scan flops' D inputs also cut
+  509 input ports. The cut now starts at registers only.

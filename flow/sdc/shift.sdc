@@ -185,9 +185,11 @@ foreach link {lnk6 lnk5 lnk2} {
 
 # With scan_en at 1 every scan flop takes SI, so nothing that reaches its D
 # input is captured in shift. The kit's scan flops time D whatever SE holds,
-# and run7 showed 128 such hold paths across the domains. The project's shift
-# simulation loads and unloads every chain with scan_en high.
-set_false_path -hold -to [get_pins -of_objects [get_cells -filter "ref_name =~ SDFH*"] -filter "name == D"]
+# and run7 showed 128 such hold paths between registers across the domains.
+# The project's shift simulation loads and unloads every chain with scan_en
+# high. Paths from the ports keep their hold checks.
+set_false_path -hold -from [all_registers] \
+    -to [get_pins -of_objects [get_cells -filter "ref_name =~ SDFH*"] -filter "name == D"]
 
 # The tester holds every reset deasserted while the chains shift
 set_false_path -from [get_ports {core_rst_n ctl_rst_n lnk6_rst_n lnk5_rst_n lnk2_rst_n}]
