@@ -52,7 +52,8 @@ check:
 signoff: gds views
 	status=0; \
 	signoff run $(CONFIG) --out build/signoff/full || status=1; \
-	scripts/clock_report.sh build/flow/final.odb || status=1; \
+	CLOCK_SPEF_SLOW=build/flow/6_eco_after.spef CLOCK_SPEF_FAST=build/flow/6_eco_after.spef \
+	    scripts/clock_report.sh build/flow/final.odb || status=1; \
 	openroad -python -exit scripts/check_floorplan.py build/flow/final.odb || status=1; \
 	scripts/scan_shift.sh build/flow/final.odb || status=1; \
 	scripts/xcheck.sh build/flow/1_synth.v || status=1; \

@@ -185,3 +185,13 @@ The three failures and their causes are listed below.
   buffer drives a long net. This is open.
 - Port hold. The shift-mode hold cut on the scan flops' D inputs also cut
   509 input ports. The cut now starts at registers only.
+
+7 Timing views
+==============
+
+The slow and fast timing views, the abstract LEF and the netlist were written
+from the final database, each corner in a session that loads that corner
+alone. The views were written from the committed SDCs, whose
+set_driving_cell on every input (BUFx2) write_timing_model counts into each
+arc, so a top level reads hold from these views somewhat better than flat
+timing would give. No top-level run has used them.
