@@ -184,7 +184,9 @@ The three failures and their causes are listed below.
 - Clock slew. Four flops of one lnk6-region leaf see 245 ps at TT. The leaf
   buffer drives a long net. This is open.
 - Port hold. The shift-mode hold cut on the scan flops' D inputs also cut
-  509 input ports. The cut now starts at registers only.
+  509 input ports. The cut now starts at registers only. A rerun of
+  ``signoff run --only constrained,slack,sdc,exceptions`` on the same final
+  database then passed port_hold and all 42 slack items.
 
 7 Timing views
 ==============

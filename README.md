@@ -15,7 +15,7 @@ The block is **not signed off**. The RTL is frozen (section below). run7 takes
 the RTL of commit c1368b3 through scan, the clock tree, routing, fill, a
 threshold-voltage ECO and GDS, and the whole sign-off has run on it in both
 modes at every corner: 25 checks pass, and slew, clock slew and one port
-constraint fail (runs/run7.rst). Setup and hold pass at sign-off. The core_clk
+constraint fail (runs/run7.rst). The port constraint passes in a rerun. Setup and hold pass at sign-off. The core_clk
 insertion delay and skew miss their limits. The open items are listed in
 `signoff/pending` and in the review table of `doc/design_review.rst`.
 
@@ -60,7 +60,7 @@ Each figure names the run that made it. Runs are described in `runs/`.
 | Mutants | 26 of 30 over all modules, 14 of 20 in control logic | 29 of 30 and 18 of 20; three survivors listed in the review table | same run, d49e202 | met |
 | Coverage | 90% of lines and branches | passes | same run, d49e202 | met |
 | Models | each under five minutes | message model 131 s, pipeline model 49 s (56 s with build), both at four threads | 96be014, f90e0ab | met |
-| Full sign-off | SIGNOFF PASS | SIGNOFF FAIL: 25 checks pass; electrical (271 pins over the slew limit), clocks (4 clock pins at 245 ps) and constrained (509 ports with hold cut in shift) fail | run7, 0e0725f | open |
+| Full sign-off | SIGNOFF PASS | SIGNOFF FAIL: 25 checks pass; electrical (271 pins over the slew limit), clocks (4 clock pins at 245 ps) and constrained (509 ports with hold cut in shift) fail. constrained passes in a rerun with the shift cut from registers only | run7, 0e0725f and 14e032b | open |
 
 The cell count is about 2.5 times the plan's estimate because every held register
 bit carries its own load multiplexer on ASAP7 (see runs/run1.rst). MPDU_WINDOW is
