@@ -31,5 +31,5 @@ from -12.14 to -4.52 ps, for 127 um2 more cell area. The worst setup path now
 runs from the lnk2 region's idle counter to its gate enable in clk_rst
 (-13.9 ps).
 
-Detailed routing of run8 was started after run7's sign-off. Its results are
-not part of this record.
+Detailed routing of run8 converged to no violations. The ECO, the GDS and the
+sign-off have not run on it.
