@@ -114,6 +114,66 @@ proc setup_swap_pass {} {
     return [dict size $swaps]
 }
 
+# Pins over the library's slew limit at a corner, from the checker's report
+proc slew_violators {corner} {
+    sta::redirect_string_begin
+    report_check_types -max_slew -violators -scenes $corner
+    set text [sta::redirect_string_end]
+    set pins {}
+    foreach line [split $text "\n"] {
+        if {[regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> name]} {
+            lappend pins $name
+        } elseif {[string match "*VIOLATED*" $line]} {
+            error "slew report line not understood: $line"
+        }
+    }
+    return $pins
+}
+
+# Each pin over the slew limit has its net's driver made one threshold
+# voltage faster, which sharpens the edge with no new wire. A driver whose
+# output keeps less than the margin of hold slack at the fast corner is left,
+# since a faster cell also shortens its hold paths.
+proc slew_swap_pass {hold_margin} {
+    set swaps [dict create]
+    foreach corner {slow fast} {
+        foreach name [slew_violators $corner] {
+            set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
+            if {[llength $pin] != 1} {
+                error "slew report names no single pin: $name"
+            }
+            if {[get_property $pin direction] eq "output"} {
+                set driver $pin
+            } else {
+                set driver ""
+                foreach candidate [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
+                    set driver $candidate
+                }
+                if {$driver eq ""} {
+                    continue
+                }
+            }
+            set inst [get_cells -of_objects $driver]
+            set inst_name [get_full_name $inst]
+            if {[dict exists $swaps $inst_name]} {
+                continue
+            }
+            set master [get_property $inst ref_name]
+            set faster [faster_master $master]
+            set hold_slack [get_property $driver slack_min]
+            if {$faster eq "" || ($hold_slack ne "" && $hold_slack < $hold_margin)} {
+                continue
+            }
+            dict set swaps $inst_name [list $inst $faster]
+        }
+    }
+    dict for {name swap} $swaps {
+        replace_cell [lindex $swap 0] [lindex [get_lib_cells */[lindex $swap 1]] 0]
+        dict set ::slew_swapped $name 1
+    }
+    return [dict size $swaps]
+}
+
 # On each hold path, the cell nearest the endpoint whose output keeps the
 # margin of setup slack is made slower
 proc hold_swap_pass {setup_margin} {
@@ -139,6 +199,9 @@ proc hold_swap_pass {setup_margin} {
             set inst_name [get_full_name $inst]
             if {[dict exists $done $inst_name]} {
                 break
+            }
+            if {[dict exists $::slew_swapped $inst_name]} {
+                continue
             }
             set master [[[sta::sta_to_db_inst $inst] getMaster] getName]
             set slower [slower_master $master]
@@ -182,6 +245,16 @@ for {set pass 0} {$pass < 4} {incr pass} {
 puts "ECO cells made faster for setup: $setup_swaps"
 
 # ----------------------------------------------------------------------------
+# Slew by faster threshold voltage
+# ----------------------------------------------------------------------------
+
+# One pass, since a replaced cell's nets lose their parasitics until the
+# block is extracted again. The hold pass below leaves these drivers alone.
+set ::slew_swapped [dict create]
+set slew_swaps [slew_swap_pass 10]
+puts "ECO drivers made faster for slew: $slew_swaps"
+
+# ----------------------------------------------------------------------------
 # Hold by slower threshold voltage
 # ----------------------------------------------------------------------------
 
@@ -208,6 +281,9 @@ report_checks -path_delay max -corner slow -group_path_count 20 -endpoint_path_c
     -fields {slew cap fanout} -digits 1 > $report_dir/6_eco_setup_worst20.rpt
 report_checks -path_delay min -corner fast -group_path_count 10 -endpoint_path_count 1 \
     -digits 1 > $report_dir/6_eco_hold_worst10.rpt
+foreach corner {slow fast} {
+    report_check_types -max_slew -violators -scenes $corner > $report_dir/6_eco_slew_$corner.rpt
+}
 check_placement -verbose
 
 # ----------------------------------------------------------------------------
