@@ -19,7 +19,7 @@ run4 placement     +1.35    0        -3.85     n/a      n/a 125,273 23,405     7
 run5 global route  -38.81   -0.321   -33.98    0        n/a 125,273 24,132     f4c5ee5 RTL, 3abf851 flow
 run6 global route  -33.76   -0.114   -28.61    0        n/a 125,938 24,562     e984084 RTL, 693ba96 flow
 run7 full sign-off +7.5     0        +0.3      0        0   125,445 24,526     c1368b3 RTL, 0e0725f flow
-run8 full sign-off +11.4    0        +0.02     0        0   125,445 24,653     c1368b3 RTL, a581a2e flow
+run8 full sign-off +11.4    0        +0.02     0        0   125,445 24,653     c1368b3 RTL, a581a2e flow, 264e6dd ECO
 ==== ============= ======== ======== ========= ======== === ======= ========== ==========================
 
 Records:

@@ -110,12 +110,15 @@ Against run7, the slew misses fell from 271 pins to 39 at SS, and the port
 constraint of shift mode passes. Setup and hold pass at every corner; the
 recorded figures are +11.4 ps of setup slack and +0.02 ps of hold slack.
 
-``signoff run --only electrical`` on the final database, with the slew
-swaps, gave:
+The whole sign-off then ran again, every check in both modes at every
+corner, on the final database with the slew swaps (commit 264e6dd), with
+``--record``. It passed the same 26 checks, with the same recorded figures,
+and left clocks as above and electrical as below:
 
 .. code-block:: text
 
-    OPEN  electrical   7 of 13 items passed, 496 s
+    SIGNOFF OPEN pewaukee_rtwt (not signed off): 26 passed; open: clocks, electrical
+    OPEN  electrical   7 of 13 items passed, 956 s
         fail slew/func/SS: 5 pins over; worst clkbuf_leaf_100_clk_core_lnk6/A 0.3285 ns (at most 0.32)
         fail slew/func/TT: 6 pins over; worst clkbuf_leaf_100_clk_core_lnk6/A 0.3302 ns (at most 0.32)
         fail slew/func/FF: 8 pins over; worst clkbuf_leaf_100_clk_core_lnk6/A 0.3394 ns (at most 0.32)
@@ -141,9 +144,10 @@ At SS the regions' latest sinks are lnk6 497.5 ps, shared 454.5, lnk5 452.0,
 lnk2 449.6 and the ungated branches 445.5, and the earliest lnk2 sink arrives
 at 346.5 ps.
 
-``check_floorplan.py`` passes on the same database (utilization 55.7%, SLVT
-10.3% of 135,067 cells, 20 chains within their limits), and
-``scan_shift.sh`` loads and unloads all 20 chains (18,491 flops).
+``check_floorplan.py`` passes on the final database with the slew swaps
+(utilization 55.7%, SLVT 10.3% of 135,067 cells, 20 chains within their
+limits), and ``scan_shift.sh`` loads and unloads all 20 chains (18,491 flops)
+on it; both passed on the database before the swaps too.
 
 6 Clock tree trials
 ===================
@@ -187,3 +191,43 @@ link region's gated logic in its own zone, as the floorplan's east column
 intends, before the tree is built. Trial F has the lowest skew, 87.1 ps, but
 its maximum is still 478 ps. It was not taken through repair and routing, and
 is the tree setting to try with the zoned placement.
+
+A first zoned placement was tried from run8's scan database: an inclusive
+region for each link's trunc_unit and link_cdc in its third of the east column,
+and one for its BlockAck assembler in its third of the reconciliation zone.
+Only registers keep their unit's name in the flat netlist, so the regions held
+1,976 and 257 registers each, and their logic stayed free. Global placement
+and scan stitching ran, but detailed placement stopped (DPL-0036) on 1,163
+cells, port input buffers and logic among them, which it would not put inside
+a region that they do not belong to. The zones need the units' logic to carry
+their names (hierarchical synthesis), or a soft placement guide in place of a
+region; neither has been tried.
+
+7 Rebuilt by make signoff
+=========================
+
+``make signoff`` ran in one call in a fresh clone of commit cfa2ef8, with an
+empty build folder, on this machine's 15 cores. It took 2 h 52 min of wall
+time, with a peak of 45.0 GB in detailed routing, and rebuilt every stage from
+synthesis: floorplan, scan, placement, tree, repair, global and detailed
+route, the ECO of that commit (no slew swaps), the GDS and both timing views.
+Each stage's summary equalled run8's (placement +10.37 ps and -9.10 ps, tree
++4.48 ps and +3.01 ps, after the ECO +11.40 ps and +0.02 ps), and so did the
+clock report (497.5 ps and 151.0 ps at SS).
+
+The target then ran the command and the project's scripts, each to its end:
+
+=============================== ==================================================================
+Step                            Result
+=============================== ==================================================================
+``signoff run``                 SIGNOFF FAIL: 25 passed; open clocks and electrical, as in
+                                section 4; record failed, because that commit's runs/signoff.csv
+                                held run7's figures (excepted endpoints 54,698 against 54,716);
+                                lock not applicable, since the clone had no locked copy beside it
+``scripts/clock_report.sh``     CLOCK FAIL, insertion delay and skew at SS and FF
+``scripts/check_floorplan.py``  CHECK_FLOORPLAN PASS
+``scripts/scan_shift.sh``       SCAN PASS, 20 chains, 18,491 flops
+``scripts/xcheck.sh``           XCHECK PASS, no control output unknown in 400 cycles after reset
+=============================== ==================================================================
+
+The target exits with status 2, as it is written to do when any step fails.

@@ -15,9 +15,10 @@ The block is **not signed off**. The RTL is frozen (section below). run8 takes
 the RTL of commit c1368b3 through scan, the clock tree, routing, fill, a
 threshold-voltage ECO and GDS, and the whole sign-off has run on it in both
 modes at every corner: 26 checks pass, setup and hold among them, and two
-stay open (runs/run8.rst). Slew misses only at the inputs of a few lnk6 clock
+stay open (runs/run8.rst). Slew misses only at the inputs of eight lnk6 clock
 leaf buffers, and clock slew at three of their flops, all on one branch net
-that the tree builder ran 137 um. The core_clk insertion delay and skew miss
+that the tree builder ran 137 um. `make signoff` rebuilds the block from a
+clean checkout and runs the command and the project's scripts in one call. The core_clk insertion delay and skew miss
 their limits. The open items are listed in `signoff/pending` and in the review
 table of `doc/design_review.rst`.
 
@@ -47,7 +48,7 @@ Each figure names the run that made it. Runs are described in `runs/`.
 | Utilization | 54% | 54% after placement, 55.7% on the final database | run8 | met |
 | Global route overflow | none | 0 (M2 49%, M3 42%, M4 30%) | run8 | met |
 | Detailed route | no violations | 0 after eight iterations, 955,038 um of wire | run8 | met |
-| core_clk insertion delay | 350 ps | 497.5 ps at SS, 376.2 ps at FF, extracted; seven tree trials, best 477.7 ps at placement | run8, final database | open |
+| core_clk insertion delay | 350 ps | 497.5 ps at SS, 376.2 ps at FF, extracted; eight tree trials, best 477.7 ps at placement | run8, final database | open |
 | ctl_clk insertion delay | 420 ps | 368.5 ps at SS, 223.3 ps at FF, extracted | run8, final database | met |
 | Skew within core_clk | 80 ps | 151.0 ps at SS, 134.9 ps at FF, extracted; best tree trial 87.1 ps at placement | run8, final database | open |
 | Flops behind regional gates | 85% | 97.5% (14,732 of 15,113) | run8 | met |
@@ -62,7 +63,8 @@ Each figure names the run that made it. Runs are described in `runs/`.
 | Mutants | 26 of 30 over all modules, 14 of 20 in control logic | 29 of 30 and 18 of 20; three survivors listed in the review table | same run, d49e202 | met |
 | Coverage | 90% of lines and branches | passes | same run, d49e202 | met |
 | Models | each under five minutes | message model 131 s, pipeline model 49 s (56 s with build), both at four threads | 96be014, f90e0ab | met |
-| Full sign-off | SIGNOFF PASS | SIGNOFF OPEN: 26 checks pass; electrical (39 logic pins over the slew limit at SS, and lnk6 clock leaf buffer inputs up to 339 ps at FF) and clocks (3 clock pins at 251 ps) are open. With the ECO's slew swaps, electrical misses only the 8 leaf buffer inputs (`--only electrical`) | run8, full sign-off on the first ECO | open |
+| Full sign-off | SIGNOFF PASS | SIGNOFF OPEN: 26 checks pass; electrical (8 lnk6 clock leaf buffer inputs, up to 339 ps at FF against 320) and clocks (3 clock pins at 251 ps at TT against 60) are open | run8, full sign-off of the final database, 264e6dd | open |
+| Rebuild | `make signoff` from a clean checkout | ran end to end in one call in 2 h 52 min (peak 45.0 GB); every stage equalled run8's | run8, clone of cfa2ef8 | met |
 
 The cell count is about 2.5 times the plan's estimate because every held register
 bit carries its own load multiplexer on ASAP7 (see runs/run1.rst). MPDU_WINDOW is
@@ -75,7 +77,7 @@ SIGNOFF PASS is signed off. It also needs OpenROAD-flow-scripts with its ASAP7
 platform, OpenROAD, Yosys with read_slang, KLayout, Verilator, Icarus Verilog, Python 3
 with pytest, and rumur for the Murphi models.
 
-Detailed routing peaks at about 43 GB of memory on its 10 threads, so a machine
+Detailed routing peaks at about 45 GB of memory (run8), so a machine
 with 48 GB needs some swap space for it.
 
 ## Use
