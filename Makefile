@@ -52,7 +52,7 @@ check:
 signoff: gds views
 	status=0; \
 	signoff run $(CONFIG) --out build/signoff/full || status=1; \
-	CLOCK_SPEF_SLOW=build/flow/6_eco_after.spef CLOCK_SPEF_FAST=build/flow/6_eco_after.spef \
+	CLOCK_SPEF_SLOW=build/flow/6_eco_final.spef CLOCK_SPEF_FAST=build/flow/6_eco_final.spef \
 	    scripts/clock_report.sh build/flow/final.odb || status=1; \
 	openroad -python -exit scripts/check_floorplan.py build/flow/final.odb || status=1; \
 	scripts/scan_shift.sh build/flow/final.odb || status=1; \
@@ -64,7 +64,7 @@ signoff: gds views
 # the database and its SPEF from another build. The document is written even
 # when a limit is missed, and the target then fails.
 CLOCK_DB        ?= build/flow/final.odb
-CLOCK_SPEF      ?= build/flow/6_eco_after.spef
+CLOCK_SPEF      ?= build/flow/6_eco_final.spef
 CLOCK_SPEF_SLOW ?= $(CLOCK_SPEF)
 CLOCK_SPEF_FAST ?= $(CLOCK_SPEF)
 

@@ -270,6 +270,24 @@ for {set pass 0} {$pass < 4} {incr pass} {
 puts "ECO cells made slower for hold: $hold_swaps"
 
 # ----------------------------------------------------------------------------
+# Swap list
+# ----------------------------------------------------------------------------
+
+# Extraction rewrites the order of every net's wires in this session, so the
+# final database is written by eco_apply.tcl from the routed one and this
+# list. The list is taken ahead of the reports, since the physical edits
+# below change masters too, and those go to a list of their own.
+set swap_file [open $build_dir/6_eco_swaps.txt w]
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set master [[$inst getMaster] getName]
+    if {[dict exists $route_masters $name] && [dict get $route_masters $name] ne $master} {
+        puts $swap_file "$name $master"
+    }
+}
+close $swap_file
+
+# ----------------------------------------------------------------------------
 # Reports
 # ----------------------------------------------------------------------------
 
@@ -286,18 +304,143 @@ foreach corner {slow fast} {
 }
 check_placement -verbose
 
+
 # ----------------------------------------------------------------------------
-# Swap list
+# Physical edits
 # ----------------------------------------------------------------------------
 
-# Extraction rewrites the order of every net's wires in this session, so the
-# final database is written by eco_apply.tcl from the routed one and this list
-set swap_file [open $build_dir/6_eco_swaps.txt w]
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    set master [[$inst getMaster] getName]
-    if {[dict exists $route_masters $name] && [dict get $route_masters $name] ne $master} {
-        puts $swap_file "$name $master"
+# What a swap cannot reach is listed here and made by eco_apply.tcl, which
+# legalizes the changed cells and routes their nets again. The choices are
+# judged on this session's extracted parasitics, which a replaced cell keeps.
+set edit_file [open $build_dir/6_eco_edits.txt w]
+
+# Stronger masters of a driver with the same function and threshold voltage,
+# weakest first, from the cells that settings.tcl allows
+proc stronger_masters {master} {
+    if {![regexp {^(.+?)x(\d+)(f?)_ASAP7_75t_(SL|L|R)$} $master -> base strength suffix vt]} {
+        return {}
     }
+    set found {}
+    foreach size {2 3 4 5 6 8 10 12 16 24} {
+        if {$size <= $strength} {
+            continue
+        }
+        foreach candidate [list ${base}x${size}f_ASAP7_75t_$vt ${base}x${size}_ASAP7_75t_$vt] {
+            set cell [lindex [get_lib_cells -quiet */$candidate] 0]
+            if {$cell ne "" && ![get_property $cell dont_use]} {
+                lappend found $candidate
+                break
+            }
+        }
+    }
+    return $found
 }
-close $swap_file
+
+proc worst_load_slew {net} {
+    set worst 0.0
+    foreach pin [get_pins -of_objects $net -filter "direction == input"] {
+        set slew [get_property $pin slew_max]
+        if {$slew ne "" && $slew > $worst} {
+            set worst $slew
+        }
+    }
+    return $worst
+}
+
+# Logic pins within 10 ps of the 320 ps slew limit at the slow corner. run10
+# left 13 pins over it, on three nets of 69 to 159 um, each driven by a
+# BUFx2 that the global-route estimate had judged enough. This extraction
+# gave those pins the sign-off figures to 0.01 ps, so 10 ps covers only the
+# new routes of the edited nets. A selection at 40 ps resized 72 cells, whose
+# moves left the router at 611 violations after seven iterations (run11
+# trial 1). The driver takes the weakest stronger master that brings every
+# load of its net to 260 ps or less.
+set slew_limit 320.0
+set slew_select [expr {$slew_limit - 10.0}]
+set slew_goal [expr {$slew_limit - 60.0}]
+set resized [dict create]
+# The checker lists the pins over a limit, so the limit is lowered to the
+# selection level in this session, which times nothing after this section
+set_max_transition $slew_select [current_design]
+foreach name [slew_violators slow] {
+    set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
+    if {[llength $pin] != 1} {
+        error "slew report names no single pin: $name"
+    }
+    if {[get_property $pin direction] ne "input"} {
+        continue
+    }
+    set slew [get_property $pin slew_max]
+    set net [get_nets -quiet -of_objects $pin]
+    set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+    if {[llength $driver] != 1} {
+        puts "ECO slew: [get_full_name $pin] at [format %.1f $slew] ps has no single cell driver, left"
+        continue
+    }
+    set inst [get_cells -of_objects $driver]
+    set inst_name [get_full_name $inst]
+    if {[dict exists $resized $inst_name]} {
+        continue
+    }
+    set original [get_property $inst ref_name]
+    set chosen ""
+    foreach candidate [stronger_masters $original] {
+        replace_cell $inst [lindex [get_lib_cells */$candidate] 0]
+        if {[worst_load_slew $net] <= $slew_goal} {
+            set chosen $candidate
+            break
+        }
+    }
+    if {$chosen eq ""} {
+        replace_cell $inst [lindex [get_lib_cells */$original] 0]
+        puts "ECO slew: no master of $original brings [get_full_name $net] to $slew_goal ps, left"
+        continue
+    }
+    dict set resized $inst_name $chosen
+    puts [format "ECO slew: %s %s to %s, worst load %.1f ps to %.1f ps" \
+              $inst_name $original $chosen $slew [worst_load_slew $net]]
+    puts $edit_file "resize [[sta::sta_to_db_inst $inst] getName] $chosen"
+}
+
+# Register clock pins over 58 ps at the slow corner, against the 60 ps limit
+# at the typical one, where slews are about 8% lower. run10 left one, on a
+# register that the tree builder hung on a branch net among twelve leaf
+# buffers, 31 um across. Such a register is moved to the nearest leaf below
+# that net, which is the same clock behind the same gate.
+set clock_slew_select 58.0
+foreach pin [get_pins -hierarchical */CLK] {
+    set slew [get_property $pin slew_max]
+    if {$slew eq "" || $slew <= $clock_slew_select} {
+        continue
+    }
+    set db_pin [sta::sta_to_db_pin $pin]
+    set inst [$db_pin getInst]
+    set net [$db_pin getNet]
+    lassign [$inst getLocation] x y
+    set best ""
+    set best_distance 1e30
+    foreach iterm [$net getITerms] {
+        set leaf_inst [$iterm getInst]
+        if {[$iterm isOutputSignal] || ![string match BUF* [[$leaf_inst getMaster] getName]]} {
+            continue
+        }
+        set leaf_net [[$leaf_inst findITerm Y] getNet]
+        if {$leaf_net eq "NULL"} {
+            continue
+        }
+        lassign [$leaf_inst getLocation] leaf_x leaf_y
+        set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+        if {$distance < $best_distance} {
+            set best $leaf_net
+            set best_distance $distance
+        }
+    }
+    if {$best eq ""} {
+        puts [format "ECO clock: %s at %.1f ps is on a leaf net, left" [get_full_name $pin] $slew]
+        continue
+    }
+    puts [format "ECO clock: %s at %.1f ps moved from %s to %s, %.1f um away" [get_full_name $pin] $slew \
+              [$net getName] [$best getName] [expr {$best_distance / double([$block getDbUnitsPerMicron])}]]
+    puts $edit_file "clock [$inst getName] [[$db_pin getMTerm] getName] [$best getName]"
+}
+close $edit_file

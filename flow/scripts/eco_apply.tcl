@@ -1,15 +1,18 @@
 # ----------------------------------------------------------------------------
 # eco_apply.tcl
-# Final database from the routed one and the ECO swaps
+# Final database from the routed one, the ECO swaps and the physical edits
 # ----------------------------------------------------------------------------
 
-set build_dir $::env(FLOW_BUILD)
+set build_dir  $::env(FLOW_BUILD)
+set report_dir $build_dir/reports
 
 source flow/scripts/libraries.tcl
 read_db $build_dir/5_route_fixed.odb
+source flow/scripts/settings.tcl
 
 set db    [ord::get_db]
 set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
 
 # Each line names an instance and its new master of the same outline
 set swaps 0
@@ -27,8 +30,226 @@ while {[gets $swap_file line] >= 0} {
 close $swap_file
 puts "ECO swaps applied: $swaps"
 
+# ----------------------------------------------------------------------------
+# Physical edits
+# ----------------------------------------------------------------------------
+
+# Violations of a router's report, each as a box and its nets
+proc read_drc_report {report} {
+    if {![file exists $report]} {
+        error "eco_apply: no violation report $report"
+    }
+    set violations {}
+    set nets {}
+    set channel [open $report]
+    while {[gets $channel line] >= 0} {
+        if {[regexp {^\s*srcs:\s*(.*)$} $line -> sources]} {
+            set nets {}
+            foreach {match name} [regexp -all -inline {net:(\S+)} $sources] {
+                lappend nets $name
+            }
+        } elseif {[regexp {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\) on Layer (\S+)} \
+                       $line -> x1 y1 x2 y2 layer]} {
+            lappend violations [list $x1 $y1 $x2 $y2 $layer $nets]
+        } elseif {[regexp {violation type} $line] || [string trim $line] eq ""} {
+            continue
+        } else {
+            close $channel
+            error "eco_apply: unparsed line in $report: $line"
+        }
+    }
+    close $channel
+    return $violations
+}
+
+# Resizes and clock moves chosen by eco.tcl
+set resizes {}
+set clock_moves {}
+set edit_file [open $build_dir/6_eco_edits.txt r]
+while {[gets $edit_file line] >= 0} {
+    set fields [split [string trim $line] " "]
+    switch -- [lindex $fields 0] {
+        resize {
+            lappend resizes [lrange $fields 1 2]
+        }
+        clock {
+            lappend clock_moves [lrange $fields 1 3]
+        }
+        default {
+            error "eco_apply: unparsed edit: $line"
+        }
+    }
+}
+close $edit_file
+
+# The route-fix stage's last violations. Each stood where repair buffers
+# crowd a row of registers (run10: two spacing violations beside the lnk5
+# scoreboard's read registers, which two rounds of rerouting only moved), so
+# the cells within 0.5 um of each are spread by two sites a side, and the
+# nets of every cell within 1.5 um are routed again.
+# The route-fix stage writes no report when the route stage left nothing
+if {[file exists $report_dir/5_route_fix_drc.rpt]} {
+    set violations [read_drc_report $report_dir/5_route_fix_drc.rpt]
+} elseif {[llength [read_drc_report $report_dir/5_route_drc.rpt]] == 0} {
+    set violations {}
+} else {
+    error "eco_apply: the route stage left violations and the route-fix stage wrote no report"
+}
+puts "ECO [llength $resizes] resizes, [llength $clock_moves] clock moves, [llength $violations] route violations"
+
+set changed_nets [dict create]
+proc mark_net {net} {
+    if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
+        dict set ::changed_nets [$net getName] $net
+    }
+}
+
+if {[llength $resizes] || [llength $clock_moves] || [llength $violations]} {
+    remove_fillers
+
+    # Only the edited cells may move in legalization
+    set locked {}
+    set before [dict create]
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+        dict set before [$inst getName] [concat [$inst getLocation] [[$inst getMaster] getName]]
+    }
+
+    foreach resize $resizes {
+        lassign $resize name master
+        set inst [$block findInst $name]
+        if {$inst eq "NULL" || ![$inst swapMaster [$db findMaster $master]]} {
+            error "ECO resize failed: $name to $master"
+        }
+        $inst setPlacementStatus PLACED
+    }
+
+    set spread 0
+    foreach violation $violations {
+        lassign $violation x1 y1 x2 y2 layer nets
+        foreach name $nets {
+            mark_net [$block findNet $name]
+        }
+        foreach {reach action} {1.5 reroute 0.5 spread} {
+            set box [list [expr {round(($x1 - $reach) * $dbu)}] [expr {round(($y1 - $reach) * $dbu)}] \
+                          [expr {round(($x2 + $reach) * $dbu)}] [expr {round(($y2 + $reach) * $dbu)}]]
+            foreach inst [$block getInsts] {
+                set bbox [$inst getBBox]
+                if {[$bbox xMax] < [lindex $box 0] || [$bbox xMin] > [lindex $box 2]
+                    || [$bbox yMax] < [lindex $box 1] || [$bbox yMin] > [lindex $box 3]
+                    || [[$inst getMaster] getType] ne "CORE"} {
+                    continue
+                }
+                if {$action eq "reroute"} {
+                    foreach iterm [$inst getITerms] {
+                        mark_net [$iterm getNet]
+                    }
+                } elseif {[$inst getPlacementStatus] eq "LOCKED"} {
+                    # The placer's own procedure takes names through the
+                    # timer, which misses escaped ones, so the padding is set
+                    # on the database instance
+                    dpl::set_padding_inst $inst 2 2
+                    $inst setPlacementStatus PLACED
+                    incr spread
+                }
+            }
+        }
+    }
+    puts "ECO cells spread beside the route violations: $spread"
+
+    foreach move $clock_moves {
+        lassign $move name term net_name
+        set iterm [[$block findInst $name] findITerm $term]
+        set net [$block findNet $net_name]
+        if {$iterm eq "NULL" || $net eq "NULL"} {
+            error "ECO clock move failed: $name/$term to $net_name"
+        }
+        mark_net [$iterm getNet]
+        $iterm disconnect
+        $iterm connect $net
+        mark_net $net
+    }
+
+    detailed_placement
+    foreach inst $locked {
+        if {[$inst getPlacementStatus] eq "LOCKED"} {
+            $inst setPlacementStatus PLACED
+        }
+    }
+
+    # Every net on a cell that moved or changed master is routed again
+    set moved 0
+    foreach inst [$block getInsts] {
+        set now [concat [$inst getLocation] [[$inst getMaster] getName]]
+        if {[dict exists $before [$inst getName]] && [dict get $before [$inst getName]] eq $now} {
+            continue
+        }
+        incr moved
+        foreach iterm [$inst getITerms] {
+            mark_net [$iterm getNet]
+        }
+    }
+    puts "ECO cells moved or resized: $moved"
+
+    dict for {name net} $changed_nets {
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+        }
+    }
+    puts "ECO nets routed again: [dict size $changed_nets]"
+
+    set_thread_count 10
+    read_guides $build_dir/5_route.guide
+    detailed_route \
+        -output_drc $report_dir/6_eco_drc.rpt \
+        -droute_end_iter 25 \
+        -verbose 1
+    puts "ECO route violations left: [llength [read_drc_report $report_dir/6_eco_drc.rpt]]"
+
+    # Fill as the route stage does
+    set fillers {}
+    foreach vt {R L SL} {
+        foreach cell {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
+            lappend fillers ${cell}_ASAP7_75t_$vt
+        }
+    }
+    filler_placement $fillers
+    global_connect
+}
+
 check_placement -verbose
 
 write_db $build_dir/final.odb
 write_def $build_dir/final.def
 write_verilog $build_dir/final.v
+
+# ----------------------------------------------------------------------------
+# Final timing
+# ----------------------------------------------------------------------------
+
+# The final database is extracted once more, and its SPEF serves the clock
+# report
+set ::clock_tree_built 1
+read_constraints
+set_propagated_clock [all_clocks]
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
+write_spef $build_dir/6_eco_final.spef
+read_spef -corner slow $build_dir/6_eco_final.spef
+read_spef -corner fast $build_dir/6_eco_final.spef
+sta::redirect_file_begin $report_dir/6_eco_final.rpt
+report_worst_slack -max
+report_tns -max
+report_worst_slack -min
+report_tns -min
+report_design_area
+sta::redirect_file_end
+foreach corner {slow fast} {
+    report_check_types -max_slew -violators -scenes $corner > $report_dir/6_eco_final_slew_$corner.rpt
+}
+report_checks -path_delay min -corner fast -group_path_count 10 -endpoint_path_count 1 \
+    -digits 1 > $report_dir/6_eco_final_hold_worst10.rpt
