@@ -67,15 +67,20 @@ given below. The SoC needs the core_clk figure to balance the block against othe
 core_clk logic. The link clocks are asynchronous to everything else in the block,
 so their delays only shift the link ports' budgets.
 
-=========== ============================================ ============================
-Clock       Insertion delay at SS and FF                 Skew over its sinks
-=========== ============================================ ============================
-core_clk    [final: mean and latest, SS and FF, run]     [final: SS and FF, run]
-ctl_clk     [final: latest at a ctl_clk flop, SS and FF]
-lnk6_clk    [final: mean and latest, SS and FF, run]
-lnk5_clk    [final: mean and latest, SS and FF, run]
-lnk2_clk    [final: mean and latest, SS and FF, run]
-=========== ============================================ ============================
+=========== ============================================= ==========================
+Clock       Insertion delay, mean and latest (ps)         Skew over its sinks (ps)
+=========== ============================================= ==========================
+core_clk    SS 297.9 and 319.2; FF 207.5 and 226.0        SS 50.4; FF 36.2
+ctl_clk     SS 324.8 and 333.9; FF 193.4 and 201.1        SS 14.7; FF 13.3
+lnk6_clk    SS 144.0 and 151.8; FF 90.3 and 98.6          SS 17.7; FF 18.9
+lnk5_clk    SS 146.0 and 158.1; FF 91.6 and 104.6         SS 19.9; FF 21.8
+lnk2_clk    SS 147.0 and 161.9; FF 93.1 and 109.7         SS 25.5; FF 25.5
+=========== ============================================= ==========================
+
+The figures are those of run11 trial 2 (the release database), from
+``scripts/clock_report.sh`` with the final database's extracted parasitics:
+rise arrival at each sink's clock pin, core_clk over its 15,128 flops and
+eight SRAMs, ctl_clk from the core_clk pin through the divider.
 
 The specification's limits are 350 ps of core_clk insertion delay, 80 ps of skew
 over every core_clk sink and 420 ps to the ctl_clk flops, at both corners. They are

@@ -22,13 +22,17 @@ run7  full sign-off  +7.5     0        +0.3      0        0   125,445 24,526    
 run8  full sign-off  +11.4    0        +0.02     0        0   125,445 24,653     c1368b3 RTL, a581a2e flow, 264e6dd ECO
 run9  detailed route -3.48    -0.003   n/a       0        n/a 134,100 24,740     93b79dc RTL, 3c236f7 flow
 run10 detailed route +25.89   0        +9.55     0        1   133,908 24,700     632bc3e RTL, 0b5e2f8 flow
+run11 ECO           +12.72   0        +3.49     0        0   n/a     24,701     run10 routed database, 36dc79c ECO
 ===== ============== ======== ======== ========= ======== === ======= ========== ======================================
 
 run9's figures at global route are taken with placement parasitics, because
 its global-route estimate lacks routes to many pins (run9 record, section 4).
 run10's figures are those of its global route; its detailed route had one
 violation left from the 43rd to the 53rd iteration, and was started again
-(run10 record, section 4).
+(run10 record, section 4). run11's figures are the flow's extraction of the
+final database after the physical ECO (trial 2 of the run11 record), on
+run10's routed database; its cell count is run10's with eleven cells resized
+and none added.
 
 Records:
 
@@ -42,3 +46,4 @@ Records:
 - ``run8.rst``: run7's fixes for slew and margins, through routing, the ECO with slew swaps, GDS and the full sign-off, and the clock tree trials
 - ``run9.rst``: the L4 arbiter, link zones, the planned trunk and the region balance, through global route into detailed route, and the tree trials of the new stage
 - ``run10.rst``: ``make signoff`` from a clean checkout with the route and naming fixes of run9, M6 opened over the scoreboard column and the narrowed crossing exceptions
+- ``run11.rst``: the physical ECO on run10's routed database: driver resizes for the last slew misses, a clock pin off a branch net, and the reroute of the route-fix stage's last violations, in two trials

@@ -9,27 +9,20 @@ MPDUs sent and cut, and hands unacknowledged and unsent MPDUs back to the host a
 retry descriptors. It is one flat block, `pewaukee_rtwt`, in ASAP7 at 800 MHz,
 with eight SRAMs and four regional clock gates.
 
-![Placement of run10, with the three link zones in the east column beside the scoreboard SRAMs](runs/run10_place.png)
+![Routed block of run11, cells coloured by unit: the three link zones in the east column beside the scoreboard SRAMs](runs/run11_zones.png)
 
-The block is **not signed off**. run8 (RTL of commit c1368b3) is the last
-layout taken through routing, the ECO, GDS and the whole sign-off in both
-modes at every corner: 26 checks pass, setup and hold among them, and clocks
-and electrical stay open on one long branch net of its clock tree
-(runs/run8.rst). run10 is `make signoff` from a clean checkout of commit
-0b5e2f8, with the current RTL, the link zones and the planned clock trunk.
-Its global route meets setup (+25.9 ps) and hold (+9.6 ps) with no overflow,
-and with placement parasitics its core_clk insertion delay is 345.1 ps at SS
-and its skew 37.5 ps, within 350 and 80. Its detailed route came down to one
-short beside the lnk5 scoreboard at the 43rd iteration, after which each
-iteration ran that one tile on one thread. The route now stops after 43
-iterations and a route-fix stage routes the spot again; run10's route was
-started again with them and had not ended when this was written, so run10
-then ran the route-fix stage, the ECO (setup +12.8 ps, hold +3.5 ps,
-extracted), GDS and the views, with two routing violations left in that
-spot; its extracted clock report meets every limit (319.4 ps, 50.7 ps of
-skew at SS), and its sign-off was still running at this writing
-(runs/run10.rst). The open items are listed in
-`signoff/pending` and in the review table of `doc/design_review.rst`.
+The block is **not signed off**. Release 1.0 is cut from commit 36dc79c,
+whose final database is run10's routed database with the physical ECO of
+run11: `make signoff` from a clean checkout built run10's layout (the
+stages before the ECO are unchanged since), and run11 adds driver resizes
+for the last slew misses, a clock pin moved off a branch net, and a reroute
+of the spot where run10's router left two violations. On that database the
+router has no violations, setup is +12.72 ps and hold +3.49 ps extracted,
+no pin is over the slew limit at SS or FF, and the clock report meets every
+limit (runs/run11.rst). The release run, `make signoff` on the clean
+checkout of 36dc79c (run12), was running at this writing; the open items
+are listed in `signoff/pending`, in the release section below and in the
+review table of `doc/design_review.rst`.
 
 ## RTL freeze
 
@@ -61,11 +54,11 @@ Each figure names the run that made it. Runs are described in `runs/`.
 | Outline | 1.3:1, long side east-west, fixed at freeze | die 242.244 x 186.570 um, 1.298:1, 45,195 um2 | run9, the frozen outline | met |
 | Utilization | 54% | 54% after placement, 56% after global route's repair | run10 | met |
 | Global route overflow | none | 0 (M2 49.4%, M3 44.9%, M4 33.9%, M6 21.7%) | run10 | met |
-| Detailed route | no violations | run10: one short after 43 iterations; the route-fix stage left two metal-spacing violations in the same spot beside the lnk5 scoreboard | run10, 460d18e | open |
-| core_clk insertion delay | 350 ps | 319.4 ps at SS, 226.2 ps at FF, extracted after the ECO (`doc/clock_report.rst`) | run10 final database, 460d18e | met |
-| ctl_clk insertion delay | 420 ps | 334.0 ps at SS, 201.3 ps at FF, extracted | run10 final database | met |
-| Skew within core_clk | 80 ps | 50.7 ps at SS, 36.4 ps at FF, extracted | run10 final database | met |
-| Flops behind regional gates | 85% | 97.5% (14,747 of 15,128) | run10 after global route | met |
+| Detailed route | no violations | 0 router violations after the ECO's reroute (run10 left 2 metal-spacing violations beside the lnk5 scoreboard) | run11 trial 2, 36dc79c | met |
+| core_clk insertion delay | 350 ps | 319.2 ps at SS, 226.0 ps at FF, extracted final database (`scripts/clock_report.sh`) | run11 trial 2, 36dc79c | met |
+| ctl_clk insertion delay | 420 ps | 333.9 ps at SS, 201.1 ps at FF, extracted | run11 trial 2, 36dc79c | met |
+| Skew within core_clk | 80 ps | 50.4 ps at SS, 36.2 ps at FF, extracted | run11 trial 2, 36dc79c | met |
+| Flops behind regional gates | 85% | 97.5% (14,747 of 15,128), extracted final database | run11 trial 2, 36dc79c | met |
 | Scan chains | 20, at most 1,000 flops, one clock each | 20 chains, 611 to 951 flops; shift simulation passes on the final database | run8 | met |
 | Static IR drop | 2% per rail | sign-off ir passes (static, ideal supplies at the M9 pins) | run8, full sign-off | met |
 | SLVT share | at most 35% | 10.3% of 135,067 cells on the final database | run8 | met |
@@ -78,8 +71,8 @@ Each figure names the run that made it. Runs are described in `runs/`.
 | Mutants | 26 of 30 over all modules, 14 of 20 in control logic | the check passes with the same four survivors as before, listed in the review table | same run | met |
 | Coverage | 90% of lines and branches | passes | same run | met |
 | Models | each under five minutes | message model 58 s, pipeline model 118 s, model of the implemented arbiter 50 s, at four threads | 93b79dc | met |
-| Full sign-off | SIGNOFF PASS | run10, groups finished at this writing: 23 pass (slack, drc, lvs, ir, sdc, exceptions among them); electrical (13 logic pins, worst 371.3 ps against 320) and clocks (one clock pin at 64.9 ps against 60 at TT) open; the verdict had not been printed | run10, `make signoff` from a clean checkout of 460d18e | open |
-| Rebuild | `make signoff` from a clean checkout | run10 (clone of 0b5e2f8) ran synthesis to global route in one call; its detailed route had not ended at this writing. run8's clone of cfa2ef8 ran end to end in 2 h 52 min | run10, run8 | open for the current commit |
+| Full sign-off | SIGNOFF PASS | run10 (before the physical ECO): 23 groups pass; electrical (13 logic pins, worst 371.3 ps against 320) and clocks (one clock pin at 64.9 ps against 60 at TT) open. The flow's extraction of run11 shows neither miss; its sign-off is the release run (run12), running at this writing | run10, 460d18e; run12, 36dc79c | open |
+| Rebuild | `make signoff` from a clean checkout | run10's clean checkout of 460d18e built synthesis to the routed database; a rebuild from an empty build folder at 5e5ff79 gave its tree, global-route database and guides byte for byte; run12 is `make signoff` on that checkout brought to 36dc79c, which reruns the ECO, GDS, views and sign-off | run10, run12 | open until run12 ends |
 
 The cell count is about 2.5 times the plan's estimate because every held register
 bit carries its own load multiplexer on ASAP7 (see runs/run1.rst). MPDU_WINDOW is
@@ -105,7 +98,7 @@ with 48 GB needs some swap space for it.
 | `make bench` | builds the testbench with Verilator and runs every test |
 | `make model` | runs the Murphi models (outside CI) |
 | `make synth`, `make floorplan`, `make global`, `make place` | synthesis, floorplan with scan swap, global placement with scan stitch, detailed placement |
-| `make cts`, `make groute`, `make route`, `make eco` | clock tree and its repair, global route and repair, detailed route and fill with the route-fix stage, timing repair on the routed database by threshold-voltage swaps, which need no new wires |
+| `make cts`, `make groute`, `make route`, `make eco` | clock tree and its repair, global route and repair, detailed route and fill with the route-fix stage, and the ECO on the routed database: threshold-voltage swaps for setup, hold and slew, then driver resizes, clock pin moves and cell spreading with a reroute of the changed nets, and the final extraction |
 | `make gds`, `make views` | the GDS by KLayout, and the timing views and abstract, one corner a session, with one self-contained SDC per mode written by OpenSTA and read back on the delivered netlist |
 | `make clock-report CLOCK_RUN=<run>` | the clock report of the final database at both corners, written to `doc/clock_report.rst` |
 | `make place-report`, `make route-report` | pictures of the placement and of the routed block |
