@@ -478,3 +478,28 @@ hold from registers to scan flops' D inputs     scan_en at 1 selects SI, so D is
 
 The resets are held deasserted by the tester while the chains shift, so
 paths from the five reset ports are not timed in shift.
+
+7 Closure on the routed database
+================================
+
+The route stage stops after 43 iterations, and the route-fix stage routes the
+nets of every cell within 1.5 um of each violation left again. The ECO stage
+then works on the routed and filled database in two steps.
+
+- Threshold-voltage swaps, which keep every wire: the cells of each failing
+  setup path are made one voltage faster, each driver of a pin over the slew
+  limit is made faster where its hold slack allows, and the cell nearest the
+  endpoint of each hold miss is made slower where its setup slack allows.
+- Physical edits, judged on the extracted database after the swaps: the
+  driver of each logic pin within 10 ps of the 320 ps slew limit at SS takes
+  the weakest stronger master that brings its loads to 260 ps; a register
+  clock pin over 58 ps at SS moves to the nearest leaf below its branch net;
+  and the cells beside the route-fix stage's last violations are spread by
+  two sites a side. Only the edited cells move in legalization, their nets
+  are routed again, fill is placed again, and the final database is
+  extracted once more for the reports and the clock report.
+
+On run10's routed database (run11, trial 2) the physical step resized eleven
+cells, moved one clock pin, spread 20 cells and routed 252 nets again with
+no violation left; setup was +12.72 ps and hold +3.49 ps, extracted, with no
+pin over the slew limit at either corner.
