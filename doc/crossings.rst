@@ -223,8 +223,27 @@ lnk2_clk  rst_sync 6,250.0 188.0  93.4    26.8    29.3   5,912.5   575.96
 
 On the routed database, t_r of each synchronizer is the setup slack of its path
 from the first stage to the second with u, t_inv and t_su as built, and the
-estimate above is to be checked against it: [final: worst setup slack at SS from
-a first synchronizer stage to its second stage, per receiving clock, run].
+estimate above is checked against it below: the worst setup slack at SS from a
+first synchronizer stage to its second stage, per receiving clock, from a timing
+session of run11's final database (the release database) with its extracted
+parasitics.
+
+========= ========== ============ ==============================================
+Clock     t_r (ps)   Estimate     Path
+          measured   (sync_2ff)
+========= ========== ============ ==============================================
+core_clk  1,091.7    1,080.5      u_link_cdc_lnk5.u_sync_cut_read, bit 2
+lnk6_clk  1,322.9    1,384.0      u_link_cdc_lnk6.u_sync_core_handshake, bit 1
+lnk5_clk  2,829.6    2,899.5      u_link_cdc_lnk5.u_sync_event_read, bit 2
+lnk2_clk  5,845.3    5,930.5      u_link_cdc_lnk2.u_sync_beat_read, bit 1
+========= ========== ============ ==============================================
+
+Each MTBF scales by exp((measured - estimate) / tau), with tau = 12.29 ps for
+sync_2ff: by 2.5 for the crossings sampled on core_clk, and down by 144, 296 and
+1,024 for those sampled on lnk6_clk, lnk5_clk and lnk2_clk. The block figure of
+section 2.5 is set by the pointers sampled on core_clk, whose resolution time is
+11 ps longer than estimated, so it stands as a lower bound; the link-side rows,
+at 3.19e+35 years and more before the scaling, stay above 3e+32 years.
 
 2.4 Rates
 ---------

@@ -7,8 +7,9 @@ instance in the SoC. It takes the 800 MHz core clock from the SoC clock generato
 at its southwest corner, one clock and reset from each link's baseband on its east
 edge, and the host streams on its north edge. It forwards its own 400 MHz register
 clock to the AXI4-Lite master on its west edge. Port behaviour is given in
-Interface, and the floorplan behind the pins in Physical Design. Figures marked
-``[final: ...]`` are taken from the final routed database when it is signed off.
+Interface, and the floorplan behind the pins in Physical Design. Figures of the
+final routed database name the run that made them: run11 is the flow's ECO of
+that database and run12 its rebuild and sign-off from a clean checkout.
 
 1 Pins
 ======
@@ -109,9 +110,18 @@ The figures of the forwarded clock on the final database are given below.
 ======================================================== ==========================================
 Figure                                                   Value
 ======================================================== ==========================================
-Delay from the core_clk pin to the ctl_clk_out pin       [final: rise, SS and FF, run]
-Skew from the ctl_clk_out pin to the axil_regs flops     [final: earliest and latest, SS and FF]
+Delay from the core_clk pin to the ctl_clk_out pin       not measured on the release database (below)
+Skew from the ctl_clk_out pin to the axil_regs flops     not measured on the release database (below)
 ======================================================== ==========================================
+
+These two figures are open. A timing session of run11's final database with
+both corners loaded gave the generated clock on ``ctl_clk_out`` 207.4 ps of
+source latency at SS, against 319.2 to 333.9 ps at the ctl_clk flops in the
+clock report, and the slow corner's figures at FF as well. The tool mixes the
+corners in a generated clock's latency when several are loaded, so the
+figures need a session with one corner alone, which has not been run. Until
+then the AXI4-Lite port budgets of section 4 rest on the sign-off's timing
+of each corner alone, which passes in both modes.
 
 3 Resets
 ========
@@ -199,8 +209,10 @@ test_mode is a constant in each mode and carries no budget. Every input is assum
 to be driven by ``BUFx2_ASAP7_75t_L`` and every output to drive 5 fF. A larger load
 or a weaker driver in the SoC must be buffered outside the block. Both modes are
 timed with 5% late and early derates on cells and nets, at SS for setup and at SS
-and FF for hold. The worst slack of the final database is [final: setup and hold
-slack in func and shift, SS and FF, run].
+and FF for hold. The worst slack of the final database is +12.7 ps of setup
+(func, SS) and +3.5 ps of hold (func, FF) in the sign-off of run12, the release
+run; in shift the worst setup slack is +2,051 ps (SS) and the worst hold slack
++4.1 ps (FF).
 
 5 Power
 =======
@@ -223,8 +235,10 @@ a flat integration, where the SoC supplies the M9 pins with no drop of its own, 
 block has the whole 14 mV. Where the SoC grid above the pins has a drop, the two
 add, and the SoC grid may take only 14 mV less the block's own drop. The block grid
 was designed for 7 mV, half of the limit, as derived in Physical Design, section
-4.2. The block's own drop on the final database is [final: static IR drop of VDD
-and of VSS from the M9 pins, mV, run].
+4.2. The block's own drop on the final database is 6.11 mV (0.87%) on VDD and
+6.44 mV (0.92%) on VSS, static, from ideal supplies at the 11 M9 pin shapes of
+each rail, in the sign-off of run12; both worst points lie at the lnk6
+schedule table SRAM.
 
 5.3 SRAM power assumptions
 --------------------------
@@ -236,8 +250,9 @@ derated by 10% early and late in both SDCs. Every timing figure at SS or FF that
 passes through an SRAM, and every power figure that includes one, is therefore an
 estimate. The power grid was sized for 200 mW in all (286 mA per rail), from run1's
 vectorless estimate, and the SRAMs take 16 mW of it. The block's power with the
-workload's activity on the final database is [final: total power at TT, mW, and
-the SRAMs' share, run].
+workload's activity on the final database is 62.0 mW at TT in the sign-off of run12
+(func mode, the bench's workload), of which the SRAMs take 32.1 mW, clock
+networks 12.8 mW and leakage 1.3 mW.
 
 6 Outline and keep-outs
 =======================
@@ -266,11 +281,11 @@ chains are hooked up as given below.
 ========== ========== ============================= ====================================
 Chains     Clock      Ports                         Flops per chain
 ========== ========== ============================= ====================================
-0          ctl_clk    scan_in[0], scan_out[0]       [final: flops, run]
-1 to 16    core_clk   scan_in[16:1], scan_out[16:1] [final: flops, run]
-17         lnk6_clk   scan_in[17], scan_out[17]     [final: flops, run]
-18         lnk5_clk   scan_in[18], scan_out[18]     [final: flops, run]
-19         lnk2_clk   scan_in[19], scan_out[19]     [final: flops, run]
+0          ctl_clk    scan_in[0], scan_out[0]       611 (run12)
+1 to 16    core_clk   scan_in[16:1], scan_out[16:1] 941 each, 927 in chain 16 (run12)
+17         lnk6_clk   scan_in[17], scan_out[17]     951 (run12)
+18         lnk5_clk   scan_in[18], scan_out[18]     951 (run12)
+19         lnk2_clk   scan_in[19], scan_out[19]     951 (run12)
 ========== ========== ============================= ====================================
 
 Every chain holds at most 1,000 flops. Each chain passes through the QN output of
@@ -335,8 +350,15 @@ below.
 ====== ================================================================
 Mode   Read-back result
 ====== ================================================================
-func   [final: endpoints compared, worst setup and hold slack, run]
-shift  [final: endpoints compared, worst setup and hold slack, run]
+func   80,570 endpoints compared, no warning; worst setup +12.72 ps, hold +3.49 ps (run12)
+shift  17,856 endpoints compared, no warning; worst setup +1,984.08 ps, hold +6.40 ps (run12)
 ====== ================================================================
 
-The views handed off are those of [final: run and commit of the final database].
+The views handed off are those of run12, ``make signoff`` on a clean checkout
+of commit 36dc79c (release 1.0). The other views were read back once on
+run12's database: OpenROAD read the LEF abstract (one master of 242.244 x
+186.570 um with 959 pins) and both Liberty views (982 pins each, with one
+warning STA-1212 each, a timing group from an output port, at lines 276 and
+296), and KLayout read the GDS (top cell pewaukee_rtwt, 226 cells, 242.244 x
+186.570 um). The difference between the LEF's and the Liberty's pin counts
+has not been traced.

@@ -23,6 +23,7 @@ run8  full sign-off  +11.4    0        +0.02     0        0   125,445 24,653    
 run9  detailed route -3.48    -0.003   n/a       0        n/a 134,100 24,740     93b79dc RTL, 3c236f7 flow
 run10 detailed route +25.89   0        +9.55     0        1   133,908 24,700     632bc3e RTL, 0b5e2f8 flow
 run11 ECO           +12.72   0        +3.49     0        0   n/a     24,701     run10 routed database, 36dc79c ECO
+run12 full sign-off +12.7    0        +3.5      0        0   133,908 24,701     36dc79c, clean checkout
 ===== ============== ======== ======== ========= ======== === ======= ========== ======================================
 
 run9's figures at global route are taken with placement parasitics, because
@@ -47,3 +48,4 @@ Records:
 - ``run9.rst``: the L4 arbiter, link zones, the planned trunk and the region balance, through global route into detailed route, and the tree trials of the new stage
 - ``run10.rst``: ``make signoff`` from a clean checkout with the route and naming fixes of run9, M6 opened over the scoreboard column and the narrowed crossing exceptions
 - ``run11.rst``: the physical ECO on run10's routed database: driver resizes for the last slew misses, a clock pin off a branch net, and the reroute of the route-fix stage's last violations, in two trials
+- ``run12.rst``: release 1.0, ``make signoff`` on the clean checkout brought to 36dc79c, and the record and release runs
