@@ -78,7 +78,18 @@ fails.
 
 ``signoff run --record`` with only the groups that make the recorded figures
 (bench, size, placement, routing, power, slack, constrained, exceptions)
-renewed ``runs/signoff.csv`` from this database; a release run may not write
-the record. ``signoff run --release`` then ran on the same database with the
-renewed record and the pending list of a6c28a6. Their results are given in
-the README's release section.
+renewed ``runs/signoff.csv`` from this database (commit cbfddd9); a release
+run may not write the record. All eight groups passed.
+
+``signoff run --release`` then ran on the same build, in the clean checkout
+brought to cbfddd9 (the pending list of a6c28a6 and the renewed record; no
+flow input differs from 36dc79c). Its verdict was **SIGNOFF PASS**: 28
+checks passed, none open, and lock, frozen, antenna, rebuilt, levels and
+faults had nothing to judge (no lock folder beside the checkout, nothing
+frozen, no antenna rules in the kit, no rebuilt view, no hardened block, no
+project fault). The excerpt is ``run12_release.txt``. Electrical passed 13
+of 13 (worst slew 316.8 ps against 320), clocks 34 of 34, and record 17 of
+17.
+
+The release is tagged ``release-1.0``. ``make signoff`` was run once on the
+clean checkout, at 36dc79c, as above; it has not been run at the tag.

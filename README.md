@@ -11,17 +11,16 @@ with eight SRAMs and four regional clock gates.
 
 ![Routed block of run11, cells coloured by unit: the three link zones in the east column beside the scoreboard SRAMs](runs/run11_zones.png)
 
-The block is **not signed off**: SIGNOFF PASS has not been printed for it.
-Release 1.0 is commit 36dc79c. Its final database is run10's routed layout
-with the physical ECO of run11, rebuilt and signed off from a clean checkout
-as run12 (runs/run12.rst). In run12 every design check passes in both modes
-at SS, TT and FF: setup +12.7 ps, hold +3.5 ps, no pin over a slew or
+The block is **signed off**: `signoff run --release` printed SIGNOFF PASS
+(28 checks pass, none open) on the final database of release 1.0
+(runs/run12.rst, `runs/run12_release.txt`). The release's layout is that of
+commit 36dc79c: run10's routed layout with the physical ECO of run11,
+rebuilt from a clean checkout as run12. Every design check passes in both
+modes at SS, TT and FF: setup +12.7 ps, hold +3.5 ps, no pin over a slew or
 capacitance limit, no clock pin over 60 ps, DRC, LVS, IR drop (0.92%) and
 power, and the project's clock report, floorplan check, scan shift and
-reset simulations pass. Its verdict was SIGNOFF FAIL only because two
-pending rows had nothing left under them and the record of figures was
-run8's; both are renewed since. The release section below gives the
-release run and every open item.
+reset simulations pass. The open items that the sign-off does not judge are
+listed in the release section.
 
 ## RTL freeze
 
@@ -70,8 +69,8 @@ Each figure names the run that made it. Runs are described in `runs/`.
 | Mutants | 26 of 30 over all modules, 14 of 20 in control logic | the check passes with the same four survivors as before, listed in the review table | same run | met |
 | Coverage | 90% of lines and branches | passes | same run | met |
 | Models | each under five minutes | message model 58 s, pipeline model 118 s, model of the implemented arbiter 50 s, at four threads | 93b79dc | met |
-| Full sign-off | SIGNOFF PASS | run12: 25 groups pass, every design check among them; electrical and clocks failed only on their stale pending rows, and record on run8's figures. See the release section for the release run | run12, 36dc79c | open |
-| Rebuild | `make signoff` from a clean checkout | run12: the clean checkout of run10 (empty build folder at 460d18e) brought to 36dc79c reran the ECO, GDS, views and sign-off; a rebuild from an empty folder at 5e5ff79 reproduced run10's tree, global route and guides byte for byte | run12 | met for the layout; the make target fails while the verdict does |
+| Full sign-off | SIGNOFF PASS | `signoff run --release`: SIGNOFF PASS, 28 passed, none open. `make signoff` of run12 at 36dc79c had failed only on two stale pending rows and run8's record of figures, renewed in a6c28a6 and cbfddd9 | run12 release run, cbfddd9 | met |
+| Rebuild | `make signoff` from a clean checkout | run12: the clean checkout of run10 (empty build folder at 460d18e) brought to 36dc79c reran the ECO, GDS, views and sign-off; a rebuild from an empty folder at 5e5ff79 reproduced run10's tree, global route and guides byte for byte | run12 | met for the layout; the make target at 36dc79c failed on the stale pending rows and record, since renewed |
 
 The cell count is about 2.5 times the plan's estimate because every held register
 bit carries its own load multiplexer on ASAP7 (see runs/run1.rst). MPDU_WINDOW is
@@ -79,7 +78,11 @@ bit carries its own load multiplexer on ASAP7 (see runs/run1.rst). MPDU_WINDOW i
 
 ## Release 1.0
 
-Release 1.0 is commit 36dc79c. Its hand-back is built from a clean checkout:
+Release 1.0 is tagged `release-1.0`. Its layout and flow are those of commit
+36dc79c; the commits after it change only the documents, the pending list
+and the record of figures, and no input of any flow stage. The release run,
+`signoff run --release` on run12's build in a clean checkout of cbfddd9,
+printed SIGNOFF PASS. Its hand-back is built from a clean checkout:
 
 | Item | Target | Where it lands |
 |---|---|---|
@@ -88,17 +91,19 @@ Release 1.0 is commit 36dc79c. Its hand-back is built from a clean checkout:
 | Views | `make views` | `build/flow/views`: LEF abstract, Liberty and SPEF at SS and FF, netlist, and one self-contained SDC per mode |
 | Clock report | `make clock-report CLOCK_RUN=<run>` | `doc/clock_report.rst`, generated from the final database |
 
-Signed off by the design checks of run12 (runs/run12.rst): timing in both
-modes at every corner, electrical and clock limits, DRC on the sampled
+Signed off: every check of the sign-off command, in release mode (timing in
+both modes at every corner, electrical and clock limits, DRC on the sampled
 windows, LVS, IR drop, power, scan, crossings, equivalence, the bench, the
-mutants and coverage. Not signed off: the block as a whole, since no run has
-printed SIGNOFF PASS.
+mutants, coverage and the record). `make signoff` itself was run once on the
+clean checkout, at 36dc79c (run12), and failed on the two stale pending rows
+and the old record that the later commits renew; it has not been run again
+at the tag.
 
 Open items:
 
 | Item | Best figure | Cause |
 |---|---|---|
-| Sign-off verdict | run12: SIGNOFF FAIL on two stale pending rows and run8's record of figures, every design check passing | renewed after run12; the release run on the renewed files was running at this writing |
+| `make signoff` at the tag | not run; at 36dc79c it failed only on two stale pending rows and the old record | renewed in a6c28a6 and cbfddd9, which change no flow input; the release run on them passes |
 | Placed instances (`placed_instances` in `signoff/pending`) | 126,147 synthesized cells, 133,908 placed | the plan's size was corrected to about 125,000 cells; the locked limit of 100,000 cells still holds the first estimate of 50,000 |
 | Forwarded clock figures (integration notes, section 2.2) | not measured | a timing session with both corners mixes the corners in the generated clock on ctl_clk_out; a session with one corner alone has not been run |
 | Timing views | written one corner a session | the SDC read for them sets a driving cell on the inputs, which the timing model counts into its arcs, so hold at the top reads optimistic by up to the driving cell's delay |
