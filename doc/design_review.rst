@@ -269,7 +269,11 @@ reading the RTL and by the first placement. They are listed with their state.
        cells, with at least 32 it gave 60 gates and 116,363 cells, against
        122,328 without. It was not taken, because several hundred fine gates
        below the four regional ones add a level to the tree, whose insertion
-       delay and skew are already over their limits (run6).
+       delay and skew were then over their limits (run6). The planned tree
+       has met them since run10 (release database, run12: 319.2 ps and
+       50.4 ps at SS). The plan's size is corrected to about 125,000 cells;
+       the locked limit of 100,000 cells still holds the first estimate, so
+       the item stays on the project's pending list.
      - first placement (runs/)
 
    * - L6
