@@ -91,5 +91,8 @@ project fault). The excerpt is ``run12_release.txt``. Electrical passed 13
 of 13 (worst slew 316.8 ps against 320), clocks 34 of 34, and record 17 of
 17.
 
-The release is tagged ``release-1.0``. ``make signoff`` was run once on the
-clean checkout, at 36dc79c, as above; it has not been run at the tag.
+The release is tagged ``release-1.0`` (d7af9fb). ``make signoff`` then ran
+on the clean checkout at the tag, in the same build, where make found every
+flow stage up to date: SIGNOFF PASS (28 passed, none open), and the clock
+report, floorplan check, scan shift and reset simulations passed
+(``run12_make_tag.txt``).

@@ -70,7 +70,7 @@ Each figure names the run that made it. Runs are described in `runs/`.
 | Coverage | 90% of lines and branches | passes | same run | met |
 | Models | each under five minutes | message model 58 s, pipeline model 118 s, model of the implemented arbiter 50 s, at four threads | 93b79dc | met |
 | Full sign-off | SIGNOFF PASS | `signoff run --release`: SIGNOFF PASS, 28 passed, none open. `make signoff` of run12 at 36dc79c had failed only on two stale pending rows and run8's record of figures, renewed in a6c28a6 and cbfddd9 | run12 release run, cbfddd9 | met |
-| Rebuild | `make signoff` from a clean checkout | run12: the clean checkout of run10 (empty build folder at 460d18e) brought to 36dc79c reran the ECO, GDS, views and sign-off; a rebuild from an empty folder at 5e5ff79 reproduced run10's tree, global route and guides byte for byte | run12 | met for the layout; the make target at 36dc79c failed on the stale pending rows and record, since renewed |
+| Rebuild | `make signoff` from a clean checkout | run12: the clean checkout of run10 (empty build folder at 460d18e) brought to 36dc79c reran the ECO, GDS, views and sign-off; a rebuild from an empty folder at 5e5ff79 reproduced run10's tree, global route and guides byte for byte | run12 | met: at the tag, SIGNOFF PASS and every project script passing |
 
 The cell count is about 2.5 times the plan's estimate because every held register
 bit carries its own load multiplexer on ASAP7 (see runs/run1.rst). MPDU_WINDOW is
@@ -94,16 +94,16 @@ printed SIGNOFF PASS. Its hand-back is built from a clean checkout:
 Signed off: every check of the sign-off command, in release mode (timing in
 both modes at every corner, electrical and clock limits, DRC on the sampled
 windows, LVS, IR drop, power, scan, crossings, equivalence, the bench, the
-mutants, coverage and the record). `make signoff` itself was run once on the
-clean checkout, at 36dc79c (run12), and failed on the two stale pending rows
-and the old record that the later commits renew; it has not been run again
-at the tag.
+mutants, coverage and the record). `make signoff` on the clean checkout at
+the tag (d7af9fb, run12's build, where make found every flow stage up to
+date) printed SIGNOFF PASS, and the clock report, floorplan check, scan shift
+and reset simulations passed (`runs/run12_make_tag.txt`). At 36dc79c the same
+target had failed on the two stale pending rows and the old record.
 
 Open items:
 
 | Item | Best figure | Cause |
 |---|---|---|
-| `make signoff` at the tag | not run; at 36dc79c it failed only on two stale pending rows and the old record | renewed in a6c28a6 and cbfddd9, which change no flow input; the release run on them passes |
 | Placed instances (`placed_instances` in `signoff/pending`) | 126,147 synthesized cells, 133,908 placed | the plan's size was corrected to about 125,000 cells; the locked limit of 100,000 cells still holds the first estimate of 50,000 |
 | Forwarded clock figures (integration notes, section 2.2) | not measured | a timing session with both corners mixes the corners in the generated clock on ctl_clk_out; a session with one corner alone has not been run |
 | Timing views | written one corner a session | the SDC read for them sets a driving cell on the inputs, which the timing model counts into its arcs, so hold at the top reads optimistic by up to the driving cell's delay |
