@@ -105,23 +105,23 @@ starting with the second edge after the core reset synchronizer releases. It has
 50% duty cycle. No AXI4-Lite transfer completes during a core reset. In scan shift
 the test mux passes core_clk, so ctl_clk_out then runs at the core_clk test rate.
 
-The figures of the forwarded clock on the final database are given below.
+The figures of the forwarded clock on the final database are given below, from
+the views stage of run13 on run12's database, which loads one corner at a time.
+They are rising edges with the sign-off's 5% derates, counted from the core_clk
+edge at its pin. The ctl_clk flops are the 613 registers of ctl_clk, and a
+negative lead means that they are clocked before the ctl_clk_out pin.
 
-======================================================== ==========================================
-Figure                                                   Value
-======================================================== ==========================================
-Delay from the core_clk pin to the ctl_clk_out pin       not measured on the release database (below)
-Skew from the ctl_clk_out pin to the axil_regs flops     not measured on the release database (below)
-======================================================== ==========================================
+=================================================== ============ ============
+Figure                                              SS           FF
+=================================================== ============ ============
+Delay from the core_clk pin to the ctl_clk_out pin  326.4-374.5  200.2-229.9
+Lead of the ctl_clk flops on the ctl_clk_out pin    10.7-112.8   8.4-74.9
+=================================================== ============ ============
 
-These two figures are open. A timing session of run11's final database with
-both corners loaded gave the generated clock on ``ctl_clk_out`` 207.4 ps of
-source latency at SS, against 319.2 to 333.9 ps at the ctl_clk flops in the
-clock report, and the slow corner's figures at FF as well. The tool mixes the
-corners in a generated clock's latency when several are loaded, so the
-figures need a session with one corner alone, which has not been run. Until
-then the AXI4-Lite port budgets of section 4 rest on the sign-off's timing
-of each corner alone, which passes in both modes.
+A timing session with both corners loaded mixes them in the generated clock on
+``ctl_clk_out`` (run11 read 207.4 ps at SS that way), so these figures come only
+from the one-corner sessions that write the timing views
+(``reports/6_views_CORNER_forward.rpt``).
 
 3 Resets
 ========
@@ -297,43 +297,93 @@ either SDC.
 ================
 
 The views are built from the final routed database (``final.odb``, written by
-``make eco``). Each view, how it is made and what it rests on are listed below.
-The timing views and SPEFs are written one corner per OpenROAD session, because a
-timing model written with both corners loaded takes the slow corner's
-clock-to-output at the fast one.
+``make eco``) by ``make views``, into ``build/flow/views``. Each view, how it is
+made and what it rests on are listed below. The timing views and SPEFs are written
+one corner per OpenROAD session, because a timing model written with both corners
+loaded takes the slow corner's clock-to-output at the fast one.
 
-=========== ============================= ============================== ========= ==================================
-View        File                          Made by                        Corner    Resting on the SRAMs' typical
-                                                                                   views
-=========== ============================= ============================== ========= ==================================
-GDS         ``final.gds``                 ``make gds``, KLayout from the none      the fakeram cells are empty and
-                                          final DEF and the kit's cell             must be replaced by real SRAM
-                                          GDS                                      layouts
-LEF         ``pewaukee_rtwt.lef``         ``make views``,                none      SRAM obstructions from the
-abstract                                  ``views.tcl``, slow session              fakeram LEFs
-Liberty     ``pewaukee_rtwt_slow.lib``    ``make views``,                SS        every arc through an SRAM, an
-                                          ``views.tcl``, func                      estimate
-                                          constraints with scan_en free
-Liberty     ``pewaukee_rtwt_fast.lib``    same, fast session             FF        every arc through an SRAM, an
-                                                                                   estimate
-Netlist     ``pewaukee_rtwt.v``           ``make views``,                none      none
-                                          ``views.tcl``, slow session,
-                                          scan chains stitched
-SPEF        ``pewaukee_rtwt_slow.spef``   ``make views``,                SS        none
-                                          ``views.tcl``
-SPEF        ``pewaukee_rtwt_fast.spef``   same, fast session             FF        none
-SDC         ``pewaukee_rtwt_func.sdc``    ``make views``,                SS and FF the 10% SRAM derate
-                                          ``views_sdc.tcl`` and
-                                          ``views_sdc_check.tcl``
-SDC         ``pewaukee_rtwt_shift.sdc``   same, shift mode               SS and FF the 10% SRAM derate
-Clock       Clock Report document         ``make clock-report``,         SS and FF the SRAM clock pins' load
-report                                    ``clock_report.sh`` with the
-                                          ECO's extracted SPEF
-=========== ============================= ============================== ========= ==================================
+=========== ================================ ============================== ========= ==================================
+View        File                             Made by                        Corner    Resting on the SRAMs' typical
+                                                                                      views
+=========== ================================ ============================== ========= ==================================
+GDS         ``pewaukee_rtwt.gds``            ``make gds``, KLayout from the none      the fakeram cells are empty and
+                                             final DEF and the kit's cell             must be replaced by real SRAM
+                                             GDS, copied by ``make views``            layouts
+LEF         ``pewaukee_rtwt.lef``            ``views.tcl``, slow session    none      SRAM obstructions from the
+abstract                                                                              fakeram LEFs
+Liberty     ``pewaukee_rtwt_slow.lib``       ``views.tcl``, func            SS        every arc through an SRAM, an
+                                             constraints without drivers              estimate
+Liberty     ``pewaukee_rtwt_slow_min.lib``   same, shortest clock-to-output SS        as above
+Liberty     ``pewaukee_rtwt_fast.lib``       same, fast session             FF        as above
+Liberty     ``pewaukee_rtwt_fast_min.lib``   same, shortest clock-to-output FF        as above
+Netlist     ``pewaukee_rtwt.v``              ``views.tcl``, slow session,   none      none
+                                             scan chains stitched
+SPEF        ``pewaukee_rtwt_slow.spef``      ``views.tcl``                  SS        none
+SPEF        ``pewaukee_rtwt_fast.spef``      same, fast session             FF        none
+SDC         ``pewaukee_rtwt_func.sdc``       ``views_sdc.tcl`` and          SS and FF the 10% SRAM derate
+                                             ``views_sdc_check.tcl``
+SDC         ``pewaukee_rtwt_shift.sdc``      same, shift mode               SS and FF the 10% SRAM derate
+Clock       Clock Report document            ``make clock-report``,         SS and FF the SRAM clock pins' load
+report                                       ``clock_report.sh`` with the
+                                             ECO's extracted SPEF
+=========== ================================ ============================== ========= ==================================
 
-The timing views and the netlist are written under ``build/flow/views``. ASAP7 has
-one set of extraction rules, so the two SPEFs come from the same rules and differ
-only in the session that wrote them.
+ASAP7 has one set of extraction rules, so the two SPEFs come from the same rules
+and differ only in the session that wrote them.
+
+8.1 Timing models
+-----------------
+
+Each corner has two Liberty views of the one cell ``pewaukee_rtwt``. They are read
+together, the plain view with ``read_liberty -max`` and the ``_min`` view with
+``read_liberty -min``, and the SoC times the block with propagated clocks. The
+models are written by OpenSTA (``write_timing_model``) from the functional SDC
+without its port drivers and loads, so the SoC's own drivers and loads count once.
+They carry no derate and no clock uncertainty, which the SoC applies itself.
+
+- Setup, hold and clock-to-output arcs are related to the port's own clock pin,
+  and every delay counts from that clock's edge at the pin, with the block's
+  clock tree inside it. Each clock pin also carries its minimum and maximum clock
+  tree delay.
+- The tool writes one clock-to-output per output, that of the longest path, which
+  would be optimistic for hold. The ``_min`` view holds each output's shortest
+  path instead, measured in the same session, on the same load tables.
+- The tool relates arcs only to clocks defined on ports, and ctl_clk is divided
+  inside the block. The AXI4-Lite arcs are therefore related to core_clk, whose
+  rising edge starts every ctl_clk edge, with delays counted from that edge at the
+  core_clk pin. ctl_clk_out has one rising-edge arc from core_clk that carries
+  both of its edges. At the SoC, ctl_clk_out is defined as a clock divided by 2
+  from core_clk on the block's ``ctl_clk_out`` pin, and the paths between the
+  AXI4-Lite master and the block's AXI4-Lite pins get a setup multicycle of 2
+  (hold 1), because the model's arcs are checked against every core_clk edge.
+
+``views_lib_check.tcl`` reads the abstract and both models of a corner at a top
+with one instance, with no warning allowed, and compares the LEF's pins with the
+Liberty's. It then times every interface port against its clock with no port delay
+at that top, and the same ports on the routed block with its SPEF, no derate and no
+uncertainty, and with ctl_clk divided by one as the models take it. A port whose
+slack at the top is better than on the block by more than 1 ps fails the build, as
+does a port that one side times and the other does not. The forwarded clock's
+arrival at the ``ctl_clk_out`` pin must also agree within 1 ps. The results on
+run12's database (run13) are given below.
+
+====== ===== ==============================================================================
+Corner Pins  Result
+====== ===== ==============================================================================
+SS     957   1,642 port checks, slack at the top within 0.00 ps of the block's for setup
+             and hold; ctl_clk_out at 356.64 ps at the top and 356.60 ps on the block
+FF     957   1,642 port checks, within 0.00 ps for setup and hold; ctl_clk_out at
+             218.97 ps at the top and 219.00 ps on the block
+====== ===== ==============================================================================
+
+The release 1.0 models, written from the SDC with its drivers, fail this check.
+Their arcs from ``ctl_clk_out`` to itself give warning STA-1212 while read, and
+the AXI4-Lite ports have no arcs at all. Read for hold with the longest
+clock-to-output, as the release 1.0 views were, the top's hold slack at 312 output
+checks was up to 340.7 ps better than the block's at SS (run13).
+
+8.2 Constraints
+---------------
 
 Each SDC is a self-contained file written by OpenSTA (``write_sdc``) from the
 project's SDC of that mode, on the final database with both corners' SPEFs loaded.
@@ -354,11 +404,8 @@ func   80,570 endpoints compared, no warning; worst setup +12.72 ps, hold +3.49 
 shift  17,856 endpoints compared, no warning; worst setup +1,984.08 ps, hold +6.40 ps (run12)
 ====== ================================================================
 
-The views handed off are those of run12, ``make signoff`` on a clean checkout
-of commit 36dc79c (release 1.0). The other views were read back once on
-run12's database: OpenROAD read the LEF abstract (one master of 242.244 x
-186.570 um with 959 pins) and both Liberty views (982 pins each, with one
-warning STA-1212 each, a timing group from an output port, at lines 276 and
-296), and KLayout read the GDS (top cell pewaukee_rtwt, 226 cells, 242.244 x
-186.570 um). The difference between the LEF's and the Liberty's pin counts
-has not been traced.
+The views were read back once on run12's database: OpenROAD read the LEF abstract
+(one master of 242.244 x 186.570 um with 959 pins, 957 of them signals) with each
+corner's two Liberty views, as above, and KLayout read the GDS (top cell
+pewaukee_rtwt, 226 cells, 242.244 x 186.570 um). The 982 pins once counted in each
+Liberty view are its 959 bit pins and 23 bus declarations.

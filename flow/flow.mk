@@ -221,19 +221,29 @@ $(FLOW_BUILD)/final.gds: $(STAMPS)/gds.sha256
 # Hand-off views
 # ----------------------------------------------------------------------------
 
-# Each corner's timing view is written in a session of its own, which also
+# Each corner's timing views are written in a session of its own, which also
 # extracts its SPEF and, at the slow corner, writes the abstract and netlist.
+# A second session reads them back at a top with one instance and compares
+# every port's slack with the block's.
 VIEWS = $(FLOW_BUILD)/views
 
 .PHONY: views
-views: $(VIEWS)/pewaukee_rtwt_fast.lib $(VIEWS)/pewaukee_rtwt_func.sdc $(VIEWS)/pewaukee_rtwt_shift.sdc
+views: $(VIEWS)/pewaukee_rtwt.gds $(VIEWS)/pewaukee_rtwt_fast.lib $(VIEWS)/pewaukee_rtwt_func.sdc $(VIEWS)/pewaukee_rtwt_shift.sdc
 
-$(VIEWS)/pewaukee_rtwt_slow.lib: $(FLOW_BUILD)/final.odb flow/scripts/views.tcl
+$(VIEWS)/pewaukee_rtwt.gds: $(FLOW_BUILD)/final.gds
+	@mkdir -p $(VIEWS)
+	cp $< $@
+
+VIEW_SCRIPTS = flow/scripts/views.tcl flow/scripts/views_lib_check.tcl flow/sdc/func.sdc
+
+$(VIEWS)/pewaukee_rtwt_slow.lib: $(FLOW_BUILD)/final.odb $(VIEW_SCRIPTS)
 	@mkdir -p $(LOGS) $(VIEWS)
 	FLOW_CORNER=slow VIEW_CORNER=slow $(OPENROAD) -no_init -exit -log $(LOGS)/6_views_slow.log flow/scripts/views.tcl
+	VIEW_CORNER=slow $(OPENROAD) -no_init -exit -log $(LOGS)/6_views_slow_check.log flow/scripts/views_lib_check.tcl
 
 $(VIEWS)/pewaukee_rtwt_fast.lib: $(VIEWS)/pewaukee_rtwt_slow.lib
 	FLOW_CORNER=fast VIEW_CORNER=fast $(OPENROAD) -no_init -exit -log $(LOGS)/6_views_fast.log flow/scripts/views.tcl
+	VIEW_CORNER=fast $(OPENROAD) -no_init -exit -log $(LOGS)/6_views_fast_check.log flow/scripts/views_lib_check.tcl
 
 # Each mode's SDC is written by OpenSTA from the mode's own SDC on the final
 # database with both corners' SPEFs, so that it needs neither sdc.tcl nor the

@@ -49,3 +49,4 @@ Records:
 - ``run10.rst``: ``make signoff`` from a clean checkout with the route and naming fixes of run9, M6 opened over the scoreboard column and the narrowed crossing exceptions
 - ``run11.rst``: the physical ECO on run10's routed database: driver resizes for the last slew misses, a clock pin off a branch net, and the reroute of the route-fix stage's last violations, in two trials
 - ``run12.rst``: release 1.0, ``make signoff`` on the clean checkout brought to 36dc79c, and the record and release runs
+- ``run13.rst``: the views stage rewritten and its timing models checked at a top, on run12's database
