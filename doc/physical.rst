@@ -465,7 +465,8 @@ on a compile or run error and on a time-out.
 
 Every domain runs from core_clk in shift, so the hold false paths of the shift
 constraints lie inside one clock. Each rests on the shift simulation above,
-which passes on run7's final database with all 18,491 scan flops shifting.
+which passes on run12's final database (the release database) with all 18,506
+scan flops shifting.
 
 =============================================== ===========================================================
 Exception                                       Reason
