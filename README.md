@@ -105,9 +105,7 @@ Open items:
 | Item | Best figure | Cause |
 |---|---|---|
 | Placed instances (`placed_instances` in `signoff/pending`) | 126,147 synthesized cells, 133,908 placed | the plan's size was corrected to about 125,000 cells; the locked limit of 100,000 cells still holds the first estimate of 50,000 |
-| Forwarded clock figures (integration notes, section 2.2) | not measured | a timing session with both corners mixes the corners in the generated clock on ctl_clk_out; a session with one corner alone has not been run |
-| Timing views | written one corner a session | the SDC read for them sets a driving cell on the inputs, which the timing model counts into its arcs, so hold at the top reads optimistic by up to the driving cell's delay |
-| GDS in the views folder | `build/flow/final.gds` | `make views` does not copy it into `build/flow/views` |
+| Release 1.0's timing views | fixed after the release (run13, 006d378): the views are now written without port drivers, with AXI4-Lite arcs, a min view per corner and the forwarded clock measured one corner a session, and a check times them at a top within 0.00 ps of the block | the release 1.0 Liberty views had no AXI4-Lite arcs, arcs of ctl_clk_out on itself that OpenSTA drops, the inputs' driving cell in every arc, and only the longest clock-to-output, which read hold at the top up to 340.7 ps optimistic at SS; `make views` did not copy the GDS |
 | Mutant survivors | 4, the MARK counter's carry (survivor 95) among them | no bench case yet reaches the carry by host actions alone |
 | Cut path latency | `trunc/every_cycle` compares every cut command, every link cycle, on all three links | a delay of the whole cut path by one cycle is not caught, since the cycles from an MPDU event to its cut command are not specified |
 
