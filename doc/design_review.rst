@@ -492,6 +492,15 @@ The cases named above are listed below with what each one drives and checks.
    * - ``gating/quiet_stall``
      - quietN_ready held low across the idle time after an element is offered.
        The element is delivered exactly once when ready rises.
+   * - ``gate_idle/hold_16``, ``gate_idle/hold_1``
+     - An A-MPDU and its BlockAck on every link with GATE_HOLD at 16, then at 1.
+       A probe bound into each gate cell counts its edges. Every region is
+       clocked by the traffic and then has no edge in 600 cycles that end more
+       than 255 idle cycles after it. Extra bench only.
+   * - ``mark_carry/lnk5``
+     - 65,536 empty A-MPDUs (START and END) on lnk5. MARK_COUNT must advance by
+       exactly 0x00010000, which needs the carry out of its low half. Extra
+       bench only.
    * - ``recon/flow_reuse``
      - A flow torn down with MPDUs outstanding and set up again at SN 0. Its first
        BlockAck releases nothing of the old flow.
@@ -507,6 +516,11 @@ The cases named above are listed below with what each one drives and checks.
    * - ``recon/full_cut``
      - An A-MPDU with n_sent = 0. Every MPDU is released at once, and none is
        released again by a later BlockAck.
+   * - ``recon/oldest_ba_first``
+     - BlockAcks of two links wait through a retry stall made by MARKs of the
+       third, their last beats swept over a few cycles apart. After a lnk2
+       stall lnk6 must be served before lnk5, and after a lnk5 stall lnk2
+       before lnk6, read from BA_COUNT in the reverse order.
    * - ``retry/stall_mark_order``
      - retry_ready held low until the pipeline stops, then the END and BlockAck
        of one A-MPDU, then retry_ready raised. Every unacknowledged MPDU leaves
@@ -614,33 +628,86 @@ Case                               Survivor it answers
 ``trunc/full_mark_queue``          END wait condition stuck at 1 (lnk6)
 ================================== =================================================
 
-On the RTL of commit 93b79dc with these cases the check catches 28 of 30 over
-all modules and 18 of 20 in control logic. Four mutants survive, as below.
+On the RTL of commit 93b79dc with these cases the check caught 28 of 30 over
+all modules and 18 of 20 in control logic. The four survivors of that run and
+the answer to each are listed below.
 
-- The BA wait count's bit 0 stuck at 1 in its increment (ba_recon), as the
-  check plants it in the synthesized adder's input. ``recon/oldest_ba_first``
-  fails on the same fault planted by hand in the RTL's addition, but the
-  check's run still passes every case, and the difference has not been found.
-  With the fault the count runs 0, 2, 4, 6 and then wraps instead of holding
-  at 7, so the serving order changes only for a BA that has waited more than
-  four cycles, which happens only while release space is short.
+========================================== ================================ ======
+Survivor                                   Case                             Bench
+========================================== ================================ ======
+BA wait count bit 0 stuck at 1 in its      ``recon/oldest_ba_first``        main
+increment (lnk2)
+idle count step condition stuck at 0       ``gate_idle/hold_16`` and        extra
+(lnk2 region)                              ``gate_idle/hold_1``
+event read pointer term of                 none, the term is redundant
+core_pointers_clear stuck at 1 (lnk5)
+carry out of the low half of the lnk5      ``mark_carry/lnk5``              extra
+MARK counter stuck at 0
+========================================== ================================ ======
 
-- The idle counter saturation of the lnk2 region stuck at 0 (clk_rst). The
-  lnk2 region's gate then reopens for GATE_HOLD cycles every 256 idle cycles.
-  No port handshake depends on that region's enable, so only power differs.
-  ``gating/long_idle`` catches the same fault on the shared region.
-- The event read pointer term of the lnk5 core_pointers_clear stuck at 1
-  (link_cdc). The three pointers are cleared by one signal and cross through
-  synchronizers of equal depth on one clock, so the term is redundant after
-  any reset.
-- The low half of the lnk5 MARK counter stuck below full (event_counter). A
-  case needs 65,536 MARKs on lnk5, about 410 us of simulated time, which was
-  written and caught the mutant but took 5.1 s on the RTL, more than the
-  other eleven runs together. Because the gate-level check repeats every run
-  from four starts on two netlists of 125,000 cells, the case is not in the
-  bench, and the counter's carry is not tested. Interface, section 8, offers
-  no shorter route. MARK_COUNT is read-only, is cleared only by core_rst_n
-  and wraps at 2^32, so the carry is reached only after 65,536 MARKs from
-  zero. Each MARK needs its own START and END at the lnk5 port (Interface,
-  section 4.1), which takes one event per lnk5 cycle, so no case can be
-  shorter than 131,072 lnk5 cycles (409.6 us).
+The check plants each mutant in one cell of the elaborated design, and a loop
+over the links or regions is unrolled there, so a mutant in a loop body affects
+one link or region only. The wait count mutant sits in the adder of lnk2. The
+earlier hand-planted fault changed the addition for all three links, which is
+why ``recon/oldest_ba_first`` failed on it but not on the check's mutant, because
+that race sets lnk6 against lnk5 only. With the fault the lnk2 count runs 0, 2,
+4, 6 and wraps, so it never reaches the 7 at which lnk6 holds. The case now runs
+a second race, stalled by lnk5, in which lnk2 and lnk6 wait with equal counts
+and the round-robin tie must go to lnk2. The second race sweeps the gap between
+the two last beats over four core cycles, so the fault in all three adders also
+fails it.
+
+The idle count mutant was described before as a gate that reopens every 256
+idle cycles. Stuck at 0, the step condition holds the count instead, so after
+any wake the count stays at 0 and the lnk2 gate never closes while GATE_HOLD is
+not zero. The lnk2 region then only answers its wakes a cycle sooner. Interface
+gives no cycle count from a link port to a cut command, a MARK or a retry
+stamp, and no port shows a link region's gate, so no port check can tell the
+two apart. ``gate_idle`` therefore binds a probe into every gate cell and
+counts gate edges. The cell keeps its instance name in the flattened netlist
+that the mutant check simulates, so the probe works there as on the RTL. Each
+region must be clocked by traffic and then stay closed for 600 cycles that end
+more than 255 idle cycles after the traffic. The case runs with GATE_HOLD at 16
+and at 1.
+
+The MARK counter needs 65,536 MARKs on lnk5 before its low half carries.
+MARK_COUNT is read-only, is cleared only by core_rst_n and wraps at 2^32, and
+each MARK needs its own START and END at the lnk5 port, one event per lnk5
+cycle. ``mark_carry/lnk5`` sends 65,536 empty A-MPDUs in 131,072 lnk5 cycles
+(410 us simulated, 3.0 s on the RTL) and reads MARK_COUNT as 0x00010000. A
+power-up state does not help, because the counter is cleared before any read
+is possible.
+
+The extra bench is the main bench with ``tb/rtwt_gate_probe.sv`` added and the
+runs ``gate_idle`` and ``mark_carry``. It counts for the mutant and coverage
+checks and is not repeated on the netlists. The main bench cannot bind a probe,
+because it also runs on gate-level netlists, and its runs are held to twelve.
+
+The event read pointer term of core_pointers_clear is redundant. The link side
+reads it only in the CLEARED state of its request and the ACKNOWLEDGE state of
+its answer. In both, the three core pointers were cleared together by
+core_clear at least one core cycle before the acknowledge or the request fall
+that let the link side reach that state, and they stay cleared while the core
+side is held. The three pointers then cross through synchronizers of equal
+depth on one clock, so the event pointer is zero at the link side whenever the
+beat and cut pointers are. The mutant was planted by hand in lnk5 and run with
+every main and extra run, with a sweep of 82 core and lnk5 resets overlapping
+at offsets from -13 ns to 39 ns and of two lengths after event-only traffic,
+and with ``reset_start`` from 30 random power-up states. All passed. A monitor
+of the condition under which the term alone decides, added to the clean RTL,
+never fired in the main runs, ``gate_idle``, the sweep or the 30 random
+starts. The difference can only come from a power-up
+state with the pointers unequal and the resets not overlapping, which the
+Interface, section 10, rules out.
+
+With these cases the check catches 30 of 30 over all modules and 19 of 20 in
+control logic, with the pointer term as the only survivor. The main bench
+alone catches 29 of 30 and 18 of 20, which is what binds at a release. The
+results of both runs are given below.
+
+================= ============== ============== ==========================
+Run               All modules    Control logic  Survivors
+================= ============== ============== ==========================
+before the cases  28 of 30       18 of 20       11, 29, 92, 95
+with the cases    30 of 30       19 of 20       92
+================= ============== ============== ==========================

@@ -681,6 +681,18 @@ axil         register access
 models       the model counterexamples replayed on the RTL
 ============ ==================================================================
 
+The sign-off configuration adds an extra bench, which is the same testbench
+with a probe bound into the gate cells. It counts for the coverage and mutant
+checks and is not run on the netlists. Its tests are listed below.
+
+============ ==================================================================
+Test         Content
+============ ==================================================================
+gate_idle    every regional gate closed through a long idle time, seen by
+             the probe, because no port shows a link region's gate
+mark_carry   65,536 MARKs on lnk5, the carry of the MARK_COUNT low half
+============ ==================================================================
+
 The cut index is checked by ``trunc/every_cycle``. It runs all three links
 at once, with MPDU bursts and SP start moves mixed, puts the limit on and one
 below every slot boundary of the 32-slot window, and compares every command

@@ -102,6 +102,20 @@ names  = ["desc_tdata[95]", "desc_tdata[94]", "desc_tdata[93]", "desc_tdata[92]"
 reason = "no descriptor operation defines these bits, so they are ignored"
 
 # ----------------------------------------------------------------------------
+# Extra bench
+# ----------------------------------------------------------------------------
+
+# The main bench with a probe bound into the gate cells, and the 410 us MARK
+# counter run, which is too long to repeat on the netlists
+[[extra_bench]]
+top       = "pewaukee_rtwt_tb"
+files     = ["sim/asap7_cells.sv", "tb/rtwt_tb_pkg.sv", "tb/rtwt_scoreboard_pkg.sv",
+             "tb/rtwt_link_agent.sv", "tb/pewaukee_rtwt_tb.sv", "tb/rtwt_gate_probe.sv"]
+inc       = ["tb"]
+timescale = "1ns/1ps"
+plusargs  = ["+test=gate_idle", "+test=mark_carry"]
+
+# ----------------------------------------------------------------------------
 # Crossings
 # ----------------------------------------------------------------------------
 

@@ -2647,78 +2647,90 @@ module pewaukee_rtwt_tb;
     check_counters();
   endtask
 
-  // BlockAcks of lnk6 and lnk5 wait at ba_recon through a stall by lnk2, their
-  // last beats placed 0 to 7 lnk5 cycles apart. Both wait counts hold at 7 long
-  // before the credits come back, and the tie goes to lnk6 after lnk2, so lnk6
-  // must be served first at every offset. A lnk5 cycle is 2.5 core cycles, so
-  // the gap takes every half-cycle residue of four core cycles, the period of
-  // a count that wraps instead of holding.
+  // Each link has its own wait count, so the race is run twice, each time
+  // with the tie won by a different link. Stalled by lnk2, lnk6 must beat
+  // lnk5. Stalled by lnk5, lnk2 must beat lnk6, which tests the lnk2 count.
   task automatic recon_oldest_ba_first();
-    int          sn[2];
-    logic [31:0] base_lnk6;
-    logic [31:0] base_lnk5;
-    logic [31:0] done_lnk6;
-    logic [31:0] done_lnk5;
-    longint      start;
+    oldest_ba_race(2, 0, 1, 8, link_period[1]);
+    oldest_ba_race(1, 2, 0, 4, core_period);
+  endtask
 
+  // BlockAcks of two links wait at ba_recon through a stall by the third,
+  // the last beat of the behind link placed 0 to offsets - 1 steps after that
+  // of the ahead link. Both wait counts hold at 7 long before the credits
+  // come back, and the round-robin tie after the stalling link goes to the
+  // ahead link in both races, so it must be served first at every offset.
+  // The steps cover every residue of four core cycles, the period of a count
+  // that wraps instead of holding (half cycles for lnk5).
+  task automatic oldest_ba_race(int stall_link, int ahead, int behind, int offsets,
+                                realtime step);
+    int          sn[LINKS];
+    logic [31:0] base_ahead;
+    logic [31:0] base_behind;
+    logic [31:0] done_ahead;
+    logic [31:0] done_behind;
+    longint      start;
+    int          pair[2];
+
+    pair = '{ahead, behind};
     for (int link = 0; link < LINKS; link++)
       setup_flow(link, 48, 300 + link);
     wait_core(40);
 
-    for (int offset = 0; offset < 8; offset++) begin
-      for (int link = 0; link < 2; link++) begin
-        sn[link] = next_sn[link][48];
-        mark_ampdu(link, 48, 8, 8);
+    for (int offset = 0; offset < offsets; offset++) begin
+      foreach (pair[index]) begin
+        sn[pair[index]] = next_sn[pair[index]][48];
+        mark_ampdu(pair[index], 48, 8, 8);
       end
       drain(100);
 
-      // Pipeline stopped by lnk2 alone
+      // Pipeline stopped by one link alone
       retry_ready_mode = 0;
       for (int index = 0; index < 11; index++)
-        mark_ampdu(2, 49 + index % 5, 48, 0);
+        mark_ampdu(stall_link, 49 + index % 5, 48, 0);
       wait_core(300);
-      reg_read(link_counter_reg(0, BA_COUNT), base_lnk6);
-      reg_read(link_counter_reg(1, BA_COUNT), base_lnk5);
+      reg_read(link_counter_reg(ahead, BA_COUNT), base_ahead);
+      reg_read(link_counter_reg(behind, BA_COUNT), base_behind);
 
-      // Last beat of lnk5 offset lnk5 cycles after that of lnk6
-      for (int link = 0; link < 2; link++) begin
-        channel[link].ba_hold = 1;
-        queue_blockack(link, 48, sn[link], '0);
+      foreach (pair[index]) begin
+        channel[pair[index]].ba_hold = 1;
+        queue_blockack(pair[index], 48, sn[pair[index]], '0);
       end
-      link_negedge(0);
+      link_negedge(ahead);
       fork
         begin
-          #(5 * link_period[1]);
-          channel[0].ba_hold = 0;
+          #(5 * link_period[behind]);
+          channel[ahead].ba_hold = 0;
         end
         begin
-          #(5 * link_period[0] + offset * link_period[1]);
-          channel[1].ba_hold = 0;
+          #(5 * link_period[ahead] + offset * step);
+          channel[behind].ba_hold = 0;
         end
       join
-      for (int link = 0; link < 2; link++)
-        wait_ba_done(link);
+      foreach (pair[index])
+        wait_ba_done(pair[index]);
       wait_core(200);
-      reg_read(link_counter_reg(0, BA_COUNT), done_lnk6);
-      reg_read(link_counter_reg(1, BA_COUNT), done_lnk5);
-      if (done_lnk6 != base_lnk6 || done_lnk5 != base_lnk5)
+      reg_read(link_counter_reg(ahead, BA_COUNT), done_ahead);
+      reg_read(link_counter_reg(behind, BA_COUNT), done_behind);
+      if (done_ahead != base_ahead || done_behind != base_behind)
         sb.error("BlockAck taken while the pipeline stood still, so the order shows nothing");
 
-      // lnk5 read first, as in link_rotation
+      // Behind link read first, as in link_rotation
       retry_ready_mode = 1;
       start = core_cycles;
       forever begin
-        reg_read(link_counter_reg(1, BA_COUNT), done_lnk5);
-        reg_read(link_counter_reg(0, BA_COUNT), done_lnk6);
-        if (done_lnk5 != base_lnk5 && done_lnk6 == base_lnk6) begin
-          sb.error($sformatf("lnk5 BlockAck served ahead of lnk6 at offset %0d", offset));
+        reg_read(link_counter_reg(behind, BA_COUNT), done_behind);
+        reg_read(link_counter_reg(ahead, BA_COUNT), done_ahead);
+        if (done_behind != base_behind && done_ahead == base_ahead) begin
+          sb.error($sformatf("%s BlockAck served ahead of %s after a %s stall at offset %0d",
+                             link_name(behind), link_name(ahead), link_name(stall_link), offset));
           break;
         end
-        if (done_lnk6 != base_lnk6)
+        if (done_ahead != base_ahead)
           break;
         if (core_cycles - start > 5000) begin
-          sb.error($sformatf("BA_COUNT lnk6 %0d lnk5 %0d unchanged after the stall",
-                             done_lnk6, done_lnk5));
+          sb.error($sformatf("BA_COUNT %s %0d %s %0d unchanged after the stall",
+                             link_name(ahead), done_ahead, link_name(behind), done_behind));
           break;
         end
       end
@@ -3577,6 +3589,87 @@ module pewaukee_rtwt_tb;
     if (sb.quiet_delivered[2] != delivered + 1)
       sb.error($sformatf("new quiet element delivered %0d times", sb.quiet_delivered[2] - delivered));
     quiet_check_now(2);
+  endtask
+
+  // ==========================================================================
+  // Gate idle, with probes
+  // ==========================================================================
+
+  // A link region has no port that shows its gate, so this run counts gate
+  // edges through rtwt_gate_probe and is run only where the probe is bound.
+  // Every region must be clocked by its traffic and then stay closed through
+  // a window that ends more than 255 idle cycles after the traffic, the
+  // range of the 8-bit idle count.
+  task automatic test_gate_idle();
+    longint first_edges[REGIONS];
+    longint last_edges[REGIONS];
+
+    sb.begin_case("gate_idle/probes");
+    if (gate_probes != REGIONS)
+      sb.error($sformatf("%0d gate probes bound, expected %0d", gate_probes, REGIONS));
+    sb.end_case();
+
+    common_setup();
+
+    for (int hold = 0; hold < 2; hold++) begin
+      sb.begin_case($sformatf("gate_idle/hold_%0d", hold == 0 ? 16 : 1));
+      if (hold == 1)
+        reg_write(REG_GATE_HOLD, 1);
+      first_edges = gate_edges;
+      for (int link = 0; link < LINKS; link++) begin
+        int sn;
+        sn = next_sn[link][6];
+        mark_ampdu(link, 6, 8, 6);
+        queue_blockack(link, 6, sn, first_ones(4));
+      end
+      drain();
+      last_edges = gate_edges;
+      for (int region = 0; region < REGIONS; region++)
+        if (last_edges[region] == first_edges[region])
+          sb.error($sformatf("%s gate never opened for traffic", region_name(region)));
+
+      wait_core(100);
+      first_edges = gate_edges;
+      wait_core(600);
+      last_edges = gate_edges;
+      for (int region = 0; region < REGIONS; region++)
+        if (last_edges[region] != first_edges[region])
+          sb.error($sformatf("%s gate opened %0d times in 600 idle cycles", region_name(region),
+                             last_edges[region] - first_edges[region]));
+      check_drained();
+      check_counters();
+      sb.end_case();
+    end
+  endtask
+
+  // ==========================================================================
+  // MARK counter carry
+  // ==========================================================================
+
+  // MARK_COUNT is cleared only by core reset and every MARK needs a START and
+  // an END, so the carry out of the low half of the lnk5 counter takes 65,536
+  // empty A-MPDUs at one event per lnk5 cycle, about 410 us.
+  task automatic test_mark_carry();
+    localparam int AMPDUS = 65536;
+    logic [31:0] count_start;
+    logic [31:0] count_end;
+    int_queue_t  none;
+
+    sb.begin_case("mark_carry/lnk5");
+    common_setup();
+    reg_read(link_counter_reg(1, MARK_COUNT), count_start);
+    for (int index = 0; index < AMPDUS; index++)
+      queue_ampdu(1, 20, 0, take_tag(1), ppdu_for_limit(1, 500000), none, 0, 1);
+    wait_mpdu_done(1, 2 * AMPDUS * 3 + 1000);
+    wait_core(200);
+    reg_read(link_counter_reg(1, MARK_COUNT), count_end);
+    if (count_end - count_start != 32'(AMPDUS))
+      sb.error($sformatf("lnk5 MARK_COUNT went from %h to %h over %0d MARKs", count_start,
+                         count_end, AMPDUS));
+    drain();
+    check_drained();
+    check_counters();
+    sb.end_case();
   endtask
 
   // ==========================================================================
@@ -4669,9 +4762,25 @@ module pewaukee_rtwt_tb;
 
   initial begin
     @(brought_up);
+    if (test_name == "gate_idle") begin
+      test_gate_idle();
+      finish_run();
+    end
+  end
+
+  initial begin
+    @(brought_up);
+    if (test_name == "mark_carry") begin
+      test_mark_carry();
+      finish_run();
+    end
+  end
+
+  initial begin
+    @(brought_up);
     case (test_name)
       "workload", "axil", "trunc", "recon", "retry", "sched_quiet", "gating", "reset_core",
-      "reset_ctl", "reset_links", "models", "reset_start": ;
+      "reset_ctl", "reset_links", "models", "reset_start", "gate_idle", "mark_carry": ;
       default: sb.error($sformatf("unknown test %s", test_name));
     endcase
   end
@@ -4679,7 +4788,10 @@ module pewaukee_rtwt_tb;
   // Watchdog
   initial begin
     realtime limit;
+    string   name;
     limit = watchdog_ns;
+    if ($value$plusargs("test=%s", name) && name == "mark_carry")
+      limit = 800000.0;
     if ($value$plusargs("watchdog_ns=%f", limit))
       ;
     #(limit);

@@ -231,4 +231,35 @@ package rtwt_tb_pkg;
                      element[63:48]);
   endfunction
 
+  // ==========================================================================
+  // Clock gate probes
+  // ==========================================================================
+
+  // Filled only where rtwt_gate_probe is bound into the gate cells
+  localparam int REGIONS = 4;
+
+  int     gate_probes = 0;
+  longint gate_edges[REGIONS] = '{default: 0};
+
+  function automatic string region_name(int region);
+    case (region)
+      0:       return "shared";
+      1:       return "lnk6";
+      2:       return "lnk5";
+      default: return "lnk2";
+    endcase
+  endfunction
+
+  // Region of a gate cell from its instance path, -1 for none
+  function automatic int gate_region(string path);
+    string gate;
+    for (int region = 0; region < REGIONS; region++) begin
+      gate = {"u_gate_", region_name(region)};
+      for (int at = 0; at + gate.len() <= path.len(); at++)
+        if (path.substr(at, at + gate.len() - 1) == gate)
+          return region;
+    end
+    return -1;
+  endfunction
+
 endpackage
