@@ -50,3 +50,5 @@ Records:
 - ``run11.rst``: the physical ECO on run10's routed database: driver resizes for the last slew misses, a clock pin off a branch net, and the reroute of the route-fix stage's last violations, in two trials
 - ``run12.rst``: release 1.0, ``make signoff`` on the clean checkout brought to 36dc79c, and the record and release runs
 - ``run13.rst``: the views stage rewritten and its timing models checked at a top, on run12's database
+- ``run14.rst``: the whole flow from an empty build folder at 1350209, which diverged from run12 at the repair after the clock tree
+- ``run15.rst``: release 1.1, ``make signoff`` and the release run on run12's build at e9ea1bf

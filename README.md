@@ -12,15 +12,15 @@ with eight SRAMs and four regional clock gates.
 ![Routed block of run11, cells coloured by unit: the three link zones in the east column beside the scoreboard SRAMs](runs/run11_zones.png)
 
 The block is **signed off**: `signoff run --release` printed SIGNOFF PASS
-(28 checks pass, none open) on the final database of release 1.0
-(runs/run12.rst, `runs/run12_release.txt`). The release's layout is that of
-commit 36dc79c: run10's routed layout with the physical ECO of run11,
-rebuilt from a clean checkout as run12. Every design check passes in both
-modes at SS, TT and FF: setup +12.7 ps, hold +3.5 ps, no pin over a slew or
-capacitance limit, no clock pin over 60 ps, DRC, LVS, IR drop (0.92%) and
-power, and the project's clock report, floorplan check, scan shift and
-reset simulations pass. The open items that the sign-off does not judge are
-listed in the release section.
+(28 checks pass, none open) on the final database of release 1.1
+(runs/run15.rst). Release 1.1 keeps the layout of release 1.0, run10's routed
+layout with the physical ECO of run11 as rebuilt from a clean checkout in
+run12, and adds timing views that are checked at a top and better tests for
+the mutant survivors. Every design check passes in both modes at SS, TT and
+FF: setup +12.7 ps, hold +3.5 ps, no pin over a slew or capacitance limit, no
+clock pin over 60 ps, DRC, LVS, IR drop (0.92%) and power, and the project's
+clock report, floorplan check, scan shift and reset simulations pass. The open
+items that the sign-off does not judge are listed in the release section.
 
 ## RTL freeze
 
@@ -65,49 +65,65 @@ Each figure names the run that made it. Runs are described in `runs/`.
 | Retry interval | at most 4.0 core cycles | 4.000 | `+test=workload`, fb8bad3 | met |
 | Reconciliation latency | at most 7 core cycles from crossing output to scoreboard write | an assertion holds every BlockAck to it in every bench run and passes; it fails on the earlier round-robin arbiter. A record held for release space is outside it | bench, fb8bad3 | met |
 | Four-state reset simulation | no control output unknown after reset | passes: none unknown in 400 cycles | `scripts/xcheck.sh` on run10's synthesized netlist, RTL of 632bc3e | met |
-| Testbench | every run passes | 12 of 12 runs pass with assertions on in every run, with the new case `trunc/every_cycle`; the sign-off's bench check passes 18 of 18 items | `signoff --only lock,design,bench,mutants,coverage` on a402432 | met |
-| Mutants | 26 of 30 over all modules, 14 of 20 in control logic | the check passes with the same four survivors as before, listed in the review table | same run | met |
-| Coverage | 90% of lines and branches | passes | same run | met |
+| Testbench | every run passes | 12 of 12 runs pass with assertions on in every run, and the extra bench's two runs (`gate_idle`, `mark_carry`); the sign-off's bench check passes 18 of 18 items | run15, e9ea1bf | met |
+| Mutants | 26 of 30 over all modules, 14 of 20 in control logic | 30 of 30 and 19 of 20 with the extra bench, 29 of 30 and 18 of 20 by the design's own bench; survivor 92 is redundant after any reset (review table) | run15, e9ea1bf | met |
+| Coverage | 90% of lines and branches | 99.4% of lines and 98.8% of branches by the design's own bench | run15, e9ea1bf | met |
+| Timing views | each view read at a top | both corners' models at a top with one instance within 0.00 ps of the block at 1,642 port checks; ctl_clk_out at 356.6 ps (SS) and 219.0 ps (FF) | run15, e9ea1bf | met |
 | Models | each under five minutes | message model 58 s, pipeline model 118 s, model of the implemented arbiter 50 s, at four threads | 93b79dc | met |
-| Full sign-off | SIGNOFF PASS | `signoff run --release`: SIGNOFF PASS, 28 passed, none open. `make signoff` of run12 at 36dc79c had failed only on two stale pending rows and run8's record of figures, renewed in a6c28a6 and cbfddd9 | run12 release run, cbfddd9 | met |
-| Rebuild | `make signoff` from a clean checkout | run12: the clean checkout of run10 (empty build folder at 460d18e) brought to 36dc79c reran the ECO, GDS, views and sign-off; a rebuild from an empty folder at 5e5ff79 reproduced run10's tree, global route and guides byte for byte | run12 | met: at the tag, SIGNOFF PASS and every project script passing |
+| Full sign-off | SIGNOFF PASS | `make signoff`: SIGNOFF PASS, 28 passed, and every project script passes; `signoff run --release` in the release section | run15, e9ea1bf | met |
+| Rebuild | `make signoff` from a clean checkout | run15 is `make signoff` in the clean checkout of run12 (empty build folder at 460d18e), where make found every flow stage up to date. run14, from an empty folder at 1350209, diverged from run12 at the repair after the clock tree, which wrote run12's database when run again alone on the same input, and its ECO left two pins at 352 ps against the 320 ps slew limit | run14, run15 | met for run15; run14 open (release section) |
 
 The cell count is about 2.5 times the plan's estimate because every held register
 bit carries its own load multiplexer on ASAP7 (see runs/run1.rst). MPDU_WINDOW is
 32, the value nearest the planned size.
 
-## Release 1.0
+## Release 1.1
 
-Release 1.0 is tagged `release-1.0`. Its layout and flow are those of commit
-36dc79c; the commits after it change only the documents, the pending list
-and the record of figures, and no input of any flow stage. The release run,
-`signoff run --release` on run12's build in a clean checkout of cbfddd9,
-printed SIGNOFF PASS. Its hand-back is built from a clean checkout:
+Release 1.1 is tagged `release-1.1`. Its layout is that of release 1.0
+(`release-1.0`, commit 36dc79c), unchanged, because no input of any flow stage
+changed between them. It adds to release 1.0:
+
+- Timing views that an SoC can use: Liberty models written without the port
+  drivers, with the AXI4-Lite arcs on core_clk, the forwarded clock's arc from
+  core_clk, and a `_min` view per corner with each output's shortest
+  clock-to-output. A check reads the abstract and the models at a top and
+  compares every interface port with the routed block (run13). The release 1.0
+  views had no AXI4-Lite arcs, and read for hold they were up to 340.7 ps
+  optimistic at SS; they must not be used.
+- The forwarded clock's figures, measured one corner a session (integration
+  notes, section 2.2), and the GDS copied into the views folder.
+- Bench cases for three of the four mutant survivors (run15).
+
+The release run, `signoff run --release` on run15's build in the clean
+checkout at e9ea1bf, printed SIGNOFF PASS (`runs/run15_release.txt`). `make
+signoff` on the same build printed SIGNOFF PASS, and the clock report,
+floorplan check, scan shift and reset simulations passed. Its hand-back is
+built from a clean checkout:
 
 | Item | Target | Where it lands |
 |---|---|---|
 | Routed database | `make eco` | `build/flow/final.odb`, with `final.def`, `final.v` and the extracted `6_eco_final.spef` |
 | GDS | `make gds` | `build/flow/final.gds` |
-| Views | `make views` | `build/flow/views`: LEF abstract, Liberty and SPEF at SS and FF, netlist, and one self-contained SDC per mode |
+| Views | `make views` | `build/flow/views`: GDS, LEF abstract, Liberty (plain and `_min`) and SPEF at SS and FF, netlist, and one self-contained SDC per mode |
 | Clock report | `make clock-report CLOCK_RUN=<run>` | `doc/clock_report.rst`, generated from the final database |
 
 Signed off: every check of the sign-off command, in release mode (timing in
 both modes at every corner, electrical and clock limits, DRC on the sampled
 windows, LVS, IR drop, power, scan, crossings, equivalence, the bench, the
-mutants, coverage and the record). `make signoff` on the clean checkout at
-the tag (d7af9fb, run12's build, where make found every flow stage up to
-date) printed SIGNOFF PASS, and the clock report, floorplan check, scan shift
-and reset simulations passed (`runs/run12_make_tag.txt`). At 36dc79c the same
-target had failed on the two stale pending rows and the old record.
+mutants, coverage and the record).
 
 Open items:
 
 | Item | Best figure | Cause |
 |---|---|---|
 | Placed instances (`placed_instances` in `signoff/pending`) | 126,147 synthesized cells, 133,908 placed | the plan's size was corrected to about 125,000 cells; the locked limit of 100,000 cells still holds the first estimate of 50,000 |
-| Release 1.0's timing views | fixed after the release (run13, 006d378): the views are now written without port drivers, with AXI4-Lite arcs, a min view per corner and the forwarded clock measured one corner a session, and a check times them at a top within 0.00 ps of the block | the release 1.0 Liberty views had no AXI4-Lite arcs, arcs of ctl_clk_out on itself that OpenSTA drops, the inputs' driving cell in every arc, and only the longest clock-to-output, which read hold at the top up to 340.7 ps optimistic at SS; `make views` did not copy the GDS |
-| Mutant survivors | 4, the MARK counter's carry (survivor 95) among them | no bench case yet reaches the carry by host actions alone |
+| Rebuild from an empty folder (run14) | route closed with no violation; ECO left two pins at 352.2 and 348.1 ps against 320 ps at SS, on one net | the repair after the clock tree gave a different database from the same input once, so run14 did not reproduce run12; its ECO had no stronger size for the net's AOI211x1 and left it |
+| Mutant survivor 92 | 19 of 20 in control logic | the term is redundant after any reset that the specification allows, so no test reaches it |
 | Cut path latency | `trunc/every_cycle` compares every cut command, every link cycle, on all three links | a delay of the whole cut path by one cycle is not caught, since the cycles from an MPDU event to its cut command are not specified |
+
+Release 1.0 (`release-1.0`, commit d7af9fb, layout of 36dc79c) was signed off
+by the same command on the same layout. Its timing views had the faults listed
+above.
 
 ## Tools
 
@@ -130,7 +146,7 @@ with 48 GB needs some swap space for it.
 | `make model` | runs the Murphi models (outside CI) |
 | `make synth`, `make floorplan`, `make global`, `make place` | synthesis, floorplan with scan swap, global placement with scan stitch, detailed placement |
 | `make cts`, `make groute`, `make route`, `make eco` | clock tree and its repair, global route and repair, detailed route and fill with the route-fix stage, and the ECO on the routed database: threshold-voltage swaps for setup, hold and slew, then driver resizes, clock pin moves and cell spreading with a reroute of the changed nets, and the final extraction |
-| `make gds`, `make views` | the GDS by KLayout, and the timing views and abstract, one corner a session, with one self-contained SDC per mode written by OpenSTA and read back on the delivered netlist |
+| `make gds`, `make views` | the GDS by KLayout, and the views: abstract, timing models and SPEF one corner a session, each corner's models checked at a top against the block, and one self-contained SDC per mode written by OpenSTA and read back on the delivered netlist |
 | `make clock-report CLOCK_RUN=<run>` | the clock report of the final database at both corners, written to `doc/clock_report.rst` |
 | `make place-report`, `make route-report` | pictures of the placement and of the routed block |
 | `make signoff` | the whole flow to GDS, then `signoff run`, the clock report, the floorplan check, the scan shift simulation and the four-state reset simulation |
