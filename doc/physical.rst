@@ -493,7 +493,9 @@ then works on the routed and filled database in two steps.
   endpoint of each hold miss is made slower where its setup slack allows.
 - Physical edits, judged on the extracted database after the swaps: the
   driver of each logic pin within 10 ps of the 320 ps slew limit at SS takes
-  the weakest stronger master that brings its loads to 260 ps; a register
+  the weakest stronger master that brings its loads to 260 ps, and a driver
+  with no such master whose loads stay over the limit gets a BUFx4f of its
+  own threshold voltage beside it, which takes over the net; a register
   clock pin over 58 ps at SS moves to the nearest leaf below its branch net;
   and the cells beside the route-fix stage's last violations are spread by
   two sites a side. Only the edited cells move in legalization, their nets

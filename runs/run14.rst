@@ -44,3 +44,47 @@ two pins over the 320 ps slew limit at SS on one net:
 
 The net is driven by an AOI211x1, which has no stronger size in the kit, and
 runs 40 um over M5 to M7 to one register (22.7 fF). The ECO listed it as left.
+
+3 ECO with a buffer
+===================
+
+A driver with no stronger master whose loads stay over the limit now gets a
+BUFx4f of its own threshold voltage beside it, which takes over the net, its
+loads and its guides. The new net from the driver to the buffer gets a guide of
+its own around both cells. The ECO was run again on run14's routed database
+with this edit.
+
+.. code-block:: text
+
+   ECO slew: no master of AOI211x1_ASAP7_75t_SL brings _024679_ to 260.0 ps, buffered with BUFx4f_ASAP7_75t_SL at 352.2 ps
+   ECO slew: no master of AOI211x1_ASAP7_75t_R brings _024665_ to 260.0 ps, left at 317.5 ps
+   ECO slew: no master of OA21x2_ASAP7_75t_R brings _095304_ to 260.0 ps, left at 315.3 ps
+   ECO 12 resizes, 1 buffers, 1 clock moves, 0 route violations
+   ECO buffer: eco_slew_buffer6471 BUFx4f_ASAP7_75t_SL on _024679_, driven by _181409_ through eco_slew_net6470
+   ECO nets routed again: 54
+   ECO route violations left: 0
+
+The router went from 458 violations to 0 in the fifth iteration. The results
+are compared below, from the flow's extraction and from the sign-off command
+run on the groups named (``runs/run14_signoff.txt``).
+
+=============================== ==================== ====================
+Figure                          ECO without buffer   ECO with buffer
+=============================== ==================== ====================
+Router violations after the ECO 0                    0
+Setup (flow, SS)                +18.88 ps            +18.94 ps
+Hold (flow, FF)                 +2.00 ps             +2.06 ps
+Pins over 320 ps at SS          2 (352.2, 348.1 ps)  0
+Sign-off electrical             not run              pass
+Sign-off slack and corners      not run              pass, setup +18.9 ps, hold +0.8 ps
+Sign-off DRC and LVS            not run              pass
+=============================== ==================== ====================
+
+4 Not run
+=========
+
+The first run of the ECO with the buffer was stopped by the system's memory
+limit during its detailed route, while a sign-off ran beside it, and was run
+again alone. The sign-off groups other than those named above, the views and
+the project's scripts were not run on run14. Release 1.1 is run15's database,
+not run14's.

@@ -391,9 +391,23 @@ foreach name [slew_violators slow] {
             break
         }
     }
+    # A driver that has no stronger master and leaves a load over the limit
+    # gets a buffer beside it, which takes over the net and its loads. run14
+    # left an AOI211x1 driving one register 40 um away at 352 ps.
     if {$chosen eq ""} {
         replace_cell $inst [lindex [get_lib_cells */$original] 0]
-        puts "ECO slew: no master of $original brings [get_full_name $net] to $slew_goal ps, left"
+        set worst [worst_load_slew $net]
+        if {$worst > $slew_limit} {
+            regexp {_ASAP7_75t_(SL|L|R)$} $original -> vt
+            set buffer BUFx4f_ASAP7_75t_$vt
+            dict set resized $inst_name $buffer
+            puts [format "ECO slew: no master of %s brings %s to %.1f ps, buffered with %s at %.1f ps" \
+                      $original [get_full_name $net] $slew_goal $buffer $worst]
+            puts $edit_file "buffer [[sta::sta_to_db_inst $inst] getName] $buffer"
+        } else {
+            puts [format "ECO slew: no master of %s brings %s to %.1f ps, left at %.1f ps" \
+                      $original [get_full_name $net] $slew_goal $worst]
+        }
         continue
     }
     dict set resized $inst_name $chosen

@@ -62,8 +62,9 @@ proc read_drc_report {report} {
     return $violations
 }
 
-# Resizes and clock moves chosen by eco.tcl
+# Resizes, buffers and clock moves chosen by eco.tcl
 set resizes {}
+set buffers {}
 set clock_moves {}
 set edit_file [open $build_dir/6_eco_edits.txt r]
 while {[gets $edit_file line] >= 0} {
@@ -71,6 +72,9 @@ while {[gets $edit_file line] >= 0} {
     switch -- [lindex $fields 0] {
         resize {
             lappend resizes [lrange $fields 1 2]
+        }
+        buffer {
+            lappend buffers [lrange $fields 1 2]
         }
         clock {
             lappend clock_moves [lrange $fields 1 3]
@@ -95,7 +99,7 @@ if {[file exists $report_dir/5_route_fix_drc.rpt]} {
 } else {
     error "eco_apply: the route stage left violations and the route-fix stage wrote no report"
 }
-puts "ECO [llength $resizes] resizes, [llength $clock_moves] clock moves, [llength $violations] route violations"
+puts "ECO [llength $resizes] resizes, [llength $buffers] buffers, [llength $clock_moves] clock moves, [llength $violations] route violations"
 
 set changed_nets [dict create]
 proc mark_net {net} {
@@ -104,7 +108,7 @@ proc mark_net {net} {
     }
 }
 
-if {[llength $resizes] || [llength $clock_moves] || [llength $violations]} {
+if {[llength $resizes] || [llength $buffers] || [llength $clock_moves] || [llength $violations]} {
     remove_fillers
 
     # Only the edited cells may move in legalization
@@ -125,6 +129,41 @@ if {[llength $resizes] || [llength $clock_moves] || [llength $violations]} {
             error "ECO resize failed: $name to $master"
         }
         $inst setPlacementStatus PLACED
+    }
+
+    # Each buffer is placed on its driver and takes over the driver's net,
+    # so the net keeps its name, loads and guides. The new net from the
+    # driver to the buffer gets a guide of its own below.
+    set buffered {}
+    foreach edit $buffers {
+        lassign $edit name master
+        set inst [$block findInst $name]
+        set output ""
+        if {$inst ne "NULL"} {
+            foreach iterm [$inst getITerms] {
+                if {[$iterm getIoType] eq "OUTPUT" && [$iterm getNet] ne "NULL"} {
+                    set output $iterm
+                }
+            }
+        }
+        if {$output eq ""} {
+            error "ECO buffer failed: $name has no driven net"
+        }
+        set net [$output getNet]
+        lassign [$inst getLocation] x y
+        insert_buffer -buffer_cell [lindex [get_lib_cells */$master] 0] \
+            -net [get_nets [$net getName]] \
+            -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+            -buffer_name eco_slew_buffer -net_name eco_slew_net
+        set buffer [[$net getFirstOutput] getInst]
+        if {[[$buffer getMaster] getName] ne $master || [[$output getNet] getName] eq [$net getName]} {
+            error "ECO buffer failed: $name did not get a $master on [$net getName]"
+        }
+        $buffer setPlacementStatus PLACED
+        mark_net $net
+        mark_net [$output getNet]
+        lappend buffered [list $inst $buffer [$output getNet] $net]
+        puts "ECO buffer: [$buffer getName] $master on [$net getName], driven by $name through [[$output getNet] getName]"
     }
 
     set spread 0
@@ -202,8 +241,51 @@ if {[llength $resizes] || [llength $clock_moves] || [llength $violations]} {
     }
     puts "ECO nets routed again: [dict size $changed_nets]"
 
+    # The route stage's guides serve every old net. A buffered net also gets
+    # a box around its buffer, and the net into the buffer one around the
+    # driver and the buffer, on M1 to M3.
+    set guide_file $build_dir/5_route.guide
+    if {[llength $buffered]} {
+        set channel [open $build_dir/5_route.guide]
+        set guides [read $channel]
+        close $channel
+        set margin [expr {round(1.0 * $dbu)}]
+        foreach entry $buffered {
+            lassign $entry inst buffer input_net output_net
+            foreach {net cells} [list $input_net [list $inst $buffer] $output_net [list $buffer]] {
+                set x1 1e12
+                set y1 1e12
+                set x2 -1e12
+                set y2 -1e12
+                foreach cell $cells {
+                    set box [$cell getBBox]
+                    set x1 [expr {min($x1, [$box xMin] - $margin)}]
+                    set y1 [expr {min($y1, [$box yMin] - $margin)}]
+                    set x2 [expr {max($x2, [$box xMax] + $margin)}]
+                    set y2 [expr {max($y2, [$box yMax] + $margin)}]
+                }
+                set boxes ""
+                foreach layer {M1 M2 M3} {
+                    append boxes [format "%d %d %d %d %s\n" $x1 $y1 $x2 $y2 $layer]
+                }
+                set head "\n[$net getName]\n(\n"
+                set position [string first $head $guides]
+                if {$position >= 0} {
+                    set position [expr {$position + [string length $head]}]
+                    set guides "[string range $guides 0 [expr {$position - 1}]]$boxes[string range $guides $position end]"
+                } else {
+                    append guides "[$net getName]\n(\n$boxes)\n"
+                }
+            }
+        }
+        set guide_file $build_dir/6_eco.guide
+        set channel [open $guide_file w]
+        puts -nonewline $channel $guides
+        close $channel
+    }
+
     set_thread_count 10
-    read_guides $build_dir/5_route.guide
+    read_guides $guide_file
     detailed_route \
         -output_drc $report_dir/6_eco_drc.rpt \
         -droute_end_iter 25 \

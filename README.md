@@ -117,7 +117,7 @@ Open items:
 | Item | Best figure | Cause |
 |---|---|---|
 | Placed instances (`placed_instances` in `signoff/pending`) | 126,147 synthesized cells, 133,908 placed | the plan's size was corrected to about 125,000 cells; the locked limit of 100,000 cells still holds the first estimate of 50,000 |
-| Rebuild from an empty folder (run14) | route closed with no violation; ECO left two pins at 352.2 and 348.1 ps against 320 ps at SS, on one net | the repair after the clock tree gave a different database from the same input once, so run14 did not reproduce run12; its ECO had no stronger size for the net's AOI211x1 and left it |
+| Rebuild from an empty folder (run14) | route closed with no violation; with the ECO's new buffer edit, sign-off electrical, slack (setup +18.9 ps, hold +0.8 ps), corners, DRC and LVS pass; the other groups were not run | the repair after the clock tree gave a different database from the same input once, so run14 did not reproduce run12; its first ECO left two pins at 352.2 ps against 320 ps on a net whose AOI211x1 has no stronger size, and the ECO now buffers such a driver (after the release, run14 record) |
 | Mutant survivor 92 | 19 of 20 in control logic | the term is redundant after any reset that the specification allows, so no test reaches it |
 | Cut path latency | `trunc/every_cycle` compares every cut command, every link cycle, on all three links | a delay of the whole cut path by one cycle is not caught, since the cycles from an MPDU event to its cut command are not specified |
 
