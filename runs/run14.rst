@@ -80,11 +80,24 @@ Sign-off slack and corners      not run              pass, setup +18.9 ps, hold 
 Sign-off DRC and LVS            not run              pass
 =============================== ==================== ====================
 
+The remaining physical groups of the sign-off were then run on the same
+database (``runs/run14_signoff_rest.txt``). All passed but routing, which
+found one M6 spacing violation on a clock trunk net with a non-default rule,
+which the router had not reported:
+
+.. code-block:: text
+
+   FAIL  routing      5 of 6 items passed, 1362 s
+           fail rules/Metal_Spacing/M6: 1 in routing/violations.txt: clock_branch_lnk2_out at 213.180 32.272 um
+   SIGNOFF FAIL pewaukee_rtwt (not signed off): 20 passed; failed: routing
+
+Its cause was not traced in this run. run14 is therefore not signed off.
+
 4 Not run
 =========
 
 The first run of the ECO with the buffer was stopped by the system's memory
 limit during its detailed route, while a sign-off ran beside it, and was run
-again alone. The sign-off groups other than those named above, the views and
-the project's scripts were not run on run14. Release 1.1 is run15's database,
+again alone. The bench, coverage, mutant, RTL and record groups, the views and the
+project's scripts were not run on run14. Release 1.1 is run15's database,
 not run14's.

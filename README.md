@@ -71,7 +71,7 @@ Each figure names the run that made it. Runs are described in `runs/`.
 | Timing views | each view read at a top | both corners' models at a top with one instance within 0.00 ps of the block at 1,642 port checks; ctl_clk_out at 356.6 ps (SS) and 219.0 ps (FF) | run15, e9ea1bf | met |
 | Models | each under five minutes | message model 58 s, pipeline model 118 s, model of the implemented arbiter 50 s, at four threads | 93b79dc | met |
 | Full sign-off | SIGNOFF PASS | `make signoff`: SIGNOFF PASS, 28 passed, and every project script passes; `signoff run --release` in the release section | run15, e9ea1bf | met |
-| Rebuild | `make signoff` from a clean checkout | run15 is `make signoff` in the clean checkout of run12 (empty build folder at 460d18e), where make found every flow stage up to date. run14, from an empty folder at 1350209, diverged from run12 at the repair after the clock tree, which wrote run12's database when run again alone on the same input, and its ECO left two pins at 352 ps against the 320 ps slew limit | run14, run15 | met for run15; run14 open (release section) |
+| Rebuild | `make signoff` from a clean checkout | run15 is `make signoff` in the clean checkout of run12 (empty build folder at 460d18e), where make found every flow stage up to date. run14, from an empty folder at 1350209, diverged from run12 at the repair after the clock tree, which wrote run12's database when run again alone on the same input, and its ECO left two pins at 352 ps against the 320 ps slew limit | run14, run15 | met for run15; run14 not signed off (release section) |
 
 The cell count is about 2.5 times the plan's estimate because every held register
 bit carries its own load multiplexer on ASAP7 (see runs/run1.rst). MPDU_WINDOW is
@@ -117,7 +117,7 @@ Open items:
 | Item | Best figure | Cause |
 |---|---|---|
 | Placed instances (`placed_instances` in `signoff/pending`) | 126,147 synthesized cells, 133,908 placed | the plan's size was corrected to about 125,000 cells; the locked limit of 100,000 cells still holds the first estimate of 50,000 |
-| Rebuild from an empty folder (run14) | route closed with no violation; with the ECO's new buffer edit, sign-off electrical, slack (setup +18.9 ps, hold +0.8 ps), corners, DRC and LVS pass; the other groups were not run | the repair after the clock tree gave a different database from the same input once, so run14 did not reproduce run12; its first ECO left two pins at 352.2 ps against 320 ps on a net whose AOI211x1 has no stronger size, and the ECO now buffers such a driver (after the release, run14 record) |
+| Rebuild from an empty folder (run14) | with the ECO's new buffer edit, 20 sign-off groups pass (setup +18.9 ps, hold +0.8 ps, electrical, DRC, LVS, clocks, IR), and routing fails on one M6 spacing violation on the clock trunk net clock_branch_lnk2_out, not reported by the router; the bench, RTL and record groups were not run | the repair after the clock tree gave a different database from the same input once, so run14 did not reproduce run12; its first ECO left two pins at 352.2 ps against 320 ps on a net whose AOI211x1 has no stronger size, and the ECO now buffers such a driver (after the release, run14 record) |
 | Mutant survivor 92 | 19 of 20 in control logic | the term is redundant after any reset that the specification allows, so no test reaches it |
 | Cut path latency | `trunc/every_cycle` compares every cut command, every link cycle, on all three links | a delay of the whole cut path by one cycle is not caught, since the cycles from an MPDU event to its cut command are not specified |
 
