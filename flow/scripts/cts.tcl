@@ -284,12 +284,16 @@ foreach iterm $macro_clocks {
 }
 puts "CTS [llength $macro_clocks] SRAM clock pins taken off [$shared_net getName]"
 
-# The trunk is routed at double spacing on M4 to M7 and at double width on
-# M6 and M7, the spine's layers. Every routing layer of the kit allows only
-# rectangles, and double-width wires on M4 and M5 met default-width vias in
-# L-shapes: run9's detailed route kept 18 such violations on M4 and M5 over
-# 25 iterations, and none on M6 or M7.
-create_ndr -name clock_trunk -spacing {M4:M7 *2} -width {M4:M5 *1 M6:M7 *2}
+# The trunk is routed at double spacing and default width on M4 to M7.
+# Every routing layer of the kit allows only rectangles, and double-width
+# wires on M4 and M5 met default-width vias in L-shapes: run9's detailed
+# route kept 18 such violations on M4 and M5 over 25 iterations. Double
+# width on M6 and M7 (64 nm) is no width that the technology LEF's width
+# table lists for those layers (32, 160, 288 nm and up), and its spacing
+# table asks 72 nm beside any wire wider than 32 nm, more than that rule's
+# 64 nm: run14's ECO route left a same-net jog of the trunk on M6 at 64 nm
+# that sign-off's routing check reported.
+create_ndr -name clock_trunk -spacing {M4:M7 *2} -width {M4:M7 *1}
 foreach net $trunk_nets {
     assign_ndr -ndr clock_trunk -net [$net getName]
 }
