@@ -597,12 +597,19 @@ The cases named above are listed below with what each one drives and checks.
 ``trunc/every_cycle`` checks the cut values at the link port but not the timing
 of the cut register. The one-cycle update of Interface, section 4.2, is counted
 from the crossing output and from the SP start register, and neither is visible
-at the ports. The Interface gives no number of cycles from an MPDU event accepted
-at lnkN_mpdu, or from a schedule write, to its command on lnkN_cut_data, and the
-port carries commands through the cut crossing rather than the register itself.
-A delay of one core cycle on the whole cut path keeps the value and order of every
-command and passes every trunc case. A slot compare that excludes an end offset
-equal to the limit, or a cut value one cycle behind its tag, fails the case.
+at the ports. The port carries commands through the cut crossing rather than
+the register itself. A slot compare that excludes an end offset equal to the
+limit, or a cut value one cycle behind its tag, fails the case.
+
+Interface, section 4.4, now gives the edges from an MPDU event accepted at
+lnkN_mpdu to its command on lnkN_cut_valid when the path is idle: six core_clk
+edges, then three lnkN_clk edges. ``trunc/latency`` checks 39 events a link
+against it. Two scratch mutants of the cut crossing were built with the bench
+and both failed the case: a register between the truncation unit and the queue
+(one core cycle, 29 lnk6 events fail, at three of lnk6's four phases) and a
+one-cycle hold of the output (one link cycle, all 117 events fail). The core
+cycle delay is not seen on lnk5 or lnk2, whose clock ratios leave K3 in place,
+and the schedule-write path has no port-level latency check.
 
 5 Mutants
 =========

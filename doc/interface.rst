@@ -257,6 +257,33 @@ events taken before a START are still made, counted and tagged with the previous
 A-MPDU. If one of them waits because the queue is full, the first command of the
 new A-MPDU can replace it.
 
+4.4 Cut command latency
+-----------------------
+
+The cycles from an MPDU event to its command are fixed when the cut path is
+idle. Let an MPDU event of an open A-MPDU be accepted at lnkN_mpdu on lnkN_clk
+rising edge L0, and let it change the cut value or be the first MPDU event of
+its A-MPDU, so that it makes a command. If, at L0, lnkN_cut_valid is low, no
+earlier command is in the crossing queue or waiting in the truncation unit and
+no earlier event is still in the event crossing, and if the SP start and
+BA_RESPONSE do not change before K3 and no reset or reset handshake of the link
+or the core is under way, then:
+
+- C1 is the first core_clk rising edge after L0, and C2 to C6 the five core_clk
+  rising edges that follow it;
+- K1 is the first lnkN_clk rising edge after C6, and K2 and K3 the two lnkN_clk
+  rising edges that follow it;
+- lnkN_cut_valid rises with K3, carrying the event's command on
+  lnkN_cut_data, and is low from L0 up to K3.
+
+"After" means strictly later: an edge at the same instant as the one before it
+in this list does not count. The six core cycles are two for the
+synchronizer, one to take the event from the crossing, one for the cut
+register, one to make the command and one to write it into the crossing
+queue; the three link cycles are two for the synchronizer and one for the
+output register. At 800 MHz and a lnkN_clk period T, the time from L0 to K3 is
+therefore more than 6.25 ns + 2T and at most 7.5 ns + 3T.
+
 5 BlockAck records and reconciliation
 =====================================
 

@@ -300,8 +300,8 @@ Root                SLVT BUFx16f 2 um from the core_clk pin
 Trunk               SLVT BUFx16f stages at most 115 um apart, north from the
                     root to the spine at the core's mid-height (y = 93.3 um),
                     then east along it: (4.3, 93.3), the shared tap and the
-                    trunk's end. Its nets have double width and spacing on
-                    M4 to M7.
+                    trunk's end. Its nets have double spacing at the
+                    default width on M4 to M7.
 Shared gate         ICGx4 at the shared tap, x = the middle of the shared
                     registers' x extent (78.0 um in run9)
 Trunk's end         the end stage 2.3 um east of the scoreboards' halo, in the
@@ -339,6 +339,13 @@ The divider is a clock source, not a leaf, so it is kept off the tree: on it,
 ctl_clk would start at the leaf latency. The ctl_clk_out port buffer is moved
 to the ctl_clk leaf net nearest its pin, so that the forwarded clock leaves the
 block with the AXI registers' clock.
+
+Up to run15 the trunk's rule also doubled the width on M6 and M7 (64 nm). That
+width is not in the technology LEF's width table for those layers (32, 160, 288
+nm and wider), and its spacing table asks 72 nm beside a wire wider than 32 nm,
+more than the rule's 64 nm. run14's ECO route left a jog of the lnk2 branch net
+on M6 with its two halves 64 nm apart, which sign-off's routing check reported.
+From run16 the rule keeps the default width, where 64 nm of spacing is legal.
 
 5.2 Budget
 ----------

@@ -698,6 +698,13 @@ at once, with MPDU bursts and SP start moves mixed, puts the limit on and one
 below every slot boundary of the 32-slot window, and compares every command
 at each link's cut port, every link cycle, with the value that the cut rule
 gives. It catches an off-by-one at a slot boundary and a cut value one cycle
-late. A delay of the whole cut path by one cycle is not caught, because the
-cycle count from an MPDU event to its cut command at the port is not
-specified.
+late. The timing of the whole cut path is checked by ``trunc/latency``, which
+sends 39 MPDU events on each link one at a time, each changing the cut value,
+and requires every command to rise on lnkN_cut_valid exactly at the link edge
+K3 of Interface, section 4.4. L0 is moved through every phase against core_clk
+that the bench's clock ratios allow (four on lnk6, two on lnk5, one on lnk2),
+and the case fails when fewer events or phases are checked. A delay of one core
+cycle in the cut path fails it on lnk6 only, because at the lnk5 and lnk2
+ratios no K3 moves, and a delay of one link cycle fails it on every link. The
+SP start path has no port-level latency check, because a schedule write
+reaches the limit through the AXI4-Lite crossing and the engine.

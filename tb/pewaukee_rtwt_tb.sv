@@ -1973,24 +1973,9 @@ module pewaukee_rtwt_tb;
     check_drained();
     sb.end_case();
 
-    // Events far apart, so that each command answers the event before it
+    // Events far apart, each command timed in clock edges from its event
     sb.begin_case("trunc/latency");
-    for (int link = 0; link < LINKS; link++) begin
-      sb.cut_strict[link]         = 1;
-      channel[link].latency_watch = 1;
-      channel[link].latency_min   = 1.0e9;
-      channel[link].latency_max   = 0.0;
-      tag     = take_tag(link);
-      offsets = even_offsets(8, 100, 20);
-      slow_ampdu(link, 13, tag, ppdu_for_limit(link, 210), offsets, 8, 1, 40);
-      channel[link].latency_watch = 0;
-    end
-    drain();
-    check_drained();
-    for (int link = 0; link < LINKS; link++)
-      $display("INFO %s cut command %0.2f to %0.2f ns after its MPDU event at the ports",
-               link_name(link), channel[link].latency_min, channel[link].latency_max);
-    check_counters();
+    trunc_latency();
     sb.end_case();
 
     // Only the END of an open A-MPDU waits for a full MARK queue
@@ -2106,6 +2091,291 @@ module pewaukee_rtwt_tb;
     end
     drain();
     check_drained();
+  endtask
+
+  // Cut command latency
+  localparam real HISTORY_NS = 400.0;
+  localparam int  PHASE_BINS = 8;
+
+  bit          history_run = 0;
+  realtime     core_rises[$];
+  realtime     link_rises[LINK_SLOTS][$];
+  realtime     cut_sample_times[LINK_SLOTS][$];
+  logic [16:0] cut_samples[LINK_SLOTS][$];
+
+  int          latency_serial[LINKS];
+  int          latency_events[LINKS];
+  int          latency_seen[LINKS];
+  realtime     latency_min[LINKS];
+  realtime     latency_max[LINKS];
+  int          phase_events[LINKS][PHASE_BINS];
+  realtime     phase_value[LINKS][PHASE_BINS];
+
+  // Number of distinct phases of a link's rising edges against core_clk: the
+  // fewest link periods that make a whole number of core periods
+  function automatic int phase_count(int link);
+    real ratio;
+    for (int count = 1; count < PHASE_BINS; count++) begin
+      ratio = count * link_period[link] / core_period;
+      if (ratio - $floor(ratio) < 1.0e-6 || $ceil(ratio) - ratio < 1.0e-6)
+        return count;
+    end
+    return PHASE_BINS;
+  endfunction
+
+  function automatic int link_edges_between(int link, realtime from, realtime to);
+    int count;
+    count = 0;
+    foreach (link_rises[link][index])
+      if (link_rises[link][index] > from && link_rises[link][index] <= to)
+        count++;
+    return count;
+  endfunction
+
+  // Edge times and cut port samples, kept for the last HISTORY_NS
+  task automatic core_history();
+    while (history_run) begin
+      @(posedge core_clk);
+      core_rises.push_back($realtime);
+      while (core_rises[0] < $realtime - HISTORY_NS)
+        void'(core_rises.pop_front());
+    end
+  endtask
+
+  // The port is sampled on the falling edge, where a registered output is
+  // settled in both the RTL and the netlist
+  task automatic link_history(int link);
+    while (history_run) begin
+      link_posedge(link);
+      link_rises[link].push_back($realtime);
+      while (link_rises[link][0] < $realtime - HISTORY_NS)
+        void'(link_rises[link].pop_front());
+
+      link_negedge(link);
+      cut_sample_times[link].push_back($realtime);
+      cut_samples[link].push_back({link_cut_valid(link), link_cut_data(link)});
+      while (cut_sample_times[link][0] < $realtime - HISTORY_NS) begin
+        void'(cut_sample_times[link].pop_front());
+        void'(cut_samples[link].pop_front());
+      end
+    end
+  endtask
+
+  // C1 to C6 are the core_clk edges strictly after L0, and K1 to K3 the link
+  // edges strictly after C6. The valid bit must first be seen high on the
+  // falling edge after K3, with the command of the event.
+  function automatic void check_cut_latency(int link, realtime accepted, logic [15:0] word);
+    int          core_index;
+    int          link_index;
+    int          bin;
+    realtime     phase;
+    realtime     c6;
+    realtime     k3;
+    realtime     high_at;
+    realtime     rise;
+    logic [15:0] shown;
+    string       event_text;
+
+    event_text = $sformatf("%s MPDU event taken at %0.3f ns", link_name(link), accepted);
+
+    // C1 to C6
+    core_index = 0;
+    while (core_index < core_rises.size() && core_rises[core_index] <= accepted)
+      core_index++;
+    if (core_index == 0 || core_index + 5 >= core_rises.size()) begin
+      sb.error($sformatf("%s: core_clk edges around it were not recorded", event_text));
+      return;
+    end
+
+    // Edges at the same instant race through the clock buffers of a
+    // gate-level run, so the bench phases must keep them apart
+    if (core_rises[core_index - 1] == accepted) begin
+      sb.error($sformatf("%s: L0 falls on a core_clk edge", event_text));
+      return;
+    end
+    phase = accepted - core_rises[core_index - 1];
+    c6    = core_rises[core_index + 5];
+
+    // K1 to K3
+    link_index = 0;
+    while (link_index < link_rises[link].size() && link_rises[link][link_index] <= c6)
+      link_index++;
+    if (link_index == 0 || link_index + 2 >= link_rises[link].size()) begin
+      sb.error($sformatf("%s: %s_clk edges after C6 were not recorded", event_text,
+                         link_name(link)));
+      return;
+    end
+    if (link_rises[link][link_index - 1] == c6) begin
+      sb.error($sformatf("%s: C6 at %0.3f ns falls on a %s_clk edge", event_text, c6,
+                         link_name(link)));
+      return;
+    end
+    k3 = link_rises[link][link_index + 2];
+
+    // First falling edge from the one before L0 with the valid bit high, and
+    // the link edge it follows
+    high_at = 0.0;
+    shown   = '0;
+    foreach (cut_sample_times[link][index])
+      if (cut_sample_times[link][index] > accepted - link_period[link] &&
+          cut_samples[link][index][16]) begin
+        high_at = cut_sample_times[link][index];
+        shown   = cut_samples[link][index][15:0];
+        break;
+      end
+    rise = 0.0;
+    foreach (link_rises[link][index])
+      if (link_rises[link][index] < high_at)
+        rise = link_rises[link][index];
+
+    // Events checked, phase of L0 and latency seen
+    bin = int'($floor(phase * phase_count(link) / core_period));
+    if (bin >= PHASE_BINS)
+      bin = PHASE_BINS - 1;
+    phase_events[link][bin]++;
+    phase_value[link][bin] = phase;
+    if (high_at > 0.0) begin
+      if (latency_seen[link] == 0 || rise - accepted < latency_min[link])
+        latency_min[link] = rise - accepted;
+      if (latency_seen[link] == 0 || rise - accepted > latency_max[link])
+        latency_max[link] = rise - accepted;
+      latency_seen[link]++;
+    end
+    latency_events[link]++;
+
+    if (high_at == 0.0) begin
+      sb.error($sformatf("%s: %s_cut_valid still low at %0.3f ns, K3 was at %0.3f ns (C6 %0.3f ns)",
+                         event_text, link_name(link), $realtime, k3, c6));
+      return;
+    end
+    if (high_at < accepted) begin
+      sb.error($sformatf("%s: %s_cut_valid already high at L0", event_text, link_name(link)));
+      return;
+    end
+    if (rise != k3) begin
+      sb.error($sformatf("%s: %s_cut_valid rose with the %s_clk edge at %0.3f ns, %0d edges after L0, where K3 is the edge at %0.3f ns, %0d edges after L0 (C6 %0.3f ns)",
+                         event_text, link_name(link), link_name(link), rise,
+                         link_edges_between(link, accepted, rise), k3,
+                         link_edges_between(link, accepted, k3), c6));
+      return;
+    end
+    if (shown != word)
+      sb.error($sformatf("%s: command at K3 %0.3f ns is %s, expected %s", event_text, k3,
+                         cut_text(shown), cut_text(word)));
+  endfunction
+
+  // The event is queued between edges, so the agent puts it on the pins at
+  // the next falling edge. Its command is checked once the spacing has
+  // passed, and only when it is the one command due on the link.
+  task automatic latency_event(int link, logic [47:0] data);
+    longint      taken;
+    realtime     accepted;
+    bit          timed;
+    logic [15:0] word;
+
+    link_posedge(link);
+    taken = channel[link].mpdu_accepted;
+    channel[link].mpdu_queue.push_back(data);
+    wait_mpdu_done(link);
+    if (channel[link].mpdu_accepted != taken + 1) begin
+      sb.error($sformatf("%s: MPDU event %h not taken", link_name(link), data));
+      return;
+    end
+    accepted = channel[link].last_mpdu_time;
+    timed    = data[47:46] == 2'b00 && sb.cut_expected[link].size() == 1 &&
+               sb.cut_expected[link][0].written == accepted;
+    word     = timed ? sb.cut_expected[link][0].word : '0;
+
+    // Seven spacings in turn move L0 through every phase of core_clk
+    wait_link(link, 24 + latency_serial[link] % 7);
+    latency_serial[link]++;
+    if (timed)
+      check_cut_latency(link, accepted, word);
+  endtask
+
+  task automatic latency_ampdu(int link, longint limit, int_queue_t offsets);
+    int tag;
+    tag = take_tag(link);
+    latency_event(link, event_start(tag, 13, next_sn[link][13], ppdu_for_limit(link, limit)));
+    foreach (offsets[index])
+      latency_event(link, event_mpdu(16'(offsets[index])));
+    latency_event(link, event_end(offsets.size()));
+    next_sn[link][13] = (next_sn[link][13] + offsets.size()) % 4096;
+  endtask
+
+  // A-MPDU cut after MPDU 5, whose first seven events change the cut value,
+  // then one longer than the window with nothing cut, whose first W do
+  task automatic latency_link(int link);
+    latency_ampdu(link, 210, even_offsets(8, 100, 20));
+    latency_ampdu(link, 500000, even_offsets(WINDOW + 4, 100, 20));
+  endtask
+
+  task automatic trunc_latency();
+    int    expected;
+    int    phases;
+    int    covered;
+    string phase_list;
+
+    expected = 7 + WINDOW;
+    core_rises.delete();
+    for (int link = 0; link < LINKS; link++) begin
+      link_rises[link].delete();
+      cut_sample_times[link].delete();
+      cut_samples[link].delete();
+      sb.cut_strict[link]          = 1;
+      channel[link].cut_ready_mode = 1;
+      channel[link].mpdu_gap       = 0;
+      latency_serial[link]         = 0;
+      latency_events[link]         = 0;
+      latency_seen[link]           = 0;
+      latency_min[link]            = 0.0;
+      latency_max[link]            = 0.0;
+      for (int bin = 0; bin < PHASE_BINS; bin++) begin
+        phase_events[link][bin] = 0;
+        phase_value[link][bin]  = 0.0;
+      end
+    end
+
+    history_run = 1;
+    fork
+      core_history();
+      link_history(0);
+      link_history(1);
+      link_history(2);
+    join_none
+    fork
+      latency_link(0);
+      latency_link(1);
+      latency_link(2);
+    join
+    history_run = 0;
+    drain();
+    check_drained();
+
+    // Events checked and phases met
+    for (int link = 0; link < LINKS; link++) begin
+      phases     = phase_count(link);
+      covered    = 0;
+      phase_list = "";
+      for (int bin = 0; bin < phases; bin++)
+        if (phase_events[link][bin] > 0) begin
+          covered++;
+          phase_list = {phase_list, $sformatf(" %0.0f ps (%0d)", 1000.0 * phase_value[link][bin],
+                                              phase_events[link][bin])};
+        end
+      $display("INFO %s cut latency checked at %0d of %0d phases of L0 after core_clk:%s",
+               link_name(link), covered, phases, phase_list);
+      $display("FIGURE %s_cut_latency_events %0d", link_name(link), latency_events[link]);
+      $display("FIGURE %s_cut_latency_min_ns %0.4f", link_name(link), latency_min[link]);
+      $display("FIGURE %s_cut_latency_max_ns %0.4f", link_name(link), latency_max[link]);
+      if (latency_events[link] < expected)
+        sb.error($sformatf("%s: cut latency checked on %0d MPDU events, expected %0d",
+                           link_name(link), latency_events[link], expected));
+      if (covered < phases)
+        sb.error($sformatf("%s: cut latency checked at %0d of %0d phases of core_clk",
+                           link_name(link), covered, phases));
+    end
+    check_counters();
   endtask
 
   // Cut port watch

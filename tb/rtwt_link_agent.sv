@@ -80,17 +80,8 @@ module rtwt_link_agent
       end
 
       if (cut_fire) begin
-        realtime latency;
         channel[LINK].cut_accepted++;
         channel[LINK].last_cut = cut_data;
-        channel[LINK].last_cut = cut_data;
-        if (channel[LINK].latency_watch) begin
-          latency = $realtime - channel[LINK].last_mpdu_time;
-          if (latency < channel[LINK].latency_min)
-            channel[LINK].latency_min = latency;
-          if (latency > channel[LINK].latency_max)
-            channel[LINK].latency_max = latency;
-        end
         sb.cut_command(LINK, cut_data, $realtime);
       end
     end

@@ -80,11 +80,6 @@ package rtwt_scoreboard_pkg;
     bit          measuring = 0;
     longint      measure_count = 0;
 
-    // Cut latency from the last MPDU event
-    bit          latency_watch = 0;
-    realtime     latency_min = 0.0;
-    realtime     latency_max = 0.0;
-
     function void clear_measure();
       measuring     = 0;
       measure_count = 0;

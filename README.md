@@ -64,6 +64,7 @@ Each figure names the run that made it. Runs are described in `runs/`.
 | BlockAck interval | at most 4.0 core cycles | 3.571 | `+test=workload`, fb8bad3 | met |
 | Retry interval | at most 4.0 core cycles | 4.000 | `+test=workload`, fb8bad3 | met |
 | Reconciliation latency | at most 7 core cycles from crossing output to scoreboard write | an assertion holds every BlockAck to it in every bench run and passes; it fails on the earlier round-robin arbiter. A record held for release space is outside it | bench, fb8bad3 | met |
+| Cut command latency | Interface 4.4: the command rises on lnkN_cut_valid at the third lnkN_clk edge after the sixth core_clk edge after its MPDU event | `trunc/latency` checks 39 events on each link at every phase the bench clocks allow, and all rise exactly there (7, 5 and 4 link cycles on lnk6, lnk5, lnk2); a scratch mutant with one more core cycle fails it on lnk6 and one with one more link cycle on every link. The SP start path has no port-level latency check | bench, see the commit that adds the case | met |
 | Four-state reset simulation | no control output unknown after reset | passes: none unknown in 400 cycles | `scripts/xcheck.sh` on run10's synthesized netlist, RTL of 632bc3e | met |
 | Testbench | every run passes | 12 of 12 runs pass with assertions on in every run, and the extra bench's two runs (`gate_idle`, `mark_carry`); the sign-off's bench check passes 18 of 18 items | run15, e9ea1bf | met |
 | Mutants | 26 of 30 over all modules, 14 of 20 in control logic | 30 of 30 and 19 of 20 with the extra bench, 29 of 30 and 18 of 20 by the design's own bench; survivor 92 is redundant after any reset (review table) | run15, e9ea1bf | met |
@@ -119,7 +120,6 @@ Open items:
 | Placed instances (`placed_instances` in `signoff/pending`) | 126,147 synthesized cells, 133,908 placed | the plan's size was corrected to about 125,000 cells; the locked limit of 100,000 cells still holds the first estimate of 50,000 |
 | Rebuild from an empty folder (run14) | with the ECO's new buffer edit, 20 sign-off groups pass (setup +18.9 ps, hold +0.8 ps, electrical, DRC, LVS, clocks, IR), and routing fails on one M6 spacing violation on the clock trunk net clock_branch_lnk2_out, not reported by the router; the bench, RTL and record groups were not run | the repair after the clock tree gave a different database from the same input once, so run14 did not reproduce run12; its first ECO left two pins at 352.2 ps against 320 ps on a net whose AOI211x1 has no stronger size, and the ECO now buffers such a driver (after the release, run14 record) |
 | Mutant survivor 92 | 19 of 20 in control logic | the term is redundant after any reset that the specification allows, so no test reaches it |
-| Cut path latency | `trunc/every_cycle` compares every cut command, every link cycle, on all three links | a delay of the whole cut path by one cycle is not caught, since the cycles from an MPDU event to its cut command are not specified |
 
 Release 1.0 (`release-1.0`, commit d7af9fb, layout of 36dc79c) was signed off
 by the same command on the same layout. Its timing views had the faults listed
