@@ -64,7 +64,7 @@ Each figure names the run that made it. Runs are described in `runs/`.
 | BlockAck interval | at most 4.0 core cycles | 3.571 | `+test=workload`, fb8bad3 | met |
 | Retry interval | at most 4.0 core cycles | 4.000 | `+test=workload`, fb8bad3 | met |
 | Reconciliation latency | at most 7 core cycles from crossing output to scoreboard write | an assertion holds every BlockAck to it in every bench run and passes; it fails on the earlier round-robin arbiter. A record held for release space is outside it | bench, fb8bad3 | met |
-| Cut command latency | Interface 4.4: the command rises on lnkN_cut_valid at the third lnkN_clk edge after the sixth core_clk edge after its MPDU event | `trunc/latency` checks 39 events on each link at every phase the bench clocks allow, and all rise exactly there (7, 5 and 4 link cycles on lnk6, lnk5, lnk2); a scratch mutant with one more core cycle fails it on lnk6 and one with one more link cycle on every link. The SP start path has no port-level latency check | bench, see the commit that adds the case | met |
+| Cut command latency | Interface 4.4: the command rises on lnkN_cut_valid at the third lnkN_clk edge after the sixth core_clk edge after its MPDU event | `trunc/latency` checks 39 events on each link at every phase the bench clocks allow, and all rise exactly there (7, 5 and 4 link cycles on lnk6, lnk5, lnk2); a scratch mutant with one more core cycle fails it on lnk6 and one with one more link cycle on every link. The SP start path has no port-level latency check | bench, b1bf559 | met |
 | Four-state reset simulation | no control output unknown after reset | passes: none unknown in 400 cycles | `scripts/xcheck.sh` on run10's synthesized netlist, RTL of 632bc3e | met |
 | Testbench | every run passes | 12 of 12 runs pass with assertions on in every run, and the extra bench's two runs (`gate_idle`, `mark_carry`); the sign-off's bench check passes 18 of 18 items | run15, e9ea1bf | met |
 | Mutants | 26 of 30 over all modules, 14 of 20 in control logic | 30 of 30 and 19 of 20 with the extra bench, 29 of 30 and 18 of 20 by the design's own bench; survivor 92 is redundant after any reset (review table) | run15, e9ea1bf | met |
