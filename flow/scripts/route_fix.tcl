@@ -48,8 +48,19 @@ puts "ROUTE FIX [llength $violations] violations from the route stage"
 # Nets to route again
 # Each violation's own nets and every signal net on a cell within 1.5 um of
 # it lose their wires. The router found no answer with the neighbours fixed,
-# so they are routed again with it.
+# so they are routed again with it. A neighbour net with a pin more than
+# 10 um from the violation keeps its wire: in run16 a 25-pin scan enable net
+# was routed again, and the router stopped (DRT-1231) on a pin of it 50 um
+# away that it found no access point for.
+proc near {box iterm dbu} {
+    set reach [expr {round(10.0 * $dbu)}]
+    set bbox [$iterm getBBox]
+    return [expr {[$bbox xMax] >= [lindex $box 0] - $reach && [$bbox xMin] <= [lindex $box 2] + $reach
+                  && [$bbox yMax] >= [lindex $box 1] - $reach && [$bbox yMin] <= [lindex $box 3] + $reach}]
+}
+
 set reroute [dict create]
+set kept [dict create]
 foreach violation $violations {
     lassign $violation x1 y1 x2 y2 layer nets
     foreach name $nets {
@@ -68,12 +79,28 @@ foreach violation $violations {
         }
         foreach iterm [$inst getITerms] {
             set net [$iterm getNet]
-            if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+            if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+                continue
+            }
+            set local 1
+            foreach other [$net getITerms] {
+                if {![near $box $other $dbu]} {
+                    set local 0
+                    break
+                }
+            }
+            if {$local} {
                 dict set reroute [$net getName] $net
+            } else {
+                dict set kept [$net getName] 1
             }
         }
     }
 }
+foreach name [dict keys $reroute] {
+    dict unset kept $name
+}
+puts "ROUTE FIX [dict size $kept] neighbour nets with a far pin keep their wires"
 
 # Rip-up
 dict for {name net} $reroute {
