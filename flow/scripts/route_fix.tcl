@@ -112,14 +112,54 @@ dict for {name net} $reroute {
 puts "ROUTE FIX [dict size $reroute] nets routed again"
 
 # Reroute
+# Fillers come out for the reroute and go back after it, as in the ECO. When
+# the router stops on a pin without an access point (DRT-1231), every signal
+# net on that pin's cell loses its wire too, and the route is run again.
 if {[dict size $reroute]} {
+    remove_fillers
     read_guides $build_dir/5_route.guide
-    detailed_route \
-        -output_drc $report_dir/5_route_fix_drc.rpt \
-        -droute_end_iter 20 \
-        -verbose 1
+    set attempts 0
+    while {1} {
+        utl::teeStringBegin
+        set failed [catch {
+            detailed_route \
+                -output_drc $report_dir/5_route_fix_drc.rpt \
+                -droute_end_iter 20 \
+                -verbose 1
+        } message]
+        set output [utl::teeStringEnd]
+        if {!$failed} {
+            break
+        }
+        incr attempts
+        if {$attempts > 3 || ![regexp {DRT-1231\] Pin (\S+)/(\S+) does not have access point} $output -> name pin]} {
+            error "route_fix: $message"
+        }
+        set inst [$block findInst $name]
+        if {$inst eq "NULL"} {
+            error "route_fix: no cell $name for DRT-1231"
+        }
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+                dict set reroute [$net getName] $net
+            }
+        }
+        puts "ROUTE FIX no access point on $name/$pin, its nets routed again too"
+    }
     set left [llength [read_violations $report_dir/5_route_fix_drc.rpt]]
     puts "ROUTE FIX $left violations after the reroute"
+
+    set fillers {}
+    foreach vt {R L SL} {
+        foreach cell {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
+            lappend fillers ${cell}_ASAP7_75t_$vt
+        }
+    }
+    filler_placement $fillers
+    global_connect
+    check_placement -verbose
 }
 
 write_db $build_dir/5_route_fixed.odb
