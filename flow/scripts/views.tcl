@@ -186,9 +186,16 @@ for {set count 0} {$count < 2} {incr count} {
     set search $end
 }
 
-lassign [lindex $groups 0] first_start - rising
-if {![string match {*timing_type : rising_edge;*} $rising]} {
-    error "$lib_file: the first ctl_clk_out arc is not a rising_edge arc"
+# The two arcs come in either order from one session to the next
+set first_start [lindex $groups 0 0]
+set rising ""
+foreach entry $groups {
+    if {[string match {*timing_type : rising_edge;*} [lindex $entry 2]]} {
+        set rising [lindex $entry 2]
+    }
+}
+if {$rising eq ""} {
+    error "$lib_file: no rising_edge arc on ctl_clk_out"
 }
 set arc [string map {{related_pin : "ctl_clk_out";} {related_pin : "core_clk";}} $rising]
 set arc [shift_table $arc cell_rise [expr {$out_rise - [table_at_load $arc cell_rise $out_load]}]]
