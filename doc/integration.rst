@@ -8,8 +8,9 @@ at its southwest corner, one clock and reset from each link's baseband on its ea
 edge, and the host streams on its north edge. It forwards its own 400 MHz register
 clock to the AXI4-Lite master on its west edge. Port behaviour is given in
 Interface, and the floorplan behind the pins in Physical Design. Figures of the
-final routed database name the run that made them: run11 is the flow's ECO of
-that database and run12 its rebuild and sign-off from a clean checkout.
+final routed database name the run that made them. The database of release 1.2
+is run16's. Figures marked run11 or run12 were taken on the layout of releases
+1.0 and 1.1 and were not measured again on run16.
 
 1 Pins
 ======
@@ -71,14 +72,14 @@ so their delays only shift the link ports' budgets.
 =========== ============================================= ==========================
 Clock       Insertion delay, mean and latest (ps)         Skew over its sinks (ps)
 =========== ============================================= ==========================
-core_clk    SS 297.9 and 319.2; FF 207.5 and 226.0        SS 50.4; FF 36.2
-ctl_clk     SS 324.8 and 333.9; FF 193.4 and 201.1        SS 14.7; FF 13.3
-lnk6_clk    SS 144.0 and 151.8; FF 90.3 and 98.6          SS 17.7; FF 18.9
-lnk5_clk    SS 146.0 and 158.1; FF 91.6 and 104.6         SS 19.9; FF 21.8
-lnk2_clk    SS 147.0 and 161.9; FF 93.1 and 109.7         SS 25.5; FF 25.5
+core_clk    SS 296.6 and 316.3; FF 206.3 and 223.1        SS 48.1; FF 33.7
+ctl_clk     SS 323.9 and 336.4; FF 193.2 and 204.2        SS 18.3; FF 17.0
+lnk6_clk    SS 143.2 and 151.5; FF 89.5 and 98.4          SS 16.3; FF 17.6
+lnk5_clk    SS 149.4 and 159.7; FF 92.9 and 103.8         SS 18.3; FF 20.0
+lnk2_clk    SS 148.2 and 163.0; FF 94.0 and 110.7         SS 25.5; FF 25.8
 =========== ============================================= ==========================
 
-The figures are those of run11 trial 2 (the release database), from
+The figures are those of run16 (the release 1.2 database), from
 ``scripts/clock_report.sh`` with the final database's extracted parasitics:
 rise arrival at each sink's clock pin, core_clk over its 15,128 flops and
 eight SRAMs, ctl_clk from the core_clk pin through the divider.
@@ -106,7 +107,7 @@ starting with the second edge after the core reset synchronizer releases. It has
 the test mux passes core_clk, so ctl_clk_out then runs at the core_clk test rate.
 
 The figures of the forwarded clock on the final database are given below, from
-the views stage of run13 on run12's database, which loads one corner at a time.
+the views stage of run16 (release 1.2), which loads one corner at a time.
 They are rising edges with the sign-off's 5% derates, counted from the core_clk
 edge at its pin. The ctl_clk flops are the 613 registers of ctl_clk, and a
 negative lead means that they are clocked before the ctl_clk_out pin.
@@ -114,8 +115,8 @@ negative lead means that they are clocked before the ctl_clk_out pin.
 =================================================== ============ ============
 Figure                                              SS           FF
 =================================================== ============ ============
-Delay from the core_clk pin to the ctl_clk_out pin  326.4-374.5  200.2-229.9
-Lead of the ctl_clk flops on the ctl_clk_out pin    10.7-112.8   8.4-74.9
+Delay from the core_clk pin to the ctl_clk_out pin  328.5-376.9  202.6-232.9
+Lead of the ctl_clk flops on the ctl_clk_out pin    10.3-116.2   7.7-78.4
 =================================================== ============ ============
 
 A timing session with both corners loaded mixes them in the generated clock on
@@ -209,10 +210,9 @@ test_mode is a constant in each mode and carries no budget. Every input is assum
 to be driven by ``BUFx2_ASAP7_75t_L`` and every output to drive 5 fF. A larger load
 or a weaker driver in the SoC must be buffered outside the block. Both modes are
 timed with 5% late and early derates on cells and nets, at SS for setup and at SS
-and FF for hold. The worst slack of the final database is +12.7 ps of setup
-(func, SS) and +3.5 ps of hold (func, FF) in the sign-off of run12, the release
-run; in shift the worst setup slack is +2,051 ps (SS) and the worst hold slack
-+4.1 ps (FF).
+and FF for hold. The worst slack of the final database is +0.9 ps of setup
+(func, SS) and +3.2 ps of hold (func, FF) in the sign-off of run16; in shift
+the worst setup slack is +2,010 ps (SS) and the worst hold slack +3.8 ps (FF).
 
 5 Power
 =======
@@ -237,7 +237,7 @@ add, and the SoC grid may take only 14 mV less the block's own drop. The block g
 was designed for 7 mV, half of the limit, as derived in Physical Design, section
 4.2. The block's own drop on the final database is 6.11 mV (0.87%) on VDD and
 6.44 mV (0.92%) on VSS, static, from ideal supplies at the 11 M9 pin shapes of
-each rail, in the sign-off of run12; both worst points lie at the lnk6
+each rail, in the sign-off of run16; both worst points lie at the lnk6
 schedule table SRAM.
 
 5.3 SRAM power assumptions
@@ -250,9 +250,9 @@ derated by 10% early and late in both SDCs. Every timing figure at SS or FF that
 passes through an SRAM, and every power figure that includes one, is therefore an
 estimate. The power grid was sized for 200 mW in all (286 mA per rail), from run1's
 vectorless estimate, and the SRAMs take 16 mW of it. The block's power with the
-workload's activity on the final database is 62.0 mW at TT in the sign-off of run12
-(func mode, the bench's workload), of which the SRAMs take 32.1 mW, clock
-networks 12.8 mW and leakage 1.3 mW.
+workload's activity on the final database is 62.0 mW at TT in the sign-off of run16
+(func mode, the bench's workload). On run12's layout the SRAMs took 32.1 mW of
+the same total, clock networks 12.8 mW and leakage 1.3 mW.
 
 6 Outline and keep-outs
 =======================
@@ -281,11 +281,11 @@ chains are hooked up as given below.
 ========== ========== ============================= ====================================
 Chains     Clock      Ports                         Flops per chain
 ========== ========== ============================= ====================================
-0          ctl_clk    scan_in[0], scan_out[0]       611 (run12)
-1 to 16    core_clk   scan_in[16:1], scan_out[16:1] 941 each, 927 in chain 16 (run12)
-17         lnk6_clk   scan_in[17], scan_out[17]     951 (run12)
-18         lnk5_clk   scan_in[18], scan_out[18]     951 (run12)
-19         lnk2_clk   scan_in[19], scan_out[19]     951 (run12)
+0          ctl_clk    scan_in[0], scan_out[0]       611 (run16)
+1 to 16    core_clk   scan_in[16:1], scan_out[16:1] 941 each, 927 in chain 16 (run16)
+17         lnk6_clk   scan_in[17], scan_out[17]     951 (run16)
+18         lnk5_clk   scan_in[18], scan_out[18]     951 (run16)
+19         lnk2_clk   scan_in[19], scan_out[19]     951 (run16)
 ========== ========== ============================= ====================================
 
 Every chain holds at most 1,000 flops. Each chain passes through the QN output of
@@ -365,15 +365,15 @@ uncertainty, and with ctl_clk divided by one as the models take it. A port whose
 slack at the top is better than on the block by more than 1 ps fails the build, as
 does a port that one side times and the other does not. The forwarded clock's
 arrival at the ``ctl_clk_out`` pin must also agree within 1 ps. The results on
-run12's database (run13) are given below.
+run16's database (release 1.2) are given below.
 
 ====== ===== ==============================================================================
 Corner Pins  Result
 ====== ===== ==============================================================================
 SS     957   1,642 port checks, slack at the top within 0.00 ps of the block's for setup
-             and hold; ctl_clk_out at 356.64 ps at the top and 356.60 ps on the block
+             and hold; ctl_clk_out at 358.93 ps at the top and 358.90 ps on the block
 FF     957   1,642 port checks, within 0.00 ps for setup and hold; ctl_clk_out at
-             218.97 ps at the top and 219.00 ps on the block
+             221.84 ps at the top and 221.80 ps on the block
 ====== ===== ==============================================================================
 
 The release 1.0 models, written from the SDC with its drivers, fail this check.
@@ -400,12 +400,12 @@ below.
 ====== ================================================================
 Mode   Read-back result
 ====== ================================================================
-func   80,570 endpoints compared, no warning; worst setup +12.72 ps, hold +3.49 ps (run12)
-shift  17,856 endpoints compared, no warning; worst setup +1,984.08 ps, hold +6.40 ps (run12)
+func   80,570 endpoints compared, no warning; worst setup +0.93 ps, hold +3.08 ps (run16)
+shift  17,856 endpoints compared, no warning; worst setup +1,953.89 ps, hold +5.71 ps (run16)
 ====== ================================================================
 
-The views were read back once on run12's database: OpenROAD read the LEF abstract
+The views were read back on run16's database: OpenROAD read the LEF abstract
 (one master of 242.244 x 186.570 um with 959 pins, 957 of them signals) with each
 corner's two Liberty views, as above, and KLayout read the GDS (top cell
-pewaukee_rtwt, 226 cells, 242.244 x 186.570 um). The 982 pins once counted in each
+pewaukee_rtwt, 224 cells, 242.244 x 186.570 um; run12's had 226). The 982 pins once counted in each
 Liberty view are its 959 bit pins and 23 bus declarations.

@@ -472,8 +472,8 @@ on a compile or run error and on a time-out.
 
 Every domain runs from core_clk in shift, so the hold false paths of the shift
 constraints lie inside one clock. Each rests on the shift simulation above,
-which passes on run12's final database (the release database) with all 18,506
-scan flops shifting.
+which passes on run16's final database (the release 1.2 database) with all
+18,506 scan flops shifting.
 
 =============================================== ===========================================================
 Exception                                       Reason
@@ -491,8 +491,12 @@ paths from the five reset ports are not timed in shift.
 ================================
 
 The route stage stops after 43 iterations, and the route-fix stage routes the
-nets of every cell within 1.5 um of each violation left again. The ECO stage
-then works on the routed and filled database in two steps.
+nets of every cell within 1.5 um of each violation left again, except a
+neighbour net with a pin more than 10 um away, which keeps its wire. Fill is
+taken out for that reroute. When the router stops because a pin has no access
+point (DRT-1231), the nets of that pin's cell lose their wires too and the
+route runs again. The ECO stage then works on the routed and filled database
+in two steps.
 
 - Threshold-voltage swaps, which keep every wire: the cells of each failing
   setup path are made one voltage faster, each driver of a pin over the slew
@@ -512,4 +516,9 @@ then works on the routed and filled database in two steps.
 On run10's routed database (run11, trial 2) the physical step resized eleven
 cells, moved one clock pin, spread 20 cells and routed 252 nets again with
 no violation left; setup was +12.72 ps and hold +3.49 ps, extracted, with no
-pin over the slew limit at either corner.
+pin over the slew limit at either corner. On run16's routed database, the
+release 1.2 layout, the swaps made 66 cells faster for setup and 14 drivers
+faster for slew, and the physical step resized ten cells and moved one clock
+pin, and routed 45 nets again with no violation left; setup went from
+-27.47 ps to +0.93 ps and hold was +2.56 ps, extracted, and the sign-off read
++0.9 ps and +3.2 ps.

@@ -24,6 +24,8 @@ run9  detailed route -3.48    -0.003   n/a       0        n/a 134,100 24,740    
 run10 detailed route +25.89   0        +9.55     0        1   133,908 24,700     632bc3e RTL, 0b5e2f8 flow
 run11 ECO           +12.72   0        +3.49     0        0   n/a     24,701     run10 routed database, 36dc79c ECO
 run12 full sign-off +12.7    0        +3.5      0        0   133,908 24,701     36dc79c, clean checkout
+run14 ECO           +18.9    0        +0.8      0        1   n/a     n/a        1350209 from an empty folder, 79cf515 ECO
+run16 full sign-off +0.9     0        +3.2      0        0   133,836 24,692     run14 to placement, 54859d4 tree, 1c1df4c
 ===== ============== ======== ======== ========= ======== === ======= ========== ======================================
 
 run9's figures at global route are taken with placement parasitics, because
@@ -52,3 +54,4 @@ Records:
 - ``run13.rst``: the views stage rewritten and its timing models checked at a top, on run12's database
 - ``run14.rst``: the whole flow from an empty build folder at 1350209, which diverged from run12 at the repair after the clock tree
 - ``run15.rst``: release 1.1, ``make signoff`` and the release run on run12's build at e9ea1bf
+- ``run16.rst``: the clock trunk rule corrected and run14's build rerun from the tree through sign-off, with the route-fix and views fixes

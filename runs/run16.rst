@@ -70,7 +70,8 @@ block within 0.00 ps at 1,642 port checks.
 ==========
 
 ``signoff run --record`` on the final database printed SIGNOFF PASS, with 27
-checks passed and the record renewed (``runs/signoff.csv``, commit 7fb3858).
+checks passed and the record renewed (``runs/signoff.csv``, commit 7fb3858;
+excerpt in ``runs/run16_record.txt``).
 The routing check, which had failed run14, passed:
 
 .. code-block:: text
@@ -102,7 +103,23 @@ chains and the four-state reset simulation. The timing views matched the block
 within 0.00 ps at 1,642 port checks at both corners, with ctl_clk_out at
 358.9 ps (SS) and 221.8 ps (FF) from the core_clk pin.
 
-4 Not run
+4 Release
+=========
+
+``signoff run --release`` on the same build, with the checkout at 7fb3858,
+printed SIGNOFF PASS with 28 checks passed, the record among them
+(``runs/run16_release.txt``):
+
+.. code-block:: text
+
+   PASS  routing      6 of 6 items passed, 1906 s
+   PASS  record       26 of 26 items passed, 0 s
+   SIGNOFF PASS pewaukee_rtwt: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
+The lock check has nothing to compare in a checkout outside the project's
+folder, as in run15. run16's database is release 1.2.
+
+5 Not run
 =========
 
 The stages before the tree were not run again in run16, because their inputs

@@ -9,18 +9,19 @@ MPDUs sent and cut, and hands unacknowledged and unsent MPDUs back to the host a
 retry descriptors. It is one flat block, `pewaukee_rtwt`, in ASAP7 at 800 MHz,
 with eight SRAMs and four regional clock gates.
 
-![Routed block of run11, cells coloured by unit: the three link zones in the east column beside the scoreboard SRAMs](runs/run11_zones.png)
+![Routed block of run16 (release 1.2), cells coloured by unit: the three link zones in the east column beside the scoreboard SRAMs](runs/run16_zones.png)
 
-The block is **signed off**: `signoff run --release` printed SIGNOFF PASS
-(28 checks pass, none open) on the final database of release 1.1
-(runs/run15.rst). Release 1.1 keeps the layout of release 1.0, run10's routed
-layout with the physical ECO of run11 as rebuilt from a clean checkout in
-run12, and adds timing views that are checked at a top and better tests for
-the mutant survivors. Every design check passes in both modes at SS, TT and
-FF: setup +12.7 ps, hold +3.5 ps, no pin over a slew or capacitance limit, no
-clock pin over 60 ps, DRC, LVS, IR drop (0.92%) and power, and the project's
-clock report, floorplan check, scan shift and reset simulations pass. The open
-items that the sign-off does not judge are listed in the release section.
+The block is **signed off**: `signoff run --release` printed SIGNOFF PASS on
+the final database of release 1.2 (runs/run16.rst). Release 1.2 is a new
+layout. Its synthesis, floorplan and placement were built from an empty build
+folder, and the clock tree, route, ECO, GDS and views were built again after
+the clock trunk's non-default rule was corrected to widths and spacings that
+the technology LEF allows. Every design check passes in both modes at SS, TT
+and FF: setup +0.9 ps, hold +3.2 ps, no pin over a slew or capacitance limit,
+no clock pin over 60 ps, DRC, LVS, routing, IR drop (0.92%) and power, and the
+project's clock report, floorplan check, scan shift and reset simulations
+pass. The open items that the sign-off does not judge are listed in the
+release section.
 
 ## RTL freeze
 
@@ -45,61 +46,62 @@ Each figure names the run that made it. Runs are described in `runs/`.
 
 | Target | Specification | Measured | Run, commit | State |
 |---|---|---|---|---|
-| Core clock | 800 MHz, setup at SS with 5% OCV | sign-off setup passes in both modes at every corner, +12.7 ps (func, SS) | run12, 36dc79c | met |
-| Hold | SS and FF | sign-off hold passes in both modes at every corner, +3.5 ps (func, FF) | run12, 36dc79c | met |
+| Core clock | 800 MHz, setup at SS with 5% OCV | sign-off setup passes in both modes at every corner, +0.9 ps (func, SS) | run16, 1c1df4c | met, with under 1 ps of margin |
+| Hold | SS and FF | sign-off hold passes in both modes at every corner, +3.2 ps | run16, 1c1df4c | met |
 | Placed instances | about 50,000 (first estimate), corrected to about 125,000 at MPDU_WINDOW 32 | 126,147 synthesized cells; 133,908 placed cells after global route's repair, without fill and decaps | run10, 632bc3e | corrected estimate, not a met target; over the locked ceiling of 100,000 cells, so pending |
 | SRAMs | 8 | 8 | run7 | met |
 | Outline | 1.3:1, long side east-west, fixed at freeze | die 242.244 x 186.570 um, 1.298:1, 45,195 um2 | run9, the frozen outline | met |
-| Utilization | 54% | 54% after placement; 55.8% on the final database (cells, taps and macros over the core) | run10; run12 floorplan check | met |
-| Global route overflow | none | 0 (M2 49.4%, M3 44.9%, M4 33.9%, M6 21.7%) | run10 | met |
-| Detailed route | no violations | 0 router violations after the ECO's reroute (run10 left 2 metal-spacing violations beside the lnk5 scoreboard); sign-off drc passes | run12, 36dc79c | met |
-| core_clk insertion delay | 350 ps | 319.2 ps at SS, 226.0 ps at FF, extracted final database (`scripts/clock_report.sh`) | run11 trial 2, 36dc79c | met |
-| ctl_clk insertion delay | 420 ps | 333.9 ps at SS, 201.1 ps at FF, extracted | run11 trial 2, 36dc79c | met |
-| Skew within core_clk | 80 ps | 50.4 ps at SS, 36.2 ps at FF, extracted | run11 trial 2, 36dc79c | met |
-| Flops behind regional gates | 85% | 97.5% (14,747 of 15,128), extracted final database | run11 trial 2, 36dc79c | met |
-| Scan chains | 20, at most 1,000 flops, one clock each | 20 chains, 611 to 951 flops, 18,506 in all; shift simulation passes on the final database | run12, 36dc79c | met |
-| Static IR drop | 2% per rail | VDD 0.87% (6.11 mV), VSS 0.92% (6.44 mV), static, ideal supplies at the M9 pins | run12, 36dc79c | met |
-| SLVT share | at most 35% | 10.4% of 133,908 cells on the final database | run12 floorplan check | met |
-| Routing layers | M1 to M7 signals, M8 and M9 supplies | sign-off routing passes | run12, 36dc79c | met |
+| Utilization | 54% | 54% after placement; 55.8% on the final database (cells, taps and macros over the core) | run10; run16 floorplan check | met |
+| Global route overflow | none | 0 (M2 49.4%, M3 45.0%, M4 33.8%, M6 21.9%) | run16 | met |
+| Detailed route | no violations | 0 router violations after the ECO's reroute (the route stage left 2 beside the lnk5 scoreboard, and the route-fix stage none); sign-off routing and drc pass | run16, 1c1df4c | met |
+| core_clk insertion delay | 350 ps | 316.3 ps at SS, 223.1 ps at FF, extracted final database (`scripts/clock_report.sh`) | run16, 1c1df4c | met |
+| ctl_clk insertion delay | 420 ps | 336.4 ps at SS, 204.2 ps at FF, extracted | run16, 1c1df4c | met |
+| Skew within core_clk | 80 ps | 48.1 ps at SS, 33.7 ps at FF, extracted | run16, 1c1df4c | met |
+| Flops behind regional gates | 85% | 97.5% (14,747 of 15,128), extracted final database | run16, 1c1df4c | met |
+| Scan chains | 20, at most 1,000 flops, one clock each | 20 chains, 611 to 951 flops, 18,506 in all; shift simulation passes on the final database | run16, 1c1df4c | met |
+| Static IR drop | 2% per rail | VDD 0.87% (6.11 mV), VSS 0.92% (6.44 mV), static, ideal supplies at the M9 pins | run16, 1c1df4c | met |
+| SLVT share | at most 35% | 10.4% of 133,836 cells on the final database | run16 floorplan check | met |
+| Routing layers | M1 to M7 signals, M8 and M9 supplies | sign-off routing passes | run16, 1c1df4c | met |
 | BlockAck interval | at most 4.0 core cycles | 3.571 | `+test=workload`, fb8bad3 | met |
 | Retry interval | at most 4.0 core cycles | 4.000 | `+test=workload`, fb8bad3 | met |
 | Reconciliation latency | at most 7 core cycles from crossing output to scoreboard write | an assertion holds every BlockAck to it in every bench run and passes; it fails on the earlier round-robin arbiter. A record held for release space is outside it | bench, fb8bad3 | met |
 | Cut command latency | Interface 4.4: the command rises on lnkN_cut_valid at the third lnkN_clk edge after the sixth core_clk edge after its MPDU event | `trunc/latency` checks 39 events on each link at every phase the bench clocks allow, and all rise exactly there (7, 5 and 4 link cycles on lnk6, lnk5, lnk2); a scratch mutant with one more core cycle fails it on lnk6 and one with one more link cycle on every link. The SP start path has no port-level latency check | bench, b1bf559 | met |
 | Four-state reset simulation | no control output unknown after reset | passes: none unknown in 400 cycles | `scripts/xcheck.sh` on run10's synthesized netlist, RTL of 632bc3e | met |
-| Testbench | every run passes | 12 of 12 runs pass with assertions on in every run, and the extra bench's two runs (`gate_idle`, `mark_carry`); the sign-off's bench check passes 18 of 18 items | run15, e9ea1bf | met |
-| Mutants | 26 of 30 over all modules, 14 of 20 in control logic | 30 of 30 and 19 of 20 with the extra bench, 29 of 30 and 18 of 20 by the design's own bench; survivor 92 is redundant after any reset (review table) | run15, e9ea1bf | met |
-| Coverage | 90% of lines and branches | 99.4% of lines and 98.8% of branches by the design's own bench | run15, e9ea1bf | met |
-| Timing views | each view read at a top | both corners' models at a top with one instance within 0.00 ps of the block at 1,642 port checks; ctl_clk_out at 356.6 ps (SS) and 219.0 ps (FF) | run15, e9ea1bf | met |
+| Testbench | every run passes | 12 of 12 runs pass with assertions on in every run, and the extra bench's two runs (`gate_idle`, `mark_carry`); the sign-off's bench check passes 18 of 18 items and its gate-level runs 24 of 24 | run16, 1c1df4c | met |
+| Mutants | 26 of 30 over all modules, 14 of 20 in control logic | 30 of 30 and 19 of 20 with the extra bench, 29 of 30 and 18 of 20 by the design's own bench; survivor 92 is redundant after any reset (review table) | run16, 1c1df4c | met |
+| Coverage | 90% of lines and branches | 99.4% of lines and 98.8% of branches by the design's own bench | run16, 1c1df4c | met |
+| Timing views | each view read at a top | both corners' models at a top with one instance within 0.00 ps of the block at 1,642 port checks; ctl_clk_out at 358.9 ps (SS) and 221.8 ps (FF) | run16, 1c1df4c | met |
 | Models | each under five minutes | message model 58 s, pipeline model 118 s, model of the implemented arbiter 50 s, at four threads | 93b79dc | met |
-| Full sign-off | SIGNOFF PASS | `make signoff`: SIGNOFF PASS, 28 passed, and every project script passes; `signoff run --release` in the release section | run15, e9ea1bf | met |
-| Rebuild | `make signoff` from a clean checkout | run15 is `make signoff` in the clean checkout of run12 (empty build folder at 460d18e), where make found every flow stage up to date. run14, from an empty folder at 1350209, diverged from run12 at the repair after the clock tree, which wrote run12's database when run again alone on the same input, and its ECO left two pins at 352 ps against the 320 ps slew limit | run14, run15 | met for run15; run14 not signed off (release section) |
+| Full sign-off | SIGNOFF PASS | `signoff run --record` and `signoff run --release`: SIGNOFF PASS, and every project script passes | run16, 1c1df4c | met |
+| Rebuild | `make signoff` from a clean checkout | run16 continues run14's build, begun in an empty folder at 1350209, from the clock tree on, each stage redone when its inputs changed; the sign-off and the project's scripts were run one after the other rather than as one `make signoff`. run14 itself had diverged from run12 at the repair after the clock tree, cause unknown | run14, run16 | met for the flow and sign-off; `make signoff` as one command last run in run15 |
 
 The cell count is about 2.5 times the plan's estimate because every held register
 bit carries its own load multiplexer on ASAP7 (see runs/run1.rst). MPDU_WINDOW is
 32, the value nearest the planned size.
 
-## Release 1.1
+## Release 1.2
 
-Release 1.1 is tagged `release-1.1`. Its layout is that of release 1.0
-(`release-1.0`, commit 36dc79c), unchanged, because no input of any flow stage
-changed between them. It adds to release 1.0:
+Release 1.2 is tagged `release-1.2`. Its layout is new (run16). Against
+release 1.1 it changes:
 
-- Timing views that an SoC can use: Liberty models written without the port
-  drivers, with the AXI4-Lite arcs on core_clk, the forwarded clock's arc from
-  core_clk, and a `_min` view per corner with each output's shortest
-  clock-to-output. A check reads the abstract and the models at a top and
-  compares every interface port with the routed block (run13). The release 1.0
-  views had no AXI4-Lite arcs, and read for hold they were up to 340.7 ps
-  optimistic at SS; they must not be used.
-- The forwarded clock's figures, measured one corner a session (integration
-  notes, section 2.2), and the GDS copied into the views folder.
-- Bench cases for three of the four mutant survivors (run15).
+- The clock trunk's non-default rule keeps the default width on M4 to M7 and
+  doubles the spacing. The 64 nm width that release 1.1 used on M6 and M7 is
+  not in the technology LEF's width table, and the LEF asks 72 nm of spacing
+  beside it where the rule gave 64 nm; run14's ECO route made a same-net jog at
+  64 nm that sign-off reported (physical design, section 5.1).
+- The ECO buffers a slew-limited driver that has no stronger size (run14).
+- The route-fix stage keeps the wires of far-reaching neighbour nets and
+  recovers from a pin without an access point, and the views stage no longer
+  depends on the order of the model's ctl_clk_out arcs (run16).
+- Interface, section 4.4, gives the cut command latency in clock edges, and
+  `trunc/latency` checks it at the ports on every link.
 
-The release run, `signoff run --release` on run15's build in the clean
-checkout at e9ea1bf, printed SIGNOFF PASS (`runs/run15_release.txt`). `make
-signoff` on the same build printed SIGNOFF PASS, and the clock report,
-floorplan check, scan shift and reset simulations passed. Its hand-back is
-built from a clean checkout:
+The release run, `signoff run --release` on run16's build at 7fb3858,
+printed SIGNOFF PASS with 28 checks passed (`runs/run16_release.txt`). The
+record run on the same build printed SIGNOFF PASS (`runs/run16_record.txt`),
+and the clock report, floorplan check, scan shift and reset simulations passed
+(run16 record). Its hand-back is built from a
+clean checkout:
 
 | Item | Target | Where it lands |
 |---|---|---|
@@ -110,20 +112,25 @@ built from a clean checkout:
 
 Signed off: every check of the sign-off command, in release mode (timing in
 both modes at every corner, electrical and clock limits, DRC on the sampled
-windows, LVS, IR drop, power, scan, crossings, equivalence, the bench, the
-mutants, coverage and the record).
+windows, LVS, routing, IR drop, power, scan, crossings, equivalence, the
+bench and its gate-level runs, the mutants, coverage and the record).
 
 Open items:
 
 | Item | Best figure | Cause |
 |---|---|---|
-| Placed instances (`placed_instances` in `signoff/pending`) | 126,147 synthesized cells, 133,908 placed | the plan's size was corrected to about 125,000 cells; the locked limit of 100,000 cells still holds the first estimate of 50,000 |
-| Rebuild from an empty folder (run14) | with the ECO's new buffer edit, 20 sign-off groups pass (setup +18.9 ps, hold +0.8 ps, electrical, DRC, LVS, clocks, IR), and routing fails on one M6 spacing violation on the clock trunk net clock_branch_lnk2_out, not reported by the router; the bench, RTL and record groups were not run | the repair after the clock tree gave a different database from the same input once, so run14 did not reproduce run12; its first ECO left two pins at 352.2 ps against 320 ps on a net whose AOI211x1 has no stronger size, and the ECO now buffers such a driver (after the release, run14 record) |
+| Placed instances (`placed_instances` in `signoff/pending`) | 126,139 synthesized cells by the sign-off's count, 133,836 placed on the final database | the plan's size was corrected to about 125,000 cells; the locked limit of 100,000 cells still holds the first estimate of 50,000 |
+| Setup margin | +0.9 ps at SS (func), on a reconciliation path in ba_recon | the ECO stops once every path meets; run12's layout had +12.7 ps. A hold or setup shift of a few ps at the top is not absorbed |
+| Repeatability of the repair after the clock tree | run14's repair wrote a different database once from the same input as run12's; run16 was not repeated | cause not found |
+| `make signoff` as one command on release 1.2 | the flow, the sign-off and the four project scripts were run one after the other on run16's build | time; run15 ran it on release 1.1 |
 | Mutant survivor 92 | 19 of 20 in control logic | the term is redundant after any reset that the specification allows, so no test reaches it |
+| Cut latency from an SP start change | `trunc/every_cycle` checks every value; `trunc/latency` checks the MPDU event path only | a schedule write reaches the limit through the AXI4-Lite crossing and the engine, and no port-level latency is specified for it |
 
-Release 1.0 (`release-1.0`, commit d7af9fb, layout of 36dc79c) was signed off
-by the same command on the same layout. Its timing views had the faults listed
-above.
+Release 1.1 (`release-1.1`, commit aa8f88a) and release 1.0 (`release-1.0`,
+commit d7af9fb) share the layout of 36dc79c (run12), signed off by the same
+command. Release 1.0's timing views had no AXI4-Lite arcs and were up to
+340.7 ps optimistic for hold at SS; they must not be used. Release 1.1's
+layout carries the 64 nm trunk width on M6 and M7 described above.
 
 ## Tools
 
