@@ -124,7 +124,22 @@ folder, as in run15. run16's database is release 1.2.
 
 The stages before the tree were not run again in run16, because their inputs
 had not changed, so run16 rests on run14's synthesis, floorplan and placement
-from the empty folder. ``make signoff`` as a single command was not run on
-run16: the sign-off command and the project's four scripts were run one after
-the other on its build. Why run14's repair after the tree differed once from
-run12's on the same input is still not known.
+from the empty folder. Why run14's repair after the tree differed once from
+run12's on the same input is still not known, and run16 was not repeated.
+
+6 make signoff
+==============
+
+``make signoff`` was then run once in the same checkout at 46250d6, the
+release commit. It found every flow stage and view up to date, and printed
+SIGNOFF PASS with 28 checks passed, followed by the clock report, floorplan
+check, scan shift and reset simulation, all passing
+(``runs/run16_make_signoff.txt``):
+
+.. code-block:: text
+
+   SIGNOFF PASS pewaukee_rtwt: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+   CLOCK PASS
+   CHECK_FLOORPLAN PASS (0 failed)
+   SCAN PASS 20 chains, 18506 flops
+   XCHECK PASS no control output unknown in 400 cycles after reset

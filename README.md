@@ -72,8 +72,8 @@ Each figure names the run that made it. Runs are described in `runs/`.
 | Coverage | 90% of lines and branches | 99.4% of lines and 98.8% of branches by the design's own bench | run16, 1c1df4c | met |
 | Timing views | each view read at a top | both corners' models at a top with one instance within 0.00 ps of the block at 1,642 port checks; ctl_clk_out at 358.9 ps (SS) and 221.8 ps (FF) | run16, 1c1df4c | met |
 | Models | each under five minutes | message model 58 s, pipeline model 118 s, model of the implemented arbiter 50 s, at four threads | 93b79dc | met |
-| Full sign-off | SIGNOFF PASS | `signoff run --record` and `signoff run --release`: SIGNOFF PASS, and every project script passes | run16, 1c1df4c | met |
-| Rebuild | `make signoff` from a clean checkout | run16 continues run14's build, begun in an empty folder at 1350209, from the clock tree on, each stage redone when its inputs changed; the sign-off and the project's scripts were run one after the other rather than as one `make signoff`. run14 itself had diverged from run12 at the repair after the clock tree, cause unknown | run14, run16 | met for the flow and sign-off; `make signoff` as one command last run in run15 |
+| Full sign-off | SIGNOFF PASS | `make signoff`, `signoff run --record` and `signoff run --release`: SIGNOFF PASS, and every project script passes | run16, 1c1df4c flow, 46250d6 | met |
+| Rebuild | `make signoff` from a clean checkout | run16 continues run14's build, begun in an empty folder at 1350209, from the clock tree on, each stage redone when its inputs' content changed; `make signoff` at 46250d6 then found every stage up to date and printed SIGNOFF PASS (28 passed) with every project script passing. run14 itself had diverged from run12 at the repair after the clock tree, cause unknown | run14, run16, 46250d6 | met |
 
 The cell count is about 2.5 times the plan's estimate because every held register
 bit carries its own load multiplexer on ASAP7 (see runs/run1.rst). MPDU_WINDOW is
@@ -98,9 +98,10 @@ release 1.1 it changes:
 
 The release run, `signoff run --release` on run16's build at 7fb3858,
 printed SIGNOFF PASS with 28 checks passed (`runs/run16_release.txt`). The
-record run on the same build printed SIGNOFF PASS (`runs/run16_record.txt`),
-and the clock report, floorplan check, scan shift and reset simulations passed
-(run16 record). Its hand-back is built from a
+record run on the same build printed SIGNOFF PASS (`runs/run16_record.txt`).
+`make signoff` in the same checkout at 46250d6 found every flow stage up to
+date and printed SIGNOFF PASS, and the clock report, floorplan check, scan
+shift and reset simulations passed (`runs/run16_make_signoff.txt`). Its hand-back is built from a
 clean checkout:
 
 | Item | Target | Where it lands |
@@ -122,7 +123,6 @@ Open items:
 | Placed instances (`placed_instances` in `signoff/pending`) | 126,139 synthesized cells by the sign-off's count, 133,836 placed on the final database | the plan's size was corrected to about 125,000 cells; the locked limit of 100,000 cells still holds the first estimate of 50,000 |
 | Setup margin | +0.9 ps at SS (func), on a reconciliation path in ba_recon | the ECO stops once every path meets; run12's layout had +12.7 ps. A hold or setup shift of a few ps at the top is not absorbed |
 | Repeatability of the repair after the clock tree | run14's repair wrote a different database once from the same input as run12's; run16 was not repeated | cause not found |
-| `make signoff` as one command on release 1.2 | the flow, the sign-off and the four project scripts were run one after the other on run16's build | time; run15 ran it on release 1.1 |
 | Mutant survivor 92 | 19 of 20 in control logic | the term is redundant after any reset that the specification allows, so no test reaches it |
 | Cut latency from an SP start change | `trunc/every_cycle` checks every value; `trunc/latency` checks the MPDU event path only | a schedule write reaches the limit through the AXI4-Lite crossing and the engine, and no port-level latency is specified for it |
 
