@@ -50,13 +50,13 @@ check:
 # scripts. Every step runs even when an earlier check fails, and the target
 # fails if any of them did.
 signoff: gds views
-	status=0; \
-	signoff run $(CONFIG) --out build/signoff/full || status=1; \
+	mkdir -p build/flow/logs; status=0; \
+	$(call timed,signoff) signoff run $(CONFIG) --out build/signoff/full || status=1; \
 	CLOCK_SPEF_SLOW=build/flow/6_eco_final.spef CLOCK_SPEF_FAST=build/flow/6_eco_final.spef \
-	    scripts/clock_report.sh build/flow/final.odb || status=1; \
-	openroad -python -exit scripts/check_floorplan.py build/flow/final.odb || status=1; \
-	scripts/scan_shift.sh build/flow/final.odb || status=1; \
-	scripts/xcheck.sh build/flow/1_synth.v || status=1; \
+	    $(call timed,clock_report) scripts/clock_report.sh build/flow/final.odb || status=1; \
+	$(call timed,check_floorplan) openroad -python -exit scripts/check_floorplan.py build/flow/final.odb || status=1; \
+	$(call timed,scan_shift) scripts/scan_shift.sh build/flow/final.odb || status=1; \
+	$(call timed,xcheck) scripts/xcheck.sh build/flow/1_synth.v || status=1; \
 	exit $$status
 
 # doc/clock_report.rst from the final database, for the run named by

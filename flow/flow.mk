@@ -20,6 +20,12 @@ SDC_FILES      = $(FLOW_SDC) flow/sdc/func.sdc /opt/signoff/sdc.tcl
 STAMPS         = $(FLOW_BUILD)/stamps
 LOGS           = $(FLOW_BUILD)/logs
 
+# Each stage's wall time and peak resident memory (the largest process that
+# it ran) go to logs/stage_times.txt, one line a run of the stage:
+# name, seconds, kilobytes, exit status
+TIME          ?= /usr/bin/time
+timed = $(TIME) -a -o $(LOGS)/stage_times.txt -f '$(1) %e s %M kB exit %x'
+
 # ----------------------------------------------------------------------------
 # Content stamps
 # ----------------------------------------------------------------------------
@@ -76,7 +82,8 @@ synth: $(FLOW_BUILD)/1_synth.v
 
 $(FLOW_BUILD)/1_synth.v: $(STAMPS)/synth.sha256
 	$(ORFS_MAKE) clean_synth
-	$(ORFS_MAKE) $(CURDIR)/$(ORFS_RESULTS)/1_2_yosys.v
+	@mkdir -p $(LOGS)
+	$(call timed,1_synth) $(ORFS_MAKE) $(CURDIR)/$(ORFS_RESULTS)/1_2_yosys.v
 	cp $(ORFS_REPORTS)/synth_stat.txt $(FLOW_BUILD)/1_synth_stat.txt
 	cp $(ORFS_RESULTS)/1_2_yosys.v $@
 
@@ -89,11 +96,11 @@ floorplan: $(FLOW_BUILD)/2_scan.odb
 
 $(FLOW_BUILD)/2_floorplan.odb: $(STAMPS)/floorplan.sha256
 	@mkdir -p $(LOGS)
-	$(OPENROAD) -no_init -exit -log $(LOGS)/2_floorplan.log flow/scripts/floorplan.tcl
+	$(call timed,2_floorplan) $(OPENROAD) -no_init -exit -log $(LOGS)/2_floorplan.log flow/scripts/floorplan.tcl
 
 $(FLOW_BUILD)/2_scan.odb: $(STAMPS)/scan.sha256
 	@mkdir -p $(LOGS)
-	$(OPENROAD) -no_init -exit -log $(LOGS)/2_scan.log flow/scripts/scan_swap.tcl
+	$(call timed,2_scan) $(OPENROAD) -no_init -exit -log $(LOGS)/2_scan.log flow/scripts/scan_swap.tcl
 
 # ----------------------------------------------------------------------------
 # Placement
@@ -105,15 +112,15 @@ place: $(FLOW_BUILD)/3_place.odb
 
 $(FLOW_BUILD)/3_global.odb: $(STAMPS)/global.sha256
 	@mkdir -p $(LOGS)
-	$(OPENROAD) -no_init -exit -log $(LOGS)/3_global.log flow/scripts/place_global.tcl
+	$(call timed,3_global) $(OPENROAD) -no_init -exit -log $(LOGS)/3_global.log flow/scripts/place_global.tcl
 
 $(FLOW_BUILD)/3_stitch.odb: $(STAMPS)/stitch.sha256
 	@mkdir -p $(LOGS)
-	$(OPENROAD) -no_init -exit -log $(LOGS)/3_stitch.log flow/scripts/scan_stitch.tcl
+	$(call timed,3_stitch) $(OPENROAD) -no_init -exit -log $(LOGS)/3_stitch.log flow/scripts/scan_stitch.tcl
 
 $(FLOW_BUILD)/3_place.odb: $(STAMPS)/place.sha256
 	@mkdir -p $(LOGS)
-	$(OPENROAD) -no_init -exit -log $(LOGS)/3_place.log flow/scripts/place_detail.tcl
+	$(call timed,3_place) $(OPENROAD) -no_init -exit -log $(LOGS)/3_place.log flow/scripts/place_detail.tcl
 
 # ----------------------------------------------------------------------------
 # Placement reports
@@ -134,11 +141,11 @@ cts: $(FLOW_BUILD)/4_cts.odb
 
 $(FLOW_BUILD)/4_tree.odb: $(STAMPS)/tree.sha256
 	@mkdir -p $(LOGS)
-	$(OPENROAD) -no_init -exit -log $(LOGS)/4_tree.log flow/scripts/cts.tcl
+	$(call timed,4_tree) $(OPENROAD) -no_init -exit -log $(LOGS)/4_tree.log flow/scripts/cts.tcl
 
 $(FLOW_BUILD)/4_cts.odb: $(STAMPS)/cts.sha256
 	@mkdir -p $(LOGS)
-	$(OPENROAD) -no_init -exit -log $(LOGS)/4_cts.log flow/scripts/cts_repair.tcl
+	$(call timed,4_cts) $(OPENROAD) -no_init -exit -log $(LOGS)/4_cts.log flow/scripts/cts_repair.tcl
 
 # ----------------------------------------------------------------------------
 # Routing
@@ -151,17 +158,17 @@ eco: $(FLOW_BUILD)/final.odb
 
 $(FLOW_BUILD)/5_global.odb: $(STAMPS)/groute.sha256
 	@mkdir -p $(LOGS)
-	$(OPENROAD) -no_init -exit -log $(LOGS)/5_global.log flow/scripts/route_global.tcl
+	$(call timed,5_global) $(OPENROAD) -no_init -exit -log $(LOGS)/5_global.log flow/scripts/route_global.tcl
 
 $(FLOW_BUILD)/5_route.odb: $(STAMPS)/route.sha256
 	@mkdir -p $(LOGS)
-	$(OPENROAD) -no_init -exit -log $(LOGS)/5_route.log flow/scripts/route_detail.tcl
+	$(call timed,5_route) $(OPENROAD) -no_init -exit -log $(LOGS)/5_route.log flow/scripts/route_detail.tcl
 
 # Violations that the router leaves are routed again with their neighbours'
 # nets, on the routed and filled database
 $(FLOW_BUILD)/5_route_fixed.odb: $(STAMPS)/routefix.sha256
 	@mkdir -p $(LOGS)
-	$(OPENROAD) -no_init -exit -log $(LOGS)/5_route_fix.log flow/scripts/route_fix.tcl
+	$(call timed,5_route_fix) $(OPENROAD) -no_init -exit -log $(LOGS)/5_route_fix.log flow/scripts/route_fix.tcl
 
 # The last timing misses are repaired on the routed database by threshold
 # voltage swaps, which need no new wires. eco.tcl finds them and eco_apply.tcl
@@ -171,12 +178,12 @@ ECO ?= 1
 ifeq ($(ECO),1)
 $(FLOW_BUILD)/final.odb: $(STAMPS)/eco.sha256
 	@mkdir -p $(LOGS)
-	$(OPENROAD) -no_init -exit -log $(LOGS)/6_eco.log flow/scripts/eco.tcl
-	$(OPENROAD) -no_init -exit -log $(LOGS)/6_eco_apply.log flow/scripts/eco_apply.tcl
+	$(call timed,6_eco) $(OPENROAD) -no_init -exit -log $(LOGS)/6_eco.log flow/scripts/eco.tcl
+	$(call timed,6_eco_apply) $(OPENROAD) -no_init -exit -log $(LOGS)/6_eco_apply.log flow/scripts/eco_apply.tcl
 else
 $(FLOW_BUILD)/final.odb: $(FLOW_BUILD)/5_route_fixed.odb flow/scripts/final.tcl
 	@mkdir -p $(LOGS)
-	$(OPENROAD) -no_init -exit -log $(LOGS)/6_final.log flow/scripts/final.tcl
+	$(call timed,6_final) $(OPENROAD) -no_init -exit -log $(LOGS)/6_final.log flow/scripts/final.tcl
 endif
 
 $(FLOW_BUILD)/final.def $(FLOW_BUILD)/final.v: $(FLOW_BUILD)/final.odb
@@ -208,7 +215,7 @@ $(FLOW_BUILD)/final.gds: $(STAMPS)/gds.sha256
 	    --output $(FLOW_BUILD)/klayout.lyt \
 	    --lef-files $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(CELL_LEFS) $(SRAM_LEFS) \
 	    --reference-dir $(FLOW_BUILD)
-	GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=pewaukee_rtwt \
+	GDS_ALLOW_EMPTY='fakeram.*' $(call timed,6_gds) klayout -zz -rd design_name=pewaukee_rtwt \
 	    -rd in_def=$(FLOW_BUILD)/final.def \
 	    -rd in_files="$(CELL_GDS)" \
 	    -rd seal_file="" \
@@ -238,12 +245,12 @@ VIEW_SCRIPTS = flow/scripts/views.tcl flow/scripts/views_lib_check.tcl flow/sdc/
 
 $(VIEWS)/pewaukee_rtwt_slow.lib: $(FLOW_BUILD)/final.odb $(VIEW_SCRIPTS)
 	@mkdir -p $(LOGS) $(VIEWS)
-	FLOW_CORNER=slow VIEW_CORNER=slow $(OPENROAD) -no_init -exit -log $(LOGS)/6_views_slow.log flow/scripts/views.tcl
-	VIEW_CORNER=slow $(OPENROAD) -no_init -exit -log $(LOGS)/6_views_slow_check.log flow/scripts/views_lib_check.tcl
+	FLOW_CORNER=slow VIEW_CORNER=slow $(call timed,6_views_slow) $(OPENROAD) -no_init -exit -log $(LOGS)/6_views_slow.log flow/scripts/views.tcl
+	VIEW_CORNER=slow $(call timed,6_views_slow_check) $(OPENROAD) -no_init -exit -log $(LOGS)/6_views_slow_check.log flow/scripts/views_lib_check.tcl
 
 $(VIEWS)/pewaukee_rtwt_fast.lib: $(VIEWS)/pewaukee_rtwt_slow.lib
-	FLOW_CORNER=fast VIEW_CORNER=fast $(OPENROAD) -no_init -exit -log $(LOGS)/6_views_fast.log flow/scripts/views.tcl
-	VIEW_CORNER=fast $(OPENROAD) -no_init -exit -log $(LOGS)/6_views_fast_check.log flow/scripts/views_lib_check.tcl
+	FLOW_CORNER=fast VIEW_CORNER=fast $(call timed,6_views_fast) $(OPENROAD) -no_init -exit -log $(LOGS)/6_views_fast.log flow/scripts/views.tcl
+	VIEW_CORNER=fast $(call timed,6_views_fast_check) $(OPENROAD) -no_init -exit -log $(LOGS)/6_views_fast_check.log flow/scripts/views_lib_check.tcl
 
 # Each mode's SDC is written by OpenSTA from the mode's own SDC on the final
 # database with both corners' SPEFs, so that it needs neither sdc.tcl nor the
@@ -253,9 +260,9 @@ $(VIEWS)/pewaukee_rtwt_fast.lib: $(VIEWS)/pewaukee_rtwt_slow.lib
 VIEW_SDC_SCRIPTS = flow/scripts/views_sdc.tcl flow/scripts/views_sdc_check.tcl /opt/signoff/sdc.tcl
 
 $(VIEWS)/pewaukee_rtwt_func.sdc: $(VIEWS)/pewaukee_rtwt_fast.lib flow/sdc/func.sdc $(VIEW_SDC_SCRIPTS)
-	VIEW_MODE=func $(OPENROAD) -no_init -exit -log $(LOGS)/6_views_func_sdc.log flow/scripts/views_sdc.tcl
-	VIEW_MODE=func $(OPENROAD) -no_init -exit -log $(LOGS)/6_views_func_check.log flow/scripts/views_sdc_check.tcl
+	VIEW_MODE=func $(call timed,6_views_func_sdc) $(OPENROAD) -no_init -exit -log $(LOGS)/6_views_func_sdc.log flow/scripts/views_sdc.tcl
+	VIEW_MODE=func $(call timed,6_views_func_check) $(OPENROAD) -no_init -exit -log $(LOGS)/6_views_func_check.log flow/scripts/views_sdc_check.tcl
 
 $(VIEWS)/pewaukee_rtwt_shift.sdc: $(VIEWS)/pewaukee_rtwt_func.sdc flow/sdc/shift.sdc $(VIEW_SDC_SCRIPTS)
-	VIEW_MODE=shift $(OPENROAD) -no_init -exit -log $(LOGS)/6_views_shift_sdc.log flow/scripts/views_sdc.tcl
-	VIEW_MODE=shift $(OPENROAD) -no_init -exit -log $(LOGS)/6_views_shift_check.log flow/scripts/views_sdc_check.tcl
+	VIEW_MODE=shift $(call timed,6_views_shift_sdc) $(OPENROAD) -no_init -exit -log $(LOGS)/6_views_shift_sdc.log flow/scripts/views_sdc.tcl
+	VIEW_MODE=shift $(call timed,6_views_shift_check) $(OPENROAD) -no_init -exit -log $(LOGS)/6_views_shift_check.log flow/scripts/views_sdc_check.tcl

@@ -80,8 +80,11 @@ estimate_parasitics -placement
 # Setup
 # ----------------------------------------------------------------------------
 
+# The placement estimate has no detours and no vias, so setup is repaired
+# here to 20 ps above zero, and the global-route stage repairs on its own
+# estimate with a larger margin
 repair_design
-repair_timing -setup -repair_tns 100 -max_passes 10
+repair_timing -setup -setup_margin 20 -repair_tns 100 -max_passes 10
 
 # ----------------------------------------------------------------------------
 # Hold
@@ -96,7 +99,7 @@ detailed_placement
 estimate_parasitics -placement
 
 # Hold buffers cost setup on some paths, so setup is repaired once more
-repair_timing -setup -repair_tns 100 -max_passes 5
+repair_timing -setup -setup_margin 20 -repair_tns 100 -max_passes 5
 detailed_placement
 optimize_mirroring
 check_placement -verbose

@@ -17,6 +17,13 @@ set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 set_thread_count 8
 
+# Slack that the swaps aim at, in ps. The sign-off reads this session's
+# extraction to within a picosecond (run16: +0.93 here, +0.926 there), and
+# the block is handed over with at least 15 ps of setup and 5 ps of hold at
+# every corner, so the passes aim a little above both.
+set eco_setup_target 18.0
+set eco_hold_target  6.0
+
 # ----------------------------------------------------------------------------
 # Parasitics
 # ----------------------------------------------------------------------------
@@ -78,12 +85,12 @@ proc faster_master {name} {
     return ""
 }
 
-# On each failing setup path, every cell of the data path, the launching
+# On each setup path short of the target, every cell of the data path, the launching
 # register too, is made one threshold voltage faster
 proc setup_swap_pass {} {
     set paths {}
     foreach path_end [find_timing_paths -path_delay max -corner slow -group_path_count 1000 \
-                          -endpoint_path_count 1 -slack_max 0] {
+                          -endpoint_path_count 1 -slack_max $::eco_setup_target] {
         set drivers {}
         foreach pin [[$path_end path] pins] {
             if {![$pin is_top_level_port] && [$pin is_driver]} {
@@ -181,7 +188,7 @@ proc hold_swap_pass {setup_margin} {
     # so each path's driver pins are taken before anything else is asked
     set paths {}
     foreach path_end [find_timing_paths -path_delay min -corner fast -group_path_count 1000 \
-                          -endpoint_path_count 1 -slack_max 0] {
+                          -endpoint_path_count 1 -slack_max $::eco_hold_target] {
         set drivers {}
         foreach pin [[$path_end path] pins] {
             if {![$pin is_top_level_port] && [$pin is_driver]} {

@@ -23,14 +23,17 @@ set_thread_count 10
 # The layers are those of set_routing_layers in the settings. Every fifth
 # iteration writes its violations, with their places, so that a route that
 # does not converge can be read while it runs.
-# The route stops after 43 iterations. run10 came down to two violations by
-# the 32nd iteration and one by the 43rd, in one spot, and from there each
-# iteration ran that tile on one thread for up to 40 minutes. What is left
-# goes to the route-fix stage, which routes the spot's nets again.
+# The route stops after 20 iterations and hands what is left to the
+# route-fix stage, which routes the nets round each violation again. In the
+# from-empty rebuild of release 1.2 the route was at 6 violations after its
+# 19th iteration and at 2 after its 36th: those 17 iterations took about an
+# hour, each on a few tiles and one thread, and the route-fix stage cleared
+# the rest anyway (run10 had shown the same tail: 2 left at the 32nd, 1 at
+# the 43rd).
 detailed_route \
     -output_drc $report_dir/5_route_drc.rpt \
     -drc_report_iter_step 5 \
-    -droute_end_iter 43 \
+    -droute_end_iter 20 \
     -verbose 1
 
 # The routed database is saved before fill, so a failed fill loses no route
