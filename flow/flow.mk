@@ -269,3 +269,16 @@ $(VIEWS)/pewaukee_rtwt_func.sdc: $(VIEWS)/pewaukee_rtwt_fast.lib flow/sdc/func.s
 $(VIEWS)/pewaukee_rtwt_shift.sdc: $(VIEWS)/pewaukee_rtwt_func.sdc flow/sdc/shift.sdc $(VIEW_SDC_SCRIPTS)
 	VIEW_MODE=shift $(call timed,6_views_shift_sdc) $(OPENROAD) -no_init -exit -log $(LOGS)/6_views_shift_sdc.log flow/scripts/views_sdc.tcl
 	VIEW_MODE=shift $(call timed,6_views_shift_check) $(OPENROAD) -no_init -exit -log $(LOGS)/6_views_shift_check.log flow/scripts/views_sdc_check.tcl
+
+# The views that a top-level owner reads are committed under views/, and
+# signoff run compares them with the ones just built. GDS, SPEF and netlist
+# stay in the build folder.
+COMMITTED_VIEWS = pewaukee_rtwt.lef \
+    pewaukee_rtwt_slow.lib pewaukee_rtwt_slow_min.lib \
+    pewaukee_rtwt_fast.lib pewaukee_rtwt_fast_min.lib \
+    pewaukee_rtwt_func.sdc pewaukee_rtwt_shift.sdc
+
+.PHONY: views-commit
+views-commit: views
+	mkdir -p views
+	cp $(addprefix $(VIEWS)/,$(COMMITTED_VIEWS)) views/
