@@ -608,8 +608,21 @@ against it. Two scratch mutants of the cut crossing were built with the bench
 and both failed the case: a register between the truncation unit and the queue
 (one core cycle, 29 lnk6 events fail, at three of lnk6's four phases) and a
 one-cycle hold of the output (one link cycle, all 117 events fail). The core
-cycle delay is not seen on lnk5 or lnk2, whose clock ratios leave K3 in place,
-and the schedule-write path has no port-level latency check.
+cycle delay is not seen on lnk5 or lnk2, whose clock ratios leave K3 in place.
+
+Interface, section 4.5, gives the edges from a change of the next SP start to
+its command. The walk starts on the first edge from O + D at which desc_tready
+is high, the SP start register loads 66 edges later plus one for each entry
+written back, and the command enters the crossing queue three edges after
+that. ``trunc/sp_latency`` checks 36 changes a link against it. Scratch mutants
+that register the SP start into the truncation unit for one core cycle were
+built with the bench, one for each link alone and one for all three, and each
+failed the case. The lnk6 mutant failed 30 of the 36 changes on lnk6, the lnk5
+mutant 14 and the lnk2 mutant 7, and the three-link mutant 51. The failures
+fall on the phases at which one more core cycle before the queue write moves
+K1, four of five on lnk6, two on lnk5 and one on lnk2. Unlike a delay on the
+MPDU event path, this one is seen on every link, because an SP start change
+can begin on any core_clk edge.
 
 5 Mutants
 =========

@@ -284,6 +284,79 @@ queue; the three link cycles are two for the synchronizer and one for the
 output register. At 800 MHz and a lnkN_clk period T, the time from L0 to K3 is
 therefore more than 6.25 ns + 2T and at most 7.5 ns + 3T.
 
+4.5 Cut command latency from an SP start change
+-----------------------------------------------
+
+A change of the next SP start also reaches the cut port on fixed edges when the
+link's schedule engine and cut path are idle. The events that move the next SP
+start are listed below, with the core_clk edge O from which the latency is
+counted and the number of edges D from O to the first edge at which the walk
+can start.
+
+============ ====================================================== ===
+Event        Edge O                                                 D
+============ ====================================================== ===
+Descriptor   the core_clk edge that takes a SCHED_WRITE or          1
+             SCHED_ENABLE for the link on desc_tdata
+TSF load     the first core_clk edge after the ctl_clk_out edge at  1
+             which axil_bvalid rises for a TSF_HI write
+SP end       the core_clk edge at which TSF[31:0] takes the value   2
+             wake time + SP duration of the SP in force
+============ ====================================================== ===
+
+The TSF holds a loaded value from the edge O of its load and takes the loaded
+value plus m at edge O + m x TSF_PRESCALE, so the edge at which it reaches an
+SP end can be counted from the write response of the last load.
+
+Let an A-MPDU be open on lnkN with at least one MPDU event taken, on a flow that
+is a member flow of the next SP neither before nor after the change, and let the
+change alter its cut value. At O the cut path must be idle as in section 4.4,
+and the link's engine must be at rest, with no other table write, valid-bit
+change, TSF load or SP end of the link in the 300 core cycles before O. No
+valid entry with a non-zero interval may be an interval or more past the end of
+its SP, so that each is written back at most once. From O up to K3 nothing else
+may change (no other descriptor, MPDU event on the link, TSF_HI or BA_RESPONSE
+write for the link, reset or reset handshake). Then:
+
+- W is the first core_clk rising edge from O + D on at which desc_tready is
+  high. desc_tready is low while the clock gate of the shared region, which
+  holds the engine, is closed, so W is O + D when that region is clocked and
+  one edge later when its gate has closed.
+- S is W + 66 + n, where n is the number of valid entries with a non-zero
+  interval whose SP has ended when the walk starts. This holds when every
+  valid entry of the link is numbered 60 or lower. The SP start register,
+  read as SP_START, and the cut limit take the new start at S.
+- C1, C2 and C3 are the three core_clk rising edges after S. The cut register
+  takes the new value at C1, the command is made at C2 and written into the
+  crossing queue at C3.
+- K1 is the first lnkN_clk rising edge after C3, and K2 and K3 the two
+  lnkN_clk rising edges that follow it.
+- lnkN_cut_valid rises with K3, carrying the new command on lnkN_cut_data, and
+  is low from O up to K3.
+
+"After" has the meaning of section 4.4. The 66 edges are one for each of the 64
+entries that the walk scans, one to read the member flows of the chosen entry
+and one to load the next SP. Each entry written back takes the table port for
+one edge and holds the scan, which adds one edge. A valid entry numbered above
+60 is still being read and compared when the scan ends, so S can then fall up
+to three edges later, at most W + 69 + n.
+
+The edges from O to C3 in the common cases are listed below. A descriptor is
+taken only while the shared region is clocked, so it has no gated case.
+
+=================================== === ============ ===============
+Event                               n   C3, clocked  C3, gate closed
+=================================== === ============ ===============
+Descriptor, no SP ended             0   O + 70
+TSF load past one repeating SP end  1   O + 71       O + 72
+SP end of a repeating entry         1   O + 72       O + 73
+=================================== === ============ ===============
+
+Under these conditions, also with valid entries above 60, C3 is at most
+O + 75 + n. n is at most 64, so the command enters the crossing queue within
+139 core_clk edges of O. At 800 MHz and a lnkN_clk period T, the time from O to
+K3 is more than 1.25 ns x (C3 - O) + 2T and at most 1.25 ns x (C3 - O) + 3T.
+
 5 BlockAck records and reconciliation
 =====================================
 

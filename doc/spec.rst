@@ -705,6 +705,18 @@ K3 of Interface, section 4.4. L0 is moved through every phase against core_clk
 that the bench's clock ratios allow (four on lnk6, two on lnk5, one on lnk2),
 and the case fails when fewer events or phases are checked. A delay of one core
 cycle in the cut path fails it on lnk6 only, because at the lnk5 and lnk2
-ratios no K3 moves, and a delay of one link cycle fails it on every link. The
-SP start path has no port-level latency check, because a schedule write
-reaches the limit through the AXI4-Lite crossing and the engine.
+ratios no K3 moves, and a delay of one link cycle fails it on every link.
+
+The path from a change of the next SP start is checked by ``trunc/sp_latency``.
+On each link in turn it opens an A-MPDU of four MPDUs before every change, and
+moves the SP start by table writes and valid-bit changes, by TSF loads just
+past the end of a repeating SP, and by the TSF reaching the end of one. Each
+first command must rise exactly at K3 of Interface, section 4.5, with the walk
+start found from desc_tready and the SP end counted from the write response
+of the last load. These origins can fall on any core_clk edge, so the queue
+write is moved through all five of its phases against each link clock for
+every kind of change. The case fails when a phase is missed, or when a TSF
+change has not been seen with the shared region both clocked and gated. Two
+loads write back 60 entries each, and four writes of entry 63 are held to the
+bound for entries above 60, which makes 36 changes a link. A delay of one core
+cycle on the SP start path fails the case on every link.

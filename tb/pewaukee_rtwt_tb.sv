@@ -1978,6 +1978,12 @@ module pewaukee_rtwt_tb;
     trunc_latency();
     sb.end_case();
 
+    // The SP start moved by a descriptor, a TSF load and the TSF itself, each
+    // command timed in clock edges from the change
+    sb.begin_case("trunc/sp_latency");
+    trunc_sp_latency();
+    sb.end_case();
+
     // Only the END of an open A-MPDU waits for a full MARK queue
     sb.begin_case("trunc/full_mark_queue");
     trunc_full_mark_queue();
@@ -2374,6 +2380,541 @@ module pewaukee_rtwt_tb;
       if (covered < phases)
         sb.error($sformatf("%s: cut latency checked at %0d of %0d phases of core_clk",
                            link_name(link), covered, phases));
+    end
+    check_counters();
+  endtask
+
+  // Cut latency from an SP start change, edges of Interface, section 4.5
+  localparam int SP_WALK_EDGES   = 66;
+  localparam int SP_QUEUE_EDGES  = 3;
+  localparam int SP_HIGH_EDGES   = 3;
+  localparam int SP_KINDS        = 4;
+  localparam int SP_FLOW         = 40;
+  localparam int SP_REPEAT       = 10;
+  localparam int SP_END_INTERVAL = 301;
+
+  // Kinds of change: 0 descriptor, 1 TSF load, 2 TSF at the SP end, 3 entry above 60
+  bit      sp_watch_run = 0;
+  realtime sp_edge_time[longint];
+  bit      sp_ready_at[longint];
+  longint  sp_desc_edge = 0;
+  longint  sp_bvalid_edge = 0;
+  longint  sp_tsf_edge[LINKS];
+  longint  sp_tsf_value[LINKS];
+
+  int      sp_events[LINKS][SP_KINDS];
+  int      sp_phase_events[LINKS][SP_KINDS][PHASE_BINS];
+  int      sp_gate_events[LINKS][SP_KINDS][2];
+  int      sp_min_edges[LINKS][SP_KINDS];
+  int      sp_max_edges[LINKS][SP_KINDS];
+  realtime sp_min_ns[LINKS];
+  realtime sp_max_ns[LINKS];
+
+  function automatic string sp_kind_name(int kind);
+    case (kind)
+      0:       return "descriptor";
+      1:       return "TSF load";
+      2:       return "SP end";
+      default: return "entry 63";
+    endcase
+  endfunction
+
+  // Distinct phases of the core_clk rising edges against a link's rising edges
+  function automatic int core_phase_count(int link);
+    real ratio;
+    for (int count = 1; count < PHASE_BINS; count++) begin
+      ratio = count * core_period / link_period[link];
+      if (ratio - $floor(ratio) < 1.0e-6 || $ceil(ratio) - ratio < 1.0e-6)
+        return count;
+    end
+    return PHASE_BINS;
+  endfunction
+
+  // Read on the falling edge, where core_cycles numbers the rising edge before
+  // it. desc_tready is kept as the next rising edge samples it.
+  task automatic sp_core_watch();
+    realtime rise;
+    longint  taken;
+    bit      bvalid_before;
+    taken         = desc_accepted;
+    bvalid_before = axil_bvalid;
+    while (sp_watch_run) begin
+      @(posedge core_clk);
+      rise = $realtime;
+      @(negedge core_clk);
+      sp_edge_time[core_cycles]    = rise;
+      sp_ready_at[core_cycles + 1] = desc_tready;
+      if (desc_accepted != taken) begin
+        taken        = desc_accepted;
+        sp_desc_edge = core_cycles;
+      end
+      if (axil_bvalid && !bvalid_before)
+        sp_bvalid_edge = core_cycles;
+      bvalid_before = axil_bvalid;
+    end
+  endtask
+
+  // core_clk, ctl_clk_out and the link clocks repeat their phases every ten
+  // core cycles, so the residue of the edge number fixes every phase
+  task automatic sp_align(int residue);
+    do @(negedge core_clk); while (core_cycles % 10 != residue);
+  endtask
+
+  task automatic sp_wait_edge(longint edge_number);
+    while (core_cycles < edge_number)
+      @(negedge core_clk);
+  endtask
+
+  // Pushed a quarter cycle after a falling edge, so the descriptor is on the
+  // pins from the next falling edge
+  task automatic sp_send_desc(logic [127:0] word, output longint taken);
+    longint count;
+    #(core_period / 4);
+    count = desc_accepted;
+    desc_queue.push_back(word);
+    while (desc_accepted == count)
+      @(negedge core_clk);
+    @(negedge core_clk);
+    taken = sp_desc_edge;
+  endtask
+
+  // A descriptor for link 3 changes nothing but DESC_ERRORS, and keeps the
+  // shared region clocked for GATE_HOLD cycles
+  task automatic sp_keep_awake();
+    desc_queue.push_back(desc_sched_write(3, 0, '0));
+  endtask
+
+  // Four MPDUs on a flow outside every SP, the limit taken from the SP start
+  // in force
+  task automatic sp_open_ampdu(int link, longint limit);
+    channel[link].mpdu_gap = 3;
+    queue_ampdu(link, SP_FLOW, next_sn[link][SP_FLOW], take_tag(link),
+                ppdu_for_limit(link, limit), even_offsets(4, 100, 100), 0, 0);
+    next_sn[link][SP_FLOW] = (next_sn[link][SP_FLOW] + 4) % 4096;
+    wait_mpdu_done(link);
+    wait_cut_delivered(link);
+    channel[link].mpdu_gap = 0;
+    wait_core(40);
+  endtask
+
+  task automatic sp_close_ampdu(int link);
+    channel[link].mpdu_queue.push_back(event_end(0));
+    wait_mpdu_done(link);
+    wait_core(40);
+  endtask
+
+  function automatic logic [15:0] sp_expected(int link, string what);
+    if (sb.cut_expected[link].size() != 1) begin
+      sb.error($sformatf("%s: %0d commands due after the SP start change, where the case needs one",
+                         what, sb.cut_expected[link].size()));
+      return '0;
+    end
+    return sb.cut_expected[link][0].word;
+  endfunction
+
+  // Third link edge strictly after a core edge
+  function automatic realtime sp_k3(int link, realtime queued, string what);
+    int index;
+    index = 0;
+    while (index < link_rises[link].size() && link_rises[link][index] <= queued)
+      index++;
+    if (index == 0 || index + 2 >= link_rises[link].size()) begin
+      sb.error($sformatf("%s: %s_clk edges around the queue write were not recorded", what,
+                         link_name(link)));
+      return 0.0;
+    end
+    if (link_rises[link][index - 1] == queued) begin
+      sb.error($sformatf("%s: queue write at %0.3f ns falls on a %s_clk edge", what, queued,
+                         link_name(link)));
+      return 0.0;
+    end
+    return link_rises[link][index + 2];
+  endfunction
+
+  // The walk starts on the first edge from origin + delay at which desc_tready
+  // is high. The first command after the origin must rise on lnkN_cut_valid at
+  // K3 of the queue write, or, with a spread, at K3 of one of the spread + 1
+  // queue writes from the earliest.
+  task automatic sp_check(int link, int kind, string what, longint origin, int delay,
+                          int writebacks, int spread, logic [15:0] word);
+    longint      walk;
+    longint      queue_first;
+    longint      queue_last;
+    realtime     origin_time;
+    realtime     queue_time;
+    realtime     k3_first;
+    realtime     k3_last;
+    realtime     high_at;
+    realtime     rise;
+    realtime     last_rise;
+    realtime     phase;
+    logic [15:0] shown;
+    int          bin;
+
+    sp_wait_edge(origin + delay + 8);
+    walk = origin + delay;
+    while (walk < origin + delay + 8 && !(sp_ready_at.exists(walk) && sp_ready_at[walk]))
+      walk++;
+    if (walk == origin + delay + 8 || !sp_edge_time.exists(origin)) begin
+      sb.error($sformatf("%s: desc_tready low on the eight core_clk edges from origin + %0d",
+                         what, delay));
+      return;
+    end
+    origin_time = sp_edge_time[origin];
+    queue_first = walk + SP_WALK_EDGES + writebacks + SP_QUEUE_EDGES;
+    queue_last  = queue_first + spread;
+
+    sp_wait_edge(queue_last + 1);
+    queue_time = sp_edge_time[queue_first];
+    while ($realtime < sp_edge_time[queue_last] + 5 * link_period[link])
+      link_negedge(link);
+    k3_first = sp_k3(link, queue_time, what);
+    k3_last  = sp_k3(link, sp_edge_time[queue_last], what);
+    if (k3_first == 0.0 || k3_last == 0.0)
+      return;
+
+    // First falling edge after the origin with the valid bit high, and the
+    // link edge it follows
+    high_at = 0.0;
+    shown   = '0;
+    foreach (cut_sample_times[link][index])
+      if (cut_sample_times[link][index] > origin_time && cut_samples[link][index][16]) begin
+        high_at = cut_sample_times[link][index];
+        shown   = cut_samples[link][index][15:0];
+        break;
+      end
+    rise = 0.0;
+    foreach (link_rises[link][index])
+      if (link_rises[link][index] < high_at)
+        rise = link_rises[link][index];
+
+    // Events, phases of the queue write and gate state
+    sp_events[link][kind]++;
+    sp_gate_events[link][kind][walk > origin + delay]++;
+    if (sp_events[link][kind] == 1 || queue_first - origin < sp_min_edges[link][kind])
+      sp_min_edges[link][kind] = int'(queue_first - origin);
+    if (sp_events[link][kind] == 1 || queue_last - origin > sp_max_edges[link][kind])
+      sp_max_edges[link][kind] = int'(queue_last - origin);
+    if (spread == 0) begin
+      last_rise = 0.0;
+      foreach (link_rises[link][index])
+        if (link_rises[link][index] < queue_time)
+          last_rise = link_rises[link][index];
+      phase = queue_time - last_rise;
+      bin   = int'($floor(phase * core_phase_count(link) / link_period[link]));
+      if (bin >= PHASE_BINS)
+        bin = PHASE_BINS - 1;
+      sp_phase_events[link][kind][bin]++;
+    end
+    if (high_at > 0.0) begin
+      if (sp_min_ns[link] == 0.0 || rise - origin_time < sp_min_ns[link])
+        sp_min_ns[link] = rise - origin_time;
+      if (rise - origin_time > sp_max_ns[link])
+        sp_max_ns[link] = rise - origin_time;
+    end
+
+    if (high_at == 0.0) begin
+      sb.error($sformatf("%s: %s_cut_valid still low at %0.3f ns, K3 was at %0.3f ns (walk start origin + %0d, queue write origin + %0d)",
+                         what, link_name(link), $realtime, k3_last, walk - origin,
+                         queue_last - origin));
+      return;
+    end
+    if (rise < k3_first || rise > k3_last) begin
+      if (spread == 0)
+        sb.error($sformatf("%s: %s_cut_valid rose with the %s_clk edge at %0.3f ns, %0d %s_clk edges after the queue write at core_clk edge origin + %0d (%0.3f ns), where K3 is the edge at %0.3f ns (walk start origin + %0d, SP start register origin + %0d)",
+                           what, link_name(link), link_name(link), rise,
+                           link_edges_between(link, queue_time, rise), link_name(link),
+                           queue_first - origin, queue_time, k3_first, walk - origin,
+                           queue_first - SP_QUEUE_EDGES - origin));
+      else
+        sb.error($sformatf("%s: %s_cut_valid rose with the %s_clk edge at %0.3f ns, outside K3 of the queue writes from origin + %0d to origin + %0d (%0.3f to %0.3f ns)",
+                           what, link_name(link), link_name(link), rise, queue_first - origin,
+                           queue_last - origin, k3_first, k3_last));
+      return;
+    end
+    if (shown != word)
+      sb.error($sformatf("%s: first command after the origin is %s, expected %s", what,
+                         cut_text(shown), cut_text(word)));
+  endtask
+
+  function automatic bit sp_covered(int link, int kind);
+    for (int bin = 0; bin < core_phase_count(link); bin++)
+      if (sp_phase_events[link][kind][bin] == 0)
+        return 0;
+    return 1;
+  endfunction
+
+  // Table writes of entry 1's wake time, alternately 150 us later and back,
+  // and changes of its valid bit, with the far SP of entry 0 behind it
+  task automatic sp_descriptor_changes(int link);
+    logic [31:0]  wake;
+    logic [127:0] word;
+    longint       origin;
+    longint       limit;
+    bit           cleared;
+    string        what;
+
+    wake = 32'(sb.tsf_mid(link, $realtime)) + 32'd20_000;
+    schedule_entry(link, 1, wake, 0, 100);
+    wait_core(400);
+    cleared = 0;
+    for (int index = 0; index < SP_REPEAT || (!sp_covered(link, 0) && index < 2 * SP_REPEAT);
+         index++) begin
+      case (index % 3)
+        0: begin
+          limit = (index / 3) % 2 == 0 ? 150 : 350;
+          wake  = (index / 3) % 2 == 0 ? wake + 32'd150 : wake - 32'd150;
+          word  = desc_sched_write(link, 2, sched_word0(wake, 16'd0, 16'd100));
+          what  = $sformatf("%s table write %0d", link_name(link), index);
+        end
+        1: begin
+          limit = 250;
+          word  = desc_sched_enable(link, 1, 0);
+          what  = $sformatf("%s valid bit cleared %0d", link_name(link), index);
+        end
+        default: begin
+          limit = 250;
+          word  = desc_sched_enable(link, 1, 1);
+          what  = $sformatf("%s valid bit set %0d", link_name(link), index);
+        end
+      endcase
+      cleared = index % 3 == 1;
+      sp_open_ampdu(link, limit);
+      sp_align(index % 5);
+      sp_send_desc(word, origin);
+      sp_check(link, 0, what, origin, 1, 0, 0, sp_expected(link, what));
+      sp_close_ampdu(link);
+    end
+    if (cleared) begin
+      send_desc(desc_sched_enable(link, 1, 1));
+      wait_core(400);
+    end
+  endtask
+
+  // Entry 63 ahead of entry 1, so the walk drains up to three edges later
+  task automatic sp_high_entry_changes(int link);
+    logic [31:0] wake;
+    longint      origin;
+    longint      limit;
+    string       what;
+
+    wake = sb.cut_sp_start[link] - 32'd1000;
+    schedule_entry(link, 63, wake, 0, 100);
+    wait_core(400);
+    for (int index = 0; index < 4; index++) begin
+      limit = index % 2 == 0 ? 150 : 350;
+      wake  = index % 2 == 0 ? wake + 32'd150 : wake - 32'd150;
+      what  = $sformatf("%s entry 63 write %0d", link_name(link), index);
+      sp_open_ampdu(link, limit);
+      sp_align(2 * index);
+      sp_send_desc(desc_sched_write(link, 126, sched_word0(wake, 16'd0, 16'd100)), origin);
+      sp_check(link, 3, what, origin, 1, 0, SP_HIGH_EDGES, sp_expected(link, what));
+      sp_close_ampdu(link);
+    end
+    send_desc(desc_sched_enable(link, 63, 0));
+    wait_core(400);
+  endtask
+
+  // Loads just past the end of the SP in force, so each entry that repeats
+  // is written back once
+  task automatic sp_load_change(int link, int index, int writebacks, int interval, bit awake);
+    logic [31:0] start;
+    logic [31:0] value;
+    longint      limit;
+    string       what;
+
+    limit = 100 * (index % 5) - 50;
+    start = sb.cut_sp_start[link];
+    value = start + 32'd107 + 32'(index);
+    what  = $sformatf("%s TSF load %0d, %0d written back", link_name(link), index, writebacks);
+    sp_open_ampdu(link, limit);
+    reg_write(link_reg(link, REG_TSF_LO), value);
+    if (awake)
+      sp_keep_awake();
+    sp_align(2 * (index % 5));
+    reg_write(link_reg(link, REG_TSF_HI), 32'd0);
+    sp_tsf_edge[link]  = sp_bvalid_edge + 1;
+    sp_tsf_value[link] = longint'(value);
+    sb.set_cut_sp(link, 1, start + 32'(interval), '0);
+    sp_check(link, 1, what, sp_tsf_edge[link], 1, writebacks, 0, sp_expected(link, what));
+    sp_close_ampdu(link);
+    tsf_calibrate(link);
+  endtask
+
+  task automatic sp_load_changes(int link);
+    logic [31:0] wake;
+    int          index;
+
+    wake = 32'(sb.tsf_mid(link, $realtime)) + 32'd1000;
+    schedule_entry(link, 1, wake, 5000, 100);
+    wait_core(400);
+    index = 0;
+    while (index < SP_REPEAT || ((!sp_covered(link, 1) || sp_gate_events[link][1][0] == 0 ||
+                                  sp_gate_events[link][1][1] == 0) && index < 2 * SP_REPEAT)) begin
+      sp_load_change(link, index, 1, 5000, (index / 5) % 2);
+      index++;
+    end
+
+    // Entries 2 to 60 copy entry 1, and all 60 are written back
+    wake = sb.cut_sp_start[link];
+    for (int entry = 2; entry <= 60; entry++) begin
+      desc_queue.push_back(desc_sched_write(link, 2 * entry, sched_word0(wake, 16'd5000, 16'd100)));
+      desc_queue.push_back(desc_sched_write(link, 2 * entry + 1, '0));
+      desc_queue.push_back(desc_sched_enable(link, entry, 1));
+    end
+    wait_desc_done();
+    wait_core(400);
+    for (int repeat_index = 0; repeat_index < 2; repeat_index++)
+      sp_load_change(link, index + repeat_index, 60, 5000, repeat_index);
+    for (int entry = 2; entry <= 60; entry++)
+      desc_queue.push_back(desc_sched_enable(link, entry, 0));
+    wait_desc_done();
+    wait_core(400);
+  endtask
+
+  // The TSF reaches the end of each SP of entry 1 on an edge counted from the
+  // last load. At TSF_PRESCALE 2 the interval of 301 us is 602 core cycles,
+  // not a multiple of the five-cycle pattern of core_clk against the link
+  // clocks, so successive ends step through the phases.
+  task automatic sp_end_changes(int link);
+    logic [31:0] wake;
+    logic [31:0] start;
+    longint      tsf_now;
+    longint      finish;
+    longint      reached;
+    longint      limit;
+    int          prescale;
+    string       what;
+
+    prescale = sb.prescale_effective();
+    tsf_now  = sp_tsf_value[link] + (core_cycles - sp_tsf_edge[link]) / prescale;
+    wake     = 32'(tsf_now + 800);
+    schedule_entry(link, 1, wake, SP_END_INTERVAL, 50);
+    wait_core(400);
+    for (int index = 0; index < SP_REPEAT || ((!sp_covered(link, 2) ||
+                                               sp_gate_events[link][2][0] == 0 ||
+                                               sp_gate_events[link][2][1] == 0) &&
+                                              index < 2 * SP_REPEAT); index++) begin
+      start   = wake + 32'(SP_END_INTERVAL * index);
+      finish  = longint'(start) + 50;
+      reached = sp_tsf_edge[link] + (finish - sp_tsf_value[link]) * prescale;
+      limit   = 100 * (index % 5) - 50;
+      what    = $sformatf("%s SP end %0d", link_name(link), index);
+      if (sb.cut_sp_start[link] != start) begin
+        sb.error($sformatf("%s: SP start %0d in the model, expected %0d", what,
+                           sb.cut_sp_start[link], start));
+        return;
+      end
+      sp_open_ampdu(link, limit);
+      if (core_cycles > reached - 40) begin
+        sb.error($sformatf("%s: A-MPDU open only %0d core cycles before the SP end", what,
+                           reached - core_cycles));
+        return;
+      end
+      if (index % 2 == 1) begin
+        sp_wait_edge(reached - 21);
+        #(core_period / 4);
+        sp_keep_awake();
+      end
+      sp_wait_edge(reached);
+      sb.set_cut_sp(link, 1, start + 32'(SP_END_INTERVAL), '0);
+      sp_check(link, 2, what, reached, 2, 1, 0, sp_expected(link, what));
+      sp_close_ampdu(link);
+    end
+    send_desc(desc_sched_enable(link, 1, 0));
+    wait_core(400);
+  endtask
+
+  task automatic trunc_sp_latency();
+    int    phases;
+    int    events;
+    int    edges_min;
+    int    edges_max;
+    string text;
+
+    reg_write(REG_GATE_HOLD, 64);
+    for (int link = 0; link < LINKS; link++) begin
+      link_rises[link].delete();
+      cut_sample_times[link].delete();
+      cut_samples[link].delete();
+      sb.cut_strict[link]          = 1;
+      channel[link].cut_ready_mode = 1;
+      sp_min_ns[link]              = 0.0;
+      sp_max_ns[link]              = 0.0;
+      for (int kind = 0; kind < SP_KINDS; kind++) begin
+        sp_events[link][kind]         = 0;
+        sp_min_edges[link][kind]      = 0;
+        sp_max_edges[link][kind]      = 0;
+        sp_gate_events[link][kind][0] = 0;
+        sp_gate_events[link][kind][1] = 0;
+        for (int bin = 0; bin < PHASE_BINS; bin++)
+          sp_phase_events[link][kind][bin] = 0;
+      end
+    end
+
+    history_run  = 1;
+    sp_watch_run = 1;
+    fork
+      sp_core_watch();
+      link_history(0);
+      link_history(1);
+      link_history(2);
+    join_none
+    for (int link = 0; link < LINKS; link++) begin
+      sp_descriptor_changes(link);
+      sp_high_entry_changes(link);
+      sp_load_changes(link);
+      sp_end_changes(link);
+      sp_edge_time.delete();
+      sp_ready_at.delete();
+    end
+    history_run  = 0;
+    sp_watch_run = 0;
+    reg_write(REG_GATE_HOLD, 16);
+    drain();
+    check_drained();
+
+    // Events checked, phases of the queue write and gate states met
+    for (int link = 0; link < LINKS; link++) begin
+      phases    = core_phase_count(link);
+      events    = 0;
+      edges_min = 0;
+      edges_max = 0;
+      for (int kind = 0; kind < SP_KINDS; kind++) begin
+        text = "";
+        for (int bin = 0; bin < phases && kind < 3; bin++)
+          text = {text, $sformatf(" %0d", sp_phase_events[link][kind][bin])};
+        $display("INFO %s SP start by %s: %0d events, queue write %0d to %0d core_clk edges after the origin, shared region clocked %0d gated %0d%s%s",
+                 link_name(link), sp_kind_name(kind), sp_events[link][kind],
+                 sp_min_edges[link][kind], sp_max_edges[link][kind],
+                 sp_gate_events[link][kind][0], sp_gate_events[link][kind][1],
+                 kind < 3 ? ", phases" : ", bound only", text);
+        if (kind < 3 && !sp_covered(link, kind))
+          sb.error($sformatf("%s: SP start by %s checked at fewer than %0d phases of core_clk",
+                             link_name(link), sp_kind_name(kind), phases));
+        if ((kind == 1 || kind == 2) &&
+            (sp_gate_events[link][kind][0] == 0 || sp_gate_events[link][kind][1] == 0))
+          sb.error($sformatf("%s: SP start by %s not checked with the shared region both clocked and gated",
+                             link_name(link), sp_kind_name(kind)));
+        if (kind < 3 && sp_events[link][kind] > 0) begin
+          if (events == 0 || sp_min_edges[link][kind] < edges_min)
+            edges_min = sp_min_edges[link][kind];
+          if (sp_max_edges[link][kind] > edges_max)
+            edges_max = sp_max_edges[link][kind];
+        end
+        events += sp_events[link][kind];
+      end
+      $display("FIGURE %s_sp_cut_events %0d", link_name(link), events);
+      $display("FIGURE %s_sp_cut_core_edges_min %0d", link_name(link), edges_min);
+      $display("FIGURE %s_sp_cut_core_edges_max %0d", link_name(link), edges_max);
+      $display("FIGURE %s_sp_cut_min_ns %0.4f", link_name(link), sp_min_ns[link]);
+      $display("FIGURE %s_sp_cut_max_ns %0.4f", link_name(link), sp_max_ns[link]);
+      if (sp_events[link][0] < SP_REPEAT || sp_events[link][1] < SP_REPEAT + 2 ||
+          sp_events[link][2] < SP_REPEAT || sp_events[link][3] < 4)
+        sb.error($sformatf("%s: SP start changes checked %0d, %0d, %0d and %0d times, expected at least %0d, %0d, %0d and 4",
+                           link_name(link), sp_events[link][0], sp_events[link][1],
+                           sp_events[link][2], sp_events[link][3], SP_REPEAT, SP_REPEAT + 2,
+                           SP_REPEAT));
     end
     check_counters();
   endtask
