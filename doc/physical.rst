@@ -490,7 +490,7 @@ paths from the five reset ports are not timed in shift.
 7 Closure on the routed database
 ================================
 
-The route stage stops after 43 iterations, and the route-fix stage routes the
+The route stage stops after 20 iterations, and the route-fix stage routes the
 nets of every cell within 1.5 um of each violation left again, except a
 neighbour net with a pin more than 10 um away, which keeps its wire. Fill is
 taken out for that reroute. When the router stops because a pin has no access
@@ -498,10 +498,11 @@ point (DRT-1231), the nets of that pin's cell lose their wires too and the
 route runs again. The ECO stage then works on the routed and filled database
 in two steps.
 
-- Threshold-voltage swaps, which keep every wire: the cells of each failing
-  setup path are made one voltage faster, each driver of a pin over the slew
+- Threshold-voltage swaps, which keep every wire: the cells of each setup
+  path under +18 ps at SS are made one voltage faster, each driver of a pin over the slew
   limit is made faster where its hold slack allows, and the cell nearest the
-  endpoint of each hold miss is made slower where its setup slack allows.
+  endpoint of each hold path under +6 ps at FF is made slower where its setup
+  slack allows.
 - Physical edits, judged on the extracted database after the swaps: the
   driver of each logic pin within 10 ps of the 320 ps slew limit at SS takes
   the weakest stronger master that brings its loads to 260 ps, and a driver

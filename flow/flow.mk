@@ -5,10 +5,7 @@
 
 FLOW_HOME      ?= /opt/orfs/flow
 FLOW_BUILD     ?= build/flow
-# OpenROAD runs with address-space randomization off, so that any step that
-# visits objects in the order of their addresses repeats from one session to
-# the next
-OPENROAD       ?= setarch $(shell uname -m) -R openroad
+OPENROAD       ?= openroad
 RTL_FILE_LIST  ?= rtl/files.f
 RTL_FILE_ROOT  ?= .
 

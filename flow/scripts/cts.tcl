@@ -10,6 +10,12 @@ file mkdir $report_dir
 source flow/scripts/libraries.tcl
 read_db $build_dir/3_place.odb
 source flow/scripts/settings.tcl
+
+# Cell flips for wire length come first in the session. At the end of the
+# placement stage, after its threaded repair, the same call flipped two cells
+# differently in some runs on one input, and on a database just read it
+# repeats.
+optimize_mirroring
 read_constraints
 
 set block [ord::get_db_block]

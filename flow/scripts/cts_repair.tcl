@@ -101,7 +101,6 @@ estimate_parasitics -placement
 # Hold buffers cost setup on some paths, so setup is repaired once more
 repair_timing -setup -setup_margin 20 -repair_tns 100 -max_passes 5
 detailed_placement
-optimize_mirroring
 check_placement -verbose
 
 global_connect

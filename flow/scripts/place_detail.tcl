@@ -62,7 +62,6 @@ detailed_placement
 estimate_parasitics -placement
 repair_timing -setup -repair_tns 100 -max_passes 10
 detailed_placement
-optimize_mirroring
 check_placement -verbose
 
 # The flow stops on a cell that the rails do not reach

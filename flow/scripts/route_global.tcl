@@ -10,6 +10,10 @@ file mkdir $report_dir
 source flow/scripts/libraries.tcl
 read_db $build_dir/4_cts.odb
 source flow/scripts/settings.tcl
+
+# Cell flips after the tree's repair, first in the session for the reason
+# given in cts.tcl
+optimize_mirroring
 set ::clock_tree_built 1
 read_constraints
 set_propagated_clock [all_clocks]
