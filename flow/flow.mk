@@ -192,6 +192,13 @@ $(FLOW_BUILD)/final.def $(FLOW_BUILD)/final.v: $(FLOW_BUILD)/final.odb
 route-report: $(FLOW_BUILD)/final.odb
 	@mkdir -p $(LOGS)
 	QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -no_settings -gui -exit -log $(LOGS)/6_route_report.log flow/scripts/route_report.tcl
+	scripts/legend.sh $(FLOW_BUILD)/reports/6_zones.png $(FLOW_BUILD)/reports/6_zones_legend.png \
+	    '#00ff00|lnk6 zone' '#ffff00|lnk5 zone' '#00ffff|lnk2 zone' '#ff00ff|u_retry_mgr' \
+	    '#ff0000|u_ba_recon' '#008000|u_sched_engine, three links' '#800080|u_quiet_arm, three links' \
+	    '#0000ff|u_desc_ingress, outlined' '#a0a0a0|other cells' '#000000|SRAMs, tinted by their unit'
+	scripts/legend.sh $(FLOW_BUILD)/reports/6_clock.png $(FLOW_BUILD)/reports/6_clock_legend.png \
+	    '#00ff00|clock nets below the trunk (clk*, clknet*)' '#ff00ff|planned trunk nets (clock_*)' \
+	    '#ff0000|regional gates (u_clk_rst.u_gate_*)' '#a0a0a0|cells'
 
 # ----------------------------------------------------------------------------
 # GDS
