@@ -6,6 +6,13 @@
 FLOW_HOME      ?= /opt/orfs/flow
 FLOW_BUILD     ?= build/flow
 OPENROAD       ?= openroad
+
+# The routing stages run on jemalloc where it is installed (Debian's
+# libjemalloc2). With glibc's allocator the router held 39 GB after its first
+# iteration at 10 threads, where it had held 2 GB after pin access, and freed
+# memory stays in the allocator's per-thread arenas.
+JEMALLOC      ?= $(wildcard /usr/lib/x86_64-linux-gnu/libjemalloc.so.2)
+ROUTE_ENV      = $(if $(JEMALLOC),LD_PRELOAD=$(JEMALLOC))
 RTL_FILE_LIST  ?= rtl/files.f
 RTL_FILE_ROOT  ?= .
 
@@ -162,13 +169,13 @@ $(FLOW_BUILD)/5_global.odb: $(STAMPS)/groute.sha256
 
 $(FLOW_BUILD)/5_route.odb: $(STAMPS)/route.sha256
 	@mkdir -p $(LOGS)
-	$(call timed,5_route) $(OPENROAD) -no_init -exit -log $(LOGS)/5_route.log flow/scripts/route_detail.tcl
+	$(ROUTE_ENV) $(call timed,5_route) $(OPENROAD) -no_init -exit -log $(LOGS)/5_route.log flow/scripts/route_detail.tcl
 
 # Violations that the router leaves are routed again with their neighbours'
 # nets, on the routed and filled database
 $(FLOW_BUILD)/5_route_fixed.odb: $(STAMPS)/routefix.sha256
 	@mkdir -p $(LOGS)
-	$(call timed,5_route_fix) $(OPENROAD) -no_init -exit -log $(LOGS)/5_route_fix.log flow/scripts/route_fix.tcl
+	$(ROUTE_ENV) $(call timed,5_route_fix) $(OPENROAD) -no_init -exit -log $(LOGS)/5_route_fix.log flow/scripts/route_fix.tcl
 
 # The last timing misses are repaired on the routed database by threshold
 # voltage swaps, which need no new wires. eco.tcl finds them and eco_apply.tcl
@@ -179,7 +186,7 @@ ifeq ($(ECO),1)
 $(FLOW_BUILD)/final.odb: $(STAMPS)/eco.sha256
 	@mkdir -p $(LOGS)
 	$(call timed,6_eco) $(OPENROAD) -no_init -exit -log $(LOGS)/6_eco.log flow/scripts/eco.tcl
-	$(call timed,6_eco_apply) $(OPENROAD) -no_init -exit -log $(LOGS)/6_eco_apply.log flow/scripts/eco_apply.tcl
+	$(ROUTE_ENV) $(call timed,6_eco_apply) $(OPENROAD) -no_init -exit -log $(LOGS)/6_eco_apply.log flow/scripts/eco_apply.tcl
 else
 $(FLOW_BUILD)/final.odb: $(FLOW_BUILD)/5_route_fixed.odb flow/scripts/final.tcl
 	@mkdir -p $(LOGS)

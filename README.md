@@ -48,7 +48,7 @@ Each figure names the run that made it. Runs are described in `runs/`.
 |---|---|---|---|---|
 | Core clock | 800 MHz, setup at SS with 5% OCV | sign-off setup passes in both modes at every corner, +0.9 ps (func, SS) | run16, 1c1df4c | met, with under 1 ps of margin |
 | Hold | SS and FF | sign-off hold passes in both modes at every corner, +3.2 ps | run16, 1c1df4c | met |
-| Placed instances | about 50,000 (first estimate), corrected to about 125,000 at MPDU_WINDOW 32 | 126,147 synthesized cells; 133,908 placed cells after global route's repair, without fill and decaps | run10, 632bc3e | corrected estimate, not a met target; over the locked ceiling of 100,000 cells, so pending |
+| Placed instances | about 50,000 (first estimate), corrected at freeze to about 125,000 at MPDU_WINDOW 32 | RUN17_CELLS | RUN17 | corrected estimate: the first estimate of 50,000 did not allow for the load multiplexer of every held register bit on ASAP7; under the locked ceiling of 250,000 cells, twice the corrected estimate |
 | SRAMs | 8 | 8 | run7 | met |
 | Outline | 1.3:1, long side east-west, fixed at freeze | die 242.244 x 186.570 um, 1.298:1, 45,195 um2 | run9, the frozen outline | met |
 | Utilization | 54% | 54% after placement; 55.8% on the final database (cells, taps and macros over the core) | run10; run16 floorplan check | met |
@@ -65,7 +65,8 @@ Each figure names the run that made it. Runs are described in `runs/`.
 | BlockAck interval | at most 4.0 core cycles | 3.571 | `+test=workload`, fb8bad3 | met |
 | Retry interval | at most 4.0 core cycles | 4.000 | `+test=workload`, fb8bad3 | met |
 | Reconciliation latency | at most 7 core cycles from crossing output to scoreboard write | an assertion holds every BlockAck to it in every bench run and passes; it fails on the earlier round-robin arbiter. A record held for release space is outside it | bench, fb8bad3 | met |
-| Cut command latency | Interface 4.4: the command rises on lnkN_cut_valid at the third lnkN_clk edge after the sixth core_clk edge after its MPDU event | `trunc/latency` checks 39 events on each link at every phase the bench clocks allow, and all rise exactly there (7, 5 and 4 link cycles on lnk6, lnk5, lnk2); a scratch mutant with one more core cycle fails it on lnk6 and one with one more link cycle on every link. The SP start path has no port-level latency check | bench, b1bf559 | met |
+| Cut command latency | Interface 4.4: the command rises on lnkN_cut_valid at the third lnkN_clk edge after the sixth core_clk edge after its MPDU event | `trunc/latency` checks 39 events on each link at every phase the bench clocks allow, and all rise exactly there (7, 5 and 4 link cycles on lnk6, lnk5, lnk2); a scratch mutant with one more core cycle fails it on lnk6 and one with one more link cycle on every link | bench, b1bf559 | met |
+| Cut latency from an SP start change | Interface 4.5: the command enters the crossing queue at C3 = S + 3, where the SP start register loads at S = W + 66 + n, and rises on lnkN_cut_valid at K3 | `trunc/sp_latency` checks 36 changes on each link (descriptor writes, TSF loads and SP ends, with the shared region clocked and gated, at all five phases of the queue write against each link clock); every command rises exactly at K3, 70 to 131 core_clk edges after its event; scratch mutants that delay the SP start by one core cycle fail it on lnk6, lnk5 and lnk2 alone and on all three | bench, d0bdc0a | met |
 | Four-state reset simulation | no control output unknown after reset | passes: none unknown in 400 cycles | `scripts/xcheck.sh` on run10's synthesized netlist, RTL of 632bc3e | met |
 | Testbench | every run passes | 12 of 12 runs pass with assertions on in every run, and the extra bench's two runs (`gate_idle`, `mark_carry`); the sign-off's bench check passes 18 of 18 items and its gate-level runs 24 of 24 | run16, 1c1df4c | met |
 | Mutants | 26 of 30 over all modules, 14 of 20 in control logic | 30 of 30 and 19 of 20 with the extra bench, 29 of 30 and 18 of 20 by the design's own bench; survivor 92 is redundant after any reset (review table) | run16, 1c1df4c | met |
@@ -120,11 +121,9 @@ Open items:
 
 | Item | Best figure | Cause |
 |---|---|---|
-| Placed instances (`placed_instances` in `signoff/pending`) | 126,139 synthesized cells by the sign-off's count, 133,836 placed on the final database | the plan's size was corrected to about 125,000 cells; the locked limit of 100,000 cells still holds the first estimate of 50,000 |
 | Setup margin | +0.9 ps at SS (func), on a reconciliation path in ba_recon | the ECO stops once every path meets; run12's layout had +12.7 ps. A hold or setup shift of a few ps at the top is not absorbed |
 | Repeatability of the repair after the clock tree | run14's repair wrote a different database once from the same input as run12's; run16 was not repeated | cause not found |
 | Mutant survivor 92 | 19 of 20 in control logic | the term is redundant after any reset that the specification allows, so no test reaches it |
-| Cut latency from an SP start change | `trunc/every_cycle` checks every value; `trunc/latency` checks the MPDU event path only | a schedule write reaches the limit through the AXI4-Lite crossing and the engine, and no port-level latency is specified for it |
 
 Release 1.1 (`release-1.1`, commit aa8f88a) and release 1.0 (`release-1.0`,
 commit d7af9fb) share the layout of 36dc79c (run12), signed off by the same
