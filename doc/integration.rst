@@ -331,6 +331,15 @@ report                                       ``clock_report.sh`` with the
 ASAP7 has one set of extraction rules, so the two SPEFs come from the same rules
 and differ only in the session that wrote them.
 
+The abstract, the four Liberty views and the two mode SDCs of the released
+database are committed under ``views/`` (``make views-commit`` copies them from
+the build). Each begins with a line that names the stage that generated it.
+The sign-off compares every committed view with the one just built, by text for
+the abstract and the SDCs and within 1% or 0.5 ps for the Liberty figures, so a
+layout that no longer matches its committed views does not sign off. The GDS,
+the netlist and the SPEFs are not committed, because they are large and
+``make views`` builds them again from the committed flow, into ``build/flow/views``.
+
 8.1 Timing models
 -----------------
 
