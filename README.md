@@ -48,7 +48,7 @@ Each figure names the run that made it. Runs are described in `runs/`.
 |---|---|---|---|---|
 | Core clock | 800 MHz, setup at SS with 5% OCV | sign-off setup passes in both modes at every corner, +0.9 ps (func, SS) | run16, 1c1df4c | met, with under 1 ps of margin |
 | Hold | SS and FF | sign-off hold passes in both modes at every corner, +3.2 ps | run16, 1c1df4c | met |
-| Placed instances | about 50,000 (first estimate), corrected at freeze to about 125,000 at MPDU_WINDOW 32 | RUN17_CELLS | RUN17 | corrected estimate: the first estimate of 50,000 did not allow for the load multiplexer of every held register bit on ASAP7; under the locked ceiling of 250,000 cells, twice the corrected estimate |
+| Placed instances | about 50,000 (first estimate), corrected at freeze to about 125,000 at MPDU_WINDOW 32 | 126,147 synthesized cells; 133,836 placed cells on the final database, without fill and decaps | run16, 1c1df4c | corrected estimate: the first estimate of 50,000 did not allow for the load multiplexer of every held register bit on ASAP7; under the locked ceiling of 250,000 cells, twice the corrected estimate |
 | SRAMs | 8 | 8 | run7 | met |
 | Outline | 1.3:1, long side east-west, fixed at freeze | die 242.244 x 186.570 um, 1.298:1, 45,195 um2 | run9, the frozen outline | met |
 | Utilization | 54% | 54% after placement; 55.8% on the final database (cells, taps and macros over the core) | run10; run16 floorplan check | met |
@@ -122,7 +122,7 @@ Open items:
 | Item | Best figure | Cause |
 |---|---|---|
 | Setup margin | +0.9 ps at SS (func), on a reconciliation path in ba_recon | the ECO stops once every path meets; run12's layout had +12.7 ps. A hold or setup shift of a few ps at the top is not absorbed |
-| Repeatability of the repair after the clock tree | run14's repair wrote a different database once from the same input as run12's; run16 was not repeated | cause not found |
+| Repeatability of the repair after the clock tree | found and fixed after release 1.2: at the end of the repair session optimize_mirroring flipped two cells differently in some runs on one input; it now runs first in the next stage, on the database just read, and five repairs on one input then gave one database | fixed in the flow at d716132; release 1.2's layout itself was not rebuilt |
 | Mutant survivor 92 | 19 of 20 in control logic | the term is redundant after any reset that the specification allows, so no test reaches it |
 
 Release 1.1 (`release-1.1`, commit aa8f88a) and release 1.0 (`release-1.0`,
