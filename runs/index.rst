@@ -26,6 +26,8 @@ run11 ECO           +12.72   0        +3.49     0        0   n/a     24,701     
 run12 full sign-off +12.7    0        +3.5      0        0   133,908 24,701     36dc79c, clean checkout
 run14 ECO           +18.9    0        +0.8      0        1   n/a     n/a        1350209 from an empty folder, 79cf515 ECO
 run16 full sign-off +0.9     0        +3.2      0        0   133,836 24,692     run14 to placement, 54859d4 tree, 1c1df4c
+run17 detailed route -26.97   n/a      n/a       0        3   n/a     n/a        f45e2ae from an empty folder, 4e1dc23
+run18 global route   +45.24   0        +10.01    0        n/a n/a     n/a        d716132 from an empty folder, 4e1dc23
 ===== ============== ======== ======== ========= ======== === ======= ========== ======================================
 
 run9's figures at global route are taken with placement parasitics, because
@@ -55,3 +57,4 @@ Records:
 - ``run14.rst``: the whole flow from an empty build folder at 1350209, which diverged from run12 at the repair after the clock tree
 - ``run15.rst``: release 1.1, ``make signoff`` and the release run on run12's build at e9ea1bf
 - ``run16.rst``: the clock trunk rule corrected and run14's build rerun from the tree through sign-off, with the route-fix and views fixes
+- ``run17.rst``: repair margins, the repeatable tree repair, the loss between global and detailed route, stage times and memory, and run18, the second build from an empty folder compared stage by stage
