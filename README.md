@@ -80,6 +80,38 @@ The cell count is about 2.5 times the plan's estimate because every held registe
 bit carries its own load multiplexer on ASAP7 (see runs/run1.rst). MPDU_WINDOW is
 32, the value nearest the planned size.
 
+## Work toward release 1.3
+
+Release 1.3 has not been cut. Its layout, run17, was built from an empty
+folder with the changes below, and its route, ECO and sign-off were not
+finished when this section was written (runs/run17.rst). The table of
+targets above still gives release 1.2's figures.
+
+- The repairs keep margins: 20 ps of setup and 15 ps of hold after the tree,
+  45 ps of setup and 10 ps of hold at global route, and the ECO's swaps aim at
+  +18 ps of setup and +6 ps of hold. run17's estimate at global route was
+  +45.24 ps and its extracted route -26.97 ps, so the route lost 72 ps;
+  `scripts/rc_compare_global.tcl`, `scripts/rc_compare_routed.tcl` and
+  `scripts/rc_compare.py` place the loss on the paths that cross the
+  scoreboard column from the link crossings, not on the estimate's worst
+  paths or its per-layer RC (runs/run17.rst, section 1).
+- The repair after the tree now repeats: the cell flips that
+  optimize_mirroring made at the end of a repair session differed between
+  runs on one input, and they now run first in the next stage. run18, a
+  second build from an empty folder, equals run17 at every stage through
+  global route (`scripts/compare_builds.sh`).
+- Every stage records its wall time and peak memory in
+  `build/flow/logs/stage_times.txt`. The route hands over to the route-fix
+  stage after 20 iterations. The detailed route still takes about two hours
+  and 46 GB at its 10 threads, about 4 GB a thread.
+- The abstract, the Liberty views and the mode SDCs are to be committed under
+  `views/` once the release database is built, and the sign-off is to
+  compare them with the views it builds.
+- Interface, section 4.5, gives the cut command latency from a change of the
+  next SP start, and `trunc/sp_latency` checks it on every link.
+- The locked limits now allow 250,000 cells, so the size row has left the
+  pending list.
+
 ## Release 1.2
 
 Release 1.2 is tagged `release-1.2`. Its layout is new (run16). Against
