@@ -8,9 +8,10 @@ FLOW_BUILD     ?= build/flow
 OPENROAD       ?= openroad
 
 # The routing stages run on jemalloc where it is installed (Debian's
-# libjemalloc2). With glibc's allocator the router held 39 GB after its first
-# iteration at 10 threads, where it had held 2 GB after pin access, and freed
-# memory stays in the allocator's per-thread arenas.
+# libjemalloc2). With glibc's allocator the router held 40 GB from its first
+# iteration to its last at 10 threads, where it had held 2 GB after pin
+# access. On jemalloc the route-fix session also peaked at about 40 GB in its
+# first iteration, but came back to about 5 GB for the later ones.
 JEMALLOC      ?= $(wildcard /usr/lib/x86_64-linux-gnu/libjemalloc.so.2)
 ROUTE_ENV      = $(if $(JEMALLOC),LD_PRELOAD=$(JEMALLOC))
 RTL_FILE_LIST  ?= rtl/files.f

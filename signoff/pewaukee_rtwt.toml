@@ -143,3 +143,19 @@ reason = "the reset of each side of a link crossing reaches the other side throu
 scheme = "qualified"
 from   = ["u_link_cdc_*.event_store", "u_link_cdc_*.beat_store", "u_link_cdc_*.cut_store"]
 reason = "FIFO words, read only below the synchronized write pointer and written at least one pointer update before it"
+
+# ----------------------------------------------------------------------------
+# Committed views
+# ----------------------------------------------------------------------------
+
+[[rebuilt]]
+committed = "views/pewaukee_rtwt.lef"
+built     = "build/flow/views/pewaukee_rtwt.lef"
+
+[[rebuilt]]
+committed = "views/*.lib"
+built     = "build/flow/views/*.lib"
+
+[[rebuilt]]
+committed = "views/*.sdc"
+built     = "build/flow/views/*.sdc"
