@@ -208,5 +208,8 @@ they repeat is not known.
 5 Sign-off
 ==========
 
-The route-fix stage, the ECO, the views and the sign-off of this build had
-not finished when this section was written.
+The route-fix stage had 3 violations left at its seventh iteration when the
+session that ran it ended, so the ECO, the GDS, the views and the sign-off of
+this build were not run. The route-fix stage's reroute of 90 nets began with
+286 violations, came down to 3 by its sixth iteration, and peaked at about
+40 GB in its first iteration on jemalloc, then held about 5 GB.

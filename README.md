@@ -112,6 +112,16 @@ targets above still gives release 1.2's figures.
 - The locked limits now allow 250,000 cells, so the size row has left the
   pending list.
 
+Open for release 1.3:
+
+| Item | Best figure | Cause |
+|---|---|---|
+| Setup of at least +15 ps and hold of at least +5 ps on the release database | run17's extracted route -26.97 ps before its ECO; the ECO, which aims at +18 ps, had not run | the route loses 72 ps against the global-route estimate on the paths across the scoreboard column; no correction of the estimate there has been routed yet |
+| A from-empty `make signoff` in about 4 hours and about 30 GB | 61 minutes to global route, then 124 minutes and 46.1 GB for the detailed route alone (run17) | the router's ten workers take about 4 GB each, and its first three iterations about 23 minutes each |
+| Two from-empty builds equal at every stage | equal through global route (run17, run18) | a second detailed route could not run beside the first in 47 GB, and there was no time to run it after |
+| Committed views checked by the sign-off | `make views-commit` and the views' generator lines are in place; no views committed | run17's database was not finished |
+| `signoff run --release` and a clean-checkout `make signoff` on the release database | not run | as above |
+
 ## Release 1.2
 
 Release 1.2 is tagged `release-1.2`. Its layout is new (run16). Against
