@@ -208,8 +208,8 @@ they repeat is not known.
 5 Sign-off
 ==========
 
-The route-fix stage had 3 violations left at its seventh iteration when the
+The route-fix stage had one violation left after seven iterations when the
 session that ran it ended, so the ECO, the GDS, the views and the sign-off of
-this build were not run. The route-fix stage's reroute of 90 nets began with
-286 violations, came down to 3 by its sixth iteration, and peaked at about
-40 GB in its first iteration on jemalloc, then held about 5 GB.
+this build were not run. Its reroute of 90 nets began with 286 violations
+after the first iteration, and the session peaked at about 40 GB in that
+iteration on jemalloc, then held about 5 GB.
