@@ -124,7 +124,11 @@ Open for release 1.3:
 
 ## Release 1.2
 
-Release 1.2 is tagged `release-1.2`. Its layout is new (run16). Against
+Release 1.2 is commit 46250d6, tagged `release-1.2`. To build it, check out
+that commit in a clone of its own, make `build/` a link to an empty folder
+and run `make signoff`; its stages, SDC and sign-off configuration are those
+of that commit, and its copy of the locked limits still holds the ceiling of
+100,000 cells of its time. Its layout is new (run16). Against
 release 1.1 it changes:
 
 - The clock trunk's non-default rule keeps the default width on M4 to M7 and
