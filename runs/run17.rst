@@ -92,6 +92,35 @@ made in this release: it needs a second route to show that the estimate then
 predicts the extracted slack within 10 ps, and the one route of this build
 took two hours. The ECO takes the rest.
 
+The routed design's own 40 worst endpoints were then followed the same way
+(``RC_ENDPOINTS`` names them, ``runs/run17_rc_compare_routed_worst.txt``).
+All 40 lose, 87.8 ps on average (49 to 112 ps); 38 of them start at
+``u_link_cdc_lnk5.beat_read_bin[0]`` and end at ``c2_bitmap[*]`` or a
+scoreboard address, the other two are the ``c2_sent[0]`` paths. Their routes
+follow the global routes: length 0.94 of the estimate, R 1.01 and C 1.00 at
+the platform's per-layer RC. What changes is the capacitance per micron:
+extraction gives these nets 1.20, 1.34 and 1.33 times the platform's value
+on M5, M6 and M7, where 82% of their length lies, and the loss splits into
+60 ps of cell delay (the drivers see the larger load) and 27 ps of wire. M6
+over the column is not full when routed: at the column's middle 1,160 of its
+2,287 M6 tracks carry a wire, and global route's guides put 1,157 nets there,
+so the router kept the bundle on M6; the bundle's neighbours on adjacent
+tracks give the coupling.
+
+``scripts/rc_fit.py`` fitted each layer's capacitance over all 136,690
+routed signal nets against the extraction (``runs/run17_rc_fit.txt``): M2
+0.99, M3 1.10, M4 1.06, M5 1.07, M6 1.18 and M7 1.40 times the platform.
+``scripts/estimate_probe.tcl`` set those values on the global-route
+database and timed the same endpoints again
+(``runs/run17_estimate_probe.txt``). The design's worst estimate moved from
++45.24 ps to -4.29 ps against -26.96 ps routed, and the error on the 40
+crossing paths from 87.8 to 36.7 ps on average; but the estimate's former
+200 worst paths became 26.2 ps pessimistic on average. A per-layer value
+cannot predict within 10 ps here, because the excess capacitance is local to
+the dense bundle over the scoreboard column. The correction at the cause is
+therefore local too (spacing for the crossing nets over the column, or the
+crossing logic moved so that fewer nets cross), and neither has been routed.
+
 2 Worst path
 ============
 

@@ -211,6 +211,38 @@ proc worst_endpoints {count} {
     return $rows
 }
 
+# The worst setup path to each endpoint named in a file, in the file's order
+proc named_endpoints {file} {
+    set rows {}
+    set rank 0
+    set channel [open $file]
+    while {[gets $channel line] >= 0} {
+        set name [string trim $line]
+        if {$name eq "" || [string index $name 0] eq "#"} {
+            continue
+        }
+        incr rank
+        set worst {}
+        foreach path_end [find_timing_paths -to [lookup_pin $name] -path_delay max -scenes $::scene \
+                              -group_path_count 1 -endpoint_path_count 1] {
+            set row [endpoint_row $rank $path_end]
+            if {![llength $worst] || [lindex $row 6] < [lindex $worst 6]} {
+                set worst $row
+            }
+        }
+        if {![llength $worst]} {
+            close $channel
+            error "rc_compare: endpoint $name has no setup path"
+        }
+        lappend rows $worst
+    }
+    close $channel
+    if {![llength $rows]} {
+        error "rc_compare: $file names no endpoint"
+    }
+    return $rows
+}
+
 proc path_report {args} {
     sta::redirect_string_begin
     set failed [catch {
@@ -553,9 +585,17 @@ report_tns -max
 # Endpoints
 # ----------------------------------------------------------------------------
 
-set endpoint_rows [worst_endpoints $endpoint_count]
-if {[llength $endpoint_rows] < $endpoint_count} {
-    puts "rc_compare: the design has [llength $endpoint_rows] setup endpoints, fewer than $endpoint_count"
+# RC_ENDPOINTS names a file of endpoint pins, one a line, to follow in place
+# of the estimate's worst ones: for instance the routed design's worst
+# endpoints (routed_worst.csv of an earlier comparison), which the estimate
+# did not find critical
+if {[info exists ::env(RC_ENDPOINTS)] && $::env(RC_ENDPOINTS) ne ""} {
+    set endpoint_rows [named_endpoints [env_file RC_ENDPOINTS]]
+} else {
+    set endpoint_rows [worst_endpoints $endpoint_count]
+    if {[llength $endpoint_rows] < $endpoint_count} {
+        puts "rc_compare: the design has [llength $endpoint_rows] setup endpoints, fewer than $endpoint_count"
+    }
 }
 write_csv $out_dir/global_endpoints.csv [endpoint_columns] $endpoint_rows
 
@@ -567,8 +607,14 @@ set paths [dict create]
 set path_rows {}
 set stage_rows {}
 foreach row [lrange $endpoint_rows 0 [expr {$path_count - 1}]] {
-    lassign $row rank endpoint transition
-    set text [path_report -${transition}_to [lookup_pin $endpoint]]
+    lassign $row rank endpoint transition startpoint
+    # A named endpoint's path is held to its worst start point, since a
+    # path under another exception to the same pin may be reported first
+    set through {}
+    if {[info exists ::env(RC_ENDPOINTS)] && $::env(RC_ENDPOINTS) ne ""} {
+        set through [list -through [lookup_pin $startpoint]]
+    }
+    set text [path_report {*}$through -${transition}_to [lookup_pin $endpoint]]
     set path [parse_path $text]
     if {[dict get [lindex [dict get $path stages] end] pin] ne $endpoint} {
         error "rc_compare: path $rank does not end at $endpoint"
