@@ -94,9 +94,10 @@ took two hours. The ECO takes the rest.
 
 The routed design's own 40 worst endpoints were then followed the same way
 (``RC_ENDPOINTS`` names them, ``runs/run17_rc_compare_routed_worst.txt``).
-All 40 lose, 87.8 ps on average (49 to 112 ps); 38 of them start at
+All 40 lose, 87.8 ps on average (49 to 112 ps); 37 of them start at
 ``u_link_cdc_lnk5.beat_read_bin[0]`` and end at ``c2_bitmap[*]`` or a
-scoreboard address, the other two are the ``c2_sent[0]`` paths. Their routes
+scoreboard address, two are ``c2_sent[0]`` paths and one starts in the lnk2
+crossing (``core_answer_state[1]``). Their routes
 follow the global routes: length 0.94 of the estimate, R 1.01 and C 1.00 at
 the platform's per-layer RC. What changes is the capacitance per micron:
 extraction gives these nets 1.20, 1.34 and 1.33 times the platform's value
