@@ -49,7 +49,7 @@ check:
 # The whole flow to GDS and the views, then the command and the project's own
 # scripts. Every step runs even when an earlier check fails, and the target
 # fails if any of them did.
-signoff: gds views
+signoff: gds views build/flow/6_eco_final.spef
 	mkdir -p build/flow/logs; status=0; \
 	$(call timed,signoff) signoff run $(CONFIG) --out build/signoff/full || status=1; \
 	CLOCK_SPEF_SLOW=build/flow/6_eco_final.spef CLOCK_SPEF_FAST=build/flow/6_eco_final.spef \

@@ -162,7 +162,7 @@ $(FLOW_BUILD)/4_cts.odb: $(STAMPS)/cts.sha256
 .PHONY: groute route eco
 groute: $(FLOW_BUILD)/5_global.odb
 route: $(FLOW_BUILD)/5_route_fixed.odb
-eco: $(FLOW_BUILD)/final.odb
+eco: $(FLOW_BUILD)/final.odb $(FLOW_BUILD)/6_eco_final.spef
 
 $(FLOW_BUILD)/5_global.odb: $(STAMPS)/groute.sha256
 	@mkdir -p $(LOGS)
@@ -195,6 +195,12 @@ $(FLOW_BUILD)/final.odb: $(FLOW_BUILD)/5_route_fixed.odb flow/scripts/final.tcl
 endif
 
 $(FLOW_BUILD)/final.def $(FLOW_BUILD)/final.v: $(FLOW_BUILD)/final.odb
+
+# The final extraction and timing reports run in a session of their own, so
+# that a failure there leaves the final database in place (run19)
+$(FLOW_BUILD)/6_eco_final.spef: $(FLOW_BUILD)/final.odb flow/scripts/eco_final.tcl $(FLOW_SCRIPTS) $(SDC_FILES)
+	@mkdir -p $(LOGS)
+	$(call timed,6_eco_final) $(OPENROAD) -no_init -exit -log $(LOGS)/6_eco_final.log flow/scripts/eco_final.tcl
 
 .PHONY: route-report
 route-report: $(FLOW_BUILD)/final.odb

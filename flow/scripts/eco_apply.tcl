@@ -308,30 +308,3 @@ check_placement -verbose
 write_db $build_dir/final.odb
 write_def $build_dir/final.def
 write_verilog $build_dir/final.v
-
-# ----------------------------------------------------------------------------
-# Final timing
-# ----------------------------------------------------------------------------
-
-# The final database is extracted once more, and its SPEF serves the clock
-# report
-set ::clock_tree_built 1
-read_constraints
-set_propagated_clock [all_clocks]
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
-write_spef $build_dir/6_eco_final.spef
-read_spef -corner slow $build_dir/6_eco_final.spef
-read_spef -corner fast $build_dir/6_eco_final.spef
-sta::redirect_file_begin $report_dir/6_eco_final.rpt
-report_worst_slack -max
-report_tns -max
-report_worst_slack -min
-report_tns -min
-report_design_area
-sta::redirect_file_end
-foreach corner {slow fast} {
-    report_check_types -max_slew -violators -scenes $corner > $report_dir/6_eco_final_slew_$corner.rpt
-}
-report_checks -path_delay min -corner fast -group_path_count 10 -endpoint_path_count 1 \
-    -digits 1 > $report_dir/6_eco_final_hold_worst10.rpt
