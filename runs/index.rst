@@ -28,6 +28,7 @@ run14 ECO           +18.9    0        +0.8      0        1   n/a     n/a        
 run16 full sign-off +0.9     0        +3.2      0        0   133,836 24,692     run14 to placement, 54859d4 tree, 1c1df4c
 run17 detailed route -26.97   n/a      n/a       0        3   n/a     n/a        f45e2ae from an empty folder, 4e1dc23
 run18 global route   +45.24   0        +10.01    0        n/a n/a     n/a        d716132 from an empty folder, 4e1dc23
+run19 ECO (stopped)  -26.94   -0.227   +6.75     0        1   n/a     24,953     b984684 from an empty folder
 ===== ============== ======== ======== ========= ======== === ======= ========== ======================================
 
 run9's figures at global route are taken with placement parasitics, because
@@ -37,7 +38,10 @@ violation left from the 43rd to the 53rd iteration, and was started again
 (run10 record, section 4). run11's figures are the flow's extraction of the
 final database after the physical ECO (trial 2 of the run11 record), on
 run10's routed database; its cell count is run10's with eleven cells resized
-and none added.
+and none added. run19's figures are the flow's extraction of the routed
+database before the ECO's edits (its ECO analysis gave +29.19 ps and +6.75 ps
+after the swaps); the DRC column counts the violation that the ECO's reroute
+left, and the area is the placed cell area that the ECO analysis reported.
 
 Records:
 
@@ -58,3 +62,4 @@ Records:
 - ``run15.rst``: release 1.1, ``make signoff`` and the release run on run12's build at e9ea1bf
 - ``run16.rst``: the clock trunk rule corrected and run14's build rerun from the tree through sign-off, with the route-fix and views fixes
 - ``run17.rst``: repair margins, the repeatable tree repair, the loss between global and detailed route, stage times and memory, and run18, the second build from an empty folder compared stage by stage
+- ``run19.rst``: ``make signoff`` from an empty folder at b984684, equal to run17 at every stage through the route fix, stopped at the end of the ECO apply stage with one route violation left and the final database deleted after a crash in the final timing

@@ -82,31 +82,41 @@ bit carries its own load multiplexer on ASAP7 (see runs/run1.rst). MPDU_WINDOW i
 
 ## Work toward release 1.3
 
-Release 1.3 has not been cut. Its layout, run17, was built from an empty
-folder with the changes below, and its route, ECO and sign-off were not
-finished when this section was written (runs/run17.rst). The table of
+Release 1.3 has not been cut. Its build, run19, was `make signoff` in a
+clean checkout of b984684 with an empty build folder; it stopped after
+4 h 59 min at the end of the ECO apply stage (runs/run19.rst). The table of
 targets above still gives release 1.2's figures.
 
 - The repairs keep margins: 20 ps of setup and 15 ps of hold after the tree,
   45 ps of setup and 10 ps of hold at global route, and the ECO's swaps aim at
-  +18 ps of setup and +6 ps of hold. run17's estimate at global route was
-  +45.24 ps and its extracted route -26.97 ps, so the route lost 72 ps;
-  `scripts/rc_compare_global.tcl`, `scripts/rc_compare_routed.tcl` and
-  `scripts/rc_compare.py` place the loss on the paths that cross the
-  scoreboard column from the link crossings, not on the estimate's worst
-  paths or its per-layer RC (runs/run17.rst, section 1).
-- The repair after the tree now repeats: the cell flips that
-  optimize_mirroring made at the end of a repair session differed between
-  runs on one input, and they now run first in the next stage. run18, a
-  second build from an empty folder, equals run17 at every stage through
-  global route (`scripts/compare_builds.sh`).
+  +18 ps of setup and +6 ps of hold. On run19 (and run17, which is equal to
+  it) the flow's own figures were +45.24 ps of setup at global route,
+  -26.94 ps on the extracted route, and +29.19 ps of setup and +6.75 ps of
+  hold after the ECO's 159 threshold-voltage swaps, before its reroute.
+  Sign-off's figures were not taken.
+- Where the route loses: on the routed design's 40 worst endpoints, all
+  crossing the scoreboard column from the link crossings, extraction gives
+  the M5 to M7 wires 1.20 to 1.34 times the platform's capacitance per
+  micron, and the routes otherwise follow the global routes
+  (runs/run17.rst, section 1). A per-layer capacitance fitted over all nets
+  (`scripts/rc_fit.py`) moves the estimate's worst slack from +45.24 to
+  -4.29 ps against -26.96 ps routed (`scripts/estimate_probe.tcl`), but
+  makes the estimate's other worst paths 26 ps pessimistic, so no per-layer
+  value predicts within 10 ps; the excess is local to the bundle over the
+  column.
+- Two builds from an empty folder, run17 and run19, are equal at every
+  stage through the route-fix stage, and their ECO analyses chose the same
+  swaps and edits (`scripts/compare_builds.sh`). The repair after the tree
+  repeats since optimize_mirroring runs first in the next stage.
 - Every stage records its wall time and peak memory in
-  `build/flow/logs/stage_times.txt`. The route hands over to the route-fix
-  stage after 20 iterations. The detailed route still takes about two hours
-  and 46 GB at its 10 threads, about 4 GB a thread.
+  `build/flow/logs/stage_times.txt`.
+- The final extraction and timing reports now run in a session of their
+  own (`flow/scripts/eco_final.tcl`): in run19 OpenSTA stopped at the end of
+  the ECO session after writing the final database, and make deleted it.
 - The abstract, the Liberty views and the mode SDCs are to be committed under
-  `views/` once the release database is built, and the sign-off is to
-  compare them with the views it builds.
+  `views/`, and the configuration's `[[rebuilt]]` entries already name
+  them, so `signoff run` fails its rebuilt check until they are committed
+  from a release database.
 - Interface, section 4.5, gives the cut command latency from a change of the
   next SP start, and `trunc/sp_latency` checks it on every link.
 - The locked limits now allow 250,000 cells, so the size row has left the
@@ -116,11 +126,13 @@ Open for release 1.3:
 
 | Item | Best figure | Cause |
 |---|---|---|
-| Setup of at least +15 ps and hold of at least +5 ps on the release database | run17's extracted route -26.97 ps before its ECO; the ECO, which aims at +18 ps, had not run | the route loses 72 ps against the global-route estimate on the paths across the scoreboard column; no correction of the estimate there has been routed yet |
-| A from-empty `make signoff` in about 4 hours and about 30 GB | 61 minutes to global route, then 124 minutes and 46.1 GB for the detailed route alone (run17) | the router's ten workers take about 4 GB each, and its first three iterations about 23 minutes each |
-| Two from-empty builds equal at every stage | equal through global route (run17, run18) | a second detailed route could not run beside the first in 47 GB, and there was no time to run it after |
-| Committed views checked by the sign-off | `make views-commit` and the views' generator lines are in place; no views committed | run17's database was not finished |
+| Setup of at least +15 ps and hold of at least +5 ps on the release database | the flow's +29.19 ps and +6.75 ps after the ECO's swaps on run19, not yet routed, extracted and signed off | the ECO's reroute left one violation, and the final database was lost with the session's stop (runs/run19.rst, section 3) |
+| Setup at global route predicting the extracted route within about 10 ps | +45.24 ps estimated against -26.94 ps routed (run19); -4.29 ps with a fitted per-layer capacitance | the crossing bundle over the scoreboard column has more coupling than any per-layer value gives; a local correction (spacing for those nets, or fewer nets crossing) has not been routed |
+| The route's last violation beside the lnk5 scoreboard | 3 after the route, 1 after the route-fix stage, 1 after the ECO's reroute (a short on M3 with VDD at 147.33, 75.33 um) | not traced; each reroute moves it along the same column of rows |
+| A from-empty `make signoff` in about 4 hours and about 30 GB | 4 h 59 min to the end of the ECO apply stage, peak 41.6 GB (run19) | three full-die routing passes of 39 to 42 GB at ten threads: the route (100 min), the route-fix stage (58 min) and the ECO's reroute (66 min), each of the last two rerunning the router's first iterations over the whole die for a few hundred nets |
+| Committed views checked by the sign-off | the `[[rebuilt]]` entries and `make views-commit` are in place; no views committed | no release database |
 | `signoff run --release` and a clean-checkout `make signoff` on the release database | not run | as above |
+| Mutant survivor 92 | 19 of 20 in control logic | the term is redundant after any reset that the specification allows |
 
 ## Release 1.2
 
@@ -186,8 +198,9 @@ with pytest, and rumur for the Murphi models. `scripts/mtbf.py` also needs
 ngspice with OSDI and the ASAP7 PDK's SPICE models and cell netlists
 (`/opt/pdk/asap7`, or `ASAP7_PDK`).
 
-Detailed routing peaks at about 45 GB of memory (run8), so a machine
-with 48 GB needs some swap space for it.
+Detailed routing peaks at about 41 GB of memory at its ten threads
+(run19), and so do the route-fix stage and the ECO's reroute; two of them
+cannot run side by side on a 48 GB machine, swap or not.
 
 ## Use
 
