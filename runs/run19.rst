@@ -133,6 +133,17 @@ VSS) and the route-fix stage one (a short on M4 with VDD at (147.32, 72.10)
 um); each reroute moves the violation along the same column of rows instead
 of clearing it. Sign-off's routing and DRC checks would fail on it.
 
+All of these lie on a VDD strap on M5 at x = 147.31 to 147.43 um, which
+runs the height of the core and drops via stacks to the M2 rails of every
+row. Read from run19's route-fix database, the rows there (y = 71.5 to
+75.9 um, 5 to 7 um west of the lnk5 scoreboard's halo) hold ``read_row``
+scan flops of ba_recon, repair buffers (``wire*``, ``load_slew*``), hold
+buffers and a clock leaf buffer, with no room left between them, so the
+router has to cross the strap's M3 and M4 via landings with signal wires.
+Keeping cells and pins away from the strap's via stacks there (padding or a
+partial blockage beside the strap next to the scoreboards) has not been
+tried.
+
 The session then wrote ``final.odb``, ``final.def`` and ``final.v``,
 extracted the final database, and stopped in OpenSTA's delay calculation
 (signal 6, an index out of range in
@@ -149,5 +160,5 @@ their own (26effb4), so that a failure there leaves the database in place.
 - Release 1.3, the record and release runs, the committed views and the
   clean-checkout sign-off: not done; the build has no final database.
 - Sign-off's timing of the ECO'd database: not taken.
-- The last route violation beside the lnk5 scoreboard: not cleared; its
-  cause (the cells and supply shapes at x = 147.3 um) was not traced.
+- The last route violation beside the lnk5 scoreboard: not cleared (section
+  3 gives what lies there).

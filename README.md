@@ -128,7 +128,7 @@ Open for release 1.3:
 |---|---|---|
 | Setup of at least +15 ps and hold of at least +5 ps on the release database | the flow's +29.19 ps and +6.75 ps after the ECO's swaps on run19, not yet routed, extracted and signed off | the ECO's reroute left one violation, and the final database was lost with the session's stop (runs/run19.rst, section 3) |
 | Setup at global route predicting the extracted route within about 10 ps | +45.24 ps estimated against -26.94 ps routed (run19); -4.29 ps with a fitted per-layer capacitance | the crossing bundle over the scoreboard column has more coupling than any per-layer value gives; a local correction (spacing for those nets, or fewer nets crossing) has not been routed |
-| The route's last violation beside the lnk5 scoreboard | 3 after the route, 1 after the route-fix stage, 1 after the ECO's reroute (a short on M3 with VDD at 147.33, 75.33 um) | not traced; each reroute moves it along the same column of rows |
+| The route's last violation beside the lnk5 scoreboard | 3 after the route, 1 after the route-fix stage, 1 after the ECO's reroute (a short on M3 with VDD at 147.33, 75.33 um) | the violations sit on the VDD strap on M5 at x = 147.3 um, whose via stacks reach the M2 rails of rows packed with ba_recon flops and repair buffers; each reroute moves the violation along the strap instead of clearing it (runs/run19.rst, section 3) |
 | A from-empty `make signoff` in about 4 hours and about 30 GB | 4 h 59 min to the end of the ECO apply stage, peak 41.6 GB (run19) | three full-die routing passes of 39 to 42 GB at ten threads: the route (100 min), the route-fix stage (58 min) and the ECO's reroute (66 min), each of the last two rerunning the router's first iterations over the whole die for a few hundred nets |
 | Committed views checked by the sign-off | the `[[rebuilt]]` entries and `make views-commit` are in place; no views committed | no release database |
 | `signoff run --release` and a clean-checkout `make signoff` on the release database | not run | as above |
