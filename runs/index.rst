@@ -29,6 +29,7 @@ run16 full sign-off +0.9     0        +3.2      0        0   133,836 24,692     
 run17 detailed route -26.97   n/a      n/a       0        3   n/a     n/a        f45e2ae from an empty folder, 4e1dc23
 run18 global route   +45.24   0        +10.01    0        n/a n/a     n/a        d716132 from an empty folder, 4e1dc23
 run19 ECO (stopped)  -26.94   -0.227   +6.75     0        1   n/a     24,953     b984684 from an empty folder
+run19 ECO, timing    +28.3    0        +5.5      0        1   n/a     n/a        run19 to route fix, 26effb4 ECO
 ===== ============== ======== ======== ========= ======== === ======= ========== ======================================
 
 run9's figures at global route are taken with placement parasitics, because
@@ -42,6 +43,9 @@ and none added. run19's figures are the flow's extraction of the routed
 database before the ECO's edits (its ECO analysis gave +29.19 ps and +6.75 ps
 after the swaps); the DRC column counts the violation that the ECO's reroute
 left, and the area is the placed cell area that the ECO analysis reported.
+The second run19 row is sign-off's timing (slack, corners, parasitics and
+electrical only) on the final database of the ECO stages run again at
+26effb4; electrical failed on four slew pins.
 
 Records:
 

@@ -7,8 +7,11 @@ clean checkout of b984684 with an empty build folder and the locked limits
 beside the checkout, started at 18:27 UTC, each stage run once. It stopped
 after 4 h 59 min (17,946 s, peak 41.6 GB) at the end of the ECO apply stage:
 the ECO's reroute left one short, and the session then stopped in OpenSTA
-after writing the final database, which make deleted (section 3). Release
-1.3 has not been cut.
+after writing the final database, which make deleted (section 3). The ECO
+stages were run again on the same build folder at 26effb4, which moves the
+final timing into a session of its own and changes no earlier stage, and
+sign-off's timing was taken on that database (section 5). Release 1.3 has
+not been cut.
 
 Run 17, the earlier build of the same flow (begun empty at f45e2ae and
 carried stage by stage to scripts equal to b984684's), is its twin, and the
@@ -154,11 +157,55 @@ known: the session ran on jemalloc (commit 48905c0) and after a slew buffer
 and 23 resizes. The final extraction and reports now run in a session of
 their own (26effb4), so that a failure there leaves the database in place.
 
-4 What was not done
-===================
+5 ECO again, and sign-off's timing
+==================================
+
+At 26effb4 ``make eco gds views`` ran on run19's build folder from a
+checkout of that commit: the ECO analysis (6.6 minutes) chose the same 159
+swaps and 25 edits, the ECO apply stage (68.0 minutes, peak 41.6 GB) again
+ended its reroute after the 25th iteration with one violation, and this
+time the final extraction (``eco_final.tcl``, 4.8 minutes, 4.1 GB) ran
+through in its own session. The flow's figures on the final database:
+setup +28.31 ps (SS), hold +6.79 ps (FF). The GDS and both corners' views
+were written.
+
+``signoff run --only parasitics,slack,corners,electrical`` on that database
+(``runs/run19_signoff_timing.txt``):
+
+============================ ============================================
+Check                        Result
+============================ ============================================
+slack, 42 items              pass; setup +28.3 ps (func, SS, from the lnk2
+                             crossing's ``beat_read_bin[1]`` to the lnk2
+                             scoreboard's ``addr_in[3]``), hold +5.5 ps
+                             (func and shift, FF, ``desc_tdata[0]`` to
+                             ``u_desc_ingress.skid[0]``)
+corners, 11 items            pass
+parasitics, 3 items          pass
+electrical, 13 items         fail: 4 pins at SS over the 320 ps slew limit,
+                             worst 343.8 ps, in both modes
+============================ ============================================
+
+So the timing targets of release 1.3 (setup at least +15 ps in both modes
+at every corner, hold at least +5 ps) are met on this database by
+sign-off's own timing, but it is no release: the four slew pins and the
+route's short remain, and the other checks were not run.
+
+The four pins are loads of net ``_080555_``. The ECO found no stronger
+master for its driver and put a BUFx4f at the driver's location, which
+took the loads from 443.1 ps to 343.8 ps. With the same wires, a probe on
+the final database gave 319.3 ps with BUFx6f, 309.0 ps with BUFx8, 297.8
+ps with BUFx12f and 293.2 ps with BUFx16f: most of the slew comes from the
+wire after the buffer, so the buffer belongs near the loads, or the loads
+split between two buffers. The ECO also does not time the loads again after
+choosing the buffer; both are open.
+
+6 What was not done
+====================
 
 - Release 1.3, the record and release runs, the committed views and the
-  clean-checkout sign-off: not done; the build has no final database.
-- Sign-off's timing of the ECO'd database: not taken.
+  clean-checkout sign-off: not done; the final database fails on four slew
+  pins and one route short.
+- The other sign-off checks on the final database: not run.
 - The last route violation beside the lnk5 scoreboard: not cleared (section
   3 gives what lies there).

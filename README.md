@@ -84,8 +84,12 @@ bit carries its own load multiplexer on ASAP7 (see runs/run1.rst). MPDU_WINDOW i
 
 Release 1.3 has not been cut. Its build, run19, was `make signoff` in a
 clean checkout of b984684 with an empty build folder; it stopped after
-4 h 59 min at the end of the ECO apply stage (runs/run19.rst). The table of
-targets above still gives release 1.2's figures.
+4 h 59 min at the end of the ECO apply stage (runs/run19.rst). The ECO
+stages were run again on that folder at 26effb4, and `signoff run --only
+parasitics,slack,corners,electrical` on the final database passed slack
+(setup +28.3 ps, hold +5.5 ps, both modes, every corner) and failed
+electrical on four pins over the slew limit (run19, sections 3 and 5). The
+table of targets above still gives release 1.2's figures.
 
 - The repairs keep margins: 20 ps of setup and 15 ps of hold after the tree,
   45 ps of setup and 10 ps of hold at global route, and the ECO's swaps aim at
@@ -126,7 +130,8 @@ Open for release 1.3:
 
 | Item | Best figure | Cause |
 |---|---|---|
-| Setup of at least +15 ps and hold of at least +5 ps on the release database | the flow's +29.19 ps and +6.75 ps after the ECO's swaps on run19, not yet routed, extracted and signed off | the ECO's reroute left one violation, and the final database was lost with the session's stop (runs/run19.rst, section 3) |
+| Setup of at least +15 ps and hold of at least +5 ps on the release database | met by sign-off's timing on run19's final database (setup +28.3 ps, hold +5.5 ps), which is not a release | that database fails on four slew pins and one route short (rows below) |
+| Slew at the ECO's buffered net | 4 pins at 343.8 ps against 320 ps at SS (run19) | the ECO puts a BUFx4f at the driver of `_080555_`; the wire after it gives most of the slew (BUFx16f still 293 ps), so the buffer belongs near the loads, and the ECO does not time the loads again |
 | Setup at global route predicting the extracted route within about 10 ps | +45.24 ps estimated against -26.94 ps routed (run19); -4.29 ps with a fitted per-layer capacitance | the crossing bundle over the scoreboard column has more coupling than any per-layer value gives; a local correction (spacing for those nets, or fewer nets crossing) has not been routed |
 | The route's last violation beside the lnk5 scoreboard | 3 after the route, 1 after the route-fix stage, 1 after the ECO's reroute (a short on M3 with VDD at 147.33, 75.33 um) | the violations sit on the VDD strap on M5 at x = 147.3 um, whose via stacks reach the M2 rails of rows packed with ba_recon flops and repair buffers; each reroute moves the violation along the strap instead of clearing it (runs/run19.rst, section 3) |
 | A from-empty `make signoff` in about 4 hours and about 30 GB | 4 h 59 min to the end of the ECO apply stage, peak 41.6 GB (run19) | three full-die routing passes of 39 to 42 GB at ten threads: the route (100 min), the route-fix stage (58 min) and the ECO's reroute (66 min), each of the last two rerunning the router's first iterations over the whole die for a few hundred nets |
