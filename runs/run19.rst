@@ -200,6 +200,13 @@ wire after the buffer, so the buffer belongs near the loads, or the loads
 split between two buffers. The ECO also does not time the loads again after
 choosing the buffer; both are open.
 
+The pictures of this final database, ``runs/run19_zones.png`` (cells
+coloured by unit and link zone) and ``runs/run19_clock.png`` (clock nets
+below the trunk, the planned trunk and the regional gates), were made by
+``make route-report``, which draws them and adds the legend
+(``scripts/legend.sh``), and reduced to 1,000 and 900 pixels wide with
+ImageMagick's ``convert`` for the repository.
+
 6 What was not done
 ====================
 
