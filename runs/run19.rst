@@ -207,6 +207,16 @@ below the trunk, the planned trunk and the regional gates), were made by
 (``scripts/legend.sh``), and reduced to 1,000 and 900 pixels wide with
 ImageMagick's ``convert`` for the repository.
 
+A whole ``signoff run`` on the same database, from a checkout of 4d68578,
+was started afterwards (``runs/run19_signoff_full.txt``, its output up to
+the time of writing). Of the checks that had reported, lock, placement,
+size, structure, grid, design, coverage, bench, equiv, crossings, gatesim,
+macros, power, drc (95 sampled windows), parasitics, slack, corners,
+mutants, ir and rtl passed; rebuilt failed to run, since no views are
+committed; lvs failed on the one short (VDD to ``u_ba_recon.c4_row[110]``);
+electrical failed on the four slew pins. The clock, SDC, exception and
+routing checks had not reported.
+
 6 What was not done
 ====================
 
