@@ -212,10 +212,10 @@ was started afterwards (``runs/run19_signoff_full.txt``, its output up to
 the time of writing). Of the checks that had reported, lock, placement,
 size, structure, grid, design, coverage, bench, equiv, crossings, gatesim,
 macros, power, drc (95 sampled windows), parasitics, slack, corners,
-mutants, ir and rtl passed; rebuilt failed to run, since no views are
+mutants, ir, rtl, exceptions, clocks, constrained and sdc passed; rebuilt failed to run, since no views are
 committed; lvs failed on the one short (VDD to ``u_ba_recon.c4_row[110]``);
-electrical failed on the four slew pins. The clock, SDC, exception and
-routing checks had not reported.
+electrical failed on the four slew pins. The routing check had not
+reported.
 
 6 What was not done
 ====================
