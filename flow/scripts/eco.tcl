@@ -391,22 +391,66 @@ foreach name [slew_violators slow] {
     }
     set original [get_property $inst ref_name]
     set chosen ""
+    # The master that leaves the least slew at the worst load, taken only
+    # where it gains more than 2 ps on the weaker one
+    set best_master $original
+    set best_worst [worst_load_slew $net]
     foreach candidate [stronger_masters $original] {
         replace_cell $inst [lindex [get_lib_cells */$candidate] 0]
-        if {[worst_load_slew $net] <= $slew_goal} {
+        set worst [worst_load_slew $net]
+        if {$worst <= $slew_goal} {
             set chosen $candidate
             break
         }
+        if {$worst < $best_worst - 2.0} {
+            set best_master $candidate
+            set best_worst $worst
+        }
     }
-    # A driver that has no stronger master and leaves a load over the limit
-    # gets a buffer beside it, which takes over the net and its loads. run14
-    # left an AOI211x1 driving one register 40 um away at 352 ps.
+    # A driver that no master brings to the goal, with some loads under it,
+    # has the loads over it split off onto a buffer at their centroid. run19
+    # had a BUFx2 driving six registers beside it and four across the
+    # scoreboard column, whose route ran 100 um round the lnk5 scoreboard: a
+    # BUFx4f at the driver, which the ECO then chose, left the far four at
+    # 343.8 ps, while the driver's strongest master left them at 293 ps on
+    # the same wires, so the far branch's wire, not the driver, sets their
+    # slew. The driver takes that strongest master and sees the buffer's
+    # input where the far loads were; the buffer drives only the loads
+    # beside it.
     if {$chosen eq ""} {
+        replace_cell $inst [lindex [get_lib_cells */$best_master] 0]
+        set loads [get_pins -of_objects $net -filter "direction == input"]
+        set far {}
+        set sum_x 0.0
+        set sum_y 0.0
+        foreach pin $loads {
+            if {[get_property $pin slew_max] > $slew_goal} {
+                # The timer's names, which eco_apply.tcl finds as the
+                # slew report's names are found here
+                lappend far [get_full_name $pin]
+                lassign [[[sta::sta_to_db_pin $pin] getInst] getLocation] x y
+                set sum_x [expr {$sum_x + $x}]
+                set sum_y [expr {$sum_y + $y}]
+            }
+        }
+        regexp {_ASAP7_75t_(SL|L|R)$} $original -> vt
+        set buffer BUFx4f_ASAP7_75t_$vt
+        if {[llength $far] && [llength $far] < [llength $loads]} {
+            set dbu [$block getDbUnitsPerMicron]
+            set x [expr {$sum_x / [llength $far] / $dbu}]
+            set y [expr {$sum_y / [llength $far] / $dbu}]
+            dict set resized $inst_name $best_master
+            puts [format "ECO slew: no master of %s brings %s to %.1f ps; driver to %s, whose worst load is %.1f ps,\
+                          and %d of %d loads split onto %s at (%.2f, %.2f) um" \
+                      $original [get_full_name $net] $slew_goal $best_master $best_worst \
+                      [llength $far] [llength $loads] $buffer $x $y]
+            puts $edit_file [format "split %s %s %s %.3f %.3f %s" [[sta::sta_to_db_inst $inst] getName] \
+                                 $best_master $buffer $x $y [join $far " "]]
+            continue
+        }
         replace_cell $inst [lindex [get_lib_cells */$original] 0]
         set worst [worst_load_slew $net]
         if {$worst > $slew_limit} {
-            regexp {_ASAP7_75t_(SL|L|R)$} $original -> vt
-            set buffer BUFx4f_ASAP7_75t_$vt
             dict set resized $inst_name $buffer
             puts [format "ECO slew: no master of %s brings %s to %.1f ps, buffered with %s at %.1f ps" \
                       $original [get_full_name $net] $slew_goal $buffer $worst]

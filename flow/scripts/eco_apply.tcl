@@ -62,10 +62,51 @@ proc read_drc_report {report} {
     return $violations
 }
 
+# Whether a violation's nets name a supply
+proc supply_violation {nets} {
+    return [expr {"VDD" in $nets || "VSS" in $nets}]
+}
+
+# The fewest decap cells of the least total width that cover a number of
+# sites, from the regular threshold voltage's decaps
+proc keepout_masters {sites site_width} {
+    set db [ord::get_db]
+    set choices {}
+    foreach name {DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
+        set master [$db findMaster ${name}_ASAP7_75t_R]
+        if {$master eq "NULL"} {
+            error "ECO keep-out: no master ${name}_ASAP7_75t_R"
+        }
+        lappend choices [list $master [expr {[$master getWidth] / $site_width}]]
+    }
+    set best {}
+    set best_width 1e9
+    foreach first $choices {
+        foreach second [concat [list {}] $choices] {
+            set picked [list [lindex $first 0]]
+            set width [lindex $first 1]
+            if {$second ne {}} {
+                lappend picked [lindex $second 0]
+                incr width [lindex $second 1]
+            }
+            if {$width >= $sites && ($width < $best_width
+                                     || ($width == $best_width && [llength $picked] < [llength $best]))} {
+                set best $picked
+                set best_width $width
+            }
+        }
+    }
+    if {$best eq {}} {
+        error "ECO keep-out: no two decaps cover $sites sites"
+    }
+    return $best
+}
+
 # Resizes, buffers and clock moves chosen by eco.tcl
 set resizes {}
 set buffers {}
 set clock_moves {}
+set splits {}
 set edit_file [open $build_dir/6_eco_edits.txt r]
 while {[gets $edit_file line] >= 0} {
     set fields [split [string trim $line] " "]
@@ -78,6 +119,12 @@ while {[gets $edit_file line] >= 0} {
         }
         clock {
             lappend clock_moves [lrange $fields 1 3]
+        }
+        split {
+            if {[llength $fields] < 7} {
+                error "eco_apply: split names no load: $line"
+            }
+            lappend splits [lrange $fields 1 end]
         }
         default {
             error "eco_apply: unparsed edit: $line"
@@ -99,7 +146,7 @@ if {[file exists $report_dir/5_route_fix_drc.rpt]} {
 } else {
     error "eco_apply: the route stage left violations and the route-fix stage wrote no report"
 }
-puts "ECO [llength $resizes] resizes, [llength $buffers] buffers, [llength $clock_moves] clock moves, [llength $violations] route violations"
+puts "ECO [llength $resizes] resizes, [llength $buffers] buffers, [llength $splits] splits, [llength $clock_moves] clock moves, [llength $violations] route violations"
 
 set changed_nets [dict create]
 proc mark_net {net} {
@@ -108,7 +155,7 @@ proc mark_net {net} {
     }
 }
 
-if {[llength $resizes] || [llength $buffers] || [llength $clock_moves] || [llength $violations]} {
+if {[llength $resizes] || [llength $buffers] || [llength $splits] || [llength $clock_moves] || [llength $violations]} {
     remove_fillers
 
     # Only the edited cells may move in legalization
@@ -162,8 +209,54 @@ if {[llength $resizes] || [llength $buffers] || [llength $clock_moves] || [lleng
         $buffer setPlacementStatus PLACED
         mark_net $net
         mark_net [$output getNet]
-        lappend buffered [list $inst $buffer [$output getNet] $net]
+        lappend buffered [list [$output getNet] [list $inst $buffer] $net [list $buffer]]
         puts "ECO buffer: [$buffer getName] $master on [$net getName], driven by $name through [[$output getNet] getName]"
+    }
+
+    # Each split resizes the driver and puts a buffer at the centroid of the
+    # loads that eco.tcl names, which it then drives on a net of its own
+    foreach edit $splits {
+        set load_names [lassign $edit name master buffer_master x y]
+        set inst [$block findInst $name]
+        if {$inst eq "NULL" || ![$inst swapMaster [$db findMaster $master]]} {
+            error "ECO split failed: $name to $master"
+        }
+        $inst setPlacementStatus PLACED
+        set load_pins {}
+        set load_iterms {}
+        set load_insts {}
+        set net ""
+        foreach load $load_names {
+            set pin [get_pins -quiet [string map {[ \\[ ] \\]} $load]]
+            if {[llength $pin] != 1} {
+                error "ECO split failed: no single pin $load"
+            }
+            set iterm [sta::sta_to_db_pin $pin]
+            if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+                error "ECO split failed: no connected pin $load"
+            }
+            if {$net eq ""} {
+                set net [$iterm getNet]
+            } elseif {[$iterm getNet] ne $net} {
+                error "ECO split failed: $load is not on [$net getName]"
+            }
+            lappend load_pins $pin
+            lappend load_iterms $iterm
+            lappend load_insts [$iterm getInst]
+        }
+        insert_buffer -buffer_cell [lindex [get_lib_cells */$buffer_master] 0] \
+            -load_pins $load_pins -location [list $x $y] \
+            -buffer_name eco_split_buffer -net_name eco_split_net
+        set new_net [[lindex $load_iterms 0] getNet]
+        set buffer [[$new_net getFirstOutput] getInst]
+        if {$new_net eq $net || [[$buffer getMaster] getName] ne $buffer_master} {
+            error "ECO split failed: the loads of [$net getName] did not get a $buffer_master"
+        }
+        $buffer setPlacementStatus PLACED
+        mark_net $net
+        mark_net $new_net
+        lappend buffered [list $net [list $buffer] $new_net [concat [list $buffer] $load_insts]]
+        puts "ECO split: $name to $master, [$buffer getName] $buffer_master at ($x, $y) um drives [llength $load_pins] loads of [$net getName] on [$new_net getName]"
     }
 
     set spread 0
@@ -186,7 +279,7 @@ if {[llength $resizes] || [llength $buffers] || [llength $clock_moves] || [lleng
                     foreach iterm [$inst getITerms] {
                         mark_net [$iterm getNet]
                     }
-                } elseif {[$inst getPlacementStatus] eq "LOCKED"} {
+                } elseif {[$inst getPlacementStatus] eq "LOCKED" && ![supply_violation $nets]} {
                     # The placer's own procedure takes names through the
                     # timer, which misses escaped ones, so the padding is set
                     # on the database instance
@@ -198,6 +291,101 @@ if {[llength $resizes] || [llength $buffers] || [llength $clock_moves] || [lleng
         }
     }
     puts "ECO cells spread beside the route violations: $spread"
+
+    # A violation with a supply net lies on a strap's via stack, and
+    # spreading the cells beside it only moved it: run19 had three after the
+    # route, one after the route-fix stage and one after the ECO's reroute,
+    # all on the VDD strap on M5 at x = 147.3 um, between y = 72.1 and
+    # 75.3 um, in rows whose cells left no room between the stack's M3 and
+    # M4 landings and their own pins. So no signal pin may sit under the
+    # stack there: each row within 3.5 um (the reroutes' largest move along
+    # the strap, 3.2 um) of a supply violation of the route or route-fix
+    # stage gets fixed decap cells over the violation's width and 0.25 um
+    # each side, and the cells under them are legalized away.
+    set supply_boxes {}
+    foreach report {5_route_drc.rpt 5_route_fix_drc.rpt} {
+        if {![file exists $report_dir/$report]} {
+            continue
+        }
+        foreach violation [read_drc_report $report_dir/$report] {
+            lassign $violation x1 y1 x2 y2 layer nets
+            if {[supply_violation $nets]} {
+                lappend supply_boxes [list [expr {$x1 - 0.25}] [expr {$y1 - 3.5}] [expr {$x2 + 0.25}] [expr {$y2 + 3.5}]]
+            }
+        }
+    }
+    set keepouts 0
+    set keepout_moved 0
+    set keepout_boxes {}
+    foreach box $supply_boxes {
+        lassign $box bx1 by1 bx2 by2
+        # The cells that reach into the box, taken once
+        set near {}
+        foreach inst [$block getInsts] {
+            set bbox [$inst getBBox]
+            if {[$bbox xMax] > ($bx1 - 2.0) * $dbu && [$bbox xMin] < ($bx2 + 2.0) * $dbu
+                && [$bbox yMax] > $by1 * $dbu && [$bbox yMin] < $by2 * $dbu} {
+                lappend near $inst
+            }
+        }
+        foreach row [$block getRows] {
+            set row_box [$row getBBox]
+            set row_y1 [expr {double([$row_box yMin]) / $dbu}]
+            set row_y2 [expr {double([$row_box yMax]) / $dbu}]
+            if {$row_y2 <= $by1 || $row_y1 >= $by2} {
+                continue
+            }
+            set site_width [[$row getSite] getWidth]
+            set sites [expr {int(ceil(($bx2 - $bx1) * $dbu / $site_width))}]
+            set masters [keepout_masters $sites $site_width]
+            set width 0
+            foreach master $masters {
+                incr width [$master getWidth]
+            }
+            set row_x [$row_box xMin]
+            set x [expr {$row_x + $site_width * int(floor((($bx1 + $bx2) / 2.0 * $dbu - $width / 2.0 - $row_x) / $site_width))}]
+            set x_end [expr {$x + $width}]
+            # A row already kept out by an earlier box is left as it is, and
+            # so is one with a fixed cell (a tap) in the way
+            set skip 0
+            foreach taken $keepout_boxes {
+                lassign $taken tx1 ty tx2
+                if {$ty == [$row_box yMin] && $tx2 > $x && $tx1 < $x_end} {
+                    set skip 1
+                }
+            }
+            set under {}
+            foreach inst $near {
+                set bbox [$inst getBBox]
+                if {[$bbox xMax] <= $x || [$bbox xMin] >= $x_end || [$bbox yMax] <= [$row_box yMin]
+                    || [$bbox yMin] >= [$row_box yMax] || [[$inst getMaster] getType] ne "CORE"} {
+                    continue
+                }
+                if {[$inst getPlacementStatus] in {FIRM COVER}} {
+                    puts "ECO keep-out: row [$row getName] left, [$inst getName] is fixed there"
+                    set skip 1
+                }
+                lappend under $inst
+            }
+            if {$skip} {
+                continue
+            }
+            foreach inst $under {
+                $inst setPlacementStatus PLACED
+                incr keepout_moved
+            }
+            lappend keepout_boxes [list $x [$row_box yMin] $x_end]
+            foreach master $masters {
+                set inst [odb::dbInst_create $block $master eco_keepout_$keepouts]
+                $inst setOrient [$row getOrient]
+                $inst setLocation $x [$row_box yMin]
+                $inst setPlacementStatus FIRM
+                incr x [$master getWidth]
+                incr keepouts
+            }
+        }
+    }
+    puts "ECO keep-out decaps under the supply violations: $keepouts, cells to move from under them: $keepout_moved"
 
     foreach move $clock_moves {
         lassign $move name term net_name
@@ -243,7 +431,9 @@ if {[llength $resizes] || [llength $buffers] || [llength $clock_moves] || [lleng
 
     # The route stage's guides serve every old net. A buffered net also gets
     # a box around its buffer, and the net into the buffer one around the
-    # driver and the buffer, on M1 to M3.
+    # driver and the buffer, on M1 to M3. A split's old net gets a box
+    # around the new buffer, and the buffer's net one around the buffer and
+    # its loads.
     set guide_file $build_dir/5_route.guide
     if {[llength $buffered]} {
         set channel [open $build_dir/5_route.guide]
@@ -251,8 +441,7 @@ if {[llength $resizes] || [llength $buffers] || [llength $clock_moves] || [lleng
         close $channel
         set margin [expr {round(1.0 * $dbu)}]
         foreach entry $buffered {
-            lassign $entry inst buffer input_net output_net
-            foreach {net cells} [list $input_net [list $inst $buffer] $output_net [list $buffer]] {
+            foreach {net cells} $entry {
                 set x1 1e12
                 set y1 1e12
                 set x2 -1e12
