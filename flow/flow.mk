@@ -59,7 +59,7 @@ $(eval $(call content_stamp,cts,$(FLOW_BUILD)/4_tree.odb flow/scripts/cts_repair
 $(eval $(call content_stamp,groute,$(FLOW_BUILD)/4_cts.odb flow/scripts/route_global.tcl $(FLOW_SCRIPTS) $(SDC_FILES)))
 $(eval $(call content_stamp,route,$(FLOW_BUILD)/5_global.odb flow/scripts/route_detail.tcl $(FLOW_SCRIPTS)))
 $(eval $(call content_stamp,routefix,$(FLOW_BUILD)/5_route.odb flow/scripts/route_fix.tcl $(FLOW_SCRIPTS)))
-$(eval $(call content_stamp,eco,$(FLOW_BUILD)/5_route_fixed.odb flow/scripts/eco.tcl flow/scripts/eco_apply.tcl $(FLOW_SCRIPTS) $(SDC_FILES)))
+$(eval $(call content_stamp,eco,$(FLOW_BUILD)/5_route.odb flow/scripts/eco.tcl flow/scripts/eco_apply.tcl flow/scripts/eco_fix.tcl $(FLOW_SCRIPTS) $(SDC_FILES)))
 $(eval $(call content_stamp,gds,$(FLOW_BUILD)/final.def))
 
 .PHONY: FORCE
@@ -161,7 +161,7 @@ $(FLOW_BUILD)/4_cts.odb: $(STAMPS)/cts.sha256
 
 .PHONY: groute route eco
 groute: $(FLOW_BUILD)/5_global.odb
-route: $(FLOW_BUILD)/5_route_fixed.odb
+route: $(FLOW_BUILD)/5_route.odb
 eco: $(FLOW_BUILD)/final.odb $(FLOW_BUILD)/6_eco_final.spef
 
 $(FLOW_BUILD)/5_global.odb: $(STAMPS)/groute.sha256
@@ -173,21 +173,26 @@ $(FLOW_BUILD)/5_route.odb: $(STAMPS)/route.sha256
 	$(ROUTE_ENV) $(call timed,5_route) $(OPENROAD) -no_init -exit -log $(LOGS)/5_route.log flow/scripts/route_detail.tcl
 
 # Violations that the router leaves are routed again with their neighbours'
-# nets, on the routed and filled database
+# nets, on the routed and filled database. Only the ECO=0 path below takes
+# this stage: with the ECO, its reroute routes the route's violations again
+# with its own edits, in one full-die pass of the router instead of two.
 $(FLOW_BUILD)/5_route_fixed.odb: $(STAMPS)/routefix.sha256
 	@mkdir -p $(LOGS)
 	$(ROUTE_ENV) $(call timed,5_route_fix) $(OPENROAD) -no_init -exit -log $(LOGS)/5_route_fix.log flow/scripts/route_fix.tcl
 
 # The last timing misses are repaired on the routed database by threshold
 # voltage swaps, which need no new wires. eco.tcl finds them and eco_apply.tcl
-# writes the final database, DEF and netlist from the routed one. ECO=0 takes
-# the routed database as it is.
+# writes the final database, DEF and netlist from the routed one, with its
+# physical edits and the route's violations rerouted; eco_fix.tcl then rips up and reroutes whatever
+# violations that reroute left, in place. ECO=0 takes the routed database as
+# it is.
 ECO ?= 1
 ifeq ($(ECO),1)
 $(FLOW_BUILD)/final.odb: $(STAMPS)/eco.sha256
 	@mkdir -p $(LOGS)
 	$(call timed,6_eco) $(OPENROAD) -no_init -exit -log $(LOGS)/6_eco.log flow/scripts/eco.tcl
 	$(ROUTE_ENV) $(call timed,6_eco_apply) $(OPENROAD) -no_init -exit -log $(LOGS)/6_eco_apply.log flow/scripts/eco_apply.tcl
+	$(ROUTE_ENV) $(call timed,6_eco_fix) $(OPENROAD) -no_init -exit -log $(LOGS)/6_eco_fix.log flow/scripts/eco_fix.tcl
 else
 $(FLOW_BUILD)/final.odb: $(FLOW_BUILD)/5_route_fixed.odb flow/scripts/final.tcl
 	@mkdir -p $(LOGS)

@@ -30,6 +30,7 @@ run17 detailed route -26.97   n/a      n/a       0        3   n/a     n/a       
 run18 global route   +45.24   0        +10.01    0        n/a n/a     n/a        d716132 from an empty folder, 4e1dc23
 run19 ECO (stopped)  -26.94   -0.227   +6.75     0        1   n/a     24,953     b984684 from an empty folder
 run19 ECO, timing    +28.3    0        +5.5      0        1   n/a     n/a        run19 to route fix, 26effb4 ECO
+run20 ECO (lost)     n/a      n/a      n/a       0        17  n/a     n/a        run19 to route fix, 235a9d8 ECO
 ===== ============== ======== ======== ========= ======== === ======= ========== ======================================
 
 run9's figures at global route are taken with placement parasitics, because
@@ -45,7 +46,9 @@ after the swaps); the DRC column counts the violation that the ECO's reroute
 left, and the area is the placed cell area that the ECO analysis reported.
 The second run19 row is sign-off's timing (slack, corners, parasitics and
 electrical only) on the final database of the ECO stages run again at
-26effb4; electrical failed on four slew pins.
+26effb4; electrical failed on four slew pins. run20's DRC column counts the
+violations that its ECO reroute left; its rip-up was stopped or cut off and
+its build folder was lost with the machine, so it has no timing figures.
 
 Records:
 
@@ -67,3 +70,4 @@ Records:
 - ``run16.rst``: the clock trunk rule corrected and run14's build rerun from the tree through sign-off, with the route-fix and views fixes
 - ``run17.rst``: repair margins, the repeatable tree repair, the loss between global and detailed route, stage times and memory, and run18, the second build from an empty folder compared stage by stage
 - ``run19.rst``: ``make signoff`` from an empty folder at b984684, equal to run17 at every stage through the route fix, stopped at the end of the ECO apply stage with one route violation left and the final database deleted after a crash in the final timing
+- ``run20.rst``: the ECO stages of 235a9d8 on run19's build: the slew split and the keep-out decaps over the VDD strap, whose reroute left 17 violations among the moved cells, and a rip-up that did not converge; lost with the machine

@@ -8,7 +8,9 @@ set report_dir $build_dir/reports
 file mkdir $report_dir
 
 source flow/scripts/libraries.tcl
-read_db $build_dir/5_route_fixed.odb
+# The routed database as the route stage left it: the ECO's reroute also
+# routes the route's last violations again (eco_apply.tcl)
+read_db $build_dir/5_route.odb
 source flow/scripts/settings.tcl
 set ::clock_tree_built 1
 read_constraints

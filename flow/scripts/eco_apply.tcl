@@ -7,7 +7,7 @@ set build_dir  $::env(FLOW_BUILD)
 set report_dir $build_dir/reports
 
 source flow/scripts/libraries.tcl
-read_db $build_dir/5_route_fixed.odb
+read_db $build_dir/5_route.odb
 source flow/scripts/settings.tcl
 
 set db    [ord::get_db]
@@ -133,19 +133,15 @@ while {[gets $edit_file line] >= 0} {
 }
 close $edit_file
 
-# The route-fix stage's last violations. Each stood where repair buffers
-# crowd a row of registers (run10: two spacing violations beside the lnk5
+# The route stage's last violations. Each stood where repair buffers crowd
+# a row of registers (run10: two spacing violations beside the lnk5
 # scoreboard's read registers, which two rounds of rerouting only moved), so
 # the cells within 0.5 um of each are spread by two sites a side, and the
-# nets of every cell within 1.5 um are routed again.
-# The route-fix stage writes no report when the route stage left nothing
-if {[file exists $report_dir/5_route_fix_drc.rpt]} {
-    set violations [read_drc_report $report_dir/5_route_fix_drc.rpt]
-} elseif {[llength [read_drc_report $report_dir/5_route_drc.rpt]] == 0} {
-    set violations {}
-} else {
-    error "eco_apply: the route stage left violations and the route-fix stage wrote no report"
-}
+# nets of every cell within 1.5 um are routed again. The ECO's reroute is
+# the route-fix stage of earlier builds: that stage ran the router's two
+# full-die iterations (about an hour at ten threads) for the same kind of
+# rip-up that this reroute does anyway.
+set violations [read_drc_report $report_dir/5_route_drc.rpt]
 puts "ECO [llength $resizes] resizes, [llength $buffers] buffers, [llength $splits] splits, [llength $clock_moves] clock moves, [llength $violations] route violations"
 
 set changed_nets [dict create]
@@ -157,6 +153,15 @@ proc mark_net {net} {
 
 if {[llength $resizes] || [llength $buffers] || [llength $splits] || [llength $clock_moves] || [llength $violations]} {
     remove_fillers
+
+    # The global router follows the edits from here: every net whose cells
+    # move, change master or gain a buffer is routed again globally below,
+    # around the wires that stay. In run20 the cells legalized from under the
+    # keep-out decaps (up to 10.3 um) kept the route stage's guides at their
+    # old places, and the reroute took 112 minutes and left 17 violations
+    # among them.
+    read_guides $build_dir/5_route.guide
+    global_route -start_incremental -allow_congestion
 
     # Only the edited cells may move in legalization
     set locked {}
@@ -179,9 +184,8 @@ if {[llength $resizes] || [llength $buffers] || [llength $splits] || [llength $c
     }
 
     # Each buffer is placed on its driver and takes over the driver's net,
-    # so the net keeps its name, loads and guides. The new net from the
-    # driver to the buffer gets a guide of its own below.
-    set buffered {}
+    # so the net keeps its name and loads; the incremental global route
+    # gives the new net from the driver to the buffer its guide.
     foreach edit $buffers {
         lassign $edit name master
         set inst [$block findInst $name]
@@ -209,7 +213,6 @@ if {[llength $resizes] || [llength $buffers] || [llength $splits] || [llength $c
         $buffer setPlacementStatus PLACED
         mark_net $net
         mark_net [$output getNet]
-        lappend buffered [list [$output getNet] [list $inst $buffer] $net [list $buffer]]
         puts "ECO buffer: [$buffer getName] $master on [$net getName], driven by $name through [[$output getNet] getName]"
     }
 
@@ -255,7 +258,6 @@ if {[llength $resizes] || [llength $buffers] || [llength $splits] || [llength $c
         $buffer setPlacementStatus PLACED
         mark_net $net
         mark_net $new_net
-        lappend buffered [list $net [list $buffer] $new_net [concat [list $buffer] $load_insts]]
         puts "ECO split: $name to $master, [$buffer getName] $buffer_master at ($x, $y) um drives [llength $load_pins] loads of [$net getName] on [$new_net getName]"
     }
 
@@ -299,19 +301,14 @@ if {[llength $resizes] || [llength $buffers] || [llength $splits] || [llength $c
     # 75.3 um, in rows whose cells left no room between the stack's M3 and
     # M4 landings and their own pins. So no signal pin may sit under the
     # stack there: each row within 3.5 um (the reroutes' largest move along
-    # the strap, 3.2 um) of a supply violation of the route or route-fix
-    # stage gets fixed decap cells over the violation's width and 0.25 um
-    # each side, and the cells under them are legalized away.
+    # the strap, 3.2 um) of a supply violation of the route stage gets
+    # fixed decap cells over the violation's width and 0.25 um each side,
+    # and the cells under them are legalized away.
     set supply_boxes {}
-    foreach report {5_route_drc.rpt 5_route_fix_drc.rpt} {
-        if {![file exists $report_dir/$report]} {
-            continue
-        }
-        foreach violation [read_drc_report $report_dir/$report] {
-            lassign $violation x1 y1 x2 y2 layer nets
-            if {[supply_violation $nets]} {
-                lappend supply_boxes [list [expr {$x1 - 0.25}] [expr {$y1 - 3.5}] [expr {$x2 + 0.25}] [expr {$y2 + 3.5}]]
-            }
+    foreach violation $violations {
+        lassign $violation x1 y1 x2 y2 layer nets
+        if {[supply_violation $nets]} {
+            lappend supply_boxes [list [expr {$x1 - 0.25}] [expr {$y1 - 3.5}] [expr {$x2 + 0.25}] [expr {$y2 + 3.5}]]
         }
     }
     set keepouts 0
@@ -429,56 +426,44 @@ if {[llength $resizes] || [llength $buffers] || [llength $splits] || [llength $c
     }
     puts "ECO nets routed again: [dict size $changed_nets]"
 
-    # The route stage's guides serve every old net. A buffered net also gets
-    # a box around its buffer, and the net into the buffer one around the
-    # driver and the buffer, on M1 to M3. A split's old net gets a box
-    # around the new buffer, and the buffer's net one around the buffer and
-    # its loads.
-    set guide_file $build_dir/5_route.guide
-    if {[llength $buffered]} {
-        set channel [open $build_dir/5_route.guide]
-        set guides [read $channel]
-        close $channel
-        set margin [expr {round(1.0 * $dbu)}]
-        foreach entry $buffered {
-            foreach {net cells} $entry {
-                set x1 1e12
-                set y1 1e12
-                set x2 -1e12
-                set y2 -1e12
-                foreach cell $cells {
-                    set box [$cell getBBox]
-                    set x1 [expr {min($x1, [$box xMin] - $margin)}]
-                    set y1 [expr {min($y1, [$box yMin] - $margin)}]
-                    set x2 [expr {max($x2, [$box xMax] + $margin)}]
-                    set y2 [expr {max($y2, [$box yMax] + $margin)}]
-                }
-                set boxes ""
-                foreach layer {M1 M2 M3} {
-                    append boxes [format "%d %d %d %d %s\n" $x1 $y1 $x2 $y2 $layer]
-                }
-                set head "\n[$net getName]\n(\n"
-                set position [string first $head $guides]
-                if {$position >= 0} {
-                    set position [expr {$position + [string length $head]}]
-                    set guides "[string range $guides 0 [expr {$position - 1}]]$boxes[string range $guides $position end]"
-                } else {
-                    append guides "[$net getName]\n(\n$boxes)\n"
-                }
+    # New guides for the nets that the edits touched, the route stage's for
+    # the rest; written out for eco_fix.tcl
+    global_route -end_incremental -allow_congestion
+    write_guides $build_dir/6_eco.guide
+
+    # When the router stops on a pin without an access point (DRT-1231),
+    # every signal net on that pin's cell loses its wire too, and the route
+    # is run again
+    set_thread_count 10
+    set attempts 0
+    while {1} {
+        utl::teeStringBegin
+        set failed [catch {
+            detailed_route \
+                -output_drc $report_dir/6_eco_drc.rpt \
+                -droute_end_iter 25 \
+                -verbose 1
+        } message]
+        set output [utl::teeStringEnd]
+        if {!$failed} {
+            break
+        }
+        incr attempts
+        if {$attempts > 3 || ![regexp {DRT-1231\] Pin (\S+)/(\S+) does not have access point} $output -> name pin]} {
+            error "eco_apply: $message"
+        }
+        set inst [$block findInst $name]
+        if {$inst eq "NULL"} {
+            error "eco_apply: no cell $name for DRT-1231"
+        }
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
             }
         }
-        set guide_file $build_dir/6_eco.guide
-        set channel [open $guide_file w]
-        puts -nonewline $channel $guides
-        close $channel
+        puts "ECO no access point on $name/$pin, its nets routed again too"
     }
-
-    set_thread_count 10
-    read_guides $guide_file
-    detailed_route \
-        -output_drc $report_dir/6_eco_drc.rpt \
-        -droute_end_iter 25 \
-        -verbose 1
     puts "ECO route violations left: [llength [read_drc_report $report_dir/6_eco_drc.rpt]]"
 
     # Fill as the route stage does
