@@ -204,8 +204,8 @@ ngspice with OSDI and the ASAP7 PDK's SPICE models and cell netlists
 (`/opt/pdk/asap7`, or `ASAP7_PDK`).
 
 Detailed routing peaks at about 41 GB of memory at its ten threads
-(run19), and so do the route-fix stage and the ECO's reroute; two of them
-cannot run side by side on a 48 GB machine, swap or not.
+(run19), and so does the ECO's reroute; two of them cannot run side by side
+on a 48 GB machine, swap or not.
 
 ## Use
 
@@ -215,7 +215,7 @@ cannot run side by side on a 48 GB machine, swap or not.
 | `make bench` | builds the testbench with Verilator and runs every test |
 | `make model` | runs the Murphi models (outside CI) |
 | `make synth`, `make floorplan`, `make global`, `make place` | synthesis, floorplan with scan swap, global placement with scan stitch, detailed placement |
-| `make cts`, `make groute`, `make route`, `make eco` | clock tree and its repair, global route and repair, detailed route and fill with the route-fix stage, and the ECO on the routed database: threshold-voltage swaps for setup, hold and slew, then driver resizes, clock pin moves and cell spreading with a reroute of the changed nets, and the final extraction |
+| `make cts`, `make groute`, `make route`, `make eco` | clock tree and its repair, global route and repair, detailed route and fill, and the ECO on the routed database: threshold-voltage swaps for setup, hold and slew, then driver resizes and splits, clock pin moves, cell spreading and keep-out decaps by the route's supply violations, with an incremental global route and a reroute of the changed nets and of the route's violations, a rip-up of any violation left, and the final extraction |
 | `make gds`, `make views` | the GDS by KLayout, and the views: abstract, timing models and SPEF one corner a session, each corner's models checked at a top against the block, and one self-contained SDC per mode written by OpenSTA and read back on the delivered netlist |
 | `make clock-report CLOCK_RUN=<run>` | the clock report of the final database at both corners, written to `doc/clock_report.rst` |
 | `make place-report`, `make route-report` | pictures of the placement and of the routed block |
