@@ -154,15 +154,6 @@ proc mark_net {net} {
 if {[llength $resizes] || [llength $buffers] || [llength $splits] || [llength $clock_moves] || [llength $violations]} {
     remove_fillers
 
-    # The global router follows the edits from here: every net whose cells
-    # move, change master or gain a buffer is routed again globally below,
-    # around the wires that stay. In run20 the cells legalized from under the
-    # keep-out decaps (up to 10.3 um) kept the route stage's guides at their
-    # old places, and the reroute took 112 minutes and left 17 violations
-    # among them.
-    read_guides $build_dir/5_route.guide
-    global_route -start_incremental -allow_congestion
-
     # Only the edited cells may move in legalization
     set locked {}
     set before [dict create]
@@ -184,8 +175,8 @@ if {[llength $resizes] || [llength $buffers] || [llength $splits] || [llength $c
     }
 
     # Each buffer is placed on its driver and takes over the driver's net,
-    # so the net keeps its name and loads; the incremental global route
-    # gives the new net from the driver to the buffer its guide.
+    # so the net keeps its name and loads; the new net from the driver to
+    # the buffer gets its guide below.
     foreach edit $buffers {
         lassign $edit name master
         set inst [$block findInst $name]
@@ -426,10 +417,66 @@ if {[llength $resizes] || [llength $buffers] || [llength $splits] || [llength $c
     }
     puts "ECO nets routed again: [dict size $changed_nets]"
 
-    # New guides for the nets that the edits touched, the route stage's for
-    # the rest; written out for eco_fix.tcl
-    global_route -end_incremental -allow_congestion
-    write_guides $build_dir/6_eco.guide
+    # Guides: the route stage's for every net, and for each net routed
+    # again a box around its pins and 1 um more on M1 to M4, so that moved
+    # and new cells are inside their nets' guides. In run20 the cells
+    # legalized from under the keep-out decaps (up to 10.3 um) had only the
+    # route stage's guides at their old places, and the reroute took 112
+    # minutes and left 17 violations among them. run21 took the guides of an
+    # incremental global route instead (global_route -start_incremental and
+    # -end_incremental): in a session that reads a routed database it counts
+    # every wire as a blockage, so it saw the region full and sent nets round
+    # the scoreboards (a 12 um net to 236 um, a clock leaf net from 24 to
+    # 170 um), which broke hold by 29 ps and the scan enable's slew. A box
+    # bounds each net to its pins.
+    set channel [open $build_dir/5_route.guide]
+    set guides [read $channel]
+    close $channel
+    set margin [expr {round(1.0 * $dbu)}]
+    set boxed 0
+    dict for {name net} $changed_nets {
+        # A net with one pin (an unread output) has no guide, and a box
+        # for it stops the router (DRT-0222)
+        if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} {
+            continue
+        }
+        set x1 1e12
+        set y1 1e12
+        set x2 -1e12
+        set y2 -1e12
+        foreach iterm [$net getITerms] {
+            set box [$iterm getBBox]
+            set x1 [expr {min($x1, [$box xMin] - $margin)}]
+            set y1 [expr {min($y1, [$box yMin] - $margin)}]
+            set x2 [expr {max($x2, [$box xMax] + $margin)}]
+            set y2 [expr {max($y2, [$box yMax] + $margin)}]
+        }
+        foreach bterm [$net getBTerms] {
+            set box [$bterm getBBox]
+            set x1 [expr {min($x1, [$box xMin] - $margin)}]
+            set y1 [expr {min($y1, [$box yMin] - $margin)}]
+            set x2 [expr {max($x2, [$box xMax] + $margin)}]
+            set y2 [expr {max($y2, [$box yMax] + $margin)}]
+        }
+        set boxes ""
+        foreach layer {M1 M2 M3 M4} {
+            append boxes [format "%d %d %d %d %s\n" $x1 $y1 $x2 $y2 $layer]
+        }
+        set head "\n[$net getName]\n(\n"
+        set position [string first $head $guides]
+        if {$position >= 0} {
+            set position [expr {$position + [string length $head]}]
+            set guides "[string range $guides 0 [expr {$position - 1}]]$boxes[string range $guides $position end]"
+        } else {
+            append guides "[$net getName]\n(\n$boxes)\n"
+        }
+        incr boxed
+    }
+    set channel [open $build_dir/6_eco.guide w]
+    puts -nonewline $channel $guides
+    close $channel
+    puts "ECO guides: the route stage's, with boxes for $boxed nets routed again"
+    read_guides $build_dir/6_eco.guide
 
     # When the router stops on a pin without an access point (DRT-1231),
     # every signal net on that pin's cell loses its wire too, and the route

@@ -129,8 +129,8 @@ puts "ECO FIX [dict size $reroute] nets routed again"
 # net on that pin's cell loses its wire too, and the route is run again.
 if {[dict size $reroute]} {
     remove_fillers
-    # eco_apply.tcl writes the guides after its incremental global route,
-    # the route stage's for the nets that its edits left alone
+    # eco_apply.tcl writes the guides that its reroute took: the route
+    # stage's, with a box round the pins of each net that it routed again
     set guide_file $build_dir/6_eco.guide
     if {![file exists $guide_file]} {
         error "eco_fix: no guides $guide_file from the ECO's reroute"
