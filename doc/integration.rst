@@ -8,9 +8,9 @@ at its southwest corner, one clock and reset from each link's baseband on its ea
 edge, and the host streams on its north edge. It forwards its own 400 MHz register
 clock to the AXI4-Lite master on its west edge. Port behaviour is given in
 Interface, and the floorplan behind the pins in Physical Design. Figures of the
-final routed database name the run that made them. The database of release 1.2
-is run16's. Figures marked run11 or run12 were taken on the layout of releases
-1.0 and 1.1 and were not measured again on run16.
+final routed database name the run that made them. The database of release 1.3
+is run21's. Figures marked run11 or run12 were taken on the layout of releases
+1.0 and 1.1 and were not measured again on run16 or run21.
 
 1 Pins
 ======
@@ -72,14 +72,14 @@ so their delays only shift the link ports' budgets.
 =========== ============================================= ==========================
 Clock       Insertion delay, mean and latest (ps)         Skew over its sinks (ps)
 =========== ============================================= ==========================
-core_clk    SS 296.6 and 316.3; FF 206.3 and 223.1        SS 48.1; FF 33.7
-ctl_clk     SS 323.9 and 336.4; FF 193.2 and 204.2        SS 18.3; FF 17.0
-lnk6_clk    SS 143.2 and 151.5; FF 89.5 and 98.4          SS 16.3; FF 17.6
-lnk5_clk    SS 149.4 and 159.7; FF 92.9 and 103.8         SS 18.3; FF 20.0
-lnk2_clk    SS 148.2 and 163.0; FF 94.0 and 110.7         SS 25.5; FF 25.8
+core_clk    SS 298.9 and 326.3; FF 208.5 and 231.0        SS 56.9; FF 40.6
+ctl_clk     SS 336.1 and 348.2; FF 199.2 and 210.1        SS 19.2; FF 18.1
+lnk6_clk    SS 143.9 and 152.1; FF 90.6 and 99.2          SS 17.3; FF 18.3
+lnk5_clk    SS 148.1 and 154.7; FF 91.9 and 98.6          SS 13.3; FF 14.3
+lnk2_clk    SS 148.4 and 160.9; FF 94.0 and 107.1         SS 23.0; FF 22.2
 =========== ============================================= ==========================
 
-The figures are those of run16 (the release 1.2 database), from
+The figures are those of run21 (the release 1.3 database), from
 ``scripts/clock_report.sh`` with the final database's extracted parasitics:
 rise arrival at each sink's clock pin, core_clk over its 15,128 flops and
 eight SRAMs, ctl_clk from the core_clk pin through the divider.
@@ -107,7 +107,7 @@ starting with the second edge after the core reset synchronizer releases. It has
 the test mux passes core_clk, so ctl_clk_out then runs at the core_clk test rate.
 
 The figures of the forwarded clock on the final database are given below, from
-the views stage of run16 (release 1.2), which loads one corner at a time.
+the views stage of run21 (release 1.3), which loads one corner at a time.
 They are rising edges with the sign-off's 5% derates, counted from the core_clk
 edge at its pin. The ctl_clk flops are the 613 registers of ctl_clk, and a
 negative lead means that they are clocked before the ctl_clk_out pin.
@@ -115,8 +115,8 @@ negative lead means that they are clocked before the ctl_clk_out pin.
 =================================================== ============ ============
 Figure                                              SS           FF
 =================================================== ============ ============
-Delay from the core_clk pin to the ctl_clk_out pin  328.5-376.9  202.6-232.9
-Lead of the ctl_clk flops on the ctl_clk_out pin    10.3-116.2   7.7-78.4
+Delay from the core_clk pin to the ctl_clk_out pin  340.1-389.3  208.4-239.2
+Lead of the ctl_clk flops on the ctl_clk_out pin    10.1-118.1   7.7-80.0
 =================================================== ============ ============
 
 A timing session with both corners loaded mixes them in the generated clock on
@@ -281,11 +281,11 @@ chains are hooked up as given below.
 ========== ========== ============================= ====================================
 Chains     Clock      Ports                         Flops per chain
 ========== ========== ============================= ====================================
-0          ctl_clk    scan_in[0], scan_out[0]       611 (run16)
-1 to 16    core_clk   scan_in[16:1], scan_out[16:1] 941 each, 927 in chain 16 (run16)
-17         lnk6_clk   scan_in[17], scan_out[17]     951 (run16)
-18         lnk5_clk   scan_in[18], scan_out[18]     951 (run16)
-19         lnk2_clk   scan_in[19], scan_out[19]     951 (run16)
+0          ctl_clk    scan_in[0], scan_out[0]       611 (run21)
+1 to 16    core_clk   scan_in[16:1], scan_out[16:1] 941 each, 927 in chain 16 (run21)
+17         lnk6_clk   scan_in[17], scan_out[17]     951 (run21)
+18         lnk5_clk   scan_in[18], scan_out[18]     951 (run21)
+19         lnk2_clk   scan_in[19], scan_out[19]     951 (run21)
 ========== ========== ============================= ====================================
 
 Every chain holds at most 1,000 flops. Each chain passes through the QN output of
@@ -374,15 +374,15 @@ uncertainty, and with ctl_clk divided by one as the models take it. A port whose
 slack at the top is better than on the block by more than 1 ps fails the build, as
 does a port that one side times and the other does not. The forwarded clock's
 arrival at the ``ctl_clk_out`` pin must also agree within 1 ps. The results on
-run16's database (release 1.2) are given below.
+run21's database (release 1.3) are given below.
 
 ====== ===== ==============================================================================
 Corner Pins  Result
 ====== ===== ==============================================================================
 SS     957   1,642 port checks, slack at the top within 0.00 ps of the block's for setup
-             and hold; ctl_clk_out at 358.93 ps at the top and 358.90 ps on the block
+             and hold; ctl_clk_out at 370.72 ps at the top and 370.70 ps on the block
 FF     957   1,642 port checks, within 0.00 ps for setup and hold; ctl_clk_out at
-             221.84 ps at the top and 221.80 ps on the block
+             227.79 ps at the top and 227.80 ps on the block
 ====== ===== ==============================================================================
 
 The release 1.0 models, written from the SDC with its drivers, fail this check.
@@ -409,12 +409,12 @@ below.
 ====== ================================================================
 Mode   Read-back result
 ====== ================================================================
-func   80,570 endpoints compared, no warning; worst setup +0.93 ps, hold +3.08 ps (run16)
-shift  17,856 endpoints compared, no warning; worst setup +1,953.89 ps, hold +5.71 ps (run16)
+func   80,570 endpoints compared, no warning; worst setup +28.78 ps, hold +5.11 ps (run21)
+shift  17,856 endpoints compared, no warning; worst setup +1,950.75 ps, hold +8.96 ps (run21)
 ====== ================================================================
 
-The views were read back on run16's database: OpenROAD read the LEF abstract
+The views were read back on run21's database: OpenROAD read the LEF abstract
 (one master of 242.244 x 186.570 um with 959 pins, 957 of them signals) with each
 corner's two Liberty views, as above, and KLayout read the GDS (top cell
-pewaukee_rtwt, 224 cells, 242.244 x 186.570 um; run12's had 226). The 982 pins once counted in each
+pewaukee_rtwt, 228 cells, 242.244 x 186.570 um; run16's had 224 and run12's 226). The 982 pins once counted in each
 Liberty view are its 959 bit pins and 23 bus declarations.
