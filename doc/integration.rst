@@ -210,9 +210,18 @@ test_mode is a constant in each mode and carries no budget. Every input is assum
 to be driven by ``BUFx2_ASAP7_75t_L`` and every output to drive 5 fF. A larger load
 or a weaker driver in the SoC must be buffered outside the block. Both modes are
 timed with 5% late and early derates on cells and nets, at SS for setup and at SS
-and FF for hold. The worst slack of the final database is +0.9 ps of setup
-(func, SS) and +3.2 ps of hold (func, FF) in the sign-off of run16; in shift
-the worst setup slack is +2,010 ps (SS) and the worst hold slack +3.8 ps (FF).
+and FF for hold. The worst slack of the final database is +28.8 ps of setup
+(func, SS) and +4.5 ps of hold (func and shift, FF) in the sign-off of run21;
+in shift the worst setup slack is +2,007 ps (SS). The worst hold path runs
+from ``desc_tdata[0]`` into ``u_desc_ingress.skid[0]``. Its input delay
+counts from the register at the mean clock arrival, and which register that
+is depends on the session that picks it: the sign-off, one corner at a time,
+takes ``u_trunc_unit_lnk2.fit_base[16]`` (177.6 ps at FF), the flow's timing
+of the final database with both corners loaded
+``u_desc_ingress.sched_write[64]`` (180.2 ps at FF, where that path reads
++7.1 ps), and the committed func SDC names
+``u_retry_mgr.next_entry[35][6]``; its read-back gives +5.11 ps of worst
+hold (section 8.2). These are run21's figures.
 
 5 Power
 =======
@@ -236,9 +245,10 @@ block has the whole 14 mV. Where the SoC grid above the pins has a drop, the two
 add, and the SoC grid may take only 14 mV less the block's own drop. The block grid
 was designed for 7 mV, half of the limit, as derived in Physical Design, section
 4.2. The block's own drop on the final database is 6.11 mV (0.87%) on VDD and
-6.44 mV (0.92%) on VSS, static, from ideal supplies at the 11 M9 pin shapes of
-each rail, in the sign-off of run16; both worst points lie at the lnk6
-schedule table SRAM.
+7.00 mV (1.00%) on VSS, static, from ideal supplies at the 11 M9 pin shapes of
+each rail, in the sign-off of run21; the worst VDD point lies at the lnk6
+schedule table SRAM and the worst VSS point at the clock buffer
+``clkbuf_6_59__f_clk_core_shared`` (97.2, 172.8 um).
 
 5.3 SRAM power assumptions
 --------------------------
@@ -250,9 +260,9 @@ derated by 10% early and late in both SDCs. Every timing figure at SS or FF that
 passes through an SRAM, and every power figure that includes one, is therefore an
 estimate. The power grid was sized for 200 mW in all (286 mA per rail), from run1's
 vectorless estimate, and the SRAMs take 16 mW of it. The block's power with the
-workload's activity on the final database is 62.0 mW at TT in the sign-off of run16
-(func mode, the bench's workload). On run12's layout the SRAMs took 32.1 mW of
-the same total, clock networks 12.8 mW and leakage 1.3 mW.
+workload's activity on the final database is 62.05 mW at TT in the sign-off of
+run21 (func mode, the bench's workload), of which the SRAMs take 32.1 mW, clock
+networks 12.9 mW and leakage 1.3 mW.
 
 6 Outline and keep-outs
 =======================

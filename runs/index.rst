@@ -31,6 +31,7 @@ run18 global route   +45.24   0        +10.01    0        n/a n/a     n/a       
 run19 ECO (stopped)  -26.94   -0.227   +6.75     0        1   n/a     24,953     b984684 from an empty folder
 run19 ECO, timing    +28.3    0        +5.5      0        1   n/a     n/a        run19 to route fix, 26effb4 ECO
 run20 ECO (lost)     n/a      n/a      n/a       0        17  n/a     n/a        run19 to route fix, 235a9d8 ECO
+run21 full sign-off  +28.8    0        +4.5      0        0   136,401 24,954     235a9d8 from an empty folder, 4b8d7cd ECO
 ===== ============== ======== ======== ========= ======== === ======= ========== ======================================
 
 run9's figures at global route are taken with placement parasitics, because
@@ -49,6 +50,9 @@ electrical only) on the final database of the ECO stages run again at
 26effb4; electrical failed on four slew pins. run20's DRC column counts the
 violations that its ECO reroute left; its rip-up was stopped or cut off and
 its build folder was lost with the machine, so it has no timing figures.
+run21's figures are sign-off's (``signoff run --record``); its cell count is
+the floorplan check's, without fill and decaps, and its area the flow's
+placed cell area.
 
 Records:
 
@@ -71,3 +75,4 @@ Records:
 - ``run17.rst``: repair margins, the repeatable tree repair, the loss between global and detailed route, stage times and memory, and run18, the second build from an empty folder compared stage by stage
 - ``run19.rst``: ``make signoff`` from an empty folder at b984684, equal to run17 at every stage through the route fix, stopped at the end of the ECO apply stage with one route violation left and the final database deleted after a crash in the final timing
 - ``run20.rst``: the ECO stages of 235a9d8 on run19's build: the slew split and the keep-out decaps over the VDD strap, whose reroute left 17 violations among the moved cells, and a rip-up that did not converge; lost with the machine
+- ``run21.rst``: release 1.3 from an empty folder on a new machine, equal to run17 and run19 through the detailed route; the ECO with keep-out decaps and boxed guides after an incremental-global-route attempt that detoured nets; the record and release runs

@@ -11,11 +11,12 @@ with eight SRAMs and four regional clock gates.
 
 ![Routed block of run21 (release 1.3), cells coloured by unit: the three link zones in the east column beside the scoreboard SRAMs](runs/run21_zones.png)
 
-The block is **signed off** at release 1.3: `signoff run --release` printed
-RELEASE_VERDICT on the final database of run21 (runs/run21.rst), built on a
-new machine from an empty build folder. Every design check passes in both
+The block is **signed off** by `signoff run --record`, which printed SIGNOFF
+PASS on the final database of run21 (runs/run21.rst), built on a new machine
+from an empty build folder; the release run, `signoff run --release`, was
+running on the same database when this was written. Every design check passes in both
 modes at SS, TT and FF: setup +28.8 ps, hold +4.5 ps, no pin over a slew or
-capacitance limit, DRC, LVS, routing, IR drop (IR_WORST) and power, and the
+capacitance limit, DRC, LVS, routing, IR drop (1.00%) and power, and the
 committed hand-off views equal the views just built. The project's clock
 report, scan shift and reset simulation pass; its floorplan check fails on
 the final database's utilization (56.4% against 54% +/- 2). The open items,
@@ -57,7 +58,7 @@ Each figure names the run that made it. Runs are described in `runs/`.
 | Skew within core_clk | 80 ps | 56.9 ps at SS, 40.6 ps at FF, extracted | run21, 4b8d7cd | met |
 | Flops behind regional gates | 85% | 97.5% (14,747 of 15,128), extracted final database | run21, 4b8d7cd | met |
 | Scan chains | 20, at most 1,000 flops, one clock each | 20 chains, 611 to 951 flops, 18,506 in all; shift simulation passes on the final database | run21, 4b8d7cd | met |
-| Static IR drop | 2% per rail | IR_ROW, static, ideal supplies at the M9 pins | run21, 4b8d7cd | met |
+| Static IR drop | 2% per rail | VDD 0.87% (6.11 mV), VSS 1.00% (7.00 mV), static, ideal supplies at the M9 pins | run21, 4b8d7cd | met |
 | SLVT share | at most 35% | 10.3% of 136,401 cells on the final database | run21 floorplan check | met |
 | Routing layers | M1 to M7 signals, M8 and M9 supplies | sign-off routing passes | run21, 4b8d7cd | met |
 | BlockAck interval | at most 4.0 core cycles | 3.571 | `+test=workload`, fb8bad3 | met |
@@ -66,13 +67,13 @@ Each figure names the run that made it. Runs are described in `runs/`.
 | Cut command latency | Interface 4.4: the command rises on lnkN_cut_valid at the third lnkN_clk edge after the sixth core_clk edge after its MPDU event | `trunc/latency` checks 39 events on each link at every phase the bench clocks allow, and all rise exactly there (7, 5 and 4 link cycles on lnk6, lnk5, lnk2); a scratch mutant with one more core cycle fails it on lnk6 and one with one more link cycle on every link | bench, b1bf559 | met |
 | Cut latency from an SP start change | Interface 4.5: the command enters the crossing queue at C3 = S + 3, where the SP start register loads at S = W + 66 + n, and rises on lnkN_cut_valid at K3 | `trunc/sp_latency` checks 36 changes on each link (descriptor writes, TSF loads and SP ends, with the shared region clocked and gated, at all five phases of the queue write against each link clock); every command rises exactly at K3, 70 to 131 core_clk edges after its event; scratch mutants that delay the SP start by one core cycle fail it on lnk6, lnk5 and lnk2 alone and on all three | bench, d0bdc0a | met |
 | Four-state reset simulation | no control output unknown after reset | passes: none unknown in 400 cycles | `scripts/xcheck.sh` on run10's synthesized netlist, RTL of 632bc3e | met |
-| Testbench | every run passes | 12 of 12 runs pass with assertions on in every run, and the extra bench's two runs (`gate_idle`, `mark_carry`); the sign-off's bench check passes 18 of 18 items and its gate-level runs 24 of 24 | run16, 1c1df4c | met |
-| Mutants | 26 of 30 over all modules, 14 of 20 in control logic | 30 of 30 and 19 of 20 with the extra bench, 29 of 30 and 18 of 20 by the design's own bench; survivor 92 is redundant after any reset (review table) | run16, 1c1df4c | met |
-| Coverage | 90% of lines and branches | 99.4% of lines and 98.8% of branches by the design's own bench | run16, 1c1df4c | met |
-| Timing views | each view read at a top | both corners' models at a top with one instance within 0.00 ps of the block at 1,642 port checks; ctl_clk_out at 358.9 ps (SS) and 221.8 ps (FF) | run16, 1c1df4c | met |
+| Testbench | every run passes | 12 of 12 runs pass with assertions on in every run, and the extra bench's two runs (`gate_idle`, `mark_carry`); the sign-off's bench check passes 18 of 18 items and its gate-level runs 24 of 24 | run21, 4b8d7cd | met |
+| Mutants | 26 of 30 over all modules, 14 of 20 in control logic | 30 of 30 and 19 of 20 with the extra bench, 29 of 30 and 18 of 20 by the design's own bench; survivor 92 is redundant after any reset (review table) | run21, 4b8d7cd | met |
+| Coverage | 90% of lines and branches | 99.4% of lines and 98.8% of branches by the design's own bench | run21, 4b8d7cd | met |
+| Timing views | each view read at a top | both corners' models at a top with one instance within 0.00 ps of the block at 1,642 port checks; ctl_clk_out at 370.7 ps (SS) and 227.8 ps (FF); committed under `views/` and equal to the views just built (sign-off's rebuilt check, 7 of 7) | run21, 4b8d7cd | met |
 | Models | each under five minutes | message model 58 s, pipeline model 118 s, model of the implemented arbiter 50 s, at four threads | 93b79dc | met |
-| Full sign-off | SIGNOFF PASS | `make signoff`, `signoff run --record` and `signoff run --release`: SIGNOFF PASS, and every project script passes | run16, 1c1df4c flow, 46250d6 | met |
-| Rebuild | `make signoff` from a clean checkout | run16 continues run14's build, begun in an empty folder at 1350209, from the clock tree on, each stage redone when its inputs' content changed; `make signoff` at 46250d6 then found every stage up to date and printed SIGNOFF PASS (28 passed) with every project script passing. run14 itself had diverged from run12 at the repair after the clock tree, cause unknown | run14, run16, 46250d6 | met |
+| Full sign-off | SIGNOFF PASS | `signoff run --record`: SIGNOFF PASS, 28 passed (`runs/run21_record.txt`); `signoff run --release`: running when this was written; the clock report, scan shift and reset simulation pass, and the floorplan check fails on the final database's utilization | run21, b2d1503 | signed off; the floorplan check is open |
+| Rebuild | `make signoff` from a clean checkout | `make` from an empty folder on a new machine: synthesis to the detailed route at 235a9d8, the ECO, GDS and views at 4b8d7cd, whose earlier stages have the same inputs by content; three builds from empty folders (run17, run19, run21) are equal at every stage through the detailed route. The stages add up to 3 h 15 min and a sign-off run to 41 min more. `make signoff` as one command from an empty folder was not run | run17, run19, run21 | partly met (release section) |
 
 The cell count is about 2.5 times the plan's estimate because every held register
 bit carries its own load multiplexer on ASAP7 (see runs/run1.rst). MPDU_WINDOW is
@@ -80,8 +81,7 @@ bit carries its own load multiplexer on ASAP7 (see runs/run1.rst). MPDU_WINDOW i
 
 ## Release 1.3
 
-Release 1.3 is the commit that this section first appeared in, tagged
-`release-1.3` (its hash is given below the table of open items). Its layout
+Release 1.3 is not cut yet: it waits for the release run. Its layout
 is run21's (runs/run21.rst), built on a new machine from an empty build
 folder: `make` ran from synthesis to the detailed route in a clean checkout
 of 235a9d8, and the ECO, GDS and views at 4b8d7cd, whose stages up to the
@@ -117,20 +117,23 @@ Against release 1.2 it changes:
 - Every stage records its wall time and peak memory in
   `build/flow/logs/stage_times.txt`.
 
-Sign-off on run21's final database: RELEASE_SENTENCE
+Sign-off on run21's final database: `signoff run --record` printed SIGNOFF
+PASS with 28 checks passed (lock, frozen, antenna, levels, faults and record
+not applicable) and renewed `runs/signoff.csv`; `signoff run --release` was
+running when this was written.
 
 Worst paths of the release database, from the sign-off's own reports:
 `runs/run21_worst_setup.txt` (+28.8 ps, func, SS, from the lnk2 crossing's
-`beat_read_bin[1]` to the lnk2 scoreboard's address) and
+`beat_read_bin[1]` to the lnk5 scoreboard's `addr_in[4]`) and
 `runs/run21_worst_hold.txt` (+4.5 ps, func, FF, `desc_tdata[0]` into
 `u_desc_ingress.skid[0]`).
 
 Time and memory of the build, alone on the machine (run21, section 1):
 46 minutes to the global route, 75 for the detailed route, 60 for the ECO
-with its reroute (50) and final extraction, 14 for the views and 31 for a
-whole `signoff run`: about 3 h 50 min for what `make signoff` does, with a
-peak of 41.8 GB in the ECO's reroute and 41.0 GB in the detailed route,
-both at ten threads.
+with its reroute (50) and final extraction, 14 for the views and 41 for a
+whole `signoff run` (`--record`): about 3 h 56 min for what `make signoff`
+does, with a peak of 41.6 GB in the ECO's reroute and 41.0 GB in the
+detailed route, both at ten threads, and 22.5 GB in the sign-off run.
 
 Views: `views/` holds the LEF abstract, the Liberty models at SS and FF with
 their `_min` views, and the func and shift SDCs, each headed as generated by
@@ -143,9 +146,9 @@ Open items:
 
 | Item | Best figure | Cause |
 |---|---|---|
-| Hold of at least +5 ps | +4.5 ps at FF (func), `desc_tdata[0]` into `u_desc_ingress.skid[0]` | the ECO aims at +6 ps on the flow's timing, which loads both corners; its port budgets then count from the register at the mean clock arrival over both, `u_desc_ingress.sched_write[64]` (180.2 ps at FF), where sign-off, one corner at a time, counts from `u_trunc_unit_lnk2.fit_base[16]` (177.6 ps). The flow reads +7.1 ps on that path. A hold pass timed at FF alone has not been written |
+| Hold of at least +5 ps | +4.5 ps at FF (func), `desc_tdata[0]` into `u_desc_ingress.skid[0]` | the ECO aims at +6 ps on the flow's timing, which loads both corners; the flow's timing of the final database counts that port's budget from the register at the mean clock arrival as it finds it with both loaded, `u_desc_ingress.sched_write[64]` (180.2 ps at FF), and reads +7.1 ps on the path, where sign-off, one corner at a time, counts from `u_trunc_unit_lnk2.fit_base[16]` (177.6 ps). A hold pass timed at FF alone has not been written |
 | Utilization on the final database | 56.4% against 54% +/- 2 in the project's floorplan check; 54.1% after placement | the repair margins of release 1.3: 136,401 cells against 133,836 in release 1.2. The outline was sized at freeze from placement; the check's band on the final database fails `make signoff` |
-| A from-empty `make signoff` in about 4 hours and about 30 GB | about 3 h 50 min of work when its stages are added up (run21); peak 41.8 GB | ten router threads at about 4 GB each in the router's first iterations; seven would fit 30 GB and lengthen both routing passes. run21 ran as `make` in two steps at two commits with the same stage inputs, and its sign-off runs apart, so no single from-empty `make signoff` was timed |
+| A from-empty `make signoff` in about 4 hours and about 30 GB | about 3 h 56 min of work when its stages and a sign-off run are added up (run21); peak 41.6 GB | ten router threads at about 4 GB each in the router's first iterations; seven would fit 30 GB and lengthen both routing passes. run21 ran as `make` in two steps at two commits with the same stage inputs, and its sign-off runs apart, so no single from-empty `make signoff` was timed |
 | A second from-empty build of the release commit, compared stage by stage | three builds equal through the detailed route; the ECO analysis equal twice | the ECO's reroute, the views and the sign-off were run once |
 | Setup at global route predicting the extracted route within about 10 ps | +45.24 ps estimated against -26.96 ps routed (run21, equal to run19); -4.29 ps with a fitted per-layer capacitance | the crossing bundle over the scoreboard column has more coupling than any per-layer value gives (runs/run17.rst) |
 | Mutant survivor 92 | 19 of 20 in control logic with the extra bench, 18 of 20 by the design's own | the term is redundant after any reset that the specification allows |
