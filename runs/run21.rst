@@ -156,8 +156,18 @@ at 54.1%. The final database holds 136,401 cells without fill and decaps
 (133,836 in run16), the cost of the repair margins of release 1.3; the
 SLVT share is 10.3%.
 
-``signoff run --release`` on the same database, in a checkout of 553ede1
-(with the renewed record), was running when this was written.
+``signoff run --release`` on the same database, in a checkout of 7d75074
+(with the renewed record), printed SIGNOFF PASS with 29 checks passed, the
+record's 41 items among them, in 39 minutes with a peak of 22.8 GB
+(``runs/run21_release.txt``):
+
+.. code-block:: text
+
+   PASS  routing      6 of 6 items passed, 2258 s
+   PASS  record       41 of 41 items passed, 0 s
+   SIGNOFF PASS pewaukee_rtwt: 29 passed; not applicable: lock, frozen, antenna, levels, faults
+
+run21's final database is release 1.3.
 
 Against the flow's own figures: the flow's final extraction read hold
 +6.73 ps where sign-off read +4.5 ps. The worst sign-off path starts at an

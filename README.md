@@ -11,10 +11,9 @@ with eight SRAMs and four regional clock gates.
 
 ![Routed block of run21 (release 1.3), cells coloured by unit: the three link zones in the east column beside the scoreboard SRAMs](runs/run21_zones.png)
 
-The block is **signed off** by `signoff run --record`, which printed SIGNOFF
-PASS on the final database of run21 (runs/run21.rst), built on a new machine
-from an empty build folder; the release run, `signoff run --release`, was
-running on the same database when this was written. Every design check passes in both
+The block is **signed off** at release 1.3: `signoff run --release` printed
+SIGNOFF PASS with 29 checks passed on the final database of run21
+(runs/run21.rst), built on a new machine from an empty build folder. Every design check passes in both
 modes at SS, TT and FF: setup +28.8 ps, hold +4.5 ps, no pin over a slew or
 capacitance limit, DRC, LVS, routing, IR drop (1.00%) and power, and the
 committed hand-off views equal the views just built. The project's clock
@@ -72,7 +71,7 @@ Each figure names the run that made it. Runs are described in `runs/`.
 | Coverage | 90% of lines and branches | 99.4% of lines and 98.8% of branches by the design's own bench | run21, 4b8d7cd | met |
 | Timing views | each view read at a top | both corners' models at a top with one instance within 0.00 ps of the block at 1,642 port checks; ctl_clk_out at 370.7 ps (SS) and 227.8 ps (FF); committed under `views/` and equal to the views just built (sign-off's rebuilt check, 7 of 7) | run21, 4b8d7cd | met |
 | Models | each under five minutes | message model 58 s, pipeline model 118 s, model of the implemented arbiter 50 s, at four threads | 93b79dc | met |
-| Full sign-off | SIGNOFF PASS | `signoff run --record`: SIGNOFF PASS, 28 passed (`runs/run21_record.txt`); `signoff run --release`: running when this was written; the clock report, scan shift and reset simulation pass, and the floorplan check fails on the final database's utilization | run21, b2d1503 | signed off; the floorplan check is open |
+| Full sign-off | SIGNOFF PASS | `signoff run --record`: SIGNOFF PASS, 28 passed (`runs/run21_record.txt`); `signoff run --release`: SIGNOFF PASS, 29 passed, the record among them (`runs/run21_release.txt`); the clock report, scan shift and reset simulation pass, and the floorplan check fails on the final database's utilization | run21, b2d1503 | signed off; the floorplan check is open |
 | Rebuild | `make signoff` from a clean checkout | `make` from an empty folder on a new machine: synthesis to the detailed route at 235a9d8, the ECO, GDS and views at 4b8d7cd, whose earlier stages have the same inputs by content; three builds from empty folders (run17, run19, run21) are equal at every stage through the detailed route. The stages add up to 3 h 15 min and a sign-off run to 41 min more. `make signoff` as one command from an empty folder was not run | run17, run19, run21 | partly met (release section) |
 
 The cell count is about 2.5 times the plan's estimate because every held register
@@ -81,7 +80,8 @@ bit carries its own load multiplexer on ASAP7 (see runs/run1.rst). MPDU_WINDOW i
 
 ## Release 1.3
 
-Release 1.3 is not cut yet: it waits for the release run. Its layout
+Release 1.3 is tagged `release-1.3`; its commit is named at the end of this
+section. Its layout
 is run21's (runs/run21.rst), built on a new machine from an empty build
 folder: `make` ran from synthesis to the detailed route in a clean checkout
 of 235a9d8, and the ECO, GDS and views at 4b8d7cd, whose stages up to the
@@ -118,9 +118,12 @@ Against release 1.2 it changes:
   `build/flow/logs/stage_times.txt`.
 
 Sign-off on run21's final database: `signoff run --record` printed SIGNOFF
-PASS with 28 checks passed (lock, frozen, antenna, levels, faults and record
-not applicable) and renewed `runs/signoff.csv`; `signoff run --release` was
-running when this was written.
+PASS with 28 checks passed and renewed `runs/signoff.csv`
+(`runs/run21_record.txt`), and `signoff run --release`, in a checkout of
+7d75074 with that record, printed SIGNOFF PASS with 29 checks passed, the
+record's 41 items among them (`runs/run21_release.txt`, 39 minutes, peak
+22.8 GB). Lock, frozen, antenna, levels and faults were not applicable; the
+lock has nothing to compare in a checkout outside the project's folder.
 
 Worst paths of the release database, from the sign-off's own reports:
 `runs/run21_worst_setup.txt` (+28.8 ps, func, SS, from the lnk2 crossing's
