@@ -145,6 +145,8 @@ copied by `make views-commit`. The GDS, the SPEFs and the netlist are not
 committed: they are large, follow from the database, and `make views` puts
 them in `build/flow/views`.
 
+Release 1.3 is commit 0667b9b, tagged `release-1.3`.
+
 Open items:
 
 | Item | Best figure | Cause |
