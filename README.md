@@ -80,8 +80,8 @@ bit carries its own load multiplexer on ASAP7 (see runs/run1.rst). MPDU_WINDOW i
 
 ## Release 1.3
 
-Release 1.3 is tagged `release-1.3`; its commit is named at the end of this
-section. Its layout
+Release 1.3 is tagged `release-1.3`; its commit is named below, before the
+open items. Its layout
 is run21's (runs/run21.rst), built on a new machine from an empty build
 folder: `make` ran from synthesis to the detailed route in a clean checkout
 of 235a9d8, and the ECO, GDS and views at 4b8d7cd, whose stages up to the
