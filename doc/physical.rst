@@ -490,13 +490,10 @@ paths from the five reset ports are not timed in shift.
 7 Closure on the routed database
 ================================
 
-The route stage stops after 20 iterations, and the route-fix stage routes the
-nets of every cell within 1.5 um of each violation left again, except a
-neighbour net with a pin more than 10 um away, which keeps its wire. Fill is
-taken out for that reroute. When the router stops because a pin has no access
-point (DRT-1231), the nets of that pin's cell lose their wires too and the
-route runs again. The ECO stage then works on the routed and filled database
-in two steps.
+The route stage stops after 20 iterations, and the ECO stage works on the
+routed and filled database in two steps. (Up to release 1.2 a route-fix
+stage first routed the nets round each violation left again; since release
+1.3 the ECO's reroute does that work, one full-die routing pass less.)
 
 - Threshold-voltage swaps, which keep every wire: the cells of each setup
   path under +18 ps at SS are made one voltage faster, each driver of a pin over the slew
@@ -505,14 +502,24 @@ in two steps.
   slack allows.
 - Physical edits, judged on the extracted database after the swaps: the
   driver of each logic pin within 10 ps of the 320 ps slew limit at SS takes
-  the weakest stronger master that brings its loads to 260 ps, and a driver
-  with no such master whose loads stay over the limit gets a BUFx4f of its
-  own threshold voltage beside it, which takes over the net; a register
-  clock pin over 58 ps at SS moves to the nearest leaf below its branch net;
-  and the cells beside the route-fix stage's last violations are spread by
-  two sites a side. Only the edited cells move in legalization, their nets
-  are routed again, fill is placed again, and the final database is
-  extracted once more for the reports and the clock report.
+  the weakest stronger master that brings its loads to 260 ps; a driver
+  with no such master takes the master that leaves the least slew and, where
+  some of its loads are under the goal, hands the others to a BUFx4f at their
+  centroid, or else gets a BUFx4f beside it that takes over the net; a
+  register clock pin over 58 ps at SS moves to the nearest leaf below its
+  branch net; the cells beside each signal violation that the route left are
+  spread by two sites a side; and each violation with a supply net (they lie
+  on the M5 strap's via stacks beside the lnk5 scoreboard) gets fixed decap
+  cells over its width and 0.25 um each side in every row within 3.5 um, and
+  the cells under them are legalized away. Only the edited cells move in
+  legalization. The nets of every moved or edited cell and of each
+  violation's neighbours lose their wires and are routed again, with the
+  route stage's guides and a box round each such net's pins on M1 to M4;
+  when the router stops because a pin has no access point (DRT-1231), the
+  nets of that pin's cell lose their wires too and the route runs again.
+  Whatever violation that reroute leaves is ripped up with its neighbours'
+  nets once more (``eco_fix.tcl``). Fill is placed again, and the final
+  database is extracted once more for the reports and the clock report.
 
 On run10's routed database (run11, trial 2) the physical step resized eleven
 cells, moved one clock pin, spread 20 cells and routed 252 nets again with
@@ -522,4 +529,11 @@ release 1.2 layout, the swaps made 66 cells faster for setup and 14 drivers
 faster for slew, and the physical step resized ten cells and moved one clock
 pin, and routed 45 nets again with no violation left; setup went from
 -27.47 ps to +0.93 ps and hold was +2.56 ps, extracted, and the sign-off read
-+0.9 ps and +3.2 ps.
++0.9 ps and +3.2 ps. On run21's routed database, the release 1.3 layout, the
+swaps made 159 cells faster (106 to LVT, 53 to SLVT), the physical step split
+one driver's loads, resized 23 drivers, moved one clock pin and put 34 decaps
+over the strap beside three supply violations, moving 52 cells from under
+them; 382 nets were routed again with no violation left. Setup went from
+-26.96 ps to +28.78 ps and hold was +6.73 ps, extracted, and the sign-off read
++28.8 ps and +4.5 ps (runs/run21.rst, section 4, for the difference in
+hold).
