@@ -169,6 +169,14 @@ record's 41 items among them, in 39 minutes with a peak of 22.8 GB
 
 run21's final database is release 1.3.
 
+``make signoff`` then ran in the same build folder from a checkout of
+e38a5e8 (51 minutes, peak 22.5 GB). It found every flow stage and view up to
+date, and its ``signoff run`` printed SIGNOFF PASS with 29 checks passed, the
+record among them; the clock report, scan shift and reset simulation passed,
+the floorplan check failed on the final database's utilization (56.4%), and
+the target therefore failed (``runs/run21_make_signoff.txt``). ``make check``,
+the test command, passed 3 of 3 at 2427ef5 in 22 minutes.
+
 Against the flow's own figures: the flow's final extraction read hold
 +6.73 ps where sign-off read +4.5 ps. The worst sign-off path starts at an
 input port, whose budget counts from the register at the mean clock
@@ -183,7 +191,8 @@ cannot see the 2.6 ps.
 
 - ``make signoff`` as one command in a clean checkout with an empty build
   folder: the build ran as ``make`` in two steps at two commits whose stage
-  inputs are equal, and the sign-off runs apart.
+  inputs are equal, and ``make signoff`` ran once the build was complete; it
+  fails on the floorplan check's utilization.
 - A second build of the ECO stages, the views and the sign-off on the same
   input: only the ECO analysis was run twice.
 - Hold of at least +5 ps: missed by 0.5 ps at one input port (section 4).

@@ -71,7 +71,7 @@ Each figure names the run that made it. Runs are described in `runs/`.
 | Coverage | 90% of lines and branches | 99.4% of lines and 98.8% of branches by the design's own bench | run21, 4b8d7cd | met |
 | Timing views | each view read at a top | both corners' models at a top with one instance within 0.00 ps of the block at 1,642 port checks; ctl_clk_out at 370.7 ps (SS) and 227.8 ps (FF); committed under `views/` and equal to the views just built (sign-off's rebuilt check, 7 of 7) | run21, 4b8d7cd | met |
 | Models | each under five minutes | message model 58 s, pipeline model 118 s, model of the implemented arbiter 50 s, at four threads | 93b79dc | met |
-| Full sign-off | SIGNOFF PASS | `signoff run --record`: SIGNOFF PASS, 28 passed (`runs/run21_record.txt`); `signoff run --release`: SIGNOFF PASS, 29 passed, the record among them (`runs/run21_release.txt`); the clock report, scan shift and reset simulation pass, and the floorplan check fails on the final database's utilization | run21, b2d1503 | signed off; the floorplan check is open |
+| Full sign-off | SIGNOFF PASS | `signoff run --record`: SIGNOFF PASS, 28 passed (`runs/run21_record.txt`); `signoff run --release`: SIGNOFF PASS, 29 passed, the record among them (`runs/run21_release.txt`); `make signoff` in the same build at e38a5e8: SIGNOFF PASS (29 passed), the clock report, scan shift and reset simulation pass, and the floorplan check fails on the final database's utilization, so the target fails (`runs/run21_make_signoff.txt`) | run21, b2d1503 and e38a5e8 | signed off; the floorplan check is open |
 | Rebuild | `make signoff` from a clean checkout | `make` from an empty folder on a new machine: synthesis to the detailed route at 235a9d8, the ECO, GDS and views at 4b8d7cd, whose earlier stages have the same inputs by content; three builds from empty folders (run17, run19, run21) are equal at every stage through the detailed route. The stages add up to 3 h 15 min and a sign-off run to 41 min more. `make signoff` as one command from an empty folder was not run | run17, run19, run21 | partly met (release section) |
 
 The cell count is about 2.5 times the plan's estimate because every held register
