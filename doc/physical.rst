@@ -498,8 +498,11 @@ stage first routed the nets round each violation left again; since release
 - Threshold-voltage swaps, which keep every wire: the cells of each setup
   path under +18 ps at SS are made one voltage faster, each driver of a pin over the slew
   limit is made faster where its hold slack allows, and the cell nearest the
-  endpoint of each hold path under +6 ps at FF is made slower where its setup
-  slack allows.
+  endpoint of each hold path under +6 ps at FF (+9 ps on a path from an
+  input port) is made slower where its setup slack allows. A port's hold
+  budget counts from the register at the mean clock arrival, which a session
+  with both corners loaded picks differently from the sign-off at one corner,
+  so port paths keep 3 ps more.
 - Physical edits, judged on the extracted database after the swaps: the
   driver of each logic pin within 10 ps of the 320 ps slew limit at SS takes
   the weakest stronger master that brings its loads to 260 ps; a driver

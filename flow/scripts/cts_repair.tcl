@@ -92,12 +92,12 @@ repair_timing -setup -setup_margin 20 -repair_tns 100 -max_passes 10
 
 # The HB delay cells are kept out of every other step. Hold repair may use
 # them, because the SRAM inputs need several buffers each at the fast corner.
-# The margin of 15 ps is bought here, on the placement estimate, because at
-# global route every hold buffer routes its nets again: with a 15 ps margin
-# there, hold repair had not finished after 35 minutes, where the whole
-# global-route stage with 10 ps had taken about 20.
+# The margin is the global-route stage's 10 ps. A 15 ps margin here added
+# 3,820 hold buffers (run17 against run16) and left hold at global route
+# where it was (+10.01 ps in both), and the cells took the final database
+# past its utilization band.
 unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_* */HB3xp67_ASAP7_75t_* */HB4xp67_ASAP7_75t_*}]
-repair_timing -hold -hold_margin 15 -max_buffer_percent 20
+repair_timing -hold -hold_margin 10 -max_buffer_percent 20
 
 detailed_placement
 estimate_parasitics -placement

@@ -26,6 +26,12 @@ set_thread_count 8
 set eco_setup_target 18.0
 set eco_hold_target  6.0
 
+# An input port's hold budget counts from the register at the mean clock
+# arrival. With both corners loaded this session picks another register than
+# the sign-off at the fast corner alone, and read the worst port path 2.6 ps
+# better (run21: +7.1 here, +4.5 there), so port paths aim 3 ps higher.
+set eco_port_hold_target 9.0
+
 # ----------------------------------------------------------------------------
 # Parasitics
 # ----------------------------------------------------------------------------
@@ -189,8 +195,12 @@ proc hold_swap_pass {setup_margin} {
     # The paths found belong to the search, which a slack query can rebuild,
     # so each path's driver pins are taken before anything else is asked
     set paths {}
-    foreach path_end [find_timing_paths -path_delay min -corner fast -group_path_count 1000 \
-                          -endpoint_path_count 1 -slack_max $::eco_hold_target] {
+    set path_ends [find_timing_paths -path_delay min -corner fast -group_path_count 1000 \
+                       -endpoint_path_count 1 -slack_max $::eco_hold_target]
+    lappend path_ends {*}[find_timing_paths -from [all_inputs] -path_delay min -corner fast \
+                              -group_path_count 1000 -endpoint_path_count 1 \
+                              -slack_max $::eco_port_hold_target]
+    foreach path_end $path_ends {
         set drivers {}
         foreach pin [[$path_end path] pins] {
             if {![$pin is_top_level_port] && [$pin is_driver]} {

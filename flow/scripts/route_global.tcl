@@ -38,12 +38,12 @@ global_route -congestion_iterations 50 \
 # Repair
 # ----------------------------------------------------------------------------
 
-# Extracted after detailed routing, run7 was 23 ps worse in setup than this
-# estimate and run16 53 ps worse (+25.8 here, -27.5 after the route), with
-# 4 ps less hold, and 150 logic pins were over the 320 ps slew limit in
-# run7. Repair here keeps 45 ps of setup and 10 ps of hold, on top of the
-# 15 ps of hold bought after the tree, so that the routed ECO has only the
-# last few picoseconds to find.
+# Extracted after detailed routing, run16 was 53 ps worse in setup than this
+# estimate (+25.8 here, -27.5 after the route) and run17 72 ps worse (+45.2
+# here, -27.0 after the route): the loss lies on crossing paths over the
+# scoreboard column that this estimate does not see, so a larger margin here
+# buys cells and no routed slack. Repair keeps 25 ps of setup and 10 ps of
+# hold, and the routed ECO takes the rest.
 #
 # Repair and legalization run inside an incremental global route, which
 # routes again every net that they change. run9 routed the whole design a
@@ -53,7 +53,7 @@ global_route -congestion_iterations 50 \
 estimate_parasitics -global_routing
 global_route -start_incremental
 repair_design -slew_margin 20 -cap_margin 20
-repair_timing -setup -setup_margin 45 -repair_tns 100 -max_passes 5
+repair_timing -setup -setup_margin 25 -repair_tns 100 -max_passes 5
 unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_* */HB3xp67_ASAP7_75t_* */HB4xp67_ASAP7_75t_*}]
 repair_timing -hold -hold_margin 10 -max_buffer_percent 20
 detailed_placement
@@ -64,7 +64,7 @@ global_route -end_incremental -congestion_report_file $report_dir/5_congestion_r
 # again, so a second round runs on the new routes
 estimate_parasitics -global_routing
 global_route -start_incremental
-repair_timing -setup -setup_margin 45 -repair_tns 100 -max_passes 5
+repair_timing -setup -setup_margin 25 -repair_tns 100 -max_passes 5
 repair_timing -hold -hold_margin 10 -max_buffer_percent 20
 detailed_placement
 check_placement -verbose
