@@ -33,7 +33,10 @@ lnkN reset handshake  both         four-phase request and         1 bit    two l
                                    acknowledge, levels, and the   each     each way, and
                                    link reset level                        the link
                                                                            reset level
-core reset at lnkN    core to lnkN reset synchronizer,            1 bit    release only
+core reset at lnkN    core to lnkN reset synchronizer cleared by  1 bit    release only
+                                   the AND of the core reset
+                                   synchronizer's output and
+                                   link_cdc's core_clk copy,
                                    asynchronous assertion,
                                    release after two edges
 core and ctl          both         synchronous, timed by STA,     none     none
@@ -55,9 +58,16 @@ path of the receiving clock, and its slack is the resolution time of section 2.
 1.1 FIFOs
 ---------
 
-The writing side writes the entry before it advances its Gray pointer, and the
-reading side reads the entry only after the synchronized pointer shows it. The
-entry is therefore stable when it is read, and only the pointers are synchronized.
+The writing side never announces an entry before it is written, and the reading
+side reads the entry only after the synchronized pointer shows it. The entry is
+therefore stable when it is read, and only the pointers are synchronized. On the
+link side the reset hold asserts with no relation to the link clock. The MPDU event
+and BlockAck FIFOs therefore write the entry at their Gray pointer, with its order
+stamp, in every cycle in which they have data and room, and only the pointer
+advance, which changes one bit, waits on the hold. A push that races the hold
+announces a whole entry or none. The cut FIFO is written on core_clk, where the
+hold comes from registers, so it writes and advances together.
+
 Eight entries cover the pointer round trip at the full beat rate of every link, as
 derived in the pewaukee-rtwt Specification, section 8.4. The cut FIFO is four
 entries deep. trunc_unit keeps the latest command in a pending register in front
@@ -77,15 +87,21 @@ through two flops, and uses it only to place both sides in a known handshake sta
 while both resets are asserted. The link side receives the core reset through a
 reset synchronizer, which asserts without a link clock edge and releases after two.
 It serves the same purpose, and the link side also holds its ports while it sees
-the core reset. A link clock that was stopped through a core reset therefore takes
-nothing on its first edges back, before the core request has passed its two flops.
+the core reset. Its clear asserts with the core reset synchronizer's output, so the
+ports close at the assertion whatever the link region's gate does, and releases with
+link_cdc's copy on the ungated core_clk, one edge later. The core request is raised
+from that copy at least one core cycle before the release, so a link clock that was
+stopped through a core reset takes nothing on its first edges back, before the core
+request has passed its two flops.
 
 1.3 core_clk and ctl_clk
 ------------------------
 
 ctl_clk is a generated clock on the output of its test clock mux, behind the
 divider register, so paths between core_clk and ctl_clk are timed with one core_clk
-period in the worst alignment and need no exception. The RW registers of axil_regs
+period in the worst alignment and need no exception. The divider takes the core
+reset through a core_clk register, so its input changes only at core_clk edges and
+a core reset never shortens a ctl_clk phase. The RW registers of axil_regs
 reach core_clk logic as static values. TSF and TBTT loads are toggles detected by
 change on core_clk, and counters and status are read from core_clk registers in one
 piece. Because the paths are synchronous, a counter read never returns a torn value.

@@ -43,10 +43,12 @@ scan_out        out   20     scan chain outputs (0 in function)
 =============== ===== ====== ===================================================
 
 The AXI4-Lite master is clocked by ctl_clk_out. The divider is reset with the core,
-so ctl_clk_out is held low while core_rst_n is asserted and its rising edges then
-fall on every second core_clk rising edge, starting with the second edge after the
-core reset synchronizer releases. No AXI4-Lite transfer can complete during a core
-reset.
+one core_clk edge after the core reset synchronizer. ctl_clk_out can rise once more
+on the first core_clk rising edge after core_rst_n asserts and is then held low
+while core_rst_n is asserted. Its rising edges then fall on every second core_clk
+rising edge, starting with the second edge after the core reset synchronizer
+releases. An AXI4-Lite transfer can therefore complete during a core reset only on
+its first core_clk edge.
 
 1.2 Stream ports
 ----------------
@@ -97,8 +99,8 @@ has 64 flows, numbered 0 to 63, and 12-bit sequence numbers (SN), which wrap at 
 Each link has its own 64-bit TSF counter in microseconds, kept on core_clk. It
 advances by one every TSF_PRESCALE core cycles (section 8) and is loaded through
 the TSF_LO and TSF_HI registers. Every time at the ports (wake time, SP start, PPDU
-start, TBTT) is a value of that link's TSF, and comparisons use modulo arithmetic
-on the bits given.
+start, TBTT) is a value of that link's TSF. Comparisons use modulo arithmetic on
+32 bits, and the 24-bit PPDU start is first extended to 32 bits (section 4.2).
 
 3 Host descriptors
 ==================
@@ -144,13 +146,24 @@ signed 32-bit value, is 0 or more. The engine of each link walks its valid entri
 and holds the next SP: among the valid entries whose SP has not ended, the one with
 the smallest wake time - TSF[31:0], read as a signed 32-bit value, and the lowest
 entry number on a tie. An SP in progress therefore stays the next SP until it ends.
-When the SP of an entry with a non-zero interval has ended, the engine adds the
-interval to the entry's wake time in the table, once per walk, until the SP has not
-ended. An entry with interval 0 whose SP has ended is ignored until it is written
-again. The new next SP is visible in SP_START within 300 core cycles of the TSF
-value, table write or valid-bit change that moves it. SP_STATUS[0] is 1 while some
-valid entry has an SP that has not ended. SP_START keeps its last value while
-SP_STATUS[0] is 0.
+When the SP of an entry with a non-zero interval has ended, the engine writes the
+wake time of the entry's first SP that has not ended into the table, in one
+write-back. An entry with interval 0 whose SP has ended is ignored until it is
+written again. A walk runs after every table write, valid-bit change and TSF load
+of the link, and when TSF[31:0] reaches the earliest end among the SPs that have
+not ended. SP_STATUS[0] is 1 while some valid entry has an SP that has not ended.
+SP_START keeps its last value while SP_STATUS[0] is 0.
+
+The new next SP is visible in SP_START within 300 core cycles of the TSF value,
+table write or valid-bit change that moves it, when no entry is more than one
+interval past the end of its SP and at most 32 SCHED_WRITEs for the link are taken
+during the walk in progress at the change and the walk after it. In general the bound is 140 + n + 21f + h core cycles from
+the edge O of section 4.5, where, over the walk in progress at the change and the
+walk after it, n is the number of entries advanced by one interval, f the number
+of entries advanced by more than one interval and h the number of SCHED_WRITEs for
+the link taken. A TSF load that leaves f entries more than one interval behind
+therefore takes up to 21 cycles more for each, and up to 1,414 cycles when all 64
+are.
 
 The member flows of the next SP are exempt from truncation (section 4.2). Intervals
 are in microseconds, so they suit the short service periods of latency-sensitive
@@ -206,6 +219,13 @@ the cut still follows the rule of section 4.2.
 The link must accept the END event of an A-MPDU at lnkN_mpdu before it sends the
 first beat of that A-MPDU's BlockAck.
 
+The block holds up to four ENDs of a link that are accepted and not yet done. An END
+is done when its MARK is taken (section 5.3), or, for an END dropped as above, when
+the operations before it are done. lnkN_mpdu_ready is low while four ENDs are not
+done, so the port closes only on the edge after it accepts an END and never within
+an A-MPDU. A MARK waits for release space while the retry port stalls, so the port
+can then stay closed until retry_ready rises.
+
 4.2 Cut index
 -------------
 
@@ -213,12 +233,17 @@ W is the MPDU window, the parameter MPDU_WINDOW, 32 in this block. The truncatio
 unit holds the end offsets of MPDUs 0 to W-1 of the open A-MPDU and the end offset
 of its latest MPDU, whatever its index. In every core cycle it computes
 
-    limit = (SP start - PPDU start - BA_RESPONSE) mod 2^24
+    limit = SP start - P - BA_RESPONSE
 
-read as a signed 24-bit value, from the link's next SP and its BA_RESPONSE
-register. MPDU i fits when limit is not negative and its end offset is at most
-limit. Every MPDU fits when no SP is scheduled (SP_STATUS[0] = 0), or when the
-A-MPDU's flow is a member flow of the next SP.
+read as a signed 32-bit value, from the link's next SP, its BA_RESPONSE register
+and P, the PPDU start extended to TSF[31:0] with the link's current TSF. Bits
+[23:0] of P are the PPDU start. Bits [31:24] are TSF[31:24], plus 1 when PPDU
+start[23:22] is 0 and TSF[23:22] is 3, and minus 1 when PPDU start[23:22] is 3
+and TSF[23:22] is 0. P is the time nearest to the TSF while the PPDU start is
+within 2^22 us (4.19 s) of it, so the limit is exact for every SP start up to
+2^31 us ahead. MPDU i fits when limit is not negative and its end offset is at
+most limit. Every MPDU fits when no SP is scheduled (SP_STATUS[0] = 0), or when
+the A-MPDU's flow is a member flow of the next SP.
 
 The cut value has a count k and a no-cut flag:
 
@@ -282,7 +307,8 @@ synchronizer, one to take the event from the crossing, one for the cut
 register, one to make the command and one to write it into the crossing
 queue; the three link cycles are two for the synchronizer and one for the
 output register. At 800 MHz and a lnkN_clk period T, the time from L0 to K3 is
-therefore more than 6.25 ns + 2T and at most 7.5 ns + 3T.
+therefore more than 6.25 ns + 2T and at most 7.5 ns + 3T. The retry port has no
+effect on these edges.
 
 4.5 Cut command latency from an SP start change
 -----------------------------------------------
@@ -301,7 +327,8 @@ Descriptor   the core_clk edge that takes a SCHED_WRITE or          1
 TSF load     the first core_clk edge after the ctl_clk_out edge at  1
              which axil_bvalid rises for a TSF_HI write
 SP end       the core_clk edge at which TSF[31:0] takes the value   2
-             wake time + SP duration of the SP in force
+             wake time + SP duration of the SP in force, when no
+             other valid entry's SP ends earlier
 ============ ====================================================== ===
 
 The TSF holds a loaded value from the edge O of its load and takes the loaded
@@ -312,11 +339,11 @@ Let an A-MPDU be open on lnkN with at least one MPDU event taken, on a flow that
 is a member flow of the next SP neither before nor after the change, and let the
 change alter its cut value. At O the cut path must be idle as in section 4.4,
 and the link's engine must be at rest, with no other table write, valid-bit
-change, TSF load or SP end of the link in the 300 core cycles before O. No
-valid entry with a non-zero interval may be an interval or more past the end of
-its SP, so that each is written back at most once. From O up to K3 nothing else
-may change (no other descriptor, MPDU event on the link, TSF_HI or BA_RESPONSE
-write for the link, reset or reset handshake). Then:
+change, TSF load or SP end of any valid entry of the link in the 300 core cycles
+before O. No valid entry with a non-zero interval may be an interval or more past
+the end of its SP, so that each is advanced by a single add (section 3.1). From O
+up to K3 nothing else may change (no other descriptor, MPDU event on the link,
+TSF_HI or BA_RESPONSE write for the link, reset or reset handshake). Then:
 
 - W is the first core_clk rising edge from O + D on at which desc_tready is
   high. desc_tready is low while the clock gate of the shared region, which
@@ -370,7 +397,9 @@ the fifth. Beat 0 carries the flow in [5:0] and the starting sequence number SSN
 and bits [45:41] of an END event are ignored, because the block writes its own
 order stamps there. A record whose last beat is
 not its fifth, or whose fifth beat does not have lnkN_ba_last, is dropped up to and
-including the next beat with lnkN_ba_last, and counted in BA_DROPS.
+including the next beat with lnkN_ba_last, and counted in BA_DROPS. The dropped
+record keeps its place in the order of section 5.3, so lnkN_ba_ready can stay low
+after it until the link's earlier ENDs are done.
 
 5.2 Scoreboard
 --------------
@@ -407,6 +436,10 @@ Operations on one link take effect in this order:
 - SETUP operations in descriptor order. A SETUP and a BA or MARK of the same flow
   that are waiting together may be taken in either order. The host must not set
   up a flow while its traffic is in flight if it needs a defined result.
+
+A dropped END (section 4.1) and a dropped record (section 5.1) keep their place in
+this order without an operation of their own. Any number of them may arrive while
+an operation waits.
 
 Operations on one flow are never merged or lost, however close together they
 arrive. A BA record is written to its scoreboard at most 7 core cycles after its
@@ -457,23 +490,28 @@ Bits     Field
 ======== ========================================================================
 
 A TU is 1024 us. Let T_b be the next TBTT, S the next SP start, D its duration and
-B the beacon interval in us (BEACON_INT x 1024). With k = floor((S - T_b) / B) the
-fields are
+B the beacon interval in us (BEACON_INT x 1024). The element is sent in the beacon
+at T_b. With k = floor((S - T_b) / B) the SP starts in the beacon interval that
+begins at T_b + k B, and the fields are
 
-- count = k + 1,
-- offset = floor((S - T_b - k B) / 1024),
+- count = k,
+- offset = floor((S - T_b - k B) / 1024), counted from T_b + k B,
 - duration = ceil((S + D - T_b - k B - 1024 offset) / 1024),
 - period = interval / B when the SP's interval is a non-zero multiple of B and the
   quotient is at most 255, else 0.
 
+A count of 0 is reserved, so the beacon at T_b cannot name an SP that starts
+before T_b + B (k = 0). The element then announces the SP's repetition one period
+later, with count = period and the offset and duration above.
+
 No element is offered when QUIET_CTRL[0] is 0, when BEACON_INT is 0, when no SP
-is scheduled, when S is before T_b, or when k + 1 exceeds 255. The next TBTT is
-loaded by NEXT_TBTT. While TSF[31:0] - T_b, read as a signed 32-bit value, is 0 or
-more, T_b advances by B, so after core reset (TSF and T_b both 0) it reads B. An
-element is offered whenever its value changes. Unlike the other output streams,
-quietN_data can change while quietN_valid is high, because a newer element
-replaces one that has not been accepted, and quietN_valid falls when no element is
-due.
+is scheduled, when S is before T_b, when k exceeds 255, or when k and the period
+are both 0. The next TBTT is loaded by NEXT_TBTT. While TSF[31:0] - T_b, read as
+a signed 32-bit value, is 0 or more, T_b advances by B, so after core reset (TSF
+and T_b both 0) it reads B. An element is offered whenever its value changes.
+Unlike the other output streams, quietN_data can change while quietN_valid is
+high, because a newer element replaces one that has not been accepted, and
+quietN_valid falls when no element is due.
 
 8 Registers
 ===========
@@ -544,8 +582,9 @@ Enqueue and dequeue on one retry   The dequeue returns the oldest descriptor. An
 list in one slot                   empty list that receives one returns it on the
                                    next dequeue. Nothing is lost or repeated.
 Host SCHED_WRITE and the engine's  The host write wins. The engine's update of
-update of one row                  that entry is cancelled and the walk restarts,
-                                   so the entry keeps the host's value.
+update of one row                  that entry is cancelled and the entry keeps
+                                   the host's value. The walk runs on, and the
+                                   next walk evaluates the entry.
 AXI4-Lite write and read of one    When both are accepted in the same ctl_clk
 register                           cycle the read returns the value before the
                                    write.
@@ -572,6 +611,8 @@ core_rst_n   Clears every core_clk register, the TSFs, counters, schedule valid
              scoreboard row and queue-state word is cleared before desc_tready
              rises (STATUS[0]). Each link crossing is emptied through its reset
              handshake. The link side then drops a cut command not yet accepted.
+             lnkN_mpdu_ready, lnkN_ba_ready and lnkN_cut_valid are low from the
+             assertion until the handshake ends.
 ctl_rst_n    Returns the RW registers to their reset values. Core traffic goes on.
 lnkN_rst_n   Clears the lnkN_clk side of that link's crossing. The core side
              drops that link's partial BlockAck beats, the open A-MPDU and its

@@ -82,15 +82,20 @@ and reads the counters and status that are kept on core_clk.
 Each link_cdc contains three asynchronous FIFOs with Gray-coded pointers and
 two-flop synchronizers, and the reset handshake of section 4.4. The MPDU event and
 BlockAck FIFOs are eight entries deep and are written on the link clock. The cut
-FIFO is four entries deep and is written on core_clk. Schemes, depths and
-constraints of every crossing are in Clock-Domain Crossings.
+FIFO is four entries deep and is written on core_clk. The count of finished ENDs
+(section 2.3) is returned to the link clock in Gray code through a two-flop
+synchronizer, and lnkN_mpdu_ready is held low while the ENDs accepted at the port
+and not yet finished fill the four places of the MARK queue. The count is cleared
+with the read pointers, and a handshake ends only once the link reads it as zero.
+Schemes, depths and constraints of every crossing are in Clock-Domain Crossings.
 
 ba_assembler takes beats 0 to 3 of a record into registers as they arrive. When
 beats 0 to 3 are held and the fifth beat is at the crossing output, it presents the
 record to ba_recon with the fifth beat still in the FIFO. The beat is popped only in
 the cycle in which ba_recon grants the record. A record whose lnkN_ba_last does not
 come exactly on its fifth beat is dropped as described in Interface, section 5.1,
-and counted in BA_DROPS.
+and counted in BA_DROPS when the beat that ends it is taken. It is finished in its
+turn (section 2.3), and the beats behind it wait in the FIFO until then.
 
 2.2 trunc_unit
 --------------
@@ -112,15 +117,25 @@ An event is decoded at the crossing output and written into these registers on t
 edge that pops it. START clears the valid bits and loads the other fields. An MPDU
 event with index below W writes its slot, and every MPDU event writes latest_end
 and increments total. END clears ``open`` and queues the MARK (flow, SSN, n_sent,
-total). An n_sent above total is taken as total. The MARK queue holds four MARKs,
-and an END is left in the crossing while the queue is full. Events that arrive
-while ``open`` is clear, other than START, are dropped and counted in EVENT_ERRORS.
+total). An n_sent above total is taken as total. Events that arrive while ``open``
+is clear, other than START, are dropped and counted in EVENT_ERRORS.
+
+Every END is taken from the crossing in the cycle in which it arrives and takes one
+of the four places of the MARK queue. An END dropped because ``open`` is clear is
+queued as a no-op entry. trunc_unit removes it from the head of the queue in its
+turn (section 2.3), and it is never offered to ba_recon or counted in MARK_COUNT.
+The queue cannot overflow, because link_cdc closes the link port while four ENDs
+are accepted and not finished (section 2.1).
 
 The cut register is computed in one cycle. The limit of Interface, section 4.2,
-is kept in a register of its own, loaded on the same edge as sched_engine's SP
-start register from the value that register takes (sched_engine's sp_start_next)
-less ppdu_start and BA_RESPONSE. All W slots and latest_end are compared with the
-limit in parallel, a priority encoder picks the highest fitting slot, and the cut
+is kept in a 32-bit register of its own, loaded on the same edge as sched_engine's
+SP start register from the value that register takes (sched_engine's
+sp_start_next) less fit_base. fit_base is registered a cycle ahead from
+ppdu_start, extended to 32 bits with the link's TSF as Interface, section 4.2,
+gives, plus BA_RESPONSE, so the extension and the addition stay off the cut path.
+Bit 31 of the limit is its sign, and bits 30 to 16 are ORed into one bit that
+makes every offset fit. All W slots and latest_end are compared with the limit
+in parallel, a priority encoder picks the highest fitting slot, and the cut
 register takes the result on the next edge. The path runs from the slots and the
 limit register to the cut register with no exception, so a new offset or SP start
 is in the cut register one cycle after it is registered. A change of BA_RESPONSE
@@ -157,7 +172,9 @@ indexed by SN modulo 256. Three operations use the pipeline:
   and the window start becomes SSN. This is the rule of Interface, section 5.2, and
   it also gives a defined result for a record whose SSN is behind the window start.
 - MARK sets the bits of the sent MPDUs [SSN, SSN+n_sent) and releases the cut MPDUs
-  [SSN+n_sent, SSN+total) at once through its own release record. An A-MPDU that
+  [SSN+n_sent, SSN+total) at once through its own release record. It clears the
+  bits of the cut MPDUs in the same write, so a cut MPDU that was still
+  outstanding from an earlier A-MPDU is released once, by the MARK. An A-MPDU that
   was cut completely is therefore released whole, and nothing is left without a
   BlockAck to release it.
 - SETUP writes a zero row and the new window start, and sends a flush record.
@@ -170,8 +187,8 @@ Cycle Work
 ===== ==========================================================================
 C1    grant, last beat popped, window start lookup, hazard compare, read request
 C2    read data registered beside the macro, bitmap rotated by SSN[7:0]
-C3    bypass select, range mask from the window start, merge, release vector and
-      new window start, merged row registered beside the macro
+C3    bypass select, range mask from the window start, cut mask of a MARK, merge,
+      release vector and new window start, merged row registered beside the macro
 C4    scoreboard write, release record into the release queue
 ===== ==========================================================================
 
@@ -195,27 +212,40 @@ which its record is valid at ba_recon and holds at 7. The counts are compared on
 cycle ahead and the order of each pair of links is kept in a register, so the
 grant sees only those registers, the requests and the round-robin pointer.
 
-Within a link, MARKs and BAs are issued in the order in which their END and BlockAck header were accepted at the link port. link_cdc
-counts ENDs and headers on the link clock and writes a 5-bit stamp into reserved
-bits of each: an END carries the count of headers accepted before it (bits [45:41])
-and a header the count of ENDs (bits [63:59]). A header accepted in the same cycle
-as an END counts as the earlier one, because the END of an A-MPDU precedes its
-BlockAck. Both counts are cleared by the reset handshake. On core_clk, trunc_unit
-counts finished ENDs (MARKs taken and ENDs dropped) and ba_assembler finished
-records (records taken and records dropped). A MARK is offered to the arbiter once
-the finished records have reached its stamp, and a BA once the finished ENDs have
-reached its stamp, both compared modulo 32. A dropped END or record is finished
-without waiting for its turn, so a count may run ahead of a waiting stamp, and the
-compare therefore takes a count at or past the stamp as in order. At most one of a
-link's MARK and BA is in order at a time, and neither waits for the other out of
-turn, also while the retry port stalls the pipeline.
+Within a link, MARKs and BAs are issued in the order in which their END and
+BlockAck header were accepted at the link port. link_cdc counts ENDs and headers on
+the link clock and writes a 5-bit stamp into reserved bits of each: an END carries
+the count of headers accepted before it (bits [45:41]) and a header the count of
+ENDs (bits [63:59]). A header accepted in the same cycle as an END counts as the
+earlier one, because the END of an A-MPDU precedes its BlockAck. Both counts are
+cleared by the reset handshake.
 
-The counts cover at most 12 ENDs or 9 headers between the link port and the
-arbiter (eight crossing entries and four queued MARKs, or eight beats and one
-record in assembly), below the 16 that the modulo-32 compare can tell apart
-in either direction. A dropped item running 16 or more ahead of a waiting stamp
-would stop that link's reconciliation. This needs 16 malformed ENDs or records
-while one operation waits for a credit.
+On core_clk, trunc_unit counts finished ENDs (ends_done) and ba_assembler finished
+records (records_done). An END is finished when it leaves the head of the MARK
+queue, taken by ba_recon as a MARK or removed by trunc_unit as a no-op entry. A
+record is finished when ba_recon takes it or, for a malformed record, when
+ba_assembler drops it after its last beat. Either item leaves only once the other
+count has reached its stamp, so both counts advance strictly in link port order.
+A MARK is offered to the arbiter once the finished records have reached its stamp,
+and a BA once the finished ENDs have reached its stamp. At most one of a link's MARK
+and BA is in order at a time, and neither waits for the other out of turn, also
+while the retry port stalls the pipeline.
+
+A count therefore never passes a waiting stamp, and its lead (count less stamp) is
+never positive. It is bounded below by the items of the other kind that can be
+accepted at the link port and not yet finished. The bounds are given below.
+
+====================================== =========== ===============================
+Compare                                Lead        Items not yet finished
+====================================== =========== ===============================
+records_done, MARK at the queue head   -9 to 0     eight beats in the FIFO and one
+                                                   record in ba_assembler
+ends_done, record in ba_assembler      -4 to 0     four places of the MARK queue
+====================================== =========== ===============================
+
+Both ranges are within the 16 values that a modulo-32 compare can tell apart, so an
+operation is in order when the 5-bit difference of count and stamp is not negative.
+Assertions in trunc_unit and ba_assembler check both ranges in simulation.
 
 The release queue holds four records. It is built in retry_mgr, at the input of
 the serializer, and ba_recon keeps one credit for each place. An operation is
@@ -278,25 +308,58 @@ the written word and the staged TSF_LO.
 
 The schedule table (128 x 64 SRAM) holds 64 entries of two words, and a 64-bit valid
 map in flops marks the entries in use. Core reset clears the map, so stale or
-unknown table contents are never used. A walk visits the valid entries in index
-order, at most two cycles each, and reads word 0. An entry whose SP has ended
-(TSF[31:0] at or past wake time plus duration, compared modulo 2^32 as a signed
-difference) is written back with the interval added to its wake time. An entry with
+unknown table contents are never used. A walk steps through the 64 entries, one
+per cycle, and reads word 0 of each valid one. An entry whose SP has ended (TSF[31:0] at
+or past wake time plus duration, compared modulo 2^32 as a signed difference) and
+whose interval I is not 0 is written back once, at its first SP that has not
+ended. With x = walk time - (wake time + duration), the interval is added once
+when x < I. Otherwise the new wake time is walk time - duration + I - (x mod I),
+formed by a remainder unit that takes two bits of x per cycle. An entry with
 interval 0 is left as it is and ignored once its SP has ended. Among the valid
-entries whose SP has not ended, the one with the smallest wake time, taken relative
-to TSF[31:0], becomes the next SP: start, duration, interval and a valid flag. These
-registers feed trunc_unit, quiet_arm and the SP_START and SP_STATUS registers.
+entries whose SP has not ended, the one with the smallest wake time, taken
+relative to TSF[31:0], becomes the next SP: start, duration, interval and a valid
+flag. These registers feed trunc_unit, quiet_arm and the SP_START and SP_STATUS
+registers. The walk also keeps the earliest end among the SPs of all these
+entries.
 
-A walk starts after reset, after a table write or valid-map change on the link, and
-when the TSF reaches the end of the current SP. The last condition is compared on
-the ungated clock and wakes the shared region. An entry whose SP has still ended
-after one write-back is left out of the choice and advanced again on the next walk,
-so an entry must be written with a wake time that is not in the past.
+A walk starts after reset, after a table write or valid-map change on the link,
+after a TSF load, and when the TSF reaches that earliest end. The last condition
+is compared on the ungated clock and wakes the shared region. Because every
+entry is walked at the end of each of its SPs, a repeating entry falls more than
+one interval behind only after a TSF load, after a write of a wake time in the
+past, or when its interval is shorter than a walk.
 
-A host write has priority on the table port. When it hits the row whose word 0 the
-walk holds for write-back, the write-back is cancelled and the walk restarts, so
-the host's value is kept. A walk takes at most 132 cycles, and a restart at most
-doubles that, which keeps the next SP within the 300 cycles given in Interface.
+A walk in progress is never restarted. A table write, valid-map change or TSF
+load during a walk asks for one more walk, which starts on the edge at which the
+walk in progress loads the next SP. A host write has priority on the table
+port. When it hits word 0 of an entry that the walk has already read, that
+entry's write-back is cancelled, the host's value is kept, and the next walk
+evaluates it. During a walk a SCHED_WRITE is held for one cycle after each write
+taken and in a write-back cycle, so host writes can take at most every second
+cycle of the walk.
+
+The walk length and the bound after a change are given below. n is the number of
+entries written back with one add, f the number that pass through the remainder
+unit, and h the number of SCHED_WRITEs of the link taken during the walk.
+
+================================= =================================================
+Quantity                          Core cycles
+================================= =================================================
+Walk, start to SP start register  66 + n + 21f + h, up to 3 more when a valid
+                                  entry is numbered above 60
+Entry through the remainder unit  21 (16 steps of two bits, hand-over, result,
+                                  write-back and the two reads issued again)
+Change to SP_START                at most 140 + n + 21f + h from the edge O of
+                                  Interface, section 4.5, with n, f and h
+                                  counted over the walk in progress and the next
+================================= =================================================
+
+The 300 cycles of Interface, section 3.1, therefore hold whenever n + 21f + h is
+at most 160 over those two walks, which is always the case with no entry more than
+one interval behind and at most 32 SCHED_WRITEs for the link. A TSF load that
+leaves every one of 64 entries more than one interval behind makes a walk of
+66 + 64 x 21 = 1,410 cycles, and the next SP is then visible up to 1,414 cycles
+after the load.
 
 2.6 quiet_arm
 -------------
@@ -307,11 +370,14 @@ Interface, section 7. With x = S - T_b in microseconds, the fields come from two
 divisions by BEACON_INT and one shift:
 
 - x shifted right by 10 bits, divided by BEACON_INT, gives k as the quotient and
-  the offset as the remainder,
+  the offset as the remainder, and the count is k,
 - the low 10 bits of x plus D, divided by 1024 and rounded up, give the duration,
 - the interval shifted right by 10 bits, divided by BEACON_INT, gives the period
   when the low 10 bits of the interval and the remainder are both zero, and the
   period is 0 otherwise.
+
+A quotient of 0 takes the period as the count, so the element names the SP's
+repetition one period later, and a period of 0 then gives no element.
 
 A restoring divider produces one quotient bit per cycle. It needs only nine bits
 of k, because a count above 255 gives no element, and it forms the period quotient
@@ -325,7 +391,7 @@ the shared region clocked.
 
 desc_ingress takes one host descriptor into a one-entry register and dispatches it
 in arrival order. SCHED_WRITE is written into the table of its link in the next
-cycle, because a host write has priority over the walk. SCHED_ENABLE sets or
+cycle, or one cycle later while a walk of that link runs. SCHED_ENABLE sets or
 clears a valid bit in one cycle. FLOW_SETUP and FLOW_TEARDOWN wait for ba_recon to
 grant the SETUP. Descriptors with an unknown code or link 3 are counted in
 DESC_ERRORS and dropped. desc_tready is high when the register is free or is being
@@ -394,9 +460,12 @@ lnk5_clk    port lnk5_clk                     3.125       94          asynchrono
 lnk2_clk    port lnk2_clk                     6.25        188         asynchronous
 =========== ================================= =========== =========== =============
 
-The divider is reset with the core. ctl_clk is held low while core_rst_n is
-asserted and restarts in a known phase, so a four-state simulation sees no
-unknown clock. A reset of ctl, lnk6, lnk5 or lnk2 leaves it running.
+The divider takes the core reset through a core_clk register of its own, so the
+input of the register that makes ctl_clk changes only at core_clk edges, although
+the core reset synchronizer asserts between them. ctl_clk can rise once more on
+the first core_clk edge of a core reset, is held low from the second until the
+release and restarts in a known phase, so a four-state simulation sees no unknown
+clock. A reset of ctl, lnk6, lnk5 or lnk2 leaves it running.
 
 4.2 Modes
 ---------
@@ -416,9 +485,11 @@ from its domain's synchronizer, because ASAP7 has no scan flop with an asynchron
 reset. Inside the core, each unit takes the synchronized core reset through a
 register of its own, so no reset net reaches more than a few thousand flops. The
 units therefore leave and enter reset one cycle after the synchronizer, while the
-port gating uses the synchronizer's output directly. Every ready and valid output is
-the AND of its register and the synchronized
-reset, so no transfer completes on the first edge of a reset.
+port gating uses the synchronizer's output directly. The copies for link_cdc are on
+the ungated core_clk, so they follow the synchronizer by one edge also while a link
+region is gated. Every ready and valid output is the AND of its register and the
+synchronized reset, so no transfer completes on the first edge of a reset. The link
+ports are held from the assertion itself (section 4.4).
 
 The effect of a reset of one domain alone is given below.
 
@@ -464,16 +535,20 @@ fallen. The core side can then drop state and acknowledge even when both regions
 were gated off.
 
 The link side also holds its ports low while it sees the core reset. The core reset
-reaches it through a reset synchronizer, which asserts without a link clock edge and
-releases after two, so the link ports are low from the core reset on, also while the
-link clock is stopped. The core raises its request one core cycle after the reset
-reaches link_cdc, and the reset lasts at least two, so the request passes its two
-flops no later than the release and the ports stay low until the handshake ends.
-Only a request that the acknowledge of an earlier handshake held back until the last
-cycle of the reset can arrive one link edge after the release. With a two-flop
-synchronizer in its place, a link clock that was stopped through a core reset took
-an item on its first edges back, before the request arrived, and the handshake then
-dropped it.
+reaches it through a reset synchronizer on the link clock, which asserts without a
+link clock edge and releases after two. Its clear is the AND of the core reset
+synchronizer's output and the copy that link_cdc takes (section 4.3), so
+lnkN_mpdu_ready, lnkN_ba_ready and lnkN_cut_valid are low from the assertion of
+core_rst_n, whatever the link region's gate does and also while the link clock is
+stopped. The clear is released with the copy, one core_clk edge after the
+synchronizer. The core side raises its request on the first edge of the link
+region's clock after the copy asserts. That is at most two core_clk edges after the
+assertion, because reset forces the gate enable on, and the synchronizer output
+stays low across at least two edges. The request therefore leaves at least one core
+cycle ahead of the release, passes its two flops no later than the release and
+keeps the ports low until the handshake ends. Only a request that the acknowledge
+of an earlier handshake held back until the last cycle of the reset can arrive one
+link edge after the release.
 
 The handshake states and the crossing pointers have no reset of their own. The core
 side samples the link reset through two flops, and the link side takes the core
@@ -496,8 +571,9 @@ the handshake is reconciled. No beats are discarded up to the next lnkN_ba_last.
 
 core_clk is gated in four regions: shared, link6, link5 and link2. At least 85% of
 core_clk flops are behind a gate. The ungated registers are the TSF counters and
-their prescalers, the core-side synchronizers, the gate enable registers and the
-wake comparators, about 3% of core_clk registers. The wake sources of each region
+their prescalers, the core-side synchronizers, the core reset copies of sched_engine
+and link_cdc, the gate enable registers and the wake comparators, about 3% of
+core_clk registers. The wake sources of each region
 are listed below.
 
 ========== ======================================================================
@@ -612,10 +688,12 @@ every 6.25 core cycles and a MARK at most every three link events (START, one MP
 and END), every 3.75 core cycles, which is 0.43 operations per cycle. Over all links
 the BA load is at most 0.28 and the MARK load at most 0.47 per cycle, which leaves
 0.25 of the issue slots for SETUP. A stream of empty A-MPDUs (START and END only)
-on lnk6 would offer 0.4 MARKs per cycle. The MARK queue then holds back that link's
-MPDU events, and nothing is lost. The queue is four deep because a MARK also waits
-for the link's earlier BlockAcks. With two places, a retry port stall held the END
-of the next A-MPDU in the crossing long enough for a cut command to be lost.
+on lnk6 would offer 0.4 MARKs per cycle. The link port then closes after an END
+while the four places of the MARK queue are taken, and nothing is lost. A MARK also
+waits for the link's earlier BlockAcks and for release space, so the port can stay
+closed for as long as the retry port stalls. It closes only between A-MPDUs, and an
+MPDU event that it has accepted still gets its cut command within the latency of
+Interface, section 4.4.
 
 8.4 Throughput
 --------------

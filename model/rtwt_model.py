@@ -178,11 +178,11 @@ class ScheduleTable:
         overrun = to_signed(tsf - wake - duration, 32)
         if overrun < 0:
             return None
+        if overrun < interval:
+            return (wake + interval) & MASK32
 
-        # A TSF load can skip several SPs. Adding the interval once per ended
-        # SP is the same as adding it this many times.
-        steps = overrun // interval + 1
-        return (wake + steps * interval) & MASK32
+        # first SP not ended, in one write-back
+        return (tsf - duration + interval - overrun % interval) & MASK32
 
     def set_wake(self, entry, wake):
         row = self.rows[2 * entry]
@@ -205,7 +205,8 @@ class ScheduleTable:
             written.add(row)
 
         # The host write wins. An update computed from the old row would
-        # overwrite the host's value, so it is dropped and the walk restarts.
+        # overwrite the host's value, so it is dropped and the next walk
+        # evaluates the entry.
         for entry, wake in updates.items():
             if 2 * entry not in written:
                 self.set_wake(entry, wake)
@@ -248,9 +249,19 @@ class CutValue:
         return (self.count & 0x7F) | (int(self.no_cut) << 7) | ((tag & 0xF) << 8)
 
 
-def cut_limit(sp_start, ppdu_start, ba_response):
-    """Latest end offset that fits, as a signed 24-bit difference."""
-    return to_signed(sp_start - ppdu_start - ba_response, 24)
+def ppdu_time(ppdu_start, tsf):
+    """TSF[31:0] of a PPDU start that carries only TSF[23:0]."""
+    high = field(tsf, 31, 24)
+    if field(ppdu_start, 23, 22) == 0 and field(tsf, 23, 22) == 3:
+        high += 1
+    elif field(ppdu_start, 23, 22) == 3 and field(tsf, 23, 22) == 0:
+        high -= 1
+    return ((high << 24) | field(ppdu_start, 23, 0)) & MASK32
+
+
+def cut_limit(sp_start, ppdu_start, ba_response, tsf):
+    """Latest end offset that fits, as a signed 32-bit difference."""
+    return to_signed(sp_start - ppdu_time(ppdu_start, tsf) - ba_response, 32)
 
 
 def cut_value(held_offsets, latest_offset, received, window, limit):
@@ -565,9 +576,6 @@ def quiet_element(enabled, sp, next_tbtt, beacon_int):
         return None
 
     beacons = ahead // interval_us
-    if beacons + 1 > MAX_QUIET:
-        return None
-
     remainder = ahead - beacons * interval_us
     offset = remainder // TU_US
     duration = -(-(remainder + sp.duration - offset * TU_US) // TU_US)
@@ -576,7 +584,13 @@ def quiet_element(enabled, sp, next_tbtt, beacon_int):
     if sp.interval and sp.interval % interval_us == 0 and sp.interval // interval_us <= MAX_QUIET:
         period = sp.interval // interval_us
 
-    return QuietElement(beacons + 1, period, duration, offset, field(next_tbtt, 25, 10))
+    # Count 0 is reserved, so an SP in the beacon interval that starts at the
+    # TBTT is announced by its repetition one period later.
+    count = beacons if beacons else period
+    if count == 0 or count > MAX_QUIET:
+        return None
+
+    return QuietElement(count, period, duration, offset, field(next_tbtt, 25, 10))
 
 
 class QuietPort:
@@ -693,7 +707,8 @@ class RtwtModel:
 
         limit = None
         if link.sp is not None:
-            limit = cut_limit(link.sp.start, trunc.ppdu_start, link.registers["BA_RESPONSE"])
+            limit = cut_limit(link.sp.start, trunc.ppdu_start, link.registers["BA_RESPONSE"],
+                              link.tsf)
 
         # START clears the held value, so the first MPDU of every A-MPDU writes
         # a command even when its cut equals the one before.

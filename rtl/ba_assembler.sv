@@ -16,6 +16,7 @@ module ba_assembler
   output ba_record_t  record,
   output logic        record_valid,
   input  logic        record_ready,
+  input  logic [STAMP_BITS-1:0] ends_done,
   output logic [STAMP_BITS-1:0] records_done,
   output logic        busy,
   output logic [31:0] drop_count
@@ -30,7 +31,11 @@ module ba_assembler
   logic         fifth;
   logic         accept;
   logic         bad_record;
+  logic         drop_waiting;
+  logic         drop_done;
+  logic         in_order;
   logic         drop_count_busy;
+  logic [STAMP_BITS-1:0] record_lead;
 
   assign fifth = held == 3'd4;
 
@@ -38,25 +43,40 @@ module ba_assembler
   // Record output
   // --------------------------------------------------------------------------
 
-  // The fifth beat stays in the crossing until the record is granted, and the
-  // top of the bitmap is read from it there
-  assign record_valid  = fifth && beat_valid && beat_last;
+  // A record is offered once the finished ENDs have reached its stamp. The
+  // fifth beat stays in the crossing until the record is granted, and the top
+  // of the bitmap is read from it there.
+  assign record_lead   = ends_done - stamp;
+  assign in_order      = !record_lead[STAMP_BITS-1];
+  assign record_valid  = fifth && beat_valid && beat_last && in_order;
   assign record.flow   = flow;
   assign record.ssn    = ssn;
   assign record.bitmap = {beat_data, bitmap_low};
   assign record.stamp  = stamp;
 
-  assign beat_ready = !(fifth && beat_last) || record_ready;
+  assign beat_ready = (!(fifth && beat_last) || record_ready) && !drop_waiting;
   assign accept     = beat_valid && beat_ready;
-  assign busy       = held != 3'd0 || drop_count_busy;
+  assign busy       = held != 3'd0 || drop_waiting || drop_count_busy;
 
   // --------------------------------------------------------------------------
   // Beat count and drop state
   // --------------------------------------------------------------------------
 
   // A record that ends early, or runs past its fifth beat, is dropped up to
-  // and including its last beat
+  // and including its last beat. It is counted at once but finished in its
+  // turn, and the beats behind it wait until then.
   assign bad_record = accept && !dropping && (beat_last != fifth);
+  assign drop_done  = drop_waiting && in_order;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || flush) begin
+      drop_waiting <= 1'b0;
+    end else if (bad_record) begin
+      drop_waiting <= 1'b1;
+    end else if (drop_done) begin
+      drop_waiting <= 1'b0;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n || flush) begin
@@ -86,7 +106,7 @@ module ba_assembler
       ssn        <= '0;
       stamp      <= '0;
       bitmap_low <= '0;
-    end else if (accept && !dropping && !beat_last) begin
+    end else if (accept && !dropping && (held == 3'd0 || !beat_last)) begin
       case (held)
         3'd0: begin
           flow  <= beat_data[5:0];
@@ -117,7 +137,7 @@ module ba_assembler
   always_ff @(posedge clk) begin
     if (!rst_n || flush) begin
       records_done <= '0;
-    end else if ((record_valid && record_ready) || bad_record) begin
+    end else if ((record_valid && record_ready) || drop_done) begin
       records_done <= records_done + STAMP_BITS'(1);
     end
   end
@@ -133,5 +153,29 @@ module ba_assembler
     .count     (drop_count),
     .busy      (drop_count_busy)
   );
+
+  // --------------------------------------------------------------------------
+  // Assertions
+  // --------------------------------------------------------------------------
+
+  // Checked only once a reset has been applied, because the power-up state
+  // need not meet them. The flag starts from its initializer, not from a
+  // reset, and is read only here.
+  logic reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  // The finished ENDs never pass the stamp of a record in assembly, and trail
+  // it by at most the ENDs that the link port lets through unfinished
+  always @(posedge clk) begin
+    if (rst_n && reset_seen && ((held != 3'd0 && !dropping) || drop_waiting)) begin
+      assert ($signed(record_lead) <= 0);
+      assert ($signed(record_lead) >= -MARK_DEPTH);
+    end
+  end
 
 endmodule

@@ -141,6 +141,9 @@ module ba_recon
   logic [255:0] c2_operand;
   logic [8:0]   mark_end;
   logic [255:0] mark_span;
+  logic [8:0]   cut_length;
+  logic [11:0]  cut_base;
+  logic [8:0]   cut_end;
   logic         c2_near;
   logic         c2_far;
 
@@ -152,8 +155,10 @@ module ba_recon
   logic [5:0]   c3_flow;
   logic [11:0]  c3_ssn;
   logic [255:0] c3_operand;
-  logic [8:0]   c3_cut;
   logic [11:0]  c3_cut_base;
+  logic [7:0]   c3_cut_end;
+  logic         c3_cut_wraps;
+  logic         c3_cut_whole;
   logic [11:0]  c3_window;
   logic         c3_take_near;
   logic         c3_take_far;
@@ -168,12 +173,12 @@ module ba_recon
   logic [255:0] window_above;
   logic [255:0] ssn_below;
   logic [255:0] behind;
-  logic [255:0] cut_mask;
+  logic [255:0] cut_positions;
   logic         is_ba;
   logic         is_mark;
   logic         is_setup;
   logic         ba_applies;
-  logic         keep_row;
+  logic [255:0] keep_mask;
   logic [255:0] row_next;
   logic [255:0] release_next;
   logic [11:0]  window_next;
@@ -489,6 +494,11 @@ module ba_recon
     endcase
   end
 
+  // MARK releases the span [SSN + sent, SSN + total) of the row
+  assign cut_length = c2_total - c2_sent;
+  assign cut_base   = c2_ssn + {3'd0, c2_sent};
+  assign cut_end    = {1'b0, cut_base[7:0]} + {1'b0, cut_length[7:0]};
+
   // Same scoreboard and flow as the operations one and two cycles ahead
   assign c2_near = c3_valid && c3_hot == c2_hot && c3_flow == c2_flow;
   assign c2_far  = c4_valid && c4_hot == c2_hot && c4_flow == c2_flow;
@@ -502,8 +512,10 @@ module ba_recon
       c3_flow      <= '0;
       c3_ssn       <= '0;
       c3_operand   <= '0;
-      c3_cut       <= '0;
       c3_cut_base  <= '0;
+      c3_cut_end   <= '0;
+      c3_cut_wraps <= 1'b0;
+      c3_cut_whole <= 1'b0;
       c3_window    <= '0;
       c3_take_near <= 1'b0;
       c3_take_far  <= 1'b0;
@@ -516,8 +528,10 @@ module ba_recon
       c3_flow      <= c2_flow;
       c3_ssn       <= c2_ssn;
       c3_operand   <= c2_operand;
-      c3_cut       <= c2_total - c2_sent;
-      c3_cut_base  <= c2_ssn + {3'd0, c2_sent};
+      c3_cut_base  <= cut_base;
+      c3_cut_end   <= cut_end[7:0];
+      c3_cut_wraps <= cut_end[8];
+      c3_cut_whole <= cut_length[8];
       c3_window    <= c2_window;
       c3_take_near <= c2_near;
       c3_take_far  <= c2_far && !c2_near;
@@ -555,14 +569,26 @@ module ba_recon
   assign behind = {256{past_row}}
                 | (wraps ? (window_above | ssn_below) : (window_above & ssn_below));
 
-  assign cut_mask = c3_cut[8] ? '1 : below(c3_cut[7:0]);
+  // Positions of the MPDUs that a MARK releases
+  always_comb begin
+    if (c3_cut_whole) begin
+      cut_positions = '1;
+    end else if (c3_cut_wraps) begin
+      cut_positions = at_or_above(c3_cut_base[7:0]) | below(c3_cut_end);
+    end else begin
+      cut_positions = at_or_above(c3_cut_base[7:0]) & below(c3_cut_end);
+    end
+  end
 
   assign ba_applies = is_ba && !stale;
-  assign keep_row   = is_mark || (is_ba && stale);
 
-  assign row_next     = (row_in & {256{keep_row}}) | (c3_operand & {256{is_mark}});
+  // A MARK clears the bits it releases, among them a cut MPDU still
+  // outstanding from an earlier A-MPDU, so that no BA releases it again
+  assign keep_mask = ({256{is_mark}} & ~cut_positions) | {256{is_ba && stale}};
+
+  assign row_next     = (row_in & keep_mask) | (c3_operand & {256{is_mark}});
   assign release_next = (row_in & (behind | ~c3_operand) & {256{ba_applies}})
-                      | (cut_mask & {256{is_mark}});
+                      | (cut_positions & {256{is_mark}});
   assign window_next  = (ba_applies || is_setup) ? c3_ssn : window_in;
 
   always_ff @(posedge clk) begin
@@ -589,7 +615,7 @@ module ba_recon
       c4_window       <= window_next;
       c4_window_write <= ba_applies || is_setup;
       c4_release      <= release_next;
-      c4_rotate       <= is_ba ? window_in[7:0] : 8'd0;
+      c4_rotate       <= is_ba ? window_in[7:0] : (is_mark ? c3_cut_base[7:0] : 8'd0);
       c4_base         <= is_mark ? c3_cut_base : (is_ba ? window_in : c3_ssn);
       c4_flush        <= is_setup;
     end
@@ -621,7 +647,8 @@ module ba_recon
     end
   end
 
-  // A BA mask leaves in SN order from the old window start
+  // A BA mask leaves in SN order from the old window start, a MARK mask from
+  // the first cut SN
   assign release_send = c4_flush || c4_release != '0;
   assign release_valid = c4_valid && release_send;
 

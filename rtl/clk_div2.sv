@@ -9,12 +9,19 @@ module clk_div2 (
   output logic clk_out
 );
 
+  logic running;
   logic divided;
+
+  // rst_n asserts between clk edges, so it is registered first, and the D
+  // input of the clock register then changes only at clk edges
+  always_ff @(posedge clk) begin
+    running <= rst_n;
+  end
 
   // Held low through core reset, so ctl_clk starts in a known phase and a
   // four-state simulation sees no unknown clock
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!running) begin
       divided <= 1'b0;
     end else begin
       divided <= ~divided;

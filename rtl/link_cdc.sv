@@ -24,6 +24,7 @@ module link_cdc
   input  logic        clk_core,
   input  logic        clk_free,
   input  logic        rst_core_n,
+  input  logic        rst_early_n,
   output logic [47:0] event_data,
   output logic        event_valid,
   input  logic        event_ready,
@@ -34,6 +35,7 @@ module link_cdc
   input  logic [15:0] core_cut_data,
   input  logic        core_cut_valid,
   output logic        core_cut_ready,
+  input  logic        end_done,
   output logic        flush,
   output logic        reset_request,
   output logic        wake,
@@ -66,6 +68,7 @@ module link_cdc
   logic           core_acknowledge_at_link;
   logic           core_running_at_link;
   logic           core_reset_at_link;
+  logic           core_reset_clear_n;
   logic           link_both_reset;
   logic           link_clear;
   logic           link_hold;
@@ -84,6 +87,10 @@ module link_cdc
   logic           link_pointers_clear;
 
   logic [STAMP_BITS-1:0] end_count;
+  logic [STAMP_BITS-1:0] end_count_next;
+  logic [STAMP_BITS-1:0] ends_done_gray;
+  logic [STAMP_BITS-1:0] ends_done_at_link;
+  logic                  ends_full;
   logic [STAMP_BITS-1:0] header_count;
   logic [STAMP_BITS-1:0] header_count_next;
   logic                  header_expected;
@@ -91,6 +98,10 @@ module link_cdc
   logic                  header_push;
   logic [47:0]           event_stamped;
   logic [63:0]           beat_stamped;
+
+  function automatic logic [3:0] gray_to_bin(input logic [3:0] gray);
+    return gray ^ (gray >> 1) ^ (gray >> 2) ^ (gray >> 3);
+  endfunction
 
   // --------------------------------------------------------------------------
   // Reset handshake, link side
@@ -108,13 +119,18 @@ module link_cdc
   assign core_acknowledge_at_link = core_handshake_at_link[0];
 
   // A reset synchronizer, so that the core reset is seen without a link clock
-  // edge and the ports are held from then on. When clk_link was stopped
-  // through a core reset, the request shows here only on the second edge back,
-  // and an item taken before it would be dropped by the answer. The scan
-  // bypass is tied off, because test_mode does not reach this unit.
+  // edge and the ports are held from then on. Its clear asserts with the core
+  // reset synchronizer's output, whatever the link region's gate does, and
+  // releases with rst_core_n, the copy one core edge later from which the
+  // request is raised. The request therefore leaves at least one core cycle
+  // ahead of the release, also when clk_link was stopped through the reset,
+  // and no item is taken before it. The scan bypass is tied off, because
+  // test_mode does not reach this unit.
+  assign core_reset_clear_n = rst_early_n && rst_core_n;
+
   rst_sync u_sync_core_reset (
     .clk         (clk_link),
-    .async_rst_n (rst_core_n),
+    .async_rst_n (core_reset_clear_n),
     .test_mode   (1'b0),
     .rst_n       (core_running_at_link)
   );
@@ -333,6 +349,8 @@ module link_cdc
   logic [3:0]  event_read_next;
   logic [3:0]  event_read_gray;
   logic [3:0]  event_read_at_link;
+  logic        event_room;
+  logic        event_write;
   logic        event_push;
   logic        event_pop;
   logic        event_waiting;
@@ -346,17 +364,21 @@ module link_cdc
     .q   (event_read_at_link)
   );
 
-  assign mpdu_ready       = !link_hold
-                         && event_write_gray != {~event_read_at_link[3:2], event_read_at_link[1:0]};
+  // link_hold asserts with no relation to clk_link. Only the Gray pointer,
+  // which changes one bit per push, waits on it. The word and its slot index
+  // never do, so a push that races the hold cannot announce a partly written
+  // word or tear the index of later writes.
+  assign event_room       = event_write_gray != {~event_read_at_link[3:2], event_read_at_link[1:0]};
+  assign mpdu_ready       = !link_hold && !ends_full && event_room;
+  assign event_write      = mpdu_valid && event_room;
   assign event_push       = mpdu_valid && mpdu_ready;
+  assign event_write_bin  = gray_to_bin(event_write_gray);
   assign event_write_next = event_write_bin + 4'd1;
 
   always_ff @(posedge clk_link) begin
     if (link_clear) begin
-      event_write_bin  <= '0;
       event_write_gray <= '0;
     end else if (event_push) begin
-      event_write_bin  <= event_write_next;
       event_write_gray <= event_write_next ^ (event_write_next >> 1);
     end
   end
@@ -365,7 +387,7 @@ module link_cdc
     for (int i = 0; i < EVENT_DEPTH; i++) begin
       if (link_clear) begin
         event_store[i] <= '0;
-      end else if (event_push && event_write_bin[2:0] == 3'(i)) begin
+      end else if (event_write && event_write_bin[2:0] == 3'(i)) begin
         event_store[i] <= event_stamped;
       end
     end
@@ -409,6 +431,8 @@ module link_cdc
   logic [3:0]  beat_read_next;
   logic [3:0]  beat_read_gray;
   logic [3:0]  beat_read_at_link;
+  logic        beat_room;
+  logic        beat_write;
   logic        beat_push;
   logic        beat_pop;
   logic        beat_waiting;
@@ -422,17 +446,18 @@ module link_cdc
     .q   (beat_read_at_link)
   );
 
-  assign ba_ready        = !link_hold
-                        && beat_write_gray != {~beat_read_at_link[3:2], beat_read_at_link[1:0]};
+  // Written and pushed as the MPDU events
+  assign beat_room       = beat_write_gray != {~beat_read_at_link[3:2], beat_read_at_link[1:0]};
+  assign ba_ready        = !link_hold && beat_room;
+  assign beat_write      = ba_valid && beat_room;
   assign beat_push       = ba_valid && ba_ready;
+  assign beat_write_bin  = gray_to_bin(beat_write_gray);
   assign beat_write_next = beat_write_bin + 4'd1;
 
   always_ff @(posedge clk_link) begin
     if (link_clear) begin
-      beat_write_bin  <= '0;
       beat_write_gray <= '0;
     end else if (beat_push) begin
-      beat_write_bin  <= beat_write_next;
       beat_write_gray <= beat_write_next ^ (beat_write_next >> 1);
     end
   end
@@ -441,7 +466,7 @@ module link_cdc
     for (int i = 0; i < BEAT_DEPTH; i++) begin
       if (link_clear) begin
         beat_store[i] <= '0;
-      end else if (beat_push && beat_write_bin[2:0] == 3'(i)) begin
+      end else if (beat_write && beat_write_bin[2:0] == 3'(i)) begin
         beat_store[i] <= {ba_last, beat_stamped};
       end
     end
@@ -480,6 +505,7 @@ module link_cdc
   // it, and those of each header the count of ENDs. A header taken in the same
   // cycle as an END answers an earlier A-MPDU, so it counts as the earlier one.
   assign end_push          = event_push && mpdu_data[47:46] == EVENT_END;
+  assign end_count_next    = end_count + STAMP_BITS'(end_push);
   assign header_push       = beat_push && header_expected;
   assign header_count_next = header_count + STAMP_BITS'(1);
 
@@ -489,9 +515,7 @@ module link_cdc
       header_count    <= '0;
       header_expected <= 1'b1;
     end else begin
-      if (end_push) begin
-        end_count <= end_count + STAMP_BITS'(1);
-      end
+      end_count <= end_count_next;
       if (header_push) begin
         header_count <= header_count_next;
       end
@@ -504,7 +528,7 @@ module link_cdc
   always_comb begin
     event_stamped = mpdu_data;
     if (mpdu_data[47:46] == EVENT_END) begin
-      event_stamped[END_STAMP_LSB +: STAMP_BITS] = header_push ? header_count_next : header_count;
+      event_stamped[END_STAMP_LSB +: STAMP_BITS] = (beat_write && header_expected) ? header_count_next : header_count;
     end
   end
 
@@ -512,6 +536,52 @@ module link_cdc
     beat_stamped = ba_data;
     if (header_expected) begin
       beat_stamped[HEADER_STAMP_LSB +: STAMP_BITS] = end_count;
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // MARK queue credit
+  // --------------------------------------------------------------------------
+
+  function automatic logic [STAMP_BITS-1:0] count_from_gray(input logic [STAMP_BITS-1:0] gray);
+    logic [STAMP_BITS-1:0] count;
+    count = gray;
+    for (int i = 1; i < STAMP_BITS; i++) begin
+      count = count ^ (gray >> i);
+    end
+    return count;
+  endfunction
+
+  logic [STAMP_BITS-1:0] ends_done_next;
+
+  // Finished ENDs, counted in Gray code alone on the core side and cleared
+  // like the read pointers
+  assign ends_done_next = count_from_gray(ends_done_gray) + STAMP_BITS'(1);
+
+  always_ff @(posedge clk_core) begin
+    if (core_clear) begin
+      ends_done_gray <= '0;
+    end else if (end_done) begin
+      ends_done_gray <= ends_done_next ^ (ends_done_next >> 1);
+    end
+  end
+
+  sync_2ff #(
+    .WIDTH (STAMP_BITS)
+  ) u_sync_ends_done (
+    .clk (clk_link),
+    .d   (ends_done_gray),
+    .q   (ends_done_at_link)
+  );
+
+  // The port closes on the edge that takes the END filling the last place of
+  // the MARK queue, and opens a link cycle after the synchronized count shows
+  // a finished END
+  always_ff @(posedge clk_link) begin
+    if (link_clear) begin
+      ends_full <= 1'b0;
+    end else begin
+      ends_full <= end_count_next - count_from_gray(ends_done_at_link) == STAMP_BITS'(MARK_DEPTH);
     end
   end
 
@@ -613,7 +683,8 @@ module link_cdc
 
   assign core_pointers_clear = event_read_at_link == '0
                             && beat_read_at_link == '0
-                            && cut_write_at_link == '0;
+                            && cut_write_at_link == '0
+                            && ends_done_at_link == '0;
 
   assign link_pointers_clear = event_write_at_core == '0
                             && beat_write_at_core == '0
@@ -628,10 +699,6 @@ module link_cdc
   // --------------------------------------------------------------------------
   // Assertions
   // --------------------------------------------------------------------------
-
-  function automatic logic [3:0] gray_to_bin(input logic [3:0] gray);
-    return gray ^ (gray >> 1) ^ (gray >> 2) ^ (gray >> 3);
-  endfunction
 
   // Each side is checked only once its own reset has been applied, because
   // the power-up state need not meet them. The flags start from their
@@ -658,6 +725,7 @@ module link_cdc
       assert (4'(event_write_bin - gray_to_bin(event_read_at_link)) <= 4'(EVENT_DEPTH));
       assert (4'(beat_write_bin - gray_to_bin(beat_read_at_link)) <= 4'(BEAT_DEPTH));
       assert (3'(gray_to_bin({1'b0, cut_write_at_link}) - 4'(cut_read_bin)) <= 3'(CUT_DEPTH));
+      assert (STAMP_BITS'(end_count - count_from_gray(ends_done_at_link)) <= STAMP_BITS'(MARK_DEPTH));
     end
     if (link_reset_seen && link_hold) begin
       assert (!mpdu_ready && !ba_ready && !cut_valid);

@@ -181,6 +181,8 @@ module pewaukee_rtwt
   // so reset enters logic from a local register and no reset net spans the
   // block. keep stops synthesis from merging the copies of one clock into a
   // single flop. Port handshakes still use rst_core_n, which asserts at once.
+  // The link crossings' copies are on the free clock, so their handshakes
+  // start one edge after the synchronizer even when a link region is gated.
   logic rst_cdc_lnk6_n;
   logic rst_cdc_lnk5_n;
   logic rst_cdc_lnk2_n;
@@ -203,31 +205,31 @@ module pewaukee_rtwt
   // Link regions
   (* keep *)
   always_ff @(posedge clk_core_lnk6) begin
-    rst_cdc_lnk6_n       <= rst_core_n;
     rst_assembler_lnk6_n <= rst_core_n;
     rst_trunc_lnk6_n     <= rst_core_n;
   end
 
   (* keep *)
   always_ff @(posedge clk_core_lnk5) begin
-    rst_cdc_lnk5_n       <= rst_core_n;
     rst_assembler_lnk5_n <= rst_core_n;
     rst_trunc_lnk5_n     <= rst_core_n;
   end
 
   (* keep *)
   always_ff @(posedge clk_core_lnk2) begin
-    rst_cdc_lnk2_n       <= rst_core_n;
     rst_assembler_lnk2_n <= rst_core_n;
     rst_trunc_lnk2_n     <= rst_core_n;
   end
 
-  // TSF counters on the free clock
+  // TSF counters and link crossings on the free clock
   (* keep *)
   always_ff @(posedge clk_core_free) begin
     rst_sched_lnk6_n <= rst_core_n;
     rst_sched_lnk5_n <= rst_core_n;
     rst_sched_lnk2_n <= rst_core_n;
+    rst_cdc_lnk6_n   <= rst_core_n;
+    rst_cdc_lnk5_n   <= rst_core_n;
+    rst_cdc_lnk2_n   <= rst_core_n;
   end
 
   // Shared region
@@ -317,6 +319,8 @@ module pewaukee_rtwt
   logic        flush_lnk6;
   logic        reset_request_lnk6;
   logic        crossing_wake_lnk6;
+  logic        end_done_lnk6;
+  logic [STAMP_BITS-1:0] ends_done_lnk6;
 
   link_cdc u_link_cdc_lnk6 (
     .clk_link       (clk_lnk6),
@@ -334,6 +338,7 @@ module pewaukee_rtwt
     .clk_core       (clk_core_lnk6),
     .clk_free       (clk_core_free),
     .rst_core_n     (rst_cdc_lnk6_n),
+    .rst_early_n    (rst_core_n),
     .event_data     (event_data_lnk6),
     .event_valid    (event_valid_lnk6),
     .event_ready    (event_ready_lnk6),
@@ -344,6 +349,7 @@ module pewaukee_rtwt
     .core_cut_data  (cut_data_lnk6),
     .core_cut_valid (cut_valid_lnk6),
     .core_cut_ready (cut_ready_lnk6),
+    .end_done       (end_done_lnk6),
     .flush          (flush_lnk6),
     .reset_request  (reset_request_lnk6),
     .wake           (crossing_wake_lnk6),
@@ -363,6 +369,8 @@ module pewaukee_rtwt
   logic        flush_lnk5;
   logic        reset_request_lnk5;
   logic        crossing_wake_lnk5;
+  logic        end_done_lnk5;
+  logic [STAMP_BITS-1:0] ends_done_lnk5;
 
   link_cdc u_link_cdc_lnk5 (
     .clk_link       (clk_lnk5),
@@ -380,6 +388,7 @@ module pewaukee_rtwt
     .clk_core       (clk_core_lnk5),
     .clk_free       (clk_core_free),
     .rst_core_n     (rst_cdc_lnk5_n),
+    .rst_early_n    (rst_core_n),
     .event_data     (event_data_lnk5),
     .event_valid    (event_valid_lnk5),
     .event_ready    (event_ready_lnk5),
@@ -390,6 +399,7 @@ module pewaukee_rtwt
     .core_cut_data  (cut_data_lnk5),
     .core_cut_valid (cut_valid_lnk5),
     .core_cut_ready (cut_ready_lnk5),
+    .end_done       (end_done_lnk5),
     .flush          (flush_lnk5),
     .reset_request  (reset_request_lnk5),
     .wake           (crossing_wake_lnk5),
@@ -409,6 +419,8 @@ module pewaukee_rtwt
   logic        flush_lnk2;
   logic        reset_request_lnk2;
   logic        crossing_wake_lnk2;
+  logic        end_done_lnk2;
+  logic [STAMP_BITS-1:0] ends_done_lnk2;
 
   link_cdc u_link_cdc_lnk2 (
     .clk_link       (clk_lnk2),
@@ -426,6 +438,7 @@ module pewaukee_rtwt
     .clk_core       (clk_core_lnk2),
     .clk_free       (clk_core_free),
     .rst_core_n     (rst_cdc_lnk2_n),
+    .rst_early_n    (rst_core_n),
     .event_data     (event_data_lnk2),
     .event_valid    (event_valid_lnk2),
     .event_ready    (event_ready_lnk2),
@@ -436,6 +449,7 @@ module pewaukee_rtwt
     .core_cut_data  (cut_data_lnk2),
     .core_cut_valid (cut_valid_lnk2),
     .core_cut_ready (cut_ready_lnk2),
+    .end_done       (end_done_lnk2),
     .flush          (flush_lnk2),
     .reset_request  (reset_request_lnk2),
     .wake           (crossing_wake_lnk2),
@@ -463,6 +477,7 @@ module pewaukee_rtwt
     .record       (record_lnk6),
     .record_valid (record_valid_lnk6),
     .record_ready (record_ready_lnk6),
+    .ends_done    (ends_done_lnk6),
     .records_done (records_done_lnk6),
     .busy         (assembler_busy_lnk6),
     .drop_count   (counters_lnk6.ba_drops)
@@ -485,6 +500,7 @@ module pewaukee_rtwt
     .record       (record_lnk5),
     .record_valid (record_valid_lnk5),
     .record_ready (record_ready_lnk5),
+    .ends_done    (ends_done_lnk5),
     .records_done (records_done_lnk5),
     .busy         (assembler_busy_lnk5),
     .drop_count   (counters_lnk5.ba_drops)
@@ -507,6 +523,7 @@ module pewaukee_rtwt
     .record       (record_lnk2),
     .record_valid (record_valid_lnk2),
     .record_ready (record_ready_lnk2),
+    .ends_done    (ends_done_lnk2),
     .records_done (records_done_lnk2),
     .busy         (assembler_busy_lnk2),
     .drop_count   (counters_lnk2.ba_drops)
@@ -641,7 +658,6 @@ module pewaukee_rtwt
   mark_t mark_lnk6;
   logic  mark_valid_lnk6;
   logic  mark_ready_lnk6;
-  logic [STAMP_BITS-1:0] ends_done_lnk6;
   logic  trunc_busy_lnk6;
 
   trunc_unit #(
@@ -653,6 +669,7 @@ module pewaukee_rtwt
     .event_data       (event_data_lnk6),
     .event_valid      (event_valid_lnk6),
     .event_ready      (event_ready_lnk6),
+    .tsf              (tsf_lnk6[31:0]),
     .sp_valid         (sp_valid_lnk6),
     .sp_start_next    (sp_start_next_lnk6),
     .sp_members       (sp_members_lnk6),
@@ -663,7 +680,9 @@ module pewaukee_rtwt
     .mark             (mark_lnk6),
     .mark_valid       (mark_valid_lnk6),
     .mark_ready       (mark_ready_lnk6),
+    .records_done     (records_done_lnk6),
     .ends_done        (ends_done_lnk6),
+    .end_done         (end_done_lnk6),
     .busy             (trunc_busy_lnk6),
     .cut_count        (counters_lnk6.cut_count),
     .event_errors     (counters_lnk6.event_errors)
@@ -672,7 +691,6 @@ module pewaukee_rtwt
   mark_t mark_lnk5;
   logic  mark_valid_lnk5;
   logic  mark_ready_lnk5;
-  logic [STAMP_BITS-1:0] ends_done_lnk5;
   logic  trunc_busy_lnk5;
 
   trunc_unit #(
@@ -684,6 +702,7 @@ module pewaukee_rtwt
     .event_data       (event_data_lnk5),
     .event_valid      (event_valid_lnk5),
     .event_ready      (event_ready_lnk5),
+    .tsf              (tsf_lnk5[31:0]),
     .sp_valid         (sp_valid_lnk5),
     .sp_start_next    (sp_start_next_lnk5),
     .sp_members       (sp_members_lnk5),
@@ -694,7 +713,9 @@ module pewaukee_rtwt
     .mark             (mark_lnk5),
     .mark_valid       (mark_valid_lnk5),
     .mark_ready       (mark_ready_lnk5),
+    .records_done     (records_done_lnk5),
     .ends_done        (ends_done_lnk5),
+    .end_done         (end_done_lnk5),
     .busy             (trunc_busy_lnk5),
     .cut_count        (counters_lnk5.cut_count),
     .event_errors     (counters_lnk5.event_errors)
@@ -703,7 +724,6 @@ module pewaukee_rtwt
   mark_t mark_lnk2;
   logic  mark_valid_lnk2;
   logic  mark_ready_lnk2;
-  logic [STAMP_BITS-1:0] ends_done_lnk2;
   logic  trunc_busy_lnk2;
 
   trunc_unit #(
@@ -715,6 +735,7 @@ module pewaukee_rtwt
     .event_data       (event_data_lnk2),
     .event_valid      (event_valid_lnk2),
     .event_ready      (event_ready_lnk2),
+    .tsf              (tsf_lnk2[31:0]),
     .sp_valid         (sp_valid_lnk2),
     .sp_start_next    (sp_start_next_lnk2),
     .sp_members       (sp_members_lnk2),
@@ -725,7 +746,9 @@ module pewaukee_rtwt
     .mark             (mark_lnk2),
     .mark_valid       (mark_valid_lnk2),
     .mark_ready       (mark_ready_lnk2),
+    .records_done     (records_done_lnk2),
     .ends_done        (ends_done_lnk2),
+    .end_done         (end_done_lnk2),
     .busy             (trunc_busy_lnk2),
     .cut_count        (counters_lnk2.cut_count),
     .event_errors     (counters_lnk2.event_errors)
@@ -860,34 +883,10 @@ module pewaukee_rtwt
   logic     recon_busy;
 
   // Link order
-  // A dropped record or END is finished without waiting for its turn, so the
-  // finished count may run ahead of a waiting stamp. An operation is in order
-  // once the count has reached its stamp, taken modulo 32.
-  logic [STAMP_BITS-1:0] record_lead_lnk6;
-  logic [STAMP_BITS-1:0] record_lead_lnk5;
-  logic [STAMP_BITS-1:0] record_lead_lnk2;
-  logic [STAMP_BITS-1:0] mark_lead_lnk6;
-  logic [STAMP_BITS-1:0] mark_lead_lnk5;
-  logic [STAMP_BITS-1:0] mark_lead_lnk2;
-  logic                  record_in_order_lnk6;
-  logic                  record_in_order_lnk5;
-  logic                  record_in_order_lnk2;
-  logic                  mark_in_order_lnk6;
-  logic                  mark_in_order_lnk5;
-  logic                  mark_in_order_lnk2;
-
-  assign record_lead_lnk6     = ends_done_lnk6 - record_lnk6.stamp;
-  assign record_lead_lnk5     = ends_done_lnk5 - record_lnk5.stamp;
-  assign record_lead_lnk2     = ends_done_lnk2 - record_lnk2.stamp;
-  assign mark_lead_lnk6       = records_done_lnk6 - mark_lnk6.stamp;
-  assign mark_lead_lnk5       = records_done_lnk5 - mark_lnk5.stamp;
-  assign mark_lead_lnk2       = records_done_lnk2 - mark_lnk2.stamp;
-  assign record_in_order_lnk6 = !record_lead_lnk6[STAMP_BITS-1];
-  assign record_in_order_lnk5 = !record_lead_lnk5[STAMP_BITS-1];
-  assign record_in_order_lnk2 = !record_lead_lnk2[STAMP_BITS-1];
-  assign mark_in_order_lnk6   = !mark_lead_lnk6[STAMP_BITS-1];
-  assign mark_in_order_lnk5   = !mark_lead_lnk5[STAMP_BITS-1];
-  assign mark_in_order_lnk2   = !mark_lead_lnk2[STAMP_BITS-1];
+  // Within a link, trunc_unit offers a MARK once the finished records have
+  // reached its stamp, and ba_assembler a record once the finished ENDs have
+  // reached its stamp. Both counts finish in link port order, so neither runs
+  // ahead of a waiting stamp.
 
   // A grant pops a record or MARK in its link region, so it may be given only
   // on an edge that also clocks ba_recon
@@ -896,22 +895,22 @@ module pewaukee_rtwt
     .clk                (clk_core_shared),
     .rst_n              (rst_recon_n),
     .record_lnk6        (record_lnk6),
-    .record_valid_lnk6  (record_valid_lnk6 & record_in_order_lnk6 & enable_shared),
+    .record_valid_lnk6  (record_valid_lnk6 & enable_shared),
     .record_ready_lnk6  (record_ready_lnk6),
     .record_lnk5        (record_lnk5),
-    .record_valid_lnk5  (record_valid_lnk5 & record_in_order_lnk5 & enable_shared),
+    .record_valid_lnk5  (record_valid_lnk5 & enable_shared),
     .record_ready_lnk5  (record_ready_lnk5),
     .record_lnk2        (record_lnk2),
-    .record_valid_lnk2  (record_valid_lnk2 & record_in_order_lnk2 & enable_shared),
+    .record_valid_lnk2  (record_valid_lnk2 & enable_shared),
     .record_ready_lnk2  (record_ready_lnk2),
     .mark_lnk6          (mark_lnk6),
-    .mark_valid_lnk6    (mark_valid_lnk6 & mark_in_order_lnk6 & enable_shared),
+    .mark_valid_lnk6    (mark_valid_lnk6 & enable_shared),
     .mark_ready_lnk6    (mark_ready_lnk6),
     .mark_lnk5          (mark_lnk5),
-    .mark_valid_lnk5    (mark_valid_lnk5 & mark_in_order_lnk5 & enable_shared),
+    .mark_valid_lnk5    (mark_valid_lnk5 & enable_shared),
     .mark_ready_lnk5    (mark_ready_lnk5),
     .mark_lnk2          (mark_lnk2),
-    .mark_valid_lnk2    (mark_valid_lnk2 & mark_in_order_lnk2 & enable_shared),
+    .mark_valid_lnk2    (mark_valid_lnk2 & enable_shared),
     .mark_ready_lnk2    (mark_ready_lnk2),
     .setup              (setup),
     .setup_valid        (setup_valid),

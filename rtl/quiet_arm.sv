@@ -192,7 +192,6 @@ module quiet_arm
   logic        offer;
 
   assign duration_sum     = {7'd0, delta_low} + {1'b0, last_sp_duration} + 17'd1023;
-  assign element_count    = quotient[7:0] + 8'd1;
   assign element_duration = 16'(duration_sum >> 10);
 
   // Period only when the SP interval is a whole number of beacon intervals
@@ -200,13 +199,18 @@ module quiet_arm
                         ? {2'd0, period_quotient}
                         : 8'd0;
 
+  // No count names the beacon interval that starts at T_b, so an SP in it is
+  // announced by its repetition one period later, at the same offset. An SP
+  // without a period leaves count 0 and no element.
+  assign element_count = (quotient[7:0] == 8'd0) ? element_period : quotient[7:0];
+
   assign element = {last_tbtt_units, remainder[15:0], element_duration, element_period, element_count};
 
   assign element_ok = last_quiet_enable
                     & last_sp_valid
                     & ~sp_early
                     & ~quotient[8]
-                    & (quotient[7:0] != 8'hFF)
+                    & (element_count != 8'd0)
                     & (last_beacon_interval != 16'd0);
 
   // An element equal to the last one offered is not offered again. A result

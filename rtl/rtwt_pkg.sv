@@ -14,6 +14,7 @@ package rtwt_pkg;
   localparam int POOL_WORDS  = 256;
   localparam int TAG_BITS    = 4;
   localparam int STAMP_BITS  = 5;
+  localparam int MARK_DEPTH  = 4;
 
   // Link indices in records
   localparam logic [1:0] LINK6 = 2'd0;

@@ -90,11 +90,12 @@ module sched_engine
     end
   end
 
-  // SP end reached
+  // Earliest SP end reached
+  logic [31:0] sp_end;
   logic [31:0] sp_elapsed;
   logic        sp_due;
 
-  assign sp_elapsed = tsf[31:0] - sp_start - {16'd0, sp_duration};
+  assign sp_elapsed = tsf[31:0] - sp_end;
 
   always_ff @(posedge clk_free) begin
     if (!rst_n) begin
@@ -124,14 +125,15 @@ module sched_engine
 
   logic        walk_active;
   logic        walk_request;
-  logic        walk_again;
   logic        walk_settle;
   logic        walk_parity;
+  logic        walk_turn;
   logic [31:0] walk_time;
-  logic        walk_restart;
   logic        walk_start;
   logic        walk_done;
   logic        load_pending;
+  logic        host_write;
+  logic        table_change;
 
   logic [6:0]  next_entry;
   logic [5:0]  issue_entry;
@@ -140,15 +142,20 @@ module sched_engine
 
   logic        read_valid;
   logic [5:0]  read_entry;
+  logic        read_hit;
   logic        word_valid;
   logic [5:0]  word_entry;
+  logic        word_stale;
+  logic        word_hit;
   logic [63:0] word;
 
   logic        eval_valid;
   logic [5:0]  eval_entry;
   logic        eval_candidate;
   logic        eval_writeback;
-  logic        eval_again;
+  logic        eval_far;
+  logic        eval_stale;
+  logic        eval_hit;
   logic        eval_use_next;
   logic [31:0] eval_start_key;
   logic [31:0] eval_next_key;
@@ -158,6 +165,11 @@ module sched_engine
   logic [15:0] eval_interval;
   logic        writeback_now;
 
+  logic        remainder_start;
+  logic        remainder_busy;
+  logic [4:0]  remainder_step;
+  logic        remainder_last;
+
   logic        best_found;
   logic [31:0] best_key;
   logic [15:0] best_duration;
@@ -165,56 +177,64 @@ module sched_engine
   logic [5:0]  best_entry;
   logic        best_update;
 
+  logic        end_valid;
+  logic [31:0] end_key;
+  logic [31:0] best_end_key;
+
   logic        member_issue;
   logic        member_read;
   logic        publish;
 
-  // Every table write and valid-map update restarts the walk from entry 0 and
-  // discards the reads and the write-back still in flight, so the engine never
-  // writes back a word read before the host's write.
-  assign walk_restart = write_valid | enable_valid;
+  // A change never restarts the walk in progress. It asks for one more walk,
+  // which starts when this one has published.
+  assign host_write   = write_valid & write_ready;
+  assign table_change = host_write | enable_valid;
   assign load_pending = tsf_load_parity != walk_parity;
 
   // The settle cycle masks sp_due, which still reflects the old SP
-  assign walk_start = walk_restart
-                    | (~walk_active & (walk_request | load_pending | (sp_due & ~walk_settle)));
+  assign walk_start = ~walk_active
+                    & (walk_request | table_change | load_pending | (sp_due & ~walk_settle));
 
-  // One entry per cycle, reading only the valid ones. The write-back takes
-  // the port ahead of the scan, which then holds for a cycle.
-  assign issue_entry   = next_entry[5:0];
-  assign writeback_now = eval_valid & eval_writeback & ~walk_restart;
-  assign scan_now      = walk_active & ~next_entry[6] & ~walk_restart & ~writeback_now;
-  assign issue_now     = scan_now & valid_map[issue_entry];
+  // One entry per cycle, reading only the valid ones. The host write, the
+  // write-back and the remainder unit hold the scan.
+  assign issue_entry     = next_entry[5:0];
+  assign remainder_start = eval_valid & eval_far;
+  assign writeback_now   = eval_writeback;
+  assign scan_now        = walk_active & ~next_entry[6] & ~host_write & ~writeback_now
+                         & ~remainder_start & ~remainder_busy;
+  assign issue_now       = scan_now & valid_map[issue_entry];
 
-  assign walk_done = walk_active & next_entry[6] & ~read_valid & ~word_valid & ~eval_valid & ~walk_restart;
+  assign walk_done = walk_active & next_entry[6] & ~read_valid & ~word_valid & ~eval_valid
+                   & ~remainder_busy & ~host_write;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       walk_active  <= 1'b0;
       walk_request <= 1'b1;
-      walk_again   <= 1'b0;
       walk_settle  <= 1'b0;
       walk_parity  <= 1'b0;
+      walk_turn    <= 1'b0;
       walk_time    <= '0;
       next_entry   <= '0;
     end else begin
       walk_settle <= walk_done | publish;
+      walk_turn   <= host_write & walk_active;
       if (walk_start) begin
         walk_active  <= 1'b1;
         walk_request <= 1'b0;
-        walk_again   <= 1'b0;
         walk_parity  <= tsf_load_parity;
         walk_time    <= tsf[31:0];
         next_entry   <= '0;
       end else begin
+        if (table_change) begin
+          walk_request <= 1'b1;
+        end
         if (walk_done) begin
-          walk_active  <= 1'b0;
-          walk_request <= walk_again;
+          walk_active <= 1'b0;
         end
-        if (eval_valid && eval_again) begin
-          walk_again <= 1'b1;
-        end
-        if (scan_now) begin
+        if (remainder_start) begin
+          next_entry <= {1'b0, eval_entry} + 7'd1;
+        end else if (scan_now) begin
           next_entry <= next_entry + 7'd1;
         end
       end
@@ -231,14 +251,16 @@ module sched_engine
   logic [63:0] table_wdata;
   logic [63:0] table_rdata;
 
-  // Host writes always win the port
-  assign write_ready = 1'b1;
+  // A host write waits for one cycle after each host write taken during a
+  // walk, and in a write-back cycle, so a stream of writes can delay the walk
+  // by at most one cycle in two.
+  assign write_ready = ~walk_turn & ~eval_writeback;
 
-  assign table_ce = write_valid | writeback_now | issue_now | member_issue;
-  assign table_we = write_valid | writeback_now;
+  assign table_ce = host_write | writeback_now | issue_now | member_issue;
+  assign table_we = host_write | writeback_now;
 
   always_comb begin
-    if (write_valid) begin
+    if (host_write) begin
       table_addr  = write.row;
       table_wdata = write.data;
     end else if (writeback_now) begin
@@ -290,14 +312,21 @@ module sched_engine
   assign word_next_ended   = $signed(word_next_elapsed) >= 0;
   assign word_repeats      = word_interval != 16'd0;
 
-  // Read issue and SRAM data register
+  // Host writes over a word 0 already read. The walk must not write that
+  // entry back, because the write-back would replace the host's value.
+  assign read_hit = host_write & read_valid & (write.row == {read_entry, 1'b0});
+  assign word_hit = host_write & word_valid & (write.row == {word_entry, 1'b0});
+  assign eval_hit = host_write & (write.row == {eval_entry, 1'b0});
+
+  // Read issue and SRAM data register. An entry handed to the remainder unit
+  // drops the two reads behind it, and the scan resumes after it.
   always_ff @(posedge clk) begin
-    if (!rst_n || walk_restart) begin
+    if (!rst_n) begin
       read_valid <= 1'b0;
       word_valid <= 1'b0;
     end else begin
       read_valid <= issue_now;
-      word_valid <= read_valid;
+      word_valid <= read_valid & ~remainder_start;
     end
   end
 
@@ -305,6 +334,7 @@ module sched_engine
     if (!rst_n) begin
       read_entry <= '0;
       word_entry <= '0;
+      word_stale <= 1'b0;
       word       <= '0;
     end else begin
       if (issue_now) begin
@@ -312,19 +342,27 @@ module sched_engine
       end
       if (read_valid) begin
         word_entry <= read_entry;
+        word_stale <= read_hit;
         word       <= table_rdata;
       end
     end
   end
 
   // Ended flags and keys
-  // An entry still ended after its write-back is left out of this walk and
-  // asks for another, which advances it by one more interval.
+  // An entry one interval or less behind takes the single add. One further
+  // behind goes to the remainder unit, which returns it to this stage.
+  logic [31:0] remainder_x;
+  logic [16:0] remainder_high;
+  logic [15:0] remainder_mid;
+  logic [16:0] remainder_low;
+  logic [15:0] remainder_r;
+  logic [17:0] remainder_key;
+
   always_ff @(posedge clk) begin
-    if (!rst_n || walk_restart) begin
+    if (!rst_n) begin
       eval_valid <= 1'b0;
     end else begin
-      eval_valid <= word_valid;
+      eval_valid <= (word_valid & ~remainder_start) | remainder_last;
     end
   end
 
@@ -333,24 +371,84 @@ module sched_engine
       eval_entry     <= '0;
       eval_candidate <= 1'b0;
       eval_writeback <= 1'b0;
-      eval_again     <= 1'b0;
+      eval_far       <= 1'b0;
+      eval_stale     <= 1'b0;
       eval_use_next  <= 1'b0;
       eval_start_key <= '0;
       eval_next_key  <= '0;
       eval_duration  <= '0;
       eval_interval  <= '0;
+    end else if (remainder_start) begin
+      eval_writeback <= 1'b0;
+      eval_stale     <= eval_stale | eval_hit;
+      eval_start_key <= 32'd0 - eval_start_key - {16'd0, eval_duration};
+      eval_next_key  <= '0;
+    end else if (remainder_busy) begin
+      eval_stale <= eval_stale | eval_hit;
+      if (remainder_last) begin
+        eval_candidate <= 1'b1;
+        eval_writeback <= ~(eval_stale | eval_hit);
+        eval_far       <= 1'b0;
+        eval_use_next  <= 1'b1;
+        eval_next_key  <= {{14{remainder_key[17]}}, remainder_key};
+      end else begin
+        eval_start_key <= {remainder_x[29:0], 2'b00};
+        eval_next_key  <= {16'd0, remainder_r};
+      end
     end else if (word_valid) begin
       eval_entry     <= word_entry;
       eval_candidate <= ~word_ended | (word_repeats & ~word_next_ended);
-      eval_writeback <= word_ended & word_repeats;
-      eval_again     <= word_ended & word_repeats & word_next_ended;
+      eval_writeback <= word_ended & word_repeats & ~word_next_ended & ~word_stale & ~word_hit;
+      eval_far       <= word_ended & word_repeats & word_next_ended;
+      eval_stale     <= word_stale | word_hit;
       eval_use_next  <= word_ended;
       eval_start_key <= word_start_key;
       eval_next_key  <= word_next_key;
       eval_duration  <= word_duration;
       eval_interval  <= word_interval;
+    end else begin
+      eval_writeback <= 1'b0;
     end
   end
+
+  // --------------------------------------------------------------------------
+  // Remainder unit
+  // --------------------------------------------------------------------------
+
+  // With x = walk_time - (wake + duration) the first SP not ended starts at
+  // walk_time - duration + interval - (x mod interval). The unit takes x from
+  // eval_start_key and the remainder in eval_next_key, two bits per cycle,
+  // and leaves the new key in eval_next_key.
+  assign remainder_x = eval_start_key;
+
+  assign remainder_high = {eval_next_key[15:0], remainder_x[31]};
+  assign remainder_mid  = remainder_high >= {1'b0, eval_interval}
+                        ? 16'(remainder_high - {1'b0, eval_interval}) : remainder_high[15:0];
+  assign remainder_low  = {remainder_mid, remainder_x[30]};
+  assign remainder_r    = remainder_low >= {1'b0, eval_interval}
+                        ? 16'(remainder_low - {1'b0, eval_interval}) : remainder_low[15:0];
+
+  assign remainder_key  = {2'b00, eval_interval} - {2'b00, eval_next_key[15:0]}
+                        - {2'b00, eval_duration};
+  assign remainder_last = remainder_busy & remainder_step[4];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      remainder_busy <= 1'b0;
+      remainder_step <= '0;
+    end else if (remainder_start) begin
+      remainder_busy <= 1'b1;
+      remainder_step <= '0;
+    end else if (remainder_last) begin
+      remainder_busy <= 1'b0;
+    end else if (remainder_busy) begin
+      remainder_step <= remainder_step + 5'd1;
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Next SP choice
+  // --------------------------------------------------------------------------
 
   // The key is selected one stage after the adders that decide it, which keeps
   // the word stage within one cycle.
@@ -378,13 +476,33 @@ module sched_engine
     end
   end
 
+  // Earliest end of every SP not ended, a stage behind the choice. The end of
+  // a candidate lies 1 to 2^31 us after walk_time, so it compares unsigned.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      end_valid <= 1'b0;
+      end_key   <= '0;
+    end else begin
+      end_valid <= eval_valid & eval_candidate;
+      end_key   <= eval_key + {16'd0, eval_duration};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || walk_start) begin
+      best_end_key <= '1;
+    end else if (end_valid && (end_key < best_end_key)) begin
+      best_end_key <= end_key;
+    end
+  end
+
   // Member flows of the winner, read from its second row once the walk ends.
   // The port is free in that cycle because the walk has drained.
   assign member_issue = walk_done & best_found;
-  assign publish      = (walk_done & ~best_found) | (member_read & ~walk_restart);
+  assign publish      = (walk_done & ~best_found) | member_read;
 
   always_ff @(posedge clk) begin
-    if (!rst_n || walk_restart) begin
+    if (!rst_n) begin
       member_read <= 1'b0;
     end else begin
       member_read <= member_issue;
@@ -412,6 +530,7 @@ module sched_engine
     if (!rst_n) begin
       sp_valid    <= 1'b0;
       sp_start    <= '0;
+      sp_end      <= '0;
       sp_duration <= '0;
       sp_interval <= '0;
       sp_members  <= '0;
@@ -419,6 +538,7 @@ module sched_engine
       sp_valid <= member_read;
       if (member_read) begin
         sp_start    <= best_start;
+        sp_end      <= best_end_key + walk_time;
         sp_duration <= best_duration;
         sp_interval <= best_interval;
         sp_members  <= table_rdata;

@@ -14,6 +14,7 @@ module trunc_unit
   input  logic [47:0] event_data,
   input  logic        event_valid,
   output logic        event_ready,
+  input  logic [31:0] tsf,
   input  logic        sp_valid,
   input  logic [31:0] sp_start_next,
   input  logic [63:0] sp_members,
@@ -24,7 +25,9 @@ module trunc_unit
   output mark_t       mark,
   output logic        mark_valid,
   input  logic        mark_ready,
+  input  logic [STAMP_BITS-1:0] records_done,
   output logic [STAMP_BITS-1:0] ends_done,
+  output logic        end_done,
   output logic        busy,
   output logic [31:0] cut_count,
   output logic [31:0] event_errors
@@ -47,15 +50,14 @@ module trunc_unit
   logic       mpdu_take;
   logic       end_take;
   logic       error_take;
-  logic       mark_full;
   logic       after_start;
   logic [8:0] count;
 
   assign kind = event_data[47:46];
 
-  // An END waits in the crossing while the MARK queue is full. Every event
-  // waits one cycle after a START, while fit_base takes up the new PPDU start.
-  assign event_ready = !after_start && !(kind == EVENT_END && open && mark_full);
+  // Every event waits one cycle after a START, while fit_base takes up the
+  // new PPDU start
+  assign event_ready = !after_start;
   assign take        = event_valid && event_ready;
   assign start_take  = take && kind == EVENT_START;
   assign mpdu_take   = take && kind == EVENT_MPDU && open && count != COUNT_MAX;
@@ -70,7 +72,10 @@ module trunc_unit
   logic [5:0]  flow;
   logic [11:0] ssn;
   logic [23:0] ppdu_start;
-  logic [23:0] fit_base;
+  logic        wrap_up;
+  logic        wrap_down;
+  logic [7:0]  ppdu_high;
+  logic [31:0] fit_base;
   logic [15:0] latest_end;
   logic [15:0] end_offset [W];
   logic        announce;
@@ -117,15 +122,22 @@ module trunc_unit
     end
   end
 
-  // The BlockAck response time is added to the PPDU start a cycle ahead, so
-  // the limit needs a single subtraction
+  // The PPDU start takes the TSF's upper bits, moved by one 2^24 step when
+  // the two low parts lie in the first and last quarter across a wrap. That
+  // is the nearest time while the two are less than 2^22 us apart.
+  assign wrap_up   = ppdu_start[23:22] == 2'b00 && tsf[23:22] == 2'b11;
+  assign wrap_down = ppdu_start[23:22] == 2'b11 && tsf[23:22] == 2'b00;
+  assign ppdu_high = tsf[31:24] + {{7{wrap_down}}, wrap_up || wrap_down};
+
+  // The PPDU start is extended and the BlockAck response time added a cycle
+  // ahead, so the limit needs a single subtraction
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       after_start <= 1'b0;
       fit_base    <= '0;
     end else begin
       after_start <= start_take;
-      fit_base    <= ppdu_start + {8'd0, ba_response_time};
+      fit_base    <= {ppdu_high, ppdu_start} + {16'd0, ba_response_time};
     end
   end
 
@@ -156,7 +168,7 @@ module trunc_unit
 
   // The one-cycle cut path runs from the limit register through W compares
   // and a priority encoder to the cut register.
-  logic [23:0]             limit;
+  logic [31:0]             limit;
   logic [15:0]             limit_low;
   logic                    limit_negative;
   logic                    limit_beyond;
@@ -174,10 +186,11 @@ module trunc_unit
   logic [3:0]              cut_tag;
   logic                    cut_live;
 
-  // Modulo-2^24 distance from the PPDU start plus BlockAck time to the SP
-  // start, loaded on the edge that loads the SP start in the engine. fit_base
-  // moves in the cycle after a START, when no MPDU can be taken, or in the
-  // cycle after a BA_RESPONSE write, which the limit then follows a cycle late.
+  // Signed distance from the PPDU start plus BlockAck time to the SP start,
+  // loaded on the edge that loads the SP start in the engine. fit_base moves
+  // in the cycle after a START, when no MPDU can be taken, or in the cycle
+  // after a BA_RESPONSE write or TSF load, which the limit then follows a
+  // cycle late.
   //
   // The limit is loaded only on edges that clock this region, so it can be
   // stale on the first edge after a closed gate. No cut made on that edge is
@@ -187,12 +200,12 @@ module trunc_unit
     if (!rst_n) begin
       limit <= '0;
     end else begin
-      limit <= sp_start_next[23:0] - fit_base;
+      limit <= sp_start_next - fit_base;
     end
   end
 
-  assign limit_negative = limit[23];
-  assign limit_beyond   = |limit[22:16];
+  assign limit_negative = limit[31];
+  assign limit_beyond   = |limit[30:16];
   assign limit_low      = limit[15:0];
 
   always_comb begin
@@ -297,14 +310,18 @@ module trunc_unit
   // MARK queue
   // --------------------------------------------------------------------------
 
-  localparam int MARK_DEPTH = 4;
-
-  mark_t      mark_queue [MARK_DEPTH];
-  mark_t      mark_new;
-  logic [2:0] mark_fill;
-  logic [2:0] mark_slot;
-  logic       mark_push;
-  logic       mark_pop;
+  mark_t                 mark_queue [MARK_DEPTH];
+  logic [MARK_DEPTH-1:0] mark_noop;
+  mark_t                 mark_new;
+  logic [2:0]            mark_fill;
+  logic [2:0]            mark_slot;
+  logic                  mark_push;
+  logic                  mark_pop;
+  logic                  mark_full;
+  logic                  mark_waiting;
+  logic                  mark_in_order;
+  logic                  noop_pop;
+  logic [STAMP_BITS-1:0] mark_lead;
 
   assign mark_new.flow  = flow;
   assign mark_new.ssn   = ssn;
@@ -312,29 +329,36 @@ module trunc_unit
   assign mark_new.total = count;
   assign mark_new.stamp = event_data[END_STAMP_LSB +: STAMP_BITS];
 
-  assign mark_push  = end_take;
-  assign mark_pop   = mark_valid && mark_ready;
-  assign mark_valid = mark_fill != 3'd0;
-  assign mark_full  = mark_fill == 3'(MARK_DEPTH);
-  assign mark       = mark_queue[0];
-  assign mark_slot  = mark_fill - {2'd0, mark_pop};
+  // A stray END takes a place too, as a no-op entry. The link port closes
+  // while every place is taken, so no END ever waits here.
+  assign mark_push     = take && kind == EVENT_END;
+  assign mark_waiting  = mark_fill != 3'd0;
+  assign mark_full     = mark_fill == 3'(MARK_DEPTH);
+  assign mark          = mark_queue[0];
+  assign mark_lead     = records_done - mark_queue[0].stamp;
+  assign mark_in_order = !mark_lead[STAMP_BITS-1];
+  assign mark_valid    = mark_waiting && !mark_noop[0] && mark_in_order;
+  assign mark_pop      = mark_valid && mark_ready;
+  assign noop_pop      = mark_waiting && mark_noop[0] && mark_in_order;
+  assign mark_slot     = mark_fill - {2'd0, end_done};
 
-  // MARKs now wait for the link's earlier BlockAcks, so the queue is four deep
-  // to keep an END from holding back the next A-MPDU's events while the retry
-  // port stalls. A link reset drops MARKs that ba_recon has not taken.
+  // A link reset drops MARKs that ba_recon has not taken
   always_ff @(posedge clk) begin
     if (!rst_n || flush) begin
       mark_fill <= '0;
+      mark_noop <= '0;
       for (int i = 0; i < MARK_DEPTH; i++) begin
         mark_queue[i] <= '0;
       end
     end else begin
-      mark_fill <= mark_fill + {2'd0, mark_push} - {2'd0, mark_pop};
+      mark_fill <= mark_fill + {2'd0, mark_push} - {2'd0, end_done};
       for (int i = 0; i < MARK_DEPTH; i++) begin
         if (mark_push && mark_slot == 3'(i)) begin
           mark_queue[i] <= mark_new;
-        end else if (mark_pop && i < MARK_DEPTH - 1) begin
+          mark_noop[i]  <= !open;
+        end else if (end_done && i < MARK_DEPTH - 1) begin
           mark_queue[i] <= mark_queue[i + 1];
+          mark_noop[i]  <= mark_noop[i + 1];
         end
       end
     end
@@ -343,19 +367,21 @@ module trunc_unit
   logic cut_count_busy;
   logic event_errors_busy;
 
-  assign busy = open || cut_live || cut_pending || mark_valid
+  assign busy = open || cut_live || cut_pending || mark_waiting
               || cut_count_busy || event_errors_busy;
 
   // --------------------------------------------------------------------------
   // Finished ENDs
   // --------------------------------------------------------------------------
 
-  // An END is finished when its MARK is taken or when it is dropped, so a
-  // BlockAck stamped behind a dropped END is not held forever
+  // ENDs finish in queue order, a MARK when ba_recon takes it and a no-op
+  // entry here, both once the finished records have reached the stamp
+  assign end_done = mark_pop || noop_pop;
+
   always_ff @(posedge clk) begin
     if (!rst_n || flush) begin
       ends_done <= '0;
-    end else if (mark_pop || (error_take && kind == EVENT_END)) begin
+    end else if (end_done) begin
       ends_done <= ends_done + STAMP_BITS'(1);
     end
   end
@@ -400,7 +426,21 @@ module trunc_unit
     if (rst_n && reset_seen) begin
       assert ((fit >> fit_count) == '0);
       assert (fit_count == '0 || ((fit >> (fit_count - 7'd1)) & W'(1)) != '0);
-      assert (!(end_take && mark_full));
+    end
+  end
+
+  // Every END finds a place. The finished records never pass the stamp at
+  // the head, and trail it by at most the records at the link crossing (eight
+  // beats) and in assembly.
+  localparam int RECORDS_LAG = 9;
+
+  always @(posedge clk) begin
+    if (rst_n && reset_seen) begin
+      assert (!(mark_push && mark_full));
+      if (mark_waiting) begin
+        assert ($signed(mark_lead) <= 0);
+        assert ($signed(mark_lead) >= -RECORDS_LAG);
+      end
     end
   end
 

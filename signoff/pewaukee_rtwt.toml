@@ -124,9 +124,10 @@ scheme = "synchroniser"
 from   = ["u_link_cdc_*.event_write_gray", "u_link_cdc_*.event_read_gray",
           "u_link_cdc_*.beat_write_gray", "u_link_cdc_*.beat_read_gray",
           "u_link_cdc_*.cut_write_gray", "u_link_cdc_*.cut_read_gray",
+          "u_link_cdc_*.ends_done_gray",
           "u_link_cdc_*.core_request_state[1]", "u_link_cdc_*.core_answer_state[1]",
           "u_link_cdc_*.link_request_state[1]", "u_link_cdc_*.link_answer_state[1]"]
-reason = "Gray-coded FIFO pointers and the levels of the reset handshake, each through two flops"
+reason = "Gray-coded FIFO pointers, the Gray-coded count of finished ENDs and the levels of the reset handshake, each through two flops"
 
 [[crossing]]
 scheme = "reset"
@@ -135,9 +136,9 @@ reason = "each reset is asserted at once and released through the two-flop reset
 
 [[crossing]]
 scheme = "reset"
-from   = ["rst_cdc_lnk6_n", "rst_cdc_lnk5_n", "rst_cdc_lnk2_n",
+from   = ["rst_cdc_lnk6_n", "rst_cdc_lnk5_n", "rst_cdc_lnk2_n", "u_clk_rst.u_rst_core.stage2",
           "u_clk_rst.u_rst_lnk6.stage2", "u_clk_rst.u_rst_lnk5.stage2", "u_clk_rst.u_rst_lnk2.stage2"]
-reason = "the reset of each side of a link crossing reaches the other side through a synchronizer, which starts the reset handshake"
+reason = "the reset of each side of a link crossing reaches the other side through a synchronizer, which starts the reset handshake. The core reset synchronizer's output asserts the link side's clear, and the crossing's own copy releases it"
 
 [[crossing]]
 scheme = "qualified"

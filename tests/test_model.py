@@ -245,6 +245,41 @@ def test_interval_rolls_over_past_skipped_sps():
     assert link_read(model, LNK5, SP_START) == 3000
 
 
+def test_interval_rolls_over_many_sps_in_one_write_back():
+    model = RtwtModel()
+    schedule(model, LNK5, 0, 1000, 500, 100)
+
+    # 20 intervals and 250 us past the first SP
+    set_tsf(model, LNK5, 11250)
+    assert link_read(model, LNK5, SP_START) == 11500
+    assert model.links[LNK5].table.timing(0) == (11500, 500, 100)
+
+
+@pytest.mark.parametrize("tsf", [1099, 1100, 1599, 1600, 2099, 3100, 1_001_100])
+def test_interval_roll_over_matches_adding_the_interval(tsf):
+    table = rtwt_model.ScheduleTable()
+    table.write_row(0, timing_row(1000, 500, 100))
+    table.write_row(1, 0)
+    table.set_enable(0, True)
+
+    wake = 1000
+    while tsf - wake - 100 >= 0:
+        wake += 500
+    expected = None if wake == 1000 else wake
+    assert table.rolled_wake(0, tsf) == expected
+
+
+def test_entry_inside_a_long_sp_is_next_when_that_sp_ends():
+    model = RtwtModel()
+    schedule(model, LNK6, 0, 2000, 10000, 3000)
+    schedule(model, LNK6, 1, 2100, 300, 100)
+    set_tsf(model, LNK6, 2000)
+    assert link_read(model, LNK6, SP_START) == 2000
+
+    model.advance_us(3000)
+    assert link_read(model, LNK6, SP_START) == 5100
+
+
 def test_interval_roll_over_wraps_at_32_bits():
     model = RtwtModel()
     set_tsf(model, LNK6, 0x3_FFFFFF7F)
@@ -264,7 +299,7 @@ def test_host_schedule_write_beats_engine_update():
     assert link_read(model, LNK6, SP_START) == 7000
 
 
-def test_host_schedule_write_restarts_the_walk():
+def test_host_schedule_write_is_evaluated_by_the_next_walk():
     model = RtwtModel()
     schedule(model, LNK6, 3, 1000, 500, 100)
     set_tsf(model, LNK6, 1099)
@@ -394,12 +429,12 @@ def test_sp_already_started_cuts_everything():
     assert pop_all_cuts(model, LNK6) == [cut_word(0, 0, 7)]
 
 
-def test_limit_is_taken_modulo_2_to_the_24():
+def test_limit_across_a_tsf_bit_24_carry():
     model = RtwtModel()
     set_tsf(model, LNK6, 0x00FFFF00)
     schedule(model, LNK6, 0, 0x01000100, 0, 100)
 
-    # limit (0x100 - 0xFFFF00 - 48) mod 2^24 = 0x200 - 48 = 464
+    # limit 0x01000100 - 0x00FFFF00 - 48 = 0x200 - 48 = 464
     model.mpdu_event(LNK6, start_event(4, 0, 0, 0xFFFF00))
     for offset in (100, 200, 300, 400, 500, 600):
         model.mpdu_event(LNK6, mpdu_event(offset))
@@ -410,6 +445,30 @@ def test_limit_is_taken_modulo_2_to_the_24():
         cut_word(4, 1, 4),
         cut_word(4, 0, 4),
     ]
+
+
+@pytest.mark.parametrize("tsf, ppdu_start, expected", [
+    (0x00FFFFF0, 0x000010, 0x01000010),
+    (0x01000010, 0xFFFFF0, 0x00FFFFF0),
+    (0x12345678, 0x345000, 0x12345000),
+    (0xFFFFFFF0, 0x000010, 0x00000010),
+    (0x00000010, 0xFFFFF0, 0xFFFFFFF0),
+], ids=["ppdu-after-carry", "ppdu-before-carry", "same-high", "ppdu-after-32-bit-wrap",
+        "ppdu-before-32-bit-wrap"])
+def test_ppdu_start_takes_the_tsf_upper_bits(tsf, ppdu_start, expected):
+    assert rtwt_model.ppdu_time(ppdu_start, tsf) == expected
+
+
+@pytest.mark.parametrize("ahead", [(1 << 23) + 5000, (1 << 24) + 1000, (1 << 31) - 1000])
+def test_sp_far_ahead_cuts_nothing(ahead):
+    model = RtwtModel()
+    set_tsf(model, LNK6, 100)
+    schedule(model, LNK6, 0, 100 + ahead, 0, 100)
+
+    model.mpdu_event(LNK6, start_event(5, 0, 0, 100))
+    for offset in (500, 1000, 1500, 2000):
+        model.mpdu_event(LNK6, mpdu_event(offset))
+    assert pop_all_cuts(model, LNK6) == [cut_word(4, 1, 5)]
 
 
 def test_two_ampdus_with_the_same_cut_both_get_a_command():
@@ -520,6 +579,21 @@ def test_mark_releases_the_cut_tail_and_ba_resolves_the_rest():
     assert model.scoreboard.outstanding(LNK6, 2) == []
 
 
+def test_mark_clears_a_cut_mpdu_still_outstanding():
+    model = RtwtModel()
+    model.host_descriptor(flow_setup(LNK6, 9, 0))
+    send_ampdu(model, LNK6, 9, 0, [10, 20, 30, 40], 4)
+    assert released_sns(model) == []
+
+    # SN 2 is sent again and SN 3, still outstanding, is cut with 4 and 5
+    send_ampdu(model, LNK6, 9, 2, [10, 20, 30, 40], 1)
+    assert released_sns(model) == [3, 4, 5]
+    assert model.scoreboard.outstanding(LNK6, 9) == [0, 1, 2]
+
+    send_ba(model, LNK6, 9, 0, 0)
+    assert released_sns(model) == [0, 1, 2]
+
+
 def test_ba_releases_before_ssn_then_by_bitmap():
     model = RtwtModel()
     model.host_descriptor(flow_setup(LNK2, 8, 100))
@@ -564,6 +638,30 @@ def test_ba_waiting_with_its_mark_is_taken_after_it():
     assert [fields["sn"] for fields in retried if fields["link"] == LNK5] == [11, 13]
     assert link_read(model, LNK5, MARK_COUNT) == 1
     assert link_read(model, LNK5, BA_COUNT) == 1
+
+
+def test_dropped_items_keep_their_place_while_an_operation_waits():
+    model = RtwtModel()
+    send_ampdu(model, LNK6, 0, 0, [1] * 256, 0)
+
+    # The pool is full, so the MARK waits behind twenty malformed records and
+    # the BlockAck behind twenty stray ENDs
+    send_ampdu(model, LNK6, 1, 10, [10, 20, 30, 40], 2)
+    for _ in range(20):
+        model.ba_beat(LNK6, 0, False)
+        model.ba_beat(LNK6, 0, True)
+    send_ba(model, LNK6, 1, 10, 0b01)
+    for _ in range(20):
+        model.mpdu_event(LNK6, end_event(0))
+    send_ampdu(model, LNK6, 1, 14, [10, 20], 2)
+    assert link_read(model, LNK6, MARK_COUNT) == 1
+
+    retried = drained(model)
+    assert [fields["sn"] for fields in retried if fields["flow"] == 1] == [12, 13, 11]
+    assert link_read(model, LNK6, MARK_COUNT) == 3
+    assert link_read(model, LNK6, BA_COUNT) == 1
+    assert link_read(model, LNK6, BA_DROPS) == 20
+    assert link_read(model, LNK6, EVENT_ERRORS) == 20
 
 
 def test_flow_reuse_with_bits_outstanding():
@@ -702,26 +800,34 @@ def quiet_model(start, duration, interval, quiet_ctrl=1):
 
 
 @pytest.mark.parametrize("start, duration, interval, expected", [
-    (TBTT, 3000, 0, quiet_word(1, 0, 3, 0, TBTT)),
-    (TBTT + 1023, 1, 0, quiet_word(1, 0, 1, 0, TBTT)),
-    (TBTT + 1024, 1, 0, quiet_word(1, 0, 1, 1, TBTT)),
-    (TBTT + 3 * BEACON_US + 5000, 2000, 2 * BEACON_US, quiet_word(4, 2, 3, 4, TBTT)),
-    (TBTT + 3 * BEACON_US + 5000, 2000, 30000, quiet_word(4, 0, 3, 4, TBTT)),
-    (TBTT + 254 * BEACON_US, 1024, 0, quiet_word(255, 0, 1, 0, TBTT)),
-], ids=["at-tbtt", "last-us-of-first-tu", "second-tu", "period-2", "period-0", "count-255"])
+    (TBTT + BEACON_US, 3000, 0, quiet_word(1, 0, 3, 0, TBTT)),
+    (TBTT + BEACON_US + 1023, 1, 0, quiet_word(1, 0, 1, 0, TBTT)),
+    (TBTT + BEACON_US + 1024, 1, 0, quiet_word(1, 0, 1, 1, TBTT)),
+    (TBTT + 2 * BEACON_US - 1, 1, 0, quiet_word(1, 0, 1, 19, TBTT)),
+    (TBTT + 3 * BEACON_US + 5000, 2000, 2 * BEACON_US, quiet_word(3, 2, 3, 4, TBTT)),
+    (TBTT + 3 * BEACON_US + 5000, 2000, 30000, quiet_word(3, 0, 3, 4, TBTT)),
+    (TBTT + 255 * BEACON_US, 1024, 0, quiet_word(255, 0, 1, 0, TBTT)),
+    (TBTT + 5000, 2000, 2 * BEACON_US, quiet_word(2, 2, 3, 4, TBTT)),
+    (TBTT, 1000, BEACON_US, quiet_word(1, 1, 1, 0, TBTT)),
+], ids=["next-tbtt", "last-us-of-first-tu", "second-tu", "last-us-of-interval", "period-2",
+        "period-0", "count-255", "repetition-of-period-2", "repetition-of-period-1"])
 def test_quiet_element(start, duration, interval, expected):
     model = quiet_model(start, duration, interval)
     assert model.quiet_pop(LNK6) == expected
     assert model.quiet_pop(LNK6) is None
 
 
-@pytest.mark.parametrize("start, quiet_ctrl", [
-    (TBTT - 1000, 1),
-    (TBTT + 255 * BEACON_US, 1),
-    (TBTT + 5000, 0),
-], ids=["sp-before-tbtt", "count-256", "output-disabled"])
-def test_no_quiet_element(start, quiet_ctrl):
-    model = quiet_model(start, 1000, 0, quiet_ctrl)
+@pytest.mark.parametrize("start, interval, quiet_ctrl", [
+    (TBTT - 1000, 0, 1),
+    (TBTT, 0, 1),
+    (TBTT + BEACON_US - 1, 0, 1),
+    (TBTT + 5000, 30000, 1),
+    (TBTT + 256 * BEACON_US, 0, 1),
+    (TBTT + BEACON_US + 5000, 0, 0),
+], ids=["sp-before-tbtt", "single-sp-at-tbtt", "single-sp-in-first-interval",
+        "interval-not-a-multiple", "count-256", "output-disabled"])
+def test_no_quiet_element(start, interval, quiet_ctrl):
+    model = quiet_model(start, 1000, interval, quiet_ctrl)
     assert model.quiet_pop(LNK6) is None
 
 
@@ -735,25 +841,25 @@ def test_quiet_element_follows_tbtt():
     model = RtwtModel()
     link_write(model, LNK6, BEACON_INT, 20)
     link_write(model, LNK6, NEXT_TBTT, 100_000)
-    schedule(model, LNK6, 0, 130_000, 0, 1000)
+    schedule(model, LNK6, 0, 150_000, 0, 1000)
 
-    # 30000 us ahead: one beacon interval, then 9520 us, offset 9 TU
-    assert model.quiet_pop(LNK6) == quiet_word(2, 0, 2, 9, 100_000)
+    # 50000 us ahead: two beacon intervals, then 9040 us, offset 8 TU
+    assert model.quiet_pop(LNK6) == quiet_word(2, 0, 2, 8, 100_000)
 
     model.advance_us(100_000)
     assert link_read(model, LNK6, NEXT_TBTT) == 120_480
-    assert model.quiet_pop(LNK6) == quiet_word(1, 0, 2, 9, 120_480)
+    assert model.quiet_pop(LNK6) == quiet_word(1, 0, 2, 8, 120_480)
 
 
 def test_newer_quiet_element_replaces_unaccepted_one():
-    model = quiet_model(TBTT + 5000, 1000, 0)
+    model = quiet_model(TBTT + BEACON_US + 5000, 1000, 0)
     assert model.quiet_offered(LNK6) == quiet_word(1, 0, 2, 4, TBTT)
 
-    model.host_descriptor(sched_write(LNK6, 0, timing_row(TBTT + 9000, 0, 1000)))
+    model.host_descriptor(sched_write(LNK6, 0, timing_row(TBTT + BEACON_US + 9000, 0, 1000)))
     assert model.quiet_pop(LNK6) == quiet_word(1, 0, 2, 8, TBTT)
     assert model.quiet_pop(LNK6) is None
 
-    model.host_descriptor(sched_write(LNK6, 0, timing_row(TBTT + 9000, 0, 1000)))
+    model.host_descriptor(sched_write(LNK6, 0, timing_row(TBTT + BEACON_US + 9000, 0, 1000)))
     assert model.quiet_pop(LNK6) is None
 
 

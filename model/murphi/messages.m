@@ -16,6 +16,7 @@ const
   POOL            : 3;
   RECORDS         : 2;
   STAMP_SPACE     : 4;
+  MARK_PLACES     : 1;
   AMPDUS          : 2;
   BLOCKACKS       : 1;
   SETUPS          : 2;
@@ -83,8 +84,10 @@ type
     rptr_sync : pointer_t;
   end;
 
+  -- A no-op entry stands for an END dropped with no A-MPDU open
   mark_t : record
     valid : boolean;
+    noop  : boolean;
     ssn   : sn_t;
     sent  : count_t;
     total : count_t;
@@ -115,6 +118,7 @@ var
   link_sees_core_ack     : boolean;
   ends_pushed            : stamp_t;
   records_pushed         : stamp_t;
+  ends_done_sync         : stamp_t;
 
   -- core side of the crossing
   core_reset             : boolean;
@@ -215,6 +219,13 @@ end;
 function mpdu_can_write(): boolean;
 begin
   return (mpdu.wptr - mpdu.rptr_sync + 2*FIFO_DEPTH) % (2*FIFO_DEPTH) < FIFO_DEPTH;
+end;
+
+-- The link port closes while every MARK place is taken by an END that the
+-- link has not yet seen finished
+function mpdu_has_place(): boolean;
+begin
+  return (ends_pushed - ends_done_sync + STAMP_SPACE) % STAMP_SPACE < MARK_PLACES;
 end;
 
 function ba_can_write(): boolean;
@@ -330,13 +341,16 @@ begin
     have_start := false;
     undefine start_ssn;
   end;
-  if mark.valid then
+  if mark.valid & !mark.noop then
     for i := 0 to AMPDU_MAX - 1 do
       if i < mark.total then
         drop_custody(sn_add(mark.ssn, i));
       end;
     end;
+  end;
+  if mark.valid then
     mark.valid := false;
+    undefine mark.noop;
     undefine mark.ssn;
     undefine mark.sent;
     undefine mark.total;
@@ -378,6 +392,7 @@ begin
   link_sees_core_ack := false;
   ends_pushed := 0;
   records_pushed := 0;
+  ends_done_sync := 0;
 
   core_reset := false;
   core_request := false;
@@ -406,6 +421,7 @@ begin
   have_start := false;
   undefine start_ssn;
   mark.valid := false;
+  undefine mark.noop;
   undefine mark.ssn;
   undefine mark.sent;
   undefine mark.total;
@@ -488,7 +504,7 @@ end;
 
 ruleset offset: position_t; total: 1..AMPDU_MAX do
   rule "MAC pushes START"
-    link_active() & !mac_needs_setup & !mac_open & mpdu_can_write() & ampdus > 0
+    link_active() & !mac_needs_setup & !mac_open & mpdu_can_write() & mpdu_has_place() & ampdus > 0
     & mac_fits(offset, total)
     & (forall o: position_t do o < offset -> !mac_fits(o, total) end)
   ==>
@@ -518,7 +534,7 @@ end;
 
 ruleset sent: count_t do
   rule "MAC pushes END"
-    link_active() & mac_open & sent <= mac_open_total & mpdu_can_write()
+    link_active() & mac_open & sent <= mac_open_total & mpdu_can_write() & mpdu_has_place()
   ==>
   var slot: slot_t;
   begin
@@ -640,11 +656,10 @@ end;
 -- Core side: trunc_unit and ba_assembler
 -- ----------------------------------------------------------------------------
 
--- An END waits in the crossing while the MARK register is full.
+-- Every event is taken at once. An END without a START goes into the MARK
+-- register as a no-op entry.
 rule "trunc_unit reads MPDU event"
   core_active() & mpdu_can_read()
-  & (mpdu.slot_full[mpdu.rptr % FIFO_DEPTH]
-     -> (mpdu.data[mpdu.rptr % FIFO_DEPTH].kind = EV_START | !mark.valid))
 ==>
 var slot: slot_t;
 begin
@@ -656,7 +671,9 @@ begin
     start_ssn := mpdu.data[slot].ssn;
   elsif have_start then
     assert start_ssn = mpdu.data[slot].ssn "END joined to another A-MPDU's START";
+    assert !mark.valid "END meets a full MARK register";
     mark.valid := true;
+    mark.noop := false;
     mark.ssn := start_ssn;
     mark.sent := mpdu.data[slot].sent;
     mark.total := mpdu.data[slot].total;
@@ -671,8 +688,11 @@ begin
     undefine start_ssn;
   else
     cover "END without START dropped" true;
+    assert !mark.valid "END meets a full MARK register";
     drop_ampdu(mpdu.data[slot].ssn, mpdu.data[slot].total);
-    ends_done := stamp_next(ends_done);
+    mark.valid := true;
+    mark.noop := true;
+    mark.stamp := mpdu.data[slot].stamp;
   end;
   mpdu.slot_full[slot] := false;
   undefine mpdu.data[slot];
@@ -704,12 +724,24 @@ begin
   ba.rptr := (ba.rptr + 1) % (2*FIFO_DEPTH);
 end;
 
+-- A no-op entry is finished in its turn, like a MARK
+rule "trunc_unit finishes a dropped END"
+  core_active() & mark.valid & mark.noop
+  & (ORDER_BY_STAMP -> mark.stamp = records_done)
+==>
+begin
+  ends_done := stamp_next(ends_done);
+  mark.valid := false;
+  undefine mark.noop;
+  undefine mark.stamp;
+end;
+
 -- ----------------------------------------------------------------------------
 -- ba_recon
 -- ----------------------------------------------------------------------------
 
 rule "ba_recon issues MARK"
-  mark.valid & record_count < RECORDS
+  mark.valid & !mark.noop & record_count < RECORDS
   & (ORDER_BY_STAMP -> mark.stamp = records_done)
 ==>
 var s: sn_t; p: position_t; cut: bits_t; any: boolean;
@@ -745,6 +777,7 @@ begin
   end;
   ends_done := stamp_next(ends_done);
   mark.valid := false;
+  undefine mark.noop;
   undefine mark.ssn;
   undefine mark.sent;
   undefine mark.total;
@@ -953,6 +986,13 @@ begin
   ba.wptr_sync := ba.wptr;
 end;
 
+rule "sync finished END count"
+  ends_done_sync != ends_done
+==>
+begin
+  ends_done_sync := ends_done;
+end;
+
 rule "sync BlockAck read pointer"
   ba.rptr_sync != ba.rptr
 ==>
@@ -1018,7 +1058,7 @@ end;
 
 rule "link request falls"
   link_request & link_cleared & !link_reset
-  & (POINTER_CHECK -> (mpdu.rptr_sync = 0 & ba.rptr_sync = 0))
+  & (POINTER_CHECK -> (mpdu.rptr_sync = 0 & ba.rptr_sync = 0 & ends_done_sync = 0))
 ==>
 begin
   link_request := false;
@@ -1130,7 +1170,7 @@ end;
 
 rule "link ack falls"
   link_ack & !link_sees_core_request
-  & (POINTER_CHECK -> (mpdu.rptr_sync = 0 & ba.rptr_sync = 0))
+  & (POINTER_CHECK -> (mpdu.rptr_sync = 0 & ba.rptr_sync = 0 & ends_done_sync = 0))
 ==>
 begin
   link_ack := false;
