@@ -1996,9 +1996,9 @@ module pewaukee_rtwt_tb;
   endtask
 
   // The pipeline is stopped by lnk5 and lnk2, and four A-MPDUs fill the MARK
-  // queue of lnk6. A stray END, a reserved event and the next A-MPDU up to its
-  // END must still be taken. Two more A-MPDUs behind that END then back up to
-  // the port, which shows that the queue was full all along.
+  // queue of lnk6. The port then closes after the fourth END, so a stray END,
+  // a reserved event and the next A-MPDU wait at the port, and are taken,
+  // counted and cut once the retry port drains.
   task automatic trunc_full_mark_queue();
     int          tag;
     int          flow;
@@ -2020,44 +2020,31 @@ module pewaukee_rtwt_tb;
     wait_mpdu_done(0);
     wait_core(100);
 
-    // Stray events counted
+    // Stray events and the next A-MPDU held at the closed port
     reg_read(link_counter_reg(0, EVENT_ERRORS), errors_before);
     channel[0].mpdu_queue.push_back(event_end(1));
     channel[0].mpdu_queue.push_back({2'b11, 46'd0});
-    wait_mpdu_done(0);
-    wait_core(100);
-    reg_read(link_counter_reg(0, EVENT_ERRORS), errors_after);
-    if (errors_after != errors_before + 32'd2)
-      sb.error($sformatf("lnk6 EVENT_ERRORS %0d to %0d with the MARK queue full, expected 2 more",
-                         errors_before, errors_after));
-
-    // Next A-MPDU cut while its END waits
     tag = take_tag(0);
     queue_ampdu(0, 20, next_sn[0][20], tag, ppdu_for_limit(0, 500000),
                 even_offsets(3, 100, 20), 3, 1);
     next_sn[0][20] = (next_sn[0][20] + 3) % 4096;
-    wait_mpdu_done(0);
-    wait_core(100);
-    expect_last_cut(0, cut_word(tag, 1, 3), "A-MPDU behind a full MARK queue");
-
-    for (int index = 0; index < 2; index++) begin
-      flow = 21 + index;
-      queue_ampdu(0, flow, next_sn[0][flow], take_tag(0), ppdu_for_limit(0, 500000),
-                  even_offsets(6, 100, 20), 6, 1);
-      next_sn[0][flow] = (next_sn[0][flow] + 6) % 4096;
-    end
     wait_core(600);
     if (channel[0].mpdu_queue.size() == 0 && !link_mpdu_valid(0))
-      sb.error("lnk6 took every event with the pipeline stopped, so the MARK queue was never full");
+      sb.error("lnk6 took every event with four MARKs waiting, so its port never closed");
+    reg_read(link_counter_reg(0, EVENT_ERRORS), errors_after);
+    if (errors_after != errors_before)
+      sb.error($sformatf("lnk6 EVENT_ERRORS %0d to %0d while its port was closed",
+                         errors_before, errors_after));
 
-    // The backed-up events then arrive faster than lnk6 takes commands, so
-    // intermediate cut values may be replaced
-    sb.cut_strict[0] = 0;
     retry_ready_mode = 1;
     drain();
     check_drained();
+    reg_read(link_counter_reg(0, EVENT_ERRORS), errors_after);
+    if (errors_after != errors_before + 32'd2)
+      sb.error($sformatf("lnk6 EVENT_ERRORS %0d to %0d once the port reopened, expected 2 more",
+                         errors_before, errors_after));
+    expect_last_cut(0, cut_word(tag, 1, 3), "A-MPDU held behind a full MARK queue");
     check_counters();
-    sb.cut_strict[0] = 1;
   endtask
 
   task automatic trunc_arriving();
@@ -3142,6 +3129,79 @@ module pewaukee_rtwt_tb;
   endtask
 
   // ==========================================================================
+  // Cut limit range
+  // ==========================================================================
+
+  task automatic cut_limit_ampdu(int link, int tag, logic [23:0] ppdu, logic [15:0] word,
+                                 string what);
+    int_queue_t offsets;
+    offsets = even_offsets(4, 500, 500);
+    slow_ampdu(link, 1, tag, ppdu, offsets, offsets.size());
+    expect_last_cut(link, word, what);
+  endtask
+
+  // The entry is written while the TSF stands still, so the SP start is the
+  // same in the engine and in the scoreboard
+  task automatic cut_limit_sp(int link, logic [31:0] wake);
+    schedule_entry(link, 1, wake, 0, 100);
+    wait_core(400);
+  endtask
+
+  task automatic test_cut_limit();
+    logic [31:0] base;
+
+    set_prescale(800);
+    sb.cut_strict[0] = 1;
+
+    // SP 2^23 + 5000 us ahead, last MPDU ends 2000 us after the PPDU start
+    sb.begin_case("cut_limit/half_range");
+    tsf_load(0, 100);
+    cut_limit_sp(0, 32'd100 + 32'h0080_0000 + 32'd5000);
+    cut_limit_ampdu(0, 5, 24'd100, 16'h0584, "SP 2^23 + 5000 us ahead");
+    drain();
+    check_drained();
+    sb.end_case();
+
+    // SP 2^24 + 1000 us ahead, which TSF[23:0] alone places 1000 us ahead
+    sb.begin_case("cut_limit/full_range");
+    tsf_load(0, 200);
+    cut_limit_sp(0, 32'd200 + 32'h0100_0000 + 32'd1000);
+    cut_limit_ampdu(0, 6, 24'd200, cut_word(6, 1, 4), "SP 2^24 + 1000 us ahead");
+    drain();
+    check_drained();
+    sb.end_case();
+
+    // TSF[23:0] wraps between the PPDU start and an SP that starts 1 us after
+    // the last MPDU and its BlockAck, then 1 us before
+    sb.begin_case("cut_limit/low_word_wrap");
+    base = 32'h0AFF_FE00;
+    tsf_load(0, 64'(base));
+    cut_limit_sp(0, base + 32'd2048 + 32'd1);
+    cut_limit_ampdu(0, 7, base[23:0], cut_word(7, 1, 4), "SP 1 us past the A-MPDU");
+    cut_limit_sp(0, base + 32'd2048 - 32'd1);
+    cut_limit_ampdu(0, 8, base[23:0], cut_word(8, 0, 3), "SP 1 us short of the A-MPDU");
+    drain();
+    check_drained();
+    sb.end_case();
+
+    // As before with the TSF running at 1 us a cycle, so that its own low word
+    // wraps between the PPDU start and the A-MPDU's events
+    sb.begin_case("cut_limit/running_wrap");
+    set_prescale(1);
+    base = 32'h0AFF_FF80;
+    tsf_load(0, 64'(base) - 64'd640);
+    schedule_entry(0, 1, base + 32'd2048 + 32'd1, 0, 100);
+    wait_tsf(0, base + 32'd128 + 32'd16);
+    cut_limit_ampdu(0, 9, base[23:0], cut_word(9, 1, 4), "TSF past its low-word wrap");
+    send_desc(desc_sched_enable(0, 1, 0));
+    wait_core(400);
+    drain();
+    check_drained();
+    check_counters();
+    sb.end_case();
+  endtask
+
+  // ==========================================================================
   // Reconciliation
   // ==========================================================================
 
@@ -3611,6 +3671,74 @@ module pewaukee_rtwt_tb;
   endtask
 
   // ==========================================================================
+  // MARK release
+  // ==========================================================================
+
+  bit          release_watch = 0;
+  logic [19:0] release_seen[$];
+
+  always @(posedge core_clk)
+    if (release_watch && retry_valid && retry_ready)
+      release_seen.push_back(retry_data[19:0]);
+
+  task automatic expect_releases(int link, int flow, int_queue_t sns, string what);
+    string seen;
+    string expected;
+    bit    same;
+    same = release_seen.size() == sns.size();
+    foreach (sns[index]) begin
+      expected = {expected, $sformatf(" %0d", sns[index])};
+      if (same && release_seen[index] != {2'(link), 6'(flow), 12'(sns[index])})
+        same = 0;
+    end
+    foreach (release_seen[index])
+      seen = {seen, $sformatf(" %0d", release_seen[index][11:0])};
+    if (!same)
+      sb.error($sformatf("%s: %s flow %0d retry SNs%s, expected%s", what, link_name(link), flow,
+                         seen, expected));
+    release_seen.delete();
+  endtask
+
+  task automatic test_mark_release();
+    int_queue_t offsets;
+
+    common_setup();
+    offsets = even_offsets(4, 100, 10);
+    release_watch = 1;
+
+    // SN 2 sent again and SN 3 to 5 cut, then a BlockAck with no bit set
+    sb.begin_case("mark_release/resent_then_cut");
+    setup_flow(0, 20, 0);
+    queue_ampdu(0, 20, 0, take_tag(0), ppdu_for_limit(0, 500000), offsets, 4, 1);
+    queue_ampdu(0, 20, 2, take_tag(0), ppdu_for_limit(0, 500000), offsets, 1, 1);
+    wait_mpdu_done(0);
+    wait_core(100);
+    queue_blockack(0, 20, 0, '0);
+    drain();
+    check_drained();
+    expect_releases(0, 20, {3, 4, 5, 0, 1, 2}, "SN 3 outstanding when cut");
+    sb.end_case();
+
+    // Window away from 0, two outstanding SNs cut, a partial BlockAck
+    sb.begin_case("mark_release/partial_blockack");
+    setup_flow(1, 21, 100);
+    queue_ampdu(1, 21, 100, take_tag(1), ppdu_for_limit(1, 500000),
+                even_offsets(8, 100, 10), 8, 1);
+    queue_ampdu(1, 21, 104, take_tag(1), ppdu_for_limit(1, 500000),
+                even_offsets(6, 100, 10), 2, 1);
+    wait_mpdu_done(1);
+    wait_core(100);
+    queue_blockack(1, 21, 100, first_ones(4) | (256'b1 << 5));
+    drain();
+    check_drained();
+    expect_releases(1, 21, {106, 107, 108, 109, 104}, "SN 106 and 107 outstanding when cut");
+    check_counters();
+    sb.end_case();
+
+    release_watch = 0;
+  endtask
+
+  // ==========================================================================
   // Retry queue
   // ==========================================================================
 
@@ -4061,8 +4189,8 @@ module pewaukee_rtwt_tb;
     sched_quiet_host_vs_engine();
     sb.end_case();
 
-    // A TSF jump past several SPs: the entry is advanced once per walk until
-    // its SP lies ahead
+    // A TSF jump past several SPs: the entry is advanced until its SP lies
+    // ahead
     sb.begin_case("sched_quiet/catch_up");
     sb.quiet_check[1] = 0;
     base = tsf_now(1);
@@ -4236,6 +4364,230 @@ module pewaukee_rtwt_tb;
       send_desc(desc_sched_enable(2, 0, 0));
       wait_core(400);
     end
+  endtask
+
+  // ==========================================================================
+  // Quiet count
+  // ==========================================================================
+
+  task automatic expect_quiet(int link, logic [63:0] expected, string what);
+    if (sb.quiet_delivered[link] == 0 || sb.quiet_last[link] != {1'b1, expected})
+      sb.error($sformatf("%s: %s quiet element %s, expected %s", what, link_name(link),
+                         sb.quiet_delivered[link] == 0 ? "none" : quiet_text(sb.quiet_last[link]),
+                         quiet_text({1'b1, expected})));
+  endtask
+
+  // TSF, beacon interval in TU and next TBTT of one link, with the quiet
+  // element checked against the scoreboard from here on
+  task automatic quiet_count_link(int link, longint tsf, int beacon, logic [31:0] tbtt);
+    tsf_load(link, tsf);
+    reg_write(link_reg(link, REG_BEACON_INT), beacon);
+    reg_write(link_reg(link, REG_NEXT_TBTT), tbtt);
+    reg_write(link_reg(link, REG_QUIET_CTRL), 1);
+    sb.quiet_check[link] = 1;
+  endtask
+
+  task automatic test_quiet_count();
+    logic [31:0] tbtt;
+
+    set_prescale(1);
+
+    // SP 1324 us after the TBTT, beacon interval 1 TU: count 1, offset 0
+    sb.begin_case("quiet_count/next_interval");
+    tbtt = 32'd1_050_000;
+    quiet_count_link(0, 1_000_000, 1, tbtt);
+    schedule_entry(0, 4, tbtt + 32'd1324, 0, 200);
+    wait_core(400);
+    expect_quiet(0, 64'h0401_0000_0001_0001, "SP 1324 us after the TBTT");
+    quiet_check_now(0);
+    sb.end_case();
+
+    // Beacon interval 4 TU, SP 3 intervals and 2148 us after the TBTT,
+    // repeating every 2 beacon intervals
+    sb.begin_case("quiet_count/third_interval");
+    tbtt = 32'd2_060_000;
+    quiet_count_link(1, 2_000_000, 4, tbtt);
+    schedule_entry(1, 4, tbtt + 32'd3 * 4096 + 32'd2148, 2 * 4096, 1500);
+    wait_core(400);
+    expect_quiet(1, {tbtt[25:10], 16'd2, 16'd2, 8'd2, 8'd3}, "SP in the fourth beacon interval");
+    quiet_check_now(1);
+    sb.end_case();
+
+    // Beacon interval 2 TU, SP 2 intervals and 1074 us after the TBTT,
+    // repeating every 3 beacon intervals
+    sb.begin_case("quiet_count/second_interval");
+    tbtt = 32'd3_040_000;
+    quiet_count_link(2, 3_000_000, 2, tbtt);
+    schedule_entry(2, 4, tbtt + 32'd2 * 2048 + 32'd1074, 3 * 2048, 300);
+    wait_core(400);
+    expect_quiet(2, {tbtt[25:10], 16'd1, 16'd1, 8'd3, 8'd2}, "SP in the third beacon interval");
+    quiet_check_now(2);
+    sb.end_case();
+  endtask
+
+  // ==========================================================================
+  // Schedule latency
+  // ==========================================================================
+
+  localparam int SP_SHOW_CYCLES = 300;
+
+  // A read can return SP_START as it stood one ctl_clk cycle before its
+  // address was taken, so reads count as late two core cycles after the limit
+  localparam int SP_READ_MARGIN = 2;
+
+  realtime bvalid_rise_time = 0.0;
+  realtime enable_taken_time = 0.0;
+
+  always @(posedge axil_bvalid)
+    bvalid_rise_time = $realtime;
+
+  always @(posedge core_clk)
+    if (desc_tvalid && desc_tready && desc_tdata[127:124] == 4'h2)
+      enable_taken_time = $realtime;
+
+  // TSF_LO and TSF_HI written, with the first core_clk edge after the rise of
+  // the TSF_HI write response returned
+  task automatic tsf_load_timed(int link, longint value, output realtime origin);
+    reg_write(link_reg(link, REG_TSF_LO), value[31:0]);
+    reg_write(link_reg(link, REG_TSF_HI), value[63:32]);
+    origin = bvalid_rise_time + core_period;
+  endtask
+
+  // SP_START and SP_STATUS are read in turn until SP_START shows the expected
+  // start. Every read of SP_START taken SP_SHOW_CYCLES or more after the
+  // origin must show it, and SP_STATUS must read 1 from then on.
+  task automatic expect_sp_shown(int link, logic [31:0] expected, realtime origin, string what);
+    logic [31:0] start;
+    logic [31:0] status;
+    realtime     issued;
+    realtime     unused;
+    realtime     limit;
+    int          cycles;
+    int          late;
+    string       late_text;
+
+    limit = origin + (SP_SHOW_CYCLES + SP_READ_MARGIN) * core_period;
+    late  = -1;
+    forever begin
+      reg_read_timed(link_reg(link, REG_SP_START), start, issued, unused);
+      reg_read_timed(link_reg(link, REG_SP_STATUS), status, unused, unused);
+      cycles = int'((issued - origin) / core_period);
+      if (start == expected)
+        break;
+      if (issued >= limit && late < 0) begin
+        late      = cycles;
+        late_text = $sformatf("SP_STATUS %0d SP_START %0d", status[0], start);
+      end
+      if (cycles > 20 * SP_SHOW_CYCLES) begin
+        sb.error($sformatf("%s: %s SP_START never showed %0d, still %0d with SP_STATUS %0d %0d cycles on",
+                           what, link_name(link), expected, start, status[0], cycles));
+        return;
+      end
+    end
+    if (late >= 0)
+      sb.error($sformatf("%s: %s SP_START showed %0d first in a read taken %0d core cycles after the change, and at %0d cycles read %s; expected within %0d cycles",
+                         what, link_name(link), expected, cycles, late, late_text, SP_SHOW_CYCLES));
+    else if (!status[0])
+      sb.error($sformatf("%s: %s SP_STATUS reads 0 after SP_START showed %0d", what,
+                         link_name(link), expected));
+  endtask
+
+  // TSF loaded past k + 1 SPs of an entry with interval 500 us
+  task automatic sched_catch_up(int link, int steps);
+    longint      base;
+    logic [31:0] wake;
+    realtime     origin;
+
+    base = 5000;
+    wake = 32'(base) + 32'd1000;
+    tsf_load(link, base);
+    schedule_entry(link, 2, wake, 500, 100);
+    wait_core(400);
+    tsf_load_timed(link, base + 1000 + 500 * steps + 250, origin);
+    expect_sp_shown(link, wake + 32'(500 * (steps + 1)), origin,
+                    $sformatf("TSF load %0d intervals on", steps));
+    tsf_calibrate(link);
+  endtask
+
+  // Entry B repeats every 300 us inside the 3000 us SP of entry A, so when A
+  // ends B is ten intervals behind
+  task automatic sched_end_catch_up(int link);
+    longint      base;
+    logic [31:0] start;
+    realtime     origin;
+
+    set_prescale(8);
+    base  = 1000;
+    start = 32'(base) + 32'd200;
+    tsf_load_timed(link, base, origin);
+    schedule_entry(link, 5, start, 10000, 3000);
+    schedule_entry(link, 6, start + 32'd200, 300, 100);
+    tsf_calibrate(link);
+
+    // The TSF takes the end of A 3200 us after the load, at 8 cycles a us
+    origin = origin + 3200 * 8 * core_period;
+    while ($realtime < origin - 40 * core_period)
+      @(negedge core_clk);
+    expect_sp_shown(link, start + 32'd3200, origin, "end of a 3000 us SP");
+    set_prescale(800);
+  endtask
+
+  // SCHED_ENABLE of entry 40 followed by writes to the rows of disabled
+  // entries 50 to 59, back to back or 20 to 65 cycles apart
+  task automatic sched_writes_after_enable(int link, int writes, bit spaced);
+    logic [31:0] base;
+    string       what;
+
+    base = tsf_now(link);
+    what = spaced ? $sformatf("%0d writes 20 to 65 cycles apart", writes) :
+                    $sformatf("%0d writes back to back", writes);
+    send_desc(desc_sched_enable(link, 40, 0));
+    schedule_entry(link, 0, base + 32'd50_000, 0, 100);
+    schedule_entry(link, 40, base + 32'd20_000, 0, 100, 0);
+    wait_core(400);
+    enable_taken_time = 0.0;
+    desc_queue.push_back(desc_sched_enable(link, 40, 1));
+    fork
+      for (int index = 0; index < writes; index++) begin
+        desc_queue.push_back(desc_sched_write(link, 100 + index % 20,
+                                              sched_word0(base + 32'(index), 16'd0, 16'd100)));
+        if (spaced)
+          wait_core($urandom_range(20, 65));
+      end
+      begin
+        while (enable_taken_time == 0.0)
+          @(negedge core_clk);
+        expect_sp_shown(link, base + 32'd20_000, enable_taken_time, what);
+      end
+    join
+    wait_desc_done();
+  endtask
+
+  task automatic test_schedule_latency();
+    int steps[4] = '{3, 5, 8, 20};
+
+    set_prescale(800);
+
+    sb.begin_case("schedule_latency/tsf_load");
+    foreach (steps[index])
+      sched_catch_up(0, steps[index]);
+    send_desc(desc_sched_enable(0, 2, 0));
+    sb.end_case();
+
+    sb.begin_case("schedule_latency/sp_end");
+    sched_end_catch_up(1);
+    send_desc(desc_sched_enable(1, 5, 0));
+    send_desc(desc_sched_enable(1, 6, 0));
+    sb.end_case();
+
+    sb.begin_case("schedule_latency/writes_back_to_back");
+    tsf_load(2, 1000);
+    sched_writes_after_enable(2, 400, 0);
+    sb.end_case();
+
+    sb.begin_case("schedule_latency/writes_spaced");
+    sched_writes_after_enable(2, 60, 1);
+    sb.end_case();
   endtask
 
   // ==========================================================================
@@ -5389,6 +5741,599 @@ module pewaukee_rtwt_tb;
   endtask
 
   // ==========================================================================
+  // Dropped items and reconciliation order
+  // ==========================================================================
+
+  // Each round sends an A-MPDU and its BlockAck, then a one-MPDU A-MPDU whose
+  // END is followed at once by a stray END, then that A-MPDU's BlockAck. The
+  // stray END and a MARK are often taken in the same core cycle.
+  task automatic stray_end_rounds(int link, int rounds);
+    for (int round = 0; round < rounds; round++) begin
+      int flow;
+      int total;
+      int sn;
+
+      flow  = 2 * (round % 8);
+      total = $urandom_range(1, 4);
+      wait_blockack_done(link, flow, 8000);
+      sn = next_sn[link][flow];
+      queue_ampdu(link, flow, sn, take_tag(link), ppdu_for_limit(link, 500000),
+                  make_offsets(total, 20, 8, 40), $urandom_range(0, total), 1);
+      next_sn[link][flow] = (sn + total) % 4096;
+      wait_mpdu_done(link);
+      queue_blockack(link, flow, sn, random_bitmap(70));
+
+      flow = flow + 1;
+      wait_blockack_done(link, flow, 8000);
+      sn = next_sn[link][flow];
+      queue_ampdu(link, flow, sn, take_tag(link), ppdu_for_limit(link, 500000),
+                  even_offsets(1, 40, 0), 1, 1);
+      channel[link].mpdu_queue.push_back(event_end(1));
+      next_sn[link][flow] = (sn + 1) % 4096;
+      wait_mpdu_done(link);
+      queue_blockack(link, flow, sn, random_bitmap(70));
+    end
+  endtask
+
+  // Polls the link counters until MARK_COUNT and BA_COUNT reach their totals
+  task automatic wait_link_totals(int link, longint marks, longint records, int limit_cycles,
+                                  string what);
+    logic [31:0] mark_count;
+    logic [31:0] ba_count;
+    longint      start;
+    start = core_cycles;
+    forever begin
+      reg_read(link_counter_reg(link, MARK_COUNT), mark_count);
+      reg_read(link_counter_reg(link, BA_COUNT), ba_count);
+      if (longint'(mark_count) >= marks && longint'(ba_count) >= records)
+        return;
+      if (core_cycles - start > limit_cycles) begin
+        sb.error($sformatf("%s %s: MARK_COUNT %0d of %0d and BA_COUNT %0d of %0d after %0d core cycles (mpdu_ready %0d ba_ready %0d)",
+                           link_name(link), what, mark_count, marks, ba_count, records,
+                           limit_cycles, link_mpdu_ready(link), link_ba_ready(link)));
+        return;
+      end
+      wait_core(50);
+    end
+  endtask
+
+  function automatic bit link_mpdu_ready(int link);
+    case (link)
+      0:       return lnk6_mpdu_ready;
+      1:       return lnk5_mpdu_ready;
+      default: return lnk2_mpdu_ready;
+    endcase
+  endfunction
+
+  function automatic bit link_ba_ready(int link);
+    case (link)
+      0:       return lnk6_ba_ready;
+      1:       return lnk5_ba_ready;
+      default: return lnk2_ba_ready;
+    endcase
+  endfunction
+
+  // Until the event port has taken everything queued or stands still
+  task automatic wait_port_idle(int link, int idle_cycles);
+    longint idle;
+    longint taken;
+    idle  = 0;
+    taken = channel[link].mpdu_accepted;
+    while (idle < idle_cycles && (channel[link].mpdu_queue.size() > 0 || link_mpdu_valid(link))) begin
+      wait_core(100);
+      idle  = channel[link].mpdu_accepted == taken ? idle + 100 : 0;
+      taken = channel[link].mpdu_accepted;
+    end
+  endtask
+
+  // Five A-MPDUs of 256 MPDUs with nothing sent fill the retry pool and the
+  // release queue while the retry port is stalled. Dropped items then pile up
+  // behind a MARK or a BlockAck that waits for release space.
+  task automatic stall_with_drops(int link, bit blockack_waits, int drops);
+    int          flow;
+    int          sn;
+    int          ba_sn;
+    logic [31:0] value;
+    longint      marks;
+    longint      records;
+
+    reg_read(link_counter_reg(link, MARK_COUNT), value);
+    marks = value;
+    reg_read(link_counter_reg(link, BA_COUNT), value);
+    records = value;
+
+    // Outstanding MPDUs for the BlockAck that waits
+    if (blockack_waits) begin
+      ba_sn = next_sn[link][37];
+      mark_ampdu(link, 37, 16, 16);
+      marks++;
+      wait_core(100);
+    end
+
+    retry_ready_mode = 0;
+    for (int index = 0; index < 5; index++) begin
+      flow = 30 + index;
+      queue_ampdu(link, flow, next_sn[link][flow], take_tag(link), ppdu_for_limit(link, 500000),
+                  even_offsets(256, 100, 10), 0, 1);
+      next_sn[link][flow] = (next_sn[link][flow] + 256) % 4096;
+      marks++;
+    end
+
+    if (blockack_waits) begin
+      wait_port_idle(link, 500);
+      queue_blockack(link, 37, ba_sn, random_bitmap(50));
+      records++;
+      for (int index = 0; index < drops; index++)
+        channel[link].mpdu_queue.push_back(event_end(1));
+    end else begin
+      flow = 35;
+      queue_ampdu(link, flow, next_sn[link][flow], take_tag(link), ppdu_for_limit(link, 500000),
+                  even_offsets(4, 100, 10), 2, 1);
+      next_sn[link][flow] = (next_sn[link][flow] + 4) % 4096;
+      marks++;
+      wait_port_idle(link, 500);
+      for (int index = 0; index < drops; index++) begin
+        channel[link].ba_queue.push_back({1'b0, ba_header(36, 0)});
+        channel[link].ba_queue.push_back({1'b1, 64'h0F0F_0000_0000_0000 | 64'(index)});
+      end
+    end
+    wait_core(3000);
+
+    // Retry port opened, then a normal A-MPDU and its BlockAck
+    retry_ready_mode = 1;
+    sn = next_sn[link][38];
+    queue_ampdu(link, 38, sn, take_tag(link), ppdu_for_limit(link, 500000),
+                even_offsets(8, 100, 10), 8, 1);
+    next_sn[link][38] = (sn + 8) % 4096;
+    marks++;
+    fork
+      begin
+        wait_mpdu_done(link, 20000);
+        queue_blockack(link, 38, sn, random_bitmap(50));
+      end
+    join_none
+    records++;
+    wait_link_totals(link, marks, records, 20000,
+                     blockack_waits ? "stray ENDs behind a waiting BlockAck" :
+                                      "malformed records behind a waiting MARK");
+    drain();
+    check_drained();
+    check_counters();
+  endtask
+
+  task automatic test_stray_drops();
+    common_setup();
+    retry_ready_mode = 1;
+
+    sb.begin_case("stray_drops/stray_end_rounds");
+    poller_run = 1;
+    fork
+      begin
+        fork
+          stray_end_rounds(0, 200);
+          stray_end_rounds(1, 100);
+          stray_end_rounds(2, 50);
+        join
+        poller_run = 0;
+      end
+      ba_count_poller();
+    join
+    drain();
+    check_drained();
+    check_counters();
+    for (int link = 0; link < LINKS; link++)
+      resync_records(link);
+    sb.end_case();
+
+    sb.begin_case("stray_drops/malformed_records");
+    stall_with_drops(0, 0, 20);
+    sb.end_case();
+
+    sb.begin_case("stray_drops/stray_ends");
+    stall_with_drops(0, 1, 20);
+    sb.end_case();
+  endtask
+
+  // ==========================================================================
+  // Cut path under a retry stall
+  // ==========================================================================
+
+  bit      stall_watch = 0;
+  realtime stall_bound;
+
+  // Every command must reach the port within the bound after the MPDU event
+  // that made it, whatever the retry port does. The bound stands in for the
+  // fixed latency of the Interface where its idle conditions do not hold.
+  task automatic cut_deadline_watch(int link);
+    while (stall_watch) begin
+      @(negedge core_clk);
+      foreach (sb.cut_expected[link][index])
+        if (sb.cut_expected[link][index].must &&
+            $realtime - sb.cut_expected[link][index].written > stall_bound) begin
+          sb.error($sformatf("%s cut command %s of the MPDU event taken at %0.3f ns not delivered after %0.1f ns (retry_ready %0d, %s_mpdu_ready %0d)",
+                             link_name(link), cut_text(sb.cut_expected[link][index].word),
+                             sb.cut_expected[link][index].written, stall_bound, retry_ready,
+                             link_name(link), link_mpdu_ready(link)));
+          sb.cut_expected[link].delete();
+          break;
+        end
+    end
+  endtask
+
+  // The event port may close only between A-MPDUs
+  task automatic open_ampdu_ready_watch(int link);
+    while (stall_watch) begin
+      link_negedge(link);
+      if (sb.ampdu_open[link] && !link_mpdu_ready(link))
+        sb.error($sformatf("%s_mpdu_ready low inside an open A-MPDU (tag %0d, %0d MPDU events taken)",
+                           link_name(link), sb.ampdu_tag[link], sb.ampdu_total[link]));
+    end
+  endtask
+
+  task automatic test_cut_stall();
+    int          link;
+    logic [31:0] value;
+
+    common_setup();
+    link = 0;
+    sb.begin_case("cut_stall/retry_held_low");
+    stall_bound = 50 * core_period;
+    stall_watch = 1;
+    fork
+      cut_deadline_watch(link);
+      open_ampdu_ready_watch(link);
+    join_none
+
+    // 24 A-MPDUs of 40 MPDUs, four sent, so each MARK releases 36
+    retry_ready_mode = 0;
+    for (int index = 0; index < 24; index++) begin
+      int flow;
+      flow = 8 + index;
+      queue_ampdu(link, flow, next_sn[link][flow], take_tag(link), ppdu_for_limit(link, 170),
+                  even_offsets(40, 100, 20), 4, 1);
+      next_sn[link][flow] = (next_sn[link][flow] + 40) % 4096;
+    end
+
+    // Held low until the port has taken every event or stands still
+    wait_port_idle(link, 3000);
+    sb.note($sformatf("%0d MPDU events taken with the retry port stalled",
+                      channel[link].mpdu_accepted));
+
+    retry_ready_mode = 1;
+    drain();
+    stall_watch = 0;
+    reg_read(link_counter_reg(link, MARK_COUNT), value);
+    if (value != 24)
+      sb.error($sformatf("%s MARK_COUNT %0d after the retry stall, expected 24", link_name(link),
+                         value));
+    check_drained();
+    check_counters();
+    sb.end_case();
+  endtask
+
+  // ==========================================================================
+  // Core reset at the link ports
+  // ==========================================================================
+
+  bit      core_port_watch = 0;
+  realtime core_reset_fell = 0.0;
+  realtime core_rise_seen = 0.0;
+  realtime link_rise_seen[LINK_SLOTS];
+
+  always @(posedge core_clk) core_rise_seen = $realtime;
+
+  // Values before the edge, as the link side's flops see them
+  function automatic void core_reset_port_check(int link, bit mpdu_ready, bit ba_ready,
+                                                bit cut_valid);
+    link_rise_seen[link] = $realtime;
+    if (core_port_watch && !core_rst_n && (mpdu_ready || ba_ready || cut_valid))
+      sb.error($sformatf("%s ports active at the %s_clk edge %0.3f ns after core_rst_n fell (mpdu_ready %0d ba_ready %0d cut_valid %0d)",
+                         link_name(link), link_name(link), $realtime - core_reset_fell,
+                         mpdu_ready, ba_ready, cut_valid));
+  endfunction
+
+  always @(posedge lnk6_clk) core_reset_port_check(0, lnk6_mpdu_ready, lnk6_ba_ready, lnk6_cut_valid);
+  always @(posedge lnk5_clk) core_reset_port_check(1, lnk5_mpdu_ready, lnk5_ba_ready, lnk5_cut_valid);
+  always @(posedge lnk2_clk) core_reset_port_check(2, lnk2_mpdu_ready, lnk2_ba_ready, lnk2_cut_valid);
+
+  // As assert_core_reset, at the present instant
+  task automatic core_reset_now();
+    core_rst_n      = 1'b0;
+    core_reset_fell = $realtime;
+    sb.core_reset();
+    for (int link = 0; link < LINKS; link++) begin
+      next_tag[link]       = 0;
+      records_queued[link] = 0;
+      ba_count_seen[link]  = 0;
+      for (int flow = 0; flow < FLOWS; flow++)
+        ba_target[link][flow] = 0;
+    end
+  endtask
+
+  function automatic realtime rise_after(realtime last, realtime period, realtime after);
+    realtime at;
+    at = last;
+    while (at <= after)
+      at += period;
+    return at;
+  endfunction
+
+  // A time at least two link cycles ahead with the link clock low. Kind 0 is
+  // 100 ps before a link edge that comes before the next core_clk edge, kind 1
+  // the given fraction of a core cycle.
+  function automatic realtime reset_point(int link, int kind, real fraction);
+    realtime period;
+    realtime edge_at;
+    realtime at;
+    realtime low_from;
+    period = link_period[link];
+    if (kind == 0) begin
+      edge_at = rise_after(link_rise_seen[link], period, $realtime + 2 * period);
+      while (rise_after(core_rise_seen, core_period, edge_at - 0.1) <= edge_at + 0.01)
+        edge_at += period;
+      return edge_at - 0.1;
+    end
+    at = rise_after(core_rise_seen, core_period, $realtime + 2 * period) + fraction * core_period;
+    forever begin
+      low_from = rise_after(link_rise_seen[link], period, at - period) + period / 2;
+      if (at > low_from + 0.03 && at < low_from + period / 2 - 0.03)
+        return at;
+      at += core_period;
+    end
+  endfunction
+
+  // A START and a BlockAck record go on the pins at the link's falling edge
+  // before the chosen point, and core_rst_n falls there. Both must wait for
+  // the end of the handshake, and the A-MPDU then gets its commands and MARK.
+  task automatic core_reset_at_link(int link, int kind, real fraction, bit commands_waiting,
+                                    bit after_link_reset);
+    realtime     at;
+    realtime     low_from;
+    longint      events[LINKS];
+    longint      beats[LINKS];
+    longint      cuts[LINKS];
+    logic [31:0] value;
+
+    if (commands_waiting) begin
+      channel[link].cut_ready_mode = 0;
+      mark_ampdu(link, 20, 3, 3);
+      wait_core(100);
+    end
+    for (int other = 0; other < LINKS; other++)
+      channel[other].cut_withdraw_allowed = 1;
+
+    if (after_link_reset) begin
+      link_negedge(link);
+      set_link_reset(link, 1'b0);
+      sb.link_reset(link);
+      wait_link(link, 4);
+      set_link_reset(link, 1'b1);
+    end
+
+    at       = reset_point(link, kind, fraction);
+    low_from = rise_after(link_rise_seen[link], link_period[link], at - link_period[link]) +
+               link_period[link] / 2;
+    #(low_from - link_period[link] / 4 - $realtime);
+    queue_ampdu(link, 21, 0, 3, 24'd0, even_offsets(6, 100, 10), 3, 1);
+    queue_blockack(link, 22, 0, random_bitmap(50));
+    #(at - $realtime);
+    core_reset_now();
+    for (int other = 0; other < LINKS; other++) begin
+      events[other] = channel[other].mpdu_accepted;
+      beats[other]  = channel[other].ba_beats_accepted;
+      cuts[other]   = channel[other].cut_accepted;
+    end
+
+    wait_core(24);
+    for (int other = 0; other < LINKS; other++)
+      if (channel[other].mpdu_accepted != events[other] ||
+          channel[other].ba_beats_accepted != beats[other] ||
+          channel[other].cut_accepted != cuts[other])
+        sb.error($sformatf("%s took %0d MPDU event(s), %0d beat(s) and %0d command(s) during the core reset",
+                           link_name(other), channel[other].mpdu_accepted - events[other],
+                           channel[other].ba_beats_accepted - beats[other],
+                           channel[other].cut_accepted - cuts[other]));
+    release_core_reset(0);
+    for (int other = 0; other < LINKS; other++) begin
+      channel[other].cut_ready_mode       = 1;
+      channel[other].cut_withdraw_allowed = 0;
+    end
+    after_core_release();
+    drain();
+    check_drained();
+    reg_read(link_counter_reg(link, MARK_COUNT), value);
+    if (value != 1)
+      sb.error($sformatf("%s MARK_COUNT %0d after the core reset, expected 1 for the A-MPDU presented during it",
+                         link_name(link), value));
+    check_counters();
+  endtask
+
+  task automatic test_reset_core_links();
+    real fractions[4] = '{0.1, 0.35, 0.6, 0.85};
+    common_setup();
+    retry_ready_mode = 1;
+    core_port_watch  = 1;
+    for (int link = 0; link < LINKS; link++) begin
+      sb.begin_case($sformatf("reset_core_links/%s_before_link_edge", link_name(link)));
+      core_reset_at_link(link, 0, 0.0, 1, 0);
+      sb.end_case();
+
+      sb.begin_case($sformatf("reset_core_links/%s_gated", link_name(link)));
+      reg_write(REG_GATE_HOLD, 4);
+      wait_core(100);
+      core_reset_at_link(link, 0, 0.0, 0, 0);
+      reg_write(REG_GATE_HOLD, 16);
+      sb.end_case();
+
+      sb.begin_case($sformatf("reset_core_links/%s_after_link_reset", link_name(link)));
+      core_reset_at_link(link, 0, 0.0, 0, 1);
+      sb.end_case();
+
+      sb.begin_case($sformatf("reset_core_links/%s_core_phases", link_name(link)));
+      foreach (fractions[index])
+        core_reset_at_link(link, 1, fractions[index], index % 2 == 0, 0);
+      sb.end_case();
+    end
+    core_port_watch = 0;
+  endtask
+
+  // ==========================================================================
+  // Reset capture at clock edges
+  // ==========================================================================
+
+  // The reset that the divider's clock register sees (its registered copy)
+  // may move only with a core_clk rising edge, so core_rst_n falls at eight
+  // points between two edges.
+  task automatic divider_reset_edges();
+    logic    held;
+    realtime next_edge;
+    for (int step = 0; step < 8; step++) begin
+      @(posedge core_clk);
+      #((2 * step + 1) * core_period / 16);
+      held      = dut.u_clk_rst.u_div.running;
+      next_edge = rise_after(core_rise_seen, core_period, $realtime);
+      core_reset_now();
+      #0.001;
+      if (dut.u_clk_rst.u_div.running !== held)
+        sb.error($sformatf("divider register's reset changed %0.3f ns after core_rst_n fell, %0.3f ns before the next core_clk edge",
+                           $realtime - core_reset_fell, next_edge - $realtime));
+      #(next_edge - 0.005 - $realtime);
+      if (dut.u_clk_rst.u_div.running !== held)
+        sb.error($sformatf("divider register's reset changed between core_clk edges (core_rst_n fell %0.3f ns after the edge)",
+                           core_reset_fell - (next_edge - core_period)));
+      wait_core(4);
+      if (dut.u_clk_rst.u_div.running !== 1'b0)
+        sb.error("divider register's reset not asserted four core cycles into the core reset");
+      wait_core(16);
+      release_core_reset(step % 2);
+      after_core_release();
+    end
+  endtask
+
+  function automatic logic [3:0] event_pointer(int link);
+    case (link)
+      0:       return dut.u_link_cdc_lnk6.event_write_bin;
+      1:       return dut.u_link_cdc_lnk5.event_write_bin;
+      default: return dut.u_link_cdc_lnk2.event_write_bin;
+    endcase
+  endfunction
+
+  function automatic logic [47:0] event_word(int link, logic [2:0] index);
+    case (link)
+      0:       return dut.u_link_cdc_lnk6.event_store[index];
+      1:       return dut.u_link_cdc_lnk5.event_store[index];
+      default: return dut.u_link_cdc_lnk2.event_store[index];
+    endcase
+  endfunction
+
+  function automatic logic [3:0] beat_pointer(int link);
+    case (link)
+      0:       return dut.u_link_cdc_lnk6.beat_write_bin;
+      1:       return dut.u_link_cdc_lnk5.beat_write_bin;
+      default: return dut.u_link_cdc_lnk2.beat_write_bin;
+    endcase
+  endfunction
+
+  function automatic logic [64:0] beat_word(int link, logic [2:0] index);
+    case (link)
+      0:       return dut.u_link_cdc_lnk6.beat_store[index];
+      1:       return dut.u_link_cdc_lnk5.beat_store[index];
+      default: return dut.u_link_cdc_lnk2.beat_store[index];
+    endcase
+  endfunction
+
+  // An item is on the pins with room in the crossing, and lnkN_rst_n falls
+  // between the link's falling and rising edges. At that rising edge the
+  // word under the write pointer must hold the item while the pointer stays.
+  // A BlockAck header goes first, so the probed beat carries no stamp.
+  task automatic link_reset_capture(int link, bit beat, int step);
+    logic [64:0] presented;
+    logic [64:0] stored;
+    logic [3:0]  pointer;
+    logic [31:0] status;
+    longint      taken;
+    longint      start;
+    string       what;
+
+    what  = beat ? "beat" : "event";
+    taken = channel[link].ba_beats_accepted;
+
+    // The previous link reset's handshake may still hold the ports
+    start = core_cycles;
+    while (!link_ports_ready(link)) begin
+      link_posedge(link);
+      if (core_cycles - start > 3000) begin
+        sb.error($sformatf("%s ports not ready long after the previous link reset", link_name(link)));
+        break;
+      end
+    end
+    link_posedge(link);
+    #(link_period[link] / 8);
+    if (beat) begin
+      presented = {1'b0, 64'hB0A7_0000_0000_0000 | 64'(16 * link + step)};
+      channel[link].ba_queue.push_back({1'b0, ba_header(23, 0)});
+      channel[link].ba_queue.push_back(presented);
+      link_negedge(link);
+    end else begin
+      presented = {17'd0, event_mpdu(16'h4000 + 16'(16 * link + step))};
+      channel[link].mpdu_queue.push_back(presented[47:0]);
+    end
+    link_negedge(link);
+    if (beat && channel[link].ba_beats_accepted != taken + 1)
+      sb.error($sformatf("%s header beat not taken before the probed beat", link_name(link)));
+    #((step + 0.5) * link_period[link] / 16);
+    pointer = beat ? beat_pointer(link) : event_pointer(link);
+    set_link_reset(link, 1'b0);
+    sb.link_reset(link);
+    channel[link].mpdu_restart = 1;
+    channel[link].ba_restart   = 1;
+    channel[link].mpdu_queue.delete();
+    channel[link].ba_queue.delete();
+
+    link_posedge(link);
+    #0.001;
+    stored = beat ? beat_word(link, pointer[2:0]) : {17'd0, event_word(link, pointer[2:0])};
+    if (stored != presented)
+      sb.error($sformatf("%s %s crossing word %0d holds %h after the first %s_clk edge of the link reset, expected the presented %h",
+                         link_name(link), what, pointer[2:0], stored, link_name(link), presented));
+    if ((beat ? beat_pointer(link) : event_pointer(link)) != pointer)
+      sb.error($sformatf("%s %s crossing write pointer moved from %0d to %0d at the first edge of the link reset",
+                         link_name(link), what, pointer,
+                         beat ? beat_pointer(link) : event_pointer(link)));
+
+    wait_link(link, 4);
+    set_link_reset(link, 1'b1);
+    start = core_cycles;
+    do begin
+      reg_read(REG_STATUS, status);
+      if (core_cycles - start > 3000) begin
+        sb.error($sformatf("STATUS reads %h long after the %s reset", status, link_name(link)));
+        break;
+      end
+    end while (status[3:1] != 0);
+  endtask
+
+  task automatic test_reset_capture();
+    common_setup();
+    retry_ready_mode = 1;
+
+    sb.begin_case("reset_capture/divider_reset");
+    divider_reset_edges();
+    sb.end_case();
+
+    sb.begin_case("reset_capture/crossing_words");
+    for (int link = 0; link < LINKS; link++)
+      for (int step = 0; step < 8; step += 2) begin
+        link_reset_capture(link, 0, step);
+        link_reset_capture(link, 1, step + 1);
+      end
+    drain();
+    check_drained();
+    check_counters();
+    sb.end_case();
+  endtask
+
+  // ==========================================================================
   // Run control
   // ==========================================================================
 
@@ -5589,9 +6534,75 @@ module pewaukee_rtwt_tb;
 
   initial begin
     @(brought_up);
+    if (test_name == "quiet_count") begin
+      test_quiet_count();
+      finish_run();
+    end
+  end
+
+  initial begin
+    @(brought_up);
+    if (test_name == "mark_release") begin
+      test_mark_release();
+      finish_run();
+    end
+  end
+
+  initial begin
+    @(brought_up);
+    if (test_name == "cut_limit") begin
+      test_cut_limit();
+      finish_run();
+    end
+  end
+
+  initial begin
+    @(brought_up);
+    if (test_name == "schedule_latency") begin
+      test_schedule_latency();
+      finish_run();
+    end
+  end
+
+  initial begin
+    @(brought_up);
+    if (test_name == "stray_drops") begin
+      test_stray_drops();
+      finish_run();
+    end
+  end
+
+  initial begin
+    @(brought_up);
+    if (test_name == "cut_stall") begin
+      test_cut_stall();
+      finish_run();
+    end
+  end
+
+  initial begin
+    @(brought_up);
+    if (test_name == "reset_core_links") begin
+      test_reset_core_links();
+      finish_run();
+    end
+  end
+
+  initial begin
+    @(brought_up);
+    if (test_name == "reset_capture") begin
+      test_reset_capture();
+      finish_run();
+    end
+  end
+
+  initial begin
+    @(brought_up);
     case (test_name)
       "workload", "axil", "trunc", "recon", "retry", "sched_quiet", "gating", "reset_core",
-      "reset_ctl", "reset_links", "models", "reset_start", "gate_idle", "mark_carry": ;
+      "reset_ctl", "reset_links", "models", "reset_start", "gate_idle", "mark_carry",
+      "quiet_count", "mark_release", "cut_limit", "schedule_latency",
+      "stray_drops", "cut_stall", "reset_core_links", "reset_capture": ;
       default: sb.error($sformatf("unknown test %s", test_name));
     endcase
   end

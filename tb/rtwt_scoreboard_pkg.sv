@@ -649,8 +649,12 @@ package rtwt_scoreboard_pkg;
         position = sn + 12'(index);
         row[link][flow][position[7:0]] = 1'b1;
       end
-      for (int index = sent; index < total; index++)
-        release_sn(link, flow, sn + 12'(index), now);
+      for (int index = sent; index < total; index++) begin
+        logic [11:0] position;
+        position = sn + 12'(index);
+        row[link][flow][position[7:0]] = 1'b0;
+        release_sn(link, flow, position, now);
+      end
       count_link(link, MARK_COUNT);
     endfunction
 
@@ -791,16 +795,25 @@ package rtwt_scoreboard_pkg;
     // Truncation
     // ========================================================================
 
+    // PPDU start widened to the TSF[31:0] value nearest the link's TSF, or
+    // nearest the SP start while the TSF is not known
+    function logic [31:0] ppdu_extended(int link);
+      logic [31:0] near;
+      logic [23:0] ahead;
+      near  = tsf_known[link] ? tsf_mid(link, $realtime) : cut_sp_start[link];
+      ahead = ampdu_ppdu[link] - near[23:0];
+      return near + {{8{ahead[23]}}, ahead};
+    endfunction
+
     function logic [7:0] cut_value(int link);
       int     received;
       int     count;
       longint limit;
-      logic [23:0] wrapped;
       received = ampdu_total[link] < WINDOW ? ampdu_total[link] : WINDOW;
       if (!cut_sp_valid[link] || cut_sp_members[link][ampdu_flow[link]])
         return {1'b1, 7'(received)};
-      wrapped = cut_sp_start[link][23:0] - ampdu_ppdu[link] - 24'(ba_response[link]);
-      limit   = longint'($signed(wrapped));
+      limit = longint'($signed(cut_sp_start[link] - ppdu_extended(link) -
+                                32'(ba_response[link])));
       if (limit < 0)
         return {1'b0, 7'd0};
       if (longint'(ampdu_latest[link]) <= limit)

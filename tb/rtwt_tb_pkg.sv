@@ -203,6 +203,7 @@ package rtwt_tb_pkg;
     longint offset;
     longint length;
     longint period;
+    longint number;
 
     if (!enable || !sp_valid || beacon_tu == 0)
       return '0;
@@ -211,7 +212,7 @@ package rtwt_tb_pkg;
       return '0;
     beacon_us = longint'(beacon_tu) * 1024;
     count     = distance / beacon_us;
-    if (count + 1 > 255)
+    if (count > 255)
       return '0;
     rest   = distance - count * beacon_us;
     offset = rest / 1024;
@@ -220,7 +221,15 @@ package rtwt_tb_pkg;
     if (interval != 0 && (longint'(interval) % beacon_us) == 0 &&
         longint'(interval) / beacon_us <= 255)
       period = longint'(interval) / beacon_us;
-    return {1'b1, tbtt[25:10], 16'(offset), 16'(length), 8'(period), 8'(count + 1)};
+
+    // Count 0 is reserved: an SP inside the first beacon interval is
+    // announced by its repetition one period later, or not at all
+    number = count;
+    if (count == 0)
+      number = period;
+    if (number == 0)
+      return '0;
+    return {1'b1, tbtt[25:10], 16'(offset), 16'(length), 8'(period), 8'(number)};
   endfunction
 
   function automatic string quiet_text(logic [64:0] element);

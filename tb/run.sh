@@ -9,6 +9,8 @@ set -u
 root=$(cd "$(dirname "$0")/.." && pwd)
 build=$root/build/bench
 tests="workload reset_core reset_ctl reset_links reset_start gating trunc recon retry sched_quiet axil models"
+tests="$tests quiet_count mark_release cut_limit schedule_latency"
+tests="$tests stray_drops cut_stall reset_core_links reset_capture"
 
 # Runs of the extra bench, which binds tb/rtwt_gate_probe.sv into the design
 extra_tests="gate_idle mark_carry"
