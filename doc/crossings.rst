@@ -27,6 +27,10 @@ lnkN BlockAck beats   lnkN to core asynchronous FIFO, memory      8 x 65   4-bit
 lnkN cut commands     core to lnkN asynchronous FIFO, memory      4 x 16   3-bit Gray
                                    written on core_clk                     pointer each
                                                                            way
+lnkN finished ENDs    core to lnkN count of ENDs finished on the  5 bits   5-bit Gray
+                                   core side, which closes                 count
+                                   lnkN_mpdu_ready while the
+                                   MARK queue is full
 lnkN FIFO words       both         read only behind the           none     none
                                    synchronized write pointer
 lnkN reset handshake  both         four-phase request and         1 bit    two levels
@@ -74,7 +78,24 @@ entries deep. trunc_unit keeps the latest command in a pending register in front
 of it, which a newer command overwrites until the FIFO takes it, so the link always
 receives the latest command.
 
-1.2 Reset handshake
+1.2 Finished END count
+----------------------
+
+Each link_cdc keeps on core_clk a 5-bit Gray count (ends_done_gray) of the ENDs
+that trunc_unit has finished, a MARK when ba_recon takes it and a dropped END in
+its turn. The count crosses to the link clock through a two-flop
+synchronizer, u_sync_ends_done. The link side subtracts the synchronized count
+from its own count of accepted ENDs, and closes lnkN_mpdu_ready on the edge that
+takes the END filling the last of the MARK queue's four places. The port opens a
+link cycle after the synchronized count shows a finished END. At most four ENDs are
+outstanding, so five bits never alias, and a count that arrives late only keeps
+the port closed longer.
+
+The count is cleared with the read pointers by the core side of a reset handshake,
+and the link side waits for its synchronized copy to read zero, as it does for the
+read pointers, before it ends its part of the handshake.
+
+1.3 Reset handshake
 -------------------
 
 Each link_cdc has a request and an acknowledge in each direction, one pair for a
@@ -94,7 +115,7 @@ from that copy at least one core cycle before the release, so a link clock that 
 stopped through a core reset takes nothing on its first edges back, before the core
 request has passed its two flops.
 
-1.3 core_clk and ctl_clk
+1.4 core_clk and ctl_clk
 ------------------------
 
 ctl_clk is a generated clock on the output of its test clock mux, behind the
@@ -106,7 +127,7 @@ reach core_clk logic as static values. TSF and TBTT loads are toggles detected b
 change on core_clk, and counters and status are read from core_clk registers in one
 piece. Because the paths are synchronous, a counter read never returns a torn value.
 
-1.4 Constraints
+1.5 Constraints
 ---------------
 
 The asynchronous clocks are never grouped or falsely pathed as a whole. Each
@@ -117,8 +138,8 @@ core_clk for every link, so every link bound is 1,250 ps.
 ================================ ==================================================== ==========
 Paths                            From and to                                          Bound (ps)
 ================================ ==================================================== ==========
-Gray pointers and handshake      anything into a first stage ``u_sync_*.stage1`` of   1,250
-levels                           a link_cdc
+Gray pointers, finished END      anything into a first stage ``u_sync_*.stage1`` of   1,250
+count and handshake levels       a link_cdc
 Core reset at the link           core_clk into both stages of ``u_sync_core_reset``   1,250
                                  (clear pins)
 MPDU and beat words              ``event_store`` and ``beat_store`` to the core_clk   1,250
@@ -130,11 +151,11 @@ Reset inputs                     each reset port to its synchronizer's clear pin
                                                                                       clock
 ================================ ==================================================== ==========
 
-The bound on the pointers keeps every pointer bit within one core_clk period of the
-others, so a pointer arrives at most one code late. The bound on the FIFO words
-keeps a word settled before the pointer that announces it is seen. The exceptions
-on the words name only the registers that each store feeds, so no other path of
-the receiving clock is relaxed. The reset ports are bounded to 1,250 ps
+The bound on the pointers and the finished END count keeps every bit within one
+core_clk period of the others, so each arrives at most one code late. The bound on
+the FIFO words keeps a word settled before the pointer that announces it is seen.
+The exceptions on the words name only the registers that each store feeds, so no
+other path of the receiving clock is relaxed. The reset ports are bounded to 1,250 ps
 (core_rst_n), 2,500 ps (ctl_rst_n), 1,562.5 ps (lnk6_rst_n), 3,125 ps (lnk5_rst_n)
 and 6,250 ps (lnk2_rst_n). Their release is timed from the synchronizer onward.
 
@@ -268,15 +289,18 @@ A Gray pointer changes exactly one bit per item, so its bus changes at the item
 rate. A link side writes or reads at most one item per link cycle, and the core
 side can take no more items than were written, so every pointer is taken at
 lambda equal to the link clock frequency (640, 320 and 160 million per second), in
-both directions. No reset rate is specified, so every reset input is taken at
-1,000 resets per second, far above any real rate. Each reset makes its request
-rise and fall, and the answer of the other side rise and fall, which gives the
-rates below.
+both directions. The finished END count changes one bit per END. It can step in
+consecutive core cycles, but on average no faster than the link accepts ENDs, at
+most one per link cycle, so it is taken at the same rate. No reset rate is
+specified, so every reset input is taken at 1,000 resets per second, far above any
+real rate. Each reset makes its request rise and fall, and the answer of the other
+side rise and fall, which gives the rates below.
 
 =============================== ===================== ================================
 Crossing                        lambda (1/s)          Reason
 =============================== ===================== ================================
-Gray pointers                   link clock frequency  one item per link cycle at most
+Gray pointers and finished END  link clock frequency  one item per link cycle at most
+count
 Request and answer, each way    4,000                 two edges of each level per core
                                                       reset and per link reset
 Link reset level                2,000                 two edges per link reset
@@ -300,6 +324,7 @@ BlockAck beat write pointer  4    core_clk  link clock 4.79e+24   9.58e+24   1.9
 BlockAck beat read pointer   4    lnkN_clk  link clock 3.19e+35   4.70e+89   2.54e+197
 cut write pointer            3    lnkN_clk  link clock 3.19e+35   4.70e+89   2.54e+197
 cut read pointer             3    core_clk  link clock 4.79e+24   9.58e+24   1.92e+25
+finished END count           5    lnkN_clk  link clock 3.19e+35   4.70e+89   2.54e+197
 link request and answer      2    core_clk  4,000      7.66e+29   7.66e+29   7.66e+29
 core request and answer      2    lnkN_clk  4,000      5.11e+40   3.76e+94   1.02e+202
 link reset level             1    core_clk  2,000      1.53e+30   1.53e+30   1.53e+30
@@ -319,7 +344,7 @@ lnk5_rst_n    lnk5_clk  5.89e+113
 lnk2_rst_n    lnk2_clk  2.00e+242
 ============= ========= ============
 
-The block MTBF over all 35 rows is 9.12e+23 years. It is set by the pointers
+The block MTBF over all 38 rows is 9.12e+23 years. It is set by the pointers
 sampled on core_clk, which has the shortest period and samples all three links,
 and the lnk6 pointers, which change fastest, take the largest share. The result
 rests mainly on tau. With T_0 held, the block figure falls to 1,000 years only

@@ -206,9 +206,10 @@ reading the RTL and by the first placement. They are listed with their state.
        before it and each header with the count of ENDs before it, in
        reserved bits. A MARK or BA is offered to the arbiter only once the
        link's finished records or ENDs have reached its stamp, and the
-       ``mark_pending`` hold is removed. The MARK queue grows from two to four,
-       because with two a stalled retry port held the next A-MPDU's END in
-       the crossing and ``+test=workload`` lost a cut command (lnk2 tag 9).
+       ``mark_pending`` hold is removed. The MARK queue grows from two to four.
+       Every END takes a place in it, and lnkN_mpdu_ready closes after the END
+       that takes the last place, so no END waits in the crossing ahead of the
+       next A-MPDU's events.
      - ``retry/stall_next_ampdu``. With the order stamps bypassed in the RTL
        it fails, because the first BlockAck releases SN 12 to 20 of the
        second A-MPDU. ``+test=models`` counterexample 5 now passes. Before

@@ -100,10 +100,13 @@ by 1 from ctl_clk at the mux output, with the propagated latency of the tree up 
 the pin. The AXI4-Lite master must be clocked by ctl_clk_out, because the AXI4-Lite
 ports are timed against that clock at the pin (section 4).
 
-The divider is reset with the core. ctl_clk_out is held low while the core reset is
-asserted, and its rising edges then fall on every second core_clk rising edge,
-starting with the second edge after the core reset synchronizer releases. It has a
-50% duty cycle. No AXI4-Lite transfer completes during a core reset. In scan shift
+The divider is reset with the core, through a core_clk register behind the core
+reset synchronizer. ctl_clk_out can rise once more on the first core_clk rising
+edge after core_rst_n asserts, and is then held low while the core reset is
+asserted. Its rising edges then fall on every second core_clk rising edge, starting
+with the second edge after the core reset synchronizer releases. It has a 50% duty
+cycle. An AXI4-Lite transfer can complete during a core reset only on that first
+core_clk edge. In scan shift
 the test mux passes core_clk, so ctl_clk_out then runs at the core_clk test rate.
 
 The figures of the forwarded clock on the final database are given below, from
@@ -130,9 +133,10 @@ from the one-corner sessions that write the timing views
 Each domain has its own active-low reset input. Assertion is asynchronous, and the
 block synchronizes the release to the domain's own clock, so a reset can be
 asserted and released with no timing relation to any clock. A reset input carries
-no timing budget. While a reset is
-asserted, no port behind it completes a transfer, because its ready and valid
-outputs are low from the first edge.
+no timing budget. While a reset is asserted, no port behind it completes a
+transfer, because its ready and valid outputs are low from the first edge. The
+link ports (lnkN_mpdu_ready, lnkN_ba_ready and lnkN_cut_valid) are low from the
+assertion of core_rst_n itself, with no clock edge.
 
 The effect of each reset when it is asserted alone is given below.
 
@@ -141,11 +145,13 @@ Reset       Clock        Effect when asserted alone
 =========== ============ ==============================================================
 core_rst_n  core_clk     Clears every core_clk register, the TSFs, the counters, the
                          schedule valid bits, the window starts and the retry lists, and
-                         holds ctl_clk_out low. Each link crossing is emptied through its
-                         reset handshake, and the link side drops a cut command not yet
-                         accepted. After the release every scoreboard row and queue-state
-                         word is cleared, and desc_tready stays low for about 300 core
-                         cycles (STATUS[0]). The RW registers keep their values.
+                         holds ctl_clk_out low from the reset's second core_clk edge.
+                         Each link crossing is emptied through its reset handshake, with
+                         the link ports closed from the assertion, and the link side drops
+                         a cut command not yet accepted. After the release every
+                         scoreboard row and queue-state word is cleared, and desc_tready
+                         stays low for about 300 core cycles (STATUS[0]). The RW
+                         registers keep their values.
 ctl_rst_n   ctl_clk      Returns the RW registers to their reset values and ends any
                          AXI4-Lite access in progress. Core and link traffic goes on with
                          the new values. No TSF or TBTT load takes place.
@@ -167,6 +173,11 @@ that link's crossing. The link clock must therefore run while its own reset or
 core_rst_n is asserted and until the handshake ends, which takes a few cycles of
 the slower clock after the later release. While a link clock is stopped, that link's
 handshake waits (STATUS[3:1]), its ports stay not ready, and the other links go on.
+
+Outside a reset, lnkN_mpdu_ready can also go low on the edge after an END, when
+four ENDs of the link are not yet done. It stays low while the retry port holds
+the link's MARKs back (retry_ready low), and it never goes low inside an A-MPDU
+(Interface, section 4.1).
 
 4 Port timing
 =============

@@ -36,6 +36,12 @@ link's MPDU event and BlockAck crossings, trunc_unit, ba_assembler, ba_recon,
 retry_mgr and the host. ba_recon and retry_mgr act in whole steps here; their
 timing is the subject of the pipeline model.
 
+trunc_unit takes every MPDU event at once. An END takes the MARK register, and an
+END with no A-MPDU open takes it as a no-op entry, which trunc_unit finishes in
+its turn without an operation. The finished END count crosses back to the link
+side through its own synchronized copy, and the MAC pushes an event only while
+that copy shows a free MARK place, as the link port's credit does in the RTL.
+
 1.1 Sizes
 ---------
 
@@ -53,7 +59,8 @@ Crossing depth       FIFO_DEPTH       2 entries    set in link_cdc
 BlockAck beats                        2            5
 Retry list           POOL             3 entries    256 descriptors
 Release records      RECORDS          2            4
-Order stamps         STAMP_SPACE      modulo 4     modulo 4
+Order stamps         STAMP_SPACE      modulo 4     modulo 32
+MARK places          MARK_PLACES      1            4
 First set-up SSN     SETUP_SSN_WRAP   6            any
 Later set-up SSN     SETUP_SSN_ALIAS  2            any
 ==================== ================ ============ ===============================
@@ -101,9 +108,10 @@ Order           Retry descriptors leave in release order. An END is joined only 
 Crossing        No entry is read before it is written or written twice. Once both
                 sides run again after a handshake, the pointers agree with the
                 entries held.
-Unexpected      A START inside an open A-MPDU, a header beat inside a record, a MARK
-message         outside the window or on an outstanding position, and a release of
-                an SN that is not outstanding are errors.
+Unexpected      A START inside an open A-MPDU, a header beat inside a record, an END
+message         that meets a taken MARK register, a MARK outside the window or on an
+                outstanding position, and a release of an SN that is not
+                outstanding are errors.
 Progress        Every path ends with every SN back with the MAC, the release
                 records, list and MARK register empty (deadlock on stuck states).
 =============== ===================================================================
@@ -113,29 +121,32 @@ Progress        Every path ends with every SN back with the MAC, the release
 
 The verifier runs on four threads. The runs below were measured with the constants
 of section 1.1 on a machine shared with other jobs, so the times can vary by some
-tens of percent. The last two runs set one constant each to false.
+tens of percent. The full run is that of ``make model`` at commit 69248be, and the
+last two set one constant each to false in a copy of the same file.
 
 ==================== ============ ============ ======== ============================
 Run                  States       Rules fired  Time (s) Result
 ==================== ============ ============ ======== ============================
-messages.m           6,066,862    26,600,580   131      no error
-ORDER_BY_STAMP false 20,393       42,306       0        MARK outside the scoreboard
+messages.m           10,382,134   50,536,140   192      no error
+ORDER_BY_STAMP false 23,041       48,298       0        MARK outside the scoreboard
                                                         window (counterexample 1)
-POINTER_CHECK false  71,969       179,835      2        stale MPDU event read
+POINTER_CHECK false  101,681      263,262      1        stale MPDU event read
                                                         (counterexample 2)
 ==================== ============ ============ ======== ============================
 
 The earlier budget, with one BlockAck in the two-A-MPDU run, is compared below.
 On four threads its full run was stopped at the five-minute limit with 11.9
 million states explored and about 350,000 still queued. The single-start runs
-were made with the other three start states removed.
+were made with the other three start states removed. The two earlier rows were
+measured before the model had no-op MARK entries and the MARK place credit, and
+the last row on the model of the table above.
 
 ========================== ============ ============ ======== ========
 Run                        States       Rules fired  Time (s) Threads
 ========================== ============ ============ ======== ========
 earlier budget, full       13,214,756   52,300,803   77       15
 two A-MPDUs alone, earlier 8,255,065    29,589,992   199      4
-two A-MPDUs alone, now     1,107,171    3,889,769    26       4
+two A-MPDUs alone, now     1,562,899    6,078,217    31       4
 ========================== ============ ============ ======== ========
 
 Every cover is hit, among them a BA releasing SNs before its SSN and inside its
@@ -150,14 +161,19 @@ still stale.
 The model needed the rules below, which the specification did not give.
 
 - MARK and BA of one link are ordered by stamps. At the link port, link_cdc
-  counts ENDs and BlockAck header beats (two bits each, cleared by the handshake).
-  An END carries the count of headers accepted before it, and a BlockAck record
-  the count of ENDs accepted before its header. ba_recon issues a MARK only when
-  the link's finished BlockAcks equal its stamp, and a BA only when the link's
-  finished ENDs (MARKs issued and ENDs dropped by trunc_unit) equal its stamp. A
-  record dropped by ba_assembler counts as finished. A tail without its header is
-  not counted, because its header was counted before the handshake cleared the
+  counts ENDs and BlockAck header beats (two bits each here, cleared by the
+  handshake). An END carries the count of headers accepted before it, and a
+  BlockAck record the count of ENDs accepted before its header. ba_recon issues a
+  MARK only when the link's finished BlockAcks equal its stamp, and a BA only when
+  the link's finished ENDs equal its stamp. An END dropped by trunc_unit is a
+  no-op entry of the MARK register and is finished under the same rule as a MARK,
+  so no count runs ahead of a waiting stamp. A tail without its header is not
+  counted, because its header was counted before the handshake cleared the
   counts.
+- The link side stops taking events while its synchronized copy of the finished
+  END count shows every MARK place taken, so an END never waits in the crossing
+  ahead of later events. The copy must read zero, like the pointer copies, before
+  the link side ends its part of a handshake.
 - The request of the side in reset rises only when it sees the acknowledge of the
   previous handshake low. Each side ends its part of the handshake (request or
   acknowledge falls) only when its synchronized copy of the other side's pointer
@@ -178,17 +194,22 @@ The model needed the rules below, which the specification did not give.
 ------------
 
 The cut crossing and its commands, the MPDU events between START and END (the
-count of MPDUs travels in END), the TSF fields of descriptors, the other links and
-flows, Gray-code values seen during a pointer jump (a copy is always an old or the
-current value), and BlockAck SSNs more than one row ahead of the window or behind
-it. At SN space 8 with a row of 4 there is no room between "ahead of the window"
-and "behind it", so the rule for d of 256 or more is not exercised.
+count of MPDUs travels in END), BlockAck records that ba_assembler drops as
+malformed, the TSF fields of descriptors, the other links and flows, Gray-code
+values seen during a pointer jump (a copy is always an old or the current value),
+and BlockAck SSNs more than one row ahead of the window or behind it. At SN space 8
+with a row of 4 there is no room between "ahead of the window" and "behind it", so
+the rule for d of 256 or more is not exercised.
 
 Compared with the earlier budget, no run has two A-MPDUs with a BlockAck before
 or between them. The second A-MPDU is therefore never sent into a window that the
 peer moved while SNs of the first were still outstanding, marked or queued, and the
 stamp order of END, BlockAck and a second END on one link is not checked. A
 BlockAck ahead of a single A-MPDU is still checked in the other start states.
+
+The MAC sends only SNs that are not outstanding, so no MARK meets the bit of a cut
+SN that an earlier A-MPDU left set. That clear is checked in the pipeline model of
+the implemented arbiter.
 
 2 Pipeline model
 ================
@@ -267,12 +288,13 @@ Progress        Every waiting request is issued within 12 cycles once arrivals
 2.4 Results
 -----------
 
-The run below was measured on 15 threads, with the machine shared with other jobs.
+The run below is that of ``make model`` at commit 69248be, on four threads, with
+the machine shared with other jobs.
 
 ============================== ============ =============== ========
 Model                          States       Rules fired     Time (s)
 ============================== ============ =============== ========
-recon_pipeline.m               46,306,931   94,862,776      68
+recon_pipeline.m               46,306,931   94,862,776      200
 ============================== ============ =============== ========
 
 Every cover is hit, among them the bypass from the C4 register, the capture of

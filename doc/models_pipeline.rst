@@ -30,6 +30,11 @@ C3    row and window start from C4, from the write of the cycle before or from
 C4    row and window start written, release record sent or its credit returned
 ===== ==========================================================================
 
+A MARK sets the positions of its sent MPDUs and clears those of its cut MPDUs,
+whatever an earlier A-MPDU left there. The cut span, taken from the cut base (SSN
+plus sent), is also its release vector, which C4 rotates down by the cut base as
+it rotates a BA's by the window start.
+
 1.2 Properties
 --------------
 
@@ -106,22 +111,23 @@ them the empty bitmap and MARKs with nothing sent or a total of one.
 3 Results
 =========
 
-Rumur 2025.02.02 was run on four threads of the 15-core build machine while
-other jobs shared it, so the times can vary by some tens of percent. The state of
-the model is 507 bits. The full run and one run with each rule removed are listed
-below. Every removed rule still gives its error.
+The full run below is that of ``make model`` at commit 69248be, and each run with
+a rule removed sets one constant in a copy of the same file. Rumur 2025.02.02 was
+run on four threads of the 15-core build machine while other jobs shared it, so
+the times can vary by some tens of percent. The state of the model is 507 bits.
+Every removed rule still gives its error.
 
 ====================== ============ ============ ======= ===========================
 Run                    States       Rules fired  Time    Result
 ====================== ============ ============ ======= ===========================
-recon_pipe.m           20,709,823   24,863,534   50 s    no error (55 s with build)
-PORT_RULE false        121,288      123,494      1 s     read meets write
-PORT_ANY_WRITE false   138,374      140,748      0 s     read meets write
-BYPASS_NEAR false      501,175      548,066      1 s     window start differs
-BYPASS_FAR false       653,898      715,896      1 s     window start differs
-MARK_FIRST false       12,187       12,308       1 s     BA overtakes a MARK
-CREDIT_RULE false      387,617      416,688      1 s     issue without a credit
-STALL_LIMIT 2          4,755,556    5,450,110    10 s    stall limit reached
+recon_pipe.m           20,708,507   24,861,582   86 s    no error
+PORT_RULE false        125,670      127,278      1 s     read meets write
+PORT_ANY_WRITE false   51,978       52,587       1 s     read meets write
+BYPASS_NEAR false      499,013      546,060      2 s     window start differs
+BYPASS_FAR false       452,500      489,410      2 s     window start differs
+MARK_FIRST false       12,129       12,250       1 s     BA overtakes a MARK
+CREDIT_RULE false      384,538      412,953      2 s     issue without a credit
+STALL_LIMIT 2          4,655,375    5,344,340    18 s    stall limit reached
 ====================== ============ ============ ======= ===========================
 
 A run with a rule removed stops at the first error that any thread finds, so its
@@ -160,7 +166,8 @@ The model leaves out the items below.
   in the run. The sweep takes them through C2 to C4 with the row and window start
   read from the scoreboard, but not from the bypass or behind a port or credit
   wait. They were left out to bring the run under five minutes.
-- The MARK queue of four in trunc_unit, which is one entry here.
+- The MARK queue of four in trunc_unit, which is one entry here, and its no-op
+  entries for dropped ENDs, which never reach ba_recon.
 - The stamps themselves. Each record carries the number of its link's ENDs that
   were accepted before its header and are not yet taken as MARKs, which is what
   the stamp compare of the RTL decides.

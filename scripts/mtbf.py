@@ -273,6 +273,7 @@ def crossings():
             (link, "BlockAck beat read pointer", 4, link_clock, "sync_2ff",  item_rate),
             (link, "cut write pointer",          3, link_clock, "sync_2ff",  item_rate),
             (link, "cut read pointer",           3, "core_clk", "sync_2ff",  item_rate),
+            (link, "finished END count",         5, link_clock, "sync_2ff",  item_rate),
             (link, "link request and answer",    2, "core_clk", "sync_2ff",  4 * RESETS_PER_S),
             (link, "core request and answer",    2, link_clock, "sync_2ff",  4 * RESETS_PER_S),
             (link, "link reset level",           1, "core_clk", "sync_2ff",  2 * RESETS_PER_S),

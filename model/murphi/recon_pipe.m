@@ -288,6 +288,7 @@ begin
   e.ws := w;
 end;
 
+-- A cut MPDU's bit is cleared even when an earlier A-MPDU left it set
 procedure reference_mark(var r: bits_t; w: sn_t; ssn: sn_t; sent: count_t;
                          total: count_t; var e: expect_t);
 begin
@@ -298,6 +299,7 @@ begin
       if i < sent then
         r[(ssn + i) % ROW] := true;
       else
+        r[(ssn + i) % ROW] := false;
         e.mask[i - sent] := true;
       end;
     end;
@@ -375,11 +377,13 @@ begin
     y.base := ws_in;
     y.rotate := a;
   case MARK:
+    a := (x.ssn + x.sent) % ROW;
+    y.release := span(a, x.cut);
     for p: pos_t do
-      y.row[p] := row_in[p] | x.operand[p];
+      y.row[p] := (row_in[p] & !y.release[p]) | x.operand[p];
     end;
-    y.release := below(x.cut);
     y.base := (x.ssn + x.sent) % SN_SPACE;
+    y.rotate := a;
   case SETUP:
     y.ws := x.ssn;
     y.ws_write := true;
