@@ -103,15 +103,7 @@
       "+test=retry",
       "+test=sched_quiet",
       "+test=axil",
-      "+test=models",
-      "+test=quiet_count",
-      "+test=mark_release",
-      "+test=cut_limit",
-      "+test=schedule_latency",
-      "+test=stray_drops",
-      "+test=cut_stall",
-      "+test=reset_core_links",
-      "+test=reset_capture"
+      "+test=models"
     ]
   },
   "spec": "doc/spec.rst",

@@ -29,6 +29,10 @@ step() {
 # Reference model
 step model python3 -m pytest -q tests
 
+# Reset capture cases, which read registers inside the design and so stand
+# outside the sign-off bench
+step capture tb/run.sh capture
+
 # Lock, design rules, bench, mutants and coverage
 step signoff signoff run signoff/pewaukee_rtwt.toml --only lock,design,bench,mutants,coverage --out build/signoff/ci
 

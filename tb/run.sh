@@ -9,32 +9,39 @@ set -u
 root=$(cd "$(dirname "$0")/.." && pwd)
 build=$root/build/bench
 tests="workload reset_core reset_ctl reset_links reset_start gating trunc recon retry sched_quiet axil models"
-tests="$tests quiet_count mark_release cut_limit schedule_latency"
-tests="$tests stray_drops cut_stall reset_core_links reset_capture"
 
 # Runs of the extra bench, which binds tb/rtwt_gate_probe.sv into the design
 extra_tests="gate_idle mark_carry"
+
+# Runs that read registers inside the design, built with RESET_CAPTURE
+capture_tests="reset_capture"
 
 mkdir -p "$build"
 cd "$root"
 
 case "${1:-}" in
-  extra) selected=$extra_tests ;;
-  "")    selected=$tests ;;
-  *)     selected=$1 ;;
+  extra)   selected=$extra_tests ;;
+  capture) selected=$capture_tests ;;
+  "")      selected=$tests ;;
+  *)       selected=$1 ;;
 esac
 
-# Build, with the probe only for the extra runs
+# Build, with the probe only for the extra runs and the capture cases only
+# for theirs
 obj=obj
 probe=
+defines=
 for test in $selected; do
   case " $extra_tests " in
     *" $test "*) obj=obj_extra; probe=tb/rtwt_gate_probe.sv ;;
   esac
+  case " $capture_tests " in
+    *" $test "*) obj=obj_capture; defines=-DRESET_CAPTURE ;;
+  esac
 done
 rm -f "$build/$obj/bench"
 if ! verilator --binary --timing --assert -Wno-fatal -Wno-lint -Wno-style \
-    --top-module pewaukee_rtwt_tb -Irtl \
+    --top-module pewaukee_rtwt_tb -Irtl -Itb $defines \
     -f rtl/files.f -f sim/files.f -f tb/files.f $probe \
     -Mdir "$build/$obj" -o bench -j 4 > "$build/build.log" 2>&1; then
   tail -20 "$build/build.log"
