@@ -508,7 +508,8 @@ No element is offered when QUIET_CTRL[0] is 0, when BEACON_INT is 0, when no SP
 is scheduled, when S is before T_b, when k exceeds 255, or when k and the period
 are both 0. The next TBTT is loaded by NEXT_TBTT. While TSF[31:0] - T_b, read as
 a signed 32-bit value, is 0 or more, T_b advances by B, so after core reset (TSF
-and T_b both 0) it reads B. An element is offered whenever its value changes.
+and T_b both 0) it reads B. T_b does not advance while the register file is in
+reset, so it takes the beacon interval that the reset gives. An element is offered whenever its value changes.
 Unlike the other output streams, quietN_data can change while quietN_valid is
 high, because a newer element replaces one that has not been accepted, and
 quietN_valid falls when no element is due.

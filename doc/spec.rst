@@ -365,7 +365,9 @@ after the load.
 -------------
 
 quiet_arm keeps the link's next TBTT. NEXT_TBTT loads it, and it advances by the
-beacon interval each time TSF[31:0] reaches it. The fields of the element follow
+beacon interval each time TSF[31:0] reaches it, once the register file is out of
+reset (config_valid). A core reset that ends while ctl_clk has not yet clocked the
+register file's reset would otherwise step T_b by the interval written before. The fields of the element follow
 Interface, section 7. With x = S - T_b in microseconds, the fields come from two
 divisions by BEACON_INT and one shift:
 

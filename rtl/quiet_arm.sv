@@ -40,7 +40,10 @@ module quiet_arm
   // does not replay the last NEXT_TBTT write.
   assign tbtt_load    = tbtt_armed & config_valid & (tbtt_toggle != tbtt_toggle_seen);
   assign tbtt_lag     = tsf[31:0] - next_tbtt;
-  assign tbtt_reached = ($signed(tbtt_lag) >= 0) & (beacon_interval != 16'd0);
+  // The beacon interval is read only once the register file is out of reset,
+  // because a core reset that ends first would otherwise step T_b by the
+  // value that the register file held before its own reset
+  assign tbtt_reached = ($signed(tbtt_lag) >= 0) & (beacon_interval != 16'd0) & config_valid;
   assign tbtt_changed = tbtt_load | tbtt_reached;
 
   always_ff @(posedge clk) begin

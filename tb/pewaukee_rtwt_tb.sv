@@ -4874,6 +4874,21 @@ module pewaukee_rtwt_tb;
       link_negedge(link);
   endtask
 
+  // A register file reset and a core reset asserted together, as at power-up:
+  // while the core reset holds ctl_clk, the register file keeps the values
+  // written before, and T_b must not take the old beacon interval when the
+  // core leaves reset before the register file does
+  task automatic test_reset_both_tbtt();
+    sb.begin_case("reset_core/tbtt_after_both_resets");
+    for (int link = 0; link < LINKS; link++)
+      reg_write(link_reg(link, REG_BEACON_INT), 7);
+    wait_core(50);
+    bring_up(1);
+    for (int link = 0; link < LINKS; link++)
+      reg_expect(link_reg(link, REG_NEXT_TBTT), 100 * 1024, "NEXT_TBTT after register file and core reset");
+    sb.end_case();
+  endtask
+
   task automatic test_reset_core();
     int          sn[LINKS];
     longint      accepted;
@@ -6344,6 +6359,7 @@ module pewaukee_rtwt_tb;
       test_reset_core();
       core_reset_pulse(1);
       test_reset_core_links();
+      test_reset_both_tbtt();
       finish_run();
     end
   end
