@@ -189,25 +189,31 @@ proc slew_swap_pass {hold_margin} {
     return [dict size $swaps]
 }
 
+proc path_drivers {path_end} {
+    set drivers {}
+    foreach pin [[$path_end path] pins] {
+        if {![$pin is_top_level_port] && [$pin is_driver]} {
+            lappend drivers $pin
+        }
+    }
+    return $drivers
+}
+
 # On each hold path, the cell nearest the endpoint whose output keeps the
 # margin of setup slack is made slower
 proc hold_swap_pass {setup_margin} {
-    # The paths found belong to the search, which a slack query can rebuild,
-    # so each path's driver pins are taken before anything else is asked
+    # The paths found belong to the search, which the next query or a slack
+    # query rebuilds, so each path's driver pins are taken before anything
+    # else is asked (the port query after the first aborted in run22)
     set paths {}
-    set path_ends [find_timing_paths -path_delay min -corner fast -group_path_count 1000 \
-                       -endpoint_path_count 1 -slack_max $::eco_hold_target]
-    lappend path_ends {*}[find_timing_paths -from [all_inputs] -path_delay min -corner fast \
-                              -group_path_count 1000 -endpoint_path_count 1 \
-                              -slack_max $::eco_port_hold_target]
-    foreach path_end $path_ends {
-        set drivers {}
-        foreach pin [[$path_end path] pins] {
-            if {![$pin is_top_level_port] && [$pin is_driver]} {
-                lappend drivers $pin
-            }
-        }
-        lappend paths $drivers
+    foreach path_end [find_timing_paths -path_delay min -corner fast -group_path_count 1000 \
+                          -endpoint_path_count 1 -slack_max $::eco_hold_target] {
+        lappend paths [path_drivers $path_end]
+    }
+    foreach path_end [find_timing_paths -from [all_inputs] -path_delay min -corner fast \
+                          -group_path_count 1000 -endpoint_path_count 1 \
+                          -slack_max $::eco_port_hold_target] {
+        lappend paths [path_drivers $path_end]
     }
 
     set swaps {}
