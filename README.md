@@ -230,8 +230,8 @@ on a 48 GB machine, swap or not.
 
 | Command | What it does |
 |---|---|
-| `make check` | the test command: reference-model tests, `signoff run --only lock,design,bench,mutants,coverage`, the flow through global placement with early sign-off, and the floorplan and scan check |
-| `make bench` | builds the testbench with Verilator and runs every test |
+| `make check` | the test command: reference-model tests, the reset capture cases (`tb/run.sh capture`), `signoff run --only lock,design,bench,mutants,coverage`, the flow through global placement with early sign-off, and the floorplan and scan check |
+| `make bench` | builds the testbench with Verilator and runs its twelve runs; `tb/run.sh extra` runs the extra bench with the clock gate probe, and `tb/run.sh capture` the reset capture cases, which read registers inside the design and so stand outside the sign-off's bench |
 | `make model` | runs the Murphi models (outside CI) |
 | `make synth`, `make floorplan`, `make global`, `make place` | synthesis, floorplan with scan swap, global placement with scan stitch, detailed placement |
 | `make cts`, `make groute`, `make route`, `make eco` | clock tree and its repair, global route and repair, detailed route and fill, and the ECO on the routed database: threshold-voltage swaps for setup, hold and slew, then driver resizes and splits, clock pin moves, cell spreading and keep-out decaps by the route's supply violations, with an incremental global route and a reroute of the changed nets and of the route's violations, a rip-up of any violation left, and the final extraction |
