@@ -121,7 +121,7 @@ Progress        Every path ends with every SN back with the MAC, the release
 
 The verifier runs on four threads. The runs below were measured with the constants
 of section 1.1 on a machine shared with other jobs, so the times can vary by some
-tens of percent. The full run is that of ``make model`` at commit 69248be, and the
+tens of percent. The full run is that of ``make model`` on the models of commit 0f8915a, and the
 last two set one constant each to false in a copy of the same file.
 
 ==================== ============ ============ ======== ============================
@@ -288,7 +288,7 @@ Progress        Every waiting request is issued within 12 cycles once arrivals
 2.4 Results
 -----------
 
-The run below is that of ``make model`` at commit 69248be, on four threads, with
+The run below is that of ``make model`` on the models of commit 0f8915a, on four threads, with
 the machine shared with other jobs.
 
 ============================== ============ =============== ========

@@ -111,7 +111,7 @@ them the empty bitmap and MARKs with nothing sent or a total of one.
 3 Results
 =========
 
-The full run below is that of ``make model`` at commit 69248be, and each run with
+The full run below is that of ``make model`` on the models of commit 0f8915a, and each run with
 a rule removed sets one constant in a copy of the same file. Rumur 2025.02.02 was
 run on four threads of the 15-core build machine while other jobs shared it, so
 the times can vary by some tens of percent. The state of the model is 507 bits.
