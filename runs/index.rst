@@ -32,6 +32,7 @@ run19 ECO (stopped)  -26.94   -0.227   +6.75     0        1   n/a     24,953    
 run19 ECO, timing    +28.3    0        +5.5      0        1   n/a     n/a        run19 to route fix, 26effb4 ECO
 run20 ECO (lost)     n/a      n/a      n/a       0        17  n/a     n/a        run19 to route fix, 235a9d8 ECO
 run21 full sign-off  +28.8    0        +4.5      0        0   136,401 24,954     235a9d8 from an empty folder, 4b8d7cd ECO
+run22 ECO          +17.80   0        +0.60     0        3   n/a     25,540     1c1f206 from an empty folder, 6542c2f ECO
 ===== ============== ======== ======== ========= ======== === ======= ========== ======================================
 
 run9's figures at global route are taken with placement parasitics, because
@@ -76,3 +77,4 @@ Records:
 - ``run19.rst``: ``make signoff`` from an empty folder at b984684, equal to run17 at every stage through the route fix, stopped at the end of the ECO apply stage with one route violation left and the final database deleted after a crash in the final timing
 - ``run20.rst``: the ECO stages of 235a9d8 on run19's build: the slew split and the keep-out decaps over the VDD strap, whose reroute left 17 violations among the moved cells, and a rip-up that did not converge; lost with the machine
 - ``run21.rst``: release 1.3 from an empty folder on a new machine, equal to run17 and run19 through the detailed route; the ECO with keep-out decaps and boxed guides after an incremental-global-route attempt that detoured nets; the record and release runs
+- ``run22.rst``: the RTL repairs of 074a420 from an empty folder at 1c1f206, with release 1.2's repair margins; a first attempt stopped for the bench's run count, the ECO analysis aborted once on the new port hold query, the power-up fault of T_b that the gate-level runs found, and the utilization band missed by the larger RTL

@@ -9,23 +9,26 @@ MPDUs sent and cut, and hands unacknowledged and unsent MPDUs back to the host a
 retry descriptors. It is one flat block, `pewaukee_rtwt`, in ASAP7 at 800 MHz,
 with eight SRAMs and four regional clock gates.
 
-![Routed block of run21 (release 1.3), cells coloured by unit: the three link zones in the east column beside the scoreboard SRAMs](runs/run21_zones.png)
+![Routed block of run22, cells coloured by unit: the three link zones in the east column beside the scoreboard SRAMs](runs/run22_zones.png)
 
-The block is **signed off** at release 1.3: `signoff run --release` printed
-SIGNOFF PASS with 29 checks passed on the final database of run21
-(runs/run21.rst), built on a new machine from an empty build folder. Every design check passes in both
-modes at SS, TT and FF: setup +28.8 ps, hold +4.5 ps, no pin over a slew or
-capacitance limit, DRC, LVS, routing, IR drop (1.00%) and power, and the
-committed hand-off views equal the views just built. The project's clock
-report, scan shift and reset simulation pass; its floorplan check fails on
-the final database's utilization (56.4% against 54% +/- 2). The open items,
-that one among them, are listed in the release section.
+The block is **not signed off**. Its current layout is run22 (runs/run22.rst),
+the RTL of commit 1c1f206, which repairs eight faults found at the block's
+ports. Its ECO stages and sign-off run were still running when this was written, so no sign-off figure of run22 is given here yet. Three things stand between it and sign-off. The project's
+floorplan check fails on the final database's utilization (about 58% (the flow's figure at global route) against
+54% +/- 2, 55.9% after placement), because the repairs added 6,638 synthesized
+cells to an outline fixed at RTL freeze; the miss stands in `signoff/pending`.
+The layout was found to have a power-up fault in the T_b register, which the
+sign-off's gate-level runs show and dafc5bf repairs in the RTL, and the
+current RTL has not been laid out. And `make signoff` stopped once in the ECO
+analysis on a fault of the flow's own hold pass, so the layout is not the
+work of one command. Release 1.3 (run21) was not signed off either: its
+floorplan check failed on 56.4%.
 
 ## RTL freeze
 
 The RTL was frozen at commit e984084. After freeze an RTL change needs a reason
-from a report, a review finding or a failing test. Two changes have been made
-since. In commit c1368b3 the bench case `models/counterexample_4` failed on
+from a report, a review finding or a failing test. These changes have been
+made since. In commit c1368b3 the bench case `models/counterexample_4` failed on
 review finding L3, and link_cdc now holds the link ports from the first edge of
 a core reset. In commit 93b79dc, on review finding L4, the reconciliation
 arbiter serves the longest-waiting BlockAck first, so that every record is
@@ -34,7 +37,14 @@ holds every record to that bound and fails on the earlier arbiter. In
 commit 632bc3e the assertions of four units are checked only once their own
 reset has been applied, so that the bench keeps them on from power-up; the
 flags that this needs are read only by assertions and synthesis removes them.
-The synthesized netlist of the current RTL has 126,147 cells. The outline was fixed
+In commit 074a420 eight faults found at the block's ports were repaired, each
+with a test case that failed on the RTL before it (ce299c1, 1c1f206): the
+quiet count, the order of dropped ENDs and records, a MARK's release bits, the
+link ports under a core reset, the cut limit's width, the cut path under a
+retry stall, the latency of the next SP and two reset crossings. In commit
+dafc5bf, on a failing gate-level run of run22, T_b advances only once the
+register file is out of reset. The synthesized netlist of 1c1f206 has 132,785
+cells (run22). The outline was fixed
 at freeze from the netlist of that time: a core of 240.084 x 184.410 um and a
 die of 242.244 x 186.570 um, and it does not follow later netlists.
 
@@ -50,33 +60,72 @@ Each figure names the run that made it. Runs are described in `runs/`.
 | SRAMs | 8 | 8 | run7 | met |
 | Outline | 1.3:1, long side east-west, fixed at freeze | die 242.244 x 186.570 um, 1.298:1, 45,195 um2 | run9, the frozen outline | met |
 | Utilization | 54% | 54.1% after placement; 56.4% on the final database (cells, taps and macros over the core) | run21 floorplan check on `3_place.odb` and `final.odb` | met at placement, where the outline was sized; the final database is 0.4 points over the check's 2-point band (release section) |
-| Global route overflow | none | 0 (M2 49.40%, M3 44.83%, M4 33.28%, M5 17.15%, M6 22.30%, M7 5.18%) | run21 | met |
+| Global route overflow | none | 0 (M2 52.43%, M3 47.01%, M4 35.75%, M5 17.53%, M6 21.11%, M7 4.97%) | run22, 1c1f206 | met |
 | Detailed route | no violations | 0 router violations after the ECO's reroute (the route stage left 3 beside the lnk5 scoreboard, on the supply strap at x = 147.3 um); sign-off routing and drc pass | run21, 4b8d7cd | met |
 | core_clk insertion delay | 350 ps | 326.3 ps at SS, 231.0 ps at FF, extracted final database (`scripts/clock_report.sh`) | run21, 4b8d7cd | met |
 | ctl_clk insertion delay | 420 ps | 348.2 ps at SS, 210.1 ps at FF, extracted | run21, 4b8d7cd | met |
 | Skew within core_clk | 80 ps | 56.9 ps at SS, 40.6 ps at FF, extracted | run21, 4b8d7cd | met |
 | Flops behind regional gates | 85% | 97.5% (14,747 of 15,128), extracted final database | run21, 4b8d7cd | met |
-| Scan chains | 20, at most 1,000 flops, one clock each | 20 chains, 611 to 951 flops, 18,506 in all; shift simulation passes on the final database | run21, 4b8d7cd | met |
+| Scan chains | 20, at most 1,000 flops, one clock each | 20 chains, 611 to 965 flops, 18,885 in all; the shift simulation of the final database had not run | run22, 1c1f206 | chains met; shift simulation not run |
 | Static IR drop | 2% per rail | VDD 0.87% (6.11 mV), VSS 1.00% (7.00 mV), static, ideal supplies at the M9 pins | run21, 4b8d7cd | met |
 | SLVT share | at most 35% | 10.3% of 136,401 cells on the final database | run21 floorplan check | met |
 | Routing layers | M1 to M7 signals, M8 and M9 supplies | sign-off routing passes | run21, 4b8d7cd | met |
-| BlockAck interval | at most 4.0 core cycles | 3.571 | `+test=workload`, fb8bad3 | met |
-| Retry interval | at most 4.0 core cycles | 4.000 | `+test=workload`, fb8bad3 | met |
-| Reconciliation latency | at most 7 core cycles from crossing output to scoreboard write | an assertion holds every BlockAck to it in every bench run and passes; it fails on the earlier round-robin arbiter. A record held for release space is outside it | bench, fb8bad3 | met |
-| Cut command latency | Interface 4.4: the command rises on lnkN_cut_valid at the third lnkN_clk edge after the sixth core_clk edge after its MPDU event | `trunc/latency` checks 39 events on each link at every phase the bench clocks allow, and all rise exactly there (7, 5 and 4 link cycles on lnk6, lnk5, lnk2); a scratch mutant with one more core cycle fails it on lnk6 and one with one more link cycle on every link | bench, b1bf559 | met |
-| Cut latency from an SP start change | Interface 4.5: the command enters the crossing queue at C3 = S + 3, where the SP start register loads at S = W + 66 + n, and rises on lnkN_cut_valid at K3 | `trunc/sp_latency` checks 36 changes on each link (descriptor writes, TSF loads and SP ends, with the shared region clocked and gated, at all five phases of the queue write against each link clock); every command rises exactly at K3, 70 to 131 core_clk edges after its event; scratch mutants that delay the SP start by one core cycle fail it on lnk6, lnk5 and lnk2 alone and on all three | bench, d0bdc0a | met |
+| BlockAck interval | at most 4.0 core cycles | 3.571 | `+test=workload`, dafc5bf | met |
+| Retry interval | at most 4.0 core cycles | 4.000 | `+test=workload`, dafc5bf | met |
+| Reconciliation latency | at most 7 core cycles from crossing output to scoreboard write | an assertion holds every BlockAck to it in every bench run and passes, also with stray ENDs and malformed records behind waiting operations (`recon/stray_drops`). A record held for release space is outside it | bench, dafc5bf | met |
+| Cut command latency | Interface 4.4: the command rises on lnkN_cut_valid at the third lnkN_clk edge after the sixth core_clk edge after its MPDU event | `trunc/latency` checks 39 events on each link at every phase the bench clocks allow, and all rise exactly there; `cut_stall/retry_held_low` holds every command within 50 core cycles with the retry port stalled and the MARK places full | bench, dafc5bf | met |
+| Cut latency from an SP start change | Interface 4.5: the command enters the crossing queue at C3 = S + 3, where the SP start register loads at S = W + 66 + n, and rises on lnkN_cut_valid at K3 | `trunc/sp_latency` checks 36 changes on each link; every command rises exactly at K3, 70 to 131 core_clk edges after its event | bench, dafc5bf | met |
 | Four-state reset simulation | no control output unknown after reset | passes: none unknown in 400 cycles | `scripts/xcheck.sh` on run10's synthesized netlist, RTL of 632bc3e | met |
-| Testbench | every run passes | 12 of 12 runs pass with assertions on in every run, and the extra bench's two runs (`gate_idle`, `mark_carry`); the sign-off's bench check passes 18 of 18 items and its gate-level runs 24 of 24 | run21, 4b8d7cd | met |
-| Mutants | 26 of 30 over all modules, 14 of 20 in control logic | 30 of 30 and 19 of 20 with the extra bench, 29 of 30 and 18 of 20 by the design's own bench; survivor 92 is redundant after any reset (review table) | run21, 4b8d7cd | met |
-| Coverage | 90% of lines and branches | 99.4% of lines and 98.8% of branches by the design's own bench | run21, 4b8d7cd | met |
+| Testbench | every run passes | 12 of 12 runs pass with assertions on, with the new cases inside `trunc`, `recon`, `sched_quiet` and `reset_core`; the extra bench's two runs and the reset capture cases (`tb/run.sh capture`) pass; the sign-off's bench check passes 18 of 18 items; the eleven zero-start runs pass in RTL from three random starts and from all ones | bench and `signoff run --only lock,design,bench,mutants,coverage`, 6542c2f | met on the RTL; the gate-level runs on run22's netlists are in the sign-off row |
+| Mutants | 26 of 30 over all modules, 14 of 20 in control logic | 29 of 30 and 17 of 20 by the design's own bench; survivors 92 (redundant after any reset) and 99 (a word that a link reset clears is never read) | 6542c2f | met |
+| Coverage | 90% of lines and branches | 99.5% of lines and 99.0% of branches by the design's own bench | 6542c2f | met |
 | Timing views | each view read at a top | both corners' models at a top with one instance within 0.00 ps of the block at 1,642 port checks; ctl_clk_out at 370.7 ps (SS) and 227.8 ps (FF); committed under `views/` and equal to the views just built (sign-off's rebuilt check, 7 of 7) | run21, 4b8d7cd | met |
-| Models | each under five minutes | message model 58 s, pipeline model 118 s, model of the implemented arbiter 50 s, at four threads | 93b79dc | met |
+| Models | each under five minutes | message model 192 s (10,382,134 states), pipeline model 200 s, model of the implemented arbiter 86 s, at four threads | `make model` on the models of 0f8915a | met |
 | Full sign-off | SIGNOFF PASS | `signoff run --record`: SIGNOFF PASS, 28 passed (`runs/run21_record.txt`); `signoff run --release`: SIGNOFF PASS, 29 passed, the record among them (`runs/run21_release.txt`); `make signoff` in the same build at e38a5e8: SIGNOFF PASS (29 passed), the clock report, scan shift and reset simulation pass, and the floorplan check fails on the final database's utilization, so the target fails (`runs/run21_make_signoff.txt`) | run21, b2d1503 and e38a5e8 | signed off; the floorplan check is open |
 | Rebuild | `make signoff` from a clean checkout | `make` from an empty folder on a new machine: synthesis to the detailed route at 235a9d8, the ECO, GDS and views at 4b8d7cd, whose earlier stages have the same inputs by content; three builds from empty folders (run17, run19, run21) are equal at every stage through the detailed route. The stages add up to 3 h 15 min and a sign-off run to 41 min more. `make signoff` as one command from an empty folder was not run | run17, run19, run21 | partly met (release section) |
 
 The cell count is about 2.5 times the plan's estimate because every held register
 bit carries its own load multiplexer on ASAP7 (see runs/run1.rst). MPDU_WINDOW is
 32, the value nearest the planned size.
+
+## Current layout (run22)
+
+Run22 lays out the RTL of 1c1f206 (runs/run22.rst). `make signoff` started
+in a clean clone of 1c1f206 with `build/` a link to an empty folder, stopped
+in the ECO analysis on a fault of the flow's hold pass, and was started again
+in the same folder with that fault mended (the `flow/scripts/eco.tcl` of
+6542c2f). Against release 1.3 it changes:
+
+- The eight RTL repairs of 074a420 and their test cases: the Quiet Count
+  names the beacon interval in which the SP starts; ENDs and BlockAck
+  records, dropped ones too, finish in link port order; a MARK clears the
+  scoreboard bits of the MPDUs it releases; the link ports fall with
+  core_rst_n; the cut limit is a signed 32-bit time; an END never waits in
+  the event crossing, and the link port closes after an END while the link's
+  four MARK places are taken; the next SP follows a TSF load or a long SP
+  without a walk for each interval; and the ctl_clk divider and the crossing
+  words take their resets safely. Interface, Specification, the reference
+  model, the Murphi models, the crossings document and the integration notes
+  state the new behaviour.
+- The repair margins are back at release 1.2's size (10 ps of hold after the
+  tree, 25 ps of setup at global route), and the ECO aims port hold paths at
+  +9 ps.
+
+The ECO stages, views and sign-off of run22 were still running when this was written.
+
+Open items:
+
+| Item | Best figure | Cause |
+|---|---|---|
+| Utilization on the final database | about 58% (the flow's figure at global route) against 54% +/- 2 in the project's floorplan check; 55.9% after placement (`signoff/pending`) | the RTL repairs added 6,638 synthesized cells (132,785 against 126,147), about 3,600 of them in the three schedule engines' remainder units and SP-end tracking; the outline is fixed at RTL freeze |
+| Layout of the current RTL | run22 is of 1c1f206 | dafc5bf, which mends a power-up fault of T_b that run22's gate-level runs show (`axil/reset_values` from random starts), came after run22's synthesis; a build from synthesis takes about four hours |
+| `make signoff` as one command from an empty folder | run22 ran it twice in one folder | the first ECO analysis aborted on the flow's own hold pass (runs/run22.rst, section 3) |
+| The record of sign-off figures | `runs/signoff.csv` holds run21's figures | the RTL repairs moved the figures by more than 2%; `signoff run --record` was not run on run22 |
+| Next SP within 300 core cycles after any TSF load | 140 + n + 21f + h core cycles (Interface 3.1): up to 1,414 with all 64 entries more than one interval behind | an entry more than one interval behind is advanced by a remainder unit of 21 cycles, one entry at a time; the bound holds for up to 8 such entries |
+| Hold of at least +5 ps | not measured on run22 at sign-off; the flow read +0.60 ps after the ECO's swaps | the ECO's hold pass found few cells to make slower within its setup margin on run22's shift paths |
+| Setup at global route predicting the extracted route within about 10 ps | +25.28 ps estimated against -61.58 ps routed (run22) | the crossing bundle over the scoreboard column has more coupling than any per-layer value gives (runs/run17.rst) |
+| Mutant survivors 92 and 99 | 17 of 20 in control logic by the design's own bench | 92: the term is redundant after any reset that the specification allows; 99: a crossing word cleared to ones instead of zeros by a link reset is never read, because the core reads only below the write pointer |
+| Quiet element for an SP inside the first beacon interval | announced by its repetition one period later, or not at all | an SP repeating faster than one beacon interval, or at an interval that is not a whole number of beacon intervals, gets no element from the beacon just before it (Interface 7) |
 
 ## Release 1.3
 
@@ -145,7 +194,9 @@ copied by `make views-commit`. The GDS, the SPEFs and the netlist are not
 committed: they are large, follow from the database, and `make views` puts
 them in `build/flow/views`.
 
-Release 1.3 is commit 0667b9b, tagged `release-1.3`.
+Release 1.3 is commit 0667b9b, tagged `release-1.3`. It was not signed off:
+the command printed SIGNOFF PASS, but `make signoff` failed on the project's
+floorplan check, and `signoff/pending` did not list that miss.
 
 Open items:
 
