@@ -81,7 +81,7 @@ Repair after tree           9.5        4.2 8
 Global route               21.5        4.5 8
 Detailed route            109.7       42.0 10
 ECO analysis                9.1        6.4 8
-ECO reroute          (running)
+ECO reroute          running           8.5 10
 ==================== ========== ========== ==========
 
 The flow's own figures through the stages (func, SS setup and FF hold, in
@@ -94,7 +94,6 @@ Repair after the tree     +20.00   +5.26    placement estimate
 Global route              +25.28   +9.96    no overflow, 1,370,028 um
 Detailed route            -61.58   -2.85    extracted, 3 violations left
 ECO swaps                 +17.80   +0.60    681 faster, 23 slew, 6 slower
-Final extraction  (not yet run)
 ========================= ======== ======== ============================
 
 The synthesized netlist has 132,785 cells (126,147 in release 1.3), and the
@@ -104,20 +103,19 @@ below the global-route estimate (72 ps in run17); the worst routed path
 runs, as in run17, from the lnk2 crossing (``beat_read_bin[1]``) to the
 reconciliation's ``c2_bitmap`` over the scoreboard column. The ECO's 681
 swaps to a faster threshold voltage took it to +17.8 ps. The hold pass found
-few cells to make slower within its setup margin, and the flow reads +0.6 ps
-of hold after the swaps, on shift paths inside the schedule engines and the
-retry manager.
+6 cells to make slower within its setup margin, and the flow reads +0.6 ps of
+hold after the swaps.
 
 5 Sign-off
 ==========
 
-Not yet run.
+No sign-off run has been made on run22: the ECO's reroute was still running when this was written. The parts of the sign-off run on intermediate databases for an early look, with the configuration's files pointed at the first attempt's global-route database: crossings and structure passed (6 of 6 and 7 of 7 items), size passed (114,217 cells), and gatesim failed ``axil`` on both netlists from random starts (section 7); every other run passed (22 of 24 items). On the committed checkout, ``signoff run --only lock,design,bench,mutants,coverage`` passed at 6542c2f.
 
 6 Utilization
 =============
 
 The floorplan check read 55.9% on the placed database of the first attempt
-(136,382 cells), against 54% +/- 2, and about 58% (the flow's figure at global route) on the final database.
+(136,382 cells), against 54% +/- 2, and about 58% (the flow's figure after global route) on the final database.
 The repairs of 074a420 added 6,638 synthesized cells: the three schedule
 engines grew by about 1,200 cells each (the remainder unit and the tracking
 of the earliest SP end), and the cut limit, the MARK credit and the order
@@ -147,5 +145,7 @@ a build from synthesis takes about four hours.
 8 What was not done
 ===================
 
-- The ECO reroute, final extraction, views and sign-off had not finished when this record was written.
+- The ECO reroute had not finished when this record was written: its first attempt stopped on DRT-1231 (``u_trunc_unit_lnk6.u_cut_count.low[0]``, pin SE) after three iterations (9,238 and 3,532 violations), and the second began at 12,338. No final database, views, clock report or sign-off run of run22 exist yet.
+- ``make signoff`` as one command: the run stopped once in the ECO analysis (section 3).
 - The layout of dafc5bf (section 7).
+- ``signoff run --record``: ``runs/signoff.csv`` still holds run21's figures.

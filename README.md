@@ -13,8 +13,8 @@ with eight SRAMs and four regional clock gates.
 
 The block is **not signed off**. Its current layout is run22 (runs/run22.rst),
 the RTL of commit 1c1f206, which repairs eight faults found at the block's
-ports. Its ECO stages and sign-off run were still running when this was written, so no sign-off figure of run22 is given here yet. Three things stand between it and sign-off. The project's
-floorplan check fails on the final database's utilization (about 58% (the flow's figure at global route) against
+ports. Its ECO reroute had not finished, and no sign-off run had been made on it, when this was written (runs/run22.rst). Three things stand between it and sign-off. The project's
+floorplan check fails on the final database's utilization (about 58% (the flow's figure after global route) against
 54% +/- 2, 55.9% after placement), because the repairs added 6,638 synthesized
 cells to an outline fixed at RTL freeze; the miss stands in `signoff/pending`.
 The layout was found to have a power-up fault in the T_b register, which the
@@ -66,7 +66,7 @@ Each figure names the run that made it. Runs are described in `runs/`.
 | ctl_clk insertion delay | 420 ps | 348.2 ps at SS, 210.1 ps at FF, extracted | run21, 4b8d7cd | met |
 | Skew within core_clk | 80 ps | 56.9 ps at SS, 40.6 ps at FF, extracted | run21, 4b8d7cd | met |
 | Flops behind regional gates | 85% | 97.5% (14,747 of 15,128), extracted final database | run21, 4b8d7cd | met |
-| Scan chains | 20, at most 1,000 flops, one clock each | 20 chains, 611 to 965 flops, 18,885 in all; the shift simulation of the final database had not run | run22, 1c1f206 | chains met; shift simulation not run |
+| Scan chains | 20, at most 1,000 flops, one clock each | 20 chains, 611 to 965 flops, 18,885 in all; the shift simulation of run22's final database has not run | run22, 1c1f206 | chains met; shift simulation not run on run22 |
 | Static IR drop | 2% per rail | VDD 0.87% (6.11 mV), VSS 1.00% (7.00 mV), static, ideal supplies at the M9 pins | run21, 4b8d7cd | met |
 | SLVT share | at most 35% | 10.3% of 136,401 cells on the final database | run21 floorplan check | met |
 | Routing layers | M1 to M7 signals, M8 and M9 supplies | sign-off routing passes | run21, 4b8d7cd | met |
@@ -111,18 +111,18 @@ in the same folder with that fault mended (the `flow/scripts/eco.tcl` of
   tree, 25 ps of setup at global route), and the ECO aims port hold paths at
   +9 ps.
 
-The ECO stages, views and sign-off of run22 were still running when this was written.
+The ECO's reroute of 549 nets stopped once on a pin without an access point (DRT-1231) after three iterations, and its second attempt was still running when this was written, so run22 has no final database, views or sign-off run yet. The committed views under `views/` are still run21's.
 
 Open items:
 
 | Item | Best figure | Cause |
 |---|---|---|
-| Utilization on the final database | about 58% (the flow's figure at global route) against 54% +/- 2 in the project's floorplan check; 55.9% after placement (`signoff/pending`) | the RTL repairs added 6,638 synthesized cells (132,785 against 126,147), about 3,600 of them in the three schedule engines' remainder units and SP-end tracking; the outline is fixed at RTL freeze |
+| Utilization on the final database | about 58% (the flow's figure after global route) against 54% +/- 2 in the project's floorplan check; 55.9% after placement (`signoff/pending`) | the RTL repairs added 6,638 synthesized cells (132,785 against 126,147), about 3,600 of them in the three schedule engines' remainder units and SP-end tracking; the outline is fixed at RTL freeze |
 | Layout of the current RTL | run22 is of 1c1f206 | dafc5bf, which mends a power-up fault of T_b that run22's gate-level runs show (`axil/reset_values` from random starts), came after run22's synthesis; a build from synthesis takes about four hours |
 | `make signoff` as one command from an empty folder | run22 ran it twice in one folder | the first ECO analysis aborted on the flow's own hold pass (runs/run22.rst, section 3) |
 | The record of sign-off figures | `runs/signoff.csv` holds run21's figures | the RTL repairs moved the figures by more than 2%; `signoff run --record` was not run on run22 |
 | Next SP within 300 core cycles after any TSF load | 140 + n + 21f + h core cycles (Interface 3.1): up to 1,414 with all 64 entries more than one interval behind | an entry more than one interval behind is advanced by a remainder unit of 21 cycles, one entry at a time; the bound holds for up to 8 such entries |
-| Hold of at least +5 ps | not measured on run22 at sign-off; the flow read +0.60 ps after the ECO's swaps | the ECO's hold pass found few cells to make slower within its setup margin on run22's shift paths |
+| Hold of at least +5 ps | not measured on run22 at sign-off; the flow reads +0.60 ps after the ECO's swaps | the ECO's hold pass found only 6 cells to make slower within its setup margin of 40 ps |
 | Setup at global route predicting the extracted route within about 10 ps | +25.28 ps estimated against -61.58 ps routed (run22) | the crossing bundle over the scoreboard column has more coupling than any per-layer value gives (runs/run17.rst) |
 | Mutant survivors 92 and 99 | 17 of 20 in control logic by the design's own bench | 92: the term is redundant after any reset that the specification allows; 99: a crossing word cleared to ones instead of zeros by a link reset is never read, because the core reads only below the write pointer |
 | Quiet element for an SP inside the first beacon interval | announced by its repetition one period later, or not at all | an SP repeating faster than one beacon interval, or at an interval that is not a whole number of beacon intervals, gets no element from the beacon just before it (Interface 7) |
