@@ -106,6 +106,9 @@ swaps to a faster threshold voltage took it to +17.8 ps. The hold pass found
 6 cells to make slower within its setup margin, and the flow reads +0.6 ps of
 hold after the swaps.
 
+The pictures ``runs/run22_zones.png`` and ``runs/run22_clock.png`` are drawn
+by ``flow/scripts/route_report.tcl`` from the routed database before the ECO.
+
 5 Sign-off
 ==========
 

@@ -9,7 +9,7 @@ MPDUs sent and cut, and hands unacknowledged and unsent MPDUs back to the host a
 retry descriptors. It is one flat block, `pewaukee_rtwt`, in ASAP7 at 800 MHz,
 with eight SRAMs and four regional clock gates.
 
-![Routed block of run22, cells coloured by unit: the three link zones in the east column beside the scoreboard SRAMs](runs/run22_zones.png)
+![Routed block of run22 after the detailed route, before the ECO, cells coloured by unit: the three link zones in the east column beside the scoreboard SRAMs](runs/run22_zones.png)
 
 The block is **not signed off**. Its current layout is run22 (runs/run22.rst),
 the RTL of commit 1c1f206, which repairs eight faults found at the block's
