@@ -121,7 +121,8 @@ request has passed its two flops.
 ctl_clk is a generated clock on the output of its test clock mux, behind the
 divider register, so paths between core_clk and ctl_clk are timed with one core_clk
 period in the worst alignment and need no exception. The divider takes the core
-reset through a core_clk register, so its input changes only at core_clk edges and
+reset through a register on the falling edge of core_clk, so its input changes only
+half a cycle before the divider's edge and
 a core reset never shortens a ctl_clk phase. The RW registers of axil_regs
 reach core_clk logic as static values. TSF and TBTT loads are toggles detected by
 change on core_clk, and counters and status are read from core_clk registers in one

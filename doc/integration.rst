@@ -100,8 +100,8 @@ by 1 from ctl_clk at the mux output, with the propagated latency of the tree up 
 the pin. The AXI4-Lite master must be clocked by ctl_clk_out, because the AXI4-Lite
 ports are timed against that clock at the pin (section 4).
 
-The divider is reset with the core, through a core_clk register behind the core
-reset synchronizer. ctl_clk_out can rise once more on the first core_clk rising
+The divider is reset with the core, through a register on the falling edge of
+core_clk behind the core reset synchronizer. ctl_clk_out can rise once more on the first core_clk rising
 edge after core_rst_n asserts, and is then held low while the core reset is
 asserted. Its rising edges then fall on every second core_clk rising edge, starting
 with the second edge after the core reset synchronizer releases. It has a 50% duty

@@ -43,7 +43,7 @@ scan_out        out   20     scan chain outputs (0 in function)
 =============== ===== ====== ===================================================
 
 The AXI4-Lite master is clocked by ctl_clk_out. The divider is reset with the core,
-one core_clk edge after the core reset synchronizer. ctl_clk_out can rise once more
+through a register on the falling edge of core_clk. ctl_clk_out can rise once more
 on the first core_clk rising edge after core_rst_n asserts and is then held low
 while core_rst_n is asserted. Its rising edges then fall on every second core_clk
 rising edge, starting with the second edge after the core reset synchronizer

@@ -462,9 +462,12 @@ lnk5_clk    port lnk5_clk                     3.125       94          asynchrono
 lnk2_clk    port lnk2_clk                     6.25        188         asynchronous
 =========== ================================= =========== =========== =============
 
-The divider takes the core reset through a core_clk register of its own, so the
-input of the register that makes ctl_clk changes only at core_clk edges, although
-the core reset synchronizer asserts between them. ctl_clk can rise once more on
+The divider takes the core reset through a register of its own on the falling edge
+of core_clk, so the input of the register that makes ctl_clk changes only half a
+cycle before that register's edge, although the core reset synchronizer asserts
+between edges. ctl_clk therefore restarts on the same edge as without the copy,
+before the units' registered reset copies release, and the register file is reset
+before any unit reads it. ctl_clk can rise once more on
 the first core_clk edge of a core reset, is held low from the second until the
 release and restarts in a known phase, so a four-state simulation sees no unknown
 clock. A reset of ctl, lnk6, lnk5 or lnk2 leaves it running.

@@ -12,9 +12,12 @@ module clk_div2 (
   logic running;
   logic divided;
 
-  // rst_n asserts between clk edges, so it is registered first, and the D
-  // input of the clock register then changes only at clk edges
-  always_ff @(posedge clk) begin
+  // rst_n asserts between clk edges, so it is registered first. The copy is
+  // taken on the falling edge, so the D input of the clock register changes
+  // only half a cycle before its rising edge, and ctl_clk still starts on the
+  // first rising edge after the release, ahead of the units' registered
+  // reset copies.
+  always_ff @(negedge clk) begin
     running <= rst_n;
   end
 

@@ -8,16 +8,20 @@
   // ==========================================================================
 
   // The reset that the divider's clock register sees (its registered copy)
-  // may move only with a core_clk rising edge, so core_rst_n falls at eight
-  // points between two edges.
+  // may move only with a core_clk edge, so core_rst_n falls at eight points
+  // of the cycle.
   task automatic divider_reset_edges();
     logic    held;
     realtime next_edge;
     for (int step = 0; step < 8; step++) begin
       @(posedge core_clk);
       #((2 * step + 1) * core_period / 16);
-      held      = dut.u_clk_rst.u_div.running;
-      next_edge = rise_after(core_rise_seen, core_period, $realtime);
+      held = dut.u_clk_rst.u_div.running;
+
+      // The copy is taken on the falling edge of core_clk
+      next_edge = rise_after(core_rise_seen, core_period, $realtime) - core_period / 2;
+      if (next_edge <= $realtime)
+        next_edge += core_period;
       core_reset_now();
       #0.001;
       if (dut.u_clk_rst.u_div.running !== held)
@@ -25,8 +29,8 @@
                            $realtime - core_reset_fell, next_edge - $realtime));
       #(next_edge - 0.005 - $realtime);
       if (dut.u_clk_rst.u_div.running !== held)
-        sb.error($sformatf("divider register's reset changed between core_clk edges (core_rst_n fell %0.3f ns after the edge)",
-                           core_reset_fell - (next_edge - core_period)));
+        sb.error($sformatf("divider register's reset changed between core_clk edges (core_rst_n fell %0.3f ns before the edge)",
+                           next_edge - core_reset_fell));
       wait_core(4);
       if (dut.u_clk_rst.u_div.running !== 1'b0)
         sb.error("divider register's reset not asserted four core cycles into the core reset");
