@@ -81,7 +81,7 @@ Repair after tree           9.5        4.2 8
 Global route               21.5        4.5 8
 Detailed route            109.7       42.0 10
 ECO analysis                9.1        6.4 8
-ECO reroute          running           8.5 10
+ECO reroute          stopped          41.7 10
 ==================== ========== ========== ==========
 
 The flow's own figures through the stages (func, SS setup and FF hold, in
@@ -118,7 +118,8 @@ No sign-off run has been made on run22: the ECO's reroute was still running when
 =============
 
 The floorplan check read 55.9% on the placed database of the first attempt
-(136,382 cells), against 54% +/- 2, and about 58% (the flow's figure after global route) on the final database.
+(136,382 cells), against 54% +/- 2, and the flow counted 58% of the core
+after global route; run22 has no final database to check.
 The repairs of 074a420 added 6,638 synthesized cells: the three schedule
 engines grew by about 1,200 cells each (the remainder unit and the tracking
 of the earliest SP end), and the cut limit, the MARK credit and the order
@@ -127,8 +128,8 @@ that time and does not move, so the band is missed by the RTL, not by the
 repair margins, which are back at release 1.2's size. The miss stands in
 ``signoff/pending``.
 
-7 A fault found by this run
-===========================
+7 Faults found by this run
+==========================
 
 The sign-off's gate-level runs of the first attempt's netlists, started on
 the global-route database for an early look, failed ``axil/reset_values``
@@ -142,13 +143,24 @@ bench from random starts showed the same. dafc5bf makes T_b's advance wait
 for the register file (config_valid), with the case
 ``reset_core/tbtt_after_both_resets``, which failed on 1c1f206 (NEXT_TBTT
 00001c00 after BEACON_INT 7) and passes now. Run 22's layout is of 1c1f206
-and has the fault; the layout of dafc5bf was not run in this session, since
-a build from synthesis takes about four hours.
+and has the fault.
+
+The project's four-state reset simulation (``scripts/xcheck.sh``) on run22's
+synthesized netlist failed too: desc_tready and the three quiet valids stayed
+unknown for all 400 cycles after reset. The cause is the same ordering: the
+core's first cycles read the register file before ctl_clk had clocked its
+reset, and state that the core keeps (T_b, the TSF prescaler) took the
+unknown values. 66458d8 takes the divider's reset copy on the falling edge of
+core_clk, so its input still changes only at a core_clk edge, half a cycle
+before the divider's own edge, and ctl_clk restarts on the same edge as
+before the copy. The four-state simulation passes on the netlist synthesized
+from 66458d8. Neither 66458d8 nor dafc5bf has been laid out, since a build
+from synthesis takes about four hours.
 
 8 What was not done
 ===================
 
-- The ECO reroute had not finished when this record was written: its first attempt stopped on DRT-1231 (``u_trunc_unit_lnk6.u_cut_count.low[0]``, pin SE) after three iterations (9,238 and 3,532 violations), and the second began at 12,338. No final database, views, clock report or sign-off run of run22 exist yet.
+- The ECO reroute did not converge: its first attempt stopped on DRT-1231 (``u_trunc_unit_lnk6.u_cut_count.low[0]``, pin SE) after three iterations (9,238 and 3,532 violations), and the second went 12,338, 6,347, 5,563, 5,111, 4,548, 4,260 and 4,090, with shorts and end-of-line keep-outs on M2 to M4 among the 549 rerouted nets (run21's reroute of 382 nets reached none in 14 iterations). The cause was not analysed further: the reroute's boxes, the larger set of moved cells and the DRT-1231 restart are the candidates. No final database, views, clock report or sign-off run of run22 exist.
 - ``make signoff`` as one command: the run stopped once in the ECO analysis (section 3).
 - The layout of dafc5bf (section 7).
 - ``signoff run --record``: ``runs/signoff.csv`` still holds run21's figures.

@@ -13,16 +13,19 @@ with eight SRAMs and four regional clock gates.
 
 The block is **not signed off**. Its current layout is run22 (runs/run22.rst),
 the RTL of commit 1c1f206, which repairs eight faults found at the block's
-ports. Its ECO reroute had not finished, and no sign-off run had been made on it, when this was written (runs/run22.rst). Three things stand between it and sign-off. The project's
-floorplan check fails on the final database's utilization (about 58% (the flow's figure after global route) against
-54% +/- 2, 55.9% after placement), because the repairs added 6,638 synthesized
-cells to an outline fixed at RTL freeze; the miss stands in `signoff/pending`.
-The layout was found to have a power-up fault in the T_b register, which the
-sign-off's gate-level runs show and dafc5bf repairs in the RTL, and the
-current RTL has not been laid out. And `make signoff` stopped once in the ECO
-analysis on a fault of the flow's own hold pass, so the layout is not the
-work of one command. Release 1.3 (run21) was not signed off either: its
-floorplan check failed on 56.4%.
+ports. Its ECO reroute did not converge within the build, so run22 has no
+final database and no sign-off run. Beyond that, three things stand between
+the block and sign-off. The larger RTL misses the utilization band of the
+project's floorplan check: 55.9% after placement, and about 58% after global
+route by the flow's count, against 54% +/- 2, with 6,638 more synthesized
+cells in an outline fixed at RTL freeze; the miss stands in
+`signoff/pending`. Run22's RTL lets the core read the register file before its
+reset after a core reset, which the sign-off's gate-level runs and the
+four-state reset simulation showed and dafc5bf and 66458d8 mend, and the
+current RTL has not been laid out. And `make signoff` stopped once in the ECO analysis on
+a fault of the flow's own hold pass, so no layout is yet the work of one
+command. Release 1.3 (run21) was not signed off either: its floorplan check
+failed on 56.4%.
 
 ## RTL freeze
 
@@ -41,9 +44,11 @@ In commit 074a420 eight faults found at the block's ports were repaired, each
 with a test case that failed on the RTL before it (ce299c1, 1c1f206): the
 quiet count, the order of dropped ENDs and records, a MARK's release bits, the
 link ports under a core reset, the cut limit's width, the cut path under a
-retry stall, the latency of the next SP and two reset crossings. In commit
-dafc5bf, on a failing gate-level run of run22, T_b advances only once the
-register file is out of reset. The synthesized netlist of 1c1f206 has 132,785
+retry stall, the latency of the next SP and two reset crossings. In commits
+dafc5bf and 66458d8, on a failing gate-level run and a failing four-state
+reset simulation of run22, T_b advances only once the register file is out of
+reset, and the ctl_clk divider takes its reset copy on the falling edge of
+core_clk, so that ctl_clk restarts on the same edge as before the copy. The synthesized netlist of 1c1f206 has 132,785
 cells (run22). The outline was fixed
 at freeze from the netlist of that time: a core of 240.084 x 184.410 um and a
 die of 242.244 x 186.570 um, and it does not follow later netlists.
@@ -54,35 +59,35 @@ Each figure names the run that made it. Runs are described in `runs/`.
 
 | Target | Specification | Measured | Run, commit | State |
 |---|---|---|---|---|
-| Core clock | 800 MHz, setup at SS with 5% OCV | sign-off setup passes in both modes at every corner, +28.8 ps (func, SS); release 1.3 aims at +15 ps | run21, 4b8d7cd | met |
-| Hold | SS and FF | sign-off hold passes in both modes at every corner, +4.5 ps (func, FF, `desc_tdata[0]` into `u_desc_ingress.skid[0]`); release 1.3 aims at +5 ps | run21, 4b8d7cd | met; the +5 ps aim is missed by 0.5 ps (release section) |
-| Placed instances | about 50,000 (first estimate), corrected at freeze to about 125,000 at MPDU_WINDOW 32 | 126,147 synthesized cells; 136,401 placed cells on the final database, without fill and decaps | run21, 4b8d7cd | corrected estimate: the first estimate of 50,000 did not allow for the load multiplexer of every held register bit on ASAP7; under the locked ceiling of 250,000 cells, twice the corrected estimate |
+| Core clock | 800 MHz, setup at SS with 5% OCV | run22 (RTL of 1c1f206): no sign-off run; the flow read +25.28 ps at global route, -61.58 ps on the extracted route and +17.80 ps after the ECO's threshold-voltage swaps. Release 1.3 (run21): +28.8 ps at sign-off | run22, 6542c2f ECO; run21, 4b8d7cd | open: run22 has no final database |
+| Hold | SS and FF | run22: the flow read +9.96 ps at global route, -2.85 ps on the extracted route and +0.60 ps after the ECO's swaps. Release 1.3 (run21): +4.5 ps at sign-off | run22, 6542c2f ECO; run21, 4b8d7cd | open: run22 has no final database |
+| Placed instances | about 50,000 (first estimate), corrected at freeze to about 125,000 at MPDU_WINDOW 32 | 132,785 synthesized cells; 136,382 cells after placement (floorplan check, first attempt of run22) | run22, 1c1f206 | corrected estimate: the first estimate of 50,000 did not allow for the load multiplexer of every held register bit on ASAP7; under the locked ceiling of 250,000 cells |
 | SRAMs | 8 | 8 | run7 | met |
 | Outline | 1.3:1, long side east-west, fixed at freeze | die 242.244 x 186.570 um, 1.298:1, 45,195 um2 | run9, the frozen outline | met |
-| Utilization | 54% | 54.1% after placement; 56.4% on the final database (cells, taps and macros over the core) | run21 floorplan check on `3_place.odb` and `final.odb` | met at placement, where the outline was sized; the final database is 0.4 points over the check's 2-point band (release section) |
+| Utilization | 54% | 55.9% after placement (cells, taps and macros over the core), about 58% after global route by the flow's count; release 1.3 (run21): 56.4% on its final database | run22, 1c1f206; run21 | missed: the repaired RTL is larger than the outline fixed at freeze (`signoff/pending`) |
 | Global route overflow | none | 0 (M2 52.43%, M3 47.01%, M4 35.75%, M5 17.53%, M6 21.11%, M7 4.97%) | run22, 1c1f206 | met |
-| Detailed route | no violations | 0 router violations after the ECO's reroute (the route stage left 3 beside the lnk5 scoreboard, on the supply strap at x = 147.3 um); sign-off routing and drc pass | run21, 4b8d7cd | met |
-| core_clk insertion delay | 350 ps | 326.3 ps at SS, 231.0 ps at FF, extracted final database (`scripts/clock_report.sh`) | run21, 4b8d7cd | met |
-| ctl_clk insertion delay | 420 ps | 348.2 ps at SS, 210.1 ps at FF, extracted | run21, 4b8d7cd | met |
-| Skew within core_clk | 80 ps | 56.9 ps at SS, 40.6 ps at FF, extracted | run21, 4b8d7cd | met |
-| Flops behind regional gates | 85% | 97.5% (14,747 of 15,128), extracted final database | run21, 4b8d7cd | met |
+| Detailed route | no violations | run22: 3 violations left by the route stage; the ECO's reroute of 549 nets did not converge (4,090 violations after seven iterations of its second attempt). Release 1.3 (run21): 0 after the ECO's reroute | run22, 6542c2f ECO; run21 | open |
+| core_clk insertion delay | 350 ps | 326.3 ps at SS, 231.0 ps at FF, extracted final database (`scripts/clock_report.sh`); release 1.3 (run21). Not measured on run22, which has no final database. | run21, 4b8d7cd | met on run21; open on run22 |
+| ctl_clk insertion delay | 420 ps | 348.2 ps at SS, 210.1 ps at FF, extracted; release 1.3 (run21). Not measured on run22, which has no final database. | run21, 4b8d7cd | met on run21; open on run22 |
+| Skew within core_clk | 80 ps | 56.9 ps at SS, 40.6 ps at FF, extracted; release 1.3 (run21). Not measured on run22, which has no final database. | run21, 4b8d7cd | met on run21; open on run22 |
+| Flops behind regional gates | 85% | 97.5% (14,747 of 15,128), extracted final database; release 1.3 (run21). Not measured on run22, which has no final database. | run21, 4b8d7cd | met on run21; open on run22 |
 | Scan chains | 20, at most 1,000 flops, one clock each | 20 chains, 611 to 965 flops, 18,885 in all; the shift simulation of run22's final database has not run | run22, 1c1f206 | chains met; shift simulation not run on run22 |
-| Static IR drop | 2% per rail | VDD 0.87% (6.11 mV), VSS 1.00% (7.00 mV), static, ideal supplies at the M9 pins | run21, 4b8d7cd | met |
-| SLVT share | at most 35% | 10.3% of 136,401 cells on the final database | run21 floorplan check | met |
-| Routing layers | M1 to M7 signals, M8 and M9 supplies | sign-off routing passes | run21, 4b8d7cd | met |
+| Static IR drop | 2% per rail | VDD 0.87% (6.11 mV), VSS 1.00% (7.00 mV), static, ideal supplies at the M9 pins; release 1.3 (run21). Not measured on run22, which has no final database. | run21, 4b8d7cd | met on run21; open on run22 |
+| SLVT share | at most 35% | 10.3% of 136,401 cells on the final database; release 1.3 (run21). Not measured on run22, which has no final database. | run21 floorplan check | met on run21; open on run22 |
+| Routing layers | M1 to M7 signals, M8 and M9 supplies | sign-off routing passes; release 1.3 (run21). Not measured on run22, which has no final database. | run21, 4b8d7cd | met on run21; open on run22 |
 | BlockAck interval | at most 4.0 core cycles | 3.571 | `+test=workload`, dafc5bf | met |
 | Retry interval | at most 4.0 core cycles | 4.000 | `+test=workload`, dafc5bf | met |
 | Reconciliation latency | at most 7 core cycles from crossing output to scoreboard write | an assertion holds every BlockAck to it in every bench run and passes, also with stray ENDs and malformed records behind waiting operations (`recon/stray_drops`). A record held for release space is outside it | bench, dafc5bf | met |
 | Cut command latency | Interface 4.4: the command rises on lnkN_cut_valid at the third lnkN_clk edge after the sixth core_clk edge after its MPDU event | `trunc/latency` checks 39 events on each link at every phase the bench clocks allow, and all rise exactly there; `cut_stall/retry_held_low` holds every command within 50 core cycles with the retry port stalled and the MARK places full | bench, dafc5bf | met |
 | Cut latency from an SP start change | Interface 4.5: the command enters the crossing queue at C3 = S + 3, where the SP start register loads at S = W + 66 + n, and rises on lnkN_cut_valid at K3 | `trunc/sp_latency` checks 36 changes on each link; every command rises exactly at K3, 70 to 131 core_clk edges after its event | bench, dafc5bf | met |
-| Four-state reset simulation | no control output unknown after reset | passes: none unknown in 400 cycles | `scripts/xcheck.sh` on run10's synthesized netlist, RTL of 632bc3e | met |
+| Four-state reset simulation | no control output unknown after reset | fails on run22's synthesized netlist (1c1f206: desc_tready and the quiet valids unknown in all 400 cycles); passes on the netlist synthesized from 66458d8 | `scripts/xcheck.sh`, run22 and 66458d8 | met by the current RTL, not laid out |
 | Testbench | every run passes | 12 of 12 runs pass with assertions on, with the new cases inside `trunc`, `recon`, `sched_quiet` and `reset_core`; the extra bench's two runs and the reset capture cases (`tb/run.sh capture`) pass; the sign-off's bench check passes 18 of 18 items; the eleven zero-start runs pass in RTL from three random starts and from all ones | bench and `signoff run --only lock,design,bench,mutants,coverage`, 6542c2f | met on the RTL; the gate-level runs on run22's netlists are in the sign-off row |
 | Mutants | 26 of 30 over all modules, 14 of 20 in control logic | 29 of 30 and 17 of 20 by the design's own bench; survivors 92 (redundant after any reset) and 99 (a word that a link reset clears is never read) | 6542c2f | met |
 | Coverage | 90% of lines and branches | 99.5% of lines and 99.0% of branches by the design's own bench | 6542c2f | met |
-| Timing views | each view read at a top | both corners' models at a top with one instance within 0.00 ps of the block at 1,642 port checks; ctl_clk_out at 370.7 ps (SS) and 227.8 ps (FF); committed under `views/` and equal to the views just built (sign-off's rebuilt check, 7 of 7) | run21, 4b8d7cd | met |
+| Timing views | each view read at a top | both corners' models at a top with one instance within 0.00 ps of the block at 1,642 port checks; ctl_clk_out at 370.7 ps (SS) and 227.8 ps (FF); committed under `views/` and equal to the views just built (sign-off's rebuilt check, 7 of 7); release 1.3 (run21). Not measured on run22, which has no final database. | run21, 4b8d7cd | met on run21; open on run22 |
 | Models | each under five minutes | message model 192 s (10,382,134 states), pipeline model 200 s, model of the implemented arbiter 86 s, at four threads | `make model` on the models of 0f8915a | met |
-| Full sign-off | SIGNOFF PASS | `signoff run --record`: SIGNOFF PASS, 28 passed (`runs/run21_record.txt`); `signoff run --release`: SIGNOFF PASS, 29 passed, the record among them (`runs/run21_release.txt`); `make signoff` in the same build at e38a5e8: SIGNOFF PASS (29 passed), the clock report, scan shift and reset simulation pass, and the floorplan check fails on the final database's utilization, so the target fails (`runs/run21_make_signoff.txt`) | run21, b2d1503 and e38a5e8 | signed off; the floorplan check is open |
-| Rebuild | `make signoff` from a clean checkout | `make` from an empty folder on a new machine: synthesis to the detailed route at 235a9d8, the ECO, GDS and views at 4b8d7cd, whose earlier stages have the same inputs by content; three builds from empty folders (run17, run19, run21) are equal at every stage through the detailed route. The stages add up to 3 h 15 min and a sign-off run to 41 min more. `make signoff` as one command from an empty folder was not run | run17, run19, run21 | partly met (release section) |
+| Full sign-off | SIGNOFF PASS and every project script passing | run22: no sign-off run (no final database). Release 1.3 (run21): `signoff run` printed SIGNOFF PASS (`runs/run21_record.txt`, `runs/run21_release.txt`), but `make signoff` failed on the project's floorplan check (56.4%, `runs/run21_make_signoff.txt`), so release 1.3 was not signed off | run22; run21, e38a5e8 | open |
+| Rebuild | `make signoff` from a clean checkout | run22: `make signoff` from an empty folder in a clean clone of 1c1f206, through the detailed route and the ECO analysis's swaps; it stopped once in the ECO analysis (a fault of the flow's hold pass, mended in 6542c2f) and was started again in the same folder, and its ECO reroute did not converge. Stage times: 2 h 51 min to the ECO analysis, with a peak of 42.0 GB in the detailed route | run22 | open |
 
 The cell count is about 2.5 times the plan's estimate because every held register
 bit carries its own load multiplexer on ASAP7 (see runs/run1.rst). MPDU_WINDOW is
@@ -111,14 +116,14 @@ in the same folder with that fault mended (the `flow/scripts/eco.tcl` of
   tree, 25 ps of setup at global route), and the ECO aims port hold paths at
   +9 ps.
 
-The ECO's reroute of 549 nets stopped once on a pin without an access point (DRT-1231) after three iterations, and its second attempt was still running when this was written, so run22 has no final database, views or sign-off run yet. The committed views under `views/` are still run21's.
+The ECO's reroute of 549 nets stopped once on a pin without an access point (DRT-1231) after three iterations, and its second attempt had come down only from 12,338 to 4,090 violations after seven iterations (shorts and end-of-line keep-outs on M2 to M4 among the rerouted nets) when this was written. Run22 therefore has no final database, views or sign-off run, and the committed views under `views/` are still run21's.
 
 Open items:
 
 | Item | Best figure | Cause |
 |---|---|---|
-| Utilization on the final database | about 58% (the flow's figure after global route) against 54% +/- 2 in the project's floorplan check; 55.9% after placement (`signoff/pending`) | the RTL repairs added 6,638 synthesized cells (132,785 against 126,147), about 3,600 of them in the three schedule engines' remainder units and SP-end tracking; the outline is fixed at RTL freeze |
-| Layout of the current RTL | run22 is of 1c1f206 | dafc5bf, which mends a power-up fault of T_b that run22's gate-level runs show (`axil/reset_values` from random starts), came after run22's synthesis; a build from synthesis takes about four hours |
+| Utilization | 55.9% after placement in the project's floorplan check, about 58% after global route by the flow's count, against 54% +/- 2 (`signoff/pending`) | the RTL repairs added 6,638 synthesized cells (132,785 against 126,147), about 3,600 of them in the three schedule engines' remainder units and SP-end tracking; the outline is fixed at RTL freeze |
+| Layout of the current RTL | run22 is of 1c1f206 | dafc5bf and 66458d8 came after run22's synthesis. They mend the order of the register file's reset and the core's first cycles after a core reset, which made T_b and the TSF take the register file's power-up values: run22's gate-level runs fail `axil/reset_values` from random starts, and the four-state reset simulation of its netlist fails. A build from synthesis takes about four hours |
 | `make signoff` as one command from an empty folder | run22 ran it twice in one folder | the first ECO analysis aborted on the flow's own hold pass (runs/run22.rst, section 3) |
 | The record of sign-off figures | `runs/signoff.csv` holds run21's figures | the RTL repairs moved the figures by more than 2%; `signoff run --record` was not run on run22 |
 | Next SP within 300 core cycles after any TSF load | 140 + n + 21f + h core cycles (Interface 3.1): up to 1,414 with all 64 entries more than one interval behind | an entry more than one interval behind is advanced by a remainder unit of 21 cycles, one entry at a time; the bound holds for up to 8 such entries |
