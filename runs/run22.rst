@@ -112,7 +112,7 @@ by ``flow/scripts/route_report.tcl`` from the routed database before the ECO.
 5 Sign-off
 ==========
 
-No sign-off run has been made on run22: the ECO's reroute was still running when this was written. The parts of the sign-off run on intermediate databases for an early look, with the configuration's files pointed at the first attempt's global-route database: crossings and structure passed (6 of 6 and 7 of 7 items), size passed (114,217 cells), and gatesim failed ``axil`` on both netlists from random starts (section 7); every other run passed (22 of 24 items). On the committed checkout, ``signoff run --only lock,design,bench,mutants,coverage`` passed at 6542c2f.
+No sign-off run has been made on run22: the ECO's reroute was still running when this was written. The parts of the sign-off run on intermediate databases for an early look, with a copy of the configuration, outside the repository, whose files name the first attempt's synthesized netlist and global-route database: crossings and structure passed (6 of 6 and 7 of 7 items), size passed (114,217 cells), and gatesim failed ``axil`` on both netlists from random starts (section 7); every other run passed (22 of 24 items). On the committed checkout, ``signoff run --only lock,design,bench,mutants,coverage`` passed at 6542c2f and again at 66458d8 (bench 18 of 18, mutants 29 of 30 and 17 of 20, coverage 99.5% of lines and 99.0% of branches).
 
 6 Utilization
 =============
@@ -160,7 +160,7 @@ from synthesis takes about four hours.
 8 What was not done
 ===================
 
-- The ECO reroute did not converge: its first attempt stopped on DRT-1231 (``u_trunc_unit_lnk6.u_cut_count.low[0]``, pin SE) after three iterations (9,238 and 3,532 violations), and the second went 12,338, 6,347, 5,563, 5,111, 4,548, 4,260 and 4,090, with shorts and end-of-line keep-outs on M2 to M4 among the 549 rerouted nets (run21's reroute of 382 nets reached none in 14 iterations). The cause was not analysed further: the reroute's boxes, the larger set of moved cells and the DRT-1231 restart are the candidates. No final database, views, clock report or sign-off run of run22 exist.
+- The ECO reroute did not converge: its first attempt stopped on DRT-1231 (``u_trunc_unit_lnk6.u_cut_count.low[0]``, pin SE) after three iterations (9,238 and 3,532 violations), and the second went 12,338, 6,347, 5,563, 5,111, 4,548, 4,260, 4,090 and on to 3,266 after 13 iterations, with shorts and end-of-line keep-outs on M2 to M4 among the 549 rerouted nets (run21's reroute of 382 nets reached none in 14 iterations). The cause was not analysed: the reroute's pin boxes, the larger set of moved cells and the DRT-1231 restart are the candidates. No final database, views, clock report or sign-off run of run22 exist.
 - ``make signoff`` as one command: the run stopped once in the ECO analysis (section 3).
-- The layout of dafc5bf (section 7).
+- The layout of dafc5bf and 66458d8 (section 7).
 - ``signoff run --record``: ``runs/signoff.csv`` still holds run21's figures.

@@ -81,9 +81,9 @@ Each figure names the run that made it. Runs are described in `runs/`.
 | Cut command latency | Interface 4.4: the command rises on lnkN_cut_valid at the third lnkN_clk edge after the sixth core_clk edge after its MPDU event | `trunc/latency` checks 39 events on each link at every phase the bench clocks allow, and all rise exactly there; `cut_stall/retry_held_low` holds every command within 50 core cycles with the retry port stalled and the MARK places full | bench, dafc5bf | met |
 | Cut latency from an SP start change | Interface 4.5: the command enters the crossing queue at C3 = S + 3, where the SP start register loads at S = W + 66 + n, and rises on lnkN_cut_valid at K3 | `trunc/sp_latency` checks 36 changes on each link; every command rises exactly at K3, 70 to 131 core_clk edges after its event | bench, dafc5bf | met |
 | Four-state reset simulation | no control output unknown after reset | fails on run22's synthesized netlist (1c1f206: desc_tready and the quiet valids unknown in all 400 cycles); passes on the netlist synthesized from 66458d8 | `scripts/xcheck.sh`, run22 and 66458d8 | met by the current RTL, not laid out |
-| Testbench | every run passes | 12 of 12 runs pass with assertions on, with the new cases inside `trunc`, `recon`, `sched_quiet` and `reset_core`; the extra bench's two runs and the reset capture cases (`tb/run.sh capture`) pass; the sign-off's bench check passes 18 of 18 items; the eleven zero-start runs pass in RTL from three random starts and from all ones | bench and `signoff run --only lock,design,bench,mutants,coverage`, 6542c2f | met on the RTL; the gate-level runs on run22's netlists are in the sign-off row |
-| Mutants | 26 of 30 over all modules, 14 of 20 in control logic | 29 of 30 and 17 of 20 by the design's own bench; survivors 92 (redundant after any reset) and 99 (a word that a link reset clears is never read) | 6542c2f | met |
-| Coverage | 90% of lines and branches | 99.5% of lines and 99.0% of branches by the design's own bench | 6542c2f | met |
+| Testbench | every run passes | 12 of 12 runs pass with assertions on, with the new cases inside `trunc`, `recon`, `sched_quiet` and `reset_core`; the extra bench's two runs and the reset capture cases (`tb/run.sh capture`) pass; the sign-off's bench check passes 18 of 18 items; the eleven zero-start runs pass in RTL from three random starts and from all ones | bench and `signoff run --only lock,design,bench,mutants,coverage`, 66458d8 | met on the RTL; the gate-level runs on run22's netlists are in the sign-off row |
+| Mutants | 26 of 30 over all modules, 14 of 20 in control logic | 29 of 30 and 17 of 20 by the design's own bench; survivors 92 (redundant after any reset) and 99 (a word that a link reset clears is never read) | 66458d8 | met |
+| Coverage | 90% of lines and branches | 99.5% of lines and 99.0% of branches by the design's own bench | 66458d8 | met |
 | Timing views | each view read at a top | both corners' models at a top with one instance within 0.00 ps of the block at 1,642 port checks; ctl_clk_out at 370.7 ps (SS) and 227.8 ps (FF); committed under `views/` and equal to the views just built (sign-off's rebuilt check, 7 of 7); release 1.3 (run21). Not measured on run22, which has no final database. | run21, 4b8d7cd | met on run21; open on run22 |
 | Models | each under five minutes | message model 192 s (10,382,134 states), pipeline model 200 s, model of the implemented arbiter 86 s, at four threads | `make model` on the models of 0f8915a | met |
 | Full sign-off | SIGNOFF PASS and every project script passing | run22: no sign-off run (no final database). Release 1.3 (run21): `signoff run` printed SIGNOFF PASS (`runs/run21_record.txt`, `runs/run21_release.txt`), but `make signoff` failed on the project's floorplan check (56.4%, `runs/run21_make_signoff.txt`), so release 1.3 was not signed off | run22; run21, e38a5e8 | open |
@@ -116,7 +116,7 @@ in the same folder with that fault mended (the `flow/scripts/eco.tcl` of
   tree, 25 ps of setup at global route), and the ECO aims port hold paths at
   +9 ps.
 
-The ECO's reroute of 549 nets stopped once on a pin without an access point (DRT-1231) after three iterations, and its second attempt had come down only from 12,338 to 4,090 violations after seven iterations (shorts and end-of-line keep-outs on M2 to M4 among the rerouted nets) when this was written. Run22 therefore has no final database, views or sign-off run, and the committed views under `views/` are still run21's.
+The ECO's reroute of 549 nets stopped once on a pin without an access point (DRT-1231) after three iterations, and its second attempt had come down only from 12,338 to 3,266 violations after 13 iterations (shorts and end-of-line keep-outs on M2 to M4 among the rerouted nets) when this was written. Run22 therefore has no final database, views or sign-off run, and the committed views under `views/` are still run21's.
 
 Open items:
 
@@ -124,6 +124,7 @@ Open items:
 |---|---|---|
 | Utilization | 55.9% after placement in the project's floorplan check, about 58% after global route by the flow's count, against 54% +/- 2 (`signoff/pending`) | the RTL repairs added 6,638 synthesized cells (132,785 against 126,147), about 3,600 of them in the three schedule engines' remainder units and SP-end tracking; the outline is fixed at RTL freeze |
 | Layout of the current RTL | run22 is of 1c1f206 | dafc5bf and 66458d8 came after run22's synthesis. They mend the order of the register file's reset and the core's first cycles after a core reset, which made T_b and the TSF take the register file's power-up values: run22's gate-level runs fail `axil/reset_values` from random starts, and the four-state reset simulation of its netlist fails. A build from synthesis takes about four hours |
+| The ECO reroute of run22 | 3,266 violations after 13 iterations of the second attempt (from 12,338), when this was written | the reroute of 549 nets (382 in run21) with the route's guides and a box round each net's pins stopped once on DRT-1231 and restarted from its first iteration; the cause of the slow convergence was not analysed (runs/run22.rst, section 8) |
 | `make signoff` as one command from an empty folder | run22 ran it twice in one folder | the first ECO analysis aborted on the flow's own hold pass (runs/run22.rst, section 3) |
 | The record of sign-off figures | `runs/signoff.csv` holds run21's figures | the RTL repairs moved the figures by more than 2%; `signoff run --record` was not run on run22 |
 | Next SP within 300 core cycles after any TSF load | 140 + n + 21f + h core cycles (Interface 3.1): up to 1,414 with all 64 entries more than one interval behind | an entry more than one interval behind is advanced by a remainder unit of 21 cycles, one entry at a time; the bound holds for up to 8 such entries |
