@@ -31,8 +31,9 @@ route gave the same figures as run 22's (section 4).
 
 Release 1.3 (run17 on) had raised the repair margins to 15 ps of hold after
 the tree (5 ps before) and 45 ps of setup at global route (25 ps before).
-They added 2,565 cells, 3,820 of them hold buffers after the tree, and left
-the routed setup where it was (-27.47 ps in run16, -26.97 ps in run17) and
+The repair after the tree then inserted 4,983 hold buffers where it had
+inserted 1,163, the final database held 2,565 more cells (136,401 against
+133,836), and the margins left the routed setup where it was (-27.47 ps in run16, -26.97 ps in run17) and
 the hold at global route too (+10.01 ps in both). Run 22 keeps 10 ps of hold
 after the tree and 25 ps of setup at global route (b73c2bc). The repair
 after the tree inserted 1,718 hold buffers.
@@ -149,8 +150,8 @@ The project's four-state reset simulation (``scripts/xcheck.sh``) on run22's
 synthesized netlist failed too: desc_tready and the three quiet valids stayed
 unknown for all 400 cycles after reset. The cause is the same ordering: the
 core's first cycles read the register file before ctl_clk had clocked its
-reset, and state that the core keeps (T_b, the TSF prescaler) took the
-unknown values. 66458d8 takes the divider's reset copy on the falling edge of
+reset, and state that the core keeps, T_b among it, took the unknown
+values. 66458d8 takes the divider's reset copy on the falling edge of
 core_clk, so its input still changes only at a core_clk edge, half a cycle
 before the divider's own edge, and ctl_clk restarts on the same edge as
 before the copy. The four-state simulation passes on the netlist synthesized
