@@ -32,7 +32,7 @@ run19 ECO (stopped)  -26.94   -0.227   +6.75     0        1   n/a     24,953    
 run19 ECO, timing    +28.3    0        +5.5      0        1   n/a     n/a        run19 to route fix, 26effb4 ECO
 run20 ECO (lost)     n/a      n/a      n/a       0        17  n/a     n/a        run19 to route fix, 235a9d8 ECO
 run21 full sign-off  +28.8    0        +4.5      0        0   136,401 24,954     235a9d8 from an empty folder, 4b8d7cd ECO
-run22 ECO swaps     +17.80   0        +0.60     0        3   n/a     25,540     1c1f206 from an empty folder, 6542c2f ECO
+run22 ECO swaps      +17.80   0        +0.60     0        3   n/a     25,540     1c1f206 from an empty folder, 6542c2f ECO
 ===== ============== ======== ======== ========= ======== === ======= ========== ======================================
 
 run9's figures at global route are taken with placement parasitics, because
@@ -54,6 +54,11 @@ its build folder was lost with the machine, so it has no timing figures.
 run21's figures are sign-off's (``signoff run --record``); its cell count is
 the floorplan check's, without fill and decaps, and its area the flow's
 placed cell area.
+run22's figures are the flow's extraction of the routed database after the
+ECO's threshold-voltage swaps; the DRC column counts the violations that the
+route stage left, and the area is the flow's placed cell area at global
+route. Its ECO reroute did not converge, so it has no final database and no
+sign-off figures.
 
 Records:
 
