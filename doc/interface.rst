@@ -154,16 +154,15 @@ of the link, and when TSF[31:0] reaches the earliest end among the SPs that have
 not ended. SP_STATUS[0] is 1 while some valid entry has an SP that has not ended.
 SP_START keeps its last value while SP_STATUS[0] is 0.
 
+A TSF load ends a walk in progress at once. Nothing that walk computed is written
+into the table or shown in SP_START, and the next walk starts against the new TSF.
+
 The new next SP is visible in SP_START within 300 core cycles of the TSF value,
-table write or valid-bit change that moves it, when no entry is more than one
-interval past the end of its SP and at most 32 SCHED_WRITEs for the link are taken
-during the walk in progress at the change and the walk after it. In general the bound is 140 + n + 21f + h core cycles from
-the edge O of section 4.5, where, over the walk in progress at the change and the
-walk after it, n is the number of entries advanced by one interval, f the number
-of entries advanced by more than one interval and h the number of SCHED_WRITEs for
-the link taken. A TSF load that leaves f entries more than one interval behind
-therefore takes up to 21 cycles more for each, and up to 1,414 cycles when all 64
-are.
+table write or valid-bit change that moves it, whatever the number of entries
+behind, when at most 32 SCHED_WRITEs for the link are taken during the walk in
+progress at the change and the walk after it, and the TSF advances by no more
+than the shortest interval of the link's valid entries during a walk. The last
+condition holds for every interval at a TSF_PRESCALE of 300 or more.
 
 The member flows of the next SP are exempt from truncation (section 4.2). Intervals
 are in microseconds, so they suit the short service periods of latency-sensitive

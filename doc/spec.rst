@@ -314,7 +314,9 @@ or past wake time plus duration, compared modulo 2^32 as a signed difference) an
 whose interval I is not 0 is written back once, at its first SP that has not
 ended. With x = walk time - (wake time + duration), the interval is added once
 when x < I. Otherwise the new wake time is walk time - duration + I - (x mod I),
-formed by a remainder unit that takes two bits of x per cycle. An entry with
+formed by one of four remainder units, each of which takes four bits of x per
+cycle. The walk goes on while a unit works, and the unit's result rejoins the
+walk in a cycle that the read pipeline leaves free. An entry with
 interval 0 is left as it is and ignored once its SP has ended. Among the valid
 entries whose SP has not ended, the one with the smallest wake time, taken
 relative to TSF[31:0], becomes the next SP: start, duration, interval and a valid
@@ -329,37 +331,50 @@ entry is walked at the end of each of its SPs, a repeating entry falls more than
 one interval behind only after a TSF load, after a write of a wake time in the
 past, or when its interval is shorter than a walk.
 
-A walk in progress is never restarted. A table write, valid-map change or TSF
-load during a walk asks for one more walk, which starts on the edge at which the
-walk in progress loads the next SP. A host write has priority on the table
-port. When it hits word 0 of an entry that the walk has already read, that
-entry's write-back is cancelled, the host's value is kept, and the next walk
-evaluates it. During a walk a SCHED_WRITE is held for one cycle after each write
-taken and in a write-back cycle, so host writes can take at most every second
-cycle of the walk.
+A table write or valid-map change during a walk asks for one more walk, which
+starts on the edge at which the walk in progress loads the next SP. A TSF load
+during a walk ends it on the next edge instead. Its pipeline and remainder
+units are cleared, its write-backs and its result are dropped, and the next
+walk starts one edge later with the new walk time, because every figure of the
+old walk was taken against the TSF before the load. A host write has priority
+on the table port. When it hits word 0 of an entry that the walk has already
+read or handed to a remainder unit, that entry's write-back is cancelled, the
+host's value is kept, and the next walk evaluates it. During a walk a
+SCHED_WRITE is held for one cycle after each write taken and in a write-back
+cycle, so host writes can take at most every second cycle of the walk.
+
+Entries leave the remainder units out of order, so the choice of the next SP
+breaks a tie of wake times on the entry number. When every unit is busy, an
+entry more than one interval behind waits in the word stage, and the read
+behind it is dropped and issued again.
 
 The walk length and the bound after a change are given below. n is the number of
-entries written back with one add, f the number that pass through the remainder
-unit, and h the number of SCHED_WRITEs of the link taken during the walk.
+entries written back and h the number of SCHED_WRITEs of the link taken during
+the walk.
 
 ================================= =================================================
 Quantity                          Core cycles
 ================================= =================================================
-Walk, start to SP start register  66 + n + 21f + h, up to 3 more when a valid
-                                  entry is numbered above 60
-Entry through the remainder unit  21 (16 steps of two bits, hand-over, result,
-                                  write-back and the two reads issued again)
-Change to SP_START                at most 140 + n + 21f + h from the edge O of
-                                  Interface, section 4.5, with n, f and h
-                                  counted over the walk in progress and the next
+Walk, start to SP start register  66 + n + h with no entry more than one interval
+                                  behind, and up to 183 + h when every one of 64
+                                  entries goes through a remainder unit
+Entry through a remainder unit    8 steps of four bits, then handed back in the
+                                  first cycle that the word stage leaves free
+TSF load to SP_START              the walk after the load plus 8, from the edge O
+                                  of Interface, section 4.5
+Table change to SP_START          the rest of the walk in progress and the next,
+                                  plus 8, from the edge O
 ================================= =================================================
 
-The 300 cycles of Interface, section 3.1, therefore hold whenever n + 21f + h is
-at most 160 over those two walks, which is always the case with no entry more than
-one interval behind and at most 32 SCHED_WRITEs for the link. A TSF load that
-leaves every one of 64 entries more than one interval behind makes a walk of
-66 + 64 x 21 = 1,410 cycles, and the next SP is then visible up to 1,414 cycles
-after the load.
+With all 64 entries far behind, the four units finish about four entries every
+11 cycles, which sets the 183 cycles. After a TSF load only one walk counts.
+After a table write or valid-map change two walks count, and the longest case
+is a change just after a TSF load that left every entry far behind: 183 cycles
+of that walk, and 66 of the next, in which no entry is behind, plus h and 8.
+The second walk has entries far behind only when the TSF has advanced by more
+than an interval during the first, so with at most 32 SCHED_WRITEs and the
+TSF_PRESCALE of Interface, section 3.1, the two stay within the 300 cycles of
+that section.
 
 2.6 quiet_arm
 -------------

@@ -123,6 +123,8 @@ module sched_engine
   // Walk control
   // --------------------------------------------------------------------------
 
+  localparam int UNITS = 4;
+
   logic        walk_active;
   logic        walk_request;
   logic        walk_settle;
@@ -130,6 +132,7 @@ module sched_engine
   logic        walk_turn;
   logic [31:0] walk_time;
   logic        walk_start;
+  logic        walk_abort;
   logic        walk_done;
   logic        load_pending;
   logic        host_write;
@@ -147,15 +150,15 @@ module sched_engine
   logic [5:0]  word_entry;
   logic        word_stale;
   logic        word_hit;
+  logic        word_far;
+  logic        word_near;
+  logic        word_wait;
   logic [63:0] word;
 
   logic        eval_valid;
   logic [5:0]  eval_entry;
   logic        eval_candidate;
   logic        eval_writeback;
-  logic        eval_far;
-  logic        eval_stale;
-  logic        eval_hit;
   logic        eval_use_next;
   logic [31:0] eval_start_key;
   logic [31:0] eval_next_key;
@@ -165,10 +168,17 @@ module sched_engine
   logic [15:0] eval_interval;
   logic        writeback_now;
 
-  logic        remainder_start;
-  logic        remainder_busy;
-  logic [4:0]  remainder_step;
-  logic        remainder_last;
+  logic [UNITS-1:0] unit_busy;
+  logic [UNITS-1:0] unit_done;
+  logic [UNITS-1:0] unit_idle;
+  logic [UNITS-1:0] unit_hit;
+  logic             unit_free;
+  logic             unit_ready;
+  logic             unit_active;
+  logic             dispatch;
+  logic             inject;
+  int               free_unit;
+  int               done_unit;
 
   logic        best_found;
   logic [31:0] best_key;
@@ -185,27 +195,32 @@ module sched_engine
   logic        member_read;
   logic        publish;
 
-  // A change never restarts the walk in progress. It asks for one more walk,
-  // which starts when this one has published.
+  // A table change never restarts the walk in progress. It asks for one more
+  // walk, which starts when this one has published.
   assign host_write   = write_valid & write_ready;
   assign table_change = host_write | enable_valid;
   assign load_pending = tsf_load_parity != walk_parity;
+
+  // A TSF load ends the walk in progress at once. Everything that walk
+  // computed is against the old TSF, so none of it is written back or
+  // published, and the next walk starts on the following edge.
+  assign walk_abort = walk_active & load_pending;
 
   // The settle cycle masks sp_due, which still reflects the old SP
   assign walk_start = ~walk_active
                     & (walk_request | table_change | load_pending | (sp_due & ~walk_settle));
 
-  // One entry per cycle, reading only the valid ones. The host write, the
-  // write-back and the remainder unit hold the scan.
-  assign issue_entry     = next_entry[5:0];
-  assign remainder_start = eval_valid & eval_far;
-  assign writeback_now   = eval_writeback;
-  assign scan_now        = walk_active & ~next_entry[6] & ~host_write & ~writeback_now
-                         & ~remainder_start & ~remainder_busy;
-  assign issue_now       = scan_now & valid_map[issue_entry];
+  // One entry per cycle, reading only the valid ones. The host write and the
+  // write-back take the port, and an entry waiting for a remainder unit
+  // holds the scan.
+  assign issue_entry   = next_entry[5:0];
+  assign writeback_now = eval_writeback & ~load_pending;
+  assign scan_now      = walk_active & ~load_pending & ~next_entry[6] & ~host_write
+                       & ~writeback_now & ~word_wait;
+  assign issue_now     = scan_now & valid_map[issue_entry];
 
-  assign walk_done = walk_active & next_entry[6] & ~read_valid & ~word_valid & ~eval_valid
-                   & ~remainder_busy & ~host_write;
+  assign walk_done = walk_active & ~load_pending & next_entry[6] & ~read_valid & ~word_valid
+                   & ~eval_valid & ~unit_active & ~host_write;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -229,11 +244,12 @@ module sched_engine
         if (table_change) begin
           walk_request <= 1'b1;
         end
-        if (walk_done) begin
+        if (walk_done || walk_abort) begin
           walk_active <= 1'b0;
         end
-        if (remainder_start) begin
-          next_entry <= {1'b0, eval_entry} + 7'd1;
+        // The read behind a waiting entry is dropped and issued again
+        if (word_wait && read_valid) begin
+          next_entry <= {1'b0, read_entry};
         end else if (scan_now) begin
           next_entry <= next_entry + 7'd1;
         end
@@ -312,21 +328,27 @@ module sched_engine
   assign word_next_ended   = $signed(word_next_elapsed) >= 0;
   assign word_repeats      = word_interval != 16'd0;
 
+  // An entry one interval or less behind takes the single add. One further
+  // behind goes to a remainder unit, and waits in the word stage while every
+  // unit is taken.
+  assign word_far  = word_valid & word_ended & word_repeats & word_next_ended;
+  assign word_near = word_valid & ~word_far;
+  assign word_wait = word_far & ~unit_free;
+  assign dispatch  = word_far & unit_free & ~walk_abort;
+
   // Host writes over a word 0 already read. The walk must not write that
   // entry back, because the write-back would replace the host's value.
   assign read_hit = host_write & read_valid & (write.row == {read_entry, 1'b0});
   assign word_hit = host_write & word_valid & (write.row == {word_entry, 1'b0});
-  assign eval_hit = host_write & (write.row == {eval_entry, 1'b0});
 
-  // Read issue and SRAM data register. An entry handed to the remainder unit
-  // drops the two reads behind it, and the scan resumes after it.
+  // Read issue and SRAM data register
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       read_valid <= 1'b0;
       word_valid <= 1'b0;
     end else begin
       read_valid <= issue_now;
-      word_valid <= read_valid & ~remainder_start;
+      word_valid <= ~walk_abort & (word_wait | read_valid);
     end
   end
 
@@ -340,7 +362,9 @@ module sched_engine
       if (issue_now) begin
         read_entry <= issue_entry;
       end
-      if (read_valid) begin
+      if (word_wait) begin
+        word_stale <= word_stale | word_hit;
+      end else if (read_valid) begin
         word_entry <= read_entry;
         word_stale <= read_hit;
         word       <= table_rdata;
@@ -348,21 +372,117 @@ module sched_engine
     end
   end
 
-  // Ended flags and keys
-  // An entry one interval or less behind takes the single add. One further
-  // behind goes to the remainder unit, which returns it to this stage.
-  logic [31:0] remainder_x;
-  logic [16:0] remainder_high;
-  logic [15:0] remainder_mid;
-  logic [16:0] remainder_low;
-  logic [15:0] remainder_r;
-  logic [17:0] remainder_key;
+  // --------------------------------------------------------------------------
+  // Remainder units
+  // --------------------------------------------------------------------------
+
+  // With x = walk_time - (wake + duration) the first SP not ended starts at
+  // walk_time - duration + interval - (x mod interval). Each unit takes four
+  // bits of x per cycle, so a result is ready eight cycles after dispatch.
+  // Four units keep a walk in which every entry is far behind, and the walk
+  // after it, within the 300 cycles of the next-SP rule.
+  logic [31:0] unit_x        [UNITS];
+  logic [15:0] unit_r        [UNITS];
+  logic [15:0] unit_interval [UNITS];
+  logic [15:0] unit_duration [UNITS];
+  logic [5:0]  unit_entry    [UNITS];
+  logic [2:0]  unit_step     [UNITS];
+  logic        unit_stale    [UNITS];
+
+  function automatic logic [15:0] reduce(input logic [15:0] r, input logic [3:0] x_bits,
+                                         input logic [15:0] interval);
+    logic [16:0] shifted;
+    logic [17:0] trial;
+    logic [15:0] result;
+    result = r;
+    for (int step = 3; step >= 0; step--) begin
+      shifted = {result, x_bits[step]};
+      trial   = {1'b0, shifted} - {2'b00, interval};
+      result  = trial[17] ? shifted[15:0] : trial[15:0];
+    end
+    return result;
+  endfunction
+
+  always_comb begin
+    free_unit = 0;
+    done_unit = 0;
+    for (int unit = UNITS - 1; unit >= 0; unit--) begin
+      unit_idle[unit] = ~unit_busy[unit] & ~unit_done[unit];
+      unit_hit[unit]  = host_write & ~unit_idle[unit] & (write.row == {unit_entry[unit], 1'b0});
+      if (unit_idle[unit]) begin
+        free_unit = unit;
+      end
+      if (unit_done[unit]) begin
+        done_unit = unit;
+      end
+    end
+  end
+
+  assign unit_free   = |unit_idle;
+  assign unit_ready  = |unit_done;
+  assign unit_active = |(unit_busy | unit_done);
+
+  // A finished unit hands its entry to the evaluation stage in a cycle that
+  // the word stage leaves free
+  assign inject = unit_ready & ~word_near & ~walk_abort;
+
+  for (genvar unit = 0; unit < UNITS; unit++) begin : g_unit
+    always_ff @(posedge clk) begin
+      if (!rst_n || walk_abort) begin
+        unit_busy[unit] <= 1'b0;
+        unit_done[unit] <= 1'b0;
+      end else if (dispatch && free_unit == unit) begin
+        unit_busy[unit] <= 1'b1;
+      end else if (unit_busy[unit] && unit_step[unit] == 3'd7) begin
+        unit_busy[unit] <= 1'b0;
+        unit_done[unit] <= 1'b1;
+      end else if (inject && done_unit == unit) begin
+        unit_done[unit] <= 1'b0;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        unit_x[unit]        <= '0;
+        unit_r[unit]        <= '0;
+        unit_interval[unit] <= '0;
+        unit_duration[unit] <= '0;
+        unit_entry[unit]    <= '0;
+        unit_step[unit]     <= '0;
+        unit_stale[unit]    <= 1'b0;
+      end else if (dispatch && free_unit == unit) begin
+        unit_x[unit]        <= word_elapsed;
+        unit_r[unit]        <= '0;
+        unit_interval[unit] <= word_interval;
+        unit_duration[unit] <= word_duration;
+        unit_entry[unit]    <= word_entry;
+        unit_step[unit]     <= '0;
+        unit_stale[unit]    <= word_stale | word_hit;
+      end else begin
+        unit_stale[unit] <= unit_stale[unit] | unit_hit[unit];
+        if (unit_busy[unit]) begin
+          unit_x[unit]    <= {unit_x[unit][27:0], 4'd0};
+          unit_r[unit]    <= reduce(unit_r[unit], unit_x[unit][31:28], unit_interval[unit]);
+          unit_step[unit] <= unit_step[unit] + 3'd1;
+        end
+      end
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Evaluation stage
+  // --------------------------------------------------------------------------
+
+  logic [17:0] unit_key;
+
+  assign unit_key = {2'b00, unit_interval[done_unit]} - {2'b00, unit_r[done_unit]}
+                  - {2'b00, unit_duration[done_unit]};
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       eval_valid <= 1'b0;
     end else begin
-      eval_valid <= (word_valid & ~remainder_start) | remainder_last;
+      eval_valid <= ~walk_abort & (word_near | inject);
     end
   end
 
@@ -371,78 +491,33 @@ module sched_engine
       eval_entry     <= '0;
       eval_candidate <= 1'b0;
       eval_writeback <= 1'b0;
-      eval_far       <= 1'b0;
-      eval_stale     <= 1'b0;
       eval_use_next  <= 1'b0;
       eval_start_key <= '0;
       eval_next_key  <= '0;
       eval_duration  <= '0;
       eval_interval  <= '0;
-    end else if (remainder_start) begin
+    end else if (walk_abort) begin
       eval_writeback <= 1'b0;
-      eval_stale     <= eval_stale | eval_hit;
-      eval_start_key <= 32'd0 - eval_start_key - {16'd0, eval_duration};
-      eval_next_key  <= '0;
-    end else if (remainder_busy) begin
-      eval_stale <= eval_stale | eval_hit;
-      if (remainder_last) begin
-        eval_candidate <= 1'b1;
-        eval_writeback <= ~(eval_stale | eval_hit);
-        eval_far       <= 1'b0;
-        eval_use_next  <= 1'b1;
-        eval_next_key  <= {{14{remainder_key[17]}}, remainder_key};
-      end else begin
-        eval_start_key <= {remainder_x[29:0], 2'b00};
-        eval_next_key  <= {16'd0, remainder_r};
-      end
-    end else if (word_valid) begin
+    end else if (word_near) begin
       eval_entry     <= word_entry;
       eval_candidate <= ~word_ended | (word_repeats & ~word_next_ended);
-      eval_writeback <= word_ended & word_repeats & ~word_next_ended & ~word_stale & ~word_hit;
-      eval_far       <= word_ended & word_repeats & word_next_ended;
-      eval_stale     <= word_stale | word_hit;
+      eval_writeback <= word_ended & word_repeats & ~word_stale & ~word_hit;
       eval_use_next  <= word_ended;
       eval_start_key <= word_start_key;
       eval_next_key  <= word_next_key;
       eval_duration  <= word_duration;
       eval_interval  <= word_interval;
+    end else if (inject) begin
+      eval_entry     <= unit_entry[done_unit];
+      eval_candidate <= 1'b1;
+      eval_writeback <= ~(unit_stale[done_unit] | unit_hit[done_unit]);
+      eval_use_next  <= 1'b1;
+      eval_start_key <= '0;
+      eval_next_key  <= {{14{unit_key[17]}}, unit_key};
+      eval_duration  <= unit_duration[done_unit];
+      eval_interval  <= unit_interval[done_unit];
     end else begin
       eval_writeback <= 1'b0;
-    end
-  end
-
-  // --------------------------------------------------------------------------
-  // Remainder unit
-  // --------------------------------------------------------------------------
-
-  // With x = walk_time - (wake + duration) the first SP not ended starts at
-  // walk_time - duration + interval - (x mod interval). The unit takes x from
-  // eval_start_key and the remainder in eval_next_key, two bits per cycle,
-  // and leaves the new key in eval_next_key.
-  assign remainder_x = eval_start_key;
-
-  assign remainder_high = {eval_next_key[15:0], remainder_x[31]};
-  assign remainder_mid  = remainder_high >= {1'b0, eval_interval}
-                        ? 16'(remainder_high - {1'b0, eval_interval}) : remainder_high[15:0];
-  assign remainder_low  = {remainder_mid, remainder_x[30]};
-  assign remainder_r    = remainder_low >= {1'b0, eval_interval}
-                        ? 16'(remainder_low - {1'b0, eval_interval}) : remainder_low[15:0];
-
-  assign remainder_key  = {2'b00, eval_interval} - {2'b00, eval_next_key[15:0]}
-                        - {2'b00, eval_duration};
-  assign remainder_last = remainder_busy & remainder_step[4];
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      remainder_busy <= 1'b0;
-      remainder_step <= '0;
-    end else if (remainder_start) begin
-      remainder_busy <= 1'b1;
-      remainder_step <= '0;
-    end else if (remainder_last) begin
-      remainder_busy <= 1'b0;
-    end else if (remainder_busy) begin
-      remainder_step <= remainder_step + 5'd1;
     end
   end
 
@@ -455,10 +530,12 @@ module sched_engine
   assign eval_key       = eval_use_next ? eval_next_key : eval_start_key;
   assign eval_next_wake = eval_next_key + walk_time;
 
-  // Earliest wake, ties to the lower entry
+  // Earliest wake, ties to the lower entry. Entries from the remainder units
+  // come out of order, so a tie compares entry numbers.
   assign best_update = eval_valid
                      & eval_candidate
-                     & (~best_found | ($signed(eval_key) < $signed(best_key)));
+                     & (~best_found | ($signed(eval_key) < $signed(best_key))
+                        | ((eval_key == best_key) & (eval_entry < best_entry)));
 
   always_ff @(posedge clk) begin
     if (!rst_n || walk_start) begin
@@ -498,8 +575,9 @@ module sched_engine
 
   // Member flows of the winner, read from its second row once the walk ends.
   // The port is free in that cycle because the walk has drained.
+  // A TSF load that takes effect between the two drops the member read too
   assign member_issue = walk_done & best_found;
-  assign publish      = (walk_done & ~best_found) | member_read;
+  assign publish      = (walk_done & ~best_found) | (member_read & ~load_pending);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
