@@ -294,6 +294,22 @@ add_pdn_connect -grid sram -layers {M5 M6}
 
 pdngen
 
+# Strap keep-out beside the lnk5 scoreboard
+# The last M5 strap pair west of the lnk5 scoreboard's halo drops via stacks
+# to the rails of every row, across the scoreboard's pin wires. Each routed
+# build of the present floorplan left shorts or spacing violations with VDD
+# or VSS there, 1.2 um below to 13.3 um above the scoreboard's lower edge,
+# and rerouting only moved them along the strap. Cells are kept 0.5 um clear
+# of the pair there, so that no pin competes with the via landings.
+set board_box  [[find_macro *u_scoreboard_lnk5*] getBBox]
+set strap_west [expr {$margin + 0.3}]
+set pair_x     [expr {$strap_west + floor(([$board_box xMin] / double($dbu) - 2.0 - 0.432 - $strap_west) / 5.4) * 5.4}]
+set board_low  [expr {[$board_box yMin] / double($dbu)}]
+odb::dbBlockage_create $block \
+    [expr {round(($pair_x - 0.5) * $dbu)}] [expr {round(($board_low - 5.0) * $dbu)}] \
+    [expr {round(($pair_x + 0.932) * $dbu)}] [expr {round(($board_low + 20.0) * $dbu)}]
+puts "Strap keep-out: x [format %.3f [expr {$pair_x - 0.5}]] to [format %.3f [expr {$pair_x + 0.932}]] um, y [format %.3f [expr {$board_low - 5.0}]] to [format %.3f [expr {$board_low + 20.0}]] um"
+
 # The flow stops on a macro or tap that the grid does not reach
 check_power_grid -net VDD -floorplanning
 check_power_grid -net VSS -floorplanning
