@@ -104,7 +104,7 @@ The divider is reset with the core, through a register on the falling edge of
 core_clk behind the core reset synchronizer. ctl_clk_out can rise once more on the first core_clk rising
 edge after core_rst_n asserts, and is then held low while the core reset is
 asserted. Its rising edges then fall on every second core_clk rising edge, starting
-with the second edge after the core reset synchronizer releases. It has a 50% duty
+with the first edge after the core reset synchronizer releases. It has a 50% duty
 cycle. An AXI4-Lite transfer can complete during a core reset only on that first
 core_clk edge. In scan shift
 the test mux passes core_clk, so ctl_clk_out then runs at the core_clk test rate.
@@ -153,12 +153,16 @@ core_rst_n  core_clk     Clears every core_clk register, the TSFs, the counters,
                          stays low for about 300 core cycles (STATUS[0]). The RW
                          registers keep their values.
 ctl_rst_n   ctl_clk      Returns the RW registers to their reset values and ends any
-                         AXI4-Lite access in progress. Core and link traffic goes on with
-                         the new values. No TSF or TBTT load takes place.
+                         AXI4-Lite access in progress and clears the TSF_HI snapshot. Core
+                         and link traffic goes on with the new values. No TSF or TBTT load
+                         takes place.
 lnkN_rst_n  lnkN_clk     Clears the link side of that link's crossing and starts its reset
                          handshake. The core side drops that link's partial BlockAck beats,
-                         its open A-MPDU and its queued MARK, and empties the crossing.
-                         The other links, the scoreboards and the retry lists go on.
+                         its open A-MPDU and every MARK of the link not yet taken by
+                         reconciliation, and empties the crossing. The MPDUs of those
+                         A-MPDUs are neither marked nor released, so the host sets the
+                         link's flows up again. The other links, the scoreboards and the
+                         retry lists go on.
 =========== ============ ==============================================================
 
 At power-up, core_rst_n and every lnkN_rst_n must be held asserted together for at
@@ -169,10 +173,11 @@ deasserted, so the register file leaves reset after the core whatever the order 
 the two inputs.
 
 A reset of the core or of one link runs a request and acknowledge handshake through
-that link's crossing. The link clock must therefore run while its own reset or
-core_rst_n is asserted and until the handshake ends, which takes a few cycles of
-the slower clock after the later release. While a link clock is stopped, that link's
-handshake waits (STATUS[3:1]), its ports stay not ready, and the other links go on.
+that link's crossing, which takes a few cycles of the slower clock after the later
+release. The link clock must run through the power-up overlap of the resets
+(Interface, section 10). Stopped at any other time, it makes that link's handshake
+wait (STATUS[3:1]) until it runs again, with the link's ports not ready, while the
+other links go on.
 
 Outside a reset, lnkN_mpdu_ready can also go low on the edge after an END, when
 four ENDs of the link are not yet done. It stays low while the retry port holds

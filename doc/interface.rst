@@ -46,7 +46,7 @@ The AXI4-Lite master is clocked by ctl_clk_out. The divider is reset with the co
 through a register on the falling edge of core_clk. ctl_clk_out can rise once more
 on the first core_clk rising edge after core_rst_n asserts and is then held low
 while core_rst_n is asserted. Its rising edges then fall on every second core_clk
-rising edge, starting with the second edge after the core reset synchronizer
+rising edge, starting with the first edge after the core reset synchronizer
 releases. An AXI4-Lite transfer can therefore complete during a core reset only on
 its first core_clk edge.
 
@@ -148,11 +148,11 @@ the smallest wake time - TSF[31:0], read as a signed 32-bit value, and the lowes
 entry number on a tie. An SP in progress therefore stays the next SP until it ends.
 When the SP of an entry with a non-zero interval has ended, the engine writes the
 wake time of the entry's first SP that has not ended into the table, in one
-write-back. An entry with interval 0 whose SP has ended is ignored until it is
-written again. A walk runs after every table write, valid-bit change and TSF load
-of the link, and when TSF[31:0] reaches the earliest end among the SPs that have
-not ended. SP_STATUS[0] is 1 while some valid entry has an SP that has not ended.
-SP_START keeps its last value while SP_STATUS[0] is 0.
+write-back. An entry with interval 0 is ignored while its SP has ended. A walk
+runs after every table write, valid-bit change and TSF load of the link, and when
+TSF[31:0] reaches the earliest end among the SPs that have not ended.
+SP_STATUS[0] is 1 while some valid entry has an SP that has not ended. SP_START
+keeps its last value while SP_STATUS[0] is 0.
 
 A TSF load ends a walk in progress at once. Nothing that walk computed is written
 into the table or shown in SP_START, and the next walk starts against the new TSF.
@@ -186,6 +186,13 @@ is released while the scoreboards and retry queue state are cleared (STATUS[0]),
 and while the block's internal queues are full. A descriptor is never lost once
 accepted.
 
+A FLOW_SETUP or FLOW_TEARDOWN is carried out only in a core cycle in which no BA
+or MARK can be issued, so while the links' operations wait for space in the
+release queue it waits too, for as long as they do, even with retry_ready high.
+A second FLOW_SETUP or FLOW_TEARDOWN behind it holds desc_tready low, and with it
+every descriptor that follows. Table writes and enables sent before that second
+one are not held.
+
 4 MPDU events and cut commands
 ==============================
 
@@ -205,7 +212,7 @@ END    10   [8:0] number of MPDUs transmitted (n_sent)
 (none) 11   reserved: ignored and counted in EVENT_ERRORS
 ====== ==== ====================================================================
 
-START opens a new A-MPDU and discards the previous one, whose cut is then no longer
+Bits not listed are ignored. START opens a new A-MPDU and discards the previous one, whose cut is then no longer
 sent. The i-th MPDU event after START (counting from 0) describes MPDU i. End offsets
 must not decrease within an A-MPDU. An A-MPDU has at most 256 MPDUs. END makes the
 A-MPDU final: n_sent is the number of leading MPDUs that the TX controller actually
@@ -392,9 +399,10 @@ K3 is more than 1.25 ns x (C3 - O) + 2T and at most 1.25 ns x (C3 - O) + 3T.
 A BlockAck record is five 64-bit beats on lnkN_ba_data, with lnkN_ba_last high on
 the fifth. Beat 0 carries the flow in [5:0] and the starting sequence number SSN in
 [27:16]. Beats 1 to 4 carry the bitmap, beat k holding bitmap bits 64(k-1) to
-64k-1. Bitmap bit j acknowledges SN (SSN + j) mod 4096. Bits [63:59] of beat 0
-and bits [45:41] of an END event are ignored, because the block writes its own
-order stamps there. A record whose last beat is
+64k-1. Bitmap bit j acknowledges SN (SSN + j) mod 4096. Bits not listed are
+ignored. Bits [63:59] of beat 0 and bits [45:41] of an END event are ignored
+even where a later release lists them, because the block writes its own order
+stamps there. A record whose last beat is
 not its fifth, or whose fifth beat does not have lnkN_ba_last, is dropped up to and
 including the next beat with lnkN_ba_last, and counted in BA_DROPS. The dropped
 record keeps its place in the order of section 5.3, so lnkN_ba_ready can stay low
@@ -422,7 +430,9 @@ is waiting for its BlockAck. Three operations change a row.
 - SETUP is made from FLOW_SETUP or FLOW_TEARDOWN (section 3.2).
 
 A released MPDU's bit is cleared in the same operation, so an MPDU is released at
-most once for each time it is marked.
+most once for each time it is marked. Every SN of an A-MPDU must lie within the
+256 SNs from its flow's window start. The result of a MARK for other SNs is not
+defined.
 
 5.3 Order and latency
 ---------------------
@@ -506,9 +516,14 @@ later, with count = period and the offset and duration above.
 No element is offered when QUIET_CTRL[0] is 0, when BEACON_INT is 0, when no SP
 is scheduled, when S is before T_b, when k exceeds 255, or when k and the period
 are both 0. The next TBTT is loaded by NEXT_TBTT. While TSF[31:0] - T_b, read as
-a signed 32-bit value, is 0 or more, T_b advances by B, so after core reset (TSF
-and T_b both 0) it reads B. T_b does not advance while the register file is in
-reset, so it takes the beacon interval that the reset gives. An element is offered whenever its value changes.
+a signed 32-bit value, is 0 or more, T_b advances by B once per core cycle, so
+after core reset (TSF and T_b both 0) it reads B. After a TSF load forward or a
+NEXT_TBTT write in the past, T_b takes one core cycle for each beacon interval
+that it is behind, and NEXT_TBTT and the elements offered meanwhile show TBTTs
+that have passed. NEXT_TBTT is therefore to be written after a TSF load. T_b
+does not advance while the register file is in reset, so it takes the beacon
+interval that the reset gives. An element is offered when it differs from the
+last one offered, or when no element was due since that one.
 Unlike the other output streams, quietN_data can change while quietN_valid is
 high, because a newer element replaces one that has not been accepted, and
 quietN_valid falls when no element is due.
@@ -519,8 +534,8 @@ quietN_valid falls when no element is due.
 Addresses are byte offsets, and address bits [1:0] are ignored. A mapped address
 answers OKAY, and an unmapped one answers SLVERR with read data 0. Writes to
 read-only registers are ignored with OKAY. Bits not listed read 0. A byte without
-its write strobe keeps its previous value (for TSF_LO and TSF_HI, the value last
-written). The global registers are listed below.
+its write strobe keeps its previous value (for NEXT_TBTT, TSF_LO and TSF_HI, the
+value last written). The global registers are listed below.
 
 ====== ============== ==== =========== ==============================================
 Offset Name           Type Reset       Content
@@ -548,7 +563,8 @@ Offset Name           Type Reset   Content
 0x0C   TSF_LO         RW   0       write stages TSF[31:0], read returns TSF[31:0]
                                    and takes a snapshot of TSF[63:32]
 0x10   TSF_HI         RW   0       write loads the TSF with the staged low word,
-                                   read returns the snapshot
+                                   read returns the snapshot, which ctl_rst_n
+                                   clears to 0
 0x14   QUIET_CTRL     RW   1       [0] quiet element output enable
 0x18   SP_START       RO   0       TSF[31:0] of the next SP start
 0x1C   SP_STATUS      RO   0       [0] an SP is scheduled
@@ -613,10 +629,16 @@ core_rst_n   Clears every core_clk register, the TSFs, counters, schedule valid
              handshake. The link side then drops a cut command not yet accepted.
              lnkN_mpdu_ready, lnkN_ba_ready and lnkN_cut_valid are low from the
              assertion until the handshake ends.
-ctl_rst_n    Returns the RW registers to their reset values. Core traffic goes on.
+ctl_rst_n    Returns the RW registers to their reset values and clears the TSF_HI
+             snapshot. The TSFs and next TBTTs keep running. Core traffic goes
+             on.
 lnkN_rst_n   Clears the lnkN_clk side of that link's crossing. The core side
-             drops that link's partial BlockAck beats, the open A-MPDU and its
-             queued MARK, and empties the crossing. Other links go on.
+             drops that link's partial BlockAck beats, every MARK of the link
+             that reconciliation has not taken (the open A-MPDU's and those of
+             A-MPDUs that ended before the reset), and every event and beat in
+             the crossing. The MPDUs of those A-MPDUs are neither marked nor
+             released, so the host sets the link's flows up again after a link
+             reset. Other links go on.
 ============ ===================================================================
 
 While a reset is asserted, no port behind it completes a transfer: ready and valid
@@ -625,7 +647,9 @@ outputs are low from the first edge. While a link crossing's reset handshake run
 transfer after a reset can complete on the first edge at which the outputs are high
 again. After a reset of either side, MPDU events are dropped until the next START,
 and a BlockAck record that was cut short is dropped by the five-beat rule of
-section 5.1. A complete record that starts after the reset is reconciled.
+section 5.1. Only records dropped by that rule count in BA_DROPS, and beats
+dropped by the reset handshake do not. A complete record that starts after the
+reset is reconciled.
 
 At power-up, core_rst_n and every lnkN_rst_n are held asserted together for at
 least four cycles of the slowest link clock. Every crossing then starts from its

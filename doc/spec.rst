@@ -205,7 +205,8 @@ earlier) and a register that holds the row written in the previous cycle (issued
 two cycles earlier). The younger source wins when both match.
 
 The arbiter serves BAs ahead of MARKs, and SETUP only in a cycle in which no link
-operation can be issued. Among the BAs the one that has waited longest goes first.
+operation can be issued, so a SETUP also waits while link operations wait for
+release space. Among the BAs the one that has waited longest goes first.
 Equal waits, and MARKs among themselves, go round-robin, starting after the link
 served last. Each link has a 3-bit wait count that runs from the first cycle in
 which its record is valid at ba_recon and holds at 7. The counts are compared one
@@ -317,7 +318,7 @@ when x < I. Otherwise the new wake time is walk time - duration + I - (x mod I),
 formed by one of four remainder units, each of which takes four bits of x per
 cycle. The walk goes on while a unit works, and the unit's result rejoins the
 walk in a cycle that the read pipeline leaves free. An entry with
-interval 0 is left as it is and ignored once its SP has ended. Among the valid
+interval 0 is left as it is and ignored while its SP has ended. Among the valid
 entries whose SP has not ended, the one with the smallest wake time, taken
 relative to TSF[31:0], becomes the next SP: start, duration, interval and a valid
 flag. These registers feed trunc_unit, quiet_arm and the SP_START and SP_STATUS
@@ -399,19 +400,22 @@ repetition one period later, and a period of 0 then gives no element.
 A restoring divider produces one quotient bit per cycle. It needs only nine bits
 of k, because a count above 255 gives no element, and it forms the period quotient
 in the same steps. An element is therefore ready within 16 cycles of a change of
-S, D, the interval, T_b, BEACON_INT or QUIET_CTRL. The new element is offered when
-it differs from the last one offered. An element still pending at the port keeps
+S, D, the interval, T_b, BEACON_INT or QUIET_CTRL. An element is offered when it
+differs from the last one offered, or when no element was due since that one. An element still pending at the port keeps
 the shared region clocked.
 
 2.7 desc_ingress
 ----------------
 
-desc_ingress takes one host descriptor into a one-entry register and dispatches it
-in arrival order. SCHED_WRITE is written into the table of its link in the next
-cycle, or one cycle later while a walk of that link runs. SCHED_ENABLE sets or
-clears a valid bit in one cycle. FLOW_SETUP and FLOW_TEARDOWN wait for ba_recon to
-grant the SETUP. Descriptors with an unknown code or link 3 are counted in
-DESC_ERRORS and dropped. desc_tready is high when the register is free or is being
+desc_ingress takes one host descriptor into a one-entry register and dispatches it.
+SCHED_WRITE is written into the table of its link in the next cycle, or one cycle
+later while a walk of that link runs. SCHED_ENABLE sets or clears a valid bit in
+one cycle. A FLOW_SETUP or FLOW_TEARDOWN moves into a SETUP register of its own
+to wait for ba_recon's grant, and the table writes and enables behind it go on to
+the engines. A second FLOW_SETUP or FLOW_TEARDOWN waits in the one-entry register,
+with desc_tready low, until the first is granted, so SETUPs keep descriptor order
+among themselves (Interface, section 5.3). Descriptors with an unknown code or
+link 3 are counted in DESC_ERRORS and dropped. desc_tready is high when the register is free or is being
 emptied in the same cycle.
 
 2.8 axil_regs
@@ -527,9 +531,11 @@ ctl_rst_n   Returns the RW registers to their reset values and ends any AXI4-Lit
             No TSF or TBTT load takes place.
 lnkN_rst_n  Clears the link side of that link_cdc and raises its request toward
             core_clk. The core side drops the link's partial beats in
-            ba_assembler, the open A-MPDU in trunc_unit and its queued MARK, and
-            empties the crossing. The other links, the scoreboards and the retry
-            lists are not touched.
+            ba_assembler, the open A-MPDU in trunc_unit and every MARK in the
+            link's MARK queue that ba_recon has not taken, and empties the
+            crossing. The MPDUs of those A-MPDUs are neither marked nor
+            released. The other links, the scoreboards and the retry lists are
+            not touched.
 =========== ======================================================================
 
 4.4 Crossing reset handshake
@@ -541,8 +547,8 @@ follows:
 
 1. The side in reset freezes its pointers and raises its request.
 2. The other side, on the synchronized request, drops its partial state for that
-   link (beats held in ba_assembler, the trunc_unit window and queued MARK on the
-   core side, a cut command not yet accepted on the link side), clears its own
+   link (beats held in ba_assembler, the trunc_unit window and every MARK queued
+   on the core side, a cut command not yet accepted on the link side), clears its own
    pointers and raises its acknowledge.
 3. The side that was reset clears its pointers on the synchronized acknowledge,
    once its own reset has been released, and drops its request.
@@ -707,7 +713,7 @@ rate of 0.5 per cycle. The highest load on one scoreboard is lnk6 with a BlockAc
 every 6.25 core cycles and a MARK at most every three link events (START, one MPDU
 and END), every 3.75 core cycles, which is 0.43 operations per cycle. Over all links
 the BA load is at most 0.28 and the MARK load at most 0.47 per cycle, which leaves
-0.25 of the issue slots for SETUP. A stream of empty A-MPDUs (START and END only)
+0.25 of the issue slots for SETUP while release space is free. A stream of empty A-MPDUs (START and END only)
 on lnk6 would offer 0.4 MARKs per cycle. The link port then closes after an END
 while the four places of the MARK queue are taken, and nothing is lost. A MARK also
 waits for the link's earlier BlockAcks and for release space, so the port can stay
