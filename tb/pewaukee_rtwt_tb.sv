@@ -4445,6 +4445,14 @@ module pewaukee_rtwt_tb;
     if (desc_tvalid && desc_tready && desc_tdata[127:124] == 4'h2)
       enable_taken_time = $realtime;
 
+  // Edge at which each descriptor was taken, kept while desc_timing is set
+  bit      desc_timing = 0;
+  realtime desc_taken_time[logic [127:0]];
+
+  always @(posedge core_clk)
+    if (desc_timing && desc_tvalid && desc_tready)
+      desc_taken_time[desc_tdata] = $realtime;
+
   // TSF_LO and TSF_HI written, with the first core_clk edge after the rise of
   // the TSF_HI write response returned
   task automatic tsf_load_timed(int link, longint value, output realtime origin);
@@ -4563,6 +4571,155 @@ module pewaukee_rtwt_tb;
     wait_desc_done();
   endtask
 
+  // On lnk5, entry 2 is cleared, which starts a walk, and the TSF is loaded
+  // back by about 800,000 us while that walk runs. Entry 57 is then written
+  // and enabled with a wake time just after the loaded value. The bench
+  // cannot place a descriptor on a given edge of the load, so each trial
+  // starts the descriptors one core cycle later, and the edges at which they
+  // were taken decide what the trial can check.
+  localparam logic [31:0] LOAD_BACK_TSF  = 32'd3_206_514;
+  localparam logic [31:0] LOAD_BACK_WAKE = 32'd3_206_714;
+  localparam int          LOAD_BACK_LEAD = 6;
+  localparam int          LOAD_BACK_GAP  = 10;
+
+  task automatic sched_load_back_trial(int delay, inout int landed);
+    logic [127:0] clear_word;
+    logic [127:0] wake_word;
+    logic [31:0]  status;
+    logic [31:0]  start;
+    logic [1:0]   response;
+    realtime      origin;
+    int           clear_edge;
+    int           wake_edge;
+    string        what;
+
+    clear_word = desc_sched_enable(1, 2, 0);
+    wake_word  = desc_sched_write(1, 114, sched_word0(LOAD_BACK_WAKE, 16'd4000, 16'd300));
+
+    tsf_load(1, 64'd4_000_000);
+    schedule_entry(1, 2, 32'd4_005_000, 0, 100);
+    wait_core(400);
+    reg_write(link_reg(1, REG_TSF_LO), LOAD_BACK_TSF);
+
+    // TSF_HI write against the descriptors
+    desc_taken_time.delete();
+    desc_timing = 1;
+    register_model_write(link_reg(1, REG_TSF_HI), 32'd0, 4'hF);
+    @(negedge ctl_clk_out);
+    fork
+      begin
+        wait_core(LOAD_BACK_LEAD);
+        axil_write(link_reg(1, REG_TSF_HI), 32'd0, 4'hF, response);
+      end
+      begin
+        wait_core(delay);
+        desc_queue.push_back(clear_word);
+        wait_core(LOAD_BACK_GAP);
+        desc_queue.push_back(wake_word);
+        desc_queue.push_back(desc_sched_write(1, 115, '0));
+        desc_queue.push_back(desc_sched_enable(1, 57, 1));
+        wait_desc_done();
+      end
+    join
+    desc_timing = 0;
+    if (response != RESP_OKAY)
+      sb.error($sformatf("TSF_HI write answered %0d", response));
+
+    // Edges counted from the edge at which the load takes effect
+    origin     = bvalid_rise_time + core_period;
+    clear_edge = int'((desc_taken_time[clear_word] - origin) / core_period);
+    wake_edge  = int'((desc_taken_time[wake_word] - origin) / core_period);
+    what       = $sformatf("entry 2 cleared at %0d, entry 57 written at %0d edges from the load",
+                           clear_edge, wake_edge);
+    sb.note(what);
+    wait_core(400);
+    tsf_calibrate(1);
+
+    // Entry 57 written up to the load edge may be walked against either TSF,
+    // so only the trials with a later write are checked
+    if (wake_edge > 0) begin
+      if (clear_edge < 0)
+        landed++;
+      reg_read(link_reg(1, REG_SP_STATUS), status);
+      reg_read(link_reg(1, REG_SP_START), start);
+      if (status[0] != 1'b1 || start != LOAD_BACK_WAKE)
+        sb.error($sformatf("%s: lnk5 SP_STATUS %0d SP_START %0d, expected SP_STATUS 1 SP_START %0d",
+                           what, status[0], start, LOAD_BACK_WAKE));
+
+      // One more walk reads entry 57 back from the table
+      send_desc(desc_sched_write(1, 6, '0));
+      wait_core(400);
+      reg_expect(link_reg(1, REG_SP_START), LOAD_BACK_WAKE, {what, ", walk after a table write"});
+
+      // Past the end of the SP, entry 57 moves on by one interval
+      if (clear_edge < 0 && landed == 1) begin
+        wait_tsf(1, LOAD_BACK_WAKE + 32'd350);
+        reg_expect(link_reg(1, REG_SP_STATUS), 1, {what, ", after the SP"});
+        reg_expect(link_reg(1, REG_SP_START), LOAD_BACK_WAKE + 32'd4000, {what, ", after the SP"});
+      end
+    end
+
+    send_desc(desc_sched_enable(1, 57, 0));
+  endtask
+
+  task automatic sched_load_back(int trials);
+    int landed;
+
+    set_prescale(8);
+    reg_write(REG_GATE_HOLD, 255);
+    reg_write(link_reg(1, REG_QUIET_CTRL), 0);
+    landed = 0;
+    for (int delay = 0; delay < trials; delay++)
+      sched_load_back_trial(delay, landed);
+    if (landed < 4)
+      sb.error($sformatf("%0d of %0d trials cleared entry 2 before the TSF load and wrote entry 57 after it",
+                         landed, trials));
+    wait_core(400);
+    reg_write(link_reg(1, REG_QUIET_CTRL), 1);
+    reg_write(REG_GATE_HOLD, 16);
+    set_prescale(800);
+  endtask
+
+  // Entries 0 to count - 1 of lnk6 repeat every 500 us, 3 us apart, and the
+  // TSF is then loaded past more than five SPs of each
+  task automatic sched_load_behind(int count);
+    longint      base;
+    longint      value;
+    longint      start;
+    longint      earliest;
+    realtime     origin;
+    string       what;
+
+    base = 8_000_000;
+    what = $sformatf("TSF load past %0d entries", count);
+    tsf_load(0, base);
+    for (int entry = 0; entry < count; entry++)
+      schedule_entry(0, entry, 32'(base + 1000 + 3 * entry), 500, 100);
+    wait_core(400);
+    reg_expect(link_reg(0, REG_SP_STATUS), 1, what);
+    reg_expect(link_reg(0, REG_SP_START), 32'(base + 1000), what);
+
+    // First SP of each entry that has not ended at the loaded value
+    value    = base + 3798;
+    earliest = 0;
+    for (int entry = 0; entry < count; entry++) begin
+      start = base + 1000 + 3 * entry;
+      while (start + 100 <= value)
+        start += 500;
+      if (entry == 0 || start < earliest)
+        earliest = start;
+    end
+
+    tsf_load_timed(0, value, origin);
+    expect_sp_shown(0, 32'(earliest), origin, what);
+    tsf_calibrate(0);
+
+    for (int entry = 0; entry < count; entry++)
+      desc_queue.push_back(desc_sched_enable(0, entry, 0));
+    wait_desc_done();
+    wait_core(400);
+  endtask
+
   task automatic test_schedule_latency();
     int steps[4] = '{3, 5, 8, 20};
 
@@ -4587,6 +4744,20 @@ module pewaukee_rtwt_tb;
 
     sb.begin_case("schedule_latency/writes_spaced");
     sched_writes_after_enable(2, 60, 1);
+    sb.end_case();
+
+    sb.begin_case("schedule_latency/tsf_load_back_during_walk");
+    sched_load_back(12);
+    sb.end_case();
+
+    sb.begin_case("schedule_latency/tsf_load_16_behind");
+    reg_write(link_reg(0, REG_QUIET_CTRL), 0);
+    sched_load_behind(16);
+    sb.end_case();
+
+    sb.begin_case("schedule_latency/tsf_load_64_behind");
+    sched_load_behind(64);
+    reg_write(link_reg(0, REG_QUIET_CTRL), 1);
     sb.end_case();
   endtask
 
