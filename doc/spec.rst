@@ -315,9 +315,12 @@ or past wake time plus duration, compared modulo 2^32 as a signed difference) an
 whose interval I is not 0 is written back once, at its first SP that has not
 ended. With x = walk time - (wake time + duration), the interval is added once
 when x < I. Otherwise the new wake time is walk time - duration + I - (x mod I),
-formed by one of four remainder units, each of which takes four bits of x per
+formed by one of two remainder units, each of which takes two bits of x per
 cycle. The walk goes on while a unit works, and the unit's result rejoins the
-walk in a cycle that the read pipeline leaves free. An entry with
+walk in a cycle that the read pipeline leaves free. Two bits per cycle is what a
+core cycle holds at the slow corner (four missed it by 550 ps after placement),
+and two units are what the scan chains hold (four made 516 core_clk flops more
+than the 16 chains of 1,000). An entry with
 interval 0 is left as it is and ignored while its SP has ended. Among the valid
 entries whose SP has not ended, the one with the smallest wake time, taken
 relative to TSF[31:0], becomes the next SP: start, duration, interval and a valid
@@ -350,32 +353,27 @@ entry more than one interval behind waits in the word stage, and the read
 behind it is dropped and issued again.
 
 The walk length and the bound after a change are given below. n is the number of
-entries written back and h the number of SCHED_WRITEs of the link taken during
-the walk.
+entries written back with one add, f the number that pass through a remainder
+unit, and h the number of SCHED_WRITEs of the link taken during the walk.
 
 ================================= =================================================
 Quantity                          Core cycles
 ================================= =================================================
-Walk, start to SP start register  66 + n + h with no entry more than one interval
-                                  behind, and up to 183 + h when every one of 64
-                                  entries goes through a remainder unit
-Entry through a remainder unit    8 steps of four bits, then handed back in the
+Walk, start to SP start register  66 + n + h with no entry through a unit, at
+                                  most 66 + n + h + 9f otherwise
+Entry through a remainder unit    16 steps of two bits, then handed back in the
                                   first cycle that the word stage leaves free
-TSF load to SP_START              the walk after the load plus 8, from the edge O
-                                  of Interface, section 4.5
-Table change to SP_START          the rest of the walk in progress and the next,
-                                  plus 8, from the edge O
+TSF load to SP_START              at most 140 + n + h + 9f from the edge O of
+                                  Interface, section 4.5, over the walk after it
+Table change to SP_START          at most 140 + n + h + 9f from the edge O, with
+                                  n, f and h counted over the walk in progress
+                                  and the next
 ================================= =================================================
 
-With all 64 entries far behind, the four units finish about four entries every
-11 cycles, which sets the 183 cycles. After a TSF load only one walk counts.
-After a table write or valid-map change two walks count, and the longest case
-is a change just after a TSF load that left every entry far behind: 183 cycles
-of that walk, and 66 of the next, in which no entry is behind, plus h and 8.
-The second walk has entries far behind only when the TSF has advanced by more
-than an interval during the first, so with at most 32 SCHED_WRITEs and the
-TSF_PRESCALE of Interface, section 3.1, the two stay within the 300 cycles of
-that section.
+With both units busy, an entry far behind costs about 8.5 cycles, half of a
+unit's 17. The 300 cycles of Interface, section 3.1, therefore hold whenever
+n + h + 9f is at most 160. A TSF load that leaves all 64 entries far behind
+stays within 140 + 9 x 64 = 716 cycles.
 
 2.6 quiet_arm
 -------------

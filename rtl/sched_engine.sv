@@ -123,7 +123,7 @@ module sched_engine
   // Walk control
   // --------------------------------------------------------------------------
 
-  localparam int UNITS = 4;
+  localparam int UNITS = 2;
 
   logic        walk_active;
   logic        walk_request;
@@ -159,9 +159,6 @@ module sched_engine
   logic [5:0]  eval_entry;
   logic        eval_candidate;
   logic        eval_writeback;
-  logic        eval_use_next;
-  logic [31:0] eval_start_key;
-  logic [31:0] eval_next_key;
   logic [31:0] eval_key;
   logic [31:0] eval_next_wake;
   logic [15:0] eval_duration;
@@ -187,7 +184,6 @@ module sched_engine
   logic [5:0]  best_entry;
   logic        best_update;
 
-  logic        end_valid;
   logic [31:0] end_key;
   logic [31:0] best_end_key;
 
@@ -377,25 +373,25 @@ module sched_engine
   // --------------------------------------------------------------------------
 
   // With x = walk_time - (wake + duration) the first SP not ended starts at
-  // walk_time - duration + interval - (x mod interval). Each unit takes four
-  // bits of x per cycle, so a result is ready eight cycles after dispatch.
-  // Four units keep a walk in which every entry is far behind, and the walk
-  // after it, within the 300 cycles of the next-SP rule.
+  // walk_time - duration + interval - (x mod interval). Each unit takes two
+  // bits of x per cycle, so a result is ready 16 cycles after dispatch. Four
+  // bits a cycle missed the clock by 550 ps after placement, and four units
+  // overfilled the core_clk scan chains.
   logic [31:0] unit_x        [UNITS];
   logic [15:0] unit_r        [UNITS];
   logic [15:0] unit_interval [UNITS];
   logic [15:0] unit_duration [UNITS];
   logic [5:0]  unit_entry    [UNITS];
-  logic [2:0]  unit_step     [UNITS];
+  logic [3:0]  unit_step     [UNITS];
   logic        unit_stale    [UNITS];
 
-  function automatic logic [15:0] reduce(input logic [15:0] r, input logic [3:0] x_bits,
+  function automatic logic [15:0] reduce(input logic [15:0] r, input logic [1:0] x_bits,
                                          input logic [15:0] interval);
     logic [16:0] shifted;
     logic [17:0] trial;
     logic [15:0] result;
     result = r;
-    for (int step = 3; step >= 0; step--) begin
+    for (int step = 1; step >= 0; step--) begin
       shifted = {result, x_bits[step]};
       trial   = {1'b0, shifted} - {2'b00, interval};
       result  = trial[17] ? shifted[15:0] : trial[15:0];
@@ -433,7 +429,7 @@ module sched_engine
         unit_done[unit] <= 1'b0;
       end else if (dispatch && free_unit == unit) begin
         unit_busy[unit] <= 1'b1;
-      end else if (unit_busy[unit] && unit_step[unit] == 3'd7) begin
+      end else if (unit_busy[unit] && unit_step[unit] == 4'd15) begin
         unit_busy[unit] <= 1'b0;
         unit_done[unit] <= 1'b1;
       end else if (inject && done_unit == unit) begin
@@ -461,9 +457,9 @@ module sched_engine
       end else begin
         unit_stale[unit] <= unit_stale[unit] | unit_hit[unit];
         if (unit_busy[unit]) begin
-          unit_x[unit]    <= {unit_x[unit][27:0], 4'd0};
-          unit_r[unit]    <= reduce(unit_r[unit], unit_x[unit][31:28], unit_interval[unit]);
-          unit_step[unit] <= unit_step[unit] + 3'd1;
+          unit_x[unit]    <= {unit_x[unit][29:0], 2'd0};
+          unit_r[unit]    <= reduce(unit_r[unit], unit_x[unit][31:30], unit_interval[unit]);
+          unit_step[unit] <= unit_step[unit] + 4'd1;
         end
       end
     end
@@ -491,9 +487,7 @@ module sched_engine
       eval_entry     <= '0;
       eval_candidate <= 1'b0;
       eval_writeback <= 1'b0;
-      eval_use_next  <= 1'b0;
-      eval_start_key <= '0;
-      eval_next_key  <= '0;
+      eval_key       <= '0;
       eval_duration  <= '0;
       eval_interval  <= '0;
     end else if (walk_abort) begin
@@ -502,18 +496,14 @@ module sched_engine
       eval_entry     <= word_entry;
       eval_candidate <= ~word_ended | (word_repeats & ~word_next_ended);
       eval_writeback <= word_ended & word_repeats & ~word_stale & ~word_hit;
-      eval_use_next  <= word_ended;
-      eval_start_key <= word_start_key;
-      eval_next_key  <= word_next_key;
+      eval_key       <= word_ended ? word_next_key : word_start_key;
       eval_duration  <= word_duration;
       eval_interval  <= word_interval;
     end else if (inject) begin
       eval_entry     <= unit_entry[done_unit];
       eval_candidate <= 1'b1;
       eval_writeback <= ~(unit_stale[done_unit] | unit_hit[done_unit]);
-      eval_use_next  <= 1'b1;
-      eval_start_key <= '0;
-      eval_next_key  <= {{14{unit_key[17]}}, unit_key};
+      eval_key       <= {{14{unit_key[17]}}, unit_key};
       eval_duration  <= unit_duration[done_unit];
       eval_interval  <= unit_interval[done_unit];
     end else begin
@@ -525,10 +515,8 @@ module sched_engine
   // Next SP choice
   // --------------------------------------------------------------------------
 
-  // The key is selected one stage after the adders that decide it, which keeps
-  // the word stage within one cycle.
-  assign eval_key       = eval_use_next ? eval_next_key : eval_start_key;
-  assign eval_next_wake = eval_next_key + walk_time;
+  // A write-back always carries the key of the SP after the one that ended
+  assign eval_next_wake = eval_key + walk_time;
 
   // Earliest wake, ties to the lower entry. Entries from the remainder units
   // come out of order, so a tie compares entry numbers.
@@ -553,22 +541,14 @@ module sched_engine
     end
   end
 
-  // Earliest end of every SP not ended, a stage behind the choice. The end of
-  // a candidate lies 1 to 2^31 us after walk_time, so it compares unsigned.
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      end_valid <= 1'b0;
-      end_key   <= '0;
-    end else begin
-      end_valid <= eval_valid & eval_candidate;
-      end_key   <= eval_key + {16'd0, eval_duration};
-    end
-  end
+  // Earliest end of every SP not ended. The end of a candidate lies 1 to
+  // 2^31 us after walk_time, so it compares unsigned.
+  assign end_key = eval_key + {16'd0, eval_duration};
 
   always_ff @(posedge clk) begin
     if (!rst_n || walk_start) begin
       best_end_key <= '1;
-    end else if (end_valid && (end_key < best_end_key)) begin
+    end else if (eval_valid && eval_candidate && (end_key < best_end_key)) begin
       best_end_key <= end_key;
     end
   end

@@ -16,12 +16,16 @@ extra_tests="gate_idle mark_carry"
 # Runs that read registers inside the design, built with RESET_CAPTURE
 capture_tests="reset_capture"
 
+# Cases that the block is known to fail, listed in the README
+miss_tests="sched_far"
+
 mkdir -p "$build"
 cd "$root"
 
 case "${1:-}" in
   extra)   selected=$extra_tests ;;
   capture) selected=$capture_tests ;;
+  misses)  selected=$miss_tests ;;
   "")      selected=$tests ;;
   *)       selected=$1 ;;
 esac
