@@ -4423,6 +4423,102 @@ module pewaukee_rtwt_tb;
     expect_quiet(2, {tbtt[25:10], 16'd1, 16'd1, 8'd3, 8'd2}, "SP in the third beacon interval");
     quiet_check_now(2);
     sb.end_case();
+
+    // Equal SP starts, the lower entry through a remainder unit
+    sb.begin_case("quiet_count/tie_lower_behind");
+    quiet_tie(0, 5, 12, 9);
+    sb.end_case();
+
+    // Equal SP starts, the higher entry through a remainder unit
+    sb.begin_case("quiet_count/tie_higher_behind");
+    quiet_tie(1, 12, 5, 9);
+    sb.end_case();
+  endtask
+
+  // ==========================================================================
+  // Tie of next SP starts
+  // ==========================================================================
+
+  // Beacon interval 2 TU. The tied SP starts 3 beacon intervals and 1500 us
+  // after the TBTT, so every entry gives count 3 and offset 1.
+  localparam longint      TIE_LOAD   = 6_000_000;
+  localparam logic [31:0] TIE_TBTT   = 32'd6_020_000;
+  localparam logic [31:0] TIE_START  = TIE_TBTT + 32'd3 * 32'd2048 + 32'd1500;
+  localparam int          TIE_BEACON = 2;
+
+  // First SP of an entry that has not ended at the given TSF
+  function automatic logic [31:0] open_sp_start(logic [31:0] wake, int interval, int length,
+                                                logic [31:0] tsf);
+    logic [31:0] start;
+    start = wake;
+    while (interval != 0 && $signed(tsf - (start + 32'(length))) >= 0)
+      start += 32'(interval);
+    return start;
+  endfunction
+
+  // Three entries of a link reach TIE_START after a TSF load. The far entry
+  // wakes three intervals before it, so the walk hands it to a remainder
+  // unit, the near one is exactly one interval behind and the last one is
+  // still ahead. Their durations and periods differ, so the quiet element
+  // names the winner: duration 1, 2 and 3 TU with period 16, 15 and 4.
+  task automatic quiet_tie(int link, int far_entry, int near_entry, int ahead_entry);
+    int          entries[3];
+    int          intervals[3];
+    int          lengths[3];
+    logic [31:0] wakes[3];
+    logic [31:0] starts[3];
+    logic [64:0] expected;
+    int          winner;
+    string       what;
+
+    entries   = '{far_entry, near_entry, ahead_entry};
+    intervals = '{16 * 2048, 15 * 2048, 4 * 2048};
+    lengths   = '{300, 1200, 2500};
+    wakes     = '{TIE_START - 32'd3 * 32'(intervals[0]), TIE_START - 32'(intervals[1]), TIE_START};
+
+    // Winner at the loaded TSF, lowest entry on a tie
+    winner = 0;
+    foreach (entries[index]) begin
+      starts[index] = open_sp_start(wakes[index], intervals[index], lengths[index],
+                                    32'(TIE_LOAD));
+      if ($signed(starts[index] - 32'(TIE_LOAD)) < $signed(starts[winner] - 32'(TIE_LOAD)) ||
+          (starts[index] == starts[winner] && entries[index] < entries[winner]))
+        winner = index;
+    end
+    foreach (starts[index])
+      if (starts[index] != TIE_START)
+        sb.error($sformatf("entry %0d starts its next SP at %0d, not at %0d", entries[index],
+                           starts[index], TIE_START));
+    expected = quiet_element(1, 1, TIE_START, 16'(lengths[winner]), 16'(intervals[winner]),
+                             TIE_TBTT, 16'(TIE_BEACON));
+    what = $sformatf("tie of entry %0d far behind, %0d one interval behind and %0d ahead",
+                     far_entry, near_entry, ahead_entry);
+
+    // Entry of the earlier case off
+    send_desc(desc_sched_enable(link, 4, 0));
+
+    // No element while the TBTT, the TSF and the entries are set up. The
+    // TBTT goes ahead of both TSF values first, so it never has to catch up.
+    reg_write(link_reg(link, REG_QUIET_CTRL), 0);
+    reg_write(link_reg(link, REG_BEACON_INT), TIE_BEACON);
+    reg_write(link_reg(link, REG_NEXT_TBTT), TIE_TBTT);
+    tsf_load(link, TIE_LOAD - 200_000);
+    foreach (entries[index])
+      schedule_entry(link, entries[index], wakes[index], intervals[index], lengths[index]);
+    wait_core(400);
+
+    // One walk after the load decides the next SP
+    quiet_count_link(link, TIE_LOAD, TIE_BEACON, TIE_TBTT);
+    wait_core(400);
+    expect_quiet(link, expected[63:0], what);
+    quiet_check_now(link);
+    reg_expect(link_reg(link, REG_SP_STATUS), 1, what);
+    reg_expect(link_reg(link, REG_SP_START), TIE_START, what);
+
+    foreach (entries[index])
+      send_desc(desc_sched_enable(link, entries[index], 0));
+    wait_core(400);
+    quiet_check_now(link);
   endtask
 
   // ==========================================================================
