@@ -4426,7 +4426,7 @@ module pewaukee_rtwt_tb;
 
     // Equal SP starts, the lower entry through a remainder unit
     sb.begin_case("quiet_count/tie_lower_behind");
-    quiet_tie(0, 5, 12, 9);
+    quiet_tie(2, 5, 12, 9);
     sb.end_case();
 
     // Equal SP starts, the higher entry through a remainder unit
