@@ -307,11 +307,11 @@ chains are hooked up as given below.
 ========== ========== ============================= ====================================
 Chains     Clock      Ports                         Flops per chain
 ========== ========== ============================= ====================================
-0          ctl_clk    scan_in[0], scan_out[0]       611 (run22)
-1 to 16    core_clk   scan_in[16:1], scan_out[16:1] 965 each, 961 in chain 16 (run22)
-17         lnk6_clk   scan_in[17], scan_out[17]     946 (run22)
-18         lnk5_clk   scan_in[18], scan_out[18]     946 (run22)
-19         lnk2_clk   scan_in[19], scan_out[19]     946 (run22)
+0          ctl_clk    scan_in[0], scan_out[0]       611 (run23)
+1 to 16    core_clk   scan_in[16:1], scan_out[16:1] 986 each, 982 in chain 16 (run23)
+17         lnk6_clk   scan_in[17], scan_out[17]     946 (run23)
+18         lnk5_clk   scan_in[18], scan_out[18]     946 (run23)
+19         lnk2_clk   scan_in[19], scan_out[19]     946 (run23)
 ========== ========== ============================= ====================================
 
 Every chain holds at most 1,000 flops. Each chain passes through the QN output of

@@ -1,0 +1,86 @@
+========================================================
+Run 23: the schedule engine's repairs from an empty folder
+========================================================
+
+Run 23 is the layout of the RTL of commit 6dd35f9. Against run22 it adds the
+two reset-order mends found on run22 (dafc5bf, 66458d8) and the schedule
+engine's repairs: a TSF load ends the walk in progress, and entries more
+than one interval behind go to two remainder units while the walk goes on
+(9895997, 6dd35f9). The floorplan keeps cells clear of the M5 strap pair
+west of the lnk5 scoreboard (74eeac4). ``make signoff`` started at
+09:04:38 UTC in a clean clone of 6dd35f9 with ``build/`` a link to an empty
+folder.
+
+1 A first attempt with four units
+=================================
+
+A first ``make signoff`` started at 08:24 UTC in a clean clone of 74eeac4,
+whose schedule engine had four remainder units of four bits a cycle. It
+stopped at the scan stitch:
+
+::
+
+    Error: scan_stitch.tcl, 109 16516 core_clk flops need chains of 1033, more than 1000
+
+The four units added 360 flops to each engine (1,075 against 715), past
+what the 16 core_clk chains of at most 1,000 hold. The placed database of
+that attempt also showed the units' four chained steps far over the cycle
+at the slow corner, before any repair:
+
+::
+
+    Endpoint: u_sched_engine_lnk2.unit_r[3][11]$_SDFFCE_PN0P_
+    1724.9   data arrival time
+    1175.2   data required time
+    -549.8   slack (VIOLATED)
+
+Two steps a cycle fit, as in the single unit of run22. The engine of 6dd35f9
+has two units of two bits a cycle, holds one evaluation key in place of two
+and compares the earliest SP end in the evaluation stage, so it has 827
+flops. With all 64 entries behind, its walk takes 585 cycles, where the
+four units took 183 and run22's single unit 1,410 (simulations of the
+engine alone). At the ports the 300-cycle rule then holds up to about 16
+entries behind, and the 64-entry case fails as a listed miss (``tb/run.sh
+misses``: 597 core cycles).
+
+2 Synthesis and placement
+=========================
+
+===================== ============ ============
+Figure                run22        run23
+===================== ============ ============
+Synthesized cells     132,785      136,342
+Cell area, synthesis  22,600 um2   22,993 um2
+Longest scan chain    965          982
+Placement, setup      +2.23 ps     -0.82 ps
+Placement, hold       -6.20 ps     -0.24 ps
+Utilization, placed   55.9%        57.0%
+===================== ============ ============
+
+The utilization is the project's floorplan check on the placed database
+(cells, taps and macros over the core), against 54% +/- 2; the miss stands
+in ``signoff/pending``. The strap keep-out is a hard placement blockage from
+x = 146.680 to 148.112 um and y = 64.840 to 89.840 um (the floorplan log).
+
+3 Tree and global route
+=======================
+
+The repair after the tree inserted 1,708 hold buffers (1,718 in run22). The
+flow's figures, its own estimates before detailed routing:
+
+===================== ============ ============
+Stage                 run22        run23
+===================== ============ ============
+After the tree        +20.00 ps    +21.60 ps
+  hold                +5.26 ps     +6.58 ps
+Global route, setup   +25.28 ps    +22.88 ps
+  hold                +9.96 ps     +7.96 ps
+Global route, area    25,540 um2   26,025 um2
+Wirelength            1,370,028 um 1,408,110 um
+===================== ============ ============
+
+The global route has no overflow. Its usage by layer is M2 53.37%, M3
+47.45%, M4 36.62%, M5 18.26%, M6 23.32% and M7 5.23%. The stages from the
+placement to the global route took 19.8, 6.0, 18.2 and 32.2 minutes, against
+10.8, 4.6, 9.5 and 21.5 in run22, because the function checks of the
+sign-off ran beside them on the same cores.

@@ -11,21 +11,19 @@ with eight SRAMs and four regional clock gates.
 
 ![Routed block of run22 after the detailed route, before the ECO, cells coloured by unit: the three link zones in the east column beside the scoreboard SRAMs](runs/run22_zones.png)
 
-The block is **not signed off**. Its current layout is run22 (runs/run22.rst),
-the RTL of commit 1c1f206, which repairs eight faults found at the block's
-ports. Its ECO reroute did not converge within the build, so run22 has no
-final database and no sign-off run. Beyond that, three things stand between
-the block and sign-off. The larger RTL misses the utilization band of the
-project's floorplan check: 55.9% after placement, and about 58% after global
-route by the flow's count, against 54% +/- 2, with 6,638 more synthesized
-cells in an outline fixed at RTL freeze; the miss stands in
-`signoff/pending`. Run22's RTL lets the core read the register file before its
-reset after a core reset, which the sign-off's gate-level runs and the
-four-state reset simulation showed and dafc5bf and 66458d8 mend, and the
-current RTL has not been laid out. And `make signoff` stopped once in the ECO analysis on
-a fault of the flow's own hold pass, so no layout is yet the work of one
-command. Release 1.3 (run21) was not signed off either: its floorplan check
-failed on 56.4%.
+The block is **not signed off**. Its current layout is run23 (runs/run23.rst),
+the RTL of commit 6dd35f9, built by `make signoff` from an empty folder in a
+clean clone. Run23 was in its detailed route when this was written; the
+figures below that name run22 or run21 were not measured on it. Three things
+stand between the block and sign-off. The RTL repairs made the design larger
+than the outline fixed at RTL freeze: 57.0% after placement in the project's
+floorplan check, against 54% +/- 2, a miss that stands in `signoff/pending`.
+The next SP after a TSF load that leaves all 64 schedule entries more than one
+interval behind shows after 597 core cycles, against 300 (a listed miss,
+`tb/run.sh misses`, also in `signoff/pending`). And `runs/signoff.csv` holds
+release 1.3's figures, so the sign-off's record check fails until a `--record`
+run on the new layout. Release 1.3 (run21) was not signed off either: its
+floorplan check failed on 56.4%.
 
 ## RTL freeze
 
@@ -48,8 +46,12 @@ retry stall, the latency of the next SP and two reset crossings. In commits
 dafc5bf and 66458d8, on a failing gate-level run and a failing four-state
 reset simulation of run22, T_b advances only once the register file is out of
 reset, and the ctl_clk divider takes its reset copy on the falling edge of
-core_clk, so that ctl_clk restarts on the same edge as before the copy. The synthesized netlist of 1c1f206 has 132,785
-cells (run22). The outline was fixed
+core_clk, so that ctl_clk restarts on the same edge as before the copy. In
+commits 9895997 and 6dd35f9, on two faults of the schedule engine found at the
+block's ports, a TSF load ends the walk in progress, and entries more than one
+interval behind go to two remainder units while the walk goes on; the cases
+that failed on the RTL before them are in c409ffb and 90cacfa. The
+synthesized netlist of 6dd35f9 has 136,342 cells (run23). The outline was fixed
 at freeze from the netlist of that time: a core of 240.084 x 184.410 um and a
 die of 242.244 x 186.570 um, and it does not follow later netlists.
 
@@ -81,9 +83,9 @@ Each figure names the run that made it. Runs are described in `runs/`.
 | Cut command latency | Interface 4.4: the command rises on lnkN_cut_valid at the third lnkN_clk edge after the sixth core_clk edge after its MPDU event | `trunc/latency` checks 39 events on each link at every phase the bench clocks allow, and all rise exactly there; `cut_stall/retry_held_low` holds every command within 50 core cycles with the retry port stalled and the MARK places full | bench, dafc5bf | met |
 | Cut latency from an SP start change | Interface 4.5: the command enters the crossing queue at C3 = S + 3, where the SP start register loads at S = W + 66 + n, and rises on lnkN_cut_valid at K3 | `trunc/sp_latency` checks 36 changes on each link; every command rises exactly at K3, 70 to 131 core_clk edges after its event | bench, dafc5bf | met |
 | Four-state reset simulation | no control output unknown after reset | fails on run22's synthesized netlist (1c1f206: desc_tready and the quiet valids unknown in all 400 cycles); passes on the netlist synthesized from 66458d8 | `scripts/xcheck.sh`, run22 and 66458d8 | met by the current RTL, not laid out |
-| Testbench | every run passes | 12 of 12 runs pass with assertions on, with the new cases inside `trunc`, `recon`, `sched_quiet` and `reset_core`; the extra bench's two runs and the reset capture cases (`tb/run.sh capture`) pass; the sign-off's bench check passes 18 of 18 items; the eleven zero-start runs pass in RTL from three random starts and from all ones | bench and `signoff run --only lock,design,bench,mutants,coverage`, 66458d8 | met on the RTL; the gate-level runs on run22's netlists are in the sign-off row |
-| Mutants | 26 of 30 over all modules, 14 of 20 in control logic | 29 of 30 and 17 of 20 by the design's own bench; survivors 92 (redundant after any reset) and 99 (a word that a link reset clears is never read) | 66458d8 | met |
-| Coverage | 90% of lines and branches | 99.5% of lines and 99.0% of branches by the design's own bench | 66458d8 | met |
+| Testbench | every run passes | 12 of 12 runs pass with assertions on; the extra bench's two runs and the reset capture cases (`tb/run.sh capture`) pass; the sign-off's bench check passes 18 of 18 items. The listed miss `tb/run.sh misses` (the next SP after a TSF load that leaves all 64 entries behind, 597 core cycles against 300) fails | bench and `signoff run --only lock,design,bench,mutants,coverage`, fd7eb49 | met on the RTL, one listed miss; the gate-level runs are in the sign-off row |
+| Mutants | 26 of 30 over all modules, 14 of 20 in control logic | 28 of 30 and 17 of 20 by the design's own bench; survivors 25 (a remainder unit's duration register cleared at reset, never read before a dispatch loads it), 91 (redundant after any reset) and 99 (a word that a link reset clears is never read) | `signoff run --only lock,design,bench,mutants,coverage`, fd7eb49 | met |
+| Coverage | 90% of lines and branches | 99.5% of lines and 99.0% of branches by the design's own bench | fd7eb49 | met |
 | Timing views | each view read at a top | both corners' models at a top with one instance within 0.00 ps of the block at 1,642 port checks; ctl_clk_out at 370.7 ps (SS) and 227.8 ps (FF); committed under `views/` and equal to the views just built (sign-off's rebuilt check, 7 of 7); release 1.3 (run21). Not measured on run22, which has no final database. | run21, 4b8d7cd | met on run21; open on run22 |
 | Models | each under five minutes | message model 192 s (10,382,134 states), pipeline model 200 s, model of the implemented arbiter 86 s, at four threads | `make model` on the models of 0f8915a | met |
 | Full sign-off | SIGNOFF PASS and every project script passing | run22: no sign-off run (no final database). Release 1.3 (run21): `signoff run` printed SIGNOFF PASS (`runs/run21_record.txt`, `runs/run21_release.txt`), but `make signoff` failed on the project's floorplan check (56.4%, `runs/run21_make_signoff.txt`), so release 1.3 was not signed off | run22; run21, e38a5e8 | open |
@@ -127,7 +129,7 @@ Open items:
 | The ECO reroute of run22 | 3,266 violations after 13 iterations of the second attempt (from 12,338), when this was written | the reroute of 549 nets (382 in run21) with the route's guides and a box round each net's pins stopped once on DRT-1231 and restarted from its first iteration; the cause of the slow convergence was not analysed (runs/run22.rst, section 8) |
 | `make signoff` as one command from an empty folder | run22 ran it twice in one folder | the first ECO analysis aborted on the flow's own hold pass (runs/run22.rst, section 3) |
 | The record of sign-off figures | `runs/signoff.csv` holds run21's figures | the RTL repairs moved the figures by more than 2%; `signoff run --record` was not run on run22 |
-| Next SP within 300 core cycles after any TSF load | 140 + n + 21f + h core cycles (Interface 3.1): up to 1,414 with all 64 entries more than one interval behind | an entry more than one interval behind is advanced by a remainder unit of 21 cycles, one entry at a time; the bound holds for up to 8 such entries |
+| Next SP within 300 core cycles after any TSF load | 597 core cycles at the ports with all 64 entries more than one interval behind (`tb/run.sh misses`, a listed miss, and `signoff/pending`); within 300 up to about 16 such entries (`schedule_latency/tsf_load_16_behind` passes); Interface 3.1 states the bound 140 + n + h + 9f | three attempts missed it. One remainder unit of 21 cycles an entry took 1,413 cycles (1c1f206). Four units of four bits a cycle took 183 cycles in a simulation of the engine, but their steps missed the clock by 550 ps after placement and their flops overfilled the 16 core_clk scan chains of 1,000 by 516 (runs/run23.rst, section 1). Two units of two bits a cycle, what the cycle and the chains hold, take 597 |
 | Hold of at least +5 ps | not measured on run22 at sign-off; the flow reads +0.60 ps after the ECO's swaps | the ECO's hold pass found only 6 cells to make slower within its setup margin of 40 ps |
 | Setup at global route predicting the extracted route within about 10 ps | +25.28 ps estimated against -61.58 ps routed (run22) | the crossing bundle over the scoreboard column has more coupling than any per-layer value gives (runs/run17.rst) |
 | Mutant survivors 92 and 99 | 17 of 20 in control logic by the design's own bench | 92: the term is redundant after any reset that the specification allows; 99: a crossing word cleared to ones instead of zeros by a link reset is never read, because the core reads only below the write pointer |
@@ -288,7 +290,7 @@ on a 48 GB machine, swap or not.
 | Command | What it does |
 |---|---|
 | `make check` | the test command: reference-model tests, the reset capture cases (`tb/run.sh capture`), `signoff run --only lock,design,bench,mutants,coverage`, the flow through global placement with early sign-off, and the floorplan and scan check |
-| `make bench` | builds the testbench with Verilator and runs its twelve runs; `tb/run.sh extra` runs the extra bench with the clock gate probe, and `tb/run.sh capture` the reset capture cases, which read registers inside the design and so stand outside the sign-off's bench |
+| `make bench` | builds the testbench with Verilator and runs its twelve runs; `tb/run.sh extra` runs the extra bench with the clock gate probe, and `tb/run.sh capture` the reset capture cases, which read registers inside the design and so stand outside the sign-off's bench; `tb/run.sh misses` runs the listed miss `sched_far`, which fails |
 | `make model` | runs the Murphi models (outside CI) |
 | `make synth`, `make floorplan`, `make global`, `make place` | synthesis, floorplan with scan swap, global placement with scan stitch, detailed placement |
 | `make cts`, `make groute`, `make route`, `make eco` | clock tree and its repair, global route and repair, detailed route and fill, and the ECO on the routed database: threshold-voltage swaps for setup, hold and slew, then driver resizes and splits, clock pin moves, cell spreading and keep-out decaps by the route's supply violations, with an incremental global route and a reroute of the changed nets and of the route's violations, a rip-up of any violation left, and the final extraction |
