@@ -124,7 +124,7 @@ Open items:
 
 | Item | Best figure | Cause |
 |---|---|---|
-| Utilization | 55.9% after placement in the project's floorplan check, about 58% after global route by the flow's count, against 54% +/- 2 (`signoff/pending`) | the RTL repairs added 6,638 synthesized cells (132,785 against 126,147), about 3,600 of them in the three schedule engines' remainder units and SP-end tracking; the outline is fixed at RTL freeze |
+| Utilization | 57.0% after placement in the project's floorplan check (run23), 59% after global route by the flow's count, against 54% +/- 2 (`signoff/pending`) | the RTL repairs added 10,195 synthesized cells (136,342 against 126,147 at release 1.3), most of them in the three schedule engines' remainder units and SP-end tracking; the outline is fixed at RTL freeze |
 | Layout of the current RTL | run22 is of 1c1f206 | dafc5bf and 66458d8 came after run22's synthesis. They mend the order of the register file's reset and the core's first cycles after a core reset, which made T_b and the TSF take the register file's power-up values: run22's gate-level runs fail `axil/reset_values` from random starts, and the four-state reset simulation of its netlist fails. A build from synthesis takes about four hours |
 | The ECO reroute of run22 | 3,266 violations after 13 iterations of the second attempt (from 12,338), when this was written | the reroute of 549 nets (382 in run21) with the route's guides and a box round each net's pins stopped once on DRT-1231 and restarted from its first iteration; the cause of the slow convergence was not analysed (runs/run22.rst, section 8) |
 | `make signoff` as one command from an empty folder | run22 ran it twice in one folder | the first ECO analysis aborted on the flow's own hold pass (runs/run22.rst, section 3) |
