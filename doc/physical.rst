@@ -241,6 +241,15 @@ The via arrays between M6 and M7 and between M8 and M9 get a cut pitch of
 0.078 um and 0.114 um, because pdngen's default arrays break the V6 spacing and
 the GDS wire rules of the kit.
 
+The M2-M5 via stacks of the last M5 pair west of the lnk5 scoreboard's halo
+(x = 147.18 to 147.49 um) land on M3 and M4 in every row, where the
+scoreboard's pin wires cross. The route stage of runs 19 to 22 left its last
+violations on that pair, 1.2 um below to 13.3 um above the scoreboard's lower
+edge, and each reroute moved them along it. A hard placement blockage from
+0.5 um west of the pair to 0.62 um east of it, from 5 um below the
+scoreboard's lower edge to 20 um above it (``floorplan.tcl``), keeps cell pins
+away from those landings.
+
 4.2 IR budget
 -------------
 
