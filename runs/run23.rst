@@ -84,3 +84,13 @@ The global route has no overflow. Its usage by layer is M2 53.37%, M3
 placement to the global route took 19.8, 6.0, 18.2 and 32.2 minutes, against
 10.8, 4.6, 9.5 and 21.5 in run22, because the function checks of the
 sign-off ran beside them on the same cores.
+
+4 Detailed route
+================
+
+The detailed route took 98.8 minutes at ten threads, with a peak of 42.6 GB,
+and ended with no violation after nine iterations (55,983, 10,553, 8,734,
+539, 97, 30, 12, 12 and 0). Every build from run19 to run22 had left its last
+violations on the M5 strap pair west of the lnk5 scoreboard, and the ECO had
+then put keep-out decaps there. With the strap keep-out of 74eeac4 there was
+none, so the ECO apply stage put no decaps and moved no cell for them.

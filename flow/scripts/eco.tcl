@@ -485,6 +485,49 @@ foreach name [slew_violators slow] {
     puts $edit_file "resize [[sta::sta_to_db_inst $inst] getName] $chosen"
 }
 
+# Setup paths that the swaps left short of 0 ps at the slow corner, whose
+# cells are all at the fastest threshold voltage. run23 kept three, from
+# u_link_cdc_lnk5.beat_read_bin[2] to the lnk6 and lnk2 scoreboards'
+# addresses, at -11.4 ps, with drivers at output slews of 120 to 215 ps. On
+# each such path every driver over 100 ps takes the weakest stronger master of
+# its function, kept where the endpoint gains more than 1 ps. Each path's
+# pins are taken before the first change, since a change rebuilds the search.
+set setup_paths {}
+foreach path_end [find_timing_paths -path_delay max -corner slow -group_path_count 100 \
+                      -endpoint_path_count 1 -slack_max 0.0] {
+    lappend setup_paths [list [$path_end pin] [path_drivers $path_end]]
+}
+set setup_resizes 0
+foreach entry $setup_paths {
+    lassign $entry endpoint drivers
+    foreach pin $drivers {
+        set inst [$pin instance]
+        set inst_name [get_full_name $inst]
+        set slew [get_property $pin slew_max]
+        if {[dict exists $resized $inst_name] || $slew eq "" || $slew <= 100.0} {
+            continue
+        }
+        set original [get_property $inst ref_name]
+        set stronger [lindex [stronger_masters $original] 0]
+        if {$stronger eq ""} {
+            continue
+        }
+        set before [get_property $endpoint slack_max]
+        replace_cell $inst [lindex [get_lib_cells */$stronger] 0]
+        set after [get_property $endpoint slack_max]
+        if {$after > $before + 1.0} {
+            dict set resized $inst_name $stronger
+            incr setup_resizes
+            puts [format "ECO setup: %s %s to %s, %s from %.1f ps to %.1f ps" \
+                      $inst_name $original $stronger [get_full_name $endpoint] $before $after]
+            puts $edit_file "resize [[sta::sta_to_db_inst $inst] getName] $stronger"
+        } else {
+            replace_cell $inst [lindex [get_lib_cells */$original] 0]
+        }
+    }
+}
+puts "ECO drivers resized for setup: $setup_resizes"
+
 # Register clock pins over 58 ps at the slow corner, against the 60 ps limit
 # at the typical one, where slews are about 8% lower. run10 left one, on a
 # register that the tree builder hung on a branch net among twelve leaf
