@@ -517,7 +517,10 @@ stage first routed the nets round each violation left again; since release
   the weakest stronger master that brings its loads to 260 ps; a driver
   with no such master takes the master that leaves the least slew and, where
   some of its loads are under the goal, hands the others to a BUFx4f at their
-  centroid, or else gets a BUFx4f beside it that takes over the net; a
+  centroid, or else gets a BUFx4f beside it that takes over the net; on each
+  setup path that the swaps leave short of 0 ps, each driver with an output
+  slew over 100 ps takes the next stronger master where that gains the
+  endpoint more than 1 ps; a
   register clock pin over 58 ps at SS moves to the nearest leaf below its
   branch net; the cells beside each signal violation that the route left are
   spread by two sites a side; and each violation with a supply net (they lie

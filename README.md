@@ -95,45 +95,43 @@ The cell count is about 2.5 times the plan's estimate because every held registe
 bit carries its own load multiplexer on ASAP7 (see runs/run1.rst). MPDU_WINDOW is
 32, the value nearest the planned size.
 
-## Current layout (run22)
+## Current layout (run23)
 
-Run22 lays out the RTL of 1c1f206 (runs/run22.rst). `make signoff` started
-in a clean clone of 1c1f206 with `build/` a link to an empty folder, stopped
-in the ECO analysis on a fault of the flow's hold pass, and was started again
-in the same folder with that fault mended (the `flow/scripts/eco.tcl` of
-6542c2f). Against release 1.3 it changes:
+Run23 lays out the RTL of 6dd35f9 (runs/run23.rst). `make signoff` started
+in a clean clone of 6dd35f9 with `build/` a link to an empty folder and ran
+through the detailed route and the ECO analysis. The ECO's threshold-voltage
+swaps left setup at -11.42 ps on three paths whose cells were all at the
+fastest threshold voltage, so the ECO was given driver resizes for such paths
+(7545cba), and `make signoff` was started again in the same folder, from the
+ECO on. Against run22 it changes:
 
-- The eight RTL repairs of 074a420 and their test cases: the Quiet Count
-  names the beacon interval in which the SP starts; ENDs and BlockAck
-  records, dropped ones too, finish in link port order; a MARK clears the
-  scoreboard bits of the MPDUs it releases; the link ports fall with
-  core_rst_n; the cut limit is a signed 32-bit time; an END never waits in
-  the event crossing, and the link port closes after an END while the link's
-  four MARK places are taken; the next SP follows a TSF load or a long SP
-  without a walk for each interval; and the ctl_clk divider and the crossing
-  words take their resets safely. Interface, Specification, the reference
-  model, the Murphi models, the crossings document and the integration notes
-  state the new behaviour.
-- The repair margins are back at release 1.2's size (10 ps of hold after the
-  tree, 25 ps of setup at global route), and the ECO aims port hold paths at
-  +9 ps.
-
-The ECO's reroute of 549 nets stopped once on a pin without an access point (DRT-1231) after three iterations, and its second attempt had come down only from 12,338 to 3,266 violations after 13 iterations (shorts and end-of-line keep-outs on M2 to M4 among the rerouted nets) when this was written. Run22 therefore has no final database, views or sign-off run, and the committed views under `views/` are still run21's.
+- The RTL: T_b advances only once the register file is out of reset
+  (dafc5bf), the ctl_clk divider takes its reset copy on the falling edge of
+  core_clk (66458d8), a TSF load ends the schedule walk in progress, and
+  entries more than one interval behind go to two remainder units while the
+  walk goes on (9895997, 6dd35f9). The remainder units add 112 flops to each
+  engine, so the longest core_clk scan chain holds 982 flops.
+- The floorplan keeps cells clear of the M5 strap pair west of the lnk5
+  scoreboard (74eeac4). The detailed route ended with no violation, where
+  every build from run19 to run22 had left its last ones on that pair, and
+  the ECO put no keep-out decaps.
+- The ECO resizes the drivers over 100 ps of slew on setup paths that the
+  swaps leave short of 0 ps (7545cba).
 
 Open items:
 
 | Item | Best figure | Cause |
 |---|---|---|
-| Utilization | 57.0% after placement in the project's floorplan check (run23), 59% after global route by the flow's count, against 54% +/- 2 (`signoff/pending`) | the RTL repairs added 10,195 synthesized cells (136,342 against 126,147 at release 1.3), most of them in the three schedule engines' remainder units and SP-end tracking; the outline is fixed at RTL freeze |
-| Layout of the current RTL | run22 is of 1c1f206 | dafc5bf and 66458d8 came after run22's synthesis. They mend the order of the register file's reset and the core's first cycles after a core reset, which made T_b and the TSF take the register file's power-up values: run22's gate-level runs fail `axil/reset_values` from random starts, and the four-state reset simulation of its netlist fails. A build from synthesis takes about four hours |
-| The ECO reroute of run22 | 3,266 violations after 13 iterations of the second attempt (from 12,338), when this was written | the reroute of 549 nets (382 in run21) with the route's guides and a box round each net's pins stopped once on DRT-1231 and restarted from its first iteration; the cause of the slow convergence was not analysed (runs/run22.rst, section 8) |
-| `make signoff` as one command from an empty folder | run22 ran it twice in one folder | the first ECO analysis aborted on the flow's own hold pass (runs/run22.rst, section 3) |
-| The record of sign-off figures | `runs/signoff.csv` holds run21's figures | the RTL repairs moved the figures by more than 2%; `signoff run --record` was not run on run22 |
-| Next SP within 300 core cycles after any TSF load | 597 core cycles at the ports with all 64 entries more than one interval behind (`tb/run.sh misses`, a listed miss, and `signoff/pending`); within 300 up to about 16 such entries (`schedule_latency/tsf_load_16_behind` passes); Interface 3.1 states the bound 140 + n + h + 9f | three attempts missed it. One remainder unit of 21 cycles an entry took 1,413 cycles (1c1f206). Four units of four bits a cycle took 183 cycles in a simulation of the engine, but their steps missed the clock by 550 ps after placement and their flops overfilled the 16 core_clk scan chains of 1,000 by 516 (runs/run23.rst, section 1). Two units of two bits a cycle, what the cycle and the chains hold, take 597 |
-| Hold of at least +5 ps | not measured on run22 at sign-off; the flow reads +0.60 ps after the ECO's swaps | the ECO's hold pass found only 6 cells to make slower within its setup margin of 40 ps |
-| Setup at global route predicting the extracted route within about 10 ps | +25.28 ps estimated against -61.58 ps routed (run22) | the crossing bundle over the scoreboard column has more coupling than any per-layer value gives (runs/run17.rst) |
-| Mutant survivors 92 and 99 | 17 of 20 in control logic by the design's own bench | 92: the term is redundant after any reset that the specification allows; 99: a crossing word cleared to ones instead of zeros by a link reset is never read, because the core reads only below the write pointer |
+| Utilization | 57.0% after placement in the project's floorplan check, against 54% +/- 2 (`signoff/pending`) | the RTL repairs added 10,195 synthesized cells to the outline fixed at RTL freeze |
+| Next SP within 300 core cycles after any TSF load | 597 core cycles with all 64 entries more than one interval behind (`tb/run.sh misses`, `signoff/pending`) | see the targets table: two remainder units of two bits a cycle are what the clock and the scan chains hold |
+| `make signoff` as one command from an empty folder | run23 ran it twice in one folder, the second time from the ECO | the first ECO left setup short (runs/run23.rst, section 5) |
+| The record of sign-off figures | `runs/signoff.csv` holds run21's figures | `signoff run --record` has not been run on run23 |
+| Setup at global route predicting the extracted route within about 10 ps | +22.88 ps estimated against -68.13 ps routed (run23) | the crossing bundle over the scoreboard column has more coupling than any per-layer value gives (runs/run17.rst) |
+| Mutant survivors 25, 91 and 99 | 17 of 20 in control logic by the design's own bench | 25: a remainder unit's duration register is cleared at reset and never read before a dispatch loads it; 91: the term is redundant after any reset that the specification allows; 99: a crossing word cleared to ones instead of zeros by a link reset is never read, because the core reads only below the write pointer |
 | Quiet element for an SP inside the first beacon interval | announced by its repetition one period later, or not at all | an SP repeating faster than one beacon interval, or at an interval that is not a whole number of beacon intervals, gets no element from the beacon just before it (Interface 7) |
+
+Run22 (runs/run22.rst), the layout of 1c1f206, has no final database: its
+ECO reroute of 549 nets around the keep-out decaps did not converge.
 
 ## Release 1.3
 
@@ -293,7 +291,7 @@ on a 48 GB machine, swap or not.
 | `make bench` | builds the testbench with Verilator and runs its twelve runs; `tb/run.sh extra` runs the extra bench with the clock gate probe, and `tb/run.sh capture` the reset capture cases, which read registers inside the design and so stand outside the sign-off's bench; `tb/run.sh misses` runs the listed miss `sched_far`, which fails |
 | `make model` | runs the Murphi models (outside CI) |
 | `make synth`, `make floorplan`, `make global`, `make place` | synthesis, floorplan with scan swap, global placement with scan stitch, detailed placement |
-| `make cts`, `make groute`, `make route`, `make eco` | clock tree and its repair, global route and repair, detailed route and fill, and the ECO on the routed database: threshold-voltage swaps for setup, hold and slew, then driver resizes and splits, clock pin moves, cell spreading and keep-out decaps by the route's supply violations, with an incremental global route and a reroute of the changed nets and of the route's violations, a rip-up of any violation left, and the final extraction |
+| `make cts`, `make groute`, `make route`, `make eco` | clock tree and its repair, global route and repair, detailed route and fill, and the ECO on the routed database: threshold-voltage swaps for setup, hold and slew, then driver resizes for slew and for the setup paths that the swaps leave short, splits, clock pin moves, cell spreading and keep-out decaps by the route's supply violations, with an incremental global route and a reroute of the changed nets and of the route's violations, a rip-up of any violation left, and the final extraction |
 | `make gds`, `make views` | the GDS by KLayout, and the views: abstract, timing models and SPEF one corner a session, each corner's models checked at a top against the block, and one self-contained SDC per mode written by OpenSTA and read back on the delivered netlist |
 | `make clock-report CLOCK_RUN=<run>` | the clock report of the final database at both corners, written to `doc/clock_report.rst` |
 | `make place-report`, `make route-report` | pictures of the placement and of the routed block |
