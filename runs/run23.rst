@@ -94,3 +94,33 @@ and ended with no violation after nine iterations (55,983, 10,553, 8,734,
 violations on the M5 strap pair west of the lnk5 scoreboard, and the ECO had
 then put keep-out decaps there. With the strap keep-out of 74eeac4 there was
 none, so the ECO apply stage put no decaps and moved no cell for them.
+
+5 The ECO, twice
+================
+
+The ECO analysis read the routed database at -68.13 ps of setup (TNS
+-3,798 ps) and -8.90 ps of hold, on the flow's own extraction. Its swaps
+made 977 cells faster for setup in three passes and 18 drivers faster for
+slew, and made 28 cells slower for hold. Setup then stood at -11.42 ps on
+three paths, all from ``u_link_cdc_lnk5.beat_read_bin[2]`` to the lnk6 and
+lnk2 scoreboards' ``addr_in[4]``, whose cells were all at SLVT:
+
+::
+
+    _141026_/Y (BUFx2_ASAP7_75t_SL)     fanout 8   slew 128.8   delay 56.8
+    _141028_/Y (NOR2x1_ASAP7_75t_SL)    fanout 1   slew 130.8   delay 74.9
+    _141047_/Y (OAI21x1_ASAP7_75t_SL)   fanout 1   slew 215.1   delay 87.7
+    u_ba_recon.u_scoreboard_lnk6.u_macro/addr_in[4]   -11.4 slack (VIOLATED)
+
+Hold stood at -4.44 ps at FF on the AXI4-Lite write data port
+(``u_axil_regs.write_data[26]``, and -0.14 ps on ``write_data[22]``), a
+path with no cell left to slow within the hold pass's setup margin. The ECO
+apply stage of that analysis rerouted 62 nets.
+
+The ECO was given one more step (7545cba): on each setup path still short of
+0 ps, each driver with an output slew over 100 ps takes the next stronger
+master where that gains the endpoint more than 1 ps. Run on a copy of the
+routed database, it resized ``_141028_`` to NOR2x2, ``_141026_`` to BUFx3 and
+``_140891_`` to INVx2 and took the worst endpoint to +30.8 ps on its own
+extraction. ``make signoff`` was stopped in the first ECO's reroute and
+started again in the same folder at 7545cba, where it began at the ECO.
