@@ -33,6 +33,7 @@ run19 ECO, timing    +28.3    0        +5.5      0        1   n/a     n/a       
 run20 ECO (lost)     n/a      n/a      n/a       0        17  n/a     n/a        run19 to route fix, 235a9d8 ECO
 run21 full sign-off  +28.8    0        +4.5      0        0   136,401 24,954     235a9d8 from an empty folder, 4b8d7cd ECO
 run22 ECO swaps      +17.80   0        +0.60     0        3   n/a     25,540     1c1f206 from an empty folder, 6542c2f ECO
+run23 ECO swaps      -11.42   -0.023   -4.44     0        0   n/a     26,025     6dd35f9 from an empty folder, 7545cba ECO
 ===== ============== ======== ======== ========= ======== === ======= ========== ======================================
 
 run9's figures at global route are taken with placement parasitics, because
@@ -59,6 +60,11 @@ ECO's threshold-voltage swaps; the DRC column counts the violations that the
 route stage left, and the area is the flow's placed cell area at global
 route. Its ECO reroute did not converge, so it has no final database and no
 sign-off figures.
+run23's figures are the flow's extraction of the routed database after the
+ECO's threshold-voltage swaps, before its driver resizes (+30.8 ps on the
+worst endpoint by the ECO analysis's own estimate); the DRC column counts the
+violations that the route stage left, and the area is the flow's placed cell
+area at global route. Its ECO reroute was running when this was written.
 
 Records:
 
@@ -83,3 +89,4 @@ Records:
 - ``run20.rst``: the ECO stages of 235a9d8 on run19's build: the slew split and the keep-out decaps over the VDD strap, whose reroute left 17 violations among the moved cells, and a rip-up that did not converge; lost with the machine
 - ``run21.rst``: release 1.3 from an empty folder on a new machine, equal to run17 and run19 through the detailed route; the ECO with keep-out decaps and boxed guides after an incremental-global-route attempt that detoured nets; the record and release runs
 - ``run22.rst``: the RTL repairs of 074a420 from an empty folder at 1c1f206, with release 1.2's repair margins; a first attempt stopped for the bench's run count, the ECO analysis aborted once on the new port hold query, the power-up fault of T_b that the gate-level runs found, and the utilization band missed by the larger RTL
+- ``run23.rst``: the schedule engine's repairs from an empty folder at 6dd35f9: a first attempt with four remainder units stopped at the scan stitch, the strap keep-out that left the detailed route with no violation, and the ECO run again with driver resizes for setup

@@ -13,9 +13,11 @@ with eight SRAMs and four regional clock gates.
 
 The block is **not signed off**. Its current layout is run23 (runs/run23.rst),
 the RTL of commit 6dd35f9, built by `make signoff` from an empty folder in a
-clean clone. Run23 was in its detailed route when this was written; the
-figures below that name run22 or run21 were not measured on it. Three things
-stand between the block and sign-off. The RTL repairs made the design larger
+clean clone. Its detailed route ended with no violation, and its ECO, run
+a second time with driver resizes for setup (7545cba), was rerouting its
+edited nets when this was written, so run23 has no final database, views or
+sign-off run yet; the figures below that name run22 or run21 were not
+measured on it. Three things stand between the block and sign-off besides. The RTL repairs made the design larger
 than the outline fixed at RTL freeze: 57.0% after placement in the project's
 floorplan check, against 54% +/- 2, a miss that stands in `signoff/pending`.
 The next SP after a TSF load that leaves all 64 schedule entries more than one
@@ -61,35 +63,35 @@ Each figure names the run that made it. Runs are described in `runs/`.
 
 | Target | Specification | Measured | Run, commit | State |
 |---|---|---|---|---|
-| Core clock | 800 MHz, setup at SS with 5% OCV | run22 (RTL of 1c1f206): no sign-off run; the flow read +25.28 ps at global route, -61.58 ps on the extracted route and +17.80 ps after the ECO's threshold-voltage swaps. Release 1.3 (run21): +28.8 ps at sign-off | run22, 6542c2f ECO; run21, 4b8d7cd | open: run22 has no final database |
-| Hold | SS and FF | run22: the flow read +9.96 ps at global route, -2.85 ps on the extracted route and +0.60 ps after the ECO's swaps. Release 1.3 (run21): +4.5 ps at sign-off | run22, 6542c2f ECO; run21, 4b8d7cd | open: run22 has no final database |
-| Placed instances | about 50,000 (first estimate), corrected at freeze to about 125,000 at MPDU_WINDOW 32 | 132,785 synthesized cells; 136,382 cells after placement (floorplan check, first attempt of run22) | run22, 1c1f206 | corrected estimate: the first estimate of 50,000 did not allow for the load multiplexer of every held register bit on ASAP7; under the locked ceiling of 250,000 cells |
+| Core clock | 800 MHz, setup at SS with 5% OCV | run23 (RTL of 6dd35f9): no sign-off run yet; the flow read +22.88 ps at global route, -68.13 ps on the extracted route and -11.42 ps after the ECO's threshold-voltage swaps, and its ECO analysis estimates +30.8 ps on the worst endpoint after three driver resizes. Release 1.3 (run21): +28.8 ps at sign-off | run23, 7545cba ECO; run21, 4b8d7cd | open: run23 has no final database yet |
+| Hold | SS and FF | run23: the flow read +7.96 ps at global route, -8.90 ps on the extracted route and -4.44 ps after the ECO's swaps, at FF on the AXI4-Lite write data port (`u_axil_regs.write_data[26]`), where the hold pass found no cell to slow within its setup margin. Release 1.3 (run21): +4.5 ps at sign-off | run23, 7545cba ECO; run21, 4b8d7cd | open |
+| Placed instances | about 50,000 (first estimate), corrected at freeze to about 125,000 at MPDU_WINDOW 32 | 136,342 synthesized cells; 140,015 cells after placement (floorplan check) | run23, 6dd35f9 | corrected estimate: the first estimate of 50,000 did not allow for the load multiplexer of every held register bit on ASAP7; under the locked ceiling of 250,000 cells |
 | SRAMs | 8 | 8 | run7 | met |
 | Outline | 1.3:1, long side east-west, fixed at freeze | die 242.244 x 186.570 um, 1.298:1, 45,195 um2 | run9, the frozen outline | met |
-| Utilization | 54% | 55.9% after placement (cells, taps and macros over the core), about 58% after global route by the flow's count; release 1.3 (run21): 56.4% on its final database | run22, 1c1f206; run21 | missed: the repaired RTL is larger than the outline fixed at freeze (`signoff/pending`) |
-| Global route overflow | none | 0 (M2 52.43%, M3 47.01%, M4 35.75%, M5 17.53%, M6 21.11%, M7 4.97%) | run22, 1c1f206 | met |
-| Detailed route | no violations | run22: 3 violations left by the route stage; the ECO's reroute of 549 nets did not converge (4,090 violations after seven iterations of its second attempt). Release 1.3 (run21): 0 after the ECO's reroute | run22, 6542c2f ECO; run21 | open |
-| core_clk insertion delay | 350 ps | 326.3 ps at SS, 231.0 ps at FF, extracted final database (`scripts/clock_report.sh`); release 1.3 (run21). Not measured on run22, which has no final database. | run21, 4b8d7cd | met on run21; open on run22 |
-| ctl_clk insertion delay | 420 ps | 348.2 ps at SS, 210.1 ps at FF, extracted; release 1.3 (run21). Not measured on run22, which has no final database. | run21, 4b8d7cd | met on run21; open on run22 |
-| Skew within core_clk | 80 ps | 56.9 ps at SS, 40.6 ps at FF, extracted; release 1.3 (run21). Not measured on run22, which has no final database. | run21, 4b8d7cd | met on run21; open on run22 |
-| Flops behind regional gates | 85% | 97.5% (14,747 of 15,128), extracted final database; release 1.3 (run21). Not measured on run22, which has no final database. | run21, 4b8d7cd | met on run21; open on run22 |
-| Scan chains | 20, at most 1,000 flops, one clock each | 20 chains, 611 to 965 flops, 18,885 in all; the shift simulation of run22's final database has not run | run22, 1c1f206 | chains met; shift simulation not run on run22 |
-| Static IR drop | 2% per rail | VDD 0.87% (6.11 mV), VSS 1.00% (7.00 mV), static, ideal supplies at the M9 pins; release 1.3 (run21). Not measured on run22, which has no final database. | run21, 4b8d7cd | met on run21; open on run22 |
-| SLVT share | at most 35% | 10.3% of 136,401 cells on the final database; release 1.3 (run21). Not measured on run22, which has no final database. | run21 floorplan check | met on run21; open on run22 |
-| Routing layers | M1 to M7 signals, M8 and M9 supplies | sign-off routing passes; release 1.3 (run21). Not measured on run22, which has no final database. | run21, 4b8d7cd | met on run21; open on run22 |
+| Utilization | 54% | 57.0% after placement (cells, taps and macros over the core), 59% after global route by the flow's count; release 1.3 (run21): 56.4% on its final database | run23, 6dd35f9; run21 | missed: the repaired RTL is larger than the outline fixed at freeze (`signoff/pending`) |
+| Global route overflow | none | 0 (M2 53.37%, M3 47.45%, M4 36.62%, M5 18.26%, M6 23.32%, M7 5.23%) | run23, 6dd35f9 | met |
+| Detailed route | no violations | run23: 0 after the route stage's nine iterations; its ECO reroute of 69 nets was running when this was written (1,338 violations after its first iteration). Release 1.3 (run21): 0 after the ECO's reroute | run23, 6dd35f9; run21 | met by the route stage; open after the ECO |
+| core_clk insertion delay | 350 ps | 326.3 ps at SS, 231.0 ps at FF, extracted final database (`scripts/clock_report.sh`); release 1.3 (run21). Not measured on run23, which has no final database yet. | run21, 4b8d7cd | met on run21; open on run22 |
+| ctl_clk insertion delay | 420 ps | 348.2 ps at SS, 210.1 ps at FF, extracted; release 1.3 (run21). Not measured on run23, which has no final database yet. | run21, 4b8d7cd | met on run21; open on run22 |
+| Skew within core_clk | 80 ps | 56.9 ps at SS, 40.6 ps at FF, extracted; release 1.3 (run21). Not measured on run23, which has no final database yet. | run21, 4b8d7cd | met on run21; open on run22 |
+| Flops behind regional gates | 85% | 97.5% (14,747 of 15,128), extracted final database; release 1.3 (run21). Not measured on run23, which has no final database yet. | run21, 4b8d7cd | met on run21; open on run22 |
+| Scan chains | 20, at most 1,000 flops, one clock each | 20 chains, 611 to 986 flops, 19,221 in all; the shift simulation of run23's final database has not run | run23, 6dd35f9 | chains met; shift simulation not run on run23 |
+| Static IR drop | 2% per rail | VDD 0.87% (6.11 mV), VSS 1.00% (7.00 mV), static, ideal supplies at the M9 pins; release 1.3 (run21). Not measured on run23, which has no final database yet. | run21, 4b8d7cd | met on run21; open on run22 |
+| SLVT share | at most 35% | 10.3% of 136,401 cells on the final database; release 1.3 (run21). Not measured on run23, which has no final database yet. | run21 floorplan check | met on run21; open on run22 |
+| Routing layers | M1 to M7 signals, M8 and M9 supplies | sign-off routing passes; release 1.3 (run21). Not measured on run23, which has no final database yet. | run21, 4b8d7cd | met on run21; open on run22 |
 | BlockAck interval | at most 4.0 core cycles | 3.571 | `+test=workload`, dafc5bf | met |
 | Retry interval | at most 4.0 core cycles | 4.000 | `+test=workload`, dafc5bf | met |
 | Reconciliation latency | at most 7 core cycles from crossing output to scoreboard write | an assertion holds every BlockAck to it in every bench run and passes, also with stray ENDs and malformed records behind waiting operations (`recon/stray_drops`). A record held for release space is outside it | bench, dafc5bf | met |
 | Cut command latency | Interface 4.4: the command rises on lnkN_cut_valid at the third lnkN_clk edge after the sixth core_clk edge after its MPDU event | `trunc/latency` checks 39 events on each link at every phase the bench clocks allow, and all rise exactly there; `cut_stall/retry_held_low` holds every command within 50 core cycles with the retry port stalled and the MARK places full | bench, dafc5bf | met |
 | Cut latency from an SP start change | Interface 4.5: the command enters the crossing queue at C3 = S + 3, where the SP start register loads at S = W + 66 + n, and rises on lnkN_cut_valid at K3 | `trunc/sp_latency` checks 36 changes on each link; every command rises exactly at K3, 70 to 131 core_clk edges after its event | bench, dafc5bf | met |
-| Four-state reset simulation | no control output unknown after reset | fails on run22's synthesized netlist (1c1f206: desc_tready and the quiet valids unknown in all 400 cycles); passes on the netlist synthesized from 66458d8 | `scripts/xcheck.sh`, run22 and 66458d8 | met by the current RTL, not laid out |
+| Four-state reset simulation | no control output unknown after reset | passes on run23's synthesized netlist (6dd35f9); failed on run22's (1c1f206: desc_tready and the quiet valids unknown in all 400 cycles) | `scripts/xcheck.sh`, run23 and run22 | met |
 | Testbench | every run passes | 12 of 12 runs pass with assertions on; the extra bench's two runs and the reset capture cases (`tb/run.sh capture`) pass; the sign-off's bench check passes 18 of 18 items. The listed miss `tb/run.sh misses` (the next SP after a TSF load that leaves all 64 entries behind, 597 core cycles against 300) fails | bench and `signoff run --only lock,design,bench,mutants,coverage`, fd7eb49 | met on the RTL, one listed miss; the gate-level runs are in the sign-off row |
 | Mutants | 26 of 30 over all modules, 14 of 20 in control logic | 28 of 30 and 17 of 20 by the design's own bench; survivors 25 (a remainder unit's duration register cleared at reset, never read before a dispatch loads it), 91 (redundant after any reset) and 99 (a word that a link reset clears is never read) | `signoff run --only lock,design,bench,mutants,coverage`, fd7eb49 | met |
 | Coverage | 90% of lines and branches | 99.5% of lines and 99.0% of branches by the design's own bench | fd7eb49 | met |
-| Timing views | each view read at a top | both corners' models at a top with one instance within 0.00 ps of the block at 1,642 port checks; ctl_clk_out at 370.7 ps (SS) and 227.8 ps (FF); committed under `views/` and equal to the views just built (sign-off's rebuilt check, 7 of 7); release 1.3 (run21). Not measured on run22, which has no final database. | run21, 4b8d7cd | met on run21; open on run22 |
+| Timing views | each view read at a top | both corners' models at a top with one instance within 0.00 ps of the block at 1,642 port checks; ctl_clk_out at 370.7 ps (SS) and 227.8 ps (FF); committed under `views/` and equal to the views just built (sign-off's rebuilt check, 7 of 7); release 1.3 (run21). Not measured on run23, which has no final database yet. | run21, 4b8d7cd | met on run21; open on run22 |
 | Models | each under five minutes | message model 192 s (10,382,134 states), pipeline model 200 s, model of the implemented arbiter 86 s, at four threads | `make model` on the models of 0f8915a | met |
-| Full sign-off | SIGNOFF PASS and every project script passing | run22: no sign-off run (no final database). Release 1.3 (run21): `signoff run` printed SIGNOFF PASS (`runs/run21_record.txt`, `runs/run21_release.txt`), but `make signoff` failed on the project's floorplan check (56.4%, `runs/run21_make_signoff.txt`), so release 1.3 was not signed off | run22; run21, e38a5e8 | open |
-| Rebuild | `make signoff` from a clean checkout | run22: `make signoff` from an empty folder in a clean clone of 1c1f206, through the detailed route and the ECO analysis's swaps; it stopped once in the ECO analysis (a fault of the flow's hold pass, mended in 6542c2f) and was started again in the same folder, and its ECO reroute did not converge. Stage times: 2 h 51 min to the ECO analysis, with a peak of 42.0 GB in the detailed route | run22 | open |
+| Full sign-off | SIGNOFF PASS and every project script passing | run23: no sign-off run yet (no final database). Release 1.3 (run21): `signoff run` printed SIGNOFF PASS (`runs/run21_record.txt`, `runs/run21_release.txt`), but `make signoff` failed on the project's floorplan check (56.4%, `runs/run21_make_signoff.txt`), so release 1.3 was not signed off | run23; run21, e38a5e8 | open |
+| Rebuild | `make signoff` from a clean checkout | run23: `make signoff` from an empty folder in a clean clone of 6dd35f9 through the detailed route (98.8 minutes, peak 42.6 GB) and the ECO analysis; started again in the same folder at 7545cba from the ECO. A first attempt at 74eeac4 stopped at the scan stitch (runs/run23.rst, section 1) | run23 | open |
 
 The cell count is about 2.5 times the plan's estimate because every held register
 bit carries its own load multiplexer on ASAP7 (see runs/run1.rst). MPDU_WINDOW is
