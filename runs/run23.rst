@@ -124,3 +124,16 @@ routed database, it resized ``_141028_`` to NOR2x2, ``_141026_`` to BUFx3 and
 ``_140891_`` to INVx2 and took the worst endpoint to +30.8 ps on its own
 extraction. ``make signoff`` was stopped in the first ECO's reroute and
 started again in the same folder at 7545cba, where it began at the ECO.
+
+The second ECO analysis (10.8 minutes) made the same swaps and the three
+resizes. Its apply stage (40.0 minutes at ten threads, peak 43.2 GB)
+legalized 19 edited cells and rerouted 69 nets, with the route stage's
+guides and a box round each net's pins, to no violation in five iterations
+(1,338, 204, 152, 1 and 0); the rip-up stage had nothing to do.
+
+The flow's extraction of the final database (``eco_final.tcl``) reads setup
++18.57 ps and hold -4.94 ps, the hold still on the AXI4-Lite write data
+port. Pictures of the final database: ``run23_zones.png`` (cells by unit,
+the keep-out as the dark bar west of the lnk5 scoreboard) and
+``run23_clock.png`` (clock nets and regional gates), from ``make
+route-report``.

@@ -9,7 +9,7 @@ MPDUs sent and cut, and hands unacknowledged and unsent MPDUs back to the host a
 retry descriptors. It is one flat block, `pewaukee_rtwt`, in ASAP7 at 800 MHz,
 with eight SRAMs and four regional clock gates.
 
-![Routed block of run22 after the detailed route, before the ECO, cells coloured by unit: the three link zones in the east column beside the scoreboard SRAMs](runs/run22_zones.png)
+![Final database of run23, after the ECO, cells coloured by unit: the three link zones in the east column beside the scoreboard SRAMs, and the strap keep-out as the dark bar west of the lnk5 scoreboard](runs/run23_zones.png)
 
 The block is **not signed off**. Its current layout is run23 (runs/run23.rst),
 the RTL of commit 6dd35f9, built by `make signoff` from an empty folder in a
