@@ -162,1010 +162,1010 @@ set_input_delay 0.0000 -clock [get_clocks {ctl_clk_out}] -min -add_delay [get_po
 set_input_delay 1375.0000 -clock [get_clocks {ctl_clk_out}] -max -add_delay [get_ports {axil_wstrb[3]}]
 set_input_delay 0.0000 -clock [get_clocks {ctl_clk_out}] -min -add_delay [get_ports {axil_wvalid}]
 set_input_delay 1375.0000 -clock [get_clocks {ctl_clk_out}] -max -add_delay [get_ports {axil_wvalid}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {desc_tdata[0]}]
-set_input_delay 625.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {desc_tdata[0]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {desc_tdata[100]}]
-set_input_delay 625.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {desc_tdata[100]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {desc_tdata[101]}]
-set_input_delay 625.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {desc_tdata[101]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {desc_tdata[102]}]
-set_input_delay 625.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {desc_tdata[102]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {desc_tdata[103]}]
-set_input_delay 625.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {desc_tdata[103]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {desc_tdata[104]}]
-set_input_delay 625.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {desc_tdata[104]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {desc_tdata[105]}]
-set_input_delay 625.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {desc_tdata[105]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {desc_tdata[106]}]
-set_input_delay 625.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {desc_tdata[106]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {desc_tdata[107]}]
-set_input_delay 625.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {desc_tdata[107]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {desc_tdata[108]}]
-set_input_delay 625.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {desc_tdata[108]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {desc_tdata[109]}]
-set_input_delay 625.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {desc_tdata[109]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {desc_tdata[10]}]
-set_input_delay 625.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {desc_tdata[10]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {desc_tdata[110]}]
-set_input_delay 625.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {desc_tdata[110]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {desc_tdata[111]}]
-set_input_delay 625.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {desc_tdata[111]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {desc_tdata[112]}]
-set_input_delay 625.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {desc_tdata[112]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {desc_tdata[113]}]
-set_input_delay 625.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {desc_tdata[113]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {desc_tdata[114]}]
-set_input_delay 625.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {desc_tdata[114]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {desc_tdata[115]}]
-set_input_delay 625.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {desc_tdata[115]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {desc_tdata[116]}]
-set_input_delay 625.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {desc_tdata[116]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {desc_tdata[117]}]
-set_input_delay 625.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {desc_tdata[117]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {desc_tdata[118]}]
-set_input_delay 625.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {desc_tdata[118]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {desc_tdata[119]}]
-set_input_delay 625.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {desc_tdata[119]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {desc_tdata[11]}]
-set_input_delay 625.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {desc_tdata[11]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {desc_tdata[120]}]
-set_input_delay 625.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {desc_tdata[120]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {desc_tdata[121]}]
-set_input_delay 625.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {desc_tdata[121]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {desc_tdata[122]}]
-set_input_delay 625.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {desc_tdata[122]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {desc_tdata[123]}]
-set_input_delay 625.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {desc_tdata[123]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {desc_tdata[124]}]
-set_input_delay 625.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {desc_tdata[124]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {desc_tdata[125]}]
-set_input_delay 625.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {desc_tdata[125]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {desc_tdata[126]}]
-set_input_delay 625.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {desc_tdata[126]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {desc_tdata[127]}]
-set_input_delay 625.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {desc_tdata[127]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {desc_tdata[12]}]
-set_input_delay 625.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {desc_tdata[12]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {desc_tdata[13]}]
-set_input_delay 625.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {desc_tdata[13]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {desc_tdata[14]}]
-set_input_delay 625.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {desc_tdata[14]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {desc_tdata[15]}]
-set_input_delay 625.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {desc_tdata[15]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {desc_tdata[16]}]
-set_input_delay 625.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {desc_tdata[16]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {desc_tdata[17]}]
-set_input_delay 625.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {desc_tdata[17]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {desc_tdata[18]}]
-set_input_delay 625.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {desc_tdata[18]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {desc_tdata[19]}]
-set_input_delay 625.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {desc_tdata[19]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {desc_tdata[1]}]
-set_input_delay 625.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {desc_tdata[1]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {desc_tdata[20]}]
-set_input_delay 625.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {desc_tdata[20]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {desc_tdata[21]}]
-set_input_delay 625.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {desc_tdata[21]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {desc_tdata[22]}]
-set_input_delay 625.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {desc_tdata[22]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {desc_tdata[23]}]
-set_input_delay 625.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {desc_tdata[23]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {desc_tdata[24]}]
-set_input_delay 625.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {desc_tdata[24]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {desc_tdata[25]}]
-set_input_delay 625.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {desc_tdata[25]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {desc_tdata[26]}]
-set_input_delay 625.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {desc_tdata[26]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {desc_tdata[27]}]
-set_input_delay 625.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {desc_tdata[27]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {desc_tdata[28]}]
-set_input_delay 625.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {desc_tdata[28]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {desc_tdata[29]}]
-set_input_delay 625.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {desc_tdata[29]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {desc_tdata[2]}]
-set_input_delay 625.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {desc_tdata[2]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {desc_tdata[30]}]
-set_input_delay 625.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {desc_tdata[30]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {desc_tdata[31]}]
-set_input_delay 625.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {desc_tdata[31]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {desc_tdata[32]}]
-set_input_delay 625.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {desc_tdata[32]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {desc_tdata[33]}]
-set_input_delay 625.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {desc_tdata[33]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {desc_tdata[34]}]
-set_input_delay 625.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {desc_tdata[34]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {desc_tdata[35]}]
-set_input_delay 625.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {desc_tdata[35]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {desc_tdata[36]}]
-set_input_delay 625.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {desc_tdata[36]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {desc_tdata[37]}]
-set_input_delay 625.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {desc_tdata[37]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {desc_tdata[38]}]
-set_input_delay 625.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {desc_tdata[38]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {desc_tdata[39]}]
-set_input_delay 625.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {desc_tdata[39]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {desc_tdata[3]}]
-set_input_delay 625.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {desc_tdata[3]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {desc_tdata[40]}]
-set_input_delay 625.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {desc_tdata[40]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {desc_tdata[41]}]
-set_input_delay 625.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {desc_tdata[41]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {desc_tdata[42]}]
-set_input_delay 625.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {desc_tdata[42]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {desc_tdata[43]}]
-set_input_delay 625.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {desc_tdata[43]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {desc_tdata[44]}]
-set_input_delay 625.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {desc_tdata[44]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {desc_tdata[45]}]
-set_input_delay 625.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {desc_tdata[45]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {desc_tdata[46]}]
-set_input_delay 625.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {desc_tdata[46]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {desc_tdata[47]}]
-set_input_delay 625.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {desc_tdata[47]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {desc_tdata[48]}]
-set_input_delay 625.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {desc_tdata[48]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {desc_tdata[49]}]
-set_input_delay 625.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {desc_tdata[49]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {desc_tdata[4]}]
-set_input_delay 625.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {desc_tdata[4]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {desc_tdata[50]}]
-set_input_delay 625.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {desc_tdata[50]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {desc_tdata[51]}]
-set_input_delay 625.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {desc_tdata[51]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {desc_tdata[52]}]
-set_input_delay 625.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {desc_tdata[52]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {desc_tdata[53]}]
-set_input_delay 625.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {desc_tdata[53]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {desc_tdata[54]}]
-set_input_delay 625.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {desc_tdata[54]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {desc_tdata[55]}]
-set_input_delay 625.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {desc_tdata[55]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {desc_tdata[56]}]
-set_input_delay 625.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {desc_tdata[56]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {desc_tdata[57]}]
-set_input_delay 625.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {desc_tdata[57]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {desc_tdata[58]}]
-set_input_delay 625.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {desc_tdata[58]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {desc_tdata[59]}]
-set_input_delay 625.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {desc_tdata[59]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {desc_tdata[5]}]
-set_input_delay 625.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {desc_tdata[5]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {desc_tdata[60]}]
-set_input_delay 625.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {desc_tdata[60]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {desc_tdata[61]}]
-set_input_delay 625.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {desc_tdata[61]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {desc_tdata[62]}]
-set_input_delay 625.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {desc_tdata[62]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {desc_tdata[63]}]
-set_input_delay 625.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {desc_tdata[63]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {desc_tdata[64]}]
-set_input_delay 625.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {desc_tdata[64]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {desc_tdata[65]}]
-set_input_delay 625.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {desc_tdata[65]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {desc_tdata[66]}]
-set_input_delay 625.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {desc_tdata[66]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {desc_tdata[67]}]
-set_input_delay 625.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {desc_tdata[67]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {desc_tdata[68]}]
-set_input_delay 625.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {desc_tdata[68]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {desc_tdata[69]}]
-set_input_delay 625.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {desc_tdata[69]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {desc_tdata[6]}]
-set_input_delay 625.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {desc_tdata[6]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {desc_tdata[70]}]
-set_input_delay 625.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {desc_tdata[70]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {desc_tdata[71]}]
-set_input_delay 625.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {desc_tdata[71]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {desc_tdata[72]}]
-set_input_delay 625.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {desc_tdata[72]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {desc_tdata[73]}]
-set_input_delay 625.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {desc_tdata[73]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {desc_tdata[74]}]
-set_input_delay 625.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {desc_tdata[74]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {desc_tdata[75]}]
-set_input_delay 625.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {desc_tdata[75]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {desc_tdata[76]}]
-set_input_delay 625.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {desc_tdata[76]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {desc_tdata[77]}]
-set_input_delay 625.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {desc_tdata[77]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {desc_tdata[78]}]
-set_input_delay 625.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {desc_tdata[78]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {desc_tdata[79]}]
-set_input_delay 625.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {desc_tdata[79]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {desc_tdata[7]}]
-set_input_delay 625.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {desc_tdata[7]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {desc_tdata[80]}]
-set_input_delay 625.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {desc_tdata[80]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {desc_tdata[81]}]
-set_input_delay 625.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {desc_tdata[81]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {desc_tdata[82]}]
-set_input_delay 625.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {desc_tdata[82]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {desc_tdata[83]}]
-set_input_delay 625.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {desc_tdata[83]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {desc_tdata[84]}]
-set_input_delay 625.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {desc_tdata[84]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {desc_tdata[85]}]
-set_input_delay 625.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {desc_tdata[85]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {desc_tdata[86]}]
-set_input_delay 625.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {desc_tdata[86]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {desc_tdata[87]}]
-set_input_delay 625.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {desc_tdata[87]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {desc_tdata[88]}]
-set_input_delay 625.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {desc_tdata[88]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {desc_tdata[89]}]
-set_input_delay 625.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {desc_tdata[89]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {desc_tdata[8]}]
-set_input_delay 625.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {desc_tdata[8]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {desc_tdata[90]}]
-set_input_delay 625.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {desc_tdata[90]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {desc_tdata[91]}]
-set_input_delay 625.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {desc_tdata[91]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {desc_tdata[92]}]
-set_input_delay 625.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {desc_tdata[92]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {desc_tdata[93]}]
-set_input_delay 625.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {desc_tdata[93]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {desc_tdata[94]}]
-set_input_delay 625.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {desc_tdata[94]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {desc_tdata[95]}]
-set_input_delay 625.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {desc_tdata[95]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {desc_tdata[96]}]
-set_input_delay 625.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {desc_tdata[96]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {desc_tdata[97]}]
-set_input_delay 625.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {desc_tdata[97]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {desc_tdata[98]}]
-set_input_delay 625.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {desc_tdata[98]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {desc_tdata[99]}]
-set_input_delay 625.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {desc_tdata[99]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {desc_tdata[9]}]
-set_input_delay 625.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {desc_tdata[9]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {desc_tvalid}]
-set_input_delay 625.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {desc_tvalid}]
-set_input_delay 0.0000 -clock [get_clocks {lnk2_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk2.beat_store[3][20]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk2_ba_data[0]}]
-set_input_delay 2500.0000 -clock [get_clocks {lnk2_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk2.beat_store[3][20]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk2_ba_data[0]}]
-set_input_delay 0.0000 -clock [get_clocks {lnk2_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk2.beat_store[3][20]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk2_ba_data[10]}]
-set_input_delay 2500.0000 -clock [get_clocks {lnk2_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk2.beat_store[3][20]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk2_ba_data[10]}]
-set_input_delay 0.0000 -clock [get_clocks {lnk2_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk2.beat_store[3][20]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk2_ba_data[11]}]
-set_input_delay 2500.0000 -clock [get_clocks {lnk2_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk2.beat_store[3][20]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk2_ba_data[11]}]
-set_input_delay 0.0000 -clock [get_clocks {lnk2_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk2.beat_store[3][20]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk2_ba_data[12]}]
-set_input_delay 2500.0000 -clock [get_clocks {lnk2_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk2.beat_store[3][20]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk2_ba_data[12]}]
-set_input_delay 0.0000 -clock [get_clocks {lnk2_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk2.beat_store[3][20]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk2_ba_data[13]}]
-set_input_delay 2500.0000 -clock [get_clocks {lnk2_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk2.beat_store[3][20]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk2_ba_data[13]}]
-set_input_delay 0.0000 -clock [get_clocks {lnk2_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk2.beat_store[3][20]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk2_ba_data[14]}]
-set_input_delay 2500.0000 -clock [get_clocks {lnk2_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk2.beat_store[3][20]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk2_ba_data[14]}]
-set_input_delay 0.0000 -clock [get_clocks {lnk2_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk2.beat_store[3][20]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk2_ba_data[15]}]
-set_input_delay 2500.0000 -clock [get_clocks {lnk2_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk2.beat_store[3][20]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk2_ba_data[15]}]
-set_input_delay 0.0000 -clock [get_clocks {lnk2_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk2.beat_store[3][20]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk2_ba_data[16]}]
-set_input_delay 2500.0000 -clock [get_clocks {lnk2_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk2.beat_store[3][20]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk2_ba_data[16]}]
-set_input_delay 0.0000 -clock [get_clocks {lnk2_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk2.beat_store[3][20]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk2_ba_data[17]}]
-set_input_delay 2500.0000 -clock [get_clocks {lnk2_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk2.beat_store[3][20]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk2_ba_data[17]}]
-set_input_delay 0.0000 -clock [get_clocks {lnk2_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk2.beat_store[3][20]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk2_ba_data[18]}]
-set_input_delay 2500.0000 -clock [get_clocks {lnk2_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk2.beat_store[3][20]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk2_ba_data[18]}]
-set_input_delay 0.0000 -clock [get_clocks {lnk2_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk2.beat_store[3][20]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk2_ba_data[19]}]
-set_input_delay 2500.0000 -clock [get_clocks {lnk2_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk2.beat_store[3][20]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk2_ba_data[19]}]
-set_input_delay 0.0000 -clock [get_clocks {lnk2_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk2.beat_store[3][20]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk2_ba_data[1]}]
-set_input_delay 2500.0000 -clock [get_clocks {lnk2_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk2.beat_store[3][20]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk2_ba_data[1]}]
-set_input_delay 0.0000 -clock [get_clocks {lnk2_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk2.beat_store[3][20]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk2_ba_data[20]}]
-set_input_delay 2500.0000 -clock [get_clocks {lnk2_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk2.beat_store[3][20]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk2_ba_data[20]}]
-set_input_delay 0.0000 -clock [get_clocks {lnk2_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk2.beat_store[3][20]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk2_ba_data[21]}]
-set_input_delay 2500.0000 -clock [get_clocks {lnk2_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk2.beat_store[3][20]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk2_ba_data[21]}]
-set_input_delay 0.0000 -clock [get_clocks {lnk2_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk2.beat_store[3][20]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk2_ba_data[22]}]
-set_input_delay 2500.0000 -clock [get_clocks {lnk2_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk2.beat_store[3][20]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk2_ba_data[22]}]
-set_input_delay 0.0000 -clock [get_clocks {lnk2_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk2.beat_store[3][20]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk2_ba_data[23]}]
-set_input_delay 2500.0000 -clock [get_clocks {lnk2_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk2.beat_store[3][20]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk2_ba_data[23]}]
-set_input_delay 0.0000 -clock [get_clocks {lnk2_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk2.beat_store[3][20]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk2_ba_data[24]}]
-set_input_delay 2500.0000 -clock [get_clocks {lnk2_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk2.beat_store[3][20]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk2_ba_data[24]}]
-set_input_delay 0.0000 -clock [get_clocks {lnk2_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk2.beat_store[3][20]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk2_ba_data[25]}]
-set_input_delay 2500.0000 -clock [get_clocks {lnk2_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk2.beat_store[3][20]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk2_ba_data[25]}]
-set_input_delay 0.0000 -clock [get_clocks {lnk2_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk2.beat_store[3][20]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk2_ba_data[26]}]
-set_input_delay 2500.0000 -clock [get_clocks {lnk2_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk2.beat_store[3][20]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk2_ba_data[26]}]
-set_input_delay 0.0000 -clock [get_clocks {lnk2_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk2.beat_store[3][20]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk2_ba_data[27]}]
-set_input_delay 2500.0000 -clock [get_clocks {lnk2_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk2.beat_store[3][20]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk2_ba_data[27]}]
-set_input_delay 0.0000 -clock [get_clocks {lnk2_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk2.beat_store[3][20]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk2_ba_data[28]}]
-set_input_delay 2500.0000 -clock [get_clocks {lnk2_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk2.beat_store[3][20]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk2_ba_data[28]}]
-set_input_delay 0.0000 -clock [get_clocks {lnk2_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk2.beat_store[3][20]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk2_ba_data[29]}]
-set_input_delay 2500.0000 -clock [get_clocks {lnk2_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk2.beat_store[3][20]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk2_ba_data[29]}]
-set_input_delay 0.0000 -clock [get_clocks {lnk2_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk2.beat_store[3][20]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk2_ba_data[2]}]
-set_input_delay 2500.0000 -clock [get_clocks {lnk2_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk2.beat_store[3][20]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk2_ba_data[2]}]
-set_input_delay 0.0000 -clock [get_clocks {lnk2_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk2.beat_store[3][20]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk2_ba_data[30]}]
-set_input_delay 2500.0000 -clock [get_clocks {lnk2_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk2.beat_store[3][20]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk2_ba_data[30]}]
-set_input_delay 0.0000 -clock [get_clocks {lnk2_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk2.beat_store[3][20]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk2_ba_data[31]}]
-set_input_delay 2500.0000 -clock [get_clocks {lnk2_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk2.beat_store[3][20]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk2_ba_data[31]}]
-set_input_delay 0.0000 -clock [get_clocks {lnk2_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk2.beat_store[3][20]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk2_ba_data[32]}]
-set_input_delay 2500.0000 -clock [get_clocks {lnk2_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk2.beat_store[3][20]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk2_ba_data[32]}]
-set_input_delay 0.0000 -clock [get_clocks {lnk2_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk2.beat_store[3][20]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk2_ba_data[33]}]
-set_input_delay 2500.0000 -clock [get_clocks {lnk2_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk2.beat_store[3][20]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk2_ba_data[33]}]
-set_input_delay 0.0000 -clock [get_clocks {lnk2_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk2.beat_store[3][20]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk2_ba_data[34]}]
-set_input_delay 2500.0000 -clock [get_clocks {lnk2_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk2.beat_store[3][20]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk2_ba_data[34]}]
-set_input_delay 0.0000 -clock [get_clocks {lnk2_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk2.beat_store[3][20]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk2_ba_data[35]}]
-set_input_delay 2500.0000 -clock [get_clocks {lnk2_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk2.beat_store[3][20]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk2_ba_data[35]}]
-set_input_delay 0.0000 -clock [get_clocks {lnk2_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk2.beat_store[3][20]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk2_ba_data[36]}]
-set_input_delay 2500.0000 -clock [get_clocks {lnk2_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk2.beat_store[3][20]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk2_ba_data[36]}]
-set_input_delay 0.0000 -clock [get_clocks {lnk2_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk2.beat_store[3][20]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk2_ba_data[37]}]
-set_input_delay 2500.0000 -clock [get_clocks {lnk2_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk2.beat_store[3][20]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk2_ba_data[37]}]
-set_input_delay 0.0000 -clock [get_clocks {lnk2_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk2.beat_store[3][20]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk2_ba_data[38]}]
-set_input_delay 2500.0000 -clock [get_clocks {lnk2_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk2.beat_store[3][20]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk2_ba_data[38]}]
-set_input_delay 0.0000 -clock [get_clocks {lnk2_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk2.beat_store[3][20]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk2_ba_data[39]}]
-set_input_delay 2500.0000 -clock [get_clocks {lnk2_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk2.beat_store[3][20]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk2_ba_data[39]}]
-set_input_delay 0.0000 -clock [get_clocks {lnk2_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk2.beat_store[3][20]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk2_ba_data[3]}]
-set_input_delay 2500.0000 -clock [get_clocks {lnk2_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk2.beat_store[3][20]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk2_ba_data[3]}]
-set_input_delay 0.0000 -clock [get_clocks {lnk2_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk2.beat_store[3][20]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk2_ba_data[40]}]
-set_input_delay 2500.0000 -clock [get_clocks {lnk2_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk2.beat_store[3][20]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk2_ba_data[40]}]
-set_input_delay 0.0000 -clock [get_clocks {lnk2_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk2.beat_store[3][20]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk2_ba_data[41]}]
-set_input_delay 2500.0000 -clock [get_clocks {lnk2_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk2.beat_store[3][20]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk2_ba_data[41]}]
-set_input_delay 0.0000 -clock [get_clocks {lnk2_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk2.beat_store[3][20]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk2_ba_data[42]}]
-set_input_delay 2500.0000 -clock [get_clocks {lnk2_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk2.beat_store[3][20]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk2_ba_data[42]}]
-set_input_delay 0.0000 -clock [get_clocks {lnk2_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk2.beat_store[3][20]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk2_ba_data[43]}]
-set_input_delay 2500.0000 -clock [get_clocks {lnk2_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk2.beat_store[3][20]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk2_ba_data[43]}]
-set_input_delay 0.0000 -clock [get_clocks {lnk2_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk2.beat_store[3][20]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk2_ba_data[44]}]
-set_input_delay 2500.0000 -clock [get_clocks {lnk2_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk2.beat_store[3][20]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk2_ba_data[44]}]
-set_input_delay 0.0000 -clock [get_clocks {lnk2_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk2.beat_store[3][20]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk2_ba_data[45]}]
-set_input_delay 2500.0000 -clock [get_clocks {lnk2_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk2.beat_store[3][20]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk2_ba_data[45]}]
-set_input_delay 0.0000 -clock [get_clocks {lnk2_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk2.beat_store[3][20]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk2_ba_data[46]}]
-set_input_delay 2500.0000 -clock [get_clocks {lnk2_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk2.beat_store[3][20]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk2_ba_data[46]}]
-set_input_delay 0.0000 -clock [get_clocks {lnk2_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk2.beat_store[3][20]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk2_ba_data[47]}]
-set_input_delay 2500.0000 -clock [get_clocks {lnk2_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk2.beat_store[3][20]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk2_ba_data[47]}]
-set_input_delay 0.0000 -clock [get_clocks {lnk2_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk2.beat_store[3][20]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk2_ba_data[48]}]
-set_input_delay 2500.0000 -clock [get_clocks {lnk2_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk2.beat_store[3][20]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk2_ba_data[48]}]
-set_input_delay 0.0000 -clock [get_clocks {lnk2_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk2.beat_store[3][20]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk2_ba_data[49]}]
-set_input_delay 2500.0000 -clock [get_clocks {lnk2_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk2.beat_store[3][20]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk2_ba_data[49]}]
-set_input_delay 0.0000 -clock [get_clocks {lnk2_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk2.beat_store[3][20]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk2_ba_data[4]}]
-set_input_delay 2500.0000 -clock [get_clocks {lnk2_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk2.beat_store[3][20]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk2_ba_data[4]}]
-set_input_delay 0.0000 -clock [get_clocks {lnk2_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk2.beat_store[3][20]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk2_ba_data[50]}]
-set_input_delay 2500.0000 -clock [get_clocks {lnk2_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk2.beat_store[3][20]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk2_ba_data[50]}]
-set_input_delay 0.0000 -clock [get_clocks {lnk2_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk2.beat_store[3][20]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk2_ba_data[51]}]
-set_input_delay 2500.0000 -clock [get_clocks {lnk2_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk2.beat_store[3][20]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk2_ba_data[51]}]
-set_input_delay 0.0000 -clock [get_clocks {lnk2_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk2.beat_store[3][20]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk2_ba_data[52]}]
-set_input_delay 2500.0000 -clock [get_clocks {lnk2_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk2.beat_store[3][20]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk2_ba_data[52]}]
-set_input_delay 0.0000 -clock [get_clocks {lnk2_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk2.beat_store[3][20]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk2_ba_data[53]}]
-set_input_delay 2500.0000 -clock [get_clocks {lnk2_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk2.beat_store[3][20]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk2_ba_data[53]}]
-set_input_delay 0.0000 -clock [get_clocks {lnk2_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk2.beat_store[3][20]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk2_ba_data[54]}]
-set_input_delay 2500.0000 -clock [get_clocks {lnk2_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk2.beat_store[3][20]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk2_ba_data[54]}]
-set_input_delay 0.0000 -clock [get_clocks {lnk2_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk2.beat_store[3][20]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk2_ba_data[55]}]
-set_input_delay 2500.0000 -clock [get_clocks {lnk2_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk2.beat_store[3][20]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk2_ba_data[55]}]
-set_input_delay 0.0000 -clock [get_clocks {lnk2_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk2.beat_store[3][20]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk2_ba_data[56]}]
-set_input_delay 2500.0000 -clock [get_clocks {lnk2_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk2.beat_store[3][20]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk2_ba_data[56]}]
-set_input_delay 0.0000 -clock [get_clocks {lnk2_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk2.beat_store[3][20]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk2_ba_data[57]}]
-set_input_delay 2500.0000 -clock [get_clocks {lnk2_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk2.beat_store[3][20]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk2_ba_data[57]}]
-set_input_delay 0.0000 -clock [get_clocks {lnk2_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk2.beat_store[3][20]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk2_ba_data[58]}]
-set_input_delay 2500.0000 -clock [get_clocks {lnk2_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk2.beat_store[3][20]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk2_ba_data[58]}]
-set_input_delay 0.0000 -clock [get_clocks {lnk2_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk2.beat_store[3][20]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk2_ba_data[59]}]
-set_input_delay 2500.0000 -clock [get_clocks {lnk2_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk2.beat_store[3][20]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk2_ba_data[59]}]
-set_input_delay 0.0000 -clock [get_clocks {lnk2_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk2.beat_store[3][20]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk2_ba_data[5]}]
-set_input_delay 2500.0000 -clock [get_clocks {lnk2_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk2.beat_store[3][20]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk2_ba_data[5]}]
-set_input_delay 0.0000 -clock [get_clocks {lnk2_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk2.beat_store[3][20]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk2_ba_data[60]}]
-set_input_delay 2500.0000 -clock [get_clocks {lnk2_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk2.beat_store[3][20]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk2_ba_data[60]}]
-set_input_delay 0.0000 -clock [get_clocks {lnk2_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk2.beat_store[3][20]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk2_ba_data[61]}]
-set_input_delay 2500.0000 -clock [get_clocks {lnk2_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk2.beat_store[3][20]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk2_ba_data[61]}]
-set_input_delay 0.0000 -clock [get_clocks {lnk2_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk2.beat_store[3][20]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk2_ba_data[62]}]
-set_input_delay 2500.0000 -clock [get_clocks {lnk2_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk2.beat_store[3][20]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk2_ba_data[62]}]
-set_input_delay 0.0000 -clock [get_clocks {lnk2_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk2.beat_store[3][20]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk2_ba_data[63]}]
-set_input_delay 2500.0000 -clock [get_clocks {lnk2_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk2.beat_store[3][20]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk2_ba_data[63]}]
-set_input_delay 0.0000 -clock [get_clocks {lnk2_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk2.beat_store[3][20]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk2_ba_data[6]}]
-set_input_delay 2500.0000 -clock [get_clocks {lnk2_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk2.beat_store[3][20]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk2_ba_data[6]}]
-set_input_delay 0.0000 -clock [get_clocks {lnk2_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk2.beat_store[3][20]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk2_ba_data[7]}]
-set_input_delay 2500.0000 -clock [get_clocks {lnk2_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk2.beat_store[3][20]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk2_ba_data[7]}]
-set_input_delay 0.0000 -clock [get_clocks {lnk2_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk2.beat_store[3][20]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk2_ba_data[8]}]
-set_input_delay 2500.0000 -clock [get_clocks {lnk2_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk2.beat_store[3][20]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk2_ba_data[8]}]
-set_input_delay 0.0000 -clock [get_clocks {lnk2_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk2.beat_store[3][20]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk2_ba_data[9]}]
-set_input_delay 2500.0000 -clock [get_clocks {lnk2_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk2.beat_store[3][20]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk2_ba_data[9]}]
-set_input_delay 0.0000 -clock [get_clocks {lnk2_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk2.beat_store[3][20]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk2_ba_last}]
-set_input_delay 2500.0000 -clock [get_clocks {lnk2_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk2.beat_store[3][20]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk2_ba_last}]
-set_input_delay 0.0000 -clock [get_clocks {lnk2_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk2.beat_store[3][20]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk2_ba_valid}]
-set_input_delay 2500.0000 -clock [get_clocks {lnk2_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk2.beat_store[3][20]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk2_ba_valid}]
-set_input_delay 0.0000 -clock [get_clocks {lnk2_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk2.beat_store[3][20]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk2_cut_ready}]
-set_input_delay 2500.0000 -clock [get_clocks {lnk2_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk2.beat_store[3][20]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk2_cut_ready}]
-set_input_delay 0.0000 -clock [get_clocks {lnk2_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk2.beat_store[3][20]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk2_mpdu_data[0]}]
-set_input_delay 2500.0000 -clock [get_clocks {lnk2_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk2.beat_store[3][20]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk2_mpdu_data[0]}]
-set_input_delay 0.0000 -clock [get_clocks {lnk2_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk2.beat_store[3][20]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk2_mpdu_data[10]}]
-set_input_delay 2500.0000 -clock [get_clocks {lnk2_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk2.beat_store[3][20]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk2_mpdu_data[10]}]
-set_input_delay 0.0000 -clock [get_clocks {lnk2_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk2.beat_store[3][20]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk2_mpdu_data[11]}]
-set_input_delay 2500.0000 -clock [get_clocks {lnk2_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk2.beat_store[3][20]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk2_mpdu_data[11]}]
-set_input_delay 0.0000 -clock [get_clocks {lnk2_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk2.beat_store[3][20]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk2_mpdu_data[12]}]
-set_input_delay 2500.0000 -clock [get_clocks {lnk2_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk2.beat_store[3][20]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk2_mpdu_data[12]}]
-set_input_delay 0.0000 -clock [get_clocks {lnk2_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk2.beat_store[3][20]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk2_mpdu_data[13]}]
-set_input_delay 2500.0000 -clock [get_clocks {lnk2_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk2.beat_store[3][20]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk2_mpdu_data[13]}]
-set_input_delay 0.0000 -clock [get_clocks {lnk2_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk2.beat_store[3][20]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk2_mpdu_data[14]}]
-set_input_delay 2500.0000 -clock [get_clocks {lnk2_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk2.beat_store[3][20]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk2_mpdu_data[14]}]
-set_input_delay 0.0000 -clock [get_clocks {lnk2_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk2.beat_store[3][20]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk2_mpdu_data[15]}]
-set_input_delay 2500.0000 -clock [get_clocks {lnk2_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk2.beat_store[3][20]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk2_mpdu_data[15]}]
-set_input_delay 0.0000 -clock [get_clocks {lnk2_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk2.beat_store[3][20]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk2_mpdu_data[16]}]
-set_input_delay 2500.0000 -clock [get_clocks {lnk2_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk2.beat_store[3][20]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk2_mpdu_data[16]}]
-set_input_delay 0.0000 -clock [get_clocks {lnk2_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk2.beat_store[3][20]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk2_mpdu_data[17]}]
-set_input_delay 2500.0000 -clock [get_clocks {lnk2_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk2.beat_store[3][20]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk2_mpdu_data[17]}]
-set_input_delay 0.0000 -clock [get_clocks {lnk2_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk2.beat_store[3][20]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk2_mpdu_data[18]}]
-set_input_delay 2500.0000 -clock [get_clocks {lnk2_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk2.beat_store[3][20]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk2_mpdu_data[18]}]
-set_input_delay 0.0000 -clock [get_clocks {lnk2_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk2.beat_store[3][20]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk2_mpdu_data[19]}]
-set_input_delay 2500.0000 -clock [get_clocks {lnk2_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk2.beat_store[3][20]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk2_mpdu_data[19]}]
-set_input_delay 0.0000 -clock [get_clocks {lnk2_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk2.beat_store[3][20]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk2_mpdu_data[1]}]
-set_input_delay 2500.0000 -clock [get_clocks {lnk2_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk2.beat_store[3][20]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk2_mpdu_data[1]}]
-set_input_delay 0.0000 -clock [get_clocks {lnk2_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk2.beat_store[3][20]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk2_mpdu_data[20]}]
-set_input_delay 2500.0000 -clock [get_clocks {lnk2_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk2.beat_store[3][20]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk2_mpdu_data[20]}]
-set_input_delay 0.0000 -clock [get_clocks {lnk2_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk2.beat_store[3][20]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk2_mpdu_data[21]}]
-set_input_delay 2500.0000 -clock [get_clocks {lnk2_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk2.beat_store[3][20]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk2_mpdu_data[21]}]
-set_input_delay 0.0000 -clock [get_clocks {lnk2_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk2.beat_store[3][20]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk2_mpdu_data[22]}]
-set_input_delay 2500.0000 -clock [get_clocks {lnk2_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk2.beat_store[3][20]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk2_mpdu_data[22]}]
-set_input_delay 0.0000 -clock [get_clocks {lnk2_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk2.beat_store[3][20]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk2_mpdu_data[23]}]
-set_input_delay 2500.0000 -clock [get_clocks {lnk2_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk2.beat_store[3][20]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk2_mpdu_data[23]}]
-set_input_delay 0.0000 -clock [get_clocks {lnk2_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk2.beat_store[3][20]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk2_mpdu_data[24]}]
-set_input_delay 2500.0000 -clock [get_clocks {lnk2_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk2.beat_store[3][20]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk2_mpdu_data[24]}]
-set_input_delay 0.0000 -clock [get_clocks {lnk2_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk2.beat_store[3][20]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk2_mpdu_data[25]}]
-set_input_delay 2500.0000 -clock [get_clocks {lnk2_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk2.beat_store[3][20]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk2_mpdu_data[25]}]
-set_input_delay 0.0000 -clock [get_clocks {lnk2_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk2.beat_store[3][20]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk2_mpdu_data[26]}]
-set_input_delay 2500.0000 -clock [get_clocks {lnk2_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk2.beat_store[3][20]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk2_mpdu_data[26]}]
-set_input_delay 0.0000 -clock [get_clocks {lnk2_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk2.beat_store[3][20]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk2_mpdu_data[27]}]
-set_input_delay 2500.0000 -clock [get_clocks {lnk2_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk2.beat_store[3][20]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk2_mpdu_data[27]}]
-set_input_delay 0.0000 -clock [get_clocks {lnk2_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk2.beat_store[3][20]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk2_mpdu_data[28]}]
-set_input_delay 2500.0000 -clock [get_clocks {lnk2_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk2.beat_store[3][20]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk2_mpdu_data[28]}]
-set_input_delay 0.0000 -clock [get_clocks {lnk2_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk2.beat_store[3][20]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk2_mpdu_data[29]}]
-set_input_delay 2500.0000 -clock [get_clocks {lnk2_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk2.beat_store[3][20]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk2_mpdu_data[29]}]
-set_input_delay 0.0000 -clock [get_clocks {lnk2_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk2.beat_store[3][20]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk2_mpdu_data[2]}]
-set_input_delay 2500.0000 -clock [get_clocks {lnk2_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk2.beat_store[3][20]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk2_mpdu_data[2]}]
-set_input_delay 0.0000 -clock [get_clocks {lnk2_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk2.beat_store[3][20]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk2_mpdu_data[30]}]
-set_input_delay 2500.0000 -clock [get_clocks {lnk2_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk2.beat_store[3][20]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk2_mpdu_data[30]}]
-set_input_delay 0.0000 -clock [get_clocks {lnk2_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk2.beat_store[3][20]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk2_mpdu_data[31]}]
-set_input_delay 2500.0000 -clock [get_clocks {lnk2_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk2.beat_store[3][20]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk2_mpdu_data[31]}]
-set_input_delay 0.0000 -clock [get_clocks {lnk2_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk2.beat_store[3][20]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk2_mpdu_data[32]}]
-set_input_delay 2500.0000 -clock [get_clocks {lnk2_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk2.beat_store[3][20]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk2_mpdu_data[32]}]
-set_input_delay 0.0000 -clock [get_clocks {lnk2_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk2.beat_store[3][20]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk2_mpdu_data[33]}]
-set_input_delay 2500.0000 -clock [get_clocks {lnk2_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk2.beat_store[3][20]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk2_mpdu_data[33]}]
-set_input_delay 0.0000 -clock [get_clocks {lnk2_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk2.beat_store[3][20]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk2_mpdu_data[34]}]
-set_input_delay 2500.0000 -clock [get_clocks {lnk2_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk2.beat_store[3][20]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk2_mpdu_data[34]}]
-set_input_delay 0.0000 -clock [get_clocks {lnk2_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk2.beat_store[3][20]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk2_mpdu_data[35]}]
-set_input_delay 2500.0000 -clock [get_clocks {lnk2_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk2.beat_store[3][20]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk2_mpdu_data[35]}]
-set_input_delay 0.0000 -clock [get_clocks {lnk2_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk2.beat_store[3][20]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk2_mpdu_data[36]}]
-set_input_delay 2500.0000 -clock [get_clocks {lnk2_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk2.beat_store[3][20]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk2_mpdu_data[36]}]
-set_input_delay 0.0000 -clock [get_clocks {lnk2_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk2.beat_store[3][20]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk2_mpdu_data[37]}]
-set_input_delay 2500.0000 -clock [get_clocks {lnk2_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk2.beat_store[3][20]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk2_mpdu_data[37]}]
-set_input_delay 0.0000 -clock [get_clocks {lnk2_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk2.beat_store[3][20]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk2_mpdu_data[38]}]
-set_input_delay 2500.0000 -clock [get_clocks {lnk2_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk2.beat_store[3][20]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk2_mpdu_data[38]}]
-set_input_delay 0.0000 -clock [get_clocks {lnk2_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk2.beat_store[3][20]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk2_mpdu_data[39]}]
-set_input_delay 2500.0000 -clock [get_clocks {lnk2_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk2.beat_store[3][20]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk2_mpdu_data[39]}]
-set_input_delay 0.0000 -clock [get_clocks {lnk2_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk2.beat_store[3][20]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk2_mpdu_data[3]}]
-set_input_delay 2500.0000 -clock [get_clocks {lnk2_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk2.beat_store[3][20]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk2_mpdu_data[3]}]
-set_input_delay 0.0000 -clock [get_clocks {lnk2_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk2.beat_store[3][20]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk2_mpdu_data[40]}]
-set_input_delay 2500.0000 -clock [get_clocks {lnk2_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk2.beat_store[3][20]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk2_mpdu_data[40]}]
-set_input_delay 0.0000 -clock [get_clocks {lnk2_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk2.beat_store[3][20]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk2_mpdu_data[41]}]
-set_input_delay 2500.0000 -clock [get_clocks {lnk2_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk2.beat_store[3][20]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk2_mpdu_data[41]}]
-set_input_delay 0.0000 -clock [get_clocks {lnk2_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk2.beat_store[3][20]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk2_mpdu_data[42]}]
-set_input_delay 2500.0000 -clock [get_clocks {lnk2_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk2.beat_store[3][20]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk2_mpdu_data[42]}]
-set_input_delay 0.0000 -clock [get_clocks {lnk2_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk2.beat_store[3][20]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk2_mpdu_data[43]}]
-set_input_delay 2500.0000 -clock [get_clocks {lnk2_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk2.beat_store[3][20]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk2_mpdu_data[43]}]
-set_input_delay 0.0000 -clock [get_clocks {lnk2_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk2.beat_store[3][20]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk2_mpdu_data[44]}]
-set_input_delay 2500.0000 -clock [get_clocks {lnk2_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk2.beat_store[3][20]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk2_mpdu_data[44]}]
-set_input_delay 0.0000 -clock [get_clocks {lnk2_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk2.beat_store[3][20]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk2_mpdu_data[45]}]
-set_input_delay 2500.0000 -clock [get_clocks {lnk2_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk2.beat_store[3][20]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk2_mpdu_data[45]}]
-set_input_delay 0.0000 -clock [get_clocks {lnk2_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk2.beat_store[3][20]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk2_mpdu_data[46]}]
-set_input_delay 2500.0000 -clock [get_clocks {lnk2_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk2.beat_store[3][20]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk2_mpdu_data[46]}]
-set_input_delay 0.0000 -clock [get_clocks {lnk2_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk2.beat_store[3][20]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk2_mpdu_data[47]}]
-set_input_delay 2500.0000 -clock [get_clocks {lnk2_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk2.beat_store[3][20]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk2_mpdu_data[47]}]
-set_input_delay 0.0000 -clock [get_clocks {lnk2_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk2.beat_store[3][20]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk2_mpdu_data[4]}]
-set_input_delay 2500.0000 -clock [get_clocks {lnk2_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk2.beat_store[3][20]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk2_mpdu_data[4]}]
-set_input_delay 0.0000 -clock [get_clocks {lnk2_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk2.beat_store[3][20]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk2_mpdu_data[5]}]
-set_input_delay 2500.0000 -clock [get_clocks {lnk2_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk2.beat_store[3][20]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk2_mpdu_data[5]}]
-set_input_delay 0.0000 -clock [get_clocks {lnk2_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk2.beat_store[3][20]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk2_mpdu_data[6]}]
-set_input_delay 2500.0000 -clock [get_clocks {lnk2_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk2.beat_store[3][20]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk2_mpdu_data[6]}]
-set_input_delay 0.0000 -clock [get_clocks {lnk2_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk2.beat_store[3][20]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk2_mpdu_data[7]}]
-set_input_delay 2500.0000 -clock [get_clocks {lnk2_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk2.beat_store[3][20]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk2_mpdu_data[7]}]
-set_input_delay 0.0000 -clock [get_clocks {lnk2_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk2.beat_store[3][20]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk2_mpdu_data[8]}]
-set_input_delay 2500.0000 -clock [get_clocks {lnk2_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk2.beat_store[3][20]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk2_mpdu_data[8]}]
-set_input_delay 0.0000 -clock [get_clocks {lnk2_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk2.beat_store[3][20]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk2_mpdu_data[9]}]
-set_input_delay 2500.0000 -clock [get_clocks {lnk2_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk2.beat_store[3][20]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk2_mpdu_data[9]}]
-set_input_delay 0.0000 -clock [get_clocks {lnk2_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk2.beat_store[3][20]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk2_mpdu_valid}]
-set_input_delay 2500.0000 -clock [get_clocks {lnk2_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk2.beat_store[3][20]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk2_mpdu_valid}]
-set_input_delay 0.0000 -clock [get_clocks {lnk5_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk5.beat_store[6][4]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk5_ba_data[0]}]
-set_input_delay 1250.0000 -clock [get_clocks {lnk5_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk5.beat_store[6][4]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk5_ba_data[0]}]
-set_input_delay 0.0000 -clock [get_clocks {lnk5_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk5.beat_store[6][4]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk5_ba_data[10]}]
-set_input_delay 1250.0000 -clock [get_clocks {lnk5_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk5.beat_store[6][4]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk5_ba_data[10]}]
-set_input_delay 0.0000 -clock [get_clocks {lnk5_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk5.beat_store[6][4]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk5_ba_data[11]}]
-set_input_delay 1250.0000 -clock [get_clocks {lnk5_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk5.beat_store[6][4]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk5_ba_data[11]}]
-set_input_delay 0.0000 -clock [get_clocks {lnk5_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk5.beat_store[6][4]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk5_ba_data[12]}]
-set_input_delay 1250.0000 -clock [get_clocks {lnk5_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk5.beat_store[6][4]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk5_ba_data[12]}]
-set_input_delay 0.0000 -clock [get_clocks {lnk5_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk5.beat_store[6][4]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk5_ba_data[13]}]
-set_input_delay 1250.0000 -clock [get_clocks {lnk5_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk5.beat_store[6][4]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk5_ba_data[13]}]
-set_input_delay 0.0000 -clock [get_clocks {lnk5_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk5.beat_store[6][4]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk5_ba_data[14]}]
-set_input_delay 1250.0000 -clock [get_clocks {lnk5_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk5.beat_store[6][4]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk5_ba_data[14]}]
-set_input_delay 0.0000 -clock [get_clocks {lnk5_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk5.beat_store[6][4]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk5_ba_data[15]}]
-set_input_delay 1250.0000 -clock [get_clocks {lnk5_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk5.beat_store[6][4]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk5_ba_data[15]}]
-set_input_delay 0.0000 -clock [get_clocks {lnk5_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk5.beat_store[6][4]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk5_ba_data[16]}]
-set_input_delay 1250.0000 -clock [get_clocks {lnk5_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk5.beat_store[6][4]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk5_ba_data[16]}]
-set_input_delay 0.0000 -clock [get_clocks {lnk5_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk5.beat_store[6][4]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk5_ba_data[17]}]
-set_input_delay 1250.0000 -clock [get_clocks {lnk5_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk5.beat_store[6][4]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk5_ba_data[17]}]
-set_input_delay 0.0000 -clock [get_clocks {lnk5_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk5.beat_store[6][4]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk5_ba_data[18]}]
-set_input_delay 1250.0000 -clock [get_clocks {lnk5_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk5.beat_store[6][4]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk5_ba_data[18]}]
-set_input_delay 0.0000 -clock [get_clocks {lnk5_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk5.beat_store[6][4]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk5_ba_data[19]}]
-set_input_delay 1250.0000 -clock [get_clocks {lnk5_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk5.beat_store[6][4]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk5_ba_data[19]}]
-set_input_delay 0.0000 -clock [get_clocks {lnk5_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk5.beat_store[6][4]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk5_ba_data[1]}]
-set_input_delay 1250.0000 -clock [get_clocks {lnk5_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk5.beat_store[6][4]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk5_ba_data[1]}]
-set_input_delay 0.0000 -clock [get_clocks {lnk5_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk5.beat_store[6][4]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk5_ba_data[20]}]
-set_input_delay 1250.0000 -clock [get_clocks {lnk5_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk5.beat_store[6][4]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk5_ba_data[20]}]
-set_input_delay 0.0000 -clock [get_clocks {lnk5_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk5.beat_store[6][4]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk5_ba_data[21]}]
-set_input_delay 1250.0000 -clock [get_clocks {lnk5_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk5.beat_store[6][4]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk5_ba_data[21]}]
-set_input_delay 0.0000 -clock [get_clocks {lnk5_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk5.beat_store[6][4]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk5_ba_data[22]}]
-set_input_delay 1250.0000 -clock [get_clocks {lnk5_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk5.beat_store[6][4]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk5_ba_data[22]}]
-set_input_delay 0.0000 -clock [get_clocks {lnk5_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk5.beat_store[6][4]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk5_ba_data[23]}]
-set_input_delay 1250.0000 -clock [get_clocks {lnk5_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk5.beat_store[6][4]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk5_ba_data[23]}]
-set_input_delay 0.0000 -clock [get_clocks {lnk5_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk5.beat_store[6][4]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk5_ba_data[24]}]
-set_input_delay 1250.0000 -clock [get_clocks {lnk5_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk5.beat_store[6][4]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk5_ba_data[24]}]
-set_input_delay 0.0000 -clock [get_clocks {lnk5_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk5.beat_store[6][4]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk5_ba_data[25]}]
-set_input_delay 1250.0000 -clock [get_clocks {lnk5_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk5.beat_store[6][4]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk5_ba_data[25]}]
-set_input_delay 0.0000 -clock [get_clocks {lnk5_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk5.beat_store[6][4]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk5_ba_data[26]}]
-set_input_delay 1250.0000 -clock [get_clocks {lnk5_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk5.beat_store[6][4]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk5_ba_data[26]}]
-set_input_delay 0.0000 -clock [get_clocks {lnk5_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk5.beat_store[6][4]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk5_ba_data[27]}]
-set_input_delay 1250.0000 -clock [get_clocks {lnk5_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk5.beat_store[6][4]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk5_ba_data[27]}]
-set_input_delay 0.0000 -clock [get_clocks {lnk5_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk5.beat_store[6][4]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk5_ba_data[28]}]
-set_input_delay 1250.0000 -clock [get_clocks {lnk5_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk5.beat_store[6][4]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk5_ba_data[28]}]
-set_input_delay 0.0000 -clock [get_clocks {lnk5_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk5.beat_store[6][4]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk5_ba_data[29]}]
-set_input_delay 1250.0000 -clock [get_clocks {lnk5_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk5.beat_store[6][4]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk5_ba_data[29]}]
-set_input_delay 0.0000 -clock [get_clocks {lnk5_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk5.beat_store[6][4]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk5_ba_data[2]}]
-set_input_delay 1250.0000 -clock [get_clocks {lnk5_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk5.beat_store[6][4]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk5_ba_data[2]}]
-set_input_delay 0.0000 -clock [get_clocks {lnk5_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk5.beat_store[6][4]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk5_ba_data[30]}]
-set_input_delay 1250.0000 -clock [get_clocks {lnk5_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk5.beat_store[6][4]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk5_ba_data[30]}]
-set_input_delay 0.0000 -clock [get_clocks {lnk5_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk5.beat_store[6][4]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk5_ba_data[31]}]
-set_input_delay 1250.0000 -clock [get_clocks {lnk5_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk5.beat_store[6][4]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk5_ba_data[31]}]
-set_input_delay 0.0000 -clock [get_clocks {lnk5_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk5.beat_store[6][4]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk5_ba_data[32]}]
-set_input_delay 1250.0000 -clock [get_clocks {lnk5_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk5.beat_store[6][4]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk5_ba_data[32]}]
-set_input_delay 0.0000 -clock [get_clocks {lnk5_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk5.beat_store[6][4]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk5_ba_data[33]}]
-set_input_delay 1250.0000 -clock [get_clocks {lnk5_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk5.beat_store[6][4]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk5_ba_data[33]}]
-set_input_delay 0.0000 -clock [get_clocks {lnk5_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk5.beat_store[6][4]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk5_ba_data[34]}]
-set_input_delay 1250.0000 -clock [get_clocks {lnk5_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk5.beat_store[6][4]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk5_ba_data[34]}]
-set_input_delay 0.0000 -clock [get_clocks {lnk5_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk5.beat_store[6][4]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk5_ba_data[35]}]
-set_input_delay 1250.0000 -clock [get_clocks {lnk5_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk5.beat_store[6][4]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk5_ba_data[35]}]
-set_input_delay 0.0000 -clock [get_clocks {lnk5_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk5.beat_store[6][4]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk5_ba_data[36]}]
-set_input_delay 1250.0000 -clock [get_clocks {lnk5_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk5.beat_store[6][4]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk5_ba_data[36]}]
-set_input_delay 0.0000 -clock [get_clocks {lnk5_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk5.beat_store[6][4]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk5_ba_data[37]}]
-set_input_delay 1250.0000 -clock [get_clocks {lnk5_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk5.beat_store[6][4]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk5_ba_data[37]}]
-set_input_delay 0.0000 -clock [get_clocks {lnk5_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk5.beat_store[6][4]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk5_ba_data[38]}]
-set_input_delay 1250.0000 -clock [get_clocks {lnk5_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk5.beat_store[6][4]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk5_ba_data[38]}]
-set_input_delay 0.0000 -clock [get_clocks {lnk5_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk5.beat_store[6][4]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk5_ba_data[39]}]
-set_input_delay 1250.0000 -clock [get_clocks {lnk5_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk5.beat_store[6][4]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk5_ba_data[39]}]
-set_input_delay 0.0000 -clock [get_clocks {lnk5_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk5.beat_store[6][4]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk5_ba_data[3]}]
-set_input_delay 1250.0000 -clock [get_clocks {lnk5_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk5.beat_store[6][4]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk5_ba_data[3]}]
-set_input_delay 0.0000 -clock [get_clocks {lnk5_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk5.beat_store[6][4]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk5_ba_data[40]}]
-set_input_delay 1250.0000 -clock [get_clocks {lnk5_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk5.beat_store[6][4]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk5_ba_data[40]}]
-set_input_delay 0.0000 -clock [get_clocks {lnk5_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk5.beat_store[6][4]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk5_ba_data[41]}]
-set_input_delay 1250.0000 -clock [get_clocks {lnk5_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk5.beat_store[6][4]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk5_ba_data[41]}]
-set_input_delay 0.0000 -clock [get_clocks {lnk5_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk5.beat_store[6][4]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk5_ba_data[42]}]
-set_input_delay 1250.0000 -clock [get_clocks {lnk5_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk5.beat_store[6][4]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk5_ba_data[42]}]
-set_input_delay 0.0000 -clock [get_clocks {lnk5_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk5.beat_store[6][4]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk5_ba_data[43]}]
-set_input_delay 1250.0000 -clock [get_clocks {lnk5_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk5.beat_store[6][4]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk5_ba_data[43]}]
-set_input_delay 0.0000 -clock [get_clocks {lnk5_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk5.beat_store[6][4]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk5_ba_data[44]}]
-set_input_delay 1250.0000 -clock [get_clocks {lnk5_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk5.beat_store[6][4]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk5_ba_data[44]}]
-set_input_delay 0.0000 -clock [get_clocks {lnk5_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk5.beat_store[6][4]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk5_ba_data[45]}]
-set_input_delay 1250.0000 -clock [get_clocks {lnk5_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk5.beat_store[6][4]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk5_ba_data[45]}]
-set_input_delay 0.0000 -clock [get_clocks {lnk5_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk5.beat_store[6][4]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk5_ba_data[46]}]
-set_input_delay 1250.0000 -clock [get_clocks {lnk5_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk5.beat_store[6][4]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk5_ba_data[46]}]
-set_input_delay 0.0000 -clock [get_clocks {lnk5_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk5.beat_store[6][4]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk5_ba_data[47]}]
-set_input_delay 1250.0000 -clock [get_clocks {lnk5_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk5.beat_store[6][4]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk5_ba_data[47]}]
-set_input_delay 0.0000 -clock [get_clocks {lnk5_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk5.beat_store[6][4]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk5_ba_data[48]}]
-set_input_delay 1250.0000 -clock [get_clocks {lnk5_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk5.beat_store[6][4]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk5_ba_data[48]}]
-set_input_delay 0.0000 -clock [get_clocks {lnk5_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk5.beat_store[6][4]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk5_ba_data[49]}]
-set_input_delay 1250.0000 -clock [get_clocks {lnk5_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk5.beat_store[6][4]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk5_ba_data[49]}]
-set_input_delay 0.0000 -clock [get_clocks {lnk5_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk5.beat_store[6][4]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk5_ba_data[4]}]
-set_input_delay 1250.0000 -clock [get_clocks {lnk5_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk5.beat_store[6][4]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk5_ba_data[4]}]
-set_input_delay 0.0000 -clock [get_clocks {lnk5_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk5.beat_store[6][4]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk5_ba_data[50]}]
-set_input_delay 1250.0000 -clock [get_clocks {lnk5_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk5.beat_store[6][4]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk5_ba_data[50]}]
-set_input_delay 0.0000 -clock [get_clocks {lnk5_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk5.beat_store[6][4]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk5_ba_data[51]}]
-set_input_delay 1250.0000 -clock [get_clocks {lnk5_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk5.beat_store[6][4]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk5_ba_data[51]}]
-set_input_delay 0.0000 -clock [get_clocks {lnk5_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk5.beat_store[6][4]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk5_ba_data[52]}]
-set_input_delay 1250.0000 -clock [get_clocks {lnk5_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk5.beat_store[6][4]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk5_ba_data[52]}]
-set_input_delay 0.0000 -clock [get_clocks {lnk5_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk5.beat_store[6][4]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk5_ba_data[53]}]
-set_input_delay 1250.0000 -clock [get_clocks {lnk5_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk5.beat_store[6][4]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk5_ba_data[53]}]
-set_input_delay 0.0000 -clock [get_clocks {lnk5_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk5.beat_store[6][4]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk5_ba_data[54]}]
-set_input_delay 1250.0000 -clock [get_clocks {lnk5_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk5.beat_store[6][4]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk5_ba_data[54]}]
-set_input_delay 0.0000 -clock [get_clocks {lnk5_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk5.beat_store[6][4]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk5_ba_data[55]}]
-set_input_delay 1250.0000 -clock [get_clocks {lnk5_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk5.beat_store[6][4]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk5_ba_data[55]}]
-set_input_delay 0.0000 -clock [get_clocks {lnk5_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk5.beat_store[6][4]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk5_ba_data[56]}]
-set_input_delay 1250.0000 -clock [get_clocks {lnk5_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk5.beat_store[6][4]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk5_ba_data[56]}]
-set_input_delay 0.0000 -clock [get_clocks {lnk5_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk5.beat_store[6][4]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk5_ba_data[57]}]
-set_input_delay 1250.0000 -clock [get_clocks {lnk5_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk5.beat_store[6][4]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk5_ba_data[57]}]
-set_input_delay 0.0000 -clock [get_clocks {lnk5_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk5.beat_store[6][4]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk5_ba_data[58]}]
-set_input_delay 1250.0000 -clock [get_clocks {lnk5_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk5.beat_store[6][4]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk5_ba_data[58]}]
-set_input_delay 0.0000 -clock [get_clocks {lnk5_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk5.beat_store[6][4]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk5_ba_data[59]}]
-set_input_delay 1250.0000 -clock [get_clocks {lnk5_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk5.beat_store[6][4]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk5_ba_data[59]}]
-set_input_delay 0.0000 -clock [get_clocks {lnk5_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk5.beat_store[6][4]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk5_ba_data[5]}]
-set_input_delay 1250.0000 -clock [get_clocks {lnk5_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk5.beat_store[6][4]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk5_ba_data[5]}]
-set_input_delay 0.0000 -clock [get_clocks {lnk5_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk5.beat_store[6][4]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk5_ba_data[60]}]
-set_input_delay 1250.0000 -clock [get_clocks {lnk5_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk5.beat_store[6][4]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk5_ba_data[60]}]
-set_input_delay 0.0000 -clock [get_clocks {lnk5_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk5.beat_store[6][4]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk5_ba_data[61]}]
-set_input_delay 1250.0000 -clock [get_clocks {lnk5_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk5.beat_store[6][4]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk5_ba_data[61]}]
-set_input_delay 0.0000 -clock [get_clocks {lnk5_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk5.beat_store[6][4]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk5_ba_data[62]}]
-set_input_delay 1250.0000 -clock [get_clocks {lnk5_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk5.beat_store[6][4]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk5_ba_data[62]}]
-set_input_delay 0.0000 -clock [get_clocks {lnk5_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk5.beat_store[6][4]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk5_ba_data[63]}]
-set_input_delay 1250.0000 -clock [get_clocks {lnk5_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk5.beat_store[6][4]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk5_ba_data[63]}]
-set_input_delay 0.0000 -clock [get_clocks {lnk5_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk5.beat_store[6][4]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk5_ba_data[6]}]
-set_input_delay 1250.0000 -clock [get_clocks {lnk5_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk5.beat_store[6][4]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk5_ba_data[6]}]
-set_input_delay 0.0000 -clock [get_clocks {lnk5_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk5.beat_store[6][4]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk5_ba_data[7]}]
-set_input_delay 1250.0000 -clock [get_clocks {lnk5_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk5.beat_store[6][4]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk5_ba_data[7]}]
-set_input_delay 0.0000 -clock [get_clocks {lnk5_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk5.beat_store[6][4]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk5_ba_data[8]}]
-set_input_delay 1250.0000 -clock [get_clocks {lnk5_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk5.beat_store[6][4]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk5_ba_data[8]}]
-set_input_delay 0.0000 -clock [get_clocks {lnk5_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk5.beat_store[6][4]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk5_ba_data[9]}]
-set_input_delay 1250.0000 -clock [get_clocks {lnk5_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk5.beat_store[6][4]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk5_ba_data[9]}]
-set_input_delay 0.0000 -clock [get_clocks {lnk5_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk5.beat_store[6][4]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk5_ba_last}]
-set_input_delay 1250.0000 -clock [get_clocks {lnk5_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk5.beat_store[6][4]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk5_ba_last}]
-set_input_delay 0.0000 -clock [get_clocks {lnk5_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk5.beat_store[6][4]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk5_ba_valid}]
-set_input_delay 1250.0000 -clock [get_clocks {lnk5_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk5.beat_store[6][4]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk5_ba_valid}]
-set_input_delay 0.0000 -clock [get_clocks {lnk5_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk5.beat_store[6][4]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk5_cut_ready}]
-set_input_delay 1250.0000 -clock [get_clocks {lnk5_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk5.beat_store[6][4]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk5_cut_ready}]
-set_input_delay 0.0000 -clock [get_clocks {lnk5_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk5.beat_store[6][4]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk5_mpdu_data[0]}]
-set_input_delay 1250.0000 -clock [get_clocks {lnk5_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk5.beat_store[6][4]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk5_mpdu_data[0]}]
-set_input_delay 0.0000 -clock [get_clocks {lnk5_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk5.beat_store[6][4]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk5_mpdu_data[10]}]
-set_input_delay 1250.0000 -clock [get_clocks {lnk5_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk5.beat_store[6][4]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk5_mpdu_data[10]}]
-set_input_delay 0.0000 -clock [get_clocks {lnk5_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk5.beat_store[6][4]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk5_mpdu_data[11]}]
-set_input_delay 1250.0000 -clock [get_clocks {lnk5_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk5.beat_store[6][4]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk5_mpdu_data[11]}]
-set_input_delay 0.0000 -clock [get_clocks {lnk5_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk5.beat_store[6][4]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk5_mpdu_data[12]}]
-set_input_delay 1250.0000 -clock [get_clocks {lnk5_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk5.beat_store[6][4]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk5_mpdu_data[12]}]
-set_input_delay 0.0000 -clock [get_clocks {lnk5_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk5.beat_store[6][4]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk5_mpdu_data[13]}]
-set_input_delay 1250.0000 -clock [get_clocks {lnk5_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk5.beat_store[6][4]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk5_mpdu_data[13]}]
-set_input_delay 0.0000 -clock [get_clocks {lnk5_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk5.beat_store[6][4]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk5_mpdu_data[14]}]
-set_input_delay 1250.0000 -clock [get_clocks {lnk5_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk5.beat_store[6][4]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk5_mpdu_data[14]}]
-set_input_delay 0.0000 -clock [get_clocks {lnk5_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk5.beat_store[6][4]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk5_mpdu_data[15]}]
-set_input_delay 1250.0000 -clock [get_clocks {lnk5_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk5.beat_store[6][4]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk5_mpdu_data[15]}]
-set_input_delay 0.0000 -clock [get_clocks {lnk5_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk5.beat_store[6][4]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk5_mpdu_data[16]}]
-set_input_delay 1250.0000 -clock [get_clocks {lnk5_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk5.beat_store[6][4]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk5_mpdu_data[16]}]
-set_input_delay 0.0000 -clock [get_clocks {lnk5_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk5.beat_store[6][4]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk5_mpdu_data[17]}]
-set_input_delay 1250.0000 -clock [get_clocks {lnk5_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk5.beat_store[6][4]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk5_mpdu_data[17]}]
-set_input_delay 0.0000 -clock [get_clocks {lnk5_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk5.beat_store[6][4]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk5_mpdu_data[18]}]
-set_input_delay 1250.0000 -clock [get_clocks {lnk5_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk5.beat_store[6][4]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk5_mpdu_data[18]}]
-set_input_delay 0.0000 -clock [get_clocks {lnk5_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk5.beat_store[6][4]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk5_mpdu_data[19]}]
-set_input_delay 1250.0000 -clock [get_clocks {lnk5_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk5.beat_store[6][4]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk5_mpdu_data[19]}]
-set_input_delay 0.0000 -clock [get_clocks {lnk5_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk5.beat_store[6][4]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk5_mpdu_data[1]}]
-set_input_delay 1250.0000 -clock [get_clocks {lnk5_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk5.beat_store[6][4]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk5_mpdu_data[1]}]
-set_input_delay 0.0000 -clock [get_clocks {lnk5_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk5.beat_store[6][4]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk5_mpdu_data[20]}]
-set_input_delay 1250.0000 -clock [get_clocks {lnk5_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk5.beat_store[6][4]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk5_mpdu_data[20]}]
-set_input_delay 0.0000 -clock [get_clocks {lnk5_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk5.beat_store[6][4]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk5_mpdu_data[21]}]
-set_input_delay 1250.0000 -clock [get_clocks {lnk5_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk5.beat_store[6][4]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk5_mpdu_data[21]}]
-set_input_delay 0.0000 -clock [get_clocks {lnk5_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk5.beat_store[6][4]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk5_mpdu_data[22]}]
-set_input_delay 1250.0000 -clock [get_clocks {lnk5_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk5.beat_store[6][4]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk5_mpdu_data[22]}]
-set_input_delay 0.0000 -clock [get_clocks {lnk5_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk5.beat_store[6][4]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk5_mpdu_data[23]}]
-set_input_delay 1250.0000 -clock [get_clocks {lnk5_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk5.beat_store[6][4]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk5_mpdu_data[23]}]
-set_input_delay 0.0000 -clock [get_clocks {lnk5_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk5.beat_store[6][4]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk5_mpdu_data[24]}]
-set_input_delay 1250.0000 -clock [get_clocks {lnk5_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk5.beat_store[6][4]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk5_mpdu_data[24]}]
-set_input_delay 0.0000 -clock [get_clocks {lnk5_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk5.beat_store[6][4]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk5_mpdu_data[25]}]
-set_input_delay 1250.0000 -clock [get_clocks {lnk5_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk5.beat_store[6][4]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk5_mpdu_data[25]}]
-set_input_delay 0.0000 -clock [get_clocks {lnk5_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk5.beat_store[6][4]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk5_mpdu_data[26]}]
-set_input_delay 1250.0000 -clock [get_clocks {lnk5_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk5.beat_store[6][4]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk5_mpdu_data[26]}]
-set_input_delay 0.0000 -clock [get_clocks {lnk5_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk5.beat_store[6][4]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk5_mpdu_data[27]}]
-set_input_delay 1250.0000 -clock [get_clocks {lnk5_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk5.beat_store[6][4]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk5_mpdu_data[27]}]
-set_input_delay 0.0000 -clock [get_clocks {lnk5_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk5.beat_store[6][4]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk5_mpdu_data[28]}]
-set_input_delay 1250.0000 -clock [get_clocks {lnk5_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk5.beat_store[6][4]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk5_mpdu_data[28]}]
-set_input_delay 0.0000 -clock [get_clocks {lnk5_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk5.beat_store[6][4]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk5_mpdu_data[29]}]
-set_input_delay 1250.0000 -clock [get_clocks {lnk5_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk5.beat_store[6][4]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk5_mpdu_data[29]}]
-set_input_delay 0.0000 -clock [get_clocks {lnk5_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk5.beat_store[6][4]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk5_mpdu_data[2]}]
-set_input_delay 1250.0000 -clock [get_clocks {lnk5_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk5.beat_store[6][4]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk5_mpdu_data[2]}]
-set_input_delay 0.0000 -clock [get_clocks {lnk5_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk5.beat_store[6][4]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk5_mpdu_data[30]}]
-set_input_delay 1250.0000 -clock [get_clocks {lnk5_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk5.beat_store[6][4]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk5_mpdu_data[30]}]
-set_input_delay 0.0000 -clock [get_clocks {lnk5_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk5.beat_store[6][4]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk5_mpdu_data[31]}]
-set_input_delay 1250.0000 -clock [get_clocks {lnk5_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk5.beat_store[6][4]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk5_mpdu_data[31]}]
-set_input_delay 0.0000 -clock [get_clocks {lnk5_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk5.beat_store[6][4]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk5_mpdu_data[32]}]
-set_input_delay 1250.0000 -clock [get_clocks {lnk5_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk5.beat_store[6][4]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk5_mpdu_data[32]}]
-set_input_delay 0.0000 -clock [get_clocks {lnk5_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk5.beat_store[6][4]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk5_mpdu_data[33]}]
-set_input_delay 1250.0000 -clock [get_clocks {lnk5_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk5.beat_store[6][4]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk5_mpdu_data[33]}]
-set_input_delay 0.0000 -clock [get_clocks {lnk5_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk5.beat_store[6][4]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk5_mpdu_data[34]}]
-set_input_delay 1250.0000 -clock [get_clocks {lnk5_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk5.beat_store[6][4]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk5_mpdu_data[34]}]
-set_input_delay 0.0000 -clock [get_clocks {lnk5_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk5.beat_store[6][4]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk5_mpdu_data[35]}]
-set_input_delay 1250.0000 -clock [get_clocks {lnk5_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk5.beat_store[6][4]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk5_mpdu_data[35]}]
-set_input_delay 0.0000 -clock [get_clocks {lnk5_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk5.beat_store[6][4]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk5_mpdu_data[36]}]
-set_input_delay 1250.0000 -clock [get_clocks {lnk5_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk5.beat_store[6][4]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk5_mpdu_data[36]}]
-set_input_delay 0.0000 -clock [get_clocks {lnk5_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk5.beat_store[6][4]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk5_mpdu_data[37]}]
-set_input_delay 1250.0000 -clock [get_clocks {lnk5_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk5.beat_store[6][4]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk5_mpdu_data[37]}]
-set_input_delay 0.0000 -clock [get_clocks {lnk5_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk5.beat_store[6][4]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk5_mpdu_data[38]}]
-set_input_delay 1250.0000 -clock [get_clocks {lnk5_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk5.beat_store[6][4]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk5_mpdu_data[38]}]
-set_input_delay 0.0000 -clock [get_clocks {lnk5_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk5.beat_store[6][4]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk5_mpdu_data[39]}]
-set_input_delay 1250.0000 -clock [get_clocks {lnk5_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk5.beat_store[6][4]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk5_mpdu_data[39]}]
-set_input_delay 0.0000 -clock [get_clocks {lnk5_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk5.beat_store[6][4]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk5_mpdu_data[3]}]
-set_input_delay 1250.0000 -clock [get_clocks {lnk5_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk5.beat_store[6][4]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk5_mpdu_data[3]}]
-set_input_delay 0.0000 -clock [get_clocks {lnk5_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk5.beat_store[6][4]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk5_mpdu_data[40]}]
-set_input_delay 1250.0000 -clock [get_clocks {lnk5_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk5.beat_store[6][4]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk5_mpdu_data[40]}]
-set_input_delay 0.0000 -clock [get_clocks {lnk5_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk5.beat_store[6][4]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk5_mpdu_data[41]}]
-set_input_delay 1250.0000 -clock [get_clocks {lnk5_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk5.beat_store[6][4]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk5_mpdu_data[41]}]
-set_input_delay 0.0000 -clock [get_clocks {lnk5_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk5.beat_store[6][4]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk5_mpdu_data[42]}]
-set_input_delay 1250.0000 -clock [get_clocks {lnk5_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk5.beat_store[6][4]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk5_mpdu_data[42]}]
-set_input_delay 0.0000 -clock [get_clocks {lnk5_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk5.beat_store[6][4]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk5_mpdu_data[43]}]
-set_input_delay 1250.0000 -clock [get_clocks {lnk5_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk5.beat_store[6][4]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk5_mpdu_data[43]}]
-set_input_delay 0.0000 -clock [get_clocks {lnk5_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk5.beat_store[6][4]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk5_mpdu_data[44]}]
-set_input_delay 1250.0000 -clock [get_clocks {lnk5_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk5.beat_store[6][4]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk5_mpdu_data[44]}]
-set_input_delay 0.0000 -clock [get_clocks {lnk5_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk5.beat_store[6][4]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk5_mpdu_data[45]}]
-set_input_delay 1250.0000 -clock [get_clocks {lnk5_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk5.beat_store[6][4]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk5_mpdu_data[45]}]
-set_input_delay 0.0000 -clock [get_clocks {lnk5_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk5.beat_store[6][4]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk5_mpdu_data[46]}]
-set_input_delay 1250.0000 -clock [get_clocks {lnk5_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk5.beat_store[6][4]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk5_mpdu_data[46]}]
-set_input_delay 0.0000 -clock [get_clocks {lnk5_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk5.beat_store[6][4]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk5_mpdu_data[47]}]
-set_input_delay 1250.0000 -clock [get_clocks {lnk5_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk5.beat_store[6][4]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk5_mpdu_data[47]}]
-set_input_delay 0.0000 -clock [get_clocks {lnk5_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk5.beat_store[6][4]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk5_mpdu_data[4]}]
-set_input_delay 1250.0000 -clock [get_clocks {lnk5_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk5.beat_store[6][4]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk5_mpdu_data[4]}]
-set_input_delay 0.0000 -clock [get_clocks {lnk5_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk5.beat_store[6][4]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk5_mpdu_data[5]}]
-set_input_delay 1250.0000 -clock [get_clocks {lnk5_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk5.beat_store[6][4]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk5_mpdu_data[5]}]
-set_input_delay 0.0000 -clock [get_clocks {lnk5_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk5.beat_store[6][4]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk5_mpdu_data[6]}]
-set_input_delay 1250.0000 -clock [get_clocks {lnk5_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk5.beat_store[6][4]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk5_mpdu_data[6]}]
-set_input_delay 0.0000 -clock [get_clocks {lnk5_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk5.beat_store[6][4]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk5_mpdu_data[7]}]
-set_input_delay 1250.0000 -clock [get_clocks {lnk5_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk5.beat_store[6][4]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk5_mpdu_data[7]}]
-set_input_delay 0.0000 -clock [get_clocks {lnk5_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk5.beat_store[6][4]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk5_mpdu_data[8]}]
-set_input_delay 1250.0000 -clock [get_clocks {lnk5_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk5.beat_store[6][4]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk5_mpdu_data[8]}]
-set_input_delay 0.0000 -clock [get_clocks {lnk5_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk5.beat_store[6][4]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk5_mpdu_data[9]}]
-set_input_delay 1250.0000 -clock [get_clocks {lnk5_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk5.beat_store[6][4]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk5_mpdu_data[9]}]
-set_input_delay 0.0000 -clock [get_clocks {lnk5_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk5.beat_store[6][4]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk5_mpdu_valid}]
-set_input_delay 1250.0000 -clock [get_clocks {lnk5_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk5.beat_store[6][4]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk5_mpdu_valid}]
-set_input_delay 0.0000 -clock [get_clocks {lnk6_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk6.event_write_gray[2]$_SDFFE_PP0P_/CLK}] [get_ports {lnk6_ba_data[0]}]
-set_input_delay 625.0000 -clock [get_clocks {lnk6_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk6.event_write_gray[2]$_SDFFE_PP0P_/CLK}] [get_ports {lnk6_ba_data[0]}]
-set_input_delay 0.0000 -clock [get_clocks {lnk6_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk6.event_write_gray[2]$_SDFFE_PP0P_/CLK}] [get_ports {lnk6_ba_data[10]}]
-set_input_delay 625.0000 -clock [get_clocks {lnk6_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk6.event_write_gray[2]$_SDFFE_PP0P_/CLK}] [get_ports {lnk6_ba_data[10]}]
-set_input_delay 0.0000 -clock [get_clocks {lnk6_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk6.event_write_gray[2]$_SDFFE_PP0P_/CLK}] [get_ports {lnk6_ba_data[11]}]
-set_input_delay 625.0000 -clock [get_clocks {lnk6_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk6.event_write_gray[2]$_SDFFE_PP0P_/CLK}] [get_ports {lnk6_ba_data[11]}]
-set_input_delay 0.0000 -clock [get_clocks {lnk6_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk6.event_write_gray[2]$_SDFFE_PP0P_/CLK}] [get_ports {lnk6_ba_data[12]}]
-set_input_delay 625.0000 -clock [get_clocks {lnk6_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk6.event_write_gray[2]$_SDFFE_PP0P_/CLK}] [get_ports {lnk6_ba_data[12]}]
-set_input_delay 0.0000 -clock [get_clocks {lnk6_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk6.event_write_gray[2]$_SDFFE_PP0P_/CLK}] [get_ports {lnk6_ba_data[13]}]
-set_input_delay 625.0000 -clock [get_clocks {lnk6_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk6.event_write_gray[2]$_SDFFE_PP0P_/CLK}] [get_ports {lnk6_ba_data[13]}]
-set_input_delay 0.0000 -clock [get_clocks {lnk6_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk6.event_write_gray[2]$_SDFFE_PP0P_/CLK}] [get_ports {lnk6_ba_data[14]}]
-set_input_delay 625.0000 -clock [get_clocks {lnk6_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk6.event_write_gray[2]$_SDFFE_PP0P_/CLK}] [get_ports {lnk6_ba_data[14]}]
-set_input_delay 0.0000 -clock [get_clocks {lnk6_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk6.event_write_gray[2]$_SDFFE_PP0P_/CLK}] [get_ports {lnk6_ba_data[15]}]
-set_input_delay 625.0000 -clock [get_clocks {lnk6_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk6.event_write_gray[2]$_SDFFE_PP0P_/CLK}] [get_ports {lnk6_ba_data[15]}]
-set_input_delay 0.0000 -clock [get_clocks {lnk6_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk6.event_write_gray[2]$_SDFFE_PP0P_/CLK}] [get_ports {lnk6_ba_data[16]}]
-set_input_delay 625.0000 -clock [get_clocks {lnk6_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk6.event_write_gray[2]$_SDFFE_PP0P_/CLK}] [get_ports {lnk6_ba_data[16]}]
-set_input_delay 0.0000 -clock [get_clocks {lnk6_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk6.event_write_gray[2]$_SDFFE_PP0P_/CLK}] [get_ports {lnk6_ba_data[17]}]
-set_input_delay 625.0000 -clock [get_clocks {lnk6_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk6.event_write_gray[2]$_SDFFE_PP0P_/CLK}] [get_ports {lnk6_ba_data[17]}]
-set_input_delay 0.0000 -clock [get_clocks {lnk6_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk6.event_write_gray[2]$_SDFFE_PP0P_/CLK}] [get_ports {lnk6_ba_data[18]}]
-set_input_delay 625.0000 -clock [get_clocks {lnk6_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk6.event_write_gray[2]$_SDFFE_PP0P_/CLK}] [get_ports {lnk6_ba_data[18]}]
-set_input_delay 0.0000 -clock [get_clocks {lnk6_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk6.event_write_gray[2]$_SDFFE_PP0P_/CLK}] [get_ports {lnk6_ba_data[19]}]
-set_input_delay 625.0000 -clock [get_clocks {lnk6_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk6.event_write_gray[2]$_SDFFE_PP0P_/CLK}] [get_ports {lnk6_ba_data[19]}]
-set_input_delay 0.0000 -clock [get_clocks {lnk6_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk6.event_write_gray[2]$_SDFFE_PP0P_/CLK}] [get_ports {lnk6_ba_data[1]}]
-set_input_delay 625.0000 -clock [get_clocks {lnk6_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk6.event_write_gray[2]$_SDFFE_PP0P_/CLK}] [get_ports {lnk6_ba_data[1]}]
-set_input_delay 0.0000 -clock [get_clocks {lnk6_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk6.event_write_gray[2]$_SDFFE_PP0P_/CLK}] [get_ports {lnk6_ba_data[20]}]
-set_input_delay 625.0000 -clock [get_clocks {lnk6_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk6.event_write_gray[2]$_SDFFE_PP0P_/CLK}] [get_ports {lnk6_ba_data[20]}]
-set_input_delay 0.0000 -clock [get_clocks {lnk6_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk6.event_write_gray[2]$_SDFFE_PP0P_/CLK}] [get_ports {lnk6_ba_data[21]}]
-set_input_delay 625.0000 -clock [get_clocks {lnk6_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk6.event_write_gray[2]$_SDFFE_PP0P_/CLK}] [get_ports {lnk6_ba_data[21]}]
-set_input_delay 0.0000 -clock [get_clocks {lnk6_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk6.event_write_gray[2]$_SDFFE_PP0P_/CLK}] [get_ports {lnk6_ba_data[22]}]
-set_input_delay 625.0000 -clock [get_clocks {lnk6_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk6.event_write_gray[2]$_SDFFE_PP0P_/CLK}] [get_ports {lnk6_ba_data[22]}]
-set_input_delay 0.0000 -clock [get_clocks {lnk6_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk6.event_write_gray[2]$_SDFFE_PP0P_/CLK}] [get_ports {lnk6_ba_data[23]}]
-set_input_delay 625.0000 -clock [get_clocks {lnk6_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk6.event_write_gray[2]$_SDFFE_PP0P_/CLK}] [get_ports {lnk6_ba_data[23]}]
-set_input_delay 0.0000 -clock [get_clocks {lnk6_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk6.event_write_gray[2]$_SDFFE_PP0P_/CLK}] [get_ports {lnk6_ba_data[24]}]
-set_input_delay 625.0000 -clock [get_clocks {lnk6_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk6.event_write_gray[2]$_SDFFE_PP0P_/CLK}] [get_ports {lnk6_ba_data[24]}]
-set_input_delay 0.0000 -clock [get_clocks {lnk6_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk6.event_write_gray[2]$_SDFFE_PP0P_/CLK}] [get_ports {lnk6_ba_data[25]}]
-set_input_delay 625.0000 -clock [get_clocks {lnk6_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk6.event_write_gray[2]$_SDFFE_PP0P_/CLK}] [get_ports {lnk6_ba_data[25]}]
-set_input_delay 0.0000 -clock [get_clocks {lnk6_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk6.event_write_gray[2]$_SDFFE_PP0P_/CLK}] [get_ports {lnk6_ba_data[26]}]
-set_input_delay 625.0000 -clock [get_clocks {lnk6_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk6.event_write_gray[2]$_SDFFE_PP0P_/CLK}] [get_ports {lnk6_ba_data[26]}]
-set_input_delay 0.0000 -clock [get_clocks {lnk6_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk6.event_write_gray[2]$_SDFFE_PP0P_/CLK}] [get_ports {lnk6_ba_data[27]}]
-set_input_delay 625.0000 -clock [get_clocks {lnk6_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk6.event_write_gray[2]$_SDFFE_PP0P_/CLK}] [get_ports {lnk6_ba_data[27]}]
-set_input_delay 0.0000 -clock [get_clocks {lnk6_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk6.event_write_gray[2]$_SDFFE_PP0P_/CLK}] [get_ports {lnk6_ba_data[28]}]
-set_input_delay 625.0000 -clock [get_clocks {lnk6_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk6.event_write_gray[2]$_SDFFE_PP0P_/CLK}] [get_ports {lnk6_ba_data[28]}]
-set_input_delay 0.0000 -clock [get_clocks {lnk6_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk6.event_write_gray[2]$_SDFFE_PP0P_/CLK}] [get_ports {lnk6_ba_data[29]}]
-set_input_delay 625.0000 -clock [get_clocks {lnk6_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk6.event_write_gray[2]$_SDFFE_PP0P_/CLK}] [get_ports {lnk6_ba_data[29]}]
-set_input_delay 0.0000 -clock [get_clocks {lnk6_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk6.event_write_gray[2]$_SDFFE_PP0P_/CLK}] [get_ports {lnk6_ba_data[2]}]
-set_input_delay 625.0000 -clock [get_clocks {lnk6_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk6.event_write_gray[2]$_SDFFE_PP0P_/CLK}] [get_ports {lnk6_ba_data[2]}]
-set_input_delay 0.0000 -clock [get_clocks {lnk6_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk6.event_write_gray[2]$_SDFFE_PP0P_/CLK}] [get_ports {lnk6_ba_data[30]}]
-set_input_delay 625.0000 -clock [get_clocks {lnk6_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk6.event_write_gray[2]$_SDFFE_PP0P_/CLK}] [get_ports {lnk6_ba_data[30]}]
-set_input_delay 0.0000 -clock [get_clocks {lnk6_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk6.event_write_gray[2]$_SDFFE_PP0P_/CLK}] [get_ports {lnk6_ba_data[31]}]
-set_input_delay 625.0000 -clock [get_clocks {lnk6_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk6.event_write_gray[2]$_SDFFE_PP0P_/CLK}] [get_ports {lnk6_ba_data[31]}]
-set_input_delay 0.0000 -clock [get_clocks {lnk6_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk6.event_write_gray[2]$_SDFFE_PP0P_/CLK}] [get_ports {lnk6_ba_data[32]}]
-set_input_delay 625.0000 -clock [get_clocks {lnk6_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk6.event_write_gray[2]$_SDFFE_PP0P_/CLK}] [get_ports {lnk6_ba_data[32]}]
-set_input_delay 0.0000 -clock [get_clocks {lnk6_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk6.event_write_gray[2]$_SDFFE_PP0P_/CLK}] [get_ports {lnk6_ba_data[33]}]
-set_input_delay 625.0000 -clock [get_clocks {lnk6_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk6.event_write_gray[2]$_SDFFE_PP0P_/CLK}] [get_ports {lnk6_ba_data[33]}]
-set_input_delay 0.0000 -clock [get_clocks {lnk6_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk6.event_write_gray[2]$_SDFFE_PP0P_/CLK}] [get_ports {lnk6_ba_data[34]}]
-set_input_delay 625.0000 -clock [get_clocks {lnk6_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk6.event_write_gray[2]$_SDFFE_PP0P_/CLK}] [get_ports {lnk6_ba_data[34]}]
-set_input_delay 0.0000 -clock [get_clocks {lnk6_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk6.event_write_gray[2]$_SDFFE_PP0P_/CLK}] [get_ports {lnk6_ba_data[35]}]
-set_input_delay 625.0000 -clock [get_clocks {lnk6_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk6.event_write_gray[2]$_SDFFE_PP0P_/CLK}] [get_ports {lnk6_ba_data[35]}]
-set_input_delay 0.0000 -clock [get_clocks {lnk6_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk6.event_write_gray[2]$_SDFFE_PP0P_/CLK}] [get_ports {lnk6_ba_data[36]}]
-set_input_delay 625.0000 -clock [get_clocks {lnk6_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk6.event_write_gray[2]$_SDFFE_PP0P_/CLK}] [get_ports {lnk6_ba_data[36]}]
-set_input_delay 0.0000 -clock [get_clocks {lnk6_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk6.event_write_gray[2]$_SDFFE_PP0P_/CLK}] [get_ports {lnk6_ba_data[37]}]
-set_input_delay 625.0000 -clock [get_clocks {lnk6_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk6.event_write_gray[2]$_SDFFE_PP0P_/CLK}] [get_ports {lnk6_ba_data[37]}]
-set_input_delay 0.0000 -clock [get_clocks {lnk6_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk6.event_write_gray[2]$_SDFFE_PP0P_/CLK}] [get_ports {lnk6_ba_data[38]}]
-set_input_delay 625.0000 -clock [get_clocks {lnk6_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk6.event_write_gray[2]$_SDFFE_PP0P_/CLK}] [get_ports {lnk6_ba_data[38]}]
-set_input_delay 0.0000 -clock [get_clocks {lnk6_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk6.event_write_gray[2]$_SDFFE_PP0P_/CLK}] [get_ports {lnk6_ba_data[39]}]
-set_input_delay 625.0000 -clock [get_clocks {lnk6_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk6.event_write_gray[2]$_SDFFE_PP0P_/CLK}] [get_ports {lnk6_ba_data[39]}]
-set_input_delay 0.0000 -clock [get_clocks {lnk6_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk6.event_write_gray[2]$_SDFFE_PP0P_/CLK}] [get_ports {lnk6_ba_data[3]}]
-set_input_delay 625.0000 -clock [get_clocks {lnk6_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk6.event_write_gray[2]$_SDFFE_PP0P_/CLK}] [get_ports {lnk6_ba_data[3]}]
-set_input_delay 0.0000 -clock [get_clocks {lnk6_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk6.event_write_gray[2]$_SDFFE_PP0P_/CLK}] [get_ports {lnk6_ba_data[40]}]
-set_input_delay 625.0000 -clock [get_clocks {lnk6_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk6.event_write_gray[2]$_SDFFE_PP0P_/CLK}] [get_ports {lnk6_ba_data[40]}]
-set_input_delay 0.0000 -clock [get_clocks {lnk6_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk6.event_write_gray[2]$_SDFFE_PP0P_/CLK}] [get_ports {lnk6_ba_data[41]}]
-set_input_delay 625.0000 -clock [get_clocks {lnk6_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk6.event_write_gray[2]$_SDFFE_PP0P_/CLK}] [get_ports {lnk6_ba_data[41]}]
-set_input_delay 0.0000 -clock [get_clocks {lnk6_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk6.event_write_gray[2]$_SDFFE_PP0P_/CLK}] [get_ports {lnk6_ba_data[42]}]
-set_input_delay 625.0000 -clock [get_clocks {lnk6_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk6.event_write_gray[2]$_SDFFE_PP0P_/CLK}] [get_ports {lnk6_ba_data[42]}]
-set_input_delay 0.0000 -clock [get_clocks {lnk6_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk6.event_write_gray[2]$_SDFFE_PP0P_/CLK}] [get_ports {lnk6_ba_data[43]}]
-set_input_delay 625.0000 -clock [get_clocks {lnk6_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk6.event_write_gray[2]$_SDFFE_PP0P_/CLK}] [get_ports {lnk6_ba_data[43]}]
-set_input_delay 0.0000 -clock [get_clocks {lnk6_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk6.event_write_gray[2]$_SDFFE_PP0P_/CLK}] [get_ports {lnk6_ba_data[44]}]
-set_input_delay 625.0000 -clock [get_clocks {lnk6_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk6.event_write_gray[2]$_SDFFE_PP0P_/CLK}] [get_ports {lnk6_ba_data[44]}]
-set_input_delay 0.0000 -clock [get_clocks {lnk6_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk6.event_write_gray[2]$_SDFFE_PP0P_/CLK}] [get_ports {lnk6_ba_data[45]}]
-set_input_delay 625.0000 -clock [get_clocks {lnk6_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk6.event_write_gray[2]$_SDFFE_PP0P_/CLK}] [get_ports {lnk6_ba_data[45]}]
-set_input_delay 0.0000 -clock [get_clocks {lnk6_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk6.event_write_gray[2]$_SDFFE_PP0P_/CLK}] [get_ports {lnk6_ba_data[46]}]
-set_input_delay 625.0000 -clock [get_clocks {lnk6_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk6.event_write_gray[2]$_SDFFE_PP0P_/CLK}] [get_ports {lnk6_ba_data[46]}]
-set_input_delay 0.0000 -clock [get_clocks {lnk6_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk6.event_write_gray[2]$_SDFFE_PP0P_/CLK}] [get_ports {lnk6_ba_data[47]}]
-set_input_delay 625.0000 -clock [get_clocks {lnk6_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk6.event_write_gray[2]$_SDFFE_PP0P_/CLK}] [get_ports {lnk6_ba_data[47]}]
-set_input_delay 0.0000 -clock [get_clocks {lnk6_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk6.event_write_gray[2]$_SDFFE_PP0P_/CLK}] [get_ports {lnk6_ba_data[48]}]
-set_input_delay 625.0000 -clock [get_clocks {lnk6_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk6.event_write_gray[2]$_SDFFE_PP0P_/CLK}] [get_ports {lnk6_ba_data[48]}]
-set_input_delay 0.0000 -clock [get_clocks {lnk6_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk6.event_write_gray[2]$_SDFFE_PP0P_/CLK}] [get_ports {lnk6_ba_data[49]}]
-set_input_delay 625.0000 -clock [get_clocks {lnk6_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk6.event_write_gray[2]$_SDFFE_PP0P_/CLK}] [get_ports {lnk6_ba_data[49]}]
-set_input_delay 0.0000 -clock [get_clocks {lnk6_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk6.event_write_gray[2]$_SDFFE_PP0P_/CLK}] [get_ports {lnk6_ba_data[4]}]
-set_input_delay 625.0000 -clock [get_clocks {lnk6_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk6.event_write_gray[2]$_SDFFE_PP0P_/CLK}] [get_ports {lnk6_ba_data[4]}]
-set_input_delay 0.0000 -clock [get_clocks {lnk6_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk6.event_write_gray[2]$_SDFFE_PP0P_/CLK}] [get_ports {lnk6_ba_data[50]}]
-set_input_delay 625.0000 -clock [get_clocks {lnk6_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk6.event_write_gray[2]$_SDFFE_PP0P_/CLK}] [get_ports {lnk6_ba_data[50]}]
-set_input_delay 0.0000 -clock [get_clocks {lnk6_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk6.event_write_gray[2]$_SDFFE_PP0P_/CLK}] [get_ports {lnk6_ba_data[51]}]
-set_input_delay 625.0000 -clock [get_clocks {lnk6_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk6.event_write_gray[2]$_SDFFE_PP0P_/CLK}] [get_ports {lnk6_ba_data[51]}]
-set_input_delay 0.0000 -clock [get_clocks {lnk6_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk6.event_write_gray[2]$_SDFFE_PP0P_/CLK}] [get_ports {lnk6_ba_data[52]}]
-set_input_delay 625.0000 -clock [get_clocks {lnk6_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk6.event_write_gray[2]$_SDFFE_PP0P_/CLK}] [get_ports {lnk6_ba_data[52]}]
-set_input_delay 0.0000 -clock [get_clocks {lnk6_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk6.event_write_gray[2]$_SDFFE_PP0P_/CLK}] [get_ports {lnk6_ba_data[53]}]
-set_input_delay 625.0000 -clock [get_clocks {lnk6_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk6.event_write_gray[2]$_SDFFE_PP0P_/CLK}] [get_ports {lnk6_ba_data[53]}]
-set_input_delay 0.0000 -clock [get_clocks {lnk6_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk6.event_write_gray[2]$_SDFFE_PP0P_/CLK}] [get_ports {lnk6_ba_data[54]}]
-set_input_delay 625.0000 -clock [get_clocks {lnk6_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk6.event_write_gray[2]$_SDFFE_PP0P_/CLK}] [get_ports {lnk6_ba_data[54]}]
-set_input_delay 0.0000 -clock [get_clocks {lnk6_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk6.event_write_gray[2]$_SDFFE_PP0P_/CLK}] [get_ports {lnk6_ba_data[55]}]
-set_input_delay 625.0000 -clock [get_clocks {lnk6_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk6.event_write_gray[2]$_SDFFE_PP0P_/CLK}] [get_ports {lnk6_ba_data[55]}]
-set_input_delay 0.0000 -clock [get_clocks {lnk6_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk6.event_write_gray[2]$_SDFFE_PP0P_/CLK}] [get_ports {lnk6_ba_data[56]}]
-set_input_delay 625.0000 -clock [get_clocks {lnk6_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk6.event_write_gray[2]$_SDFFE_PP0P_/CLK}] [get_ports {lnk6_ba_data[56]}]
-set_input_delay 0.0000 -clock [get_clocks {lnk6_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk6.event_write_gray[2]$_SDFFE_PP0P_/CLK}] [get_ports {lnk6_ba_data[57]}]
-set_input_delay 625.0000 -clock [get_clocks {lnk6_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk6.event_write_gray[2]$_SDFFE_PP0P_/CLK}] [get_ports {lnk6_ba_data[57]}]
-set_input_delay 0.0000 -clock [get_clocks {lnk6_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk6.event_write_gray[2]$_SDFFE_PP0P_/CLK}] [get_ports {lnk6_ba_data[58]}]
-set_input_delay 625.0000 -clock [get_clocks {lnk6_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk6.event_write_gray[2]$_SDFFE_PP0P_/CLK}] [get_ports {lnk6_ba_data[58]}]
-set_input_delay 0.0000 -clock [get_clocks {lnk6_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk6.event_write_gray[2]$_SDFFE_PP0P_/CLK}] [get_ports {lnk6_ba_data[59]}]
-set_input_delay 625.0000 -clock [get_clocks {lnk6_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk6.event_write_gray[2]$_SDFFE_PP0P_/CLK}] [get_ports {lnk6_ba_data[59]}]
-set_input_delay 0.0000 -clock [get_clocks {lnk6_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk6.event_write_gray[2]$_SDFFE_PP0P_/CLK}] [get_ports {lnk6_ba_data[5]}]
-set_input_delay 625.0000 -clock [get_clocks {lnk6_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk6.event_write_gray[2]$_SDFFE_PP0P_/CLK}] [get_ports {lnk6_ba_data[5]}]
-set_input_delay 0.0000 -clock [get_clocks {lnk6_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk6.event_write_gray[2]$_SDFFE_PP0P_/CLK}] [get_ports {lnk6_ba_data[60]}]
-set_input_delay 625.0000 -clock [get_clocks {lnk6_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk6.event_write_gray[2]$_SDFFE_PP0P_/CLK}] [get_ports {lnk6_ba_data[60]}]
-set_input_delay 0.0000 -clock [get_clocks {lnk6_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk6.event_write_gray[2]$_SDFFE_PP0P_/CLK}] [get_ports {lnk6_ba_data[61]}]
-set_input_delay 625.0000 -clock [get_clocks {lnk6_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk6.event_write_gray[2]$_SDFFE_PP0P_/CLK}] [get_ports {lnk6_ba_data[61]}]
-set_input_delay 0.0000 -clock [get_clocks {lnk6_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk6.event_write_gray[2]$_SDFFE_PP0P_/CLK}] [get_ports {lnk6_ba_data[62]}]
-set_input_delay 625.0000 -clock [get_clocks {lnk6_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk6.event_write_gray[2]$_SDFFE_PP0P_/CLK}] [get_ports {lnk6_ba_data[62]}]
-set_input_delay 0.0000 -clock [get_clocks {lnk6_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk6.event_write_gray[2]$_SDFFE_PP0P_/CLK}] [get_ports {lnk6_ba_data[63]}]
-set_input_delay 625.0000 -clock [get_clocks {lnk6_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk6.event_write_gray[2]$_SDFFE_PP0P_/CLK}] [get_ports {lnk6_ba_data[63]}]
-set_input_delay 0.0000 -clock [get_clocks {lnk6_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk6.event_write_gray[2]$_SDFFE_PP0P_/CLK}] [get_ports {lnk6_ba_data[6]}]
-set_input_delay 625.0000 -clock [get_clocks {lnk6_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk6.event_write_gray[2]$_SDFFE_PP0P_/CLK}] [get_ports {lnk6_ba_data[6]}]
-set_input_delay 0.0000 -clock [get_clocks {lnk6_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk6.event_write_gray[2]$_SDFFE_PP0P_/CLK}] [get_ports {lnk6_ba_data[7]}]
-set_input_delay 625.0000 -clock [get_clocks {lnk6_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk6.event_write_gray[2]$_SDFFE_PP0P_/CLK}] [get_ports {lnk6_ba_data[7]}]
-set_input_delay 0.0000 -clock [get_clocks {lnk6_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk6.event_write_gray[2]$_SDFFE_PP0P_/CLK}] [get_ports {lnk6_ba_data[8]}]
-set_input_delay 625.0000 -clock [get_clocks {lnk6_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk6.event_write_gray[2]$_SDFFE_PP0P_/CLK}] [get_ports {lnk6_ba_data[8]}]
-set_input_delay 0.0000 -clock [get_clocks {lnk6_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk6.event_write_gray[2]$_SDFFE_PP0P_/CLK}] [get_ports {lnk6_ba_data[9]}]
-set_input_delay 625.0000 -clock [get_clocks {lnk6_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk6.event_write_gray[2]$_SDFFE_PP0P_/CLK}] [get_ports {lnk6_ba_data[9]}]
-set_input_delay 0.0000 -clock [get_clocks {lnk6_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk6.event_write_gray[2]$_SDFFE_PP0P_/CLK}] [get_ports {lnk6_ba_last}]
-set_input_delay 625.0000 -clock [get_clocks {lnk6_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk6.event_write_gray[2]$_SDFFE_PP0P_/CLK}] [get_ports {lnk6_ba_last}]
-set_input_delay 0.0000 -clock [get_clocks {lnk6_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk6.event_write_gray[2]$_SDFFE_PP0P_/CLK}] [get_ports {lnk6_ba_valid}]
-set_input_delay 625.0000 -clock [get_clocks {lnk6_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk6.event_write_gray[2]$_SDFFE_PP0P_/CLK}] [get_ports {lnk6_ba_valid}]
-set_input_delay 0.0000 -clock [get_clocks {lnk6_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk6.event_write_gray[2]$_SDFFE_PP0P_/CLK}] [get_ports {lnk6_cut_ready}]
-set_input_delay 625.0000 -clock [get_clocks {lnk6_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk6.event_write_gray[2]$_SDFFE_PP0P_/CLK}] [get_ports {lnk6_cut_ready}]
-set_input_delay 0.0000 -clock [get_clocks {lnk6_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk6.event_write_gray[2]$_SDFFE_PP0P_/CLK}] [get_ports {lnk6_mpdu_data[0]}]
-set_input_delay 625.0000 -clock [get_clocks {lnk6_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk6.event_write_gray[2]$_SDFFE_PP0P_/CLK}] [get_ports {lnk6_mpdu_data[0]}]
-set_input_delay 0.0000 -clock [get_clocks {lnk6_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk6.event_write_gray[2]$_SDFFE_PP0P_/CLK}] [get_ports {lnk6_mpdu_data[10]}]
-set_input_delay 625.0000 -clock [get_clocks {lnk6_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk6.event_write_gray[2]$_SDFFE_PP0P_/CLK}] [get_ports {lnk6_mpdu_data[10]}]
-set_input_delay 0.0000 -clock [get_clocks {lnk6_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk6.event_write_gray[2]$_SDFFE_PP0P_/CLK}] [get_ports {lnk6_mpdu_data[11]}]
-set_input_delay 625.0000 -clock [get_clocks {lnk6_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk6.event_write_gray[2]$_SDFFE_PP0P_/CLK}] [get_ports {lnk6_mpdu_data[11]}]
-set_input_delay 0.0000 -clock [get_clocks {lnk6_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk6.event_write_gray[2]$_SDFFE_PP0P_/CLK}] [get_ports {lnk6_mpdu_data[12]}]
-set_input_delay 625.0000 -clock [get_clocks {lnk6_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk6.event_write_gray[2]$_SDFFE_PP0P_/CLK}] [get_ports {lnk6_mpdu_data[12]}]
-set_input_delay 0.0000 -clock [get_clocks {lnk6_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk6.event_write_gray[2]$_SDFFE_PP0P_/CLK}] [get_ports {lnk6_mpdu_data[13]}]
-set_input_delay 625.0000 -clock [get_clocks {lnk6_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk6.event_write_gray[2]$_SDFFE_PP0P_/CLK}] [get_ports {lnk6_mpdu_data[13]}]
-set_input_delay 0.0000 -clock [get_clocks {lnk6_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk6.event_write_gray[2]$_SDFFE_PP0P_/CLK}] [get_ports {lnk6_mpdu_data[14]}]
-set_input_delay 625.0000 -clock [get_clocks {lnk6_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk6.event_write_gray[2]$_SDFFE_PP0P_/CLK}] [get_ports {lnk6_mpdu_data[14]}]
-set_input_delay 0.0000 -clock [get_clocks {lnk6_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk6.event_write_gray[2]$_SDFFE_PP0P_/CLK}] [get_ports {lnk6_mpdu_data[15]}]
-set_input_delay 625.0000 -clock [get_clocks {lnk6_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk6.event_write_gray[2]$_SDFFE_PP0P_/CLK}] [get_ports {lnk6_mpdu_data[15]}]
-set_input_delay 0.0000 -clock [get_clocks {lnk6_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk6.event_write_gray[2]$_SDFFE_PP0P_/CLK}] [get_ports {lnk6_mpdu_data[16]}]
-set_input_delay 625.0000 -clock [get_clocks {lnk6_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk6.event_write_gray[2]$_SDFFE_PP0P_/CLK}] [get_ports {lnk6_mpdu_data[16]}]
-set_input_delay 0.0000 -clock [get_clocks {lnk6_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk6.event_write_gray[2]$_SDFFE_PP0P_/CLK}] [get_ports {lnk6_mpdu_data[17]}]
-set_input_delay 625.0000 -clock [get_clocks {lnk6_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk6.event_write_gray[2]$_SDFFE_PP0P_/CLK}] [get_ports {lnk6_mpdu_data[17]}]
-set_input_delay 0.0000 -clock [get_clocks {lnk6_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk6.event_write_gray[2]$_SDFFE_PP0P_/CLK}] [get_ports {lnk6_mpdu_data[18]}]
-set_input_delay 625.0000 -clock [get_clocks {lnk6_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk6.event_write_gray[2]$_SDFFE_PP0P_/CLK}] [get_ports {lnk6_mpdu_data[18]}]
-set_input_delay 0.0000 -clock [get_clocks {lnk6_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk6.event_write_gray[2]$_SDFFE_PP0P_/CLK}] [get_ports {lnk6_mpdu_data[19]}]
-set_input_delay 625.0000 -clock [get_clocks {lnk6_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk6.event_write_gray[2]$_SDFFE_PP0P_/CLK}] [get_ports {lnk6_mpdu_data[19]}]
-set_input_delay 0.0000 -clock [get_clocks {lnk6_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk6.event_write_gray[2]$_SDFFE_PP0P_/CLK}] [get_ports {lnk6_mpdu_data[1]}]
-set_input_delay 625.0000 -clock [get_clocks {lnk6_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk6.event_write_gray[2]$_SDFFE_PP0P_/CLK}] [get_ports {lnk6_mpdu_data[1]}]
-set_input_delay 0.0000 -clock [get_clocks {lnk6_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk6.event_write_gray[2]$_SDFFE_PP0P_/CLK}] [get_ports {lnk6_mpdu_data[20]}]
-set_input_delay 625.0000 -clock [get_clocks {lnk6_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk6.event_write_gray[2]$_SDFFE_PP0P_/CLK}] [get_ports {lnk6_mpdu_data[20]}]
-set_input_delay 0.0000 -clock [get_clocks {lnk6_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk6.event_write_gray[2]$_SDFFE_PP0P_/CLK}] [get_ports {lnk6_mpdu_data[21]}]
-set_input_delay 625.0000 -clock [get_clocks {lnk6_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk6.event_write_gray[2]$_SDFFE_PP0P_/CLK}] [get_ports {lnk6_mpdu_data[21]}]
-set_input_delay 0.0000 -clock [get_clocks {lnk6_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk6.event_write_gray[2]$_SDFFE_PP0P_/CLK}] [get_ports {lnk6_mpdu_data[22]}]
-set_input_delay 625.0000 -clock [get_clocks {lnk6_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk6.event_write_gray[2]$_SDFFE_PP0P_/CLK}] [get_ports {lnk6_mpdu_data[22]}]
-set_input_delay 0.0000 -clock [get_clocks {lnk6_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk6.event_write_gray[2]$_SDFFE_PP0P_/CLK}] [get_ports {lnk6_mpdu_data[23]}]
-set_input_delay 625.0000 -clock [get_clocks {lnk6_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk6.event_write_gray[2]$_SDFFE_PP0P_/CLK}] [get_ports {lnk6_mpdu_data[23]}]
-set_input_delay 0.0000 -clock [get_clocks {lnk6_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk6.event_write_gray[2]$_SDFFE_PP0P_/CLK}] [get_ports {lnk6_mpdu_data[24]}]
-set_input_delay 625.0000 -clock [get_clocks {lnk6_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk6.event_write_gray[2]$_SDFFE_PP0P_/CLK}] [get_ports {lnk6_mpdu_data[24]}]
-set_input_delay 0.0000 -clock [get_clocks {lnk6_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk6.event_write_gray[2]$_SDFFE_PP0P_/CLK}] [get_ports {lnk6_mpdu_data[25]}]
-set_input_delay 625.0000 -clock [get_clocks {lnk6_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk6.event_write_gray[2]$_SDFFE_PP0P_/CLK}] [get_ports {lnk6_mpdu_data[25]}]
-set_input_delay 0.0000 -clock [get_clocks {lnk6_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk6.event_write_gray[2]$_SDFFE_PP0P_/CLK}] [get_ports {lnk6_mpdu_data[26]}]
-set_input_delay 625.0000 -clock [get_clocks {lnk6_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk6.event_write_gray[2]$_SDFFE_PP0P_/CLK}] [get_ports {lnk6_mpdu_data[26]}]
-set_input_delay 0.0000 -clock [get_clocks {lnk6_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk6.event_write_gray[2]$_SDFFE_PP0P_/CLK}] [get_ports {lnk6_mpdu_data[27]}]
-set_input_delay 625.0000 -clock [get_clocks {lnk6_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk6.event_write_gray[2]$_SDFFE_PP0P_/CLK}] [get_ports {lnk6_mpdu_data[27]}]
-set_input_delay 0.0000 -clock [get_clocks {lnk6_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk6.event_write_gray[2]$_SDFFE_PP0P_/CLK}] [get_ports {lnk6_mpdu_data[28]}]
-set_input_delay 625.0000 -clock [get_clocks {lnk6_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk6.event_write_gray[2]$_SDFFE_PP0P_/CLK}] [get_ports {lnk6_mpdu_data[28]}]
-set_input_delay 0.0000 -clock [get_clocks {lnk6_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk6.event_write_gray[2]$_SDFFE_PP0P_/CLK}] [get_ports {lnk6_mpdu_data[29]}]
-set_input_delay 625.0000 -clock [get_clocks {lnk6_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk6.event_write_gray[2]$_SDFFE_PP0P_/CLK}] [get_ports {lnk6_mpdu_data[29]}]
-set_input_delay 0.0000 -clock [get_clocks {lnk6_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk6.event_write_gray[2]$_SDFFE_PP0P_/CLK}] [get_ports {lnk6_mpdu_data[2]}]
-set_input_delay 625.0000 -clock [get_clocks {lnk6_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk6.event_write_gray[2]$_SDFFE_PP0P_/CLK}] [get_ports {lnk6_mpdu_data[2]}]
-set_input_delay 0.0000 -clock [get_clocks {lnk6_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk6.event_write_gray[2]$_SDFFE_PP0P_/CLK}] [get_ports {lnk6_mpdu_data[30]}]
-set_input_delay 625.0000 -clock [get_clocks {lnk6_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk6.event_write_gray[2]$_SDFFE_PP0P_/CLK}] [get_ports {lnk6_mpdu_data[30]}]
-set_input_delay 0.0000 -clock [get_clocks {lnk6_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk6.event_write_gray[2]$_SDFFE_PP0P_/CLK}] [get_ports {lnk6_mpdu_data[31]}]
-set_input_delay 625.0000 -clock [get_clocks {lnk6_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk6.event_write_gray[2]$_SDFFE_PP0P_/CLK}] [get_ports {lnk6_mpdu_data[31]}]
-set_input_delay 0.0000 -clock [get_clocks {lnk6_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk6.event_write_gray[2]$_SDFFE_PP0P_/CLK}] [get_ports {lnk6_mpdu_data[32]}]
-set_input_delay 625.0000 -clock [get_clocks {lnk6_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk6.event_write_gray[2]$_SDFFE_PP0P_/CLK}] [get_ports {lnk6_mpdu_data[32]}]
-set_input_delay 0.0000 -clock [get_clocks {lnk6_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk6.event_write_gray[2]$_SDFFE_PP0P_/CLK}] [get_ports {lnk6_mpdu_data[33]}]
-set_input_delay 625.0000 -clock [get_clocks {lnk6_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk6.event_write_gray[2]$_SDFFE_PP0P_/CLK}] [get_ports {lnk6_mpdu_data[33]}]
-set_input_delay 0.0000 -clock [get_clocks {lnk6_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk6.event_write_gray[2]$_SDFFE_PP0P_/CLK}] [get_ports {lnk6_mpdu_data[34]}]
-set_input_delay 625.0000 -clock [get_clocks {lnk6_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk6.event_write_gray[2]$_SDFFE_PP0P_/CLK}] [get_ports {lnk6_mpdu_data[34]}]
-set_input_delay 0.0000 -clock [get_clocks {lnk6_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk6.event_write_gray[2]$_SDFFE_PP0P_/CLK}] [get_ports {lnk6_mpdu_data[35]}]
-set_input_delay 625.0000 -clock [get_clocks {lnk6_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk6.event_write_gray[2]$_SDFFE_PP0P_/CLK}] [get_ports {lnk6_mpdu_data[35]}]
-set_input_delay 0.0000 -clock [get_clocks {lnk6_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk6.event_write_gray[2]$_SDFFE_PP0P_/CLK}] [get_ports {lnk6_mpdu_data[36]}]
-set_input_delay 625.0000 -clock [get_clocks {lnk6_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk6.event_write_gray[2]$_SDFFE_PP0P_/CLK}] [get_ports {lnk6_mpdu_data[36]}]
-set_input_delay 0.0000 -clock [get_clocks {lnk6_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk6.event_write_gray[2]$_SDFFE_PP0P_/CLK}] [get_ports {lnk6_mpdu_data[37]}]
-set_input_delay 625.0000 -clock [get_clocks {lnk6_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk6.event_write_gray[2]$_SDFFE_PP0P_/CLK}] [get_ports {lnk6_mpdu_data[37]}]
-set_input_delay 0.0000 -clock [get_clocks {lnk6_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk6.event_write_gray[2]$_SDFFE_PP0P_/CLK}] [get_ports {lnk6_mpdu_data[38]}]
-set_input_delay 625.0000 -clock [get_clocks {lnk6_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk6.event_write_gray[2]$_SDFFE_PP0P_/CLK}] [get_ports {lnk6_mpdu_data[38]}]
-set_input_delay 0.0000 -clock [get_clocks {lnk6_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk6.event_write_gray[2]$_SDFFE_PP0P_/CLK}] [get_ports {lnk6_mpdu_data[39]}]
-set_input_delay 625.0000 -clock [get_clocks {lnk6_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk6.event_write_gray[2]$_SDFFE_PP0P_/CLK}] [get_ports {lnk6_mpdu_data[39]}]
-set_input_delay 0.0000 -clock [get_clocks {lnk6_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk6.event_write_gray[2]$_SDFFE_PP0P_/CLK}] [get_ports {lnk6_mpdu_data[3]}]
-set_input_delay 625.0000 -clock [get_clocks {lnk6_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk6.event_write_gray[2]$_SDFFE_PP0P_/CLK}] [get_ports {lnk6_mpdu_data[3]}]
-set_input_delay 0.0000 -clock [get_clocks {lnk6_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk6.event_write_gray[2]$_SDFFE_PP0P_/CLK}] [get_ports {lnk6_mpdu_data[40]}]
-set_input_delay 625.0000 -clock [get_clocks {lnk6_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk6.event_write_gray[2]$_SDFFE_PP0P_/CLK}] [get_ports {lnk6_mpdu_data[40]}]
-set_input_delay 0.0000 -clock [get_clocks {lnk6_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk6.event_write_gray[2]$_SDFFE_PP0P_/CLK}] [get_ports {lnk6_mpdu_data[41]}]
-set_input_delay 625.0000 -clock [get_clocks {lnk6_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk6.event_write_gray[2]$_SDFFE_PP0P_/CLK}] [get_ports {lnk6_mpdu_data[41]}]
-set_input_delay 0.0000 -clock [get_clocks {lnk6_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk6.event_write_gray[2]$_SDFFE_PP0P_/CLK}] [get_ports {lnk6_mpdu_data[42]}]
-set_input_delay 625.0000 -clock [get_clocks {lnk6_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk6.event_write_gray[2]$_SDFFE_PP0P_/CLK}] [get_ports {lnk6_mpdu_data[42]}]
-set_input_delay 0.0000 -clock [get_clocks {lnk6_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk6.event_write_gray[2]$_SDFFE_PP0P_/CLK}] [get_ports {lnk6_mpdu_data[43]}]
-set_input_delay 625.0000 -clock [get_clocks {lnk6_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk6.event_write_gray[2]$_SDFFE_PP0P_/CLK}] [get_ports {lnk6_mpdu_data[43]}]
-set_input_delay 0.0000 -clock [get_clocks {lnk6_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk6.event_write_gray[2]$_SDFFE_PP0P_/CLK}] [get_ports {lnk6_mpdu_data[44]}]
-set_input_delay 625.0000 -clock [get_clocks {lnk6_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk6.event_write_gray[2]$_SDFFE_PP0P_/CLK}] [get_ports {lnk6_mpdu_data[44]}]
-set_input_delay 0.0000 -clock [get_clocks {lnk6_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk6.event_write_gray[2]$_SDFFE_PP0P_/CLK}] [get_ports {lnk6_mpdu_data[45]}]
-set_input_delay 625.0000 -clock [get_clocks {lnk6_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk6.event_write_gray[2]$_SDFFE_PP0P_/CLK}] [get_ports {lnk6_mpdu_data[45]}]
-set_input_delay 0.0000 -clock [get_clocks {lnk6_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk6.event_write_gray[2]$_SDFFE_PP0P_/CLK}] [get_ports {lnk6_mpdu_data[46]}]
-set_input_delay 625.0000 -clock [get_clocks {lnk6_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk6.event_write_gray[2]$_SDFFE_PP0P_/CLK}] [get_ports {lnk6_mpdu_data[46]}]
-set_input_delay 0.0000 -clock [get_clocks {lnk6_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk6.event_write_gray[2]$_SDFFE_PP0P_/CLK}] [get_ports {lnk6_mpdu_data[47]}]
-set_input_delay 625.0000 -clock [get_clocks {lnk6_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk6.event_write_gray[2]$_SDFFE_PP0P_/CLK}] [get_ports {lnk6_mpdu_data[47]}]
-set_input_delay 0.0000 -clock [get_clocks {lnk6_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk6.event_write_gray[2]$_SDFFE_PP0P_/CLK}] [get_ports {lnk6_mpdu_data[4]}]
-set_input_delay 625.0000 -clock [get_clocks {lnk6_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk6.event_write_gray[2]$_SDFFE_PP0P_/CLK}] [get_ports {lnk6_mpdu_data[4]}]
-set_input_delay 0.0000 -clock [get_clocks {lnk6_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk6.event_write_gray[2]$_SDFFE_PP0P_/CLK}] [get_ports {lnk6_mpdu_data[5]}]
-set_input_delay 625.0000 -clock [get_clocks {lnk6_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk6.event_write_gray[2]$_SDFFE_PP0P_/CLK}] [get_ports {lnk6_mpdu_data[5]}]
-set_input_delay 0.0000 -clock [get_clocks {lnk6_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk6.event_write_gray[2]$_SDFFE_PP0P_/CLK}] [get_ports {lnk6_mpdu_data[6]}]
-set_input_delay 625.0000 -clock [get_clocks {lnk6_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk6.event_write_gray[2]$_SDFFE_PP0P_/CLK}] [get_ports {lnk6_mpdu_data[6]}]
-set_input_delay 0.0000 -clock [get_clocks {lnk6_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk6.event_write_gray[2]$_SDFFE_PP0P_/CLK}] [get_ports {lnk6_mpdu_data[7]}]
-set_input_delay 625.0000 -clock [get_clocks {lnk6_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk6.event_write_gray[2]$_SDFFE_PP0P_/CLK}] [get_ports {lnk6_mpdu_data[7]}]
-set_input_delay 0.0000 -clock [get_clocks {lnk6_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk6.event_write_gray[2]$_SDFFE_PP0P_/CLK}] [get_ports {lnk6_mpdu_data[8]}]
-set_input_delay 625.0000 -clock [get_clocks {lnk6_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk6.event_write_gray[2]$_SDFFE_PP0P_/CLK}] [get_ports {lnk6_mpdu_data[8]}]
-set_input_delay 0.0000 -clock [get_clocks {lnk6_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk6.event_write_gray[2]$_SDFFE_PP0P_/CLK}] [get_ports {lnk6_mpdu_data[9]}]
-set_input_delay 625.0000 -clock [get_clocks {lnk6_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk6.event_write_gray[2]$_SDFFE_PP0P_/CLK}] [get_ports {lnk6_mpdu_data[9]}]
-set_input_delay 0.0000 -clock [get_clocks {lnk6_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk6.event_write_gray[2]$_SDFFE_PP0P_/CLK}] [get_ports {lnk6_mpdu_valid}]
-set_input_delay 625.0000 -clock [get_clocks {lnk6_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk6.event_write_gray[2]$_SDFFE_PP0P_/CLK}] [get_ports {lnk6_mpdu_valid}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {quiet2_ready}]
-set_input_delay 500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {quiet2_ready}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {quiet5_ready}]
-set_input_delay 500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {quiet5_ready}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {quiet6_ready}]
-set_input_delay 500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {quiet6_ready}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {retry_ready}]
-set_input_delay 625.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {retry_ready}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {scan_en}]
-set_input_delay 500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {scan_en}]
-set_input_delay 0.0000 -clock [get_clocks {ctl_clk}] -min -add_delay -reference_pin [get_pins {u_axil_regs.tsf_prescale[15]$_SDFFE_PN0P_/CLK}] [get_ports {scan_in[0]}]
-set_input_delay 1000.0000 -clock [get_clocks {ctl_clk}] -max -add_delay -reference_pin [get_pins {u_axil_regs.tsf_prescale[15]$_SDFFE_PN0P_/CLK}] [get_ports {scan_in[0]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {scan_in[10]}]
-set_input_delay 500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {scan_in[10]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {scan_in[11]}]
-set_input_delay 500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {scan_in[11]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {scan_in[12]}]
-set_input_delay 500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {scan_in[12]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {scan_in[13]}]
-set_input_delay 500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {scan_in[13]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {scan_in[14]}]
-set_input_delay 500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {scan_in[14]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {scan_in[15]}]
-set_input_delay 500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {scan_in[15]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {scan_in[16]}]
-set_input_delay 500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {scan_in[16]}]
-set_input_delay 0.0000 -clock [get_clocks {lnk6_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk6.event_write_gray[2]$_SDFFE_PP0P_/CLK}] [get_ports {scan_in[17]}]
-set_input_delay 625.0000 -clock [get_clocks {lnk6_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk6.event_write_gray[2]$_SDFFE_PP0P_/CLK}] [get_ports {scan_in[17]}]
-set_input_delay 0.0000 -clock [get_clocks {lnk5_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk5.beat_store[6][4]$_SDFFCE_PN0P_/CLK}] [get_ports {scan_in[18]}]
-set_input_delay 1250.0000 -clock [get_clocks {lnk5_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk5.beat_store[6][4]$_SDFFCE_PN0P_/CLK}] [get_ports {scan_in[18]}]
-set_input_delay 0.0000 -clock [get_clocks {lnk2_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk2.beat_store[3][20]$_SDFFCE_PN0P_/CLK}] [get_ports {scan_in[19]}]
-set_input_delay 2500.0000 -clock [get_clocks {lnk2_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk2.beat_store[3][20]$_SDFFCE_PN0P_/CLK}] [get_ports {scan_in[19]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {scan_in[1]}]
-set_input_delay 500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {scan_in[1]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {scan_in[2]}]
-set_input_delay 500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {scan_in[2]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {scan_in[3]}]
-set_input_delay 500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {scan_in[3]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {scan_in[4]}]
-set_input_delay 500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {scan_in[4]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {scan_in[5]}]
-set_input_delay 500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {scan_in[5]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {scan_in[6]}]
-set_input_delay 500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {scan_in[6]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {scan_in[7]}]
-set_input_delay 500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {scan_in[7]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {scan_in[8]}]
-set_input_delay 500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {scan_in[8]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {scan_in[9]}]
-set_input_delay 500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {scan_in[9]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {desc_tdata[0]}]
+set_input_delay 625.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {desc_tdata[0]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {desc_tdata[100]}]
+set_input_delay 625.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {desc_tdata[100]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {desc_tdata[101]}]
+set_input_delay 625.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {desc_tdata[101]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {desc_tdata[102]}]
+set_input_delay 625.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {desc_tdata[102]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {desc_tdata[103]}]
+set_input_delay 625.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {desc_tdata[103]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {desc_tdata[104]}]
+set_input_delay 625.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {desc_tdata[104]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {desc_tdata[105]}]
+set_input_delay 625.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {desc_tdata[105]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {desc_tdata[106]}]
+set_input_delay 625.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {desc_tdata[106]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {desc_tdata[107]}]
+set_input_delay 625.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {desc_tdata[107]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {desc_tdata[108]}]
+set_input_delay 625.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {desc_tdata[108]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {desc_tdata[109]}]
+set_input_delay 625.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {desc_tdata[109]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {desc_tdata[10]}]
+set_input_delay 625.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {desc_tdata[10]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {desc_tdata[110]}]
+set_input_delay 625.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {desc_tdata[110]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {desc_tdata[111]}]
+set_input_delay 625.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {desc_tdata[111]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {desc_tdata[112]}]
+set_input_delay 625.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {desc_tdata[112]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {desc_tdata[113]}]
+set_input_delay 625.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {desc_tdata[113]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {desc_tdata[114]}]
+set_input_delay 625.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {desc_tdata[114]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {desc_tdata[115]}]
+set_input_delay 625.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {desc_tdata[115]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {desc_tdata[116]}]
+set_input_delay 625.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {desc_tdata[116]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {desc_tdata[117]}]
+set_input_delay 625.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {desc_tdata[117]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {desc_tdata[118]}]
+set_input_delay 625.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {desc_tdata[118]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {desc_tdata[119]}]
+set_input_delay 625.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {desc_tdata[119]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {desc_tdata[11]}]
+set_input_delay 625.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {desc_tdata[11]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {desc_tdata[120]}]
+set_input_delay 625.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {desc_tdata[120]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {desc_tdata[121]}]
+set_input_delay 625.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {desc_tdata[121]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {desc_tdata[122]}]
+set_input_delay 625.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {desc_tdata[122]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {desc_tdata[123]}]
+set_input_delay 625.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {desc_tdata[123]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {desc_tdata[124]}]
+set_input_delay 625.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {desc_tdata[124]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {desc_tdata[125]}]
+set_input_delay 625.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {desc_tdata[125]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {desc_tdata[126]}]
+set_input_delay 625.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {desc_tdata[126]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {desc_tdata[127]}]
+set_input_delay 625.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {desc_tdata[127]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {desc_tdata[12]}]
+set_input_delay 625.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {desc_tdata[12]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {desc_tdata[13]}]
+set_input_delay 625.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {desc_tdata[13]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {desc_tdata[14]}]
+set_input_delay 625.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {desc_tdata[14]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {desc_tdata[15]}]
+set_input_delay 625.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {desc_tdata[15]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {desc_tdata[16]}]
+set_input_delay 625.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {desc_tdata[16]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {desc_tdata[17]}]
+set_input_delay 625.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {desc_tdata[17]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {desc_tdata[18]}]
+set_input_delay 625.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {desc_tdata[18]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {desc_tdata[19]}]
+set_input_delay 625.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {desc_tdata[19]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {desc_tdata[1]}]
+set_input_delay 625.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {desc_tdata[1]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {desc_tdata[20]}]
+set_input_delay 625.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {desc_tdata[20]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {desc_tdata[21]}]
+set_input_delay 625.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {desc_tdata[21]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {desc_tdata[22]}]
+set_input_delay 625.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {desc_tdata[22]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {desc_tdata[23]}]
+set_input_delay 625.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {desc_tdata[23]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {desc_tdata[24]}]
+set_input_delay 625.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {desc_tdata[24]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {desc_tdata[25]}]
+set_input_delay 625.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {desc_tdata[25]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {desc_tdata[26]}]
+set_input_delay 625.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {desc_tdata[26]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {desc_tdata[27]}]
+set_input_delay 625.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {desc_tdata[27]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {desc_tdata[28]}]
+set_input_delay 625.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {desc_tdata[28]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {desc_tdata[29]}]
+set_input_delay 625.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {desc_tdata[29]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {desc_tdata[2]}]
+set_input_delay 625.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {desc_tdata[2]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {desc_tdata[30]}]
+set_input_delay 625.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {desc_tdata[30]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {desc_tdata[31]}]
+set_input_delay 625.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {desc_tdata[31]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {desc_tdata[32]}]
+set_input_delay 625.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {desc_tdata[32]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {desc_tdata[33]}]
+set_input_delay 625.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {desc_tdata[33]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {desc_tdata[34]}]
+set_input_delay 625.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {desc_tdata[34]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {desc_tdata[35]}]
+set_input_delay 625.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {desc_tdata[35]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {desc_tdata[36]}]
+set_input_delay 625.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {desc_tdata[36]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {desc_tdata[37]}]
+set_input_delay 625.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {desc_tdata[37]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {desc_tdata[38]}]
+set_input_delay 625.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {desc_tdata[38]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {desc_tdata[39]}]
+set_input_delay 625.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {desc_tdata[39]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {desc_tdata[3]}]
+set_input_delay 625.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {desc_tdata[3]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {desc_tdata[40]}]
+set_input_delay 625.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {desc_tdata[40]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {desc_tdata[41]}]
+set_input_delay 625.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {desc_tdata[41]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {desc_tdata[42]}]
+set_input_delay 625.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {desc_tdata[42]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {desc_tdata[43]}]
+set_input_delay 625.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {desc_tdata[43]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {desc_tdata[44]}]
+set_input_delay 625.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {desc_tdata[44]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {desc_tdata[45]}]
+set_input_delay 625.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {desc_tdata[45]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {desc_tdata[46]}]
+set_input_delay 625.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {desc_tdata[46]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {desc_tdata[47]}]
+set_input_delay 625.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {desc_tdata[47]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {desc_tdata[48]}]
+set_input_delay 625.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {desc_tdata[48]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {desc_tdata[49]}]
+set_input_delay 625.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {desc_tdata[49]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {desc_tdata[4]}]
+set_input_delay 625.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {desc_tdata[4]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {desc_tdata[50]}]
+set_input_delay 625.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {desc_tdata[50]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {desc_tdata[51]}]
+set_input_delay 625.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {desc_tdata[51]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {desc_tdata[52]}]
+set_input_delay 625.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {desc_tdata[52]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {desc_tdata[53]}]
+set_input_delay 625.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {desc_tdata[53]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {desc_tdata[54]}]
+set_input_delay 625.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {desc_tdata[54]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {desc_tdata[55]}]
+set_input_delay 625.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {desc_tdata[55]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {desc_tdata[56]}]
+set_input_delay 625.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {desc_tdata[56]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {desc_tdata[57]}]
+set_input_delay 625.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {desc_tdata[57]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {desc_tdata[58]}]
+set_input_delay 625.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {desc_tdata[58]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {desc_tdata[59]}]
+set_input_delay 625.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {desc_tdata[59]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {desc_tdata[5]}]
+set_input_delay 625.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {desc_tdata[5]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {desc_tdata[60]}]
+set_input_delay 625.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {desc_tdata[60]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {desc_tdata[61]}]
+set_input_delay 625.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {desc_tdata[61]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {desc_tdata[62]}]
+set_input_delay 625.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {desc_tdata[62]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {desc_tdata[63]}]
+set_input_delay 625.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {desc_tdata[63]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {desc_tdata[64]}]
+set_input_delay 625.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {desc_tdata[64]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {desc_tdata[65]}]
+set_input_delay 625.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {desc_tdata[65]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {desc_tdata[66]}]
+set_input_delay 625.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {desc_tdata[66]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {desc_tdata[67]}]
+set_input_delay 625.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {desc_tdata[67]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {desc_tdata[68]}]
+set_input_delay 625.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {desc_tdata[68]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {desc_tdata[69]}]
+set_input_delay 625.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {desc_tdata[69]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {desc_tdata[6]}]
+set_input_delay 625.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {desc_tdata[6]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {desc_tdata[70]}]
+set_input_delay 625.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {desc_tdata[70]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {desc_tdata[71]}]
+set_input_delay 625.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {desc_tdata[71]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {desc_tdata[72]}]
+set_input_delay 625.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {desc_tdata[72]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {desc_tdata[73]}]
+set_input_delay 625.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {desc_tdata[73]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {desc_tdata[74]}]
+set_input_delay 625.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {desc_tdata[74]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {desc_tdata[75]}]
+set_input_delay 625.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {desc_tdata[75]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {desc_tdata[76]}]
+set_input_delay 625.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {desc_tdata[76]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {desc_tdata[77]}]
+set_input_delay 625.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {desc_tdata[77]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {desc_tdata[78]}]
+set_input_delay 625.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {desc_tdata[78]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {desc_tdata[79]}]
+set_input_delay 625.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {desc_tdata[79]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {desc_tdata[7]}]
+set_input_delay 625.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {desc_tdata[7]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {desc_tdata[80]}]
+set_input_delay 625.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {desc_tdata[80]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {desc_tdata[81]}]
+set_input_delay 625.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {desc_tdata[81]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {desc_tdata[82]}]
+set_input_delay 625.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {desc_tdata[82]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {desc_tdata[83]}]
+set_input_delay 625.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {desc_tdata[83]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {desc_tdata[84]}]
+set_input_delay 625.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {desc_tdata[84]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {desc_tdata[85]}]
+set_input_delay 625.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {desc_tdata[85]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {desc_tdata[86]}]
+set_input_delay 625.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {desc_tdata[86]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {desc_tdata[87]}]
+set_input_delay 625.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {desc_tdata[87]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {desc_tdata[88]}]
+set_input_delay 625.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {desc_tdata[88]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {desc_tdata[89]}]
+set_input_delay 625.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {desc_tdata[89]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {desc_tdata[8]}]
+set_input_delay 625.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {desc_tdata[8]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {desc_tdata[90]}]
+set_input_delay 625.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {desc_tdata[90]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {desc_tdata[91]}]
+set_input_delay 625.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {desc_tdata[91]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {desc_tdata[92]}]
+set_input_delay 625.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {desc_tdata[92]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {desc_tdata[93]}]
+set_input_delay 625.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {desc_tdata[93]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {desc_tdata[94]}]
+set_input_delay 625.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {desc_tdata[94]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {desc_tdata[95]}]
+set_input_delay 625.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {desc_tdata[95]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {desc_tdata[96]}]
+set_input_delay 625.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {desc_tdata[96]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {desc_tdata[97]}]
+set_input_delay 625.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {desc_tdata[97]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {desc_tdata[98]}]
+set_input_delay 625.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {desc_tdata[98]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {desc_tdata[99]}]
+set_input_delay 625.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {desc_tdata[99]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {desc_tdata[9]}]
+set_input_delay 625.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {desc_tdata[9]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {desc_tvalid}]
+set_input_delay 625.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {desc_tvalid}]
+set_input_delay 0.0000 -clock [get_clocks {lnk2_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk2.beat_store[1][16]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk2_ba_data[0]}]
+set_input_delay 2500.0000 -clock [get_clocks {lnk2_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk2.beat_store[1][16]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk2_ba_data[0]}]
+set_input_delay 0.0000 -clock [get_clocks {lnk2_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk2.beat_store[1][16]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk2_ba_data[10]}]
+set_input_delay 2500.0000 -clock [get_clocks {lnk2_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk2.beat_store[1][16]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk2_ba_data[10]}]
+set_input_delay 0.0000 -clock [get_clocks {lnk2_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk2.beat_store[1][16]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk2_ba_data[11]}]
+set_input_delay 2500.0000 -clock [get_clocks {lnk2_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk2.beat_store[1][16]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk2_ba_data[11]}]
+set_input_delay 0.0000 -clock [get_clocks {lnk2_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk2.beat_store[1][16]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk2_ba_data[12]}]
+set_input_delay 2500.0000 -clock [get_clocks {lnk2_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk2.beat_store[1][16]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk2_ba_data[12]}]
+set_input_delay 0.0000 -clock [get_clocks {lnk2_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk2.beat_store[1][16]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk2_ba_data[13]}]
+set_input_delay 2500.0000 -clock [get_clocks {lnk2_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk2.beat_store[1][16]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk2_ba_data[13]}]
+set_input_delay 0.0000 -clock [get_clocks {lnk2_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk2.beat_store[1][16]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk2_ba_data[14]}]
+set_input_delay 2500.0000 -clock [get_clocks {lnk2_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk2.beat_store[1][16]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk2_ba_data[14]}]
+set_input_delay 0.0000 -clock [get_clocks {lnk2_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk2.beat_store[1][16]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk2_ba_data[15]}]
+set_input_delay 2500.0000 -clock [get_clocks {lnk2_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk2.beat_store[1][16]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk2_ba_data[15]}]
+set_input_delay 0.0000 -clock [get_clocks {lnk2_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk2.beat_store[1][16]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk2_ba_data[16]}]
+set_input_delay 2500.0000 -clock [get_clocks {lnk2_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk2.beat_store[1][16]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk2_ba_data[16]}]
+set_input_delay 0.0000 -clock [get_clocks {lnk2_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk2.beat_store[1][16]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk2_ba_data[17]}]
+set_input_delay 2500.0000 -clock [get_clocks {lnk2_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk2.beat_store[1][16]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk2_ba_data[17]}]
+set_input_delay 0.0000 -clock [get_clocks {lnk2_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk2.beat_store[1][16]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk2_ba_data[18]}]
+set_input_delay 2500.0000 -clock [get_clocks {lnk2_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk2.beat_store[1][16]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk2_ba_data[18]}]
+set_input_delay 0.0000 -clock [get_clocks {lnk2_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk2.beat_store[1][16]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk2_ba_data[19]}]
+set_input_delay 2500.0000 -clock [get_clocks {lnk2_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk2.beat_store[1][16]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk2_ba_data[19]}]
+set_input_delay 0.0000 -clock [get_clocks {lnk2_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk2.beat_store[1][16]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk2_ba_data[1]}]
+set_input_delay 2500.0000 -clock [get_clocks {lnk2_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk2.beat_store[1][16]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk2_ba_data[1]}]
+set_input_delay 0.0000 -clock [get_clocks {lnk2_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk2.beat_store[1][16]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk2_ba_data[20]}]
+set_input_delay 2500.0000 -clock [get_clocks {lnk2_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk2.beat_store[1][16]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk2_ba_data[20]}]
+set_input_delay 0.0000 -clock [get_clocks {lnk2_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk2.beat_store[1][16]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk2_ba_data[21]}]
+set_input_delay 2500.0000 -clock [get_clocks {lnk2_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk2.beat_store[1][16]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk2_ba_data[21]}]
+set_input_delay 0.0000 -clock [get_clocks {lnk2_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk2.beat_store[1][16]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk2_ba_data[22]}]
+set_input_delay 2500.0000 -clock [get_clocks {lnk2_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk2.beat_store[1][16]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk2_ba_data[22]}]
+set_input_delay 0.0000 -clock [get_clocks {lnk2_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk2.beat_store[1][16]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk2_ba_data[23]}]
+set_input_delay 2500.0000 -clock [get_clocks {lnk2_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk2.beat_store[1][16]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk2_ba_data[23]}]
+set_input_delay 0.0000 -clock [get_clocks {lnk2_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk2.beat_store[1][16]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk2_ba_data[24]}]
+set_input_delay 2500.0000 -clock [get_clocks {lnk2_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk2.beat_store[1][16]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk2_ba_data[24]}]
+set_input_delay 0.0000 -clock [get_clocks {lnk2_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk2.beat_store[1][16]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk2_ba_data[25]}]
+set_input_delay 2500.0000 -clock [get_clocks {lnk2_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk2.beat_store[1][16]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk2_ba_data[25]}]
+set_input_delay 0.0000 -clock [get_clocks {lnk2_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk2.beat_store[1][16]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk2_ba_data[26]}]
+set_input_delay 2500.0000 -clock [get_clocks {lnk2_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk2.beat_store[1][16]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk2_ba_data[26]}]
+set_input_delay 0.0000 -clock [get_clocks {lnk2_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk2.beat_store[1][16]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk2_ba_data[27]}]
+set_input_delay 2500.0000 -clock [get_clocks {lnk2_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk2.beat_store[1][16]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk2_ba_data[27]}]
+set_input_delay 0.0000 -clock [get_clocks {lnk2_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk2.beat_store[1][16]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk2_ba_data[28]}]
+set_input_delay 2500.0000 -clock [get_clocks {lnk2_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk2.beat_store[1][16]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk2_ba_data[28]}]
+set_input_delay 0.0000 -clock [get_clocks {lnk2_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk2.beat_store[1][16]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk2_ba_data[29]}]
+set_input_delay 2500.0000 -clock [get_clocks {lnk2_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk2.beat_store[1][16]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk2_ba_data[29]}]
+set_input_delay 0.0000 -clock [get_clocks {lnk2_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk2.beat_store[1][16]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk2_ba_data[2]}]
+set_input_delay 2500.0000 -clock [get_clocks {lnk2_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk2.beat_store[1][16]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk2_ba_data[2]}]
+set_input_delay 0.0000 -clock [get_clocks {lnk2_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk2.beat_store[1][16]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk2_ba_data[30]}]
+set_input_delay 2500.0000 -clock [get_clocks {lnk2_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk2.beat_store[1][16]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk2_ba_data[30]}]
+set_input_delay 0.0000 -clock [get_clocks {lnk2_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk2.beat_store[1][16]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk2_ba_data[31]}]
+set_input_delay 2500.0000 -clock [get_clocks {lnk2_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk2.beat_store[1][16]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk2_ba_data[31]}]
+set_input_delay 0.0000 -clock [get_clocks {lnk2_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk2.beat_store[1][16]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk2_ba_data[32]}]
+set_input_delay 2500.0000 -clock [get_clocks {lnk2_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk2.beat_store[1][16]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk2_ba_data[32]}]
+set_input_delay 0.0000 -clock [get_clocks {lnk2_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk2.beat_store[1][16]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk2_ba_data[33]}]
+set_input_delay 2500.0000 -clock [get_clocks {lnk2_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk2.beat_store[1][16]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk2_ba_data[33]}]
+set_input_delay 0.0000 -clock [get_clocks {lnk2_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk2.beat_store[1][16]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk2_ba_data[34]}]
+set_input_delay 2500.0000 -clock [get_clocks {lnk2_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk2.beat_store[1][16]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk2_ba_data[34]}]
+set_input_delay 0.0000 -clock [get_clocks {lnk2_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk2.beat_store[1][16]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk2_ba_data[35]}]
+set_input_delay 2500.0000 -clock [get_clocks {lnk2_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk2.beat_store[1][16]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk2_ba_data[35]}]
+set_input_delay 0.0000 -clock [get_clocks {lnk2_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk2.beat_store[1][16]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk2_ba_data[36]}]
+set_input_delay 2500.0000 -clock [get_clocks {lnk2_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk2.beat_store[1][16]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk2_ba_data[36]}]
+set_input_delay 0.0000 -clock [get_clocks {lnk2_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk2.beat_store[1][16]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk2_ba_data[37]}]
+set_input_delay 2500.0000 -clock [get_clocks {lnk2_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk2.beat_store[1][16]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk2_ba_data[37]}]
+set_input_delay 0.0000 -clock [get_clocks {lnk2_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk2.beat_store[1][16]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk2_ba_data[38]}]
+set_input_delay 2500.0000 -clock [get_clocks {lnk2_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk2.beat_store[1][16]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk2_ba_data[38]}]
+set_input_delay 0.0000 -clock [get_clocks {lnk2_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk2.beat_store[1][16]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk2_ba_data[39]}]
+set_input_delay 2500.0000 -clock [get_clocks {lnk2_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk2.beat_store[1][16]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk2_ba_data[39]}]
+set_input_delay 0.0000 -clock [get_clocks {lnk2_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk2.beat_store[1][16]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk2_ba_data[3]}]
+set_input_delay 2500.0000 -clock [get_clocks {lnk2_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk2.beat_store[1][16]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk2_ba_data[3]}]
+set_input_delay 0.0000 -clock [get_clocks {lnk2_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk2.beat_store[1][16]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk2_ba_data[40]}]
+set_input_delay 2500.0000 -clock [get_clocks {lnk2_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk2.beat_store[1][16]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk2_ba_data[40]}]
+set_input_delay 0.0000 -clock [get_clocks {lnk2_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk2.beat_store[1][16]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk2_ba_data[41]}]
+set_input_delay 2500.0000 -clock [get_clocks {lnk2_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk2.beat_store[1][16]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk2_ba_data[41]}]
+set_input_delay 0.0000 -clock [get_clocks {lnk2_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk2.beat_store[1][16]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk2_ba_data[42]}]
+set_input_delay 2500.0000 -clock [get_clocks {lnk2_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk2.beat_store[1][16]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk2_ba_data[42]}]
+set_input_delay 0.0000 -clock [get_clocks {lnk2_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk2.beat_store[1][16]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk2_ba_data[43]}]
+set_input_delay 2500.0000 -clock [get_clocks {lnk2_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk2.beat_store[1][16]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk2_ba_data[43]}]
+set_input_delay 0.0000 -clock [get_clocks {lnk2_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk2.beat_store[1][16]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk2_ba_data[44]}]
+set_input_delay 2500.0000 -clock [get_clocks {lnk2_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk2.beat_store[1][16]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk2_ba_data[44]}]
+set_input_delay 0.0000 -clock [get_clocks {lnk2_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk2.beat_store[1][16]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk2_ba_data[45]}]
+set_input_delay 2500.0000 -clock [get_clocks {lnk2_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk2.beat_store[1][16]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk2_ba_data[45]}]
+set_input_delay 0.0000 -clock [get_clocks {lnk2_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk2.beat_store[1][16]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk2_ba_data[46]}]
+set_input_delay 2500.0000 -clock [get_clocks {lnk2_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk2.beat_store[1][16]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk2_ba_data[46]}]
+set_input_delay 0.0000 -clock [get_clocks {lnk2_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk2.beat_store[1][16]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk2_ba_data[47]}]
+set_input_delay 2500.0000 -clock [get_clocks {lnk2_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk2.beat_store[1][16]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk2_ba_data[47]}]
+set_input_delay 0.0000 -clock [get_clocks {lnk2_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk2.beat_store[1][16]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk2_ba_data[48]}]
+set_input_delay 2500.0000 -clock [get_clocks {lnk2_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk2.beat_store[1][16]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk2_ba_data[48]}]
+set_input_delay 0.0000 -clock [get_clocks {lnk2_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk2.beat_store[1][16]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk2_ba_data[49]}]
+set_input_delay 2500.0000 -clock [get_clocks {lnk2_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk2.beat_store[1][16]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk2_ba_data[49]}]
+set_input_delay 0.0000 -clock [get_clocks {lnk2_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk2.beat_store[1][16]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk2_ba_data[4]}]
+set_input_delay 2500.0000 -clock [get_clocks {lnk2_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk2.beat_store[1][16]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk2_ba_data[4]}]
+set_input_delay 0.0000 -clock [get_clocks {lnk2_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk2.beat_store[1][16]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk2_ba_data[50]}]
+set_input_delay 2500.0000 -clock [get_clocks {lnk2_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk2.beat_store[1][16]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk2_ba_data[50]}]
+set_input_delay 0.0000 -clock [get_clocks {lnk2_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk2.beat_store[1][16]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk2_ba_data[51]}]
+set_input_delay 2500.0000 -clock [get_clocks {lnk2_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk2.beat_store[1][16]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk2_ba_data[51]}]
+set_input_delay 0.0000 -clock [get_clocks {lnk2_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk2.beat_store[1][16]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk2_ba_data[52]}]
+set_input_delay 2500.0000 -clock [get_clocks {lnk2_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk2.beat_store[1][16]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk2_ba_data[52]}]
+set_input_delay 0.0000 -clock [get_clocks {lnk2_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk2.beat_store[1][16]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk2_ba_data[53]}]
+set_input_delay 2500.0000 -clock [get_clocks {lnk2_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk2.beat_store[1][16]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk2_ba_data[53]}]
+set_input_delay 0.0000 -clock [get_clocks {lnk2_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk2.beat_store[1][16]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk2_ba_data[54]}]
+set_input_delay 2500.0000 -clock [get_clocks {lnk2_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk2.beat_store[1][16]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk2_ba_data[54]}]
+set_input_delay 0.0000 -clock [get_clocks {lnk2_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk2.beat_store[1][16]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk2_ba_data[55]}]
+set_input_delay 2500.0000 -clock [get_clocks {lnk2_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk2.beat_store[1][16]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk2_ba_data[55]}]
+set_input_delay 0.0000 -clock [get_clocks {lnk2_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk2.beat_store[1][16]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk2_ba_data[56]}]
+set_input_delay 2500.0000 -clock [get_clocks {lnk2_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk2.beat_store[1][16]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk2_ba_data[56]}]
+set_input_delay 0.0000 -clock [get_clocks {lnk2_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk2.beat_store[1][16]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk2_ba_data[57]}]
+set_input_delay 2500.0000 -clock [get_clocks {lnk2_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk2.beat_store[1][16]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk2_ba_data[57]}]
+set_input_delay 0.0000 -clock [get_clocks {lnk2_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk2.beat_store[1][16]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk2_ba_data[58]}]
+set_input_delay 2500.0000 -clock [get_clocks {lnk2_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk2.beat_store[1][16]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk2_ba_data[58]}]
+set_input_delay 0.0000 -clock [get_clocks {lnk2_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk2.beat_store[1][16]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk2_ba_data[59]}]
+set_input_delay 2500.0000 -clock [get_clocks {lnk2_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk2.beat_store[1][16]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk2_ba_data[59]}]
+set_input_delay 0.0000 -clock [get_clocks {lnk2_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk2.beat_store[1][16]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk2_ba_data[5]}]
+set_input_delay 2500.0000 -clock [get_clocks {lnk2_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk2.beat_store[1][16]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk2_ba_data[5]}]
+set_input_delay 0.0000 -clock [get_clocks {lnk2_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk2.beat_store[1][16]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk2_ba_data[60]}]
+set_input_delay 2500.0000 -clock [get_clocks {lnk2_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk2.beat_store[1][16]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk2_ba_data[60]}]
+set_input_delay 0.0000 -clock [get_clocks {lnk2_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk2.beat_store[1][16]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk2_ba_data[61]}]
+set_input_delay 2500.0000 -clock [get_clocks {lnk2_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk2.beat_store[1][16]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk2_ba_data[61]}]
+set_input_delay 0.0000 -clock [get_clocks {lnk2_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk2.beat_store[1][16]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk2_ba_data[62]}]
+set_input_delay 2500.0000 -clock [get_clocks {lnk2_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk2.beat_store[1][16]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk2_ba_data[62]}]
+set_input_delay 0.0000 -clock [get_clocks {lnk2_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk2.beat_store[1][16]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk2_ba_data[63]}]
+set_input_delay 2500.0000 -clock [get_clocks {lnk2_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk2.beat_store[1][16]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk2_ba_data[63]}]
+set_input_delay 0.0000 -clock [get_clocks {lnk2_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk2.beat_store[1][16]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk2_ba_data[6]}]
+set_input_delay 2500.0000 -clock [get_clocks {lnk2_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk2.beat_store[1][16]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk2_ba_data[6]}]
+set_input_delay 0.0000 -clock [get_clocks {lnk2_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk2.beat_store[1][16]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk2_ba_data[7]}]
+set_input_delay 2500.0000 -clock [get_clocks {lnk2_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk2.beat_store[1][16]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk2_ba_data[7]}]
+set_input_delay 0.0000 -clock [get_clocks {lnk2_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk2.beat_store[1][16]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk2_ba_data[8]}]
+set_input_delay 2500.0000 -clock [get_clocks {lnk2_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk2.beat_store[1][16]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk2_ba_data[8]}]
+set_input_delay 0.0000 -clock [get_clocks {lnk2_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk2.beat_store[1][16]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk2_ba_data[9]}]
+set_input_delay 2500.0000 -clock [get_clocks {lnk2_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk2.beat_store[1][16]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk2_ba_data[9]}]
+set_input_delay 0.0000 -clock [get_clocks {lnk2_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk2.beat_store[1][16]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk2_ba_last}]
+set_input_delay 2500.0000 -clock [get_clocks {lnk2_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk2.beat_store[1][16]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk2_ba_last}]
+set_input_delay 0.0000 -clock [get_clocks {lnk2_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk2.beat_store[1][16]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk2_ba_valid}]
+set_input_delay 2500.0000 -clock [get_clocks {lnk2_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk2.beat_store[1][16]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk2_ba_valid}]
+set_input_delay 0.0000 -clock [get_clocks {lnk2_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk2.beat_store[1][16]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk2_cut_ready}]
+set_input_delay 2500.0000 -clock [get_clocks {lnk2_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk2.beat_store[1][16]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk2_cut_ready}]
+set_input_delay 0.0000 -clock [get_clocks {lnk2_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk2.beat_store[1][16]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk2_mpdu_data[0]}]
+set_input_delay 2500.0000 -clock [get_clocks {lnk2_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk2.beat_store[1][16]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk2_mpdu_data[0]}]
+set_input_delay 0.0000 -clock [get_clocks {lnk2_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk2.beat_store[1][16]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk2_mpdu_data[10]}]
+set_input_delay 2500.0000 -clock [get_clocks {lnk2_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk2.beat_store[1][16]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk2_mpdu_data[10]}]
+set_input_delay 0.0000 -clock [get_clocks {lnk2_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk2.beat_store[1][16]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk2_mpdu_data[11]}]
+set_input_delay 2500.0000 -clock [get_clocks {lnk2_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk2.beat_store[1][16]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk2_mpdu_data[11]}]
+set_input_delay 0.0000 -clock [get_clocks {lnk2_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk2.beat_store[1][16]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk2_mpdu_data[12]}]
+set_input_delay 2500.0000 -clock [get_clocks {lnk2_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk2.beat_store[1][16]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk2_mpdu_data[12]}]
+set_input_delay 0.0000 -clock [get_clocks {lnk2_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk2.beat_store[1][16]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk2_mpdu_data[13]}]
+set_input_delay 2500.0000 -clock [get_clocks {lnk2_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk2.beat_store[1][16]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk2_mpdu_data[13]}]
+set_input_delay 0.0000 -clock [get_clocks {lnk2_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk2.beat_store[1][16]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk2_mpdu_data[14]}]
+set_input_delay 2500.0000 -clock [get_clocks {lnk2_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk2.beat_store[1][16]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk2_mpdu_data[14]}]
+set_input_delay 0.0000 -clock [get_clocks {lnk2_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk2.beat_store[1][16]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk2_mpdu_data[15]}]
+set_input_delay 2500.0000 -clock [get_clocks {lnk2_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk2.beat_store[1][16]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk2_mpdu_data[15]}]
+set_input_delay 0.0000 -clock [get_clocks {lnk2_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk2.beat_store[1][16]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk2_mpdu_data[16]}]
+set_input_delay 2500.0000 -clock [get_clocks {lnk2_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk2.beat_store[1][16]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk2_mpdu_data[16]}]
+set_input_delay 0.0000 -clock [get_clocks {lnk2_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk2.beat_store[1][16]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk2_mpdu_data[17]}]
+set_input_delay 2500.0000 -clock [get_clocks {lnk2_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk2.beat_store[1][16]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk2_mpdu_data[17]}]
+set_input_delay 0.0000 -clock [get_clocks {lnk2_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk2.beat_store[1][16]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk2_mpdu_data[18]}]
+set_input_delay 2500.0000 -clock [get_clocks {lnk2_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk2.beat_store[1][16]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk2_mpdu_data[18]}]
+set_input_delay 0.0000 -clock [get_clocks {lnk2_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk2.beat_store[1][16]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk2_mpdu_data[19]}]
+set_input_delay 2500.0000 -clock [get_clocks {lnk2_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk2.beat_store[1][16]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk2_mpdu_data[19]}]
+set_input_delay 0.0000 -clock [get_clocks {lnk2_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk2.beat_store[1][16]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk2_mpdu_data[1]}]
+set_input_delay 2500.0000 -clock [get_clocks {lnk2_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk2.beat_store[1][16]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk2_mpdu_data[1]}]
+set_input_delay 0.0000 -clock [get_clocks {lnk2_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk2.beat_store[1][16]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk2_mpdu_data[20]}]
+set_input_delay 2500.0000 -clock [get_clocks {lnk2_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk2.beat_store[1][16]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk2_mpdu_data[20]}]
+set_input_delay 0.0000 -clock [get_clocks {lnk2_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk2.beat_store[1][16]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk2_mpdu_data[21]}]
+set_input_delay 2500.0000 -clock [get_clocks {lnk2_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk2.beat_store[1][16]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk2_mpdu_data[21]}]
+set_input_delay 0.0000 -clock [get_clocks {lnk2_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk2.beat_store[1][16]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk2_mpdu_data[22]}]
+set_input_delay 2500.0000 -clock [get_clocks {lnk2_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk2.beat_store[1][16]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk2_mpdu_data[22]}]
+set_input_delay 0.0000 -clock [get_clocks {lnk2_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk2.beat_store[1][16]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk2_mpdu_data[23]}]
+set_input_delay 2500.0000 -clock [get_clocks {lnk2_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk2.beat_store[1][16]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk2_mpdu_data[23]}]
+set_input_delay 0.0000 -clock [get_clocks {lnk2_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk2.beat_store[1][16]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk2_mpdu_data[24]}]
+set_input_delay 2500.0000 -clock [get_clocks {lnk2_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk2.beat_store[1][16]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk2_mpdu_data[24]}]
+set_input_delay 0.0000 -clock [get_clocks {lnk2_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk2.beat_store[1][16]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk2_mpdu_data[25]}]
+set_input_delay 2500.0000 -clock [get_clocks {lnk2_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk2.beat_store[1][16]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk2_mpdu_data[25]}]
+set_input_delay 0.0000 -clock [get_clocks {lnk2_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk2.beat_store[1][16]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk2_mpdu_data[26]}]
+set_input_delay 2500.0000 -clock [get_clocks {lnk2_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk2.beat_store[1][16]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk2_mpdu_data[26]}]
+set_input_delay 0.0000 -clock [get_clocks {lnk2_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk2.beat_store[1][16]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk2_mpdu_data[27]}]
+set_input_delay 2500.0000 -clock [get_clocks {lnk2_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk2.beat_store[1][16]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk2_mpdu_data[27]}]
+set_input_delay 0.0000 -clock [get_clocks {lnk2_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk2.beat_store[1][16]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk2_mpdu_data[28]}]
+set_input_delay 2500.0000 -clock [get_clocks {lnk2_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk2.beat_store[1][16]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk2_mpdu_data[28]}]
+set_input_delay 0.0000 -clock [get_clocks {lnk2_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk2.beat_store[1][16]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk2_mpdu_data[29]}]
+set_input_delay 2500.0000 -clock [get_clocks {lnk2_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk2.beat_store[1][16]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk2_mpdu_data[29]}]
+set_input_delay 0.0000 -clock [get_clocks {lnk2_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk2.beat_store[1][16]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk2_mpdu_data[2]}]
+set_input_delay 2500.0000 -clock [get_clocks {lnk2_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk2.beat_store[1][16]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk2_mpdu_data[2]}]
+set_input_delay 0.0000 -clock [get_clocks {lnk2_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk2.beat_store[1][16]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk2_mpdu_data[30]}]
+set_input_delay 2500.0000 -clock [get_clocks {lnk2_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk2.beat_store[1][16]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk2_mpdu_data[30]}]
+set_input_delay 0.0000 -clock [get_clocks {lnk2_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk2.beat_store[1][16]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk2_mpdu_data[31]}]
+set_input_delay 2500.0000 -clock [get_clocks {lnk2_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk2.beat_store[1][16]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk2_mpdu_data[31]}]
+set_input_delay 0.0000 -clock [get_clocks {lnk2_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk2.beat_store[1][16]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk2_mpdu_data[32]}]
+set_input_delay 2500.0000 -clock [get_clocks {lnk2_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk2.beat_store[1][16]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk2_mpdu_data[32]}]
+set_input_delay 0.0000 -clock [get_clocks {lnk2_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk2.beat_store[1][16]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk2_mpdu_data[33]}]
+set_input_delay 2500.0000 -clock [get_clocks {lnk2_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk2.beat_store[1][16]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk2_mpdu_data[33]}]
+set_input_delay 0.0000 -clock [get_clocks {lnk2_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk2.beat_store[1][16]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk2_mpdu_data[34]}]
+set_input_delay 2500.0000 -clock [get_clocks {lnk2_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk2.beat_store[1][16]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk2_mpdu_data[34]}]
+set_input_delay 0.0000 -clock [get_clocks {lnk2_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk2.beat_store[1][16]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk2_mpdu_data[35]}]
+set_input_delay 2500.0000 -clock [get_clocks {lnk2_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk2.beat_store[1][16]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk2_mpdu_data[35]}]
+set_input_delay 0.0000 -clock [get_clocks {lnk2_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk2.beat_store[1][16]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk2_mpdu_data[36]}]
+set_input_delay 2500.0000 -clock [get_clocks {lnk2_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk2.beat_store[1][16]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk2_mpdu_data[36]}]
+set_input_delay 0.0000 -clock [get_clocks {lnk2_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk2.beat_store[1][16]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk2_mpdu_data[37]}]
+set_input_delay 2500.0000 -clock [get_clocks {lnk2_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk2.beat_store[1][16]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk2_mpdu_data[37]}]
+set_input_delay 0.0000 -clock [get_clocks {lnk2_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk2.beat_store[1][16]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk2_mpdu_data[38]}]
+set_input_delay 2500.0000 -clock [get_clocks {lnk2_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk2.beat_store[1][16]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk2_mpdu_data[38]}]
+set_input_delay 0.0000 -clock [get_clocks {lnk2_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk2.beat_store[1][16]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk2_mpdu_data[39]}]
+set_input_delay 2500.0000 -clock [get_clocks {lnk2_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk2.beat_store[1][16]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk2_mpdu_data[39]}]
+set_input_delay 0.0000 -clock [get_clocks {lnk2_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk2.beat_store[1][16]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk2_mpdu_data[3]}]
+set_input_delay 2500.0000 -clock [get_clocks {lnk2_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk2.beat_store[1][16]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk2_mpdu_data[3]}]
+set_input_delay 0.0000 -clock [get_clocks {lnk2_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk2.beat_store[1][16]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk2_mpdu_data[40]}]
+set_input_delay 2500.0000 -clock [get_clocks {lnk2_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk2.beat_store[1][16]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk2_mpdu_data[40]}]
+set_input_delay 0.0000 -clock [get_clocks {lnk2_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk2.beat_store[1][16]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk2_mpdu_data[41]}]
+set_input_delay 2500.0000 -clock [get_clocks {lnk2_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk2.beat_store[1][16]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk2_mpdu_data[41]}]
+set_input_delay 0.0000 -clock [get_clocks {lnk2_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk2.beat_store[1][16]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk2_mpdu_data[42]}]
+set_input_delay 2500.0000 -clock [get_clocks {lnk2_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk2.beat_store[1][16]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk2_mpdu_data[42]}]
+set_input_delay 0.0000 -clock [get_clocks {lnk2_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk2.beat_store[1][16]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk2_mpdu_data[43]}]
+set_input_delay 2500.0000 -clock [get_clocks {lnk2_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk2.beat_store[1][16]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk2_mpdu_data[43]}]
+set_input_delay 0.0000 -clock [get_clocks {lnk2_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk2.beat_store[1][16]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk2_mpdu_data[44]}]
+set_input_delay 2500.0000 -clock [get_clocks {lnk2_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk2.beat_store[1][16]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk2_mpdu_data[44]}]
+set_input_delay 0.0000 -clock [get_clocks {lnk2_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk2.beat_store[1][16]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk2_mpdu_data[45]}]
+set_input_delay 2500.0000 -clock [get_clocks {lnk2_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk2.beat_store[1][16]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk2_mpdu_data[45]}]
+set_input_delay 0.0000 -clock [get_clocks {lnk2_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk2.beat_store[1][16]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk2_mpdu_data[46]}]
+set_input_delay 2500.0000 -clock [get_clocks {lnk2_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk2.beat_store[1][16]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk2_mpdu_data[46]}]
+set_input_delay 0.0000 -clock [get_clocks {lnk2_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk2.beat_store[1][16]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk2_mpdu_data[47]}]
+set_input_delay 2500.0000 -clock [get_clocks {lnk2_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk2.beat_store[1][16]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk2_mpdu_data[47]}]
+set_input_delay 0.0000 -clock [get_clocks {lnk2_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk2.beat_store[1][16]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk2_mpdu_data[4]}]
+set_input_delay 2500.0000 -clock [get_clocks {lnk2_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk2.beat_store[1][16]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk2_mpdu_data[4]}]
+set_input_delay 0.0000 -clock [get_clocks {lnk2_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk2.beat_store[1][16]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk2_mpdu_data[5]}]
+set_input_delay 2500.0000 -clock [get_clocks {lnk2_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk2.beat_store[1][16]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk2_mpdu_data[5]}]
+set_input_delay 0.0000 -clock [get_clocks {lnk2_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk2.beat_store[1][16]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk2_mpdu_data[6]}]
+set_input_delay 2500.0000 -clock [get_clocks {lnk2_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk2.beat_store[1][16]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk2_mpdu_data[6]}]
+set_input_delay 0.0000 -clock [get_clocks {lnk2_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk2.beat_store[1][16]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk2_mpdu_data[7]}]
+set_input_delay 2500.0000 -clock [get_clocks {lnk2_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk2.beat_store[1][16]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk2_mpdu_data[7]}]
+set_input_delay 0.0000 -clock [get_clocks {lnk2_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk2.beat_store[1][16]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk2_mpdu_data[8]}]
+set_input_delay 2500.0000 -clock [get_clocks {lnk2_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk2.beat_store[1][16]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk2_mpdu_data[8]}]
+set_input_delay 0.0000 -clock [get_clocks {lnk2_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk2.beat_store[1][16]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk2_mpdu_data[9]}]
+set_input_delay 2500.0000 -clock [get_clocks {lnk2_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk2.beat_store[1][16]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk2_mpdu_data[9]}]
+set_input_delay 0.0000 -clock [get_clocks {lnk2_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk2.beat_store[1][16]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk2_mpdu_valid}]
+set_input_delay 2500.0000 -clock [get_clocks {lnk2_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk2.beat_store[1][16]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk2_mpdu_valid}]
+set_input_delay 0.0000 -clock [get_clocks {lnk5_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk5.event_store[2][25]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk5_ba_data[0]}]
+set_input_delay 1250.0000 -clock [get_clocks {lnk5_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk5.event_store[2][25]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk5_ba_data[0]}]
+set_input_delay 0.0000 -clock [get_clocks {lnk5_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk5.event_store[2][25]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk5_ba_data[10]}]
+set_input_delay 1250.0000 -clock [get_clocks {lnk5_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk5.event_store[2][25]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk5_ba_data[10]}]
+set_input_delay 0.0000 -clock [get_clocks {lnk5_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk5.event_store[2][25]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk5_ba_data[11]}]
+set_input_delay 1250.0000 -clock [get_clocks {lnk5_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk5.event_store[2][25]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk5_ba_data[11]}]
+set_input_delay 0.0000 -clock [get_clocks {lnk5_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk5.event_store[2][25]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk5_ba_data[12]}]
+set_input_delay 1250.0000 -clock [get_clocks {lnk5_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk5.event_store[2][25]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk5_ba_data[12]}]
+set_input_delay 0.0000 -clock [get_clocks {lnk5_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk5.event_store[2][25]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk5_ba_data[13]}]
+set_input_delay 1250.0000 -clock [get_clocks {lnk5_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk5.event_store[2][25]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk5_ba_data[13]}]
+set_input_delay 0.0000 -clock [get_clocks {lnk5_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk5.event_store[2][25]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk5_ba_data[14]}]
+set_input_delay 1250.0000 -clock [get_clocks {lnk5_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk5.event_store[2][25]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk5_ba_data[14]}]
+set_input_delay 0.0000 -clock [get_clocks {lnk5_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk5.event_store[2][25]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk5_ba_data[15]}]
+set_input_delay 1250.0000 -clock [get_clocks {lnk5_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk5.event_store[2][25]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk5_ba_data[15]}]
+set_input_delay 0.0000 -clock [get_clocks {lnk5_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk5.event_store[2][25]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk5_ba_data[16]}]
+set_input_delay 1250.0000 -clock [get_clocks {lnk5_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk5.event_store[2][25]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk5_ba_data[16]}]
+set_input_delay 0.0000 -clock [get_clocks {lnk5_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk5.event_store[2][25]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk5_ba_data[17]}]
+set_input_delay 1250.0000 -clock [get_clocks {lnk5_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk5.event_store[2][25]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk5_ba_data[17]}]
+set_input_delay 0.0000 -clock [get_clocks {lnk5_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk5.event_store[2][25]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk5_ba_data[18]}]
+set_input_delay 1250.0000 -clock [get_clocks {lnk5_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk5.event_store[2][25]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk5_ba_data[18]}]
+set_input_delay 0.0000 -clock [get_clocks {lnk5_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk5.event_store[2][25]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk5_ba_data[19]}]
+set_input_delay 1250.0000 -clock [get_clocks {lnk5_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk5.event_store[2][25]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk5_ba_data[19]}]
+set_input_delay 0.0000 -clock [get_clocks {lnk5_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk5.event_store[2][25]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk5_ba_data[1]}]
+set_input_delay 1250.0000 -clock [get_clocks {lnk5_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk5.event_store[2][25]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk5_ba_data[1]}]
+set_input_delay 0.0000 -clock [get_clocks {lnk5_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk5.event_store[2][25]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk5_ba_data[20]}]
+set_input_delay 1250.0000 -clock [get_clocks {lnk5_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk5.event_store[2][25]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk5_ba_data[20]}]
+set_input_delay 0.0000 -clock [get_clocks {lnk5_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk5.event_store[2][25]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk5_ba_data[21]}]
+set_input_delay 1250.0000 -clock [get_clocks {lnk5_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk5.event_store[2][25]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk5_ba_data[21]}]
+set_input_delay 0.0000 -clock [get_clocks {lnk5_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk5.event_store[2][25]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk5_ba_data[22]}]
+set_input_delay 1250.0000 -clock [get_clocks {lnk5_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk5.event_store[2][25]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk5_ba_data[22]}]
+set_input_delay 0.0000 -clock [get_clocks {lnk5_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk5.event_store[2][25]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk5_ba_data[23]}]
+set_input_delay 1250.0000 -clock [get_clocks {lnk5_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk5.event_store[2][25]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk5_ba_data[23]}]
+set_input_delay 0.0000 -clock [get_clocks {lnk5_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk5.event_store[2][25]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk5_ba_data[24]}]
+set_input_delay 1250.0000 -clock [get_clocks {lnk5_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk5.event_store[2][25]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk5_ba_data[24]}]
+set_input_delay 0.0000 -clock [get_clocks {lnk5_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk5.event_store[2][25]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk5_ba_data[25]}]
+set_input_delay 1250.0000 -clock [get_clocks {lnk5_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk5.event_store[2][25]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk5_ba_data[25]}]
+set_input_delay 0.0000 -clock [get_clocks {lnk5_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk5.event_store[2][25]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk5_ba_data[26]}]
+set_input_delay 1250.0000 -clock [get_clocks {lnk5_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk5.event_store[2][25]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk5_ba_data[26]}]
+set_input_delay 0.0000 -clock [get_clocks {lnk5_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk5.event_store[2][25]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk5_ba_data[27]}]
+set_input_delay 1250.0000 -clock [get_clocks {lnk5_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk5.event_store[2][25]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk5_ba_data[27]}]
+set_input_delay 0.0000 -clock [get_clocks {lnk5_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk5.event_store[2][25]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk5_ba_data[28]}]
+set_input_delay 1250.0000 -clock [get_clocks {lnk5_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk5.event_store[2][25]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk5_ba_data[28]}]
+set_input_delay 0.0000 -clock [get_clocks {lnk5_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk5.event_store[2][25]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk5_ba_data[29]}]
+set_input_delay 1250.0000 -clock [get_clocks {lnk5_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk5.event_store[2][25]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk5_ba_data[29]}]
+set_input_delay 0.0000 -clock [get_clocks {lnk5_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk5.event_store[2][25]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk5_ba_data[2]}]
+set_input_delay 1250.0000 -clock [get_clocks {lnk5_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk5.event_store[2][25]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk5_ba_data[2]}]
+set_input_delay 0.0000 -clock [get_clocks {lnk5_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk5.event_store[2][25]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk5_ba_data[30]}]
+set_input_delay 1250.0000 -clock [get_clocks {lnk5_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk5.event_store[2][25]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk5_ba_data[30]}]
+set_input_delay 0.0000 -clock [get_clocks {lnk5_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk5.event_store[2][25]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk5_ba_data[31]}]
+set_input_delay 1250.0000 -clock [get_clocks {lnk5_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk5.event_store[2][25]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk5_ba_data[31]}]
+set_input_delay 0.0000 -clock [get_clocks {lnk5_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk5.event_store[2][25]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk5_ba_data[32]}]
+set_input_delay 1250.0000 -clock [get_clocks {lnk5_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk5.event_store[2][25]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk5_ba_data[32]}]
+set_input_delay 0.0000 -clock [get_clocks {lnk5_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk5.event_store[2][25]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk5_ba_data[33]}]
+set_input_delay 1250.0000 -clock [get_clocks {lnk5_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk5.event_store[2][25]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk5_ba_data[33]}]
+set_input_delay 0.0000 -clock [get_clocks {lnk5_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk5.event_store[2][25]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk5_ba_data[34]}]
+set_input_delay 1250.0000 -clock [get_clocks {lnk5_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk5.event_store[2][25]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk5_ba_data[34]}]
+set_input_delay 0.0000 -clock [get_clocks {lnk5_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk5.event_store[2][25]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk5_ba_data[35]}]
+set_input_delay 1250.0000 -clock [get_clocks {lnk5_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk5.event_store[2][25]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk5_ba_data[35]}]
+set_input_delay 0.0000 -clock [get_clocks {lnk5_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk5.event_store[2][25]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk5_ba_data[36]}]
+set_input_delay 1250.0000 -clock [get_clocks {lnk5_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk5.event_store[2][25]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk5_ba_data[36]}]
+set_input_delay 0.0000 -clock [get_clocks {lnk5_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk5.event_store[2][25]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk5_ba_data[37]}]
+set_input_delay 1250.0000 -clock [get_clocks {lnk5_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk5.event_store[2][25]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk5_ba_data[37]}]
+set_input_delay 0.0000 -clock [get_clocks {lnk5_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk5.event_store[2][25]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk5_ba_data[38]}]
+set_input_delay 1250.0000 -clock [get_clocks {lnk5_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk5.event_store[2][25]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk5_ba_data[38]}]
+set_input_delay 0.0000 -clock [get_clocks {lnk5_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk5.event_store[2][25]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk5_ba_data[39]}]
+set_input_delay 1250.0000 -clock [get_clocks {lnk5_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk5.event_store[2][25]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk5_ba_data[39]}]
+set_input_delay 0.0000 -clock [get_clocks {lnk5_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk5.event_store[2][25]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk5_ba_data[3]}]
+set_input_delay 1250.0000 -clock [get_clocks {lnk5_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk5.event_store[2][25]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk5_ba_data[3]}]
+set_input_delay 0.0000 -clock [get_clocks {lnk5_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk5.event_store[2][25]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk5_ba_data[40]}]
+set_input_delay 1250.0000 -clock [get_clocks {lnk5_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk5.event_store[2][25]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk5_ba_data[40]}]
+set_input_delay 0.0000 -clock [get_clocks {lnk5_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk5.event_store[2][25]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk5_ba_data[41]}]
+set_input_delay 1250.0000 -clock [get_clocks {lnk5_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk5.event_store[2][25]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk5_ba_data[41]}]
+set_input_delay 0.0000 -clock [get_clocks {lnk5_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk5.event_store[2][25]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk5_ba_data[42]}]
+set_input_delay 1250.0000 -clock [get_clocks {lnk5_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk5.event_store[2][25]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk5_ba_data[42]}]
+set_input_delay 0.0000 -clock [get_clocks {lnk5_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk5.event_store[2][25]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk5_ba_data[43]}]
+set_input_delay 1250.0000 -clock [get_clocks {lnk5_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk5.event_store[2][25]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk5_ba_data[43]}]
+set_input_delay 0.0000 -clock [get_clocks {lnk5_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk5.event_store[2][25]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk5_ba_data[44]}]
+set_input_delay 1250.0000 -clock [get_clocks {lnk5_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk5.event_store[2][25]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk5_ba_data[44]}]
+set_input_delay 0.0000 -clock [get_clocks {lnk5_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk5.event_store[2][25]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk5_ba_data[45]}]
+set_input_delay 1250.0000 -clock [get_clocks {lnk5_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk5.event_store[2][25]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk5_ba_data[45]}]
+set_input_delay 0.0000 -clock [get_clocks {lnk5_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk5.event_store[2][25]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk5_ba_data[46]}]
+set_input_delay 1250.0000 -clock [get_clocks {lnk5_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk5.event_store[2][25]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk5_ba_data[46]}]
+set_input_delay 0.0000 -clock [get_clocks {lnk5_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk5.event_store[2][25]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk5_ba_data[47]}]
+set_input_delay 1250.0000 -clock [get_clocks {lnk5_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk5.event_store[2][25]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk5_ba_data[47]}]
+set_input_delay 0.0000 -clock [get_clocks {lnk5_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk5.event_store[2][25]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk5_ba_data[48]}]
+set_input_delay 1250.0000 -clock [get_clocks {lnk5_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk5.event_store[2][25]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk5_ba_data[48]}]
+set_input_delay 0.0000 -clock [get_clocks {lnk5_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk5.event_store[2][25]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk5_ba_data[49]}]
+set_input_delay 1250.0000 -clock [get_clocks {lnk5_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk5.event_store[2][25]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk5_ba_data[49]}]
+set_input_delay 0.0000 -clock [get_clocks {lnk5_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk5.event_store[2][25]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk5_ba_data[4]}]
+set_input_delay 1250.0000 -clock [get_clocks {lnk5_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk5.event_store[2][25]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk5_ba_data[4]}]
+set_input_delay 0.0000 -clock [get_clocks {lnk5_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk5.event_store[2][25]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk5_ba_data[50]}]
+set_input_delay 1250.0000 -clock [get_clocks {lnk5_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk5.event_store[2][25]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk5_ba_data[50]}]
+set_input_delay 0.0000 -clock [get_clocks {lnk5_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk5.event_store[2][25]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk5_ba_data[51]}]
+set_input_delay 1250.0000 -clock [get_clocks {lnk5_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk5.event_store[2][25]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk5_ba_data[51]}]
+set_input_delay 0.0000 -clock [get_clocks {lnk5_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk5.event_store[2][25]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk5_ba_data[52]}]
+set_input_delay 1250.0000 -clock [get_clocks {lnk5_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk5.event_store[2][25]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk5_ba_data[52]}]
+set_input_delay 0.0000 -clock [get_clocks {lnk5_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk5.event_store[2][25]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk5_ba_data[53]}]
+set_input_delay 1250.0000 -clock [get_clocks {lnk5_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk5.event_store[2][25]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk5_ba_data[53]}]
+set_input_delay 0.0000 -clock [get_clocks {lnk5_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk5.event_store[2][25]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk5_ba_data[54]}]
+set_input_delay 1250.0000 -clock [get_clocks {lnk5_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk5.event_store[2][25]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk5_ba_data[54]}]
+set_input_delay 0.0000 -clock [get_clocks {lnk5_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk5.event_store[2][25]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk5_ba_data[55]}]
+set_input_delay 1250.0000 -clock [get_clocks {lnk5_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk5.event_store[2][25]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk5_ba_data[55]}]
+set_input_delay 0.0000 -clock [get_clocks {lnk5_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk5.event_store[2][25]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk5_ba_data[56]}]
+set_input_delay 1250.0000 -clock [get_clocks {lnk5_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk5.event_store[2][25]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk5_ba_data[56]}]
+set_input_delay 0.0000 -clock [get_clocks {lnk5_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk5.event_store[2][25]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk5_ba_data[57]}]
+set_input_delay 1250.0000 -clock [get_clocks {lnk5_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk5.event_store[2][25]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk5_ba_data[57]}]
+set_input_delay 0.0000 -clock [get_clocks {lnk5_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk5.event_store[2][25]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk5_ba_data[58]}]
+set_input_delay 1250.0000 -clock [get_clocks {lnk5_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk5.event_store[2][25]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk5_ba_data[58]}]
+set_input_delay 0.0000 -clock [get_clocks {lnk5_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk5.event_store[2][25]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk5_ba_data[59]}]
+set_input_delay 1250.0000 -clock [get_clocks {lnk5_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk5.event_store[2][25]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk5_ba_data[59]}]
+set_input_delay 0.0000 -clock [get_clocks {lnk5_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk5.event_store[2][25]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk5_ba_data[5]}]
+set_input_delay 1250.0000 -clock [get_clocks {lnk5_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk5.event_store[2][25]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk5_ba_data[5]}]
+set_input_delay 0.0000 -clock [get_clocks {lnk5_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk5.event_store[2][25]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk5_ba_data[60]}]
+set_input_delay 1250.0000 -clock [get_clocks {lnk5_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk5.event_store[2][25]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk5_ba_data[60]}]
+set_input_delay 0.0000 -clock [get_clocks {lnk5_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk5.event_store[2][25]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk5_ba_data[61]}]
+set_input_delay 1250.0000 -clock [get_clocks {lnk5_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk5.event_store[2][25]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk5_ba_data[61]}]
+set_input_delay 0.0000 -clock [get_clocks {lnk5_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk5.event_store[2][25]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk5_ba_data[62]}]
+set_input_delay 1250.0000 -clock [get_clocks {lnk5_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk5.event_store[2][25]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk5_ba_data[62]}]
+set_input_delay 0.0000 -clock [get_clocks {lnk5_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk5.event_store[2][25]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk5_ba_data[63]}]
+set_input_delay 1250.0000 -clock [get_clocks {lnk5_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk5.event_store[2][25]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk5_ba_data[63]}]
+set_input_delay 0.0000 -clock [get_clocks {lnk5_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk5.event_store[2][25]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk5_ba_data[6]}]
+set_input_delay 1250.0000 -clock [get_clocks {lnk5_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk5.event_store[2][25]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk5_ba_data[6]}]
+set_input_delay 0.0000 -clock [get_clocks {lnk5_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk5.event_store[2][25]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk5_ba_data[7]}]
+set_input_delay 1250.0000 -clock [get_clocks {lnk5_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk5.event_store[2][25]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk5_ba_data[7]}]
+set_input_delay 0.0000 -clock [get_clocks {lnk5_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk5.event_store[2][25]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk5_ba_data[8]}]
+set_input_delay 1250.0000 -clock [get_clocks {lnk5_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk5.event_store[2][25]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk5_ba_data[8]}]
+set_input_delay 0.0000 -clock [get_clocks {lnk5_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk5.event_store[2][25]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk5_ba_data[9]}]
+set_input_delay 1250.0000 -clock [get_clocks {lnk5_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk5.event_store[2][25]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk5_ba_data[9]}]
+set_input_delay 0.0000 -clock [get_clocks {lnk5_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk5.event_store[2][25]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk5_ba_last}]
+set_input_delay 1250.0000 -clock [get_clocks {lnk5_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk5.event_store[2][25]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk5_ba_last}]
+set_input_delay 0.0000 -clock [get_clocks {lnk5_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk5.event_store[2][25]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk5_ba_valid}]
+set_input_delay 1250.0000 -clock [get_clocks {lnk5_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk5.event_store[2][25]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk5_ba_valid}]
+set_input_delay 0.0000 -clock [get_clocks {lnk5_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk5.event_store[2][25]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk5_cut_ready}]
+set_input_delay 1250.0000 -clock [get_clocks {lnk5_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk5.event_store[2][25]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk5_cut_ready}]
+set_input_delay 0.0000 -clock [get_clocks {lnk5_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk5.event_store[2][25]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk5_mpdu_data[0]}]
+set_input_delay 1250.0000 -clock [get_clocks {lnk5_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk5.event_store[2][25]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk5_mpdu_data[0]}]
+set_input_delay 0.0000 -clock [get_clocks {lnk5_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk5.event_store[2][25]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk5_mpdu_data[10]}]
+set_input_delay 1250.0000 -clock [get_clocks {lnk5_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk5.event_store[2][25]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk5_mpdu_data[10]}]
+set_input_delay 0.0000 -clock [get_clocks {lnk5_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk5.event_store[2][25]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk5_mpdu_data[11]}]
+set_input_delay 1250.0000 -clock [get_clocks {lnk5_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk5.event_store[2][25]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk5_mpdu_data[11]}]
+set_input_delay 0.0000 -clock [get_clocks {lnk5_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk5.event_store[2][25]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk5_mpdu_data[12]}]
+set_input_delay 1250.0000 -clock [get_clocks {lnk5_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk5.event_store[2][25]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk5_mpdu_data[12]}]
+set_input_delay 0.0000 -clock [get_clocks {lnk5_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk5.event_store[2][25]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk5_mpdu_data[13]}]
+set_input_delay 1250.0000 -clock [get_clocks {lnk5_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk5.event_store[2][25]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk5_mpdu_data[13]}]
+set_input_delay 0.0000 -clock [get_clocks {lnk5_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk5.event_store[2][25]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk5_mpdu_data[14]}]
+set_input_delay 1250.0000 -clock [get_clocks {lnk5_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk5.event_store[2][25]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk5_mpdu_data[14]}]
+set_input_delay 0.0000 -clock [get_clocks {lnk5_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk5.event_store[2][25]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk5_mpdu_data[15]}]
+set_input_delay 1250.0000 -clock [get_clocks {lnk5_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk5.event_store[2][25]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk5_mpdu_data[15]}]
+set_input_delay 0.0000 -clock [get_clocks {lnk5_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk5.event_store[2][25]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk5_mpdu_data[16]}]
+set_input_delay 1250.0000 -clock [get_clocks {lnk5_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk5.event_store[2][25]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk5_mpdu_data[16]}]
+set_input_delay 0.0000 -clock [get_clocks {lnk5_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk5.event_store[2][25]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk5_mpdu_data[17]}]
+set_input_delay 1250.0000 -clock [get_clocks {lnk5_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk5.event_store[2][25]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk5_mpdu_data[17]}]
+set_input_delay 0.0000 -clock [get_clocks {lnk5_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk5.event_store[2][25]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk5_mpdu_data[18]}]
+set_input_delay 1250.0000 -clock [get_clocks {lnk5_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk5.event_store[2][25]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk5_mpdu_data[18]}]
+set_input_delay 0.0000 -clock [get_clocks {lnk5_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk5.event_store[2][25]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk5_mpdu_data[19]}]
+set_input_delay 1250.0000 -clock [get_clocks {lnk5_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk5.event_store[2][25]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk5_mpdu_data[19]}]
+set_input_delay 0.0000 -clock [get_clocks {lnk5_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk5.event_store[2][25]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk5_mpdu_data[1]}]
+set_input_delay 1250.0000 -clock [get_clocks {lnk5_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk5.event_store[2][25]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk5_mpdu_data[1]}]
+set_input_delay 0.0000 -clock [get_clocks {lnk5_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk5.event_store[2][25]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk5_mpdu_data[20]}]
+set_input_delay 1250.0000 -clock [get_clocks {lnk5_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk5.event_store[2][25]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk5_mpdu_data[20]}]
+set_input_delay 0.0000 -clock [get_clocks {lnk5_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk5.event_store[2][25]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk5_mpdu_data[21]}]
+set_input_delay 1250.0000 -clock [get_clocks {lnk5_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk5.event_store[2][25]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk5_mpdu_data[21]}]
+set_input_delay 0.0000 -clock [get_clocks {lnk5_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk5.event_store[2][25]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk5_mpdu_data[22]}]
+set_input_delay 1250.0000 -clock [get_clocks {lnk5_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk5.event_store[2][25]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk5_mpdu_data[22]}]
+set_input_delay 0.0000 -clock [get_clocks {lnk5_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk5.event_store[2][25]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk5_mpdu_data[23]}]
+set_input_delay 1250.0000 -clock [get_clocks {lnk5_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk5.event_store[2][25]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk5_mpdu_data[23]}]
+set_input_delay 0.0000 -clock [get_clocks {lnk5_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk5.event_store[2][25]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk5_mpdu_data[24]}]
+set_input_delay 1250.0000 -clock [get_clocks {lnk5_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk5.event_store[2][25]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk5_mpdu_data[24]}]
+set_input_delay 0.0000 -clock [get_clocks {lnk5_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk5.event_store[2][25]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk5_mpdu_data[25]}]
+set_input_delay 1250.0000 -clock [get_clocks {lnk5_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk5.event_store[2][25]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk5_mpdu_data[25]}]
+set_input_delay 0.0000 -clock [get_clocks {lnk5_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk5.event_store[2][25]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk5_mpdu_data[26]}]
+set_input_delay 1250.0000 -clock [get_clocks {lnk5_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk5.event_store[2][25]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk5_mpdu_data[26]}]
+set_input_delay 0.0000 -clock [get_clocks {lnk5_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk5.event_store[2][25]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk5_mpdu_data[27]}]
+set_input_delay 1250.0000 -clock [get_clocks {lnk5_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk5.event_store[2][25]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk5_mpdu_data[27]}]
+set_input_delay 0.0000 -clock [get_clocks {lnk5_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk5.event_store[2][25]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk5_mpdu_data[28]}]
+set_input_delay 1250.0000 -clock [get_clocks {lnk5_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk5.event_store[2][25]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk5_mpdu_data[28]}]
+set_input_delay 0.0000 -clock [get_clocks {lnk5_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk5.event_store[2][25]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk5_mpdu_data[29]}]
+set_input_delay 1250.0000 -clock [get_clocks {lnk5_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk5.event_store[2][25]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk5_mpdu_data[29]}]
+set_input_delay 0.0000 -clock [get_clocks {lnk5_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk5.event_store[2][25]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk5_mpdu_data[2]}]
+set_input_delay 1250.0000 -clock [get_clocks {lnk5_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk5.event_store[2][25]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk5_mpdu_data[2]}]
+set_input_delay 0.0000 -clock [get_clocks {lnk5_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk5.event_store[2][25]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk5_mpdu_data[30]}]
+set_input_delay 1250.0000 -clock [get_clocks {lnk5_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk5.event_store[2][25]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk5_mpdu_data[30]}]
+set_input_delay 0.0000 -clock [get_clocks {lnk5_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk5.event_store[2][25]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk5_mpdu_data[31]}]
+set_input_delay 1250.0000 -clock [get_clocks {lnk5_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk5.event_store[2][25]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk5_mpdu_data[31]}]
+set_input_delay 0.0000 -clock [get_clocks {lnk5_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk5.event_store[2][25]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk5_mpdu_data[32]}]
+set_input_delay 1250.0000 -clock [get_clocks {lnk5_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk5.event_store[2][25]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk5_mpdu_data[32]}]
+set_input_delay 0.0000 -clock [get_clocks {lnk5_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk5.event_store[2][25]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk5_mpdu_data[33]}]
+set_input_delay 1250.0000 -clock [get_clocks {lnk5_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk5.event_store[2][25]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk5_mpdu_data[33]}]
+set_input_delay 0.0000 -clock [get_clocks {lnk5_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk5.event_store[2][25]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk5_mpdu_data[34]}]
+set_input_delay 1250.0000 -clock [get_clocks {lnk5_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk5.event_store[2][25]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk5_mpdu_data[34]}]
+set_input_delay 0.0000 -clock [get_clocks {lnk5_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk5.event_store[2][25]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk5_mpdu_data[35]}]
+set_input_delay 1250.0000 -clock [get_clocks {lnk5_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk5.event_store[2][25]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk5_mpdu_data[35]}]
+set_input_delay 0.0000 -clock [get_clocks {lnk5_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk5.event_store[2][25]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk5_mpdu_data[36]}]
+set_input_delay 1250.0000 -clock [get_clocks {lnk5_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk5.event_store[2][25]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk5_mpdu_data[36]}]
+set_input_delay 0.0000 -clock [get_clocks {lnk5_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk5.event_store[2][25]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk5_mpdu_data[37]}]
+set_input_delay 1250.0000 -clock [get_clocks {lnk5_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk5.event_store[2][25]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk5_mpdu_data[37]}]
+set_input_delay 0.0000 -clock [get_clocks {lnk5_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk5.event_store[2][25]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk5_mpdu_data[38]}]
+set_input_delay 1250.0000 -clock [get_clocks {lnk5_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk5.event_store[2][25]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk5_mpdu_data[38]}]
+set_input_delay 0.0000 -clock [get_clocks {lnk5_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk5.event_store[2][25]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk5_mpdu_data[39]}]
+set_input_delay 1250.0000 -clock [get_clocks {lnk5_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk5.event_store[2][25]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk5_mpdu_data[39]}]
+set_input_delay 0.0000 -clock [get_clocks {lnk5_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk5.event_store[2][25]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk5_mpdu_data[3]}]
+set_input_delay 1250.0000 -clock [get_clocks {lnk5_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk5.event_store[2][25]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk5_mpdu_data[3]}]
+set_input_delay 0.0000 -clock [get_clocks {lnk5_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk5.event_store[2][25]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk5_mpdu_data[40]}]
+set_input_delay 1250.0000 -clock [get_clocks {lnk5_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk5.event_store[2][25]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk5_mpdu_data[40]}]
+set_input_delay 0.0000 -clock [get_clocks {lnk5_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk5.event_store[2][25]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk5_mpdu_data[41]}]
+set_input_delay 1250.0000 -clock [get_clocks {lnk5_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk5.event_store[2][25]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk5_mpdu_data[41]}]
+set_input_delay 0.0000 -clock [get_clocks {lnk5_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk5.event_store[2][25]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk5_mpdu_data[42]}]
+set_input_delay 1250.0000 -clock [get_clocks {lnk5_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk5.event_store[2][25]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk5_mpdu_data[42]}]
+set_input_delay 0.0000 -clock [get_clocks {lnk5_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk5.event_store[2][25]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk5_mpdu_data[43]}]
+set_input_delay 1250.0000 -clock [get_clocks {lnk5_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk5.event_store[2][25]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk5_mpdu_data[43]}]
+set_input_delay 0.0000 -clock [get_clocks {lnk5_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk5.event_store[2][25]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk5_mpdu_data[44]}]
+set_input_delay 1250.0000 -clock [get_clocks {lnk5_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk5.event_store[2][25]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk5_mpdu_data[44]}]
+set_input_delay 0.0000 -clock [get_clocks {lnk5_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk5.event_store[2][25]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk5_mpdu_data[45]}]
+set_input_delay 1250.0000 -clock [get_clocks {lnk5_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk5.event_store[2][25]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk5_mpdu_data[45]}]
+set_input_delay 0.0000 -clock [get_clocks {lnk5_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk5.event_store[2][25]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk5_mpdu_data[46]}]
+set_input_delay 1250.0000 -clock [get_clocks {lnk5_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk5.event_store[2][25]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk5_mpdu_data[46]}]
+set_input_delay 0.0000 -clock [get_clocks {lnk5_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk5.event_store[2][25]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk5_mpdu_data[47]}]
+set_input_delay 1250.0000 -clock [get_clocks {lnk5_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk5.event_store[2][25]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk5_mpdu_data[47]}]
+set_input_delay 0.0000 -clock [get_clocks {lnk5_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk5.event_store[2][25]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk5_mpdu_data[4]}]
+set_input_delay 1250.0000 -clock [get_clocks {lnk5_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk5.event_store[2][25]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk5_mpdu_data[4]}]
+set_input_delay 0.0000 -clock [get_clocks {lnk5_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk5.event_store[2][25]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk5_mpdu_data[5]}]
+set_input_delay 1250.0000 -clock [get_clocks {lnk5_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk5.event_store[2][25]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk5_mpdu_data[5]}]
+set_input_delay 0.0000 -clock [get_clocks {lnk5_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk5.event_store[2][25]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk5_mpdu_data[6]}]
+set_input_delay 1250.0000 -clock [get_clocks {lnk5_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk5.event_store[2][25]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk5_mpdu_data[6]}]
+set_input_delay 0.0000 -clock [get_clocks {lnk5_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk5.event_store[2][25]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk5_mpdu_data[7]}]
+set_input_delay 1250.0000 -clock [get_clocks {lnk5_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk5.event_store[2][25]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk5_mpdu_data[7]}]
+set_input_delay 0.0000 -clock [get_clocks {lnk5_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk5.event_store[2][25]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk5_mpdu_data[8]}]
+set_input_delay 1250.0000 -clock [get_clocks {lnk5_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk5.event_store[2][25]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk5_mpdu_data[8]}]
+set_input_delay 0.0000 -clock [get_clocks {lnk5_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk5.event_store[2][25]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk5_mpdu_data[9]}]
+set_input_delay 1250.0000 -clock [get_clocks {lnk5_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk5.event_store[2][25]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk5_mpdu_data[9]}]
+set_input_delay 0.0000 -clock [get_clocks {lnk5_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk5.event_store[2][25]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk5_mpdu_valid}]
+set_input_delay 1250.0000 -clock [get_clocks {lnk5_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk5.event_store[2][25]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk5_mpdu_valid}]
+set_input_delay 0.0000 -clock [get_clocks {lnk6_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk6.end_count[0]$_SDFF_PP0_/CLK}] [get_ports {lnk6_ba_data[0]}]
+set_input_delay 625.0000 -clock [get_clocks {lnk6_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk6.end_count[0]$_SDFF_PP0_/CLK}] [get_ports {lnk6_ba_data[0]}]
+set_input_delay 0.0000 -clock [get_clocks {lnk6_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk6.end_count[0]$_SDFF_PP0_/CLK}] [get_ports {lnk6_ba_data[10]}]
+set_input_delay 625.0000 -clock [get_clocks {lnk6_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk6.end_count[0]$_SDFF_PP0_/CLK}] [get_ports {lnk6_ba_data[10]}]
+set_input_delay 0.0000 -clock [get_clocks {lnk6_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk6.end_count[0]$_SDFF_PP0_/CLK}] [get_ports {lnk6_ba_data[11]}]
+set_input_delay 625.0000 -clock [get_clocks {lnk6_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk6.end_count[0]$_SDFF_PP0_/CLK}] [get_ports {lnk6_ba_data[11]}]
+set_input_delay 0.0000 -clock [get_clocks {lnk6_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk6.end_count[0]$_SDFF_PP0_/CLK}] [get_ports {lnk6_ba_data[12]}]
+set_input_delay 625.0000 -clock [get_clocks {lnk6_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk6.end_count[0]$_SDFF_PP0_/CLK}] [get_ports {lnk6_ba_data[12]}]
+set_input_delay 0.0000 -clock [get_clocks {lnk6_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk6.end_count[0]$_SDFF_PP0_/CLK}] [get_ports {lnk6_ba_data[13]}]
+set_input_delay 625.0000 -clock [get_clocks {lnk6_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk6.end_count[0]$_SDFF_PP0_/CLK}] [get_ports {lnk6_ba_data[13]}]
+set_input_delay 0.0000 -clock [get_clocks {lnk6_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk6.end_count[0]$_SDFF_PP0_/CLK}] [get_ports {lnk6_ba_data[14]}]
+set_input_delay 625.0000 -clock [get_clocks {lnk6_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk6.end_count[0]$_SDFF_PP0_/CLK}] [get_ports {lnk6_ba_data[14]}]
+set_input_delay 0.0000 -clock [get_clocks {lnk6_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk6.end_count[0]$_SDFF_PP0_/CLK}] [get_ports {lnk6_ba_data[15]}]
+set_input_delay 625.0000 -clock [get_clocks {lnk6_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk6.end_count[0]$_SDFF_PP0_/CLK}] [get_ports {lnk6_ba_data[15]}]
+set_input_delay 0.0000 -clock [get_clocks {lnk6_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk6.end_count[0]$_SDFF_PP0_/CLK}] [get_ports {lnk6_ba_data[16]}]
+set_input_delay 625.0000 -clock [get_clocks {lnk6_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk6.end_count[0]$_SDFF_PP0_/CLK}] [get_ports {lnk6_ba_data[16]}]
+set_input_delay 0.0000 -clock [get_clocks {lnk6_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk6.end_count[0]$_SDFF_PP0_/CLK}] [get_ports {lnk6_ba_data[17]}]
+set_input_delay 625.0000 -clock [get_clocks {lnk6_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk6.end_count[0]$_SDFF_PP0_/CLK}] [get_ports {lnk6_ba_data[17]}]
+set_input_delay 0.0000 -clock [get_clocks {lnk6_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk6.end_count[0]$_SDFF_PP0_/CLK}] [get_ports {lnk6_ba_data[18]}]
+set_input_delay 625.0000 -clock [get_clocks {lnk6_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk6.end_count[0]$_SDFF_PP0_/CLK}] [get_ports {lnk6_ba_data[18]}]
+set_input_delay 0.0000 -clock [get_clocks {lnk6_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk6.end_count[0]$_SDFF_PP0_/CLK}] [get_ports {lnk6_ba_data[19]}]
+set_input_delay 625.0000 -clock [get_clocks {lnk6_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk6.end_count[0]$_SDFF_PP0_/CLK}] [get_ports {lnk6_ba_data[19]}]
+set_input_delay 0.0000 -clock [get_clocks {lnk6_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk6.end_count[0]$_SDFF_PP0_/CLK}] [get_ports {lnk6_ba_data[1]}]
+set_input_delay 625.0000 -clock [get_clocks {lnk6_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk6.end_count[0]$_SDFF_PP0_/CLK}] [get_ports {lnk6_ba_data[1]}]
+set_input_delay 0.0000 -clock [get_clocks {lnk6_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk6.end_count[0]$_SDFF_PP0_/CLK}] [get_ports {lnk6_ba_data[20]}]
+set_input_delay 625.0000 -clock [get_clocks {lnk6_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk6.end_count[0]$_SDFF_PP0_/CLK}] [get_ports {lnk6_ba_data[20]}]
+set_input_delay 0.0000 -clock [get_clocks {lnk6_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk6.end_count[0]$_SDFF_PP0_/CLK}] [get_ports {lnk6_ba_data[21]}]
+set_input_delay 625.0000 -clock [get_clocks {lnk6_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk6.end_count[0]$_SDFF_PP0_/CLK}] [get_ports {lnk6_ba_data[21]}]
+set_input_delay 0.0000 -clock [get_clocks {lnk6_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk6.end_count[0]$_SDFF_PP0_/CLK}] [get_ports {lnk6_ba_data[22]}]
+set_input_delay 625.0000 -clock [get_clocks {lnk6_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk6.end_count[0]$_SDFF_PP0_/CLK}] [get_ports {lnk6_ba_data[22]}]
+set_input_delay 0.0000 -clock [get_clocks {lnk6_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk6.end_count[0]$_SDFF_PP0_/CLK}] [get_ports {lnk6_ba_data[23]}]
+set_input_delay 625.0000 -clock [get_clocks {lnk6_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk6.end_count[0]$_SDFF_PP0_/CLK}] [get_ports {lnk6_ba_data[23]}]
+set_input_delay 0.0000 -clock [get_clocks {lnk6_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk6.end_count[0]$_SDFF_PP0_/CLK}] [get_ports {lnk6_ba_data[24]}]
+set_input_delay 625.0000 -clock [get_clocks {lnk6_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk6.end_count[0]$_SDFF_PP0_/CLK}] [get_ports {lnk6_ba_data[24]}]
+set_input_delay 0.0000 -clock [get_clocks {lnk6_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk6.end_count[0]$_SDFF_PP0_/CLK}] [get_ports {lnk6_ba_data[25]}]
+set_input_delay 625.0000 -clock [get_clocks {lnk6_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk6.end_count[0]$_SDFF_PP0_/CLK}] [get_ports {lnk6_ba_data[25]}]
+set_input_delay 0.0000 -clock [get_clocks {lnk6_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk6.end_count[0]$_SDFF_PP0_/CLK}] [get_ports {lnk6_ba_data[26]}]
+set_input_delay 625.0000 -clock [get_clocks {lnk6_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk6.end_count[0]$_SDFF_PP0_/CLK}] [get_ports {lnk6_ba_data[26]}]
+set_input_delay 0.0000 -clock [get_clocks {lnk6_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk6.end_count[0]$_SDFF_PP0_/CLK}] [get_ports {lnk6_ba_data[27]}]
+set_input_delay 625.0000 -clock [get_clocks {lnk6_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk6.end_count[0]$_SDFF_PP0_/CLK}] [get_ports {lnk6_ba_data[27]}]
+set_input_delay 0.0000 -clock [get_clocks {lnk6_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk6.end_count[0]$_SDFF_PP0_/CLK}] [get_ports {lnk6_ba_data[28]}]
+set_input_delay 625.0000 -clock [get_clocks {lnk6_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk6.end_count[0]$_SDFF_PP0_/CLK}] [get_ports {lnk6_ba_data[28]}]
+set_input_delay 0.0000 -clock [get_clocks {lnk6_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk6.end_count[0]$_SDFF_PP0_/CLK}] [get_ports {lnk6_ba_data[29]}]
+set_input_delay 625.0000 -clock [get_clocks {lnk6_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk6.end_count[0]$_SDFF_PP0_/CLK}] [get_ports {lnk6_ba_data[29]}]
+set_input_delay 0.0000 -clock [get_clocks {lnk6_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk6.end_count[0]$_SDFF_PP0_/CLK}] [get_ports {lnk6_ba_data[2]}]
+set_input_delay 625.0000 -clock [get_clocks {lnk6_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk6.end_count[0]$_SDFF_PP0_/CLK}] [get_ports {lnk6_ba_data[2]}]
+set_input_delay 0.0000 -clock [get_clocks {lnk6_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk6.end_count[0]$_SDFF_PP0_/CLK}] [get_ports {lnk6_ba_data[30]}]
+set_input_delay 625.0000 -clock [get_clocks {lnk6_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk6.end_count[0]$_SDFF_PP0_/CLK}] [get_ports {lnk6_ba_data[30]}]
+set_input_delay 0.0000 -clock [get_clocks {lnk6_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk6.end_count[0]$_SDFF_PP0_/CLK}] [get_ports {lnk6_ba_data[31]}]
+set_input_delay 625.0000 -clock [get_clocks {lnk6_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk6.end_count[0]$_SDFF_PP0_/CLK}] [get_ports {lnk6_ba_data[31]}]
+set_input_delay 0.0000 -clock [get_clocks {lnk6_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk6.end_count[0]$_SDFF_PP0_/CLK}] [get_ports {lnk6_ba_data[32]}]
+set_input_delay 625.0000 -clock [get_clocks {lnk6_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk6.end_count[0]$_SDFF_PP0_/CLK}] [get_ports {lnk6_ba_data[32]}]
+set_input_delay 0.0000 -clock [get_clocks {lnk6_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk6.end_count[0]$_SDFF_PP0_/CLK}] [get_ports {lnk6_ba_data[33]}]
+set_input_delay 625.0000 -clock [get_clocks {lnk6_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk6.end_count[0]$_SDFF_PP0_/CLK}] [get_ports {lnk6_ba_data[33]}]
+set_input_delay 0.0000 -clock [get_clocks {lnk6_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk6.end_count[0]$_SDFF_PP0_/CLK}] [get_ports {lnk6_ba_data[34]}]
+set_input_delay 625.0000 -clock [get_clocks {lnk6_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk6.end_count[0]$_SDFF_PP0_/CLK}] [get_ports {lnk6_ba_data[34]}]
+set_input_delay 0.0000 -clock [get_clocks {lnk6_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk6.end_count[0]$_SDFF_PP0_/CLK}] [get_ports {lnk6_ba_data[35]}]
+set_input_delay 625.0000 -clock [get_clocks {lnk6_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk6.end_count[0]$_SDFF_PP0_/CLK}] [get_ports {lnk6_ba_data[35]}]
+set_input_delay 0.0000 -clock [get_clocks {lnk6_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk6.end_count[0]$_SDFF_PP0_/CLK}] [get_ports {lnk6_ba_data[36]}]
+set_input_delay 625.0000 -clock [get_clocks {lnk6_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk6.end_count[0]$_SDFF_PP0_/CLK}] [get_ports {lnk6_ba_data[36]}]
+set_input_delay 0.0000 -clock [get_clocks {lnk6_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk6.end_count[0]$_SDFF_PP0_/CLK}] [get_ports {lnk6_ba_data[37]}]
+set_input_delay 625.0000 -clock [get_clocks {lnk6_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk6.end_count[0]$_SDFF_PP0_/CLK}] [get_ports {lnk6_ba_data[37]}]
+set_input_delay 0.0000 -clock [get_clocks {lnk6_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk6.end_count[0]$_SDFF_PP0_/CLK}] [get_ports {lnk6_ba_data[38]}]
+set_input_delay 625.0000 -clock [get_clocks {lnk6_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk6.end_count[0]$_SDFF_PP0_/CLK}] [get_ports {lnk6_ba_data[38]}]
+set_input_delay 0.0000 -clock [get_clocks {lnk6_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk6.end_count[0]$_SDFF_PP0_/CLK}] [get_ports {lnk6_ba_data[39]}]
+set_input_delay 625.0000 -clock [get_clocks {lnk6_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk6.end_count[0]$_SDFF_PP0_/CLK}] [get_ports {lnk6_ba_data[39]}]
+set_input_delay 0.0000 -clock [get_clocks {lnk6_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk6.end_count[0]$_SDFF_PP0_/CLK}] [get_ports {lnk6_ba_data[3]}]
+set_input_delay 625.0000 -clock [get_clocks {lnk6_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk6.end_count[0]$_SDFF_PP0_/CLK}] [get_ports {lnk6_ba_data[3]}]
+set_input_delay 0.0000 -clock [get_clocks {lnk6_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk6.end_count[0]$_SDFF_PP0_/CLK}] [get_ports {lnk6_ba_data[40]}]
+set_input_delay 625.0000 -clock [get_clocks {lnk6_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk6.end_count[0]$_SDFF_PP0_/CLK}] [get_ports {lnk6_ba_data[40]}]
+set_input_delay 0.0000 -clock [get_clocks {lnk6_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk6.end_count[0]$_SDFF_PP0_/CLK}] [get_ports {lnk6_ba_data[41]}]
+set_input_delay 625.0000 -clock [get_clocks {lnk6_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk6.end_count[0]$_SDFF_PP0_/CLK}] [get_ports {lnk6_ba_data[41]}]
+set_input_delay 0.0000 -clock [get_clocks {lnk6_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk6.end_count[0]$_SDFF_PP0_/CLK}] [get_ports {lnk6_ba_data[42]}]
+set_input_delay 625.0000 -clock [get_clocks {lnk6_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk6.end_count[0]$_SDFF_PP0_/CLK}] [get_ports {lnk6_ba_data[42]}]
+set_input_delay 0.0000 -clock [get_clocks {lnk6_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk6.end_count[0]$_SDFF_PP0_/CLK}] [get_ports {lnk6_ba_data[43]}]
+set_input_delay 625.0000 -clock [get_clocks {lnk6_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk6.end_count[0]$_SDFF_PP0_/CLK}] [get_ports {lnk6_ba_data[43]}]
+set_input_delay 0.0000 -clock [get_clocks {lnk6_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk6.end_count[0]$_SDFF_PP0_/CLK}] [get_ports {lnk6_ba_data[44]}]
+set_input_delay 625.0000 -clock [get_clocks {lnk6_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk6.end_count[0]$_SDFF_PP0_/CLK}] [get_ports {lnk6_ba_data[44]}]
+set_input_delay 0.0000 -clock [get_clocks {lnk6_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk6.end_count[0]$_SDFF_PP0_/CLK}] [get_ports {lnk6_ba_data[45]}]
+set_input_delay 625.0000 -clock [get_clocks {lnk6_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk6.end_count[0]$_SDFF_PP0_/CLK}] [get_ports {lnk6_ba_data[45]}]
+set_input_delay 0.0000 -clock [get_clocks {lnk6_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk6.end_count[0]$_SDFF_PP0_/CLK}] [get_ports {lnk6_ba_data[46]}]
+set_input_delay 625.0000 -clock [get_clocks {lnk6_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk6.end_count[0]$_SDFF_PP0_/CLK}] [get_ports {lnk6_ba_data[46]}]
+set_input_delay 0.0000 -clock [get_clocks {lnk6_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk6.end_count[0]$_SDFF_PP0_/CLK}] [get_ports {lnk6_ba_data[47]}]
+set_input_delay 625.0000 -clock [get_clocks {lnk6_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk6.end_count[0]$_SDFF_PP0_/CLK}] [get_ports {lnk6_ba_data[47]}]
+set_input_delay 0.0000 -clock [get_clocks {lnk6_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk6.end_count[0]$_SDFF_PP0_/CLK}] [get_ports {lnk6_ba_data[48]}]
+set_input_delay 625.0000 -clock [get_clocks {lnk6_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk6.end_count[0]$_SDFF_PP0_/CLK}] [get_ports {lnk6_ba_data[48]}]
+set_input_delay 0.0000 -clock [get_clocks {lnk6_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk6.end_count[0]$_SDFF_PP0_/CLK}] [get_ports {lnk6_ba_data[49]}]
+set_input_delay 625.0000 -clock [get_clocks {lnk6_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk6.end_count[0]$_SDFF_PP0_/CLK}] [get_ports {lnk6_ba_data[49]}]
+set_input_delay 0.0000 -clock [get_clocks {lnk6_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk6.end_count[0]$_SDFF_PP0_/CLK}] [get_ports {lnk6_ba_data[4]}]
+set_input_delay 625.0000 -clock [get_clocks {lnk6_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk6.end_count[0]$_SDFF_PP0_/CLK}] [get_ports {lnk6_ba_data[4]}]
+set_input_delay 0.0000 -clock [get_clocks {lnk6_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk6.end_count[0]$_SDFF_PP0_/CLK}] [get_ports {lnk6_ba_data[50]}]
+set_input_delay 625.0000 -clock [get_clocks {lnk6_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk6.end_count[0]$_SDFF_PP0_/CLK}] [get_ports {lnk6_ba_data[50]}]
+set_input_delay 0.0000 -clock [get_clocks {lnk6_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk6.end_count[0]$_SDFF_PP0_/CLK}] [get_ports {lnk6_ba_data[51]}]
+set_input_delay 625.0000 -clock [get_clocks {lnk6_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk6.end_count[0]$_SDFF_PP0_/CLK}] [get_ports {lnk6_ba_data[51]}]
+set_input_delay 0.0000 -clock [get_clocks {lnk6_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk6.end_count[0]$_SDFF_PP0_/CLK}] [get_ports {lnk6_ba_data[52]}]
+set_input_delay 625.0000 -clock [get_clocks {lnk6_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk6.end_count[0]$_SDFF_PP0_/CLK}] [get_ports {lnk6_ba_data[52]}]
+set_input_delay 0.0000 -clock [get_clocks {lnk6_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk6.end_count[0]$_SDFF_PP0_/CLK}] [get_ports {lnk6_ba_data[53]}]
+set_input_delay 625.0000 -clock [get_clocks {lnk6_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk6.end_count[0]$_SDFF_PP0_/CLK}] [get_ports {lnk6_ba_data[53]}]
+set_input_delay 0.0000 -clock [get_clocks {lnk6_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk6.end_count[0]$_SDFF_PP0_/CLK}] [get_ports {lnk6_ba_data[54]}]
+set_input_delay 625.0000 -clock [get_clocks {lnk6_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk6.end_count[0]$_SDFF_PP0_/CLK}] [get_ports {lnk6_ba_data[54]}]
+set_input_delay 0.0000 -clock [get_clocks {lnk6_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk6.end_count[0]$_SDFF_PP0_/CLK}] [get_ports {lnk6_ba_data[55]}]
+set_input_delay 625.0000 -clock [get_clocks {lnk6_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk6.end_count[0]$_SDFF_PP0_/CLK}] [get_ports {lnk6_ba_data[55]}]
+set_input_delay 0.0000 -clock [get_clocks {lnk6_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk6.end_count[0]$_SDFF_PP0_/CLK}] [get_ports {lnk6_ba_data[56]}]
+set_input_delay 625.0000 -clock [get_clocks {lnk6_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk6.end_count[0]$_SDFF_PP0_/CLK}] [get_ports {lnk6_ba_data[56]}]
+set_input_delay 0.0000 -clock [get_clocks {lnk6_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk6.end_count[0]$_SDFF_PP0_/CLK}] [get_ports {lnk6_ba_data[57]}]
+set_input_delay 625.0000 -clock [get_clocks {lnk6_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk6.end_count[0]$_SDFF_PP0_/CLK}] [get_ports {lnk6_ba_data[57]}]
+set_input_delay 0.0000 -clock [get_clocks {lnk6_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk6.end_count[0]$_SDFF_PP0_/CLK}] [get_ports {lnk6_ba_data[58]}]
+set_input_delay 625.0000 -clock [get_clocks {lnk6_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk6.end_count[0]$_SDFF_PP0_/CLK}] [get_ports {lnk6_ba_data[58]}]
+set_input_delay 0.0000 -clock [get_clocks {lnk6_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk6.end_count[0]$_SDFF_PP0_/CLK}] [get_ports {lnk6_ba_data[59]}]
+set_input_delay 625.0000 -clock [get_clocks {lnk6_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk6.end_count[0]$_SDFF_PP0_/CLK}] [get_ports {lnk6_ba_data[59]}]
+set_input_delay 0.0000 -clock [get_clocks {lnk6_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk6.end_count[0]$_SDFF_PP0_/CLK}] [get_ports {lnk6_ba_data[5]}]
+set_input_delay 625.0000 -clock [get_clocks {lnk6_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk6.end_count[0]$_SDFF_PP0_/CLK}] [get_ports {lnk6_ba_data[5]}]
+set_input_delay 0.0000 -clock [get_clocks {lnk6_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk6.end_count[0]$_SDFF_PP0_/CLK}] [get_ports {lnk6_ba_data[60]}]
+set_input_delay 625.0000 -clock [get_clocks {lnk6_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk6.end_count[0]$_SDFF_PP0_/CLK}] [get_ports {lnk6_ba_data[60]}]
+set_input_delay 0.0000 -clock [get_clocks {lnk6_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk6.end_count[0]$_SDFF_PP0_/CLK}] [get_ports {lnk6_ba_data[61]}]
+set_input_delay 625.0000 -clock [get_clocks {lnk6_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk6.end_count[0]$_SDFF_PP0_/CLK}] [get_ports {lnk6_ba_data[61]}]
+set_input_delay 0.0000 -clock [get_clocks {lnk6_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk6.end_count[0]$_SDFF_PP0_/CLK}] [get_ports {lnk6_ba_data[62]}]
+set_input_delay 625.0000 -clock [get_clocks {lnk6_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk6.end_count[0]$_SDFF_PP0_/CLK}] [get_ports {lnk6_ba_data[62]}]
+set_input_delay 0.0000 -clock [get_clocks {lnk6_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk6.end_count[0]$_SDFF_PP0_/CLK}] [get_ports {lnk6_ba_data[63]}]
+set_input_delay 625.0000 -clock [get_clocks {lnk6_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk6.end_count[0]$_SDFF_PP0_/CLK}] [get_ports {lnk6_ba_data[63]}]
+set_input_delay 0.0000 -clock [get_clocks {lnk6_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk6.end_count[0]$_SDFF_PP0_/CLK}] [get_ports {lnk6_ba_data[6]}]
+set_input_delay 625.0000 -clock [get_clocks {lnk6_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk6.end_count[0]$_SDFF_PP0_/CLK}] [get_ports {lnk6_ba_data[6]}]
+set_input_delay 0.0000 -clock [get_clocks {lnk6_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk6.end_count[0]$_SDFF_PP0_/CLK}] [get_ports {lnk6_ba_data[7]}]
+set_input_delay 625.0000 -clock [get_clocks {lnk6_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk6.end_count[0]$_SDFF_PP0_/CLK}] [get_ports {lnk6_ba_data[7]}]
+set_input_delay 0.0000 -clock [get_clocks {lnk6_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk6.end_count[0]$_SDFF_PP0_/CLK}] [get_ports {lnk6_ba_data[8]}]
+set_input_delay 625.0000 -clock [get_clocks {lnk6_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk6.end_count[0]$_SDFF_PP0_/CLK}] [get_ports {lnk6_ba_data[8]}]
+set_input_delay 0.0000 -clock [get_clocks {lnk6_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk6.end_count[0]$_SDFF_PP0_/CLK}] [get_ports {lnk6_ba_data[9]}]
+set_input_delay 625.0000 -clock [get_clocks {lnk6_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk6.end_count[0]$_SDFF_PP0_/CLK}] [get_ports {lnk6_ba_data[9]}]
+set_input_delay 0.0000 -clock [get_clocks {lnk6_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk6.end_count[0]$_SDFF_PP0_/CLK}] [get_ports {lnk6_ba_last}]
+set_input_delay 625.0000 -clock [get_clocks {lnk6_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk6.end_count[0]$_SDFF_PP0_/CLK}] [get_ports {lnk6_ba_last}]
+set_input_delay 0.0000 -clock [get_clocks {lnk6_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk6.end_count[0]$_SDFF_PP0_/CLK}] [get_ports {lnk6_ba_valid}]
+set_input_delay 625.0000 -clock [get_clocks {lnk6_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk6.end_count[0]$_SDFF_PP0_/CLK}] [get_ports {lnk6_ba_valid}]
+set_input_delay 0.0000 -clock [get_clocks {lnk6_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk6.end_count[0]$_SDFF_PP0_/CLK}] [get_ports {lnk6_cut_ready}]
+set_input_delay 625.0000 -clock [get_clocks {lnk6_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk6.end_count[0]$_SDFF_PP0_/CLK}] [get_ports {lnk6_cut_ready}]
+set_input_delay 0.0000 -clock [get_clocks {lnk6_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk6.end_count[0]$_SDFF_PP0_/CLK}] [get_ports {lnk6_mpdu_data[0]}]
+set_input_delay 625.0000 -clock [get_clocks {lnk6_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk6.end_count[0]$_SDFF_PP0_/CLK}] [get_ports {lnk6_mpdu_data[0]}]
+set_input_delay 0.0000 -clock [get_clocks {lnk6_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk6.end_count[0]$_SDFF_PP0_/CLK}] [get_ports {lnk6_mpdu_data[10]}]
+set_input_delay 625.0000 -clock [get_clocks {lnk6_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk6.end_count[0]$_SDFF_PP0_/CLK}] [get_ports {lnk6_mpdu_data[10]}]
+set_input_delay 0.0000 -clock [get_clocks {lnk6_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk6.end_count[0]$_SDFF_PP0_/CLK}] [get_ports {lnk6_mpdu_data[11]}]
+set_input_delay 625.0000 -clock [get_clocks {lnk6_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk6.end_count[0]$_SDFF_PP0_/CLK}] [get_ports {lnk6_mpdu_data[11]}]
+set_input_delay 0.0000 -clock [get_clocks {lnk6_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk6.end_count[0]$_SDFF_PP0_/CLK}] [get_ports {lnk6_mpdu_data[12]}]
+set_input_delay 625.0000 -clock [get_clocks {lnk6_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk6.end_count[0]$_SDFF_PP0_/CLK}] [get_ports {lnk6_mpdu_data[12]}]
+set_input_delay 0.0000 -clock [get_clocks {lnk6_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk6.end_count[0]$_SDFF_PP0_/CLK}] [get_ports {lnk6_mpdu_data[13]}]
+set_input_delay 625.0000 -clock [get_clocks {lnk6_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk6.end_count[0]$_SDFF_PP0_/CLK}] [get_ports {lnk6_mpdu_data[13]}]
+set_input_delay 0.0000 -clock [get_clocks {lnk6_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk6.end_count[0]$_SDFF_PP0_/CLK}] [get_ports {lnk6_mpdu_data[14]}]
+set_input_delay 625.0000 -clock [get_clocks {lnk6_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk6.end_count[0]$_SDFF_PP0_/CLK}] [get_ports {lnk6_mpdu_data[14]}]
+set_input_delay 0.0000 -clock [get_clocks {lnk6_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk6.end_count[0]$_SDFF_PP0_/CLK}] [get_ports {lnk6_mpdu_data[15]}]
+set_input_delay 625.0000 -clock [get_clocks {lnk6_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk6.end_count[0]$_SDFF_PP0_/CLK}] [get_ports {lnk6_mpdu_data[15]}]
+set_input_delay 0.0000 -clock [get_clocks {lnk6_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk6.end_count[0]$_SDFF_PP0_/CLK}] [get_ports {lnk6_mpdu_data[16]}]
+set_input_delay 625.0000 -clock [get_clocks {lnk6_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk6.end_count[0]$_SDFF_PP0_/CLK}] [get_ports {lnk6_mpdu_data[16]}]
+set_input_delay 0.0000 -clock [get_clocks {lnk6_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk6.end_count[0]$_SDFF_PP0_/CLK}] [get_ports {lnk6_mpdu_data[17]}]
+set_input_delay 625.0000 -clock [get_clocks {lnk6_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk6.end_count[0]$_SDFF_PP0_/CLK}] [get_ports {lnk6_mpdu_data[17]}]
+set_input_delay 0.0000 -clock [get_clocks {lnk6_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk6.end_count[0]$_SDFF_PP0_/CLK}] [get_ports {lnk6_mpdu_data[18]}]
+set_input_delay 625.0000 -clock [get_clocks {lnk6_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk6.end_count[0]$_SDFF_PP0_/CLK}] [get_ports {lnk6_mpdu_data[18]}]
+set_input_delay 0.0000 -clock [get_clocks {lnk6_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk6.end_count[0]$_SDFF_PP0_/CLK}] [get_ports {lnk6_mpdu_data[19]}]
+set_input_delay 625.0000 -clock [get_clocks {lnk6_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk6.end_count[0]$_SDFF_PP0_/CLK}] [get_ports {lnk6_mpdu_data[19]}]
+set_input_delay 0.0000 -clock [get_clocks {lnk6_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk6.end_count[0]$_SDFF_PP0_/CLK}] [get_ports {lnk6_mpdu_data[1]}]
+set_input_delay 625.0000 -clock [get_clocks {lnk6_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk6.end_count[0]$_SDFF_PP0_/CLK}] [get_ports {lnk6_mpdu_data[1]}]
+set_input_delay 0.0000 -clock [get_clocks {lnk6_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk6.end_count[0]$_SDFF_PP0_/CLK}] [get_ports {lnk6_mpdu_data[20]}]
+set_input_delay 625.0000 -clock [get_clocks {lnk6_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk6.end_count[0]$_SDFF_PP0_/CLK}] [get_ports {lnk6_mpdu_data[20]}]
+set_input_delay 0.0000 -clock [get_clocks {lnk6_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk6.end_count[0]$_SDFF_PP0_/CLK}] [get_ports {lnk6_mpdu_data[21]}]
+set_input_delay 625.0000 -clock [get_clocks {lnk6_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk6.end_count[0]$_SDFF_PP0_/CLK}] [get_ports {lnk6_mpdu_data[21]}]
+set_input_delay 0.0000 -clock [get_clocks {lnk6_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk6.end_count[0]$_SDFF_PP0_/CLK}] [get_ports {lnk6_mpdu_data[22]}]
+set_input_delay 625.0000 -clock [get_clocks {lnk6_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk6.end_count[0]$_SDFF_PP0_/CLK}] [get_ports {lnk6_mpdu_data[22]}]
+set_input_delay 0.0000 -clock [get_clocks {lnk6_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk6.end_count[0]$_SDFF_PP0_/CLK}] [get_ports {lnk6_mpdu_data[23]}]
+set_input_delay 625.0000 -clock [get_clocks {lnk6_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk6.end_count[0]$_SDFF_PP0_/CLK}] [get_ports {lnk6_mpdu_data[23]}]
+set_input_delay 0.0000 -clock [get_clocks {lnk6_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk6.end_count[0]$_SDFF_PP0_/CLK}] [get_ports {lnk6_mpdu_data[24]}]
+set_input_delay 625.0000 -clock [get_clocks {lnk6_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk6.end_count[0]$_SDFF_PP0_/CLK}] [get_ports {lnk6_mpdu_data[24]}]
+set_input_delay 0.0000 -clock [get_clocks {lnk6_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk6.end_count[0]$_SDFF_PP0_/CLK}] [get_ports {lnk6_mpdu_data[25]}]
+set_input_delay 625.0000 -clock [get_clocks {lnk6_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk6.end_count[0]$_SDFF_PP0_/CLK}] [get_ports {lnk6_mpdu_data[25]}]
+set_input_delay 0.0000 -clock [get_clocks {lnk6_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk6.end_count[0]$_SDFF_PP0_/CLK}] [get_ports {lnk6_mpdu_data[26]}]
+set_input_delay 625.0000 -clock [get_clocks {lnk6_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk6.end_count[0]$_SDFF_PP0_/CLK}] [get_ports {lnk6_mpdu_data[26]}]
+set_input_delay 0.0000 -clock [get_clocks {lnk6_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk6.end_count[0]$_SDFF_PP0_/CLK}] [get_ports {lnk6_mpdu_data[27]}]
+set_input_delay 625.0000 -clock [get_clocks {lnk6_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk6.end_count[0]$_SDFF_PP0_/CLK}] [get_ports {lnk6_mpdu_data[27]}]
+set_input_delay 0.0000 -clock [get_clocks {lnk6_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk6.end_count[0]$_SDFF_PP0_/CLK}] [get_ports {lnk6_mpdu_data[28]}]
+set_input_delay 625.0000 -clock [get_clocks {lnk6_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk6.end_count[0]$_SDFF_PP0_/CLK}] [get_ports {lnk6_mpdu_data[28]}]
+set_input_delay 0.0000 -clock [get_clocks {lnk6_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk6.end_count[0]$_SDFF_PP0_/CLK}] [get_ports {lnk6_mpdu_data[29]}]
+set_input_delay 625.0000 -clock [get_clocks {lnk6_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk6.end_count[0]$_SDFF_PP0_/CLK}] [get_ports {lnk6_mpdu_data[29]}]
+set_input_delay 0.0000 -clock [get_clocks {lnk6_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk6.end_count[0]$_SDFF_PP0_/CLK}] [get_ports {lnk6_mpdu_data[2]}]
+set_input_delay 625.0000 -clock [get_clocks {lnk6_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk6.end_count[0]$_SDFF_PP0_/CLK}] [get_ports {lnk6_mpdu_data[2]}]
+set_input_delay 0.0000 -clock [get_clocks {lnk6_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk6.end_count[0]$_SDFF_PP0_/CLK}] [get_ports {lnk6_mpdu_data[30]}]
+set_input_delay 625.0000 -clock [get_clocks {lnk6_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk6.end_count[0]$_SDFF_PP0_/CLK}] [get_ports {lnk6_mpdu_data[30]}]
+set_input_delay 0.0000 -clock [get_clocks {lnk6_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk6.end_count[0]$_SDFF_PP0_/CLK}] [get_ports {lnk6_mpdu_data[31]}]
+set_input_delay 625.0000 -clock [get_clocks {lnk6_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk6.end_count[0]$_SDFF_PP0_/CLK}] [get_ports {lnk6_mpdu_data[31]}]
+set_input_delay 0.0000 -clock [get_clocks {lnk6_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk6.end_count[0]$_SDFF_PP0_/CLK}] [get_ports {lnk6_mpdu_data[32]}]
+set_input_delay 625.0000 -clock [get_clocks {lnk6_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk6.end_count[0]$_SDFF_PP0_/CLK}] [get_ports {lnk6_mpdu_data[32]}]
+set_input_delay 0.0000 -clock [get_clocks {lnk6_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk6.end_count[0]$_SDFF_PP0_/CLK}] [get_ports {lnk6_mpdu_data[33]}]
+set_input_delay 625.0000 -clock [get_clocks {lnk6_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk6.end_count[0]$_SDFF_PP0_/CLK}] [get_ports {lnk6_mpdu_data[33]}]
+set_input_delay 0.0000 -clock [get_clocks {lnk6_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk6.end_count[0]$_SDFF_PP0_/CLK}] [get_ports {lnk6_mpdu_data[34]}]
+set_input_delay 625.0000 -clock [get_clocks {lnk6_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk6.end_count[0]$_SDFF_PP0_/CLK}] [get_ports {lnk6_mpdu_data[34]}]
+set_input_delay 0.0000 -clock [get_clocks {lnk6_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk6.end_count[0]$_SDFF_PP0_/CLK}] [get_ports {lnk6_mpdu_data[35]}]
+set_input_delay 625.0000 -clock [get_clocks {lnk6_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk6.end_count[0]$_SDFF_PP0_/CLK}] [get_ports {lnk6_mpdu_data[35]}]
+set_input_delay 0.0000 -clock [get_clocks {lnk6_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk6.end_count[0]$_SDFF_PP0_/CLK}] [get_ports {lnk6_mpdu_data[36]}]
+set_input_delay 625.0000 -clock [get_clocks {lnk6_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk6.end_count[0]$_SDFF_PP0_/CLK}] [get_ports {lnk6_mpdu_data[36]}]
+set_input_delay 0.0000 -clock [get_clocks {lnk6_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk6.end_count[0]$_SDFF_PP0_/CLK}] [get_ports {lnk6_mpdu_data[37]}]
+set_input_delay 625.0000 -clock [get_clocks {lnk6_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk6.end_count[0]$_SDFF_PP0_/CLK}] [get_ports {lnk6_mpdu_data[37]}]
+set_input_delay 0.0000 -clock [get_clocks {lnk6_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk6.end_count[0]$_SDFF_PP0_/CLK}] [get_ports {lnk6_mpdu_data[38]}]
+set_input_delay 625.0000 -clock [get_clocks {lnk6_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk6.end_count[0]$_SDFF_PP0_/CLK}] [get_ports {lnk6_mpdu_data[38]}]
+set_input_delay 0.0000 -clock [get_clocks {lnk6_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk6.end_count[0]$_SDFF_PP0_/CLK}] [get_ports {lnk6_mpdu_data[39]}]
+set_input_delay 625.0000 -clock [get_clocks {lnk6_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk6.end_count[0]$_SDFF_PP0_/CLK}] [get_ports {lnk6_mpdu_data[39]}]
+set_input_delay 0.0000 -clock [get_clocks {lnk6_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk6.end_count[0]$_SDFF_PP0_/CLK}] [get_ports {lnk6_mpdu_data[3]}]
+set_input_delay 625.0000 -clock [get_clocks {lnk6_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk6.end_count[0]$_SDFF_PP0_/CLK}] [get_ports {lnk6_mpdu_data[3]}]
+set_input_delay 0.0000 -clock [get_clocks {lnk6_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk6.end_count[0]$_SDFF_PP0_/CLK}] [get_ports {lnk6_mpdu_data[40]}]
+set_input_delay 625.0000 -clock [get_clocks {lnk6_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk6.end_count[0]$_SDFF_PP0_/CLK}] [get_ports {lnk6_mpdu_data[40]}]
+set_input_delay 0.0000 -clock [get_clocks {lnk6_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk6.end_count[0]$_SDFF_PP0_/CLK}] [get_ports {lnk6_mpdu_data[41]}]
+set_input_delay 625.0000 -clock [get_clocks {lnk6_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk6.end_count[0]$_SDFF_PP0_/CLK}] [get_ports {lnk6_mpdu_data[41]}]
+set_input_delay 0.0000 -clock [get_clocks {lnk6_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk6.end_count[0]$_SDFF_PP0_/CLK}] [get_ports {lnk6_mpdu_data[42]}]
+set_input_delay 625.0000 -clock [get_clocks {lnk6_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk6.end_count[0]$_SDFF_PP0_/CLK}] [get_ports {lnk6_mpdu_data[42]}]
+set_input_delay 0.0000 -clock [get_clocks {lnk6_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk6.end_count[0]$_SDFF_PP0_/CLK}] [get_ports {lnk6_mpdu_data[43]}]
+set_input_delay 625.0000 -clock [get_clocks {lnk6_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk6.end_count[0]$_SDFF_PP0_/CLK}] [get_ports {lnk6_mpdu_data[43]}]
+set_input_delay 0.0000 -clock [get_clocks {lnk6_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk6.end_count[0]$_SDFF_PP0_/CLK}] [get_ports {lnk6_mpdu_data[44]}]
+set_input_delay 625.0000 -clock [get_clocks {lnk6_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk6.end_count[0]$_SDFF_PP0_/CLK}] [get_ports {lnk6_mpdu_data[44]}]
+set_input_delay 0.0000 -clock [get_clocks {lnk6_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk6.end_count[0]$_SDFF_PP0_/CLK}] [get_ports {lnk6_mpdu_data[45]}]
+set_input_delay 625.0000 -clock [get_clocks {lnk6_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk6.end_count[0]$_SDFF_PP0_/CLK}] [get_ports {lnk6_mpdu_data[45]}]
+set_input_delay 0.0000 -clock [get_clocks {lnk6_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk6.end_count[0]$_SDFF_PP0_/CLK}] [get_ports {lnk6_mpdu_data[46]}]
+set_input_delay 625.0000 -clock [get_clocks {lnk6_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk6.end_count[0]$_SDFF_PP0_/CLK}] [get_ports {lnk6_mpdu_data[46]}]
+set_input_delay 0.0000 -clock [get_clocks {lnk6_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk6.end_count[0]$_SDFF_PP0_/CLK}] [get_ports {lnk6_mpdu_data[47]}]
+set_input_delay 625.0000 -clock [get_clocks {lnk6_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk6.end_count[0]$_SDFF_PP0_/CLK}] [get_ports {lnk6_mpdu_data[47]}]
+set_input_delay 0.0000 -clock [get_clocks {lnk6_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk6.end_count[0]$_SDFF_PP0_/CLK}] [get_ports {lnk6_mpdu_data[4]}]
+set_input_delay 625.0000 -clock [get_clocks {lnk6_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk6.end_count[0]$_SDFF_PP0_/CLK}] [get_ports {lnk6_mpdu_data[4]}]
+set_input_delay 0.0000 -clock [get_clocks {lnk6_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk6.end_count[0]$_SDFF_PP0_/CLK}] [get_ports {lnk6_mpdu_data[5]}]
+set_input_delay 625.0000 -clock [get_clocks {lnk6_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk6.end_count[0]$_SDFF_PP0_/CLK}] [get_ports {lnk6_mpdu_data[5]}]
+set_input_delay 0.0000 -clock [get_clocks {lnk6_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk6.end_count[0]$_SDFF_PP0_/CLK}] [get_ports {lnk6_mpdu_data[6]}]
+set_input_delay 625.0000 -clock [get_clocks {lnk6_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk6.end_count[0]$_SDFF_PP0_/CLK}] [get_ports {lnk6_mpdu_data[6]}]
+set_input_delay 0.0000 -clock [get_clocks {lnk6_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk6.end_count[0]$_SDFF_PP0_/CLK}] [get_ports {lnk6_mpdu_data[7]}]
+set_input_delay 625.0000 -clock [get_clocks {lnk6_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk6.end_count[0]$_SDFF_PP0_/CLK}] [get_ports {lnk6_mpdu_data[7]}]
+set_input_delay 0.0000 -clock [get_clocks {lnk6_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk6.end_count[0]$_SDFF_PP0_/CLK}] [get_ports {lnk6_mpdu_data[8]}]
+set_input_delay 625.0000 -clock [get_clocks {lnk6_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk6.end_count[0]$_SDFF_PP0_/CLK}] [get_ports {lnk6_mpdu_data[8]}]
+set_input_delay 0.0000 -clock [get_clocks {lnk6_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk6.end_count[0]$_SDFF_PP0_/CLK}] [get_ports {lnk6_mpdu_data[9]}]
+set_input_delay 625.0000 -clock [get_clocks {lnk6_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk6.end_count[0]$_SDFF_PP0_/CLK}] [get_ports {lnk6_mpdu_data[9]}]
+set_input_delay 0.0000 -clock [get_clocks {lnk6_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk6.end_count[0]$_SDFF_PP0_/CLK}] [get_ports {lnk6_mpdu_valid}]
+set_input_delay 625.0000 -clock [get_clocks {lnk6_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk6.end_count[0]$_SDFF_PP0_/CLK}] [get_ports {lnk6_mpdu_valid}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {quiet2_ready}]
+set_input_delay 500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {quiet2_ready}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {quiet5_ready}]
+set_input_delay 500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {quiet5_ready}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {quiet6_ready}]
+set_input_delay 500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {quiet6_ready}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {retry_ready}]
+set_input_delay 625.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {retry_ready}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {scan_en}]
+set_input_delay 500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {scan_en}]
+set_input_delay 0.0000 -clock [get_clocks {ctl_clk}] -min -add_delay -reference_pin [get_pins {u_axil_regs.config_lnk5[123]$_SDFFE_PN0P_/CLK}] [get_ports {scan_in[0]}]
+set_input_delay 1000.0000 -clock [get_clocks {ctl_clk}] -max -add_delay -reference_pin [get_pins {u_axil_regs.config_lnk5[123]$_SDFFE_PN0P_/CLK}] [get_ports {scan_in[0]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {scan_in[10]}]
+set_input_delay 500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {scan_in[10]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {scan_in[11]}]
+set_input_delay 500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {scan_in[11]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {scan_in[12]}]
+set_input_delay 500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {scan_in[12]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {scan_in[13]}]
+set_input_delay 500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {scan_in[13]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {scan_in[14]}]
+set_input_delay 500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {scan_in[14]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {scan_in[15]}]
+set_input_delay 500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {scan_in[15]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {scan_in[16]}]
+set_input_delay 500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {scan_in[16]}]
+set_input_delay 0.0000 -clock [get_clocks {lnk6_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk6.end_count[0]$_SDFF_PP0_/CLK}] [get_ports {scan_in[17]}]
+set_input_delay 625.0000 -clock [get_clocks {lnk6_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk6.end_count[0]$_SDFF_PP0_/CLK}] [get_ports {scan_in[17]}]
+set_input_delay 0.0000 -clock [get_clocks {lnk5_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk5.event_store[2][25]$_SDFFCE_PN0P_/CLK}] [get_ports {scan_in[18]}]
+set_input_delay 1250.0000 -clock [get_clocks {lnk5_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk5.event_store[2][25]$_SDFFCE_PN0P_/CLK}] [get_ports {scan_in[18]}]
+set_input_delay 0.0000 -clock [get_clocks {lnk2_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk2.beat_store[1][16]$_SDFFCE_PN0P_/CLK}] [get_ports {scan_in[19]}]
+set_input_delay 2500.0000 -clock [get_clocks {lnk2_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk2.beat_store[1][16]$_SDFFCE_PN0P_/CLK}] [get_ports {scan_in[19]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {scan_in[1]}]
+set_input_delay 500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {scan_in[1]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {scan_in[2]}]
+set_input_delay 500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {scan_in[2]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {scan_in[3]}]
+set_input_delay 500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {scan_in[3]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {scan_in[4]}]
+set_input_delay 500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {scan_in[4]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {scan_in[5]}]
+set_input_delay 500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {scan_in[5]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {scan_in[6]}]
+set_input_delay 500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {scan_in[6]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {scan_in[7]}]
+set_input_delay 500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {scan_in[7]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {scan_in[8]}]
+set_input_delay 500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {scan_in[8]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {scan_in[9]}]
+set_input_delay 500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {scan_in[9]}]
 set_output_delay 0.0000 -clock [get_clocks {ctl_clk_out}] -min -add_delay [get_ports {axil_arready}]
 set_output_delay 1375.0000 -clock [get_clocks {ctl_clk_out}] -max -add_delay [get_ports {axil_arready}]
 set_output_delay 0.0000 -clock [get_clocks {ctl_clk_out}] -min -add_delay [get_ports {axil_awready}]
@@ -1248,682 +1248,682 @@ set_output_delay 0.0000 -clock [get_clocks {ctl_clk_out}] -min -add_delay [get_p
 set_output_delay 1375.0000 -clock [get_clocks {ctl_clk_out}] -max -add_delay [get_ports {axil_rvalid}]
 set_output_delay 0.0000 -clock [get_clocks {ctl_clk_out}] -min -add_delay [get_ports {axil_wready}]
 set_output_delay 1375.0000 -clock [get_clocks {ctl_clk_out}] -max -add_delay [get_ports {axil_wready}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {desc_tready}]
-set_output_delay 625.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {desc_tready}]
-set_output_delay 0.0000 -clock [get_clocks {lnk2_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk2.beat_store[3][20]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk2_ba_ready}]
-set_output_delay 2500.0000 -clock [get_clocks {lnk2_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk2.beat_store[3][20]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk2_ba_ready}]
-set_output_delay 0.0000 -clock [get_clocks {lnk2_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk2.beat_store[3][20]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk2_cut_data[0]}]
-set_output_delay 2500.0000 -clock [get_clocks {lnk2_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk2.beat_store[3][20]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk2_cut_data[0]}]
-set_output_delay 0.0000 -clock [get_clocks {lnk2_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk2.beat_store[3][20]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk2_cut_data[10]}]
-set_output_delay 2500.0000 -clock [get_clocks {lnk2_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk2.beat_store[3][20]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk2_cut_data[10]}]
-set_output_delay 0.0000 -clock [get_clocks {lnk2_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk2.beat_store[3][20]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk2_cut_data[11]}]
-set_output_delay 2500.0000 -clock [get_clocks {lnk2_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk2.beat_store[3][20]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk2_cut_data[11]}]
-set_output_delay 0.0000 -clock [get_clocks {lnk2_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk2.beat_store[3][20]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk2_cut_data[12]}]
-set_output_delay 2500.0000 -clock [get_clocks {lnk2_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk2.beat_store[3][20]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk2_cut_data[12]}]
-set_output_delay 0.0000 -clock [get_clocks {lnk2_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk2.beat_store[3][20]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk2_cut_data[13]}]
-set_output_delay 2500.0000 -clock [get_clocks {lnk2_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk2.beat_store[3][20]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk2_cut_data[13]}]
-set_output_delay 0.0000 -clock [get_clocks {lnk2_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk2.beat_store[3][20]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk2_cut_data[14]}]
-set_output_delay 2500.0000 -clock [get_clocks {lnk2_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk2.beat_store[3][20]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk2_cut_data[14]}]
-set_output_delay 0.0000 -clock [get_clocks {lnk2_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk2.beat_store[3][20]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk2_cut_data[15]}]
-set_output_delay 2500.0000 -clock [get_clocks {lnk2_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk2.beat_store[3][20]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk2_cut_data[15]}]
-set_output_delay 0.0000 -clock [get_clocks {lnk2_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk2.beat_store[3][20]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk2_cut_data[1]}]
-set_output_delay 2500.0000 -clock [get_clocks {lnk2_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk2.beat_store[3][20]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk2_cut_data[1]}]
-set_output_delay 0.0000 -clock [get_clocks {lnk2_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk2.beat_store[3][20]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk2_cut_data[2]}]
-set_output_delay 2500.0000 -clock [get_clocks {lnk2_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk2.beat_store[3][20]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk2_cut_data[2]}]
-set_output_delay 0.0000 -clock [get_clocks {lnk2_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk2.beat_store[3][20]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk2_cut_data[3]}]
-set_output_delay 2500.0000 -clock [get_clocks {lnk2_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk2.beat_store[3][20]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk2_cut_data[3]}]
-set_output_delay 0.0000 -clock [get_clocks {lnk2_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk2.beat_store[3][20]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk2_cut_data[4]}]
-set_output_delay 2500.0000 -clock [get_clocks {lnk2_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk2.beat_store[3][20]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk2_cut_data[4]}]
-set_output_delay 0.0000 -clock [get_clocks {lnk2_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk2.beat_store[3][20]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk2_cut_data[5]}]
-set_output_delay 2500.0000 -clock [get_clocks {lnk2_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk2.beat_store[3][20]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk2_cut_data[5]}]
-set_output_delay 0.0000 -clock [get_clocks {lnk2_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk2.beat_store[3][20]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk2_cut_data[6]}]
-set_output_delay 2500.0000 -clock [get_clocks {lnk2_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk2.beat_store[3][20]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk2_cut_data[6]}]
-set_output_delay 0.0000 -clock [get_clocks {lnk2_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk2.beat_store[3][20]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk2_cut_data[7]}]
-set_output_delay 2500.0000 -clock [get_clocks {lnk2_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk2.beat_store[3][20]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk2_cut_data[7]}]
-set_output_delay 0.0000 -clock [get_clocks {lnk2_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk2.beat_store[3][20]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk2_cut_data[8]}]
-set_output_delay 2500.0000 -clock [get_clocks {lnk2_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk2.beat_store[3][20]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk2_cut_data[8]}]
-set_output_delay 0.0000 -clock [get_clocks {lnk2_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk2.beat_store[3][20]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk2_cut_data[9]}]
-set_output_delay 2500.0000 -clock [get_clocks {lnk2_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk2.beat_store[3][20]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk2_cut_data[9]}]
-set_output_delay 0.0000 -clock [get_clocks {lnk2_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk2.beat_store[3][20]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk2_cut_valid}]
-set_output_delay 2500.0000 -clock [get_clocks {lnk2_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk2.beat_store[3][20]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk2_cut_valid}]
-set_output_delay 0.0000 -clock [get_clocks {lnk2_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk2.beat_store[3][20]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk2_mpdu_ready}]
-set_output_delay 2500.0000 -clock [get_clocks {lnk2_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk2.beat_store[3][20]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk2_mpdu_ready}]
-set_output_delay 0.0000 -clock [get_clocks {lnk5_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk5.beat_store[6][4]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk5_ba_ready}]
-set_output_delay 1250.0000 -clock [get_clocks {lnk5_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk5.beat_store[6][4]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk5_ba_ready}]
-set_output_delay 0.0000 -clock [get_clocks {lnk5_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk5.beat_store[6][4]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk5_cut_data[0]}]
-set_output_delay 1250.0000 -clock [get_clocks {lnk5_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk5.beat_store[6][4]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk5_cut_data[0]}]
-set_output_delay 0.0000 -clock [get_clocks {lnk5_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk5.beat_store[6][4]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk5_cut_data[10]}]
-set_output_delay 1250.0000 -clock [get_clocks {lnk5_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk5.beat_store[6][4]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk5_cut_data[10]}]
-set_output_delay 0.0000 -clock [get_clocks {lnk5_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk5.beat_store[6][4]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk5_cut_data[11]}]
-set_output_delay 1250.0000 -clock [get_clocks {lnk5_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk5.beat_store[6][4]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk5_cut_data[11]}]
-set_output_delay 0.0000 -clock [get_clocks {lnk5_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk5.beat_store[6][4]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk5_cut_data[12]}]
-set_output_delay 1250.0000 -clock [get_clocks {lnk5_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk5.beat_store[6][4]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk5_cut_data[12]}]
-set_output_delay 0.0000 -clock [get_clocks {lnk5_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk5.beat_store[6][4]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk5_cut_data[13]}]
-set_output_delay 1250.0000 -clock [get_clocks {lnk5_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk5.beat_store[6][4]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk5_cut_data[13]}]
-set_output_delay 0.0000 -clock [get_clocks {lnk5_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk5.beat_store[6][4]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk5_cut_data[14]}]
-set_output_delay 1250.0000 -clock [get_clocks {lnk5_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk5.beat_store[6][4]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk5_cut_data[14]}]
-set_output_delay 0.0000 -clock [get_clocks {lnk5_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk5.beat_store[6][4]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk5_cut_data[15]}]
-set_output_delay 1250.0000 -clock [get_clocks {lnk5_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk5.beat_store[6][4]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk5_cut_data[15]}]
-set_output_delay 0.0000 -clock [get_clocks {lnk5_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk5.beat_store[6][4]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk5_cut_data[1]}]
-set_output_delay 1250.0000 -clock [get_clocks {lnk5_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk5.beat_store[6][4]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk5_cut_data[1]}]
-set_output_delay 0.0000 -clock [get_clocks {lnk5_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk5.beat_store[6][4]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk5_cut_data[2]}]
-set_output_delay 1250.0000 -clock [get_clocks {lnk5_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk5.beat_store[6][4]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk5_cut_data[2]}]
-set_output_delay 0.0000 -clock [get_clocks {lnk5_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk5.beat_store[6][4]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk5_cut_data[3]}]
-set_output_delay 1250.0000 -clock [get_clocks {lnk5_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk5.beat_store[6][4]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk5_cut_data[3]}]
-set_output_delay 0.0000 -clock [get_clocks {lnk5_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk5.beat_store[6][4]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk5_cut_data[4]}]
-set_output_delay 1250.0000 -clock [get_clocks {lnk5_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk5.beat_store[6][4]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk5_cut_data[4]}]
-set_output_delay 0.0000 -clock [get_clocks {lnk5_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk5.beat_store[6][4]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk5_cut_data[5]}]
-set_output_delay 1250.0000 -clock [get_clocks {lnk5_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk5.beat_store[6][4]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk5_cut_data[5]}]
-set_output_delay 0.0000 -clock [get_clocks {lnk5_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk5.beat_store[6][4]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk5_cut_data[6]}]
-set_output_delay 1250.0000 -clock [get_clocks {lnk5_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk5.beat_store[6][4]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk5_cut_data[6]}]
-set_output_delay 0.0000 -clock [get_clocks {lnk5_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk5.beat_store[6][4]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk5_cut_data[7]}]
-set_output_delay 1250.0000 -clock [get_clocks {lnk5_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk5.beat_store[6][4]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk5_cut_data[7]}]
-set_output_delay 0.0000 -clock [get_clocks {lnk5_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk5.beat_store[6][4]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk5_cut_data[8]}]
-set_output_delay 1250.0000 -clock [get_clocks {lnk5_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk5.beat_store[6][4]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk5_cut_data[8]}]
-set_output_delay 0.0000 -clock [get_clocks {lnk5_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk5.beat_store[6][4]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk5_cut_data[9]}]
-set_output_delay 1250.0000 -clock [get_clocks {lnk5_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk5.beat_store[6][4]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk5_cut_data[9]}]
-set_output_delay 0.0000 -clock [get_clocks {lnk5_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk5.beat_store[6][4]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk5_cut_valid}]
-set_output_delay 1250.0000 -clock [get_clocks {lnk5_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk5.beat_store[6][4]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk5_cut_valid}]
-set_output_delay 0.0000 -clock [get_clocks {lnk5_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk5.beat_store[6][4]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk5_mpdu_ready}]
-set_output_delay 1250.0000 -clock [get_clocks {lnk5_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk5.beat_store[6][4]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk5_mpdu_ready}]
-set_output_delay 0.0000 -clock [get_clocks {lnk6_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk6.event_write_gray[2]$_SDFFE_PP0P_/CLK}] [get_ports {lnk6_ba_ready}]
-set_output_delay 625.0000 -clock [get_clocks {lnk6_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk6.event_write_gray[2]$_SDFFE_PP0P_/CLK}] [get_ports {lnk6_ba_ready}]
-set_output_delay 0.0000 -clock [get_clocks {lnk6_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk6.event_write_gray[2]$_SDFFE_PP0P_/CLK}] [get_ports {lnk6_cut_data[0]}]
-set_output_delay 625.0000 -clock [get_clocks {lnk6_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk6.event_write_gray[2]$_SDFFE_PP0P_/CLK}] [get_ports {lnk6_cut_data[0]}]
-set_output_delay 0.0000 -clock [get_clocks {lnk6_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk6.event_write_gray[2]$_SDFFE_PP0P_/CLK}] [get_ports {lnk6_cut_data[10]}]
-set_output_delay 625.0000 -clock [get_clocks {lnk6_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk6.event_write_gray[2]$_SDFFE_PP0P_/CLK}] [get_ports {lnk6_cut_data[10]}]
-set_output_delay 0.0000 -clock [get_clocks {lnk6_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk6.event_write_gray[2]$_SDFFE_PP0P_/CLK}] [get_ports {lnk6_cut_data[11]}]
-set_output_delay 625.0000 -clock [get_clocks {lnk6_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk6.event_write_gray[2]$_SDFFE_PP0P_/CLK}] [get_ports {lnk6_cut_data[11]}]
-set_output_delay 0.0000 -clock [get_clocks {lnk6_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk6.event_write_gray[2]$_SDFFE_PP0P_/CLK}] [get_ports {lnk6_cut_data[12]}]
-set_output_delay 625.0000 -clock [get_clocks {lnk6_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk6.event_write_gray[2]$_SDFFE_PP0P_/CLK}] [get_ports {lnk6_cut_data[12]}]
-set_output_delay 0.0000 -clock [get_clocks {lnk6_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk6.event_write_gray[2]$_SDFFE_PP0P_/CLK}] [get_ports {lnk6_cut_data[13]}]
-set_output_delay 625.0000 -clock [get_clocks {lnk6_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk6.event_write_gray[2]$_SDFFE_PP0P_/CLK}] [get_ports {lnk6_cut_data[13]}]
-set_output_delay 0.0000 -clock [get_clocks {lnk6_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk6.event_write_gray[2]$_SDFFE_PP0P_/CLK}] [get_ports {lnk6_cut_data[14]}]
-set_output_delay 625.0000 -clock [get_clocks {lnk6_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk6.event_write_gray[2]$_SDFFE_PP0P_/CLK}] [get_ports {lnk6_cut_data[14]}]
-set_output_delay 0.0000 -clock [get_clocks {lnk6_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk6.event_write_gray[2]$_SDFFE_PP0P_/CLK}] [get_ports {lnk6_cut_data[15]}]
-set_output_delay 625.0000 -clock [get_clocks {lnk6_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk6.event_write_gray[2]$_SDFFE_PP0P_/CLK}] [get_ports {lnk6_cut_data[15]}]
-set_output_delay 0.0000 -clock [get_clocks {lnk6_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk6.event_write_gray[2]$_SDFFE_PP0P_/CLK}] [get_ports {lnk6_cut_data[1]}]
-set_output_delay 625.0000 -clock [get_clocks {lnk6_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk6.event_write_gray[2]$_SDFFE_PP0P_/CLK}] [get_ports {lnk6_cut_data[1]}]
-set_output_delay 0.0000 -clock [get_clocks {lnk6_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk6.event_write_gray[2]$_SDFFE_PP0P_/CLK}] [get_ports {lnk6_cut_data[2]}]
-set_output_delay 625.0000 -clock [get_clocks {lnk6_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk6.event_write_gray[2]$_SDFFE_PP0P_/CLK}] [get_ports {lnk6_cut_data[2]}]
-set_output_delay 0.0000 -clock [get_clocks {lnk6_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk6.event_write_gray[2]$_SDFFE_PP0P_/CLK}] [get_ports {lnk6_cut_data[3]}]
-set_output_delay 625.0000 -clock [get_clocks {lnk6_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk6.event_write_gray[2]$_SDFFE_PP0P_/CLK}] [get_ports {lnk6_cut_data[3]}]
-set_output_delay 0.0000 -clock [get_clocks {lnk6_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk6.event_write_gray[2]$_SDFFE_PP0P_/CLK}] [get_ports {lnk6_cut_data[4]}]
-set_output_delay 625.0000 -clock [get_clocks {lnk6_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk6.event_write_gray[2]$_SDFFE_PP0P_/CLK}] [get_ports {lnk6_cut_data[4]}]
-set_output_delay 0.0000 -clock [get_clocks {lnk6_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk6.event_write_gray[2]$_SDFFE_PP0P_/CLK}] [get_ports {lnk6_cut_data[5]}]
-set_output_delay 625.0000 -clock [get_clocks {lnk6_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk6.event_write_gray[2]$_SDFFE_PP0P_/CLK}] [get_ports {lnk6_cut_data[5]}]
-set_output_delay 0.0000 -clock [get_clocks {lnk6_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk6.event_write_gray[2]$_SDFFE_PP0P_/CLK}] [get_ports {lnk6_cut_data[6]}]
-set_output_delay 625.0000 -clock [get_clocks {lnk6_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk6.event_write_gray[2]$_SDFFE_PP0P_/CLK}] [get_ports {lnk6_cut_data[6]}]
-set_output_delay 0.0000 -clock [get_clocks {lnk6_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk6.event_write_gray[2]$_SDFFE_PP0P_/CLK}] [get_ports {lnk6_cut_data[7]}]
-set_output_delay 625.0000 -clock [get_clocks {lnk6_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk6.event_write_gray[2]$_SDFFE_PP0P_/CLK}] [get_ports {lnk6_cut_data[7]}]
-set_output_delay 0.0000 -clock [get_clocks {lnk6_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk6.event_write_gray[2]$_SDFFE_PP0P_/CLK}] [get_ports {lnk6_cut_data[8]}]
-set_output_delay 625.0000 -clock [get_clocks {lnk6_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk6.event_write_gray[2]$_SDFFE_PP0P_/CLK}] [get_ports {lnk6_cut_data[8]}]
-set_output_delay 0.0000 -clock [get_clocks {lnk6_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk6.event_write_gray[2]$_SDFFE_PP0P_/CLK}] [get_ports {lnk6_cut_data[9]}]
-set_output_delay 625.0000 -clock [get_clocks {lnk6_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk6.event_write_gray[2]$_SDFFE_PP0P_/CLK}] [get_ports {lnk6_cut_data[9]}]
-set_output_delay 0.0000 -clock [get_clocks {lnk6_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk6.event_write_gray[2]$_SDFFE_PP0P_/CLK}] [get_ports {lnk6_cut_valid}]
-set_output_delay 625.0000 -clock [get_clocks {lnk6_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk6.event_write_gray[2]$_SDFFE_PP0P_/CLK}] [get_ports {lnk6_cut_valid}]
-set_output_delay 0.0000 -clock [get_clocks {lnk6_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk6.event_write_gray[2]$_SDFFE_PP0P_/CLK}] [get_ports {lnk6_mpdu_ready}]
-set_output_delay 625.0000 -clock [get_clocks {lnk6_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk6.event_write_gray[2]$_SDFFE_PP0P_/CLK}] [get_ports {lnk6_mpdu_ready}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {quiet2_data[0]}]
-set_output_delay 500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {quiet2_data[0]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {quiet2_data[10]}]
-set_output_delay 500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {quiet2_data[10]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {quiet2_data[11]}]
-set_output_delay 500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {quiet2_data[11]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {quiet2_data[12]}]
-set_output_delay 500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {quiet2_data[12]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {quiet2_data[13]}]
-set_output_delay 500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {quiet2_data[13]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {quiet2_data[14]}]
-set_output_delay 500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {quiet2_data[14]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {quiet2_data[15]}]
-set_output_delay 500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {quiet2_data[15]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {quiet2_data[16]}]
-set_output_delay 500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {quiet2_data[16]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {quiet2_data[17]}]
-set_output_delay 500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {quiet2_data[17]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {quiet2_data[18]}]
-set_output_delay 500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {quiet2_data[18]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {quiet2_data[19]}]
-set_output_delay 500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {quiet2_data[19]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {quiet2_data[1]}]
-set_output_delay 500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {quiet2_data[1]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {quiet2_data[20]}]
-set_output_delay 500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {quiet2_data[20]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {quiet2_data[21]}]
-set_output_delay 500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {quiet2_data[21]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {quiet2_data[22]}]
-set_output_delay 500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {quiet2_data[22]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {quiet2_data[23]}]
-set_output_delay 500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {quiet2_data[23]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {quiet2_data[24]}]
-set_output_delay 500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {quiet2_data[24]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {quiet2_data[25]}]
-set_output_delay 500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {quiet2_data[25]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {quiet2_data[26]}]
-set_output_delay 500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {quiet2_data[26]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {quiet2_data[27]}]
-set_output_delay 500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {quiet2_data[27]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {quiet2_data[28]}]
-set_output_delay 500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {quiet2_data[28]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {quiet2_data[29]}]
-set_output_delay 500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {quiet2_data[29]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {quiet2_data[2]}]
-set_output_delay 500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {quiet2_data[2]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {quiet2_data[30]}]
-set_output_delay 500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {quiet2_data[30]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {quiet2_data[31]}]
-set_output_delay 500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {quiet2_data[31]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {quiet2_data[32]}]
-set_output_delay 500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {quiet2_data[32]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {quiet2_data[33]}]
-set_output_delay 500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {quiet2_data[33]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {quiet2_data[34]}]
-set_output_delay 500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {quiet2_data[34]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {quiet2_data[35]}]
-set_output_delay 500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {quiet2_data[35]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {quiet2_data[36]}]
-set_output_delay 500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {quiet2_data[36]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {quiet2_data[37]}]
-set_output_delay 500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {quiet2_data[37]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {quiet2_data[38]}]
-set_output_delay 500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {quiet2_data[38]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {quiet2_data[39]}]
-set_output_delay 500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {quiet2_data[39]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {quiet2_data[3]}]
-set_output_delay 500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {quiet2_data[3]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {quiet2_data[40]}]
-set_output_delay 500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {quiet2_data[40]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {quiet2_data[41]}]
-set_output_delay 500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {quiet2_data[41]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {quiet2_data[42]}]
-set_output_delay 500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {quiet2_data[42]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {quiet2_data[43]}]
-set_output_delay 500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {quiet2_data[43]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {quiet2_data[44]}]
-set_output_delay 500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {quiet2_data[44]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {quiet2_data[45]}]
-set_output_delay 500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {quiet2_data[45]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {quiet2_data[46]}]
-set_output_delay 500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {quiet2_data[46]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {quiet2_data[47]}]
-set_output_delay 500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {quiet2_data[47]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {quiet2_data[48]}]
-set_output_delay 500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {quiet2_data[48]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {quiet2_data[49]}]
-set_output_delay 500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {quiet2_data[49]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {quiet2_data[4]}]
-set_output_delay 500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {quiet2_data[4]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {quiet2_data[50]}]
-set_output_delay 500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {quiet2_data[50]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {quiet2_data[51]}]
-set_output_delay 500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {quiet2_data[51]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {quiet2_data[52]}]
-set_output_delay 500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {quiet2_data[52]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {quiet2_data[53]}]
-set_output_delay 500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {quiet2_data[53]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {quiet2_data[54]}]
-set_output_delay 500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {quiet2_data[54]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {quiet2_data[55]}]
-set_output_delay 500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {quiet2_data[55]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {quiet2_data[56]}]
-set_output_delay 500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {quiet2_data[56]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {quiet2_data[57]}]
-set_output_delay 500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {quiet2_data[57]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {quiet2_data[58]}]
-set_output_delay 500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {quiet2_data[58]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {quiet2_data[59]}]
-set_output_delay 500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {quiet2_data[59]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {quiet2_data[5]}]
-set_output_delay 500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {quiet2_data[5]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {quiet2_data[60]}]
-set_output_delay 500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {quiet2_data[60]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {quiet2_data[61]}]
-set_output_delay 500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {quiet2_data[61]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {quiet2_data[62]}]
-set_output_delay 500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {quiet2_data[62]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {quiet2_data[63]}]
-set_output_delay 500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {quiet2_data[63]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {quiet2_data[6]}]
-set_output_delay 500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {quiet2_data[6]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {quiet2_data[7]}]
-set_output_delay 500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {quiet2_data[7]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {quiet2_data[8]}]
-set_output_delay 500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {quiet2_data[8]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {quiet2_data[9]}]
-set_output_delay 500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {quiet2_data[9]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {quiet2_valid}]
-set_output_delay 500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {quiet2_valid}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {quiet5_data[0]}]
-set_output_delay 500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {quiet5_data[0]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {quiet5_data[10]}]
-set_output_delay 500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {quiet5_data[10]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {quiet5_data[11]}]
-set_output_delay 500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {quiet5_data[11]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {quiet5_data[12]}]
-set_output_delay 500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {quiet5_data[12]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {quiet5_data[13]}]
-set_output_delay 500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {quiet5_data[13]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {quiet5_data[14]}]
-set_output_delay 500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {quiet5_data[14]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {quiet5_data[15]}]
-set_output_delay 500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {quiet5_data[15]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {quiet5_data[16]}]
-set_output_delay 500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {quiet5_data[16]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {quiet5_data[17]}]
-set_output_delay 500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {quiet5_data[17]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {quiet5_data[18]}]
-set_output_delay 500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {quiet5_data[18]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {quiet5_data[19]}]
-set_output_delay 500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {quiet5_data[19]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {quiet5_data[1]}]
-set_output_delay 500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {quiet5_data[1]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {quiet5_data[20]}]
-set_output_delay 500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {quiet5_data[20]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {quiet5_data[21]}]
-set_output_delay 500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {quiet5_data[21]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {quiet5_data[22]}]
-set_output_delay 500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {quiet5_data[22]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {quiet5_data[23]}]
-set_output_delay 500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {quiet5_data[23]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {quiet5_data[24]}]
-set_output_delay 500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {quiet5_data[24]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {quiet5_data[25]}]
-set_output_delay 500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {quiet5_data[25]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {quiet5_data[26]}]
-set_output_delay 500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {quiet5_data[26]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {quiet5_data[27]}]
-set_output_delay 500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {quiet5_data[27]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {quiet5_data[28]}]
-set_output_delay 500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {quiet5_data[28]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {quiet5_data[29]}]
-set_output_delay 500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {quiet5_data[29]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {quiet5_data[2]}]
-set_output_delay 500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {quiet5_data[2]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {quiet5_data[30]}]
-set_output_delay 500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {quiet5_data[30]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {quiet5_data[31]}]
-set_output_delay 500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {quiet5_data[31]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {quiet5_data[32]}]
-set_output_delay 500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {quiet5_data[32]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {quiet5_data[33]}]
-set_output_delay 500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {quiet5_data[33]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {quiet5_data[34]}]
-set_output_delay 500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {quiet5_data[34]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {quiet5_data[35]}]
-set_output_delay 500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {quiet5_data[35]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {quiet5_data[36]}]
-set_output_delay 500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {quiet5_data[36]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {quiet5_data[37]}]
-set_output_delay 500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {quiet5_data[37]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {quiet5_data[38]}]
-set_output_delay 500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {quiet5_data[38]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {quiet5_data[39]}]
-set_output_delay 500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {quiet5_data[39]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {quiet5_data[3]}]
-set_output_delay 500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {quiet5_data[3]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {quiet5_data[40]}]
-set_output_delay 500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {quiet5_data[40]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {quiet5_data[41]}]
-set_output_delay 500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {quiet5_data[41]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {quiet5_data[42]}]
-set_output_delay 500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {quiet5_data[42]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {quiet5_data[43]}]
-set_output_delay 500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {quiet5_data[43]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {quiet5_data[44]}]
-set_output_delay 500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {quiet5_data[44]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {quiet5_data[45]}]
-set_output_delay 500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {quiet5_data[45]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {quiet5_data[46]}]
-set_output_delay 500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {quiet5_data[46]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {quiet5_data[47]}]
-set_output_delay 500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {quiet5_data[47]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {quiet5_data[48]}]
-set_output_delay 500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {quiet5_data[48]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {quiet5_data[49]}]
-set_output_delay 500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {quiet5_data[49]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {quiet5_data[4]}]
-set_output_delay 500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {quiet5_data[4]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {quiet5_data[50]}]
-set_output_delay 500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {quiet5_data[50]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {quiet5_data[51]}]
-set_output_delay 500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {quiet5_data[51]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {quiet5_data[52]}]
-set_output_delay 500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {quiet5_data[52]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {quiet5_data[53]}]
-set_output_delay 500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {quiet5_data[53]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {quiet5_data[54]}]
-set_output_delay 500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {quiet5_data[54]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {quiet5_data[55]}]
-set_output_delay 500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {quiet5_data[55]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {quiet5_data[56]}]
-set_output_delay 500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {quiet5_data[56]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {quiet5_data[57]}]
-set_output_delay 500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {quiet5_data[57]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {quiet5_data[58]}]
-set_output_delay 500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {quiet5_data[58]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {quiet5_data[59]}]
-set_output_delay 500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {quiet5_data[59]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {quiet5_data[5]}]
-set_output_delay 500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {quiet5_data[5]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {quiet5_data[60]}]
-set_output_delay 500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {quiet5_data[60]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {quiet5_data[61]}]
-set_output_delay 500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {quiet5_data[61]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {quiet5_data[62]}]
-set_output_delay 500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {quiet5_data[62]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {quiet5_data[63]}]
-set_output_delay 500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {quiet5_data[63]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {quiet5_data[6]}]
-set_output_delay 500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {quiet5_data[6]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {quiet5_data[7]}]
-set_output_delay 500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {quiet5_data[7]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {quiet5_data[8]}]
-set_output_delay 500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {quiet5_data[8]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {quiet5_data[9]}]
-set_output_delay 500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {quiet5_data[9]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {quiet5_valid}]
-set_output_delay 500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {quiet5_valid}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {quiet6_data[0]}]
-set_output_delay 500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {quiet6_data[0]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {quiet6_data[10]}]
-set_output_delay 500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {quiet6_data[10]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {quiet6_data[11]}]
-set_output_delay 500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {quiet6_data[11]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {quiet6_data[12]}]
-set_output_delay 500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {quiet6_data[12]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {quiet6_data[13]}]
-set_output_delay 500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {quiet6_data[13]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {quiet6_data[14]}]
-set_output_delay 500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {quiet6_data[14]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {quiet6_data[15]}]
-set_output_delay 500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {quiet6_data[15]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {quiet6_data[16]}]
-set_output_delay 500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {quiet6_data[16]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {quiet6_data[17]}]
-set_output_delay 500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {quiet6_data[17]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {quiet6_data[18]}]
-set_output_delay 500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {quiet6_data[18]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {quiet6_data[19]}]
-set_output_delay 500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {quiet6_data[19]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {quiet6_data[1]}]
-set_output_delay 500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {quiet6_data[1]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {quiet6_data[20]}]
-set_output_delay 500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {quiet6_data[20]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {quiet6_data[21]}]
-set_output_delay 500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {quiet6_data[21]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {quiet6_data[22]}]
-set_output_delay 500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {quiet6_data[22]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {quiet6_data[23]}]
-set_output_delay 500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {quiet6_data[23]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {quiet6_data[24]}]
-set_output_delay 500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {quiet6_data[24]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {quiet6_data[25]}]
-set_output_delay 500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {quiet6_data[25]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {quiet6_data[26]}]
-set_output_delay 500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {quiet6_data[26]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {quiet6_data[27]}]
-set_output_delay 500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {quiet6_data[27]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {quiet6_data[28]}]
-set_output_delay 500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {quiet6_data[28]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {quiet6_data[29]}]
-set_output_delay 500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {quiet6_data[29]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {quiet6_data[2]}]
-set_output_delay 500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {quiet6_data[2]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {quiet6_data[30]}]
-set_output_delay 500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {quiet6_data[30]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {quiet6_data[31]}]
-set_output_delay 500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {quiet6_data[31]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {quiet6_data[32]}]
-set_output_delay 500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {quiet6_data[32]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {quiet6_data[33]}]
-set_output_delay 500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {quiet6_data[33]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {quiet6_data[34]}]
-set_output_delay 500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {quiet6_data[34]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {quiet6_data[35]}]
-set_output_delay 500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {quiet6_data[35]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {quiet6_data[36]}]
-set_output_delay 500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {quiet6_data[36]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {quiet6_data[37]}]
-set_output_delay 500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {quiet6_data[37]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {quiet6_data[38]}]
-set_output_delay 500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {quiet6_data[38]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {quiet6_data[39]}]
-set_output_delay 500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {quiet6_data[39]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {quiet6_data[3]}]
-set_output_delay 500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {quiet6_data[3]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {quiet6_data[40]}]
-set_output_delay 500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {quiet6_data[40]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {quiet6_data[41]}]
-set_output_delay 500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {quiet6_data[41]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {quiet6_data[42]}]
-set_output_delay 500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {quiet6_data[42]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {quiet6_data[43]}]
-set_output_delay 500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {quiet6_data[43]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {quiet6_data[44]}]
-set_output_delay 500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {quiet6_data[44]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {quiet6_data[45]}]
-set_output_delay 500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {quiet6_data[45]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {quiet6_data[46]}]
-set_output_delay 500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {quiet6_data[46]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {quiet6_data[47]}]
-set_output_delay 500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {quiet6_data[47]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {quiet6_data[48]}]
-set_output_delay 500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {quiet6_data[48]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {quiet6_data[49]}]
-set_output_delay 500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {quiet6_data[49]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {quiet6_data[4]}]
-set_output_delay 500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {quiet6_data[4]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {quiet6_data[50]}]
-set_output_delay 500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {quiet6_data[50]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {quiet6_data[51]}]
-set_output_delay 500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {quiet6_data[51]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {quiet6_data[52]}]
-set_output_delay 500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {quiet6_data[52]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {quiet6_data[53]}]
-set_output_delay 500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {quiet6_data[53]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {quiet6_data[54]}]
-set_output_delay 500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {quiet6_data[54]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {quiet6_data[55]}]
-set_output_delay 500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {quiet6_data[55]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {quiet6_data[56]}]
-set_output_delay 500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {quiet6_data[56]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {quiet6_data[57]}]
-set_output_delay 500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {quiet6_data[57]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {quiet6_data[58]}]
-set_output_delay 500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {quiet6_data[58]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {quiet6_data[59]}]
-set_output_delay 500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {quiet6_data[59]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {quiet6_data[5]}]
-set_output_delay 500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {quiet6_data[5]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {quiet6_data[60]}]
-set_output_delay 500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {quiet6_data[60]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {quiet6_data[61]}]
-set_output_delay 500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {quiet6_data[61]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {quiet6_data[62]}]
-set_output_delay 500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {quiet6_data[62]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {quiet6_data[63]}]
-set_output_delay 500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {quiet6_data[63]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {quiet6_data[6]}]
-set_output_delay 500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {quiet6_data[6]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {quiet6_data[7]}]
-set_output_delay 500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {quiet6_data[7]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {quiet6_data[8]}]
-set_output_delay 500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {quiet6_data[8]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {quiet6_data[9]}]
-set_output_delay 500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {quiet6_data[9]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {quiet6_valid}]
-set_output_delay 500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {quiet6_valid}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {retry_data[0]}]
-set_output_delay 625.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {retry_data[0]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {retry_data[10]}]
-set_output_delay 625.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {retry_data[10]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {retry_data[11]}]
-set_output_delay 625.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {retry_data[11]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {retry_data[12]}]
-set_output_delay 625.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {retry_data[12]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {retry_data[13]}]
-set_output_delay 625.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {retry_data[13]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {retry_data[14]}]
-set_output_delay 625.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {retry_data[14]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {retry_data[15]}]
-set_output_delay 625.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {retry_data[15]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {retry_data[16]}]
-set_output_delay 625.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {retry_data[16]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {retry_data[17]}]
-set_output_delay 625.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {retry_data[17]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {retry_data[18]}]
-set_output_delay 625.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {retry_data[18]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {retry_data[19]}]
-set_output_delay 625.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {retry_data[19]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {retry_data[1]}]
-set_output_delay 625.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {retry_data[1]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {retry_data[20]}]
-set_output_delay 625.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {retry_data[20]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {retry_data[21]}]
-set_output_delay 625.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {retry_data[21]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {retry_data[22]}]
-set_output_delay 625.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {retry_data[22]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {retry_data[23]}]
-set_output_delay 625.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {retry_data[23]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {retry_data[24]}]
-set_output_delay 625.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {retry_data[24]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {retry_data[25]}]
-set_output_delay 625.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {retry_data[25]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {retry_data[26]}]
-set_output_delay 625.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {retry_data[26]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {retry_data[27]}]
-set_output_delay 625.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {retry_data[27]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {retry_data[28]}]
-set_output_delay 625.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {retry_data[28]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {retry_data[29]}]
-set_output_delay 625.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {retry_data[29]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {retry_data[2]}]
-set_output_delay 625.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {retry_data[2]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {retry_data[30]}]
-set_output_delay 625.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {retry_data[30]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {retry_data[31]}]
-set_output_delay 625.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {retry_data[31]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {retry_data[32]}]
-set_output_delay 625.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {retry_data[32]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {retry_data[33]}]
-set_output_delay 625.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {retry_data[33]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {retry_data[34]}]
-set_output_delay 625.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {retry_data[34]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {retry_data[35]}]
-set_output_delay 625.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {retry_data[35]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {retry_data[36]}]
-set_output_delay 625.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {retry_data[36]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {retry_data[37]}]
-set_output_delay 625.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {retry_data[37]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {retry_data[38]}]
-set_output_delay 625.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {retry_data[38]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {retry_data[39]}]
-set_output_delay 625.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {retry_data[39]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {retry_data[3]}]
-set_output_delay 625.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {retry_data[3]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {retry_data[40]}]
-set_output_delay 625.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {retry_data[40]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {retry_data[41]}]
-set_output_delay 625.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {retry_data[41]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {retry_data[42]}]
-set_output_delay 625.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {retry_data[42]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {retry_data[43]}]
-set_output_delay 625.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {retry_data[43]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {retry_data[44]}]
-set_output_delay 625.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {retry_data[44]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {retry_data[45]}]
-set_output_delay 625.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {retry_data[45]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {retry_data[46]}]
-set_output_delay 625.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {retry_data[46]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {retry_data[47]}]
-set_output_delay 625.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {retry_data[47]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {retry_data[48]}]
-set_output_delay 625.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {retry_data[48]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {retry_data[49]}]
-set_output_delay 625.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {retry_data[49]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {retry_data[4]}]
-set_output_delay 625.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {retry_data[4]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {retry_data[50]}]
-set_output_delay 625.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {retry_data[50]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {retry_data[51]}]
-set_output_delay 625.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {retry_data[51]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {retry_data[52]}]
-set_output_delay 625.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {retry_data[52]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {retry_data[53]}]
-set_output_delay 625.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {retry_data[53]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {retry_data[54]}]
-set_output_delay 625.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {retry_data[54]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {retry_data[55]}]
-set_output_delay 625.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {retry_data[55]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {retry_data[56]}]
-set_output_delay 625.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {retry_data[56]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {retry_data[57]}]
-set_output_delay 625.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {retry_data[57]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {retry_data[58]}]
-set_output_delay 625.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {retry_data[58]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {retry_data[59]}]
-set_output_delay 625.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {retry_data[59]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {retry_data[5]}]
-set_output_delay 625.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {retry_data[5]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {retry_data[60]}]
-set_output_delay 625.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {retry_data[60]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {retry_data[61]}]
-set_output_delay 625.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {retry_data[61]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {retry_data[62]}]
-set_output_delay 625.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {retry_data[62]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {retry_data[63]}]
-set_output_delay 625.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {retry_data[63]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {retry_data[6]}]
-set_output_delay 625.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {retry_data[6]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {retry_data[7]}]
-set_output_delay 625.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {retry_data[7]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {retry_data[8]}]
-set_output_delay 625.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {retry_data[8]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {retry_data[9]}]
-set_output_delay 625.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {retry_data[9]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {retry_valid}]
-set_output_delay 625.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {retry_valid}]
-set_output_delay 0.0000 -clock [get_clocks {ctl_clk}] -min -add_delay -reference_pin [get_pins {u_axil_regs.tsf_prescale[15]$_SDFFE_PN0P_/CLK}] [get_ports {scan_out[0]}]
-set_output_delay 1000.0000 -clock [get_clocks {ctl_clk}] -max -add_delay -reference_pin [get_pins {u_axil_regs.tsf_prescale[15]$_SDFFE_PN0P_/CLK}] [get_ports {scan_out[0]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {scan_out[10]}]
-set_output_delay 500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {scan_out[10]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {scan_out[11]}]
-set_output_delay 500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {scan_out[11]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {scan_out[12]}]
-set_output_delay 500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {scan_out[12]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {scan_out[13]}]
-set_output_delay 500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {scan_out[13]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {scan_out[14]}]
-set_output_delay 500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {scan_out[14]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {scan_out[15]}]
-set_output_delay 500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {scan_out[15]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {scan_out[16]}]
-set_output_delay 500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {scan_out[16]}]
-set_output_delay 0.0000 -clock [get_clocks {lnk6_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk6.event_write_gray[2]$_SDFFE_PP0P_/CLK}] [get_ports {scan_out[17]}]
-set_output_delay 625.0000 -clock [get_clocks {lnk6_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk6.event_write_gray[2]$_SDFFE_PP0P_/CLK}] [get_ports {scan_out[17]}]
-set_output_delay 0.0000 -clock [get_clocks {lnk5_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk5.beat_store[6][4]$_SDFFCE_PN0P_/CLK}] [get_ports {scan_out[18]}]
-set_output_delay 1250.0000 -clock [get_clocks {lnk5_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk5.beat_store[6][4]$_SDFFCE_PN0P_/CLK}] [get_ports {scan_out[18]}]
-set_output_delay 0.0000 -clock [get_clocks {lnk2_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk2.beat_store[3][20]$_SDFFCE_PN0P_/CLK}] [get_ports {scan_out[19]}]
-set_output_delay 2500.0000 -clock [get_clocks {lnk2_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk2.beat_store[3][20]$_SDFFCE_PN0P_/CLK}] [get_ports {scan_out[19]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {scan_out[1]}]
-set_output_delay 500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {scan_out[1]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {scan_out[2]}]
-set_output_delay 500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {scan_out[2]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {scan_out[3]}]
-set_output_delay 500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {scan_out[3]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {scan_out[4]}]
-set_output_delay 500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {scan_out[4]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {scan_out[5]}]
-set_output_delay 500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {scan_out[5]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {scan_out[6]}]
-set_output_delay 500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {scan_out[6]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {scan_out[7]}]
-set_output_delay 500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {scan_out[7]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {scan_out[8]}]
-set_output_delay 500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {scan_out[8]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {scan_out[9]}]
-set_output_delay 500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_retry_mgr.next_entry[35][6]$_SDFFCE_PN0P_/CLK}] [get_ports {scan_out[9]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {desc_tready}]
+set_output_delay 625.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {desc_tready}]
+set_output_delay 0.0000 -clock [get_clocks {lnk2_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk2.beat_store[1][16]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk2_ba_ready}]
+set_output_delay 2500.0000 -clock [get_clocks {lnk2_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk2.beat_store[1][16]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk2_ba_ready}]
+set_output_delay 0.0000 -clock [get_clocks {lnk2_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk2.beat_store[1][16]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk2_cut_data[0]}]
+set_output_delay 2500.0000 -clock [get_clocks {lnk2_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk2.beat_store[1][16]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk2_cut_data[0]}]
+set_output_delay 0.0000 -clock [get_clocks {lnk2_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk2.beat_store[1][16]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk2_cut_data[10]}]
+set_output_delay 2500.0000 -clock [get_clocks {lnk2_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk2.beat_store[1][16]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk2_cut_data[10]}]
+set_output_delay 0.0000 -clock [get_clocks {lnk2_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk2.beat_store[1][16]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk2_cut_data[11]}]
+set_output_delay 2500.0000 -clock [get_clocks {lnk2_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk2.beat_store[1][16]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk2_cut_data[11]}]
+set_output_delay 0.0000 -clock [get_clocks {lnk2_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk2.beat_store[1][16]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk2_cut_data[12]}]
+set_output_delay 2500.0000 -clock [get_clocks {lnk2_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk2.beat_store[1][16]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk2_cut_data[12]}]
+set_output_delay 0.0000 -clock [get_clocks {lnk2_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk2.beat_store[1][16]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk2_cut_data[13]}]
+set_output_delay 2500.0000 -clock [get_clocks {lnk2_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk2.beat_store[1][16]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk2_cut_data[13]}]
+set_output_delay 0.0000 -clock [get_clocks {lnk2_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk2.beat_store[1][16]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk2_cut_data[14]}]
+set_output_delay 2500.0000 -clock [get_clocks {lnk2_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk2.beat_store[1][16]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk2_cut_data[14]}]
+set_output_delay 0.0000 -clock [get_clocks {lnk2_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk2.beat_store[1][16]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk2_cut_data[15]}]
+set_output_delay 2500.0000 -clock [get_clocks {lnk2_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk2.beat_store[1][16]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk2_cut_data[15]}]
+set_output_delay 0.0000 -clock [get_clocks {lnk2_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk2.beat_store[1][16]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk2_cut_data[1]}]
+set_output_delay 2500.0000 -clock [get_clocks {lnk2_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk2.beat_store[1][16]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk2_cut_data[1]}]
+set_output_delay 0.0000 -clock [get_clocks {lnk2_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk2.beat_store[1][16]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk2_cut_data[2]}]
+set_output_delay 2500.0000 -clock [get_clocks {lnk2_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk2.beat_store[1][16]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk2_cut_data[2]}]
+set_output_delay 0.0000 -clock [get_clocks {lnk2_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk2.beat_store[1][16]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk2_cut_data[3]}]
+set_output_delay 2500.0000 -clock [get_clocks {lnk2_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk2.beat_store[1][16]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk2_cut_data[3]}]
+set_output_delay 0.0000 -clock [get_clocks {lnk2_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk2.beat_store[1][16]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk2_cut_data[4]}]
+set_output_delay 2500.0000 -clock [get_clocks {lnk2_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk2.beat_store[1][16]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk2_cut_data[4]}]
+set_output_delay 0.0000 -clock [get_clocks {lnk2_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk2.beat_store[1][16]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk2_cut_data[5]}]
+set_output_delay 2500.0000 -clock [get_clocks {lnk2_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk2.beat_store[1][16]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk2_cut_data[5]}]
+set_output_delay 0.0000 -clock [get_clocks {lnk2_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk2.beat_store[1][16]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk2_cut_data[6]}]
+set_output_delay 2500.0000 -clock [get_clocks {lnk2_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk2.beat_store[1][16]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk2_cut_data[6]}]
+set_output_delay 0.0000 -clock [get_clocks {lnk2_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk2.beat_store[1][16]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk2_cut_data[7]}]
+set_output_delay 2500.0000 -clock [get_clocks {lnk2_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk2.beat_store[1][16]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk2_cut_data[7]}]
+set_output_delay 0.0000 -clock [get_clocks {lnk2_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk2.beat_store[1][16]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk2_cut_data[8]}]
+set_output_delay 2500.0000 -clock [get_clocks {lnk2_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk2.beat_store[1][16]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk2_cut_data[8]}]
+set_output_delay 0.0000 -clock [get_clocks {lnk2_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk2.beat_store[1][16]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk2_cut_data[9]}]
+set_output_delay 2500.0000 -clock [get_clocks {lnk2_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk2.beat_store[1][16]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk2_cut_data[9]}]
+set_output_delay 0.0000 -clock [get_clocks {lnk2_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk2.beat_store[1][16]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk2_cut_valid}]
+set_output_delay 2500.0000 -clock [get_clocks {lnk2_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk2.beat_store[1][16]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk2_cut_valid}]
+set_output_delay 0.0000 -clock [get_clocks {lnk2_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk2.beat_store[1][16]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk2_mpdu_ready}]
+set_output_delay 2500.0000 -clock [get_clocks {lnk2_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk2.beat_store[1][16]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk2_mpdu_ready}]
+set_output_delay 0.0000 -clock [get_clocks {lnk5_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk5.event_store[2][25]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk5_ba_ready}]
+set_output_delay 1250.0000 -clock [get_clocks {lnk5_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk5.event_store[2][25]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk5_ba_ready}]
+set_output_delay 0.0000 -clock [get_clocks {lnk5_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk5.event_store[2][25]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk5_cut_data[0]}]
+set_output_delay 1250.0000 -clock [get_clocks {lnk5_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk5.event_store[2][25]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk5_cut_data[0]}]
+set_output_delay 0.0000 -clock [get_clocks {lnk5_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk5.event_store[2][25]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk5_cut_data[10]}]
+set_output_delay 1250.0000 -clock [get_clocks {lnk5_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk5.event_store[2][25]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk5_cut_data[10]}]
+set_output_delay 0.0000 -clock [get_clocks {lnk5_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk5.event_store[2][25]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk5_cut_data[11]}]
+set_output_delay 1250.0000 -clock [get_clocks {lnk5_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk5.event_store[2][25]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk5_cut_data[11]}]
+set_output_delay 0.0000 -clock [get_clocks {lnk5_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk5.event_store[2][25]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk5_cut_data[12]}]
+set_output_delay 1250.0000 -clock [get_clocks {lnk5_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk5.event_store[2][25]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk5_cut_data[12]}]
+set_output_delay 0.0000 -clock [get_clocks {lnk5_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk5.event_store[2][25]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk5_cut_data[13]}]
+set_output_delay 1250.0000 -clock [get_clocks {lnk5_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk5.event_store[2][25]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk5_cut_data[13]}]
+set_output_delay 0.0000 -clock [get_clocks {lnk5_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk5.event_store[2][25]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk5_cut_data[14]}]
+set_output_delay 1250.0000 -clock [get_clocks {lnk5_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk5.event_store[2][25]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk5_cut_data[14]}]
+set_output_delay 0.0000 -clock [get_clocks {lnk5_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk5.event_store[2][25]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk5_cut_data[15]}]
+set_output_delay 1250.0000 -clock [get_clocks {lnk5_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk5.event_store[2][25]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk5_cut_data[15]}]
+set_output_delay 0.0000 -clock [get_clocks {lnk5_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk5.event_store[2][25]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk5_cut_data[1]}]
+set_output_delay 1250.0000 -clock [get_clocks {lnk5_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk5.event_store[2][25]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk5_cut_data[1]}]
+set_output_delay 0.0000 -clock [get_clocks {lnk5_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk5.event_store[2][25]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk5_cut_data[2]}]
+set_output_delay 1250.0000 -clock [get_clocks {lnk5_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk5.event_store[2][25]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk5_cut_data[2]}]
+set_output_delay 0.0000 -clock [get_clocks {lnk5_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk5.event_store[2][25]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk5_cut_data[3]}]
+set_output_delay 1250.0000 -clock [get_clocks {lnk5_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk5.event_store[2][25]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk5_cut_data[3]}]
+set_output_delay 0.0000 -clock [get_clocks {lnk5_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk5.event_store[2][25]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk5_cut_data[4]}]
+set_output_delay 1250.0000 -clock [get_clocks {lnk5_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk5.event_store[2][25]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk5_cut_data[4]}]
+set_output_delay 0.0000 -clock [get_clocks {lnk5_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk5.event_store[2][25]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk5_cut_data[5]}]
+set_output_delay 1250.0000 -clock [get_clocks {lnk5_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk5.event_store[2][25]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk5_cut_data[5]}]
+set_output_delay 0.0000 -clock [get_clocks {lnk5_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk5.event_store[2][25]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk5_cut_data[6]}]
+set_output_delay 1250.0000 -clock [get_clocks {lnk5_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk5.event_store[2][25]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk5_cut_data[6]}]
+set_output_delay 0.0000 -clock [get_clocks {lnk5_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk5.event_store[2][25]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk5_cut_data[7]}]
+set_output_delay 1250.0000 -clock [get_clocks {lnk5_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk5.event_store[2][25]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk5_cut_data[7]}]
+set_output_delay 0.0000 -clock [get_clocks {lnk5_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk5.event_store[2][25]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk5_cut_data[8]}]
+set_output_delay 1250.0000 -clock [get_clocks {lnk5_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk5.event_store[2][25]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk5_cut_data[8]}]
+set_output_delay 0.0000 -clock [get_clocks {lnk5_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk5.event_store[2][25]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk5_cut_data[9]}]
+set_output_delay 1250.0000 -clock [get_clocks {lnk5_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk5.event_store[2][25]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk5_cut_data[9]}]
+set_output_delay 0.0000 -clock [get_clocks {lnk5_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk5.event_store[2][25]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk5_cut_valid}]
+set_output_delay 1250.0000 -clock [get_clocks {lnk5_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk5.event_store[2][25]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk5_cut_valid}]
+set_output_delay 0.0000 -clock [get_clocks {lnk5_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk5.event_store[2][25]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk5_mpdu_ready}]
+set_output_delay 1250.0000 -clock [get_clocks {lnk5_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk5.event_store[2][25]$_SDFFCE_PN0P_/CLK}] [get_ports {lnk5_mpdu_ready}]
+set_output_delay 0.0000 -clock [get_clocks {lnk6_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk6.end_count[0]$_SDFF_PP0_/CLK}] [get_ports {lnk6_ba_ready}]
+set_output_delay 625.0000 -clock [get_clocks {lnk6_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk6.end_count[0]$_SDFF_PP0_/CLK}] [get_ports {lnk6_ba_ready}]
+set_output_delay 0.0000 -clock [get_clocks {lnk6_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk6.end_count[0]$_SDFF_PP0_/CLK}] [get_ports {lnk6_cut_data[0]}]
+set_output_delay 625.0000 -clock [get_clocks {lnk6_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk6.end_count[0]$_SDFF_PP0_/CLK}] [get_ports {lnk6_cut_data[0]}]
+set_output_delay 0.0000 -clock [get_clocks {lnk6_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk6.end_count[0]$_SDFF_PP0_/CLK}] [get_ports {lnk6_cut_data[10]}]
+set_output_delay 625.0000 -clock [get_clocks {lnk6_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk6.end_count[0]$_SDFF_PP0_/CLK}] [get_ports {lnk6_cut_data[10]}]
+set_output_delay 0.0000 -clock [get_clocks {lnk6_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk6.end_count[0]$_SDFF_PP0_/CLK}] [get_ports {lnk6_cut_data[11]}]
+set_output_delay 625.0000 -clock [get_clocks {lnk6_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk6.end_count[0]$_SDFF_PP0_/CLK}] [get_ports {lnk6_cut_data[11]}]
+set_output_delay 0.0000 -clock [get_clocks {lnk6_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk6.end_count[0]$_SDFF_PP0_/CLK}] [get_ports {lnk6_cut_data[12]}]
+set_output_delay 625.0000 -clock [get_clocks {lnk6_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk6.end_count[0]$_SDFF_PP0_/CLK}] [get_ports {lnk6_cut_data[12]}]
+set_output_delay 0.0000 -clock [get_clocks {lnk6_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk6.end_count[0]$_SDFF_PP0_/CLK}] [get_ports {lnk6_cut_data[13]}]
+set_output_delay 625.0000 -clock [get_clocks {lnk6_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk6.end_count[0]$_SDFF_PP0_/CLK}] [get_ports {lnk6_cut_data[13]}]
+set_output_delay 0.0000 -clock [get_clocks {lnk6_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk6.end_count[0]$_SDFF_PP0_/CLK}] [get_ports {lnk6_cut_data[14]}]
+set_output_delay 625.0000 -clock [get_clocks {lnk6_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk6.end_count[0]$_SDFF_PP0_/CLK}] [get_ports {lnk6_cut_data[14]}]
+set_output_delay 0.0000 -clock [get_clocks {lnk6_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk6.end_count[0]$_SDFF_PP0_/CLK}] [get_ports {lnk6_cut_data[15]}]
+set_output_delay 625.0000 -clock [get_clocks {lnk6_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk6.end_count[0]$_SDFF_PP0_/CLK}] [get_ports {lnk6_cut_data[15]}]
+set_output_delay 0.0000 -clock [get_clocks {lnk6_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk6.end_count[0]$_SDFF_PP0_/CLK}] [get_ports {lnk6_cut_data[1]}]
+set_output_delay 625.0000 -clock [get_clocks {lnk6_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk6.end_count[0]$_SDFF_PP0_/CLK}] [get_ports {lnk6_cut_data[1]}]
+set_output_delay 0.0000 -clock [get_clocks {lnk6_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk6.end_count[0]$_SDFF_PP0_/CLK}] [get_ports {lnk6_cut_data[2]}]
+set_output_delay 625.0000 -clock [get_clocks {lnk6_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk6.end_count[0]$_SDFF_PP0_/CLK}] [get_ports {lnk6_cut_data[2]}]
+set_output_delay 0.0000 -clock [get_clocks {lnk6_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk6.end_count[0]$_SDFF_PP0_/CLK}] [get_ports {lnk6_cut_data[3]}]
+set_output_delay 625.0000 -clock [get_clocks {lnk6_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk6.end_count[0]$_SDFF_PP0_/CLK}] [get_ports {lnk6_cut_data[3]}]
+set_output_delay 0.0000 -clock [get_clocks {lnk6_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk6.end_count[0]$_SDFF_PP0_/CLK}] [get_ports {lnk6_cut_data[4]}]
+set_output_delay 625.0000 -clock [get_clocks {lnk6_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk6.end_count[0]$_SDFF_PP0_/CLK}] [get_ports {lnk6_cut_data[4]}]
+set_output_delay 0.0000 -clock [get_clocks {lnk6_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk6.end_count[0]$_SDFF_PP0_/CLK}] [get_ports {lnk6_cut_data[5]}]
+set_output_delay 625.0000 -clock [get_clocks {lnk6_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk6.end_count[0]$_SDFF_PP0_/CLK}] [get_ports {lnk6_cut_data[5]}]
+set_output_delay 0.0000 -clock [get_clocks {lnk6_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk6.end_count[0]$_SDFF_PP0_/CLK}] [get_ports {lnk6_cut_data[6]}]
+set_output_delay 625.0000 -clock [get_clocks {lnk6_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk6.end_count[0]$_SDFF_PP0_/CLK}] [get_ports {lnk6_cut_data[6]}]
+set_output_delay 0.0000 -clock [get_clocks {lnk6_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk6.end_count[0]$_SDFF_PP0_/CLK}] [get_ports {lnk6_cut_data[7]}]
+set_output_delay 625.0000 -clock [get_clocks {lnk6_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk6.end_count[0]$_SDFF_PP0_/CLK}] [get_ports {lnk6_cut_data[7]}]
+set_output_delay 0.0000 -clock [get_clocks {lnk6_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk6.end_count[0]$_SDFF_PP0_/CLK}] [get_ports {lnk6_cut_data[8]}]
+set_output_delay 625.0000 -clock [get_clocks {lnk6_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk6.end_count[0]$_SDFF_PP0_/CLK}] [get_ports {lnk6_cut_data[8]}]
+set_output_delay 0.0000 -clock [get_clocks {lnk6_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk6.end_count[0]$_SDFF_PP0_/CLK}] [get_ports {lnk6_cut_data[9]}]
+set_output_delay 625.0000 -clock [get_clocks {lnk6_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk6.end_count[0]$_SDFF_PP0_/CLK}] [get_ports {lnk6_cut_data[9]}]
+set_output_delay 0.0000 -clock [get_clocks {lnk6_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk6.end_count[0]$_SDFF_PP0_/CLK}] [get_ports {lnk6_cut_valid}]
+set_output_delay 625.0000 -clock [get_clocks {lnk6_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk6.end_count[0]$_SDFF_PP0_/CLK}] [get_ports {lnk6_cut_valid}]
+set_output_delay 0.0000 -clock [get_clocks {lnk6_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk6.end_count[0]$_SDFF_PP0_/CLK}] [get_ports {lnk6_mpdu_ready}]
+set_output_delay 625.0000 -clock [get_clocks {lnk6_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk6.end_count[0]$_SDFF_PP0_/CLK}] [get_ports {lnk6_mpdu_ready}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {quiet2_data[0]}]
+set_output_delay 500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {quiet2_data[0]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {quiet2_data[10]}]
+set_output_delay 500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {quiet2_data[10]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {quiet2_data[11]}]
+set_output_delay 500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {quiet2_data[11]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {quiet2_data[12]}]
+set_output_delay 500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {quiet2_data[12]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {quiet2_data[13]}]
+set_output_delay 500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {quiet2_data[13]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {quiet2_data[14]}]
+set_output_delay 500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {quiet2_data[14]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {quiet2_data[15]}]
+set_output_delay 500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {quiet2_data[15]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {quiet2_data[16]}]
+set_output_delay 500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {quiet2_data[16]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {quiet2_data[17]}]
+set_output_delay 500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {quiet2_data[17]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {quiet2_data[18]}]
+set_output_delay 500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {quiet2_data[18]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {quiet2_data[19]}]
+set_output_delay 500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {quiet2_data[19]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {quiet2_data[1]}]
+set_output_delay 500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {quiet2_data[1]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {quiet2_data[20]}]
+set_output_delay 500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {quiet2_data[20]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {quiet2_data[21]}]
+set_output_delay 500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {quiet2_data[21]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {quiet2_data[22]}]
+set_output_delay 500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {quiet2_data[22]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {quiet2_data[23]}]
+set_output_delay 500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {quiet2_data[23]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {quiet2_data[24]}]
+set_output_delay 500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {quiet2_data[24]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {quiet2_data[25]}]
+set_output_delay 500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {quiet2_data[25]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {quiet2_data[26]}]
+set_output_delay 500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {quiet2_data[26]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {quiet2_data[27]}]
+set_output_delay 500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {quiet2_data[27]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {quiet2_data[28]}]
+set_output_delay 500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {quiet2_data[28]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {quiet2_data[29]}]
+set_output_delay 500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {quiet2_data[29]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {quiet2_data[2]}]
+set_output_delay 500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {quiet2_data[2]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {quiet2_data[30]}]
+set_output_delay 500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {quiet2_data[30]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {quiet2_data[31]}]
+set_output_delay 500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {quiet2_data[31]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {quiet2_data[32]}]
+set_output_delay 500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {quiet2_data[32]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {quiet2_data[33]}]
+set_output_delay 500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {quiet2_data[33]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {quiet2_data[34]}]
+set_output_delay 500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {quiet2_data[34]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {quiet2_data[35]}]
+set_output_delay 500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {quiet2_data[35]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {quiet2_data[36]}]
+set_output_delay 500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {quiet2_data[36]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {quiet2_data[37]}]
+set_output_delay 500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {quiet2_data[37]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {quiet2_data[38]}]
+set_output_delay 500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {quiet2_data[38]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {quiet2_data[39]}]
+set_output_delay 500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {quiet2_data[39]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {quiet2_data[3]}]
+set_output_delay 500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {quiet2_data[3]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {quiet2_data[40]}]
+set_output_delay 500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {quiet2_data[40]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {quiet2_data[41]}]
+set_output_delay 500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {quiet2_data[41]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {quiet2_data[42]}]
+set_output_delay 500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {quiet2_data[42]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {quiet2_data[43]}]
+set_output_delay 500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {quiet2_data[43]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {quiet2_data[44]}]
+set_output_delay 500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {quiet2_data[44]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {quiet2_data[45]}]
+set_output_delay 500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {quiet2_data[45]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {quiet2_data[46]}]
+set_output_delay 500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {quiet2_data[46]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {quiet2_data[47]}]
+set_output_delay 500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {quiet2_data[47]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {quiet2_data[48]}]
+set_output_delay 500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {quiet2_data[48]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {quiet2_data[49]}]
+set_output_delay 500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {quiet2_data[49]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {quiet2_data[4]}]
+set_output_delay 500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {quiet2_data[4]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {quiet2_data[50]}]
+set_output_delay 500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {quiet2_data[50]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {quiet2_data[51]}]
+set_output_delay 500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {quiet2_data[51]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {quiet2_data[52]}]
+set_output_delay 500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {quiet2_data[52]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {quiet2_data[53]}]
+set_output_delay 500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {quiet2_data[53]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {quiet2_data[54]}]
+set_output_delay 500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {quiet2_data[54]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {quiet2_data[55]}]
+set_output_delay 500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {quiet2_data[55]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {quiet2_data[56]}]
+set_output_delay 500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {quiet2_data[56]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {quiet2_data[57]}]
+set_output_delay 500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {quiet2_data[57]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {quiet2_data[58]}]
+set_output_delay 500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {quiet2_data[58]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {quiet2_data[59]}]
+set_output_delay 500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {quiet2_data[59]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {quiet2_data[5]}]
+set_output_delay 500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {quiet2_data[5]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {quiet2_data[60]}]
+set_output_delay 500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {quiet2_data[60]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {quiet2_data[61]}]
+set_output_delay 500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {quiet2_data[61]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {quiet2_data[62]}]
+set_output_delay 500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {quiet2_data[62]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {quiet2_data[63]}]
+set_output_delay 500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {quiet2_data[63]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {quiet2_data[6]}]
+set_output_delay 500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {quiet2_data[6]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {quiet2_data[7]}]
+set_output_delay 500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {quiet2_data[7]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {quiet2_data[8]}]
+set_output_delay 500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {quiet2_data[8]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {quiet2_data[9]}]
+set_output_delay 500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {quiet2_data[9]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {quiet2_valid}]
+set_output_delay 500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {quiet2_valid}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {quiet5_data[0]}]
+set_output_delay 500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {quiet5_data[0]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {quiet5_data[10]}]
+set_output_delay 500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {quiet5_data[10]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {quiet5_data[11]}]
+set_output_delay 500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {quiet5_data[11]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {quiet5_data[12]}]
+set_output_delay 500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {quiet5_data[12]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {quiet5_data[13]}]
+set_output_delay 500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {quiet5_data[13]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {quiet5_data[14]}]
+set_output_delay 500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {quiet5_data[14]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {quiet5_data[15]}]
+set_output_delay 500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {quiet5_data[15]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {quiet5_data[16]}]
+set_output_delay 500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {quiet5_data[16]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {quiet5_data[17]}]
+set_output_delay 500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {quiet5_data[17]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {quiet5_data[18]}]
+set_output_delay 500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {quiet5_data[18]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {quiet5_data[19]}]
+set_output_delay 500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {quiet5_data[19]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {quiet5_data[1]}]
+set_output_delay 500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {quiet5_data[1]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {quiet5_data[20]}]
+set_output_delay 500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {quiet5_data[20]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {quiet5_data[21]}]
+set_output_delay 500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {quiet5_data[21]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {quiet5_data[22]}]
+set_output_delay 500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {quiet5_data[22]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {quiet5_data[23]}]
+set_output_delay 500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {quiet5_data[23]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {quiet5_data[24]}]
+set_output_delay 500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {quiet5_data[24]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {quiet5_data[25]}]
+set_output_delay 500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {quiet5_data[25]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {quiet5_data[26]}]
+set_output_delay 500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {quiet5_data[26]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {quiet5_data[27]}]
+set_output_delay 500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {quiet5_data[27]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {quiet5_data[28]}]
+set_output_delay 500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {quiet5_data[28]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {quiet5_data[29]}]
+set_output_delay 500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {quiet5_data[29]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {quiet5_data[2]}]
+set_output_delay 500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {quiet5_data[2]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {quiet5_data[30]}]
+set_output_delay 500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {quiet5_data[30]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {quiet5_data[31]}]
+set_output_delay 500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {quiet5_data[31]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {quiet5_data[32]}]
+set_output_delay 500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {quiet5_data[32]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {quiet5_data[33]}]
+set_output_delay 500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {quiet5_data[33]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {quiet5_data[34]}]
+set_output_delay 500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {quiet5_data[34]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {quiet5_data[35]}]
+set_output_delay 500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {quiet5_data[35]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {quiet5_data[36]}]
+set_output_delay 500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {quiet5_data[36]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {quiet5_data[37]}]
+set_output_delay 500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {quiet5_data[37]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {quiet5_data[38]}]
+set_output_delay 500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {quiet5_data[38]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {quiet5_data[39]}]
+set_output_delay 500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {quiet5_data[39]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {quiet5_data[3]}]
+set_output_delay 500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {quiet5_data[3]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {quiet5_data[40]}]
+set_output_delay 500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {quiet5_data[40]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {quiet5_data[41]}]
+set_output_delay 500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {quiet5_data[41]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {quiet5_data[42]}]
+set_output_delay 500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {quiet5_data[42]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {quiet5_data[43]}]
+set_output_delay 500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {quiet5_data[43]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {quiet5_data[44]}]
+set_output_delay 500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {quiet5_data[44]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {quiet5_data[45]}]
+set_output_delay 500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {quiet5_data[45]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {quiet5_data[46]}]
+set_output_delay 500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {quiet5_data[46]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {quiet5_data[47]}]
+set_output_delay 500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {quiet5_data[47]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {quiet5_data[48]}]
+set_output_delay 500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {quiet5_data[48]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {quiet5_data[49]}]
+set_output_delay 500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {quiet5_data[49]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {quiet5_data[4]}]
+set_output_delay 500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {quiet5_data[4]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {quiet5_data[50]}]
+set_output_delay 500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {quiet5_data[50]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {quiet5_data[51]}]
+set_output_delay 500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {quiet5_data[51]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {quiet5_data[52]}]
+set_output_delay 500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {quiet5_data[52]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {quiet5_data[53]}]
+set_output_delay 500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {quiet5_data[53]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {quiet5_data[54]}]
+set_output_delay 500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {quiet5_data[54]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {quiet5_data[55]}]
+set_output_delay 500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {quiet5_data[55]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {quiet5_data[56]}]
+set_output_delay 500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {quiet5_data[56]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {quiet5_data[57]}]
+set_output_delay 500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {quiet5_data[57]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {quiet5_data[58]}]
+set_output_delay 500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {quiet5_data[58]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {quiet5_data[59]}]
+set_output_delay 500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {quiet5_data[59]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {quiet5_data[5]}]
+set_output_delay 500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {quiet5_data[5]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {quiet5_data[60]}]
+set_output_delay 500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {quiet5_data[60]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {quiet5_data[61]}]
+set_output_delay 500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {quiet5_data[61]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {quiet5_data[62]}]
+set_output_delay 500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {quiet5_data[62]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {quiet5_data[63]}]
+set_output_delay 500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {quiet5_data[63]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {quiet5_data[6]}]
+set_output_delay 500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {quiet5_data[6]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {quiet5_data[7]}]
+set_output_delay 500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {quiet5_data[7]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {quiet5_data[8]}]
+set_output_delay 500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {quiet5_data[8]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {quiet5_data[9]}]
+set_output_delay 500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {quiet5_data[9]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {quiet5_valid}]
+set_output_delay 500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {quiet5_valid}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {quiet6_data[0]}]
+set_output_delay 500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {quiet6_data[0]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {quiet6_data[10]}]
+set_output_delay 500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {quiet6_data[10]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {quiet6_data[11]}]
+set_output_delay 500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {quiet6_data[11]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {quiet6_data[12]}]
+set_output_delay 500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {quiet6_data[12]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {quiet6_data[13]}]
+set_output_delay 500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {quiet6_data[13]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {quiet6_data[14]}]
+set_output_delay 500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {quiet6_data[14]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {quiet6_data[15]}]
+set_output_delay 500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {quiet6_data[15]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {quiet6_data[16]}]
+set_output_delay 500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {quiet6_data[16]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {quiet6_data[17]}]
+set_output_delay 500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {quiet6_data[17]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {quiet6_data[18]}]
+set_output_delay 500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {quiet6_data[18]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {quiet6_data[19]}]
+set_output_delay 500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {quiet6_data[19]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {quiet6_data[1]}]
+set_output_delay 500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {quiet6_data[1]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {quiet6_data[20]}]
+set_output_delay 500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {quiet6_data[20]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {quiet6_data[21]}]
+set_output_delay 500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {quiet6_data[21]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {quiet6_data[22]}]
+set_output_delay 500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {quiet6_data[22]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {quiet6_data[23]}]
+set_output_delay 500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {quiet6_data[23]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {quiet6_data[24]}]
+set_output_delay 500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {quiet6_data[24]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {quiet6_data[25]}]
+set_output_delay 500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {quiet6_data[25]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {quiet6_data[26]}]
+set_output_delay 500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {quiet6_data[26]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {quiet6_data[27]}]
+set_output_delay 500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {quiet6_data[27]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {quiet6_data[28]}]
+set_output_delay 500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {quiet6_data[28]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {quiet6_data[29]}]
+set_output_delay 500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {quiet6_data[29]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {quiet6_data[2]}]
+set_output_delay 500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {quiet6_data[2]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {quiet6_data[30]}]
+set_output_delay 500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {quiet6_data[30]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {quiet6_data[31]}]
+set_output_delay 500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {quiet6_data[31]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {quiet6_data[32]}]
+set_output_delay 500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {quiet6_data[32]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {quiet6_data[33]}]
+set_output_delay 500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {quiet6_data[33]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {quiet6_data[34]}]
+set_output_delay 500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {quiet6_data[34]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {quiet6_data[35]}]
+set_output_delay 500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {quiet6_data[35]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {quiet6_data[36]}]
+set_output_delay 500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {quiet6_data[36]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {quiet6_data[37]}]
+set_output_delay 500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {quiet6_data[37]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {quiet6_data[38]}]
+set_output_delay 500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {quiet6_data[38]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {quiet6_data[39]}]
+set_output_delay 500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {quiet6_data[39]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {quiet6_data[3]}]
+set_output_delay 500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {quiet6_data[3]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {quiet6_data[40]}]
+set_output_delay 500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {quiet6_data[40]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {quiet6_data[41]}]
+set_output_delay 500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {quiet6_data[41]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {quiet6_data[42]}]
+set_output_delay 500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {quiet6_data[42]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {quiet6_data[43]}]
+set_output_delay 500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {quiet6_data[43]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {quiet6_data[44]}]
+set_output_delay 500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {quiet6_data[44]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {quiet6_data[45]}]
+set_output_delay 500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {quiet6_data[45]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {quiet6_data[46]}]
+set_output_delay 500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {quiet6_data[46]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {quiet6_data[47]}]
+set_output_delay 500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {quiet6_data[47]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {quiet6_data[48]}]
+set_output_delay 500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {quiet6_data[48]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {quiet6_data[49]}]
+set_output_delay 500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {quiet6_data[49]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {quiet6_data[4]}]
+set_output_delay 500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {quiet6_data[4]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {quiet6_data[50]}]
+set_output_delay 500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {quiet6_data[50]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {quiet6_data[51]}]
+set_output_delay 500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {quiet6_data[51]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {quiet6_data[52]}]
+set_output_delay 500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {quiet6_data[52]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {quiet6_data[53]}]
+set_output_delay 500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {quiet6_data[53]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {quiet6_data[54]}]
+set_output_delay 500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {quiet6_data[54]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {quiet6_data[55]}]
+set_output_delay 500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {quiet6_data[55]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {quiet6_data[56]}]
+set_output_delay 500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {quiet6_data[56]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {quiet6_data[57]}]
+set_output_delay 500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {quiet6_data[57]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {quiet6_data[58]}]
+set_output_delay 500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {quiet6_data[58]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {quiet6_data[59]}]
+set_output_delay 500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {quiet6_data[59]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {quiet6_data[5]}]
+set_output_delay 500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {quiet6_data[5]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {quiet6_data[60]}]
+set_output_delay 500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {quiet6_data[60]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {quiet6_data[61]}]
+set_output_delay 500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {quiet6_data[61]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {quiet6_data[62]}]
+set_output_delay 500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {quiet6_data[62]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {quiet6_data[63]}]
+set_output_delay 500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {quiet6_data[63]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {quiet6_data[6]}]
+set_output_delay 500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {quiet6_data[6]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {quiet6_data[7]}]
+set_output_delay 500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {quiet6_data[7]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {quiet6_data[8]}]
+set_output_delay 500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {quiet6_data[8]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {quiet6_data[9]}]
+set_output_delay 500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {quiet6_data[9]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {quiet6_valid}]
+set_output_delay 500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {quiet6_valid}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {retry_data[0]}]
+set_output_delay 625.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {retry_data[0]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {retry_data[10]}]
+set_output_delay 625.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {retry_data[10]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {retry_data[11]}]
+set_output_delay 625.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {retry_data[11]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {retry_data[12]}]
+set_output_delay 625.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {retry_data[12]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {retry_data[13]}]
+set_output_delay 625.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {retry_data[13]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {retry_data[14]}]
+set_output_delay 625.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {retry_data[14]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {retry_data[15]}]
+set_output_delay 625.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {retry_data[15]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {retry_data[16]}]
+set_output_delay 625.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {retry_data[16]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {retry_data[17]}]
+set_output_delay 625.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {retry_data[17]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {retry_data[18]}]
+set_output_delay 625.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {retry_data[18]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {retry_data[19]}]
+set_output_delay 625.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {retry_data[19]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {retry_data[1]}]
+set_output_delay 625.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {retry_data[1]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {retry_data[20]}]
+set_output_delay 625.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {retry_data[20]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {retry_data[21]}]
+set_output_delay 625.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {retry_data[21]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {retry_data[22]}]
+set_output_delay 625.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {retry_data[22]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {retry_data[23]}]
+set_output_delay 625.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {retry_data[23]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {retry_data[24]}]
+set_output_delay 625.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {retry_data[24]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {retry_data[25]}]
+set_output_delay 625.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {retry_data[25]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {retry_data[26]}]
+set_output_delay 625.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {retry_data[26]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {retry_data[27]}]
+set_output_delay 625.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {retry_data[27]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {retry_data[28]}]
+set_output_delay 625.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {retry_data[28]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {retry_data[29]}]
+set_output_delay 625.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {retry_data[29]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {retry_data[2]}]
+set_output_delay 625.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {retry_data[2]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {retry_data[30]}]
+set_output_delay 625.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {retry_data[30]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {retry_data[31]}]
+set_output_delay 625.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {retry_data[31]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {retry_data[32]}]
+set_output_delay 625.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {retry_data[32]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {retry_data[33]}]
+set_output_delay 625.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {retry_data[33]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {retry_data[34]}]
+set_output_delay 625.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {retry_data[34]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {retry_data[35]}]
+set_output_delay 625.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {retry_data[35]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {retry_data[36]}]
+set_output_delay 625.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {retry_data[36]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {retry_data[37]}]
+set_output_delay 625.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {retry_data[37]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {retry_data[38]}]
+set_output_delay 625.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {retry_data[38]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {retry_data[39]}]
+set_output_delay 625.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {retry_data[39]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {retry_data[3]}]
+set_output_delay 625.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {retry_data[3]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {retry_data[40]}]
+set_output_delay 625.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {retry_data[40]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {retry_data[41]}]
+set_output_delay 625.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {retry_data[41]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {retry_data[42]}]
+set_output_delay 625.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {retry_data[42]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {retry_data[43]}]
+set_output_delay 625.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {retry_data[43]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {retry_data[44]}]
+set_output_delay 625.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {retry_data[44]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {retry_data[45]}]
+set_output_delay 625.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {retry_data[45]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {retry_data[46]}]
+set_output_delay 625.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {retry_data[46]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {retry_data[47]}]
+set_output_delay 625.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {retry_data[47]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {retry_data[48]}]
+set_output_delay 625.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {retry_data[48]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {retry_data[49]}]
+set_output_delay 625.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {retry_data[49]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {retry_data[4]}]
+set_output_delay 625.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {retry_data[4]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {retry_data[50]}]
+set_output_delay 625.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {retry_data[50]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {retry_data[51]}]
+set_output_delay 625.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {retry_data[51]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {retry_data[52]}]
+set_output_delay 625.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {retry_data[52]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {retry_data[53]}]
+set_output_delay 625.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {retry_data[53]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {retry_data[54]}]
+set_output_delay 625.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {retry_data[54]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {retry_data[55]}]
+set_output_delay 625.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {retry_data[55]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {retry_data[56]}]
+set_output_delay 625.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {retry_data[56]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {retry_data[57]}]
+set_output_delay 625.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {retry_data[57]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {retry_data[58]}]
+set_output_delay 625.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {retry_data[58]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {retry_data[59]}]
+set_output_delay 625.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {retry_data[59]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {retry_data[5]}]
+set_output_delay 625.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {retry_data[5]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {retry_data[60]}]
+set_output_delay 625.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {retry_data[60]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {retry_data[61]}]
+set_output_delay 625.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {retry_data[61]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {retry_data[62]}]
+set_output_delay 625.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {retry_data[62]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {retry_data[63]}]
+set_output_delay 625.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {retry_data[63]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {retry_data[6]}]
+set_output_delay 625.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {retry_data[6]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {retry_data[7]}]
+set_output_delay 625.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {retry_data[7]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {retry_data[8]}]
+set_output_delay 625.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {retry_data[8]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {retry_data[9]}]
+set_output_delay 625.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {retry_data[9]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {retry_valid}]
+set_output_delay 625.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {retry_valid}]
+set_output_delay 0.0000 -clock [get_clocks {ctl_clk}] -min -add_delay -reference_pin [get_pins {u_axil_regs.config_lnk5[123]$_SDFFE_PN0P_/CLK}] [get_ports {scan_out[0]}]
+set_output_delay 1000.0000 -clock [get_clocks {ctl_clk}] -max -add_delay -reference_pin [get_pins {u_axil_regs.config_lnk5[123]$_SDFFE_PN0P_/CLK}] [get_ports {scan_out[0]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {scan_out[10]}]
+set_output_delay 500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {scan_out[10]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {scan_out[11]}]
+set_output_delay 500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {scan_out[11]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {scan_out[12]}]
+set_output_delay 500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {scan_out[12]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {scan_out[13]}]
+set_output_delay 500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {scan_out[13]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {scan_out[14]}]
+set_output_delay 500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {scan_out[14]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {scan_out[15]}]
+set_output_delay 500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {scan_out[15]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {scan_out[16]}]
+set_output_delay 500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {scan_out[16]}]
+set_output_delay 0.0000 -clock [get_clocks {lnk6_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk6.end_count[0]$_SDFF_PP0_/CLK}] [get_ports {scan_out[17]}]
+set_output_delay 625.0000 -clock [get_clocks {lnk6_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk6.end_count[0]$_SDFF_PP0_/CLK}] [get_ports {scan_out[17]}]
+set_output_delay 0.0000 -clock [get_clocks {lnk5_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk5.event_store[2][25]$_SDFFCE_PN0P_/CLK}] [get_ports {scan_out[18]}]
+set_output_delay 1250.0000 -clock [get_clocks {lnk5_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk5.event_store[2][25]$_SDFFCE_PN0P_/CLK}] [get_ports {scan_out[18]}]
+set_output_delay 0.0000 -clock [get_clocks {lnk2_clk}] -min -add_delay -reference_pin [get_pins {u_link_cdc_lnk2.beat_store[1][16]$_SDFFCE_PN0P_/CLK}] [get_ports {scan_out[19]}]
+set_output_delay 2500.0000 -clock [get_clocks {lnk2_clk}] -max -add_delay -reference_pin [get_pins {u_link_cdc_lnk2.beat_store[1][16]$_SDFFCE_PN0P_/CLK}] [get_ports {scan_out[19]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {scan_out[1]}]
+set_output_delay 500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {scan_out[1]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {scan_out[2]}]
+set_output_delay 500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {scan_out[2]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {scan_out[3]}]
+set_output_delay 500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {scan_out[3]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {scan_out[4]}]
+set_output_delay 500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {scan_out[4]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {scan_out[5]}]
+set_output_delay 500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {scan_out[5]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {scan_out[6]}]
+set_output_delay 500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {scan_out[6]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {scan_out[7]}]
+set_output_delay 500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {scan_out[7]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {scan_out[8]}]
+set_output_delay 500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {scan_out[8]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {scan_out[9]}]
+set_output_delay 500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_sched_engine_lnk2.word[2]$_SDFFE_PN0P_/CLK}] [get_ports {scan_out[9]}]
 set_disable_timing -from {B1} -to {Y} [get_cells {u_clk_rst.u_mux_ctl.u_cell}]
 set_disable_timing -from {B1} -to {Y} [get_cells {u_clk_rst.u_mux_lnk2.u_cell}]
 set_disable_timing -from {B1} -to {Y} [get_cells {u_clk_rst.u_mux_lnk5.u_cell}]
@@ -3208,6 +3208,7 @@ set_max_delay -ignore_clock_latency\
            [get_cells {u_ba_assembler_lnk2.bitmap_low[98]$_SDFFE_PN0P_}]\
            [get_cells {u_ba_assembler_lnk2.bitmap_low[99]$_SDFFE_PN0P_}]\
            [get_cells {u_ba_assembler_lnk2.bitmap_low[9]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.drop_waiting$_SDFFE_PP0P_}]\
            [get_cells {u_ba_assembler_lnk2.dropping$_SDFFE_PP0P_}]\
            [get_cells {u_ba_assembler_lnk2.flow[0]$_SDFFE_PN0P_}]\
            [get_cells {u_ba_assembler_lnk2.flow[1]$_SDFFE_PN0P_}]\
@@ -3241,7 +3242,206 @@ set_max_delay -ignore_clock_latency\
            [get_cells {u_ba_assembler_lnk2.stamp[3]$_SDFFE_PN0P_}]\
            [get_cells {u_ba_assembler_lnk2.stamp[4]$_SDFFE_PN0P_}]\
            [get_cells {u_ba_assembler_lnk2.u_drop_count.busy$_SDFF_PN0_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[0]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[100]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[101]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[102]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[103]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[104]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[105]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[106]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[107]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[108]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[109]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[10]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[110]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[111]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[112]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[113]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[114]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[115]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[116]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[117]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[118]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[119]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[11]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[120]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[121]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[122]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[123]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[124]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[125]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[126]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[127]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[128]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[129]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[12]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[130]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[131]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[132]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[133]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[134]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[135]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[136]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[137]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[138]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[139]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[13]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[140]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[141]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[142]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[143]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[144]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[145]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[146]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[147]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[148]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[149]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[14]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[150]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[151]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[152]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[153]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[154]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[155]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[156]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[157]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[158]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[159]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[15]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[160]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[161]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[162]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[163]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[164]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[165]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[166]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[167]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[168]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[169]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[16]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[170]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[171]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[172]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[173]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[174]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[175]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[176]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[177]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[178]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[179]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[17]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[180]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[181]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[182]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[183]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[184]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[185]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[186]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[187]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[188]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[189]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[18]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[190]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[191]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[19]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[1]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[20]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[21]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[22]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[23]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[24]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[25]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[26]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[27]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[28]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[29]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[2]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[30]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[31]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[32]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[33]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[34]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[35]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[36]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[37]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[38]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[39]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[3]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[40]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[41]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[42]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[43]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[44]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[45]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[46]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[47]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[48]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[49]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[4]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[50]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[51]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[52]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[53]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[54]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[55]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[56]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[57]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[58]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[59]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[5]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[60]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[61]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[62]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[63]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[64]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[65]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[66]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[67]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[68]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[69]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[6]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[70]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[71]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[72]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[73]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[74]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[75]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[76]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[77]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[78]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[79]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[7]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[80]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[81]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[82]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[83]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[84]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[85]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[86]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[87]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[88]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[89]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[8]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[90]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[91]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[92]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[93]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[94]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[95]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[96]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[97]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[98]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[99]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[9]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.drop_waiting$_SDFFE_PP0P_}]\
            [get_cells {u_ba_assembler_lnk5.dropping$_SDFFE_PP0P_}]\
+           [get_cells {u_ba_assembler_lnk5.flow[0]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.flow[1]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.flow[2]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.flow[3]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.flow[4]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.flow[5]$_SDFFE_PN0P_}]\
            [get_cells {u_ba_assembler_lnk5.held[0]$_SDFFE_PP0P_}]\
            [get_cells {u_ba_assembler_lnk5.held[1]$_SDFFE_PP0P_}]\
            [get_cells {u_ba_assembler_lnk5.held[2]$_SDFFE_PP0P_}]\
@@ -3250,7 +3450,224 @@ set_max_delay -ignore_clock_latency\
            [get_cells {u_ba_assembler_lnk5.records_done[2]$_SDFFE_PP0P_}]\
            [get_cells {u_ba_assembler_lnk5.records_done[3]$_SDFFE_PP0P_}]\
            [get_cells {u_ba_assembler_lnk5.records_done[4]$_SDFFE_PP0P_}]\
+           [get_cells {u_ba_assembler_lnk5.ssn[0]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.ssn[10]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.ssn[11]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.ssn[1]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.ssn[2]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.ssn[3]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.ssn[4]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.ssn[5]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.ssn[6]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.ssn[7]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.ssn[8]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.ssn[9]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.stamp[0]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.stamp[1]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.stamp[2]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.stamp[3]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.stamp[4]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.u_drop_count.busy$_SDFF_PN0_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[0]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[100]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[101]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[102]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[103]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[104]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[105]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[106]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[107]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[108]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[109]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[10]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[110]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[111]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[112]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[113]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[114]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[115]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[116]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[117]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[118]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[119]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[11]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[120]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[121]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[122]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[123]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[124]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[125]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[126]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[127]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[128]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[129]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[12]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[130]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[131]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[132]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[133]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[134]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[135]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[136]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[137]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[138]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[139]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[13]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[140]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[141]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[142]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[143]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[144]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[145]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[146]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[147]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[148]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[149]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[14]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[150]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[151]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[152]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[153]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[154]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[155]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[156]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[157]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[158]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[159]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[15]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[160]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[161]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[162]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[163]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[164]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[165]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[166]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[167]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[168]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[169]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[16]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[170]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[171]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[172]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[173]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[174]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[175]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[176]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[177]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[178]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[179]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[17]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[180]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[181]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[182]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[183]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[184]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[185]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[186]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[187]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[188]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[189]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[18]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[190]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[191]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[19]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[1]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[20]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[21]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[22]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[23]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[24]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[25]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[26]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[27]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[28]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[29]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[2]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[30]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[31]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[32]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[33]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[34]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[35]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[36]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[37]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[38]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[39]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[3]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[40]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[41]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[42]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[43]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[44]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[45]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[46]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[47]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[48]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[49]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[4]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[50]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[51]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[52]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[53]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[54]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[55]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[56]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[57]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[58]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[59]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[5]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[60]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[61]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[62]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[63]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[64]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[65]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[66]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[67]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[68]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[69]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[6]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[70]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[71]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[72]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[73]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[74]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[75]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[76]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[77]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[78]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[79]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[7]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[80]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[81]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[82]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[83]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[84]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[85]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[86]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[87]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[88]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[89]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[8]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[90]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[91]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[92]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[93]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[94]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[95]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[96]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[97]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[98]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[99]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[9]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.drop_waiting$_SDFFE_PP0P_}]\
            [get_cells {u_ba_assembler_lnk6.dropping$_SDFFE_PP0P_}]\
+           [get_cells {u_ba_assembler_lnk6.flow[0]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.flow[1]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.flow[2]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.flow[3]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.flow[4]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.flow[5]$_SDFFE_PN0P_}]\
            [get_cells {u_ba_assembler_lnk6.held[0]$_SDFFE_PP0P_}]\
            [get_cells {u_ba_assembler_lnk6.held[1]$_SDFFE_PP0P_}]\
            [get_cells {u_ba_assembler_lnk6.held[2]$_SDFFE_PP0P_}]\
@@ -3259,6 +3676,24 @@ set_max_delay -ignore_clock_latency\
            [get_cells {u_ba_assembler_lnk6.records_done[2]$_SDFFE_PP0P_}]\
            [get_cells {u_ba_assembler_lnk6.records_done[3]$_SDFFE_PP0P_}]\
            [get_cells {u_ba_assembler_lnk6.records_done[4]$_SDFFE_PP0P_}]\
+           [get_cells {u_ba_assembler_lnk6.ssn[0]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.ssn[10]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.ssn[11]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.ssn[1]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.ssn[2]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.ssn[3]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.ssn[4]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.ssn[5]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.ssn[6]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.ssn[7]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.ssn[8]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.ssn[9]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.stamp[0]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.stamp[1]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.stamp[2]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.stamp[3]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.stamp[4]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.u_drop_count.busy$_SDFF_PN0_}]\
            [get_cells {u_ba_recon.ba_first[0][1]$_SDFFCE_PN0P_}]\
            [get_cells {u_ba_recon.ba_first[0][2]$_SDFFCE_PN0P_}]\
            [get_cells {u_ba_recon.ba_first[1][0]$_SDFFCE_PN0P_}]\
@@ -3607,13 +4042,11 @@ set_max_delay -ignore_clock_latency\
            [get_cells {u_link_cdc_lnk2.beat_read_gray[1]$_SDFFE_PP0P_}]\
            [get_cells {u_link_cdc_lnk2.beat_read_gray[2]$_SDFFE_PP0P_}]\
            [get_cells {u_link_cdc_lnk2.beat_read_gray[3]$_SDFFE_PP0P_}]\
-           [get_cells {u_link_cdc_lnk2.event_read_bin[0]$_SDFFE_PP0P_}]\
-           [get_cells {u_link_cdc_lnk2.event_read_bin[1]$_SDFFE_PP0P_}]\
-           [get_cells {u_link_cdc_lnk2.event_read_bin[2]$_SDFFE_PP0P_}]\
-           [get_cells {u_link_cdc_lnk2.event_read_gray[0]$_SDFFE_PP0P_}]\
-           [get_cells {u_link_cdc_lnk2.event_read_gray[1]$_SDFFE_PP0P_}]\
-           [get_cells {u_link_cdc_lnk2.event_read_gray[2]$_SDFFE_PP0P_}]\
-           [get_cells {u_link_cdc_lnk2.event_read_gray[3]$_SDFFE_PP0P_}]\
+           [get_cells {u_link_cdc_lnk2.ends_done_gray[0]$_SDFFE_PP0P_}]\
+           [get_cells {u_link_cdc_lnk2.ends_done_gray[1]$_SDFFE_PP0P_}]\
+           [get_cells {u_link_cdc_lnk2.ends_done_gray[2]$_SDFFE_PP0P_}]\
+           [get_cells {u_link_cdc_lnk2.ends_done_gray[3]$_SDFFE_PP0P_}]\
+           [get_cells {u_link_cdc_lnk2.ends_done_gray[4]$_SDFFE_PP0P_}]\
            [get_cells {u_link_cdc_lnk5.beat_read_bin[0]$_SDFFE_PP0P_}]\
            [get_cells {u_link_cdc_lnk5.beat_read_bin[1]$_SDFFE_PP0P_}]\
            [get_cells {u_link_cdc_lnk5.beat_read_bin[2]$_SDFFE_PP0P_}]\
@@ -3621,6 +4054,11 @@ set_max_delay -ignore_clock_latency\
            [get_cells {u_link_cdc_lnk5.beat_read_gray[1]$_SDFFE_PP0P_}]\
            [get_cells {u_link_cdc_lnk5.beat_read_gray[2]$_SDFFE_PP0P_}]\
            [get_cells {u_link_cdc_lnk5.beat_read_gray[3]$_SDFFE_PP0P_}]\
+           [get_cells {u_link_cdc_lnk5.ends_done_gray[0]$_SDFFE_PP0P_}]\
+           [get_cells {u_link_cdc_lnk5.ends_done_gray[1]$_SDFFE_PP0P_}]\
+           [get_cells {u_link_cdc_lnk5.ends_done_gray[2]$_SDFFE_PP0P_}]\
+           [get_cells {u_link_cdc_lnk5.ends_done_gray[3]$_SDFFE_PP0P_}]\
+           [get_cells {u_link_cdc_lnk5.ends_done_gray[4]$_SDFFE_PP0P_}]\
            [get_cells {u_link_cdc_lnk6.beat_read_bin[0]$_SDFFE_PP0P_}]\
            [get_cells {u_link_cdc_lnk6.beat_read_bin[1]$_SDFFE_PP0P_}]\
            [get_cells {u_link_cdc_lnk6.beat_read_bin[2]$_SDFFE_PP0P_}]\
@@ -3628,6 +4066,11 @@ set_max_delay -ignore_clock_latency\
            [get_cells {u_link_cdc_lnk6.beat_read_gray[1]$_SDFFE_PP0P_}]\
            [get_cells {u_link_cdc_lnk6.beat_read_gray[2]$_SDFFE_PP0P_}]\
            [get_cells {u_link_cdc_lnk6.beat_read_gray[3]$_SDFFE_PP0P_}]\
+           [get_cells {u_link_cdc_lnk6.ends_done_gray[0]$_SDFFE_PP0P_}]\
+           [get_cells {u_link_cdc_lnk6.ends_done_gray[1]$_SDFFE_PP0P_}]\
+           [get_cells {u_link_cdc_lnk6.ends_done_gray[2]$_SDFFE_PP0P_}]\
+           [get_cells {u_link_cdc_lnk6.ends_done_gray[3]$_SDFFE_PP0P_}]\
+           [get_cells {u_link_cdc_lnk6.ends_done_gray[4]$_SDFFE_PP0P_}]\
            [get_cells {u_trunc_unit_lnk2.after_start$_SDFF_PN0_}]\
            [get_cells {u_trunc_unit_lnk2.announce$_SDFFE_PP0P_}]\
            [get_cells {u_trunc_unit_lnk2.count[0]$_SDFFE_PP0P_}]\
@@ -4182,6 +4625,10 @@ set_max_delay -ignore_clock_latency\
            [get_cells {u_trunc_unit_lnk2.mark_fill[0]$_SDFF_PP0_}]\
            [get_cells {u_trunc_unit_lnk2.mark_fill[1]$_SDFF_PP0_}]\
            [get_cells {u_trunc_unit_lnk2.mark_fill[2]$_SDFF_PP0_}]\
+           [get_cells {u_trunc_unit_lnk2.mark_noop[0]$_SDFFE_PP0P_}]\
+           [get_cells {u_trunc_unit_lnk2.mark_noop[1]$_SDFFE_PP0P_}]\
+           [get_cells {u_trunc_unit_lnk2.mark_noop[2]$_SDFFE_PP0P_}]\
+           [get_cells {u_trunc_unit_lnk2.mark_noop[3]$_SDFFE_PP0P_}]\
            [get_cells {u_trunc_unit_lnk2.mark_queue[0][0]$_SDFFCE_PN0P_}]\
            [get_cells {u_trunc_unit_lnk2.mark_queue[0][10]$_SDFFCE_PN0P_}]\
            [get_cells {u_trunc_unit_lnk2.mark_queue[0][11]$_SDFFCE_PN0P_}]\
@@ -4396,6 +4843,10 @@ set_max_delay -ignore_clock_latency\
            [get_cells {u_trunc_unit_lnk5.mark_fill[0]$_SDFF_PP0_}]\
            [get_cells {u_trunc_unit_lnk5.mark_fill[1]$_SDFF_PP0_}]\
            [get_cells {u_trunc_unit_lnk5.mark_fill[2]$_SDFF_PP0_}]\
+           [get_cells {u_trunc_unit_lnk5.mark_noop[0]$_SDFFE_PP0P_}]\
+           [get_cells {u_trunc_unit_lnk5.mark_noop[1]$_SDFFE_PP0P_}]\
+           [get_cells {u_trunc_unit_lnk5.mark_noop[2]$_SDFFE_PP0P_}]\
+           [get_cells {u_trunc_unit_lnk5.mark_noop[3]$_SDFFE_PP0P_}]\
            [get_cells {u_trunc_unit_lnk5.mark_queue[0][0]$_SDFFCE_PN0P_}]\
            [get_cells {u_trunc_unit_lnk5.mark_queue[0][10]$_SDFFCE_PN0P_}]\
            [get_cells {u_trunc_unit_lnk5.mark_queue[0][11]$_SDFFCE_PN0P_}]\
@@ -4568,6 +5019,10 @@ set_max_delay -ignore_clock_latency\
            [get_cells {u_trunc_unit_lnk6.mark_fill[0]$_SDFF_PP0_}]\
            [get_cells {u_trunc_unit_lnk6.mark_fill[1]$_SDFF_PP0_}]\
            [get_cells {u_trunc_unit_lnk6.mark_fill[2]$_SDFF_PP0_}]\
+           [get_cells {u_trunc_unit_lnk6.mark_noop[0]$_SDFFE_PP0P_}]\
+           [get_cells {u_trunc_unit_lnk6.mark_noop[1]$_SDFFE_PP0P_}]\
+           [get_cells {u_trunc_unit_lnk6.mark_noop[2]$_SDFFE_PP0P_}]\
+           [get_cells {u_trunc_unit_lnk6.mark_noop[3]$_SDFFE_PP0P_}]\
            [get_cells {u_trunc_unit_lnk6.mark_queue[0][0]$_SDFFCE_PN0P_}]\
            [get_cells {u_trunc_unit_lnk6.mark_queue[0][10]$_SDFFCE_PN0P_}]\
            [get_cells {u_trunc_unit_lnk6.mark_queue[0][11]$_SDFFCE_PN0P_}]\
@@ -5637,7 +6092,206 @@ set_max_delay -ignore_clock_latency\
            [get_cells {u_link_cdc_lnk5.event_store[7][7]$_SDFFCE_PN0P_}]\
            [get_cells {u_link_cdc_lnk5.event_store[7][8]$_SDFFCE_PN0P_}]\
            [get_cells {u_link_cdc_lnk5.event_store[7][9]$_SDFFCE_PN0P_}]]\
-    -to [list [get_cells {u_ba_assembler_lnk2.dropping$_SDFFE_PP0P_}]\
+    -to [list [get_cells {u_ba_assembler_lnk2.bitmap_low[0]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[100]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[101]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[102]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[103]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[104]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[105]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[106]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[107]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[108]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[109]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[10]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[110]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[111]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[112]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[113]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[114]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[115]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[116]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[117]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[118]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[119]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[11]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[120]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[121]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[122]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[123]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[124]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[125]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[126]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[127]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[128]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[129]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[12]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[130]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[131]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[132]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[133]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[134]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[135]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[136]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[137]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[138]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[139]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[13]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[140]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[141]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[142]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[143]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[144]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[145]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[146]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[147]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[148]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[149]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[14]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[150]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[151]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[152]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[153]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[154]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[155]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[156]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[157]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[158]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[159]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[15]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[160]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[161]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[162]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[163]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[164]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[165]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[166]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[167]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[168]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[169]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[16]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[170]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[171]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[172]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[173]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[174]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[175]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[176]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[177]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[178]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[179]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[17]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[180]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[181]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[182]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[183]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[184]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[185]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[186]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[187]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[188]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[189]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[18]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[190]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[191]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[19]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[1]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[20]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[21]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[22]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[23]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[24]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[25]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[26]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[27]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[28]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[29]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[2]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[30]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[31]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[32]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[33]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[34]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[35]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[36]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[37]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[38]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[39]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[3]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[40]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[41]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[42]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[43]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[44]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[45]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[46]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[47]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[48]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[49]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[4]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[50]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[51]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[52]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[53]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[54]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[55]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[56]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[57]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[58]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[59]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[5]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[60]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[61]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[62]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[63]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[64]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[65]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[66]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[67]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[68]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[69]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[6]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[70]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[71]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[72]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[73]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[74]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[75]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[76]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[77]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[78]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[79]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[7]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[80]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[81]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[82]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[83]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[84]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[85]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[86]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[87]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[88]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[89]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[8]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[90]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[91]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[92]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[93]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[94]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[95]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[96]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[97]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[98]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[99]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[9]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.drop_waiting$_SDFFE_PP0P_}]\
+           [get_cells {u_ba_assembler_lnk2.dropping$_SDFFE_PP0P_}]\
+           [get_cells {u_ba_assembler_lnk2.flow[0]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.flow[1]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.flow[2]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.flow[3]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.flow[4]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.flow[5]$_SDFFE_PN0P_}]\
            [get_cells {u_ba_assembler_lnk2.held[0]$_SDFFE_PP0P_}]\
            [get_cells {u_ba_assembler_lnk2.held[1]$_SDFFE_PP0P_}]\
            [get_cells {u_ba_assembler_lnk2.held[2]$_SDFFE_PP0P_}]\
@@ -5646,6 +6300,24 @@ set_max_delay -ignore_clock_latency\
            [get_cells {u_ba_assembler_lnk2.records_done[2]$_SDFFE_PP0P_}]\
            [get_cells {u_ba_assembler_lnk2.records_done[3]$_SDFFE_PP0P_}]\
            [get_cells {u_ba_assembler_lnk2.records_done[4]$_SDFFE_PP0P_}]\
+           [get_cells {u_ba_assembler_lnk2.ssn[0]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.ssn[10]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.ssn[11]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.ssn[1]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.ssn[2]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.ssn[3]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.ssn[4]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.ssn[5]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.ssn[6]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.ssn[7]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.ssn[8]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.ssn[9]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.stamp[0]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.stamp[1]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.stamp[2]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.stamp[3]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.stamp[4]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.u_drop_count.busy$_SDFF_PN0_}]\
            [get_cells {u_ba_assembler_lnk5.bitmap_low[0]$_SDFFE_PN0P_}]\
            [get_cells {u_ba_assembler_lnk5.bitmap_low[100]$_SDFFE_PN0P_}]\
            [get_cells {u_ba_assembler_lnk5.bitmap_low[101]$_SDFFE_PN0P_}]\
@@ -5838,6 +6510,7 @@ set_max_delay -ignore_clock_latency\
            [get_cells {u_ba_assembler_lnk5.bitmap_low[98]$_SDFFE_PN0P_}]\
            [get_cells {u_ba_assembler_lnk5.bitmap_low[99]$_SDFFE_PN0P_}]\
            [get_cells {u_ba_assembler_lnk5.bitmap_low[9]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.drop_waiting$_SDFFE_PP0P_}]\
            [get_cells {u_ba_assembler_lnk5.dropping$_SDFFE_PP0P_}]\
            [get_cells {u_ba_assembler_lnk5.flow[0]$_SDFFE_PN0P_}]\
            [get_cells {u_ba_assembler_lnk5.flow[1]$_SDFFE_PN0P_}]\
@@ -5871,7 +6544,206 @@ set_max_delay -ignore_clock_latency\
            [get_cells {u_ba_assembler_lnk5.stamp[3]$_SDFFE_PN0P_}]\
            [get_cells {u_ba_assembler_lnk5.stamp[4]$_SDFFE_PN0P_}]\
            [get_cells {u_ba_assembler_lnk5.u_drop_count.busy$_SDFF_PN0_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[0]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[100]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[101]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[102]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[103]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[104]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[105]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[106]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[107]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[108]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[109]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[10]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[110]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[111]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[112]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[113]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[114]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[115]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[116]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[117]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[118]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[119]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[11]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[120]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[121]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[122]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[123]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[124]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[125]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[126]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[127]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[128]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[129]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[12]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[130]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[131]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[132]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[133]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[134]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[135]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[136]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[137]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[138]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[139]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[13]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[140]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[141]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[142]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[143]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[144]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[145]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[146]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[147]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[148]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[149]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[14]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[150]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[151]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[152]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[153]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[154]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[155]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[156]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[157]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[158]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[159]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[15]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[160]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[161]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[162]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[163]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[164]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[165]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[166]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[167]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[168]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[169]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[16]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[170]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[171]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[172]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[173]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[174]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[175]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[176]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[177]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[178]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[179]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[17]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[180]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[181]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[182]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[183]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[184]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[185]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[186]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[187]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[188]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[189]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[18]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[190]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[191]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[19]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[1]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[20]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[21]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[22]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[23]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[24]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[25]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[26]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[27]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[28]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[29]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[2]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[30]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[31]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[32]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[33]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[34]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[35]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[36]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[37]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[38]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[39]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[3]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[40]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[41]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[42]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[43]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[44]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[45]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[46]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[47]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[48]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[49]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[4]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[50]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[51]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[52]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[53]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[54]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[55]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[56]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[57]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[58]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[59]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[5]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[60]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[61]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[62]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[63]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[64]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[65]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[66]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[67]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[68]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[69]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[6]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[70]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[71]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[72]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[73]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[74]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[75]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[76]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[77]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[78]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[79]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[7]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[80]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[81]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[82]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[83]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[84]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[85]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[86]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[87]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[88]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[89]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[8]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[90]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[91]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[92]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[93]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[94]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[95]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[96]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[97]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[98]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[99]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[9]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.drop_waiting$_SDFFE_PP0P_}]\
            [get_cells {u_ba_assembler_lnk6.dropping$_SDFFE_PP0P_}]\
+           [get_cells {u_ba_assembler_lnk6.flow[0]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.flow[1]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.flow[2]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.flow[3]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.flow[4]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.flow[5]$_SDFFE_PN0P_}]\
            [get_cells {u_ba_assembler_lnk6.held[0]$_SDFFE_PP0P_}]\
            [get_cells {u_ba_assembler_lnk6.held[1]$_SDFFE_PP0P_}]\
            [get_cells {u_ba_assembler_lnk6.held[2]$_SDFFE_PP0P_}]\
@@ -5880,6 +6752,24 @@ set_max_delay -ignore_clock_latency\
            [get_cells {u_ba_assembler_lnk6.records_done[2]$_SDFFE_PP0P_}]\
            [get_cells {u_ba_assembler_lnk6.records_done[3]$_SDFFE_PP0P_}]\
            [get_cells {u_ba_assembler_lnk6.records_done[4]$_SDFFE_PP0P_}]\
+           [get_cells {u_ba_assembler_lnk6.ssn[0]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.ssn[10]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.ssn[11]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.ssn[1]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.ssn[2]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.ssn[3]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.ssn[4]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.ssn[5]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.ssn[6]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.ssn[7]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.ssn[8]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.ssn[9]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.stamp[0]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.stamp[1]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.stamp[2]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.stamp[3]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.stamp[4]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.u_drop_count.busy$_SDFF_PN0_}]\
            [get_cells {u_ba_recon.ba_first[0][1]$_SDFFCE_PN0P_}]\
            [get_cells {u_ba_recon.ba_first[0][2]$_SDFFCE_PN0P_}]\
            [get_cells {u_ba_recon.ba_first[1][0]$_SDFFCE_PN0P_}]\
@@ -6228,6 +7118,11 @@ set_max_delay -ignore_clock_latency\
            [get_cells {u_link_cdc_lnk2.beat_read_gray[1]$_SDFFE_PP0P_}]\
            [get_cells {u_link_cdc_lnk2.beat_read_gray[2]$_SDFFE_PP0P_}]\
            [get_cells {u_link_cdc_lnk2.beat_read_gray[3]$_SDFFE_PP0P_}]\
+           [get_cells {u_link_cdc_lnk2.ends_done_gray[0]$_SDFFE_PP0P_}]\
+           [get_cells {u_link_cdc_lnk2.ends_done_gray[1]$_SDFFE_PP0P_}]\
+           [get_cells {u_link_cdc_lnk2.ends_done_gray[2]$_SDFFE_PP0P_}]\
+           [get_cells {u_link_cdc_lnk2.ends_done_gray[3]$_SDFFE_PP0P_}]\
+           [get_cells {u_link_cdc_lnk2.ends_done_gray[4]$_SDFFE_PP0P_}]\
            [get_cells {u_link_cdc_lnk5.beat_read_bin[0]$_SDFFE_PP0P_}]\
            [get_cells {u_link_cdc_lnk5.beat_read_bin[1]$_SDFFE_PP0P_}]\
            [get_cells {u_link_cdc_lnk5.beat_read_bin[2]$_SDFFE_PP0P_}]\
@@ -6235,13 +7130,11 @@ set_max_delay -ignore_clock_latency\
            [get_cells {u_link_cdc_lnk5.beat_read_gray[1]$_SDFFE_PP0P_}]\
            [get_cells {u_link_cdc_lnk5.beat_read_gray[2]$_SDFFE_PP0P_}]\
            [get_cells {u_link_cdc_lnk5.beat_read_gray[3]$_SDFFE_PP0P_}]\
-           [get_cells {u_link_cdc_lnk5.event_read_bin[0]$_SDFFE_PP0P_}]\
-           [get_cells {u_link_cdc_lnk5.event_read_bin[1]$_SDFFE_PP0P_}]\
-           [get_cells {u_link_cdc_lnk5.event_read_bin[2]$_SDFFE_PP0P_}]\
-           [get_cells {u_link_cdc_lnk5.event_read_gray[0]$_SDFFE_PP0P_}]\
-           [get_cells {u_link_cdc_lnk5.event_read_gray[1]$_SDFFE_PP0P_}]\
-           [get_cells {u_link_cdc_lnk5.event_read_gray[2]$_SDFFE_PP0P_}]\
-           [get_cells {u_link_cdc_lnk5.event_read_gray[3]$_SDFFE_PP0P_}]\
+           [get_cells {u_link_cdc_lnk5.ends_done_gray[0]$_SDFFE_PP0P_}]\
+           [get_cells {u_link_cdc_lnk5.ends_done_gray[1]$_SDFFE_PP0P_}]\
+           [get_cells {u_link_cdc_lnk5.ends_done_gray[2]$_SDFFE_PP0P_}]\
+           [get_cells {u_link_cdc_lnk5.ends_done_gray[3]$_SDFFE_PP0P_}]\
+           [get_cells {u_link_cdc_lnk5.ends_done_gray[4]$_SDFFE_PP0P_}]\
            [get_cells {u_link_cdc_lnk6.beat_read_bin[0]$_SDFFE_PP0P_}]\
            [get_cells {u_link_cdc_lnk6.beat_read_bin[1]$_SDFFE_PP0P_}]\
            [get_cells {u_link_cdc_lnk6.beat_read_bin[2]$_SDFFE_PP0P_}]\
@@ -6249,6 +7142,11 @@ set_max_delay -ignore_clock_latency\
            [get_cells {u_link_cdc_lnk6.beat_read_gray[1]$_SDFFE_PP0P_}]\
            [get_cells {u_link_cdc_lnk6.beat_read_gray[2]$_SDFFE_PP0P_}]\
            [get_cells {u_link_cdc_lnk6.beat_read_gray[3]$_SDFFE_PP0P_}]\
+           [get_cells {u_link_cdc_lnk6.ends_done_gray[0]$_SDFFE_PP0P_}]\
+           [get_cells {u_link_cdc_lnk6.ends_done_gray[1]$_SDFFE_PP0P_}]\
+           [get_cells {u_link_cdc_lnk6.ends_done_gray[2]$_SDFFE_PP0P_}]\
+           [get_cells {u_link_cdc_lnk6.ends_done_gray[3]$_SDFFE_PP0P_}]\
+           [get_cells {u_link_cdc_lnk6.ends_done_gray[4]$_SDFFE_PP0P_}]\
            [get_cells {u_trunc_unit_lnk2.ends_done[0]$_SDFFE_PP0P_}]\
            [get_cells {u_trunc_unit_lnk2.ends_done[1]$_SDFFE_PP0P_}]\
            [get_cells {u_trunc_unit_lnk2.ends_done[2]$_SDFFE_PP0P_}]\
@@ -6257,6 +7155,10 @@ set_max_delay -ignore_clock_latency\
            [get_cells {u_trunc_unit_lnk2.mark_fill[0]$_SDFF_PP0_}]\
            [get_cells {u_trunc_unit_lnk2.mark_fill[1]$_SDFF_PP0_}]\
            [get_cells {u_trunc_unit_lnk2.mark_fill[2]$_SDFF_PP0_}]\
+           [get_cells {u_trunc_unit_lnk2.mark_noop[0]$_SDFFE_PP0P_}]\
+           [get_cells {u_trunc_unit_lnk2.mark_noop[1]$_SDFFE_PP0P_}]\
+           [get_cells {u_trunc_unit_lnk2.mark_noop[2]$_SDFFE_PP0P_}]\
+           [get_cells {u_trunc_unit_lnk2.mark_noop[3]$_SDFFE_PP0P_}]\
            [get_cells {u_trunc_unit_lnk2.mark_queue[0][0]$_SDFFCE_PN0P_}]\
            [get_cells {u_trunc_unit_lnk2.mark_queue[0][10]$_SDFFCE_PN0P_}]\
            [get_cells {u_trunc_unit_lnk2.mark_queue[0][11]$_SDFFCE_PN0P_}]\
@@ -6975,6 +7877,10 @@ set_max_delay -ignore_clock_latency\
            [get_cells {u_trunc_unit_lnk5.mark_fill[0]$_SDFF_PP0_}]\
            [get_cells {u_trunc_unit_lnk5.mark_fill[1]$_SDFF_PP0_}]\
            [get_cells {u_trunc_unit_lnk5.mark_fill[2]$_SDFF_PP0_}]\
+           [get_cells {u_trunc_unit_lnk5.mark_noop[0]$_SDFFE_PP0P_}]\
+           [get_cells {u_trunc_unit_lnk5.mark_noop[1]$_SDFFE_PP0P_}]\
+           [get_cells {u_trunc_unit_lnk5.mark_noop[2]$_SDFFE_PP0P_}]\
+           [get_cells {u_trunc_unit_lnk5.mark_noop[3]$_SDFFE_PP0P_}]\
            [get_cells {u_trunc_unit_lnk5.mark_queue[0][0]$_SDFFCE_PN0P_}]\
            [get_cells {u_trunc_unit_lnk5.mark_queue[0][10]$_SDFFCE_PN0P_}]\
            [get_cells {u_trunc_unit_lnk5.mark_queue[0][11]$_SDFFCE_PN0P_}]\
@@ -7189,6 +8095,10 @@ set_max_delay -ignore_clock_latency\
            [get_cells {u_trunc_unit_lnk6.mark_fill[0]$_SDFF_PP0_}]\
            [get_cells {u_trunc_unit_lnk6.mark_fill[1]$_SDFF_PP0_}]\
            [get_cells {u_trunc_unit_lnk6.mark_fill[2]$_SDFF_PP0_}]\
+           [get_cells {u_trunc_unit_lnk6.mark_noop[0]$_SDFFE_PP0P_}]\
+           [get_cells {u_trunc_unit_lnk6.mark_noop[1]$_SDFFE_PP0P_}]\
+           [get_cells {u_trunc_unit_lnk6.mark_noop[2]$_SDFFE_PP0P_}]\
+           [get_cells {u_trunc_unit_lnk6.mark_noop[3]$_SDFFE_PP0P_}]\
            [get_cells {u_trunc_unit_lnk6.mark_queue[0][0]$_SDFFCE_PN0P_}]\
            [get_cells {u_trunc_unit_lnk6.mark_queue[0][10]$_SDFFCE_PN0P_}]\
            [get_cells {u_trunc_unit_lnk6.mark_queue[0][11]$_SDFFCE_PN0P_}]\
@@ -8258,7 +9168,206 @@ set_max_delay -ignore_clock_latency\
            [get_cells {u_link_cdc_lnk6.event_store[7][7]$_SDFFCE_PN0P_}]\
            [get_cells {u_link_cdc_lnk6.event_store[7][8]$_SDFFCE_PN0P_}]\
            [get_cells {u_link_cdc_lnk6.event_store[7][9]$_SDFFCE_PN0P_}]]\
-    -to [list [get_cells {u_ba_assembler_lnk2.dropping$_SDFFE_PP0P_}]\
+    -to [list [get_cells {u_ba_assembler_lnk2.bitmap_low[0]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[100]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[101]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[102]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[103]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[104]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[105]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[106]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[107]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[108]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[109]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[10]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[110]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[111]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[112]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[113]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[114]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[115]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[116]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[117]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[118]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[119]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[11]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[120]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[121]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[122]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[123]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[124]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[125]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[126]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[127]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[128]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[129]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[12]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[130]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[131]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[132]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[133]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[134]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[135]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[136]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[137]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[138]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[139]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[13]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[140]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[141]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[142]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[143]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[144]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[145]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[146]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[147]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[148]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[149]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[14]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[150]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[151]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[152]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[153]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[154]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[155]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[156]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[157]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[158]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[159]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[15]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[160]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[161]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[162]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[163]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[164]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[165]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[166]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[167]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[168]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[169]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[16]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[170]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[171]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[172]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[173]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[174]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[175]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[176]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[177]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[178]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[179]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[17]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[180]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[181]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[182]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[183]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[184]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[185]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[186]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[187]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[188]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[189]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[18]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[190]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[191]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[19]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[1]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[20]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[21]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[22]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[23]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[24]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[25]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[26]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[27]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[28]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[29]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[2]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[30]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[31]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[32]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[33]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[34]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[35]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[36]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[37]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[38]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[39]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[3]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[40]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[41]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[42]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[43]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[44]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[45]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[46]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[47]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[48]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[49]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[4]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[50]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[51]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[52]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[53]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[54]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[55]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[56]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[57]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[58]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[59]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[5]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[60]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[61]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[62]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[63]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[64]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[65]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[66]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[67]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[68]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[69]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[6]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[70]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[71]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[72]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[73]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[74]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[75]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[76]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[77]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[78]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[79]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[7]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[80]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[81]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[82]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[83]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[84]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[85]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[86]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[87]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[88]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[89]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[8]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[90]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[91]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[92]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[93]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[94]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[95]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[96]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[97]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[98]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[99]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[9]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.drop_waiting$_SDFFE_PP0P_}]\
+           [get_cells {u_ba_assembler_lnk2.dropping$_SDFFE_PP0P_}]\
+           [get_cells {u_ba_assembler_lnk2.flow[0]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.flow[1]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.flow[2]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.flow[3]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.flow[4]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.flow[5]$_SDFFE_PN0P_}]\
            [get_cells {u_ba_assembler_lnk2.held[0]$_SDFFE_PP0P_}]\
            [get_cells {u_ba_assembler_lnk2.held[1]$_SDFFE_PP0P_}]\
            [get_cells {u_ba_assembler_lnk2.held[2]$_SDFFE_PP0P_}]\
@@ -8267,7 +9376,224 @@ set_max_delay -ignore_clock_latency\
            [get_cells {u_ba_assembler_lnk2.records_done[2]$_SDFFE_PP0P_}]\
            [get_cells {u_ba_assembler_lnk2.records_done[3]$_SDFFE_PP0P_}]\
            [get_cells {u_ba_assembler_lnk2.records_done[4]$_SDFFE_PP0P_}]\
+           [get_cells {u_ba_assembler_lnk2.ssn[0]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.ssn[10]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.ssn[11]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.ssn[1]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.ssn[2]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.ssn[3]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.ssn[4]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.ssn[5]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.ssn[6]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.ssn[7]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.ssn[8]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.ssn[9]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.stamp[0]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.stamp[1]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.stamp[2]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.stamp[3]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.stamp[4]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.u_drop_count.busy$_SDFF_PN0_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[0]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[100]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[101]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[102]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[103]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[104]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[105]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[106]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[107]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[108]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[109]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[10]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[110]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[111]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[112]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[113]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[114]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[115]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[116]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[117]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[118]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[119]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[11]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[120]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[121]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[122]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[123]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[124]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[125]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[126]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[127]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[128]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[129]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[12]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[130]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[131]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[132]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[133]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[134]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[135]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[136]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[137]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[138]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[139]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[13]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[140]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[141]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[142]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[143]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[144]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[145]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[146]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[147]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[148]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[149]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[14]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[150]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[151]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[152]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[153]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[154]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[155]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[156]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[157]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[158]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[159]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[15]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[160]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[161]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[162]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[163]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[164]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[165]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[166]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[167]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[168]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[169]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[16]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[170]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[171]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[172]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[173]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[174]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[175]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[176]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[177]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[178]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[179]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[17]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[180]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[181]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[182]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[183]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[184]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[185]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[186]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[187]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[188]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[189]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[18]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[190]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[191]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[19]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[1]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[20]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[21]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[22]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[23]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[24]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[25]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[26]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[27]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[28]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[29]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[2]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[30]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[31]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[32]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[33]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[34]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[35]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[36]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[37]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[38]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[39]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[3]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[40]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[41]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[42]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[43]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[44]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[45]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[46]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[47]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[48]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[49]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[4]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[50]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[51]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[52]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[53]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[54]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[55]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[56]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[57]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[58]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[59]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[5]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[60]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[61]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[62]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[63]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[64]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[65]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[66]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[67]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[68]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[69]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[6]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[70]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[71]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[72]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[73]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[74]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[75]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[76]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[77]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[78]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[79]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[7]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[80]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[81]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[82]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[83]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[84]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[85]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[86]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[87]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[88]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[89]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[8]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[90]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[91]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[92]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[93]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[94]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[95]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[96]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[97]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[98]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[99]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[9]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.drop_waiting$_SDFFE_PP0P_}]\
            [get_cells {u_ba_assembler_lnk5.dropping$_SDFFE_PP0P_}]\
+           [get_cells {u_ba_assembler_lnk5.flow[0]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.flow[1]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.flow[2]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.flow[3]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.flow[4]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.flow[5]$_SDFFE_PN0P_}]\
            [get_cells {u_ba_assembler_lnk5.held[0]$_SDFFE_PP0P_}]\
            [get_cells {u_ba_assembler_lnk5.held[1]$_SDFFE_PP0P_}]\
            [get_cells {u_ba_assembler_lnk5.held[2]$_SDFFE_PP0P_}]\
@@ -8276,6 +9602,24 @@ set_max_delay -ignore_clock_latency\
            [get_cells {u_ba_assembler_lnk5.records_done[2]$_SDFFE_PP0P_}]\
            [get_cells {u_ba_assembler_lnk5.records_done[3]$_SDFFE_PP0P_}]\
            [get_cells {u_ba_assembler_lnk5.records_done[4]$_SDFFE_PP0P_}]\
+           [get_cells {u_ba_assembler_lnk5.ssn[0]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.ssn[10]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.ssn[11]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.ssn[1]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.ssn[2]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.ssn[3]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.ssn[4]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.ssn[5]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.ssn[6]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.ssn[7]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.ssn[8]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.ssn[9]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.stamp[0]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.stamp[1]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.stamp[2]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.stamp[3]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.stamp[4]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.u_drop_count.busy$_SDFF_PN0_}]\
            [get_cells {u_ba_assembler_lnk6.bitmap_low[0]$_SDFFE_PN0P_}]\
            [get_cells {u_ba_assembler_lnk6.bitmap_low[100]$_SDFFE_PN0P_}]\
            [get_cells {u_ba_assembler_lnk6.bitmap_low[101]$_SDFFE_PN0P_}]\
@@ -8468,6 +9812,7 @@ set_max_delay -ignore_clock_latency\
            [get_cells {u_ba_assembler_lnk6.bitmap_low[98]$_SDFFE_PN0P_}]\
            [get_cells {u_ba_assembler_lnk6.bitmap_low[99]$_SDFFE_PN0P_}]\
            [get_cells {u_ba_assembler_lnk6.bitmap_low[9]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.drop_waiting$_SDFFE_PP0P_}]\
            [get_cells {u_ba_assembler_lnk6.dropping$_SDFFE_PP0P_}]\
            [get_cells {u_ba_assembler_lnk6.flow[0]$_SDFFE_PN0P_}]\
            [get_cells {u_ba_assembler_lnk6.flow[1]$_SDFFE_PN0P_}]\
@@ -8849,6 +10194,11 @@ set_max_delay -ignore_clock_latency\
            [get_cells {u_link_cdc_lnk2.beat_read_gray[1]$_SDFFE_PP0P_}]\
            [get_cells {u_link_cdc_lnk2.beat_read_gray[2]$_SDFFE_PP0P_}]\
            [get_cells {u_link_cdc_lnk2.beat_read_gray[3]$_SDFFE_PP0P_}]\
+           [get_cells {u_link_cdc_lnk2.ends_done_gray[0]$_SDFFE_PP0P_}]\
+           [get_cells {u_link_cdc_lnk2.ends_done_gray[1]$_SDFFE_PP0P_}]\
+           [get_cells {u_link_cdc_lnk2.ends_done_gray[2]$_SDFFE_PP0P_}]\
+           [get_cells {u_link_cdc_lnk2.ends_done_gray[3]$_SDFFE_PP0P_}]\
+           [get_cells {u_link_cdc_lnk2.ends_done_gray[4]$_SDFFE_PP0P_}]\
            [get_cells {u_link_cdc_lnk5.beat_read_bin[0]$_SDFFE_PP0P_}]\
            [get_cells {u_link_cdc_lnk5.beat_read_bin[1]$_SDFFE_PP0P_}]\
            [get_cells {u_link_cdc_lnk5.beat_read_bin[2]$_SDFFE_PP0P_}]\
@@ -8856,6 +10206,11 @@ set_max_delay -ignore_clock_latency\
            [get_cells {u_link_cdc_lnk5.beat_read_gray[1]$_SDFFE_PP0P_}]\
            [get_cells {u_link_cdc_lnk5.beat_read_gray[2]$_SDFFE_PP0P_}]\
            [get_cells {u_link_cdc_lnk5.beat_read_gray[3]$_SDFFE_PP0P_}]\
+           [get_cells {u_link_cdc_lnk5.ends_done_gray[0]$_SDFFE_PP0P_}]\
+           [get_cells {u_link_cdc_lnk5.ends_done_gray[1]$_SDFFE_PP0P_}]\
+           [get_cells {u_link_cdc_lnk5.ends_done_gray[2]$_SDFFE_PP0P_}]\
+           [get_cells {u_link_cdc_lnk5.ends_done_gray[3]$_SDFFE_PP0P_}]\
+           [get_cells {u_link_cdc_lnk5.ends_done_gray[4]$_SDFFE_PP0P_}]\
            [get_cells {u_link_cdc_lnk6.beat_read_bin[0]$_SDFFE_PP0P_}]\
            [get_cells {u_link_cdc_lnk6.beat_read_bin[1]$_SDFFE_PP0P_}]\
            [get_cells {u_link_cdc_lnk6.beat_read_bin[2]$_SDFFE_PP0P_}]\
@@ -8863,13 +10218,11 @@ set_max_delay -ignore_clock_latency\
            [get_cells {u_link_cdc_lnk6.beat_read_gray[1]$_SDFFE_PP0P_}]\
            [get_cells {u_link_cdc_lnk6.beat_read_gray[2]$_SDFFE_PP0P_}]\
            [get_cells {u_link_cdc_lnk6.beat_read_gray[3]$_SDFFE_PP0P_}]\
-           [get_cells {u_link_cdc_lnk6.event_read_bin[0]$_SDFFE_PP0P_}]\
-           [get_cells {u_link_cdc_lnk6.event_read_bin[1]$_SDFFE_PP0P_}]\
-           [get_cells {u_link_cdc_lnk6.event_read_bin[2]$_SDFFE_PP0P_}]\
-           [get_cells {u_link_cdc_lnk6.event_read_gray[0]$_SDFFE_PP0P_}]\
-           [get_cells {u_link_cdc_lnk6.event_read_gray[1]$_SDFFE_PP0P_}]\
-           [get_cells {u_link_cdc_lnk6.event_read_gray[2]$_SDFFE_PP0P_}]\
-           [get_cells {u_link_cdc_lnk6.event_read_gray[3]$_SDFFE_PP0P_}]\
+           [get_cells {u_link_cdc_lnk6.ends_done_gray[0]$_SDFFE_PP0P_}]\
+           [get_cells {u_link_cdc_lnk6.ends_done_gray[1]$_SDFFE_PP0P_}]\
+           [get_cells {u_link_cdc_lnk6.ends_done_gray[2]$_SDFFE_PP0P_}]\
+           [get_cells {u_link_cdc_lnk6.ends_done_gray[3]$_SDFFE_PP0P_}]\
+           [get_cells {u_link_cdc_lnk6.ends_done_gray[4]$_SDFFE_PP0P_}]\
            [get_cells {u_trunc_unit_lnk2.ends_done[0]$_SDFFE_PP0P_}]\
            [get_cells {u_trunc_unit_lnk2.ends_done[1]$_SDFFE_PP0P_}]\
            [get_cells {u_trunc_unit_lnk2.ends_done[2]$_SDFFE_PP0P_}]\
@@ -8878,6 +10231,10 @@ set_max_delay -ignore_clock_latency\
            [get_cells {u_trunc_unit_lnk2.mark_fill[0]$_SDFF_PP0_}]\
            [get_cells {u_trunc_unit_lnk2.mark_fill[1]$_SDFF_PP0_}]\
            [get_cells {u_trunc_unit_lnk2.mark_fill[2]$_SDFF_PP0_}]\
+           [get_cells {u_trunc_unit_lnk2.mark_noop[0]$_SDFFE_PP0P_}]\
+           [get_cells {u_trunc_unit_lnk2.mark_noop[1]$_SDFFE_PP0P_}]\
+           [get_cells {u_trunc_unit_lnk2.mark_noop[2]$_SDFFE_PP0P_}]\
+           [get_cells {u_trunc_unit_lnk2.mark_noop[3]$_SDFFE_PP0P_}]\
            [get_cells {u_trunc_unit_lnk2.mark_queue[0][0]$_SDFFCE_PN0P_}]\
            [get_cells {u_trunc_unit_lnk2.mark_queue[0][10]$_SDFFCE_PN0P_}]\
            [get_cells {u_trunc_unit_lnk2.mark_queue[0][11]$_SDFFCE_PN0P_}]\
@@ -9050,6 +10407,10 @@ set_max_delay -ignore_clock_latency\
            [get_cells {u_trunc_unit_lnk5.mark_fill[0]$_SDFF_PP0_}]\
            [get_cells {u_trunc_unit_lnk5.mark_fill[1]$_SDFF_PP0_}]\
            [get_cells {u_trunc_unit_lnk5.mark_fill[2]$_SDFF_PP0_}]\
+           [get_cells {u_trunc_unit_lnk5.mark_noop[0]$_SDFFE_PP0P_}]\
+           [get_cells {u_trunc_unit_lnk5.mark_noop[1]$_SDFFE_PP0P_}]\
+           [get_cells {u_trunc_unit_lnk5.mark_noop[2]$_SDFFE_PP0P_}]\
+           [get_cells {u_trunc_unit_lnk5.mark_noop[3]$_SDFFE_PP0P_}]\
            [get_cells {u_trunc_unit_lnk5.mark_queue[0][0]$_SDFFCE_PN0P_}]\
            [get_cells {u_trunc_unit_lnk5.mark_queue[0][10]$_SDFFCE_PN0P_}]\
            [get_cells {u_trunc_unit_lnk5.mark_queue[0][11]$_SDFFCE_PN0P_}]\
@@ -9768,6 +11129,10 @@ set_max_delay -ignore_clock_latency\
            [get_cells {u_trunc_unit_lnk6.mark_fill[0]$_SDFF_PP0_}]\
            [get_cells {u_trunc_unit_lnk6.mark_fill[1]$_SDFF_PP0_}]\
            [get_cells {u_trunc_unit_lnk6.mark_fill[2]$_SDFF_PP0_}]\
+           [get_cells {u_trunc_unit_lnk6.mark_noop[0]$_SDFFE_PP0P_}]\
+           [get_cells {u_trunc_unit_lnk6.mark_noop[1]$_SDFFE_PP0P_}]\
+           [get_cells {u_trunc_unit_lnk6.mark_noop[2]$_SDFFE_PP0P_}]\
+           [get_cells {u_trunc_unit_lnk6.mark_noop[3]$_SDFFE_PP0P_}]\
            [get_cells {u_trunc_unit_lnk6.mark_queue[0][0]$_SDFFCE_PN0P_}]\
            [get_cells {u_trunc_unit_lnk6.mark_queue[0][10]$_SDFFCE_PN0P_}]\
            [get_cells {u_trunc_unit_lnk6.mark_queue[0][11]$_SDFFCE_PN0P_}]\
@@ -9977,24 +11342,24 @@ set_max_delay -ignore_clock_latency\
 set_max_delay -ignore_clock_latency\
     -from [get_clocks {core_clk}]\
     -to [list [get_cells {u_link_cdc_lnk2.u_sync_core_reset.stage1$_DFF_PN0_}]\
-           [get_cells {u_link_cdc_lnk2.u_sync_core_reset.stage1$_DFF_PN0__959}]\
            [get_cells {u_link_cdc_lnk2.u_sync_core_reset.stage1$_DFF_PN0__960}]\
+           [get_cells {u_link_cdc_lnk2.u_sync_core_reset.stage1$_DFF_PN0__961}]\
            [get_cells {u_link_cdc_lnk2.u_sync_core_reset.stage2$_DFF_PN0_}]\
-           [get_cells {u_link_cdc_lnk2.u_sync_core_reset.stage2$_DFF_PN0__961}]] 1250.0000
+           [get_cells {u_link_cdc_lnk2.u_sync_core_reset.stage2$_DFF_PN0__962}]] 1250.0000
 set_max_delay -ignore_clock_latency\
     -from [get_clocks {core_clk}]\
     -to [list [get_cells {u_link_cdc_lnk5.u_sync_core_reset.stage1$_DFF_PN0_}]\
-           [get_cells {u_link_cdc_lnk5.u_sync_core_reset.stage1$_DFF_PN0__962}]\
            [get_cells {u_link_cdc_lnk5.u_sync_core_reset.stage1$_DFF_PN0__963}]\
+           [get_cells {u_link_cdc_lnk5.u_sync_core_reset.stage1$_DFF_PN0__964}]\
            [get_cells {u_link_cdc_lnk5.u_sync_core_reset.stage2$_DFF_PN0_}]\
-           [get_cells {u_link_cdc_lnk5.u_sync_core_reset.stage2$_DFF_PN0__964}]] 1250.0000
+           [get_cells {u_link_cdc_lnk5.u_sync_core_reset.stage2$_DFF_PN0__965}]] 1250.0000
 set_max_delay -ignore_clock_latency\
     -from [get_clocks {core_clk}]\
     -to [list [get_cells {u_link_cdc_lnk6.u_sync_core_reset.stage1$_DFF_PN0_}]\
-           [get_cells {u_link_cdc_lnk6.u_sync_core_reset.stage1$_DFF_PN0__965}]\
            [get_cells {u_link_cdc_lnk6.u_sync_core_reset.stage1$_DFF_PN0__966}]\
+           [get_cells {u_link_cdc_lnk6.u_sync_core_reset.stage1$_DFF_PN0__967}]\
            [get_cells {u_link_cdc_lnk6.u_sync_core_reset.stage2$_DFF_PN0_}]\
-           [get_cells {u_link_cdc_lnk6.u_sync_core_reset.stage2$_DFF_PN0__967}]] 1250.0000
+           [get_cells {u_link_cdc_lnk6.u_sync_core_reset.stage2$_DFF_PN0__968}]] 1250.0000
 set_max_delay -ignore_clock_latency\
     -from [get_ports {core_rst_n}] 1250.0000
 set_max_delay -ignore_clock_latency\
@@ -10017,14 +11382,19 @@ set_max_delay -ignore_clock_latency\
            [get_cells {u_link_cdc_lnk2.u_sync_core_handshake.stage1[0]$_DFF_P_}]\
            [get_cells {u_link_cdc_lnk2.u_sync_core_handshake.stage1[1]$_DFF_P_}]\
            [get_cells {u_link_cdc_lnk2.u_sync_core_reset.stage1$_DFF_PN0_}]\
-           [get_cells {u_link_cdc_lnk2.u_sync_core_reset.stage1$_DFF_PN0__959}]\
            [get_cells {u_link_cdc_lnk2.u_sync_core_reset.stage1$_DFF_PN0__960}]\
+           [get_cells {u_link_cdc_lnk2.u_sync_core_reset.stage1$_DFF_PN0__961}]\
            [get_cells {u_link_cdc_lnk2.u_sync_cut_read.stage1[0]$_DFF_P_}]\
            [get_cells {u_link_cdc_lnk2.u_sync_cut_read.stage1[1]$_DFF_P_}]\
            [get_cells {u_link_cdc_lnk2.u_sync_cut_read.stage1[2]$_DFF_P_}]\
            [get_cells {u_link_cdc_lnk2.u_sync_cut_write.stage1[0]$_DFF_P_}]\
            [get_cells {u_link_cdc_lnk2.u_sync_cut_write.stage1[1]$_DFF_P_}]\
            [get_cells {u_link_cdc_lnk2.u_sync_cut_write.stage1[2]$_DFF_P_}]\
+           [get_cells {u_link_cdc_lnk2.u_sync_ends_done.stage1[0]$_DFF_P_}]\
+           [get_cells {u_link_cdc_lnk2.u_sync_ends_done.stage1[1]$_DFF_P_}]\
+           [get_cells {u_link_cdc_lnk2.u_sync_ends_done.stage1[2]$_DFF_P_}]\
+           [get_cells {u_link_cdc_lnk2.u_sync_ends_done.stage1[3]$_DFF_P_}]\
+           [get_cells {u_link_cdc_lnk2.u_sync_ends_done.stage1[4]$_DFF_P_}]\
            [get_cells {u_link_cdc_lnk2.u_sync_event_read.stage1[0]$_DFF_P_}]\
            [get_cells {u_link_cdc_lnk2.u_sync_event_read.stage1[1]$_DFF_P_}]\
            [get_cells {u_link_cdc_lnk2.u_sync_event_read.stage1[2]$_DFF_P_}]\
@@ -10048,14 +11418,19 @@ set_max_delay -ignore_clock_latency\
            [get_cells {u_link_cdc_lnk5.u_sync_core_handshake.stage1[0]$_DFF_P_}]\
            [get_cells {u_link_cdc_lnk5.u_sync_core_handshake.stage1[1]$_DFF_P_}]\
            [get_cells {u_link_cdc_lnk5.u_sync_core_reset.stage1$_DFF_PN0_}]\
-           [get_cells {u_link_cdc_lnk5.u_sync_core_reset.stage1$_DFF_PN0__962}]\
            [get_cells {u_link_cdc_lnk5.u_sync_core_reset.stage1$_DFF_PN0__963}]\
+           [get_cells {u_link_cdc_lnk5.u_sync_core_reset.stage1$_DFF_PN0__964}]\
            [get_cells {u_link_cdc_lnk5.u_sync_cut_read.stage1[0]$_DFF_P_}]\
            [get_cells {u_link_cdc_lnk5.u_sync_cut_read.stage1[1]$_DFF_P_}]\
            [get_cells {u_link_cdc_lnk5.u_sync_cut_read.stage1[2]$_DFF_P_}]\
            [get_cells {u_link_cdc_lnk5.u_sync_cut_write.stage1[0]$_DFF_P_}]\
            [get_cells {u_link_cdc_lnk5.u_sync_cut_write.stage1[1]$_DFF_P_}]\
            [get_cells {u_link_cdc_lnk5.u_sync_cut_write.stage1[2]$_DFF_P_}]\
+           [get_cells {u_link_cdc_lnk5.u_sync_ends_done.stage1[0]$_DFF_P_}]\
+           [get_cells {u_link_cdc_lnk5.u_sync_ends_done.stage1[1]$_DFF_P_}]\
+           [get_cells {u_link_cdc_lnk5.u_sync_ends_done.stage1[2]$_DFF_P_}]\
+           [get_cells {u_link_cdc_lnk5.u_sync_ends_done.stage1[3]$_DFF_P_}]\
+           [get_cells {u_link_cdc_lnk5.u_sync_ends_done.stage1[4]$_DFF_P_}]\
            [get_cells {u_link_cdc_lnk5.u_sync_event_read.stage1[0]$_DFF_P_}]\
            [get_cells {u_link_cdc_lnk5.u_sync_event_read.stage1[1]$_DFF_P_}]\
            [get_cells {u_link_cdc_lnk5.u_sync_event_read.stage1[2]$_DFF_P_}]\
@@ -10079,14 +11454,19 @@ set_max_delay -ignore_clock_latency\
            [get_cells {u_link_cdc_lnk6.u_sync_core_handshake.stage1[0]$_DFF_P_}]\
            [get_cells {u_link_cdc_lnk6.u_sync_core_handshake.stage1[1]$_DFF_P_}]\
            [get_cells {u_link_cdc_lnk6.u_sync_core_reset.stage1$_DFF_PN0_}]\
-           [get_cells {u_link_cdc_lnk6.u_sync_core_reset.stage1$_DFF_PN0__965}]\
            [get_cells {u_link_cdc_lnk6.u_sync_core_reset.stage1$_DFF_PN0__966}]\
+           [get_cells {u_link_cdc_lnk6.u_sync_core_reset.stage1$_DFF_PN0__967}]\
            [get_cells {u_link_cdc_lnk6.u_sync_cut_read.stage1[0]$_DFF_P_}]\
            [get_cells {u_link_cdc_lnk6.u_sync_cut_read.stage1[1]$_DFF_P_}]\
            [get_cells {u_link_cdc_lnk6.u_sync_cut_read.stage1[2]$_DFF_P_}]\
            [get_cells {u_link_cdc_lnk6.u_sync_cut_write.stage1[0]$_DFF_P_}]\
            [get_cells {u_link_cdc_lnk6.u_sync_cut_write.stage1[1]$_DFF_P_}]\
            [get_cells {u_link_cdc_lnk6.u_sync_cut_write.stage1[2]$_DFF_P_}]\
+           [get_cells {u_link_cdc_lnk6.u_sync_ends_done.stage1[0]$_DFF_P_}]\
+           [get_cells {u_link_cdc_lnk6.u_sync_ends_done.stage1[1]$_DFF_P_}]\
+           [get_cells {u_link_cdc_lnk6.u_sync_ends_done.stage1[2]$_DFF_P_}]\
+           [get_cells {u_link_cdc_lnk6.u_sync_ends_done.stage1[3]$_DFF_P_}]\
+           [get_cells {u_link_cdc_lnk6.u_sync_ends_done.stage1[4]$_DFF_P_}]\
            [get_cells {u_link_cdc_lnk6.u_sync_event_read.stage1[0]$_DFF_P_}]\
            [get_cells {u_link_cdc_lnk6.u_sync_event_read.stage1[1]$_DFF_P_}]\
            [get_cells {u_link_cdc_lnk6.u_sync_event_read.stage1[2]$_DFF_P_}]\
@@ -11378,6 +12758,7 @@ set_false_path -hold\
            [get_cells {u_ba_assembler_lnk2.bitmap_low[98]$_SDFFE_PN0P_}]\
            [get_cells {u_ba_assembler_lnk2.bitmap_low[99]$_SDFFE_PN0P_}]\
            [get_cells {u_ba_assembler_lnk2.bitmap_low[9]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.drop_waiting$_SDFFE_PP0P_}]\
            [get_cells {u_ba_assembler_lnk2.dropping$_SDFFE_PP0P_}]\
            [get_cells {u_ba_assembler_lnk2.flow[0]$_SDFFE_PN0P_}]\
            [get_cells {u_ba_assembler_lnk2.flow[1]$_SDFFE_PN0P_}]\
@@ -11411,7 +12792,206 @@ set_false_path -hold\
            [get_cells {u_ba_assembler_lnk2.stamp[3]$_SDFFE_PN0P_}]\
            [get_cells {u_ba_assembler_lnk2.stamp[4]$_SDFFE_PN0P_}]\
            [get_cells {u_ba_assembler_lnk2.u_drop_count.busy$_SDFF_PN0_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[0]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[100]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[101]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[102]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[103]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[104]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[105]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[106]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[107]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[108]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[109]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[10]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[110]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[111]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[112]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[113]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[114]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[115]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[116]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[117]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[118]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[119]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[11]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[120]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[121]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[122]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[123]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[124]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[125]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[126]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[127]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[128]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[129]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[12]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[130]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[131]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[132]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[133]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[134]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[135]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[136]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[137]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[138]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[139]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[13]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[140]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[141]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[142]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[143]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[144]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[145]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[146]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[147]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[148]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[149]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[14]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[150]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[151]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[152]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[153]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[154]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[155]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[156]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[157]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[158]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[159]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[15]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[160]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[161]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[162]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[163]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[164]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[165]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[166]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[167]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[168]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[169]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[16]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[170]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[171]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[172]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[173]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[174]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[175]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[176]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[177]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[178]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[179]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[17]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[180]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[181]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[182]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[183]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[184]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[185]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[186]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[187]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[188]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[189]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[18]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[190]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[191]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[19]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[1]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[20]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[21]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[22]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[23]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[24]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[25]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[26]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[27]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[28]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[29]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[2]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[30]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[31]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[32]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[33]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[34]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[35]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[36]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[37]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[38]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[39]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[3]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[40]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[41]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[42]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[43]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[44]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[45]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[46]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[47]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[48]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[49]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[4]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[50]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[51]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[52]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[53]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[54]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[55]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[56]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[57]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[58]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[59]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[5]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[60]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[61]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[62]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[63]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[64]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[65]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[66]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[67]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[68]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[69]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[6]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[70]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[71]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[72]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[73]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[74]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[75]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[76]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[77]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[78]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[79]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[7]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[80]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[81]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[82]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[83]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[84]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[85]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[86]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[87]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[88]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[89]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[8]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[90]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[91]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[92]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[93]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[94]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[95]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[96]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[97]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[98]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[99]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[9]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.drop_waiting$_SDFFE_PP0P_}]\
            [get_cells {u_ba_assembler_lnk5.dropping$_SDFFE_PP0P_}]\
+           [get_cells {u_ba_assembler_lnk5.flow[0]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.flow[1]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.flow[2]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.flow[3]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.flow[4]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.flow[5]$_SDFFE_PN0P_}]\
            [get_cells {u_ba_assembler_lnk5.held[0]$_SDFFE_PP0P_}]\
            [get_cells {u_ba_assembler_lnk5.held[1]$_SDFFE_PP0P_}]\
            [get_cells {u_ba_assembler_lnk5.held[2]$_SDFFE_PP0P_}]\
@@ -11420,7 +13000,224 @@ set_false_path -hold\
            [get_cells {u_ba_assembler_lnk5.records_done[2]$_SDFFE_PP0P_}]\
            [get_cells {u_ba_assembler_lnk5.records_done[3]$_SDFFE_PP0P_}]\
            [get_cells {u_ba_assembler_lnk5.records_done[4]$_SDFFE_PP0P_}]\
+           [get_cells {u_ba_assembler_lnk5.ssn[0]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.ssn[10]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.ssn[11]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.ssn[1]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.ssn[2]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.ssn[3]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.ssn[4]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.ssn[5]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.ssn[6]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.ssn[7]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.ssn[8]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.ssn[9]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.stamp[0]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.stamp[1]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.stamp[2]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.stamp[3]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.stamp[4]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.u_drop_count.busy$_SDFF_PN0_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[0]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[100]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[101]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[102]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[103]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[104]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[105]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[106]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[107]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[108]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[109]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[10]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[110]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[111]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[112]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[113]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[114]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[115]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[116]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[117]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[118]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[119]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[11]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[120]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[121]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[122]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[123]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[124]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[125]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[126]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[127]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[128]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[129]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[12]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[130]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[131]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[132]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[133]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[134]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[135]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[136]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[137]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[138]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[139]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[13]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[140]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[141]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[142]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[143]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[144]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[145]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[146]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[147]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[148]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[149]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[14]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[150]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[151]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[152]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[153]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[154]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[155]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[156]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[157]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[158]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[159]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[15]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[160]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[161]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[162]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[163]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[164]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[165]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[166]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[167]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[168]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[169]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[16]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[170]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[171]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[172]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[173]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[174]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[175]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[176]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[177]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[178]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[179]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[17]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[180]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[181]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[182]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[183]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[184]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[185]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[186]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[187]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[188]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[189]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[18]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[190]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[191]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[19]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[1]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[20]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[21]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[22]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[23]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[24]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[25]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[26]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[27]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[28]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[29]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[2]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[30]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[31]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[32]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[33]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[34]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[35]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[36]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[37]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[38]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[39]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[3]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[40]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[41]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[42]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[43]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[44]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[45]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[46]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[47]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[48]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[49]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[4]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[50]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[51]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[52]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[53]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[54]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[55]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[56]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[57]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[58]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[59]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[5]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[60]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[61]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[62]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[63]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[64]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[65]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[66]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[67]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[68]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[69]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[6]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[70]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[71]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[72]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[73]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[74]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[75]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[76]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[77]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[78]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[79]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[7]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[80]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[81]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[82]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[83]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[84]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[85]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[86]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[87]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[88]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[89]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[8]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[90]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[91]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[92]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[93]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[94]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[95]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[96]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[97]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[98]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[99]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[9]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.drop_waiting$_SDFFE_PP0P_}]\
            [get_cells {u_ba_assembler_lnk6.dropping$_SDFFE_PP0P_}]\
+           [get_cells {u_ba_assembler_lnk6.flow[0]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.flow[1]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.flow[2]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.flow[3]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.flow[4]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.flow[5]$_SDFFE_PN0P_}]\
            [get_cells {u_ba_assembler_lnk6.held[0]$_SDFFE_PP0P_}]\
            [get_cells {u_ba_assembler_lnk6.held[1]$_SDFFE_PP0P_}]\
            [get_cells {u_ba_assembler_lnk6.held[2]$_SDFFE_PP0P_}]\
@@ -11429,6 +13226,24 @@ set_false_path -hold\
            [get_cells {u_ba_assembler_lnk6.records_done[2]$_SDFFE_PP0P_}]\
            [get_cells {u_ba_assembler_lnk6.records_done[3]$_SDFFE_PP0P_}]\
            [get_cells {u_ba_assembler_lnk6.records_done[4]$_SDFFE_PP0P_}]\
+           [get_cells {u_ba_assembler_lnk6.ssn[0]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.ssn[10]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.ssn[11]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.ssn[1]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.ssn[2]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.ssn[3]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.ssn[4]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.ssn[5]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.ssn[6]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.ssn[7]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.ssn[8]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.ssn[9]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.stamp[0]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.stamp[1]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.stamp[2]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.stamp[3]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.stamp[4]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.u_drop_count.busy$_SDFF_PN0_}]\
            [get_cells {u_ba_recon.ba_first[0][1]$_SDFFCE_PN0P_}]\
            [get_cells {u_ba_recon.ba_first[0][2]$_SDFFCE_PN0P_}]\
            [get_cells {u_ba_recon.ba_first[1][0]$_SDFFCE_PN0P_}]\
@@ -11777,13 +13592,11 @@ set_false_path -hold\
            [get_cells {u_link_cdc_lnk2.beat_read_gray[1]$_SDFFE_PP0P_}]\
            [get_cells {u_link_cdc_lnk2.beat_read_gray[2]$_SDFFE_PP0P_}]\
            [get_cells {u_link_cdc_lnk2.beat_read_gray[3]$_SDFFE_PP0P_}]\
-           [get_cells {u_link_cdc_lnk2.event_read_bin[0]$_SDFFE_PP0P_}]\
-           [get_cells {u_link_cdc_lnk2.event_read_bin[1]$_SDFFE_PP0P_}]\
-           [get_cells {u_link_cdc_lnk2.event_read_bin[2]$_SDFFE_PP0P_}]\
-           [get_cells {u_link_cdc_lnk2.event_read_gray[0]$_SDFFE_PP0P_}]\
-           [get_cells {u_link_cdc_lnk2.event_read_gray[1]$_SDFFE_PP0P_}]\
-           [get_cells {u_link_cdc_lnk2.event_read_gray[2]$_SDFFE_PP0P_}]\
-           [get_cells {u_link_cdc_lnk2.event_read_gray[3]$_SDFFE_PP0P_}]\
+           [get_cells {u_link_cdc_lnk2.ends_done_gray[0]$_SDFFE_PP0P_}]\
+           [get_cells {u_link_cdc_lnk2.ends_done_gray[1]$_SDFFE_PP0P_}]\
+           [get_cells {u_link_cdc_lnk2.ends_done_gray[2]$_SDFFE_PP0P_}]\
+           [get_cells {u_link_cdc_lnk2.ends_done_gray[3]$_SDFFE_PP0P_}]\
+           [get_cells {u_link_cdc_lnk2.ends_done_gray[4]$_SDFFE_PP0P_}]\
            [get_cells {u_link_cdc_lnk5.beat_read_bin[0]$_SDFFE_PP0P_}]\
            [get_cells {u_link_cdc_lnk5.beat_read_bin[1]$_SDFFE_PP0P_}]\
            [get_cells {u_link_cdc_lnk5.beat_read_bin[2]$_SDFFE_PP0P_}]\
@@ -11791,6 +13604,11 @@ set_false_path -hold\
            [get_cells {u_link_cdc_lnk5.beat_read_gray[1]$_SDFFE_PP0P_}]\
            [get_cells {u_link_cdc_lnk5.beat_read_gray[2]$_SDFFE_PP0P_}]\
            [get_cells {u_link_cdc_lnk5.beat_read_gray[3]$_SDFFE_PP0P_}]\
+           [get_cells {u_link_cdc_lnk5.ends_done_gray[0]$_SDFFE_PP0P_}]\
+           [get_cells {u_link_cdc_lnk5.ends_done_gray[1]$_SDFFE_PP0P_}]\
+           [get_cells {u_link_cdc_lnk5.ends_done_gray[2]$_SDFFE_PP0P_}]\
+           [get_cells {u_link_cdc_lnk5.ends_done_gray[3]$_SDFFE_PP0P_}]\
+           [get_cells {u_link_cdc_lnk5.ends_done_gray[4]$_SDFFE_PP0P_}]\
            [get_cells {u_link_cdc_lnk6.beat_read_bin[0]$_SDFFE_PP0P_}]\
            [get_cells {u_link_cdc_lnk6.beat_read_bin[1]$_SDFFE_PP0P_}]\
            [get_cells {u_link_cdc_lnk6.beat_read_bin[2]$_SDFFE_PP0P_}]\
@@ -11798,6 +13616,11 @@ set_false_path -hold\
            [get_cells {u_link_cdc_lnk6.beat_read_gray[1]$_SDFFE_PP0P_}]\
            [get_cells {u_link_cdc_lnk6.beat_read_gray[2]$_SDFFE_PP0P_}]\
            [get_cells {u_link_cdc_lnk6.beat_read_gray[3]$_SDFFE_PP0P_}]\
+           [get_cells {u_link_cdc_lnk6.ends_done_gray[0]$_SDFFE_PP0P_}]\
+           [get_cells {u_link_cdc_lnk6.ends_done_gray[1]$_SDFFE_PP0P_}]\
+           [get_cells {u_link_cdc_lnk6.ends_done_gray[2]$_SDFFE_PP0P_}]\
+           [get_cells {u_link_cdc_lnk6.ends_done_gray[3]$_SDFFE_PP0P_}]\
+           [get_cells {u_link_cdc_lnk6.ends_done_gray[4]$_SDFFE_PP0P_}]\
            [get_cells {u_trunc_unit_lnk2.after_start$_SDFF_PN0_}]\
            [get_cells {u_trunc_unit_lnk2.announce$_SDFFE_PP0P_}]\
            [get_cells {u_trunc_unit_lnk2.count[0]$_SDFFE_PP0P_}]\
@@ -12352,6 +14175,10 @@ set_false_path -hold\
            [get_cells {u_trunc_unit_lnk2.mark_fill[0]$_SDFF_PP0_}]\
            [get_cells {u_trunc_unit_lnk2.mark_fill[1]$_SDFF_PP0_}]\
            [get_cells {u_trunc_unit_lnk2.mark_fill[2]$_SDFF_PP0_}]\
+           [get_cells {u_trunc_unit_lnk2.mark_noop[0]$_SDFFE_PP0P_}]\
+           [get_cells {u_trunc_unit_lnk2.mark_noop[1]$_SDFFE_PP0P_}]\
+           [get_cells {u_trunc_unit_lnk2.mark_noop[2]$_SDFFE_PP0P_}]\
+           [get_cells {u_trunc_unit_lnk2.mark_noop[3]$_SDFFE_PP0P_}]\
            [get_cells {u_trunc_unit_lnk2.mark_queue[0][0]$_SDFFCE_PN0P_}]\
            [get_cells {u_trunc_unit_lnk2.mark_queue[0][10]$_SDFFCE_PN0P_}]\
            [get_cells {u_trunc_unit_lnk2.mark_queue[0][11]$_SDFFCE_PN0P_}]\
@@ -12566,6 +14393,10 @@ set_false_path -hold\
            [get_cells {u_trunc_unit_lnk5.mark_fill[0]$_SDFF_PP0_}]\
            [get_cells {u_trunc_unit_lnk5.mark_fill[1]$_SDFF_PP0_}]\
            [get_cells {u_trunc_unit_lnk5.mark_fill[2]$_SDFF_PP0_}]\
+           [get_cells {u_trunc_unit_lnk5.mark_noop[0]$_SDFFE_PP0P_}]\
+           [get_cells {u_trunc_unit_lnk5.mark_noop[1]$_SDFFE_PP0P_}]\
+           [get_cells {u_trunc_unit_lnk5.mark_noop[2]$_SDFFE_PP0P_}]\
+           [get_cells {u_trunc_unit_lnk5.mark_noop[3]$_SDFFE_PP0P_}]\
            [get_cells {u_trunc_unit_lnk5.mark_queue[0][0]$_SDFFCE_PN0P_}]\
            [get_cells {u_trunc_unit_lnk5.mark_queue[0][10]$_SDFFCE_PN0P_}]\
            [get_cells {u_trunc_unit_lnk5.mark_queue[0][11]$_SDFFCE_PN0P_}]\
@@ -12738,6 +14569,10 @@ set_false_path -hold\
            [get_cells {u_trunc_unit_lnk6.mark_fill[0]$_SDFF_PP0_}]\
            [get_cells {u_trunc_unit_lnk6.mark_fill[1]$_SDFF_PP0_}]\
            [get_cells {u_trunc_unit_lnk6.mark_fill[2]$_SDFF_PP0_}]\
+           [get_cells {u_trunc_unit_lnk6.mark_noop[0]$_SDFFE_PP0P_}]\
+           [get_cells {u_trunc_unit_lnk6.mark_noop[1]$_SDFFE_PP0P_}]\
+           [get_cells {u_trunc_unit_lnk6.mark_noop[2]$_SDFFE_PP0P_}]\
+           [get_cells {u_trunc_unit_lnk6.mark_noop[3]$_SDFFE_PP0P_}]\
            [get_cells {u_trunc_unit_lnk6.mark_queue[0][0]$_SDFFCE_PN0P_}]\
            [get_cells {u_trunc_unit_lnk6.mark_queue[0][10]$_SDFFCE_PN0P_}]\
            [get_cells {u_trunc_unit_lnk6.mark_queue[0][11]$_SDFFCE_PN0P_}]\
@@ -13807,7 +15642,206 @@ set_false_path -hold\
            [get_cells {u_link_cdc_lnk5.event_store[7][7]$_SDFFCE_PN0P_}]\
            [get_cells {u_link_cdc_lnk5.event_store[7][8]$_SDFFCE_PN0P_}]\
            [get_cells {u_link_cdc_lnk5.event_store[7][9]$_SDFFCE_PN0P_}]]\
-    -to [list [get_cells {u_ba_assembler_lnk2.dropping$_SDFFE_PP0P_}]\
+    -to [list [get_cells {u_ba_assembler_lnk2.bitmap_low[0]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[100]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[101]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[102]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[103]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[104]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[105]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[106]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[107]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[108]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[109]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[10]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[110]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[111]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[112]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[113]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[114]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[115]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[116]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[117]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[118]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[119]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[11]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[120]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[121]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[122]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[123]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[124]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[125]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[126]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[127]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[128]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[129]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[12]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[130]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[131]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[132]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[133]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[134]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[135]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[136]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[137]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[138]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[139]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[13]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[140]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[141]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[142]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[143]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[144]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[145]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[146]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[147]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[148]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[149]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[14]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[150]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[151]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[152]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[153]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[154]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[155]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[156]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[157]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[158]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[159]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[15]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[160]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[161]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[162]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[163]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[164]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[165]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[166]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[167]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[168]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[169]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[16]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[170]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[171]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[172]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[173]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[174]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[175]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[176]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[177]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[178]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[179]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[17]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[180]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[181]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[182]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[183]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[184]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[185]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[186]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[187]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[188]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[189]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[18]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[190]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[191]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[19]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[1]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[20]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[21]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[22]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[23]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[24]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[25]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[26]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[27]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[28]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[29]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[2]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[30]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[31]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[32]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[33]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[34]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[35]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[36]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[37]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[38]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[39]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[3]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[40]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[41]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[42]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[43]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[44]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[45]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[46]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[47]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[48]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[49]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[4]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[50]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[51]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[52]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[53]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[54]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[55]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[56]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[57]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[58]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[59]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[5]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[60]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[61]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[62]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[63]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[64]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[65]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[66]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[67]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[68]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[69]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[6]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[70]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[71]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[72]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[73]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[74]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[75]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[76]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[77]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[78]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[79]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[7]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[80]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[81]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[82]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[83]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[84]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[85]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[86]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[87]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[88]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[89]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[8]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[90]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[91]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[92]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[93]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[94]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[95]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[96]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[97]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[98]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[99]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[9]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.drop_waiting$_SDFFE_PP0P_}]\
+           [get_cells {u_ba_assembler_lnk2.dropping$_SDFFE_PP0P_}]\
+           [get_cells {u_ba_assembler_lnk2.flow[0]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.flow[1]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.flow[2]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.flow[3]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.flow[4]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.flow[5]$_SDFFE_PN0P_}]\
            [get_cells {u_ba_assembler_lnk2.held[0]$_SDFFE_PP0P_}]\
            [get_cells {u_ba_assembler_lnk2.held[1]$_SDFFE_PP0P_}]\
            [get_cells {u_ba_assembler_lnk2.held[2]$_SDFFE_PP0P_}]\
@@ -13816,6 +15850,24 @@ set_false_path -hold\
            [get_cells {u_ba_assembler_lnk2.records_done[2]$_SDFFE_PP0P_}]\
            [get_cells {u_ba_assembler_lnk2.records_done[3]$_SDFFE_PP0P_}]\
            [get_cells {u_ba_assembler_lnk2.records_done[4]$_SDFFE_PP0P_}]\
+           [get_cells {u_ba_assembler_lnk2.ssn[0]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.ssn[10]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.ssn[11]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.ssn[1]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.ssn[2]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.ssn[3]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.ssn[4]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.ssn[5]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.ssn[6]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.ssn[7]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.ssn[8]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.ssn[9]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.stamp[0]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.stamp[1]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.stamp[2]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.stamp[3]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.stamp[4]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.u_drop_count.busy$_SDFF_PN0_}]\
            [get_cells {u_ba_assembler_lnk5.bitmap_low[0]$_SDFFE_PN0P_}]\
            [get_cells {u_ba_assembler_lnk5.bitmap_low[100]$_SDFFE_PN0P_}]\
            [get_cells {u_ba_assembler_lnk5.bitmap_low[101]$_SDFFE_PN0P_}]\
@@ -14008,6 +16060,7 @@ set_false_path -hold\
            [get_cells {u_ba_assembler_lnk5.bitmap_low[98]$_SDFFE_PN0P_}]\
            [get_cells {u_ba_assembler_lnk5.bitmap_low[99]$_SDFFE_PN0P_}]\
            [get_cells {u_ba_assembler_lnk5.bitmap_low[9]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.drop_waiting$_SDFFE_PP0P_}]\
            [get_cells {u_ba_assembler_lnk5.dropping$_SDFFE_PP0P_}]\
            [get_cells {u_ba_assembler_lnk5.flow[0]$_SDFFE_PN0P_}]\
            [get_cells {u_ba_assembler_lnk5.flow[1]$_SDFFE_PN0P_}]\
@@ -14041,7 +16094,206 @@ set_false_path -hold\
            [get_cells {u_ba_assembler_lnk5.stamp[3]$_SDFFE_PN0P_}]\
            [get_cells {u_ba_assembler_lnk5.stamp[4]$_SDFFE_PN0P_}]\
            [get_cells {u_ba_assembler_lnk5.u_drop_count.busy$_SDFF_PN0_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[0]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[100]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[101]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[102]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[103]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[104]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[105]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[106]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[107]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[108]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[109]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[10]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[110]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[111]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[112]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[113]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[114]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[115]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[116]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[117]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[118]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[119]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[11]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[120]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[121]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[122]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[123]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[124]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[125]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[126]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[127]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[128]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[129]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[12]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[130]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[131]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[132]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[133]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[134]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[135]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[136]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[137]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[138]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[139]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[13]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[140]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[141]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[142]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[143]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[144]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[145]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[146]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[147]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[148]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[149]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[14]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[150]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[151]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[152]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[153]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[154]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[155]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[156]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[157]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[158]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[159]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[15]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[160]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[161]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[162]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[163]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[164]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[165]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[166]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[167]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[168]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[169]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[16]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[170]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[171]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[172]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[173]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[174]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[175]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[176]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[177]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[178]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[179]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[17]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[180]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[181]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[182]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[183]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[184]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[185]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[186]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[187]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[188]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[189]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[18]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[190]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[191]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[19]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[1]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[20]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[21]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[22]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[23]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[24]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[25]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[26]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[27]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[28]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[29]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[2]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[30]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[31]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[32]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[33]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[34]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[35]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[36]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[37]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[38]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[39]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[3]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[40]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[41]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[42]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[43]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[44]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[45]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[46]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[47]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[48]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[49]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[4]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[50]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[51]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[52]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[53]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[54]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[55]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[56]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[57]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[58]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[59]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[5]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[60]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[61]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[62]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[63]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[64]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[65]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[66]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[67]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[68]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[69]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[6]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[70]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[71]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[72]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[73]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[74]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[75]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[76]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[77]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[78]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[79]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[7]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[80]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[81]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[82]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[83]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[84]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[85]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[86]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[87]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[88]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[89]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[8]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[90]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[91]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[92]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[93]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[94]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[95]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[96]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[97]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[98]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[99]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.bitmap_low[9]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.drop_waiting$_SDFFE_PP0P_}]\
            [get_cells {u_ba_assembler_lnk6.dropping$_SDFFE_PP0P_}]\
+           [get_cells {u_ba_assembler_lnk6.flow[0]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.flow[1]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.flow[2]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.flow[3]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.flow[4]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.flow[5]$_SDFFE_PN0P_}]\
            [get_cells {u_ba_assembler_lnk6.held[0]$_SDFFE_PP0P_}]\
            [get_cells {u_ba_assembler_lnk6.held[1]$_SDFFE_PP0P_}]\
            [get_cells {u_ba_assembler_lnk6.held[2]$_SDFFE_PP0P_}]\
@@ -14050,6 +16302,24 @@ set_false_path -hold\
            [get_cells {u_ba_assembler_lnk6.records_done[2]$_SDFFE_PP0P_}]\
            [get_cells {u_ba_assembler_lnk6.records_done[3]$_SDFFE_PP0P_}]\
            [get_cells {u_ba_assembler_lnk6.records_done[4]$_SDFFE_PP0P_}]\
+           [get_cells {u_ba_assembler_lnk6.ssn[0]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.ssn[10]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.ssn[11]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.ssn[1]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.ssn[2]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.ssn[3]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.ssn[4]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.ssn[5]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.ssn[6]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.ssn[7]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.ssn[8]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.ssn[9]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.stamp[0]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.stamp[1]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.stamp[2]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.stamp[3]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.stamp[4]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.u_drop_count.busy$_SDFF_PN0_}]\
            [get_cells {u_ba_recon.ba_first[0][1]$_SDFFCE_PN0P_}]\
            [get_cells {u_ba_recon.ba_first[0][2]$_SDFFCE_PN0P_}]\
            [get_cells {u_ba_recon.ba_first[1][0]$_SDFFCE_PN0P_}]\
@@ -14398,6 +16668,11 @@ set_false_path -hold\
            [get_cells {u_link_cdc_lnk2.beat_read_gray[1]$_SDFFE_PP0P_}]\
            [get_cells {u_link_cdc_lnk2.beat_read_gray[2]$_SDFFE_PP0P_}]\
            [get_cells {u_link_cdc_lnk2.beat_read_gray[3]$_SDFFE_PP0P_}]\
+           [get_cells {u_link_cdc_lnk2.ends_done_gray[0]$_SDFFE_PP0P_}]\
+           [get_cells {u_link_cdc_lnk2.ends_done_gray[1]$_SDFFE_PP0P_}]\
+           [get_cells {u_link_cdc_lnk2.ends_done_gray[2]$_SDFFE_PP0P_}]\
+           [get_cells {u_link_cdc_lnk2.ends_done_gray[3]$_SDFFE_PP0P_}]\
+           [get_cells {u_link_cdc_lnk2.ends_done_gray[4]$_SDFFE_PP0P_}]\
            [get_cells {u_link_cdc_lnk5.beat_read_bin[0]$_SDFFE_PP0P_}]\
            [get_cells {u_link_cdc_lnk5.beat_read_bin[1]$_SDFFE_PP0P_}]\
            [get_cells {u_link_cdc_lnk5.beat_read_bin[2]$_SDFFE_PP0P_}]\
@@ -14405,13 +16680,11 @@ set_false_path -hold\
            [get_cells {u_link_cdc_lnk5.beat_read_gray[1]$_SDFFE_PP0P_}]\
            [get_cells {u_link_cdc_lnk5.beat_read_gray[2]$_SDFFE_PP0P_}]\
            [get_cells {u_link_cdc_lnk5.beat_read_gray[3]$_SDFFE_PP0P_}]\
-           [get_cells {u_link_cdc_lnk5.event_read_bin[0]$_SDFFE_PP0P_}]\
-           [get_cells {u_link_cdc_lnk5.event_read_bin[1]$_SDFFE_PP0P_}]\
-           [get_cells {u_link_cdc_lnk5.event_read_bin[2]$_SDFFE_PP0P_}]\
-           [get_cells {u_link_cdc_lnk5.event_read_gray[0]$_SDFFE_PP0P_}]\
-           [get_cells {u_link_cdc_lnk5.event_read_gray[1]$_SDFFE_PP0P_}]\
-           [get_cells {u_link_cdc_lnk5.event_read_gray[2]$_SDFFE_PP0P_}]\
-           [get_cells {u_link_cdc_lnk5.event_read_gray[3]$_SDFFE_PP0P_}]\
+           [get_cells {u_link_cdc_lnk5.ends_done_gray[0]$_SDFFE_PP0P_}]\
+           [get_cells {u_link_cdc_lnk5.ends_done_gray[1]$_SDFFE_PP0P_}]\
+           [get_cells {u_link_cdc_lnk5.ends_done_gray[2]$_SDFFE_PP0P_}]\
+           [get_cells {u_link_cdc_lnk5.ends_done_gray[3]$_SDFFE_PP0P_}]\
+           [get_cells {u_link_cdc_lnk5.ends_done_gray[4]$_SDFFE_PP0P_}]\
            [get_cells {u_link_cdc_lnk6.beat_read_bin[0]$_SDFFE_PP0P_}]\
            [get_cells {u_link_cdc_lnk6.beat_read_bin[1]$_SDFFE_PP0P_}]\
            [get_cells {u_link_cdc_lnk6.beat_read_bin[2]$_SDFFE_PP0P_}]\
@@ -14419,6 +16692,11 @@ set_false_path -hold\
            [get_cells {u_link_cdc_lnk6.beat_read_gray[1]$_SDFFE_PP0P_}]\
            [get_cells {u_link_cdc_lnk6.beat_read_gray[2]$_SDFFE_PP0P_}]\
            [get_cells {u_link_cdc_lnk6.beat_read_gray[3]$_SDFFE_PP0P_}]\
+           [get_cells {u_link_cdc_lnk6.ends_done_gray[0]$_SDFFE_PP0P_}]\
+           [get_cells {u_link_cdc_lnk6.ends_done_gray[1]$_SDFFE_PP0P_}]\
+           [get_cells {u_link_cdc_lnk6.ends_done_gray[2]$_SDFFE_PP0P_}]\
+           [get_cells {u_link_cdc_lnk6.ends_done_gray[3]$_SDFFE_PP0P_}]\
+           [get_cells {u_link_cdc_lnk6.ends_done_gray[4]$_SDFFE_PP0P_}]\
            [get_cells {u_trunc_unit_lnk2.ends_done[0]$_SDFFE_PP0P_}]\
            [get_cells {u_trunc_unit_lnk2.ends_done[1]$_SDFFE_PP0P_}]\
            [get_cells {u_trunc_unit_lnk2.ends_done[2]$_SDFFE_PP0P_}]\
@@ -14427,6 +16705,10 @@ set_false_path -hold\
            [get_cells {u_trunc_unit_lnk2.mark_fill[0]$_SDFF_PP0_}]\
            [get_cells {u_trunc_unit_lnk2.mark_fill[1]$_SDFF_PP0_}]\
            [get_cells {u_trunc_unit_lnk2.mark_fill[2]$_SDFF_PP0_}]\
+           [get_cells {u_trunc_unit_lnk2.mark_noop[0]$_SDFFE_PP0P_}]\
+           [get_cells {u_trunc_unit_lnk2.mark_noop[1]$_SDFFE_PP0P_}]\
+           [get_cells {u_trunc_unit_lnk2.mark_noop[2]$_SDFFE_PP0P_}]\
+           [get_cells {u_trunc_unit_lnk2.mark_noop[3]$_SDFFE_PP0P_}]\
            [get_cells {u_trunc_unit_lnk2.mark_queue[0][0]$_SDFFCE_PN0P_}]\
            [get_cells {u_trunc_unit_lnk2.mark_queue[0][10]$_SDFFCE_PN0P_}]\
            [get_cells {u_trunc_unit_lnk2.mark_queue[0][11]$_SDFFCE_PN0P_}]\
@@ -15145,6 +17427,10 @@ set_false_path -hold\
            [get_cells {u_trunc_unit_lnk5.mark_fill[0]$_SDFF_PP0_}]\
            [get_cells {u_trunc_unit_lnk5.mark_fill[1]$_SDFF_PP0_}]\
            [get_cells {u_trunc_unit_lnk5.mark_fill[2]$_SDFF_PP0_}]\
+           [get_cells {u_trunc_unit_lnk5.mark_noop[0]$_SDFFE_PP0P_}]\
+           [get_cells {u_trunc_unit_lnk5.mark_noop[1]$_SDFFE_PP0P_}]\
+           [get_cells {u_trunc_unit_lnk5.mark_noop[2]$_SDFFE_PP0P_}]\
+           [get_cells {u_trunc_unit_lnk5.mark_noop[3]$_SDFFE_PP0P_}]\
            [get_cells {u_trunc_unit_lnk5.mark_queue[0][0]$_SDFFCE_PN0P_}]\
            [get_cells {u_trunc_unit_lnk5.mark_queue[0][10]$_SDFFCE_PN0P_}]\
            [get_cells {u_trunc_unit_lnk5.mark_queue[0][11]$_SDFFCE_PN0P_}]\
@@ -15359,6 +17645,10 @@ set_false_path -hold\
            [get_cells {u_trunc_unit_lnk6.mark_fill[0]$_SDFF_PP0_}]\
            [get_cells {u_trunc_unit_lnk6.mark_fill[1]$_SDFF_PP0_}]\
            [get_cells {u_trunc_unit_lnk6.mark_fill[2]$_SDFF_PP0_}]\
+           [get_cells {u_trunc_unit_lnk6.mark_noop[0]$_SDFFE_PP0P_}]\
+           [get_cells {u_trunc_unit_lnk6.mark_noop[1]$_SDFFE_PP0P_}]\
+           [get_cells {u_trunc_unit_lnk6.mark_noop[2]$_SDFFE_PP0P_}]\
+           [get_cells {u_trunc_unit_lnk6.mark_noop[3]$_SDFFE_PP0P_}]\
            [get_cells {u_trunc_unit_lnk6.mark_queue[0][0]$_SDFFCE_PN0P_}]\
            [get_cells {u_trunc_unit_lnk6.mark_queue[0][10]$_SDFFCE_PN0P_}]\
            [get_cells {u_trunc_unit_lnk6.mark_queue[0][11]$_SDFFCE_PN0P_}]\
@@ -16428,7 +18718,206 @@ set_false_path -hold\
            [get_cells {u_link_cdc_lnk6.event_store[7][7]$_SDFFCE_PN0P_}]\
            [get_cells {u_link_cdc_lnk6.event_store[7][8]$_SDFFCE_PN0P_}]\
            [get_cells {u_link_cdc_lnk6.event_store[7][9]$_SDFFCE_PN0P_}]]\
-    -to [list [get_cells {u_ba_assembler_lnk2.dropping$_SDFFE_PP0P_}]\
+    -to [list [get_cells {u_ba_assembler_lnk2.bitmap_low[0]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[100]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[101]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[102]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[103]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[104]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[105]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[106]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[107]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[108]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[109]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[10]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[110]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[111]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[112]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[113]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[114]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[115]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[116]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[117]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[118]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[119]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[11]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[120]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[121]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[122]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[123]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[124]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[125]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[126]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[127]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[128]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[129]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[12]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[130]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[131]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[132]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[133]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[134]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[135]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[136]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[137]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[138]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[139]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[13]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[140]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[141]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[142]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[143]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[144]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[145]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[146]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[147]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[148]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[149]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[14]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[150]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[151]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[152]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[153]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[154]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[155]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[156]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[157]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[158]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[159]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[15]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[160]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[161]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[162]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[163]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[164]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[165]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[166]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[167]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[168]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[169]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[16]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[170]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[171]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[172]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[173]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[174]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[175]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[176]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[177]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[178]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[179]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[17]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[180]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[181]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[182]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[183]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[184]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[185]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[186]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[187]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[188]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[189]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[18]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[190]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[191]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[19]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[1]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[20]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[21]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[22]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[23]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[24]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[25]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[26]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[27]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[28]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[29]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[2]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[30]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[31]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[32]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[33]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[34]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[35]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[36]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[37]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[38]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[39]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[3]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[40]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[41]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[42]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[43]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[44]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[45]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[46]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[47]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[48]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[49]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[4]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[50]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[51]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[52]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[53]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[54]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[55]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[56]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[57]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[58]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[59]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[5]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[60]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[61]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[62]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[63]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[64]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[65]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[66]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[67]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[68]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[69]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[6]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[70]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[71]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[72]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[73]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[74]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[75]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[76]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[77]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[78]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[79]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[7]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[80]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[81]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[82]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[83]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[84]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[85]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[86]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[87]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[88]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[89]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[8]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[90]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[91]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[92]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[93]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[94]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[95]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[96]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[97]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[98]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[99]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.bitmap_low[9]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.drop_waiting$_SDFFE_PP0P_}]\
+           [get_cells {u_ba_assembler_lnk2.dropping$_SDFFE_PP0P_}]\
+           [get_cells {u_ba_assembler_lnk2.flow[0]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.flow[1]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.flow[2]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.flow[3]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.flow[4]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.flow[5]$_SDFFE_PN0P_}]\
            [get_cells {u_ba_assembler_lnk2.held[0]$_SDFFE_PP0P_}]\
            [get_cells {u_ba_assembler_lnk2.held[1]$_SDFFE_PP0P_}]\
            [get_cells {u_ba_assembler_lnk2.held[2]$_SDFFE_PP0P_}]\
@@ -16437,7 +18926,224 @@ set_false_path -hold\
            [get_cells {u_ba_assembler_lnk2.records_done[2]$_SDFFE_PP0P_}]\
            [get_cells {u_ba_assembler_lnk2.records_done[3]$_SDFFE_PP0P_}]\
            [get_cells {u_ba_assembler_lnk2.records_done[4]$_SDFFE_PP0P_}]\
+           [get_cells {u_ba_assembler_lnk2.ssn[0]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.ssn[10]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.ssn[11]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.ssn[1]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.ssn[2]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.ssn[3]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.ssn[4]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.ssn[5]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.ssn[6]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.ssn[7]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.ssn[8]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.ssn[9]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.stamp[0]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.stamp[1]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.stamp[2]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.stamp[3]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.stamp[4]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk2.u_drop_count.busy$_SDFF_PN0_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[0]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[100]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[101]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[102]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[103]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[104]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[105]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[106]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[107]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[108]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[109]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[10]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[110]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[111]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[112]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[113]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[114]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[115]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[116]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[117]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[118]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[119]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[11]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[120]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[121]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[122]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[123]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[124]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[125]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[126]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[127]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[128]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[129]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[12]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[130]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[131]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[132]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[133]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[134]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[135]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[136]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[137]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[138]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[139]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[13]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[140]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[141]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[142]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[143]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[144]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[145]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[146]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[147]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[148]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[149]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[14]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[150]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[151]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[152]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[153]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[154]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[155]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[156]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[157]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[158]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[159]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[15]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[160]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[161]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[162]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[163]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[164]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[165]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[166]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[167]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[168]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[169]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[16]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[170]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[171]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[172]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[173]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[174]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[175]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[176]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[177]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[178]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[179]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[17]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[180]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[181]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[182]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[183]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[184]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[185]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[186]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[187]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[188]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[189]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[18]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[190]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[191]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[19]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[1]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[20]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[21]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[22]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[23]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[24]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[25]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[26]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[27]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[28]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[29]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[2]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[30]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[31]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[32]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[33]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[34]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[35]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[36]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[37]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[38]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[39]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[3]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[40]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[41]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[42]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[43]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[44]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[45]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[46]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[47]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[48]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[49]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[4]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[50]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[51]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[52]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[53]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[54]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[55]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[56]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[57]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[58]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[59]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[5]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[60]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[61]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[62]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[63]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[64]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[65]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[66]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[67]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[68]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[69]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[6]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[70]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[71]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[72]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[73]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[74]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[75]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[76]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[77]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[78]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[79]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[7]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[80]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[81]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[82]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[83]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[84]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[85]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[86]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[87]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[88]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[89]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[8]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[90]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[91]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[92]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[93]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[94]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[95]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[96]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[97]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[98]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[99]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.bitmap_low[9]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.drop_waiting$_SDFFE_PP0P_}]\
            [get_cells {u_ba_assembler_lnk5.dropping$_SDFFE_PP0P_}]\
+           [get_cells {u_ba_assembler_lnk5.flow[0]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.flow[1]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.flow[2]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.flow[3]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.flow[4]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.flow[5]$_SDFFE_PN0P_}]\
            [get_cells {u_ba_assembler_lnk5.held[0]$_SDFFE_PP0P_}]\
            [get_cells {u_ba_assembler_lnk5.held[1]$_SDFFE_PP0P_}]\
            [get_cells {u_ba_assembler_lnk5.held[2]$_SDFFE_PP0P_}]\
@@ -16446,6 +19152,24 @@ set_false_path -hold\
            [get_cells {u_ba_assembler_lnk5.records_done[2]$_SDFFE_PP0P_}]\
            [get_cells {u_ba_assembler_lnk5.records_done[3]$_SDFFE_PP0P_}]\
            [get_cells {u_ba_assembler_lnk5.records_done[4]$_SDFFE_PP0P_}]\
+           [get_cells {u_ba_assembler_lnk5.ssn[0]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.ssn[10]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.ssn[11]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.ssn[1]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.ssn[2]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.ssn[3]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.ssn[4]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.ssn[5]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.ssn[6]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.ssn[7]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.ssn[8]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.ssn[9]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.stamp[0]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.stamp[1]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.stamp[2]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.stamp[3]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.stamp[4]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk5.u_drop_count.busy$_SDFF_PN0_}]\
            [get_cells {u_ba_assembler_lnk6.bitmap_low[0]$_SDFFE_PN0P_}]\
            [get_cells {u_ba_assembler_lnk6.bitmap_low[100]$_SDFFE_PN0P_}]\
            [get_cells {u_ba_assembler_lnk6.bitmap_low[101]$_SDFFE_PN0P_}]\
@@ -16638,6 +19362,7 @@ set_false_path -hold\
            [get_cells {u_ba_assembler_lnk6.bitmap_low[98]$_SDFFE_PN0P_}]\
            [get_cells {u_ba_assembler_lnk6.bitmap_low[99]$_SDFFE_PN0P_}]\
            [get_cells {u_ba_assembler_lnk6.bitmap_low[9]$_SDFFE_PN0P_}]\
+           [get_cells {u_ba_assembler_lnk6.drop_waiting$_SDFFE_PP0P_}]\
            [get_cells {u_ba_assembler_lnk6.dropping$_SDFFE_PP0P_}]\
            [get_cells {u_ba_assembler_lnk6.flow[0]$_SDFFE_PN0P_}]\
            [get_cells {u_ba_assembler_lnk6.flow[1]$_SDFFE_PN0P_}]\
@@ -17019,6 +19744,11 @@ set_false_path -hold\
            [get_cells {u_link_cdc_lnk2.beat_read_gray[1]$_SDFFE_PP0P_}]\
            [get_cells {u_link_cdc_lnk2.beat_read_gray[2]$_SDFFE_PP0P_}]\
            [get_cells {u_link_cdc_lnk2.beat_read_gray[3]$_SDFFE_PP0P_}]\
+           [get_cells {u_link_cdc_lnk2.ends_done_gray[0]$_SDFFE_PP0P_}]\
+           [get_cells {u_link_cdc_lnk2.ends_done_gray[1]$_SDFFE_PP0P_}]\
+           [get_cells {u_link_cdc_lnk2.ends_done_gray[2]$_SDFFE_PP0P_}]\
+           [get_cells {u_link_cdc_lnk2.ends_done_gray[3]$_SDFFE_PP0P_}]\
+           [get_cells {u_link_cdc_lnk2.ends_done_gray[4]$_SDFFE_PP0P_}]\
            [get_cells {u_link_cdc_lnk5.beat_read_bin[0]$_SDFFE_PP0P_}]\
            [get_cells {u_link_cdc_lnk5.beat_read_bin[1]$_SDFFE_PP0P_}]\
            [get_cells {u_link_cdc_lnk5.beat_read_bin[2]$_SDFFE_PP0P_}]\
@@ -17026,6 +19756,11 @@ set_false_path -hold\
            [get_cells {u_link_cdc_lnk5.beat_read_gray[1]$_SDFFE_PP0P_}]\
            [get_cells {u_link_cdc_lnk5.beat_read_gray[2]$_SDFFE_PP0P_}]\
            [get_cells {u_link_cdc_lnk5.beat_read_gray[3]$_SDFFE_PP0P_}]\
+           [get_cells {u_link_cdc_lnk5.ends_done_gray[0]$_SDFFE_PP0P_}]\
+           [get_cells {u_link_cdc_lnk5.ends_done_gray[1]$_SDFFE_PP0P_}]\
+           [get_cells {u_link_cdc_lnk5.ends_done_gray[2]$_SDFFE_PP0P_}]\
+           [get_cells {u_link_cdc_lnk5.ends_done_gray[3]$_SDFFE_PP0P_}]\
+           [get_cells {u_link_cdc_lnk5.ends_done_gray[4]$_SDFFE_PP0P_}]\
            [get_cells {u_link_cdc_lnk6.beat_read_bin[0]$_SDFFE_PP0P_}]\
            [get_cells {u_link_cdc_lnk6.beat_read_bin[1]$_SDFFE_PP0P_}]\
            [get_cells {u_link_cdc_lnk6.beat_read_bin[2]$_SDFFE_PP0P_}]\
@@ -17033,13 +19768,11 @@ set_false_path -hold\
            [get_cells {u_link_cdc_lnk6.beat_read_gray[1]$_SDFFE_PP0P_}]\
            [get_cells {u_link_cdc_lnk6.beat_read_gray[2]$_SDFFE_PP0P_}]\
            [get_cells {u_link_cdc_lnk6.beat_read_gray[3]$_SDFFE_PP0P_}]\
-           [get_cells {u_link_cdc_lnk6.event_read_bin[0]$_SDFFE_PP0P_}]\
-           [get_cells {u_link_cdc_lnk6.event_read_bin[1]$_SDFFE_PP0P_}]\
-           [get_cells {u_link_cdc_lnk6.event_read_bin[2]$_SDFFE_PP0P_}]\
-           [get_cells {u_link_cdc_lnk6.event_read_gray[0]$_SDFFE_PP0P_}]\
-           [get_cells {u_link_cdc_lnk6.event_read_gray[1]$_SDFFE_PP0P_}]\
-           [get_cells {u_link_cdc_lnk6.event_read_gray[2]$_SDFFE_PP0P_}]\
-           [get_cells {u_link_cdc_lnk6.event_read_gray[3]$_SDFFE_PP0P_}]\
+           [get_cells {u_link_cdc_lnk6.ends_done_gray[0]$_SDFFE_PP0P_}]\
+           [get_cells {u_link_cdc_lnk6.ends_done_gray[1]$_SDFFE_PP0P_}]\
+           [get_cells {u_link_cdc_lnk6.ends_done_gray[2]$_SDFFE_PP0P_}]\
+           [get_cells {u_link_cdc_lnk6.ends_done_gray[3]$_SDFFE_PP0P_}]\
+           [get_cells {u_link_cdc_lnk6.ends_done_gray[4]$_SDFFE_PP0P_}]\
            [get_cells {u_trunc_unit_lnk2.ends_done[0]$_SDFFE_PP0P_}]\
            [get_cells {u_trunc_unit_lnk2.ends_done[1]$_SDFFE_PP0P_}]\
            [get_cells {u_trunc_unit_lnk2.ends_done[2]$_SDFFE_PP0P_}]\
@@ -17048,6 +19781,10 @@ set_false_path -hold\
            [get_cells {u_trunc_unit_lnk2.mark_fill[0]$_SDFF_PP0_}]\
            [get_cells {u_trunc_unit_lnk2.mark_fill[1]$_SDFF_PP0_}]\
            [get_cells {u_trunc_unit_lnk2.mark_fill[2]$_SDFF_PP0_}]\
+           [get_cells {u_trunc_unit_lnk2.mark_noop[0]$_SDFFE_PP0P_}]\
+           [get_cells {u_trunc_unit_lnk2.mark_noop[1]$_SDFFE_PP0P_}]\
+           [get_cells {u_trunc_unit_lnk2.mark_noop[2]$_SDFFE_PP0P_}]\
+           [get_cells {u_trunc_unit_lnk2.mark_noop[3]$_SDFFE_PP0P_}]\
            [get_cells {u_trunc_unit_lnk2.mark_queue[0][0]$_SDFFCE_PN0P_}]\
            [get_cells {u_trunc_unit_lnk2.mark_queue[0][10]$_SDFFCE_PN0P_}]\
            [get_cells {u_trunc_unit_lnk2.mark_queue[0][11]$_SDFFCE_PN0P_}]\
@@ -17220,6 +19957,10 @@ set_false_path -hold\
            [get_cells {u_trunc_unit_lnk5.mark_fill[0]$_SDFF_PP0_}]\
            [get_cells {u_trunc_unit_lnk5.mark_fill[1]$_SDFF_PP0_}]\
            [get_cells {u_trunc_unit_lnk5.mark_fill[2]$_SDFF_PP0_}]\
+           [get_cells {u_trunc_unit_lnk5.mark_noop[0]$_SDFFE_PP0P_}]\
+           [get_cells {u_trunc_unit_lnk5.mark_noop[1]$_SDFFE_PP0P_}]\
+           [get_cells {u_trunc_unit_lnk5.mark_noop[2]$_SDFFE_PP0P_}]\
+           [get_cells {u_trunc_unit_lnk5.mark_noop[3]$_SDFFE_PP0P_}]\
            [get_cells {u_trunc_unit_lnk5.mark_queue[0][0]$_SDFFCE_PN0P_}]\
            [get_cells {u_trunc_unit_lnk5.mark_queue[0][10]$_SDFFCE_PN0P_}]\
            [get_cells {u_trunc_unit_lnk5.mark_queue[0][11]$_SDFFCE_PN0P_}]\
@@ -17938,6 +20679,10 @@ set_false_path -hold\
            [get_cells {u_trunc_unit_lnk6.mark_fill[0]$_SDFF_PP0_}]\
            [get_cells {u_trunc_unit_lnk6.mark_fill[1]$_SDFF_PP0_}]\
            [get_cells {u_trunc_unit_lnk6.mark_fill[2]$_SDFF_PP0_}]\
+           [get_cells {u_trunc_unit_lnk6.mark_noop[0]$_SDFFE_PP0P_}]\
+           [get_cells {u_trunc_unit_lnk6.mark_noop[1]$_SDFFE_PP0P_}]\
+           [get_cells {u_trunc_unit_lnk6.mark_noop[2]$_SDFFE_PP0P_}]\
+           [get_cells {u_trunc_unit_lnk6.mark_noop[3]$_SDFFE_PP0P_}]\
            [get_cells {u_trunc_unit_lnk6.mark_queue[0][0]$_SDFFCE_PN0P_}]\
            [get_cells {u_trunc_unit_lnk6.mark_queue[0][10]$_SDFFCE_PN0P_}]\
            [get_cells {u_trunc_unit_lnk6.mark_queue[0][11]$_SDFFCE_PN0P_}]\
@@ -18147,20 +20892,20 @@ set_false_path -hold\
 set_false_path -hold\
     -from [get_clocks {core_clk}]\
     -to [list [get_cells {u_link_cdc_lnk2.u_sync_core_reset.stage1$_DFF_PN0_}]\
-           [get_cells {u_link_cdc_lnk2.u_sync_core_reset.stage1$_DFF_PN0__959}]\
            [get_cells {u_link_cdc_lnk2.u_sync_core_reset.stage1$_DFF_PN0__960}]\
+           [get_cells {u_link_cdc_lnk2.u_sync_core_reset.stage1$_DFF_PN0__961}]\
            [get_cells {u_link_cdc_lnk2.u_sync_core_reset.stage2$_DFF_PN0_}]\
-           [get_cells {u_link_cdc_lnk2.u_sync_core_reset.stage2$_DFF_PN0__961}]\
+           [get_cells {u_link_cdc_lnk2.u_sync_core_reset.stage2$_DFF_PN0__962}]\
            [get_cells {u_link_cdc_lnk5.u_sync_core_reset.stage1$_DFF_PN0_}]\
-           [get_cells {u_link_cdc_lnk5.u_sync_core_reset.stage1$_DFF_PN0__962}]\
            [get_cells {u_link_cdc_lnk5.u_sync_core_reset.stage1$_DFF_PN0__963}]\
+           [get_cells {u_link_cdc_lnk5.u_sync_core_reset.stage1$_DFF_PN0__964}]\
            [get_cells {u_link_cdc_lnk5.u_sync_core_reset.stage2$_DFF_PN0_}]\
-           [get_cells {u_link_cdc_lnk5.u_sync_core_reset.stage2$_DFF_PN0__964}]\
+           [get_cells {u_link_cdc_lnk5.u_sync_core_reset.stage2$_DFF_PN0__965}]\
            [get_cells {u_link_cdc_lnk6.u_sync_core_reset.stage1$_DFF_PN0_}]\
-           [get_cells {u_link_cdc_lnk6.u_sync_core_reset.stage1$_DFF_PN0__965}]\
            [get_cells {u_link_cdc_lnk6.u_sync_core_reset.stage1$_DFF_PN0__966}]\
+           [get_cells {u_link_cdc_lnk6.u_sync_core_reset.stage1$_DFF_PN0__967}]\
            [get_cells {u_link_cdc_lnk6.u_sync_core_reset.stage2$_DFF_PN0_}]\
-           [get_cells {u_link_cdc_lnk6.u_sync_core_reset.stage2$_DFF_PN0__967}]]
+           [get_cells {u_link_cdc_lnk6.u_sync_core_reset.stage2$_DFF_PN0__968}]]
 set_false_path -hold\
     -from [list [get_ports {core_rst_n}]\
            [get_ports {ctl_rst_n}]\
@@ -18179,14 +20924,19 @@ set_false_path -hold\
            [get_cells {u_link_cdc_lnk2.u_sync_core_handshake.stage1[0]$_DFF_P_}]\
            [get_cells {u_link_cdc_lnk2.u_sync_core_handshake.stage1[1]$_DFF_P_}]\
            [get_cells {u_link_cdc_lnk2.u_sync_core_reset.stage1$_DFF_PN0_}]\
-           [get_cells {u_link_cdc_lnk2.u_sync_core_reset.stage1$_DFF_PN0__959}]\
            [get_cells {u_link_cdc_lnk2.u_sync_core_reset.stage1$_DFF_PN0__960}]\
+           [get_cells {u_link_cdc_lnk2.u_sync_core_reset.stage1$_DFF_PN0__961}]\
            [get_cells {u_link_cdc_lnk2.u_sync_cut_read.stage1[0]$_DFF_P_}]\
            [get_cells {u_link_cdc_lnk2.u_sync_cut_read.stage1[1]$_DFF_P_}]\
            [get_cells {u_link_cdc_lnk2.u_sync_cut_read.stage1[2]$_DFF_P_}]\
            [get_cells {u_link_cdc_lnk2.u_sync_cut_write.stage1[0]$_DFF_P_}]\
            [get_cells {u_link_cdc_lnk2.u_sync_cut_write.stage1[1]$_DFF_P_}]\
            [get_cells {u_link_cdc_lnk2.u_sync_cut_write.stage1[2]$_DFF_P_}]\
+           [get_cells {u_link_cdc_lnk2.u_sync_ends_done.stage1[0]$_DFF_P_}]\
+           [get_cells {u_link_cdc_lnk2.u_sync_ends_done.stage1[1]$_DFF_P_}]\
+           [get_cells {u_link_cdc_lnk2.u_sync_ends_done.stage1[2]$_DFF_P_}]\
+           [get_cells {u_link_cdc_lnk2.u_sync_ends_done.stage1[3]$_DFF_P_}]\
+           [get_cells {u_link_cdc_lnk2.u_sync_ends_done.stage1[4]$_DFF_P_}]\
            [get_cells {u_link_cdc_lnk2.u_sync_event_read.stage1[0]$_DFF_P_}]\
            [get_cells {u_link_cdc_lnk2.u_sync_event_read.stage1[1]$_DFF_P_}]\
            [get_cells {u_link_cdc_lnk2.u_sync_event_read.stage1[2]$_DFF_P_}]\
@@ -18209,14 +20959,19 @@ set_false_path -hold\
            [get_cells {u_link_cdc_lnk5.u_sync_core_handshake.stage1[0]$_DFF_P_}]\
            [get_cells {u_link_cdc_lnk5.u_sync_core_handshake.stage1[1]$_DFF_P_}]\
            [get_cells {u_link_cdc_lnk5.u_sync_core_reset.stage1$_DFF_PN0_}]\
-           [get_cells {u_link_cdc_lnk5.u_sync_core_reset.stage1$_DFF_PN0__962}]\
            [get_cells {u_link_cdc_lnk5.u_sync_core_reset.stage1$_DFF_PN0__963}]\
+           [get_cells {u_link_cdc_lnk5.u_sync_core_reset.stage1$_DFF_PN0__964}]\
            [get_cells {u_link_cdc_lnk5.u_sync_cut_read.stage1[0]$_DFF_P_}]\
            [get_cells {u_link_cdc_lnk5.u_sync_cut_read.stage1[1]$_DFF_P_}]\
            [get_cells {u_link_cdc_lnk5.u_sync_cut_read.stage1[2]$_DFF_P_}]\
            [get_cells {u_link_cdc_lnk5.u_sync_cut_write.stage1[0]$_DFF_P_}]\
            [get_cells {u_link_cdc_lnk5.u_sync_cut_write.stage1[1]$_DFF_P_}]\
            [get_cells {u_link_cdc_lnk5.u_sync_cut_write.stage1[2]$_DFF_P_}]\
+           [get_cells {u_link_cdc_lnk5.u_sync_ends_done.stage1[0]$_DFF_P_}]\
+           [get_cells {u_link_cdc_lnk5.u_sync_ends_done.stage1[1]$_DFF_P_}]\
+           [get_cells {u_link_cdc_lnk5.u_sync_ends_done.stage1[2]$_DFF_P_}]\
+           [get_cells {u_link_cdc_lnk5.u_sync_ends_done.stage1[3]$_DFF_P_}]\
+           [get_cells {u_link_cdc_lnk5.u_sync_ends_done.stage1[4]$_DFF_P_}]\
            [get_cells {u_link_cdc_lnk5.u_sync_event_read.stage1[0]$_DFF_P_}]\
            [get_cells {u_link_cdc_lnk5.u_sync_event_read.stage1[1]$_DFF_P_}]\
            [get_cells {u_link_cdc_lnk5.u_sync_event_read.stage1[2]$_DFF_P_}]\
@@ -18239,14 +20994,19 @@ set_false_path -hold\
            [get_cells {u_link_cdc_lnk6.u_sync_core_handshake.stage1[0]$_DFF_P_}]\
            [get_cells {u_link_cdc_lnk6.u_sync_core_handshake.stage1[1]$_DFF_P_}]\
            [get_cells {u_link_cdc_lnk6.u_sync_core_reset.stage1$_DFF_PN0_}]\
-           [get_cells {u_link_cdc_lnk6.u_sync_core_reset.stage1$_DFF_PN0__965}]\
            [get_cells {u_link_cdc_lnk6.u_sync_core_reset.stage1$_DFF_PN0__966}]\
+           [get_cells {u_link_cdc_lnk6.u_sync_core_reset.stage1$_DFF_PN0__967}]\
            [get_cells {u_link_cdc_lnk6.u_sync_cut_read.stage1[0]$_DFF_P_}]\
            [get_cells {u_link_cdc_lnk6.u_sync_cut_read.stage1[1]$_DFF_P_}]\
            [get_cells {u_link_cdc_lnk6.u_sync_cut_read.stage1[2]$_DFF_P_}]\
            [get_cells {u_link_cdc_lnk6.u_sync_cut_write.stage1[0]$_DFF_P_}]\
            [get_cells {u_link_cdc_lnk6.u_sync_cut_write.stage1[1]$_DFF_P_}]\
            [get_cells {u_link_cdc_lnk6.u_sync_cut_write.stage1[2]$_DFF_P_}]\
+           [get_cells {u_link_cdc_lnk6.u_sync_ends_done.stage1[0]$_DFF_P_}]\
+           [get_cells {u_link_cdc_lnk6.u_sync_ends_done.stage1[1]$_DFF_P_}]\
+           [get_cells {u_link_cdc_lnk6.u_sync_ends_done.stage1[2]$_DFF_P_}]\
+           [get_cells {u_link_cdc_lnk6.u_sync_ends_done.stage1[3]$_DFF_P_}]\
+           [get_cells {u_link_cdc_lnk6.u_sync_ends_done.stage1[4]$_DFF_P_}]\
            [get_cells {u_link_cdc_lnk6.u_sync_event_read.stage1[0]$_DFF_P_}]\
            [get_cells {u_link_cdc_lnk6.u_sync_event_read.stage1[1]$_DFF_P_}]\
            [get_cells {u_link_cdc_lnk6.u_sync_event_read.stage1[2]$_DFF_P_}]\
@@ -19224,20 +21984,20 @@ set_timing_derate -early 0.9500
 set_timing_derate -late 1.0500
 set_timing_derate -cell_delay -early 0.9000 [get_lib_cells {fakeram_256x64/fakeram_256x64}]
 set_timing_derate -cell_delay -late 1.1000 [get_lib_cells {fakeram_256x64/fakeram_256x64}]
-set_timing_derate -cell_delay -early 0.9000 [get_lib_cells {fakeram7_64x256/fakeram7_64x256}]
-set_timing_derate -cell_delay -late 1.1000 [get_lib_cells {fakeram7_64x256/fakeram7_64x256}]
 set_timing_derate -cell_delay -early 0.9000 [get_lib_cells {fakeram7_128x64/fakeram7_128x64}]
 set_timing_derate -cell_delay -late 1.1000 [get_lib_cells {fakeram7_128x64/fakeram7_128x64}]
+set_timing_derate -cell_delay -early 0.9000 [get_lib_cells {fakeram7_64x256/fakeram7_64x256}]
+set_timing_derate -cell_delay -late 1.1000 [get_lib_cells {fakeram7_64x256/fakeram7_64x256}]
 set_timing_derate -cell_delay -early 0.9000 [get_lib_cells {fakeram_256x64/fakeram_256x64}]
 set_timing_derate -cell_delay -late 1.1000 [get_lib_cells {fakeram_256x64/fakeram_256x64}]
 set_timing_derate -cell_delay -early 0.9000 [get_lib_cells {fakeram7_256x32/fakeram7_256x32}]
 set_timing_derate -cell_delay -late 1.1000 [get_lib_cells {fakeram7_256x32/fakeram7_256x32}]
-set_timing_derate -cell_delay -early 0.9000 [get_lib_cells {fakeram7_256x32/fakeram7_256x32}]
-set_timing_derate -cell_delay -late 1.1000 [get_lib_cells {fakeram7_256x32/fakeram7_256x32}]
-set_timing_derate -cell_delay -early 0.9000 [get_lib_cells {fakeram7_128x64/fakeram7_128x64}]
-set_timing_derate -cell_delay -late 1.1000 [get_lib_cells {fakeram7_128x64/fakeram7_128x64}]
 set_timing_derate -cell_delay -early 0.9000 [get_lib_cells {fakeram7_64x256/fakeram7_64x256}]
 set_timing_derate -cell_delay -late 1.1000 [get_lib_cells {fakeram7_64x256/fakeram7_64x256}]
+set_timing_derate -cell_delay -early 0.9000 [get_lib_cells {fakeram7_128x64/fakeram7_128x64}]
+set_timing_derate -cell_delay -late 1.1000 [get_lib_cells {fakeram7_128x64/fakeram7_128x64}]
+set_timing_derate -cell_delay -early 0.9000 [get_lib_cells {fakeram7_256x32/fakeram7_256x32}]
+set_timing_derate -cell_delay -late 1.1000 [get_lib_cells {fakeram7_256x32/fakeram7_256x32}]
 ###############################################################################
 # Design Rules
 ###############################################################################
