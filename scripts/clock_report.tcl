@@ -410,10 +410,12 @@ foreach clock {ctl_clk lnk6_clk lnk5_clk lnk2_clk} {
     figure $clock.skew     $skew
 }
 
-# ctl_clk arrivals must hold the divider's source latency
-set divider_clock [get_pins -quiet u_clk_rst.u_div.*/CLK]
+# ctl_clk arrivals must hold the divider's source latency. The divider's
+# reset copy (running, on the falling edge) shares the module, so the clock
+# register is the one named after clk_out.
+set divider_clock [get_pins -quiet u_clk_rst.u_div.clk_out*/CLK]
 if {[llength $divider_clock] != 1} {
-    error "no single divider register under u_clk_rst.u_div"
+    error "no single divider register u_clk_rst.u_div.clk_out"
 }
 set divider_late [get_property $divider_clock arrival_max_rise]
 if {[lindex $clock_spread(ctl_clk) 1] ne "-" && [lindex $clock_spread(ctl_clk) 1] <= $divider_late} {
