@@ -71,10 +71,10 @@ Each figure names the run that made it. Runs are described in `runs/`.
 | Utilization | 54% | 57.0% after placement (cells, taps and macros over the core), 59% after global route by the flow's count; release 1.3 (run21): 56.4% on its final database | run23, 6dd35f9; run21 | missed: the repaired RTL is larger than the outline fixed at freeze (`signoff/pending`) |
 | Global route overflow | none | 0 (M2 53.37%, M3 47.45%, M4 36.62%, M5 18.26%, M6 23.32%, M7 5.23%) | run23, 6dd35f9 | met |
 | Detailed route | no violations | run23: 0 after the route stage's nine iterations; its ECO reroute of 69 nets was running when this was written (1,338 violations after its first iteration). Release 1.3 (run21): 0 after the ECO's reroute | run23, 6dd35f9; run21 | met by the route stage; open after the ECO |
-| core_clk insertion delay | 350 ps | 326.3 ps at SS, 231.0 ps at FF, extracted final database (`scripts/clock_report.sh`); release 1.3 (run21). Not measured on run23, which has no final database yet. | run21, 4b8d7cd | met on run21; open on run22 |
-| ctl_clk insertion delay | 420 ps | 348.2 ps at SS, 210.1 ps at FF, extracted; release 1.3 (run21). Not measured on run23, which has no final database yet. | run21, 4b8d7cd | met on run21; open on run22 |
-| Skew within core_clk | 80 ps | 56.9 ps at SS, 40.6 ps at FF, extracted; release 1.3 (run21). Not measured on run23, which has no final database yet. | run21, 4b8d7cd | met on run21; open on run22 |
-| Flops behind regional gates | 85% | 97.5% (14,747 of 15,128), extracted final database; release 1.3 (run21). Not measured on run23, which has no final database yet. | run21, 4b8d7cd | met on run21; open on run22 |
+| core_clk insertion delay | 350 ps | 334.9 ps at SS, 242.2 ps at FF, extracted final database (`make clock-report`, doc/clock_report.rst) | run23, 7545cba ECO | met |
+| ctl_clk insertion delay | 420 ps | 365.1 ps at SS, 224.4 ps at FF, extracted final database | run23, 7545cba ECO | met |
+| Skew within core_clk | 80 ps | 69.8 ps at SS, 62.3 ps at FF, extracted final database | run23, 7545cba ECO | met |
+| Flops behind regional gates | 85% | 97.6% of the core_clk flops (384 ungated), extracted final database | run23, 7545cba ECO | met |
 | Scan chains | 20, at most 1,000 flops, one clock each | 20 chains, 611 to 986 flops, 19,221 in all; the shift simulation of run23's final database has not run | run23, 6dd35f9 | chains met; shift simulation not run on run23 |
 | Static IR drop | 2% per rail | VDD 0.87% (6.11 mV), VSS 1.00% (7.00 mV), static, ideal supplies at the M9 pins; release 1.3 (run21). Not measured on run23, which has no final database yet. | run21, 4b8d7cd | met on run21; open on run22 |
 | SLVT share | at most 35% | 10.3% of 136,401 cells on the final database; release 1.3 (run21). Not measured on run23, which has no final database yet. | run21 floorplan check | met on run21; open on run22 |
