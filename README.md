@@ -13,19 +13,30 @@ with eight SRAMs and four regional clock gates.
 
 The block is **not signed off**. Its current layout is run23 (runs/run23.rst),
 the RTL of commit 6dd35f9, built by `make signoff` from an empty folder in a
-clean clone. Its detailed route ended with no violation, and its ECO, run
-a second time with driver resizes for setup (7545cba), was rerouting its
-edited nets when this was written, so run23 has no final database, views or
-sign-off run yet; the figures below that name run22 or run21 were not
-measured on it. Three things stand between the block and sign-off besides. The RTL repairs made the design larger
-than the outline fixed at RTL freeze: 57.0% after placement in the project's
-floorplan check, against 54% +/- 2, a miss that stands in `signoff/pending`.
-The next SP after a TSF load that leaves all 64 schedule entries more than one
-interval behind shows after 597 core cycles, against 300 (a listed miss,
-`tb/run.sh misses`, also in `signoff/pending`). And `runs/signoff.csv` holds
-release 1.3's figures, so the sign-off's record check fails until a `--record`
-run on the new layout. Release 1.3 (run21) was not signed off either: its
-floorplan check failed on 56.4%.
+clean clone through the detailed route, which ended with no violation, and a
+first ECO. That ECO left setup at -11.42 ps, so the ECO was given driver
+resizes for setup (7545cba) and `make signoff` ran again in the same folder
+from the ECO on. In run23's sign-off run, timing in both modes at both
+corners (slack, 42 of 42), electrical limits, DRC, LVS, IR drop, power, the
+bench and its gate-level runs, equivalence, crossings, mutants and coverage
+passed. These stand between the block and sign-off:
+
+- The clock slew limit: one register clock pin, `rst_cdc_lnk2_n`, at
+  126.71 ps against 60 ps (clocks, 32 of 34 items), on a leaf net that the
+  ECO's clock pin move could not leave.
+- The committed views were release 1.3's, so the rebuilt check failed; they
+  are renewed from run23 since (b9af047).
+- `runs/signoff.csv` holds release 1.3's figures, and no `--record` run was
+  made on run23.
+- The project's floorplan check: 57.0% after placement against 54% +/- 2,
+  with the RTL repairs' cells in the outline fixed at RTL freeze
+  (`signoff/pending`).
+- The next SP after a TSF load that leaves all 64 schedule entries more than
+  one interval behind shows after 597 core cycles, against 300 (a listed
+  miss, `tb/run.sh misses`, also in `signoff/pending`).
+
+Release 1.3 (run21) was not signed off either: its floorplan check failed on
+56.4%.
 
 ## RTL freeze
 
