@@ -137,3 +137,32 @@ port. Pictures of the final database: ``run23_zones.png`` (cells by unit,
 the keep-out as the dark bar west of the lnk5 scoreboard) and
 ``run23_clock.png`` (clock nets and regional gates), from ``make
 route-report``.
+
+6 Sign-off
+==========
+
+``make signoff``'s sign-off run took 56.8 minutes with a peak of 25.7 GB and
+printed:
+
+::
+
+    FAIL  clocks       32 of 34 items passed, 2772 s
+            fail slew/func/TT: 126.71 ps (at most 60), rst_cdc_lnk2_n$_DFF_P_/CLK; 1 of 19431 pins over
+    FAIL  rebuilt      1 of 7 items passed, 1 s
+    FAIL  record       35 of 41 items passed, 0 s
+    SIGNOFF FAIL pewaukee_rtwt (not signed off): 26 passed; failed: clocks, rebuilt, record
+
+Slack, electrical, routing, DRC, LVS, IR, power, gate-level, crossings,
+equivalence, mutants and coverage passed: setup +18.6 ps and hold +5.9 ps.
+The clock pin of ``rst_cdc_lnk2_n``, the reset copy on the free core clock, is
+on a leaf net that the ECO's clock pin move left ("is on a leaf net, left",
+131.0 ps in the ECO analysis). The rebuilt check compared the committed
+views, still release 1.3's; they are renewed from this build in b9af047.
+The record check compared release 1.3's figures; no ``--record`` run was made.
+
+The project's clock report in that run used the script before 305c625 and
+stopped on the divider's second register; the mended script passes on this
+database (every limit met, doc/clock_report.rst). The floorplan check fails
+on utilization, as in section 2. Not checked on run23's final database: the
+scan shift simulation's and the floorplan check's results were not read
+before this record was written.

@@ -16,10 +16,12 @@ the RTL of commit 6dd35f9, built by `make signoff` from an empty folder in a
 clean clone through the detailed route, which ended with no violation, and a
 first ECO. That ECO left setup at -11.42 ps, so the ECO was given driver
 resizes for setup (7545cba) and `make signoff` ran again in the same folder
-from the ECO on. In run23's sign-off run, timing in both modes at both
-corners (slack, 42 of 42), electrical limits, DRC, LVS, IR drop, power, the
-bench and its gate-level runs, equivalence, crossings, mutants and coverage
-passed. These stand between the block and sign-off:
+from the ECO on. Its sign-off run printed SIGNOFF FAIL with 26 checks
+passed and clocks, rebuilt and record failed. Timing in both modes at both
+corners passed (setup +18.6 ps, hold +5.9 ps), and so did electrical limits,
+routing, DRC, LVS, IR drop, power, the bench and its gate-level runs,
+equivalence, crossings, mutants and coverage. These stand between the block
+and sign-off:
 
 - The clock slew limit: one register clock pin, `rst_cdc_lnk2_n`, at
   126.71 ps against 60 ps (clocks, 32 of 34 items), on a leaf net that the
@@ -27,7 +29,8 @@ passed. These stand between the block and sign-off:
 - The committed views were release 1.3's, so the rebuilt check failed; they
   are renewed from run23 since (b9af047).
 - `runs/signoff.csv` holds release 1.3's figures, and no `--record` run was
-  made on run23.
+  made on run23 (record, 35 of 41: synthesized cells, cell area, wire
+  length, power and endpoint counts moved by more than 2%).
 - The project's floorplan check: 57.0% after placement against 54% +/- 2,
   with the RTL repairs' cells in the outline fixed at RTL freeze
   (`signoff/pending`).
@@ -74,14 +77,14 @@ Each figure names the run that made it. Runs are described in `runs/`.
 
 | Target | Specification | Measured | Run, commit | State |
 |---|---|---|---|---|
-| Core clock | 800 MHz, setup at SS with 5% OCV | run23 (RTL of 6dd35f9): no sign-off run yet; the flow read +22.88 ps at global route, -68.13 ps on the extracted route and -11.42 ps after the ECO's threshold-voltage swaps, and its ECO analysis estimates +30.8 ps on the worst endpoint after three driver resizes. Release 1.3 (run21): +28.8 ps at sign-off | run23, 7545cba ECO; run21, 4b8d7cd | open: run23 has no final database yet |
-| Hold | SS and FF | run23: the flow read +7.96 ps at global route, -8.90 ps on the extracted route and -4.44 ps after the ECO's swaps, at FF on the AXI4-Lite write data port (`u_axil_regs.write_data[26]`), where the hold pass found no cell to slow within its setup margin. Release 1.3 (run21): +4.5 ps at sign-off | run23, 7545cba ECO; run21, 4b8d7cd | open |
+| Core clock | 800 MHz, setup at SS with 5% OCV | +18.6 ps at sign-off (run23; the flow read +22.88 ps at global route, -68.13 ps on the extracted route, and +18.57 ps on the final database after the ECO's swaps and three driver resizes) | run23, 7545cba ECO | met |
+| Hold | SS and FF | +5.9 ps at sign-off (run23; the flow read -4.94 ps on the AXI4-Lite write data port of the final database with both corners loaded) | run23, 7545cba ECO | met |
 | Placed instances | about 50,000 (first estimate), corrected at freeze to about 125,000 at MPDU_WINDOW 32 | 136,342 synthesized cells; 140,015 cells after placement (floorplan check) | run23, 6dd35f9 | corrected estimate: the first estimate of 50,000 did not allow for the load multiplexer of every held register bit on ASAP7; under the locked ceiling of 250,000 cells |
 | SRAMs | 8 | 8 | run7 | met |
 | Outline | 1.3:1, long side east-west, fixed at freeze | die 242.244 x 186.570 um, 1.298:1, 45,195 um2 | run9, the frozen outline | met |
 | Utilization | 54% | 57.0% after placement (cells, taps and macros over the core), 59% after global route by the flow's count; release 1.3 (run21): 56.4% on its final database | run23, 6dd35f9; run21 | missed: the repaired RTL is larger than the outline fixed at freeze (`signoff/pending`) |
 | Global route overflow | none | 0 (M2 53.37%, M3 47.45%, M4 36.62%, M5 18.26%, M6 23.32%, M7 5.23%) | run23, 6dd35f9 | met |
-| Detailed route | no violations | run23: 0 after the route stage's nine iterations; its ECO reroute of 69 nets was running when this was written (1,338 violations after its first iteration). Release 1.3 (run21): 0 after the ECO's reroute | run23, 6dd35f9; run21 | met by the route stage; open after the ECO |
+| Detailed route | no violations | 0 after the route stage and 0 after the ECO's reroute of 69 nets; sign-off routing 6 of 6 | run23, 7545cba ECO | met |
 | core_clk insertion delay | 350 ps | 334.9 ps at SS, 242.2 ps at FF, extracted final database (`make clock-report`, doc/clock_report.rst) | run23, 7545cba ECO | met |
 | ctl_clk insertion delay | 420 ps | 365.1 ps at SS, 224.4 ps at FF, extracted final database | run23, 7545cba ECO | met |
 | Skew within core_clk | 80 ps | 69.8 ps at SS, 62.3 ps at FF, extracted final database | run23, 7545cba ECO | met |
@@ -101,7 +104,7 @@ Each figure names the run that made it. Runs are described in `runs/`.
 | Coverage | 90% of lines and branches | 99.5% of lines and 99.0% of branches by the design's own bench | fd7eb49 | met |
 | Timing views | each view read at a top | both corners' models at a top with one instance within 0.00 ps of the block at 1,642 port checks; ctl_clk_out at 370.7 ps (SS) and 227.8 ps (FF); committed under `views/` and equal to the views just built (sign-off's rebuilt check, 7 of 7); release 1.3 (run21). Not measured on run23, which has no final database yet. | run21, 4b8d7cd | met on run21; open on run22 |
 | Models | each under five minutes | message model 192 s (10,382,134 states), pipeline model 200 s, model of the implemented arbiter 86 s, at four threads | `make model` on the models of 0f8915a | met |
-| Full sign-off | SIGNOFF PASS and every project script passing | run23: no sign-off run yet (no final database). Release 1.3 (run21): `signoff run` printed SIGNOFF PASS (`runs/run21_record.txt`, `runs/run21_release.txt`), but `make signoff` failed on the project's floorplan check (56.4%, `runs/run21_make_signoff.txt`), so release 1.3 was not signed off | run23; run21, e38a5e8 | open |
+| Full sign-off | SIGNOFF PASS and every project script passing | SIGNOFF FAIL on run23: 26 checks passed; clocks (one register clock pin at 126.71 ps against 60 ps), rebuilt (views of release 1.3, renewed since) and record (figures of release 1.3) failed; the floorplan check fails on utilization | run23, 7545cba | open |
 | Rebuild | `make signoff` from a clean checkout | run23: `make signoff` from an empty folder in a clean clone of 6dd35f9 through the detailed route (98.8 minutes, peak 42.6 GB) and the ECO analysis; started again in the same folder at 7545cba from the ECO. A first attempt at 74eeac4 stopped at the scan stitch (runs/run23.rst, section 1) | run23 | open |
 
 The cell count is about 2.5 times the plan's estimate because every held register
