@@ -141,7 +141,8 @@ Open items:
 | Utilization | 57.0% after placement in the project's floorplan check, against 54% +/- 2 (`signoff/pending`) | the RTL repairs added 10,195 synthesized cells to the outline fixed at RTL freeze |
 | Next SP within 300 core cycles after any TSF load | 597 core cycles with all 64 entries more than one interval behind (`tb/run.sh misses`, `signoff/pending`) | see the targets table: two remainder units of two bits a cycle are what the clock and the scan chains hold |
 | `make signoff` as one command from an empty folder | run23 ran it twice in one folder, the second time from the ECO | the first ECO left setup short (runs/run23.rst, section 5) |
-| The record of sign-off figures | `runs/signoff.csv` holds run21's figures | `signoff run --record` has not been run on run23 |
+| The record of sign-off figures | `runs/signoff.csv` holds run21's figures (`signoff/pending`) | `signoff run --record` has not been run on run23 |
+| Clock slew at one register | `rst_cdc_lnk2_n`'s clock pin at 126.71 ps against 60 ps, the only one of 19,431 (`signoff/pending`) | the register, the link 2 crossing's reset copy on the free core clock, hangs on a leaf net that the ECO's clock pin move does not leave |
 | Setup at global route predicting the extracted route within about 10 ps | +22.88 ps estimated against -68.13 ps routed (run23) | the crossing bundle over the scoreboard column has more coupling than any per-layer value gives (runs/run17.rst) |
 | Mutant survivors 25, 91 and 99 | 17 of 20 in control logic by the design's own bench | 25: a remainder unit's duration register is cleared at reset and never read before a dispatch loads it; 91: the term is redundant after any reset that the specification allows; 99: a crossing word cleared to ones instead of zeros by a link reset is never read, because the core reads only below the write pointer |
 | Quiet element for an SP inside the first beacon interval | announced by its repetition one period later, or not at all | an SP repeating faster than one beacon interval, or at an interval that is not a whole number of beacon intervals, gets no element from the beacon just before it (Interface 7) |
