@@ -31,9 +31,9 @@ and sign-off:
 - `runs/signoff.csv` holds release 1.3's figures, and no `--record` run was
   made on run23 (record, 35 of 41: synthesized cells, cell area, wire
   length, power and endpoint counts moved by more than 2%).
-- The project's floorplan check: 57.0% after placement against 54% +/- 2,
-  with the RTL repairs' cells in the outline fixed at RTL freeze
-  (`signoff/pending`).
+- The project's floorplan check: 58.8% on the final database (57.0% after
+  placement) against 54% +/- 2, with the RTL repairs' cells in the outline
+  fixed at RTL freeze (`signoff/pending`).
 - The next SP after a TSF load that leaves all 64 schedule entries more than
   one interval behind shows after 597 core cycles, against 300 (a listed
   miss, `tb/run.sh misses`, also in `signoff/pending`).
@@ -82,7 +82,7 @@ Each figure names the run that made it. Runs are described in `runs/`.
 | Placed instances | about 50,000 (first estimate), corrected at freeze to about 125,000 at MPDU_WINDOW 32 | 136,342 synthesized cells; 140,015 cells after placement (floorplan check) | run23, 6dd35f9 | corrected estimate: the first estimate of 50,000 did not allow for the load multiplexer of every held register bit on ASAP7; under the locked ceiling of 250,000 cells |
 | SRAMs | 8 | 8 | run7 | met |
 | Outline | 1.3:1, long side east-west, fixed at freeze | die 242.244 x 186.570 um, 1.298:1, 45,195 um2 | run9, the frozen outline | met |
-| Utilization | 54% | 57.0% after placement (cells, taps and macros over the core), 59% after global route by the flow's count; release 1.3 (run21): 56.4% on its final database | run23, 6dd35f9; run21 | missed: the repaired RTL is larger than the outline fixed at freeze (`signoff/pending`) |
+| Utilization | 54% | 58.8% on the final database and 57.0% after placement (cells, taps and macros over the core); release 1.3 (run21): 56.4% on its final database | run23, 7545cba; run21 | missed: the repaired RTL is larger than the outline fixed at freeze (`signoff/pending`) |
 | Global route overflow | none | 0 (M2 53.37%, M3 47.45%, M4 36.62%, M5 18.26%, M6 23.32%, M7 5.23%) | run23, 6dd35f9 | met |
 | Detailed route | no violations | 0 after the route stage and 0 after the ECO's reroute of 69 nets; sign-off routing 6 of 6 | run23, 7545cba ECO | met |
 | core_clk insertion delay | 350 ps | 334.9 ps at SS, 242.2 ps at FF, extracted final database (`make clock-report`, doc/clock_report.rst) | run23, 7545cba ECO | met |
@@ -138,7 +138,7 @@ Open items:
 
 | Item | Best figure | Cause |
 |---|---|---|
-| Utilization | 57.0% after placement in the project's floorplan check, against 54% +/- 2 (`signoff/pending`) | the RTL repairs added 10,195 synthesized cells to the outline fixed at RTL freeze |
+| Utilization | 58.8% on the final database, 57.0% after placement, against 54% +/- 2 (`signoff/pending`) | the RTL repairs added 10,195 synthesized cells to the outline fixed at RTL freeze |
 | Next SP within 300 core cycles after any TSF load | 597 core cycles with all 64 entries more than one interval behind (`tb/run.sh misses`, `signoff/pending`) | see the targets table: two remainder units of two bits a cycle are what the clock and the scan chains hold |
 | `make signoff` as one command from an empty folder | run23 ran it twice in one folder, the second time from the ECO | the first ECO left setup short (runs/run23.rst, section 5) |
 | The record of sign-off figures | `runs/signoff.csv` holds run21's figures (`signoff/pending`) | `signoff run --record` has not been run on run23 |
