@@ -163,6 +163,9 @@ The record check compared release 1.3's figures; no ``--record`` run was made.
 The project's clock report in that run used the script before 305c625 and
 stopped on the divider's second register; the mended script passes on this
 database (every limit met, doc/clock_report.rst). The floorplan check fails
-on utilization, as in section 2. Not checked on run23's final database: the
-scan shift simulation's and the floorplan check's results were not read
-before this record was written.
+on utilization, 58.8% on the final database. The scan shift simulation
+passed on the final database (20 chains, 19,221 flops) and the four-state
+reset simulation on its synthesized netlist. ``make signoff`` therefore
+ended with three project scripts passing or failing as follows: clock report
+failed (script since mended), floorplan check failed, scan shift and
+four-state reset simulation passed.

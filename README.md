@@ -89,7 +89,7 @@ Each figure names the run that made it. Runs are described in `runs/`.
 | ctl_clk insertion delay | 420 ps | 365.1 ps at SS, 224.4 ps at FF, extracted final database | run23, 7545cba ECO | met |
 | Skew within core_clk | 80 ps | 69.8 ps at SS, 62.3 ps at FF, extracted final database | run23, 7545cba ECO | met |
 | Flops behind regional gates | 85% | 97.6% of the core_clk flops (384 ungated), extracted final database | run23, 7545cba ECO | met |
-| Scan chains | 20, at most 1,000 flops, one clock each | 20 chains, 611 to 986 flops, 19,221 in all; the shift simulation of run23's final database has not run | run23, 6dd35f9 | chains met; shift simulation not run on run23 |
+| Scan chains | 20, at most 1,000 flops, one clock each | 20 chains, 611 to 986 flops, 19,221 in all; the shift simulation passes on the final database | run23, 7545cba | met |
 | Static IR drop | 2% per rail | VDD 0.87% (6.11 mV), VSS 1.00% (7.00 mV), static, ideal supplies at the M9 pins; release 1.3 (run21). Not measured on run23, which has no final database yet. | run21, 4b8d7cd | met on run21; open on run22 |
 | SLVT share | at most 35% | 10.3% of 136,401 cells on the final database; release 1.3 (run21). Not measured on run23, which has no final database yet. | run21 floorplan check | met on run21; open on run22 |
 | Routing layers | M1 to M7 signals, M8 and M9 supplies | sign-off routing passes; release 1.3 (run21). Not measured on run23, which has no final database yet. | run21, 4b8d7cd | met on run21; open on run22 |
