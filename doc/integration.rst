@@ -10,8 +10,7 @@ clock to the AXI4-Lite master on its west edge. Port behaviour is given in
 Interface, and the floorplan behind the pins in Physical Design. Figures of the
 final routed database name the run that made them. The database of release 1.3
 is run21's, and the figures of a routed database below are run21's. The current
-RTL is laid out in run23, which has no final database yet; its scan chains are
-given. Figures marked run11 or run12 were taken on the layout of releases 1.0
+RTL is laid out in run23, which is not signed off; its scan chains are given. Figures marked run11 or run12 were taken on the layout of releases 1.0
 and 1.1 and were not measured again on run16 or run21.
 
 1 Pins

@@ -64,7 +64,8 @@ run23's figures are the flow's extraction of the routed database after the
 ECO's threshold-voltage swaps, before its driver resizes (+30.8 ps on the
 worst endpoint by the ECO analysis's own estimate); the DRC column counts the
 violations that the route stage left, and the area is the flow's placed cell
-area at global route. Its ECO reroute was running when this was written.
+area at global route. Its final database after the second ECO read +18.6 ps
+of setup and +5.9 ps of hold at sign-off (runs/run23.rst, section 6).
 
 Records:
 

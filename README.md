@@ -90,9 +90,9 @@ Each figure names the run that made it. Runs are described in `runs/`.
 | Skew within core_clk | 80 ps | 69.8 ps at SS, 62.3 ps at FF, extracted final database | run23, 7545cba ECO | met |
 | Flops behind regional gates | 85% | 97.6% of the core_clk flops (384 ungated), extracted final database | run23, 7545cba ECO | met |
 | Scan chains | 20, at most 1,000 flops, one clock each | 20 chains, 611 to 986 flops, 19,221 in all; the shift simulation passes on the final database | run23, 7545cba | met |
-| Static IR drop | 2% per rail | VDD 0.87% (6.11 mV), VSS 1.00% (7.00 mV), static, ideal supplies at the M9 pins; release 1.3 (run21). Not measured on run23, which has no final database yet. | run21, 4b8d7cd | met on run21; open on run22 |
-| SLVT share | at most 35% | 10.3% of 136,401 cells on the final database; release 1.3 (run21). Not measured on run23, which has no final database yet. | run21 floorplan check | met on run21; open on run22 |
-| Routing layers | M1 to M7 signals, M8 and M9 supplies | sign-off routing passes; release 1.3 (run21). Not measured on run23, which has no final database yet. | run21, 4b8d7cd | met on run21; open on run22 |
+| Static IR drop | 2% per rail | sign-off ir passes on run23 (2 of 2); release 1.3 (run21): VDD 0.87% (6.11 mV), VSS 1.00% (7.00 mV), static, ideal supplies at the M9 pins | run23, 7545cba; run21 | met |
+| SLVT share | at most 35% | 10.3% of 136,401 cells on the final database; release 1.3 (run21). Not read from run23's floorplan check. | run21 floorplan check | met on run21; open on run22 |
+| Routing layers | M1 to M7 signals, M8 and M9 supplies | sign-off routing passes on run23 (6 of 6) | run23, 7545cba | met |
 | BlockAck interval | at most 4.0 core cycles | 3.571 | `+test=workload`, dafc5bf | met |
 | Retry interval | at most 4.0 core cycles | 4.000 | `+test=workload`, dafc5bf | met |
 | Reconciliation latency | at most 7 core cycles from crossing output to scoreboard write | an assertion holds every BlockAck to it in every bench run and passes, also with stray ENDs and malformed records behind waiting operations (`recon/stray_drops`). A record held for release space is outside it | bench, dafc5bf | met |
@@ -102,7 +102,7 @@ Each figure names the run that made it. Runs are described in `runs/`.
 | Testbench | every run passes | 12 of 12 runs pass with assertions on; the extra bench's two runs and the reset capture cases (`tb/run.sh capture`) pass; the sign-off's bench check passes 18 of 18 items. The listed miss `tb/run.sh misses` (the next SP after a TSF load that leaves all 64 entries behind, 597 core cycles against 300) fails | bench and `signoff run --only lock,design,bench,mutants,coverage`, fd7eb49 | met on the RTL, one listed miss; the gate-level runs are in the sign-off row |
 | Mutants | 26 of 30 over all modules, 14 of 20 in control logic | 28 of 30 and 17 of 20 by the design's own bench; survivors 25 (a remainder unit's duration register cleared at reset, never read before a dispatch loads it), 91 (redundant after any reset) and 99 (a word that a link reset clears is never read) | `signoff run --only lock,design,bench,mutants,coverage`, fd7eb49 | met |
 | Coverage | 90% of lines and branches | 99.5% of lines and 99.0% of branches by the design's own bench | fd7eb49 | met |
-| Timing views | each view read at a top | both corners' models at a top with one instance within 0.00 ps of the block at 1,642 port checks; ctl_clk_out at 370.7 ps (SS) and 227.8 ps (FF); committed under `views/` and equal to the views just built (sign-off's rebuilt check, 7 of 7); release 1.3 (run21). Not measured on run23, which has no final database yet. | run21, 4b8d7cd | met on run21; open on run22 |
+| Timing views | each view read at a top | both corners' models at a top with one instance within 0.00 ps of the block at 1,642 port checks; ctl_clk_out at 370.7 ps (SS) and 227.8 ps (FF); committed under `views/` and equal to the views just built (sign-off's rebuilt check, 7 of 7); release 1.3 (run21). run23's views are committed (b9af047); their check at a top ran inside make views on run23 and was not read here. | run21, 4b8d7cd | met on run21; open on run22 |
 | Models | each under five minutes | message model 192 s (10,382,134 states), pipeline model 200 s, model of the implemented arbiter 86 s, at four threads | `make model` on the models of 0f8915a | met |
 | Full sign-off | SIGNOFF PASS and every project script passing | SIGNOFF FAIL on run23: 26 checks passed; clocks (one register clock pin at 126.71 ps against 60 ps), rebuilt (views of release 1.3, renewed since) and record (figures of release 1.3) failed; the floorplan check fails on utilization | run23, 7545cba | open |
 | Rebuild | `make signoff` from a clean checkout | run23: `make signoff` from an empty folder in a clean clone of 6dd35f9 through the detailed route (98.8 minutes, peak 42.6 GB) and the ECO analysis; started again in the same folder at 7545cba from the ECO. A first attempt at 74eeac4 stopped at the scan stitch (runs/run23.rst, section 1) | run23 | open |
