@@ -6,6 +6,9 @@
 SHELL   := /bin/bash
 PYTHON  ?= python3
 CONFIG   = signoff/pewaukee_rtwt.toml
+# Flags for the command in make signoff: SIGNOFF_FLAGS=--record renews
+# runs/signoff.csv from the same run
+SIGNOFF_FLAGS ?=
 
 .PHONY: all test bench model check signoff clock-report clean
 
@@ -51,7 +54,7 @@ check:
 # fails if any of them did.
 signoff: gds views build/flow/6_eco_final.spef
 	mkdir -p build/flow/logs; status=0; \
-	$(call timed,signoff) signoff run $(CONFIG) --out build/signoff/full || status=1; \
+	$(call timed,signoff) signoff run $(CONFIG) $(SIGNOFF_FLAGS) --out build/signoff/full || status=1; \
 	CLOCK_SPEF_SLOW=build/flow/6_eco_final.spef CLOCK_SPEF_FAST=build/flow/6_eco_final.spef \
 	    $(call timed,clock_report) scripts/clock_report.sh build/flow/final.odb || status=1; \
 	$(call timed,check_floorplan) openroad -python -exit scripts/check_floorplan.py build/flow/final.odb || status=1; \

@@ -561,8 +561,36 @@ foreach pin [get_pins -hierarchical */CLK] {
             set best_distance $distance
         }
     }
+    # A register on a leaf net far from its driver gets a clock buffer
+    # halfway along the wire, driving it alone. run23 left one: a register
+    # 141 um from the repair buffer that the tree gave it, whose wire of
+    # 27.5 fF gave 130 ps at its pin; the placement estimate read 135 ps
+    # there, and 40 ps with a BUFx16f at the midpoint, at the same arrival.
     if {$best eq ""} {
-        puts [format "ECO clock: %s at %.1f ps is on a leaf net, left" [get_full_name $pin] $slew]
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq ""} {
+            error "ECO clock: [get_full_name $pin] at $slew ps has no driver on [$net getName]"
+        }
+        set driver_master [[$driver getMaster] getName]
+        set buffer_master BUFx16f_ASAP7_75t_SL
+        if {[string match BUF* $driver_master]} {
+            set buffer_master $driver_master
+        }
+        lassign [$driver getLocation] driver_x driver_y
+        set dbu [$block getDbUnitsPerMicron]
+        set mid_x [expr {($driver_x + $x) / 2.0 / $dbu}]
+        set mid_y [expr {($driver_y + $y) / 2.0 / $dbu}]
+        puts [format "ECO clock: %s at %.1f ps on leaf net %s, %.1f um from %s; %s at (%.2f, %.2f) um drives it" \
+                  [get_full_name $pin] $slew [$net getName] \
+                  [expr {(abs($driver_x - $x) + abs($driver_y - $y)) / double($dbu)}] [$driver getName] \
+                  $buffer_master $mid_x $mid_y]
+        puts $edit_file [format "split %s %s %s %.3f %.3f %s" [$driver getName] $driver_master \
+                             $buffer_master $mid_x $mid_y [get_full_name $pin]]
         continue
     }
     puts [format "ECO clock: %s at %.1f ps moved from %s to %s, %.1f um away" [get_full_name $pin] $slew \
