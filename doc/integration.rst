@@ -8,10 +8,11 @@ at its southwest corner, one clock and reset from each link's baseband on its ea
 edge, and the host streams on its north edge. It forwards its own 400 MHz register
 clock to the AXI4-Lite master on its west edge. Port behaviour is given in
 Interface, and the floorplan behind the pins in Physical Design. Figures of the
-final routed database name the run that made them. The database of release 1.3
-is run21's, and the figures of a routed database below are run21's. The current
-RTL is laid out in run23, which is not signed off; its scan chains are given. Figures marked run11 or run12 were taken on the layout of releases 1.0
-and 1.1 and were not measured again on run16 or run21.
+final routed database name the run that made them. The figures of a routed
+database below are run24's, the current layout of the RTL of commit 6dd35f9,
+which is not signed off (README, Targets and results); the database of release
+1.3 is run21's. Figures marked run11 or run12 were taken on the layout of
+releases 1.0 and 1.1 and were not measured again on a later layout.
 
 1 Pins
 ======
@@ -73,16 +74,16 @@ so their delays only shift the link ports' budgets.
 =========== ============================================= ==========================
 Clock       Insertion delay, mean and latest (ps)         Skew over its sinks (ps)
 =========== ============================================= ==========================
-core_clk    SS 298.9 and 326.3; FF 208.5 and 231.0        SS 56.9; FF 40.6
-ctl_clk     SS 336.1 and 348.2; FF 199.2 and 210.1        SS 19.2; FF 18.1
-lnk6_clk    SS 143.9 and 152.1; FF 90.6 and 99.2          SS 17.3; FF 18.3
-lnk5_clk    SS 148.1 and 154.7; FF 91.9 and 98.6          SS 13.3; FF 14.3
-lnk2_clk    SS 148.4 and 160.9; FF 94.0 and 107.1         SS 23.0; FF 22.2
+core_clk    SS 305.3 and 334.9; FF 212.9 and 242.2        SS 69.8; FF 62.3
+ctl_clk     SS 350.3 and 365.1; FF 211.4 and 224.4        SS 23.4; FF 20.9
+lnk6_clk    SS 145.8 and 158.5; FF 91.8 and 105.7         SS 20.8; FF 22.3
+lnk5_clk    SS 147.6 and 158.6; FF 94.1 and 106.1         SS 20.9; FF 23.0
+lnk2_clk    SS 144.1 and 152.4; FF 90.6 and 98.4          SS 17.6; FF 15.9
 =========== ============================================= ==========================
 
-The figures are those of run21 (the release 1.3 database), from
+The figures are those of run24, from
 ``scripts/clock_report.sh`` with the final database's extracted parasitics:
-rise arrival at each sink's clock pin, core_clk over its 15,128 flops and
+rise arrival at each sink's clock pin, core_clk over its 15,858 flops and
 eight SRAMs, ctl_clk from the core_clk pin through the divider.
 
 The specification's limits are 350 ps of core_clk insertion delay, 80 ps of skew
@@ -111,16 +112,18 @@ core_clk edge. In scan shift
 the test mux passes core_clk, so ctl_clk_out then runs at the core_clk test rate.
 
 The figures of the forwarded clock on the final database are given below, from
-the views stage of run21 (release 1.3), which loads one corner at a time.
+the views stage of run24, which loads one corner at a time.
 They are rising edges with the sign-off's 5% derates, counted from the core_clk
-edge at its pin. The ctl_clk flops are the 613 registers of ctl_clk, and a
-negative lead means that they are clocked before the ctl_clk_out pin.
+edge at its pin. The ctl_clk flops are the 613 registers of ctl_clk. Their
+clock pins are given against the ctl_clk_out pin, earliest flop against the
+pin's latest edge and latest flop against its earliest edge; a negative figure
+means that they are clocked before the ctl_clk_out pin.
 
 =================================================== ============ ============
 Figure                                              SS           FF
 =================================================== ============ ============
-Delay from the core_clk pin to the ctl_clk_out pin  340.1-389.3  208.4-239.2
-Lead of the ctl_clk flops on the ctl_clk_out pin    10.1-118.1   7.7-80.0
+Delay from the core_clk pin to the ctl_clk_out pin  344.7-395.1  212.6-244.0
+ctl_clk flops against the ctl_clk_out pin           -113.5-+2.2  -75.1-+2.6
 =================================================== ============ ============
 
 A timing session with both corners loaded mixes them in the generated clock on
@@ -227,18 +230,23 @@ test_mode is a constant in each mode and carries no budget. Every input is assum
 to be driven by ``BUFx2_ASAP7_75t_L`` and every output to drive 5 fF. A larger load
 or a weaker driver in the SoC must be buffered outside the block. Both modes are
 timed with 5% late and early derates on cells and nets, at SS for setup and at SS
-and FF for hold. The worst slack of the final database is +28.8 ps of setup
-(func, SS) and +4.5 ps of hold (func and shift, FF) in the sign-off of run21;
-in shift the worst setup slack is +2,007 ps (SS). The worst hold path runs
-from ``desc_tdata[0]`` into ``u_desc_ingress.skid[0]``. Its input delay
-counts from the register at the mean clock arrival, and which register that
-is depends on the session that picks it: the sign-off, one corner at a time,
-takes ``u_trunc_unit_lnk2.fit_base[16]`` (177.6 ps at FF), the flow's timing
-of the final database with both corners loaded
-``u_desc_ingress.sched_write[64]`` (180.2 ps at FF, where that path reads
-+7.1 ps), and the committed func SDC names
-``u_retry_mgr.next_entry[35][6]``; its read-back gives +5.11 ps of worst
-hold (section 8.2). These are run21's figures.
+and FF for hold. The worst slack of the final database in the sign-off of run24
+is +18.7 ps of setup (func, SS), from the lnk5 crossing's ``beat_read_bin[1]``
+to ``u_ba_recon.c2_ssn[9]``, and +5.9 ps of hold (func, FF) and +6.7 ps
+(shift, FF), both on a scan-in pin, ``u_link_cdc_lnk6.event_store[4][4]``
+into ``u_link_cdc_lnk6.beat_store[4][38]``; in shift the worst setup slack is
++1,860 ps (SS). The worst hold of a port path is +7.3 ps at FF, from
+``desc_tdata[110]`` into ``u_desc_ingress.skid[78]``. An input delay counts
+from the register at the mean clock arrival, and which register that is
+depends on the session that picks it: the sign-off, one corner at a time,
+takes ``u_trunc_unit_lnk2.end_offset[1][48]`` for core_clk (197.6 ps at FF),
+while the committed func SDC, written with both corners loaded, names
+``u_sched_engine_lnk2.word[2]``. With both corners loaded, a divided clock
+also takes the slow corner's latency up to its divider at the fast corner,
+so the flow's timing of the final database and the func SDC's read-back
+(section 8.2) read -4.94 ps of hold on the AXI4-Lite write data port, where
+the sign-off at FF alone reads +121.5 ps on the worst ``axil_wdata`` bit.
+Hold at a top is therefore to be judged one corner at a time.
 
 5 Power
 =======
@@ -261,11 +269,11 @@ a flat integration, where the SoC supplies the M9 pins with no drop of its own, 
 block has the whole 14 mV. Where the SoC grid above the pins has a drop, the two
 add, and the SoC grid may take only 14 mV less the block's own drop. The block grid
 was designed for 7 mV, half of the limit, as derived in Physical Design, section
-4.2. The block's own drop on the final database is 6.11 mV (0.87%) on VDD and
-7.00 mV (1.00%) on VSS, static, from ideal supplies at the 11 M9 pin shapes of
-each rail, in the sign-off of run21; the worst VDD point lies at the lnk6
-schedule table SRAM and the worst VSS point at the clock buffer
-``clkbuf_6_59__f_clk_core_shared`` (97.2, 172.8 um).
+4.2. The block's own drop on the final database is 6.63 mV (0.95%) on VDD and
+6.54 mV (0.93%) on VSS, static, from ideal supplies at the 11 M9 pin shapes of
+each rail, in the sign-off of run24; the worst VDD point lies at the clock
+buffer ``clock_sram_6`` (152.0, 116.4 um) and the worst VSS point at the lnk6
+schedule table SRAM (36.2, 154.4 um).
 
 5.3 SRAM power assumptions
 --------------------------
@@ -277,9 +285,9 @@ derated by 10% early and late in both SDCs. Every timing figure at SS or FF that
 passes through an SRAM, and every power figure that includes one, is therefore an
 estimate. The power grid was sized for 200 mW in all (286 mA per rail), from run1's
 vectorless estimate, and the SRAMs take 16 mW of it. The block's power with the
-workload's activity on the final database is 62.05 mW at TT in the sign-off of
-run21 (func mode, the bench's workload), of which the SRAMs take 32.1 mW, clock
-networks 12.9 mW and leakage 1.3 mW.
+workload's activity on the final database is 64.45 mW at TT in the sign-off of
+run24 (func mode, the bench's workload), of which the SRAMs take 32.4 mW, clock
+networks 13.8 mW and leakage 1.4 mW.
 
 6 Outline and keep-outs
 =======================
@@ -308,11 +316,11 @@ chains are hooked up as given below.
 ========== ========== ============================= ====================================
 Chains     Clock      Ports                         Flops per chain
 ========== ========== ============================= ====================================
-0          ctl_clk    scan_in[0], scan_out[0]       611 (run23)
-1 to 16    core_clk   scan_in[16:1], scan_out[16:1] 986 each, 982 in chain 16 (run23)
-17         lnk6_clk   scan_in[17], scan_out[17]     946 (run23)
-18         lnk5_clk   scan_in[18], scan_out[18]     946 (run23)
-19         lnk2_clk   scan_in[19], scan_out[19]     946 (run23)
+0          ctl_clk    scan_in[0], scan_out[0]       611 (run24)
+1 to 16    core_clk   scan_in[16:1], scan_out[16:1] 986 each, 982 in chain 16 (run24)
+17         lnk6_clk   scan_in[17], scan_out[17]     946 (run24)
+18         lnk5_clk   scan_in[18], scan_out[18]     946 (run24)
+19         lnk2_clk   scan_in[19], scan_out[19]     946 (run24)
 ========== ========== ============================= ====================================
 
 Every chain holds at most 1,000 flops. Each chain passes through the QN output of
@@ -401,15 +409,15 @@ uncertainty, and with ctl_clk divided by one as the models take it. A port whose
 slack at the top is better than on the block by more than 1 ps fails the build, as
 does a port that one side times and the other does not. The forwarded clock's
 arrival at the ``ctl_clk_out`` pin must also agree within 1 ps. The results on
-run21's database (release 1.3) are given below.
+run24's database are given below.
 
 ====== ===== ==============================================================================
 Corner Pins  Result
 ====== ===== ==============================================================================
 SS     957   1,642 port checks, slack at the top within 0.00 ps of the block's for setup
-             and hold; ctl_clk_out at 370.72 ps at the top and 370.70 ps on the block
+             and hold; ctl_clk_out at 376.26 ps at the top and 376.30 ps on the block
 FF     957   1,642 port checks, within 0.00 ps for setup and hold; ctl_clk_out at
-             227.79 ps at the top and 227.80 ps on the block
+             232.35 ps at the top and 232.40 ps on the block
 ====== ===== ==============================================================================
 
 The release 1.0 models, written from the SDC with its drivers, fail this check.
@@ -436,12 +444,16 @@ below.
 ====== ================================================================
 Mode   Read-back result
 ====== ================================================================
-func   80,570 endpoints compared, no warning; worst setup +28.78 ps, hold +5.11 ps (run21)
-shift  17,856 endpoints compared, no warning; worst setup +1,950.75 ps, hold +8.96 ps (run21)
+func   83,486 endpoints compared, no warning; worst setup +18.69 ps, hold -4.94 ps (run24)
+shift  17,815 endpoints compared, no warning; worst setup +1,859.63 ps, hold +6.87 ps (run24)
 ====== ================================================================
 
-The views were read back on run21's database: OpenROAD read the LEF abstract
+The read-back loads both corners, so its func hold is the figure of section 4
+that a divided clock takes with both corners loaded, on the AXI4-Lite write
+data port; the sign-off reads +5.9 ps of func hold at FF alone.
+
+The views were read back on run24's database: OpenROAD read the LEF abstract
 (one master of 242.244 x 186.570 um with 959 pins, 957 of them signals) with each
 corner's two Liberty views, as above, and KLayout read the GDS (top cell
-pewaukee_rtwt, 228 cells, 242.244 x 186.570 um; run16's had 224 and run12's 226). The 982 pins once counted in each
+pewaukee_rtwt, 238 cells, 242.244 x 186.570 um; run21's had 228). The 982 pins once counted in each
 Liberty view are its 959 bit pins and 23 bus declarations.

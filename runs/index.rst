@@ -34,6 +34,7 @@ run20 ECO (lost)     n/a      n/a      n/a       0        17  n/a     n/a       
 run21 full sign-off  +28.8    0        +4.5      0        0   136,401 24,954     235a9d8 from an empty folder, 4b8d7cd ECO
 run22 ECO swaps      +17.80   0        +0.60     0        3   n/a     25,540     1c1f206 from an empty folder, 6542c2f ECO
 run23 ECO swaps      -11.42   -0.023   -4.44     0        0   n/a     26,025     6dd35f9 from an empty folder, 7545cba ECO
+run24 full sign-off  +18.69   0        +5.93     0        0   144,754 19,045     run23 to the route, e0bfe9e ECO
 ===== ============== ======== ======== ========= ======== === ======= ========== ======================================
 
 run9's figures at global route are taken with placement parasitics, because
@@ -66,6 +67,10 @@ worst endpoint by the ECO analysis's own estimate); the DRC column counts the
 violations that the route stage left, and the area is the flow's placed cell
 area at global route. Its final database after the second ECO read +18.6 ps
 of setup and +5.9 ps of hold at sign-off (runs/run23.rst, section 6).
+run24's figures are sign-off's on its final database (``signoff run`` at
+a75c406, SIGNOFF PASS); its cell count and area are sign-off's placed-cell
+count and cell area, which are not counted as the flow's figures of the rows
+above are.
 
 Records:
 
@@ -91,3 +96,4 @@ Records:
 - ``run21.rst``: release 1.3 from an empty folder on a new machine, equal to run17 and run19 through the detailed route; the ECO with keep-out decaps and boxed guides after an incremental-global-route attempt that detoured nets; the record and release runs
 - ``run22.rst``: the RTL repairs of 074a420 from an empty folder at 1c1f206, with release 1.2's repair margins; a first attempt stopped for the bench's run count, the ECO analysis aborted once on the new port hold query, the power-up fault of T_b that the gate-level runs found, and the utilization band missed by the larger RTL
 - ``run23.rst``: the schedule engine's repairs from an empty folder at 6dd35f9: a first attempt with four remainder units stopped at the scan stitch, the strap keep-out that left the detailed route with no violation, and the ECO run again with driver resizes for setup
+- ``run24.rst``: run23's routed database with the ECO run again at e0bfe9e, which buffers a register clock pin on a far leaf net; the record run, and the sign-off with the renewed views (SIGNOFF PASS; the floorplan check fails)

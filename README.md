@@ -9,34 +9,32 @@ MPDUs sent and cut, and hands unacknowledged and unsent MPDUs back to the host a
 retry descriptors. It is one flat block, `pewaukee_rtwt`, in ASAP7 at 800 MHz,
 with eight SRAMs and four regional clock gates.
 
-![Final database of run23, after the ECO, cells coloured by unit: the three link zones in the east column beside the scoreboard SRAMs, and the strap keep-out as the dark bar west of the lnk5 scoreboard](runs/run23_zones.png)
+![Final database of run24, after the ECO, cells coloured by unit: the three link zones in the east column beside the scoreboard SRAMs, and the strap keep-out as the dark bar west of the lnk5 scoreboard](runs/run24_zones.png)
 
-The block is **not signed off**. Its current layout is run23 (runs/run23.rst),
-the RTL of commit 6dd35f9, built by `make signoff` from an empty folder in a
-clean clone through the detailed route, which ended with no violation, and a
-first ECO. That ECO left setup at -11.42 ps, so the ECO was given driver
-resizes for setup (7545cba) and `make signoff` ran again in the same folder
-from the ECO on. Its sign-off run printed SIGNOFF FAIL with 26 checks
-passed and clocks, rebuilt and record failed. Timing in both modes at both
-corners passed (setup +18.6 ps, hold +5.9 ps), and so did electrical limits,
-routing, DRC, LVS, IR drop, power, the bench and its gate-level runs,
-equivalence, crossings, mutants and coverage. These stand between the block
-and sign-off:
+The block is **not signed off**. Its current layout is run24
+(runs/run24.rst): run23's layout of the RTL of commit 6dd35f9, which
+`make signoff` built from an empty folder in a clean clone through the
+detailed route, with the ECO stages run again in the same folder at
+e0bfe9e, which buffers the one register clock pin that run23 left over the
+clock slew limit. On its final database the sign-off command printed
+**SIGNOFF PASS** with 30 checks passed (`runs/run24_signoff.txt`): timing in
+both modes at every corner (setup +18.7 ps, hold +5.9 ps), clock limits,
+electrical limits, routing, DRC, LVS, IR drop, power, the bench and its
+gate-level runs, equivalence, crossings, mutants, coverage, the rebuilt
+views and the record. The project's clock report, scan shift simulation and
+four-state reset simulation pass. These stand between the block and
+sign-off:
 
-- The clock slew limit: one register clock pin, `rst_cdc_lnk2_n`, at
-  126.71 ps against 60 ps (clocks, 32 of 34 items), on a leaf net that the
-  ECO's clock pin move could not leave.
-- The committed views were release 1.3's, so the rebuilt check failed; they
-  are renewed from run23 since (b9af047).
-- `runs/signoff.csv` holds release 1.3's figures, and no `--record` run was
-  made on run23 (record, 35 of 41: synthesized cells, cell area, wire
-  length, power and endpoint counts moved by more than 2%).
 - The project's floorplan check: 58.8% on the final database (57.0% after
   placement) against 54% +/- 2, with the RTL repairs' cells in the outline
   fixed at RTL freeze (`signoff/pending`).
 - The next SP after a TSF load that leaves all 64 schedule entries more than
   one interval behind shows after 597 core cycles, against 300 (a listed
   miss, `tb/run.sh misses`, also in `signoff/pending`).
+- `make signoff` did not run once from an empty folder for this layout: it
+  ran from an empty folder through the detailed route and the first ECO
+  (run23), and twice more from the ECO on in the same folder (run23's
+  second ECO, and run24).
 
 Release 1.3 (run21) was not signed off either: its floorplan check failed on
 56.4%.
@@ -77,49 +75,53 @@ Each figure names the run that made it. Runs are described in `runs/`.
 
 | Target | Specification | Measured | Run, commit | State |
 |---|---|---|---|---|
-| Core clock | 800 MHz, setup at SS with 5% OCV | +18.6 ps at sign-off (run23; the flow read +22.88 ps at global route, -68.13 ps on the extracted route, and +18.57 ps on the final database after the ECO's swaps and three driver resizes) | run23, 7545cba ECO | met |
-| Hold | SS and FF | +5.9 ps at sign-off (run23; the flow read -4.94 ps on the AXI4-Lite write data port of the final database with both corners loaded) | run23, 7545cba ECO | met |
+| Core clock | 800 MHz, setup at SS with 5% OCV | +18.7 ps at sign-off (run24; the flow read +22.88 ps at global route, -68.13 ps on the extracted route (run23), and +18.69 ps on the final database after the ECO's swaps and three driver resizes) | run24, a75c406 | met |
+| Hold | SS and FF | +5.9 ps at sign-off (run24, func, FF, on a scan-in pin; worst port path +7.3 ps); the flow read -4.94 ps on the AXI4-Lite write data port of the final database with both corners loaded, where sign-off at FF alone reads +121.5 ps on that port | run24, a75c406 | met |
 | Placed instances | about 50,000 (first estimate), corrected at freeze to about 125,000 at MPDU_WINDOW 32 | 136,342 synthesized cells; 140,015 cells after placement (floorplan check) | run23, 6dd35f9 | corrected estimate: the first estimate of 50,000 did not allow for the load multiplexer of every held register bit on ASAP7; under the locked ceiling of 250,000 cells |
 | SRAMs | 8 | 8 | run7 | met |
 | Outline | 1.3:1, long side east-west, fixed at freeze | die 242.244 x 186.570 um, 1.298:1, 45,195 um2 | run9, the frozen outline | met |
-| Utilization | 54% | 58.8% on the final database and 57.0% after placement (cells, taps and macros over the core); release 1.3 (run21): 56.4% on its final database | run23, 7545cba; run21 | missed: the repaired RTL is larger than the outline fixed at freeze (`signoff/pending`) |
+| Utilization | 54% | 58.8% on the final database and 57.0% after placement (cells, taps and macros over the core); release 1.3 (run21): 56.4% on its final database | run24, e0bfe9e; run23; run21 | missed: the repaired RTL is larger than the outline fixed at freeze (`signoff/pending`) |
 | Global route overflow | none | 0 (M2 53.37%, M3 47.45%, M4 36.62%, M5 18.26%, M6 23.32%, M7 5.23%) | run23, 6dd35f9 | met |
-| Detailed route | no violations | 0 after the route stage and 0 after the ECO's reroute of 69 nets; sign-off routing 6 of 6 | run23, 7545cba ECO | met |
-| core_clk insertion delay | 350 ps | 334.9 ps at SS, 242.2 ps at FF, extracted final database (`make clock-report`, doc/clock_report.rst) | run23, 7545cba ECO | met |
-| ctl_clk insertion delay | 420 ps | 365.1 ps at SS, 224.4 ps at FF, extracted final database | run23, 7545cba ECO | met |
-| Skew within core_clk | 80 ps | 69.8 ps at SS, 62.3 ps at FF, extracted final database | run23, 7545cba ECO | met |
-| Flops behind regional gates | 85% | 97.6% of the core_clk flops (384 ungated), extracted final database | run23, 7545cba ECO | met |
-| Scan chains | 20, at most 1,000 flops, one clock each | 20 chains, 611 to 986 flops, 19,221 in all; the shift simulation passes on the final database | run23, 7545cba | met |
-| Static IR drop | 2% per rail | sign-off ir passes on run23 (2 of 2); release 1.3 (run21): VDD 0.87% (6.11 mV), VSS 1.00% (7.00 mV), static, ideal supplies at the M9 pins | run23, 7545cba; run21 | met |
-| SLVT share | at most 35% | 10.3% of 136,401 cells on the final database; release 1.3 (run21). Not read from run23's floorplan check. | run21 floorplan check | met on run21; open on run22 |
-| Routing layers | M1 to M7 signals, M8 and M9 supplies | sign-off routing passes on run23 (6 of 6) | run23, 7545cba | met |
+| Detailed route | no violations | 0 after the route stage (run23) and 0 after the ECO's reroute of 71 nets (run24); sign-off routing 6 of 6 | run24, e0bfe9e ECO | met |
+| core_clk insertion delay | 350 ps | 334.9 ps at SS, 242.2 ps at FF, extracted final database (`make clock-report`, doc/clock_report.rst) | run24, e0bfe9e ECO | met |
+| ctl_clk insertion delay | 420 ps | 365.1 ps at SS, 224.4 ps at FF, extracted final database | run24, e0bfe9e ECO | met |
+| Skew within core_clk | 80 ps | 69.8 ps at SS, 62.3 ps at FF, extracted final database | run24, e0bfe9e ECO | met |
+| Flops behind regional gates | 85% | 97.6% of the core_clk flops (384 ungated), extracted final database | run24, e0bfe9e ECO | met |
+| Scan chains | 20, at most 1,000 flops, one clock each | 20 chains, 611 to 986 flops, 19,221 in all; the shift simulation passes on the final database | run24, e0bfe9e | met |
+| Static IR drop | 2% per rail | VDD 0.95% (6.63 mV), VSS 0.93% (6.54 mV), static, ideal supplies at the M9 pins (sign-off ir, 2 of 2) | run24, a75c406 | met |
+| SLVT share | at most 35% | 11.9% of 144,754 cells on the final database (floorplan check) | run24, e0bfe9e | met |
+| Routing layers | M1 to M7 signals, M8 and M9 supplies | sign-off routing passes (6 of 6) | run24, a75c406 | met |
 | BlockAck interval | at most 4.0 core cycles | 3.571 | `+test=workload`, dafc5bf | met |
 | Retry interval | at most 4.0 core cycles | 4.000 | `+test=workload`, dafc5bf | met |
 | Reconciliation latency | at most 7 core cycles from crossing output to scoreboard write | an assertion holds every BlockAck to it in every bench run and passes, also with stray ENDs and malformed records behind waiting operations (`recon/stray_drops`). A record held for release space is outside it | bench, dafc5bf | met |
 | Cut command latency | Interface 4.4: the command rises on lnkN_cut_valid at the third lnkN_clk edge after the sixth core_clk edge after its MPDU event | `trunc/latency` checks 39 events on each link at every phase the bench clocks allow, and all rise exactly there; `cut_stall/retry_held_low` holds every command within 50 core cycles with the retry port stalled and the MARK places full | bench, dafc5bf | met |
 | Cut latency from an SP start change | Interface 4.5: the command enters the crossing queue at C3 = S + 3, where the SP start register loads at S = W + 66 + n, and rises on lnkN_cut_valid at K3 | `trunc/sp_latency` checks 36 changes on each link; every command rises exactly at K3, 70 to 131 core_clk edges after its event | bench, dafc5bf | met |
-| Four-state reset simulation | no control output unknown after reset | passes on run23's synthesized netlist (6dd35f9); failed on run22's (1c1f206: desc_tready and the quiet valids unknown in all 400 cycles) | `scripts/xcheck.sh`, run23 and run22 | met |
+| Four-state reset simulation | no control output unknown after reset | passes on the synthesized netlist of 6dd35f9 (run23, and again in run24's `make signoff`); failed on run22's (1c1f206: desc_tready and the quiet valids unknown in all 400 cycles) | `scripts/xcheck.sh`, run24, run23 and run22 | met |
 | Testbench | every run passes | 12 of 12 runs pass with assertions on; the extra bench's two runs and the reset capture cases (`tb/run.sh capture`) pass; the sign-off's bench check passes 18 of 18 items. The listed miss `tb/run.sh misses` (the next SP after a TSF load that leaves all 64 entries behind, 597 core cycles against 300) fails | bench and `signoff run --only lock,design,bench,mutants,coverage`, fd7eb49 | met on the RTL, one listed miss; the gate-level runs are in the sign-off row |
-| Mutants | 26 of 30 over all modules, 14 of 20 in control logic | 28 of 30 and 17 of 20 by the design's own bench; survivors 25 (a remainder unit's duration register cleared at reset, never read before a dispatch loads it), 91 (redundant after any reset) and 99 (a word that a link reset clears is never read) | `signoff run --only lock,design,bench,mutants,coverage`, fd7eb49 | met |
+| Mutants | 26 of 30 over all modules, 14 of 20 in control logic | 28 of 30 and 17 of 20 by the design's own bench; survivors 25 (a remainder unit's duration register cleared at reset, never read before a dispatch loads it), 91 (redundant after any reset) and 99 (a word that a link reset clears is never read); run24's sign-off: 29 of 30 and 18 of 20, 93.3% and 85.0% by the design's own bench alone, with the same three survivors | `signoff run --only lock,design,bench,mutants,coverage`, fd7eb49; run24, a75c406 | met |
 | Coverage | 90% of lines and branches | 99.5% of lines and 99.0% of branches by the design's own bench | fd7eb49 | met |
-| Timing views | each view read at a top | both corners' models at a top with one instance within 0.00 ps of the block at 1,642 port checks; ctl_clk_out at 370.7 ps (SS) and 227.8 ps (FF); committed under `views/` and equal to the views just built (sign-off's rebuilt check, 7 of 7); release 1.3 (run21). run23's views are committed (b9af047); their check at a top ran inside make views on run23 and was not read here. | run21, 4b8d7cd | met on run21; open on run22 |
+| Timing views | each view read at a top | both corners' models at a top with one instance within 0.00 ps of the block at 1,642 port checks; ctl_clk_out at 376.3 ps (SS) and 232.4 ps (FF); committed under `views/` (a75c406) and equal to the views just built (sign-off's rebuilt check, 7 of 7) | run24, a75c406 | met |
 | Models | each under five minutes | message model 192 s (10,382,134 states), pipeline model 200 s, model of the implemented arbiter 86 s, at four threads | `make model` on the models of 0f8915a | met |
-| Full sign-off | SIGNOFF PASS and every project script passing | SIGNOFF FAIL on run23: 26 checks passed; clocks (one register clock pin at 126.71 ps against 60 ps), rebuilt (views of release 1.3, renewed since) and record (figures of release 1.3) failed; the floorplan check fails on utilization | run23, 7545cba | open |
-| Rebuild | `make signoff` from a clean checkout | run23: `make signoff` from an empty folder in a clean clone of 6dd35f9 through the detailed route (98.8 minutes, peak 42.6 GB) and the ECO analysis; started again in the same folder at 7545cba from the ECO. A first attempt at 74eeac4 stopped at the scan stitch (runs/run23.rst, section 1) | run23 | open |
+| Full sign-off | SIGNOFF PASS and every project script passing | SIGNOFF PASS on run24, 30 checks passed (`runs/run24_signoff.txt`); the project's clock report, scan shift and reset simulations pass; the floorplan check fails on utilization | run24, a75c406 | open: the floorplan check |
+| Rebuild | `make signoff` from a clean checkout | `make signoff` from an empty folder in a clean clone of 6dd35f9 through the detailed route (98.8 minutes, peak 42.6 GB) and a first ECO (run23); started again in the same folder at 7545cba and at e0bfe9e from the ECO on (run24: ECO apply 35.0 minutes at 43.3 GB, sign-off run 51.7 minutes at 25.7 GB). A first attempt at 74eeac4 stopped at the scan stitch (runs/run23.rst, section 1) | run23, run24 | open |
 
 The cell count is about 2.5 times the plan's estimate because every held register
 bit carries its own load multiplexer on ASAP7 (see runs/run1.rst). MPDU_WINDOW is
 32, the value nearest the planned size.
 
-## Current layout (run23)
+## Current layout (run24)
 
-Run23 lays out the RTL of 6dd35f9 (runs/run23.rst). `make signoff` started
-in a clean clone of 6dd35f9 with `build/` a link to an empty folder and ran
+Run24 (runs/run24.rst) is run23's layout of the RTL of 6dd35f9
+(runs/run23.rst) with the ECO stages run again. `make signoff` started in a
+clean clone of 6dd35f9 with `build/` a link to an empty folder and ran
 through the detailed route and the ECO analysis. The ECO's threshold-voltage
 swaps left setup at -11.42 ps on three paths whose cells were all at the
 fastest threshold voltage, so the ECO was given driver resizes for such paths
 (7545cba), and `make signoff` was started again in the same folder, from the
-ECO on. Against run22 it changes:
+ECO on. Its sign-off failed on one register clock pin at 126.71 ps, so the
+ECO was given a clock buffer for such pins (e0bfe9e), and `make signoff
+SIGNOFF_FLAGS=--record` was started again in the same folder, from the ECO
+on (run24). Against run22 the layout changes:
 
 - The RTL: T_b advances only once the register file is out of reset
   (dafc5bf), the ctl_clk divider takes its reset copy on the falling edge of
@@ -132,7 +134,10 @@ ECO on. Against run22 it changes:
   every build from run19 to run22 had left its last ones on that pair, and
   the ECO put no keep-out decaps.
 - The ECO resizes the drivers over 100 ps of slew on setup paths that the
-  swaps leave short of 0 ps (7545cba).
+  swaps leave short of 0 ps (7545cba), and gives a register clock pin over
+  58 ps on a leaf net a clock buffer halfway from its driver (e0bfe9e):
+  `rst_cdc_lnk2_n`, 141.9 um from its driver, went from 126.71 ps to under
+  the largest clock pin slew of the block, 33.45 ps at TT.
 
 Open items:
 
@@ -140,9 +145,7 @@ Open items:
 |---|---|---|
 | Utilization | 58.8% on the final database, 57.0% after placement, against 54% +/- 2 (`signoff/pending`) | the RTL repairs added 10,195 synthesized cells to the outline fixed at RTL freeze |
 | Next SP within 300 core cycles after any TSF load | 597 core cycles with all 64 entries more than one interval behind (`tb/run.sh misses`, `signoff/pending`) | see the targets table: two remainder units of two bits a cycle are what the clock and the scan chains hold |
-| `make signoff` as one command from an empty folder | run23 ran it twice in one folder, the second time from the ECO | the first ECO left setup short (runs/run23.rst, section 5) |
-| The record of sign-off figures | `runs/signoff.csv` holds run21's figures (`signoff/pending`) | `signoff run --record` has not been run on run23 |
-| Clock slew at one register | `rst_cdc_lnk2_n`'s clock pin at 126.71 ps against 60 ps, the only one of 19,431 (`signoff/pending`) | the register, the link 2 crossing's reset copy on the free core clock, hangs on a leaf net that the ECO's clock pin move does not leave |
+| `make signoff` as one command from an empty folder | run23 and run24 ran it three times in one folder, the second and third time from the ECO | the first ECO left setup short (runs/run23.rst, section 5), and the second left one register clock pin over the clock slew limit (runs/run24.rst, section 1); a whole run from an empty folder takes about 5 h 10 min when run23's stages through the detailed route and run24's from the ECO on are added up |
 | Setup at global route predicting the extracted route within about 10 ps | +22.88 ps estimated against -68.13 ps routed (run23) | the crossing bundle over the scoreboard column has more coupling than any per-layer value gives (runs/run17.rst) |
 | Mutant survivors 25, 91 and 99 | 17 of 20 in control logic by the design's own bench | 25: a remainder unit's duration register is cleared at reset and never read before a dispatch loads it; 91: the term is redundant after any reset that the specification allows; 99: a crossing word cleared to ones instead of zeros by a link reset is never read, because the core reads only below the write pointer |
 | Quiet element for an SP inside the first beacon interval | announced by its repetition one period later, or not at all | an SP repeating faster than one beacon interval, or at an interval that is not a whole number of beacon intervals, gets no element from the beacon just before it (Interface 7) |
@@ -308,7 +311,7 @@ on a 48 GB machine, swap or not.
 | `make bench` | builds the testbench with Verilator and runs its twelve runs; `tb/run.sh extra` runs the extra bench with the clock gate probe, and `tb/run.sh capture` the reset capture cases, which read registers inside the design and so stand outside the sign-off's bench; `tb/run.sh misses` runs the listed miss `sched_far`, which fails |
 | `make model` | runs the Murphi models (outside CI) |
 | `make synth`, `make floorplan`, `make global`, `make place` | synthesis, floorplan with scan swap, global placement with scan stitch, detailed placement |
-| `make cts`, `make groute`, `make route`, `make eco` | clock tree and its repair, global route and repair, detailed route and fill, and the ECO on the routed database: threshold-voltage swaps for setup, hold and slew, then driver resizes for slew and for the setup paths that the swaps leave short, splits, clock pin moves, cell spreading and keep-out decaps by the route's supply violations, with an incremental global route and a reroute of the changed nets and of the route's violations, a rip-up of any violation left, and the final extraction |
+| `make cts`, `make groute`, `make route`, `make eco` | clock tree and its repair, global route and repair, detailed route and fill, and the ECO on the routed database: threshold-voltage swaps for setup, hold and slew, then driver resizes for slew and for the setup paths that the swaps leave short, splits, clock pin moves, clock buffers for register clock pins on far leaf nets, cell spreading and keep-out decaps by the route's supply violations, with an incremental global route and a reroute of the changed nets and of the route's violations, a rip-up of any violation left, and the final extraction |
 | `make gds`, `make views` | the GDS by KLayout, and the views: abstract, timing models and SPEF one corner a session, each corner's models checked at a top against the block, and one self-contained SDC per mode written by OpenSTA and read back on the delivered netlist |
 | `make clock-report CLOCK_RUN=<run>` | the clock report of the final database at both corners, written to `doc/clock_report.rst` |
 | `make place-report`, `make route-report` | pictures of the placement and of the routed block |
