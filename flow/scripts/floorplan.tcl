@@ -17,6 +17,33 @@ source flow/scripts/libraries.tcl
 read_verilog $::env(SYNTH_NETLIST)
 link_design pewaukee_rtwt
 
+# The buffers that synthesis leaves (ABC's fanout buffers and the pass-through
+# buffers of insbuf) carry no function; the placement's repair buffers what
+# its wires need. run24's final database still held 19,215 of them,
+# 1,403 um2 or 3.2 points of utilization. In the placement trial run25 the
+# placed database read 54.9% in the floorplan check (run23: 57.0%), with
+# 7,953 repair buffers where run23 had 2,711, and setup at -9.14 ps after
+# the placement's repair (run23: -0.82 ps), on the same endpoint.
+set synth_buffers 0
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock] == 0 && [string match BUF* [[$inst getMaster] getName]]} {
+        incr synth_buffers
+    }
+}
+# Synthesis leaves one tie cell for each constant, and buffers between it
+# and its loads: each load gets its own tie cell first, so that removing the
+# buffers cannot join a constant's loads into one net with an output port.
+repair_tie_fanout [lindex [get_lib_pins */TIELOx1_ASAP7_75t_L/L] 0]
+repair_tie_fanout [lindex [get_lib_pins */TIEHIx1_ASAP7_75t_L/H] 0]
+remove_buffers
+set kept_buffers 0
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock] == 0 && [string match BUF* [[$inst getMaster] getName]]} {
+        incr kept_buffers
+    }
+}
+puts "FLOORPLAN synthesis buffers: $synth_buffers, $kept_buffers left after remove_buffers"
+
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 
