@@ -28,8 +28,8 @@ of insbuf, which the stock flow removes before placement and this flow kept.
 The trial takes the floorplan stage with those buffers removed (now
 ``flow/scripts/floorplan.tcl``), in a clone of 7ea3627 with its own build
 folder, from synthesis through the detailed placement (``make place``).
-Its synthesized netlist has the same cell count as run23's, but not the same
-bytes (the two files' MD5 sums differ; not examined further). A first try
+Its synthesized netlist equals run23's but for the clone's path in the
+source attributes (``diff`` after replacing the two paths: no line differs). A first try
 removed the buffers before the tie cells were split: the synthesis's single
 TIELO then drove ``axil_bresp[0]`` and every other constant 0 through one
 net, and the placement's repair started at -1,904.7 ps on that port; it was
