@@ -136,8 +136,8 @@ on (run24). Against run22 the layout changes:
 - The ECO resizes the drivers over 100 ps of slew on setup paths that the
   swaps leave short of 0 ps (7545cba), and gives a register clock pin over
   58 ps on a leaf net a clock buffer halfway from its driver (e0bfe9e):
-  `rst_cdc_lnk2_n`, 141.9 um from its driver, went from 126.71 ps to under
-  the largest clock pin slew of the block, 33.45 ps at TT.
+  `rst_cdc_lnk2_n`, 141.9 um from its driver, went from 126.71 ps to no
+  more than 33.45 ps at TT, the largest register clock pin slew of the block.
 
 The flow has changed since run24: the floorplan stage now splits the tie
 cells and removes the buffers that synthesis leaves (runs/run25.rst, a
