@@ -35,7 +35,7 @@ run21 full sign-off  +28.8    0        +4.5      0        0   136,401 24,954    
 run22 ECO swaps      +17.80   0        +0.60     0        3   n/a     25,540     1c1f206 from an empty folder, 6542c2f ECO
 run23 ECO swaps      -11.42   -0.023   -4.44     0        0   n/a     26,025     6dd35f9 from an empty folder, 7545cba ECO
 run24 full sign-off  +18.69   0        +5.93     0        0   144,754 19,045     run23 to the route, e0bfe9e ECO
-run25 placement      -9.14    -0.015   -3.78     n/a      n/a 126,160 24,317     7ea3627 and the floorplan change, trial
+run25 global route   +24.63   0        +10.01    0        n/a n/a     25,155     7ea3627 and the floorplan change, trial
 ===== ============== ======== ======== ========= ======== === ======= ========== ======================================
 
 run9's figures at global route are taken with placement parasitics, because
@@ -71,7 +71,8 @@ of setup and +5.9 ps of hold at sign-off (runs/run23.rst, section 6).
 run24's figures are sign-off's on its final database (``signoff run`` at
 a75c406, SIGNOFF PASS); its cell count and area are sign-off's placed-cell
 count and cell area, which are not counted as the flow's figures of the rows
-above are.
+above are. run25's figures are the flow's at global route, with its placed
+cell area there.
 
 Records:
 
@@ -98,4 +99,4 @@ Records:
 - ``run22.rst``: the RTL repairs of 074a420 from an empty folder at 1c1f206, with release 1.2's repair margins; a first attempt stopped for the bench's run count, the ECO analysis aborted once on the new port hold query, the power-up fault of T_b that the gate-level runs found, and the utilization band missed by the larger RTL
 - ``run23.rst``: the schedule engine's repairs from an empty folder at 6dd35f9: a first attempt with four remainder units stopped at the scan stitch, the strap keep-out that left the detailed route with no violation, and the ECO run again with driver resizes for setup
 - ``run24.rst``: run23's routed database with the ECO run again at e0bfe9e, which buffers a register clock pin on a far leaf net; the record run, and the sign-off with the renewed views (SIGNOFF PASS; the floorplan check fails)
-- ``run25.rst``: placement trial of the floorplan stage without the synthesis buffers: 54.9% after placement against run23's 57.0%, setup -9.14 ps
+- ``run25.rst``: trial of the floorplan stage without the synthesis buffers through the global route: 54.9% after placement and 56.8% at global route against run23's 57.0% and 58.8%, setup +24.63 ps and hold +10.01 ps at global route

@@ -2,7 +2,7 @@
 Run 25: placement trial without the synthesis buffers
 ==========================================================
 
-Run 25 is a placement trial, not a layout. Run24's final database reads
+Run 25 is a trial through the global route, not a layout. Run24's final database reads
 58.8% in the project's floorplan check against 54% +/- 2. An area count by
 master on that database (run24's final database, a probe that is not
 committed) gave:
@@ -63,5 +63,32 @@ Both runs' worst setup endpoint after placement is
 CI runs printed 4 checks passed (``signoff run --early``) and the floorplan
 check passed. run23 and run24 grew by 1.8 points from placement to the
 final database (57.0% to 58.8%); the same growth would leave this netlist
-at about 56.7%, just above the band. No tree, route or sign-off has been run
-with the change.
+at about 56.7%, just above the band.
+
+The trial then ran the clock tree, its repair and the global route
+(``make groute`` in the same folder):
+
+============================== ============ ============
+Figure                         run23        run25
+============================== ============ ============
+Hold buffers after the tree    1,708        324
+Setup after the tree           +21.60 ps    +20.01 ps
+Hold after the tree            +6.58 ps     +9.63 ps
+Utilization after the tree     not read     56.4%
+Hold buffers at global route   212          318
+Setup at global route          +22.88 ps    +24.63 ps
+Hold at global route           +7.96 ps     +10.01 ps
+Overflow                       0            0
+Wire length, global route      1,408,110 um 1,191,329 um
+M2 usage                       53.37%       47.51%
+Utilization at global route    58.8%        56.8%
+Tree, repair, global route     3,382 s      1,342 s
+============================== ============ ============
+
+The utilization is the project's floorplan check on each stage's database.
+run23's database read 58.8% at global route and 58.8% on the final
+database, so the ECO adds almost nothing; run25's netlist would then end
+near 56.8%, 0.8 points over the band's top. The placement's repair
+inserted 7,953 buffers where run23's inserted 2,711, for the fanout limit
+that ABC's buffers used to meet (819 fanout violations against 2). No
+detailed route has been run with the change.

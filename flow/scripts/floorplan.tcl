@@ -23,7 +23,8 @@ link_design pewaukee_rtwt
 # 1,403 um2 or 3.2 points of utilization. In the placement trial run25 the
 # placed database read 54.9% in the floorplan check (run23: 57.0%), with
 # 7,953 repair buffers where run23 had 2,711, and setup at -9.14 ps after
-# the placement's repair (run23: -0.82 ps), on the same endpoint.
+# the placement's repair (run23: -0.82 ps), on the same endpoint; at global
+# route 56.8% (run23: 58.8%), setup +24.63 ps and hold +10.01 ps.
 set synth_buffers 0
 foreach inst [[ord::get_db_block] getInsts] {
     if {[[$inst getMaster] isBlock] == 0 && [string match BUF* [[$inst getMaster] getName]]} {

@@ -80,7 +80,7 @@ Each figure names the run that made it. Runs are described in `runs/`.
 | Placed instances | about 50,000 (first estimate), corrected at freeze to about 125,000 at MPDU_WINDOW 32 | 136,342 synthesized cells; 140,015 cells after placement (floorplan check) | run23, 6dd35f9 | corrected estimate: the first estimate of 50,000 did not allow for the load multiplexer of every held register bit on ASAP7; under the locked ceiling of 250,000 cells |
 | SRAMs | 8 | 8 | run7 | met |
 | Outline | 1.3:1, long side east-west, fixed at freeze | die 242.244 x 186.570 um, 1.298:1, 45,195 um2 | run9, the frozen outline | met |
-| Utilization | 54% | 58.8% on the final database and 57.0% after placement (cells, taps and macros over the core); release 1.3 (run21): 56.4% on its final database | run24, e0bfe9e; run23; run21 | missed: the repaired RTL is larger than the outline fixed at freeze (`signoff/pending`). The placement trial run25 removes the synthesis buffers at the floorplan and reads 54.9% after placement; no layout with it has been built |
+| Utilization | 54% | 58.8% on the final database and 57.0% after placement (cells, taps and macros over the core); release 1.3 (run21): 56.4% on its final database | run24, e0bfe9e; run23; run21 | missed: the repaired RTL is larger than the outline fixed at freeze (`signoff/pending`). The trial run25 removes the synthesis buffers at the floorplan and reads 54.9% after placement and 56.8% at global route, with setup +24.63 ps and hold +10.01 ps there; no detailed route with it has been run |
 | Global route overflow | none | 0 (M2 53.37%, M3 47.45%, M4 36.62%, M5 18.26%, M6 23.32%, M7 5.23%) | run23, 6dd35f9 | met |
 | Detailed route | no violations | 0 after the route stage (run23) and 0 after the ECO's reroute of 71 nets (run24); sign-off routing 6 of 6 | run24, e0bfe9e ECO | met |
 | core_clk insertion delay | 350 ps | 334.9 ps at SS, 242.2 ps at FF, extracted final database (`make clock-report`, doc/clock_report.rst) | run24, e0bfe9e ECO | met |
@@ -141,14 +141,14 @@ on (run24). Against run22 the layout changes:
 
 The flow has changed since run24: the floorplan stage now splits the tie
 cells and removes the buffers that synthesis leaves (runs/run25.rst, a
-placement trial), so `make` in this checkout builds a new layout, not
+trial through the global route), so `make` in this checkout builds a new layout, not
 run24's. Run24 is rebuilt by checking out a75c406.
 
 Open items:
 
 | Item | Best figure | Cause |
 |---|---|---|
-| Utilization | 58.8% on the final database, 57.0% after placement, against 54% +/- 2 (`signoff/pending`) | the RTL repairs added 10,195 synthesized cells to the outline fixed at RTL freeze, and the flow kept synthesis's 19,213 buffers (1,397 um2). The floorplan stage removes them since the placement trial run25 (54.9% after placement, setup -9.14 ps); with run24's growth of 1.8 points to the final database a layout would end near 56.7% |
+| Utilization | 58.8% on the final database, 57.0% after placement, against 54% +/- 2 (`signoff/pending`) | the RTL repairs added 10,195 synthesized cells to the outline fixed at RTL freeze, and the flow kept synthesis's 19,213 buffers (1,397 um2). The floorplan stage removes them since the trial run25: 54.9% after placement and 56.8% at global route, where run23 read 58.8% both at global route and on its final database, so a layout with it would end near 56.8%, 0.8 points over the band |
 | Next SP within 300 core cycles after any TSF load | 597 core cycles with all 64 entries more than one interval behind (`tb/run.sh misses`, `signoff/pending`) | see the targets table: two remainder units of two bits a cycle are what the clock and the scan chains hold |
 | `make signoff` as one command from an empty folder | run23 and run24 ran it three times in one folder, the second and third time from the ECO | the first ECO left setup short (runs/run23.rst, section 5), and the second left one register clock pin over the clock slew limit (runs/run24.rst, section 1); a whole run from an empty folder takes about 5 h 10 min when run23's stages through the detailed route and run24's from the ECO on are added up |
 | Setup at global route predicting the extracted route within about 10 ps | +22.88 ps estimated against -68.13 ps routed (run23) | the crossing bundle over the scoreboard column has more coupling than any per-layer value gives (runs/run17.rst) |
