@@ -311,7 +311,13 @@ detailed_placement
 # ----------------------------------------------------------------------------
 
 # The builder makes only the trees below the taps. Leaf clusters of up to 20
-# sinks within 40 um give each region few levels.
+# sinks within 40 um give each region few levels. Without a sink buffer the
+# builder drives every cluster and level with the root's BUFx16f (1,162
+# cells, 372.7 um2 in run25). A trial on run25's placement with BUFx8 at the
+# clusters gave 980 BUFx8 and 181 BUFx16f (229.6 um2), the same latencies
+# after the tree (shared region 309.7 to 364.4 ps, against 314.5 to 363.8),
+# 4 register clock pins over 40 ps at the slow corner against 52, and 227 um2
+# less at global route with setup +25.65 ps and hold +10.01 ps.
 set tree_nets {clk_core_free_west clk_core_free_east}
 foreach region {shared lnk6 lnk5 lnk2} {
     lappend tree_nets [[[[$block findInst u_clk_rst.u_gate_$region.u_icg] findITerm GCLK] getNet] getName]
@@ -326,6 +332,7 @@ clock_tree_synthesis \
     -root_buf BUFx16f_ASAP7_75t_SL \
     -buf_list {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL} \
     -sink_clustering_enable \
+    -sink_clustering_buffer BUFx8_ASAP7_75t_SL \
     -sink_clustering_size 20 \
     -sink_clustering_max_diameter 40 \
     -repair_clock_nets
