@@ -326,7 +326,8 @@ Ungated registers   a BUFx12f root fed from the trunk's end for those in the
                     builder roots each at the centre of its registers.
 Subtrees            built by the tree builder below each gate, each ungated
                     root and each clock mux, with leaf clusters of up to 20
-                    sinks within 40 um and SLVT BUFx4, x8, x12 and x16f
+                    sinks within 40 um, each driven by an SLVT BUFx8, and
+                    SLVT BUFx16f on the levels above
 SRAM clocks         each SRAM's clock pin is taken off the shared net before
                     the builder and given its own BUFx12f beside the pin, fed
                     from the net above the nearest register leaf
