@@ -528,6 +528,84 @@ foreach entry $setup_paths {
 }
 puts "ECO drivers resized for setup: $setup_resizes"
 
+# Setup paths still short of 0 ps after those resizes. run26 kept six, from
+# u_link_cdc_lnk2.beat_read_bin[0] to u_ba_recon.c2_bitmap, at -24.2 ps,
+# with every driver under 70 ps of slew and the delay in long wires behind
+# fanout buffers, and capture clocks up to 27 ps ahead of launch. The
+# capturing register takes the faster threshold voltage, and each data
+# driver the next stronger master of its function, in up to four rounds,
+# each kept where the endpoint gains more than 1 ps and the block's worst
+# hold slack stays at the hold target or where it was, until the endpoint
+# has 5 ps for the reroute of the changed nets. Clock buffers are left,
+# since they time every register of their branch.
+set wire_setup_goal 5.0
+proc next_master {name} {
+    set faster [faster_master $name]
+    if {$faster ne ""} {
+        return $faster
+    }
+    return [lindex [stronger_masters $name] 0]
+}
+
+set wire_paths {}
+foreach path_end [find_timing_paths -path_delay max -corner slow -group_path_count 100 \
+                      -endpoint_path_count 1 -slack_max 0.0] {
+    set data_drivers {}
+    foreach pin [path_drivers $path_end] {
+        set net [[sta::sta_to_db_pin $pin] getNet]
+        if {$net ne "NULL" && [$net getSigType] ne "CLOCK"} {
+            lappend data_drivers $pin
+        }
+    }
+    lappend wire_paths [list [$path_end pin] [concat [list [$path_end pin]] $data_drivers]]
+}
+set wire_resized [dict create]
+foreach entry $wire_paths {
+    lassign $entry endpoint drivers
+    for {set round 0} {$round < 4} {incr round} {
+        set gained 0
+        foreach pin $drivers {
+            if {[get_property $endpoint slack_max] >= $wire_setup_goal} {
+                break
+            }
+            set inst [$pin instance]
+            set inst_name [get_full_name $inst]
+            if {[dict exists $resized $inst_name]} {
+                continue
+            }
+            set original [get_property $inst ref_name]
+            set stronger [next_master $original]
+            if {$stronger eq ""} {
+                continue
+            }
+            set before [get_property $endpoint slack_max]
+            set hold_before [expr {[sta::worst_slack_cmd min] * 1e12}]
+            replace_cell $inst [lindex [get_lib_cells */$stronger] 0]
+            set after [get_property $endpoint slack_max]
+            set hold_after [expr {[sta::worst_slack_cmd min] * 1e12}]
+            if {$after > $before + 1.0 && $hold_after >= min($eco_hold_target, $hold_before)} {
+                dict set wire_resized [[sta::sta_to_db_inst $inst] getName] [list $inst_name $stronger]
+                set gained 1
+                puts [format "ECO setup: %s %s to %s, %s from %.1f ps to %.1f ps, worst hold %.2f ps" \
+                          $inst_name $original $stronger [get_full_name $endpoint] $before $after $hold_after]
+            } else {
+                replace_cell $inst [lindex [get_lib_cells */$original] 0]
+            }
+        }
+        if {!$gained} {
+            break
+        }
+    }
+}
+dict for {db_name entry} $wire_resized {
+    lassign $entry inst_name master
+    puts $edit_file "resize $db_name $master"
+    dict set resized $inst_name $master
+}
+puts "ECO drivers resized on wire-limited setup paths: [dict size $wire_resized]"
+report_worst_slack -max
+report_worst_slack -min
+
 # Register clock pins over 58 ps at the slow corner, against the 60 ps limit
 # at the typical one, where slews are about 8% lower. run10 left one, on a
 # register that the tree builder hung on a branch net among twelve leaf
