@@ -75,9 +75,12 @@ set reroute [dict create]
 set kept [dict create]
 foreach violation $violations {
     lassign $violation x1 y1 x2 y2 layer nets
+    # A violation's own clock nets are routed again too. run26's ECO reroute
+    # left 63 of its 68 violations between the tree's root and branch nets
+    # and the rails, which no signal net's reroute reaches.
     foreach name $nets {
         set net [$block findNet $name]
-        if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+        if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
             dict set reroute $name $net
         }
     }
@@ -140,14 +143,13 @@ if {[dict size $reroute]} {
     # tiles beside a violation (run20: the ECO's reroute, held to the route
     # stage's guides for cells that had moved up to 10 um, left 17
     # violations, and a rip-up with those guides did not converge).
-    set channel [open $guide_file]
-    set guides [read $channel]
-    close $channel
     set margin [expr {round(1.0 * $dbu)}]
+    set extra [dict create]
     dict for {name net} $reroute {
         # A net with one pin (an unread output) has no guide, and a box
-        # for it stops the router (DRT-0222)
-        if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} {
+        # for it stops the router (DRT-0222). A clock net keeps the route
+        # stage's guides on its own layers.
+        if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2 || [$net getSigType] eq "CLOCK"} {
             continue
         }
         set x1 1e12
@@ -164,21 +166,36 @@ if {[dict size $reroute]} {
         if {$x1 > $x2} {
             continue
         }
-        set boxes ""
+        set boxes {}
         foreach layer {M1 M2 M3 M4} {
-            append boxes [format "%d %d %d %d %s\n" $x1 $y1 $x2 $y2 $layer]
+            lappend boxes [format "%d %d %d %d %s" $x1 $y1 $x2 $y2 $layer]
         }
-        set head "\n$name\n(\n"
-        set position [string first $head $guides]
-        if {$position >= 0} {
-            set position [expr {$position + [string length $head]}]
-            set guides "[string range $guides 0 [expr {$position - 1}]]$boxes[string range $guides $position end]"
-        } else {
-            append guides "$name\n(\n$boxes)\n"
+        dict set extra $name $boxes
+    }
+
+    # One pass over the guide text puts each net's boxes after its opening
+    # bracket. Inserting them into the 40 MB text one net at a time had run
+    # 26 minutes for 4,152 nets when run26 was stopped.
+    set channel [open $guide_file]
+    set lines {}
+    set previous ""
+    set placed [dict create]
+    while {[gets $channel line] >= 0} {
+        lappend lines $line
+        if {$line eq "(" && [dict exists $extra $previous]} {
+            lappend lines {*}[dict get $extra $previous]
+            dict set placed $previous 1
+        }
+        set previous $line
+    }
+    close $channel
+    dict for {name boxes} $extra {
+        if {![dict exists $placed $name]} {
+            lappend lines $name ( {*}$boxes )
         }
     }
     set channel [open $build_dir/6_eco_fix.guide w]
-    puts -nonewline $channel $guides
+    puts $channel [join $lines "\n"]
     close $channel
     puts "ECO FIX guides from [file tail $guide_file], with boxes for the nets routed again"
     read_guides $build_dir/6_eco_fix.guide
