@@ -22,10 +22,10 @@ run7  full sign-off  +7.5     0        +0.3      0        0   125,445 24,526    
 run8  full sign-off  +11.4    0        +0.02     0        0   125,445 24,653     c1368b3 RTL, a581a2e flow, 264e6dd ECO
 run9  detailed route -3.48    -0.003   n/a       0        n/a 134,100 24,740     93b79dc RTL, 3c236f7 flow
 run10 detailed route +25.89   0        +9.55     0        1   133,908 24,700     632bc3e RTL, 0b5e2f8 flow
-run11 ECO           +12.72   0        +3.49     0        0   n/a     24,701     run10 routed database, 36dc79c ECO
-run12 full sign-off +12.7    0        +3.5      0        0   133,908 24,701     36dc79c, clean checkout
-run14 ECO           +18.9    0        +0.8      0        1   n/a     n/a        1350209 from an empty folder, 79cf515 ECO
-run16 full sign-off +0.9     0        +3.2      0        0   133,836 24,692     run14 to placement, 54859d4 tree, 1c1df4c
+run11 ECO            +12.72   0        +3.49     0        0   n/a     24,701     run10 routed database, 36dc79c ECO
+run12 full sign-off  +12.7    0        +3.5      0        0   133,908 24,701     36dc79c, clean checkout
+run14 ECO            +18.9    0        +0.8      0        1   n/a     n/a        1350209 from an empty folder, 79cf515 ECO
+run16 full sign-off  +0.9     0        +3.2      0        0   133,836 24,692     run14 to placement, 54859d4 tree, 1c1df4c
 run17 detailed route -26.97   n/a      n/a       0        3   n/a     n/a        f45e2ae from an empty folder, 4e1dc23
 run18 global route   +45.24   0        +10.01    0        n/a n/a     n/a        d716132 from an empty folder, 4e1dc23
 run19 ECO (stopped)  -26.94   -0.227   +6.75     0        1   n/a     24,953     b984684 from an empty folder
@@ -36,6 +36,7 @@ run22 ECO swaps      +17.80   0        +0.60     0        3   n/a     25,540    
 run23 ECO swaps      -11.42   -0.023   -4.44     0        0   n/a     26,025     6dd35f9 from an empty folder, 7545cba ECO
 run24 full sign-off  +18.69   0        +5.93     0        0   144,754 19,045     run23 to the route, e0bfe9e ECO
 run25 global route   +24.63   0        +10.01    0        n/a n/a     25,155     7ea3627 and the floorplan change, trial
+run26 ECO apply      -24.15   -0.046   +6.58     0        68  n/a     24,928     e16eadf from an empty folder, stopped
 ===== ============== ======== ======== ========= ======== === ======= ========== ======================================
 
 run9's figures at global route are taken with placement parasitics, because
@@ -72,7 +73,10 @@ run24's figures are sign-off's on its final database (``signoff run`` at
 a75c406, SIGNOFF PASS); its cell count and area are sign-off's placed-cell
 count and cell area, which are not counted as the flow's figures of the rows
 above are. run25's figures are the flow's at global route, with its placed
-cell area there.
+cell area there. run26's figures are the flow's extraction of the routed
+database after the ECO's threshold-voltage swaps, with the area at global
+route; the DRC column counts the violations that the ECO's reroute left. It
+was stopped in the fix stage and has no final database (runs/run26.rst).
 
 Records:
 
@@ -100,3 +104,4 @@ Records:
 - ``run23.rst``: the schedule engine's repairs from an empty folder at 6dd35f9: a first attempt with four remainder units stopped at the scan stitch, the strap keep-out that left the detailed route with no violation, and the ECO run again with driver resizes for setup
 - ``run24.rst``: run23's routed database with the ECO run again at e0bfe9e, which buffers a register clock pin on a far leaf net; the record run, and the sign-off with the renewed views (SIGNOFF PASS; the floorplan check fails)
 - ``run25.rst``: trial of the floorplan stage without the synthesis buffers through the global route: 54.9% after placement and 56.8% at global route against run23's 57.0% and 58.8%, setup +24.63 ps and hold +10.01 ps at global route
+- ``run26.rst``: the whole flow from an empty folder with BUFx8 at the clock tree's leaf clusters: 56.3% at global route, a clean detailed route in 50.8 minutes, setup 24 ps short after the ECO's swaps and 68 violations on the tree's nets after its reroute; stopped in the fix stage, and the ECO's new pass for wire-limited setup paths tried on its routed database

@@ -36,6 +36,15 @@ sign-off:
   (run23), and twice more from the ECO on in the same folder (run23's
   second ECO, and run24).
 
+The flow has changed since run24 in three stages (the floorplan stage's
+buffer removal, BUFx8 at the clock tree's leaf clusters, and a setup pass
+for wire-limited paths in the ECO). run26 (runs/run26.rst), a whole `make
+signoff` from an empty folder with the first two, read 56.3% in the
+floorplan check at global route and routed with no violation, but its ECO
+left setup 24 ps short and its reroute left 68 violations on the clock
+tree's nets. It was stopped in the route-fix stage and has no final
+database.
+
 Release 1.3 (run21) was not signed off either: its floorplan check failed on
 56.4%.
 
@@ -80,7 +89,7 @@ Each figure names the run that made it. Runs are described in `runs/`.
 | Placed instances | about 50,000 (first estimate), corrected at freeze to about 125,000 at MPDU_WINDOW 32 | 136,342 synthesized cells; 140,015 cells after placement (floorplan check) | run23, 6dd35f9 | corrected estimate: the first estimate of 50,000 did not allow for the load multiplexer of every held register bit on ASAP7; under the locked ceiling of 250,000 cells |
 | SRAMs | 8 | 8 | run7 | met |
 | Outline | 1.3:1, long side east-west, fixed at freeze | die 242.244 x 186.570 um, 1.298:1, 45,195 um2 | run9, the frozen outline | met |
-| Utilization | 54% | 58.8% on the final database and 57.0% after placement (cells, taps and macros over the core); release 1.3 (run21): 56.4% on its final database | run24, e0bfe9e; run23; run21 | missed: the repaired RTL is larger than the outline fixed at freeze (`signoff/pending`). The trial run25 removes the synthesis buffers at the floorplan and reads 54.9% after placement and 56.8% at global route, with setup +24.63 ps and hold +10.01 ps there; no detailed route with it has been run |
+| Utilization | 54% | 58.8% on the final database and 57.0% after placement (cells, taps and macros over the core); release 1.3 (run21): 56.4% on its final database | run24, e0bfe9e; run23; run21 | missed: the repaired RTL is larger than the outline fixed at freeze (`signoff/pending`). With the synthesis buffers removed at the floorplan (run25) and BUFx8 at the clock tree's leaves, run26 reads 54.9% after placement and 56.3% at global route, with setup +25.65 ps and hold +10.01 ps there; it has no final database |
 | Global route overflow | none | 0 (M2 53.37%, M3 47.45%, M4 36.62%, M5 18.26%, M6 23.32%, M7 5.23%) | run23, 6dd35f9 | met |
 | Detailed route | no violations | 0 after the route stage (run23) and 0 after the ECO's reroute of 71 nets (run24); sign-off routing 6 of 6 | run24, e0bfe9e ECO | met |
 | core_clk insertion delay | 350 ps | 334.9 ps at SS, 242.2 ps at FF, extracted final database (`make clock-report`, doc/clock_report.rst) | run24, e0bfe9e ECO | met |
@@ -103,7 +112,7 @@ Each figure names the run that made it. Runs are described in `runs/`.
 | Timing views | each view read at a top | both corners' models at a top with one instance within 0.00 ps of the block at 1,642 port checks; ctl_clk_out at 376.3 ps (SS) and 232.4 ps (FF); committed under `views/` (a75c406) and equal to the views just built (sign-off's rebuilt check, 7 of 7) | run24, a75c406 | met |
 | Models | each under five minutes | message model 192 s (10,382,134 states), pipeline model 200 s, model of the implemented arbiter 86 s, at four threads | `make model` on the models of 0f8915a | met |
 | Full sign-off | SIGNOFF PASS and every project script passing | SIGNOFF PASS on run24, 30 checks passed (`runs/run24_signoff.txt`); the project's clock report, scan shift and reset simulations pass; the floorplan check fails on utilization | run24, a75c406 | open: the floorplan check |
-| Rebuild | `make signoff` from a clean checkout | `make signoff` from an empty folder in a clean clone of 6dd35f9 through the detailed route (98.8 minutes, peak 42.6 GB) and a first ECO (run23); started again in the same folder at 7545cba and at e0bfe9e from the ECO on (run24: ECO apply 35.0 minutes at 43.3 GB, sign-off run 51.7 minutes at 25.7 GB). A first attempt at 74eeac4 stopped at the scan stitch (runs/run23.rst, section 1) | run23, run24 | open |
+| Rebuild | `make signoff` from a clean checkout | `make signoff` from an empty folder in a clean clone of 6dd35f9 through the detailed route (98.8 minutes, peak 42.6 GB) and a first ECO (run23); started again in the same folder at 7545cba and at e0bfe9e from the ECO on (run24: ECO apply 35.0 minutes at 43.3 GB, sign-off run 51.7 minutes at 25.7 GB). A first attempt at 74eeac4 stopped at the scan stitch (runs/run23.rst, section 1). run26, from an empty folder in a clean clone of e16eadf, ran synthesis to the end of the ECO apply in 2 h 41 min (detailed route 50.8 minutes at 40.0 GB) and was stopped in the route-fix stage | run23, run24, run26 | open |
 
 The cell count is about 2.5 times the plan's estimate because every held register
 bit carries its own load multiplexer on ASAP7 (see runs/run1.rst). MPDU_WINDOW is
@@ -139,19 +148,24 @@ on (run24). Against run22 the layout changes:
   `rst_cdc_lnk2_n`, 141.9 um from its driver, went from 126.71 ps to no
   more than 33.45 ps at TT, the largest register clock pin slew of the block.
 
-The flow has changed since run24: the floorplan stage now splits the tie
-cells and removes the buffers that synthesis leaves (runs/run25.rst, a
-trial through the global route), so `make` in this checkout builds a new layout, not
-run24's. Run24 is rebuilt by checking out a75c406.
+The flow has changed since run24: the floorplan stage splits the tie cells
+and removes the buffers that synthesis leaves (a1cf5d9, runs/run25.rst),
+the clock tree drives each leaf cluster with a BUFx8 (e16eadf), and the
+ECO analysis gives wire-limited setup paths stronger drivers and the
+capturing register the faster threshold voltage (runs/run26.rst, section
+4). `make` in this checkout therefore builds a new layout, not run24's.
+Run24 is rebuilt by checking out a75c406.
 
 Open items:
 
 | Item | Best figure | Cause |
 |---|---|---|
-| Utilization | 58.8% on the final database, 57.0% after placement, against 54% +/- 2 (`signoff/pending`) | the RTL repairs added 10,195 synthesized cells to the outline fixed at RTL freeze, and the flow kept synthesis's 19,213 buffers (1,397 um2). The floorplan stage removes them since the trial run25: 54.9% after placement and 56.8% at global route, where run23 read 58.8% both at global route and on its final database, so a layout with it would end near 56.8%, 0.8 points over the band |
+| Utilization | 58.8% on run24's final database; 56.3% at global route in run26, against 54% +/- 2 (`signoff/pending`) | the RTL repairs added 10,195 synthesized cells to the outline fixed at RTL freeze. Removing synthesis's 19,213 buffers at the floorplan and the BUFx8 leaf buffers took 2.5 points off at global route; run23 read the same figure at global route and on its final database. Of run26's 2,144 hold delay cells at global route, 1,082 drive a scan-in pin directly (110 um2, 0.25 points; run26 record, section 5) |
+| Setup after the ECO on a wire-limited path | run26: -24.15 ps after the swaps, from `u_link_cdc_lnk2.beat_read_bin[0]` to `u_ba_recon.c2_bitmap[229]`; +0.83 ps on its routed database with the new setup pass, analysis alone | long wires behind fanout buffers on the crossing bundle over the scoreboard column, and a capture clock 26.7 ps ahead of launch. The pass's resizes have not been through a reroute and a sign-off |
+| Violations left by the ECO's reroute | run26: 68, of which 63 lie between the clock tree's root and branch nets (double spacing) and the rails, at the tree buffers' pins; the route stage had left none | not found; 58 of the 68 touch a BUFx16f of the tree. The route-fix stage rerouted signal nets only, and its guide step had run 26 minutes for the 4,152 nets that it marked when run26 was stopped. It now reroutes a violation's clock nets too and writes its guides in one pass (9975211), which has not yet run through a reroute |
 | Next SP within 300 core cycles after any TSF load | 597 core cycles with all 64 entries more than one interval behind (`tb/run.sh misses`, `signoff/pending`) | see the targets table: two remainder units of two bits a cycle are what the clock and the scan chains hold |
-| `make signoff` as one command from an empty folder | run23 and run24 ran it three times in one folder, the second and third time from the ECO | the first ECO left setup short (runs/run23.rst, section 5), and the second left one register clock pin over the clock slew limit (runs/run24.rst, section 1); a whole run from an empty folder takes about 5 h 10 min when run23's stages through the detailed route and run24's from the ECO on are added up |
-| Setup at global route predicting the extracted route within about 10 ps | +22.88 ps estimated against -68.13 ps routed (run23) | the crossing bundle over the scoreboard column has more coupling than any per-layer value gives (runs/run17.rst) |
+| `make signoff` as one command from an empty folder | run23 and run24 ran it three times in one folder, the second and third time from the ECO; run26 ran it from an empty folder to the end of the ECO apply (2 h 41 min) | run23's first ECO left setup short (runs/run23.rst, section 5), run24's second left one register clock pin over the clock slew limit (runs/run24.rst, section 1), and run26 was stopped for the two rows above |
+| Setup at global route predicting the extracted route within about 10 ps | +22.88 ps estimated against -68.13 ps routed (run23); +25.65 ps against -23.92 ps (run26) | the crossing bundle over the scoreboard column has more coupling than any per-layer value gives (runs/run17.rst) |
 | Mutant survivors 25, 91 and 99 | 17 of 20 in control logic by the design's own bench | 25: a remainder unit's duration register is cleared at reset and never read before a dispatch loads it; 91: the term is redundant after any reset that the specification allows; 99: a crossing word cleared to ones instead of zeros by a link reset is never read, because the core reads only below the write pointer |
 | Quiet element for an SP inside the first beacon interval | announced by its repetition one period later, or not at all | an SP repeating faster than one beacon interval, or at an interval that is not a whole number of beacon intervals, gets no element from the beacon just before it (Interface 7) |
 
