@@ -159,6 +159,29 @@ step made 12 changes and left:
 The worst endpoint stops at +0.8 ps, where no further master gains 1 ps,
 short of the 5 ps goal and of the 15 ps that the block is meant to keep.
 
+The apply stage then ran alone on the same folder with those edits (51.2
+minutes, peak 40.7 GB): 18 resizes and the clock pin move, 52 nets rerouted,
+the same two pins without an access point, and 70 violations left. 68 of
+the 70 have the same boxes as run26's own apply, so they come with the
+reroute and not with the edits. The final timing of that database
+(``flow/scripts/eco_final.tcl``, both corners loaded) read:
+
+::
+
+    worst slack max -12.75
+    tns max -422.29
+    worst slack min 6.58
+
+The c2_bitmap endpoints are no longer among the ten worst. Those ten all
+start at ``rst_cdc_lnk2_n``, the register whose clock pin the ECO moved
+from ``net9165`` to ``clknet_leaf_15_clk_core_free_west``, 116.7 um away
+(the same move is in run26's own edits). Its clock pin now has 116.9 ps of
+slew and its output 125.7 ps. The clock step takes the nearest leaf below
+a register's net however far it is. In run23 the same register sat
+141.9 um from its leaf net's driver (runs/run24.rst, section 1). A move
+that far would need the midpoint buffer that the step gives to registers
+on leaf nets; the step has not been changed.
+
 The route-fix stage (``flow/scripts/eco_fix.tcl``) was changed after this
 run in two ways. It puts the guide boxes of the nets that it reroutes into
 the guide text in one pass; on 305 nets of run26's ECO guides the new text
@@ -210,8 +233,9 @@ ECO apply, at ten threads.
 - The floorplan check: 56.3% at global route against 54% +/- 2
   (``signoff/pending``).
 - The ECO's new pass reaches +0.8 ps on the worst path of run26 by the
-  analysis alone, short of its 5 ps goal; it has not been through a
-  reroute and a sign-off.
+  analysis alone, short of its 5 ps goal. After its reroute the worst
+  setup is -12.75 ps, on paths from ``rst_cdc_lnk2_n``, whose clock pin the
+  ECO's clock step moved 116.7 um; no sign-off has been run.
 - The 68 violations that the ECO's reroute left on the tree's nets, whose
   cause was not found, and the route-fix stage, which cannot reroute clock
   nets and whose guide step is slow with thousands of marked nets.

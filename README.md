@@ -161,7 +161,7 @@ Open items:
 | Item | Best figure | Cause |
 |---|---|---|
 | Utilization | 58.8% on run24's final database; 56.3% at global route in run26, against 54% +/- 2 (`signoff/pending`) | the RTL repairs added 10,195 synthesized cells to the outline fixed at RTL freeze. Removing synthesis's 19,213 buffers at the floorplan and the BUFx8 leaf buffers took 2.5 points off at global route; run23 read the same figure at global route and on its final database. Of run26's 2,144 hold delay cells at global route, 1,082 drive a scan-in pin directly (110 um2, 0.25 points; run26 record, section 5) |
-| Setup after the ECO on a wire-limited path | run26: -24.15 ps after the swaps, from `u_link_cdc_lnk2.beat_read_bin[0]` to `u_ba_recon.c2_bitmap[229]`; +0.83 ps on its routed database with the new setup pass, analysis alone | long wires behind fanout buffers on the crossing bundle over the scoreboard column, and a capture clock 26.7 ps ahead of launch. The pass's resizes have not been through a reroute and a sign-off |
+| Setup after the ECO on a wire-limited path | run26: -24.15 ps after the swaps, from `u_link_cdc_lnk2.beat_read_bin[0]` to `u_ba_recon.c2_bitmap[229]`; +0.83 ps on its routed database with the new setup pass, analysis alone | long wires behind fanout buffers on the crossing bundle over the scoreboard column, and a capture clock 26.7 ps ahead of launch. After the apply stage with the pass's edits the worst setup is -12.75 ps, on paths from `rst_cdc_lnk2_n`, whose clock pin the ECO's clock step moved to a leaf net 116.7 um away (116.9 ps of clock slew there); no sign-off has been run |
 | Violations left by the ECO's reroute | run26: 68, of which 63 lie between the clock tree's root and branch nets (double spacing) and the rails, at the tree buffers' pins; the route stage had left none | not found; 58 of the 68 touch a BUFx16f of the tree. The route-fix stage rerouted signal nets only, and its guide step had run 26 minutes for the 4,152 nets that it marked when run26 was stopped. It now reroutes a violation's clock nets too and writes its guides in one pass (9975211), which has not yet run through a reroute |
 | Next SP within 300 core cycles after any TSF load | 597 core cycles with all 64 entries more than one interval behind (`tb/run.sh misses`, `signoff/pending`) | see the targets table: two remainder units of two bits a cycle are what the clock and the scan chains hold |
 | `make signoff` as one command from an empty folder | run23 and run24 ran it three times in one folder, the second and third time from the ECO; run26 ran it from an empty folder to the end of the ECO apply (2 h 41 min) | run23's first ECO left setup short (runs/run23.rst, section 5), run24's second left one register clock pin over the clock slew limit (runs/run24.rst, section 1), and run26 was stopped for the two rows above |
@@ -330,7 +330,7 @@ on a 48 GB machine, swap or not.
 | `make bench` | builds the testbench with Verilator and runs its twelve runs; `tb/run.sh extra` runs the extra bench with the clock gate probe, and `tb/run.sh capture` the reset capture cases, which read registers inside the design and so stand outside the sign-off's bench; `tb/run.sh misses` runs the listed miss `sched_far`, which fails |
 | `make model` | runs the Murphi models (outside CI) |
 | `make synth`, `make floorplan`, `make global`, `make place` | synthesis, floorplan with scan swap, global placement with scan stitch, detailed placement |
-| `make cts`, `make groute`, `make route`, `make eco` | clock tree and its repair, global route and repair, detailed route and fill, and the ECO on the routed database: threshold-voltage swaps for setup, hold and slew, then driver resizes for slew and for the setup paths that the swaps leave short, splits, clock pin moves, clock buffers for register clock pins on far leaf nets, cell spreading and keep-out decaps by the route's supply violations, with an incremental global route and a reroute of the changed nets and of the route's violations, a rip-up of any violation left, and the final extraction |
+| `make cts`, `make groute`, `make route`, `make eco` | clock tree and its repair, global route and repair, detailed route and fill, and the ECO on the routed database: threshold-voltage swaps for setup, hold and slew, then driver resizes for slew and for the setup paths that the swaps leave short, stronger drivers and a faster capturing register on setup paths still short, splits, clock pin moves, clock buffers for register clock pins on far leaf nets, cell spreading and keep-out decaps by the route's supply violations, with an incremental global route and a reroute of the changed nets and of the route's violations, a rip-up of any violation left, and the final extraction |
 | `make gds`, `make views` | the GDS by KLayout, and the views: abstract, timing models and SPEF one corner a session, each corner's models checked at a top against the block, and one self-contained SDC per mode written by OpenSTA and read back on the delivered netlist |
 | `make clock-report CLOCK_RUN=<run>` | the clock report of the final database at both corners, written to `doc/clock_report.rst` |
 | `make place-report`, `make route-report` | pictures of the placement and of the routed block |
