@@ -51,9 +51,16 @@ global_route -congestion_iterations 50 \
 # second time after repair instead; that left over 1,000 pins without a
 # route (EST-0026), so its summary (-282 ps) did not measure the routes, and
 # its guides missed the repaired nets.
+#
+# Slew and capacitance are repaired to the Liberty limits themselves, as at
+# placement and after the tree. A margin of 20% here sized up and buffered
+# 92 um2 more (a trial on run27's tree database: 24,838 um2 at 20%, 24,783 at
+# 10%, 24,746 at 0%), which held run27's final database 0.1 points over the
+# floorplan's utilization band, and the routed ECO's slew step mends the few
+# pins that extraction then finds over the limit.
 estimate_parasitics -global_routing
 global_route -start_incremental
-repair_design -slew_margin 20 -cap_margin 20
+repair_design -slew_margin 0 -cap_margin 0
 repair_timing -setup -setup_margin 25 -repair_tns 100 -max_passes 5
 unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_* */HB3xp67_ASAP7_75t_* */HB4xp67_ASAP7_75t_*}]
 repair_timing -hold -hold_margin 5 -max_buffer_percent 20
