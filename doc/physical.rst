@@ -178,6 +178,12 @@ Adjustment                  Setup WNS    Setup TNS
 With M6 at full capacity, run10's global route used 21.7% of M6 and had no
 overflow.
 
+The repair after global routing fixes slew and capacitance to the Liberty
+limits, with no margin, as the repairs after placement and after the tree
+do; it keeps 25 ps of setup and 5 ps of hold. With a 20% margin run27's
+global route read 24,838 um2 of cells and macros; without it run30's read
+24,746 um2 (runs/run29.rst, section 2).
+
 3 Pins
 ======
 

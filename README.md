@@ -28,11 +28,18 @@ sign-off:
 - The clock item above, which also fails the project's clock report on
   core_clk skew at SS (92.7 ps against 80 ps, from the same register). The
   ECO of 2b971b1 gives such a register a delay buffer in front of its clock
-  pin; its analysis on run27's routed database took the register from
-  243.2 ps to 262.8 ps, but it has not run through an apply or a sign-off.
-- The project's floorplan check: 56.1% on the final database against
+  pin. run29, those ECO stages on run27's routed database, passed the
+  sign-off's clocks group alone (34 of 34, `runs/run29_signoff_clocks.txt`)
+  and the clock report (core_clk skew 65.9 ps at SS), but its reroute lost
+  setup: -14.32 ps on its final extraction, with 3 slew pins over the limit
+  (runs/run29.rst, section 1). It was not taken to a full sign-off.
+- The project's floorplan check: 56.1% on run28's final database against
   54% +/- 2, with the RTL repairs' cells in the outline fixed at RTL freeze
-  (`signoff/pending`).
+  (`signoff/pending`). run30, with the global route's repair at the Liberty
+  limits (55480e4), passes it at 55.9%, but its ECO's reroute stopped at 659
+  violations, the fix stage routed 16,473 nets again, and its final
+  extraction reads -27.34 ps of setup and 23 slew pins over the limit
+  (runs/run29.rst, section 2).
 - The next SP after a TSF load that leaves all 64 schedule entries more than
   one interval behind shows after 597 core cycles, against 300 (a listed
   miss, `tb/run.sh misses`, also in `signoff/pending`).
@@ -40,10 +47,16 @@ sign-off:
   ran from an empty folder to the views and its sign-off, and run28 ran the
   ECO stages again on its build.
 
-`make` in this checkout (2b971b1 and later) builds run28's stages through
-the detailed route and then the ECO with the clock delay buffer, so it does
-not rebuild run28's final database; the committed views are run28's. Run28
-is rebuilt by checking out f83c4e8.
+Both misses of run29 and run30 come from the ECO repairing against wires
+that its own reroute then changes; a second ECO round on the final
+database, which would judge the rerouted wires, is the next step and has
+not been written.
+
+`make` in this checkout (55480e4 and later) builds run30: run27's stages
+through the tree, the global route with repair at the Liberty limits, and
+the ECO with the clock delay buffer. It does not rebuild run28's final
+database; the committed views are run28's. Run28 is rebuilt by checking out
+f83c4e8.
 
 run24 (runs/run24.rst), the layout of the same RTL with the flow of
 e0bfe9e, printed SIGNOFF PASS, with the floorplan check at 58.8%.
@@ -92,12 +105,12 @@ Each figure names the run that made it. Runs are described in `runs/`.
 | Placed instances | about 50,000 (first estimate), corrected at freeze to about 125,000 at MPDU_WINDOW 32 | 136,342 synthesized cells; 140,015 cells after placement (floorplan check) | run23, 6dd35f9 | corrected estimate: the first estimate of 50,000 did not allow for the load multiplexer of every held register bit on ASAP7; under the locked ceiling of 250,000 cells |
 | SRAMs | 8 | 8 | run7 | met |
 | Outline | 1.3:1, long side east-west, fixed at freeze | die 242.244 x 186.570 um, 1.298:1, 45,195 um2 | run9, the frozen outline | met |
-| Utilization | 54% | 56.1% on run28's final database (cells, taps and macros over the core); 58.8% on run24's | run28, f83c4e8; run24 | missed by 0.1 points: the repaired RTL is larger than the outline fixed at freeze (`signoff/pending`). Three changes took it from 58.8%: the synthesis buffers removed at the floorplan, BUFx8 at the tree's leaf clusters, and hold repair to 5 ps (runs/run27.rst, section 7) |
+| Utilization | 54% | 56.1% on run28's final database (cells, taps and macros over the core); 58.8% on run24's | run28, f83c4e8; run24 | missed by 0.1 points on the current layout: the repaired RTL is larger than the outline fixed at freeze (`signoff/pending`). Three changes took it from 58.8%: the synthesis buffers removed at the floorplan, BUFx8 at the tree's leaf clusters, and hold repair to 5 ps (runs/run27.rst, section 7). A fourth, the global route's repair at the Liberty limits, read 55.9% on run30's final database (55480e4, runs/run29.rst, section 2), whose setup and slew miss |
 | Global route overflow | none | 0 (M2 47.52%, M3 42.47%, M4 27.76%, M5 14.30%, M6 15.66%, M7 4.49%) | run27, b52a514 | met |
 | Detailed route | no violations | 0 after the route stage (run27) and 0 after the ECO's reroute of 88 nets (run28); sign-off routing passes | run28, f83c4e8 | met |
 | core_clk insertion delay | 350 ps | 336.0 ps at SS, 232.8 ps at FF, extracted final database (clock report in `make signoff`, `runs/run28_make_signoff.txt`) | run28, f83c4e8 | met |
 | ctl_clk insertion delay | 420 ps | 339.4 ps at SS, 214.1 ps at FF, extracted final database | run28, f83c4e8 | met |
-| Skew within core_clk | 80 ps | 92.7 ps at SS, 69.5 ps at FF, extracted final database; without `u_clk_rst.enable[0]` (243.3 ps) the earliest sink is at 286.0 ps and the latest at 336.0 ps | run28, f83c4e8 | missed at SS: one register near the root of the ungated tree; the ECO step of 2b971b1 is untried through an apply. run24: 69.8 ps |
+| Skew within core_clk | 80 ps | 92.7 ps at SS, 69.5 ps at FF, extracted final database; without `u_clk_rst.enable[0]` (243.3 ps) the earliest sink is at 286.0 ps and the latest at 336.0 ps | run28, f83c4e8 | missed at SS on the current layout: one register near the root of the ungated tree. run29 (8813d44), with the ECO's clock delay buffer on it: 65.9 ps at SS, and sign-off's clocks group passed alone, but setup missed by 14.32 ps (runs/run29.rst, section 1). run24: 69.8 ps |
 | Flops behind regional gates | 85% | 97.6% of the core_clk flops (384 ungated), extracted final database | run28, f83c4e8 | met |
 | Scan chains | 20, at most 1,000 flops, one clock each | 20 chains, 611 to 986 flops, 19,221 in all; the shift simulation passes on the final database | run28, f83c4e8 | met |
 | Static IR drop | 2% per rail | 0.91% (6.34 mV), static, ideal supplies at the M9 pins (sign-off ir, 2 of 2) | run28, f83c4e8 | met |
@@ -146,8 +159,8 @@ Open items:
 
 | Item | Best figure | Cause |
 |---|---|---|
-| Utilization | 56.1% on run28's final database, against 54% +/- 2 (`signoff/pending`) | the RTL repairs added 10,195 synthesized cells to the outline fixed at RTL freeze; three changes took 2.7 points off (runs/run27.rst, section 7). A global-route repair margin of 0% in place of 20% read 24,746 um2 against 24,838 at global route (about 55.9%), not run through a detailed route |
-| Port-register clock arrival and core_clk skew | run28: `u_clk_rst.enable[0]` 65.7 ps ahead of the core_clk port-register mean at SS (limit 62.5 ps); core_clk skew 92.7 ps at SS (target 80) from the same register | the register hangs near the root of the ungated tree, 42.7 ps before the next core_clk sink. The ECO of 2b971b1 gives it a BUFx2 delay buffer in front of its clock pin (262.8 ps in its analysis on run27's routed database); not yet run through an apply or a sign-off |
+| Utilization | 56.1% on run28's final database, against 54% +/- 2 (`signoff/pending`) | the RTL repairs added 10,195 synthesized cells to the outline fixed at RTL freeze; three changes took 2.7 points off (runs/run27.rst, section 7). run30, with the global route's repair at the Liberty limits, passes at 55.9%, but its ECO's reroute left 659 violations, the fix stage rerouted 16,473 nets, and setup (-27.34 ps) and slew (23 pins) miss on its final extraction (runs/run29.rst, section 2) |
+| Port-register clock arrival and core_clk skew | run28: `u_clk_rst.enable[0]` 65.7 ps ahead of the core_clk port-register mean at SS (limit 62.5 ps); core_clk skew 92.7 ps at SS (target 80) from the same register | the register hangs near the root of the ungated tree, 42.7 ps before the next core_clk sink. The ECO of 2b971b1 gives it a BUFx2 delay buffer in front of its clock pin: run29 passed sign-off's clocks group alone (34 of 34) and the clock report (65.9 ps), and lost 14.32 ps of setup on wires that the ECO's reroute changed after its setup pass (runs/run29.rst, section 1). A second ECO round on the final database is the next step |
 | Next SP within 300 core cycles after any TSF load | 597 core cycles with all 64 entries more than one interval behind (`tb/run.sh misses`, `signoff/pending`) | see the targets table: two remainder units of two bits a cycle are what the clock and the scan chains hold |
 | `make signoff` as one command from an empty folder | run27 ran `make gds views` from an empty folder (2 h 33 min) and `make signoff` on its build after committing its views; run28 ran the ECO stages again on that build | run27's sign-off failed on a hold endpoint, a slew pin and the clock item; run28 mended the first two and kept the clock item |
 | Setup at global route predicting the extracted route within about 10 ps | +25.03 ps estimated against -29.77 ps routed after the swaps (run27); +22.88 ps against -68.13 ps (run23) | the crossing bundle over the scoreboard column has more coupling than any per-layer value gives (runs/run17.rst); the ECO's wire-limited setup pass closes it on the routed database |
