@@ -21,7 +21,7 @@ took every stage through the tree from that folder.
 
 Neither run's full sign-off was run in this session. Their figures below are
 the flow's own reports, the project's scripts, and ``signoff run ... --only
-clocks`` with its own ``--out`` (excerpts: ``runs/run29_signoff_clocks.txt``
+clocks`` with its own ``--out`` (excerpts: ``runs/run29_signoff_clocks.txt``, which holds both runs' clocks results,
 and ``runs/run29_final.txt``).
 
 1 The clock delay buffer (run29)
@@ -86,6 +86,7 @@ hold, final extraction                   +5.67 ps     +4.55 ps
 slew pins over 320 ps at SS              0            23 (361.5 ps)
 violations after the apply's reroute     0            659, 0 after the fix
 clock report, both corners               fail         CLOCK PASS
+sign-off clocks (``--only clocks``)      failed       34 of 34 passed (1,592 s)
 ======================================== ============ ============
 
 .. image:: run30_zones.png
