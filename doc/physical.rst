@@ -557,8 +557,21 @@ stage first routed the nets round each violation left again; since release
   router would route those nets again. When the router stops because a pin has no access point (DRT-1231), the
   nets of that pin's cell lose their wires too and the route runs again.
   Whatever violation that reroute leaves is ripped up with its neighbours'
-  nets once more (``eco_fix.tcl``). Fill is placed again, and the final
-  database is extracted once more for the reports and the clock report.
+  nets once more (``eco_fix.tcl``). Fill is placed again.
+
+The three scripts run in two rounds (``flow/flow.mk``). The first reads the
+routed database and writes ``6_eco1.odb``; the second reads that database,
+extracts it, makes its own swaps and edits, and writes the final database,
+which is extracted once more for the reports and the clock report. The
+first round's reroute gives nets other wires after its analysis has judged
+them: on run30's database the apply's reroute stopped at 659 violations, the
+fix stage routed 16,473 nets again, and the final extraction read -27.34 ps
+of setup and 23 pins over the slew limit at SS, where the analysis had
+judged the block before the reroute. The second round judges the wires that
+the first one left. Its swaps keep every wire, and only the nets of the
+cells that its physical edits change, with their neighbours', are routed
+again, from the guides and the violation report that the first round's fix
+stage left.
 
 On run10's routed database (run11, trial 2) the physical step resized eleven
 cells, moved one clock pin, spread 20 cells and routed 252 nets again with

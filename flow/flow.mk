@@ -59,7 +59,9 @@ $(eval $(call content_stamp,cts,$(FLOW_BUILD)/4_tree.odb flow/scripts/cts_repair
 $(eval $(call content_stamp,groute,$(FLOW_BUILD)/4_cts.odb flow/scripts/route_global.tcl $(FLOW_SCRIPTS) $(SDC_FILES)))
 $(eval $(call content_stamp,route,$(FLOW_BUILD)/5_global.odb flow/scripts/route_detail.tcl $(FLOW_SCRIPTS)))
 $(eval $(call content_stamp,routefix,$(FLOW_BUILD)/5_route.odb flow/scripts/route_fix.tcl $(FLOW_SCRIPTS)))
-$(eval $(call content_stamp,eco,$(FLOW_BUILD)/5_route.odb flow/scripts/eco.tcl flow/scripts/eco_apply.tcl flow/scripts/eco_fix.tcl $(FLOW_SCRIPTS) $(SDC_FILES)))
+ECO_SCRIPTS    = flow/scripts/eco.tcl flow/scripts/eco_apply.tcl flow/scripts/eco_fix.tcl
+$(eval $(call content_stamp,eco,$(FLOW_BUILD)/5_route.odb $(ECO_SCRIPTS) $(FLOW_SCRIPTS) $(SDC_FILES)))
+$(eval $(call content_stamp,eco2,$(FLOW_BUILD)/6_eco1.odb $(ECO_SCRIPTS) $(FLOW_SCRIPTS) $(SDC_FILES)))
 $(eval $(call content_stamp,gds,$(FLOW_BUILD)/final.def))
 
 .PHONY: FORCE
@@ -182,17 +184,33 @@ $(FLOW_BUILD)/5_route_fixed.odb: $(STAMPS)/routefix.sha256
 
 # The last timing misses are repaired on the routed database by threshold
 # voltage swaps, which need no new wires. eco.tcl finds them and eco_apply.tcl
-# writes the final database, DEF and netlist from the routed one, with its
-# physical edits and the route's violations rerouted; eco_fix.tcl then rips up and reroutes whatever
-# violations that reroute left, in place. ECO=0 takes the routed database as
-# it is.
+# writes a database, DEF and netlist from the routed one, with its physical
+# edits and the route's violations rerouted; eco_fix.tcl then rips up and
+# reroutes whatever violations that reroute left, in place. That reroute
+# gives other wires to nets that eco.tcl had judged (run30: the fix stage
+# routed 16,473 nets again after 659 violations, and setup fell to
+# -27.34 ps with 23 slew pins over the limit), so the same three scripts run
+# a second round on the first round's database, whose edits are judged on
+# its own extraction, and that round writes the final database. ECO=0 takes
+# the routed database as it is.
+ECO_ROUND1 = ECO_INPUT=5_route.odb ECO_PREFIX=6_eco ECO_OUTPUT=6_eco1 \
+    ECO_VIOLATIONS=reports/5_route_drc.rpt ECO_GUIDE=5_route.guide
+ECO_ROUND2 = ECO_INPUT=6_eco1.odb ECO_PREFIX=6_eco2 ECO_OUTPUT=final \
+    ECO_VIOLATIONS=reports/6_eco_fix_drc.rpt ECO_GUIDE=6_eco_fix.guide
+
 ECO ?= 1
 ifeq ($(ECO),1)
-$(FLOW_BUILD)/final.odb: $(STAMPS)/eco.sha256
+$(FLOW_BUILD)/6_eco1.odb: $(STAMPS)/eco.sha256
 	@mkdir -p $(LOGS)
-	$(call timed,6_eco) $(OPENROAD) -no_init -exit -log $(LOGS)/6_eco.log flow/scripts/eco.tcl
-	$(ROUTE_ENV) $(call timed,6_eco_apply) $(OPENROAD) -no_init -exit -log $(LOGS)/6_eco_apply.log flow/scripts/eco_apply.tcl
-	$(ROUTE_ENV) $(call timed,6_eco_fix) $(OPENROAD) -no_init -exit -log $(LOGS)/6_eco_fix.log flow/scripts/eco_fix.tcl
+	$(ECO_ROUND1) $(call timed,6_eco) $(OPENROAD) -no_init -exit -log $(LOGS)/6_eco.log flow/scripts/eco.tcl
+	$(ECO_ROUND1) $(ROUTE_ENV) $(call timed,6_eco_apply) $(OPENROAD) -no_init -exit -log $(LOGS)/6_eco_apply.log flow/scripts/eco_apply.tcl
+	$(ECO_ROUND1) $(ROUTE_ENV) $(call timed,6_eco_fix) $(OPENROAD) -no_init -exit -log $(LOGS)/6_eco_fix.log flow/scripts/eco_fix.tcl
+
+$(FLOW_BUILD)/final.odb: $(STAMPS)/eco2.sha256
+	@mkdir -p $(LOGS)
+	$(ECO_ROUND2) $(call timed,6_eco2) $(OPENROAD) -no_init -exit -log $(LOGS)/6_eco2.log flow/scripts/eco.tcl
+	$(ECO_ROUND2) $(ROUTE_ENV) $(call timed,6_eco2_apply) $(OPENROAD) -no_init -exit -log $(LOGS)/6_eco2_apply.log flow/scripts/eco_apply.tcl
+	$(ECO_ROUND2) $(ROUTE_ENV) $(call timed,6_eco2_fix) $(OPENROAD) -no_init -exit -log $(LOGS)/6_eco2_fix.log flow/scripts/eco_fix.tcl
 else
 $(FLOW_BUILD)/final.odb: $(FLOW_BUILD)/5_route_fixed.odb flow/scripts/final.tcl
 	@mkdir -p $(LOGS)

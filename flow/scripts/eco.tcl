@@ -5,12 +5,24 @@
 
 set build_dir  $::env(FLOW_BUILD)
 set report_dir $build_dir/reports
+
+# The ECO runs in two rounds (flow.mk). The first reads the routed database;
+# the second reads the first round's database (6_eco1.odb), whose wires are
+# those that the first round's reroute left, and repairs what that reroute
+# changed. Each round's files carry its prefix (6_eco, 6_eco2).
+foreach name {ECO_INPUT ECO_PREFIX} {
+    if {![info exists ::env($name)] || $::env($name) eq ""} {
+        error "eco: $name is not set"
+    }
+}
+set eco_input  $::env(ECO_INPUT)
+set eco_prefix $::env(ECO_PREFIX)
 file mkdir $report_dir
 
 source flow/scripts/libraries.tcl
-# The routed database as the route stage left it: the ECO's reroute also
-# routes the route's last violations again (eco_apply.tcl)
-read_db $build_dir/5_route.odb
+# The first round reads the routed database as the route stage left it: the
+# ECO's reroute also routes the route's last violations again (eco_apply.tcl)
+read_db $build_dir/$eco_input
 source flow/scripts/settings.tcl
 set ::clock_tree_built 1
 read_constraints
@@ -61,8 +73,8 @@ foreach inst [$block getInsts] {
 }
 
 define_process_corner -ext_model_index 0 X
-extract_both 6_eco_before
-report_slack 6_eco_before
+extract_both ${eco_prefix}_before
+report_slack ${eco_prefix}_before
 
 # ----------------------------------------------------------------------------
 # Threshold-voltage swaps
@@ -299,10 +311,10 @@ puts "ECO cells made slower for hold: $hold_swaps"
 # ----------------------------------------------------------------------------
 
 # Extraction rewrites the order of every net's wires in this session, so the
-# final database is written by eco_apply.tcl from the routed one and this
+# final database is written by eco_apply.tcl from the round's input and this
 # list. The list is taken ahead of the reports, since the physical edits
 # below change masters too, and those go to a list of their own.
-set swap_file [open $build_dir/6_eco_swaps.txt w]
+set swap_file [open $build_dir/${eco_prefix}_swaps.txt w]
 foreach inst [$block getInsts] {
     set name [$inst getName]
     set master [[$inst getMaster] getName]
@@ -318,14 +330,14 @@ close $swap_file
 
 # A replaced cell drops the parasitics of its nets, so the block is
 # extracted again
-extract_both 6_eco_after
-report_slack 6_eco_after
+extract_both ${eco_prefix}_after
+report_slack ${eco_prefix}_after
 report_checks -path_delay max -corner slow -group_path_count 20 -endpoint_path_count 1 -sort_by_slack \
-    -fields {slew cap fanout} -digits 1 > $report_dir/6_eco_setup_worst20.rpt
+    -fields {slew cap fanout} -digits 1 > $report_dir/${eco_prefix}_setup_worst20.rpt
 report_checks -path_delay min -corner fast -group_path_count 10 -endpoint_path_count 1 \
-    -digits 1 > $report_dir/6_eco_hold_worst10.rpt
+    -digits 1 > $report_dir/${eco_prefix}_hold_worst10.rpt
 foreach corner {slow fast} {
-    report_check_types -max_slew -violators -scenes $corner > $report_dir/6_eco_slew_$corner.rpt
+    report_check_types -max_slew -violators -scenes $corner > $report_dir/${eco_prefix}_slew_$corner.rpt
 }
 check_placement -verbose
 
@@ -337,7 +349,7 @@ check_placement -verbose
 # What a swap cannot reach is listed here and made by eco_apply.tcl, which
 # legalizes the changed cells and routes their nets again. The choices are
 # judged on this session's extracted parasitics, which a replaced cell keeps.
-set edit_file [open $build_dir/6_eco_edits.txt w]
+set edit_file [open $build_dir/${eco_prefix}_edits.txt w]
 
 # Stronger masters of a driver with the same function and threshold voltage,
 # weakest first, from the cells that settings.tcl allows

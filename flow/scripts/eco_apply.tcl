@@ -6,8 +6,21 @@
 set build_dir  $::env(FLOW_BUILD)
 set report_dir $build_dir/reports
 
+# The round's input database, its file prefix, the violations that its
+# input was left with, the guides that its input was routed with, and the
+# name of the database, DEF and netlist that it writes (flow.mk): in the
+# first round the route stage's files and 6_eco1, in the second the first
+# round's files and final
+foreach name {ECO_INPUT ECO_PREFIX ECO_VIOLATIONS ECO_GUIDE ECO_OUTPUT} {
+    if {![info exists ::env($name)] || $::env($name) eq ""} {
+        error "eco_apply: $name is not set"
+    }
+}
+set eco_input  $::env(ECO_INPUT)
+set eco_prefix $::env(ECO_PREFIX)
+
 source flow/scripts/libraries.tcl
-read_db $build_dir/5_route.odb
+read_db $build_dir/$eco_input
 source flow/scripts/settings.tcl
 
 set db    [ord::get_db]
@@ -16,7 +29,7 @@ set dbu   [$block getDbUnitsPerMicron]
 
 # Each line names an instance and its new master of the same outline
 set swaps 0
-set swap_file [open $build_dir/6_eco_swaps.txt r]
+set swap_file [open $build_dir/${eco_prefix}_swaps.txt r]
 while {[gets $swap_file line] >= 0} {
     # Split on the space, since a list read would take the backslashes of
     # escaped names
@@ -107,7 +120,7 @@ set resizes {}
 set buffers {}
 set clock_moves {}
 set splits {}
-set edit_file [open $build_dir/6_eco_edits.txt r]
+set edit_file [open $build_dir/${eco_prefix}_edits.txt r]
 while {[gets $edit_file line] >= 0} {
     set fields [split [string trim $line] " "]
     switch -- [lindex $fields 0] {
@@ -141,7 +154,7 @@ close $edit_file
 # the route-fix stage of earlier builds: that stage ran the router's two
 # full-die iterations (about an hour at ten threads) for the same kind of
 # rip-up that this reroute does anyway.
-set violations [read_drc_report $report_dir/5_route_drc.rpt]
+set violations [read_drc_report $build_dir/$::env(ECO_VIOLATIONS)]
 puts "ECO [llength $resizes] resizes, [llength $buffers] buffers, [llength $splits] splits, [llength $clock_moves] clock moves, [llength $violations] route violations"
 
 set changed_nets [dict create]
@@ -429,7 +442,7 @@ if {[llength $resizes] || [llength $buffers] || [llength $splits] || [llength $c
     # the scoreboards (a 12 um net to 236 um, a clock leaf net from 24 to
     # 170 um), which broke hold by 29 ps and the scan enable's slew. A box
     # bounds each net to its pins.
-    set channel [open $build_dir/5_route.guide]
+    set channel [open $build_dir/$::env(ECO_GUIDE)]
     set guides [read $channel]
     close $channel
     set margin [expr {round(1.0 * $dbu)}]
@@ -472,11 +485,11 @@ if {[llength $resizes] || [llength $buffers] || [llength $splits] || [llength $c
         }
         incr boxed
     }
-    set channel [open $build_dir/6_eco.guide w]
+    set channel [open $build_dir/${eco_prefix}.guide w]
     puts -nonewline $channel $guides
     close $channel
     puts "ECO guides: the route stage's, with boxes for $boxed nets routed again"
-    read_guides $build_dir/6_eco.guide
+    read_guides $build_dir/${eco_prefix}.guide
 
     # The clock tree's root and branch nets carry the tree's non-default rule
     # (double spacing). Read back from the database, their wires beside the
@@ -507,7 +520,7 @@ if {[llength $resizes] || [llength $buffers] || [llength $splits] || [llength $c
         utl::teeStringBegin
         set failed [catch {
             detailed_route \
-                -output_drc $report_dir/6_eco_drc.rpt \
+                -output_drc $report_dir/${eco_prefix}_drc.rpt \
                 -droute_end_iter 25 \
                 -verbose 1
         } message]
@@ -531,7 +544,7 @@ if {[llength $resizes] || [llength $buffers] || [llength $splits] || [llength $c
         }
         puts "ECO no access point on $name/$pin, its nets routed again too"
     }
-    puts "ECO route violations left: [llength [read_drc_report $report_dir/6_eco_drc.rpt]]"
+    puts "ECO route violations left: [llength [read_drc_report $report_dir/${eco_prefix}_drc.rpt]]"
     dict for {name rule} $held_rules {
         [$block findNet $name] setNonDefaultRule $rule
     }
@@ -545,10 +558,15 @@ if {[llength $resizes] || [llength $buffers] || [llength $splits] || [llength $c
     }
     filler_placement $fillers
     global_connect
+} else {
+    # Nothing to route: the next stage and round read the input's guides
+    # and an empty violation report under this round's names
+    file copy -force $build_dir/$::env(ECO_GUIDE) $build_dir/${eco_prefix}.guide
+    close [open $report_dir/${eco_prefix}_drc.rpt w]
 }
 
 check_placement -verbose
 
-write_db $build_dir/final.odb
-write_def $build_dir/final.def
-write_verilog $build_dir/final.v
+write_db $build_dir/$::env(ECO_OUTPUT).odb
+write_def $build_dir/$::env(ECO_OUTPUT).def
+write_verilog $build_dir/$::env(ECO_OUTPUT).v

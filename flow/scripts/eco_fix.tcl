@@ -13,8 +13,17 @@
 set build_dir  $::env(FLOW_BUILD)
 set report_dir $build_dir/reports
 
+# The round's file prefix (eco.tcl) and the database that its apply wrote
+foreach name {ECO_PREFIX ECO_OUTPUT} {
+    if {![info exists ::env($name)] || $::env($name) eq ""} {
+        error "eco_fix: $name is not set"
+    }
+}
+set eco_prefix $::env(ECO_PREFIX)
+set eco_output $::env(ECO_OUTPUT)
+
 source flow/scripts/libraries.tcl
-read_db $build_dir/final.odb
+read_db $build_dir/$eco_output.odb
 source flow/scripts/settings.tcl
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -49,9 +58,14 @@ proc read_violations {report} {
     return $violations
 }
 
-set violations [read_violations $report_dir/6_eco_drc.rpt]
+set violations [read_violations $report_dir/${eco_prefix}_drc.rpt]
 puts "ECO FIX [llength $violations] violations from the ECO's reroute"
+# The next round reads the guides and the violations that the database was
+# left with under this stage's names, so a database with no violation
+# passes on those of the ECO's reroute
 if {[llength $violations] == 0} {
+    file copy -force $build_dir/${eco_prefix}.guide $build_dir/${eco_prefix}_fix.guide
+    file copy -force $report_dir/${eco_prefix}_drc.rpt $report_dir/${eco_prefix}_fix_drc.rpt
     exit
 }
 
@@ -134,7 +148,7 @@ if {[dict size $reroute]} {
     remove_fillers
     # eco_apply.tcl writes the guides that its reroute took: the route
     # stage's, with a box round the pins of each net that it routed again
-    set guide_file $build_dir/6_eco.guide
+    set guide_file $build_dir/${eco_prefix}.guide
     if {![file exists $guide_file]} {
         error "eco_fix: no guides $guide_file from the ECO's reroute"
     }
@@ -194,11 +208,11 @@ if {[dict size $reroute]} {
             lappend lines $name ( {*}$boxes )
         }
     }
-    set channel [open $build_dir/6_eco_fix.guide w]
+    set channel [open $build_dir/${eco_prefix}_fix.guide w]
     puts $channel [join $lines "\n"]
     close $channel
     puts "ECO FIX guides from [file tail $guide_file], with boxes for the nets routed again"
-    read_guides $build_dir/6_eco_fix.guide
+    read_guides $build_dir/${eco_prefix}_fix.guide
 
     # Nets that keep their wires are held to the default rule while the
     # router runs, for the reason given in eco_apply.tcl
@@ -216,7 +230,7 @@ if {[dict size $reroute]} {
         utl::teeStringBegin
         set failed [catch {
             detailed_route \
-                -output_drc $report_dir/6_eco_fix_drc.rpt \
+                -output_drc $report_dir/${eco_prefix}_fix_drc.rpt \
                 -droute_end_iter 20 \
                 -verbose 1
         } message]
@@ -241,7 +255,7 @@ if {[dict size $reroute]} {
         }
         puts "ECO FIX no access point on $name/$pin, its nets routed again too"
     }
-    set left [llength [read_violations $report_dir/6_eco_fix_drc.rpt]]
+    set left [llength [read_violations $report_dir/${eco_prefix}_fix_drc.rpt]]
     dict for {name rule} $held_rules {
         [$block findNet $name] setNonDefaultRule $rule
     }
@@ -256,8 +270,12 @@ if {[dict size $reroute]} {
     filler_placement $fillers
     global_connect
     check_placement -verbose
+} else {
+    # The violations stay for the next round, which routes them again
+    file copy -force $build_dir/${eco_prefix}.guide $build_dir/${eco_prefix}_fix.guide
+    file copy -force $report_dir/${eco_prefix}_drc.rpt $report_dir/${eco_prefix}_fix_drc.rpt
 }
 
-write_db $build_dir/final.odb
-write_def $build_dir/final.def
-write_verilog $build_dir/final.v
+write_db $build_dir/$eco_output.odb
+write_def $build_dir/$eco_output.def
+write_verilog $build_dir/$eco_output.v
