@@ -559,19 +559,48 @@ stage first routed the nets round each violation left again; since release
   Whatever violation that reroute leaves is ripped up with its neighbours'
   nets once more (``eco_fix.tcl``). Fill is placed again.
 
-The three scripts run in two rounds (``flow/flow.mk``). The first reads the
-routed database and writes ``6_eco1.odb``; the second reads that database,
-extracts it, makes its own swaps and edits, and writes the final database,
-which is extracted once more for the reports and the clock report. The
-first round's reroute gives nets other wires after its analysis has judged
-them: on run30's database the apply's reroute stopped at 659 violations, the
-fix stage routed 16,473 nets again, and the final extraction read -27.34 ps
-of setup and 23 pins over the slew limit at SS, where the analysis had
-judged the block before the reroute. The second round judges the wires that
-the first one left. Its swaps keep every wire, and only the nets of the
-cells that its physical edits change, with their neighbours', are routed
-again, from the guides and the violation report that the first round's fix
-stage left.
+The three scripts run in two rounds (``flow/flow.mk``), and a third round
+follows with an analysis script of its own (``eco_skew.tcl``). The first
+round reads the routed database and writes ``6_eco1.odb``; the second reads
+that database, extracts it, makes its own swaps and edits, and writes
+``6_eco2.odb``. The first round's reroute gives nets other wires after its
+analysis has judged them: on run30's and run31's databases the apply's
+reroute stopped at 659 violations, the fix stage routed 16,473 nets again,
+and the extraction read -27.34 ps of setup and 23 pins over the slew limit
+at SS, where the analysis had judged the block before the reroute. The
+second round judges the wires that the first one left. Its swaps keep every
+wire, and only the nets of the cells that its physical edits change, with
+their neighbours', are routed again, from the guides and the violation
+report that the first round's fix stage left.
+
+The third round takes what the second round's reroute leaves, with edits
+that need new wires and no swaps, and writes the final database, which is
+extracted once more for the reports and the clock report:
+
+- each net with a load within 10 ps of the 320 ps slew limit at SS has its
+  loads over 260 ps split off onto a BUFx4f at their centroid, the driver
+  keeping its master (run31's second round resized ``fanout5662`` for
+  setup, and the reroute left 17 of its 24 loads at up to 365 ps with 19 ps
+  at the driver);
+- on each setup path under +8 ps, each load pin with over 30 ps of wire
+  behind its driver and over 120 ps of slew, on a net with other loads, is
+  split off onto a BUFx6f repeater at the midpoint between its driver and
+  its cell; these edits are made by rule, since the session has no
+  parasitics for the new nets;
+- each register that ends such a path (port registers aside) gets a delay
+  cell in front of its clock pin (useful skew): the first of BUFx2 at SLVT,
+  RVT and LVT and HB1 and HB2 that brings the endpoint to +8 ps, or the last
+  that keeps 20 ps of setup on the paths that the register launches, the
+  hold target (+6 ps at FF) on its data pins and the block's worst hold,
+  58 ps of slew at its clock pin, and its clock arrival at SS 5 ps under
+  its clock's insertion delay target (350 ps for core_clk, 420 ps for
+  ctl_clk), which holds the skew target too. Where the register's scan
+  input alone stops a delay cell on hold (its chain neighbour's output is
+  0.2 ps of wire away), that input gets an HB delay cell of its own, the
+  smallest that brings it to the hold target with 40 ps of setup left; the
+  scan path is timed only in the shift mode. The scan input's cell is sized
+  for the largest clock delay cell tried, which may be one that the arrival
+  bound then refuses.
 
 On run10's routed database (run11, trial 2) the physical step resized eleven
 cells, moved one clock pin, spread 20 cells and routed 252 nets again with

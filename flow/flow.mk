@@ -62,6 +62,7 @@ $(eval $(call content_stamp,routefix,$(FLOW_BUILD)/5_route.odb flow/scripts/rout
 ECO_SCRIPTS    = flow/scripts/eco.tcl flow/scripts/eco_apply.tcl flow/scripts/eco_fix.tcl
 $(eval $(call content_stamp,eco,$(FLOW_BUILD)/5_route.odb $(ECO_SCRIPTS) $(FLOW_SCRIPTS) $(SDC_FILES)))
 $(eval $(call content_stamp,eco2,$(FLOW_BUILD)/6_eco1.odb $(ECO_SCRIPTS) $(FLOW_SCRIPTS) $(SDC_FILES)))
+$(eval $(call content_stamp,eco3,$(FLOW_BUILD)/6_eco2.odb flow/scripts/eco_skew.tcl $(ECO_SCRIPTS) $(FLOW_SCRIPTS) $(SDC_FILES)))
 $(eval $(call content_stamp,gds,$(FLOW_BUILD)/final.def))
 
 .PHONY: FORCE
@@ -191,12 +192,17 @@ $(FLOW_BUILD)/5_route_fixed.odb: $(STAMPS)/routefix.sha256
 # routed 16,473 nets again after 659 violations, and setup fell to
 # -27.34 ps with 23 slew pins over the limit), so the same three scripts run
 # a second round on the first round's database, whose edits are judged on
-# its own extraction, and that round writes the final database. ECO=0 takes
-# the routed database as it is.
+# its own extraction. A third round on the second's database (eco_skew.tcl,
+# then the same apply and fix scripts) splits the nets whose wires leave
+# loads over the slew limit and delays the clocks of the registers that end
+# the last setup misses; it writes the final database. ECO=0 takes the
+# routed database as it is.
 ECO_ROUND1 = ECO_INPUT=5_route.odb ECO_PREFIX=6_eco ECO_OUTPUT=6_eco1 \
     ECO_VIOLATIONS=reports/5_route_drc.rpt ECO_GUIDE=5_route.guide
-ECO_ROUND2 = ECO_INPUT=6_eco1.odb ECO_PREFIX=6_eco2 ECO_OUTPUT=final \
+ECO_ROUND2 = ECO_INPUT=6_eco1.odb ECO_PREFIX=6_eco2 ECO_OUTPUT=6_eco2 \
     ECO_VIOLATIONS=reports/6_eco_fix_drc.rpt ECO_GUIDE=6_eco_fix.guide
+ECO_ROUND3 = ECO_INPUT=6_eco2.odb ECO_PREFIX=6_eco3 ECO_OUTPUT=final \
+    ECO_VIOLATIONS=reports/6_eco2_fix_drc.rpt ECO_GUIDE=6_eco2_fix.guide
 
 ECO ?= 1
 ifeq ($(ECO),1)
@@ -206,11 +212,17 @@ $(FLOW_BUILD)/6_eco1.odb: $(STAMPS)/eco.sha256
 	$(ECO_ROUND1) $(ROUTE_ENV) $(call timed,6_eco_apply) $(OPENROAD) -no_init -exit -log $(LOGS)/6_eco_apply.log flow/scripts/eco_apply.tcl
 	$(ECO_ROUND1) $(ROUTE_ENV) $(call timed,6_eco_fix) $(OPENROAD) -no_init -exit -log $(LOGS)/6_eco_fix.log flow/scripts/eco_fix.tcl
 
-$(FLOW_BUILD)/final.odb: $(STAMPS)/eco2.sha256
+$(FLOW_BUILD)/6_eco2.odb: $(STAMPS)/eco2.sha256
 	@mkdir -p $(LOGS)
 	$(ECO_ROUND2) $(call timed,6_eco2) $(OPENROAD) -no_init -exit -log $(LOGS)/6_eco2.log flow/scripts/eco.tcl
 	$(ECO_ROUND2) $(ROUTE_ENV) $(call timed,6_eco2_apply) $(OPENROAD) -no_init -exit -log $(LOGS)/6_eco2_apply.log flow/scripts/eco_apply.tcl
 	$(ECO_ROUND2) $(ROUTE_ENV) $(call timed,6_eco2_fix) $(OPENROAD) -no_init -exit -log $(LOGS)/6_eco2_fix.log flow/scripts/eco_fix.tcl
+
+$(FLOW_BUILD)/final.odb: $(STAMPS)/eco3.sha256
+	@mkdir -p $(LOGS)
+	$(ECO_ROUND3) $(call timed,6_eco3) $(OPENROAD) -no_init -exit -log $(LOGS)/6_eco3.log flow/scripts/eco_skew.tcl
+	$(ECO_ROUND3) $(ROUTE_ENV) $(call timed,6_eco3_apply) $(OPENROAD) -no_init -exit -log $(LOGS)/6_eco3_apply.log flow/scripts/eco_apply.tcl
+	$(ECO_ROUND3) $(ROUTE_ENV) $(call timed,6_eco3_fix) $(OPENROAD) -no_init -exit -log $(LOGS)/6_eco3_fix.log flow/scripts/eco_fix.tcl
 else
 $(FLOW_BUILD)/final.odb: $(FLOW_BUILD)/5_route_fixed.odb flow/scripts/final.tcl
 	@mkdir -p $(LOGS)
