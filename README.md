@@ -9,60 +9,44 @@ MPDUs sent and cut, and hands unacknowledged and unsent MPDUs back to the host a
 retry descriptors. It is one flat block, `pewaukee_rtwt`, in ASAP7 at 800 MHz,
 with eight SRAMs and four regional clock gates.
 
-![Final database of run27, after the ECO, cells coloured by unit: the three link zones in the east column beside the scoreboard SRAMs, and the strap keep-out as the dark bar west of the lnk5 scoreboard](runs/run27_zones.png)
+![Final database of run31, after the ECO's three rounds, cells coloured by unit: the three link zones in the east column beside the scoreboard SRAMs, and the strap keep-out as the dark bar west of the lnk5 scoreboard](runs/run31_zones.png)
 
-The block is **not signed off**. Its current layout is run28
-(runs/run27.rst, sections 5 and 6): the layout that `make gds views` built
-from an empty folder in a clean clone of b52a514 (run27), with the ECO
-stages run again on the same build at 9b473b1. On its final database the
-sign-off command printed SIGNOFF FAIL with 28 checks passed and one failed
-(`runs/run28_signoff.txt`): clocks, where the clock of one register on a
-port path, `u_clk_rst.enable[0]`, arrives 65.7 ps ahead of the core_clk
-mean at SS against 62.5 ps. Timing passed in both modes at every corner
-(setup +2.9 ps, hold +5.7 ps), as did the electrical limits, routing, DRC,
-LVS, IR drop, power, the bench and its gate-level runs, equivalence,
-crossings, mutants, coverage and the rebuilt views. The project's scan shift
-and four-state reset simulations pass. These stand between the block and
-sign-off:
+The block is **not signed off**. Its current layout is run31
+(runs/run31.rst), which `make` builds from committed files: the flow from
+synthesis to the detailed route, then the ECO in three rounds on the routed
+database. The stages through the ECO's second round ran from an empty
+folder at 15b335c; the third round, the GDS, the views and the sign-off ran
+on that build at eb4ec51, which adds the third round. On its final
+database the sign-off command printed SIGNOFF FAIL with 28 checks passed and one
+failed (`runs/run31_make_signoff.txt`): electrical, on 3 pins over the
+320 ps slew limit in both modes at SS, TT and FF. Timing passed in both
+modes at every corner (setup +5.2 ps, hold +4.4 ps), as did clocks (34 of
+34), routing, DRC, LVS, IR drop, power, the bench and its gate-level runs,
+equivalence, crossings, mutants, coverage and the rebuilt views; the
+project's clock report, floorplan check (55.9%), scan shift and four-state
+reset simulations pass. The flow's final extraction reads +5.22 ps of
+setup (TNS 0) and +4.36 ps of hold, with 3 pins over the 320 ps slew limit
+at SS and FF, all loads of one net (`net1529`, driven by `fanout1530`)
+whose wires the third round's reroute changed. These stand between the
+block and sign-off:
 
-- The clock item above, which also fails the project's clock report on
-  core_clk skew at SS (92.7 ps against 80 ps, from the same register). The
-  ECO of 2b971b1 gives such a register a delay buffer in front of its clock
-  pin. run29, those ECO stages on run27's routed database, passed the
-  sign-off's clocks group alone (34 of 34, `runs/run29_signoff_clocks.txt`)
-  and the clock report (core_clk skew 65.9 ps at SS), but its reroute lost
-  setup: -14.32 ps on its final extraction, with 3 slew pins over the limit
-  (runs/run29.rst, section 1). It was not taken to a full sign-off.
-- The project's floorplan check: 56.1% on run28's final database against
-  54% +/- 2, with the RTL repairs' cells in the outline fixed at RTL freeze
-  (`signoff/pending`). run30, with the global route's repair at the Liberty
-  limits (55480e4), passes it at 55.9%, but its ECO's reroute stopped at 659
-  violations, the fix stage routed 16,473 nets again, and its final
-  extraction reads -27.34 ps of setup and 23 slew pins over the limit
-  (runs/run29.rst, section 2).
+- The slew item: 3 pins over 320 ps, worst `_196398_/B2` at 327.0 ps at SS
+  and 330.1 ps at FF, listed in `signoff/pending` with its figures.
 - The next SP after a TSF load that leaves all 64 schedule entries more than
   one interval behind shows after 597 core cycles, against 300 (a listed
   miss, `tb/run.sh misses`, also in `signoff/pending`).
-- `make signoff` has not printed SIGNOFF PASS from an empty folder: run27
-  ran from an empty folder to the views and its sign-off, and run28 ran the
-  ECO stages again on its build.
 
-Both misses of run29 and run30 come from the ECO repairing against wires
-that its own reroute then changes; a second ECO round on the final
-database, which would judge the rerouted wires, is the next step and has
-not been written.
+Each ECO round repairs against wires that its own reroute then changes:
+the first round's reroute left -27.34 ps and 23 slew pins, the second's
+-22.60 ps and 17 slew pins on one net, the third's +5.22 ps and 3 slew pins
+on another (runs/run31.rst). The third round's own slew step would split
+those three loads off; another round, its reroute and a new sign-off did
+not fit in the session that built run31.
 
-`make` in this checkout (55480e4 and later) builds run30: run27's stages
-through the tree, the global route with repair at the Liberty limits, and
-the ECO with the clock delay buffer. It does not rebuild run28's final
-database; the committed views are run28's. Run28 is rebuilt by checking out
-f83c4e8.
-
-run24 (runs/run24.rst), the layout of the same RTL with the flow of
-e0bfe9e, printed SIGNOFF PASS, with the floorplan check at 58.8%.
-
-Release 1.3 (run21) was not signed off either: its floorplan check failed on
-56.4%.
+`make` in this checkout builds run31. The committed views are run31's.
+run28 (f83c4e8) and run24 (e0bfe9e, SIGNOFF PASS with the floorplan check
+at 58.8%) are earlier layouts of the same RTL. Release 1.3 (run21) was not
+signed off either: its floorplan check failed on 56.4%.
 
 ## RTL freeze
 
@@ -100,22 +84,22 @@ Each figure names the run that made it. Runs are described in `runs/`.
 
 | Target | Specification | Measured | Run, commit | State |
 |---|---|---|---|---|
-| Core clock | 800 MHz, setup at SS with 5% OCV | +2.9 ps at sign-off (run28; the flow read +25.03 ps at global route, -29.77 ps on the extracted route after the ECO's swaps, and +2.95 ps on the final database after the wire-limited setup pass); run24: +18.7 ps | run28, f83c4e8 | met |
-| Hold | SS and FF | +5.7 ps at sign-off (run28, FF, both modes); run27 missed by 7.6 ps on scan_in[0] to an SI pin, which the ECO of af5aef9 gave an HB3 delay cell (runs/run27.rst, sections 4 and 5) | run28, f83c4e8 | met |
+| Core clock | 800 MHz, setup at SS with 5% OCV | +5.2 ps at sign-off (run31; the flow read +25.04 ps at global route, -36.20 ps on the extracted route before the ECO, -22.60 ps after its second round and +5.22 ps on the final database) | run31, eb4ec51 | met |
+| Hold | SS and FF | +4.4 ps at sign-off (run31, FF, both modes) | run31, eb4ec51 | met |
 | Placed instances | about 50,000 (first estimate), corrected at freeze to about 125,000 at MPDU_WINDOW 32 | 136,342 synthesized cells; 140,015 cells after placement (floorplan check) | run23, 6dd35f9 | corrected estimate: the first estimate of 50,000 did not allow for the load multiplexer of every held register bit on ASAP7; under the locked ceiling of 250,000 cells |
 | SRAMs | 8 | 8 | run7 | met |
 | Outline | 1.3:1, long side east-west, fixed at freeze | die 242.244 x 186.570 um, 1.298:1, 45,195 um2 | run9, the frozen outline | met |
-| Utilization | 54% | 56.1% on run28's final database (cells, taps and macros over the core); 58.8% on run24's | run28, f83c4e8; run24 | missed by 0.1 points on the current layout: the repaired RTL is larger than the outline fixed at freeze (`signoff/pending`). Three changes took it from 58.8%: the synthesis buffers removed at the floorplan, BUFx8 at the tree's leaf clusters, and hold repair to 5 ps (runs/run27.rst, section 7). A fourth, the global route's repair at the Liberty limits, read 55.9% on run30's final database (55480e4, runs/run29.rst, section 2), whose setup and slew miss |
+| Utilization | 54% | 55.9% on run31's final database (cells, taps and macros over the core; floorplan check) | run31, eb4ec51 | met, inside 54% +/- 2. The repaired RTL is larger than the outline fixed at freeze; four changes took it from run24's 58.8%: the synthesis buffers removed at the floorplan, BUFx8 at the tree's leaf clusters, hold repair to 5 ps (runs/run27.rst, section 7) and the global route's repair at the Liberty limits (55480e4) |
 | Global route overflow | none | 0 (M2 47.52%, M3 42.47%, M4 27.76%, M5 14.30%, M6 15.66%, M7 4.49%) | run27, b52a514 | met |
-| Detailed route | no violations | 0 after the route stage (run27) and 0 after the ECO's reroute of 88 nets (run28); sign-off routing passes | run28, f83c4e8 | met |
-| core_clk insertion delay | 350 ps | 336.0 ps at SS, 232.8 ps at FF, extracted final database (clock report in `make signoff`, `runs/run28_make_signoff.txt`) | run28, f83c4e8 | met |
-| ctl_clk insertion delay | 420 ps | 339.4 ps at SS, 214.1 ps at FF, extracted final database | run28, f83c4e8 | met |
-| Skew within core_clk | 80 ps | 92.7 ps at SS, 69.5 ps at FF, extracted final database; without `u_clk_rst.enable[0]` (243.3 ps) the earliest sink is at 286.0 ps and the latest at 336.0 ps | run28, f83c4e8 | missed at SS on the current layout: one register near the root of the ungated tree. run29 (8813d44), with the ECO's clock delay buffer on it: 65.9 ps at SS, and sign-off's clocks group passed alone, but setup missed by 14.32 ps (runs/run29.rst, section 1). run24: 69.8 ps |
-| Flops behind regional gates | 85% | 97.6% of the core_clk flops (384 ungated), extracted final database | run28, f83c4e8 | met |
-| Scan chains | 20, at most 1,000 flops, one clock each | 20 chains, 611 to 986 flops, 19,221 in all; the shift simulation passes on the final database | run28, f83c4e8 | met |
-| Static IR drop | 2% per rail | 0.91% (6.34 mV), static, ideal supplies at the M9 pins (sign-off ir, 2 of 2) | run28, f83c4e8 | met |
-| SLVT share | at most 35% | 8.8% of 129,517 cells on run28's final database (floorplan check) | run28, f83c4e8 | met |
-| Routing layers | M1 to M7 signals, M8 and M9 supplies | sign-off routing passes | run28, f83c4e8 | met |
+| Detailed route | no violations | 0 after the route stage and after each of the ECO's three reroutes (run31); sign-off routing passes | run31, eb4ec51 | met |
+| core_clk insertion delay | 350 ps | 344.2 ps at SS, 236.1 ps at FF, extracted final database (clock report in `make signoff`) | run31, eb4ec51 | met |
+| ctl_clk insertion delay | 420 ps | 339.7 ps at SS, 214.2 ps at FF, extracted final database | run31, eb4ec51 | met |
+| Skew within core_clk | 80 ps | 56.4 ps at SS, 45.4 ps at FF, extracted final database | run31, eb4ec51 | met |
+| Flops behind regional gates | 85% | 97.6% of the core_clk flops (15,474 of 15,858), extracted final database | run31, eb4ec51 | met |
+| Scan chains | 20, at most 1,000 flops, one clock each | 20 chains, 19,221 flops in all, at most 986 a chain; the shift simulation passes on the final database | run31, eb4ec51 | met |
+| Static IR drop | 2% per rail | 0.91% (6.34 mV), static, ideal supplies at the M9 pins (sign-off ir, 2 of 2) | run31, eb4ec51 | met |
+| SLVT share | at most 35% | 8.9% of 129,054 cells on run31's final database (floorplan check) | run31, eb4ec51 | met |
+| Routing layers | M1 to M7 signals, M8 and M9 supplies | sign-off routing passes | run31, eb4ec51 | met |
 | BlockAck interval | at most 4.0 core cycles | 3.571 | `+test=workload`, dafc5bf | met |
 | Retry interval | at most 4.0 core cycles | 4.000 | `+test=workload`, dafc5bf | met |
 | Reconciliation latency | at most 7 core cycles from crossing output to scoreboard write | an assertion holds every BlockAck to it in every bench run and passes, also with stray ENDs and malformed records behind waiting operations (`recon/stray_drops`). A record held for release space is outside it | bench, dafc5bf | met |
@@ -125,45 +109,41 @@ Each figure names the run that made it. Runs are described in `runs/`.
 | Testbench | every run passes | 12 of 12 runs pass with assertions on; the extra bench's two runs and the reset capture cases (`tb/run.sh capture`) pass; the sign-off's bench check passes 18 of 18 items. The listed miss `tb/run.sh misses` (the next SP after a TSF load that leaves all 64 entries behind, 597 core cycles against 300) fails | bench and `signoff run --only lock,design,bench,mutants,coverage`, fd7eb49 | met on the RTL, one listed miss; the gate-level runs are in the sign-off row |
 | Mutants | 26 of 30 over all modules, 14 of 20 in control logic | 28 of 30 and 17 of 20 by the design's own bench; survivors 25 (a remainder unit's duration register cleared at reset, never read before a dispatch loads it), 91 (redundant after any reset) and 99 (a word that a link reset clears is never read); run24's sign-off: 29 of 30 and 18 of 20, 93.3% and 85.0% by the design's own bench alone, with the same three survivors | `signoff run --only lock,design,bench,mutants,coverage`, fd7eb49; run24, a75c406 | met |
 | Coverage | 90% of lines and branches | 99.5% of lines and 99.0% of branches by the design's own bench | fd7eb49 | met |
-| Timing views | each view read at a top | run28's views committed under `views/` (f83c4e8) and equal to the views just built (sign-off's rebuilt check, 7 of 7); the check at a top with one instance was last run on run24's views (within 0.00 ps at 1,642 port checks) | run28, f83c4e8; run24 | met |
+| Timing views | each view read at a top | run31's views committed under `views/` and equal to the views just built (sign-off's rebuilt check, 7 of 7); the check at a top with one instance was last run on run24's views (within 0.00 ps at 1,642 port checks) | run31, eb4ec51; run24 | met |
 | Models | each under five minutes | message model 192 s (10,382,134 states), pipeline model 200 s, model of the implemented arbiter 86 s, at four threads | `make model` on the models of 0f8915a | met |
-| Full sign-off | SIGNOFF PASS and every project script passing | SIGNOFF FAIL on run28, 28 checks passed, clocks failed on one port register's clock arrival (`runs/run28_signoff.txt`); the project's clock report and floorplan check fail, the scan shift and reset simulations pass. run24: SIGNOFF PASS with the floorplan check failing | run28, f83c4e8 | open |
-| Rebuild | `make signoff` from a clean checkout | run27: `make gds views` from an empty folder in a clean clone of b52a514 in 2 h 33 min (detailed route 50.6 minutes at 40.0 GB, ECO apply 19.6 minutes at 40.6 GB), then `make signoff` on the same build after the views were committed (45.2 minutes at 27.4 GB); run28 ran the ECO stages again on that build at 9b473b1. Neither printed SIGNOFF PASS | run27, run28 | open |
+| Full sign-off | SIGNOFF PASS and every project script passing | SIGNOFF FAIL on run31, 28 checks passed, electrical failed on 3 slew pins in both modes at SS, TT and FF (`runs/run31_make_signoff.txt`, `signoff/pending`); the project's clock report, floorplan check, scan shift and reset simulations pass | run31, eb4ec51 | open |
+| Rebuild | `make signoff` from a clean checkout | run31: `make build/flow/final.odb` from an empty folder at 15b335c through the ECO's second round in 4 h 57 min (detailed route 61.2 minutes at 40.0 GB), then the third round of eb4ec51, the views and `make signoff` on the same build (72 minutes for the sign-off and the project's scripts). It did not print SIGNOFF PASS | run31 | open |
 
 The cell count is about 2.5 times the plan's estimate because every held register
 bit carries its own load multiplexer on ASAP7 (see runs/run1.rst). MPDU_WINDOW is
 32, the value nearest the planned size.
 
-## Current layout (run28)
+## Current layout (run31)
 
-Run27 (runs/run27.rst) is the layout of the RTL of 6dd35f9 with the flow of
-b52a514, built by `make gds views build/flow/6_eco_final.spef` from an empty
-folder in a clean clone; its stages through the tree were equal to run26's
-byte for byte. Run28 is run27's build with the ECO stages run again at
-9b473b1. Against run24 the layout changes:
+Run31 (runs/run31.rst) is the layout of the RTL of 6dd35f9 with the flow of
+eb4ec51. Its stages through the ECO's second round ran from an empty folder
+at 15b335c, whose flow equals eb4ec51's up to there; the third round ran on
+that build. Against run28 (f83c4e8) the layout changes:
 
-- The floorplan stage removes the buffers that synthesis leaves (a1cf5d9),
-  the clock tree drives each leaf cluster with a BUFx8 (e16eadf), and hold is
-  repaired to 5 ps after the tree and at global route (5262d2d): 56.1% in the
-  floorplan check against 58.8%.
-- The ECO gives wire-limited setup paths stronger drivers and the capturing
-  register the faster threshold voltage (40d16c3), holds the tree's root and
-  branch nets to the default rule while its router runs (b52a514; run26's
-  reroute had left 68 violations on them, run27's and run28's none), buffers
-  a far clock pin at the midpoint of its wire in place of a far move
-  (b52a514), puts an HB delay cell on hold paths that the swaps leave short
-  (af5aef9), and buffers a slew-limited net within 10 ps of the limit
-  (9b473b1).
+- The global route repairs slew and capacitance to the Liberty limits
+  (55480e4), which keeps the floorplan check under 56% (run31: 55.9%).
+- The ECO gives a register on a port path whose clock arrives far ahead of
+  its clock's mean a delay buffer in front of its clock pin (2b971b1;
+  `u_clk_rst.enable[0]`).
+- The ECO runs in three rounds (15b335c, eb4ec51): the second judges the
+  wires that the first round's reroute left, and the third splits a net
+  whose reroute left loads over the slew limit, puts repeaters on long
+  wires of the failing setup paths, and delays the clocks of their
+  capturing registers within the insertion delay target.
 
 Open items:
 
 | Item | Best figure | Cause |
 |---|---|---|
-| Utilization | 56.1% on run28's final database, against 54% +/- 2 (`signoff/pending`) | the RTL repairs added 10,195 synthesized cells to the outline fixed at RTL freeze; three changes took 2.7 points off (runs/run27.rst, section 7). run30, with the global route's repair at the Liberty limits, passes at 55.9%, but its ECO's reroute left 659 violations, the fix stage rerouted 16,473 nets, and setup (-27.34 ps) and slew (23 pins) miss on its final extraction (runs/run29.rst, section 2) |
-| Port-register clock arrival and core_clk skew | run28: `u_clk_rst.enable[0]` 65.7 ps ahead of the core_clk port-register mean at SS (limit 62.5 ps); core_clk skew 92.7 ps at SS (target 80) from the same register | the register hangs near the root of the ungated tree, 42.7 ps before the next core_clk sink. The ECO of 2b971b1 gives it a BUFx2 delay buffer in front of its clock pin: run29 passed sign-off's clocks group alone (34 of 34) and the clock report (65.9 ps), and lost 14.32 ps of setup on wires that the ECO's reroute changed after its setup pass (runs/run29.rst, section 1). A second ECO round on the final database is the next step |
+| Slew at the Liberty limit, both modes, SS, TT and FF | 3 pins over 320 ps on run31: `_196398_/B2` 327.0 ps at SS, 330.1 ps at FF, `_196376_/B2`, `_196455_/B2` (`signoff/pending`) | all three are loads of `net1529` (`fanout1530`, BUFx12f, 21 loads, 18 ps at the driver), whose wires the third ECO round routed again after it moved three far loads onto repeaters. Each round's reroute has left slew pins on another net: 23 after the first, 17 on `net5661` after the second (runs/run31.rst). The third round's slew split would take them; another round, its reroute and a sign-off have not been run |
 | Next SP within 300 core cycles after any TSF load | 597 core cycles with all 64 entries more than one interval behind (`tb/run.sh misses`, `signoff/pending`) | see the targets table: two remainder units of two bits a cycle are what the clock and the scan chains hold |
-| `make signoff` as one command from an empty folder | run27 ran `make gds views` from an empty folder (2 h 33 min) and `make signoff` on its build after committing its views; run28 ran the ECO stages again on that build | run27's sign-off failed on a hold endpoint, a slew pin and the clock item; run28 mended the first two and kept the clock item |
-| Setup at global route predicting the extracted route within about 10 ps | +25.03 ps estimated against -29.77 ps routed after the swaps (run27); +22.88 ps against -68.13 ps (run23) | the crossing bundle over the scoreboard column has more coupling than any per-layer value gives (runs/run17.rst); the ECO's wire-limited setup pass closes it on the routed database |
+| `make signoff` as one command from an empty folder | run31 ran `make build/flow/final.odb` from an empty folder through the ECO's second round (4 h 57 min), then the third round (the flow of eb4ec51), the views and `make signoff SIGNOFF_FLAGS=--record` on the same build | the sign-off fails on the slew item above |
+| Setup at global route predicting the extracted route within about 10 ps | +25.04 ps estimated against -36.20 ps routed (run31, before the ECO's swaps); +22.88 ps against -68.13 ps (run23) | the crossing bundle over the scoreboard column has more coupling than any per-layer value gives (runs/run17.rst); the ECO's three rounds close setup on the routed database |
 | Mutant survivors 25, 91 and 99 | 17 of 20 in control logic by the design's own bench | 25: a remainder unit's duration register is cleared at reset and never read before a dispatch loads it; 91: the term is redundant after any reset that the specification allows; 99: a crossing word cleared to ones instead of zeros by a link reset is never read, because the core reads only below the write pointer |
 | Quiet element for an SP inside the first beacon interval | announced by its repetition one period later, or not at all | an SP repeating faster than one beacon interval, or at an interval that is not a whole number of beacon intervals, gets no element from the beacon just before it (Interface 7) |
 
