@@ -157,4 +157,7 @@ then failed on the sign-off command's exit status. The sign-off took 3,641 s at
 25.1 GB and the scripts 656 s.
 
 The slew rows in ``signoff/pending`` list the six items with these
-figures; the sign-off above ran before they were written.
+figures; the sign-off above ran before they were written. ``signoff run
+--only electrical`` with its own ``--out``, run after they were committed
+(c78b09b), printed the group as open on those six rows (SIGNOFF PARTIAL,
+since the other groups were left out); the full sign-off was not run again.
