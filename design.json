@@ -102,6 +102,7 @@
       "+test=recon",
       "+test=retry",
       "+test=sched_quiet",
+      "+test=sched_far",
       "+test=axil",
       "+test=models"
     ]

@@ -157,17 +157,13 @@ keeps its last value while SP_STATUS[0] is 0.
 A TSF load ends a walk in progress at once. Nothing that walk computed is written
 into the table or shown in SP_START, and the next walk starts against the new TSF.
 
-The new next SP is visible in SP_START within 140 + n + h + 9f core cycles of the
-edge O of section 4.5 for the TSF value, table write or valid-bit change that
-moves it. Over the walk in progress at a table write or valid-bit change and the
-walk after it (after a TSF load, over the one walk after it), n is the number of
-entries advanced by one interval, f the number advanced by more than one interval
-and h the number of SCHED_WRITEs for the link taken. The bound is within 300
-core cycles whenever n + h + 9f is at most 160, for example with no entry more
-than one interval behind and at most 32 SCHED_WRITEs, or after a TSF load that
-leaves 16 entries more than one interval behind and none to advance by one. A
-TSF load that leaves all 64 entries more than one interval behind takes up to
-716 cycles.
+The new next SP is visible in SP_START within 300 core cycles of the edge O of
+section 4.5 for the TSF value, table write or valid-bit change that moves it,
+for any number of entries behind. Table writes of the link taken in that time
+delay it: the 300 cycles hold with up to 8 SCHED_WRITEs of the link in the
+worst case, a table write or valid-bit change just after a TSF load that leaves
+every entry more than one interval behind, and with up to 67 after a TSF load
+alone (Specification, section 2.5).
 Until then, SP_START, the cut commands and the quiet element can follow the
 choice of a walk in progress that read some entries before the changes made
 during it and others after.

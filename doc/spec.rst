@@ -315,12 +315,15 @@ or past wake time plus duration, compared modulo 2^32 as a signed difference) an
 whose interval I is not 0 is written back once, at its first SP that has not
 ended. With x = walk time - (wake time + duration), the interval is added once
 when x < I. Otherwise the new wake time is walk time - duration + I - (x mod I),
-formed by one of two remainder units, each of which takes two bits of x per
-cycle. The walk goes on while a unit works, and the unit's result rejoins the
-walk in a cycle that the read pipeline leaves free. Two bits per cycle is what a
-core cycle holds at the slow corner (four missed it by 550 ps after placement),
-and two units are what the scan chains hold (four made 516 core_clk flops more
-than the 16 chains of 1,000). An entry with
+formed by one of three remainder units. A unit takes bits 30 to 27 of x at
+dispatch as their remainder (the bits themselves when I is 16 or more), then
+one radix-8 digit a cycle: r becomes 8r plus three bits of x, less the largest
+multiple kI (k from 0 to 7) that it holds. The seven differences are formed side
+by side from multiples of I that take one addition each, so a cycle holds two
+additions in series. x and r share one 31-bit register, since x leaves it three
+bits a cycle as r grows into the bits that x has left; a unit holds 76 flops.
+The walk goes on while a unit works, and the unit's result rejoins the walk in
+a cycle that the read pipeline leaves free. An entry with
 interval 0 is left as it is and ignored while its SP has ended. Among the valid
 entries whose SP has not ended, the one with the smallest wake time, taken
 relative to TSF[31:0], becomes the next SP: start, duration, interval and a valid
@@ -359,21 +362,29 @@ unit, and h the number of SCHED_WRITEs of the link taken during the walk.
 ================================= =================================================
 Quantity                          Core cycles
 ================================= =================================================
-Walk, start to SP start register  66 + n + h with no entry through a unit, at
-                                  most 66 + n + h + 9f otherwise
-Entry through a remainder unit    16 steps of two bits, then handed back in the
-                                  first cycle that the word stage leaves free
-TSF load to SP_START              at most 140 + n + h + 9f from the edge O of
-                                  Interface, section 4.5, over the walk after it
-Table change to SP_START          at most 140 + n + h + 9f from the edge O, with
-                                  n, f and h counted over the walk in progress
-                                  and the next
+Walk, start to SP start register  66 + n + h with no entry through a unit; with
+                                  every one of 64 entries through a unit, 225 + h
+Entry through a remainder unit    dispatch, then 9 steps of three bits; the result
+                                  leaves in the first cycle that the word stage
+                                  leaves free, and the unit takes the next entry
+                                  in that cycle
+TSF load to SP_START              the walk after the load plus 8, from the edge O
+                                  of Interface, section 4.5
+Table change to SP_START          the rest of the walk in progress and the next,
+                                  plus 8, from the edge O
 ================================= =================================================
 
-With both units busy, an entry far behind costs about 8.5 cycles, half of a
-unit's 17. The 300 cycles of Interface, section 3.1, therefore hold whenever
-n + h + 9f is at most 160. A TSF load that leaves all 64 entries far behind
-stays within 140 + 9 x 64 = 716 cycles.
+With all three units busy, the units finish three entries every 10 cycles, so
+an entry far behind costs about 3.3 cycles and 64 of them set the 225 cycles of
+a walk. After a TSF load only one walk counts: 233 + h cycles with every entry
+far behind. After a table write or valid-map change two walks count, and the
+longest case is a change just after the walk that follows such a TSF load has
+passed the changed entry: the rest of that walk, 66 + h of the next, in which
+no entry is behind, and 8. The bench measures at most 291 core cycles there
+(63 entries far behind, no SCHED_WRITE), so the 300 cycles of Interface,
+section 3.1, hold with up to 8 SCHED_WRITEs of the link during the two walks.
+The second walk has entries far behind only when the TSF has advanced by more
+than an interval during the first.
 
 2.6 quiet_arm
 -------------

@@ -123,7 +123,7 @@ module sched_engine
   // Walk control
   // --------------------------------------------------------------------------
 
-  localparam int UNITS = 2;
+  localparam int UNITS = 3;
 
   logic        walk_active;
   logic        walk_request;
@@ -373,43 +373,111 @@ module sched_engine
   // --------------------------------------------------------------------------
 
   // With x = walk_time - (wake + duration) the first SP not ended starts at
-  // walk_time - duration + interval - (x mod interval). Each unit takes two
-  // bits of x per cycle, so a result is ready 16 cycles after dispatch. Four
-  // bits a cycle missed the clock by 550 ps after placement, and four units
-  // overfilled the core_clk scan chains.
-  logic [31:0] unit_x        [UNITS];
-  logic [15:0] unit_r        [UNITS];
+  // walk_time - duration + interval - (x mod interval). A far entry has
+  // 0 <= x < 2^31. A unit takes x mod I one radix-8 digit a cycle: r becomes
+  // 8r + three bits of x less the largest of 0, I, 2I, ..., 7I that it holds,
+  // with the seven differences formed side by side from multiples of I that
+  // take one addition each, so a cycle holds two additions in series. Bits
+  // 30 to 27 of x go in at dispatch as their remainder, which is the bits
+  // themselves when I is 16 or more and a function of eight bits otherwise,
+  // and bits 26 to 0 take nine digits, so a result is ready nine cycles after
+  // dispatch.
+  //
+  // x and r share one 31-bit register z. x leaves z at the top, three bits a
+  // step, and r grows into the low bits that x has left: after step j, r is
+  // less than 2^(3j + 4) and less than 2^16, and x has 27 - 3j bits left, so
+  // both fit. Bits of z between the two are never read as x.
+  logic [30:0] unit_z        [UNITS];
   logic [15:0] unit_interval [UNITS];
   logic [15:0] unit_duration [UNITS];
   logic [5:0]  unit_entry    [UNITS];
   logic [3:0]  unit_step     [UNITS];
   logic        unit_stale    [UNITS];
+  logic [30:0] dispatch_z;
 
-  function automatic logic [15:0] reduce(input logic [15:0] r, input logic [1:0] x_bits,
-                                         input logic [15:0] interval);
-    logic [16:0] shifted;
-    logic [17:0] trial;
+  function automatic logic [15:0] digit(input logic [15:0] r, input logic [2:0] x_bits,
+                                        input logic [15:0] interval);
+    logic [19:0] value;
+    logic [19:0] multiple [1:7];
+    logic [19:0] less     [1:7];
     logic [15:0] result;
-    result = r;
-    for (int step = 1; step >= 0; step--) begin
-      shifted = {result, x_bits[step]};
-      trial   = {1'b0, shifted} - {2'b00, interval};
-      result  = trial[17] ? shifted[15:0] : trial[15:0];
+    value       = {1'b0, r, x_bits};
+    multiple[1] = {4'd0, interval};
+    multiple[2] = {3'd0, interval, 1'b0};
+    multiple[3] = {4'd0, interval} + {3'd0, interval, 1'b0};
+    multiple[4] = {2'd0, interval, 2'b00};
+    multiple[5] = {2'd0, interval, 2'b00} + {4'd0, interval};
+    multiple[6] = {multiple[3][18:0], 1'b0};
+    multiple[7] = {1'b0, interval, 3'b000} - {4'd0, interval};
+    result      = value[15:0];
+    for (int k = 1; k <= 7; k++) begin
+      less[k] = value - multiple[k];
+      if (!less[k][19]) begin
+        result = less[k][15:0];
+      end
     end
     return result;
   endfunction
 
+  // Low bits of z that hold r after a given number of steps
+  function automatic logic [15:0] r_mask(input logic [3:0] steps);
+    case (steps)
+      4'd0:    return 16'h000f;
+      4'd1:    return 16'h007f;
+      4'd2:    return 16'h03ff;
+      4'd3:    return 16'h1fff;
+      default: return 16'hffff;
+    endcase
+  endfunction
+
+  // Remainder of the top four bits of x, by restoring steps when I < 16
+  function automatic logic [3:0] top_remainder(input logic [3:0] x_bits, input logic [15:0] interval);
+    logic [4:0] r;
+    if (interval[15:4] != 12'd0) begin
+      return x_bits;
+    end
+    r = 5'd0;
+    for (int bit_index = 3; bit_index >= 0; bit_index--) begin
+      r = {r[3:0], x_bits[bit_index]};
+      if (r >= {1'b0, interval[3:0]}) begin
+        r = r - {1'b0, interval[3:0]};
+      end
+    end
+    return r[3:0];
+  endfunction
+
+  function automatic logic [30:0] advance(input logic [30:0] z, input logic [3:0] step,
+                                          input logic [15:0] interval);
+    logic [15:0] r;
+    logic [15:0] kept;
+    r    = digit(z[15:0] & r_mask(step), z[30:28], interval);
+    kept = {z[12:0], 3'b000} & ~r_mask(step + 4'd1);
+    return {z[27:13], kept | r};
+  endfunction
+
+  assign dispatch_z = {word_elapsed[26:0], top_remainder(word_elapsed[30:27], word_interval)};
+
+  // The lowest finished unit leaves first
   always_comb begin
-    free_unit = 0;
     done_unit = 0;
     for (int unit = UNITS - 1; unit >= 0; unit--) begin
-      unit_idle[unit] = ~unit_busy[unit] & ~unit_done[unit];
-      unit_hit[unit]  = host_write & ~unit_idle[unit] & (write.row == {unit_entry[unit], 1'b0});
-      if (unit_idle[unit]) begin
-        free_unit = unit;
-      end
       if (unit_done[unit]) begin
         done_unit = unit;
+      end
+    end
+  end
+
+  // A unit is taken only by an entry in the word stage that is far behind,
+  // and in such a cycle the first finished unit hands its result on, so that
+  // unit takes the entry in the same cycle
+  always_comb begin
+    free_unit = 0;
+    for (int unit = UNITS - 1; unit >= 0; unit--) begin
+      unit_idle[unit] = ~unit_busy[unit] & (~unit_done[unit] | (done_unit == unit));
+      unit_hit[unit]  = host_write & (unit_busy[unit] | unit_done[unit])
+                      & (write.row == {unit_entry[unit], 1'b0});
+      if (unit_idle[unit]) begin
+        free_unit = unit;
       end
     end
   end
@@ -429,7 +497,8 @@ module sched_engine
         unit_done[unit] <= 1'b0;
       end else if (dispatch && free_unit == unit) begin
         unit_busy[unit] <= 1'b1;
-      end else if (unit_busy[unit] && unit_step[unit] == 4'd15) begin
+        unit_done[unit] <= 1'b0;
+      end else if (unit_busy[unit] && unit_step[unit] == 4'd8) begin
         unit_busy[unit] <= 1'b0;
         unit_done[unit] <= 1'b1;
       end else if (inject && done_unit == unit) begin
@@ -439,16 +508,14 @@ module sched_engine
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
-        unit_x[unit]        <= '0;
-        unit_r[unit]        <= '0;
+        unit_z[unit]        <= '0;
         unit_interval[unit] <= '0;
         unit_duration[unit] <= '0;
         unit_entry[unit]    <= '0;
         unit_step[unit]     <= '0;
         unit_stale[unit]    <= 1'b0;
       end else if (dispatch && free_unit == unit) begin
-        unit_x[unit]        <= word_elapsed;
-        unit_r[unit]        <= '0;
+        unit_z[unit]        <= dispatch_z;
         unit_interval[unit] <= word_interval;
         unit_duration[unit] <= word_duration;
         unit_entry[unit]    <= word_entry;
@@ -457,8 +524,7 @@ module sched_engine
       end else begin
         unit_stale[unit] <= unit_stale[unit] | unit_hit[unit];
         if (unit_busy[unit]) begin
-          unit_x[unit]    <= {unit_x[unit][29:0], 2'd0};
-          unit_r[unit]    <= reduce(unit_r[unit], unit_x[unit][31:30], unit_interval[unit]);
+          unit_z[unit]    <= advance(unit_z[unit], unit_step[unit], unit_interval[unit]);
           unit_step[unit] <= unit_step[unit] + 4'd1;
         end
       end
@@ -471,7 +537,7 @@ module sched_engine
 
   logic [17:0] unit_key;
 
-  assign unit_key = {2'b00, unit_interval[done_unit]} - {2'b00, unit_r[done_unit]}
+  assign unit_key = {2'b00, unit_interval[done_unit]} - {2'b00, unit_z[done_unit][15:0]}
                   - {2'b00, unit_duration[done_unit]};
 
   always_ff @(posedge clk) begin

@@ -4588,6 +4588,8 @@ module pewaukee_rtwt_tb;
         return;
       end
     end
+    $display("INFO %s: %s SP_START showed %0d in a read taken %0d core cycles after the change",
+             what, link_name(link), expected, cycles);
     if (late >= 0)
       sb.error($sformatf("%s: %s SP_START showed %0d first in a read taken %0d core cycles after the change, and at %0d cycles read %s; expected within %0d cycles",
                          what, link_name(link), expected, cycles, late, late_text, SP_SHOW_CYCLES));
@@ -4853,14 +4855,160 @@ module pewaukee_rtwt_tb;
     sb.end_case();
   endtask
 
-  // All 64 entries behind after a TSF load. The block misses the 300-cycle
-  // rule here, so this case runs on its own, outside the twelve runs.
+  // TSF loaded about 2^31 us past 64 entries whose intervals run from 1 to
+  // 65,535 us, so every remainder takes all 32 bits of x. The first SP must
+  // show within the 300 cycles. Each valid-bit clear of the entry shown then
+  // reveals the next, so every entry's written-back wake is checked. The
+  // prescale of 65,535 keeps the TSF from ticking over the case, since SPs
+  // of the short intervals end at the next tick.
+  task automatic sched_load_far_intervals();
+    longint      base;
+    longint      value;
+    longint      wake[64];
+    longint      start[64];
+    longint      elapsed;
+    longint      first_cycle;
+    int          interval[64];
+    int          length[64];
+    bit          live[64];
+    int          winner;
+    realtime     origin;
+    string       what;
+
+    base = 9_000_000;
+    set_prescale(65535);
+    tsf_load(0, base);
+    for (int entry = 0; entry < 64; entry++) begin
+      case (entry % 8)
+        0: interval[entry] = 1 + entry / 8;
+        1: interval[entry] = 65535 - entry;
+        2: interval[entry] = 256 << (entry / 8);
+        3: interval[entry] = 3 * (entry + 1);
+        4: interval[entry] = 65521;
+        5: interval[entry] = 4096 + 37 * entry;
+        6: interval[entry] = 255 << (entry / 16);
+        default: interval[entry] = 32767 + entry;
+      endcase
+      length[entry] = 10 + (entry * 613) % 3000;
+      wake[entry]   = base + 1000 + 7 * entry;
+      schedule_entry(0, entry, 32'(wake[entry]), interval[entry], length[entry]);
+      live[entry] = 1'b1;
+    end
+    wait_core(400);
+    reg_expect(link_reg(0, REG_SP_STATUS), 1, "64 entries of mixed intervals");
+    reg_expect(link_reg(0, REG_SP_START), 32'(base + 1000), "64 entries of mixed intervals");
+
+    // First SP of each entry that has not ended at the loaded value
+    value = base + 64'd2_000_000_000 + 12345;
+    for (int entry = 0; entry < 64; entry++) begin
+      elapsed      = value - wake[entry] - length[entry];
+      start[entry] = wake[entry] + longint'(interval[entry]) * (elapsed / interval[entry] + 1);
+    end
+
+    tsf_load_timed(0, value, origin);
+    first_cycle = core_cycles;
+    for (int shown = 0; shown < 64; shown++) begin
+      winner = -1;
+      for (int entry = 0; entry < 64; entry++)
+        if (live[entry] && (winner < 0 || start[entry] < start[winner]))
+          winner = entry;
+      what = $sformatf("TSF load 2^31 us past 64 entries, SP %0d (entry %0d, interval %0d)",
+                       shown, winner, interval[winner]);
+      expect_sp_shown(0, 32'(start[winner]), origin, what);
+      live[winner] = 1'b0;
+      desc_queue.push_back(desc_sched_enable(0, winner, 0));
+      wait_desc_done();
+      origin = $realtime;
+    end
+    if (core_cycles - first_cycle >= 65000)
+      sb.error($sformatf("the case took %0d core cycles, so the TSF ticked during it",
+                         core_cycles - first_cycle));
+    wait_core(400);
+    reg_expect(link_reg(0, REG_SP_STATUS), 0, "every entry cleared");
+    tsf_calibrate(0);
+  endtask
+
+  // A valid-bit change while the walk after a TSF load takes entries 1 to 63
+  // through the remainder units. Entry 0 holds an SP in progress from 5,000 us
+  // before the loaded value, which starts before every other entry's next SP,
+  // and is enabled a given number of core cycles after the TSF_HI write
+  // response. Once the walk has passed entry 0, the walk in progress and the
+  // walk after it both count, and the
+  // SP must show within 300 cycles of the edge at which the enable was taken.
+  // Each trial loads the TSF 10^9 us further on, so the 63 entries, written
+  // back at the last value, are far behind again.
+  task automatic sched_far_enable_trials();
+    longint      base;
+    longint      value;
+    int          interval;
+    int          delays[9] = '{0, 4, 8, 12, 16, 24, 32, 48, 64};
+    realtime     origin;
+    string       what;
+
+    base = 9_000_000;
+    set_prescale(65535);
+    tsf_load(0, base);
+    for (int entry = 1; entry < 64; entry++) begin
+      case (entry % 8)
+        0: interval = 1 + entry / 8;
+        1: interval = 65535 - entry;
+        2: interval = 256 << (entry / 8);
+        3: interval = 3 * (entry + 1);
+        4: interval = 65521;
+        5: interval = 4096 + 37 * entry;
+        6: interval = 255 << (entry / 16);
+        default: interval = 32767 + entry;
+      endcase
+      schedule_entry(0, entry, 32'(base + 1000 + 7 * entry), interval, 10 + (entry * 613) % 3000);
+    end
+    wait_core(400);
+
+    value = base + 64'd2_000_000_000;
+    foreach (delays[trial]) begin
+      what = $sformatf("entry 0 enabled %0d cycles after a TSF load past 63 entries", delays[trial]);
+      schedule_entry(0, 0, 32'(value - 5000), 0, 6000, 0);
+      wait_core(400);
+      tsf_load_timed(0, value, origin);
+      wait_core(delays[trial]);
+      enable_taken_time = 0.0;
+      desc_queue.push_back(desc_sched_enable(0, 0, 1));
+      while (enable_taken_time == 0.0)
+        @(negedge core_clk);
+      expect_sp_shown(0, 32'(value - 5000), enable_taken_time, what);
+      wait_desc_done();
+      send_desc(desc_sched_enable(0, 0, 0));
+      wait_core(400);
+      value += 64'd1_000_000_000;
+    end
+    for (int entry = 1; entry < 64; entry++)
+      desc_queue.push_back(desc_sched_enable(0, entry, 0));
+    wait_desc_done();
+    wait_core(400);
+    reg_expect(link_reg(0, REG_SP_STATUS), 0, "every entry cleared");
+    tsf_calibrate(0);
+  endtask
+
+  // All 64 entries more than one interval behind after a TSF load
   task automatic test_sched_far();
     set_prescale(800);
     sb.begin_case("schedule_latency/tsf_load_64_behind");
     reg_write(link_reg(0, REG_QUIET_CTRL), 0);
     sched_load_behind(64);
     reg_write(link_reg(0, REG_QUIET_CTRL), 1);
+    sb.end_case();
+
+    sb.begin_case("schedule_latency/tsf_load_64_far_intervals");
+    reg_write(link_reg(0, REG_QUIET_CTRL), 0);
+    sched_load_far_intervals();
+    reg_write(link_reg(0, REG_QUIET_CTRL), 1);
+    set_prescale(800);
+    sb.end_case();
+
+    sb.begin_case("schedule_latency/enable_after_tsf_load_63_far");
+    reg_write(link_reg(0, REG_QUIET_CTRL), 0);
+    sched_far_enable_trials();
+    reg_write(link_reg(0, REG_QUIET_CTRL), 1);
+    set_prescale(800);
     sb.end_case();
   endtask
 

@@ -8,7 +8,7 @@ set -u
 
 root=$(cd "$(dirname "$0")/.." && pwd)
 build=$root/build/bench
-tests="workload reset_core reset_ctl reset_links reset_start gating trunc recon retry sched_quiet axil models"
+tests="workload reset_core reset_ctl reset_links reset_start gating trunc recon retry sched_quiet sched_far axil models"
 
 # Runs of the extra bench, which binds tb/rtwt_gate_probe.sv into the design
 extra_tests="gate_idle mark_carry"
@@ -16,8 +16,6 @@ extra_tests="gate_idle mark_carry"
 # Runs that read registers inside the design, built with RESET_CAPTURE
 capture_tests="reset_capture"
 
-# Cases that the block is known to fail, listed in the README
-miss_tests="sched_far"
 
 mkdir -p "$build"
 cd "$root"
@@ -25,7 +23,6 @@ cd "$root"
 case "${1:-}" in
   extra)   selected=$extra_tests ;;
   capture) selected=$capture_tests ;;
-  misses)  selected=$miss_tests ;;
   "")      selected=$tests ;;
   *)       selected=$1 ;;
 esac
