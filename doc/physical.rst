@@ -574,10 +574,9 @@ their neighbours', are routed again, from the guides and the violation
 report that the first round's fix stage left.
 
 The third round takes what the second round's reroute leaves, with edits
-that need new wires and no swaps, and writes the final database, which is
-extracted once more for the reports and the clock report:
+that need new wires and no swaps, and writes ``6_eco3.odb``:
 
-- each net with a load within 10 ps of the 320 ps slew limit at SS has its
+- each net with a load within 10 ps of the 320 ps slew limit at SS or FF has its
   loads over 260 ps split off onto a BUFx4f at their centroid, the driver
   keeping its master (run31's second round resized ``fanout5662`` for
   setup, and the reroute left 17 of its 24 loads at up to 365 ps with 19 ps
@@ -601,6 +600,19 @@ extracted once more for the reports and the clock report:
   scan path is timed only in the shift mode. The scan input's cell is sized
   for the largest clock delay cell tried, which may be one that the arrival
   bound then refuses.
+
+Every round judges slew on its input and then routes nets again, and a
+reroute can leave loads of a net that it touched over the limit (run31: the
+third round moved three far loads of ``net1529`` onto repeaters, and its
+reroute left three of the others at 325 to 330 ps). Slew passes therefore
+follow the third round (``flow/scripts/slew_passes.sh`` with
+``eco_slew.tcl``). Each pass extracts its input and counts the pins over
+320 ps at SS and FF, and splits the nets that have a load within 10 ps of the
+limit by the third round's rule (``slew_split.tcl``); the apply and fix
+scripts route the splits, and the next pass judges that routing in turn. The
+first input that needs no split, or the fourth pass's input, becomes the
+final database, which is extracted once more for the reports and the clock
+report; a pin over the limit there stops the flow with an error instead.
 
 On run10's routed database (run11, trial 2) the physical step resized eleven
 cells, moved one clock pin, spread 20 cells and routed 252 nets again with

@@ -62,7 +62,9 @@ $(eval $(call content_stamp,routefix,$(FLOW_BUILD)/5_route.odb flow/scripts/rout
 ECO_SCRIPTS    = flow/scripts/eco.tcl flow/scripts/eco_apply.tcl flow/scripts/eco_fix.tcl
 $(eval $(call content_stamp,eco,$(FLOW_BUILD)/5_route.odb $(ECO_SCRIPTS) $(FLOW_SCRIPTS) $(SDC_FILES)))
 $(eval $(call content_stamp,eco2,$(FLOW_BUILD)/6_eco1.odb $(ECO_SCRIPTS) $(FLOW_SCRIPTS) $(SDC_FILES)))
-$(eval $(call content_stamp,eco3,$(FLOW_BUILD)/6_eco2.odb flow/scripts/eco_skew.tcl $(ECO_SCRIPTS) $(FLOW_SCRIPTS) $(SDC_FILES)))
+$(eval $(call content_stamp,eco3,$(FLOW_BUILD)/6_eco2.odb flow/scripts/eco_skew.tcl flow/scripts/slew_split.tcl $(ECO_SCRIPTS) $(FLOW_SCRIPTS) $(SDC_FILES)))
+SLEW_SCRIPTS   = flow/scripts/slew_passes.sh flow/scripts/eco_slew.tcl flow/scripts/slew_split.tcl
+$(eval $(call content_stamp,slew,$(FLOW_BUILD)/6_eco3.odb $(SLEW_SCRIPTS) $(ECO_SCRIPTS) $(FLOW_SCRIPTS) $(SDC_FILES)))
 $(eval $(call content_stamp,gds,$(FLOW_BUILD)/final.def))
 
 .PHONY: FORCE
@@ -195,13 +197,17 @@ $(FLOW_BUILD)/5_route_fixed.odb: $(STAMPS)/routefix.sha256
 # its own extraction. A third round on the second's database (eco_skew.tcl,
 # then the same apply and fix scripts) splits the nets whose wires leave
 # loads over the slew limit and delays the clocks of the registers that end
-# the last setup misses; it writes the final database. ECO=0 takes the
-# routed database as it is.
+# the last setup misses. Since each round's reroute can leave loads of the
+# nets that it touched over the slew limit, slew passes on the third round's
+# output (slew_passes.sh, eco_slew.tcl) judge slew on the last routing's own
+# extraction and split and route again until none is within 10 ps of the
+# limit; they write the final database, or stop the flow while a pin is over
+# the limit. ECO=0 takes the routed database as it is.
 ECO_ROUND1 = ECO_INPUT=5_route.odb ECO_PREFIX=6_eco ECO_OUTPUT=6_eco1 \
     ECO_VIOLATIONS=reports/5_route_drc.rpt ECO_GUIDE=5_route.guide
 ECO_ROUND2 = ECO_INPUT=6_eco1.odb ECO_PREFIX=6_eco2 ECO_OUTPUT=6_eco2 \
     ECO_VIOLATIONS=reports/6_eco_fix_drc.rpt ECO_GUIDE=6_eco_fix.guide
-ECO_ROUND3 = ECO_INPUT=6_eco2.odb ECO_PREFIX=6_eco3 ECO_OUTPUT=final \
+ECO_ROUND3 = ECO_INPUT=6_eco2.odb ECO_PREFIX=6_eco3 ECO_OUTPUT=6_eco3 \
     ECO_VIOLATIONS=reports/6_eco2_fix_drc.rpt ECO_GUIDE=6_eco2_fix.guide
 
 ECO ?= 1
@@ -218,11 +224,16 @@ $(FLOW_BUILD)/6_eco2.odb: $(STAMPS)/eco2.sha256
 	$(ECO_ROUND2) $(ROUTE_ENV) $(call timed,6_eco2_apply) $(OPENROAD) -no_init -exit -log $(LOGS)/6_eco2_apply.log flow/scripts/eco_apply.tcl
 	$(ECO_ROUND2) $(ROUTE_ENV) $(call timed,6_eco2_fix) $(OPENROAD) -no_init -exit -log $(LOGS)/6_eco2_fix.log flow/scripts/eco_fix.tcl
 
-$(FLOW_BUILD)/final.odb: $(STAMPS)/eco3.sha256
+$(FLOW_BUILD)/6_eco3.odb: $(STAMPS)/eco3.sha256
 	@mkdir -p $(LOGS)
 	$(ECO_ROUND3) $(call timed,6_eco3) $(OPENROAD) -no_init -exit -log $(LOGS)/6_eco3.log flow/scripts/eco_skew.tcl
 	$(ECO_ROUND3) $(ROUTE_ENV) $(call timed,6_eco3_apply) $(OPENROAD) -no_init -exit -log $(LOGS)/6_eco3_apply.log flow/scripts/eco_apply.tcl
 	$(ECO_ROUND3) $(ROUTE_ENV) $(call timed,6_eco3_fix) $(OPENROAD) -no_init -exit -log $(LOGS)/6_eco3_fix.log flow/scripts/eco_fix.tcl
+
+$(FLOW_BUILD)/final.odb: $(STAMPS)/slew.sha256
+	@mkdir -p $(LOGS)
+	OPENROAD=$(OPENROAD) ROUTE_ENV='$(ROUTE_ENV)' flow/scripts/slew_passes.sh \
+	    6_eco3 reports/6_eco3_fix_drc.rpt 6_eco3_fix.guide
 else
 $(FLOW_BUILD)/final.odb: $(FLOW_BUILD)/5_route_fixed.odb flow/scripts/final.tcl
 	@mkdir -p $(LOGS)

@@ -21,7 +21,7 @@ shift 2
 
 stages=${*:-"1_synth.v 2_floorplan.odb 2_scan.odb 3_global.odb 3_stitch.odb 3_place.odb \
 4_tree.odb 4_cts.odb 5_global.odb 5_route.guide 5_route.odb \
-6_eco_swaps.txt 6_eco_edits.txt 6_eco.guide 6_eco1.odb 6_eco2_swaps.txt 6_eco2_edits.txt 6_eco2.odb 6_eco3_edits.txt final.odb final.def final.v 6_eco_final.spef final.gds \
+6_eco_swaps.txt 6_eco_edits.txt 6_eco.guide 6_eco1.odb 6_eco2_swaps.txt 6_eco2_edits.txt 6_eco2.odb 6_eco3_edits.txt 6_eco3.odb final.odb final.def final.v 6_eco_final.spef final.gds \
 views/pewaukee_rtwt.lef views/pewaukee_rtwt_slow.lib views/pewaukee_rtwt_slow_min.lib \
 views/pewaukee_rtwt_fast.lib views/pewaukee_rtwt_fast_min.lib \
 views/pewaukee_rtwt_func.sdc views/pewaukee_rtwt_shift.sdc views/pewaukee_rtwt.v \

@@ -8,9 +8,9 @@ set report_dir $build_dir/reports
 
 # The round's input database, its file prefix, the violations that its
 # input was left with, the guides that its input was routed with, and the
-# name of the database, DEF and netlist that it writes (flow.mk): in the
-# first round the route stage's files and 6_eco1, in the second the first
-# round's files and final
+# name of the database, DEF and netlist that it writes (flow.mk and
+# slew_passes.sh): in the first round the route stage's files and 6_eco1, in
+# each later round or slew pass the previous one's files and its own name
 foreach name {ECO_INPUT ECO_PREFIX ECO_VIOLATIONS ECO_GUIDE ECO_OUTPUT} {
     if {![info exists ::env($name)] || $::env($name) eq ""} {
         error "eco_apply: $name is not set"

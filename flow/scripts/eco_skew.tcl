@@ -82,74 +82,12 @@ proc pin_by_name {name} {
 # Slew
 # ----------------------------------------------------------------------------
 
-# Input pins within 10 ps of the 320 ps limit at the slow corner, as in
-# eco.tcl. The second round's reroute of net5661 (fanout5662, resized from
-# BUFx10 to BUFx12f for setup) left 17 of its 24 loads at 326 to 365 ps on
-# the final extraction, with 19 ps at the driver: the wire's resistance, not
-# the driver, sets their slew. Each such net's loads over 260 ps go onto a
-# BUFx4f of the driver's threshold voltage at their centroid, and the
-# driver keeps its master and sees the buffer's input where they were.
-set slew_limit  320.0
+# Input pins within 10 ps of the 320 ps limit at either corner, as in
+# eco.tcl, have their net's loads over 260 ps split off (slew_split.tcl)
+source flow/scripts/slew_split.tcl
 set slew_select [expr {$slew_limit - 10.0}]
 set slew_goal   [expr {$slew_limit - 60.0}]
-set_max_transition $slew_select [current_design]
-sta::redirect_string_begin
-report_check_types -max_slew -violators -scenes slow
-set slew_text [sta::redirect_string_end]
-set split_nets [dict create]
-set slew_splits 0
-foreach line [split $slew_text "\n"] {
-    if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> name]} {
-        if {[string match "*VIOLATED*" $line]} {
-            error "eco_skew: slew report line not understood: $line"
-        }
-        continue
-    }
-    set pin [pin_by_name $name]
-    if {[get_property $pin direction] ne "input"} {
-        continue
-    }
-    set net [get_nets -of_objects $pin]
-    set net_name [get_full_name $net]
-    if {[dict exists $split_nets $net_name]} {
-        continue
-    }
-    dict set split_nets $net_name 1
-    set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
-    if {[llength $driver] != 1} {
-        puts "ECO slew: [get_full_name $pin] has no single cell driver, left"
-        continue
-    }
-    set inst [sta::sta_to_db_inst [get_cells -of_objects $driver]]
-    set master [[$inst getMaster] getName]
-    set loads [get_pins -of_objects $net -filter "direction == input"]
-    set far {}
-    set sum_x 0.0
-    set sum_y 0.0
-    set worst 0.0
-    foreach load $loads {
-        set slew [get_property $load slew_max]
-        if {$slew > $slew_goal} {
-            lappend far [get_full_name $load]
-            lassign [[[sta::sta_to_db_pin $load] getInst] getLocation] x y
-            set sum_x [expr {$sum_x + $x}]
-            set sum_y [expr {$sum_y + $y}]
-            set worst [expr {max($worst, $slew)}]
-        }
-    }
-    if {![regexp {_ASAP7_75t_(SL|L|R)$} $master -> vt]} {
-        puts "ECO slew: driver [$inst getName] of $net_name is a $master, left"
-        continue
-    }
-    set buffer BUFx4f_ASAP7_75t_$vt
-    set x [expr {$sum_x / [llength $far] / $dbu}]
-    set y [expr {$sum_y / [llength $far] / $dbu}]
-    puts [format "ECO slew: %d of %d loads of %s, up to %.1f ps, split onto %s at (%.2f, %.2f) um; driver %s stays %s" \
-              [llength $far] [llength $loads] $net_name $worst $buffer $x $y [$inst getName] $master]
-    puts $edit_file [format "split %s %s %s %.3f %.3f %s" [$inst getName] $master $buffer $x $y [join $far " "]]
-    incr slew_splits
-}
-puts "ECO slew splits: $slew_splits"
+set slew_splits [slew_split $edit_file $slew_select $slew_goal]
 
 # ----------------------------------------------------------------------------
 # Capture clock delays
