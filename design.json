@@ -102,7 +102,6 @@
       "+test=recon",
       "+test=retry",
       "+test=sched_quiet",
-      "+test=sched_far",
       "+test=axil",
       "+test=models"
     ]

@@ -6760,6 +6760,8 @@ module pewaukee_rtwt_tb;
     if (test_name == "sched_quiet") begin
       test_schedule_latency();
       core_reset_pulse(1);
+      test_sched_far();
+      core_reset_pulse(1);
       test_sched_quiet();
       core_reset_pulse(1);
       test_quiet_count();

@@ -8,7 +8,7 @@ set -u
 
 root=$(cd "$(dirname "$0")/.." && pwd)
 build=$root/build/bench
-tests="workload reset_core reset_ctl reset_links reset_start gating trunc recon retry sched_quiet sched_far axil models"
+tests="workload reset_core reset_ctl reset_links reset_start gating trunc recon retry sched_quiet axil models"
 
 # Runs of the extra bench, which binds tb/rtwt_gate_probe.sv into the design
 extra_tests="gate_idle mark_carry"
@@ -19,6 +19,8 @@ capture_tests="reset_capture"
 
 mkdir -p "$build"
 cd "$root"
+
+# sched_far runs the far-behind cases of the sched_quiet run alone
 
 case "${1:-}" in
   extra)   selected=$extra_tests ;;
