@@ -11,42 +11,39 @@ with eight SRAMs and four regional clock gates.
 
 ![Final database of run31, after the ECO's three rounds, cells coloured by unit: the three link zones in the east column beside the scoreboard SRAMs, and the strap keep-out as the dark bar west of the lnk5 scoreboard](runs/run31_zones.png)
 
-The block is **not signed off**. Its current layout is run31
-(runs/run31.rst), which `make` builds from committed files: the flow from
-synthesis to the detailed route, then the ECO in three rounds on the routed
-database. The stages through the ECO's second round ran from an empty
-folder at 15b335c; the third round, the GDS, the views and the sign-off ran
-on that build at eb4ec51, which adds the third round. On its final
-database the sign-off command printed SIGNOFF FAIL with 28 checks passed and one
-failed (`runs/run31_make_signoff.txt`): electrical, on 3 pins over the
-320 ps slew limit in both modes at SS, TT and FF. Timing passed in both
-modes at every corner (setup +5.2 ps, hold +4.4 ps), as did clocks (34 of
-34), routing, DRC, LVS, IR drop, power, the bench and its gate-level runs,
+The block is **not signed off**. The last layout that finished is run31
+(runs/run31.rst), the layout of the RTL of 6dd35f9 with the flow of eb4ec51:
+the flow from synthesis to the detailed route, then the ECO in three rounds
+on the routed database. On its final database the sign-off command printed
+SIGNOFF FAIL with 28 checks passed and one failed
+(`runs/run31_make_signoff.txt`): electrical, on 3 pins over the 320 ps slew
+limit in both modes at SS, TT and FF, all loads of one net (`net1529`)
+whose wires the third round's reroute changed. Timing passed in both modes at
+every corner (setup +5.2 ps, hold +4.4 ps), as did clocks (34 of 34),
+routing, DRC, LVS, IR drop, power, the bench and its gate-level runs,
 equivalence, crossings, mutants, coverage and the rebuilt views; the
 project's clock report, floorplan check (55.9%), scan shift and four-state
-reset simulations pass. The flow's final extraction reads +5.22 ps of
-setup (TNS 0) and +4.36 ps of hold, with 3 pins over the 320 ps slew limit
-at SS and FF, all loads of one net (`net1529`, driven by `fanout1530`)
-whose wires the third round's reroute changed. These stand between the
-block and sign-off:
+reset simulations pass. Run31's figures in the tables below stay as they are.
 
-- The slew item: 3 pins over 320 ps, worst `_196398_/B2` at 327.0 ps at SS
-  and 330.1 ps at FF, listed in `signoff/pending` with its figures.
-- The next SP after a TSF load that leaves all 64 schedule entries more than
-  one interval behind shows after 597 core cycles, against 300 (a listed
-  miss, `tb/run.sh misses`, also in `signoff/pending`).
+Since run31 the RTL and the flow have changed, and run31 is no longer what
+`make` builds:
 
-Each ECO round repairs against wires that its own reroute then changes:
-the first round's reroute left -27.34 ps and 23 slew pins, the second's
--22.60 ps and 17 slew pins on one net, the third's +5.22 ps and 3 slew pins
-on another (runs/run31.rst). The third round's own slew step would split
-those three loads off; another round, its reroute and a new sign-off did
-not fit in the session that built run31.
+- sched_engine (4211331) takes entries more than one interval behind
+  through three remainder units of one radix-8 digit a cycle, so the next SP
+  after a TSF load that leaves all 64 entries behind shows after 229 core
+  cycles (597 before; Interface 3.1 holds it to 300). The case, and two new
+  ones, pass in the bench's sched_quiet run.
+- The flow (b597665) ends with slew passes that judge slew on the last
+  reroute's own extraction and route the splits that they make, until no
+  pin is within 10 ps of the limit, and stops while a pin is over it.
 
-`make` in this checkout builds run31. The committed views are run31's.
+A layout of this RTL and flow (run32) was started from an empty folder; see
+the status of run32 below. The committed views are run31's.
 run28 (f83c4e8) and run24 (e0bfe9e, SIGNOFF PASS with the floorplan check
-at 58.8%) are earlier layouts of the same RTL. Release 1.3 (run21) was not
-signed off either: its floorplan check failed on 56.4%.
+at 58.8%) are earlier layouts of the RTL of 6dd35f9. Release 1.3 (run21) was
+not signed off either: its floorplan check failed on 56.4%. The ECO scripts
+that run31 ran stay in the tree and run in make as they did at eb4ec51,
+except that the third round now writes `6_eco3.odb` for the slew passes.
 
 ## RTL freeze
 
@@ -106,9 +103,10 @@ Each figure names the run that made it. Runs are described in `runs/`.
 | Cut command latency | Interface 4.4: the command rises on lnkN_cut_valid at the third lnkN_clk edge after the sixth core_clk edge after its MPDU event | `trunc/latency` checks 39 events on each link at every phase the bench clocks allow, and all rise exactly there; `cut_stall/retry_held_low` holds every command within 50 core cycles with the retry port stalled and the MARK places full | bench, dafc5bf | met |
 | Cut latency from an SP start change | Interface 4.5: the command enters the crossing queue at C3 = S + 3, where the SP start register loads at S = W + 66 + n, and rises on lnkN_cut_valid at K3 | `trunc/sp_latency` checks 36 changes on each link; every command rises exactly at K3, 70 to 131 core_clk edges after its event | bench, dafc5bf | met |
 | Four-state reset simulation | no control output unknown after reset | passes on the synthesized netlist of 6dd35f9 (run23, and again in run24's `make signoff`); failed on run22's (1c1f206: desc_tready and the quiet valids unknown in all 400 cycles) | `scripts/xcheck.sh`, run24, run23 and run22 | met |
-| Testbench | every run passes | 12 of 12 runs pass with assertions on; the extra bench's two runs and the reset capture cases (`tb/run.sh capture`) pass; the sign-off's bench check passes 18 of 18 items. The listed miss `tb/run.sh misses` (the next SP after a TSF load that leaves all 64 entries behind, 597 core cycles against 300) fails | bench and `signoff run --only lock,design,bench,mutants,coverage`, fd7eb49 | met on the RTL, one listed miss; the gate-level runs are in the sign-off row |
-| Mutants | 26 of 30 over all modules, 14 of 20 in control logic | 28 of 30 and 17 of 20 by the design's own bench; survivors 25 (a remainder unit's duration register cleared at reset, never read before a dispatch loads it), 91 (redundant after any reset) and 99 (a word that a link reset clears is never read); run24's sign-off: 29 of 30 and 18 of 20, 93.3% and 85.0% by the design's own bench alone, with the same three survivors | `signoff run --only lock,design,bench,mutants,coverage`, fd7eb49; run24, a75c406 | met |
-| Coverage | 90% of lines and branches | 99.5% of lines and 99.0% of branches by the design's own bench | fd7eb49 | met |
+| Testbench | every run passes | 12 of 12 runs pass with assertions on, the far-behind cases (`tb/run.sh sched_far`) inside the sched_quiet run; the sign-off's bench check passes 18 of 18 items; on run31's RTL the extra bench's two runs and the reset capture cases (`tb/run.sh capture`) passed | bench and `signoff run --only lock,design,bench,mutants,coverage`, 04e9afe | met on the RTL; the gate-level runs are in the sign-off row (run31) |
+| Next SP after a change | Interface 3.1: visible in SP_START within 300 core cycles of the TSF load, table write or valid-bit change that moves it | 229 core cycles after a TSF load that leaves all 64 entries more than one interval behind (`schedule_latency/tsf_load_64_behind`; 597 on 735c273) and after one that leaves 64 entries of intervals from 1 to 65,535 us about 2^31 us behind; at most 291 for a valid-bit change 0 to 64 cycles after a TSF load that leaves 63 entries far behind. Each figure is the first read of SP_START that shows the new SP | bench (sched_quiet run), 04e9afe | met on the RTL; Interface 3.1 bounds the SCHED_WRITEs taken meanwhile (at most 8 in the worst case) |
+| Mutants | 26 of 30 over all modules, 14 of 20 in control logic | 96.7% of all and 85.0% of control mutants by the design's own bench; survivors 91 (redundant after any reset) and 99 (a word that a link reset clears is never read) | `signoff run --only lock,design,bench,mutants,coverage`, 04e9afe | met |
+| Coverage | 90% of lines and branches | 99.5% of lines and 99.0% of branches by the design's own bench | 04e9afe | met |
 | Timing views | each view read at a top | run31's views committed under `views/` and equal to the views just built (sign-off's rebuilt check, 7 of 7); the check at a top with one instance was last run on run24's views (within 0.00 ps at 1,642 port checks) | run31, eb4ec51; run24 | met |
 | Models | each under five minutes | message model 192 s (10,382,134 states), pipeline model 200 s, model of the implemented arbiter 86 s, at four threads | `make model` on the models of 0f8915a | met |
 | Full sign-off | SIGNOFF PASS and every project script passing | SIGNOFF FAIL on run31, 28 checks passed, electrical failed on 3 slew pins in both modes at SS, TT and FF (`runs/run31_make_signoff.txt`, `signoff/pending`); the project's clock report, floorplan check, scan shift and reset simulations pass | run31, eb4ec51 | open |
@@ -140,11 +138,10 @@ Open items:
 
 | Item | Best figure | Cause |
 |---|---|---|
-| Slew at the Liberty limit, both modes, SS, TT and FF | 3 pins over 320 ps on run31: `_196398_/B2` 327.0 ps at SS, 330.1 ps at FF, `_196376_/B2`, `_196455_/B2` (`signoff/pending`) | all three are loads of `net1529` (`fanout1530`, BUFx12f, 21 loads, 18 ps at the driver), whose wires the third ECO round routed again after it moved three far loads onto repeaters. Each round's reroute has left slew pins on another net: 23 after the first, 17 on `net5661` after the second (runs/run31.rst). The third round's slew split would take them; another round, its reroute and a sign-off have not been run |
-| Next SP within 300 core cycles after any TSF load | 597 core cycles with all 64 entries more than one interval behind (`tb/run.sh misses`, `signoff/pending`) | see the targets table: two remainder units of two bits a cycle are what the clock and the scan chains hold |
+| Slew at the Liberty limit, both modes, SS, TT and FF | 3 pins over 320 ps on run31: `_196398_/B2` 327.0 ps at SS, 330.1 ps at FF, `_196376_/B2`, `_196455_/B2` (`signoff/pending`) | all three are loads of `net1529` (`fanout1530`, BUFx12f, 21 loads, 18 ps at the driver), whose wires the third ECO round routed again after it moved three far loads onto repeaters; no stage judged the last reroute's routing. The flow's slew passes (b597665) now do, and stop the flow while a pin is over the limit; they have not yet run on a routed database, and the rows stay until a sign-off of a layout that has them passes |
 | `make signoff` as one command from an empty folder | run31 ran `make build/flow/final.odb` from an empty folder through the ECO's second round (4 h 57 min), then the third round (the flow of eb4ec51), the views and `make signoff SIGNOFF_FLAGS=--record` on the same build | the sign-off fails on the slew item above |
 | Setup at global route predicting the extracted route within about 10 ps | +25.04 ps estimated against -36.20 ps routed (run31, before the ECO's swaps); +22.88 ps against -68.13 ps (run23) | the crossing bundle over the scoreboard column has more coupling than any per-layer value gives (runs/run17.rst); the ECO's three rounds close setup on the routed database |
-| Mutant survivors 25, 91 and 99 | 17 of 20 in control logic by the design's own bench | 25: a remainder unit's duration register is cleared at reset and never read before a dispatch loads it; 91: the term is redundant after any reset that the specification allows; 99: a crossing word cleared to ones instead of zeros by a link reset is never read, because the core reads only below the write pointer |
+| Mutant survivors 91 and 99 | 17 of 20 in control logic by the design's own bench | 91: the term is redundant after any reset that the specification allows; 99: a crossing word cleared to ones instead of zeros by a link reset is never read, because the core reads only below the write pointer |
 | Quiet element for an SP inside the first beacon interval | announced by its repetition one period later, or not at all | an SP repeating faster than one beacon interval, or at an interval that is not a whole number of beacon intervals, gets no element from the beacon just before it (Interface 7) |
 
 Run22 (runs/run22.rst), the layout of 1c1f206, has no final database: its
@@ -305,7 +302,7 @@ on a 48 GB machine, swap or not.
 | Command | What it does |
 |---|---|
 | `make check` | the test command: reference-model tests, the reset capture cases (`tb/run.sh capture`), `signoff run --only lock,design,bench,mutants,coverage`, the flow through global placement with early sign-off, and the floorplan and scan check |
-| `make bench` | builds the testbench with Verilator and runs its twelve runs; `tb/run.sh extra` runs the extra bench with the clock gate probe, and `tb/run.sh capture` the reset capture cases, which read registers inside the design and so stand outside the sign-off's bench; `tb/run.sh misses` runs the listed miss `sched_far`, which fails |
+| `make bench` | builds the testbench with Verilator and runs its twelve runs; `tb/run.sh extra` runs the extra bench with the clock gate probe, and `tb/run.sh capture` the reset capture cases, which read registers inside the design and so stand outside the sign-off's bench; `tb/run.sh sched_far` runs the far-behind cases of the sched_quiet run alone |
 | `make model` | runs the Murphi models (outside CI) |
 | `make synth`, `make floorplan`, `make global`, `make place` | synthesis, floorplan with scan swap, global placement with scan stitch, detailed placement |
 | `make cts`, `make groute`, `make route`, `make eco` | clock tree and its repair, global route and repair, detailed route and fill, and the ECO on the routed database: threshold-voltage swaps for setup, hold and slew, then driver resizes for slew and for the setup paths that the swaps leave short, stronger drivers and a faster capturing register on setup paths still short, splits, clock pin moves, clock buffers for register clock pins on far leaf nets, cell spreading and keep-out decaps by the route's supply violations, with an incremental global route and a reroute of the changed nets and of the route's violations, a rip-up of any violation left, and the final extraction |
