@@ -577,8 +577,9 @@ The third round takes what the second round's reroute leaves, with edits
 that need new wires and no swaps, and writes ``6_eco3.odb``:
 
 - each net with a load within 10 ps of the 320 ps slew limit at SS or FF has its
-  loads over 260 ps split off onto a BUFx4f at their centroid, the driver
-  keeping its master (run31's second round resized ``fanout5662`` for
+  loads over 260 ps split off onto a BUFx4f at their centroid (halfway from
+  the driver to it when every load is over 260 ps, since then the driver's
+  own side of the net is slow), the driver keeping its master (run31's second round resized ``fanout5662`` for
   setup, and the reroute left 17 of its 24 loads at up to 365 ps with 19 ps
   at the driver);
 - on each setup path under +8 ps, each load pin with over 30 ps of wire

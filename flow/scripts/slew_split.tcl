@@ -9,7 +9,8 @@ set slew_limit 320.0
 
 # Input pins over slew_select at any corner loaded in the session. Each net
 # that has one has its loads over slew_goal at any corner moved onto a
-# BUFx4f of the driver's threshold voltage at their centroid; the driver
+# BUFx4f of the driver's threshold voltage at their centroid (halfway from
+# the driver to it when every load is over the goal); the driver
 # keeps its master and sees the buffer's input where they were. The wire's
 # resistance, not the driver, sets the slew of such loads (run31: net5661's
 # far loads at up to 365 ps with 19 ps at its driver). One line a net goes to
@@ -77,6 +78,14 @@ proc slew_split {edit_file slew_select slew_goal} {
         set buffer BUFx4f_ASAP7_75t_$vt
         set x [expr {$sum_x / [llength $far] / $dbu}]
         set y [expr {$sum_y / [llength $far] / $dbu}]
+        # With every load over the goal, the driver's side of the net is
+        # what is slow (a weak driver or one long wire), and a buffer at the
+        # loads would leave that wire on the driver: it goes halfway instead
+        if {[llength $far] == [llength $loads]} {
+            lassign [$inst getLocation] driver_x driver_y
+            set x [expr {($x + $driver_x / double($dbu)) / 2.0}]
+            set y [expr {($y + $driver_y / double($dbu)) / 2.0}]
+        }
         puts [format "ECO slew: %d of %d loads of %s, up to %.1f ps, split onto %s at (%.2f, %.2f) um; driver %s stays %s" \
                   [llength $far] [llength $loads] $net_name $worst $buffer $x $y [$inst getName] $master]
         puts $edit_file [format "split %s %s %s %.3f %.3f %s" [$inst getName] $master $buffer $x $y [join $far " "]]
