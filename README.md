@@ -37,8 +37,17 @@ Since run31 the RTL and the flow have changed, and run31 is no longer what
   reroute's own extraction and route the splits that they make, until no
   pin is within 10 ps of the limit, and stops while a pin is over it.
 
-A layout of this RTL and flow (run32) was started from an empty folder; see
-the status of run32 below. The committed views are run31's.
+A layout of this RTL and flow, run32 (runs/run32.rst), was started from an
+empty folder and had not finished when this was written: the stages through
+the detailed route are done (setup +23.20 ps and hold +5.11 ps at global
+route, no overflow, no violation after the detailed route), and the ECO's
+first round was under way. Two of its figures point at misses that its final
+database will show: the design area at global route is 58% of the core,
+against the floorplan check's 54% +/- 2, since the nine remainder units add
+about 1,090 um2 at synthesis to the outline fixed at RTL freeze; and the
+tree stage put the latest core_clk sink at 379.8 ps at SS with placement
+parasitics, against the insertion delay target of 350 ps. The committed
+views are run31's.
 run28 (f83c4e8) and run24 (e0bfe9e, SIGNOFF PASS with the floorplan check
 at 58.8%) are earlier layouts of the RTL of 6dd35f9. Release 1.3 (run21) was
 not signed off either: its floorplan check failed on 56.4%. The ECO scripts
@@ -86,7 +95,7 @@ Each figure names the run that made it. Runs are described in `runs/`.
 | Placed instances | about 50,000 (first estimate), corrected at freeze to about 125,000 at MPDU_WINDOW 32 | 136,342 synthesized cells; 140,015 cells after placement (floorplan check) | run23, 6dd35f9 | corrected estimate: the first estimate of 50,000 did not allow for the load multiplexer of every held register bit on ASAP7; under the locked ceiling of 250,000 cells |
 | SRAMs | 8 | 8 | run7 | met |
 | Outline | 1.3:1, long side east-west, fixed at freeze | die 242.244 x 186.570 um, 1.298:1, 45,195 um2 | run9, the frozen outline | met |
-| Utilization | 54% | 55.9% on run31's final database (cells, taps and macros over the core; floorplan check) | run31, eb4ec51 | met, inside 54% +/- 2. The repaired RTL is larger than the outline fixed at freeze; four changes took it from run24's 58.8%: the synthesis buffers removed at the floorplan, BUFx8 at the tree's leaf clusters, hold repair to 5 ps (runs/run27.rst, section 7) and the global route's repair at the Liberty limits (55480e4) |
+| Utilization | 54% | run32 (RTL of 4211331): 58% of the core at global route (25,794 um2; 55.1% after the stitch, which CI checks); 55.9% on run31's final database (cells, taps and macros over the core; floorplan check) | run32, 04e9afe; run31, eb4ec51 | run31 met, inside 54% +/- 2; run32 not yet measured on a final database, and over the band at global route. The repaired RTL is larger than the outline fixed at freeze; four changes took it from run24's 58.8%: the synthesis buffers removed at the floorplan, BUFx8 at the tree's leaf clusters, hold repair to 5 ps (runs/run27.rst, section 7) and the global route's repair at the Liberty limits (55480e4) |
 | Global route overflow | none | 0 (M2 47.52%, M3 42.47%, M4 27.76%, M5 14.30%, M6 15.66%, M7 4.49%) | run27, b52a514 | met |
 | Detailed route | no violations | 0 after the route stage and after each of the ECO's three reroutes (run31); sign-off routing passes | run31, eb4ec51 | met |
 | core_clk insertion delay | 350 ps | 344.2 ps at SS, 236.1 ps at FF, extracted final database (clock report in `make signoff`) | run31, eb4ec51 | met |
@@ -139,7 +148,9 @@ Open items:
 | Item | Best figure | Cause |
 |---|---|---|
 | Slew at the Liberty limit, both modes, SS, TT and FF | 3 pins over 320 ps on run31: `_196398_/B2` 327.0 ps at SS, 330.1 ps at FF, `_196376_/B2`, `_196455_/B2` (`signoff/pending`) | all three are loads of `net1529` (`fanout1530`, BUFx12f, 21 loads, 18 ps at the driver), whose wires the third ECO round routed again after it moved three far loads onto repeaters; no stage judged the last reroute's routing. The flow's slew passes (b597665) now do, and stop the flow while a pin is over the limit; they have not yet run on a routed database, and the rows stay until a sign-off of a layout that has them passes |
-| `make signoff` as one command from an empty folder | run31 ran `make build/flow/final.odb` from an empty folder through the ECO's second round (4 h 57 min), then the third round (the flow of eb4ec51), the views and `make signoff SIGNOFF_FLAGS=--record` on the same build | the sign-off fails on the slew item above |
+| `make signoff` as one command from an empty folder | run31 ran `make build/flow/final.odb` from an empty folder through the ECO's second round (4 h 57 min), then the third round (the flow of eb4ec51), the views and `make signoff SIGNOFF_FLAGS=--record` on the same build; run32 (4211331, b597665) reached the detailed route in 3 h 5 min (the detailed route 73.5 minutes at 41.3 GB) | run31's sign-off fails on the slew item above; run32 has not finished |
+| Utilization band with the remainder units | 58% at global route on run32 (25,794 um2), 55.1% after its stitch | the nine remainder units of 4211331 add about 1,090 um2 at synthesis (24,081 against 22,993 um2) to the outline fixed at RTL freeze, which the 300-cycle rule of Interface 3.1 needs with one radix-8 digit a cycle a unit (runs/run32.rst, section 1) |
+| core_clk insertion delay on run32 | 379.8 ps at SS at the tree stage, placement parasitics (target 350 ps; run31 extracted 344.2 ps) | the shared region's latest sinks (retry_mgr, desc_ingress) sit seven stages below the gate where the plan counts six, and 5,374 core_clk clock pins are over 355 ps; not yet read on an extracted database |
 | Setup at global route predicting the extracted route within about 10 ps | +25.04 ps estimated against -36.20 ps routed (run31, before the ECO's swaps); +22.88 ps against -68.13 ps (run23) | the crossing bundle over the scoreboard column has more coupling than any per-layer value gives (runs/run17.rst); the ECO's three rounds close setup on the routed database |
 | Mutant survivors 91 and 99 | 17 of 20 in control logic by the design's own bench | 91: the term is redundant after any reset that the specification allows; 99: a crossing word cleared to ones instead of zeros by a link reset is never read, because the core reads only below the write pointer |
 | Quiet element for an SP inside the first beacon interval | announced by its repetition one period later, or not at all | an SP repeating faster than one beacon interval, or at an interval that is not a whole number of beacon intervals, gets no element from the beacon just before it (Interface 7) |
