@@ -83,7 +83,9 @@ From the tree on, the remainder units are not among the worst paths: at
 global route the worst are ``u_trunc_unit_lnk2.mark_queue`` and
 ``u_ba_recon.c3_operand`` at +23 to +25 ps.
 
-Two figures already point at misses that the final database will show:
+``scripts/xcheck.sh`` passes on the synthesized netlist (no control output
+unknown in 400 cycles after reset). Two figures are already over their
+targets, to be read again on the final database:
 
 - The design area at global route is 58% of the core, against the
   floorplan check's 54% +/- 2 (run31 ended at 55.9%). The nine remainder
@@ -104,8 +106,7 @@ second, none at the end. The ECO's first round (``make eco``) started at
 05:09. Its analysis (587 s) read the extracted routed database at -31.70 ps
 of setup (TNS -87.47 ps) and -5.16 ps of hold (run31: -36.20 ps before its
 swaps); it made 81 cells faster for setup, 63 drivers faster for slew and
-131 cells slower for hold, resized 42 drivers for slew and buffered those
-that no master brought to 260 ps, put two HB delay cells on hold paths, and
+131 cells slower for hold, resized or buffered 42 drivers for slew, put two HB delay cells on hold paths, and
 estimated +7.33 ps of setup and -0.78 ps of hold. Its apply was running when
 this record was written.
 

@@ -41,8 +41,8 @@ A layout of this RTL and flow, run32 (runs/run32.rst), was started from an
 empty folder and had not finished when this was written: the stages through
 the detailed route are done (setup +23.20 ps and hold +5.11 ps at global
 route, no overflow, no violation after the detailed route), and the ECO's
-first round was under way. Two of its figures point at misses that its final
-database will show: the design area at global route is 58% of the core,
+first round was under way. Two of its figures are already over their
+targets, to be read again on the final database: the design area at global route is 58% of the core,
 against the floorplan check's 54% +/- 2, since the nine remainder units add
 about 1,090 um2 at synthesis to the outline fixed at RTL freeze; and the
 tree stage put the latest core_clk sink at 379.8 ps at SS with placement
@@ -80,7 +80,11 @@ commits 9895997 and 6dd35f9, on two faults of the schedule engine found at the
 block's ports, a TSF load ends the walk in progress, and entries more than one
 interval behind go to two remainder units while the walk goes on; the cases
 that failed on the RTL before them are in c409ffb and 90cacfa. The
-synthesized netlist of 6dd35f9 has 136,342 cells (run23). The outline was fixed
+synthesized netlist of 6dd35f9 has 136,342 cells (run23). In commit 4211331,
+on the bench case `schedule_latency/tsf_load_64_behind`, which failed on the
+RTL before it (597 core cycles against 300), three remainder units of one
+radix-8 digit a cycle replace the two of two bits a cycle; its synthesized
+netlist has 145,726 cells (run32). The outline was fixed
 at freeze from the netlist of that time: a core of 240.084 x 184.410 um and a
 die of 242.244 x 186.570 um, and it does not follow later netlists.
 
@@ -92,7 +96,7 @@ Each figure names the run that made it. Runs are described in `runs/`.
 |---|---|---|---|---|
 | Core clock | 800 MHz, setup at SS with 5% OCV | +5.2 ps at sign-off (run31; the flow read +25.04 ps at global route, -36.20 ps on the extracted route before the ECO, -22.60 ps after its second round and +5.22 ps on the final database) | run31, eb4ec51 | met |
 | Hold | SS and FF | +4.4 ps at sign-off (run31, FF, both modes) | run31, eb4ec51 | met |
-| Placed instances | about 50,000 (first estimate), corrected at freeze to about 125,000 at MPDU_WINDOW 32 | 136,342 synthesized cells; 140,015 cells after placement (floorplan check) | run23, 6dd35f9 | corrected estimate: the first estimate of 50,000 did not allow for the load multiplexer of every held register bit on ASAP7; under the locked ceiling of 250,000 cells |
+| Placed instances | about 50,000 (first estimate), corrected at freeze to about 125,000 at MPDU_WINDOW 32 | 145,726 synthesized cells at 4211331 (run32); 136,342 synthesized and 140,015 placed at 6dd35f9 (run23, floorplan check) | run32, 4211331; run23, 6dd35f9 | corrected estimate: the first estimate of 50,000 did not allow for the load multiplexer of every held register bit on ASAP7; under the locked ceiling of 250,000 cells |
 | SRAMs | 8 | 8 | run7 | met |
 | Outline | 1.3:1, long side east-west, fixed at freeze | die 242.244 x 186.570 um, 1.298:1, 45,195 um2 | run9, the frozen outline | met |
 | Utilization | 54% | run32 (RTL of 4211331): 58% of the core at global route (25,794 um2; 55.1% after the stitch, which CI checks); 55.9% on run31's final database (cells, taps and macros over the core; floorplan check) | run32, 04e9afe; run31, eb4ec51 | run31 met, inside 54% +/- 2; run32 not yet measured on a final database, and over the band at global route. The repaired RTL is larger than the outline fixed at freeze; four changes took it from run24's 58.8%: the synthesis buffers removed at the floorplan, BUFx8 at the tree's leaf clusters, hold repair to 5 ps (runs/run27.rst, section 7) and the global route's repair at the Liberty limits (55480e4) |
@@ -111,7 +115,7 @@ Each figure names the run that made it. Runs are described in `runs/`.
 | Reconciliation latency | at most 7 core cycles from crossing output to scoreboard write | an assertion holds every BlockAck to it in every bench run and passes, also with stray ENDs and malformed records behind waiting operations (`recon/stray_drops`). A record held for release space is outside it | bench, dafc5bf | met |
 | Cut command latency | Interface 4.4: the command rises on lnkN_cut_valid at the third lnkN_clk edge after the sixth core_clk edge after its MPDU event | `trunc/latency` checks 39 events on each link at every phase the bench clocks allow, and all rise exactly there; `cut_stall/retry_held_low` holds every command within 50 core cycles with the retry port stalled and the MARK places full | bench, dafc5bf | met |
 | Cut latency from an SP start change | Interface 4.5: the command enters the crossing queue at C3 = S + 3, where the SP start register loads at S = W + 66 + n, and rises on lnkN_cut_valid at K3 | `trunc/sp_latency` checks 36 changes on each link; every command rises exactly at K3, 70 to 131 core_clk edges after its event | bench, dafc5bf | met |
-| Four-state reset simulation | no control output unknown after reset | passes on the synthesized netlist of 6dd35f9 (run23, and again in run24's `make signoff`); failed on run22's (1c1f206: desc_tready and the quiet valids unknown in all 400 cycles) | `scripts/xcheck.sh`, run24, run23 and run22 | met |
+| Four-state reset simulation | no control output unknown after reset | passes on the synthesized netlist of 4211331 (run32) and on that of 6dd35f9 (run23, and again in run24's `make signoff`); failed on run22's (1c1f206: desc_tready and the quiet valids unknown in all 400 cycles) | `scripts/xcheck.sh`, run32, run24, run23 and run22 | met |
 | Testbench | every run passes | 12 of 12 runs pass with assertions on, the far-behind cases (`tb/run.sh sched_far`) inside the sched_quiet run; the sign-off's bench check passes 18 of 18 items; on run31's RTL the extra bench's two runs and the reset capture cases (`tb/run.sh capture`) passed | bench and `signoff run --only lock,design,bench,mutants,coverage`, 04e9afe | met on the RTL; the gate-level runs are in the sign-off row (run31) |
 | Next SP after a change | Interface 3.1: visible in SP_START within 300 core cycles of the TSF load, table write or valid-bit change that moves it | 229 core cycles after a TSF load that leaves all 64 entries more than one interval behind (`schedule_latency/tsf_load_64_behind`; 597 on 735c273) and after one that leaves 64 entries of intervals from 1 to 65,535 us about 2^31 us behind; at most 291 for a valid-bit change 0 to 64 cycles after a TSF load that leaves 63 entries far behind. Each figure is the first read of SP_START that shows the new SP | bench (sched_quiet run), 04e9afe | met on the RTL; Interface 3.1 bounds the SCHED_WRITEs taken meanwhile (at most 8 in the worst case) |
 | Mutants | 26 of 30 over all modules, 14 of 20 in control logic | 96.7% of all and 85.0% of control mutants by the design's own bench; survivors 91 (redundant after any reset) and 99 (a word that a link reset clears is never read) | `signoff run --only lock,design,bench,mutants,coverage`, 04e9afe | met |
