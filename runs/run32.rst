@@ -124,3 +124,14 @@ from the driver to the loads in that case; the same run then wrote the same
 89 splits with those buffers moved (``_102673_``'s to 140.4 um). In the flow
 the passes run after the ECO's three rounds, whose analyses resize and
 buffer slow drivers first.
+
+5 End of the run
+================
+
+The ECO's first round finished its apply stage (1,829 s at 42.0 GB; its
+reroute left no violation) and its fix stage (16 s), and the second round's
+analysis was running at 05:53 UTC on 2026-12-30 when the session ended,
+which stopped the run. The build folder did not come back with the next
+machine, so run32 has no ECO output, final database, views or sign-off; its
+figures above are the only ones it gave. The same RTL and flow were then
+built again from an empty folder as run33 (runs/run33.rst).

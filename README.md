@@ -37,17 +37,20 @@ Since run31 the RTL and the flow have changed, and run31 is no longer what
   reroute's own extraction and route the splits that they make, until no
   pin is within 10 ps of the limit, and stops while a pin is over it.
 
-A layout of this RTL and flow, run32 (runs/run32.rst), was started from an
-empty folder and had not finished when this was written: the stages through
-the detailed route are done (setup +23.20 ps and hold +5.11 ps at global
-route, no overflow, no violation after the detailed route), and the ECO's
-first round was under way. Two of its figures are already over their
-targets, to be read again on the final database: the design area at global route is 58% of the core,
-against the floorplan check's 54% +/- 2, since the nine remainder units add
-about 1,090 um2 at synthesis to the outline fixed at RTL freeze; and the
-tree stage put the latest core_clk sink at 379.8 ps at SS with placement
-parasitics, against the insertion delay target of 350 ps. The committed
-views are run31's.
+A layout of this RTL and flow, run32 (runs/run32.rst), stopped in the
+ECO's second round when its session ended, and its build did not come back
+with the next machine: it has no final database. Its stages through the
+detailed route gave setup +23.20 ps and hold +5.11 ps at global route, no
+overflow and no violation after the detailed route, and two figures over
+their targets, to be read again on a final database: the design area at
+global route is 58% of the core, against the floorplan check's 54% +/- 2,
+since the nine remainder units add about 1,090 um2 at synthesis to the
+outline fixed at RTL freeze; and the tree stage put the latest core_clk sink
+at 379.8 ps at SS with placement parasitics, against the insertion delay
+target of 350 ps. Run33 (runs/run33.rst), `make signoff
+SIGNOFF_FLAGS=--record` from a clean checkout of e79fe69, builds the same
+RTL and flow again and had not finished when this was written. The
+committed views are run31's.
 run28 (f83c4e8) and run24 (e0bfe9e, SIGNOFF PASS with the floorplan check
 at 58.8%) are earlier layouts of the RTL of 6dd35f9. Release 1.3 (run21) was
 not signed off either: its floorplan check failed on 56.4%. The ECO scripts
@@ -152,7 +155,7 @@ Open items:
 | Item | Best figure | Cause |
 |---|---|---|
 | Slew at the Liberty limit, both modes, SS, TT and FF | 3 pins over 320 ps on run31: `_196398_/B2` 327.0 ps at SS, 330.1 ps at FF, `_196376_/B2`, `_196455_/B2` (`signoff/pending`) | all three are loads of `net1529` (`fanout1530`, BUFx12f, 21 loads, 18 ps at the driver), whose wires the third ECO round routed again after it moved three far loads onto repeaters; no stage judged the last reroute's routing. The flow's slew passes (b597665) now do, and stop the flow while a pin is over the limit; they have not yet run on a routed database, and the rows stay until a sign-off of a layout that has them passes |
-| `make signoff` as one command from an empty folder | run31 ran `make build/flow/final.odb` from an empty folder through the ECO's second round (4 h 57 min), then the third round (the flow of eb4ec51), the views and `make signoff SIGNOFF_FLAGS=--record` on the same build; run32 (4211331, b597665) reached the detailed route in 3 h 5 min (the detailed route 73.5 minutes at 41.3 GB) | run31's sign-off fails on the slew item above; run32 has not finished |
+| `make signoff` as one command from an empty folder | run31 ran `make build/flow/final.odb` from an empty folder through the ECO's second round (4 h 57 min), then the third round (the flow of eb4ec51), the views and `make signoff SIGNOFF_FLAGS=--record` on the same build; run32 (4211331, b597665) reached the detailed route in 3 h 5 min (the detailed route 73.5 minutes at 41.3 GB) and stopped in the ECO's second round with its session | run31's sign-off fails on the slew item above; run32 did not finish, and run33 (`make signoff` from a clean checkout of e79fe69) had not finished when this was written |
 | Utilization band with the remainder units | 58% at global route on run32 (25,794 um2), 55.1% after its stitch | the nine remainder units of 4211331 add about 1,090 um2 at synthesis (24,081 against 22,993 um2) to the outline fixed at RTL freeze, which the 300-cycle rule of Interface 3.1 needs with one radix-8 digit a cycle a unit (runs/run32.rst, section 1) |
 | core_clk insertion delay on run32 | 379.8 ps at SS at the tree stage, placement parasitics (target 350 ps; run31 extracted 344.2 ps) | the shared region's latest sinks (retry_mgr, desc_ingress) sit seven stages below the gate where the plan counts six, and 5,374 core_clk clock pins are over 355 ps; not yet read on an extracted database |
 | Setup at global route predicting the extracted route within about 10 ps | +25.04 ps estimated against -36.20 ps routed (run31, before the ECO's swaps); +22.88 ps against -68.13 ps (run23) | the crossing bundle over the scoreboard column has more coupling than any per-layer value gives (runs/run17.rst); the ECO's three rounds close setup on the routed database |
