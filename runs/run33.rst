@@ -33,5 +33,13 @@ Every figure read at these stages equals run32's: 994 core_clk scan flops a
 chain on 16 chains, the tree's latest core_clk sink at 379.8 ps at SS with
 placement parasitics (``4_tree.log``, the shared region, 311.5 to 379.8 ps),
 and at global route setup +23.20 ps, hold +5.11 ps and a design area of
-25,794 um2, 58% of the core (``5_global_summary.rpt``). The detailed route
-started at 08:06 UTC.
+25,794 um2, 58% of the core (``5_global_summary.rpt``).
+
+2 Detailed route and the ECO
+============================
+
+The detailed route (``5_route``) took 3,885 s at 41.4 GB, 10 threads, from
+08:06 UTC: 53,330 violations after the first iteration, then 7,315, 4,968,
+95, 14, 14 and none at the end, as in run32 (53,330, 7,315, none). The
+ECO's first analysis (604 s) made 81 cells faster for setup, 63 drivers
+faster for slew and 131 cells slower for hold, the same counts as run32's.
