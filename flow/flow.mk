@@ -64,7 +64,7 @@ $(eval $(call content_stamp,eco,$(FLOW_BUILD)/5_route.odb $(ECO_SCRIPTS) $(FLOW_
 $(eval $(call content_stamp,eco2,$(FLOW_BUILD)/6_eco1.odb $(ECO_SCRIPTS) $(FLOW_SCRIPTS) $(SDC_FILES)))
 $(eval $(call content_stamp,eco3,$(FLOW_BUILD)/6_eco2.odb flow/scripts/eco_skew.tcl flow/scripts/slew_split.tcl $(ECO_SCRIPTS) $(FLOW_SCRIPTS) $(SDC_FILES)))
 SLEW_SCRIPTS   = flow/scripts/slew_passes.sh flow/scripts/eco_slew.tcl flow/scripts/slew_split.tcl
-$(eval $(call content_stamp,slew,$(FLOW_BUILD)/6_eco3.odb $(SLEW_SCRIPTS) $(ECO_SCRIPTS) $(FLOW_SCRIPTS) $(SDC_FILES)))
+$(eval $(call content_stamp,slew,$(FLOW_BUILD)/6_eco3.odb $(FLOW_BUILD)/6_eco2.odb $(SLEW_SCRIPTS) $(ECO_SCRIPTS) $(FLOW_SCRIPTS) $(SDC_FILES)))
 $(eval $(call content_stamp,gds,$(FLOW_BUILD)/final.def))
 
 .PHONY: FORCE
@@ -202,7 +202,11 @@ $(FLOW_BUILD)/5_route_fixed.odb: $(STAMPS)/routefix.sha256
 # output (slew_passes.sh, eco_slew.tcl) judge slew on the last routing's own
 # extraction and split and route again until none is within 10 ps of the
 # limit; they write the final database, or stop the flow while a pin is over
-# the limit. ECO=0 takes the routed database as it is.
+# the limit. The third round's edits are judged by estimate before they are
+# routed, so the first pass also compares the third round's output with its
+# input (the round's own report of the second round's extraction), and
+# starts again from the second round's database when setup, or hold below
+# zero, is worse. ECO=0 takes the routed database as it is.
 ECO_ROUND1 = ECO_INPUT=5_route.odb ECO_PREFIX=6_eco ECO_OUTPUT=6_eco1 \
     ECO_VIOLATIONS=reports/5_route_drc.rpt ECO_GUIDE=5_route.guide
 ECO_ROUND2 = ECO_INPUT=6_eco1.odb ECO_PREFIX=6_eco2 ECO_OUTPUT=6_eco2 \
@@ -233,7 +237,8 @@ $(FLOW_BUILD)/6_eco3.odb: $(STAMPS)/eco3.sha256
 $(FLOW_BUILD)/final.odb: $(STAMPS)/slew.sha256
 	@mkdir -p $(LOGS)
 	OPENROAD=$(OPENROAD) ROUTE_ENV='$(ROUTE_ENV)' flow/scripts/slew_passes.sh \
-	    6_eco3 reports/6_eco3_fix_drc.rpt 6_eco3_fix.guide
+	    6_eco3 reports/6_eco3_fix_drc.rpt 6_eco3_fix.guide \
+	    reports/6_eco3_before.rpt 6_eco2 reports/6_eco2_fix_drc.rpt 6_eco2_fix.guide
 else
 $(FLOW_BUILD)/final.odb: $(FLOW_BUILD)/5_route_fixed.odb flow/scripts/final.tcl
 	@mkdir -p $(LOGS)

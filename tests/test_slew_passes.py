@@ -22,9 +22,18 @@ build=$FLOW_BUILD
 echo "$script $ECO_INPUT $ECO_PREFIX ${ECO_OUTPUT:-} ${ECO_VIOLATIONS:-} ${ECO_GUIDE:-}" >> "$build/calls.txt"
 case "$script" in
   */eco_slew.tcl)
-    pass=${ECO_PREFIX#6_slew}
-    line=$(sed -n "${pass}p" "$build/scenario.txt")
-    printf '%s\\n' "$line" > "$build/${ECO_PREFIX}_slew.txt"
+    call=$(grep -c "eco_slew.tcl" "$build/calls.txt")
+    line=$(sed -n "${call}p" "$build/scenario.txt")
+    status=${line%%|*}
+    printf '%s\\n' "${status% }" > "$build/${ECO_PREFIX}_slew.txt"
+    slack=5.00
+    hold=4.00
+    if [[ $line == *"|"* ]]; then
+      read -r slack hold <<< "${line#*|}"
+    fi
+    mkdir -p "$build/reports"
+    printf 'worst slack max %s\\ntns max 0.00\\nworst slack min %s\\ntns min 0.00\\n' \\
+      "$slack" "$hold" > "$build/reports/${ECO_PREFIX}_before.rpt"
     ;;
   */eco_apply.tcl)
     for ext in odb def v; do echo "$ECO_OUTPUT" > "$build/$ECO_OUTPUT.$ext"; done
@@ -38,18 +47,36 @@ esac
 """
 
 
-def run(tmp_path, scenario):
+# The third round's own report of its input's extraction, as eco_skew.tcl
+# writes it
+BEFORE = "worst slack max {}\ntns max 0.00\nworst slack min {}\ntns min 0.00\n"
+PREVIOUS = ["reports/6_eco3_before.rpt", "6_eco2", "reports/6_eco2_fix_drc.rpt", "6_eco2_fix.guide"]
+
+
+def run(tmp_path, scenario, before=None, missing_before=False):
+    """Runs the script on 6_eco3; a scenario line is a pass's status, with
+    its input's setup and hold slack after a '|'. With before, a text or a
+    (setup, hold) pair, the script also gets the third round's report and
+    6_eco2; with missing_before, it gets them without the report."""
     build = tmp_path / "build"
     (build / "logs").mkdir(parents=True)
-    for ext in ("odb", "def", "v"):
-        (build / f"6_eco3.{ext}").write_text("6_eco3\n")
+    (build / "reports").mkdir()
+    for name in ("6_eco3", "6_eco2"):
+        for ext in ("odb", "def", "v"):
+            (build / f"{name}.{ext}").write_text(f"{name}\n")
     (build / "scenario.txt").write_text("\n".join(scenario) + "\n")
+    arguments = ["6_eco3", "reports/6_eco3_fix_drc.rpt", "6_eco3_fix.guide"]
+    if before is not None or missing_before:
+        if before is not None:
+            text = before if isinstance(before, str) else BEFORE.format(*before)
+            (build / "reports" / "6_eco3_before.rpt").write_text(text)
+        arguments += PREVIOUS
     stand_in = tmp_path / "openroad"
     stand_in.write_text(STAND_IN)
     stand_in.chmod(0o755)
     env = dict(os.environ, FLOW_BUILD=str(build), OPENROAD=str(stand_in), ROUTE_ENV="")
     result = subprocess.run(
-        [str(SCRIPT), "6_eco3", "reports/6_eco3_fix_drc.rpt", "6_eco3_fix.guide"],
+        [str(SCRIPT)] + arguments,
         cwd=ROOT, env=env, capture_output=True, text=True, timeout=60)
     calls = (build / "calls.txt").read_text().splitlines() if (build / "calls.txt").exists() else []
     final = (build / "final.odb").read_text().strip() if (build / "final.odb").exists() else None
@@ -102,4 +129,69 @@ def test_pin_over_limit_after_last_pass_fails(tmp_path):
 def test_status_not_understood_fails(tmp_path, line):
     result, calls, final = run(tmp_path, [line])
     assert result.returncode != 0
+    assert final is None
+
+
+def inputs(calls):
+    return [call.split()[1] for call in calls if "eco_slew.tcl" in call]
+
+
+def test_round_worse_on_setup_is_dropped(tmp_path):
+    # run33: the third round's repeaters took a path from +7.07 ps to -32.92 ps
+    result, calls, final = run(tmp_path, ["over 0 worst 0.0 splits 0 | -32.92 3.97",
+                                          "over 0 worst 0.0 splits 0 | 7.07 3.97"],
+                               before=(7.07, 3.97))
+    assert result.returncode == 0, result.stderr
+    assert final == "6_eco2"
+    assert inputs(calls) == ["6_eco3.odb", "6_eco2.odb"]
+    assert "dropped" in result.stdout
+
+
+def test_round_worse_on_hold_below_zero_is_dropped(tmp_path):
+    result, calls, final = run(tmp_path, ["over 0 worst 0.0 splits 0 | 9.00 -1.20",
+                                          "over 0 worst 0.0 splits 0 | 7.07 3.97"],
+                               before=(7.07, 3.97))
+    assert result.returncode == 0, result.stderr
+    assert final == "6_eco2"
+
+
+def test_round_better_on_setup_is_kept(tmp_path):
+    # run31: the third round took setup from -22.60 ps to +5.22 ps
+    result, calls, final = run(tmp_path, ["over 0 worst 0.0 splits 0 | 5.22 4.40"],
+                               before=(-22.60, 4.69))
+    assert result.returncode == 0, result.stderr
+    assert final == "6_eco3"
+    assert inputs(calls) == ["6_eco3.odb"]
+
+
+def test_hold_lower_but_positive_is_kept(tmp_path):
+    result, calls, final = run(tmp_path, ["over 0 worst 0.0 splits 0 | 7.50 2.10"],
+                               before=(7.07, 3.97))
+    assert result.returncode == 0, result.stderr
+    assert final == "6_eco3"
+
+
+def test_dropped_round_splits_route_from_the_previous_database(tmp_path):
+    result, calls, final = run(tmp_path, ["over 0 worst 0.0 splits 0 | -32.92 3.97",
+                                          "over 2 worst 324.0 splits 1 | 7.07 3.97",
+                                          "over 0 worst 0.0 splits 0 | 7.00 3.90"],
+                               before=(7.07, 3.97))
+    assert result.returncode == 0, result.stderr
+    assert final == "6_slew1"
+    apply = [call for call in calls if "eco_apply.tcl" in call]
+    assert len(apply) == 1
+    assert apply[0].split()[1:] == ["6_eco2.odb", "6_slew1", "6_slew1",
+                                    "reports/6_eco2_fix_drc.rpt", "6_eco2_fix.guide"]
+    # the passes after the drop judge only slew, not the round again
+    assert inputs(calls) == ["6_eco3.odb", "6_eco2.odb", "6_slew1.odb"]
+
+
+@pytest.mark.parametrize("text", [None, "", "worst slack max\nworst slack min 3.97\n",
+                                  "worst slack max 7.07\n"])
+def test_round_report_missing_or_not_understood_fails(tmp_path, text):
+    # None: the arguments name the report, but the round did not write it
+    result, calls, final = run(tmp_path, ["over 0 worst 0.0 splits 0 | 7.07 3.97"] * 2,
+                               before=text, missing_before=text is None)
+    assert result.returncode != 0
+    assert "slack report" in result.stderr
     assert final is None
