@@ -43,3 +43,56 @@ The detailed route (``5_route``) took 3,885 s at 41.4 GB, 10 threads, from
 95, 14, 14 and none at the end, as in run32 (53,330, 7,315, none). The
 ECO's first analysis (604 s) made 81 cells faster for setup, 63 drivers
 faster for slew and 131 cells slower for hold, the same counts as run32's.
+It read the routed database at -31.70 ps of setup (TNS -87.47 ps) and
+-5.16 ps of hold, as run32 did, resized or buffered slow drivers for slew,
+put HB2xp67 delay cells on two hold paths and estimated +7.33 ps and
+-0.78 ps. Its apply (1,644 s at 42.0 GB) moved or resized 46 cells and
+routed 164 nets again with no violation left, and its fix stage (15 s) had
+nothing to do.
+
+The second round read the first round's output at +7.06 ps of setup and
++3.97 ps of hold, with no pin over the slew limit; it made ten cells slower
+for hold and nothing else, and its apply (1,602 s at 42.0 GB) left no
+violation. The third round (``eco_skew.tcl``, 315 s) read the second
+round's output at +7.07 ps and +3.97 ps, with no slew split to make and one
+endpoint under its 8 ps goal, on a path from
+``u_link_cdc_lnk2.beat_read_bin[2]`` into ``u_ba_recon.c2_bitmap[63]``. It
+put repeaters (BUFx6f) on two wires of that path, ``fanout5416`` to
+``_171524_/A`` (56.8 ps of wire, 44.0 um) and ``fanout1547`` to
+``_227761_/A`` (43.6 ps, 102.7 um), and a delay buffer in front of the
+register's clock pin (17 ps later), and estimated +16.47 ps. Its apply
+(1,526 s at 42.1 GB) routed six nets again with no violation left.
+
+3 The third round's reroute, and the slew passes
+================================================
+
+The slew passes' first pass (``6_slew1``, 308 s) found no pin over the
+limit and no net to split on the third round's output, and made it the
+final database. Its extraction read setup at -32.92 ps, TNS -2,049.96 ps
+over 194 endpoints, and hold at +3.97 ps: the third round had taken the
+path that it set out to repair, and those behind it, from +7.07 ps to
+-32.92 ps. On that extraction the wire from ``fanout5416`` to its new
+repeater took 89.0 ps to the repeater's output, where the direct wire to
+``_171524_`` had taken 56.8 ps, and ``fanout1547``'s net carried 45.5 fF
+against 37.4 fF, which slowed its other loads (``_179562_``: 112.1 ps
+against 100.0 ps); the worst endpoint was
+``u_ba_assembler_lnk5.bitmap_low[183]``, through both nets. The round
+times its repeaters by rule, without parasitics for the new nets, and no
+stage judged its routed result against its input.
+
+``make signoff`` was stopped at 11:00 UTC, in the views, before the sign-off
+command ran. c95f62e makes the slew passes' first pass compare the third
+round's output, on its own extraction, with the round's report of its
+input, and start again from the second round's database when setup, or
+hold below zero, is worse; ``tests/test_slew_passes.py`` has six new cases
+for it, whose nine items failed on the script before the change.
+``make signoff SIGNOFF_FLAGS=--record`` was then started again at c95f62e
+on the same build at 11:04 UTC: only the slew stage and what follows it
+have new inputs by content.
+
+The first pass then read the third round's output at -32.92 ps against its
+input's +7.07 ps, dropped the round, and judged the second round's output:
+no pin over the limit and no net to split, setup +7.07 ps and hold
++3.97 ps on its extraction. ``final.odb`` is the second round's database
+(``6_eco2``), 11:15 UTC.
+
