@@ -130,4 +130,4 @@ Records:
 - ``run29.rst``: run29, the ECO of 8813d44 on run27's routed database with the clock delay buffer on ``u_clk_rst.enable[0]`` (sign-off clocks 34 of 34, core_clk skew 65.9 ps) and 14.32 ps of setup lost on the reroute's wires; run30, the global route's repair to the Liberty limits (55.9%, floorplan check passing) with the ECO's reroute left at 659 violations and the fix stage's reroute of 16,473 nets, -27.34 ps and 23 slew pins. Neither went to a full sign-off
 - ``run31.rst``: the whole flow from an empty folder at 15b335c through the ECO's second round (-22.60 ps, 17 slew pins on one net after its reroute), and the third round of eb4ec51 on that build: a slew split, repeaters on four long wires and capture clock delays held under the insertion delay target, in four versions; setup +5.22 ps on the final extraction, and sign-off with 3 slew pins over the limit on one net that the third round routed again
 - ``run32.rst``: the remainder units of 4211331 (three units of one radix-8 digit a cycle) from an empty folder with the slew passes of b597665: the unit versions compared before the run, 15,898 core_clk scan flops, +23.20 ps at global route at 58% utilization and the tree's latest sink at 379.8 ps, a clean detailed route; stopped in the ECO's second round when its session ended, with no final database
-- ``run33.rst``: ``make signoff SIGNOFF_FLAGS=--record`` from a clean checkout of e79fe69 on a new machine: the RTL of 4211331 with the ECO's three rounds and the slew passes of b597665 and c0fa15c
+- ``run33.rst``: ``make signoff SIGNOFF_FLAGS=--record`` from a clean checkout of e79fe69 on a new machine: the RTL of 4211331 with the ECO's three rounds and the slew passes of b597665 and c0fa15c; the third round's reroute left setup at -32.92 ps, and the slew passes of c95f62e, run on the same build, dropped it and took the second round's database (+7.07 ps, +3.97 ps, no slew pin over the limit) as final
