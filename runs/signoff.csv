@@ -25,16 +25,16 @@ pewaukee_rtwt,bench_lnk6_sp_cut_events,36
 pewaukee_rtwt,bench_lnk6_sp_cut_max_ns,167.235
 pewaukee_rtwt,bench_lnk6_sp_cut_min_ns,90.673
 pewaukee_rtwt,bench_retry_interval_cycles,4
-pewaukee_rtwt,cell_area_um2,17769.2
+pewaukee_rtwt,cell_area_um2,18815.1
 pewaukee_rtwt,core_area_um2,44273.9
 pewaukee_rtwt,die_area_um2,45195.5
-pewaukee_rtwt,excepted_endpoints,61037
+pewaukee_rtwt,excepted_endpoints,61165
 pewaukee_rtwt,exceptions,26
-pewaukee_rtwt,hold_slack_ns,0.004358
+pewaukee_rtwt,hold_slack_ns,0.005883
 pewaukee_rtwt,max_delays_ns,19.6875
 pewaukee_rtwt,period_ns,1.25
-pewaukee_rtwt,power_mw,59.9668
-pewaukee_rtwt,setup_slack_ns,0.005224
-pewaukee_rtwt,synth_cells,136334
-pewaukee_rtwt,timed_endpoints,80159
-pewaukee_rtwt,wire_length_um,980536
+pewaukee_rtwt,power_mw,60.252
+pewaukee_rtwt,setup_slack_ns,0.007068
+pewaukee_rtwt,synth_cells,145718
+pewaukee_rtwt,timed_endpoints,80663
+pewaukee_rtwt,wire_length_um,1.01843e+06
