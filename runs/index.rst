@@ -45,6 +45,8 @@ run30 ECO, final     -27.34   -0.160   +4.55     0        0   129,032 24,748    
 run31 ECO, round 2   -22.60   -0.076   +4.69     0        0   n/a     24,749     15b335c from an empty folder
 run31 full sign-off  +5.2     0        +4.4      0        0   129,054 17,769     run31 round 2, eb4ec51 round 3
 run32 global route   +23.20   0        +5.11     0        n/a n/a     25,794     4211331 from an empty folder
+run33 ECO, round 3   -32.92   -2.050   +3.97     0        0   n/a     25,796     e79fe69 from an empty folder, dropped
+run33 full sign-off  +7.07    0        +5.88     0        0   137,945 18,815     run33 round 2, c95f62e slew passes
 ===== ============== ======== ======== ========= ======== === ======= ========== ======================================
 
 run9's figures at global route are taken with placement parasitics, because

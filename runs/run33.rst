@@ -96,3 +96,52 @@ no pin over the limit and no net to split, setup +7.07 ps and hold
 +3.97 ps on its extraction. ``final.odb`` is the second round's database
 (``6_eco2``), 11:15 UTC.
 
+
+4 Sign-off
+==========
+
+Stage times after the restart at c95f62e: the slew passes 297 s (the third
+round's output) and 291 s (the second round's), the GDS 18 s, the views
+about 14 minutes, the final extraction 261 s. ``make views-commit``'s copy
+was committed (fe02359) before the sign-off command started, so that its
+rebuilt check compares the new views. The first ``make signoff`` took
+1 h 40 min from its restart (excerpt: ``runs/run33_make_signoff.txt``).
+
+The sign-off command (3,490 s at 25.4 GB) printed SIGNOFF FAIL with 28
+checks passed and one failed: electrical, only on the six slew rows of
+``signoff/pending``, under which nothing failed any more (no pin over
+320 ps in either mode at SS, TT or FF; the worst ``_171256_/Y`` at 316 ps
+at SS). Its figures:
+
+============================== =================================
+Figure                         run33
+============================== =================================
+setup, func, SS                +7.07 ps (``beat_read_bin[2]`` of
+                               lnk2's crossing to
+                               ``u_ba_recon.c2_bitmap[63]``)
+hold, func, FF                 +5.88 ps (+15.6 ps at SS)
+setup and hold, shift          +1,848.9 ps, +6.0 ps
+placed cells                   137,945
+cell area                      18,815.1 um2
+synthesized cells              145,718 (sign-off's count)
+core_clk port skew, SS         24.5 ps against 62.5 ps
+clock slew                     36.6 ps at worst against 60 ps
+IR drop                        0.90% (6.31 mV)
+power (workload, TT)           60.25 mW
+DRC, LVS, routing              0 violations, 0 shorts, 0 opens
+mutants                        100% and 90.0% (96.7% and 85.0%
+                               by the design's own bench)
+coverage                       99.5% of lines, 99.0% of branches
+============================== =================================
+
+The project's scripts: the clock report passed at both corners (core_clk
+insertion delay 349.5 ps at SS and 248.6 ps at FF, skew 63.2 ps and
+50.7 ps, ctl_clk 358.1 ps and 217.7 ps, 97.6% of the core_clk flops behind
+a gate); the floorplan check failed on utilization, 58.3% against 54% +/- 2
+(SLVT 9.7% of 137,945 cells, every other item passing); the scan shift
+simulation passed on 20 chains and 19,347 flops; the four-state reset
+simulation passed. The record wrote ``runs/signoff.csv``.
+
+The six slew rows were removed from ``signoff/pending`` (cc9b278) and
+``make signoff SIGNOFF_FLAGS=--record`` was started again on the same
+build at 12:35 UTC; every flow stage was found up to date.

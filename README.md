@@ -10,44 +10,32 @@ retry descriptors. It is one flat block, `pewaukee_rtwt`, in ASAP7 at 800 MHz,
 with eight SRAMs and four regional clock gates.
 
 The block is **not signed off**. The current layout is run33
-(runs/run33.rst): `make signoff SIGNOFF_FLAGS=--record` from a clean
-checkout of e79fe69 with an empty build folder, the RTL of 4211331 with the
-flow of b597665 and c0fa15c, continued on the same build at c95f62e after the
-ECO's third round had left setup at -32.92 ps on its own extraction. At
-c95f62e the slew passes judge the third round's output against its input and
-drop it when timing is worse, so run33's final database is the ECO's second
-round's: setup +7.07 ps and hold +3.97 ps on the flow's extraction, no pin
-over the 320 ps slew limit, no route violation, 58% of the core at global
-route. Its sign-off was running when this was written, and the tables below
-still give run31's figures.
+(runs/run33.rst), the RTL of 4211331: `make signoff SIGNOFF_FLAGS=--record`
+from a clean checkout of e79fe69 with an empty build folder through the
+ECO's three rounds, continued on the same build at c95f62e after the third
+round's reroute had left setup at -32.92 ps. At c95f62e the slew passes
+judge the third round's output against its input and drop it when timing is
+worse, so the final database is the ECO's second round's. Its first
+sign-off (`runs/run33_make_signoff.txt`) printed SIGNOFF FAIL with 28 checks
+passed and one failed, electrical, only on the six slew rows of
+`signoff/pending` that nothing failed under any more: no pin was over the
+320 ps slew limit in either mode at any corner (worst 316 ps at SS). Timing
+passed in both modes at every corner (setup +7.07 ps at SS, hold +5.9 ps at
+FF), as did clocks (34 of 34), routing, DRC, LVS, IR drop, power, the bench
+and its gate-level runs, equivalence, crossings, mutants, coverage and the
+rebuilt views. The project's clock report passed (core_clk insertion delay
+349.5 ps at SS against 350 ps); the floorplan check failed on utilization,
+58.3% against 54% +/- 2, which `signoff/pending` lists. The six rows were
+removed (cc9b278) and `make signoff SIGNOFF_FLAGS=--record` was run again
+on the same build; it had not finished when this was written.
 
-Run31 (runs/run31.rst; RTL 6dd35f9, flow eb4ec51) is the last layout whose
-sign-off finished: SIGNOFF FAIL with 28 checks passed and one failed
-(`runs/run31_make_signoff.txt`), electrical, on 3 pins over the 320 ps slew
-limit in both modes at SS, TT and FF, all loads of one net (`net1529`)
-whose wires the third round's reroute changed. Timing passed in both modes
-at every corner (setup +5.2 ps, hold +4.4 ps), and the project's clock
-report, floorplan check (55.9%), scan shift and four-state reset
-simulations passed.
-
-Since run31:
-
-- sched_engine (4211331) takes entries more than one interval behind
-  through three remainder units of one radix-8 digit a cycle, so the next SP
-  after a TSF load that leaves all 64 entries behind shows after 229 core
-  cycles (597 before; Interface 3.1 holds it to 300). The case, and two new
-  ones, pass in the bench's sched_quiet run.
-- The flow ends with slew passes (b597665, c95f62e) that judge slew on the
-  last reroute's own extraction and route the splits that they make, until
-  no pin is within 10 ps of the limit, and stop while a pin is over it;
-  their first pass drops the third round when its routed result is worse
-  than its input.
+Run31 (runs/run31.rst; RTL 6dd35f9, flow eb4ec51) was the layout before:
+its sign-off failed on 3 pins over the slew limit, loads of one net whose
+wires the ECO's third round had routed again.
 
 Run32 (runs/run32.rst), the first layout of this RTL and flow, stopped in
 the ECO's second round with its session and has no final database. The
-committed views are run31's. The ECO scripts that run31 ran stay in the
-tree and run in make as they did at eb4ec51, except that the third round
-writes `6_eco3.odb` for the slew passes.
+committed views are run33's.
 
 ![Final database of run33, the ECO's second round, cells coloured by unit: the three link zones in the east column beside the scoreboard SRAMs, and the strap keep-out as the dark bar west of the lnk5 scoreboard](runs/run33_zones.png)
 
@@ -91,68 +79,72 @@ Each figure names the run that made it. Runs are described in `runs/`.
 
 | Target | Specification | Measured | Run, commit | State |
 |---|---|---|---|---|
-| Core clock | 800 MHz, setup at SS with 5% OCV | +5.2 ps at sign-off (run31; the flow read +25.04 ps at global route, -36.20 ps on the extracted route before the ECO, -22.60 ps after its second round and +5.22 ps on the final database) | run31, eb4ec51 | met |
-| Hold | SS and FF | +4.4 ps at sign-off (run31, FF, both modes) | run31, eb4ec51 | met |
-| Placed instances | about 50,000 (first estimate), corrected at freeze to about 125,000 at MPDU_WINDOW 32 | 145,726 synthesized cells at 4211331 (run32); 136,342 synthesized and 140,015 placed at 6dd35f9 (run23, floorplan check) | run32, 4211331; run23, 6dd35f9 | corrected estimate: the first estimate of 50,000 did not allow for the load multiplexer of every held register bit on ASAP7; under the locked ceiling of 250,000 cells |
+| Core clock | 800 MHz, setup at SS with 5% OCV | +7.07 ps at sign-off (run33, func, SS, `u_link_cdc_lnk2.beat_read_bin[2]` to `u_ba_recon.c2_bitmap[63]`); the flow read +23.20 ps at global route, -31.70 ps on the extracted route before the ECO and +7.07 ps after its second round, whose database is final | run33, c95f62e | met |
+| Hold | SS and FF | +5.9 ps at sign-off (run33, FF, func; +6.0 ps in shift mode) | run33, c95f62e | met |
+| Placed instances | about 50,000 (first estimate), corrected at freeze to about 125,000 at MPDU_WINDOW 32 | 145,718 synthesized cells at 4211331 by the sign-off's count (125,834 logic cells and 19,557 registers) and 137,945 placed cells on run33's final database | run33, c95f62e | corrected estimate: the first estimate of 50,000 did not allow for the load multiplexer of every held register bit on ASAP7; under the locked ceiling of 250,000 cells |
 | SRAMs | 8 | 8 | run7 | met |
 | Outline | 1.3:1, long side east-west, fixed at freeze | die 242.244 x 186.570 um, 1.298:1, 45,195 um2 | run9, the frozen outline | met |
-| Utilization | 54% | run32 (RTL of 4211331): 58% of the core at global route (25,794 um2; 55.1% after the stitch, which CI checks); 55.9% on run31's final database (cells, taps and macros over the core; floorplan check) | run32, 04e9afe; run31, eb4ec51 | run31 met, inside 54% +/- 2; run32 not yet measured on a final database, and over the band at global route. The repaired RTL is larger than the outline fixed at freeze; four changes took it from run24's 58.8%: the synthesis buffers removed at the floorplan, BUFx8 at the tree's leaf clusters, hold repair to 5 ps (runs/run27.rst, section 7) and the global route's repair at the Liberty limits (55480e4) |
-| Global route overflow | none | 0 (M2 47.52%, M3 42.47%, M4 27.76%, M5 14.30%, M6 15.66%, M7 4.49%) | run27, b52a514 | met |
-| Detailed route | no violations | 0 after the route stage and after each of the ECO's three reroutes (run31); sign-off routing passes | run31, eb4ec51 | met |
-| core_clk insertion delay | 350 ps | 344.2 ps at SS, 236.1 ps at FF, extracted final database (clock report in `make signoff`) | run31, eb4ec51 | met |
-| ctl_clk insertion delay | 420 ps | 339.7 ps at SS, 214.2 ps at FF, extracted final database | run31, eb4ec51 | met |
-| Skew within core_clk | 80 ps | 56.4 ps at SS, 45.4 ps at FF, extracted final database | run31, eb4ec51 | met |
-| Flops behind regional gates | 85% | 97.6% of the core_clk flops (15,474 of 15,858), extracted final database | run31, eb4ec51 | met |
-| Scan chains | 20, at most 1,000 flops, one clock each | 20 chains, 19,221 flops in all, at most 986 a chain; the shift simulation passes on the final database | run31, eb4ec51 | met |
-| Static IR drop | 2% per rail | 0.91% (6.34 mV), static, ideal supplies at the M9 pins (sign-off ir, 2 of 2) | run31, eb4ec51 | met |
-| SLVT share | at most 35% | 8.9% of 129,054 cells on run31's final database (floorplan check) | run31, eb4ec51 | met |
-| Routing layers | M1 to M7 signals, M8 and M9 supplies | sign-off routing passes | run31, eb4ec51 | met |
+| Utilization | 54% | 58.3% on run33's final database (cells, taps and macros over the core; floorplan check), 58% at global route, 55.1% after the stitch (which CI checks); run31, the RTL before the remainder units, ended at 55.9% | run33, c95f62e | open, over the band of 54% +/- 2 (`signoff/pending`): the nine remainder units of 4211331, which the 300-cycle rule of Interface 3.1 needs, add about 1,090 um2 at synthesis to the outline fixed at RTL freeze. Four earlier changes took the design from run24's 58.8% to run31's 55.9%: the synthesis buffers removed at the floorplan, BUFx8 at the tree's leaf clusters, hold repair to 5 ps (runs/run27.rst, section 7) and the global route's repair at the Liberty limits (55480e4) |
+| Global route overflow | none | 0 | run33, c95f62e | met |
+| Detailed route | no violations | 0 after the route stage and after each of the ECO's reroutes (run33); sign-off routing passes (0 violations, shorts or opens) | run33, c95f62e | met |
+| core_clk insertion delay | 350 ps | 349.5 ps at SS, 248.6 ps at FF, extracted final database (clock report in `make signoff`); the tree stage read 379.8 ps with placement parasitics | run33, c95f62e | met, with 0.5 ps to spare |
+| ctl_clk insertion delay | 420 ps | 358.1 ps at SS, 217.7 ps at FF, extracted final database | run33, c95f62e | met |
+| Skew within core_clk | 80 ps | 63.2 ps at SS, 50.7 ps at FF, extracted final database | run33, c95f62e | met |
+| Flops behind regional gates | 85% | 97.6% of the core_clk flops (15,600 of 15,984), extracted final database | run33, c95f62e | met |
+| Scan chains | 20, at most 1,000 flops, one clock each | 20 chains, 19,347 flops in all, at most 994 a chain; the shift simulation passes on the final database | run33, c95f62e | met |
+| Static IR drop | 2% per rail | 0.90% (6.31 mV), static, ideal supplies at the M9 pins (sign-off ir, 2 of 2) | run33, c95f62e | met |
+| SLVT share | at most 35% | 9.7% of 137,945 cells on run33's final database (floorplan check) | run33, c95f62e | met |
+| Routing layers | M1 to M7 signals, M8 and M9 supplies | sign-off routing passes | run33, c95f62e | met |
 | BlockAck interval | at most 4.0 core cycles | 3.571 | `+test=workload`, dafc5bf | met |
 | Retry interval | at most 4.0 core cycles | 4.000 | `+test=workload`, dafc5bf | met |
 | Reconciliation latency | at most 7 core cycles from crossing output to scoreboard write | an assertion holds every BlockAck to it in every bench run and passes, also with stray ENDs and malformed records behind waiting operations (`recon/stray_drops`). A record held for release space is outside it | bench, dafc5bf | met |
 | Cut command latency | Interface 4.4: the command rises on lnkN_cut_valid at the third lnkN_clk edge after the sixth core_clk edge after its MPDU event | `trunc/latency` checks 39 events on each link at every phase the bench clocks allow, and all rise exactly there; `cut_stall/retry_held_low` holds every command within 50 core cycles with the retry port stalled and the MARK places full | bench, dafc5bf | met |
 | Cut latency from an SP start change | Interface 4.5: the command enters the crossing queue at C3 = S + 3, where the SP start register loads at S = W + 66 + n, and rises on lnkN_cut_valid at K3 | `trunc/sp_latency` checks 36 changes on each link; every command rises exactly at K3, 70 to 131 core_clk edges after its event | bench, dafc5bf | met |
-| Four-state reset simulation | no control output unknown after reset | passes on the synthesized netlist of 4211331 (run32) and on that of 6dd35f9 (run23, and again in run24's `make signoff`); failed on run22's (1c1f206: desc_tready and the quiet valids unknown in all 400 cycles) | `scripts/xcheck.sh`, run32, run24, run23 and run22 | met |
-| Testbench | every run passes | 12 of 12 runs pass with assertions on, the far-behind cases (`tb/run.sh sched_far`) inside the sched_quiet run; the sign-off's bench check passes 18 of 18 items; on run31's RTL the extra bench's two runs and the reset capture cases (`tb/run.sh capture`) passed | bench and `signoff run --only lock,design,bench,mutants,coverage`, 04e9afe | met on the RTL; the gate-level runs are in the sign-off row (run31) |
+| Four-state reset simulation | no control output unknown after reset | passes on the synthesized netlist of 4211331 (run33's and run32's `make`); failed on run22's (1c1f206: desc_tready and the quiet valids unknown in all 400 cycles) | `scripts/xcheck.sh`, run33, run32 and run22 | met |
+| Testbench | every run passes | 12 of 12 runs pass with assertions on, the far-behind cases (`tb/run.sh sched_far`) inside the sched_quiet run; in run33's sign-off the bench check passes 18 of 18 items and the gate-level runs 24 of 24; on run31's RTL the extra bench's two runs and the reset capture cases (`tb/run.sh capture`) passed | run33's `make signoff`; bench, 04e9afe | met |
 | Next SP after a change | Interface 3.1: visible in SP_START within 300 core cycles of the TSF load, table write or valid-bit change that moves it | 229 core cycles after a TSF load that leaves all 64 entries more than one interval behind (`schedule_latency/tsf_load_64_behind`; 597 on 735c273) and after one that leaves 64 entries of intervals from 1 to 65,535 us about 2^31 us behind; at most 291 for a valid-bit change 0 to 64 cycles after a TSF load that leaves 63 entries far behind. Each figure is the first read of SP_START that shows the new SP | bench (sched_quiet run), 04e9afe | met on the RTL; Interface 3.1 bounds the SCHED_WRITEs taken meanwhile (at most 8 in the worst case) |
-| Mutants | 26 of 30 over all modules, 14 of 20 in control logic | 96.7% of all and 85.0% of control mutants by the design's own bench; survivors 91 (redundant after any reset) and 99 (a word that a link reset clears is never read) | `signoff run --only lock,design,bench,mutants,coverage`, 04e9afe | met |
-| Coverage | 90% of lines and branches | 99.5% of lines and 99.0% of branches by the design's own bench | 04e9afe | met |
-| Timing views | each view read at a top | run31's views committed under `views/` and equal to the views just built (sign-off's rebuilt check, 7 of 7); the check at a top with one instance was last run on run24's views (within 0.00 ps at 1,642 port checks) | run31, eb4ec51; run24 | met |
+| Mutants | 26 of 30 over all modules, 14 of 20 in control logic | 100% of all (30 of 30) and 90.0% of control mutants (18 of 20) in run33's sign-off; 96.7% and 85.0% by the design's own bench; survivors 91 (redundant after any reset) and 99 (a word that a link reset clears is never read) | run33's `make signoff` | met |
+| Coverage | 90% of lines and branches | 99.5% of lines and 99.0% of branches by the design's own bench | run33's `make signoff` | met |
+| Timing views | each view read at a top | run33's views committed under `views/` (fe02359) and equal to the views just built (sign-off's rebuilt check, 7 of 7); each corner's views written in a session of its own and read back at a top with one instance by `make views`: 1,642 port checks, model slack within 0.00 ps of the block's at SS and at FF | run33, c95f62e | met |
 | Models | each under five minutes | message model 192 s (10,382,134 states), pipeline model 200 s, model of the implemented arbiter 86 s, at four threads | `make model` on the models of 0f8915a | met |
-| Full sign-off | SIGNOFF PASS and every project script passing | SIGNOFF FAIL on run31, 28 checks passed, electrical failed on 3 slew pins in both modes at SS, TT and FF (`runs/run31_make_signoff.txt`, `signoff/pending`); the project's clock report, floorplan check, scan shift and reset simulations pass | run31, eb4ec51 | open |
-| Rebuild | `make signoff` from a clean checkout | run31: `make build/flow/final.odb` from an empty folder at 15b335c through the ECO's second round in 4 h 57 min (detailed route 61.2 minutes at 40.0 GB), then the third round of eb4ec51, the views and `make signoff` on the same build (72 minutes for the sign-off and the project's scripts). It did not print SIGNOFF PASS | run31 | open |
+| Full sign-off | SIGNOFF PASS and every project script passing | run33's first `make signoff`: SIGNOFF FAIL with 28 checks passed, electrical failing only on six pending rows that nothing failed under (`runs/run33_make_signoff.txt`); the clock report passes, the floorplan check fails on utilization (58.3%); a second `make signoff` after those rows were removed (cc9b278) had not finished when this was written | run33, c95f62e | open |
+| Rebuild | `make signoff` from a clean checkout | run33: `make signoff SIGNOFF_FLAGS=--record` from a clean checkout of e79fe69 with an empty build folder ran synthesis to the slew passes' first pass in 4 h 24 min (detailed route 64.7 minutes at 41.4 GB, each ECO apply 25 to 27 minutes at 42.1 GB); it was stopped in the views and run again at c95f62e on the same build, which redid only the slew passes and what follows them (the views, final extraction and sign-off in 1 h 43 min, the sign-off run 58 minutes at 25.4 GB) | run33 | open: no single from-empty `make signoff` of the current commit has run to its end |
 
 The cell count is about 2.5 times the plan's estimate because every held register
 bit carries its own load multiplexer on ASAP7 (see runs/run1.rst). MPDU_WINDOW is
 32, the value nearest the planned size.
 
-## Current layout (run31)
+## Current layout (run33)
 
-Run31 (runs/run31.rst) is the layout of the RTL of 6dd35f9 with the flow of
-eb4ec51. Its stages through the ECO's second round ran from an empty folder
-at 15b335c, whose flow equals eb4ec51's up to there; the third round ran on
-that build. Against run28 (f83c4e8) the layout changes:
+Run33 (runs/run33.rst) is the layout of the RTL of 4211331. Its stages
+through the ECO's three rounds ran from a clean checkout of e79fe69 with an
+empty build folder; the slew passes, the final extraction, the GDS, the
+views and the sign-off ran on that build at c95f62e, whose stages up to the
+slew passes have the same inputs by content. Against run31 the layout
+changes:
 
-- The global route repairs slew and capacitance to the Liberty limits
-  (55480e4), which keeps the floorplan check under 56% (run31: 55.9%).
-- The ECO gives a register on a port path whose clock arrives far ahead of
-  its clock's mean a delay buffer in front of its clock pin (2b971b1;
-  `u_clk_rst.enable[0]`).
-- The ECO runs in three rounds (15b335c, eb4ec51): the second judges the
-  wires that the first round's reroute left, and the third splits a net
-  whose reroute left loads over the slew limit, puts repeaters on long
-  wires of the failing setup paths, and delays the clocks of their
-  capturing registers within the insertion delay target.
+- Three remainder units of one radix-8 digit a cycle in each link's
+  schedule engine (4211331): 145,718 synthesized cells against 136,334.
+- The flow ends with slew passes (b597665, c0fa15c, c95f62e): each extracts
+  its input, splits nets with a load within 10 ps of the slew limit and
+  routes the splits for the next pass to judge; the first pass also judges
+  the ECO's third round on its own extraction, and drops it when its
+  routed result is worse than its input. On run33 the third round's two
+  repeaters and one capture clock delay took setup from +7.07 ps to
+  -32.92 ps once routed, so the final database is the second round's.
+
+The ECO scripts that run31 ran stay in the tree and run in make as they did
+at eb4ec51, except that the third round writes `6_eco3.odb` for the slew
+passes, which judge it. On run33 the third round ran and was dropped.
 
 Open items:
 
 | Item | Best figure | Cause |
 |---|---|---|
-| Slew at the Liberty limit, both modes, SS, TT and FF | 3 pins over 320 ps on run31: `_196398_/B2` 327.0 ps at SS, 330.1 ps at FF, `_196376_/B2`, `_196455_/B2` (`signoff/pending`) | all three are loads of `net1529` (`fanout1530`, BUFx12f, 21 loads, 18 ps at the driver), whose wires the third ECO round routed again after it moved three far loads onto repeaters; no stage judged the last reroute's routing. The flow's slew passes (b597665) now do, and stop the flow while a pin is over the limit; they have not yet run on a routed database, and the rows stay until a sign-off of a layout that has them passes |
-| `make signoff` as one command from an empty folder | run31 ran `make build/flow/final.odb` from an empty folder through the ECO's second round (4 h 57 min), then the third round (the flow of eb4ec51), the views and `make signoff SIGNOFF_FLAGS=--record` on the same build; run32 (4211331, b597665) reached the detailed route in 3 h 5 min (the detailed route 73.5 minutes at 41.3 GB) and stopped in the ECO's second round with its session | run31's sign-off fails on the slew item above; run32 did not finish, and run33 (`make signoff` from a clean checkout of e79fe69) had not finished when this was written |
-| Utilization band with the remainder units | 58% at global route on run32 (25,794 um2), 55.1% after its stitch | the nine remainder units of 4211331 add about 1,090 um2 at synthesis (24,081 against 22,993 um2) to the outline fixed at RTL freeze, which the 300-cycle rule of Interface 3.1 needs with one radix-8 digit a cycle a unit (runs/run32.rst, section 1) |
-| core_clk insertion delay on run32 | 379.8 ps at SS at the tree stage, placement parasitics (target 350 ps; run31 extracted 344.2 ps) | the shared region's latest sinks (retry_mgr, desc_ingress) sit seven stages below the gate where the plan counts six, and 5,374 core_clk clock pins are over 355 ps; not yet read on an extracted database |
-| Setup at global route predicting the extracted route within about 10 ps | +25.04 ps estimated against -36.20 ps routed (run31, before the ECO's swaps); +22.88 ps against -68.13 ps (run23) | the crossing bundle over the scoreboard column has more coupling than any per-layer value gives (runs/run17.rst); the ECO's three rounds close setup on the routed database |
+| Utilization band with the remainder units | 58.3% on run33's final database (floorplan check, `signoff/pending`), 58% at global route, 55.1% after the stitch | the nine remainder units of 4211331 add about 1,090 um2 at synthesis (24,081 against 22,993 um2) to the outline fixed at RTL freeze, which the 300-cycle rule of Interface 3.1 needs with one radix-8 digit a cycle a unit (runs/run32.rst, section 1); `make signoff` fails on the floorplan check while it stands |
+| core_clk insertion delay margin | 349.5 ps at SS on run33's extracted final database against 350 ps (379.8 ps at the tree stage with placement parasitics) | the shared region's latest sinks sit seven buffer stages below the gate where the plan counts six; the target is met with 0.5 ps to spare, and the tree stage's own estimate is 30 ps pessimistic |
+| The ECO's third round | dropped on run33: +7.07 ps before it, -32.92 ps after its reroute (estimate +16.47 ps) | it places repeaters by rule, with no parasitics for the new nets; the wire from `fanout5416` to its repeater took 89.0 ps where the direct wire took 56.8 ps (runs/run33.rst, section 3). The slew passes keep the better of its input and output |
+| Setup at global route predicting the extracted route within about 10 ps | +23.20 ps estimated against -31.70 ps routed (run33, before the ECO's swaps); +25.04 ps against -36.20 ps (run31) | the crossing bundle over the scoreboard column has more coupling than any per-layer value gives (runs/run17.rst); the ECO closes setup on the routed database |
 | Mutant survivors 91 and 99 | 17 of 20 in control logic by the design's own bench | 91: the term is redundant after any reset that the specification allows; 99: a crossing word cleared to ones instead of zeros by a link reset is never read, because the core reads only below the write pointer |
 | Quiet element for an SP inside the first beacon interval | announced by its repetition one period later, or not at all | an SP repeating faster than one beacon interval, or at an interval that is not a whole number of beacon intervals, gets no element from the beacon just before it (Interface 7) |
 
@@ -317,7 +309,7 @@ on a 48 GB machine, swap or not.
 | `make bench` | builds the testbench with Verilator and runs its twelve runs; `tb/run.sh extra` runs the extra bench with the clock gate probe, and `tb/run.sh capture` the reset capture cases, which read registers inside the design and so stand outside the sign-off's bench; `tb/run.sh sched_far` runs the far-behind cases of the sched_quiet run alone |
 | `make model` | runs the Murphi models (outside CI) |
 | `make synth`, `make floorplan`, `make global`, `make place` | synthesis, floorplan with scan swap, global placement with scan stitch, detailed placement |
-| `make cts`, `make groute`, `make route`, `make eco` | clock tree and its repair, global route and repair, detailed route and fill, and the ECO on the routed database: threshold-voltage swaps for setup, hold and slew, then driver resizes for slew and for the setup paths that the swaps leave short, stronger drivers and a faster capturing register on setup paths still short, splits, clock pin moves, clock buffers for register clock pins on far leaf nets, cell spreading and keep-out decaps by the route's supply violations, with an incremental global route and a reroute of the changed nets and of the route's violations, a rip-up of any violation left, and the final extraction |
+| `make cts`, `make groute`, `make route`, `make eco` | clock tree and its repair, global route and repair, detailed route and fill, and the ECO on the routed database: threshold-voltage swaps for setup, hold and slew, then driver resizes for slew and for the setup paths that the swaps leave short, stronger drivers and a faster capturing register on setup paths still short, splits, clock pin moves, clock buffers for register clock pins on far leaf nets, cell spreading and keep-out decaps by the route's supply violations, with an incremental global route and a reroute of the changed nets and of the route's violations, a rip-up of any violation left, in three rounds; then slew passes that extract the last round's output, drop the third round when its routed timing is worse than its input's, split and reroute nets with loads within 10 ps of the slew limit until none is left, and stop while a pin is over it; and the final extraction |
 | `make gds`, `make views` | the GDS by KLayout, and the views: abstract, timing models and SPEF one corner a session, each corner's models checked at a top against the block, and one self-contained SDC per mode written by OpenSTA and read back on the delivered netlist |
 | `make clock-report CLOCK_RUN=<run>` | the clock report of the final database at both corners, written to `doc/clock_report.rst` |
 | `make place-report`, `make route-report` | pictures of the placement and of the routed block |
