@@ -102,7 +102,8 @@ no pin over the limit and no net to split, setup +7.07 ps and hold
 
 Stage times after the restart at c95f62e: the slew passes 297 s (the third
 round's output) and 291 s (the second round's), the GDS 18 s, the views
-about 14 minutes, the final extraction 261 s. ``make views-commit``'s copy
+1,054 s (both corners' timing views and both modes' SDCs, each read
+back), the final extraction 261 s. ``make views-commit``'s copy
 was committed (fe02359) before the sign-off command started, so that its
 rebuilt check compares the new views. The first ``make signoff`` took
 1 h 40 min from its restart (excerpt: ``runs/run33_make_signoff.txt``).
