@@ -615,6 +615,18 @@ first input that needs no split, or the fourth pass's input, becomes the
 final database, which is extracted once more for the reports and the clock
 report; a pin over the limit there stops the flow with an error instead.
 
+The third round's repeaters and clock delay cells are judged by estimate
+before they are routed, so the first pass also compares its extraction of
+the third round's output with the third round's own report of its input
+(the second round's output, on the same extraction rules and constraints).
+When the output's setup slack is lower, or its hold slack is below zero and
+lower, the round is dropped and the passes start again from the second
+round's database, its violation report and its guides. On run33 the round
+put repeaters on two wires of the one path under +8 ps (+7.07 ps) and
+estimated +16.47 ps; routed, that path read -32.92 ps (the wire from
+``fanout5416`` to its repeater took 89.0 ps where the direct wire had taken
+56.8 ps), and the passes took the second round's database as final.
+
 On run10's routed database (run11, trial 2) the physical step resized eleven
 cells, moved one clock pin, spread 20 cells and routed 252 nets again with
 no violation left; setup was +12.72 ps and hold +3.49 ps, extracted, with no
