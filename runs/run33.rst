@@ -106,7 +106,7 @@ round's output) and 291 s (the second round's), the GDS 18 s, the views
 back), the final extraction 261 s. ``make views-commit``'s copy
 was committed (fe02359) before the sign-off command started, so that its
 rebuilt check compares the new views. The first ``make signoff`` took
-1 h 40 min from its restart (excerpt: ``runs/run33_make_signoff.txt``).
+1 h 40 min from its restart (excerpt: ``runs/run33_make_signoff_1.txt``).
 
 The sign-off command (3,490 s at 25.4 GB) printed SIGNOFF FAIL with 28
 checks passed and one failed: electrical, only on the six slew rows of
@@ -146,3 +146,18 @@ simulation passed. The record wrote ``runs/signoff.csv``.
 The six slew rows were removed from ``signoff/pending`` (cc9b278) and
 ``make signoff SIGNOFF_FLAGS=--record`` was started again on the same
 build at 12:35 UTC; every flow stage was found up to date.
+
+5 The sign-off without the stale rows
+=====================================
+
+``make signoff SIGNOFF_FLAGS=--record`` at cc9b278 on the same build
+(1 h 4 min; excerpt: ``runs/run33_make_signoff.txt``) found every flow
+stage up to date. The sign-off command (3,281 s at 25.8 GB) printed SIGNOFF
+PASS with 29 checks passed, electrical 13 of 13, and frozen, antenna,
+levels, faults and record not applicable; the record wrote the same figures
+to ``runs/signoff.csv`` as the first run. The clock report passed with the
+same figures, the scan shift and four-state reset simulations passed, and
+the floorplan check failed on utilization alone (58.3%), so make exited
+with an error. The block is therefore not signed off: the floorplan check's
+band stays open in ``signoff/pending``, with its cause, the larger RTL in
+the outline fixed at freeze.

@@ -9,25 +9,29 @@ MPDUs sent and cut, and hands unacknowledged and unsent MPDUs back to the host a
 retry descriptors. It is one flat block, `pewaukee_rtwt`, in ASAP7 at 800 MHz,
 with eight SRAMs and four regional clock gates.
 
-The block is **not signed off**. The current layout is run33
-(runs/run33.rst), the RTL of 4211331: `make signoff SIGNOFF_FLAGS=--record`
-from a clean checkout of e79fe69 with an empty build folder through the
-ECO's three rounds, continued on the same build at c95f62e after the third
-round's reroute had left setup at -32.92 ps. At c95f62e the slew passes
-judge the third round's output against its input and drop it when timing is
-worse, so the final database is the ECO's second round's. Its first
-sign-off (`runs/run33_make_signoff.txt`) printed SIGNOFF FAIL with 28 checks
-passed and one failed, electrical, only on the six slew rows of
-`signoff/pending` that nothing failed under any more: no pin was over the
-320 ps slew limit in either mode at any corner (worst 316 ps at SS). Timing
-passed in both modes at every corner (setup +7.07 ps at SS, hold +5.9 ps at
-FF), as did clocks (34 of 34), routing, DRC, LVS, IR drop, power, the bench
-and its gate-level runs, equivalence, crossings, mutants, coverage and the
-rebuilt views. The project's clock report passed (core_clk insertion delay
-349.5 ps at SS against 350 ps); the floorplan check failed on utilization,
-58.3% against 54% +/- 2, which `signoff/pending` lists. The six rows were
-removed (cc9b278) and `make signoff SIGNOFF_FLAGS=--record` was run again
-on the same build; it had not finished when this was written.
+The sign-off command prints **SIGNOFF PASS** on the current layout, but the
+block is **not signed off**: `make signoff` fails on the project's
+floorplan check, whose utilization band the larger RTL misses (58.3%
+against 54% +/- 2, listed in `signoff/pending`).
+
+The current layout is run33 (runs/run33.rst), the RTL of 4211331: `make
+signoff SIGNOFF_FLAGS=--record` from a clean checkout of e79fe69 with an
+empty build folder through the ECO's three rounds, continued on the same
+build at c95f62e after the third round's reroute had left setup at
+-32.92 ps. At c95f62e the slew passes judge the third round's output
+against its input and drop it when timing is worse, so the final database
+is the ECO's second round's. The first sign-off on it printed SIGNOFF FAIL
+only on six slew rows of `signoff/pending` that nothing failed under any
+more; with them removed (cc9b278), `make signoff SIGNOFF_FLAGS=--record` on
+the same build printed SIGNOFF PASS with 29 checks passed
+(`runs/run33_make_signoff.txt`): no pin over the 320 ps slew limit in
+either mode at any corner (worst 316 ps at SS), setup +7.07 ps at SS and
+hold +5.9 ps at FF, clocks 34 of 34, routing, DRC, LVS, IR drop, power, the
+bench and its gate-level runs, equivalence, crossings, mutants, coverage,
+the rebuilt views and the record. The project's clock report passes
+(core_clk insertion delay 349.5 ps at SS against 350 ps), as do the scan
+shift and four-state reset simulations; the floorplan check fails on
+utilization alone.
 
 Run31 (runs/run31.rst; RTL 6dd35f9, flow eb4ec51) was the layout before:
 its sign-off failed on 3 pins over the slew limit, loads of one net whose
@@ -107,8 +111,8 @@ Each figure names the run that made it. Runs are described in `runs/`.
 | Coverage | 90% of lines and branches | 99.5% of lines and 99.0% of branches by the design's own bench | run33's `make signoff` | met |
 | Timing views | each view read at a top | run33's views committed under `views/` (fe02359) and equal to the views just built (sign-off's rebuilt check, 7 of 7); each corner's views written in a session of its own and read back at a top with one instance by `make views`: 1,642 port checks, model slack within 0.00 ps of the block's at SS and at FF | run33, c95f62e | met |
 | Models | each under five minutes | message model 192 s (10,382,134 states), pipeline model 200 s, model of the implemented arbiter 86 s, at four threads | `make model` on the models of 0f8915a | met |
-| Full sign-off | SIGNOFF PASS and every project script passing | run33's first `make signoff`: SIGNOFF FAIL with 28 checks passed, electrical failing only on six pending rows that nothing failed under (`runs/run33_make_signoff.txt`); the clock report passes, the floorplan check fails on utilization (58.3%); a second `make signoff` after those rows were removed (cc9b278) had not finished when this was written | run33, c95f62e | open |
-| Rebuild | `make signoff` from a clean checkout | run33: `make signoff SIGNOFF_FLAGS=--record` from a clean checkout of e79fe69 with an empty build folder ran synthesis to the slew passes' first pass in 4 h 24 min (detailed route 64.7 minutes at 41.4 GB, each ECO apply 25 to 27 minutes at 42.1 GB); it was stopped in the views and run again at c95f62e on the same build, which redid only the slew passes and what follows them (the views, final extraction and sign-off in 1 h 43 min, the sign-off run 58 minutes at 25.4 GB) | run33 | open: no single from-empty `make signoff` of the current commit has run to its end |
+| Full sign-off | SIGNOFF PASS and every project script passing | SIGNOFF PASS, 29 checks passed (`runs/run33_make_signoff.txt`), after the six slew rows of `signoff/pending` that nothing failed under were removed at cc9b278 (the first run on the same database, `runs/run33_make_signoff_1.txt`, failed only on them); the clock report, scan shift and reset simulations pass; the floorplan check fails on utilization (58.3%), so `make signoff` fails | run33, cc9b278 | open: the floorplan check's utilization band |
+| Rebuild | `make signoff` from a clean checkout | run33: `make signoff SIGNOFF_FLAGS=--record` from a clean checkout of e79fe69 with an empty build folder ran synthesis to the slew passes' first pass in 4 h 24 min (detailed route 64.7 minutes at 41.4 GB, each ECO apply 25 to 27 minutes at 42.1 GB); it was stopped in the views and run again at c95f62e on the same build, which redid only the slew passes and what follows them (the views, final extraction, sign-off and scripts in 1 h 40 min, the sign-off run 58 minutes at 25.4 GB), and once more at cc9b278 with every flow stage up to date (1 h 4 min) | run33 | open: no single from-empty `make signoff` of the current commit has run to its end |
 
 The cell count is about 2.5 times the plan's estimate because every held register
 bit carries its own load multiplexer on ASAP7 (see runs/run1.rst). MPDU_WINDOW is
